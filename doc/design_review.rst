@@ -1,0 +1,199 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again
+later by reading the plan and the requirements. Each finding below is a failing
+case that the reviewers worked through. The status column says whether the test
+or run that covers the finding has landed and passed. "Planned" means that it has
+not.
+
+Findings of the first review
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 20 5
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Requests and their NAK land in different entries when entries are keyed by
+       lane and destination QP, so resends look like duplicates and read windows
+       never open where responses arrive.
+     - high
+     - Entry (*s*, *k*) belongs to side *s*'s request stream. Requests on lane *d*
+       update (*d*, *k*), responses on lane *d* update (1 - *d*, *k*), and the
+       arbiter and bypass work across lanes.
+     - Message model; top bench run for NAK then resend and read responses out of
+       order
+     - planned
+   * - R2
+     - An update three cycles behind another to the same QP read its bank before
+       the older write and checked against a stale entry.
+     - high
+     - The bypass covers every older update whose write comes after this update's
+       read (E4 register and write shadow).
+     - Pipeline model; top bench run with two updates to one QP at spacings of one
+       to four cycles
+     - planned
+   * - R3
+     - A stream to one QP ran at half rate, because every update needed a read and a
+       write of one single-port bank.
+     - high
+     - An update that matches an update in flight skips its bank read and takes the
+       forwarded entry.
+     - Top bench run of one QP on one lane at one summary a cycle for 2,000 cycles
+     - planned
+   * - R4
+     - A register access to a domain held in reset never completed, and the register
+       port hung.
+     - high
+     - The register block and slices see each target domain's synchronized reset,
+       and every access completes within 32 ``reg_clk`` cycles.
+     - Top and partition bench runs with resets held and asserted during an access
+     - planned
+   * - R5
+     - With clock muxes inside the partition, one timing view could not serve both
+       modes.
+     - high
+     - All clock muxes are at the top, and the partition's shift constraints define
+       ``reg_clk`` on all three clock ports.
+     - Early sign-off and the timing group at the top in shift mode
+     - planned
+   * - R6
+     - Partitions sized from synthesized area would route at 60 to 69% utilization.
+     - high
+     - The partition is sized for 50% of the routed area.
+     - Floorplan check in CI; utilization script on the routed partition
+     - planned
+   * - R7
+     - A word can hold several packet boundaries, and a design taking one start a
+       word loses flow-control packets.
+     - medium-high
+     - Any boundary on a 4-byte lane is taken: two data packets and four
+       flow-control packets a word.
+     - Partition bench runs with four flow-control packets in one word and with two
+       data packets in one word
+     - planned
+   * - R8
+     - The summary could not tell an ACK from a NAK or follow read requests, and the
+       fields did not fit 64 bits.
+     - medium-high
+     - AETH and RETH are extracted, ``qp_base`` is applied in the partition, and the
+       summary has the two layouts of the specification.
+     - Partition bench run with an ACK and a NAK at one QP and PSN; summary width
+       check at six filters
+     - planned
+   * - R9
+     - A clear that started with updates past E2 met their write-backs.
+     - medium
+     - The clear starts only when E2 to E5 are empty.
+     - Pipeline model with the clear; top bench run clearing while both lanes
+       stream
+     - planned
+   * - R10
+     - During a clear or after a core reset, waiting summaries overflowed the
+       crossing buffer and false gaps followed.
+     - medium
+     - The lanes discard and count summaries during the clear, and the first
+       summary to an empty entry starts it.
+     - Top bench run with a clear command and a core reset at link rate
+     - planned
+   * - R11
+     - A 30 um band between the partitions and the banks was a channel wider than
+       12 um.
+     - medium
+     - The macro row stands 10 um above the partitions, with the keep-out in a slot
+       of the row.
+     - Floorplan check in CI
+     - planned
+   * - R12
+     - In shift mode, paths that cross domains in functional mode become same-clock
+       paths with branch skew and fail hold.
+     - medium
+     - The shift constraints make those capture registers' D pins false paths
+       (``scan_en`` selects SI), and hold is repaired in both modes.
+     - Sign-off timing in shift mode at FF at both levels
+     - planned
+   * - R13
+     - A 50 ps bank clock lead and an 80 ps partition skew left nothing of the
+       100 ps hierarchy skew budget.
+     - medium
+     - The budget is shared: bank lead 30 to 50 ps, 30 ps within a partition's core
+       domain, 15 ps among the top's registers.
+     - Skew script on the flat top at SS and FF
+     - planned
+   * - R14
+     - One minimum packet in every word fills the crossing buffer, so 1.0 word a
+       cycle cannot be sustained on that traffic.
+     - medium
+     - The throughput figure is measured on traffic within the link's packet rate,
+       and a separate run counts the losses at one packet a word.
+     - Partition bench workload run of at least 10,000 port cycles
+     - planned
+
+Findings of the second review
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 20 5
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - The response count of a read request depends on the connection's path MTU,
+       which the partition does not know, and a count field would not fit the
+       summary.
+     - high
+     - Layout R carries the DMA length in 256-byte units. Each table entry holds an
+       MTU code, and the checker derives the count.
+     - Partition bench run for layout R; top bench run with reads at two MTUs
+     - planned
+   * - S2
+     - Two connections on one link whose QPs have different offsets from the bases
+       reach different entries with requests and acknowledgements.
+     - high
+     - None in this design. Tracking needs both hosts to use the same offset; the
+       specification states the limitation. Open.
+     - None
+     - open
+   * - S3
+     - An update three cycles behind another to the same entry skipped its read and
+       had nothing to forward at its check.
+     - high
+     - An update skips its read only when the match is at E2 or E3. A match at E4
+       does not skip, and the update waits a cycle for the bank.
+     - Pipeline model; top bench run with updates three cycles apart
+     - planned
+   * - S4
+     - A skipped read let two write-backs meet in one single-port bank.
+     - high
+     - At most one update per bank enters E2 in a cycle, whether or not it reads.
+     - Pipeline model; top bench run with two lanes to one bank
+     - planned
+   * - S5
+     - Legal data can reach the check before its new credit limit has crossed from
+       the paired port, and a false credit error follows.
+     - medium
+     - An over-limit result is held for longer than the worst-case transfer time,
+       and raised only if the limit that has arrived by then is still exceeded.
+     - Partition bench run with data right after a new credit limit
+     - planned
+   * - S6
+     - Summaries lost in a port reset or a buffer overflow were later flagged as
+       PSN gaps.
+     - medium
+     - The partition writes a loss summary after any loss and after a crossing
+       buffer reset. The checker clears that link's table on a loss summary.
+     - Partition and top bench runs with a port reset and with an overflow
+     - planned

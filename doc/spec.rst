@@ -1,0 +1,219 @@
+=====================================
+Rosendale-LTC block specification
+=====================================
+
+Rosendale-LTC checks one pair of 4x HDR InfiniBand links in both directions. Four
+port partitions (``rltc_port``, one for each link direction) delineate packets,
+check the ICRC and VCRC, keep the link credits, run header match filters and error
+counters, and write a 64-bit summary of each data packet into a two-clock crossing
+buffer. The top (``rltc_top``) reads the summaries on the core clock, checks
+transport sequencing in a queue-pair table of sixteen SRAM banks, and runs a
+trigger sequencer whose event records leave on the north edge. The analyzer ASIC
+carries two of these blocks, one for each pair of links.
+
+The block is built in ASAP7. Setup and hold are signed off at SS (0.63 V, 100 C)
+with 5% on-chip variation, hold also at FF, and power and static IR drop at TT.
+The ports and registers are given in the Rosendale-LTC interface description.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Levels
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Placed instances
+     - Macros
+     - Clock ports
+   * - Port partition
+     - ``rltc_port``, placed four times as ``u_port0`` to ``u_port3``
+     - about 26,000 each
+     - one ``fakeregfile_64x64``
+     - ``prt_clk``, ``core_clk``, ``reg_clk``
+   * - Top
+     - ``rltc_top``
+     - about 17,000 of its own
+     - 16 ``fakeram_256x64``
+     - ``prt_clk0`` to ``prt_clk3``, ``core_clk``, ``reg_clk``
+
+An instance count is the number of placed standard cells without fill, tap and
+decap cells. Partition *n* serves port *n*. Ports 0 and 1 are the two directions
+of link 0, ports 2 and 3 those of link 1. Ports 0 and 2 carry the traffic that
+side A of each link sends, ports 1 and 3 the traffic that side B sends. The
+partition is hardened once and placed four times.
+
+``FILTER_COUNT`` is the number of header match filters in each partition. It is a
+default parameter value of ``rltc_port`` and is never overridden where the
+partition is instantiated. Its value is set from the first synthesized cell count
+(see `Sizes and margins`_).
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Functional mode
+     - Shift mode
+     - Clocks
+   * - ``prt_clk0`` to ``prt_clk3``
+     - each port's PCS, south edge
+     - 941.176 ps (1.0625 GHz)
+     - replaced by ``reg_clk``
+     - the port logic and the write side of its crossing buffer
+   * - ``core_clk``
+     - chip PLL, north edge
+     - 1.000 ns
+     - replaced by ``reg_clk``
+     - the top, the table banks, the read side of each crossing buffer
+   * - ``reg_clk``
+     - management controller, west edge
+     - 5.0 ns
+     - 10.0 ns, for every domain
+     - the register block and each partition's register slice
+
+The clocks are asynchronous to each other. Setup uncertainty is 30 ps on the port
+and core clocks and 150 ps on ``reg_clk``. Hold uncertainty is 8 ps on all of
+them.
+
+There are two modes. In functional mode (``func``) every clock runs and
+``scan_mode`` is 0. In scan shift mode (``shift``) ``scan_mode`` and ``scan_en``
+are 1 and every chain shifts on ``reg_clk`` at 100 MHz. All clock muxes are at the
+top: one in front of each partition's ``prt_clk`` pin selects ``prt_clkN`` or
+``reg_clk``, and one at the core root selects ``core_clk`` or ``reg_clk`` for the
+top's core domain and for the four partitions' ``core_clk`` pins. The partition
+therefore holds no clock mux, and one set of partition timing views serves both
+modes.
+
+Each domain has its own active-low reset pin. Each pin goes through a reset
+synchronizer (two flip-flops) and then acts synchronously, because the ASAP7 scan
+flip-flops have no asynchronous reset. A domain is in reset from two cycles after
+its pin falls until two cycles after the pin rises. The following rules hold for
+every level:
+
+- A domain in reset accepts no transfer. Its ready and acknowledge outputs stay
+  low, and its valid outputs stay low.
+- A reset of either side of a crossing buffer empties the buffer on both sides.
+  Each side's reset is synchronized into the other domain, and neither side
+  leaves reset until both sides have. Summaries offered meanwhile are dropped and
+  counted, and the first summary after the reset is a loss summary.
+- A reset of one port's prt domain returns its credit handshakes with the paired
+  port to idle on both sides. The paired port marks its imported credit limits as
+  not yet valid and does no credit check until new ones arrive.
+- The register block and each register slice see the synchronized reset of every
+  domain that they reach. An access to a domain in reset, or whose reset asserts
+  while the access waits, completes within 32 ``reg_clk`` cycles: a read returns
+  ``0xDEAD0000``, a write is dropped, and a status bit records it. The register
+  port therefore never waits on another domain's reset.
+
+What a reset of each domain alone does at each level is listed in the interface
+description.
+
+Summary format
+==============
+
+A summary is written for every data packet, for every flow-control packet with an
+error, and after summaries have been lost. It is 64 bits wide and has two layouts,
+selected by bit 63. Layout R carries a tracked, error-free RDMA READ request, whose
+response count the checker needs. Layout G carries everything else.
+
+.. list-table:: Layout G (bit 63 = 0)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 62
+     - tracked
+   * - 61:52
+     - connection index *k*
+   * - 51:44
+     - BTH opcode; for a flow-control packet {Op, VL}
+   * - 43:20
+     - PSN; for a flow-control packet {FCCL, FCTBS}; for a loss summary the number
+       of summaries lost, saturating at 2\ :sup:`24` - 1
+   * - 19:14
+     - filter hits, bit *i* for filter *i*, unused bits 0
+   * - 13:12
+     - kind: 0 data packet, 1 flow-control packet with an error, 2 loss
+   * - 11:8
+     - error class
+   * - 7:0
+     - AETH syndrome for an acknowledge or read response, else 0
+
+.. list-table:: Layout R (bit 63 = 1)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 62:53
+     - connection index *k*
+   * - 52:29
+     - PSN
+   * - 28:23
+     - filter hits
+   * - 22:0
+     - DMA length in 256-byte units, minus one: max(ceil(DMALength / 256), 1) - 1
+
+.. list-table:: Error classes
+   :header-rows: 1
+
+   * - Code
+     - Class
+   * - 0
+     - none
+   * - 1
+     - ICRC
+   * - 2
+     - VCRC
+   * - 3
+     - length (PktLen against the lanes seen, or headers longer than the packet)
+   * - 4
+     - header (LVer, LNH or TVer not supported)
+   * - 5
+     - credit
+   * - 6
+     - LPCRC (or a flow-control Op other than 0 and 1)
+   * - 7
+     - FCTBS
+   * - 8
+     - delineation
+   * - 9
+     - summary loss (counted only)
+
+A data packet with several errors carries the first class in the order ICRC,
+VCRC, length, header, credit.
+
+The partition computes *k* = DestQP - ``qp_base`` (24-bit, unsigned). A data
+packet is tracked when *k* is below 1,024, its opcode is a reliable-connection
+opcode (bits 7:5 are 0), and it has no error. Port *d* carries side *d*'s traffic,
+so its destination QPs belong to the other side: ports 0 and 2 hold side B's
+``qp_base``, ports 1 and 3 side A's. A tracked connection joins QP
+``qp_base_A`` + *k* on side A with QP ``qp_base_B`` + *k* on side B.
+
+Note that tracking needs both hosts of a connection to use the same offset *k*
+from their bases. A connection whose two QPs have different offsets reaches two
+different table entries with its requests and its acknowledgements, and its
+checks are wrong. The analyzer cannot choose the hosts' QP numbers, so you must
+set the bases for traffic that keeps this pairing. This limitation is listed in
+the design review table.
+
+.. include:: spec/frontend.rst
+.. include:: spec/crc.rst
+.. include:: spec/port_backend.rst
+.. include:: spec/qp_checker.rst
+.. include:: spec/top.rst
+.. include:: spec/sequencer.rst
+.. include:: spec/constraints.rst
+.. include:: spec/floorplan.rst
+
+Sizes and margins
+=================
+
+This section is completed from the first synthesis and placement runs.
