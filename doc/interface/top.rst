@@ -1,0 +1,464 @@
+Top ports and registers
+=======================
+
+Ports
+-----
+
+The top has the ports below. N runs from 0 to 3, and each group of PCS ports
+serves partition N. All resets are active low and asynchronous at the pin.
+
+.. list-table:: Top ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``prt_clkN``
+     - in
+     - 1
+     -
+     - port clock of partition N, 1.0625 GHz
+   * - ``prt_rst_nN``
+     - in
+     - 1
+     -
+     - reset of partition N's port domain
+   * - ``pcsN_data``
+     - in
+     - 256
+     - ``prt_clkN``
+     - PCS word, lane *i* in bits 32 *i* + 31 to 32 *i*
+   * - ``pcsN_valid``
+     - in
+     - 1
+     - ``prt_clkN``
+     - the word is valid
+   * - ``pcsN_sop``, ``pcsN_eop``, ``pcsN_link``
+     - in
+     - 8 each
+     - ``prt_clkN``
+     - start, end and link-packet marks, one bit per lane
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - reset of the core domain of the top and of every partition
+   * - ``evt_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - an event record is on ``evt_data``
+   * - ``evt_data``
+     - out
+     - 128
+     - ``core_clk``
+     - event record
+   * - ``evt_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - the receiver takes the record
+   * - ``trig_out``
+     - out
+     - 4
+     - ``core_clk``
+     - trigger value of the sequencer's current state
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register clock, 200 MHz
+   * - ``reg_rst_n``
+     - in
+     - 1
+     -
+     - reset of the register domain of the top and of every partition
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - access request
+   * - ``reg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 16
+     - ``reg_clk``
+     - register address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data, valid with ``reg_ack``
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - the access is complete
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - 1 in shift mode, selects ``reg_clk`` at every clock mux
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - shift enable, also the test enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - ``reg_clk`` in shift mode
+     - scan chains 0 to 7
+
+Every output is driven from a register, apart from ``scan_out``, which the
+flow connects to the chains. In functional mode ``scan_mode`` and ``scan_en``
+must be 0.
+
+Event output
+------------
+
+A record is transferred in every cycle in which ``evt_valid`` and
+``evt_ready`` are both high. While ``evt_valid`` is high and ``evt_ready`` is
+low, ``evt_data`` holds its value. The record format is given in the
+specification's section on the trigger sequencer. ``trig_out`` changes only
+with the sequencer's state and is 0 while the sequencer is disarmed.
+
+Register access
+---------------
+
+Registers are 32 bits wide and ``reg_addr`` counts registers. You raise
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and hold them
+until ``reg_ack`` has been high for one cycle. ``reg_ack`` is high for exactly
+one ``reg_clk`` cycle, and ``reg_rdata`` is valid in that cycle (it is 0 for a
+write). The top takes the next access once it has seen ``reg_req`` low.
+
+``reg_addr[15:12]`` selects the target.
+
+.. list-table:: Address blocks
+   :header-rows: 1
+
+   * - ``reg_addr[15:12]``
+     - Target
+   * - 0
+     - the top's registers below
+   * - 1 to 4
+     - partition 0 to 3, which sees ``reg_addr[11:0]``
+   * - 5 to 15
+     - nothing: a read returns 0 and a write is ignored
+
+The following counts are in ``reg_clk`` cycles from the first rising edge at
+which ``reg_req`` is high to the rising edge after which ``reg_ack`` is high.
+
+.. list-table:: Access latency
+   :header-rows: 1
+
+   * - Access
+     - Cycles
+   * - register domain register, unmapped address
+     - 1
+   * - core domain register, core domain running
+     - 6 to 9
+   * - core domain register, at most
+     - 26
+   * - partition register, at most
+     - the partition's own bound plus 3
+
+An access to a core domain register completes with read data ``0xDEAD0000``,
+drops its write and sets the dropped-access bit of the status register when
+the core domain is in reset as it arrives, when the core reset asserts while
+the access waits, or when the core domain does not answer within the bound.
+When the acknowledge of a core write rises, the write has taken effect in the
+core domain. Partition accesses follow the partition's own rules for its
+domains in reset.
+
+Top registers
+-------------
+
+The address is ``reg_addr[11:0]`` with ``reg_addr[15:12]`` = 0. Every address
+not listed reads 0 and ignores writes.
+
+.. list-table:: Top register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Domain
+     - Access
+     - Reset
+   * - 0x000
+     - ID
+     - register
+     - read only
+     - 0x524C5443
+   * - 0x001
+     - CONTROL
+     - core
+     - read and write
+     - 0
+   * - 0x002
+     - STATUS
+     - register
+     - read, write 1 to clear
+     - see below
+   * - 0x003
+     - MTU_DEFAULT
+     - core
+     - read and write
+     - 0
+   * - 0x004
+     - MTU_WRITE
+     - core
+     - read and write
+     - 0
+   * - 0x005
+     - SEQ_STATUS
+     - core
+     - read, write 1 to clear
+     - 0
+   * - 0x010 + 2 *s*
+     - SEQ_MATCH *s* (state *s* = 0 to 7)
+     - core
+     - read and write
+     - 0
+   * - 0x011 + 2 *s*
+     - SEQ_ACTION *s*
+     - core
+     - read and write
+     - 0
+   * - 0x020 + *i*
+     - link 0 counter *i* (*i* = 0 to 6)
+     - core
+     - read only
+     - 0
+   * - 0x028 + *i*
+     - link 1 counter *i*
+     - core
+     - read only
+     - 0
+   * - 0x030 + *p*
+     - summaries of port *p* (*p* = 0 to 3)
+     - core
+     - read only
+     - 0
+   * - 0x034
+     - records dropped
+     - core
+     - read only
+     - 0
+   * - 0x035
+     - records written
+     - core
+     - read only
+     - 0
+
+.. list-table:: CONTROL (0x001)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - write 1 to clear link 0's queue-pair table, reads 0
+   * - 1
+     - write 1 to clear link 1's queue-pair table, reads 0
+   * - 8
+     - sequencer arm
+   * - others
+     - 0
+
+.. list-table:: STATUS (0x002)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - the core domain is in reset
+   * - 7:4
+     - the port domain of partition 0 to 3 is in reset (``prt_rst_nN`` as
+       sampled on ``reg_clk``)
+   * - 9:8
+     - the clear of link 0 or 1 is in progress
+   * - 16
+     - dropped access, sticky, write 1 to clear
+   * - others
+     - 0
+
+.. list-table:: MTU_DEFAULT (0x003)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 2:0
+     - path-MTU code that a clear writes into every entry of link 0
+   * - 6:4
+     - the same for link 1
+
+.. list-table:: MTU_WRITE (0x004)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 2:0
+     - path-MTU code
+   * - 13:4
+     - connection index *k*
+   * - 16
+     - side
+   * - 20
+     - link
+
+A write to MTU_WRITE sends one MTU write command with these fields to the
+checker of the selected link, which sets that entry's path-MTU code. A read
+returns the fields of the last write.
+
+.. list-table:: SEQ_STATUS (0x005)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 2:0
+     - current state
+   * - 4
+     - armed
+   * - 8
+     - configuration ignored, sticky, write 1 to clear
+   * - others
+     - 0
+
+.. list-table:: SEQ_MATCH *s*
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 19:0
+     - event mask
+   * - 27:24
+     - port mask, bit *p* for port *p*
+   * - others
+     - 0
+
+.. list-table:: SEQ_ACTION *s*
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - count
+   * - 18:16
+     - next state
+   * - 20
+     - write a record when the state is left
+   * - 27:24
+     - trigger value
+   * - others
+     - 0
+
+.. list-table:: Link counters (0x020 + 8 x link + *i*)
+   :header-rows: 1
+
+   * - *i*
+     - Count
+   * - 0
+     - updates completed
+   * - 1
+     - summaries discarded during a clear
+   * - 2
+     - untracked summaries
+   * - 3
+     - duplicates flagged
+   * - 4
+     - gaps flagged
+   * - 5
+     - NAK retries flagged
+   * - 6
+     - out-of-order read responses flagged
+
+The link counters are the checker's own and behave as its section states. The
+summary and record counters are 32 bits wide and wrap. A counter read returns
+the value that the counter holds in the core cycle in which the read reaches
+the core domain, and the register block holds that value until ``reg_ack``.
+
+Requests that meet
+------------------
+
+.. list-table:: Outcomes
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - a core register access and a core reset
+     - the access completes with ``0xDEAD0000`` and the dropped-access bit, or,
+       when the core has answered first, normally. A write that completes
+       normally and meets the reset is lost to the reset.
+   * - an access and a register reset
+     - the access is abandoned without ``reg_ack``. If you hold ``reg_req``
+       through the reset, the access is made again after it, so a write can
+       take effect twice.
+   * - a clear command and traffic on that link
+     - the checker discards and counts the summaries that arrive during the
+       clear, as its section states
+   * - a clear command while that link's clear is in progress
+     - as the checker's section states
+   * - both clear bits in one write
+     - both links clear
+   * - a configuration write while the sequencer is armed
+     - not applied, configuration-ignored bit set
+   * - an arm write while armed
+     - no effect, the sequence does not restart
+   * - a record and a full FIFO
+     - the record is dropped and counted, and the next stored record has
+       bit 66 set
+   * - a record and a full FIFO in a cycle in which ``evt_ready`` takes one
+     - the record is dropped, because the FIFO decides from the entries held
+       at the start of the cycle
+   * - a counter read and an increment in one core cycle
+     - the read returns the value before the increment
+
+The FIFO holds 16 records, and one more waits on ``evt_data``.
+
+Reset of one domain
+-------------------
+
+.. list-table:: Reset of one domain alone, as seen at the top
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+   * - ``core_rst_n``
+     - The sequencer is disarmed and its configuration cleared, the FIFO is
+       emptied, ``evt_valid`` and ``trig_out`` are 0, every core register and
+       counter returns to its reset value, and the timestamp restarts at 0.
+       The checkers hold ``sum_ready`` low and clear their tables after the
+       reset. Each partition's crossing buffer is emptied and its first summary
+       after the reset is a loss summary. Core register accesses complete with
+       ``0xDEAD0000``. ID, STATUS and partition registers in other domains
+       answer normally.
+   * - ``reg_rst_n``
+     - The register block and every partition's register slice return to
+       idle and ``reg_ack`` stays low. The dropped-access bit is cleared.
+       Every core register keeps its value, and the sequencer and outputs run
+       on.
+   * - ``prt_rst_nN``
+     - Only partition N's port domain is reset. Its summaries stop, and its
+       first summary afterwards is a loss summary, which clears its link's
+       table and is an event (bit 14) for the sequencer. STATUS bit 4 + N is
+       set during the reset. The other partitions, the checkers and the
+       sequencer run on.
+
+A domain leaves reset two cycles of its own clock after its pin rises, and an
+access in the first cycle after that is served normally.
