@@ -188,6 +188,7 @@ class DataPacket:
     dgid: int = 0
     resv8a: int = 0
     extra_header: bytes = b""
+    extension: bytes = None
     # faults
     pktlen_delta: int = 0
     icrc_xor: int = 0
@@ -203,6 +204,8 @@ class DataPacket:
             tail += aeth(self.syndrome, self.msn)
         if has_reth(self.opcode):
             tail += reth(self.virtual_address, self.rkey, self.dmalen)
+        if self.extension is not None:
+            tail = self.extension
         global_length = 40 if self.lnh == LNH_GLOBAL else 0
         pktlen = (8 + global_length + 12 + len(tail) + len(body) + 4) // 4
         pktlen += self.pktlen_delta
