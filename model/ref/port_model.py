@@ -1,0 +1,380 @@
+# Port partition reference model
+
+from dataclasses import dataclass, field
+
+import ibpkt as ib
+
+MODULO = 4096
+
+# Error classes
+ERR_NONE = 0
+ERR_ICRC = 1
+ERR_VCRC = 2
+ERR_LENGTH = 3
+ERR_HEADER = 4
+ERR_CREDIT = 5
+ERR_LPCRC = 6
+ERR_FCTBS = 7
+ERR_DELINEATION = 8
+ERR_LOSS = 9
+ERR_CLASSES = 10
+
+# Summary kinds
+KIND_DATA = 0
+KIND_FLOW_CONTROL = 1
+KIND_LOSS = 2
+
+# Expected-summary flags
+FLAG_OPTIONAL = 0x1
+FLAG_WILD = 0x2
+
+
+class AmbiguousCase(Exception):
+    """Stimulus whose outcome depends on timing that the model cannot fix."""
+
+
+@dataclass
+class Filter:
+    value: int = 0
+    mask: int = 0
+
+    def hit(self, key):
+        return ((key ^ self.value) & self.mask) == 0
+
+
+@dataclass
+class Config:
+    qp_base: int = 0
+    filter_count: int = 4
+    filters: list = field(default_factory=list)
+
+    # An import that the bench partner starts at or before the cycle of a
+    # packet's last word is in force by the end of the hold window, and one
+    # started later than credit_window_max cycles after it never is.
+    credit_sure_lead: int = 0
+    credit_window_max: int = 600
+    alive_band: int = 24
+
+    # Choices that the contract leaves to the ledger
+    init_sets_blocks: bool = True
+    header_error_counts_blocks: bool = True
+    export_on_fctbs_error: bool = True
+    credit_error_counts_blocks: bool = True
+
+    def filter_list(self):
+        out = list(self.filters)
+        while len(out) < self.filter_count:
+            out.append(Filter(0, 0))
+        return out[:self.filter_count]
+
+
+@dataclass
+class Summary:
+    value: int
+    first_word: int
+    last_word: int
+    flags: int = 0
+    note: str = ""
+
+
+@dataclass
+class ImportEvent:
+    earliest: int
+    latest: int
+    vl: int
+    fccl: int
+
+
+@dataclass
+class AliveEvent:
+    cycle: int
+    alive: int
+
+
+def filter_key(dlid, slid, opcode, destqp):
+    return (dlid << 48) | (slid << 32) | (opcode << 24) | destqp
+
+
+def read_length(dmalen):
+    units = max((dmalen + 255) // 256, 1) - 1
+    return units & 0x7FFFFF
+
+
+def layout_g(tracked, k, opcode, psn, hits, kind, error, syndrome):
+    value = (tracked & 1) << 62
+    value |= (k & 0x3FF) << 52
+    value |= (opcode & 0xFF) << 44
+    value |= (psn & 0xFFFFFF) << 20
+    value |= (hits & 0x3F) << 14
+    value |= (kind & 0x3) << 12
+    value |= (error & 0xF) << 8
+    value |= syndrome & 0xFF
+    return value
+
+
+def layout_r(k, psn, hits, length):
+    value = 1 << 63
+    value |= (k & 0x3FF) << 53
+    value |= (psn & 0xFFFFFF) << 29
+    value |= (hits & 0x3F) << 23
+    value |= length & 0x7FFFFF
+    return value
+
+
+def decode(value):
+    """Readable form of a summary, for logs and the bench's messages."""
+    if value >> 63:
+        return ("R k=%d psn=0x%06x hits=0x%02x length=%d" % (
+            (value >> 53) & 0x3FF, (value >> 29) & 0xFFFFFF,
+            (value >> 23) & 0x3F, value & 0x7FFFFF))
+    return ("G tracked=%d k=%d opcode=0x%02x psn=0x%06x hits=0x%02x kind=%d "
+            "error=%d syndrome=0x%02x" % (
+                (value >> 62) & 1, (value >> 52) & 0x3FF, (value >> 44) & 0xFF,
+                (value >> 20) & 0xFFFFFF, (value >> 14) & 0x3F,
+                (value >> 12) & 3, (value >> 8) & 0xF, value & 0xFF))
+
+
+class PortModel:
+    """Expected behaviour of one rltc_port from its PCS words and imports."""
+
+    def __init__(self, config, imports=(), alive_events=()):
+        self.config = config
+        self.imports = sorted(imports, key=lambda event: event.earliest)
+        self.alive_events = sorted(alive_events, key=lambda event: event.cycle)
+        self.summaries = []
+        self.exports = []
+        self.errors = [0] * ERR_CLASSES
+        self.data_packets = 0
+        self.flow_control_packets = 0
+        self.hit_counts = [0] * config.filter_count
+        self.credit_checks = []
+        self.reset_prt_state(0)
+
+    # Prt-domain state
+    def reset_prt_state(self, cycle):
+        self.blocks_seen = [0] * 16
+        self.valid_from = cycle
+        self.in_packet = False
+        self.packet_lanes = []
+        self.packet_kind = None
+        self.packet_first_word = 0
+        self.packet_optional = False
+        self.packet_broken = False
+
+    def reset_counters(self):
+        self.errors = [0] * ERR_CLASSES
+        self.data_packets = 0
+        self.flow_control_packets = 0
+        self.hit_counts = [0] * self.config.filter_count
+
+    def mark_optional(self, first_cycle, last_cycle, flags=FLAG_OPTIONAL):
+        """Summaries of packets that end in this span may be absent."""
+        for summary in self.summaries:
+            if first_cycle <= summary.last_word <= last_cycle:
+                summary.flags |= flags
+
+    # Delineation
+    def word(self, word, cycle):
+        if not word.valid:
+            return
+        delineation_error = False
+        data_packets_touching = 0
+        if self.in_packet and self.packet_kind == "data":
+            data_packets_touching = 1
+        for lane in range(ib.LANES_PER_WORD):
+            sop = (word.sop >> lane) & 1
+            eop = (word.eop >> lane) & 1
+            link = (word.link >> lane) & 1
+            value = word.lane_bytes(lane)
+            if sop:
+                if self.in_packet:
+                    delineation_error = True
+                    self.in_packet = False
+                self.in_packet = True
+                self.packet_kind = "link" if link else "data"
+                self.packet_lanes = []
+                self.packet_first_word = cycle
+                self.packet_broken = False
+                if self.packet_kind == "data":
+                    data_packets_touching += 1
+            if not self.in_packet:
+                if eop or link:
+                    delineation_error = True
+                continue
+            if link != (1 if self.packet_kind == "link" else 0):
+                delineation_error = True
+                self.packet_broken = True
+            self.packet_lanes.append(value)
+            if eop:
+                self.in_packet = False
+                if self.packet_broken:
+                    continue
+                data = b"".join(self.packet_lanes)
+                if self.packet_kind == "link":
+                    if len(self.packet_lanes) != 2:
+                        delineation_error = True
+                        continue
+                    self.flow_control(data, self.packet_first_word, cycle)
+                else:
+                    self.data_packet(data, self.packet_first_word, cycle)
+        if data_packets_touching > 2:
+            delineation_error = True
+        if delineation_error:
+            self.errors[ERR_DELINEATION] += 1
+
+    # Data packets
+    def data_packet(self, data, first_word, cycle):
+        config = self.config
+        lanes = len(data) // 4
+        self.data_packets += 1
+        covered = data[:4 * (lanes - 2)]
+        icrc_bytes = data[4 * (lanes - 2):4 * (lanes - 1)]
+        vcrc_bytes = data[4 * (lanes - 1):4 * (lanes - 1) + 2]
+        icrc_ok = ib.crc32(ib.icrc_mask(covered) + icrc_bytes) == ib.ICRC_RESIDUE
+        vcrc_ok = ib.crc16(covered + icrc_bytes) == int.from_bytes(vcrc_bytes, "little")
+
+        vl = data[0] >> 4
+        lver = data[0] & 0xF
+        lnh = data[1] & 0x3
+        dlid = int.from_bytes(data[2:4], "big")
+        pktlen = ((data[4] & 0x7) << 8) | data[5]
+        slid = int.from_bytes(data[6:8], "big")
+        bth = 48 if lnh == ib.LNH_GLOBAL else 8
+        header = data[bth:bth + 12].ljust(12, b"\x00")
+        opcode = header[0]
+        tver = header[1] & 0xF
+        destqp = int.from_bytes(header[5:8], "big")
+        psn = int.from_bytes(header[9:12], "big")
+        extension = bth + 12
+        syndrome = 0
+        dmalen = 0
+        if ib.has_aeth(opcode):
+            syndrome = data[extension] if extension < len(data) else 0
+            extension += 4
+        if ib.has_reth(opcode):
+            dmalen = int.from_bytes(data[extension + 12:extension + 16], "big")
+            extension += 16
+        fits = extension + 4 <= 4 * pktlen
+        length_ok = lanes == pktlen + 1 and fits
+        header_ok = lver == 0 and lnh in (ib.LNH_LOCAL, ib.LNH_GLOBAL) and tver == 0
+
+        error = ERR_NONE
+        if not icrc_ok:
+            error = ERR_ICRC
+        elif not vcrc_ok:
+            error = ERR_VCRC
+        elif not length_ok:
+            error = ERR_LENGTH
+        elif not header_ok:
+            error = ERR_HEADER
+
+        # credits
+        good = icrc_ok and vcrc_ok and length_ok
+        if not header_ok and not config.header_error_counts_blocks:
+            good = False
+        if good and vl != ib.VL_MANAGEMENT:
+            after = (self.blocks_seen[vl] + ib.blocks(pktlen)) % MODULO
+            over = self.credit_over(vl, after, cycle)
+            if over and error == ERR_NONE:
+                error = ERR_CREDIT
+            if not over or config.credit_error_counts_blocks:
+                self.blocks_seen[vl] = after
+
+        # filters
+        key = filter_key(dlid, slid, opcode, destqp)
+        hits = 0
+        for index, entry in enumerate(config.filter_list()):
+            if entry.hit(key):
+                hits |= 1 << index
+                self.hit_counts[index] += 1
+
+        k = (destqp - config.qp_base) % (1 << 24)
+        tracked = k < 1024 and ib.is_rc(opcode) and error == ERR_NONE
+        if error != ERR_NONE:
+            self.errors[error] += 1
+        if tracked and opcode == ib.RC_READ_REQUEST:
+            value = layout_r(k, psn, hits, read_length(dmalen))
+        else:
+            if not ib.has_aeth(opcode):
+                syndrome = 0
+            value = layout_g(1 if tracked else 0, k, opcode, psn, hits,
+                             KIND_DATA, error, syndrome)
+        self.summaries.append(Summary(value, first_word, cycle))
+
+    def limit_state(self, vl, cycle):
+        """Imported limit of a VL for a packet that ends in this cycle."""
+        config = self.config
+        start = self.valid_from
+        for event in self.alive_events:
+            if abs(event.cycle - cycle) <= config.alive_band:
+                raise AmbiguousCase("packet at cycle %d next to an alive edge" % cycle)
+            if event.cycle <= cycle and not event.alive:
+                start = max(start, event.cycle)
+        sure = None
+        possible = []
+        for event in self.imports:
+            if event.vl != vl or event.earliest < start:
+                continue
+            if event.latest <= cycle + config.credit_sure_lead:
+                sure = event.fccl
+                possible = []
+            elif event.earliest <= cycle + config.credit_window_max:
+                possible.append(event.fccl)
+        return sure, possible
+
+    def credit_over(self, vl, after, cycle):
+        sure, possible = self.limit_state(vl, cycle)
+        for event in self.alive_events:
+            if not event.alive and cycle < event.cycle <= cycle + self.config.credit_window_max:
+                possible.append(None)
+        outcomes = set()
+        for limit in [sure] + possible:
+            if limit is None:
+                outcomes.add(False)
+                continue
+            distance = (after - limit) % MODULO
+            if distance in (0, 1, 2047, 2048, 2049, MODULO - 1):
+                raise AmbiguousCase("VL %d at %d against limit %d" % (vl, after, limit))
+            outcomes.add(1 <= distance < 2048)
+        if len(outcomes) > 1:
+            raise AmbiguousCase("credit outcome at cycle %d depends on import timing" % cycle)
+        over = outcomes.pop()
+        self.credit_checks.append((cycle, vl, after, sure, over))
+        return over
+
+    # Flow-control packets
+    def flow_control(self, data, first_word, cycle):
+        config = self.config
+        self.flow_control_packets += 1
+        head = int.from_bytes(data[0:4], "big")
+        op = head >> 28
+        fctbs = (head >> 16) & 0xFFF
+        vl = (head >> 12) & 0xF
+        fccl = head & 0xFFF
+        lpcrc = int.from_bytes(data[4:6], "little")
+        error = ERR_NONE
+        if ib.crc16(data[0:4]) != lpcrc or op not in (ib.FC_OP_NORMAL, ib.FC_OP_INIT):
+            error = ERR_LPCRC
+        elif op == ib.FC_OP_INIT and config.init_sets_blocks:
+            self.blocks_seen[vl] = fctbs
+        elif fctbs != self.blocks_seen[vl]:
+            error = ERR_FCTBS
+        if error == ERR_NONE or (error == ERR_FCTBS and config.export_on_fctbs_error):
+            if vl != ib.VL_MANAGEMENT:
+                self.exports.append((vl, fccl, cycle))
+        if error != ERR_NONE:
+            self.errors[error] += 1
+            value = layout_g(0, 0, (op << 4) | vl, (fccl << 12) | fctbs, 0,
+                             KIND_FLOW_CONTROL, error, 0)
+            self.summaries.append(Summary(value, first_word, cycle))
+
+    # Results
+    def final_exports(self):
+        final = {}
+        for vl, fccl, _ in self.exports:
+            final[vl] = fccl
+        return final
+
+    def run(self, words, start_cycle=0):
+        for index, word in enumerate(words):
+            self.word(word, start_cycle + index)

@@ -1,0 +1,1067 @@
+// Port partition testbench
+
+module rltc_port_tb;
+
+    // Case file sizes
+    localparam MAX_WORDS = 16384;
+    localparam MAX_SUMMARIES = 8192;
+    localparam MAX_EVENTS = 256;
+    localparam MAX_WRITES = 64;
+    localparam MAX_CHECKS = 64;
+    localparam MAX_EXPORTS = 1024;
+    localparam META_ENTRIES = 16;
+
+    // Meta entries
+    localparam META_WORDS = 0;
+    localparam META_SUMMARIES = 1;
+    localparam META_EVENTS = 2;
+    localparam META_WRITES = 3;
+    localparam META_CHECKS = 4;
+    localparam META_EXPORTS = 5;
+    localparam META_FLAGS = 6;
+    localparam META_RESET_KIND = 7;
+    localparam META_RESET_CYCLE = 8;
+    localparam META_RESET_LENGTH = 9;
+    localparam META_PAUSE_WORD = 10;
+    localparam META_READY_PERCENT = 11;
+    localparam META_STALL_CYCLE = 12;
+    localparam META_STALL_LENGTH = 13;
+    localparam META_SEED = 14;
+    localparam META_QP_BASE = 15;
+
+    localparam FLAG_LOSSY = 1;
+    localparam FLAG_FIGURE = 2;
+    localparam FLAG_BACKPRESSURE = 4;
+
+    localparam RESET_PRT = 1;
+    localparam RESET_CORE = 2;
+    localparam RESET_REG = 3;
+
+    localparam ENTRY_OPTIONAL = 1;
+    localparam ENTRY_WILD = 2;
+
+    localparam CHECK_RANGE = 0;
+    localparam CHECK_LOSS = 1;
+    localparam CHECK_ANSWERS = 2;
+
+    localparam EVENT_IMPORT = 0;
+    localparam EVENT_ALIVE_LOW = 1;
+    localparam EVENT_ALIVE_HIGH = 2;
+
+    // Partition registers
+    localparam [11:0] REG_ID = 12'h000;
+    localparam [11:0] REG_CONTROL = 12'h001;
+    localparam [11:0] REG_STATUS = 12'h002;
+    localparam [11:0] REG_QP_BASE = 12'h003;
+    localparam [11:0] REG_FILTER = 12'h010;
+    localparam [11:0] REG_ERRORS = 12'h050;
+    localparam [11:0] REG_LOSS = 12'h060;
+    localparam [31:0] DROPPED = 32'hDEAD_0000;
+    localparam ACK_BOUND = 33;
+
+    // Handshakes of the bench partner fail beyond this many of its cycles
+    localparam HANDSHAKE_LIMIT = 44;
+
+    // Clocks
+    real prt_half = 0.470588;
+    real core_half = 0.5;
+    real reg_half = 2.5;
+    real partner_half = 0.46955;
+    real period_ns = 0.941176;
+    reg prt_clk = 1'b0;
+    reg core_clk = 1'b0;
+    reg reg_clk = 1'b0;
+    reg partner_clk = 1'b0;
+    reg clocks_on = 1'b0;
+
+    // Partition ports
+    reg prt_rst_n = 1'b0;
+    reg core_rst_n = 1'b0;
+    reg reg_rst_n = 1'b0;
+    reg [255:0] pcs_data = 256'd0;
+    reg pcs_valid = 1'b0;
+    reg [7:0] pcs_sop = 8'd0;
+    reg [7:0] pcs_eop = 8'd0;
+    reg [7:0] pcs_link = 8'd0;
+    wire sum_valid;
+    wire [63:0] sum_data;
+    reg sum_ready = 1'b1;
+    reg reg_req = 1'b0;
+    reg reg_write = 1'b0;
+    reg [11:0] reg_addr = 12'd0;
+    reg [31:0] reg_wdata = 32'd0;
+    wire [31:0] reg_rdata;
+    wire reg_ack;
+    wire fc_out_alive;
+    wire fc_out_req;
+    wire [3:0] fc_out_vl;
+    wire [11:0] fc_out_fccl;
+    wire fc_in_ack;
+    reg fc_out_ack = 1'b0;
+    reg fc_in_alive = 1'b0;
+    reg fc_in_req = 1'b0;
+    reg [3:0] fc_in_vl = 4'd0;
+    reg [11:0] fc_in_fccl = 12'd0;
+    wire [7:0] scan_out;
+
+    rltc_port dut (
+        .prt_clk(prt_clk),
+        .prt_rst_n(prt_rst_n),
+        .pcs_data(pcs_data),
+        .pcs_valid(pcs_valid),
+        .pcs_sop(pcs_sop),
+        .pcs_eop(pcs_eop),
+        .pcs_link(pcs_link),
+        .core_clk(core_clk),
+        .core_rst_n(core_rst_n),
+        .sum_valid(sum_valid),
+        .sum_data(sum_data),
+        .sum_ready(sum_ready),
+        .reg_clk(reg_clk),
+        .reg_rst_n(reg_rst_n),
+        .reg_req(reg_req),
+        .reg_write(reg_write),
+        .reg_addr(reg_addr),
+        .reg_wdata(reg_wdata),
+        .reg_rdata(reg_rdata),
+        .reg_ack(reg_ack),
+        .fc_out_alive(fc_out_alive),
+        .fc_out_req(fc_out_req),
+        .fc_out_vl(fc_out_vl),
+        .fc_out_fccl(fc_out_fccl),
+        .fc_in_ack(fc_in_ack),
+        .fc_out_ack(fc_out_ack),
+        .fc_in_alive(fc_in_alive),
+        .fc_in_req(fc_in_req),
+        .fc_in_vl(fc_in_vl),
+        .fc_in_fccl(fc_in_fccl),
+        .scan_en(1'b0),
+        .scan_in(8'd0),
+        .scan_out(scan_out)
+    );
+
+    // Case data
+    string test_name = "workload";
+    string prefix = "";
+    reg [287:0] words [0:MAX_WORDS-1];
+    reg [127:0] expected [0:MAX_SUMMARIES-1];
+    reg [63:0] events [0:MAX_EVENTS-1];
+    reg [47:0] writes [0:MAX_WRITES-1];
+    reg [87:0] checks [0:MAX_CHECKS-1];
+    reg [31:0] exports [0:MAX_EXPORTS-1];
+    reg [31:0] meta [0:META_ENTRIES-1];
+    reg matched [0:MAX_SUMMARIES-1];
+    reg bad_word [0:MAX_WORDS-1];
+    integer word_count = 0;
+    integer summary_count = 0;
+    integer event_count = 0;
+    integer write_count = 0;
+    integer check_count = 0;
+    integer export_count = 0;
+    integer flags = 0;
+
+    // Run state
+    integer errors = 0;
+    integer reported = 0;
+    reg monitors_on = 1'b0;
+    reg traffic_go = 1'b0;
+    reg traffic_done = 1'b0;
+    reg traffic_hold = 1'b0;
+    reg pause_done = 1'b0;
+    integer word_index = 0;
+    integer core_cycle = 0;
+    integer traffic_core_cycle = 0;
+    integer last_summary_cycle = 0;
+
+    // Summary compare state
+    integer pointer = 0;
+    integer received = 0;
+    integer pending_loss = 0;
+    integer loss_total = 0;
+    integer loss_since_counters = 0;
+    reg resync_pending = 1'b0;
+    reg resync_search = 1'b0;
+
+    task automatic fail(input string message);
+        errors = errors + 1;
+        if (reported < 20) begin
+            $display("ERROR at %0t ns: %s", $time, message);
+        end
+        reported = reported + 1;
+    endtask
+
+    function automatic string describe(input [63:0] value);
+        if (value[63]) begin
+            return $sformatf("%016h (R k=%0d psn=%06h hits=%02h length=%0d)", value,
+                             value[62:53], value[52:29], value[28:23], value[22:0]);
+        end
+        return $sformatf("%016h (G tracked=%0d k=%0d opcode=%02h psn=%06h hits=%02h kind=%0d error=%0d syndrome=%02h)",
+                         value, value[62], value[61:52], value[51:44], value[43:20],
+                         value[19:14], value[13:12], value[11:8], value[7:0]);
+    endfunction
+
+    function automatic bit is_loss(input [63:0] value);
+        return !value[63] && value[13:12] == 2'd2;
+    endfunction
+
+    function automatic [63:0] entry_value(input integer index);
+        return expected[index][63:0];
+    endfunction
+
+    function automatic bit entry_optional(input integer index);
+        return (expected[index][112 +: 16] & ENTRY_OPTIONAL) != 0;
+    endfunction
+
+    function automatic bit entry_wild(input integer index);
+        return (expected[index][112 +: 16] & ENTRY_WILD) != 0;
+    endfunction
+
+    // Compare one received summary
+    task automatic take_summary(input [63:0] value);
+        integer index;
+        integer skipped;
+        integer count;
+        bit found;
+
+        received = received + 1;
+        count = value[43:20];
+
+        // loss summaries
+        if (is_loss(value)) begin
+            if (resync_pending || resync_search) begin
+                resync_pending = 1'b0;
+                resync_search = 1'b1;
+                pending_loss = pending_loss + count;
+                loss_total = loss_total + count;
+                loss_since_counters = loss_since_counters + count;
+                $display("  loss summary of %0d after a reset", count);
+            end else if (pointer < summary_count && is_loss(entry_value(pointer))) begin
+                if (value != entry_value(pointer)) begin
+                    fail($sformatf("summary %0d: got %s, expected %s", pointer, describe(value),
+                                   describe(entry_value(pointer))));
+                end
+                matched[pointer] = 1'b1;
+                pointer = pointer + 1;
+            end else if ((flags & FLAG_LOSSY) != 0) begin
+                if (count == 0) begin
+                    fail("loss summary with a count of zero");
+                end
+                pending_loss = pending_loss + count;
+                loss_total = loss_total + count;
+                loss_since_counters = loss_since_counters + count;
+            end else begin
+                fail($sformatf("unexpected loss summary %s before entry %0d", describe(value), pointer));
+            end
+            return;
+        end
+
+        // first summary after a reset and its loss summary
+        if (resync_search) begin
+            index = pointer;
+            found = 1'b0;
+            while (index < summary_count && !found) begin
+                if (entry_value(index) == value) begin
+                    found = 1'b1;
+                end else if (entry_optional(index)) begin
+                    index = index + 1;
+                end else begin
+                    break;
+                end
+            end
+            resync_search = 1'b0;
+            if (!found) begin
+                fail($sformatf("after the reset: got %s, expected %s or a later optional entry",
+                               describe(value), describe(entry_value(pointer))));
+                pointer = pointer + 1;
+            end else begin
+                skipped = index - pointer;
+                if (skipped < pending_loss) begin
+                    fail($sformatf("after the reset %0d summaries are missing but %0d were reported lost",
+                                   skipped, pending_loss));
+                end
+                $display("  resumed at entry %0d after %0d skipped, %0d reported lost", index, skipped,
+                         pending_loss);
+                matched[index] = 1'b1;
+                pointer = index + 1;
+            end
+            pending_loss = 0;
+            return;
+        end
+
+        // losses reported since the last summary
+        if (pending_loss > 0) begin
+            pointer = pointer + pending_loss;
+            pending_loss = 0;
+        end
+
+        // in order, with optional and wild entries
+        while (pointer < summary_count) begin
+            if (entry_value(pointer) == value) begin
+                matched[pointer] = 1'b1;
+                pointer = pointer + 1;
+                return;
+            end
+            if (entry_wild(pointer)) begin
+                if (pointer + 1 < summary_count && entry_value(pointer + 1) == value) begin
+                    pointer = pointer + 1;
+                    continue;
+                end
+                matched[pointer] = 1'b1;
+                pointer = pointer + 1;
+                return;
+            end
+            if (entry_optional(pointer)) begin
+                pointer = pointer + 1;
+                continue;
+            end
+            break;
+        end
+        if (pointer >= summary_count) begin
+            fail($sformatf("summary %s after the last expected one", describe(value)));
+        end else begin
+            fail($sformatf("summary %0d: got %s, expected %s", pointer, describe(value),
+                           describe(entry_value(pointer))));
+            pointer = pointer + 1;
+        end
+    endtask
+
+    // Register access, with the acknowledge bound
+    task automatic reg_access(input bit write, input [11:0] address, input [31:0] data,
+                              output [31:0] result);
+        integer cycles;
+
+        @(posedge reg_clk);
+        reg_req <= 1'b1;
+        reg_write <= write;
+        reg_addr <= address;
+        reg_wdata <= data;
+        cycles = 0;
+        do begin
+            @(posedge reg_clk);
+            cycles = cycles + 1;
+        end while (!reg_ack && cycles < 64);
+        result = reg_rdata;
+        reg_req <= 1'b0;
+        reg_write <= 1'b0;
+        if (!reg_ack) begin
+            fail($sformatf("register %03h: no acknowledge in 64 cycles", address));
+        end else if (cycles > ACK_BOUND) begin
+            fail($sformatf("register %03h: acknowledge after %0d cycles", address, cycles));
+        end
+        cycles = 0;
+        do begin
+            @(posedge reg_clk);
+            cycles = cycles + 1;
+        end while (reg_ack && cycles < 8);
+        if (reg_ack) begin
+            fail($sformatf("register %03h: acknowledge stays high", address));
+        end
+    endtask
+
+    task automatic reg_read(input [11:0] address, output [31:0] result);
+        reg_access(1'b0, address, 32'd0, result);
+    endtask
+
+    task automatic reg_write_word(input [11:0] address, input [31:0] data);
+        reg [31:0] ignored;
+        reg_access(1'b1, address, data, ignored);
+    endtask
+
+    task automatic expect_read(input [11:0] address, input [31:0] value, input string what);
+        reg [31:0] result;
+        reg_read(address, result);
+        if (result !== value) begin
+            fail($sformatf("%s: register %03h read %08h, expected %08h", what, address, result, value));
+        end
+    endtask
+
+    task automatic expect_bits(input [11:0] address, input [31:0] mask, input [31:0] value,
+                               input string what);
+        reg [31:0] result;
+        reg_read(address, result);
+        if ((result & mask) !== value) begin
+            fail($sformatf("%s: register %03h read %08h, expected %08h under mask %08h", what, address,
+                           result, value, mask));
+        end
+    endtask
+
+    // Program qp_base and the filters
+    task automatic program_config(input bit retry);
+        integer index;
+        integer attempt;
+        reg [31:0] result;
+        for (index = 0; index < write_count; index = index + 1) begin
+            attempt = 0;
+            do begin
+                reg_write_word(writes[index][43:32], writes[index][31:0]);
+                reg_read(writes[index][43:32], result);
+                attempt = attempt + 1;
+            end while (retry && result !== writes[index][31:0] && attempt < 8);
+            if (result !== writes[index][31:0]) begin
+                fail($sformatf("register %03h reads back %08h after writing %08h", writes[index][43:32],
+                               result, writes[index][31:0]));
+            end
+        end
+    endtask
+
+    // PCS words
+    always @(posedge prt_clk) begin
+        if (traffic_go && !traffic_done && !traffic_hold) begin
+            pcs_data <= words[word_index][255:0];
+            pcs_sop <= words[word_index][263:256];
+            pcs_eop <= words[word_index][271:264];
+            pcs_link <= words[word_index][279:272];
+            pcs_valid <= words[word_index][280];
+            if (word_index + 1 >= word_count) begin
+                traffic_done <= 1'b1;
+            end
+            if (word_index + 1 == meta[META_PAUSE_WORD] && !pause_done) begin
+                traffic_hold <= 1'b1;
+            end
+            word_index <= word_index + 1;
+        end else begin
+            pcs_valid <= 1'b0;
+            pcs_sop <= 8'd0;
+            pcs_eop <= 8'd0;
+            pcs_link <= 8'd0;
+        end
+    end
+
+    // Core cycles and sum_ready
+    integer stall_first = 0;
+    integer stall_last = 0;
+    always @(posedge core_clk) begin
+        core_cycle <= core_cycle + 1;
+        if (traffic_go) begin
+            traffic_core_cycle <= traffic_core_cycle + 1;
+        end
+        if ((flags & FLAG_BACKPRESSURE) != 0 && traffic_go) begin
+            if (traffic_core_cycle >= stall_first && traffic_core_cycle < stall_last) begin
+                sum_ready <= 1'b0;
+            end else begin
+                sum_ready <= ($urandom % 100) < meta[META_READY_PERCENT];
+            end
+        end else begin
+            sum_ready <= 1'b1;
+        end
+    end
+
+    // Summary monitor and the valid/ready rule
+    reg held_valid = 1'b0;
+    reg [63:0] held_data = 64'd0;
+    always @(posedge core_clk) begin
+        if (monitors_on && core_rst_n) begin
+            if (held_valid && !(sum_valid && sum_data == held_data)) begin
+                fail("sum_valid or sum_data changed while sum_ready was low");
+            end
+            if (sum_valid && sum_ready) begin
+                take_summary(sum_data);
+                last_summary_cycle = core_cycle;
+            end
+            held_valid <= sum_valid && !sum_ready;
+            held_data <= sum_data;
+        end else begin
+            held_valid <= 1'b0;
+        end
+    end
+
+    // Outputs of a domain in reset stay low
+    integer prt_reset_cycles = 0;
+    integer core_reset_cycles = 0;
+    integer reg_reset_cycles = 0;
+    always @(posedge prt_clk) begin
+        prt_reset_cycles <= prt_rst_n ? 0 : prt_reset_cycles + 1;
+        if (monitors_on && prt_reset_cycles > 4 && (fc_out_alive || fc_out_req || fc_in_ack)) begin
+            fail("fc_out_alive, fc_out_req or fc_in_ack high while the port domain is in reset");
+        end
+    end
+    always @(posedge core_clk) begin
+        core_reset_cycles <= core_rst_n ? 0 : core_reset_cycles + 1;
+        if (monitors_on && core_reset_cycles > 4 && sum_valid) begin
+            fail("sum_valid high while the core domain is in reset");
+        end
+    end
+    always @(posedge reg_clk) begin
+        reg_reset_cycles <= reg_rst_n ? 0 : reg_reset_cycles + 1;
+        if (monitors_on && reg_reset_cycles > 3 && reg_ack) begin
+            fail("reg_ack high while the register domain is in reset");
+        end
+    end
+
+    // Export handshake rules, seen on the port clock
+    reg previous_req = 1'b0;
+    reg previous_ack = 1'b0;
+    reg [15:0] previous_export = 16'd0;
+    always @(posedge prt_clk) begin
+        if (monitors_on && prt_rst_n && prt_reset_cycles == 0 && fc_out_alive) begin
+            if (previous_req && !previous_ack && fc_out_req && {fc_out_vl, fc_out_fccl} != previous_export) begin
+                fail("fc_out_vl or fc_out_fccl changed before the acknowledge");
+            end
+            if (previous_req && !previous_ack && !fc_out_req) begin
+                fail("fc_out_req fell before the acknowledge");
+            end
+        end
+        previous_req <= fc_out_req;
+        previous_ack <= fc_out_ack;
+        previous_export <= {fc_out_vl, fc_out_fccl};
+    end
+
+    // Bench partner: receives this port's exports
+    reg [1:0] out_req_sync = 2'd0;
+    reg [1:0] out_alive_sync = 2'd0;
+    reg [1:0] in_ack_sync = 2'd0;
+    reg [11:0] captured [0:15];
+    reg captured_valid [0:15];
+    integer capture_count = 0;
+    integer vl_index;
+    initial begin
+        for (vl_index = 0; vl_index < 16; vl_index = vl_index + 1) begin
+            captured[vl_index] = 12'd0;
+            captured_valid[vl_index] = 1'b0;
+        end
+    end
+
+    function automatic bit export_allowed(input [3:0] vl, input [11:0] fccl);
+        integer index;
+        for (index = 0; index < export_count; index = index + 1) begin
+            if (exports[index][23:16] == {4'd0, vl} && exports[index][11:0] == fccl) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    always @(posedge partner_clk) begin
+        out_req_sync <= {out_req_sync[0], fc_out_req};
+        out_alive_sync <= {out_alive_sync[0], fc_out_alive};
+        in_ack_sync <= {in_ack_sync[0], fc_in_ack};
+        if (!out_alive_sync[1]) begin
+            fc_out_ack <= 1'b0;
+            for (int vl = 0; vl < 16; vl = vl + 1) begin
+                captured_valid[vl] <= 1'b0;
+            end
+        end else if (out_req_sync[1] && !fc_out_ack) begin
+            fc_out_ack <= 1'b1;
+            captured[fc_out_vl] <= fc_out_fccl;
+            captured_valid[fc_out_vl] <= 1'b1;
+            capture_count <= capture_count + 1;
+            if (monitors_on && !export_allowed(fc_out_vl, fc_out_fccl)) begin
+                fail($sformatf("exported VL %0d FCCL %03h was never received on that VL", fc_out_vl,
+                               fc_out_fccl));
+            end
+        end else if (!out_req_sync[1] && fc_out_ack) begin
+            fc_out_ack <= 1'b0;
+        end
+    end
+
+    // Bench partner: sends credit limits to this port
+    integer event_index = 0;
+    integer handshake_cycles = 0;
+    integer import_state = 0;
+    integer imports_sent = 0;
+    always @(posedge partner_clk) begin
+        case (import_state)
+            0: begin
+                if (traffic_go && event_index < event_count - 1
+                        && events[event_index][63:32] <= word_index) begin
+                    case (events[event_index][31:24])
+                        EVENT_IMPORT: begin
+                            if (out_alive_sync[1] && fc_in_alive) begin
+                                fc_in_vl <= events[event_index][19:16];
+                                fc_in_fccl <= events[event_index][11:0];
+                                fc_in_req <= 1'b1;
+                                handshake_cycles <= 0;
+                                import_state <= 1;
+                            end else begin
+                                fail($sformatf("import %0d due while the port is not alive", event_index));
+                                event_index <= event_index + 1;
+                            end
+                        end
+                        EVENT_ALIVE_LOW: begin
+                            fc_in_alive <= 1'b0;
+                            event_index <= event_index + 1;
+                        end
+                        default: begin
+                            fc_in_alive <= 1'b1;
+                            event_index <= event_index + 1;
+                        end
+                    endcase
+                end
+            end
+            1: begin
+                handshake_cycles <= handshake_cycles + 1;
+                if (!out_alive_sync[1]) begin
+                    fc_in_req <= 1'b0;
+                    import_state <= 0;
+                    event_index <= event_index + 1;
+                end else if (in_ack_sync[1]) begin
+                    fc_in_req <= 1'b0;
+                    import_state <= 2;
+                end
+            end
+            default: begin
+                handshake_cycles <= handshake_cycles + 1;
+                if (!in_ack_sync[1] || !out_alive_sync[1]) begin
+                    import_state <= 0;
+                    event_index <= event_index + 1;
+                    imports_sent <= imports_sent + 1;
+                end
+            end
+        endcase
+        if (import_state != 0 && handshake_cycles > HANDSHAKE_LIMIT) begin
+            fail($sformatf("import %0d handshake not finished in %0d cycles", event_index, HANDSHAKE_LIMIT));
+            fc_in_req <= 1'b0;
+            import_state <= 0;
+            event_index <= event_index + 1;
+        end
+    end
+
+    // Load the case
+    task automatic load_case();
+        integer index;
+        prefix = {"tests/cases/port_", test_name, "_"};
+        for (index = 0; index < META_ENTRIES; index = index + 1) begin
+            meta[index] = 32'hFFFF_FFFF;
+        end
+        $readmemh({prefix, "meta.hex"}, meta);
+        word_count = meta[META_WORDS];
+        summary_count = meta[META_SUMMARIES];
+        event_count = meta[META_EVENTS];
+        write_count = meta[META_WRITES];
+        check_count = meta[META_CHECKS];
+        export_count = meta[META_EXPORTS];
+        flags = meta[META_FLAGS];
+        if (word_count <= 0 || word_count > MAX_WORDS || summary_count <= 0 || summary_count > MAX_SUMMARIES
+                || event_count <= 0 || event_count > MAX_EVENTS || write_count > MAX_WRITES
+                || check_count > MAX_CHECKS || export_count > MAX_EXPORTS || meta[META_QP_BASE] === 32'hFFFF_FFFF) begin
+            $display("ERROR: case %s is missing or out of range", test_name);
+            $display("BENCH FAIL");
+            $finish;
+        end
+        for (index = 0; index < MAX_WORDS; index = index + 1) begin
+            words[index] = 288'd0;
+            bad_word[index] = 1'b0;
+        end
+        for (index = 0; index < MAX_SUMMARIES; index = index + 1) begin
+            expected[index] = {128{1'b1}};
+            matched[index] = 1'b0;
+        end
+        for (index = 0; index < MAX_EVENTS; index = index + 1) begin
+            events[index] = {64{1'b1}};
+        end
+        for (index = 0; index < MAX_CHECKS; index = index + 1) begin
+            checks[index] = {88{1'b1}};
+        end
+        for (index = 0; index < MAX_EXPORTS; index = index + 1) begin
+            exports[index] = {32{1'b1}};
+        end
+        $readmemh({prefix, "words.hex"}, words, 0, word_count - 1);
+        $readmemh({prefix, "summaries.hex"}, expected, 0, summary_count - 1);
+        $readmemh({prefix, "events.hex"}, events, 0, event_count - 1);
+        if (write_count > 0) begin
+            $readmemh({prefix, "config.hex"}, writes, 0, write_count - 1);
+        end
+        if (check_count > 0) begin
+            $readmemh({prefix, "checks.hex"}, checks, 0, check_count - 1);
+        end
+        if (export_count > 0) begin
+            $readmemh({prefix, "exports.hex"}, exports, 0, export_count - 1);
+        end
+        if (expected[summary_count - 1] === {128{1'b1}} || events[event_count - 1][63:32] !== 32'hFFFF_FFFF
+                || (check_count > 0 && checks[check_count - 1] === {88{1'b1}})) begin
+            $display("ERROR: case %s files are incomplete", test_name);
+            $display("BENCH FAIL");
+            $finish;
+        end
+        stall_first = meta[META_STALL_CYCLE];
+        stall_last = meta[META_STALL_CYCLE] + meta[META_STALL_LENGTH];
+        $display("case %s: %0d words, %0d summaries, %0d events, %0d register writes, %0d checks",
+                 test_name, word_count, summary_count, event_count - 1, write_count, check_count);
+    endtask
+
+    // End-of-run register checks
+    task automatic check_registers();
+        integer index;
+        reg [31:0] result;
+        reg [7:0] kind;
+        reg [11:0] address;
+        reg [31:0] low;
+        reg [31:0] high;
+        reg_write_word(REG_CONTROL, 32'h1);
+        for (index = 0; index < check_count; index = index + 1) begin
+            kind = checks[index][87:80];
+            address = checks[index][75:64];
+            low = checks[index][63:32];
+            high = checks[index][31:0];
+            reg_read(address, result);
+            case (kind)
+                CHECK_RANGE: begin
+                    if (result < low || result > high) begin
+                        fail($sformatf("register %03h reads %0d, expected %0d to %0d", address, result, low, high));
+                    end
+                end
+                CHECK_LOSS: begin
+                    if (result != loss_since_counters) begin
+                        fail($sformatf("register %03h reads %0d, but %0d summaries were reported lost",
+                                       address, result, loss_since_counters));
+                    end
+                end
+                default: begin
+                    if (result == DROPPED) begin
+                        fail($sformatf("register %03h did not answer", address));
+                    end
+                end
+            endcase
+        end
+        $display("  %0d register checks done", check_count);
+    endtask
+
+    // Exports at the end
+    task automatic check_exports();
+        integer index;
+        integer vl;
+        reg final_seen [0:15];
+        for (vl = 0; vl < 16; vl = vl + 1) begin
+            final_seen[vl] = 1'b0;
+        end
+        for (index = 0; index < export_count; index = index + 1) begin
+            if (exports[index][24]) begin
+                vl = exports[index][19:16];
+                final_seen[vl] = 1'b1;
+                if (!captured_valid[vl] || captured[vl] != exports[index][11:0]) begin
+                    fail($sformatf("VL %0d: last exported FCCL %03h (valid %0d), expected %03h", vl,
+                                   captured[vl], captured_valid[vl], exports[index][11:0]));
+                end
+            end
+        end
+        for (vl = 0; vl < 16; vl = vl + 1) begin
+            if (!final_seen[vl] && captured_valid[vl]) begin
+                fail($sformatf("VL %0d: FCCL %03h exported, none expected", vl, captured[vl]));
+            end
+        end
+        $display("  %0d exports captured, last values checked", capture_count);
+    endtask
+
+    // Remaining expected summaries at the end
+    task automatic check_tail();
+        integer index;
+        integer missing;
+        if (resync_pending) begin
+            fail("no loss summary after the reset");
+        end
+        missing = 0;
+        for (index = pointer; index < summary_count; index = index + 1) begin
+            if (!entry_optional(index)) begin
+                missing = missing + 1;
+            end
+        end
+        if (missing != pending_loss) begin
+            fail($sformatf("%0d expected summaries never arrived, %0d reported lost at the end (entry %0d: %s)",
+                           missing, pending_loss, pointer, describe(entry_value(pointer))));
+        end
+        $display("  %0d summaries received, %0d expected entries, %0d reported lost", received, summary_count,
+                 loss_total);
+    endtask
+
+    // Throughput of the workload
+    task automatic report_figure();
+        integer index;
+        integer word;
+        integer good;
+        for (index = 0; index < summary_count; index = index + 1) begin
+            if (!matched[index] && !is_loss(entry_value(index))) begin
+                for (word = expected[index][111:88]; word <= expected[index][87:64]; word = word + 1) begin
+                    bad_word[word] = 1'b1;
+                end
+            end
+        end
+        good = 0;
+        for (word = 0; word < word_count; word = word + 1) begin
+            if (!bad_word[word] && words[word][280]) begin
+                good = good + 1;
+            end
+        end
+        $display("FIGURE words_per_cycle %0.4f", good * 1.0 / word_count);
+    endtask
+
+    // Wait until the summaries stop
+    task automatic drain();
+        integer quiet;
+        quiet = 0;
+        while (quiet < 1500) begin
+            @(posedge core_clk);
+            if (core_cycle - last_summary_cycle > 8 && pointer >= summary_count) begin
+                quiet = quiet + 100;
+            end else if (core_cycle - last_summary_cycle > 1500) begin
+                quiet = 1500;
+            end
+        end
+        repeat (400) @(posedge prt_clk);
+    endtask
+
+    // Reset of one domain in mid-traffic, then an access in the first cycle after it
+    task automatic reset_in_traffic();
+        integer kind;
+        reg [31:0] result;
+        kind = meta[META_RESET_KIND];
+        wait (word_index >= meta[META_RESET_CYCLE]);
+        if (kind == RESET_PRT) begin
+            $display("  prt_rst_n asserted at word %0d", word_index);
+            @(negedge prt_clk);
+            prt_rst_n = 1'b0;
+            resync_pending = 1'b1;
+            repeat (meta[META_RESET_LENGTH]) @(posedge prt_clk);
+            @(negedge reg_clk);
+            prt_rst_n = 1'b1;
+            reg_read(REG_QP_BASE, result);
+            if (result !== DROPPED && result !== meta[META_QP_BASE]) begin
+                fail($sformatf("qp_base read %08h in the first cycle after the port reset", result));
+            end
+            $display("  first access after prt_rst_n: %08h", result);
+            loss_since_counters = 0;
+        end else if (kind == RESET_CORE) begin
+            $display("  core_rst_n asserted at word %0d", word_index);
+            @(negedge core_clk);
+            core_rst_n = 1'b0;
+            resync_pending = 1'b1;
+            repeat (meta[META_RESET_LENGTH]) @(posedge core_clk);
+            @(negedge reg_clk);
+            core_rst_n = 1'b1;
+            reg_read(REG_LOSS, result);
+            $display("  first access after core_rst_n: %08h", result);
+        end else if (kind == RESET_REG) begin
+            $display("  reg_rst_n asserted at word %0d", word_index);
+            @(negedge reg_clk);
+            reg_rst_n = 1'b0;
+            repeat (meta[META_RESET_LENGTH]) @(posedge reg_clk);
+            @(negedge reg_clk);
+            reg_rst_n = 1'b1;
+            reg_read(REG_QP_BASE, result);
+            if (result !== meta[META_QP_BASE]) begin
+                fail($sformatf("qp_base read %08h in the first cycle after the register reset", result));
+            end
+            $display("  first access after reg_rst_n: %08h", result);
+            expect_bits(REG_STATUS, 32'h0000_0100, 32'h0, "status after the register reset");
+        end
+    endtask
+
+    // An access whose domain goes into reset while it waits
+    task automatic access_meets_reset(input bit port_domain, input [11:0] address, input integer delay_ps);
+        reg [31:0] result;
+        reg [31:0] status;
+        reg_write_word(REG_STATUS, 32'h0000_0100);
+        fork
+            reg_read(address, result);
+            begin
+                @(posedge reg_clk);
+                #(delay_ps * 1ps);
+                if (port_domain) begin
+                    prt_rst_n = 1'b0;
+                end else begin
+                    core_rst_n = 1'b0;
+                end
+            end
+        join
+        reg_read(REG_STATUS, status);
+        if (result === DROPPED && !status[8]) begin
+            fail($sformatf("register %03h returned the dropped value without the status bit", address));
+        end
+        if (result !== DROPPED && status[8]) begin
+            fail($sformatf("register %03h answered %08h but the dropped bit is set", address, result));
+        end
+        $display("  access to %03h with reset %0d ps after the request: %08h", address, delay_ps, result);
+        repeat (4) @(posedge reg_clk);
+        @(posedge reg_clk);
+        if (port_domain) begin
+            prt_rst_n <= 1'b1;
+        end else begin
+            core_rst_n <= 1'b1;
+        end
+        repeat (12) @(posedge reg_clk);
+    endtask
+
+    // Accesses to domains held in reset
+    task automatic domain_resets();
+        reg [31:0] identity;
+        reg [31:0] result;
+        integer delay;
+        wait (traffic_hold);
+        repeat (800) @(posedge core_clk);
+        $display("  traffic paused at word %0d", word_index);
+        reg_read(REG_ID, identity);
+
+        // port domain held in reset
+        @(negedge prt_clk);
+        prt_rst_n = 1'b0;
+        resync_pending = 1'b1;
+        repeat (8) @(posedge reg_clk);
+        expect_read(REG_QP_BASE, DROPPED, "port domain in reset");
+        expect_bits(REG_STATUS, 32'h0000_0101, 32'h0000_0101, "status with the port domain in reset");
+        expect_read(REG_ID, identity, "identity with the port domain in reset");
+        reg_write_word(REG_STATUS, 32'h0000_0100);
+        expect_bits(REG_STATUS, 32'h0000_0101, 32'h0000_0001, "status after clearing the dropped bit");
+        reg_write_word(REG_QP_BASE, 32'h0000_0077);
+        expect_bits(REG_STATUS, 32'h0000_0100, 32'h0000_0100, "status after a dropped write");
+        @(negedge reg_clk);
+        prt_rst_n = 1'b1;
+        reg_read(REG_QP_BASE, result);
+        if (result !== DROPPED && result !== 32'd0) begin
+            fail($sformatf("qp_base read %08h in the first cycle after the port reset", result));
+        end
+        $display("  first access after prt_rst_n: %08h", result);
+        repeat (12) @(posedge reg_clk);
+        expect_bits(REG_STATUS, 32'h0000_0001, 32'h0, "status after the port reset");
+
+        // port domain reset while an access waits
+        for (delay = 0; delay < 12000; delay = delay + 2000) begin
+            access_meets_reset(1'b1, REG_FILTER, delay);
+        end
+
+        // core domain held in reset
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        repeat (8) @(posedge reg_clk);
+        expect_read(REG_LOSS, DROPPED, "core domain in reset");
+        expect_bits(REG_STATUS, 32'h0000_0102, 32'h0000_0102, "status with the core domain in reset");
+        expect_read(REG_ID, identity, "identity with the core domain in reset");
+        @(negedge reg_clk);
+        core_rst_n = 1'b1;
+        reg_read(REG_LOSS, result);
+        $display("  first access after core_rst_n: %08h", result);
+        repeat (12) @(posedge reg_clk);
+        expect_bits(REG_STATUS, 32'h0000_0002, 32'h0, "status after the core reset");
+
+        // core domain reset while an access waits
+        for (delay = 0; delay < 12000; delay = delay + 2000) begin
+            access_meets_reset(1'b0, REG_LOSS, delay);
+        end
+
+        // restore the configuration that the port reset cleared
+        repeat (20) @(posedge reg_clk);
+        program_config(1'b1);
+        reg_write_word(REG_STATUS, 32'h0000_0100);
+        loss_since_counters = 0;
+        $display("  traffic resumes");
+        pause_done = 1'b1;
+        traffic_hold = 1'b0;
+    endtask
+
+    // Counter clear
+    task automatic check_clear();
+        integer index;
+        reg [31:0] result;
+        reg_write_word(REG_CONTROL, 32'h2);
+        reg_write_word(REG_CONTROL, 32'h1);
+        for (index = 1; index < 10; index = index + 1) begin
+            reg_read(REG_ERRORS + index[11:0], result);
+            if (result != 0) begin
+                fail($sformatf("error counter %0d reads %0d after a clear", index, result));
+            end
+        end
+        $display("  counters clear");
+    endtask
+
+    // Watchdog
+    initial begin
+        #(400us);
+        $display("ERROR: watchdog at %0t ns", $time);
+        $display("BENCH FAIL");
+        $finish;
+    end
+
+    // Clock generators
+    initial begin
+        wait (clocks_on);
+        forever #(prt_half * 1ns) prt_clk = ~prt_clk;
+    end
+    initial begin
+        wait (clocks_on);
+        forever #(core_half * 1ns) core_clk = ~core_clk;
+    end
+    initial begin
+        wait (clocks_on);
+        forever #(reg_half * 1ns) reg_clk = ~reg_clk;
+    end
+    initial begin
+        wait (clocks_on);
+        #(0.213ns);
+        forever #(partner_half * 1ns) partner_clk = ~partner_clk;
+    end
+
+    // Run
+    initial begin
+        reg [31:0] result;
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "workload";
+        end
+        if ($value$plusargs("period_ns=%f", period_ns)) begin
+            prt_half = period_ns / 2.0;
+        end
+        $display("run %s, prt_clk %0.6f ns, core_clk %0.3f ns, reg_clk %0.3f ns", test_name, prt_half * 2.0,
+                 core_half * 2.0, reg_half * 2.0);
+        load_case();
+        result = $urandom(meta[META_SEED]);
+        clocks_on = 1'b1;
+
+        // reset all three domains
+        repeat (12) @(posedge reg_clk);
+        monitors_on = 1'b1;
+        prt_rst_n = 1'b1;
+        core_rst_n = 1'b1;
+        @(posedge reg_clk);
+        reg_rst_n <= 1'b1;
+        fc_in_alive <= 1'b1;
+        repeat (12) @(posedge reg_clk);
+        $display("reset done");
+
+        // configuration
+        program_config(1'b0);
+        reg_write_word(REG_STATUS, 32'h0000_0100);
+        expect_bits(REG_STATUS, 32'h0000_0103, 32'h0, "status before traffic");
+        $display("configuration written");
+
+        // traffic and the run's own sequence
+        @(posedge prt_clk);
+        traffic_go <= 1'b1;
+        $display("traffic starts");
+        fork
+            begin
+                if (meta[META_RESET_KIND] != 0) begin
+                    reset_in_traffic();
+                end
+            end
+            begin
+                if (meta[META_PAUSE_WORD] != 0) begin
+                    domain_resets();
+                end
+            end
+            begin
+                wait (traffic_done);
+            end
+        join
+        $display("traffic done at word %0d", word_index);
+        drain();
+
+        // results
+        check_tail();
+        check_registers();
+        check_exports();
+        if (test_name == "errors") begin
+            check_clear();
+        end
+        if ((flags & FLAG_FIGURE) != 0) begin
+            report_figure();
+        end
+        if (reported > 20) begin
+            $display("%0d more errors not shown", reported - 20);
+        end
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("%0d errors", errors);
+            $display("BENCH FAIL");
+        end
+        $finish;
+    end
+
+endmodule

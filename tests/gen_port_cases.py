@@ -1,0 +1,884 @@
+#!/usr/bin/env python3
+# Port partition test cases
+
+import argparse
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "model", "ref"))
+
+import ibpkt as ib  # noqa: E402
+import port_model as pm  # noqa: E402
+
+COMMAND = "python3 tests/gen_port_cases.py"
+CASES = os.path.join(HERE, "cases")
+
+# Partition registers
+REG_ID = 0x000
+REG_CONTROL = 0x001
+REG_STATUS = 0x002
+REG_QP_BASE = 0x003
+REG_FILTER = 0x010
+REG_FILTER_CONTROL = 0x030
+REG_HITS = 0x040
+REG_ERRORS = 0x050
+REG_LOSS = 0x060
+CONTROL_SNAPSHOT = 0x1
+CONTROL_CLEAR = 0x2
+
+# End-of-run register checks
+CHECK_RANGE = 0
+CHECK_LOSS = 1
+CHECK_ANSWERS = 2
+
+# Event kinds for the bench partner
+EVENT_IMPORT = 0
+EVENT_ALIVE_LOW = 1
+EVENT_ALIVE_HIGH = 2
+
+# Bench flags
+FLAG_LOSSY = 0x1
+FLAG_FIGURE = 0x2
+FLAG_BACKPRESSURE = 0x4
+
+# Bench reset kinds
+RESET_NONE = 0
+RESET_PRT = 1
+RESET_CORE = 2
+RESET_REG = 3
+
+# Link rate: 25 bytes a ns is 2.94 bytes a lane at 0.941 ns a word
+BYTES_PER_LANE = 25.0 * 0.941176 / ib.LANES_PER_WORD
+
+# Bench partner: a handshake that takes longer fails the run
+HANDSHAKE_CYCLES = 48
+
+SUMMARY_BUFFER_DEPTH = 64
+
+
+class Traffic:
+    """PCS stream of one run, with the transmitter's own credit view."""
+
+    def __init__(self, seed, qp_base=0, idle_fill=0, paced=True):
+        self.rng = random.Random(seed)
+        self.packer = ib.Packer(self.rng, idle_fill)
+        self.qp_base = qp_base
+        self.paced = paced
+        self.wire_bytes = 0
+        self.blocks = [0] * 16
+        self.next_psn = {}
+        self.events = []
+        self.partner_limit = [None] * 16
+        self.fccl = [0] * 16
+
+    def cycle(self):
+        """Word index of the next lane, invalid words counted."""
+        position = self.packer.position()
+        word = position // ib.LANES_PER_WORD
+        extra = 0
+        for after, count in self.packer.invalid_after.items():
+            if after < word:
+                extra += count
+        return word + extra
+
+    def pace(self):
+        if not self.paced:
+            return
+        while self.wire_bytes > BYTES_PER_LANE * self.packer.position():
+            self.packer.idle()
+
+    def psn(self, destqp, step=1):
+        value = self.next_psn.get(destqp, self.rng.getrandbits(24))
+        self.next_psn[destqp] = (value + step) % (1 << 24)
+        return value
+
+    def data(self, packet, counted=True):
+        self.pace()
+        first = self.packer.put(packet)
+        self.wire_bytes += packet.pktlen() * 4 + 2
+        if counted and packet.vl != ib.VL_MANAGEMENT:
+            pktlen = packet.pktlen()
+            self.blocks[packet.vl] = (self.blocks[packet.vl] + ib.blocks(pktlen)) % 4096
+        return first
+
+    def flow_control(self, vl, fccl=None, fctbs=None, op=ib.FC_OP_NORMAL, **faults):
+        if fccl is None:
+            fccl = (self.fccl[vl] + self.rng.randint(1, 64)) % 4096
+        self.fccl[vl] = fccl
+        if fctbs is None:
+            fctbs = self.blocks[vl]
+        packet = ib.FlowControlPacket(op=op, fctbs=fctbs, vl=vl, fccl=fccl, **faults)
+        self.pace()
+        self.packer.put(packet)
+        self.wire_bytes += 6
+        return packet
+
+    def grant(self, vl, fccl, cycle=None):
+        """The partner sends a new credit limit for this port's data."""
+        if cycle is None:
+            cycle = self.cycle()
+        self.partner_limit[vl] = fccl
+        self.events.append((cycle, EVENT_IMPORT, vl, fccl))
+
+    def alive(self, level, cycle=None):
+        if cycle is None:
+            cycle = self.cycle()
+        self.events.append((cycle, EVENT_ALIVE_HIGH if level else EVENT_ALIVE_LOW, 0, 0))
+
+    def keep_credit(self, vl, margin=700, lead=1500):
+        limit = self.partner_limit[vl]
+        if limit is None or (limit - self.blocks[vl]) % 4096 < margin:
+            self.grant(vl, (self.blocks[vl] + lead) % 4096)
+
+    def words(self):
+        self.packer.align()
+        return self.packer.words()
+
+
+def import_events(events):
+    """Earliest and latest start of each import at the bench partner."""
+    out = []
+    alive = []
+    latest = -HANDSHAKE_CYCLES
+    for cycle, kind, vl, fccl in sorted(events, key=lambda event: event[0]):
+        if kind == EVENT_IMPORT:
+            start = max(cycle, latest + HANDSHAKE_CYCLES)
+            out.append(pm.ImportEvent(cycle, start, vl, fccl))
+            latest = start
+        else:
+            alive.append(pm.AliveEvent(cycle, 1 if kind == EVENT_ALIVE_HIGH else 0))
+    return out, alive
+
+
+def random_packet(traffic, vls=range(8), tracked_share=0.9, small=False):
+    rng = traffic.rng
+    choice = rng.random()
+    if rng.random() < tracked_share:
+        destqp = (traffic.qp_base + rng.randrange(0, 1024)) % (1 << 24)
+    else:
+        destqp = (traffic.qp_base + rng.randrange(1024, 1 << 24)) % (1 << 24)
+    packet = ib.DataPacket(destqp=destqp, vl=rng.choice(list(vls)), sl=rng.randrange(16),
+                           dlid=rng.choice((0x0010, 0x0011, 0x0100, 0xC001)),
+                           slid=rng.choice((0x0020, 0x0021, 0x0200)),
+                           pkey=rng.choice((0xFFFF, 0x8001)), ackreq=rng.randrange(2))
+    if rng.random() < 0.15:
+        packet.lnh = ib.LNH_GLOBAL
+        packet.tclass = rng.getrandbits(8)
+        packet.flow_label = rng.getrandbits(20)
+        packet.hoplmt = rng.getrandbits(8)
+        packet.sgid = rng.getrandbits(128)
+        packet.dgid = rng.getrandbits(128)
+    size = rng.choice((0, 0, 4, 8, 16, 64, 256)) if small else rng.choice(
+        (0, 0, 1, 2, 3, 8, 16, 64, 128, 256, 256, 1024))
+    if choice < 0.25:
+        packet.opcode = ib.RC_SEND_ONLY
+        packet.payload = bytes(rng.getrandbits(8) for _ in range(size))
+    elif choice < 0.35:
+        packet.opcode = rng.choice((ib.RC_SEND_FIRST, ib.RC_SEND_MIDDLE, ib.RC_SEND_LAST,
+                                    ib.RC_SEND_LAST_IMMEDIATE))
+        packet.payload = bytes(rng.getrandbits(8) for _ in range(256 if not small else 16))
+    elif choice < 0.45:
+        packet.opcode = rng.choice((ib.RC_WRITE_ONLY, ib.RC_WRITE_FIRST, ib.RC_WRITE_MIDDLE))
+        packet.virtual_address = rng.getrandbits(64)
+        packet.rkey = rng.getrandbits(32)
+        packet.dmalen = rng.randrange(1 << 16)
+        packet.payload = bytes(rng.getrandbits(8) for _ in range(size))
+    elif choice < 0.55:
+        packet.opcode = ib.RC_READ_REQUEST
+        packet.virtual_address = rng.getrandbits(64)
+        packet.rkey = rng.getrandbits(32)
+        packet.dmalen = rng.choice((0, 1, 255, 256, 257, 4096, rng.randrange(1 << 20),
+                                    rng.randrange(1 << 31)))
+    elif choice < 0.65:
+        packet.opcode = rng.choice((ib.RC_READ_RESPONSE_FIRST, ib.RC_READ_RESPONSE_MIDDLE,
+                                    ib.RC_READ_RESPONSE_LAST, ib.RC_READ_RESPONSE_ONLY))
+        packet.syndrome = rng.choice((ib.SYNDROME_ACK, 0x00, 0x05))
+        packet.msn = rng.getrandbits(24)
+        packet.payload = bytes(rng.getrandbits(8) for _ in range(size))
+    elif choice < 0.88:
+        packet.opcode = ib.RC_ACKNOWLEDGE
+        packet.syndrome = rng.choice((ib.SYNDROME_ACK, ib.SYNDROME_ACK, ib.SYNDROME_NAK_SEQUENCE,
+                                      ib.SYNDROME_RNR_NAK | 0x0E))
+        packet.msn = rng.getrandbits(24)
+    elif choice < 0.94:
+        packet.opcode = ib.UD_SEND_ONLY
+        packet.extra_header = rng.getrandbits(64).to_bytes(8, "big")
+        packet.payload = bytes(rng.getrandbits(8) for _ in range(size))
+    else:
+        packet.opcode = ib.UC_SEND_ONLY
+        packet.payload = bytes(rng.getrandbits(8) for _ in range(size))
+    packet.psn = traffic.psn(destqp)
+    return packet
+
+
+def min_packet(traffic, destqp, vl=0):
+    return ib.DataPacket(opcode=ib.RC_SEND_ONLY, destqp=destqp, vl=vl, psn=traffic.psn(destqp))
+
+
+def filter_writes(filters):
+    writes = []
+    for index, entry in enumerate(filters):
+        base = REG_FILTER + 4 * index
+        writes.append((base + 0, entry.value & 0xFFFFFFFF))
+        writes.append((base + 1, entry.value >> 32))
+        writes.append((base + 2, entry.mask & 0xFFFFFFFF))
+        writes.append((base + 3, entry.mask >> 32))
+        writes.append((REG_FILTER_CONTROL + index, 1))
+    return writes
+
+
+def standard_filters():
+    opcode_mask = 0xFF << 24
+    return [
+        pm.Filter(ib.RC_ACKNOWLEDGE << 24, opcode_mask),
+        pm.Filter(0x0010 << 48, 0xFFFF << 48),
+        pm.Filter(ib.RC_READ_REQUEST << 24 | (0x0020 << 32), opcode_mask | (0xFFFF << 32)),
+        pm.Filter(0x000000, 0x000000F0),
+    ]
+
+
+class Case:
+    def __init__(self, name, traffic, config, flags=0):
+        self.name = name
+        self.traffic = traffic
+        self.config = config
+        self.flags = flags
+        self.writes = [(REG_QP_BASE, config.qp_base)] + filter_writes(config.filter_list())
+        self.checks = []
+        self.meta = {}
+        self.prt_reset = None
+        self.optional = []
+        self.wild = []
+        self.counter_reset_cycle = None
+        self.delineation_spread = 0
+
+    def build(self):
+        self.words = self.traffic.words()
+        imports, alive = import_events(self.traffic.events)
+        model = pm.PortModel(self.config, imports, alive)
+        for index, word in enumerate(self.words):
+            if self.prt_reset and index == self.prt_reset[0]:
+                model.reset_prt_state(self.prt_reset[1])
+                model.exports = []
+            if self.prt_reset and self.prt_reset[0] <= index < self.prt_reset[1]:
+                continue
+            model.word(word, index)
+        for first, last in self.optional:
+            model.mark_optional(first, last)
+        for first, last in self.wild:
+            model.mark_optional(first, last, pm.FLAG_OPTIONAL | pm.FLAG_WILD)
+        self.model = model
+        loss = pm.Summary(pm.layout_g(0, 0, 0, 0, 0, pm.KIND_LOSS, 0, 0), 0, 0)
+        self.summaries = [loss] + model.summaries
+        self.add_counter_checks()
+
+    def add_counter_checks(self):
+        low = [0] * pm.ERR_CLASSES
+        high = [0] * pm.ERR_CLASSES
+        hits_low = [0] * self.config.filter_count
+        hits_high = [0] * self.config.filter_count
+        start = self.counter_reset_cycle if self.counter_reset_cycle is not None else -1
+        for summary in self.model.summaries:
+            if summary.last_word < start:
+                continue
+            value = summary.value
+            if value >> 63:
+                error = 0
+                hits = (value >> 23) & 0x3F
+            else:
+                error = (value >> 8) & 0xF
+                hits = (value >> 14) & 0x3F if ((value >> 12) & 3) == pm.KIND_DATA else 0
+            high[error] += 1
+            if not summary.flags & pm.FLAG_OPTIONAL:
+                low[error] += 1
+            for index in range(self.config.filter_count):
+                if hits >> index & 1:
+                    hits_high[index] += 1
+                    if not summary.flags & pm.FLAG_OPTIONAL:
+                        hits_low[index] += 1
+        low[pm.ERR_DELINEATION] = self.model.errors[pm.ERR_DELINEATION]
+        high[pm.ERR_DELINEATION] = low[pm.ERR_DELINEATION] + self.delineation_spread
+        for error in range(1, pm.ERR_LOSS):
+            self.checks.append((CHECK_RANGE, REG_ERRORS + error, low[error], high[error]))
+        self.checks.append((CHECK_LOSS, REG_ERRORS + pm.ERR_LOSS, 0, 0))
+        for index in range(self.config.filter_count):
+            self.checks.append((CHECK_RANGE, REG_HITS + index, hits_low[index], hits_high[index]))
+        self.checks.append((CHECK_RANGE, REG_QP_BASE, self.config.qp_base, self.config.qp_base))
+        self.checks.append((CHECK_ANSWERS, REG_ID, 0, 0))
+
+    def write(self, directory):
+        header = "// generated by %s (run %s), do not edit\n" % (COMMAND, self.name)
+        prefix = os.path.join(directory, "port_%s_" % self.name)
+
+        with open(prefix + "words.hex", "w") as out:
+            out.write(header)
+            for word in self.words:
+                value = (word.valid << 280) | (word.link << 272) | (word.eop << 264)
+                value |= (word.sop << 256) | word.data
+                out.write("%072x\n" % value)
+
+        with open(prefix + "summaries.hex", "w") as out:
+            out.write(header)
+            for summary in self.summaries:
+                value = (summary.flags << 112) | (summary.first_word << 88)
+                value |= (summary.last_word << 64) | summary.value
+                out.write("%032x\n" % value)
+
+        events = sorted(self.traffic.events, key=lambda event: event[0])
+        with open(prefix + "events.hex", "w") as out:
+            out.write(header)
+            for cycle, kind, vl, fccl in events:
+                out.write("%08x%02x%02x%04x\n" % (cycle, kind, vl, fccl))
+            out.write("%08x%02x%02x%04x\n" % (0xFFFFFFFF, 0xFF, 0, 0))
+
+        with open(prefix + "config.hex", "w") as out:
+            out.write(header)
+            for address, data in self.writes:
+                out.write("%04x%08x\n" % (address, data & 0xFFFFFFFF))
+
+        with open(prefix + "checks.hex", "w") as out:
+            out.write(header)
+            for kind, address, low, high in self.checks:
+                out.write("%02x%04x%08x%08x\n" % (kind, address, low & 0xFFFFFFFF,
+                                                   high & 0xFFFFFFFF))
+
+        possible = {}
+        for vl, fccl, _ in self.model.exports:
+            possible.setdefault(vl, []).append(fccl)
+        final = self.model.final_exports()
+        with open(prefix + "exports.hex", "w") as out:
+            out.write(header)
+            count = 0
+            for vl in sorted(possible):
+                for fccl in possible[vl]:
+                    out.write("%02x%02x%04x\n" % (0, vl, fccl))
+                    count += 1
+                out.write("%02x%02x%04x\n" % (1, vl, final[vl]))
+                count += 1
+        exports = count
+
+        meta = [
+            len(self.words),
+            len(self.summaries),
+            len(events) + 1,
+            len(self.writes),
+            len(self.checks),
+            exports,
+            self.flags,
+            self.meta.get("reset_kind", RESET_NONE),
+            self.meta.get("reset_cycle", 0),
+            self.meta.get("reset_length", 0),
+            self.meta.get("pause_word", 0),
+            self.meta.get("ready_percent", 100),
+            self.meta.get("stall_cycle", 0),
+            self.meta.get("stall_length", 0),
+            self.meta.get("seed", 1),
+            self.config.qp_base,
+        ]
+        with open(prefix + "meta.hex", "w") as out:
+            out.write(header)
+            for value in meta:
+                out.write("%08x\n" % value)
+
+        print("%-12s %6d words %5d summaries %4d events %3d exports" % (
+            self.name, len(self.words), len(self.summaries), len(events), exports))
+
+
+def config_with(qp_base, filters=None):
+    config = pm.Config(qp_base=qp_base)
+    config.filters = filters if filters is not None else standard_filters()
+    return config
+
+
+# Runs
+
+def case_workload():
+    traffic = Traffic(101, qp_base=0x000400)
+    for vl in range(8):
+        traffic.grant(vl, 300)
+    while traffic.cycle() < 10240:
+        for vl in range(8):
+            traffic.keep_credit(vl, margin=150, lead=500)
+        if traffic.rng.random() < 0.06:
+            vl = traffic.rng.randrange(8)
+            traffic.flow_control(vl)
+        else:
+            traffic.data(random_packet(traffic, small=True))
+    traffic.packer.align()
+    while traffic.cycle() < 10240:
+        traffic.packer.idle(8)
+    case = Case("workload", traffic, config_with(0x000400), FLAG_FIGURE)
+    return case
+
+
+def case_minpkt():
+    traffic = Traffic(102, qp_base=0, paced=False)
+    for index in range(3000):
+        traffic.data(min_packet(traffic, index % 1024, vl=index % 4))
+        traffic.packer.idle(1)
+    return Case("minpkt", traffic, config_with(0), FLAG_LOSSY)
+
+
+def case_r7():
+    traffic = Traffic(107, qp_base=0, paced=False)
+    rng = traffic.rng
+
+    # four flow-control packets in one word
+    for vl in range(4):
+        traffic.data(min_packet(traffic, 10 + vl, vl=vl))
+    traffic.packer.align()
+    traffic.packer.idle(8)
+    for vl in range(4):
+        traffic.flow_control(vl, fccl=0x100 + vl)
+    traffic.packer.idle(8)
+
+    # one of four with a wrong FCTBS, then a good one on that VL
+    for vl in range(4):
+        traffic.flow_control(vl, fccl=0x200 + vl,
+                             fctbs=(traffic.blocks[vl] + 3) % 4096 if vl == 2 else None)
+    traffic.packer.idle(8)
+    traffic.flow_control(2, fccl=0x2F2)
+    traffic.packer.align()
+
+    # tight limits, then four imports back to back and data that needs all four
+    for vl in range(4):
+        traffic.grant(vl, (traffic.blocks[vl] + 6) % 4096)
+    traffic.packer.idle(8 * 5 * HANDSHAKE_CYCLES)
+    for vl in range(4):
+        traffic.grant(vl, (traffic.blocks[vl] + 40) % 4096)
+    traffic.packer.idle(8 * 5 * HANDSHAKE_CYCLES)
+    for round_index in range(3):
+        for vl in range(4):
+            packet = min_packet(traffic, 20 + vl, vl=vl)
+            packet.payload = bytes(200)
+            traffic.data(packet)
+    for vl in range(4):
+        traffic.grant(vl, (traffic.blocks[vl] + 1500) % 4096)
+    traffic.packer.idle(8 * 5 * HANDSHAKE_CYCLES)
+
+    # data packet followed by flow-control packets in the same word
+    traffic.packer.align()
+    traffic.packer.idle(1)
+    traffic.data(min_packet(traffic, 30, vl=1))
+    traffic.flow_control(1)
+    traffic.packer.align()
+    traffic.packer.idle(6)
+    traffic.flow_control(0)
+    traffic.flow_control(1)
+    traffic.flow_control(2)
+    traffic.flow_control(3)
+    traffic.flow_control(0)
+
+    # two data packets that end in one word
+    traffic.packer.align()
+    traffic.packer.idle(8)
+    traffic.packer.align(2)
+    traffic.data(min_packet(traffic, 40, vl=0))
+    traffic.data(min_packet(traffic, 41, vl=1))
+    traffic.packer.align(4)
+    traffic.data(min_packet(traffic, 42, vl=2))
+    traffic.data(min_packet(traffic, 43, vl=3))
+    traffic.flow_control(0)
+
+    # data, flow-control error and data in one word
+    traffic.packer.align()
+    traffic.packer.idle(4)
+    traffic.data(min_packet(traffic, 47, vl=0))
+    traffic.flow_control(3, lpcrc_xor=0x0100)
+    traffic.data(min_packet(traffic, 44, vl=1))
+    traffic.packer.align()
+    traffic.flow_control(1, fctbs=(traffic.blocks[1] + 1) % 4096)
+    traffic.data(min_packet(traffic, 45, vl=3))
+    traffic.flow_control(2, fctbs=(traffic.blocks[2] + 7) % 4096)
+
+    # straddling flow-control packets and a data packet that starts in lane 7
+    for shift in range(8):
+        traffic.packer.align(7)
+        traffic.flow_control(shift % 4)
+        traffic.packer.align(7)
+        traffic.data(min_packet(traffic, 50 + shift, vl=shift % 4))
+
+    # random mixes of short packets
+    for _ in range(300):
+        if rng.random() < 0.4:
+            traffic.flow_control(rng.randrange(4))
+        else:
+            packet = min_packet(traffic, 60 + rng.randrange(8), vl=rng.randrange(4))
+            packet.payload = bytes(rng.choice((0, 4, 8, 12, 36)))
+            traffic.data(packet)
+        if rng.random() < 0.2:
+            traffic.packer.idle(rng.randrange(4))
+    for vl in range(4):
+        traffic.flow_control(vl)
+    traffic.packer.idle(16)
+    return Case("r7", traffic, config_with(0))
+
+
+def case_r8():
+    qp_base = 0x000100
+    traffic = Traffic(108, qp_base=qp_base)
+    qp = qp_base + 5
+
+    def add(**fields):
+        packet = ib.DataPacket(**fields)
+        traffic.data(packet)
+        traffic.packer.idle(2)
+        return packet
+
+    # ACK and NAK with the same QP and PSN
+    add(opcode=ib.RC_ACKNOWLEDGE, destqp=qp, psn=0x100, syndrome=ib.SYNDROME_ACK, msn=7)
+    add(opcode=ib.RC_ACKNOWLEDGE, destqp=qp, psn=0x100, syndrome=ib.SYNDROME_NAK_SEQUENCE, msn=7)
+    add(opcode=ib.RC_ACKNOWLEDGE, destqp=qp, psn=0x100, syndrome=ib.SYNDROME_RNR_NAK | 0x12, msn=7)
+    add(opcode=ib.RC_ACKNOWLEDGE, destqp=qp, psn=0x100, syndrome=ib.SYNDROME_ACK, msn=7,
+        lnh=ib.LNH_GLOBAL, tclass=3, flow_label=0x54321, hoplmt=9, sgid=1, dgid=2)
+
+    # read requests, layout R and its length field
+    for dmalen in (0, 1, 255, 256, 257, 4096, 65537, 1 << 20, (1 << 31) - 255, 1 << 31):
+        add(opcode=ib.RC_READ_REQUEST, destqp=qp, psn=traffic.psn(qp), dmalen=dmalen,
+            virtual_address=0x1000, rkey=0x55)
+    add(opcode=ib.RC_READ_REQUEST, destqp=qp_base + 1023, psn=0xFFFFFF, dmalen=512,
+        slid=0x0020)
+    add(opcode=ib.RC_READ_REQUEST, destqp=qp_base, psn=0, dmalen=513, lnh=ib.LNH_GLOBAL,
+        slid=0x0020, dlid=0x0010)
+
+    # read requests that stay in layout G
+    add(opcode=ib.RC_READ_REQUEST, destqp=qp_base + 1024, psn=0x10, dmalen=4096)
+    add(opcode=ib.RC_READ_REQUEST, destqp=qp_base - 1, psn=0x11, dmalen=4096)
+    add(opcode=ib.RC_READ_REQUEST, destqp=qp, psn=0x12, dmalen=4096, icrc_xor=1)
+    add(opcode=ib.RC_READ_REQUEST, destqp=qp, psn=0x13, dmalen=4096, pktlen_delta=1)
+
+    # read responses and other opcodes
+    for opcode in (ib.RC_READ_RESPONSE_FIRST, ib.RC_READ_RESPONSE_MIDDLE,
+                   ib.RC_READ_RESPONSE_LAST, ib.RC_READ_RESPONSE_ONLY):
+        add(opcode=opcode, destqp=qp, psn=traffic.psn(qp + 1), syndrome=0x1F, msn=3,
+            payload=bytes(range(20)))
+    for opcode in (ib.RC_SEND_FIRST, ib.RC_SEND_MIDDLE, ib.RC_SEND_LAST, ib.RC_SEND_ONLY,
+                   ib.RC_SEND_LAST_IMMEDIATE, ib.RC_SEND_ONLY_IMMEDIATE, ib.RC_WRITE_FIRST,
+                   ib.RC_WRITE_MIDDLE, ib.RC_WRITE_LAST, ib.RC_WRITE_LAST_IMMEDIATE,
+                   ib.RC_WRITE_ONLY, ib.RC_WRITE_ONLY_IMMEDIATE):
+        for size in (0, 1, 2, 3):
+            add(opcode=opcode, destqp=qp_base + 900, psn=traffic.psn(qp_base + 900),
+                payload=bytes(range(size + 4)), dmalen=size)
+    add(opcode=ib.UD_SEND_ONLY, destqp=qp_base + 3, psn=5, extra_header=bytes(8))
+    add(opcode=ib.UC_SEND_ONLY, destqp=qp_base + 3, psn=6)
+    add(opcode=ib.RC_SEND_ONLY, destqp=(qp_base + (1 << 24) - 1) % (1 << 24), psn=7)
+    add(opcode=ib.RC_SEND_ONLY, destqp=0xFFFFFF, psn=8)
+
+    # filter fields one at a time
+    for dlid in (0x0010, 0x0011, 0x1010):
+        for slid in (0x0020, 0x0021):
+            add(opcode=ib.RC_READ_REQUEST, destqp=qp + 2, psn=traffic.psn(qp + 2),
+                dlid=dlid, slid=slid, dmalen=100)
+            add(opcode=ib.RC_ACKNOWLEDGE, destqp=qp + 2 + 0x10, psn=traffic.psn(qp + 2),
+                dlid=dlid, slid=slid)
+    for _ in range(200):
+        traffic.data(random_packet(traffic, tracked_share=0.8))
+    traffic.packer.idle(16)
+    return Case("r8", traffic, config_with(qp_base))
+
+
+def case_credit():
+    traffic = Traffic(109, qp_base=0)
+    rng = traffic.rng
+
+    def send(vl, count, size=200):
+        for _ in range(count):
+            packet = min_packet(traffic, 100 + vl, vl=vl)
+            packet.payload = bytes(size)
+            traffic.data(packet)
+
+    # no limit yet, so no check
+    send(0, 12)
+    send(15, 2)
+    traffic.packer.idle(8 * 64)
+
+    # a limit, data under it, then over it
+    traffic.grant(0, (traffic.blocks[0] + 18) % 4096)
+    traffic.packer.idle(8 * 2 * HANDSHAKE_CYCLES)
+    send(0, 4)
+    send(0, 6)
+    send(15, 2)
+    traffic.packer.idle(8 * 64)
+
+    # a new limit shortly before the data that needs it
+    for vl in (1, 2, 3):
+        traffic.grant(vl, (traffic.blocks[vl] + 2) % 4096)
+    traffic.packer.idle(8 * 4 * HANDSHAKE_CYCLES)
+    for lead in (0, 1, 2, 4):
+        for vl in (1, 2, 3):
+            limit = traffic.partner_limit[vl]
+            while (limit - traffic.blocks[vl]) % 4096 > 2:
+                send(vl, 1, size=0)
+            traffic.grant(vl, (limit + 16) % 4096)
+            traffic.packer.idle(8 * lead)
+            send(vl, 2, size=100)
+            traffic.packer.idle(8 * 2 * HANDSHAKE_CYCLES)
+
+    # the same data with no new limit is over
+    send(1, 4, size=200)
+    traffic.packer.idle(8 * 640)
+
+    # the partner resets, so limits are invalid until new ones arrive
+    traffic.alive(0)
+    traffic.packer.idle(8 * 64)
+    send(0, 4)
+    traffic.packer.idle(8 * 32)
+    traffic.alive(1)
+    traffic.packer.idle(8 * 64)
+    send(0, 4)
+    traffic.packer.idle(8 * 32)
+    traffic.grant(0, (traffic.blocks[0] + 10) % 4096)
+    traffic.packer.idle(8 * 2 * HANDSHAKE_CYCLES)
+    send(0, 6)
+    traffic.packer.idle(8 * 640)
+
+    # a limit that is numerically larger but behind in modulo 4096
+    traffic.packer.idle(8 * 32)
+    traffic.grant(4, 4000)
+    traffic.packer.idle(8 * 2 * HANDSHAKE_CYCLES)
+    send(4, 2)
+    traffic.packer.idle(8 * 640)
+    traffic.grant(4, 60)
+    traffic.packer.idle(8 * 2 * HANDSHAKE_CYCLES)
+    while (60 - traffic.blocks[4]) % 4096 > 2:
+        send(4, 1, size=100)
+    send(4, 3)
+    traffic.packer.idle(16)
+    case = Case("credit", traffic, config_with(0))
+    return case
+
+
+def case_errors():
+    traffic = Traffic(110, qp_base=0, idle_fill=None)
+    rng = traffic.rng
+    delineation_cases = 0
+
+    def good(vl=5, opcode=ib.RC_SEND_ONLY, **fields):
+        packet = ib.DataPacket(opcode=opcode, destqp=200, vl=vl,
+                               psn=traffic.psn(200), **fields)
+        traffic.data(packet)
+        return packet
+
+    def bad(vl=6, opcode=ib.RC_SEND_ONLY, **fields):
+        packet = ib.DataPacket(opcode=opcode, destqp=201, vl=vl,
+                               psn=traffic.psn(201), **fields)
+        traffic.data(packet, counted=False)
+        return packet
+
+    # CRC and length errors
+    for _ in range(3):
+        bad(icrc_xor=1 << rng.randrange(32))
+        bad(vcrc_xor=1 << rng.randrange(16))
+        bad(icrc_xor=0x10, vcrc_xor=0x10)
+        bad(pktlen_delta=1, payload=bytes(8))
+        bad(pktlen_delta=-1, payload=bytes(8))
+        bad(wire_lanes_delta=1)
+        bad(opcode=ib.RC_READ_REQUEST, extension=bytes(8))
+        good(payload=bytes(12))
+
+    # header errors
+    traffic.data(ib.DataPacket(destqp=202, vl=15, psn=1, lver=1))
+    traffic.data(ib.DataPacket(destqp=202, vl=15, psn=2, tver=1))
+    traffic.data(ib.DataPacket(destqp=202, vl=15, psn=3, tver=2, icrc_xor=4))
+
+    # variant fields and pad bytes are not covered
+    for _ in range(4):
+        packet = ib.DataPacket(opcode=ib.RC_SEND_ONLY, destqp=203, vl=rng.randrange(8),
+                               psn=traffic.psn(203), lnh=ib.LNH_GLOBAL,
+                               tclass=rng.getrandbits(8), flow_label=rng.getrandbits(20),
+                               hoplmt=rng.getrandbits(8), resv8a=rng.getrandbits(8),
+                               pcs_pad=bytes((rng.getrandbits(8), rng.getrandbits(8))),
+                               payload=bytes(rng.randrange(40)))
+        traffic.data(packet)
+        traffic.flow_control(packet.vl, pcs_pad=b"\xA5\x5A")
+
+    # flow-control errors
+    traffic.flow_control(0, lpcrc_xor=0x8000)
+    traffic.flow_control(0, op=2)
+    traffic.flow_control(0, op=0xF, lpcrc_xor=0)
+    traffic.flow_control(1, fctbs=(traffic.blocks[1] + 100) % 4096)
+    traffic.flow_control(1)
+    traffic.flow_control(2, op=ib.FC_OP_INIT, fctbs=300)
+    traffic.blocks[2] = 300
+    good(vl=2)
+    traffic.flow_control(2)
+
+    # invalid words inside packets
+    for _ in range(6):
+        traffic.packer.align(rng.randrange(8))
+        packet = ib.DataPacket(opcode=ib.RC_WRITE_ONLY, destqp=204, vl=3,
+                               psn=traffic.psn(204), payload=bytes(rng.randrange(100)))
+        first = traffic.packer.position() + 4
+        traffic.packer.put(packet)
+        traffic.wire_bytes += packet.pktlen() * 4 + 2
+        traffic.blocks[3] = (traffic.blocks[3] + ib.blocks(packet.pktlen())) % 4096
+        traffic.packer.lanes, tail = traffic.packer.lanes[:first], traffic.packer.lanes[first:]
+        traffic.packer.invalid(rng.randrange(1, 3))
+        traffic.packer.lanes.extend(tail)
+    traffic.packer.align(7)
+    traffic.packer.invalid(2)
+    traffic.flow_control(3)
+
+    # delineation errors, each in a word of its own
+    case_optional = []
+    case_wild = []
+
+    def fresh_word():
+        traffic.packer.align()
+        traffic.packer.idle(8)
+
+    fresh_word()
+    traffic.packer.idle(3)
+    traffic.packer.raw_lane(0x12345678, eop=1)
+    delineation_cases += 0
+    fresh_word()
+    packet = ib.DataPacket(destqp=205, vl=15, psn=1, payload=bytes(40))
+    traffic.packer.put(packet, eop=False)
+    fresh_word()
+    before = traffic.cycle()
+    again = ib.DataPacket(destqp=205, vl=15, psn=2)
+    traffic.packer.put(again)
+    case_optional.append((before, traffic.cycle()))
+    delineation_cases += 1
+    fresh_word()
+    mixed = ib.DataPacket(destqp=205, vl=15, psn=3, payload=bytes(8))
+    lanes = mixed.lanes()
+    traffic.packer.put(mixed, link_flags=[1 if index == 3 else 0 for index in range(lanes)])
+    delineation_cases += 1
+    fresh_word()
+    long_link = ib.FlowControlPacket(vl=1, fccl=5).wire() + bytes(4)
+    traffic.packer.put(long_link, link=True)
+    fresh_word()
+    traffic.packer.put(ib.FlowControlPacket(vl=1, fccl=6).wire()[:4], link=True)
+    fresh_word()
+    traffic.packer.put(ib.FlowControlPacket(vl=1, fccl=7), link_flags=[1, 0])
+    delineation_cases += 1
+    fresh_word()
+    start = traffic.cycle()
+    traffic.packer.align(2)
+    traffic.packer.put(ib.DataPacket(destqp=206, vl=15, psn=1))
+    traffic.packer.put(ib.DataPacket(destqp=206, vl=15, psn=2).wire()[:24])
+    traffic.packer.put(ib.DataPacket(destqp=206, vl=15, psn=3))
+    case_wild.append((start, traffic.cycle()))
+    delineation_cases += 1
+    fresh_word()
+    fresh_word()
+
+    # good traffic afterwards
+    for vl in range(8):
+        traffic.flow_control(vl)
+    for _ in range(60):
+        packet = random_packet(traffic, vls=range(8), small=True)
+        traffic.data(packet)
+    for vl in range(8):
+        traffic.flow_control(vl)
+    traffic.packer.idle(16)
+    case = Case("errors", traffic, config_with(0))
+    case.optional = case_optional
+    case.wild = case_wild
+    case.delineation_spread = delineation_cases
+    return case
+
+
+def case_backpressure():
+    traffic = Traffic(111, qp_base=0)
+    for _ in range(900):
+        traffic.data(random_packet(traffic, small=True))
+        traffic.packer.idle(traffic.rng.randrange(12))
+    traffic.packer.idle(16)
+    case = Case("backpressure", traffic, config_with(0), FLAG_LOSSY | FLAG_BACKPRESSURE)
+    case.meta.update(ready_percent=70, stall_cycle=800, stall_length=400, seed=11)
+    return case
+
+
+def reset_traffic(seed, words):
+    traffic = Traffic(seed, qp_base=0)
+    for vl in range(8):
+        traffic.grant(vl, 1500)
+    while traffic.cycle() < words:
+        for vl in range(8):
+            traffic.keep_credit(vl)
+        traffic.data(random_packet(traffic, small=True))
+        if traffic.rng.random() < 0.05:
+            traffic.flow_control(traffic.rng.randrange(8))
+    traffic.packer.align()
+    return traffic
+
+
+def case_reset(kind, name, seed):
+    words = 4096
+    reset_cycle = 1800
+    reset_length = 64 if kind != RESET_REG else 8
+    traffic = reset_traffic(seed, words)
+    config = config_with(0)
+    case = Case(name, traffic, config)
+    case.meta.update(reset_kind=kind, reset_cycle=reset_cycle, reset_length=reset_length)
+    if kind == RESET_PRT:
+        release = reset_cycle + reset_length + 8
+        case.prt_reset = (reset_cycle, release)
+        case.optional = [(reset_cycle - 160, release + 400)]
+        case.counter_reset_cycle = release
+        drop_events(traffic, reset_cycle - HANDSHAKE_CYCLES * 2, release + 400)
+        regrant(traffic, release + 400)
+    elif kind == RESET_CORE:
+        case.optional = [(reset_cycle - 160, reset_cycle + reset_length + 400)]
+    return case
+
+
+def drop_events(traffic, first, last):
+    traffic.events = [event for event in traffic.events if not first <= event[0] <= last]
+
+
+def regrant(traffic, cycle):
+    for vl in range(8):
+        traffic.events.append((cycle + vl, EVENT_IMPORT, vl, traffic.partner_limit[vl]))
+
+
+def case_r4():
+    traffic = Traffic(104, qp_base=0)
+    for _ in range(60):
+        traffic.data(random_packet(traffic, small=True))
+    traffic.packer.align()
+    pause = traffic.cycle()
+    for _ in range(60):
+        traffic.data(random_packet(traffic, small=True))
+    traffic.packer.idle(16)
+    case = Case("r4", traffic, config_with(0))
+    case.meta.update(pause_word=pause)
+    case.prt_reset = (pause, pause)
+    case.counter_reset_cycle = pause
+    return case
+
+
+BUILDERS = {
+    "workload": case_workload,
+    "minpkt": case_minpkt,
+    "reset_prt": lambda: case_reset(RESET_PRT, "reset_prt", 201),
+    "reset_core": lambda: case_reset(RESET_CORE, "reset_core", 202),
+    "reset_reg": lambda: case_reset(RESET_REG, "reset_reg", 203),
+    "r4": case_r4,
+    "r7": case_r7,
+    "r8": case_r8,
+    "credit": case_credit,
+    "errors": case_errors,
+    "backpressure": case_backpressure,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the port partition test cases.")
+    parser.add_argument("--out", default=CASES)
+    parser.add_argument("runs", nargs="*", default=sorted(BUILDERS))
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for name in args.runs:
+        print("building %s" % name)
+        case = BUILDERS[name]()
+        case.build()
+        case.write(args.out)
+
+
+if __name__ == "__main__":
+    main()
