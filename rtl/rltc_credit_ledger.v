@@ -1,0 +1,215 @@
+// Credit ledger
+
+module rltc_credit_ledger (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire         d_valid,
+    input  wire [255:0] d_data,
+    input  wire [15:0]  d_kind,
+    input  wire [7:0]   d_slot,
+    input  wire [7:0]   d_first,
+    input  wire [7:0]   d_last,
+    input  wire [1:0]   d_abort,
+    input  wire         d_err_delineation,
+
+    input  wire [1:0]   data_done,
+    input  wire [1:0]   data_good,
+    input  wire [7:0]   data_vl,
+    input  wire [21:0]  data_pktlen,
+    output wire [1:0]   data_abort,
+
+    output reg  [3:0]   fc_valid,
+    output reg  [3:0]   fc_lpcrc_error,
+    output wire [3:0]   fc_fctbs_error,
+    output reg  [127:0] fc_word,
+    output reg  [11:0]  fc_position,
+    output reg  [5:0]   data_position,
+    output reg          delineation_error,
+
+    output wire         credit_error,
+    output wire [3:0]   credit_vl,
+    output wire [11:0]  credit_limit,
+    output wire [11:0]  credit_blocks,
+
+    output wire         fc_out_alive,
+    output wire         fc_out_req,
+    output wire [3:0]   fc_out_vl,
+    output wire [11:0]  fc_out_fccl,
+    input  wire         fc_out_ack,
+    input  wire         fc_in_alive,
+    input  wire         fc_in_req,
+    input  wire [3:0]   fc_in_vl,
+    input  wire [11:0]  fc_in_fccl,
+    output wire         fc_in_ack
+);
+
+    // P2: parse flow-control packets in every lane
+    wire [3:0]   p2_fc_valid;
+    wire [3:0]   p2_fc_good;
+    wire [11:0]  p2_fc_position;
+    wire [127:0] p2_fc_word;
+    wire [5:0]   p2_data_position;
+    wire [1:0]   p2_data_abort;
+    wire         p2_delineation_error;
+
+    rltc_fc_parse u_parse (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .d_valid           (d_valid),
+        .d_data            (d_data),
+        .d_kind            (d_kind),
+        .d_slot            (d_slot),
+        .d_first           (d_first),
+        .d_last            (d_last),
+        .d_abort           (d_abort),
+        .d_err_delineation (d_err_delineation),
+        .fc_valid          (p2_fc_valid),
+        .fc_good           (p2_fc_good),
+        .fc_position       (p2_fc_position),
+        .fc_word           (p2_fc_word),
+        .data_position     (p2_data_position),
+        .data_abort        (p2_data_abort),
+        .delineation_error (p2_delineation_error)
+    );
+
+    // export the FCCL of every good packet
+    rltc_fc_export u_export (
+        .clk                 (clk),
+        .rst_n               (rst_n),
+        .update_valid        (p2_fc_valid & p2_fc_good),
+        .update_word         (p2_fc_word),
+        .partner_alive_async (fc_in_alive),
+        .fc_out_ack          (fc_out_ack),
+        .fc_out_alive        (fc_out_alive),
+        .fc_out_req          (fc_out_req),
+        .fc_out_vl           (fc_out_vl),
+        .fc_out_fccl         (fc_out_fccl)
+    );
+
+    wire [179:0] limit;
+    wire [14:0]  limit_valid;
+
+    rltc_fc_import u_import (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .fc_in_alive (fc_in_alive),
+        .fc_in_req   (fc_in_req),
+        .fc_in_vl    (fc_in_vl),
+        .fc_in_fccl  (fc_in_fccl),
+        .fc_in_ack   (fc_in_ack),
+        .limit       (limit),
+        .limit_valid (limit_valid)
+    );
+
+    // P3 to P6: carry the word's flow-control packets and lane positions
+    reg [3:0]   p3_fc_valid;
+    reg [3:0]   p3_fc_good;
+    reg [11:0]  p3_fc_position;
+    reg [127:0] p3_fc_word;
+    reg [5:0]   p3_data_position;
+    reg [1:0]   p3_data_abort;
+    reg         p3_delineation_error;
+    reg [3:0]   p4_fc_valid;
+    reg [3:0]   p4_fc_good;
+    reg [11:0]  p4_fc_position;
+    reg [127:0] p4_fc_word;
+    reg [5:0]   p4_data_position;
+    reg [1:0]   p4_data_abort;
+    reg         p4_delineation_error;
+    reg [3:0]   p5_fc_valid;
+    reg [3:0]   p5_fc_good;
+    reg [11:0]  p5_fc_position;
+    reg [127:0] p5_fc_word;
+    reg [5:0]   p5_data_position;
+    reg         p5_delineation_error;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            p3_fc_valid          <= 4'd0;
+            p3_data_abort        <= 2'd0;
+            p3_delineation_error <= 1'b0;
+            p4_fc_valid          <= 4'd0;
+            p4_data_abort        <= 2'd0;
+            p4_delineation_error <= 1'b0;
+            p5_fc_valid          <= 4'd0;
+            p5_delineation_error <= 1'b0;
+            fc_valid             <= 4'd0;
+            delineation_error    <= 1'b0;
+        end else begin
+            p3_fc_valid          <= p2_fc_valid;
+            p3_data_abort        <= p2_data_abort;
+            p3_delineation_error <= p2_delineation_error;
+            p4_fc_valid          <= p3_fc_valid;
+            p4_data_abort        <= p3_data_abort;
+            p4_delineation_error <= p3_delineation_error;
+            p5_fc_valid          <= p4_fc_valid;
+            p5_delineation_error <= p4_delineation_error;
+            fc_valid             <= p5_fc_valid;
+            delineation_error    <= p5_delineation_error;
+        end
+    end
+
+    always @(posedge clk) begin
+        p3_fc_good       <= p2_fc_good;
+        p3_fc_position   <= p2_fc_position;
+        p3_fc_word       <= p2_fc_word;
+        p3_data_position <= p2_data_position;
+        p4_fc_good       <= p3_fc_good;
+        p4_fc_position   <= p3_fc_position;
+        p4_fc_word       <= p3_fc_word;
+        p4_data_position <= p3_data_position;
+        p5_fc_good       <= p4_fc_good;
+        p5_fc_position   <= p4_fc_position;
+        p5_fc_word       <= p4_fc_word;
+        p5_data_position <= p4_data_position;
+        fc_lpcrc_error   <= ~p5_fc_good;
+        fc_position      <= p5_fc_position;
+        fc_word          <= p5_fc_word;
+        data_position    <= p5_data_position;
+    end
+
+    assign data_abort = p4_data_abort;
+
+    // P4 to P7: blocks seen, FCTBS and the credit compare
+    wire [1:0]  over_limit;
+    wire [7:0]  over_vl;
+    wire [23:0] over_blocks;
+    wire [5:0]  over_position;
+
+    rltc_fc_blocks u_blocks (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .data_done     (data_done & ~p4_data_abort),
+        .data_good     (data_good),
+        .data_vl       (data_vl),
+        .data_pktlen   (data_pktlen),
+        .data_position (p4_data_position),
+        .fc_valid      (p4_fc_valid & p4_fc_good),
+        .fc_word       (p4_fc_word),
+        .fc_position   (p4_fc_position),
+        .limit         (limit),
+        .limit_valid   (limit_valid),
+        .fctbs_error   (fc_fctbs_error),
+        .over_limit    (over_limit),
+        .over_vl       (over_vl),
+        .over_blocks   (over_blocks),
+        .over_position (over_position)
+    );
+
+    rltc_fc_credit u_credit (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .over_limit    (over_limit),
+        .over_vl       (over_vl),
+        .over_blocks   (over_blocks),
+        .over_position (over_position),
+        .limit         (limit),
+        .limit_valid   (limit_valid),
+        .credit_error  (credit_error),
+        .credit_vl     (credit_vl),
+        .credit_limit  (credit_limit),
+        .credit_blocks (credit_blocks)
+    );
+
+endmodule

@@ -1,0 +1,146 @@
+// Held credit check
+
+module rltc_fc_credit (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire [1:0]   over_limit,
+    input  wire [7:0]   over_vl,
+    input  wire [23:0]  over_blocks,
+    input  wire [5:0]   over_position,
+
+    input  wire [179:0] limit,
+    input  wire [14:0]  limit_valid,
+
+    output reg          credit_error,
+    output reg  [3:0]   credit_vl,
+    output reg  [11:0]  credit_limit,
+    output reg  [11:0]  credit_blocks
+);
+
+    // The window is counted in ticks of 64 cycles and ends after the fifth
+    // tick, so a held result waits between 257 and 320 cycles.
+    localparam TICK_BITS    = 6;
+    localparam WINDOW_TICKS = 3'd5;
+
+    reg [TICK_BITS-1:0] tick_count;
+    wire                tick = &tick_count;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tick_count <= {TICK_BITS{1'b0}};
+        end else begin
+            tick_count <= tick_count + 1'b1;
+        end
+    end
+
+    // new over-limit results per VL, the younger packet first
+    reg [14:0]  arriving;
+    reg [179:0] arriving_blocks;
+    integer     vl;
+    integer     slot;
+
+    always @(*) begin
+        arriving        = 15'd0;
+        arriving_blocks = 180'd0;
+        for (vl = 0; vl < 15; vl = vl + 1) begin
+            for (slot = 0; slot < 2; slot = slot + 1) begin
+                if (over_limit[slot] & (over_vl[4 * slot +: 4] == vl[3:0])) begin
+                    if (~arriving[vl] | (over_position[3 * slot +: 3] > over_position[3 * (1 - slot) +: 3])) begin
+                        arriving_blocks[12 * vl +: 12] = over_blocks[12 * slot +: 12];
+                    end
+                    arriving[vl] = 1'b1;
+                end
+            end
+        end
+    end
+
+    // one held entry per VL, with the latest later result merged in
+    reg [14:0]  pending;
+    reg [179:0] required;
+    reg [14:0]  later_valid;
+    reg [179:0] later;
+    reg [44:0]  age;
+    wire [14:0] expired;
+
+    genvar lane_vl;
+    generate
+        for (lane_vl = 0; lane_vl < 15; lane_vl = lane_vl + 1) begin : g_expired
+            assign expired[lane_vl] = pending[lane_vl] & (age[3 * lane_vl +: 3] == WINDOW_TICKS);
+        end
+    endgenerate
+
+    // service the lowest expired VL
+    reg  [3:0]  service_vl;
+    reg         service;
+    integer     search;
+
+    always @(*) begin
+        service    = 1'b0;
+        service_vl = 4'd0;
+        for (search = 14; search >= 0; search = search - 1) begin
+            if (expired[search]) begin
+                service    = 1'b1;
+                service_vl = search[3:0];
+            end
+        end
+    end
+
+    wire [11:0] service_limit    = limit[12 * service_vl +: 12];
+    wire        service_valid    = limit_valid[service_vl];
+    wire [11:0] service_required = required[12 * service_vl +: 12];
+    wire        service_later    = later_valid[service_vl] | arriving[service_vl];
+    wire [11:0] service_next     = arriving[service_vl] ? arriving_blocks[12 * service_vl +: 12] : later[12 * service_vl +: 12];
+    wire [11:0] required_room    = service_limit - service_required;
+    wire [11:0] next_room        = service_limit - service_next;
+    wire        required_over    = required_room[11] & (required_room[10:0] != 11'd0);
+    wire        next_over        = next_room[11] & (next_room[10:0] != 11'd0);
+
+    always @(posedge clk) begin
+        for (vl = 0; vl < 15; vl = vl + 1) begin
+            if (!rst_n) begin
+                pending[vl]         <= 1'b0;
+                later_valid[vl]     <= 1'b0;
+                age[3 * vl +: 3]    <= 3'd0;
+            end else if (service & (service_vl == vl[3:0])) begin
+                if (service_valid & service_later & next_over) begin
+                    required[12 * vl +: 12] <= service_next;
+                    age[3 * vl +: 3]        <= 3'd0;
+                end else begin
+                    pending[vl] <= 1'b0;
+                end
+                later_valid[vl] <= 1'b0;
+            end else if (~pending[vl]) begin
+                if (arriving[vl]) begin
+                    pending[vl]             <= 1'b1;
+                    required[12 * vl +: 12] <= arriving_blocks[12 * vl +: 12];
+                    age[3 * vl +: 3]        <= 3'd0;
+                end
+            end else begin
+                if (arriving[vl]) begin
+                    later_valid[vl]      <= 1'b1;
+                    later[12 * vl +: 12] <= arriving_blocks[12 * vl +: 12];
+                end
+                if (tick & (age[3 * vl +: 3] != WINDOW_TICKS)) begin
+                    age[3 * vl +: 3] <= age[3 * vl +: 3] + 3'd1;
+                end
+            end
+        end
+    end
+
+    // report a limit that is still exceeded at the end of the window
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            credit_error <= 1'b0;
+        end else begin
+            credit_error <= service & service_valid & required_over;
+        end
+    end
+
+    always @(posedge clk) begin
+        credit_vl     <= service_vl;
+        credit_limit  <= service_limit;
+        credit_blocks <= service_required;
+    end
+
+endmodule

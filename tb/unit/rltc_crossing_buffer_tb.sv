@@ -1,0 +1,361 @@
+// Crossing buffer unit test
+
+`timescale 1ps/1ps
+`include "rltc_defs.vh"
+
+module rltc_crossing_buffer_tb;
+
+    // unrelated clocks, the core side slower than the port side
+    reg prt_clk  = 1'b0;
+    reg core_clk = 1'b0;
+    integer core_half = 500;
+
+    always #470 prt_clk = ~prt_clk;
+
+    initial begin
+        #137;
+        forever #(core_half) core_clk = ~core_clk;
+    end
+
+    reg prt_rst_n  = 1'b0;
+    reg core_rst_n = 1'b0;
+
+    // writer inputs: untracked data packets whose PSN numbers them
+    reg  [1:0]  offer = 2'b00;
+    reg  [47:0] psn_pair;
+    reg  [23:0] next_psn = 24'd0;
+    reg         sum_ready = 1'b1;
+    reg         traffic = 1'b0;
+    reg         two_a_word = 1'b0;
+    integer     break_check = 0;
+
+    wire        write_valid;
+    wire [63:0] write_data;
+    wire        write_ready;
+    wire        write_held;
+    wire        write_half_empty;
+    wire [47:0] count_increment;
+    wire        sum_valid;
+    wire [63:0] sum_data;
+    wire [31:0] loss_count_snapshot;
+
+    rltc_summary_writer u_writer (
+        .clk               (prt_clk),
+        .rst_n             (prt_rst_n),
+        .qp_base           (24'd0),
+        .hx_done           (offer),
+        .crc_done          (offer),
+        .crc_icrc_ok       (2'b11),
+        .crc_vcrc_ok       (2'b11),
+        .hx_len_ok         (2'b11),
+        .hx_header_ok      (2'b11),
+        .hx_opcode         (16'h6464),
+        .hx_destqp         (48'h800000_800000),
+        .hx_psn            (psn_pair),
+        .hx_aeth_valid     (2'b00),
+        .hx_syndrome       (16'd0),
+        .hx_reth_valid     (2'b00),
+        .hx_dmalen         (64'd0),
+        .data_abort        (2'b00),
+        .filter_hits       (12'd0),
+        .fc_valid          (4'd0),
+        .fc_lpcrc_error    (4'd0),
+        .fc_fctbs_error    (4'd0),
+        .fc_word           (128'd0),
+        .fc_position       (12'd0),
+        .data_position     ({3'd7, 3'd2}),
+        .delineation_error (1'b0),
+        .credit_error      (1'b0),
+        .credit_vl         (4'd0),
+        .credit_limit      (12'd0),
+        .credit_blocks     (12'd0),
+        .write_valid       (write_valid),
+        .write_data        (write_data),
+        .write_ready       (write_ready),
+        .write_held        (write_held),
+        .write_half_empty  (write_half_empty),
+        .count_increment   (count_increment)
+    );
+
+    rltc_crossing_buffer u_buffer (
+        .prt_clk             (prt_clk),
+        .prt_rst_n           (prt_rst_n),
+        .write_valid         (write_valid),
+        .write_data          (write_data),
+        .write_ready         (write_ready),
+        .write_held          (write_held),
+        .write_half_empty    (write_half_empty),
+        .core_clk            (core_clk),
+        .core_rst_n          (core_rst_n),
+        .sum_valid           (sum_valid),
+        .sum_data            (sum_data),
+        .sum_ready           (sum_ready),
+        .loss_snapshot       (1'b0),
+        .loss_clear          (1'b0),
+        .loss_count_snapshot (loss_count_snapshot),
+        .test_enable         (1'b0)
+    );
+
+    // offer one or two packets a word while traffic runs
+    always @(posedge prt_clk) begin
+        if (traffic & prt_rst_n) begin
+            if (two_a_word & next_psn[0]) begin
+                offer    <= 2'b11;
+                psn_pair <= {next_psn + 24'd1, next_psn};
+                next_psn <= next_psn + 24'd2;
+            end else begin
+                offer    <= 2'b01;
+                psn_pair <= {24'd0, next_psn};
+                next_psn <= next_psn + 24'd1;
+            end
+        end else begin
+            offer <= 2'b00;
+        end
+    end
+
+    // Every gap in the PSN sequence must be announced by a loss summary
+    // with that count. After a reset the summaries that were inside the
+    // buffer are lost without a count, so only the first summary is checked.
+    integer errors = 0;
+    integer received = 0;
+    integer losses = 0;
+    integer lost_total = 0;
+    reg     expect_loss = 1'b1;
+    reg     after_reset = 1'b1;
+    reg     have_last = 1'b0;
+    reg [23:0] last_psn;
+    reg [23:0] announced = 24'd0;
+    reg [23:0] expected;
+
+    reg     held_previous = 1'b1;
+    reg     judge = 1'b0;
+    integer reset_edges = 0;
+
+    always @(posedge core_clk) begin
+        if (held_previous) begin
+            expect_loss = 1'b1;
+            after_reset = 1'b1;
+            announced   = 24'd0;
+        end
+        if (judge & sum_valid & sum_ready) begin
+            if (sum_data[`SUMG_KIND] == `KIND_LOSS) begin
+                losses = losses + 1;
+                lost_total = lost_total + sum_data[`SUMG_PSN];
+                announced = announced + sum_data[`SUMG_PSN];
+                expect_loss = 1'b0;
+            end else begin
+                received = received + 1;
+                if (expect_loss) begin
+                    $display("ERROR: data summary PSN %0d where a loss summary was due", sum_data[`SUMG_PSN]);
+                    errors = errors + 1;
+                    expect_loss = 1'b0;
+                end
+                expected = last_psn + 24'd1 + announced + break_check[23:0];
+                if (have_last & ~after_reset & (sum_data[`SUMG_PSN] != expected)) begin
+                    $display("ERROR: PSN %0d, expected %0d (announced loss %0d)", sum_data[`SUMG_PSN], expected, announced);
+                    errors = errors + 1;
+                end
+                if (have_last & after_reset & (sum_data[`SUMG_PSN] < last_psn + 24'd1 + announced)) begin
+                    $display("ERROR: PSN %0d after reset is older than the loss allows", sum_data[`SUMG_PSN]);
+                    errors = errors + 1;
+                end
+                last_psn    = sum_data[`SUMG_PSN];
+                have_last   = 1'b1;
+                announced   = 24'd0;
+                after_reset = 1'b0;
+            end
+        end
+    end
+
+    // no valid output while the core side is held in reset
+
+    always @(posedge core_clk) begin
+        if (judge & held_previous & sum_valid) begin
+            $display("ERROR: sum_valid high while the core side is in reset");
+            errors = errors + 1;
+        end
+        held_previous <= u_buffer.core_held;
+        if (!core_rst_n) begin
+            reset_edges = reset_edges + 1;
+            judge <= (reset_edges > 2);
+        end
+    end
+
+    // optional trace
+    reg trace = 1'b0;
+
+    always @(posedge prt_clk) begin
+        if (trace & write_valid & write_ready) begin
+            $display("%0t write kind %0d psn %0d held %0d", $time, write_data[`SUMG_KIND], write_data[`SUMG_PSN], write_held);
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (trace & sum_valid & sum_ready) begin
+            $display("%0t read  kind %0d psn %0d", $time, sum_data[`SUMG_KIND], sum_data[`SUMG_PSN]);
+        end
+    end
+
+    // stimulus changes on falling edges to stay clear of the sampling edges
+    task automatic wait_prt(input integer cycles);
+        repeat (cycles) @(negedge prt_clk);
+    endtask
+
+    task automatic wait_core(input integer cycles);
+        repeat (cycles) @(negedge core_clk);
+    endtask
+
+    task automatic drain;
+        traffic = 1'b0;
+        @(negedge core_clk);
+        sum_ready = 1'b1;
+        wait_core(200);
+    endtask
+
+    // watchdog
+    initial begin
+        #50_000_000;
+        $display("UNIT FAIL: watchdog");
+        $finish;
+    end
+
+    integer start_count;
+    integer idle_valid;
+    integer phase_errors;
+
+    initial begin
+        trace = $test$plusargs("trace");
+        if ($value$plusargs("break=%d", break_check)) begin
+            $display("note: PSN check offset by %0d to show that it fails", break_check);
+        end
+
+        $display("phase: reset both sides");
+        wait_prt(10);
+        prt_rst_n  = 1'b1;
+        core_rst_n = 1'b1;
+        wait_prt(20);
+        traffic = 1'b1;
+        wait_prt(300);
+        drain();
+        if (losses < 1) begin
+            $display("ERROR: no loss summary after the first reset");
+            errors = errors + 1;
+        end
+
+        $display("phase: empty, no output without input");
+        idle_valid = 0;
+        repeat (100) begin
+            @(posedge core_clk);
+            if (sum_valid) idle_valid = idle_valid + 1;
+        end
+        if (idle_valid != 0) begin
+            $display("ERROR: sum_valid high %0d times with the buffer empty", idle_valid);
+            errors = errors + 1;
+        end
+
+        $display("phase: one summary a port cycle into a slower core side");
+        start_count = lost_total;
+        traffic = 1'b1;
+        wait_prt(3000);
+        drain();
+        $display("  lost %0d of %0d offered", lost_total - start_count, 3000);
+        if (lost_total == start_count) begin
+            $display("ERROR: a 1.0625 to 1.0 rate ratio lost nothing");
+            errors = errors + 1;
+        end
+
+        $display("phase: full, sum_ready low");
+        @(negedge core_clk);
+        sum_ready = 1'b0;
+        start_count = received;
+        traffic = 1'b1;
+        wait_prt(150);
+        traffic = 1'b0;
+        wait_prt(20);
+        @(negedge core_clk);
+        sum_ready = 1'b1;
+        wait_core(150);
+        $display("  %0d summaries passed a stalled buffer", received - start_count);
+        if ((received - start_count) != 68) begin
+            $display("ERROR: expected 68, the 64 entries, two in the queue, the output and the skid register");
+            errors = errors + 1;
+        end
+
+        $display("phase: two packets in some words, random sum_ready");
+        two_a_word = 1'b1;
+        traffic = 1'b1;
+        repeat (4000) begin
+            @(negedge core_clk);
+            sum_ready = ($urandom % 4) != 0;
+        end
+        two_a_word = 1'b0;
+        drain();
+
+        $display("phase: core reset alone in traffic");
+        core_half = 650;
+        traffic = 1'b1;
+        wait_prt(500);
+        core_rst_n = 1'b0;
+        wait_core(3);
+        core_rst_n = 1'b1;
+        wait_prt(500);
+        drain();
+        if (expect_loss) begin
+            $display("ERROR: no summary after the core reset");
+            errors = errors + 1;
+        end
+
+        $display("phase: port reset alone in traffic");
+        traffic = 1'b1;
+        wait_prt(500);
+        prt_rst_n = 1'b0;
+        wait_prt(2);
+        prt_rst_n = 1'b1;
+        wait_prt(500);
+        drain();
+        if (expect_loss) begin
+            $display("ERROR: no summary after the port reset");
+            errors = errors + 1;
+        end
+
+        $display("phase: both resets, overlapping, then traffic in the first cycle");
+        traffic = 1'b1;
+        wait_prt(300);
+        prt_rst_n = 1'b0;
+        wait_core(5);
+        core_rst_n = 1'b0;
+        wait_prt(7);
+        prt_rst_n = 1'b1;
+        wait_core(40);
+        core_rst_n = 1'b1;
+        wait_prt(400);
+        drain();
+        if (expect_loss) begin
+            $display("ERROR: no summary after both resets");
+            errors = errors + 1;
+        end
+
+        $display("phase: long core reset, summaries dropped and counted");
+        core_half = 500;
+        traffic = 1'b1;
+        wait_prt(100);
+        core_rst_n = 1'b0;
+        wait_prt(400);
+        if (u_writer.lost < 24'd300) begin
+            $display("ERROR: only %0d summaries counted as dropped during the core reset", u_writer.lost);
+            errors = errors + 1;
+        end
+        core_rst_n = 1'b1;
+        wait_prt(300);
+        drain();
+
+        $display("received %0d data summaries, %0d loss summaries, %0d lost", received, losses, lost_total);
+        if (errors == 0) begin
+            $display("UNIT PASS");
+        end else begin
+            $display("UNIT FAIL: %0d errors", errors);
+        end
+        $finish;
+    end
+
+endmodule
