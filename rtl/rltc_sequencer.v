@@ -134,8 +134,20 @@ module rltc_sequencer (
     wire [15:0] upcoming_remaining = {upcoming_count[15:1], upcoming_count[0] | (upcoming_count == 16'd0)};
 
     // State and trigger
+    // The arm bit is registered once more so that an event counts exactly
+    // when the arm bit is set in the cycle in which it leaves the checker.
+    reg arm_delayed;
+
     always @(posedge clk) begin
-        if (!rst_n || !arm) begin
+        if (!rst_n) begin
+            arm_delayed <= 1'b0;
+        end else begin
+            arm_delayed <= arm;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || !arm_delayed) begin
             armed <= 1'b0;
             entered <= 1'b0;
             state <= 3'd0;

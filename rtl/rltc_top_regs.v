@@ -227,7 +227,9 @@ module rltc_top_regs (
         .q   ({core_tag_sync, core_ack_sync})
     );
 
-    wire core_access = core_request_sync && !core_acknowledge;
+    // Hold the read data in reset, because an acknowledge cut short by the
+    // reset can still reach the register side and take the data.
+    wire core_access = core_rst_n && core_request_sync && !core_acknowledge;
     wire core_store = core_access && core_write;
 
     always @(posedge core_clk) begin

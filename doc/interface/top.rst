@@ -172,8 +172,10 @@ which ``reg_req`` is high to the rising edge after which ``reg_ack`` is high.
      - Cycles
    * - register domain register, unmapped address
      - 1
-   * - core domain register, core domain running
-     - 6 to 9
+   * - core domain register, core domain running at 1 GHz
+     - 5, or 6 when a synchronizer takes an extra cycle
+   * - core domain register, core domain in reset
+     - 1
    * - core domain register, at most
      - 26
    * - partition register, at most
@@ -460,5 +462,9 @@ Reset of one domain
        set during the reset. The other partitions, the checkers and the
        sequencer run on.
 
-A domain leaves reset two cycles of its own clock after its pin rises, and an
-access in the first cycle after that is served normally.
+A domain leaves reset two cycles of its own clock after its pin rises. An
+access in the first cycle after the register reset ends is served normally.
+The register block sees the core domain leave reset two to three ``reg_clk``
+cycles after the core domain does, and a core register access that arrives
+before then completes as dropped. After a core reset, you poll STATUS until
+bit 0 reads 0, and from then on core registers answer normally.

@@ -125,10 +125,12 @@ Arming
 
 You arm the sequencer by writing 1 to the arm bit of the top's control
 register, and disarm it by writing 0. Arming enters state 0 with its count and
-trigger value. Events count from the cycle in which the arm bit is set in the
-core domain. While disarmed the sequencer is in state 0, ``trig_out`` is 0, and
-nothing is counted or recorded. Disarming returns it there in the next core
-cycle. Records already in the FIFO still leave on ``evt_data``.
+trigger value. An event is counted exactly when the arm bit is set, in the core
+domain, in the cycle in which the event leaves the checker. ``trig_out`` shows
+state 0's trigger value from the second core cycle after the arm bit is set,
+and returns to 0 from the second cycle after it is cleared. While disarmed the
+sequencer is in state 0, ``trig_out`` is 0, and nothing is counted or recorded.
+Records already in the FIFO still leave on ``evt_data``.
 
 The state configuration can be written only while the sequencer is disarmed.
 A write to a configuration register while it is armed is acknowledged but not
