@@ -29,8 +29,11 @@ module rltc_delineator (
     reg       slot;
     reg [5:0] index;
 
-    // A lane map holds the next mode for each current mode, two bits each.
-    // Compose two maps, applying inner first
+    // The word is resolved once for every mode it can start in, and the mode
+    // register selects among the four results last, so that it stays off the
+    // long paths. A lane map holds the next mode for each current mode.
+
+    // Compose two lane maps, applying inner first
     function [7:0] compose;
         input [7:0] outer;
         input [7:0] inner;
@@ -41,25 +44,40 @@ module rltc_delineator (
         end
     endfunction
 
-    // Admit at most two data packets a word
-    reg [7:0] accepted;
-    reg [7:0] dropped;
+    // Admit at most two data packets a word, with and without a carried one.
+    // A start that is turned away discards the lanes up to the next start.
+    reg [7:0] accepted [0:1];
+    reg [7:0] dropped [0:1];
+    reg [7:0] parity [0:1];
+    reg [7:0] discarded [0:1];
     reg       one_before;
     reg       two_before;
+    reg       toggle;
+    reg       turned_away;
+    integer   carried;
     integer   lane;
 
     always @(*) begin
-        one_before = (mode == MODE_DATA);
-        two_before = 1'b0;
-        for (lane = 0; lane < 8; lane = lane + 1) begin
-            accepted[lane] = p0_sop[lane] & ~p0_link[lane] & ~two_before;
-            dropped[lane] = p0_sop[lane] & ~p0_link[lane] & two_before;
-            two_before = two_before | (one_before & p0_sop[lane] & ~p0_link[lane]);
-            one_before = one_before | (p0_sop[lane] & ~p0_link[lane]);
+        for (carried = 0; carried < 2; carried = carried + 1) begin
+            one_before = (carried == 1);
+            two_before = 1'b0;
+            toggle = 1'b0;
+            turned_away = 1'b0;
+            for (lane = 0; lane < 8; lane = lane + 1) begin
+                accepted[carried][lane] = p0_sop[lane] & ~p0_link[lane] & ~two_before;
+                dropped[carried][lane] = p0_sop[lane] & ~p0_link[lane] & two_before;
+                two_before = two_before | (one_before & p0_sop[lane] & ~p0_link[lane]);
+                one_before = one_before | (p0_sop[lane] & ~p0_link[lane]);
+                toggle = toggle ^ accepted[carried][lane];
+                parity[carried][lane] = toggle;
+                if (p0_sop[lane])
+                    turned_away = dropped[carried][lane];
+                discarded[carried][lane] = turned_away;
+            end
         end
     end
 
-    // Build each lane's map
+    // Build each lane's map, taking every start as accepted
     reg [7:0] lane_map [0:7];
     reg [1:0] start_mode;
 
@@ -69,8 +87,6 @@ module rltc_delineator (
                 start_mode = MODE_IDLE;
             else if (p0_link[lane])
                 start_mode = MODE_LINK;
-            else if (dropped[lane])
-                start_mode = MODE_DISCARD;
             else
                 start_mode = MODE_DATA;
             if (p0_sop[lane]) begin
@@ -98,85 +114,85 @@ module rltc_delineator (
         end
     end
 
-    // Find the mode ahead of each lane
-    reg [1:0] mode_ahead [0:7];
-    wire [1:0] next_mode = span[7][2 * mode +: 2];
+    // Classify each lane and flag errors, for every starting mode
+    reg [15:0] kind_from [0:3];
+    reg [7:0]  first_from [0:3];
+    reg [7:0]  last_from [0:3];
+    reg [1:0]  abort_from [0:3];
+    reg        error_from [0:3];
+    reg [1:0]  next_from [0:3];
+    reg [1:0]  ahead;
+    reg        data_lane;
+    reg        link_lane;
+    reg        error_lane;
+    reg        prior_parity;
+    integer    start;
 
     always @(*) begin
-        mode_ahead[0] = mode;
-        for (lane = 1; lane < 8; lane = lane + 1)
-            mode_ahead[lane] = span[lane - 1][2 * mode +: 2];
-    end
-
-    // Assign slots in start order
-    reg [7:0] lane_slot;
-    reg [7:0] prior_slot;
-    reg       toggle;
-
-    always @(*) begin
-        toggle = slot;
-        for (lane = 0; lane < 8; lane = lane + 1) begin
-            prior_slot[lane] = toggle;
-            toggle = toggle ^ accepted[lane];
-            lane_slot[lane] = toggle;
+        for (start = 0; start < 4; start = start + 1) begin
+            carried = (start[1:0] == MODE_DATA) ? 1 : 0;
+            abort_from[start] = 2'b00;
+            error_from[start] = 1'b0;
+            next_from[start] = span[7][2 * start +: 2];
+            if ((next_from[start] == MODE_DATA) & discarded[carried][7])
+                next_from[start] = MODE_DISCARD;
+            for (lane = 0; lane < 8; lane = lane + 1) begin
+                if (lane == 0) begin
+                    ahead = start[1:0];
+                    prior_parity = 1'b0;
+                end else begin
+                    ahead = span[lane - 1][2 * start +: 2];
+                    prior_parity = parity[carried][lane - 1];
+                    if ((ahead == MODE_DATA) & discarded[carried][lane - 1])
+                        ahead = MODE_DISCARD;
+                end
+                if (p0_sop[lane]) begin
+                    data_lane = accepted[carried][lane];
+                    link_lane = p0_link[lane] & ~p0_eop[lane];
+                    error_lane = (ahead == MODE_DATA) | (ahead == MODE_LINK) | dropped[carried][lane] | (p0_link[lane] & p0_eop[lane]);
+                end else begin
+                    data_lane = (ahead == MODE_DATA) & ~p0_link[lane];
+                    link_lane = (ahead == MODE_LINK) & p0_link[lane] & p0_eop[lane];
+                    error_lane = ((ahead == MODE_IDLE) & p0_eop[lane]) | ((ahead == MODE_DATA) & p0_link[lane]) | ((ahead == MODE_LINK) & ~(p0_link[lane] & p0_eop[lane]));
+                end
+                kind_from[start][2 * lane +: 2] = {link_lane, data_lane};
+                first_from[start][lane] = p0_sop[lane] & (data_lane | link_lane);
+                last_from[start][lane] = p0_eop[lane] & (data_lane | link_lane);
+                error_from[start] = error_from[start] | error_lane;
+                if ((ahead == MODE_DATA) & (p0_sop[lane] | p0_link[lane]))
+                    abort_from[start][prior_parity] = 1'b1;
+            end
         end
     end
 
     // Count lanes from the newest start
     reg [47:0] lane_index;
-    reg [6:0]  carried;
+    reg [6:0]  sum;
     reg [5:0]  next_index;
-    integer    start;
+    integer    origin;
 
     always @(*) begin
         for (lane = 0; lane < 8; lane = lane + 1) begin
-            carried = {1'b0, index} + lane[6:0];
-            lane_index[6 * lane +: 6] = carried[6] ? 6'd63 : carried[5:0];
-            for (start = 0; start <= lane; start = start + 1) begin
-                if (p0_sop[start])
-                    lane_index[6 * lane +: 6] = lane[5:0] - start[5:0];
+            sum = {1'b0, index} + lane[6:0];
+            lane_index[6 * lane +: 6] = sum[6] ? 6'd63 : sum[5:0];
+            for (origin = 0; origin <= lane; origin = origin + 1) begin
+                if (p0_sop[origin])
+                    lane_index[6 * lane +: 6] = lane[5:0] - origin[5:0];
             end
         end
-        carried = {1'b0, index} + 7'd8;
-        next_index = carried[6] ? 6'd63 : carried[5:0];
-        for (start = 0; start < 8; start = start + 1) begin
-            if (p0_sop[start])
-                next_index = 6'd8 - start[5:0];
+        sum = {1'b0, index} + 7'd8;
+        next_index = sum[6] ? 6'd63 : sum[5:0];
+        for (origin = 0; origin < 8; origin = origin + 1) begin
+            if (p0_sop[origin])
+                next_index = 6'd8 - origin[5:0];
         end
     end
 
-    // Classify each lane and flag errors
-    reg [7:0] data_lane;
-    reg [7:0] link_lane;
-    reg [7:0] abort_lane;
-    reg [7:0] error_lane;
-    reg [15:0] lane_kind;
-    reg [1:0] abort_slot;
-    reg       open_data;
-    reg       open_link;
-    reg       closed;
-
-    always @(*) begin
-        abort_slot = 2'b00;
-        for (lane = 0; lane < 8; lane = lane + 1) begin
-            open_data = (mode_ahead[lane] == MODE_DATA);
-            open_link = (mode_ahead[lane] == MODE_LINK);
-            closed = (mode_ahead[lane] == MODE_IDLE);
-            if (p0_sop[lane]) begin
-                data_lane[lane] = accepted[lane];
-                link_lane[lane] = p0_link[lane] & ~p0_eop[lane];
-                error_lane[lane] = open_data | open_link | dropped[lane] | (p0_link[lane] & p0_eop[lane]);
-            end else begin
-                data_lane[lane] = open_data & ~p0_link[lane];
-                link_lane[lane] = open_link & p0_link[lane] & p0_eop[lane];
-                error_lane[lane] = (closed & p0_eop[lane]) | (open_data & p0_link[lane]) | (open_link & ~(p0_link[lane] & p0_eop[lane]));
-            end
-            abort_lane[lane] = open_data & (p0_sop[lane] | p0_link[lane]);
-            lane_kind[2 * lane +: 2] = {link_lane[lane], data_lane[lane]};
-            if (abort_lane[lane])
-                abort_slot[prior_slot[lane]] = 1'b1;
-        end
-    end
+    // Select by the mode the word starts in
+    wire       carry_data = (mode == MODE_DATA);
+    wire [7:0] lane_slot = {8{slot}} ^ parity[carry_data];
+    wire [1:0] abort_parity = abort_from[mode];
+    wire [1:0] abort_slot = slot ? {abort_parity[0], abort_parity[1]} : abort_parity;
 
     // Register the P1 bus
     always @(posedge clk) begin
@@ -192,16 +208,16 @@ module rltc_delineator (
             d_err_delineation <= 1'b0;
         end else begin
             if (p0_valid) begin
-                mode <= next_mode;
+                mode <= next_from[mode];
                 slot <= lane_slot[7];
                 index <= next_index;
             end
             d_valid <= p0_valid;
-            d_kind <= p0_valid ? lane_kind : 16'd0;
-            d_first <= p0_valid ? (p0_sop & (data_lane | link_lane)) : 8'd0;
-            d_last <= p0_valid ? (p0_eop & (data_lane | link_lane)) : 8'd0;
+            d_kind <= p0_valid ? kind_from[mode] : 16'd0;
+            d_first <= p0_valid ? first_from[mode] : 8'd0;
+            d_last <= p0_valid ? last_from[mode] : 8'd0;
             d_abort <= p0_valid ? abort_slot : 2'b00;
-            d_err_delineation <= p0_valid & (|error_lane);
+            d_err_delineation <= p0_valid & error_from[mode];
         end
         d_data <= p0_data;
         d_slot <= lane_slot;

@@ -49,7 +49,8 @@ module rltc_hx_slot #(
     reg [31:0] bth2;
     reg [31:0] aeth;
     reg [31:0] dmalen;
-    reg [11:0] lanes;
+    reg [3:0]  word_lanes_p2;
+    reg        first_p2;
     reg        done_p2;
 
     wire global_route = (lrh0[17:16] == 2'b11);
@@ -117,17 +118,15 @@ module rltc_hx_slot #(
         pick_dmalen = locate(INDEX_DMALEN);
     end
 
-    // Count the slot's lanes
-    reg [3:0]  word_lanes;
-    reg [12:0] lane_sum;
-    wire       first_here = |(member & d_first);
-    wire       end_here = |(member & d_last);
+    // Count the slot's lanes in this word
+    reg [3:0] word_lanes;
+    wire      first_here = |(member & d_first);
+    wire      end_here = |(member & d_last);
 
     always @(*) begin
         word_lanes = 4'd0;
         for (lane = 0; lane < 8; lane = lane + 1)
             word_lanes = word_lanes + {3'd0, member[lane]};
-        lane_sum = (first_here ? 13'd0 : {1'b0, lanes}) + {9'd0, word_lanes};
     end
 
     // Capture header lanes
@@ -136,6 +135,8 @@ module rltc_hx_slot #(
             done_p2 <= 1'b0;
         else
             done_p2 <= end_here;
+        word_lanes_p2 <= word_lanes;
+        first_p2 <= first_here;
         if (|pick_lrh0)
             lrh0 <= select(pick_lrh0);
         if (|pick_lrh1)
@@ -150,15 +151,12 @@ module rltc_hx_slot #(
             aeth <= select(pick_aeth);
         if (|pick_dmalen)
             dmalen <= select(pick_dmalen);
-        lanes <= lane_sum[12] ? 12'hfff : lane_sum[11:0];
     end
 
     // Decode the opcode and the header length
     wire [7:0]  opcode = bth0[31:24];
     wire        has_aeth = (opcode == 8'h0d) | (opcode == 8'h0f) | (opcode == 8'h10) | (opcode == 8'h11);
     wire        has_reth = (opcode == 8'h06) | (opcode == 8'h0a) | (opcode == 8'h0b) | (opcode == 8'h0c);
-    wire [4:0]  header_lanes = 5'd5 + (global_route ? 5'd10 : 5'd0) + (has_aeth ? 5'd1 : 5'd0) + (has_reth ? 5'd4 : 5'd0);
-    wire [11:0] expected_lanes = {1'b0, lrh1[26:16]} + 12'd1;
 
     // Check and hold the finished header (P3)
     reg        done_p3;
@@ -178,8 +176,14 @@ module rltc_hx_slot #(
     reg [31:0] aeth_p3;
     reg        reth_valid_p3;
     reg [31:0] dmalen_p3;
-    reg        len_ok_p3;
     reg        header_ok_p3;
+    reg [11:0] lanes_p3;
+    reg [12:0] lane_sum;
+
+    // Accumulate the lane count a stage late, saturating
+    always @(*) begin
+        lane_sum = (first_p2 ? 13'd0 : {1'b0, lanes_p3}) + {9'd0, word_lanes_p2};
+    end
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -202,9 +206,14 @@ module rltc_hx_slot #(
         aeth_p3 <= has_aeth ? aeth : 32'd0;
         reth_valid_p3 <= has_reth;
         dmalen_p3 <= has_reth ? dmalen : 32'd0;
-        len_ok_p3 <= (lanes == expected_lanes) & (lanes >= {7'd0, header_lanes} + 12'd2);
+        lanes_p3 <= lane_sum[12] ? 12'hfff : lane_sum[11:0];
         header_ok_p3 <= (lrh0[27:24] == 4'd0) & lrh0[17] & (bth0[19:16] == 4'd0);
     end
+
+    // Compare the lanes seen with PktLen and with the headers
+    wire [4:0]  header_lanes = 5'd5 + (lnh_p3 == 2'b11 ? 5'd10 : 5'd0) + (aeth_valid_p3 ? 5'd1 : 5'd0) + (reth_valid_p3 ? 5'd4 : 5'd0);
+    wire [11:0] expected_lanes = {1'b0, pktlen_p3} + 12'd1;
+    wire        len_ok = (lanes_p3 == expected_lanes) & (lanes_p3 >= {7'd0, header_lanes} + 12'd2);
 
     // Register the results (P4)
     always @(posedge clk) begin
@@ -229,7 +238,7 @@ module rltc_hx_slot #(
         hx_msn <= aeth_p3[23:0];
         hx_reth_valid <= reth_valid_p3;
         hx_dmalen <= dmalen_p3;
-        hx_len_ok <= len_ok_p3;
+        hx_len_ok <= len_ok;
         hx_header_ok <= header_ok_p3;
     end
 

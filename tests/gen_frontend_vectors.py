@@ -459,6 +459,12 @@ def case_errors(stream):
     stream.packet([0x00020000, 0x00010000])
     stream.packet([0x00020000, 0x00010000, 0x0])
     stream.packet(data_packet(payload=0, psn=0x16))
+    # A turned-away packet that runs on into the next word
+    stream.align()
+    stream.packet([0x00020000, 0x00010000, 0x0])
+    stream.packet([0x00020000, 0x00010000])
+    stream.packet(data_packet(payload=0, psn=0x20)[:6])
+    stream.packet(data_packet(payload=0, psn=0x21))
     # Start while the rest of a broken packet is discarded
     lanes = data_packet(payload=6, psn=0x17)
     for number, value in enumerate(lanes[:5]):
