@@ -1,0 +1,423 @@
+# Rosendale-LTC top reference model
+
+from dataclasses import dataclass, field
+
+import ibpkt as ib
+
+PSN_MODULO = 1 << 24
+PSN_WINDOW = 1 << 23
+CONNECTIONS = 1024
+
+# Summary kinds and error classes
+KIND_DATA = 0
+KIND_FLOW_CONTROL = 1
+KIND_LOSS = 2
+ERR_NONE = 0
+ERR_LOSS = 9
+
+# Checker flags
+FLAG_DUPLICATE = "duplicate"
+FLAG_GAP = "gap"
+FLAG_NAK_RETRY = "nak_retry"
+FLAG_READ_ORDER = "read_order"
+FLAGS = (FLAG_DUPLICATE, FLAG_GAP, FLAG_NAK_RETRY, FLAG_READ_ORDER)
+
+READ_RESPONSES = frozenset((
+    ib.RC_READ_RESPONSE_FIRST,
+    ib.RC_READ_RESPONSE_MIDDLE,
+    ib.RC_READ_RESPONSE_LAST,
+    ib.RC_READ_RESPONSE_ONLY,
+))
+RESPONSES = READ_RESPONSES | {ib.RC_ACKNOWLEDGE, 0x12}
+
+
+class AmbiguousCase(Exception):
+    """Stimulus whose outcome depends on an order that the bench cannot fix."""
+
+
+def psn_distance(low, high):
+    return (high - low) % PSN_MODULO
+
+
+def psn_add(psn, count):
+    return (psn + count) % PSN_MODULO
+
+
+@dataclass
+class Summary:
+    """A summary as the checker reads it."""
+    value: int
+    layout_r: bool = False
+    tracked: bool = False
+    k: int = 0
+    opcode: int = 0
+    psn: int = 0
+    hits: int = 0
+    kind: int = KIND_DATA
+    error: int = ERR_NONE
+    syndrome: int = 0
+    length: int = 0
+
+
+def decode(value):
+    if value >> 63:
+        return Summary(value, layout_r=True, tracked=True,
+                       k=(value >> 53) & 0x3FF,
+                       opcode=ib.RC_READ_REQUEST,
+                       psn=(value >> 29) & 0xFFFFFF,
+                       hits=(value >> 23) & 0x3F,
+                       length=value & 0x7FFFFF)
+    return Summary(value, tracked=bool((value >> 62) & 1),
+                   k=(value >> 52) & 0x3FF,
+                   opcode=(value >> 44) & 0xFF,
+                   psn=(value >> 20) & 0xFFFFFF,
+                   hits=(value >> 14) & 0x3F,
+                   kind=(value >> 12) & 3,
+                   error=(value >> 8) & 0xF,
+                   syndrome=value & 0xFF)
+
+
+def is_nak_sequence(syndrome):
+    return (syndrome >> 5) == 0b011 and (syndrome & 0x1F) == 0
+
+
+def is_ack(syndrome):
+    return (syndrome >> 5) == 0b000
+
+
+@dataclass
+class Entry:
+    """One queue-pair table entry, (side, k)."""
+    expected_known: bool = False
+    expected: int = 0
+    unacknowledged_known: bool = False
+    unacknowledged: int = 0
+    in_response: bool = False
+    nak_pending: bool = False
+    retries: int = 0
+    mtu: int = 0
+
+
+@dataclass
+class Flag:
+    link: int
+    lane: int
+    k: int
+    name: str
+    time: float = 0.0
+
+
+class Checker:
+    """Queue-pair checker of one link: lane d carries side d's packets."""
+
+    def __init__(self, link, mtu_default=0):
+        self.link = link
+        self.mtu_default = mtu_default
+        self.counts = {"updates": 0, "discarded": 0, "untracked": 0}
+        for name in FLAGS:
+            self.counts[name] = 0
+        self.clear()
+
+    def clear(self):
+        self.table = {}
+        for side in range(2):
+            for k in range(CONNECTIONS):
+                self.table[(side, k)] = Entry(mtu=self.mtu_default)
+
+    def set_mtu(self, side, k, code):
+        self.table[(side, k)].mtu = code
+
+    def response_count(self, entry, summary):
+        if summary.layout_r:
+            return (summary.length >> entry.mtu) + 1
+        return 1
+
+    def flag(self, lane, k, name, flags):
+        self.counts[name] += 1
+        flags.append(Flag(self.link, lane, k, name))
+
+    def request(self, lane, summary, flags):
+        entry = self.table[(lane, summary.k)]
+        count = self.response_count(entry, summary)
+        psn = summary.psn
+        if (entry.nak_pending and entry.unacknowledged_known
+                and psn == entry.unacknowledged):
+            self.flag(lane, summary.k, FLAG_NAK_RETRY, flags)
+            entry.nak_pending = False
+            entry.retries += 1
+            entry.expected = psn_add(psn, count)
+            entry.expected_known = True
+        elif not entry.expected_known:
+            entry.expected = psn_add(psn, count)
+            entry.expected_known = True
+        elif psn == entry.expected:
+            entry.expected = psn_add(psn, count)
+        elif psn_distance(entry.expected, psn) < PSN_WINDOW:
+            self.flag(lane, summary.k, FLAG_GAP, flags)
+            entry.expected = psn_add(psn, count)
+        else:
+            self.flag(lane, summary.k, FLAG_DUPLICATE, flags)
+
+    def take_response(self, entry, psn, open_response):
+        entry.unacknowledged = psn_add(psn, 1)
+        entry.unacknowledged_known = True
+        entry.in_response = open_response
+        entry.nak_pending = False
+
+    def inside(self, psn, low, high):
+        return psn_distance(low, psn) < psn_distance(low, high)
+
+    def response(self, lane, summary, flags):
+        side = 1 - lane
+        entry = self.table[(side, summary.k)]
+        psn = summary.psn
+        opcode = summary.opcode
+        behind = (entry.unacknowledged_known
+                  and psn_distance(entry.unacknowledged, psn) >= PSN_WINDOW)
+        if opcode in (ib.RC_ACKNOWLEDGE, 0x12):
+            if is_nak_sequence(summary.syndrome):
+                if (not entry.unacknowledged_known or not entry.expected_known
+                        or psn_distance(entry.unacknowledged, psn)
+                        <= psn_distance(entry.unacknowledged, entry.expected)):
+                    entry.unacknowledged = psn
+                    entry.unacknowledged_known = True
+                    entry.in_response = False
+                    entry.nak_pending = True
+            elif is_ack(summary.syndrome):
+                if (not entry.unacknowledged_known or not entry.expected_known
+                        or self.inside(psn, entry.unacknowledged, entry.expected)):
+                    self.take_response(entry, psn, False)
+        elif opcode in (ib.RC_READ_RESPONSE_FIRST, ib.RC_READ_RESPONSE_ONLY):
+            opening = opcode == ib.RC_READ_RESPONSE_FIRST
+            if not entry.unacknowledged_known:
+                self.take_response(entry, psn, opening)
+            elif behind:
+                pass
+            elif entry.in_response:
+                self.flag(lane, summary.k, FLAG_READ_ORDER, flags)
+            elif entry.expected_known and not self.inside(
+                    psn, entry.unacknowledged, entry.expected):
+                self.flag(lane, summary.k, FLAG_READ_ORDER, flags)
+            else:
+                self.take_response(entry, psn, opening)
+        else:
+            continuing = opcode == ib.RC_READ_RESPONSE_MIDDLE
+            if not entry.unacknowledged_known:
+                self.take_response(entry, psn, continuing)
+            elif entry.in_response and psn == entry.unacknowledged:
+                self.take_response(entry, psn, continuing)
+            elif behind:
+                pass
+            else:
+                self.flag(lane, summary.k, FLAG_READ_ORDER, flags)
+
+    def summary(self, lane, value, clearing=False):
+        """Check one summary from lane 0 or 1; returns the flags it raises."""
+        flags = []
+        summary = decode(value)
+        if not summary.layout_r and summary.kind == KIND_LOSS:
+            self.clear()
+            return flags
+        if clearing:
+            self.counts["discarded"] += 1
+            return flags
+        if not summary.tracked:
+            self.counts["untracked"] += 1
+            return flags
+        self.counts["updates"] += 1
+        if summary.opcode in RESPONSES:
+            self.response(lane, summary, flags)
+        else:
+            self.request(lane, summary, flags)
+        return flags
+
+
+# Top register map (reg_addr[15:12] = 0)
+REG_ID = 0x000
+REG_CONTROL = 0x001
+REG_STATUS = 0x002
+REG_MTU_DEFAULT = 0x003
+REG_MTU_WRITE = 0x004
+REG_SEQ_STATUS = 0x005
+REG_RECORDS_DROPPED = 0x034
+REG_RECORDS_WRITTEN = 0x035
+ID_VALUE = 0x524C5443
+DROPPED_VALUE = 0xDEAD0000
+
+CONTROL_CLEAR_LINK0 = 1 << 0
+CONTROL_CLEAR_LINK1 = 1 << 1
+CONTROL_ARM = 1 << 8
+STATUS_CORE_RESET = 1 << 0
+STATUS_DROPPED = 1 << 16
+
+COUNTER_INDEX = {"updates": 0, "discarded": 1, "untracked": 2,
+                 FLAG_DUPLICATE: 3, FLAG_GAP: 4, FLAG_NAK_RETRY: 5,
+                 FLAG_READ_ORDER: 6}
+
+# Partition registers, seen at reg_addr[11:0] of block port + 1
+PORT_ID = 0x000
+PORT_CONTROL = 0x001
+PORT_STATUS = 0x002
+PORT_QP_BASE = 0x003
+PORT_CONTROL_SNAPSHOT = 1 << 0
+PORT_CONTROL_CLEAR = 1 << 1
+PORT_STATUS_PRT_RESET = 1 << 0
+PORT_STATUS_CORE_RESET = 1 << 1
+PORT_STATUS_DROPPED = 1 << 8
+PORT_LOSS_COUNT = 0x060
+
+
+def reg_seq_match(state):
+    return 0x010 + 2 * state
+
+
+def reg_seq_action(state):
+    return 0x011 + 2 * state
+
+
+def reg_link_counter(link, name):
+    return 0x020 + 8 * link + COUNTER_INDEX[name]
+
+
+def reg_port_summaries(port):
+    return 0x030 + port
+
+
+def port_reg(port, addr):
+    return ((port + 1) << 12) | addr
+
+
+def reg_port_filter(filter_index, word):
+    """Filter registers: value low, value high, mask low, mask high."""
+    return 0x010 + 4 * filter_index + word
+
+
+def mtu_write_value(link, side, k, code):
+    return (link << 20) | (side << 16) | ((k & 0x3FF) << 4) | (code & 7)
+
+
+# Sequencer
+EVENT_HIT = 0
+EVENT_ERROR = {1: 6, 2: 7, 3: 8, 4: 9, 5: 10, 6: 11, 7: 12, 8: 13, 9: 14}
+EVENT_LOSS = 14
+EVENT_SUMMARY = 15
+EVENT_FLAG = {FLAG_DUPLICATE: 16, FLAG_GAP: 17, FLAG_NAK_RETRY: 18,
+              FLAG_READ_ORDER: 19}
+FLAG_RESULT_BIT = {FLAG_DUPLICATE: 0, FLAG_GAP: 1, FLAG_NAK_RETRY: 2,
+                   FLAG_READ_ORDER: 3}
+STATES = 8
+
+
+def summary_events(value):
+    """Event vector bits 15:0 of a summary leaving the input stage."""
+    summary = decode(value)
+    vector = 1 << EVENT_SUMMARY
+    vector |= summary.hits
+    if not summary.layout_r:
+        if summary.kind == KIND_LOSS:
+            vector |= 1 << EVENT_LOSS
+        if summary.error in EVENT_ERROR:
+            vector |= 1 << EVENT_ERROR[summary.error]
+    return vector
+
+
+def flag_result(k, names):
+    value = (k & 0x3FF) << 4
+    for name in names:
+        value |= 1 << FLAG_RESULT_BIT[name]
+    return value
+
+
+@dataclass
+class State:
+    event_mask: int = 0
+    port_mask: int = 0
+    count: int = 0
+    next_state: int = 0
+    record: bool = False
+    trigger: int = 0
+
+    def match_value(self):
+        return (self.event_mask & 0xFFFFF) | ((self.port_mask & 0xF) << 24)
+
+    def action_value(self):
+        return ((self.count & 0xFFFF) | ((self.next_state & 7) << 16)
+                | ((1 if self.record else 0) << 20) | ((self.trigger & 0xF) << 24))
+
+
+@dataclass
+class Record:
+    left: int
+    entered: int
+    check: bool
+    port: int
+    payload: int
+    matches: int = 1
+    dropped: bool = False
+
+    def value(self):
+        value = (self.left & 7) << 77
+        value |= (self.entered & 7) << 74
+        value |= (1 if self.check else 0) << 73
+        value |= (self.port & 3) << 71
+        value |= (self.matches & 0xF) << 67
+        value |= (1 if self.dropped else 0) << 66
+        value |= self.payload & ((1 << 64) - 1)
+        return value
+
+
+RECORD_TIMESTAMP_MASK = ((1 << 48) - 1) << 80
+RECORD_DROPPED_MASK = 1 << 66
+RECORD_MATCHES_MASK = 0xF << 67
+RECORD_COMPARE_MASK = ((1 << 128) - 1) ^ RECORD_TIMESTAMP_MASK
+
+
+class Sequencer:
+    """Eight-state trigger sequencer, one event at a time."""
+
+    def __init__(self):
+        self.states = [State() for _ in range(STATES)]
+        self.armed = False
+        self.current = 0
+        self.counted = 0
+        self.trigger_values = []
+
+    def configure(self, index, state):
+        if not self.armed:
+            self.states[index] = state
+
+    def arm(self):
+        if not self.armed:
+            self.armed = True
+            self.current = 0
+            self.counted = 0
+            self.trigger_values.append(self.states[0].trigger)
+
+    def disarm(self):
+        self.armed = False
+        self.current = 0
+        self.counted = 0
+
+    def trigger(self):
+        return self.states[self.current].trigger if self.armed else 0
+
+    def matches(self, source, vector):
+        state = self.states[self.current]
+        return bool((state.port_mask >> (source & 3)) & 1
+                    and vector & state.event_mask)
+
+    def event(self, source, vector, payload):
+        """Take one event; returns the record that it writes, or None."""
+        if not self.armed or not self.matches(source, vector):
+            return None
+        state = self.states[self.current]
+        self.counted += 1
+        if self.counted < max(state.count, 1):
+            return None
+        left = self.current
+        self.current = state.next_state
+        self.counted = 0
+        self.trigger_values.append(self.states[self.current].trigger)
+        if not state.record:
+            return None
+        return Record(left, self.current, source >= 4, source & 3, payload)

@@ -1,0 +1,1039 @@
+#!/usr/bin/env python3
+# Top bench case generator
+
+import argparse
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "model", "ref"))
+
+import ibpkt as ib  # noqa: E402
+import port_model as pm  # noqa: E402
+import top_model as tm  # noqa: E402
+
+COMMAND = "python3 tests/gen_top_cases.py"
+HEADER_MAGIC = 0x524C5443
+WORDS = 12288
+COMMANDS = 2048
+RECORDS = 4096
+
+CMD_END = 0x00
+CMD_WAIT_NS = 0x01
+CMD_WRITE = 0x02
+CMD_READ = 0x03
+CMD_RESET = 0x05
+CMD_PLAY = 0x06
+CMD_WAIT_PLAY = 0x07
+CMD_WAIT_RECORDS = 0x08
+CMD_READY = 0x09
+CMD_WAIT_TRIG = 0x0A
+CMD_RATE = 0x0B
+CMD_FIGURE = 0x0C
+CMD_RESET_LATER = 0x0D
+CMD_ALLOW_DROPS = 0x0E
+CMD_READ_DROPS = 0x0F
+CMD_WAIT_REG = 0x11
+CMD_CHECK_TRIG = 0x12
+CMD_READ_SAVE = 0x13
+CMD_READ_DELTA = 0x14
+CMD_CHECK_RECORDS = 0x15
+CMD_STEP = 0x16
+CMD_POLL = 0x17
+CMD_TRIG_LOG = 0x18
+CMD_LATENCY = 0x19
+CMD_TRIG_AT = 0x1A
+CMD_READ_RANGE = 0x1B
+CMD_HEADER = 0x7F
+
+WORD_PAUSE = 2 << 282
+WORD_END = 1 << 282
+WORD_IDLE_RUN = 3 << 282
+WORD_HEADER = 1 << 281
+
+DOMAIN_CORE = 4
+DOMAIN_REG = 5
+MASK32 = 0xFFFFFFFF
+
+
+PORT_PERIOD_NS = 0.941176
+
+# The time from a packet's last word at the PCS pins to its summary at the
+# checker's input stage is only estimated here. It orders the events of one
+# phase, and a phase whose outcome would change with a few nanoseconds of
+# error is refused.
+SUMMARY_LATENCY_NS = 16.0
+ORDER_MARGIN_NS = 40.0
+LOOP_MARGIN_NS = 8.0
+
+# qp_base of each port: the base of the side that receives its packets
+SIDE_BASE = {(0, 0): 0x000100, (0, 1): 0x000800,
+             (1, 0): 0x001000, (1, 1): 0x002000}
+PORT_QP_BASE = {0: SIDE_BASE[(0, 1)], 1: SIDE_BASE[(0, 0)],
+                2: SIDE_BASE[(1, 1)], 3: SIDE_BASE[(1, 0)]}
+
+# Latency bounds of register accesses, in reg_clk cycles
+BOUND_REG = 1
+BOUND_CORE = 9
+BOUND_CORE_RESET = 26
+BOUND_PORT = 35
+
+MARKER_OPCODE = ib.RC_SEND_ONLY_IMMEDIATE
+FILTERS = 6
+
+
+def pack_word(word):
+    return ((word.valid & 1) << 280 | (word.sop & 0xFF) << 272
+            | (word.eop & 0xFF) << 264 | (word.link & 0xFF) << 256
+            | (word.data & ((1 << 256) - 1)))
+
+
+
+def compress(words):
+    """Stream entries of a list of PCS words, runs of invalid words folded."""
+    out = []
+    run = 0
+    for word in words + [None]:
+        if word is not None and not word.valid and not (word.data or word.sop
+                                                         or word.eop or word.link):
+            run += 1
+            continue
+        if run == 1:
+            out.append(0)
+        elif run > 1:
+            out.append(WORD_IDLE_RUN | run)
+        run = 0
+        if word is not None:
+            out.append(pack_word(word))
+    return out
+
+
+def word_of(port, value):
+    """Top address of a partition register."""
+    return tm.port_reg(port, value)
+
+
+def request(port, k, psn, opcode=ib.RC_SEND_ONLY, **fields):
+    packet = ib.DataPacket(opcode=opcode, destqp=PORT_QP_BASE[port] + k,
+                           psn=psn, **fields)
+    if opcode == MARKER_OPCODE:
+        packet.extra_header = bytes(4)
+    return packet
+
+
+def acknowledge(port, k, psn, syndrome=ib.SYNDROME_ACK, msn=0):
+    return ib.DataPacket(opcode=ib.RC_ACKNOWLEDGE,
+                         destqp=PORT_QP_BASE[port] + k, psn=psn,
+                         syndrome=syndrome, msn=msn)
+
+
+def read_request(port, k, psn, dmalen):
+    return ib.DataPacket(opcode=ib.RC_READ_REQUEST,
+                         destqp=PORT_QP_BASE[port] + k, psn=psn,
+                         dmalen=dmalen)
+
+
+def read_response(port, k, psn, opcode, payload=8):
+    return ib.DataPacket(opcode=opcode, destqp=PORT_QP_BASE[port] + k,
+                         psn=psn, syndrome=ib.SYNDROME_ACK,
+                         payload=bytes(payload))
+
+
+class Segment:
+    def __init__(self, port, first, words):
+        self.port = port
+        self.first = first
+        self.words = words
+
+
+class Run:
+    """Commands, PCS streams and expected records of one bench run."""
+
+    def __init__(self, name, description):
+        self.name = name
+        self.description = description
+        self.commands = []
+        self.streams = [[] for _ in range(4)]
+        self.packers = [ib.Packer() for _ in range(4)]
+        self.pending = [[] for _ in range(4)]
+        self.records = []
+        self.step_count = 0
+
+        # model state
+        self.port_models = []
+        for port in range(4):
+            config = pm.Config(qp_base=PORT_QP_BASE[port], filter_count=FILTERS,
+                               filters=self.filter_setting())
+            self.port_models.append(pm.PortModel(config))
+        self.port_words = [0] * 4
+        self.port_taken = [0] * 4
+        self.checkers = [tm.Checker(0), tm.Checker(1)]
+        self.sequencer = tm.Sequencer()
+        self.summaries = [0] * 4
+        self.records_written = 0
+        self.records_dropped = 0
+        self.record_streams = {}
+        self.events = []
+        self.psn = {}
+
+    # Partition filters: filter 0 hits markers, the others nothing
+    @staticmethod
+    def filter_setting():
+        marker = pm.Filter(pm.filter_key(0, 0, MARKER_OPCODE, 0),
+                           pm.filter_key(0, 0, 0xFF, 0))
+        never = pm.Filter((1 << 64) - 1, (1 << 64) - 1)
+        return [marker] + [never] * (FILTERS - 1)
+
+    # PCS streams
+    def send(self, port, packet, align=True):
+        packer = self.packers[port]
+        if align:
+            packer.align()
+        packer.put(packet)
+
+    def idle_lanes(self, port, count):
+        self.packers[port].idle(count)
+
+    def idle_word(self, port, count=1):
+        self.flush(port)
+        self.pending[port].extend([ib.PcsWord()] * count)
+
+    def flush(self, port):
+        packer = self.packers[port]
+        self.pending[port].extend(packer.words())
+        self.packers[port] = ib.Packer()
+
+    def position(self, port):
+        """Words queued on the port since its last play."""
+        return len(self.pending[port]) + (len(self.packers[port].lanes) + 7) // 8
+
+    # Commands
+    def command(self, op, a=0, b=0, c=0, d=0, note=""):
+        value = ((op & 0xFF) << 112 | (a & 0xFFFF) << 96 | (b & MASK32) << 64
+                 | (c & MASK32) << 32 | (d & MASK32))
+        self.commands.append((value, note))
+
+    def step(self, note):
+        self.step_count += 1
+        self.command(CMD_STEP, self.step_count, note=note)
+
+    def wait_ns(self, ns):
+        self.command(CMD_WAIT_NS, b=int(ns), note="wait %d ns" % ns)
+
+    def wait_reg(self, cycles):
+        self.command(CMD_WAIT_REG, b=cycles)
+
+    @staticmethod
+    def bound(addr):
+        if addr >> 12:
+            return BOUND_PORT
+        if addr in (tm.REG_ID, tm.REG_STATUS) or addr > 0xFFF:
+            return BOUND_REG
+        return BOUND_CORE
+
+    def write(self, addr, data, bound=None, note=""):
+        bound = self.bound(addr) if bound is None else bound
+        self.command(CMD_WRITE, addr, data, 0, bound << 8,
+                     note=note or "write 0x%04x" % addr)
+
+    def read(self, addr, value, mask=MASK32, dropped_ok=False, bound=None, note=""):
+        bound = self.bound(addr) if bound is None else bound
+        self.command(CMD_READ, addr, value, mask, (bound << 8) | (1 if dropped_ok else 0),
+                     note=note or "read 0x%04x" % addr)
+
+    def poll(self, addr, value, mask=MASK32, attempts=64, bound=None, note=""):
+        bound = self.bound(addr) if bound is None else bound
+        self.command(CMD_POLL, addr, value, mask, (bound << 8) | attempts,
+                     note=note or "poll 0x%04x" % addr)
+
+    def read_range(self, addr, low, high, bound=None, note=""):
+        bound = self.bound(addr) if bound is None else bound
+        self.command(CMD_READ_RANGE, addr, low, high, bound << 8,
+                     note=note or "read 0x%04x" % addr)
+
+    def read_save(self, addr, slot, bound=None):
+        bound = self.bound(addr) if bound is None else bound
+        self.command(CMD_READ_SAVE, addr, slot, 0, bound << 8)
+
+    def read_delta(self, addr, slot, delta, bound=None):
+        bound = self.bound(addr) if bound is None else bound
+        self.command(CMD_READ_DELTA, addr, slot, delta, bound << 8)
+
+    def reset(self, domain, level):
+        self.command(CMD_RESET, domain, level)
+
+    def reset_later(self, domain, level, cycles):
+        self.command(CMD_RESET_LATER, domain, level, cycles)
+
+    def wait_play(self, timeout_ns):
+        self.command(CMD_WAIT_PLAY, c=int(timeout_ns))
+
+    def wait_records(self, count=None, timeout_ns=2000):
+        count = len(self.records) if count is None else count
+        self.command(CMD_WAIT_RECORDS, b=count, c=int(timeout_ns))
+
+    def check_records(self):
+        self.command(CMD_CHECK_RECORDS)
+
+    def ready(self, mode, threshold=0):
+        self.command(CMD_READY, mode, threshold)
+
+    def allow_drops(self, allow):
+        self.command(CMD_ALLOW_DROPS, 1 if allow else 0)
+
+    def read_drops(self):
+        self.command(CMD_READ_DROPS, tm.REG_RECORDS_DROPPED, 0, 0, BOUND_CORE << 8)
+
+    def wait_trig(self, value, timeout_ns):
+        self.command(CMD_WAIT_TRIG, b=value, c=int(timeout_ns))
+
+    def check_trig(self, value):
+        self.command(CMD_CHECK_TRIG, b=value)
+
+    def trig_at(self, change, value, record):
+        self.command(CMD_TRIG_AT, change, record, value)
+
+    def trig_log(self, changes):
+        self.command(CMD_TRIG_LOG, b=changes)
+
+    def exact_latency(self, exact):
+        self.command(CMD_LATENCY, 1 if exact else 0)
+
+    def rate(self, first_record, last_record, count, group, minimum=0.0):
+        self.command(CMD_RATE, (first_record << 8) | last_record, count, 0,
+                     (group << 16) | int(round(minimum * 1000)))
+
+    def figure(self):
+        self.command(CMD_FIGURE)
+
+    def end(self):
+        self.command(CMD_END)
+
+    # Set-up sequences
+    def release_resets(self):
+        self.step("release the resets")
+        self.reset(DOMAIN_REG, 1)
+        self.reset(DOMAIN_CORE, 1)
+        for port in range(4):
+            self.reset(port, 1)
+
+        # Every crossing buffer sends a loss summary after its reset, and the
+        # checker clears its link's table again on it.
+        self.wait_ns(400)
+        self.wait_clear()
+        for port in range(4):
+            self.summaries[port] += 1
+
+    def wait_clear(self):
+        self.poll(tm.REG_STATUS, 0, 0x300, note="wait for both table clears")
+
+    def configure_ports(self, ports=range(4)):
+        for port in ports:
+            self.write(word_of(port, tm.PORT_QP_BASE), PORT_QP_BASE[port],
+                       note="qp_base of port %d" % port)
+            for index, entry in enumerate(self.filter_setting()):
+                for word, value in enumerate((entry.value & MASK32, entry.value >> 32,
+                                              entry.mask & MASK32, entry.mask >> 32)):
+                    self.write(word_of(port, tm.reg_port_filter(index, word)), value)
+            self.read(word_of(port, tm.PORT_QP_BASE), PORT_QP_BASE[port])
+
+    def program(self, states, arm=True):
+        """Write the sequencer states, then arm it."""
+        for index, state in enumerate(states):
+            self.write(tm.reg_seq_match(index), state.match_value())
+            self.write(tm.reg_seq_action(index), state.action_value())
+            self.sequencer.configure(index, state)
+        for index in range(len(states), tm.STATES):
+            self.write(tm.reg_seq_match(index), 0)
+            self.write(tm.reg_seq_action(index), 0)
+            self.sequencer.configure(index, tm.State())
+        if arm:
+            self.arm()
+
+    def arm(self):
+        self.write(tm.REG_CONTROL, tm.CONTROL_ARM, note="arm the sequencer")
+        self.sequencer.arm()
+        self.record_streams = {}
+
+    def disarm(self):
+        self.write(tm.REG_CONTROL, 0, note="disarm the sequencer")
+        self.sequencer.disarm()
+
+    # Model
+    def play(self, ports, timeout_ns=None, wait=True, model=True):
+        """Play what was queued on the ports and apply it to the model.
+
+        A phase whose summaries a reset or a clear makes uncertain is played
+        with model=False, and its run checks only what cannot depend on them.
+        """
+        segments = []
+        for port in range(4):
+            if not (ports >> port) & 1:
+                continue
+            self.flush(port)
+            words = self.pending[port]
+            segments.append(Segment(port, self.port_words[port], words))
+            self.streams[port].extend(compress(words))
+            self.streams[port].append(WORD_PAUSE)
+            self.port_words[port] += len(words)
+            self.pending[port] = []
+        self.command(CMD_PLAY, ports, note="play ports %x" % ports)
+        longest = max([len(segment.words) for segment in segments] + [0])
+        if model:
+            self.apply(segments)
+        else:
+            for segment in segments:
+                self.port_models[segment.port].run(segment.words, start_cycle=segment.first)
+        if wait:
+            if timeout_ns is None:
+                timeout_ns = longest * 1.1 + 2000
+            self.wait_play(timeout_ns)
+        return segments
+
+    def segment_summaries(self, segment):
+        model = self.port_models[segment.port]
+        before = len(model.summaries)
+        model.run(segment.words, start_cycle=segment.first)
+        out = []
+        for summary in model.summaries[before:]:
+            offset = summary.last_word - segment.first
+            out.append((offset * PORT_PERIOD_NS + SUMMARY_LATENCY_NS, summary.value))
+        return out
+
+    def apply(self, segments):
+        """Step the checkers and the sequencer through one phase."""
+        timeline = []
+        for segment in segments:
+            port = segment.port
+            ready = 0.0
+            for arrival, value in self.segment_summaries(segment):
+                time = max(arrival, ready)
+                ready = time + 1.0
+                timeline.append((time, port, value))
+        timeline.sort(key=lambda item: (item[0], item[1]))
+        self.check_cross_lane(timeline)
+
+        events = []
+        for time, port, value in timeline:
+            link = port // 2
+            lane = port % 2
+            self.summaries[port] += 1
+            flags = self.checkers[link].summary(lane, value)
+            events.append((time, port, tm.summary_events(value), value))
+            for flag in flags:
+                events.append((time + 3.0, 4 + 2 * link + flag.lane,
+                               1 << tm.EVENT_FLAG[flag.name],
+                               tm.flag_result(flag.k, [flag.name])))
+        events.sort(key=lambda item: (item[0], item[1]))
+        self.run_sequencer(events)
+
+    def check_cross_lane(self, timeline):
+        """Refuse two updates to one entry from different lanes close together."""
+        last = {}
+        for time, port, value in timeline:
+            summary = tm.decode(value)
+            if not summary.tracked:
+                continue
+            lane = port % 2
+            side = lane if summary.opcode not in tm.RESPONSES else 1 - lane
+            key = (port // 2, side, summary.k)
+            if key in last:
+                other_time, other_lane = last[key]
+                if other_lane != lane and time - other_time < ORDER_MARGIN_NS:
+                    raise tm.AmbiguousCase(
+                        "%s: entry %s reached from both lanes %.1f ns apart"
+                        % (self.name, key, time - other_time))
+            last[key] = (time, lane)
+
+    def run_sequencer(self, events):
+        sequencer = self.sequencer
+        for index, (time, source, vector, payload) in enumerate(events):
+            before = sequencer.current
+            state = sequencer.states[before]
+            matched = sequencer.armed and sequencer.matches(source, vector)
+            record = sequencer.event(source, vector, payload)
+            if not matched or sequencer.counted != 0:
+                continue
+            loop = state.next_state == before and state.count <= 1
+            self.check_competition(events, index, state, loop)
+            if record is not None:
+                stream = source if loop else 0
+                self.records_written += 1
+                self.records.append((stream, tm.RECORD_COMPARE_MASK, record.value()))
+
+    def check_competition(self, events, index, state, loop):
+        """Refuse a state change that another source could have made first."""
+        time, source = events[index][0], events[index][1]
+        margin = LOOP_MARGIN_NS if loop else ORDER_MARGIN_NS
+        for other_time, other_source, vector, _ in events:
+            if other_source == source or abs(other_time - time) >= margin:
+                continue
+            if (state.port_mask >> (other_source & 3)) & 1 and vector & state.event_mask:
+                raise tm.AmbiguousCase("%s: sources %d and %d compete %.1f ns apart"
+                                       % (self.name, source, other_source,
+                                          abs(other_time - time)))
+
+    def counters(self):
+        """Model values of every counter that the bench reads, by address."""
+        out = {}
+        for link in range(2):
+            for name in tm.COUNTER_INDEX:
+                out[tm.reg_link_counter(link, name)] = self.checkers[link].counts[name]
+        for port in range(4):
+            out[tm.reg_port_summaries(port)] = self.summaries[port]
+        out[tm.REG_RECORDS_WRITTEN] = self.records_written
+        out[tm.REG_RECORDS_DROPPED] = self.records_dropped
+        return out
+
+    def save_counters(self):
+        """Read every counter now, so that later checks compare advances."""
+        self.saved_counts = self.counters()
+        for slot, addr in enumerate(sorted(self.saved_counts)):
+            self.read_save(addr, slot)
+
+    def check_counters(self):
+        now = self.counters()
+        for slot, addr in enumerate(sorted(self.saved_counts)):
+            self.read_delta(addr, slot, (now[addr] - self.saved_counts[addr]) & MASK32)
+
+    # Files
+    def write_files(self, folder):
+        first = "// generated by %s; do not edit" % COMMAND
+        for port in range(4):
+            if self.pending[port] or self.packers[port].lanes:
+                raise ValueError("%s: port %d has words that are never played"
+                                 % (self.name, port))
+            words = [WORD_HEADER | HEADER_MAGIC] + self.streams[port] + [WORD_END]
+            if len(words) > WORDS:
+                raise ValueError("%s: port %d stream of %d words is too long"
+                                 % (self.name, port, len(words)))
+            path = os.path.join(folder, "top_%s_port%d.hex" % (self.name, port))
+            with open(path, "w") as out:
+                out.write(first + "\n")
+                for word in words:
+                    out.write("%071x\n" % word)
+        if len(self.records) + 1 > RECORDS:
+            raise ValueError("%s: too many expected records" % self.name)
+        path = os.path.join(folder, "top_%s_records.hex" % self.name)
+        with open(path, "w") as out:
+            out.write(first + "\n")
+            for stream, mask, value in self.records:
+                out.write("%02x%032x%032x\n" % (stream, mask, value))
+            out.write("ff" + "0" * 64 + "\n")
+        header = ((CMD_HEADER << 112) | (len(self.commands) << 96)
+                  | (HEADER_MAGIC << 64) | (len(self.records) << 32))
+        if len(self.commands) + 1 > COMMANDS:
+            raise ValueError("%s: too many commands" % self.name)
+        path = os.path.join(folder, "top_%s_commands.hex" % self.name)
+        with open(path, "w") as out:
+            out.write(first + "\n")
+            out.write("// %s: %s\n" % (self.name, self.description))
+            out.write("%030x\n" % header)
+            for value, note in self.commands:
+                if note:
+                    out.write("%030x // %s\n" % (value, note))
+                else:
+                    out.write("%030x\n" % value)
+
+
+def marker_states(order):
+    """States that each wait for one marker on a port and record it."""
+    states = []
+    for index, port in enumerate(order):
+        states.append(tm.State(event_mask=1 << tm.EVENT_HIT, port_mask=1 << port,
+                               count=1, next_state=(index + 1) % tm.STATES,
+                               record=True, trigger=index + 1))
+    return states
+
+
+def flag_watch(trigger=1):
+    """One state that records every checker flag of every port."""
+    mask = 0
+    for bit in tm.EVENT_FLAG.values():
+        mask |= 1 << bit
+    return [tm.State(event_mask=mask, port_mask=0xF, count=1, next_state=0,
+                     record=True, trigger=trigger)]
+
+
+def pace(run, port, index, style):
+    """Space packet number index of a stream on its port."""
+    if style == "word":
+        run.packers[port].align()
+    elif style == "paced":
+        run.packers[port].align()
+        if index % 16 == 15:
+            run.idle_word(port)
+    elif style == "link":
+        run.idle_lanes(port, 2)
+    elif style.startswith("every"):
+        run.packers[port].align()
+        run.idle_word(port, int(style[5:]) - 1)
+
+
+def stream(run, port, count, entries, style="word", markers=(), psn=None):
+    """In-order requests to the entries in turn, continuing each entry's PSN."""
+    psn = run.psn if psn is None else psn
+    for index in range(count):
+        k = entries[index % len(entries)]
+        key = (port, k)
+        value = psn.get(key, 0x10000 * (port + 1) + 64 * k)
+        psn[key] = (value + 1) % tm.PSN_MODULO
+        opcode = MARKER_OPCODE if index in markers else ib.RC_SEND_ONLY
+        run.packers[port].align()
+        run.packers[port].put(request(port, k, value, opcode))
+        pace(run, port, index, style)
+
+
+def lane_entries(lane, count):
+    """Entries of one lane in banks 0 to 3 (lane 0) or 4 to 7 (lane 1)."""
+    return [8 * (index // 4) + index % 4 + 4 * lane for index in range(count)]
+
+
+def positive_control(run, first_record):
+    """A PSN gap on every port, one port at a time, each flagged and recorded."""
+    run.step("raise one gap on each port to show that flags are seen")
+    for port in range(4):
+        k = 1000 + port
+        run.send(port, request(port, k, 0x500))
+        run.send(port, request(port, k, 0x501))
+        run.send(port, request(port, k, 0x503))
+        run.play(1 << port)
+        run.wait_ns(100)
+    run.wait_records(first_record + 4, 1000)
+
+
+def build_workload():
+    run = Run("workload", "every lane offers a summary each core cycle, reads and "
+              "write-backs in different banks")
+    run.release_resets()
+    run.step("configure the ports and the sequencer")
+    run.configure_ports()
+    order = [0, 1, 2, 3, 0, 1, 2, 3]
+    run.program(marker_states(order))
+    run.exact_latency(True)
+    run.save_counters()
+
+    # Lane 0 uses banks 0 to 3 and lane 1 banks 4 to 7, so that the two
+    # reads and the two write-backs of a cycle never share a bank.
+    packets = 1300
+    first = {0: 300, 1: 350, 2: 400, 3: 450}
+    window = 800
+    for port in range(4):
+        entries = lane_entries(port % 2, 512)
+        stream(run, port, 256, entries, "word", markers=())
+        stream(run, port, packets - 256, entries[256:] + entries[:256], "paced",
+               markers=(first[port] - 256, first[port] - 256 + window))
+    run.step("stream minimum requests on all four ports")
+    run.play(0xF)
+    run.wait_records(8, 4000)
+
+    run.step("measure the update rate of each link")
+    for port in range(4):
+        run.rate(port, port + 4, window, port // 2)
+    run.figure()
+    run.exact_latency(False)
+    run.check_counters()
+    run.read(tm.REG_SEQ_STATUS, 0x10, note="armed in state 0 after the last marker")
+    run.read(tm.REG_STATUS, 0, note="no dropped access, no reset, no clear")
+    run.end()
+    return run
+
+
+def build_access():
+    run = Run("access", "register accesses to domains held in reset, a reset during "
+              "an access, and an access in the first cycle after each reset")
+    run.release_resets()
+    run.configure_ports()
+    qp_base = word_of(2, tm.PORT_QP_BASE)
+
+    run.step("hold prt_rst_n2 low and access port 2, then the top")
+    run.reset(2, 0)
+    run.wait_ns(50)
+    run.read(qp_base, tm.DROPPED_VALUE, note="port 2 qp_base in reset")
+    run.read(tm.REG_ID, tm.ID_VALUE)
+    run.read(tm.REG_STATUS, 1 << 6, note="port 2 in reset")
+    run.read(word_of(2, tm.PORT_STATUS), tm.PORT_STATUS_DROPPED | tm.PORT_STATUS_PRT_RESET,
+             tm.PORT_STATUS_DROPPED | tm.PORT_STATUS_PRT_RESET | tm.PORT_STATUS_CORE_RESET,
+             note="port 2 dropped the access and is in reset")
+    run.read(word_of(3, tm.PORT_QP_BASE), PORT_QP_BASE[3], note="port 3 runs on")
+    run.write(word_of(2, tm.PORT_STATUS), tm.PORT_STATUS_DROPPED, note="clear the dropped bit")
+    run.read(word_of(2, tm.PORT_STATUS), tm.PORT_STATUS_PRT_RESET,
+             tm.PORT_STATUS_DROPPED | tm.PORT_STATUS_PRT_RESET)
+    run.write(qp_base, 0x123, note="write to port 2 in reset")
+    run.read(word_of(2, tm.PORT_STATUS), tm.PORT_STATUS_DROPPED | tm.PORT_STATUS_PRT_RESET,
+             tm.PORT_STATUS_DROPPED | tm.PORT_STATUS_PRT_RESET)
+    run.write(word_of(2, tm.PORT_STATUS), tm.PORT_STATUS_DROPPED)
+
+    run.step("release prt_rst_n2 and access port 2 in the first cycle after")
+    run.reset(2, 1)
+    run.read(qp_base, 0, note="qp_base at its reset value")
+    run.read(tm.REG_STATUS, 0)
+    run.read(word_of(2, tm.PORT_STATUS), 0, tm.PORT_STATUS_DROPPED | tm.PORT_STATUS_PRT_RESET)
+    run.write(qp_base, PORT_QP_BASE[2])
+    run.read(qp_base, PORT_QP_BASE[2])
+
+    run.step("hold core_rst_n low and access the core, then the register domain")
+    run.write(tm.REG_MTU_DEFAULT, 0x25)
+    run.read(tm.REG_MTU_DEFAULT, 0x25)
+    run.reset(DOMAIN_CORE, 0)
+    run.wait_ns(50)
+    run.read(tm.REG_MTU_DEFAULT, tm.DROPPED_VALUE, bound=BOUND_CORE_RESET,
+             note="core register in reset")
+    run.read(tm.REG_STATUS, tm.STATUS_DROPPED | tm.STATUS_CORE_RESET, 0x100FF,
+             note="dropped, core in reset")
+    run.read(tm.REG_ID, tm.ID_VALUE)
+    run.read(word_of(0, tm.PORT_QP_BASE), PORT_QP_BASE[0], note="port domain runs on")
+    run.write(tm.REG_CONTROL, tm.CONTROL_ARM, bound=BOUND_CORE_RESET,
+              note="write to the core in reset")
+    run.write(tm.REG_STATUS, tm.STATUS_DROPPED)
+
+    run.step("release core_rst_n and access the core in the first cycle after")
+    run.reset(DOMAIN_CORE, 1)
+    run.read(tm.REG_MTU_DEFAULT, 0, note="MTU_DEFAULT at its reset value")
+    run.read(tm.REG_CONTROL, 0, note="the dropped write did not arm")
+    run.read(tm.REG_STATUS, 0x300, 0x10301, note="both tables clearing, nothing dropped")
+    run.wait_ns(400)
+    run.wait_clear()
+    for port in range(4):
+        run.summaries[port] += 1
+
+    run.step("assert a port reset while an access to that port waits")
+    qp_base3 = word_of(3, tm.PORT_QP_BASE)
+    for delay in (1, 2, 3):
+        run.reset_later(3, 0, delay)
+        run.read(qp_base3, PORT_QP_BASE[3], dropped_ok=True,
+                 note="read of port 3, reset %d cycles after the request" % delay)
+        run.wait_ns(30)
+        run.reset(3, 1)
+        run.write(qp_base3, PORT_QP_BASE[3])
+        run.read(qp_base3, PORT_QP_BASE[3])
+    for port in range(4):
+        run.write(word_of(port, tm.PORT_STATUS), tm.PORT_STATUS_DROPPED)
+
+    run.step("assert the core reset while a core access waits")
+    for delay in (1, 2, 3):
+        run.write(tm.REG_MTU_DEFAULT, 0x31)
+        run.reset_later(DOMAIN_CORE, 0, delay)
+        run.read(tm.REG_MTU_DEFAULT, 0x31, dropped_ok=True, bound=BOUND_CORE_RESET,
+                 note="core read, reset %d cycles after the request" % delay)
+        run.wait_ns(30)
+        run.reset(DOMAIN_CORE, 1)
+        run.read(tm.REG_MTU_DEFAULT, 0, note="first cycle after the core reset")
+        run.wait_ns(400)
+        run.wait_clear()
+    run.write(tm.REG_STATUS, tm.STATUS_DROPPED)
+
+    run.step("assert the register reset while an access waits")
+    run.write(tm.REG_MTU_DEFAULT, 0x52)
+    run.reset_later(DOMAIN_REG, 0, 2)
+    run.reset_later(DOMAIN_REG, 1, 6)
+    run.read(tm.REG_MTU_DEFAULT, 0x52, bound=40,
+             note="read held through a register reset is made again")
+    run.read(tm.REG_STATUS, 0, note="the register reset cleared the dropped bit")
+    run.reset(DOMAIN_REG, 0)
+    run.wait_ns(50)
+    run.reset(DOMAIN_REG, 1)
+    run.wait_reg(1)
+    run.read(tm.REG_ID, tm.ID_VALUE, note="first cycle after the register reset")
+    run.read(tm.REG_MTU_DEFAULT, 0x52, note="core registers keep their values")
+    run.read(0x5000, 0, note="unmapped block reads 0")
+    run.read(0xF123, 0, note="unmapped block reads 0")
+    run.end()
+    return run
+
+
+def event_packet(port, kind, k=900):
+    """A packet whose summary raises one sequencer event."""
+    if kind == "marker":
+        return request(port, k, 0x40, MARKER_OPCODE)
+    if kind == "good":
+        return request(port, k, 0x40)
+    if kind == "icrc":
+        return request(port, k, 0x40, icrc_xor=1)
+    if kind == "vcrc":
+        return request(port, k, 0x40, vcrc_xor=1)
+    if kind == "length":
+        return request(port, k, 0x40, pktlen_delta=1)
+    if kind == "header":
+        return request(port, k, 0x40, lver=1)
+    if kind == "lpcrc":
+        return ib.FlowControlPacket(op=ib.FC_OP_NORMAL, vl=3, fctbs=0, fccl=64, lpcrc_xor=1)
+    if kind == "fctbs":
+        return ib.FlowControlPacket(op=ib.FC_OP_NORMAL, vl=3, fctbs=7, fccl=64)
+    raise ValueError(kind)
+
+
+def events_on(run, port, kinds, spacing=60):
+    """Send event packets on one port, spaced apart, and play them alone."""
+    for kind in kinds:
+        run.send(port, event_packet(port, kind))
+        run.idle_word(port, spacing)
+    run.play(1 << port)
+    run.wait_ns(60)
+
+
+def build_sequencer():
+    run = Run("sequencer", "state masks, counts, next states, records and trig_out, "
+              "back-pressure and dropped records")
+    run.release_resets()
+    run.configure_ports()
+    bit = lambda name: 1 << name
+    states = [
+        tm.State(bit(tm.EVENT_HIT), 0x1, 2, 1, True, 0x3),
+        tm.State(bit(6) | bit(7), 0x6, 1, 2, True, 0x5),
+        tm.State(bit(8), 0x8, 1, 3, False, 0x9),
+        tm.State(bit(9), 0x4, 3, 4, True, 0xA),
+        tm.State(bit(11) | bit(12), 0xF, 2, 5, True, 0xC),
+        tm.State(bit(tm.EVENT_SUMMARY), 0x2, 5, 6, True, 0xF),
+        tm.State(bit(tm.EVENT_HIT), 0xC, 1, 7, True, 0x6),
+        tm.State(bit(tm.EVENT_SUMMARY), 0x0, 1, 7, True, 0x7),
+    ]
+    run.step("program eight states and arm")
+    run.program(states)
+    run.exact_latency(True)
+    run.save_counters()
+
+    run.step("state 0: two markers on port 0, with markers on port 3 ignored")
+    events_on(run, 3, ["marker"])
+    events_on(run, 0, ["marker", "good", "icrc"])
+    events_on(run, 3, ["marker"])
+    events_on(run, 0, ["marker"])
+    run.step("state 1: a CRC error on port 1 or 2, port 0's ignored")
+    events_on(run, 0, ["icrc", "vcrc"])
+    events_on(run, 2, ["length", "vcrc"])
+    run.step("state 2: a length error on port 3, left without a record")
+    events_on(run, 1, ["length"])
+    events_on(run, 3, ["header", "length"])
+    run.step("state 3: three header errors on port 2")
+    events_on(run, 2, ["header", "good", "header", "icrc", "header"])
+    run.step("state 4: two flow-control errors on any port")
+    events_on(run, 1, ["lpcrc"])
+    events_on(run, 3, ["fctbs"])
+    run.step("state 5: five summaries of port 1")
+    events_on(run, 0, ["good"])
+    events_on(run, 1, ["good", "icrc", "marker", "header", "good"])
+    run.step("state 6: a marker on port 2 or 3")
+    events_on(run, 1, ["marker"])
+    events_on(run, 3, ["marker"])
+    run.step("state 7 has an empty port mask and is never left")
+    events_on(run, 0, ["marker", "good"])
+    run.wait_records(6, 500)
+    run.check_records()
+    run.read(tm.REG_SEQ_STATUS, 0x17, note="armed in state 7")
+    run.check_trig(0x7)
+    run.trig_log(8)
+    for change, (value, record) in enumerate([(0x3, None), (0x5, 0), (0x9, 1), (0xA, None),
+                                              (0xC, 2), (0xF, 3), (0x6, 4), (0x7, 5)]):
+        if record is not None:
+            run.trig_at(change, value, record)
+    run.exact_latency(False)
+    run.check_counters()
+
+    run.step("a configuration write while armed is ignored and flagged")
+    run.write(tm.reg_seq_match(3), 0x0F00001)
+    run.read(tm.reg_seq_match(3), states[3].match_value())
+    run.read(tm.REG_SEQ_STATUS, 0x117)
+    run.write(tm.REG_SEQ_STATUS, 0x100)
+    run.read(tm.REG_SEQ_STATUS, 0x17)
+    run.write(tm.REG_CONTROL, tm.CONTROL_ARM, note="arm again while armed")
+    run.read(tm.REG_SEQ_STATUS, 0x17, note="the sequence did not restart")
+
+    run.step("record every summary of port 0 under back-pressure")
+    run.disarm()
+    run.check_trig(0)
+    loop = [tm.State(bit(tm.EVENT_SUMMARY), 0x1, 1, 0, True, 0x2)]
+    run.program(loop)
+    run.save_counters()
+    run.ready(1, 128)
+    for index in range(30):
+        run.send(0, event_packet(0, "good", k=index))
+        run.idle_word(0, 3)
+    run.play(0x1)
+    run.wait_records(len(run.records), 1000)
+
+    run.step("hold evt_ready low until the FIFO drops records")
+    run.ready(2)
+    before = len(run.records)
+    for index in range(40):
+        run.send(0, event_packet(0, "good", k=100 + index))
+        run.idle_word(0, 1)
+    run.play(0x1)
+    run.wait_ns(200)
+    kept = 17
+    dropped = 40 - kept
+    run.records_written -= dropped
+    run.records_dropped += dropped
+    first_after = before + 40
+    run.allow_drops(True)
+    run.ready(0)
+    run.wait_records(len(run.records), 1000)
+
+    run.step("records flow again after the drops, the first one marked")
+    for index in range(5):
+        run.send(0, event_packet(0, "good", k=200 + index))
+        run.idle_word(0, 3)
+    run.play(0x1)
+    stream, mask, value = run.records[first_after]
+    run.records[first_after] = (stream, mask, value | tm.RECORD_DROPPED_MASK)
+    run.wait_records(len(run.records) - dropped, 1000)
+    run.check_records()
+    run.read_drops()
+    run.check_counters()
+    run.end()
+    return run
+
+
+def save_flag_counters(run):
+    for link in range(2):
+        for slot, name in enumerate(tm.FLAGS):
+            run.read_save(tm.reg_link_counter(link, name), 4 * link + slot)
+
+
+def check_flag_counters(run, gaps_per_link):
+    for link in range(2):
+        for slot, name in enumerate(tm.FLAGS):
+            expected = gaps_per_link if name == tm.FLAG_GAP else 0
+            run.read_delta(tm.reg_link_counter(link, name), 4 * link + slot, expected)
+
+
+def read_flag_counters(run, gaps_per_link):
+    for link in range(2):
+        for name in tm.FLAGS:
+            expected = gaps_per_link if name == tm.FLAG_GAP else 0
+            run.read(tm.reg_link_counter(link, name), expected,
+                     note="link %d %s count" % (link, name))
+
+
+def build_port_resets():
+    run = Run("port_resets", "each prt_rst_nN alone in mid-traffic, and summaries lost "
+              "in a port reset or a buffer overflow never flagged as gaps")
+    run.release_resets()
+    run.configure_ports()
+    run.program(flag_watch())
+    save_flag_counters(run)
+
+    run.step("stream at link rate on all ports and reset each port in turn")
+    for port in range(4):
+        stream(run, port, 1800, lane_entries(port % 2, 64), "link")
+    run.play(0xF, wait=False, model=False)
+    for port in range(4):
+        run.wait_ns(300)
+        run.reset(port, 0)
+        run.wait_ns(100)
+        run.reset(port, 1)
+        qp_base = word_of(port, tm.PORT_QP_BASE)
+        run.read(qp_base, 0, note="port %d qp_base in the first cycle after its reset" % port)
+        run.write(qp_base, PORT_QP_BASE[port])
+        run.read(tm.REG_STATUS, 0, 0xF0, note="no port in reset")
+    run.wait_play(4000)
+    run.wait_ns(500)
+    run.wait_clear()
+
+    # Both lanes of link 0 stream into bank 0, so each takes half a summary
+    # a cycle and the crossing buffers of ports 0 and 1 overflow.
+    run.step("overflow the crossing buffers of link 0")
+    bank0 = [8 * index for index in range(32)]
+    stream(run, 0, 500, bank0, "word")
+    stream(run, 1, 500, bank0, "word")
+    run.play(0x3, model=False)
+    run.wait_ns(500)
+    run.wait_clear()
+    run.write(word_of(0, tm.PORT_CONTROL), tm.PORT_CONTROL_SNAPSHOT)
+    run.read_range(word_of(0, tm.PORT_LOSS_COUNT), 1, 500, note="port 0 lost summaries")
+
+    positive_control(run, 0)
+    check_flag_counters(run, 2)
+    run.end()
+    return run
+
+
+def build_register_reset():
+    run = Run("register_reset", "reg_rst_n alone in mid-traffic, and an access in the "
+              "first cycle after it ends")
+    run.release_resets()
+    run.configure_ports()
+    order = [0, 1, 2, 3, 0, 1, 2, 3]
+    run.program(marker_states(order))
+    run.save_counters()
+
+    run.step("stream on all ports and reset the register domain meanwhile")
+    for port in range(4):
+        markers = (100 + 60 * port, 1200 + 60 * port)
+        stream(run, port, 1500, lane_entries(port % 2, 256), "link", markers=markers)
+    run.play(0xF, wait=False)
+    run.wait_ns(400)
+    run.reset(DOMAIN_REG, 0)
+    run.wait_ns(100)
+    run.reset(DOMAIN_REG, 1)
+    run.wait_reg(1)
+    run.read(tm.REG_ID, tm.ID_VALUE, note="first cycle after the register reset")
+    run.read(tm.REG_CONTROL, tm.CONTROL_ARM, note="still armed")
+    run.read(word_of(1, tm.PORT_QP_BASE), PORT_QP_BASE[1], note="partition port domain kept its value")
+    run.read(tm.REG_STATUS, 0)
+    run.wait_play(4000)
+    run.wait_records(8, 2000)
+    run.check_counters()
+    run.end()
+    return run
+
+
+def build_restart():
+    run = Run("restart", "minimum packets at link rate on all ports, a clear command "
+              "and then core_rst_n alone, with no flag after the restart")
+    run.release_resets()
+    run.configure_ports()
+    run.program(flag_watch())
+
+    run.step("stream at link rate, clear both tables, then reset the core")
+    for port in range(4):
+        stream(run, port, 2600, lane_entries(port % 2, 128), "link")
+    run.play(0xF, wait=False, model=False)
+    run.wait_ns(400)
+    run.write(tm.REG_CONTROL, tm.CONTROL_ARM | tm.CONTROL_CLEAR_LINK0 | tm.CONTROL_CLEAR_LINK1,
+              note="clear both tables, stay armed")
+    run.wait_ns(600)
+    run.reset(DOMAIN_CORE, 0)
+    run.wait_ns(50)
+    run.reset(DOMAIN_CORE, 1)
+    run.read(tm.REG_MTU_DEFAULT, 0, note="first cycle after the core reset")
+    run.read(tm.REG_CONTROL, 0, note="the core reset disarmed the sequencer")
+    run.program(flag_watch())
+    run.wait_play(5000)
+    run.wait_ns(300)
+    read_flag_counters(run, 0)
+
+    positive_control(run, 0)
+    read_flag_counters(run, 2)
+    run.end()
+    return run
+
+
+BUILDERS = [
+    build_workload,
+    build_access,
+    build_sequencer,
+    build_port_resets,
+    build_register_reset,
+    build_restart,
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the top bench cases.")
+    parser.add_argument("--out", default=os.path.join(HERE, "cases"))
+    parser.add_argument("--only", nargs="*", default=None)
+    args = parser.parse_args()
+    for builder in BUILDERS:
+        name = builder.__name__[len("build_"):]
+        if args.only and name not in args.only:
+            continue
+        print("generating %s" % name, flush=True)
+        run = builder()
+        run.write_files(args.out)
+        print("  %d commands, %d expected records, %s words" % (
+            len(run.commands), len(run.records),
+            "/".join(str(len(stream)) for stream in run.streams)), flush=True)
+
+
+if __name__ == "__main__":
+    main()
