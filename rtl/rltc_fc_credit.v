@@ -55,11 +55,10 @@ module rltc_fc_credit (
         end
     end
 
-    // one held entry per VL, with the latest later result merged in
+    // One held result per VL. A VL that already holds one ignores further
+    // over-limit packets until its window ends.
     reg [14:0]  pending;
     reg [179:0] required;
-    reg [14:0]  later_valid;
-    reg [179:0] later;
     reg [44:0]  age;
     wire [14:0] expired;
 
@@ -89,41 +88,24 @@ module rltc_fc_credit (
     wire [11:0] service_limit    = limit[12 * service_vl +: 12];
     wire        service_valid    = limit_valid[service_vl];
     wire [11:0] service_required = required[12 * service_vl +: 12];
-    wire        service_later    = later_valid[service_vl] | arriving[service_vl];
-    wire [11:0] service_next     = arriving[service_vl] ? arriving_blocks[12 * service_vl +: 12] : later[12 * service_vl +: 12];
     wire [11:0] required_room    = service_limit - service_required;
-    wire [11:0] next_room        = service_limit - service_next;
     wire        required_over    = required_room[11] & (required_room[10:0] != 11'd0);
-    wire        next_over        = next_room[11] & (next_room[10:0] != 11'd0);
 
     always @(posedge clk) begin
         for (vl = 0; vl < 15; vl = vl + 1) begin
             if (!rst_n) begin
-                pending[vl]         <= 1'b0;
-                later_valid[vl]     <= 1'b0;
-                age[3 * vl +: 3]    <= 3'd0;
+                pending[vl]      <= 1'b0;
+                age[3 * vl +: 3] <= 3'd0;
             end else if (service & (service_vl == vl[3:0])) begin
-                if (service_valid & service_later & next_over) begin
-                    required[12 * vl +: 12] <= service_next;
-                    age[3 * vl +: 3]        <= 3'd0;
-                end else begin
-                    pending[vl] <= 1'b0;
-                end
-                later_valid[vl] <= 1'b0;
+                pending[vl] <= 1'b0;
             end else if (~pending[vl]) begin
                 if (arriving[vl]) begin
                     pending[vl]             <= 1'b1;
                     required[12 * vl +: 12] <= arriving_blocks[12 * vl +: 12];
                     age[3 * vl +: 3]        <= 3'd0;
                 end
-            end else begin
-                if (arriving[vl]) begin
-                    later_valid[vl]      <= 1'b1;
-                    later[12 * vl +: 12] <= arriving_blocks[12 * vl +: 12];
-                end
-                if (tick & (age[3 * vl +: 3] != WINDOW_TICKS)) begin
-                    age[3 * vl +: 3] <= age[3 * vl +: 3] + 3'd1;
-                end
+            end else if (tick & (age[3 * vl +: 3] != WINDOW_TICKS)) begin
+                age[3 * vl +: 3] <= age[3 * vl +: 3] + 3'd1;
             end
         end
     end

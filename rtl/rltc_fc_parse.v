@@ -60,7 +60,6 @@ module rltc_fc_parse (
     // a packet that starts in lane 7 is held for the next valid word
     reg        straddle_valid;
     reg [31:0] straddle_word;
-    reg [15:0] straddle_crc;
 
     wire straddle_start = link_lane[7] & d_first[7] & ~d_last[7];
 
@@ -75,42 +74,43 @@ module rltc_fc_parse (
     always @(posedge clk) begin
         if (straddle_start) begin
             straddle_word <= d_data[255:224];
-            straddle_crc  <= lane_crc(d_data[255:224]);
         end
     end
 
     // packet ends: end lane 0 closes a straddling packet
     reg  [7:0]   end_valid;
-    reg  [7:0]   end_crc_ok;
     reg  [255:0] end_word;
-    reg  [15:0]  received_crc;
     integer      end_lane;
 
     always @(*) begin
-        received_crc  = {d_data[23:16], d_data[31:24]};
-        end_valid[0]  = straddle_valid & link_lane[0] & d_last[0] & ~d_first[0];
-        end_crc_ok[0] = (straddle_crc == received_crc);
+        end_valid[0]   = straddle_valid & link_lane[0] & d_last[0] & ~d_first[0];
         end_word[31:0] = straddle_word;
         for (end_lane = 1; end_lane < 8; end_lane = end_lane + 1) begin
-            received_crc = {d_data[32 * end_lane + 16 +: 8], d_data[32 * end_lane + 24 +: 8]};
-            end_valid[end_lane]  = link_lane[end_lane - 1] & d_first[end_lane - 1] & ~d_last[end_lane - 1]
-                                 & link_lane[end_lane] & d_last[end_lane] & ~d_first[end_lane];
-            end_crc_ok[end_lane] = (lane_crc(d_data[32 * (end_lane - 1) +: 32]) == received_crc);
+            end_valid[end_lane] = link_lane[end_lane - 1] & d_first[end_lane - 1] & ~d_last[end_lane - 1]
+                                & link_lane[end_lane] & d_last[end_lane] & ~d_first[end_lane];
             end_word[32 * end_lane +: 32] = d_data[32 * (end_lane - 1) +: 32];
         end
     end
 
-    // compact to four slots, slot j ends in lane 2j or 2j+1
+    // Compact to four slots, slot j ending in lane 2j or 2j+1. Two packets
+    // cannot end in one slot, so each slot needs one LPCRC.
     reg [127:0] slot_word;
     reg [3:0]   slot_crc_ok;
     reg [3:0]   slot_valid;
+    reg [31:0]  slot_crc_lane;
     integer     slot;
 
     always @(*) begin
         for (slot = 0; slot < 4; slot = slot + 1) begin
-            slot_valid[slot]         = end_valid[2 * slot] | end_valid[2 * slot + 1];
-            slot_word[32 * slot +: 32] = end_valid[2 * slot + 1] ? end_word[64 * slot + 32 +: 32] : end_word[64 * slot +: 32];
-            slot_crc_ok[slot]        = end_valid[2 * slot + 1] ? end_crc_ok[2 * slot + 1] : end_crc_ok[2 * slot];
+            slot_valid[slot] = end_valid[2 * slot] | end_valid[2 * slot + 1];
+            if (end_valid[2 * slot + 1]) begin
+                slot_word[32 * slot +: 32] = end_word[64 * slot + 32 +: 32];
+                slot_crc_lane              = d_data[64 * slot + 32 +: 32];
+            end else begin
+                slot_word[32 * slot +: 32] = end_word[64 * slot +: 32];
+                slot_crc_lane              = d_data[64 * slot +: 32];
+            end
+            slot_crc_ok[slot] = (lane_crc(slot_word[32 * slot +: 32]) == {slot_crc_lane[23:16], slot_crc_lane[31:24]});
         end
     end
 

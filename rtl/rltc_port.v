@@ -348,6 +348,7 @@ module rltc_port #(
     wire [63:0] write_data;
     wire        write_ready;
     wire        write_held;
+    wire        write_half_empty;
     wire [47:0] count_increment;
 
     rltc_summary_writer u_summary_writer (
@@ -384,6 +385,7 @@ module rltc_port #(
         .write_data        (write_data),
         .write_ready       (write_ready),
         .write_held        (write_held),
+        .write_half_empty  (write_half_empty),
         .count_increment   (count_increment)
     );
 
@@ -406,6 +408,7 @@ module rltc_port #(
         .write_data          (write_data),
         .write_ready         (write_ready),
         .write_held          (write_held),
+        .write_half_empty    (write_half_empty),
         .core_clk            (core_clk),
         .core_rst_n          (core_reset_n),
         .sum_valid           (sum_valid),

@@ -1,0 +1,565 @@
+// Credit ledger unit test, two partners
+
+`timescale 1ps/1ps
+
+module rltc_credit_ledger_tb;
+
+    // unrelated port clocks
+    reg [1:0] clk = 2'b00;
+
+    always #470 clk[0] = ~clk[0];
+
+    initial begin
+        #211;
+        forever #473 clk[1] = ~clk[1];
+    end
+
+    reg [1:0] rst_n = 2'b00;
+
+    // P1 bus and P4 record of each side
+    reg         d_valid [0:1];
+    reg [255:0] d_data  [0:1];
+    reg [15:0]  d_kind  [0:1];
+    reg [7:0]   d_slot  [0:1];
+    reg [7:0]   d_first [0:1];
+    reg [7:0]   d_last  [0:1];
+    reg [1:0]   p4_done   [0:1];
+    reg [1:0]   p4_good   [0:1];
+    reg [7:0]   p4_vl     [0:1];
+    reg [21:0]  p4_pktlen [0:1];
+
+    // P1 data ends waiting for their P4 record
+    reg [1:0]   pipe_done   [0:1][0:2];
+    reg [1:0]   pipe_good   [0:1][0:2];
+    reg [7:0]   pipe_vl     [0:1][0:2];
+    reg [21:0]  pipe_pktlen [0:1][0:2];
+
+    wire [1:0]   data_abort     [0:1];
+    wire [3:0]   fc_valid       [0:1];
+    wire [3:0]   fc_lpcrc_error [0:1];
+    wire [3:0]   fc_fctbs_error [0:1];
+    wire [127:0] fc_word        [0:1];
+    wire [11:0]  fc_position    [0:1];
+    wire [5:0]   data_position  [0:1];
+    wire         delineation_error [0:1];
+    wire         credit_error   [0:1];
+    wire [3:0]   credit_vl      [0:1];
+    wire [11:0]  credit_limit   [0:1];
+    wire [11:0]  credit_blocks  [0:1];
+    wire         alive [0:1];
+    wire         req   [0:1];
+    wire [3:0]   vl    [0:1];
+    wire [11:0]  fccl  [0:1];
+    wire         ack   [0:1];
+
+    genvar side;
+    generate
+        for (side = 0; side < 2; side = side + 1) begin : g_side
+            rltc_credit_ledger u_ledger (
+                .clk               (clk[side]),
+                .rst_n             (rst_n[side]),
+                .d_valid           (d_valid[side]),
+                .d_data            (d_data[side]),
+                .d_kind            (d_kind[side]),
+                .d_slot            (d_slot[side]),
+                .d_first           (d_first[side]),
+                .d_last            (d_last[side]),
+                .d_abort           (2'b00),
+                .d_err_delineation (1'b0),
+                .data_done         (p4_done[side]),
+                .data_good         (p4_good[side]),
+                .data_vl           (p4_vl[side]),
+                .data_pktlen       (p4_pktlen[side]),
+                .data_abort        (data_abort[side]),
+                .fc_valid          (fc_valid[side]),
+                .fc_lpcrc_error    (fc_lpcrc_error[side]),
+                .fc_fctbs_error    (fc_fctbs_error[side]),
+                .fc_word           (fc_word[side]),
+                .fc_position       (fc_position[side]),
+                .data_position     (data_position[side]),
+                .delineation_error (delineation_error[side]),
+                .credit_error      (credit_error[side]),
+                .credit_vl         (credit_vl[side]),
+                .credit_limit      (credit_limit[side]),
+                .credit_blocks     (credit_blocks[side]),
+                .fc_out_alive      (alive[side]),
+                .fc_out_req        (req[side]),
+                .fc_out_vl         (vl[side]),
+                .fc_out_fccl       (fccl[side]),
+                .fc_out_ack        (ack[1 - side]),
+                .fc_in_alive       (alive[1 - side]),
+                .fc_in_req         (req[1 - side]),
+                .fc_in_vl          (vl[1 - side]),
+                .fc_in_fccl        (fccl[1 - side]),
+                .fc_in_ack         (ack[side])
+            );
+
+            // P4 records follow their P1 word by three cycles
+            always @(posedge clk[side]) begin
+                p4_done[side]        <= pipe_done[side][2];
+                p4_good[side]        <= pipe_good[side][2];
+                p4_vl[side]          <= pipe_vl[side][2];
+                p4_pktlen[side]      <= pipe_pktlen[side][2];
+                pipe_done[side][2]   <= pipe_done[side][1];
+                pipe_good[side][2]   <= pipe_good[side][1];
+                pipe_vl[side][2]     <= pipe_vl[side][1];
+                pipe_pktlen[side][2] <= pipe_pktlen[side][1];
+                pipe_done[side][1]   <= pipe_done[side][0];
+                pipe_good[side][1]   <= pipe_good[side][0];
+                pipe_vl[side][1]     <= pipe_vl[side][0];
+                pipe_pktlen[side][1] <= pipe_pktlen[side][0];
+            end
+        end
+    endgenerate
+
+    // LPCRC, checked against known values below
+    function automatic [15:0] crc16(input [31:0] lane);
+        reg [15:0] crc;
+        integer byte_index;
+        integer bit_index;
+        begin
+            crc = 16'hFFFF;
+            for (byte_index = 0; byte_index < 4; byte_index = byte_index + 1) begin
+                for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin
+                    if (crc[0] ^ lane[31 - 8 * byte_index - 7 + bit_index]) begin
+                        crc = (crc >> 1) ^ 16'hD008;
+                    end else begin
+                        crc = crc >> 1;
+                    end
+                end
+            end
+            crc16 = ~crc;
+        end
+    endfunction
+
+    // word building, one word a cycle on each side
+    reg [255:0] build_data  [0:1];
+    reg [15:0]  build_kind  [0:1];
+    reg [7:0]   build_slot  [0:1];
+    reg [7:0]   build_first [0:1];
+    reg [7:0]   build_last  [0:1];
+    reg [1:0]   build_done  [0:1];
+    reg [1:0]   build_good  [0:1];
+    reg [7:0]   build_vl    [0:1];
+    reg [21:0]  build_pktlen [0:1];
+    reg [31:0]  straddle_lane [0:1];
+    integer     bad_crc = 0;
+
+    task automatic clear_word(input integer s);
+        build_data[s]   = 256'd0;
+        build_kind[s]   = 16'd0;
+        build_slot[s]   = 8'd0;
+        build_first[s]  = 8'd0;
+        build_last[s]   = 8'd0;
+        build_done[s]   = 2'b00;
+        build_good[s]   = 2'b00;
+        build_vl[s]     = 8'd0;
+        build_pktlen[s] = 22'd0;
+    endtask
+
+    // flow-control packet starting in lane, lane 7 straddles into the next word
+    task automatic fc_packet(input integer s, input integer lane, input [3:0] op, input [11:0] fctbs,
+                             input [3:0] packet_vl, input [11:0] packet_fccl);
+        reg [31:0] first_lane;
+        reg [15:0] crc;
+        begin
+            first_lane = {op, fctbs, packet_vl, packet_fccl};
+            crc = crc16(first_lane) ^ bad_crc[15:0];
+            build_data[s][32 * lane +: 32] = first_lane;
+            build_kind[s][2 * lane +: 2]   = 2'd2;
+            build_first[s][lane]           = 1'b1;
+            if (lane < 7) begin
+                build_data[s][32 * (lane + 1) +: 32] = {crc[7:0], crc[15:8], 16'd0};
+                build_kind[s][2 * (lane + 1) +: 2]   = 2'd2;
+                build_last[s][lane + 1]              = 1'b1;
+            end else begin
+                straddle_lane[s] = {crc[7:0], crc[15:8], 16'd0};
+            end
+        end
+    endtask
+
+    task automatic fc_straddle_end(input integer s);
+        build_data[s][31:0] = straddle_lane[s];
+        build_kind[s][1:0]  = 2'd2;
+        build_last[s][0]    = 1'b1;
+    endtask
+
+    // last lane of a data packet and its P4 record
+    task automatic data_end(input integer s, input integer lane, input integer slot, input [3:0] packet_vl,
+                            input [10:0] pktlen, input good);
+        build_kind[s][2 * lane +: 2]   = 2'd1;
+        build_last[s][lane]            = 1'b1;
+        build_slot[s][lane]            = slot[0];
+        build_done[s][slot]            = 1'b1;
+        build_good[s][slot]            = good;
+        build_vl[s][4 * slot +: 4]     = packet_vl;
+        build_pktlen[s][11 * slot +: 11] = pktlen;
+    endtask
+
+    task automatic send_word(input integer s);
+        @(negedge clk[s]);
+        d_valid[s] = 1'b1;
+        d_data[s]  = build_data[s];
+        d_kind[s]  = build_kind[s];
+        d_slot[s]  = build_slot[s];
+        d_first[s] = build_first[s];
+        d_last[s]  = build_last[s];
+        pipe_done[s][0]   = build_done[s];
+        pipe_good[s][0]   = build_good[s];
+        pipe_vl[s][0]     = build_vl[s];
+        pipe_pktlen[s][0] = build_pktlen[s];
+        clear_word(s);
+    endtask
+
+    task automatic idle(input integer s, input integer cycles);
+        repeat (cycles) begin
+            send_word(s);
+        end
+    endtask
+
+    // handshake rules on both links
+    integer errors = 0;
+    reg [15:0] held [0:1];
+
+    generate
+        for (side = 0; side < 2; side = side + 1) begin : g_check
+            reg req_previous = 1'b0;
+            reg ack_seen = 1'b0;
+
+            always @(posedge clk[side]) begin
+                if (rst_n[side]) begin
+                    if (req[side] & ~req_previous) begin
+                        held[side] = {vl[side], fccl[side]};
+                        ack_seen   = 1'b0;
+                        if (ack[1 - side]) begin
+                            $display("ERROR: side %0d raised its request with the acknowledge high", side);
+                            errors = errors + 1;
+                        end
+                    end
+                    if (req[side] & ~ack_seen & ({vl[side], fccl[side]} != held[side])) begin
+                        $display("ERROR: side %0d changed VL or FCCL start_count the acknowledge", side);
+                        errors = errors + 1;
+                    end
+                    if (ack[1 - side]) begin
+                        ack_seen = 1'b1;
+                    end
+                end
+                req_previous <= req[side];
+            end
+        end
+    endgenerate
+
+    // events
+    integer credit_errors [0:1];
+    integer fctbs_errors  [0:1];
+    integer lpcrc_errors  [0:1];
+    integer fc_packets    [0:1];
+    reg [3:0]  last_credit_vl     [0:1];
+    reg [11:0] last_credit_limit  [0:1];
+    reg [11:0] last_credit_blocks [0:1];
+
+    generate
+        for (side = 0; side < 2; side = side + 1) begin : g_events
+            integer packet;
+
+            always @(posedge clk[side]) begin
+                if (rst_n[side]) begin
+                    if (credit_error[side]) begin
+                        credit_errors[side]      = credit_errors[side] + 1;
+                        last_credit_vl[side]     = credit_vl[side];
+                        last_credit_limit[side]  = credit_limit[side];
+                        last_credit_blocks[side] = credit_blocks[side];
+                        $display("  side %0d credit error VL %0d limit %0d blocks %0d at %0t",
+                                 side, credit_vl[side], credit_limit[side], credit_blocks[side], $time);
+                    end
+                    for (packet = 0; packet < 4; packet = packet + 1) begin
+                        if (fc_valid[side][packet]) begin
+                            fc_packets[side] = fc_packets[side] + 1;
+                            if (fc_lpcrc_error[side][packet]) lpcrc_errors[side] = lpcrc_errors[side] + 1;
+                            if (fc_fctbs_error[side][packet]) fctbs_errors[side] = fctbs_errors[side] + 1;
+                        end
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    // over-limit results that the window holds on side 1
+    integer held_results = 0;
+
+    always @(posedge clk[1]) begin
+        if (rst_n[1] & (g_side[1].u_ledger.over_limit != 2'b00)) begin
+            held_results = held_results + 1;
+        end
+    end
+
+    // order of exported VLs on side 0
+    reg [3:0] sent_order [0:63];
+    integer   sent_count = 0;
+    reg       req0_previous = 1'b0;
+
+    always @(posedge clk[0]) begin
+        if (req[0] & ~req0_previous & (sent_count < 64)) begin
+            sent_order[sent_count] = vl[0];
+            sent_count = sent_count + 1;
+        end
+        req0_previous <= req[0];
+    end
+
+    // limit arrival on side 1
+    function automatic [11:0] limit_of(input integer s, input integer lane_vl);
+        if (s == 0) limit_of = g_side[0].u_ledger.u_import.limit[12 * lane_vl +: 12];
+        else        limit_of = g_side[1].u_ledger.u_import.limit[12 * lane_vl +: 12];
+    endfunction
+
+    function automatic limit_known(input integer s, input integer lane_vl);
+        if (s == 0) limit_known = g_side[0].u_ledger.u_import.limit_valid[lane_vl];
+        else        limit_known = g_side[1].u_ledger.u_import.limit_valid[lane_vl];
+    endfunction
+
+    task automatic expect_true(input condition, input [8*80-1:0] text);
+        if (!condition) begin
+            $display("ERROR: %0s", text);
+            errors = errors + 1;
+        end
+    endtask
+
+    // watchdog
+    initial begin
+        #80_000_000;
+        $display("UNIT FAIL: watchdog");
+        $finish;
+    end
+
+    integer  index;
+    integer  start_time;
+    integer  arrival;
+    integer  worst;
+    integer  cycles;
+    integer  start_count;
+    integer  break_check = 0;
+    reg [3:0] expected_vl;
+    reg [14:0] arrived;
+
+    initial begin
+        for (index = 0; index < 2; index = index + 1) begin
+            d_valid[index] = 1'b0;
+            d_data[index]  = 256'd0;
+            d_kind[index]  = 16'd0;
+            d_slot[index]  = 8'd0;
+            d_first[index] = 8'd0;
+            d_last[index]  = 8'd0;
+            p4_done[index] = 2'b00;
+            p4_good[index] = 2'b00;
+            p4_vl[index]   = 8'd0;
+            p4_pktlen[index] = 22'd0;
+            pipe_done[index][0] = 2'b00;
+            pipe_done[index][1] = 2'b00;
+            pipe_done[index][2] = 2'b00;
+            credit_errors[index] = 0;
+            fctbs_errors[index]  = 0;
+            lpcrc_errors[index]  = 0;
+            fc_packets[index]    = 0;
+            clear_word(index);
+        end
+        void'($value$plusargs("break=%d", break_check));
+
+        $display("phase: LPCRC known values");
+        expect_true(crc16(32'h0000_0000) == 16'h62B3, "LPCRC of 00000000");
+        expect_true(crc16(32'h0123_4567) == 16'h17E2, "LPCRC of 01234567");
+        expect_true(crc16(32'h1FFF_E0AB) == 16'hE14D, "LPCRC of 1FFFE0AB");
+
+        $display("phase: reset, both sides alive");
+        #20_000;
+        rst_n = 2'b11;
+        fork
+            idle(0, 40);
+            idle(1, 40);
+        join
+        expect_true(alive[0] & alive[1], "alive after reset");
+
+        $display("phase: four packets in a word and one straddling, FCCL to the partner");
+        fc_packet(0, 0, 4'd0, 12'd0, 4'd0, 12'd100);
+        fc_packet(0, 2, 4'd0, 12'd0, 4'd1, 12'd101);
+        fc_packet(0, 4, 4'd0, 12'd0, 4'd2, 12'd102);
+        fc_packet(0, 7, 4'd0, 12'd0, 4'd3, 12'd103);
+        send_word(0);
+        fc_straddle_end(0);
+        fc_packet(0, 1, 4'd0, 12'd0, 4'd4, 12'd104);
+        fc_packet(0, 3, 4'd0, 12'd0, 4'd5, 12'd105);
+        fc_packet(0, 5, 4'd1, 12'd0, 4'd6, 12'd106);
+        send_word(0);
+        idle(0, 200);
+        for (index = 0; index < 7; index = index + 1) begin
+            expect_true(limit_known(1, index) && (limit_of(1, index) == 100 + index), "limit imported on side 1");
+        end
+        expect_true(!limit_known(1, 7), "VL 7 has no limit");
+        expect_true(fc_packets[0] == 7, "seven packets parsed");
+        expect_true(lpcrc_errors[0] == 0, "no LPCRC error");
+        expect_true(fctbs_errors[0] == 0, "no FCTBS error with no data");
+
+        $display("phase: round robin over 15 dirty VLs and the worst transfer time");
+        sent_count = 0;
+        for (index = 0; index < 15; index = index + 1) begin
+            fc_packet(0, 2 * (index % 4), 4'd0, 12'd0, index[3:0], 12'd200 + index[11:0]);
+            if ((index % 4) == 3 || index == 14) begin
+                send_word(0);
+            end
+        end
+        start_time = $time;
+        worst = 0;
+        idle(0, 300);
+        for (index = 0; index < 15; index = index + 1) begin
+            expect_true(limit_of(1, index) == 200 + index, "new limit on side 1");
+        end
+        for (index = 1; index < sent_count; index = index + 1) begin
+            expected_vl = (sent_order[index - 1] == 4'd14) ? 4'd0 : sent_order[index - 1] + 4'd1;
+            if (sent_order[index] != expected_vl) begin
+                $display("ERROR: transfer %0d sent VL %0d after VL %0d", index, sent_order[index], sent_order[index - 1]);
+                errors = errors + 1;
+            end
+        end
+        expect_true(sent_count == 15, "each dirty VL sent once");
+
+        // time each VL's arrival, burst of 15 again
+        $display("phase: transfer time of a burst of 15");
+        for (index = 0; index < 15; index = index + 1) begin
+            fc_packet(0, 2 * (index % 4), 4'd0, 12'd0, index[3:0], 12'd300 + index[11:0]);
+            if ((index % 4) == 3 || index == 14) begin
+                send_word(0);
+                if (index == 3) start_time = $time;
+            end
+        end
+        worst = 0;
+        arrived = 15'd0;
+        fork
+            idle(0, 300);
+            begin
+                for (cycles = 0; cycles < 300; cycles = cycles + 1) begin
+                    @(posedge clk[1]);
+                    for (index = 0; index < 15; index = index + 1) begin
+                        if (!arrived[index] && (limit_of(1, index) == 300 + index)) begin
+                            arrived[index] = 1'b1;
+                            arrival = ($time - start_time) / 940;
+                            if (arrival > worst) worst = arrival;
+                        end
+                    end
+                end
+            end
+        join
+        expect_true(arrived == 15'h7FFF, "every VL of the burst arrived");
+        $display("  last limit of the burst arrived %0d port cycles after the first word left P1", worst);
+        expect_true(worst < 200, "burst transfer within 200 cycles");
+        $display("FIGURE fccl_burst_cycles %0d", worst);
+
+        $display("phase: data over the limit, new limit inside the window");
+        // side 1 checks its data against the limits of side 0, VL 1 limit 301;
+        // blocks seen on side 1 VL 1 go 128, 256 and 356, the last over the limit
+        start_count = held_results;
+        data_end(1, 6, 0, 4'd1, 11'd2047, 1'b1);
+        send_word(1);
+        data_end(1, 6, 1, 4'd1, 11'd2047, 1'b1);
+        send_word(1);
+        data_end(1, 6, 0, 4'd1, 11'd1599, 1'b1);
+        send_word(1);
+        idle(1, 60);
+        fc_packet(0, 0, 4'd0, 12'd0, 4'd1, 12'd400);
+        send_word(0);
+        fork
+            idle(0, 400);
+            idle(1, 400);
+        join
+        expect_true(held_results == start_count + 1, "the third packet was over the limit and held");
+        expect_true(credit_errors[1] == 0, "no credit error when the limit arrives in the window");
+
+        $display("phase: data over the limit, no new limit");
+        // VL 2 has limit 302; three packets of 128 blocks pass it with the third
+        start_count = credit_errors[1];
+        data_end(1, 3, 0, 4'd2, 11'd2047, 1'b1);
+        send_word(1);
+        data_end(1, 3, 1, 4'd2, 11'd2047, 1'b1);
+        send_word(1);
+        data_end(1, 3, 0, 4'd2, 11'd2047, 1'b1);
+        send_word(1);
+        start_time = $time;
+        idle(1, 250);
+        expect_true(credit_errors[1] == start_count, "no credit error before the window ends");
+        idle(1, 120);
+        expect_true(credit_errors[1] == start_count + 1, "one credit error after the window");
+        expect_true((last_credit_vl[1] == 4'd2) && (last_credit_limit[1] == 12'd302)
+                    && (last_credit_blocks[1] == 12'd384 + break_check[11:0]), "credit error fields");
+
+        $display("phase: bad packets are neither counted nor checked");
+        start_count = credit_errors[1];
+        data_end(1, 3, 0, 4'd2, 11'd1599, 1'b0);
+        send_word(1);
+        idle(1, 400);
+        expect_true(credit_errors[1] == start_count, "a bad packet raised a credit error");
+
+        $display("phase: FCTBS check against blocks seen on side 1");
+        // side 1 VL 2 has seen 384 blocks
+        start_count = fctbs_errors[1];
+        fc_packet(1, 0, 4'd0, 12'd384, 4'd2, 12'd900);
+        data_end(1, 7, 0, 4'd2, 11'd15, 1'b1);
+        send_word(1);
+        fc_packet(1, 0, 4'd0, 12'd385, 4'd2, 12'd900);
+        fc_packet(1, 4, 4'd0, 12'd389, 4'd2, 12'd900);
+        send_word(1);
+        idle(1, 20);
+        expect_true(fctbs_errors[1] == start_count + 1, "one FCTBS error of three");
+
+        $display("phase: LPCRC error");
+        start_count = lpcrc_errors[1];
+        bad_crc = 16'h0100;
+        fc_packet(1, 2, 4'd0, 12'd206, 4'd3, 12'd900);
+        bad_crc = 0;
+        fc_packet(1, 5, 4'd2, 12'd206, 4'd3, 12'd900);
+        send_word(1);
+        idle(1, 20);
+        expect_true(lpcrc_errors[1] == start_count + 2, "bad LPCRC and a bad op");
+
+        $display("phase: reset of side 0 alone in a burst");
+        for (index = 0; index < 12; index = index + 1) begin
+            fc_packet(0, 2 * (index % 4), 4'd0, 12'd0, index[3:0], 12'd400 + index[11:0]);
+            if ((index % 4) == 3) begin
+                send_word(0);
+            end
+        end
+        idle(0, 20);
+        rst_n[0] = 1'b0;
+        fork
+            idle(0, 30);
+            idle(1, 30);
+        join
+        expect_true(!req[0] & !ack[0], "side 0 idle in reset");
+        expect_true(!limit_known(1, 0) & !limit_known(1, 5), "side 1 forgot the limits of side 0");
+        expect_true(!req[1], "side 1 request low while side 0 is in reset");
+        start_count = credit_errors[1];
+        data_end(1, 3, 0, 4'd3, 11'd2047, 1'b1);
+        send_word(1);
+        rst_n[0] = 1'b1;
+        fork
+            idle(0, 400);
+            idle(1, 400);
+        join
+        expect_true(credit_errors[1] == start_count, "no credit check without limits");
+        expect_true(limit_known(0, 2) && (limit_of(0, 2) == 12'd900), "side 1 resent its limits to side 0");
+        expect_true(!limit_known(1, 0), "side 0 holds no limits after its reset");
+
+        $display("phase: access in the first cycle after reset");
+        fc_packet(0, 0, 4'd0, 12'd0, 4'd9, 12'd777);
+        send_word(0);
+        idle(0, 100);
+        expect_true(limit_known(1, 9) && (limit_of(1, 9) == 12'd777), "first packet after reset exported");
+
+        $display("credit errors %0d %0d, FCTBS errors %0d %0d, LPCRC errors %0d %0d",
+                 credit_errors[0], credit_errors[1], fctbs_errors[0], fctbs_errors[1], lpcrc_errors[0], lpcrc_errors[1]);
+        if (errors == 0) begin
+            $display("UNIT PASS");
+        end else begin
+            $display("UNIT FAIL: %0d errors", errors);
+        end
+        $finish;
+    end
+
+endmodule
