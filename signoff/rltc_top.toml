@@ -1,0 +1,83 @@
+# rltc_top sign-off configuration
+
+include = "signoff/rltc_top.limits.toml"
+design = "design.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/rltc_top/results/asap7/rltc_top/base/1_2_yosys.v"
+odb = "$build/rltc_top/results/asap7/rltc_top/base/6_final.odb"
+gds = "$build/rltc_top/results/asap7/rltc_top/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# The port partition, hardened once and placed four times. Each timing
+# view is written in a session with one corner.
+[[macro]]
+name = "rltc_port"
+lef = "$build/rltc_port/views/rltc_port.lef"
+gds = "$build/rltc_port/results/asap7/rltc_port/base/6_final.gds"
+lib = { slow = "$build/rltc_port/views/rltc_port_slow.lib", typical = "$build/rltc_port/views/rltc_port_typical.lib", fast = "$build/rltc_port/views/rltc_port_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rltc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rltc_top_shift.sdc"]
+
+[[timing.port]]
+name = ["pcs*", "evt_*", "trig_*", "reg_*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_regs.core_request*", "u_top_regs.core_acknowledge*", "u_top_regs.core_tag*", "u_top_regs.clear_busy*"]
+reason = "register block request and acknowledge towards the core domain, with their tags, and the checkers' clear status"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_regs.core_write*", "u_top_regs.core_address*", "u_top_regs.core_wdata*", "u_top_regs.core_rdata*"]
+reason = "register block address, write data and read data, held from request to acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["prt_rst_n0", "prt_rst_n1", "prt_rst_n2", "prt_rst_n3", "core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each domain's reset pin, through its reset synchronizers here and in the partitions"
+
+[[crossing]]
+scheme = "reset"
+from = ["prt_rst_n0", "prt_rst_n1", "prt_rst_n2", "prt_rst_n3", "core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "each domain's reset pin, through its reset synchronizers; the synchronizers shift like every other register"
+
+[[crossing]]
+scheme = "static"
+from = ["pcs*", "evt_ready"]
+modes = ["shift"]
+reason = "the PCS clocks and core_clk are stopped in shift mode, so these inputs do not change"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["func"]
+reason = "held at 0 in functional operation and changed only between shift and capture"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after synthesis; scan_in and scan_out are tied off in the RTL and joined to the chains in the layout"
