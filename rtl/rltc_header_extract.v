@@ -34,9 +34,10 @@ module rltc_header_extract (
     output wire [1:0]   hx_header_ok
 );
 
-    // An aborted packet needs no action here, because it never reaches its
-    // last lane and the next start in its slot restarts the capture. d_abort
-    // stays on the port list so that the P1 bus connects as a whole.
+    // The delineator clears every lane kind in an invalid word, so d_valid
+    // adds nothing here. An aborted packet needs no action either, because it
+    // never reaches its last lane and the next start in its slot restarts the
+    // capture. Both stay on the port list so that the P1 bus connects whole.
 
     // Capture each slot's header
     genvar slot;
@@ -48,7 +49,6 @@ module rltc_header_extract (
             ) u_slot (
                 .clk(clk),
                 .rst_n(rst_n),
-                .d_valid(d_valid),
                 .d_data(d_data),
                 .d_kind(d_kind),
                 .d_slot(d_slot),
@@ -88,7 +88,7 @@ module rltc_header_extract (
         order = 1'b0;
         later_end = 1'b0;
         for (lane = 7; lane >= 0; lane = lane - 1) begin
-            if (d_valid & (d_kind[2 * lane +: 2] == 2'd1) & d_last[lane]) begin
+            if ((d_kind[2 * lane +: 2] == 2'd1) & d_last[lane]) begin
                 order = order | (d_slot[lane] & later_end);
                 later_end = later_end | ~d_slot[lane];
             end

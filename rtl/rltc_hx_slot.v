@@ -5,7 +5,6 @@ module rltc_hx_slot #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
-    input  wire         d_valid,
     input  wire [255:0] d_data,
     input  wire [15:0]  d_kind,
     input  wire [7:0]   d_slot,
@@ -62,7 +61,7 @@ module rltc_hx_slot #(
 
     always @(*) begin
         for (lane = 0; lane < 8; lane = lane + 1) begin
-            member[lane] = d_valid & (d_kind[2 * lane +: 2] == 2'd1) & (d_slot[lane] == SLOT);
+            member[lane] = (d_kind[2 * lane +: 2] == 2'd1) & (d_slot[lane] == SLOT);
             lrh_global[lane] = (d_data[32 * lane + 16 +: 2] == 2'b11);
         end
     end

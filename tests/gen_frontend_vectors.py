@@ -386,6 +386,13 @@ def case_header_checks(stream):
     stream.packet(data_packet(lnh=0))
     stream.packet(data_packet(pktlen=9, payload=2))
     stream.packet(data_packet(pktlen=4, payload=2))
+    # Each header set at its minimum length, and one lane short with PktLen matching
+    for lnh in (2, 3):
+        for opcode in (0x04, 0x11, 0x0C):
+            stream.packet(data_packet(lnh=lnh, opcode=opcode))
+            short = data_packet(lnh=lnh, opcode=opcode)[:-1]
+            short[1] = ((len(short) - 1) << 16) | (short[1] & 0xFFFF)
+            stream.packet(short)
     # PktLen matches the lanes, but the RETH leaves no room for the CRCs
     short = data_packet(opcode=0x0C)[:10]
     short[1] = (9 << 16) | (short[1] & 0xFFFF)
@@ -426,8 +433,10 @@ def case_errors(stream):
     # Data lane closing a flow-control packet
     stream.lane(flow_packet()[0], sop=1, link=1)
     stream.lane(flow_packet()[1], eop=1)
-    # One-lane flow-control packet
+    # One-lane flow-control packet, alone in its word
+    stream.align()
     stream.lane(flow_packet()[0], sop=1, eop=1, link=1)
+    stream.align()
     # Three-lane flow-control packet
     stream.lane(flow_packet()[0], sop=1, link=1)
     stream.lane(flow_packet()[1], link=1)
@@ -440,6 +449,12 @@ def case_errors(stream):
     stream.lane(flow_packet()[1], link=1)
     stream.lane(0, link=1)
     stream.lane(0, eop=1, link=1)
+    # Stray end in the word after a broken packet's quiet end
+    stream.align()
+    for number, value in enumerate(data_packet(payload=3, psn=0x1E)):
+        stream.lane(value, sop=int(number == 0), eop=int(number == 9), link=int(number == 1))
+    stream.align()
+    stream.lane(0, eop=1)
     # Broken flow-control packet whose end comes in the next word
     stream.align()
     stream.at_lane(6)
