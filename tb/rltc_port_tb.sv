@@ -38,7 +38,7 @@ module rltc_port_tb;
     localparam RESET_REG = 3;
 
     localparam ENTRY_OPTIONAL = 1;
-    localparam ENTRY_WILD = 2;
+    localparam ENTRY_LOOSE = 2;
 
     localparam CHECK_RANGE = 0;
     localparam CHECK_LOSS = 1;
@@ -212,8 +212,12 @@ module rltc_port_tb;
         return (expected[index][112 +: 16] & ENTRY_OPTIONAL) != 0;
     endfunction
 
-    function automatic bit entry_wild(input integer index);
-        return (expected[index][112 +: 16] & ENTRY_WILD) != 0;
+    // A loose entry defines only the layout, kind and error class
+    function automatic bit entry_matches(input integer index, input [63:0] value);
+        if ((expected[index][112 +: 16] & ENTRY_LOOSE) != 0) begin
+            return value[63] == expected[index][63] && value[13:8] == expected[index][13:8];
+        end
+        return value == expected[index][63:0];
     endfunction
 
     // Compare one received summary
@@ -236,7 +240,7 @@ module rltc_port_tb;
                 loss_since_counters = loss_since_counters + count;
                 $display("  loss summary of %0d after a reset", count);
             end else if (pointer < summary_count && is_loss(entry_value(pointer))) begin
-                if (value != entry_value(pointer)) begin
+                if (!entry_matches(pointer, value)) begin
                     fail($sformatf("summary %0d: got %s, expected %s", pointer, describe(value),
                                    describe(entry_value(pointer))));
                 end
@@ -260,7 +264,7 @@ module rltc_port_tb;
             index = pointer;
             found = 1'b0;
             while (index < summary_count && !found) begin
-                if (entry_value(index) == value) begin
+                if (entry_matches(index, value)) begin
                     found = 1'b1;
                 end else if (entry_optional(index)) begin
                     index = index + 1;
@@ -294,18 +298,9 @@ module rltc_port_tb;
             pending_loss = 0;
         end
 
-        // in order, with optional and wild entries
+        // in order, skipping optional entries
         while (pointer < summary_count) begin
-            if (entry_value(pointer) == value) begin
-                matched[pointer] = 1'b1;
-                pointer = pointer + 1;
-                return;
-            end
-            if (entry_wild(pointer)) begin
-                if (pointer + 1 < summary_count && entry_value(pointer + 1) == value) begin
-                    pointer = pointer + 1;
-                    continue;
-                end
+            if (entry_matches(pointer, value)) begin
                 matched[pointer] = 1'b1;
                 pointer = pointer + 1;
                 return;
@@ -318,10 +313,19 @@ module rltc_port_tb;
         end
         if (pointer >= summary_count) begin
             fail($sformatf("summary %s after the last expected one", describe(value)));
-        end else begin
-            fail($sformatf("summary %0d: got %s, expected %s", pointer, describe(value),
-                           describe(entry_value(pointer))));
-            pointer = pointer + 1;
+            return;
+        end
+        fail($sformatf("summary %0d: got %s, expected %s", pointer, describe(value),
+                       describe(entry_value(pointer))));
+
+        // carry on from a nearby entry that matches, else keep this one
+        for (index = pointer + 1; index < summary_count && index <= pointer + 8; index = index + 1) begin
+            if (entry_matches(index, value)) begin
+                $display("  entries %0d to %0d are missing", pointer, index - 1);
+                matched[index] = 1'b1;
+                pointer = index + 1;
+                return;
+            end
         end
     endtask
 
@@ -617,6 +621,7 @@ module rltc_port_tb;
     end
 
     // Load the case
+    reg case_ok = 1'b0;
     task automatic load_case();
         integer index;
         prefix = {"tests/cases/port_", test_name, "_"};
@@ -635,8 +640,7 @@ module rltc_port_tb;
                 || event_count <= 0 || event_count > MAX_EVENTS || write_count > MAX_WRITES
                 || check_count > MAX_CHECKS || export_count > MAX_EXPORTS || meta[META_QP_BASE] === 32'hFFFF_FFFF) begin
             $display("ERROR: case %s is missing or out of range", test_name);
-            $display("BENCH FAIL");
-            $finish;
+            return;
         end
         for (index = 0; index < MAX_WORDS; index = index + 1) begin
             words[index] = 288'd0;
@@ -670,9 +674,9 @@ module rltc_port_tb;
         if (expected[summary_count - 1] === {128{1'b1}} || events[event_count - 1][63:32] !== 32'hFFFF_FFFF
                 || (check_count > 0 && checks[check_count - 1] === {88{1'b1}})) begin
             $display("ERROR: case %s files are incomplete", test_name);
-            $display("BENCH FAIL");
-            $finish;
+            return;
         end
+        case_ok = 1'b1;
         stall_first = meta[META_STALL_CYCLE];
         stall_last = meta[META_STALL_CYCLE] + meta[META_STALL_LENGTH];
         $display("case %s: %0d words, %0d summaries, %0d events, %0d register writes, %0d checks",
@@ -1000,6 +1004,10 @@ module rltc_port_tb;
         $display("run %s, prt_clk %0.6f ns, core_clk %0.3f ns, reg_clk %0.3f ns", test_name, prt_half * 2.0,
                  core_half * 2.0, reg_half * 2.0);
         load_case();
+        if (!case_ok) begin
+            $display("BENCH FAIL");
+            $finish;
+        end
         result = $urandom(meta[META_SEED]);
         clocks_on = 1'b1;
 

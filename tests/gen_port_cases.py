@@ -67,11 +67,14 @@ class Traffic:
         self.qp_base = qp_base
         self.paced = paced
         self.wire_bytes = 0
+        self.next_lane = 0.0
         self.blocks = [0] * 16
         self.next_psn = {}
         self.events = []
         self.partner_limit = [None] * 16
         self.fccl = [0] * 16
+        self.fctbs_resync = pm.Config.fctbs_resync
+        self.init_sets_blocks = pm.Config.init_sets_blocks
 
     def cycle(self):
         """Word index of the next lane, invalid words counted."""
@@ -83,11 +86,13 @@ class Traffic:
                 extra += count
         return word + extra
 
-    def pace(self):
-        if not self.paced:
-            return
-        while self.wire_bytes > BYTES_PER_LANE * self.packer.position():
-            self.packer.idle()
+    def pace(self, wire_bytes):
+        """Start a packet no sooner than the link rate allows after the one before."""
+        if self.paced:
+            while self.packer.position() < self.next_lane:
+                self.packer.idle()
+        self.next_lane = self.packer.position() + wire_bytes / BYTES_PER_LANE
+        self.wire_bytes += wire_bytes
 
     def psn(self, destqp, step=1):
         value = self.next_psn.get(destqp, self.rng.getrandbits(24))
@@ -95,9 +100,8 @@ class Traffic:
         return value
 
     def data(self, packet, counted=True):
-        self.pace()
+        self.pace(packet.pktlen() * 4 + 2)
         first = self.packer.put(packet)
-        self.wire_bytes += packet.pktlen() * 4 + 2
         if counted and packet.vl != ib.VL_MANAGEMENT:
             pktlen = packet.pktlen()
             self.blocks[packet.vl] = (self.blocks[packet.vl] + ib.blocks(pktlen)) % 4096
@@ -110,9 +114,13 @@ class Traffic:
         if fctbs is None:
             fctbs = self.blocks[vl]
         packet = ib.FlowControlPacket(op=op, fctbs=fctbs, vl=vl, fccl=fccl, **faults)
-        self.pace()
+        good = not faults.get("lpcrc_xor")
+        if good and op == ib.FC_OP_NORMAL and self.fctbs_resync:
+            self.blocks[vl] = fctbs
+        if good and op == ib.FC_OP_INIT and self.init_sets_blocks:
+            self.blocks[vl] = fctbs
+        self.pace(6)
         self.packer.put(packet)
-        self.wire_bytes += 6
         return packet
 
     def grant(self, vl, fccl, cycle=None):
@@ -250,25 +258,27 @@ class Case:
         self.meta = {}
         self.prt_reset = None
         self.optional = []
-        self.wild = []
+        self.reprogram_after_reset = False
         self.counter_reset_cycle = None
-        self.delineation_spread = 0
+        self.delineation_slack = 0
 
     def build(self):
         self.words = self.traffic.words()
         imports, alive = import_events(self.traffic.events)
         model = pm.PortModel(self.config, imports, alive)
+        model.model_queue = not self.flags & FLAG_LOSSY
         for index, word in enumerate(self.words):
             if self.prt_reset and index == self.prt_reset[0]:
                 model.reset_prt_state(self.prt_reset[1])
-                model.exports = []
+                model.reset_counters()
+                model.final_from = len(model.exports)
+                if not self.reprogram_after_reset:
+                    model.reset_configuration()
             if self.prt_reset and self.prt_reset[0] <= index < self.prt_reset[1]:
                 continue
             model.word(word, index)
         for first, last in self.optional:
             model.mark_optional(first, last)
-        for first, last in self.wild:
-            model.mark_optional(first, last, pm.FLAG_OPTIONAL | pm.FLAG_WILD)
         self.model = model
         loss = pm.Summary(pm.layout_g(0, 0, 0, 0, 0, pm.KIND_LOSS, 0, 0), 0, 0)
         self.summaries = [loss] + model.summaries
@@ -280,7 +290,7 @@ class Case:
         hits_low = [0] * self.config.filter_count
         hits_high = [0] * self.config.filter_count
         start = self.counter_reset_cycle if self.counter_reset_cycle is not None else -1
-        for summary in self.model.summaries:
+        for summary in self.model.offered:
             if summary.last_word < start:
                 continue
             value = summary.value
@@ -299,7 +309,8 @@ class Case:
                     if not summary.flags & pm.FLAG_OPTIONAL:
                         hits_low[index] += 1
         low[pm.ERR_DELINEATION] = self.model.errors[pm.ERR_DELINEATION]
-        high[pm.ERR_DELINEATION] = low[pm.ERR_DELINEATION] + self.delineation_spread
+        low[pm.ERR_DELINEATION] = max(0, low[pm.ERR_DELINEATION] - self.delineation_slack)
+        high[pm.ERR_DELINEATION] = self.model.errors[pm.ERR_DELINEATION] + self.delineation_slack
         for error in range(1, pm.ERR_LOSS):
             self.checks.append((CHECK_RANGE, REG_ERRORS + error, low[error], high[error]))
         self.checks.append((CHECK_LOSS, REG_ERRORS + pm.ERR_LOSS, 0, 0))
@@ -355,8 +366,9 @@ class Case:
                 for fccl in possible[vl]:
                     out.write("%02x%02x%04x\n" % (0, vl, fccl))
                     count += 1
-                out.write("%02x%02x%04x\n" % (1, vl, final[vl]))
-                count += 1
+                if vl in final:
+                    out.write("%02x%02x%04x\n" % (1, vl, final[vl]))
+                    count += 1
         exports = count
 
         meta = [
@@ -488,10 +500,13 @@ def case_r7():
     traffic.data(min_packet(traffic, 47, vl=0))
     traffic.flow_control(3, lpcrc_xor=0x0100)
     traffic.data(min_packet(traffic, 44, vl=1))
+    traffic.packer.idle(16)
     traffic.packer.align()
     traffic.flow_control(1, fctbs=(traffic.blocks[1] + 1) % 4096)
     traffic.data(min_packet(traffic, 45, vl=3))
+    traffic.packer.idle(8)
     traffic.flow_control(2, fctbs=(traffic.blocks[2] + 7) % 4096)
+    traffic.packer.idle(16)
 
     # straddling flow-control packets and a data packet that starts in lane 7
     for shift in range(8):
@@ -653,7 +668,6 @@ def case_credit():
 def case_errors():
     traffic = Traffic(110, qp_base=0, idle_fill=None)
     rng = traffic.rng
-    delineation_cases = 0
 
     def good(vl=5, opcode=ib.RC_SEND_ONLY, **fields):
         packet = ib.DataPacket(opcode=opcode, destqp=200, vl=vl,
@@ -694,14 +708,19 @@ def case_errors():
         traffic.data(packet)
         traffic.flow_control(packet.vl, pcs_pad=b"\xA5\x5A")
 
-    # flow-control errors
+    # flow-control errors, one summary a word
+    traffic.packer.align()
     traffic.flow_control(0, lpcrc_xor=0x8000)
+    traffic.packer.align()
     traffic.flow_control(0, op=2)
+    traffic.packer.align()
     traffic.flow_control(0, op=0xF, lpcrc_xor=0)
+    traffic.packer.align()
     traffic.flow_control(1, fctbs=(traffic.blocks[1] + 100) % 4096)
+    traffic.packer.align()
     traffic.flow_control(1)
+    traffic.packer.align()
     traffic.flow_control(2, op=ib.FC_OP_INIT, fctbs=300)
-    traffic.blocks[2] = 300
     good(vl=2)
     traffic.flow_control(2)
 
@@ -712,7 +731,6 @@ def case_errors():
                                psn=traffic.psn(204), payload=bytes(rng.randrange(100)))
         first = traffic.packer.position() + 4
         traffic.packer.put(packet)
-        traffic.wire_bytes += packet.pktlen() * 4 + 2
         traffic.blocks[3] = (traffic.blocks[3] + ib.blocks(packet.pktlen())) % 4096
         traffic.packer.lanes, tail = traffic.packer.lanes[:first], traffic.packer.lanes[first:]
         traffic.packer.invalid(rng.randrange(1, 3))
@@ -722,8 +740,6 @@ def case_errors():
     traffic.flow_control(3)
 
     # delineation errors, each in a word of its own
-    case_optional = []
-    case_wild = []
 
     def fresh_word():
         traffic.packer.align()
@@ -732,21 +748,16 @@ def case_errors():
     fresh_word()
     traffic.packer.idle(3)
     traffic.packer.raw_lane(0x12345678, eop=1)
-    delineation_cases += 0
     fresh_word()
     packet = ib.DataPacket(destqp=205, vl=15, psn=1, payload=bytes(40))
     traffic.packer.put(packet, eop=False)
     fresh_word()
-    before = traffic.cycle()
     again = ib.DataPacket(destqp=205, vl=15, psn=2)
     traffic.packer.put(again)
-    case_optional.append((before, traffic.cycle()))
-    delineation_cases += 1
     fresh_word()
     mixed = ib.DataPacket(destqp=205, vl=15, psn=3, payload=bytes(8))
     lanes = mixed.lanes()
     traffic.packer.put(mixed, link_flags=[1 if index == 3 else 0 for index in range(lanes)])
-    delineation_cases += 1
     fresh_word()
     long_link = ib.FlowControlPacket(vl=1, fccl=5).wire() + bytes(4)
     traffic.packer.put(long_link, link=True)
@@ -754,15 +765,11 @@ def case_errors():
     traffic.packer.put(ib.FlowControlPacket(vl=1, fccl=6).wire()[:4], link=True)
     fresh_word()
     traffic.packer.put(ib.FlowControlPacket(vl=1, fccl=7), link_flags=[1, 0])
-    delineation_cases += 1
     fresh_word()
-    start = traffic.cycle()
     traffic.packer.align(2)
     traffic.packer.put(ib.DataPacket(destqp=206, vl=15, psn=1))
     traffic.packer.put(ib.DataPacket(destqp=206, vl=15, psn=2).wire()[:24])
     traffic.packer.put(ib.DataPacket(destqp=206, vl=15, psn=3))
-    case_wild.append((start, traffic.cycle()))
-    delineation_cases += 1
     fresh_word()
     fresh_word()
 
@@ -776,14 +783,21 @@ def case_errors():
         traffic.flow_control(vl)
     traffic.packer.idle(16)
     case = Case("errors", traffic, config_with(0))
-    case.optional = case_optional
-    case.wild = case_wild
-    case.delineation_spread = delineation_cases
     return case
 
 
 def case_backpressure():
     traffic = Traffic(111, qp_base=0)
+
+    # four flow-control errors in one word overflow the two-entry queue
+    for vl in range(4):
+        traffic.flow_control(vl, lpcrc_xor=0x0001 << vl)
+    traffic.packer.idle(8)
+    traffic.packer.align(1)
+    traffic.data(min_packet(traffic, 5, vl=0))
+    traffic.flow_control(1, lpcrc_xor=0x0040)
+    traffic.data(min_packet(traffic, 6, vl=0))
+    traffic.packer.idle(8)
     for _ in range(900):
         traffic.data(random_packet(traffic, small=True))
         traffic.packer.idle(traffic.rng.randrange(12))
@@ -793,10 +807,7 @@ def case_backpressure():
     return case
 
 
-def reset_traffic(seed, words):
-    traffic = Traffic(seed, qp_base=0)
-    for vl in range(8):
-        traffic.grant(vl, 1500)
+def reset_traffic(traffic, words):
     while traffic.cycle() < words:
         for vl in range(8):
             traffic.keep_credit(vl)
@@ -804,36 +815,46 @@ def reset_traffic(seed, words):
         if traffic.rng.random() < 0.05:
             traffic.flow_control(traffic.rng.randrange(8))
     traffic.packer.align()
-    return traffic
 
 
 def case_reset(kind, name, seed):
     words = 4096
     reset_cycle = 1800
     reset_length = 64 if kind != RESET_REG else 8
-    traffic = reset_traffic(seed, words)
-    config = config_with(0)
-    case = Case(name, traffic, config)
+    traffic = Traffic(seed, qp_base=0)
+    case = Case(name, traffic, config_with(0))
+    if kind != RESET_PRT:
+        reset_traffic(traffic, words)
+        if kind == RESET_CORE:
+            case.optional = [(reset_cycle - 160, reset_cycle + reset_length + 400)]
+        case.meta.update(reset_kind=kind, reset_cycle=reset_cycle, reset_length=reset_length)
+        return case
+
+    # The port reset falls inside a long packet, so that wherever the domain
+    # leaves reset the rest of that packet is idle to it and its end marker is
+    # one delineation error.
+    reset_traffic(traffic, reset_cycle - 20)
+    start = traffic.cycle()
+    long_packet = ib.DataPacket(opcode=ib.RC_SEND_ONLY, destqp=77, vl=0, psn=traffic.psn(77),
+                                payload=bytes(4096))
+    traffic.data(long_packet, counted=False)
+    end = traffic.cycle()
+    reset_cycle = start + 20
+    release = reset_cycle + reset_length + 24
+    assert release + 8 < end
+    traffic.blocks = [0] * 16
+    traffic.partner_limit = [None] * 16
+    drop_events(traffic, start - 2 * HANDSHAKE_CYCLES, end)
+    reset_traffic(traffic, words)
+    case.prt_reset = (reset_cycle, release)
+    case.optional = [(start - 60, start)]
+    case.counter_reset_cycle = reset_cycle
     case.meta.update(reset_kind=kind, reset_cycle=reset_cycle, reset_length=reset_length)
-    if kind == RESET_PRT:
-        release = reset_cycle + reset_length + 8
-        case.prt_reset = (reset_cycle, release)
-        case.optional = [(reset_cycle - 160, release + 400)]
-        case.counter_reset_cycle = release
-        drop_events(traffic, reset_cycle - HANDSHAKE_CYCLES * 2, release + 400)
-        regrant(traffic, release + 400)
-    elif kind == RESET_CORE:
-        case.optional = [(reset_cycle - 160, reset_cycle + reset_length + 400)]
     return case
 
 
 def drop_events(traffic, first, last):
     traffic.events = [event for event in traffic.events if not first <= event[0] <= last]
-
-
-def regrant(traffic, cycle):
-    for vl in range(8):
-        traffic.events.append((cycle + vl, EVENT_IMPORT, vl, traffic.partner_limit[vl]))
 
 
 def case_r4():
@@ -848,6 +869,7 @@ def case_r4():
     case = Case("r4", traffic, config_with(0))
     case.meta.update(pause_word=pause)
     case.prt_reset = (pause, pause)
+    case.reprogram_after_reset = True
     case.counter_reset_cycle = pause
     return case
 

@@ -24,9 +24,9 @@ KIND_DATA = 0
 KIND_FLOW_CONTROL = 1
 KIND_LOSS = 2
 
-# Expected-summary flags
+# Expected-summary flags: may be absent, or only its layout, kind and error class are defined
 FLAG_OPTIONAL = 0x1
-FLAG_WILD = 0x2
+FLAG_LOOSE = 0x2
 
 
 class AmbiguousCase(Exception):
@@ -37,9 +37,10 @@ class AmbiguousCase(Exception):
 class Filter:
     value: int = 0
     mask: int = 0
+    enabled: bool = True
 
     def hit(self, key):
-        return ((key ^ self.value) & self.mask) == 0
+        return self.enabled and ((key ^ self.value) & self.mask) == 0
 
 
 @dataclass
@@ -57,6 +58,7 @@ class Config:
 
     # Choices that the contract leaves to the ledger
     init_sets_blocks: bool = True
+    fctbs_resync: bool = True
     header_error_counts_blocks: bool = True
     export_on_fctbs_error: bool = True
     credit_error_counts_blocks: bool = True
@@ -64,7 +66,7 @@ class Config:
     def filter_list(self):
         out = list(self.filters)
         while len(out) < self.filter_count:
-            out.append(Filter(0, 0))
+            out.append(Filter(0, 0, False))
         return out[:self.filter_count]
 
 
@@ -142,7 +144,11 @@ class PortModel:
         self.imports = sorted(imports, key=lambda event: event.earliest)
         self.alive_events = sorted(alive_events, key=lambda event: event.cycle)
         self.summaries = []
+        self.offered = []
+        self.offered_now = []
+        self.model_queue = True
         self.exports = []
+        self.final_from = 0
         self.errors = [0] * ERR_CLASSES
         self.data_packets = 0
         self.flow_control_packets = 0
@@ -158,8 +164,13 @@ class PortModel:
         self.packet_lanes = []
         self.packet_kind = None
         self.packet_first_word = 0
-        self.packet_optional = False
         self.packet_broken = False
+        self.occupancy = 0
+
+    def reset_configuration(self):
+        """Port-domain registers return to their reset values."""
+        self.config.qp_base = 0
+        self.config.filters = []
 
     def reset_counters(self):
         self.errors = [0] * ERR_CLASSES
@@ -169,56 +180,92 @@ class PortModel:
 
     def mark_optional(self, first_cycle, last_cycle, flags=FLAG_OPTIONAL):
         """Summaries of packets that end in this span may be absent."""
-        for summary in self.summaries:
+        for summary in self.offered:
             if first_cycle <= summary.last_word <= last_cycle:
                 summary.flags |= flags
 
+    # Summary queue
+    def offer(self, summary):
+        self.offered.append(summary)
+        self.offered_now.append(summary)
+
+    def queue_step(self, cycle):
+        """Two-entry queue that writes one summary a cycle into the crossing buffer."""
+        offered = self.offered_now
+        self.offered_now = []
+        if not self.model_queue:
+            self.summaries.extend(offered)
+            return
+        if self.occupancy > 0:
+            self.occupancy -= 1
+        accepted = offered[:2 - self.occupancy]
+        self.summaries.extend(accepted)
+        self.occupancy += len(accepted)
+        if len(accepted) < len(offered):
+            # The queue overflows. Where the loss summary then goes depends on
+            # the writer's restart cycle, so only lossy runs may do this.
+            raise AmbiguousCase("summary queue overflows at cycle %d" % cycle)
+
     # Delineation
     def word(self, word, cycle):
+        """One PCS word. A broken packet stays open, with its lanes idle, up to its end marker."""
+        self.parse_word(word, cycle)
+        self.queue_step(cycle)
+
+    def parse_word(self, word, cycle):
         if not word.valid:
             return
         delineation_error = False
-        data_packets_touching = 0
-        if self.in_packet and self.packet_kind == "data":
-            data_packets_touching = 1
+        touching = 1 if (self.in_packet and self.packet_kind == "data" and not self.packet_broken) else 0
         for lane in range(ib.LANES_PER_WORD):
             sop = (word.sop >> lane) & 1
             eop = (word.eop >> lane) & 1
             link = (word.link >> lane) & 1
             value = word.lane_bytes(lane)
             if sop:
-                if self.in_packet:
+                if self.in_packet and not self.packet_broken:
                     delineation_error = True
-                    self.in_packet = False
                 self.in_packet = True
                 self.packet_kind = "link" if link else "data"
                 self.packet_lanes = []
                 self.packet_first_word = cycle
                 self.packet_broken = False
                 if self.packet_kind == "data":
-                    data_packets_touching += 1
+                    if touching >= 2:
+                        delineation_error = True
+                        self.packet_broken = True
+                    else:
+                        touching += 1
             if not self.in_packet:
-                if eop or link:
+                if eop:
                     delineation_error = True
                 continue
-            if link != (1 if self.packet_kind == "link" else 0):
+            if self.packet_broken:
+                if eop:
+                    self.in_packet = False
+                continue
+            if self.packet_kind == "data" and link:
                 delineation_error = True
                 self.packet_broken = True
+                if eop:
+                    self.in_packet = False
+                continue
+            if self.packet_kind == "link":
+                index = len(self.packet_lanes)
+                if (index == 0 and eop) or (index == 1 and (not eop or not link)):
+                    delineation_error = True
+                    self.packet_broken = True
+                    if eop:
+                        self.in_packet = False
+                    continue
             self.packet_lanes.append(value)
             if eop:
                 self.in_packet = False
-                if self.packet_broken:
-                    continue
                 data = b"".join(self.packet_lanes)
                 if self.packet_kind == "link":
-                    if len(self.packet_lanes) != 2:
-                        delineation_error = True
-                        continue
                     self.flow_control(data, self.packet_first_word, cycle)
                 else:
                     self.data_packet(data, self.packet_first_word, cycle)
-        if data_packets_touching > 2:
-            delineation_error = True
         if delineation_error:
             self.errors[ERR_DELINEATION] += 1
 
@@ -299,7 +346,8 @@ class PortModel:
                 syndrome = 0
             value = layout_g(1 if tracked else 0, k, opcode, psn, hits,
                              KIND_DATA, error, syndrome)
-        self.summaries.append(Summary(value, first_word, cycle))
+        flags = 0 if fits else FLAG_LOOSE
+        self.offer(Summary(value, first_word, cycle, flags))
 
     def limit_state(self, vl, cycle):
         """Imported limit of a VL for a packet that ends in this cycle."""
@@ -359,6 +407,8 @@ class PortModel:
             self.blocks_seen[vl] = fctbs
         elif fctbs != self.blocks_seen[vl]:
             error = ERR_FCTBS
+            if config.fctbs_resync:
+                self.blocks_seen[vl] = fctbs
         if error == ERR_NONE or (error == ERR_FCTBS and config.export_on_fctbs_error):
             if vl != ib.VL_MANAGEMENT:
                 self.exports.append((vl, fccl, cycle))
@@ -366,12 +416,12 @@ class PortModel:
             self.errors[error] += 1
             value = layout_g(0, 0, (op << 4) | vl, (fccl << 12) | fctbs, 0,
                              KIND_FLOW_CONTROL, error, 0)
-            self.summaries.append(Summary(value, first_word, cycle))
+            self.offer(Summary(value, first_word, cycle))
 
     # Results
     def final_exports(self):
         final = {}
-        for vl, fccl, _ in self.exports:
+        for vl, fccl, _ in self.exports[self.final_from:]:
             final[vl] = fccl
         return final
 
