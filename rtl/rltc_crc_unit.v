@@ -50,7 +50,7 @@ module rltc_crc_unit (
                 .d_first      (d_first),
                 .d_last       (d_last),
                 .d_abort      (d_abort[slot]),
-                .global_header(global_header),
+                .global_header (global_header),
                 .global_route (global_route[slot]),
                 .icrc_enable  (icrc_enable_p2[8 * slot +: 8]),
                 .vcrc_enable  (vcrc_enable_p2[8 * slot +: 8]),

@@ -134,8 +134,7 @@ def corrupt(rng, packet, kind):
 
 
 class Packet:
-    def __init__(self, number, packet, slot, abort_lane):
-        self.number = number
+    def __init__(self, packet, slot, abort_lane):
         self.lanes = len(packet) // 4
         self.data = packet
         self.slot = slot
@@ -210,7 +209,7 @@ class Stream:
         abort_lane = None
         if abort and rng.random() < 0.05:
             abort_lane = rng.randrange(len(packet) // 4)
-        record = Packet(len(self.packets), packet, self.slot, abort_lane)
+        record = Packet(packet, self.slot, abort_lane)
         record.resume = rng.random() < 0.5
         self.packets.append(record)
         self.send(record, 0, record.lanes)
@@ -309,7 +308,7 @@ def interrupted_reset(stream, rng, mode, length):
         return
     packet = build_packet(rng, rng.randint(40, 120), rng.random() < 0.5)
     stream.slot ^= 1
-    record = Packet(len(stream.packets), packet, stream.slot, None)
+    record = Packet(packet, stream.slot, None)
     record.reported = False
     stream.packets.append(record)
     cut = rng.randint(10, record.lanes - 10)

@@ -181,9 +181,10 @@ A word with ``d_valid`` low is ignored whatever its other inputs carry, and a
 packet continues after it.
 
 ``rst_n`` clears the packet-live flags and the result pipeline. A packet in
-flight at the reset gives no result, and neither does a packet whose last lane
-was at P1 within the three cycles before the reset took effect. A packet that
-starts in the first word after the reset is checked normally.
+flight at the reset gives no result. Neither does a packet whose last lane was at
+P1 in the cycle in which ``rst_n`` went low or in the two cycles before, because
+its result was still in the pipeline. A packet that starts in the first word
+after the reset is checked normally.
 
 Malformed headers
 -----------------
@@ -244,6 +245,10 @@ packets) contain:
      - 0
      - PASS
 
+The same testbench also passes under Icarus Verilog 13 (four-state, so no output
+is unknown after the reset) and on both gate-level netlists of the timing
+estimate below, simulated in Icarus with the ASAP7 cell models and no delays.
+
 The testbench was also run once on a copy of the vectors with one expected bit
 flipped (FAIL, one mismatch), on a missing vector file (FAIL), and on 22 copies
 of the RTL, each with one fault put in by hand in a scratch directory. The faults
@@ -251,38 +256,74 @@ removed each of the five variant-field masks, the near and far GRH sources, the
 abort (from the result and from the live flag), the live flag, both start values,
 the pad zeroing, the state clear at a packet start, the state hold, the
 ``d_valid`` gating and each of the four resets, and broke the position encoder
-and the GRH flag update. Every one failed. The unit is not part of the sign-off bench, so its coverage and
-mutants are judged only through the partition's bench, and no gate-level or
-four-state simulation of the unit alone has been run.
+and the GRH flag update. Every one failed.
+
+The unit is not part of the sign-off bench, so its coverage and mutants are
+judged only through the partition's bench. No formal check of the unit alone has
+been run.
 
 Timing estimate
 ---------------
 
-The unit was synthesized alone with Yosys 0.69 (``synth -flatten``,
+The unit was synthesized alone with Yosys 0.69 (``synth -flatten``, then
 ``dfflibmap`` and ``abc -D 900`` against the ASAP7 RVT SS Liberty, without the
 x1p and xp cells) and timed with OpenSTA at a 911 ps clock, which is the port
 period less the setup uncertainty. The P1 inputs were driven by a DFFHQNx1 with
-no input delay. There were no wires, no placement and no scan flops, so the
-figures are estimates, and placement, the clock tree and scan insertion will use
-part of the slack.
+no input delay. Run B differs from run A only in its ABC script, which adds
+buffering and gate sizing after mapping (``buffer -p``, ``upsize``, ``dnsize``).
+There were no wires, no placement and no scan flops, so the figures are
+estimates, and placement, the clock tree and scan insertion will use part of the
+slack.
 
-.. list-table:: Unit synthesis run at SS
+.. list-table:: Unit synthesis runs at SS
    :header-rows: 1
 
-   * - Cells
+   * - Run
+     - Cells
      - Flip-flops
      - Area (um²)
-     - Worst path
-     - Arrival
+     - Worst arrival
      - Slack
-   * - 8,235
+   * - A, ``abc -D 900``
+     - 8,235
      - 630
      - 1,188
-     - ``d_data`` (an LNH bit) to a lane's ICRC term
      - 757 ps
      - 126 ps
+   * - B, with buffering and sizing
+     - 8,467
+     - 630
+     - 1,198
+     - 699 ps
+     - 183 ps
 
-The worst path of each stage in the same run, with the register outputs kept as
-named nets, was 770 ps in the first stage (LNH to the traffic-class mask, whose
-enable has a fanout of 33), 761 ps in the second (the slot's start flag to the
-running state) and 472 ps in the third.
+The worst path of run A runs from an LNH bit of ``d_data`` through the
+traffic-class mask enable, which drives 33 loads unbuffered, into a lane's ICRC
+matrix. To split the paths by stage, both runs were repeated with the register
+outputs kept as named nets, which adds about 450 inverters.
+
+.. list-table:: Worst arrival per stage, register outputs kept
+   :header-rows: 1
+
+   * - Stage
+     - Run A
+     - Run B
+     - Worst path
+   * - P1 to P2
+     - 770 ps
+     - 684 ps
+     - LNH or GRH flag to the variant-field masks, then a lane matrix
+   * - P2 to P3
+     - 761 ps
+     - 580 ps
+     - the slot's start flag (fanout 39 in run A) or lane enables to the running state
+   * - P3 to P4
+     - 472 ps
+     - 340 ps
+     - the running state to the comparison and ``crc_icrc_ok``
+
+The two long paths of run A are fanout of single flip-flops and mask enables,
+which the flow's buffering repairs, as run B shows. In run B the logic of every
+stage, after the clock-to-output delay, takes less than 600 ps, so no stage was
+restructured. The unit has about 1,200 cells more than the 7,000 of the first
+estimate.
