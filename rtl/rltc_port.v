@@ -198,7 +198,7 @@ module rltc_port #(
 
     // credit ledger
     wire [1:0]   data_abort;
-    wire [1:0]   data_good = crc_icrc_ok & crc_vcrc_ok & hx_len_ok & hx_header_ok;
+    wire [1:0]   data_good = crc_icrc_ok & crc_vcrc_ok & hx_len_ok;
     wire [3:0]   fc_valid;
     wire [3:0]   fc_lpcrc_error;
     wire [3:0]   fc_fctbs_error;

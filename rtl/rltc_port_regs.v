@@ -118,8 +118,6 @@ module rltc_port_regs #(
             prt_request     <= 1'b0;
             core_request    <= 1'b0;
             dropped         <= 1'b0;
-            snapshot_toggle <= 1'b0;
-            clear_toggle    <= 1'b0;
             timer           <= 5'd0;
         end else begin
             reg_ack <= 1'b0;
@@ -140,10 +138,6 @@ module rltc_port_regs #(
                         reg_rdata <= write ? 32'd0 : local_rdata;
                         reg_ack   <= 1'b1;
                         state     <= WAIT_DROP;
-                        if (write & (address[1:0] == 2'd1)) begin
-                            snapshot_toggle <= snapshot_toggle ^ wdata[0];
-                            clear_toggle    <= clear_toggle ^ wdata[1];
-                        end
                         if (write & (address[1:0] == 2'd2) & wdata[8]) begin
                             dropped <= 1'b0;
                         end
@@ -202,8 +196,30 @@ module rltc_port_regs #(
         end
     end
 
+    // Commands cross as toggles. The toggles reset one cycle after the
+    // reg domain's active flag falls, and the other domains ignore the
+    // toggles while that flag is low, so that a reset of the reg domain
+    // alone issues no snapshot or clear.
+    reg reg_active;
+
+    always @(posedge reg_clk) begin
+        reg_active <= reg_rst_n;
+    end
+
+    always @(posedge reg_clk) begin
+        if (!reg_rst_n) begin
+            if (!reg_active) begin
+                snapshot_toggle <= 1'b0;
+                clear_toggle    <= 1'b0;
+            end
+        end else if ((state == DECODE) & is_local & write & (address[1:0] == 2'd1)) begin
+            snapshot_toggle <= snapshot_toggle ^ wdata[0];
+            clear_toggle    <= clear_toggle ^ wdata[1];
+        end
+    end
+
     // prt side: take the access on the request's rise
-    wire [2:0] prt_sync;
+    wire [3:0] prt_sync;
     reg        prt_request_previous;
     reg        prt_stage;
     reg        prt_write;
@@ -212,9 +228,9 @@ module rltc_port_regs #(
     reg        prt_snapshot_previous;
     reg        prt_clear_previous;
 
-    rltc_sync #(.WIDTH(3)) u_sync_prt (
+    rltc_sync #(.WIDTH(4)) u_sync_prt (
         .clk (prt_clk),
-        .d   ({prt_request, snapshot_toggle, clear_toggle}),
+        .d   ({reg_active, prt_request, snapshot_toggle, clear_toggle}),
         .q   (prt_sync)
     );
 
@@ -225,13 +241,9 @@ module rltc_port_regs #(
             prt_request_previous  <= 1'b1;
             prt_stage             <= 1'b0;
             prt_acknowledge_reg   <= 1'b0;
-            prt_snapshot_previous <= prt_sync[1];
-            prt_clear_previous    <= prt_sync[0];
         end else begin
             prt_request_previous  <= prt_sync[2];
             prt_stage             <= prt_sync[2] & ~prt_request_previous;
-            prt_snapshot_previous <= prt_sync[1];
-            prt_clear_previous    <= prt_sync[0];
             if (!prt_sync[2]) begin
                 prt_acknowledge_reg <= 1'b0;
             end else if (prt_stage) begin
@@ -241,6 +253,8 @@ module rltc_port_regs #(
     end
 
     always @(posedge prt_clk) begin
+        prt_snapshot_previous <= prt_sync[1];
+        prt_clear_previous    <= prt_sync[0];
         if (prt_sync[2] & ~prt_request_previous) begin
             bus_address <= address;
             bus_wdata   <= wdata;
@@ -266,22 +280,22 @@ module rltc_port_regs #(
     end
 
     assign bus_write             = prt_stage & prt_write;
-    assign prt_snapshot          = prt_rst_n & (prt_sync[1] != prt_snapshot_previous);
-    assign prt_clear             = prt_rst_n & (prt_sync[0] != prt_clear_previous);
+    assign prt_snapshot          = prt_rst_n & prt_sync[3] & (prt_sync[1] != prt_snapshot_previous);
+    assign prt_clear             = prt_rst_n & prt_sync[3] & (prt_sync[0] != prt_clear_previous);
     assign prt_acknowledge_async = prt_acknowledge_reg;
     assign prt_rdata_async       = prt_rdata;
 
     // core side: one read-only register
-    wire [2:0] core_sync;
+    wire [3:0] core_sync;
     reg        core_request_previous;
     reg        core_acknowledge_reg;
     reg [31:0] core_rdata;
     reg        core_snapshot_previous;
     reg        core_clear_previous;
 
-    rltc_sync #(.WIDTH(3)) u_sync_core (
+    rltc_sync #(.WIDTH(4)) u_sync_core (
         .clk (core_clk),
-        .d   ({core_request, snapshot_toggle, clear_toggle}),
+        .d   ({reg_active, core_request, snapshot_toggle, clear_toggle}),
         .q   (core_sync)
     );
 
@@ -289,12 +303,8 @@ module rltc_port_regs #(
         if (!core_rst_n) begin
             core_request_previous  <= 1'b1;
             core_acknowledge_reg   <= 1'b0;
-            core_snapshot_previous <= core_sync[1];
-            core_clear_previous    <= core_sync[0];
         end else begin
             core_request_previous  <= core_sync[2];
-            core_snapshot_previous <= core_sync[1];
-            core_clear_previous    <= core_sync[0];
             if (!core_sync[2]) begin
                 core_acknowledge_reg <= 1'b0;
             end else if (~core_request_previous) begin
@@ -304,13 +314,15 @@ module rltc_port_regs #(
     end
 
     always @(posedge core_clk) begin
+        core_snapshot_previous <= core_sync[1];
+        core_clear_previous    <= core_sync[0];
         if (core_sync[2] & ~core_request_previous) begin
             core_rdata <= core_loss_count;
         end
     end
 
-    assign core_snapshot          = core_rst_n & (core_sync[1] != core_snapshot_previous);
-    assign core_clear             = core_rst_n & (core_sync[0] != core_clear_previous);
+    assign core_snapshot          = core_rst_n & core_sync[3] & (core_sync[1] != core_snapshot_previous);
+    assign core_clear             = core_rst_n & core_sync[3] & (core_sync[0] != core_clear_previous);
     assign core_acknowledge_async = core_acknowledge_reg;
     assign core_rdata_async       = core_rdata;
 

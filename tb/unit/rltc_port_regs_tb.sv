@@ -281,7 +281,13 @@ module rltc_port_regs_tb;
         repeat (10) @(posedge reg_clk);
         expect_read(12'h050, 32'hABC0_0050, "prt answers again");
 
-        $display("phase: reg domain reset alone");
+        $display("phase: reg domain reset alone, toggles high before it");
+        write(12'h001, 32'h0000_0003);
+        repeat (10) @(posedge reg_clk);
+        prt_snapshots  = 0;
+        prt_clears     = 0;
+        core_snapshots = 0;
+        core_clears    = 0;
         reg_rst_n = 1'b0;
         repeat (4) @(posedge reg_clk);
         expect_true(!reg_ack, "no acknowledge in reset");
@@ -289,6 +295,12 @@ module rltc_port_regs_tb;
         repeat (2) @(posedge reg_clk);
         expect_read(12'h002, 32'h0000_0000, "status after reg reset");
         expect_read(12'h003, 32'h0000_0000, "prt after reg reset");
+        repeat (10) @(posedge reg_clk);
+        expect_true((prt_snapshots == 0) && (prt_clears == 0) && (core_snapshots == 0) && (core_clears == 0),
+                    "no command from a reg reset");
+        write(12'h001, 32'h0000_0002);
+        repeat (10) @(posedge reg_clk);
+        expect_true((prt_clears == 1) && (core_clears == 1) && (prt_snapshots == 0), "clear after the reg reset");
 
         $display("longest access %0d reg_clk cycles", worst_cycles);
         $display("FIGURE reg_access_cycles %0d", worst_cycles);
