@@ -53,7 +53,12 @@ module rltc_event_fifo (
         end
     endgenerate
 
-    // Pointers and drop count
+    // Pointers and counts
+    // The counts carry between 16-bit halves through a registered all-ones
+    // flag of the low half to keep the carry short.
+    reg written_low_full;
+    reg dropped_low_full;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             write_pointer <= 5'd0;
@@ -61,16 +66,26 @@ module rltc_event_fifo (
             drop_pending <= 1'b0;
             records_written <= 32'd0;
             records_dropped <= 32'd0;
+            written_low_full <= 1'b0;
+            dropped_low_full <= 1'b0;
         end else begin
             if (store) begin
                 write_pointer <= write_pointer + 5'd1;
-                records_written <= records_written + 32'd1;
+                records_written[15:0] <= records_written[15:0] + 16'd1;
+                written_low_full <= records_written[15:0] == 16'hFFFE;
+            end
+            if (store && written_low_full) begin
+                records_written[31:16] <= records_written[31:16] + 16'd1;
             end
             if (load_output) begin
                 read_pointer <= read_pointer + 5'd1;
             end
             if (drop) begin
-                records_dropped <= records_dropped + 32'd1;
+                records_dropped[15:0] <= records_dropped[15:0] + 16'd1;
+                dropped_low_full <= records_dropped[15:0] == 16'hFFFE;
+            end
+            if (drop && dropped_low_full) begin
+                records_dropped[31:16] <= records_dropped[31:16] + 16'd1;
             end
             if (drop) begin
                 drop_pending <= 1'b1;

@@ -133,6 +133,10 @@ module rltc_sequencer (
     wire [15:0] start_remaining = {start_count[15:1], start_count[0] | (start_count == 16'd0)};
     wire [15:0] upcoming_remaining = {upcoming_count[15:1], upcoming_count[0] | (upcoming_count == 16'd0)};
 
+    // Subtract the matches in two pieces to keep the borrow short
+    wire [4:0]  low_difference = {1'b0, remaining[3:0]} - {1'b0, counted};
+    wire [11:0] remaining_upper = remaining[15:4] - {11'd0, low_difference[4]};
+
     // State and trigger
     // The arm bit is registered once more so that an event counts exactly
     // when the arm bit is set in the cycle in which it leaves the checker.
@@ -180,20 +184,34 @@ module rltc_sequencer (
             upcoming_action <= after_upcoming_action;
             remaining <= upcoming_remaining;
         end else begin
-            remaining <= remaining - {12'd0, counted};
+            remaining <= {remaining_upper, low_difference[3:0]};
         end
     end
 
     // Timestamp
     // The counter starts at -2 so that a record carries the core cycle in
     // which its event left the checker, two cycles before the count stage.
+    // It counts in 16-bit pieces, and each piece's all-ones flag is kept in
+    // a register to keep the carry short.
     reg [47:0] timestamp;
+    reg        low_full;
+    reg        middle_full;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             timestamp <= 48'hFFFF_FFFF_FFFE;
+            low_full <= 1'b0;
+            middle_full <= 1'b1;
         end else begin
-            timestamp <= timestamp + 48'd1;
+            timestamp[15:0] <= timestamp[15:0] + 16'd1;
+            low_full <= timestamp[15:0] == 16'hFFFE;
+            if (low_full) begin
+                timestamp[31:16] <= timestamp[31:16] + 16'd1;
+                middle_full <= timestamp[31:16] == 16'hFFFE;
+            end
+            if (low_full && middle_full) begin
+                timestamp[47:32] <= timestamp[47:32] + 16'd1;
+            end
         end
     end
 

@@ -321,7 +321,10 @@ module rltc_top_regs (
     endgenerate
 
     // Summary counters
+    // Each carries between 16-bit halves through a registered all-ones flag
+    // of the low half to keep the carry short.
     reg [127:0] summary_counts;
+    reg [3:0]   summary_low_full;
 
     genvar port;
     generate
@@ -329,8 +332,13 @@ module rltc_top_regs (
             always @(posedge core_clk) begin
                 if (!core_rst_n) begin
                     summary_counts[32*port +: 32] <= 32'd0;
+                    summary_low_full[port] <= 1'b0;
                 end else if (summary_seen[port]) begin
-                    summary_counts[32*port +: 32] <= summary_counts[32*port +: 32] + 32'd1;
+                    summary_counts[32*port +: 16] <= summary_counts[32*port +: 16] + 16'd1;
+                    summary_low_full[port] <= summary_counts[32*port +: 16] == 16'hFFFE;
+                    if (summary_low_full[port]) begin
+                        summary_counts[32*port+16 +: 16] <= summary_counts[32*port+16 +: 16] + 16'd1;
+                    end
                 end
             end
         end

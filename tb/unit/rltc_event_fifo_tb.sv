@@ -128,6 +128,15 @@ module rltc_event_fifo_tb;
         $display("fifo: one record a cycle at full rate");
         run_phase(300, 100, 100);
 
+        $display("fifo: past 65,536 records written and dropped");
+        run_phase(70000, 100, 100);
+        run_phase(70000, 100, 0);
+        run_phase(40, 0, 100);
+        if (written < 65536 || dropped < 65536) begin
+            $display("FAIL the counts did not pass 16 bits");
+            errors = errors + 1;
+        end
+
         $display("fifo: reset in mid-traffic");
         @(negedge clk);
         rst_n = 1'b0;
@@ -164,7 +173,7 @@ module rltc_event_fifo_tb;
     end
 
     initial begin
-        #200000;
+        #2000000;
         $display("TEST FAIL watchdog");
         $finish;
     end

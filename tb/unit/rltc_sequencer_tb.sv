@@ -334,6 +334,22 @@ module rltc_sequencer_tb;
             run(150, 40 + (round % 5) * 10, 30);
         end
 
+        $display("sequencer: a record every cycle past 65,536 cycles");
+        @(negedge clk);
+        arm = 1'b0;
+        quiet(2);
+        match_config[24*0 +: 24] = {4'b0001, 20'h08000};
+        action_config[24*0 +: 24] = {4'h9, 1'b1, 3'd0, 16'd1};
+        quiet(2);
+        @(negedge clk);
+        arm = 1'b1;
+        for (round = 0; round < 70000; round = round + 1) begin
+            @(negedge clk);
+            drive_events(0, 0);
+            acc_valid[0] = 1'b1;
+        end
+        run(2000, 40, 30);
+
         $display("sequencer: reset in mid-traffic");
         @(negedge clk);
         rst_n = 1'b0;
@@ -367,7 +383,7 @@ module rltc_sequencer_tb;
     end
 
     initial begin
-        #200000;
+        #2000000;
         $display("TEST FAIL watchdog");
         $finish;
     end

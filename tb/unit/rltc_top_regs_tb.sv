@@ -374,6 +374,29 @@ module rltc_top_regs_tb;
         for (index = 0; index < 4; index = index + 1) begin
             expect_read(16'h0030 + 16'(index), 32'(summaries[index]), CORE_BOUND);
         end
+        $display("regs: summary counts past 16 bits");
+        while (summaries[0] < 32'h0000_FFF8) begin
+            @(negedge core_clk);
+            summary_seen = 4'b1111;
+            for (index = 0; index < 4; index = index + 1) begin
+                summaries[index] = summaries[index] + 1;
+            end
+        end
+        @(negedge core_clk);
+        summary_seen = 4'd0;
+        expect_read(16'h0030, 32'h0000_FFF8, CORE_BOUND);
+        for (round = 0; round < 70000; round = round + 1) begin
+            @(negedge core_clk);
+            summary_seen = (round % 3 == 0) ? 4'b0111 : 4'b1101;
+            for (index = 0; index < 4; index = index + 1) begin
+                summaries[index] = summaries[index] + summary_seen[index];
+            end
+        end
+        @(negedge core_clk);
+        summary_seen = 4'd0;
+        for (index = 0; index < 4; index = index + 1) begin
+            expect_read(16'h0030 + 16'(index), 32'(summaries[index]), CORE_BOUND);
+        end
 
         $display("regs: partition forwarding");
         for (round = 0; round < 40; round = round + 1) begin
@@ -515,7 +538,7 @@ module rltc_top_regs_tb;
     end
 
     initial begin
-        #400000;
+        #2000000;
         $display("TEST FAIL watchdog");
         $finish;
     end
