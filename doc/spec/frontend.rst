@@ -239,8 +239,9 @@ header fields and ``hx_header_ok`` are undefined, since some header lanes never
 arrived. With ``hx_len_ok`` at 1, or with only PktLen wrong, every field is
 that of the packet.
 
-``d_abort`` needs no action in the extractor. A dropped packet never reaches its
-last lane, and the next start in its slot restarts the capture.
+The extractor reads neither ``d_valid`` nor ``d_abort``. An invalid word has no
+data lanes, a dropped packet never reaches its last lane, and the next start in
+a slot restarts its capture.
 
 The extractor captures at P2, copies the finished header at P3 while it checks
 the opcode and the header versions, and compares the lane count at P4. The lane
@@ -299,18 +300,19 @@ exit. ``+vectors=DIR`` reads the vectors from another folder.
      - invalid words inside data and flow-control packets and between them,
        with random markers in the invalid words
    * - ``header_checks``
-     - wrong LVer, TVer and LNH, PktLen too large and too small, packets
-       shorter than their headers, packets of one and two lanes, a packet of
-       4,116 lanes whose count would wrap to its PktLen
+     - wrong LVer, TVer and LNH, PktLen too large and too small, every header
+       set at its minimum length and one lane shorter, packets of one and two
+       lanes, a packet of 4,116 lanes whose count would wrap to its PktLen
    * - ``errors``
-     - every delineation error in the table above, including a turned-away
-       packet that runs into the next word, two errors in one word, and aborts
-       in both slots in one word
+     - every delineation error in the table above, most of them alone in their
+       word, a turned-away packet that runs into the next word, a stray end in
+       the word after a quiet end, two errors in one word, and aborts in both
+       slots in one word
    * - ``random``
      - 600 random data and flow-control packets with idle lanes, invalid words,
        truncated packets, stray end markers and link lanes inside data packets
 
-All nine cases pass in both testbenches (2,315 words and 485 finished data
+All nine cases pass in both testbenches (2,340 words and 497 finished data
 packets, Verilator 5.046, with the commands above on the committed vectors).
 Each testbench was also run on a copy of the vectors with one P1 kind and one
 header field changed, and each reported FAIL there.

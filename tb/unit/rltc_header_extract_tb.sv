@@ -107,6 +107,7 @@ module rltc_header_extract_tb;
         reg [SLOT_BITS-1:0] want_slot;
         reg [SLOT_BITS-1:0] got_slot;
         reg                 mismatch;
+        reg                 slot_mismatch;
         integer             slot;
         begin
             want = expected[number];
@@ -116,14 +117,16 @@ module rltc_header_extract_tb;
             for (slot = 0; slot < 2; slot = slot + 1) begin
                 want_slot = want[8 + SLOT_BITS * slot +: SLOT_BITS];
                 got_slot = slot_record(slot, want_slot[SLOT_BITS-1 -: 4]);
+                slot_mismatch = 1'b0;
                 if (want[slot]) begin
                     packets = packets + 1;
                     if (want_slot[SLOT_BITS-1 -: 4] == 4'd1 && got_slot !== want_slot)
-                        mismatch = 1'b1;
+                        slot_mismatch = 1'b1;
                     if (hx_len_ok[slot] !== want_slot[4])
-                        mismatch = 1'b1;
+                        slot_mismatch = 1'b1;
                 end
-                if (mismatch && failures < MAX_REPORTS) begin
+                mismatch = mismatch | slot_mismatch;
+                if (slot_mismatch && failures < MAX_REPORTS) begin
                     $display("  %s word %0d slot %0d: got  %h", name, number, slot, got_slot);
                     $display("  %s word %0d slot %0d: want %h", name, number, slot, want_slot);
                 end
