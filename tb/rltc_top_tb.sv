@@ -144,6 +144,7 @@ module rltc_top_tb;
 
     int errors;
     int step_number;
+    logic verbose;
 
     task automatic fail(input string message);
         errors = errors + 1;
@@ -154,6 +155,7 @@ module rltc_top_tb;
     initial begin
         errors = 0;
         step_number = 0;
+        verbose = $test$plusargs("verbose");
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";
         end
@@ -400,9 +402,10 @@ module rltc_top_tb;
     // Register port
     logic [31:0] saved [32];
 
-    // Latency counts from the first edge with reg_req high to the edge after
-    // which reg_ack is high, so an acknowledge seen at the n-th edge has a
-    // latency of n - 2.
+    // Latency counts the edges from the first one with reg_req high to the
+    // one after which reg_ack is high, both included. The acknowledge is
+    // seen here one edge later, so seeing it at the n-th edge is a latency
+    // of n - 1.
     task automatic reg_access(input logic write, input logic [15:0] addr,
                               input logic [31:0] wdata, input int bound,
                               output logic [31:0] rdata);
@@ -417,14 +420,18 @@ module rltc_top_tb;
             cycles = cycles + 1;
         end while (reg_ack !== 1'b1 && cycles <= ACCESS_LIMIT + 2);
         rdata = reg_rdata;
+        if (verbose) begin
+            $display("[%0t] %s: %s 0x%04h data %08h in %0d cycles", $time, test_name,
+                     write ? "write" : "read", addr, write ? wdata : rdata, cycles - 1);
+        end
         reg_req <= 1'b0;
         reg_write <= 1'b0;
         if (reg_ack !== 1'b1) begin
             fail($sformatf("no acknowledge for %s of 0x%04h within %0d reg_clk cycles",
                            write ? "write" : "read", addr, ACCESS_LIMIT));
-        end else if (cycles - 2 > bound) begin
+        end else if (cycles - 1 > bound) begin
             fail($sformatf("%s of 0x%04h took %0d reg_clk cycles, bound %0d",
-                           write ? "write" : "read", addr, cycles - 2, bound));
+                           write ? "write" : "read", addr, cycles - 1, bound));
         end
         @(posedge reg_clk);
     endtask
@@ -505,10 +512,10 @@ module rltc_top_tb;
         endcase
     endfunction
 
-    // Check that every expected record has arrived
-    task automatic check_records();
+    // Check that every expected record before index upto has arrived
+    task automatic check_records(input int upto);
         for (int stream = 0; stream < STREAMS; stream++) begin
-            if (stream_head[stream] < records_expected) begin
+            if (stream_head[stream] < upto) begin
                 fail($sformatf("record %0d of stream %0d not received: %032h",
                                stream_head[stream], stream, expected[stream_head[stream]][127:0]));
             end
@@ -654,7 +661,7 @@ module rltc_top_tb;
                     @(posedge reg_clk);
                 end
                 CMD_CHECK_RECORDS: begin
-                    check_records();
+                    check_records(int'(b));
                 end
                 CMD_READY: begin
                     ready_mode = a[1:0];
@@ -736,7 +743,7 @@ module rltc_top_tb;
             endcase
         end
 
-        check_records();
+        check_records(records_expected);
         if (errors == 0) begin
             $display("[%0t] %s: %0d records received, %0d dropped, shortest record latency %0d cycles",
                      $time, test_name, records_received, records_skipped, record_latency_min);

@@ -2,6 +2,7 @@
 # Top bench case generator
 
 import argparse
+import copy
 import os
 import sys
 
@@ -273,7 +274,8 @@ class Run:
         self.command(CMD_WAIT_RECORDS, b=count, c=int(timeout_ns))
 
     def check_records(self):
-        self.command(CMD_CHECK_RECORDS)
+        """All records expected so far have arrived."""
+        self.command(CMD_CHECK_RECORDS, b=len(self.records))
 
     def ready(self, mode, threshold=0):
         self.command(CMD_READY, mode, threshold)
@@ -331,11 +333,15 @@ class Run:
         for port in ports:
             self.write(word_of(port, tm.PORT_QP_BASE), PORT_QP_BASE[port],
                        note="qp_base of port %d" % port)
-            for index, entry in enumerate(self.filter_setting()):
-                for word, value in enumerate((entry.value & MASK32, entry.value >> 32,
-                                              entry.mask & MASK32, entry.mask >> 32)):
-                    self.write(word_of(port, tm.reg_port_filter(index, word)), value)
+            marker = self.filter_setting()[0]
+            for word, value in enumerate((marker.value & MASK32, marker.value >> 32,
+                                          marker.mask & MASK32, marker.mask >> 32)):
+                self.write(word_of(port, tm.reg_port_filter(0, word)), value)
+            for index in range(FILTERS):
+                self.write(word_of(port, tm.reg_port_filter_control(index)),
+                           1 if index == 0 else 0)
             self.read(word_of(port, tm.PORT_QP_BASE), PORT_QP_BASE[port])
+            self.read(word_of(port, tm.reg_port_filter(0, 2)), marker.mask & MASK32)
 
     def program(self, states, arm=True):
         """Write the sequencer states, then arm it."""
@@ -360,7 +366,7 @@ class Run:
         self.sequencer.disarm()
 
     # Model
-    def play(self, ports, timeout_ns=None, wait=True, model=True):
+    def play(self, ports, timeout_ns=None, wait=True, model=True, order_free=False):
         """Play what was queued on the ports and apply it to the model.
 
         A phase whose summaries a reset or a clear makes uncertain is played
@@ -380,7 +386,7 @@ class Run:
         self.command(CMD_PLAY, ports, note="play ports %x" % ports)
         longest = max([len(segment.words) for segment in segments] + [0])
         if model:
-            self.apply(segments)
+            self.apply(segments, order_free)
         else:
             for segment in segments:
                 self.port_models[segment.port].run(segment.words, start_cycle=segment.first)
@@ -400,8 +406,13 @@ class Run:
             out.append((offset * PORT_PERIOD_NS + SUMMARY_LATENCY_NS, summary.value))
         return out
 
-    def apply(self, segments):
-        """Step the checkers and the sequencer through one phase."""
+    def apply(self, segments, order_free=False):
+        """Step the checkers and the sequencer through one phase.
+
+        With order_free, lanes of one link may reach one entry close together,
+        and the phase is accepted only if its outcome is the same with either
+        lane ahead by the ordering margin.
+        """
         timeline = []
         for segment in segments:
             port = segment.port
@@ -410,8 +421,23 @@ class Run:
                 time = max(arrival, ready)
                 ready = time + 1.0
                 timeline.append((time, port, value))
+        if not order_free:
+            self.check_cross_lane(timeline)
+        else:
+            outcomes = []
+            for shift in (-ORDER_MARGIN_NS, ORDER_MARGIN_NS):
+                shifted = [(time + (shift if port % 2 else 0.0), port, value)
+                           for time, port, value in timeline]
+                trial = copy.deepcopy(self.checkers)
+                flags = []
+                for time, port, value in sorted(shifted, key=lambda item: (item[0], item[1])):
+                    flags.extend((port, flag.k, flag.name)
+                                 for flag in trial[port // 2].summary(port % 2, value))
+                outcomes.append((sorted(flags), [checker.counts for checker in trial]))
+            if outcomes[0] != outcomes[1]:
+                raise tm.AmbiguousCase("%s: outcome depends on the order of the lanes"
+                                       % self.name)
         timeline.sort(key=lambda item: (item[0], item[1]))
-        self.check_cross_lane(timeline)
 
         events = []
         for time, port, value in timeline:
@@ -866,7 +892,7 @@ def build_sequencer():
     first_after = before + 40
     run.allow_drops(True)
     run.ready(0)
-    run.wait_records(len(run.records), 1000)
+    run.wait_records(before + kept, 1000)
 
     run.step("records flow again after the drops, the first one marked")
     for index in range(5):
@@ -875,7 +901,7 @@ def build_sequencer():
     run.play(0x1)
     stream, mask, value = run.records[first_after]
     run.records[first_after] = (stream, mask, value | tm.RECORD_DROPPED_MASK)
-    run.wait_records(len(run.records) - dropped, 1000)
+    run.wait_records(len(run.records), 1000)
     run.check_records()
     run.read_drops()
     run.check_counters()
@@ -1008,6 +1034,210 @@ def build_restart():
     return run
 
 
+def send_alone(run, port, packets, gap_words=8):
+    """Play a few packets on one port and wait until the checker has them."""
+    for packet in packets:
+        run.send(port, packet)
+        run.idle_word(port, gap_words)
+    run.play(1 << port)
+    run.wait_ns(60)
+
+
+def read_responses(port, k, psn, count):
+    if count == 1:
+        return [read_response(port, k, psn, ib.RC_READ_RESPONSE_ONLY)]
+    out = [read_response(port, k, psn, ib.RC_READ_RESPONSE_FIRST)]
+    for index in range(1, count - 1):
+        out.append(read_response(port, k, psn + index, ib.RC_READ_RESPONSE_MIDDLE))
+    out.append(read_response(port, k, psn + count - 1, ib.RC_READ_RESPONSE_LAST))
+    return out
+
+
+def build_transport():
+    run = Run("transport", "NAK then resend, duplicates, gaps, read responses in and "
+              "out of order, and reads at two MTUs with per-entry MTU codes")
+    run.release_resets()
+    run.configure_ports()
+    run.program(flag_watch())
+    run.save_counters()
+
+    for link in range(2):
+        # Side A requests on link 0, side B on link 1
+        requester = 2 * link + link
+        responder = 2 * link + 1 - link
+        run.step("link %d: NAK then resend is a NAK retry, not duplicates" % link)
+        k = 10
+        send_alone(run, requester, [request(requester, k, psn) for psn in (100, 101, 102)])
+        send_alone(run, responder, [acknowledge(responder, k, 100),
+                                    acknowledge(responder, k, 101, ib.SYNDROME_NAK_SEQUENCE)])
+        send_alone(run, requester, [request(requester, k, psn) for psn in (101, 102, 103)])
+        send_alone(run, responder, [acknowledge(responder, k, 103)])
+
+        run.step("link %d: duplicates and gaps" % link)
+        k = 11
+        send_alone(run, requester, [request(requester, k, psn)
+                                    for psn in (200, 201, 201, 202, 200, 203, 206, 207)])
+
+        run.step("link %d: read responses in order" % link)
+        k = 20
+        send_alone(run, requester, [read_request(requester, k, 300, 1024)])
+        send_alone(run, responder, read_responses(responder, k, 300, 4))
+        send_alone(run, requester, [request(requester, k, 304)])
+
+        run.step("link %d: read responses out of order" % link)
+        k = 21
+        send_alone(run, requester, [read_request(requester, k, 400, 1024)])
+        responses = read_responses(responder, k, 400, 4)
+        send_alone(run, responder, [responses[0], responses[3]])
+        k = 23
+        send_alone(run, requester, [read_request(requester, k, 600, 512),
+                                    read_request(requester, k, 602, 256)])
+        send_alone(run, responder, [read_response(responder, k, 600, ib.RC_READ_RESPONSE_FIRST),
+                                    read_response(responder, k, 602, ib.RC_READ_RESPONSE_ONLY)])
+
+    run.step("link 0: reads at two MTUs, set entry by entry")
+    for k, code in ((30, 0), (31, 2), (32, 4)):
+        run.write(tm.REG_MTU_WRITE, tm.mtu_write_value(0, 0, k, code))
+        run.checkers[0].set_mtu(0, k, code)
+    run.read(tm.REG_MTU_WRITE, tm.mtu_write_value(0, 0, 32, 4))
+    for k, psn, count in ((30, 700, 16), (31, 800, 4), (32, 900, 1)):
+        send_alone(run, 0, [read_request(0, k, psn, 4096)])
+        send_alone(run, 1, read_responses(1, k, psn, count))
+        send_alone(run, 0, [request(0, k, psn + count)])
+
+    run.step("link 1: a default MTU written by a clear")
+    run.write(tm.REG_MTU_DEFAULT, 1 << 4)
+    run.write(tm.REG_CONTROL, tm.CONTROL_ARM | tm.CONTROL_CLEAR_LINK1)
+    run.wait_ns(100)
+    run.wait_clear()
+    run.checkers[1].mtu_default = 1
+    run.checkers[1].clear()
+    send_alone(run, 3, [read_request(3, 40, 0x1000, 2048)])
+    send_alone(run, 2, read_responses(2, 40, 0x1000, 4))
+    send_alone(run, 3, [request(3, 40, 0x1004)])
+
+    run.wait_records(timeout_ns=1000)
+    run.check_counters()
+    run.end()
+    return run
+
+
+def build_pipeline():
+    run = Run("pipeline", "updates to one entry one to four cycles apart, one entry "
+              "at one update a cycle for 2,000 cycles, and two lanes in one bank")
+    run.release_resets()
+    run.configure_ports()
+    states = [
+        tm.State(1 << tm.EVENT_HIT, 0x1, 1, 1, True, 0x1),
+        tm.State(1 << tm.EVENT_HIT, 0x1, 1, 2, True, 0x2),
+    ] + flag_watch(0x3)
+    states[2].next_state = 2
+    run.program(states)
+    run.save_counters()
+
+    run.step("one entry on lane 0, one summary a cycle for 2,000 cycles")
+    k = 5
+    run.psn[(0, k)] = 0x200000
+    stream(run, 0, 256, [k], "word", markers=(50,))
+    stream(run, 0, 1850, [k], "paced", markers=(1794,))
+    run.play(0x1, timeout_ns=4000)
+    run.wait_records(2, 500)
+    run.rate(0, 1, 2000, 0, minimum=1.0)
+
+    run.step("updates to one entry one to four cycles apart")
+    # A burst of fillers keeps the lane backlogged, so that the summaries
+    # behind it leave the input stage one a cycle.
+    fillers = lane_entries(0, 64)[8:]
+    psn = 0x300000
+    pattern = []
+    for spacing in (1, 2, 3, 4):
+        for offset in (1, 0, 2):
+            pattern.append(("entry", psn))
+            pattern.extend([("filler", None)] * (spacing - 1))
+            pattern.append(("entry", psn + offset))
+            psn = psn + offset + 1 if offset else psn + 1
+            pattern.extend([("filler", None)] * 6)
+    stream(run, 0, 64, fillers, "word")
+    for kind, value in pattern:
+        if kind == "entry":
+            run.send(0, request(0, 6, value))
+        else:
+            stream(run, 0, 1, fillers, "word")
+    run.play(0x1)
+    run.wait_ns(100)
+
+    run.step("the same entry from both lanes, requests on one and ACKs on the other")
+    k = 7
+    run.psn[(0, k)] = 0x400000
+    stream(run, 0, 400, [k], "word")
+    for index in range(380):
+        run.send(1, acknowledge(1, k, 0x400000 + index))
+    run.play(0x3, order_free=True)
+    run.wait_ns(100)
+    stream(run, 0, 1, [k], "word")
+    run.play(0x1)
+
+    run.step("both lanes in bank 0, lane 0 on one entry and skipping its reads")
+    run.psn[(0, 800)] = 0x500000
+    stream(run, 0, 300, [800], "word")
+    stream(run, 1, 300, [8 * index for index in range(3, 100)], "word")
+    run.play(0x3)
+    run.wait_ns(100)
+    stream(run, 0, 1, [800], "word")
+    stream(run, 1, 97, [8 * index for index in range(3, 100)], "word")
+    run.play(0x3)
+
+    run.wait_records(timeout_ns=1000)
+    run.check_counters()
+    run.end()
+    return run
+
+
+def build_clear():
+    run = Run("clear", "a clear while both lanes stream, then the first packet to "
+              "every entry that the clear reached")
+    run.release_resets()
+    run.configure_ports()
+    run.program(flag_watch())
+    save_flag_counters(run)
+
+    run.step("stream to a first set of entries on all ports")
+    first = {port: lane_entries(port % 2, 64) for port in range(4)}
+    for port in range(4):
+        stream(run, port, 256, first[port], "word")
+    run.play(0xF)
+    run.wait_ns(100)
+
+    # Every entry of the second set gets one summary, and all of them have
+    # left the input stage before the 256-cycle clear ends, so each entry is
+    # either cleared or never written.
+    run.step("clear both tables while all lanes stream to a second set")
+    second = {port: [k + 256 for k in lane_entries(port % 2, 150)] for port in range(4)}
+    for port in range(4):
+        stream(run, port, 150, second[port], "word")
+    run.play(0xF, wait=False, model=False)
+    run.write(tm.REG_CONTROL, tm.CONTROL_ARM | tm.CONTROL_CLEAR_LINK0 | tm.CONTROL_CLEAR_LINK1,
+              note="clear both tables, stay armed")
+    run.wait_play(2000)
+    run.wait_ns(100)
+    run.wait_clear()
+    for checker in run.checkers:
+        checker.clear()
+
+    run.step("send each entry a PSN far from its last one, then the next")
+    for port in range(4):
+        for k in first[port] + second[port]:
+            run.psn[(port, k)] = (run.psn.get((port, k), 0) + 5000) % tm.PSN_MODULO
+        stream(run, port, 2 * len(first[port] + second[port]),
+               first[port] + second[port], "word")
+    run.play(0xF)
+    run.wait_ns(100)
+    positive_control(run, 0)
+    check_flag_counters(run, 2)
+    run.end()
+    return run
+
+
 BUILDERS = [
     build_workload,
     build_access,
@@ -1015,6 +1245,9 @@ BUILDERS = [
     build_port_resets,
     build_register_reset,
     build_restart,
+    build_transport,
+    build_pipeline,
+    build_clear,
 ]
 
 

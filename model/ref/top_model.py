@@ -292,6 +292,11 @@ def reg_port_filter(filter_index, word):
     return 0x010 + 4 * filter_index + word
 
 
+def reg_port_filter_control(filter_index):
+    """Bit 0 enables the filter."""
+    return 0x030 + filter_index
+
+
 def mtu_write_value(link, side, k, code):
     return (link << 20) | (side << 16) | ((k & 0x3FF) << 4) | (code & 7)
 
