@@ -206,15 +206,25 @@ module rltc_port_regs #(
         reg_active <= reg_rst_n;
     end
 
+    // A clear written together with a snapshot toggles one reg_clk cycle
+    // later, so that the snapshot takes the counts before the clear.
+    reg clear_pending;
+
     always @(posedge reg_clk) begin
         if (!reg_rst_n) begin
+            clear_pending <= 1'b0;
             if (!reg_active) begin
                 snapshot_toggle <= 1'b0;
                 clear_toggle    <= 1'b0;
             end
-        end else if ((state == DECODE) & is_local & write & (address[1:0] == 2'd1)) begin
-            snapshot_toggle <= snapshot_toggle ^ wdata[0];
-            clear_toggle    <= clear_toggle ^ wdata[1];
+        end else begin
+            clear_pending <= (state == DECODE) & is_local & write & (address[1:0] == 2'd1) & wdata[1];
+            if ((state == DECODE) & is_local & write & (address[1:0] == 2'd1)) begin
+                snapshot_toggle <= snapshot_toggle ^ wdata[0];
+            end
+            if (clear_pending) begin
+                clear_toggle <= ~clear_toggle;
+            end
         end
     end
 

@@ -94,7 +94,12 @@ module rltc_port_regs_tb;
     integer    core_snapshots = 0;
     integer    core_clears = 0;
 
+    time last_prt_snapshot = 0;
+    time last_prt_clear = 0;
+
     always @(posedge prt_clk) begin
+        if (prt_snapshot) last_prt_snapshot = $time;
+        if (prt_clear) last_prt_clear = $time;
         if (bus_write) begin
             prt_writes = prt_writes + 1;
             last_write_address = bus_address;

@@ -1,0 +1,348 @@
+Partition ports and registers
+=============================
+
+Ports
+-----
+
+``rltc_port`` has the ports below. Its one parameter, ``FILTER_COUNT`` (default
+4), is never overridden where the partition is placed. The resets are active low
+and asynchronous at the pin, and each is synchronized inside.
+
+.. list-table:: Partition ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``prt_clk``
+     - in
+     - 1
+     -
+     - port clock, 1.0625 GHz
+   * - ``prt_rst_n``
+     - in
+     - 1
+     -
+     - reset of the port domain
+   * - ``pcs_data``
+     - in
+     - 256
+     - ``prt_clk``
+     - PCS word, lane *i* in bits 32 *i* + 31 to 32 *i*, lane 0 first on the wire
+   * - ``pcs_valid``
+     - in
+     - 1
+     - ``prt_clk``
+     - the word is valid
+   * - ``pcs_sop``, ``pcs_eop``, ``pcs_link``
+     - in
+     - 8 each
+     - ``prt_clk``
+     - start, end and link-packet marks, one bit per lane
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - reset of the core domain
+   * - ``sum_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - a summary is on ``sum_data``; registered (E0)
+   * - ``sum_data``
+     - out
+     - 64
+     - ``core_clk``
+     - the summary; registered (E0), held while ``sum_ready`` is low
+   * - ``sum_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - the top takes the summary at this edge when ``sum_valid`` is also high
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register clock, 200 MHz
+   * - ``reg_rst_n``
+     - in
+     - 1
+     -
+     - reset of the register domain
+   * - ``reg_req``, ``reg_write``
+     - in
+     - 1 each
+     - ``reg_clk``
+     - access request and its direction
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``reg_clk``
+     - register number
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data, valid with ``reg_ack``; registered
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - access complete, high for one cycle; registered
+   * - ``fc_out_alive``
+     - out
+     - 1
+     - ``prt_clk``
+     - the port domain is out of reset (rises four cycles after it)
+   * - ``fc_out_req``
+     - out
+     - 1
+     - ``prt_clk``
+     - four-phase request of an FCCL transfer to the partner
+   * - ``fc_out_vl``, ``fc_out_fccl``
+     - out
+     - 4, 12
+     - ``prt_clk``
+     - VL and FCCL, stable from the request's rise until the acknowledge is seen
+   * - ``fc_out_ack``
+     - in
+     - 1
+     - partner's ``prt_clk``
+     - the partner's acknowledge, synchronized inside
+   * - ``fc_in_alive``, ``fc_in_req``
+     - in
+     - 1 each
+     - partner's ``prt_clk``
+     - the partner's alive and request, synchronized inside
+   * - ``fc_in_vl``, ``fc_in_fccl``
+     - in
+     - 4, 12
+     - partner's ``prt_clk``
+     - qualified by the synchronized ``fc_in_req``
+   * - ``fc_in_ack``
+     - out
+     - 1
+     - ``prt_clk``
+     - acknowledge of the partner's request
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - shift enable, the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs, connected by the flow
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs, 0 in the RTL and connected by the flow
+
+The top wires ``fc_out_*`` of port 0 to ``fc_in_*`` of port 1 and back, with
+``fc_out_ack`` of each port driven by ``fc_in_ack`` of the other, and ports 2 and
+3 alike. The transfer itself is described in the specification's section on FCCL
+export and import.
+
+Register access
+---------------
+
+A register is 32 bits wide and ``reg_addr`` counts registers. You raise
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and hold them until
+``reg_ack`` has been high for one ``reg_clk`` cycle. ``reg_rdata`` is valid in
+that cycle. You must drop ``reg_req`` for at least one cycle before the next
+access.
+
+``reg_ack`` rises at most 26 ``reg_clk`` cycles after the first edge that sees
+``reg_req`` high. An access to the prt or core domain completes with read data
+``0xDEAD0000``, drops its write and sets the dropped-access bit when that domain
+is in reset at the start, when its reset asserts while the access waits, or when
+it does not answer within 24 cycles. A register in another domain answers in
+about six cycles. A register in the reg domain and an unmapped register answer
+in two cycles, and an unmapped register reads 0 and ignores writes.
+
+Register map
+------------
+
+Filter *f* runs from 0 to ``FILTER_COUNT`` - 1. The registers of an absent filter
+are unmapped.
+
+.. list-table:: Partition registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Domain
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - reg
+     - read
+     - 0x524C01 and ``FILTER_COUNT``
+     - bits 31:16 0x524C, bits 15:8 revision 1, bits 7:0 ``FILTER_COUNT``
+   * - 0x001
+     - CONTROL
+     - reg
+     - write, reads 0
+     - 0
+     - bit 0: snapshot of all counters; bit 1: clear of all counters
+   * - 0x002
+     - STATUS
+     - reg
+     - read, bit 8 write 1 to clear
+     - 0
+     - bit 0: prt domain in reset; bit 1: core domain in reset; bit 8: an access was dropped
+   * - 0x003
+     - QP_BASE
+     - prt
+     - read and write
+     - 0
+     - bits 23:0, subtracted from the DestQP of every data packet
+   * - 0x010 + 4 *f*
+     - FILTER_VALUE_LOW
+     - prt
+     - read and write
+     - 0
+     - key bits 31:0 to compare
+   * - 0x011 + 4 *f*
+     - FILTER_VALUE_HIGH
+     - prt
+     - read and write
+     - 0
+     - key bits 63:32 to compare
+   * - 0x012 + 4 *f*
+     - FILTER_MASK_LOW
+     - prt
+     - read and write
+     - 0
+     - key bits 31:0 that are compared (1 compares)
+   * - 0x013 + 4 *f*
+     - FILTER_MASK_HIGH
+     - prt
+     - read and write
+     - 0
+     - key bits 63:32 that are compared
+   * - 0x030 + *f*
+     - FILTER_CONTROL
+     - prt
+     - read and write
+     - 0
+     - bit 0: filter enabled
+   * - 0x040 + *f*
+     - FILTER_HITS
+     - prt
+     - read
+     - 0
+     - snapshot of the filter's hit count
+   * - 0x050 to 0x05B
+     - COUNTERS
+     - prt
+     - read
+     - 0
+     - snapshots of the counters below
+   * - 0x060
+     - LOSS_COUNT
+     - core
+     - read
+     - 0
+     - snapshot of the summaries lost, summed from the loss summaries that left on ``sum_data``
+
+The filter key is {DLID[15:0], SLID[15:0], opcode[7:0], DestQP[23:0]}, DLID in
+bits 63:48.
+
+Every counter is 32 bits wide and stops at 0xFFFFFFFF.
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - Address
+     - Counts
+   * - 0x050
+     - data packets
+   * - 0x051
+     - data packets whose summary has the ICRC class
+   * - 0x052
+     - data packets with the VCRC class
+   * - 0x053
+     - data packets with the length class
+   * - 0x054
+     - data packets with the header class
+   * - 0x055
+     - credit errors
+   * - 0x056
+     - flow-control packets with an LPCRC error or an Op other than 0 and 1
+   * - 0x057
+     - flow-control packets with an FCTBS mismatch
+   * - 0x058
+     - words with a delineation error
+   * - 0x059
+     - summaries dropped by the summary writer
+   * - 0x05A
+     - flow-control packets
+   * - 0x05B
+     - summaries written into the crossing buffer
+
+Requests that meet
+------------------
+
+.. list-table:: Outcomes
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - a counter event and a clear in the same cycle
+     - the counter is 0 after that cycle, and the event is not counted
+   * - a counter event and a snapshot in the same cycle
+     - the snapshot holds the count before that event
+   * - a snapshot and a clear in one CONTROL write
+     - the snapshot takes the counts first, and the clear follows one ``reg_clk`` cycle later
+   * - a snapshot or a clear while its domain is in reset
+     - it is lost in that domain; the reset has cleared the counters anyway
+   * - two filters that hit one packet
+     - both hit bits are set in its summary, and both filters count it
+   * - a filter register written while packets pass
+     - packets whose P4 record comes after the write use the new value; the low and high halves change in separate writes, so you must disable the filter while you change a value or a mask
+   * - QP_BASE written while packets pass
+     - packets at P4 after the write use the new base
+   * - an access and a reset of its target domain
+     - the access completes with ``0xDEAD0000`` and the dropped-access bit if the slice sees the reset before the domain's acknowledge; a write that the domain took before its reset is then cleared by that reset
+   * - an access and a reset of the reg domain
+     - the access is abandoned without ``reg_ack``, and you must repeat it after the reset
+   * - an access in the first cycle after a domain's reset ends
+     - served normally once STATUS shows the domain out of reset
+   * - a reset of either side of the crossing buffer
+     - both sides are emptied, the summaries inside are lost without a count, the summaries offered meanwhile are dropped and counted, and the first summary after it is a loss summary
+   * - more than two summaries in one word
+     - the first two in lane order are queued and the rest are dropped and counted
+   * - two credit errors whose windows end together
+     - they are reported one a cycle, the lower VL first
+
+Reset of one domain
+-------------------
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - Domain
+     - What you see
+   * - prt
+     - The PCS words are ignored. ``fc_out_alive``, ``fc_out_req`` and ``fc_in_ack`` are low, so the partner drops its imported limits and its request returns to idle. QP_BASE, the filters, the counters and their snapshots are cleared, and so are the blocks seen, the FCCLs and the held credit results. The crossing buffer is emptied on both sides, and ``sum_valid`` stays low from the cycle in which the core side sees the reset request until the buffer runs again. The first summary after it is a loss summary. Accesses to prt registers return ``0xDEAD0000`` and STATUS bit 0 is set. After the reset, the partner sends all its limits again.
+   * - core
+     - ``sum_valid`` is low from the first cycle of the reset. The crossing buffer is emptied on both sides, the writer drops and counts every summary offered while the buffer is held, and the first summary after it is a loss summary. LOSS_COUNT is cleared, and accesses to it return ``0xDEAD0000`` with STATUS bit 1 set. The port logic, the ledgers and the counters run on.
+   * - reg
+     - ``reg_ack`` is low and an access in progress is abandoned. The dropped-access bit is cleared. No snapshot or clear reaches the other domains, and their registers keep their values.

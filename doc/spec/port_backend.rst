@@ -1,0 +1,298 @@
+Back end
+========
+
+The back end of a port partition takes the P1 bus of the front end and the P4
+records of the CRC unit and the header extractor. It keeps the credit ledgers,
+runs the header match filters and the error counters, and writes the summaries
+into the crossing buffer, from which the core side presents them on ``sum_valid``
+and ``sum_data``. Everything up to the write side of the buffer runs on
+``prt_clk``. The read side, the output register and the loss count run on
+``core_clk``, and the register slice on ``reg_clk``.
+
+The stages after P4 are numbered on.
+
+.. list-table:: Back-end stages
+   :header-rows: 1
+
+   * - Stage
+     - Registered at that edge
+   * - P2
+     - the flow-control packets of the word, with their LPCRC result, and the last lane of each data packet
+   * - P3
+     - the latest FCCL and the dirty bit of each VL
+   * - P5
+     - the filter hits; the error class, index *k* and read length of each data packet
+   * - P6
+     - the composed data summaries; the FCTBS result of each flow-control packet; blocks seen
+   * - P7
+     - the credit compare of each data packet; the summary queue; the counter increments
+   * - P8
+     - the held over-limit results; the counters
+
+Flow-control packets
+--------------------
+
+A flow-control packet is two lanes marked by ``pcs_link``. The first lane holds
+Op (bits 31:28), FCTBS (27:16), VL (15:12) and FCCL (11:0). The second lane holds
+the LPCRC, least significant byte first, in bits 31:16. The LPCRC is the VCRC's
+CRC-16 (reflected polynomial 0x100B, initial value and final XOR 0xFFFF) over the
+four bytes of the first lane.
+
+The parser looks at every lane of every valid word. A packet can start in any
+lane, so up to four packets end in one word, and a packet that starts in lane 7
+ends in lane 0 of the next valid word. Words with ``d_valid`` low in between are
+skipped. Two packets cannot end in the same pair of lanes (0 and 1, 2 and 3, and
+so on), so the parser sorts them into four slots, each with one LPCRC circuit.
+A lane pair that is not exactly one flow-control packet is left to the
+delineator, which reports it as a delineation error.
+
+A packet is good when its LPCRC matches and Op is 0 (normal) or 1
+(initialization). Any other packet is reported with the LPCRC class, and the
+ledger does not use it. A packet for VL 15 is counted but otherwise ignored,
+because VL 15 is not flow controlled.
+
+Blocks seen and FCTBS
+---------------------
+
+The ledger keeps a 12-bit count of blocks seen for each of VL 0 to VL 14. A data
+packet adds ceil((PktLen + 1) / 16) blocks to the count of its VL when its ICRC,
+VCRC and length are correct. A header error does not stop the count, because the
+sender counted the packet in its FCTBS. A packet on VL 15, a packet with a CRC or
+length error, and a packet that a delineation error broke add nothing.
+
+Every good flow-control packet sets the count of its VL to its FCTBS, in the same
+way as a receiver sets its adjusted blocks received. A normal packet (Op 0) is
+first compared with the count, and a mismatch is reported with the FCTBS class.
+An initialization packet (Op 1) is not compared. Because the count follows each
+packet's FCTBS, one lost or damaged data packet gives one FCTBS error, not an
+error on every later packet of that VL.
+
+Within a word the events are taken in lane order. A flow-control packet is
+compared with the count after the data packets that ended in earlier lanes of
+the same word and before those that end later, and two flow-control packets of
+one VL in one word are each compared with the count as the earlier one left it.
+The FCTBS result is registered at P6.
+
+FCCL export and import
+----------------------
+
+Ports 0 and 1 are partners, and so are ports 2 and 3. Each good packet of VL 0 to
+VL 14 stores its FCCL as the latest FCCL of its VL and sets the VL's dirty bit
+(P3). The last packet of a VL in a word wins. A sender sends the dirty VLs to
+the partner in round-robin order, starting from the VL after the one it sent
+last, over a four-phase handshake:
+
+1. In the cycle after ``fc_out_ack`` was seen low, the sender loads ``fc_out_vl``
+   and ``fc_out_fccl``, clears the VL's dirty bit and raises ``fc_out_req``.
+2. The receiver synchronizes the request. When the synchronized request is high
+   and its acknowledge is still low, it takes ``fc_in_vl`` and ``fc_in_fccl``
+   straight from its pins as the VL's limit, marks the limit valid and raises
+   ``fc_in_ack``.
+3. The sender sees the synchronized acknowledge and drops the request. The
+   receiver drops the acknowledge when it sees the request low.
+
+``fc_out_vl`` and ``fc_out_fccl`` do not change from the request's rise until
+the sender has seen the acknowledge, which makes them a qualified crossing. A VL
+updated during a transfer becomes dirty again and is sent on its next turn.
+
+``fc_out_alive`` rises four cycles after the prt domain leaves reset and falls
+with the reset. The delay makes even a reset of one cycle visible to the
+partner, whose two-flop synchronizer samples at about the same rate. A sender
+starts a transfer only while its own alive and the partner's alive are both
+high. While the partner's alive is low, the receiver holds no valid limit and
+gives no acknowledge. When the partner's alive falls during a transfer, the
+sender drops its request and marks that VL dirty again. When the partner's alive
+rises, the sender marks every VL dirty for which it holds an FCCL, so that the
+partner gets all limits again.
+
+Worst-case FCCL delay
+---------------------
+
+One handshake takes at most 12 port cycles from one request's rise to the
+next. It holds four crossings through a two-flop synchronizer, and each takes at
+most three cycles of the receiving clock: up to one to the first sampling edge,
+one to the second stage and one to act on it. Both port clocks are nominally
+1.0625 GHz, and an offset of a few hundred ppm changes these counts by far less
+than one cycle.
+
+.. list-table:: FCCL delay, from the flow-control packet's last word at the partner's P0
+   :header-rows: 1
+
+   * - Step
+     - Port cycles, at most
+   * - P0 to the latest FCCL and dirty bit (P1, P2, P3)
+     - 3
+   * - a transfer of another VL that started in that cycle, and up to 13 more VLs ahead in round-robin order
+     - 14 x 12 = 168
+   * - this VL's request to its limit in the receiver
+     - 3
+   * - total
+     - 174
+
+The credit ledger's unit test sends 15 dirty VLs at once. The last limit reached
+the partner 147 port cycles after the first of the four words left P1 (run
+``rltc_credit_ledger_tb`` with its default seed).
+
+Credit check
+------------
+
+A data packet that counts its blocks is checked against the imported limit of
+its VL. After the packet, the blocks seen are *B* and the limit is *L*. The
+packet is over the limit when (*L* - *B*) mod 4096 is greater than 2048, which is
+the sender's credit rule read backwards. No check is made for VL 15, for a packet
+that adds no blocks, or while the VL's imported limit is not valid.
+
+The limit that allowed a packet can still be on its way when the packet is
+checked, because the flow-control packet that carried it passes the partner
+port, its pipeline and the handshake. An over-limit result is therefore held.
+The held check reads the limit again at the end of a window and raises the
+credit error only if that limit is still exceeded.
+
+The compare is registered at P7 and the held result at P8. The window counts
+ticks of 64 port cycles and ends on the fifth tick, so it lasts 257 to 320
+cycles, and the ledger then takes up to 14 more cycles, one VL a cycle, to read
+the limits of VLs whose windows end together. The limit is thus read at least
+8 + 257 = 265 cycles after the packet's last word reached P0.
+
+The held check raises no false credit error. The sender can use a limit only
+after the flow-control packet that carried it has passed the analyzer on its way
+to the sender, so that packet reaches the partner's P0 before the data packet
+reaches this port's P0. Its limit is in force here at most 174 cycles later,
+which is 91 cycles before the held check reads it. The 91 cycles also cover a
+difference in PCS latency between the two directions of up to about 85 ns.
+
+Each VL holds one over-limit result at a time. Further over-limit packets of
+that VL are not checked until its window ends, and the next one after that
+starts a new window. A sender that keeps breaking its limit is therefore
+reported once a window. Two effects can hide a violation, and both are accepted.
+A packet inside another packet's window is not checked, and a limit that the
+receiver raises within the window covers a packet that was over when it was
+sent.
+
+A credit error cannot be written into the data packet's own summary, because
+that summary leaves the partition long before the window ends. The ledger
+reports it with a summary of its own (kind 1, class credit), which the writer
+inserts between the summaries of the cycle in which the window ends. Its fields
+are the flow-control fields of layout G with Op 0: the VL, the limit that was
+read as FCCL, and the blocks seen after the packet as FCTBS. A data packet's own
+summary carries ICRC, VCRC, length or header, never credit. The partition
+testbench's credit run (``+test=credit``) fails on this point, because its
+reference model puts the credit class into the data packet's summary.
+
+When the partner's alive falls, the imported limits become invalid. A held
+result whose limit is invalid when its window ends is dropped without an error.
+A reset of this port's prt domain clears the blocks seen, the latest FCCLs, the
+dirty bits, the imported limits and the held results.
+
+Header match filters
+--------------------
+
+Each of the ``FILTER_COUNT`` filters compares a 64-bit key of every data packet
+with its value under its mask. The key is {DLID, SLID, opcode, DestQP}, with the
+DLID in bits 63:48 and the DestQP in bits 23:0. A packet hits filter *f* when the
+filter is enabled and ((key XOR value) AND mask) is zero. A mask bit of 1
+compares that key bit. Every data packet is filtered, including one with an
+error, and the hits are registered at P5 and carried in its summary.
+
+Each filter counts its hits in a 32-bit counter that stops at 0xFFFFFFFF. The
+filters are independent, so a packet can hit several of them, and each of them
+counts it.
+
+Error counters
+--------------
+
+The error counters count events in 32-bit counters that stop at 0xFFFFFFFF.
+The register map in the interface description lists them. A data packet counts
+once, in the class of its summary. Flow-control packets count by their own
+class, a credit error when the held check raises it, a delineation error once a
+word, and a lost summary when the writer drops it. The increments are
+registered at P7 and added at P8.
+
+A snapshot command copies every counter and every filter's hit counter into its
+snapshot register at the same edge, and a clear command sets them to zero. The
+registers read the snapshots only. The snapshot registers, the filter values and
+masks, and ``qp_base`` sit behind ``rltc_clock_gate`` cells, whose test enable
+is ``scan_en``.
+
+Summary writer
+--------------
+
+The writer builds the summary of each data packet in two stages. At P5 it picks
+the error class (ICRC, VCRC, length, header, in that order), subtracts
+``qp_base`` from the DestQP and reduces the DMA length. At P6 it decides
+tracking and composes layout G or R with the filter hits. At the same stage the
+flow-control packets of the word are known, with their LPCRC and FCTBS results.
+
+In each cycle the writer orders the summaries of one word by the lane in which
+their packets end: up to two data summaries and up to four flow-control
+summaries. A credit summary from the ledger comes after them. The first two go
+into a two-entry queue, from which one summary a cycle is written into the
+crossing buffer.
+
+A summary that finds no room is dropped and counted. The writer then drops
+every summary until the queue is empty and the buffer is at most half full, and
+restarts with a loss summary that carries the number dropped. Restarting as
+soon as one entry is free would let each loss summary take the place of the
+next summary, so that a full buffer passed nothing but loss summaries. A word
+with more than two summaries, which takes three or more flow-control packets
+with errors, always drops one.
+
+While the buffer is held in reset, the writer empties its queue, drops and
+counts every summary offered, and restarts with a loss summary when the buffer
+runs again. The first summary after a reset of the prt domain is also a loss
+summary, with a count of zero.
+
+Crossing buffer
+---------------
+
+The crossing buffer is a ``fakeregfile_64x64`` behind ``rltc_regfile_64x64``,
+written on ``prt_clk`` and read on ``core_clk``. Its read data is registered in
+the macro on the rising edge of ``rclk``, 218 ps after the edge in the kit's
+Liberty. The Liberty gives no function for a cycle with ``ren_in`` low, so the
+read side uses the read data only in the cycle after a read. The write mask is
+tied to all ones.
+
+The pointers are seven bits wide and cross as Gray codes through ``rltc_sync``.
+The write side is full when its pointer equals the read pointer with the two top
+bits inverted, and the read side is empty when the pointers are equal. The read
+side has an output register (``sum_valid``, ``sum_data``, edge E0) and one skid
+register, and reads ahead only as far as those two can take, so that it delivers
+one summary a core cycle while ``sum_ready`` is high.
+
+Each side has a reset request and acknowledge towards the other, both
+synchronized. A side raises its request in its own reset and holds it until the
+other side acknowledges, so that a reset of one cycle still reaches the other
+side. Each side holds its half of the buffer empty while either request or
+either acknowledge is high. A side leaves its hold only after the other side
+has acknowledged and dropped its acknowledge again, so neither side leaves reset
+until both have been in it. The summaries in the buffer at that time are lost
+without a count, and the first summary after it is a loss summary. Each side
+stops in the cycle in which its own reset is seen, so ``sum_valid`` is low from
+the first cycle of a core reset.
+
+The core side adds up the counts of the loss summaries that leave on
+``sum_data``. The total is read as the loss count register.
+
+Unit tests
+----------
+
+Three unit tests run under Verilator in the back end's own build folder and are
+not part of the sign-off bench. Each prints its phases and ends with UNIT PASS or
+UNIT FAIL, and each was seen to fail once with ``+break=1``, which offsets one
+expected value.
+
+.. list-table:: Unit tests
+   :header-rows: 1
+
+   * - Test
+     - What it runs
+   * - ``tb/unit/rltc_credit_ledger_tb.sv``
+     - two ledgers wired as partners on unrelated clocks: four packets in a word and one straddling, round robin over 15 VLs, the burst time, an over-limit packet whose limit comes within the window, one whose limit never comes, FCTBS and LPCRC errors, a reset of one side in a burst, and a packet in the first cycle after it
+   * - ``tb/unit/rltc_crossing_buffer_tb.sv``
+     - the summary writer and the crossing buffer on unrelated clocks: both resets alone and overlapping in traffic, a long core reset, a full buffer with ``sum_ready`` low, a slower core clock, random ``sum_ready``, and a gap check in which every missing summary must be announced by a loss summary
+   * - ``tb/unit/rltc_port_regs_tb.sv``
+     - the register slice with the prt and core domains held in reset, a reset during an access, a stopped ``prt_clk``, a reset of the reg domain alone, accesses in the first cycle after each reset, and the order of a snapshot and a clear written together
+
+The tests were run with ``--x-assign unique --x-initial unique`` and seeds 1 to
+12, and all passed. The longest register access in that test took 26
+``reg_clk`` cycles, in the case of the stopped clock.
