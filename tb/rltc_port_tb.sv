@@ -849,23 +849,31 @@ module rltc_port_tb;
         end
     endtask
 
+    // Assert a reset some time after the next register clock edge
+    integer reset_request = 0;
+    integer reset_delay_ps = 0;
+    initial begin
+        forever begin
+            wait (reset_request != 0);
+            @(posedge reg_clk);
+            #(reset_delay_ps * 1ps);
+            if (reset_request == RESET_PRT) begin
+                prt_rst_n = 1'b0;
+            end else begin
+                core_rst_n = 1'b0;
+            end
+            reset_request = 0;
+        end
+    end
+
     // An access whose domain goes into reset while it waits
     task automatic access_meets_reset(input bit port_domain, input [11:0] address, input integer delay_ps);
         reg [31:0] result;
         reg [31:0] status;
         reg_write_word(REG_STATUS, 32'h0000_0100);
-        fork
-            reg_read(address, result);
-            begin
-                @(posedge reg_clk);
-                #(delay_ps * 1ps);
-                if (port_domain) begin
-                    prt_rst_n = 1'b0;
-                end else begin
-                    core_rst_n = 1'b0;
-                end
-            end
-        join
+        reset_delay_ps = delay_ps;
+        reset_request = port_domain ? RESET_PRT : RESET_CORE;
+        reg_read(address, result);
         reg_read(REG_STATUS, status);
         if (result === DROPPED && !status[8]) begin
             fail($sformatf("register %03h returned the dropped value without the status bit", address));
@@ -917,7 +925,7 @@ module rltc_port_tb;
         expect_bits(REG_STATUS, 32'h0000_0001, 32'h0, "status after the port reset");
 
         // port domain reset while an access waits
-        for (delay = 0; delay < 12000; delay = delay + 2000) begin
+        for (delay = 0; delay <= 30000; delay = delay + 5000) begin
             access_meets_reset(1'b1, REG_FILTER, delay);
         end
 
@@ -936,7 +944,7 @@ module rltc_port_tb;
         expect_bits(REG_STATUS, 32'h0000_0002, 32'h0, "status after the core reset");
 
         // core domain reset while an access waits
-        for (delay = 0; delay < 12000; delay = delay + 2000) begin
+        for (delay = 0; delay <= 30000; delay = delay + 5000) begin
             access_meets_reset(1'b0, REG_LOSS, delay);
         end
 
@@ -949,6 +957,24 @@ module rltc_port_tb;
         pause_done = 1'b1;
         traffic_hold = 1'b0;
     endtask
+
+    // Run sequences beside the traffic
+    reg reset_sequence_done = 1'b0;
+    reg pause_sequence_done = 1'b0;
+    initial begin
+        wait (traffic_go);
+        if (meta[META_RESET_KIND] != 0) begin
+            reset_in_traffic();
+        end
+        reset_sequence_done = 1'b1;
+    end
+    initial begin
+        wait (traffic_go);
+        if (meta[META_PAUSE_WORD] != 0) begin
+            domain_resets();
+        end
+        pause_sequence_done = 1'b1;
+    end
 
     // Counter clear
     task automatic check_clear();
@@ -1032,21 +1058,7 @@ module rltc_port_tb;
         @(posedge prt_clk);
         traffic_go <= 1'b1;
         $display("traffic starts");
-        fork
-            begin
-                if (meta[META_RESET_KIND] != 0) begin
-                    reset_in_traffic();
-                end
-            end
-            begin
-                if (meta[META_PAUSE_WORD] != 0) begin
-                    domain_resets();
-                end
-            end
-            begin
-                wait (traffic_done);
-            end
-        join
+        wait (traffic_done && reset_sequence_done && pause_sequence_done);
         $display("traffic done at word %0d", word_index);
         drain();
 
