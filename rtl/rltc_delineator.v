@@ -199,7 +199,6 @@ module rltc_delineator (
         if (!rst_n) begin
             mode <= MODE_IDLE;
             slot <= 1'b1;
-            index <= 6'd0;
             d_valid <= 1'b0;
             d_kind <= 16'd0;
             d_first <= 8'd0;
@@ -210,7 +209,6 @@ module rltc_delineator (
             if (p0_valid) begin
                 mode <= next_from[mode];
                 slot <= lane_slot[7];
-                index <= next_index;
             end
             d_valid <= p0_valid;
             d_kind <= p0_valid ? kind_from[mode] : 16'd0;
@@ -219,6 +217,8 @@ module rltc_delineator (
             d_abort <= p0_valid ? abort_slot : 2'b00;
             d_err_delineation <= p0_valid & error_from[mode];
         end
+        if (p0_valid)
+            index <= next_index;
         d_data <= p0_data;
         d_slot <= lane_slot;
         d_index <= lane_index;

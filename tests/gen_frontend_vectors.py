@@ -12,6 +12,7 @@ import random
 LANES = 8
 MODE_IDLE, MODE_DATA, MODE_LINK, MODE_DISCARD = range(4)
 KIND_IDLE, KIND_DATA, KIND_LINK = range(3)
+RESET = 2
 
 AETH_OPCODES = {0x0D, 0x0F, 0x10, 0x11}
 RETH_OPCODES = {0x06, 0x0A, 0x0B, 0x0C}
@@ -81,6 +82,14 @@ class Stream:
                      self.rng.getrandbits(1)) for _ in range(LANES)]
             self.words.append((0, junk))
 
+    def reset(self, gap=4):
+        """Reset the port domain for one word, after gap invalid words."""
+        assert not self.lanes, "a reset goes between words"
+        self.invalid(gap)
+        junk = [(self.rng.getrandbits(32), self.rng.getrandbits(1), self.rng.getrandbits(1),
+                 self.rng.getrandbits(1)) for _ in range(LANES)]
+        self.words.append((RESET, junk))
+
     def at_lane(self, position):
         while len(self.lanes) != position:
             self.idle()
@@ -120,7 +129,11 @@ class Model:
         abort = [0, 0]
         error = 0
         finished = []
-        if not valid:
+        if valid == RESET:
+            self.mode = MODE_IDLE
+            self.slot = 1
+            self.current = None
+        if valid != 1:
             return dict(valid=0, kind=kind, slot=slot, index=index, first=first, last=last,
                         abort=abort, error=0, finished=finished)
         touching = 1 if self.mode == MODE_DATA else 0
@@ -501,6 +514,48 @@ def case_errors(stream):
     stream.packet(data_packet(psn=0x1D))
 
 
+def case_reset(stream):
+    # A data packet open across the reset: its end is then outside a packet
+    stream.packet(data_packet(payload=20, psn=0x30)[:10], end=False)
+    stream.align()
+    stream.reset()
+    for value in data_packet(payload=20, psn=0x30)[16:-1]:
+        stream.lane(value)
+    stream.lane(0, eop=1)
+    stream.packet(data_packet(psn=0x31))
+    # A straddling flow-control packet cut by the reset
+    stream.at_lane(7)
+    stream.lane(flow_packet()[0], sop=1, link=1)
+    stream.reset()
+    stream.lane(flow_packet()[1], eop=1, link=1)
+    stream.packet(flow_packet(vl=2), link=1)
+    # Slot 1 open at the reset: the next packet takes slot 0 again
+    stream.align()
+    stream.packet(data_packet(psn=0x32))
+    stream.packet(data_packet(payload=30, psn=0x33)[:12], end=False)
+    stream.align()
+    stream.reset()
+    stream.packet(data_packet(psn=0x34))
+    stream.packet(data_packet(lnh=3, opcode=0x0C, psn=0x35))
+    # Packets that end in the four words before a reset are lost with it
+    for gap in range(4):
+        stream.align()
+        stream.packet(data_packet(psn=0x40 + gap))
+        stream.packet(data_packet(psn=0x48 + gap))
+        stream.align()
+        stream.reset(gap)
+        stream.packet(data_packet(psn=0x50 + gap))
+    # Two packets end in one word, slot 1 first, just before a reset
+    for gap in range(1, 4):
+        stream.align()
+        stream.at_lane(2)
+        stream.packet(data_packet(psn=0x58 + gap))
+        stream.packet(data_packet(psn=0x5C + gap))
+        stream.align()
+        stream.reset(gap)
+        stream.packet(data_packet(psn=0x60 + gap))
+
+
 def case_random(stream):
     rng = stream.rng
     psn = 0
@@ -549,6 +604,7 @@ CASES = [
     ("header_checks", case_header_checks),
     ("errors", case_errors),
     ("random", case_random),
+    ("reset", case_reset),
 ]
 
 
@@ -568,8 +624,19 @@ def main():
         stimulus = [HEADER]
         p1 = [HEADER]
         hx = [HEADER]
+        results = []
         for valid, lanes in words:
-            result = model.word(valid, lanes)
+            results.append(model.word(valid, lanes))
+            # A reset clears P1 of the word before, and the header results of
+            # the three words before that, which are still in the extractor
+            if valid == RESET:
+                for earlier in results[-5:-1]:
+                    model.packets -= len(earlier["finished"])
+                    earlier["finished"] = []
+                if len(results) > 1:
+                    model.errors -= results[-2]["error"]
+                    results[-2] = model.word(0, lanes)
+        for (valid, lanes), result in zip(words, results):
             stimulus.append(stimulus_line(valid, lanes) + "\n")
             p1.append(p1_line(result) + "\n")
             hx.append(hx_line(result) + "\n")

@@ -128,7 +128,10 @@ of the header extractor. ``pcs_link`` on an idle lane is ignored.
 
 After a reset of the port domain every lane is idle until the next start. The
 end of a packet that was open at the reset is therefore an end outside a
-packet, and is counted once.
+packet, and is counted once. The first data packet after the reset takes slot 0.
+A reset also loses every packet whose last lane reached the pins in the four
+cycles before the reset took effect, because its results were still in the pipeline,
+and the words that arrive while the reset is held are ignored.
 
 Timing structure
 ~~~~~~~~~~~~~~~~
@@ -311,11 +314,17 @@ exit. ``+vectors=DIR`` reads the vectors from another folder.
    * - ``random``
      - 600 random data and flow-control packets with idle lanes, invalid words,
        truncated packets, stray end markers and link lanes inside data packets
+   * - ``reset``
+     - a reset with a data packet open, with a straddling flow-control packet
+       open and with slot 1 open, and resets one to four words after packets
+       ended, two of them in one word with slot 1 first
 
-All nine cases pass in both testbenches (2,340 words and 497 finished data
+All ten cases pass in both testbenches (2,412 words and 506 finished data
 packets, Verilator 5.046, with the commands above on the committed vectors).
 Each testbench was also run on a copy of the vectors with one P1 kind and one
 header field changed, and each reported FAIL there.
 
-These testbenches do not test a reset in mid-packet, and they do not run the
-front end together with the CRC unit.
+A stimulus word marked 2 holds the reset for one cycle while the PCS sends a
+valid word of junk. The header extractor testbench applies it two cycles early,
+when its P1 bus shows the word that the delineator would present at that time.
+The testbenches do not run the front end together with the CRC unit.

@@ -74,8 +74,8 @@ module rltc_delineator_tb;
     integer     failures = 0;
     integer     total_words = 0;
 
-    string cases [0:8] = '{"back_to_back", "two_data", "four_fc", "straddle", "grh", "invalid",
-                           "header_checks", "errors", "random"};
+    string cases [0:9] = '{"back_to_back", "two_data", "four_fc", "straddle", "grh", "invalid",
+                           "header_checks", "errors", "random", "reset"};
 
     // Compare one P1 word with the model
     task automatic check_word(input string name, input integer number);
@@ -115,7 +115,8 @@ module rltc_delineator_tb;
         end
     endtask
 
-    // Run one case from reset
+    // Run one case from reset. A stimulus word marked 2 holds the reset for
+    // one cycle instead, while the PCS sends a valid word of junk.
     task automatic run_case(input string name);
         integer words;
         integer cycle;
@@ -148,8 +149,9 @@ module rltc_delineator_tb;
                     errors = errors + d_err_delineation;
                     aborts = aborts + d_abort[0] + d_abort[1];
                 end
+                rst_n = (cycle >= words) || (stimulus[cycle][283:280] != 4'h2);
                 if (cycle < words) begin
-                    pcs_valid = stimulus[cycle][280];
+                    pcs_valid = stimulus[cycle][283:280] != 4'h0;
                     pcs_sop = stimulus[cycle][279:272];
                     pcs_eop = stimulus[cycle][271:264];
                     pcs_link = stimulus[cycle][263:256];

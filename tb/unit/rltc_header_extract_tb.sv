@@ -98,8 +98,8 @@ module rltc_header_extract_tb;
     integer     failures = 0;
     integer     total_packets = 0;
 
-    string cases [0:8] = '{"back_to_back", "two_data", "four_fc", "straddle", "grh", "invalid",
-                           "header_checks", "errors", "random"};
+    string cases [0:9] = '{"back_to_back", "two_data", "four_fc", "straddle", "grh", "invalid",
+                           "header_checks", "errors", "random", "reset"};
 
     // Compare the P4 results with the model
     task automatic check_word(input string name, input integer number, inout integer packets);
@@ -159,7 +159,9 @@ module rltc_header_extract_tb;
         end
     endtask
 
-    // Run one case from reset
+    // Run one case from reset. A stimulus word marked 2 holds the reset for
+    // one cycle instead. The P1 bus runs two words behind the pins, so the
+    // reset comes here while the bus shows the word two ahead of the mark.
     task automatic run_case(input string name);
         integer words;
         integer cycle;
@@ -192,6 +194,7 @@ module rltc_header_extract_tb;
                 @(negedge clk);
                 if (cycle >= 3)
                     check_word(name, cycle - 3, packets);
+                rst_n = (cycle + 2 >= words) || (stimulus[cycle + 2][283:280] != 4'h2);
                 if (cycle < words) begin
                     drive_word(cycle);
                 end else begin
