@@ -35,19 +35,18 @@ module rltc_crc_track #(
     always @(posedge clk) begin
         if (!rst_n) begin
             live <= 1'b0;
-            global_route <= 1'b0;
-            active <= 1'b0;
             ending <= 1'b0;
         end else begin
             live <= (live | starting) & ~ending_here & ~d_abort;
-            if (starting)
-                global_route <= |(member & d_first & global_header);
-            active <= |member;
             ending <= ending_here & (live | starting) & ~d_abort;
         end
     end
 
+    // Keep the GRH flag and the lane controls out of reset, because only a live packet's result depends on them
     always @(posedge clk) begin
+        if (starting)
+            global_route <= |(member & d_first & global_header);
+        active <= |member;
         start <= starting;
         end_lane <= last_position;
         icrc_enable <= member & ~d_last;

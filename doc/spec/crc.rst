@@ -255,8 +255,9 @@ of the RTL, each with one fault put in by hand in a scratch directory. The fault
 removed each of the five variant-field masks, the near and far GRH sources, the
 abort (from the result and from the live flag), the live flag, both start values,
 the pad zeroing, the state clear at a packet start, the state hold, the
-``d_valid`` gating and each of the four resets, and broke the position encoder
-and the GRH flag update. Every one failed.
+``d_valid`` gating and the resets of the live flag, of the end flags at P2 and
+P3 and of ``crc_done``, and broke the position encoder and the GRH flag update.
+Every one failed.
 
 The unit is not part of the sign-off bench, so its coverage and mutants are
 judged only through the partition's bench. No formal check of the unit alone has
@@ -285,24 +286,24 @@ slack.
      - Worst arrival
      - Slack
    * - A, ``abc -D 900``
-     - 8,235
+     - 8,186
      - 630
-     - 1,188
-     - 757 ps
-     - 126 ps
+     - 1,184
+     - 780 ps
+     - 102 ps
    * - B, with buffering and sizing
-     - 8,467
+     - 8,439
      - 630
      - 1,198
-     - 699 ps
-     - 183 ps
+     - 700 ps
+     - 182 ps
 
-The worst path of run A runs from an LNH bit of ``d_data`` through the
-traffic-class mask enable, which drives 33 loads unbuffered, into a lane's ICRC
-matrix. To split the paths by stage, both runs were repeated with the register
-outputs kept as named nets, which adds about 450 inverters.
+The worst path of run A runs from an LNH bit of ``d_data`` through an
+unbuffered variant-field mask enable into a lane's ICRC matrix. To split the
+paths by stage, both runs were repeated with the register outputs kept as named
+nets, which adds about 430 cells.
 
-.. list-table:: Worst arrival per stage, register outputs kept
+.. list-table:: Worst slack per stage, register outputs kept
    :header-rows: 1
 
    * - Stage
@@ -310,20 +311,23 @@ outputs kept as named nets, which adds about 450 inverters.
      - Run B
      - Worst path
    * - P1 to P2
-     - 770 ps
-     - 684 ps
-     - LNH or GRH flag to the variant-field masks, then a lane matrix
+     - 99 ps
+     - 136 ps
+     - LNH bit or GRH flag through the mask enables into a lane matrix
    * - P2 to P3
-     - 761 ps
-     - 580 ps
-     - the slot's start flag (fanout 39 in run A) or lane enables to the running state
+     - 137 ps
+     - 268 ps
+     - the slot's start flag (run A) or lane enables (run B) to the running state
    * - P3 to P4
-     - 472 ps
-     - 340 ps
+     - 431 ps
+     - 530 ps
      - the running state to the comparison and ``crc_icrc_ok``
 
-The two long paths of run A are fanout of single flip-flops and mask enables,
-which the flow's buffering repairs, as run B shows. In run B the logic of every
-stage, after the clock-to-output delay, takes less than 600 ps, so no stage was
-restructured. The unit has about 1,200 cells more than the 7,000 of the first
-estimate.
+The long paths of run A come from single flip-flops and mask enables that drive
+30 to 50 loads unbuffered, which the flow's buffering repairs, as run B shows. In
+run B the worst path has about 610 ps of logic after the clock-to-output delay
+(about 660 ps with the register outputs kept). The unit was designed for about
+700 ps of logic per stage before placement, so no stage was restructured. Note
+that ABC shares logic between a lane's ICRC and VCRC matrices, so a VCRC term can
+show a structural path from the GRH flag although its value never depends on
+it. The unit has about 1,200 cells more than the 7,000 of the first estimate.
