@@ -44,11 +44,11 @@ Ports
    * - ``crc_icrc_ok``
      - out
      - 2
-     - per slot, the ICRC is correct; low whenever ``crc_done`` is low
+     - per slot, the ICRC is correct (low whenever ``crc_done`` is low)
    * - ``crc_vcrc_ok``
      - out
      - 2
-     - per slot, the VCRC is correct; low whenever ``crc_done`` is low
+     - per slot, the VCRC is correct (low whenever ``crc_done`` is low)
 
 All outputs are registered.
 
