@@ -54,16 +54,14 @@ module rltc_delineator (
     reg       two_before;
     reg       toggle;
     reg       turned_away;
-    integer   carried;
-    integer   lane;
 
     always @(*) begin
-        for (carried = 0; carried < 2; carried = carried + 1) begin
+        for (integer carried = 0; carried < 2; carried = carried + 1) begin
             one_before = (carried == 1);
             two_before = 1'b0;
             toggle = 1'b0;
             turned_away = 1'b0;
-            for (lane = 0; lane < 8; lane = lane + 1) begin
+            for (integer lane = 0; lane < 8; lane = lane + 1) begin
                 accepted[carried][lane] = p0_sop[lane] & ~p0_link[lane] & ~two_before;
                 dropped[carried][lane] = p0_sop[lane] & ~p0_link[lane] & two_before;
                 two_before = two_before | (one_before & p0_sop[lane] & ~p0_link[lane]);
@@ -82,7 +80,7 @@ module rltc_delineator (
     reg [1:0] start_mode;
 
     always @(*) begin
-        for (lane = 0; lane < 8; lane = lane + 1) begin
+        for (integer lane = 0; lane < 8; lane = lane + 1) begin
             if (p0_eop[lane])
                 start_mode = MODE_IDLE;
             else if (p0_link[lane])
@@ -103,13 +101,12 @@ module rltc_delineator (
     // Combine maps over lanes 0 to n in a three-level prefix tree.
     // The loop runs downwards, so each level reads the previous level's maps.
     reg [7:0] span [0:7];
-    integer   distance;
 
     always @(*) begin
-        for (lane = 0; lane < 8; lane = lane + 1)
+        for (integer lane = 0; lane < 8; lane = lane + 1)
             span[lane] = lane_map[lane];
-        for (distance = 1; distance < 8; distance = distance * 2) begin
-            for (lane = 7; lane >= distance; lane = lane - 1)
+        for (integer distance = 1; distance < 8; distance = distance * 2) begin
+            for (integer lane = 7; lane >= distance; lane = lane - 1)
                 span[lane] = compose(span[lane], span[lane - distance]);
         end
     end
@@ -126,30 +123,30 @@ module rltc_delineator (
     reg        link_lane;
     reg        error_lane;
     reg        prior_parity;
-    integer    start;
+    reg        carry;
 
     always @(*) begin
-        for (start = 0; start < 4; start = start + 1) begin
-            carried = (start[1:0] == MODE_DATA) ? 1 : 0;
+        for (integer start = 0; start < 4; start = start + 1) begin
+            carry = (start[1:0] == MODE_DATA);
             abort_from[start] = 2'b00;
             error_from[start] = 1'b0;
             next_from[start] = span[7][2 * start +: 2];
-            if ((next_from[start] == MODE_DATA) & discarded[carried][7])
+            if ((next_from[start] == MODE_DATA) & discarded[carry][7])
                 next_from[start] = MODE_DISCARD;
-            for (lane = 0; lane < 8; lane = lane + 1) begin
+            for (integer lane = 0; lane < 8; lane = lane + 1) begin
                 if (lane == 0) begin
                     ahead = start[1:0];
                     prior_parity = 1'b0;
                 end else begin
                     ahead = span[lane - 1][2 * start +: 2];
-                    prior_parity = parity[carried][lane - 1];
-                    if ((ahead == MODE_DATA) & discarded[carried][lane - 1])
+                    prior_parity = parity[carry][lane - 1];
+                    if ((ahead == MODE_DATA) & discarded[carry][lane - 1])
                         ahead = MODE_DISCARD;
                 end
                 if (p0_sop[lane]) begin
-                    data_lane = accepted[carried][lane];
+                    data_lane = accepted[carry][lane];
                     link_lane = p0_link[lane] & ~p0_eop[lane];
-                    error_lane = (ahead == MODE_DATA) | (ahead == MODE_LINK) | dropped[carried][lane] | (p0_link[lane] & p0_eop[lane]);
+                    error_lane = (ahead == MODE_DATA) | (ahead == MODE_LINK) | dropped[carry][lane] | (p0_link[lane] & p0_eop[lane]);
                 end else begin
                     data_lane = (ahead == MODE_DATA) & ~p0_link[lane];
                     link_lane = (ahead == MODE_LINK) & p0_link[lane] & p0_eop[lane];
@@ -169,20 +166,19 @@ module rltc_delineator (
     reg [47:0] lane_index;
     reg [6:0]  sum;
     reg [5:0]  next_index;
-    integer    origin;
 
     always @(*) begin
-        for (lane = 0; lane < 8; lane = lane + 1) begin
+        for (integer lane = 0; lane < 8; lane = lane + 1) begin
             sum = {1'b0, index} + lane[6:0];
             lane_index[6 * lane +: 6] = sum[6] ? 6'd63 : sum[5:0];
-            for (origin = 0; origin <= lane; origin = origin + 1) begin
+            for (integer origin = 0; origin <= lane; origin = origin + 1) begin
                 if (p0_sop[origin])
                     lane_index[6 * lane +: 6] = lane[5:0] - origin[5:0];
             end
         end
         sum = {1'b0, index} + 7'd8;
         next_index = sum[6] ? 6'd63 : sum[5:0];
-        for (origin = 0; origin < 8; origin = origin + 1) begin
+        for (integer origin = 0; origin < 8; origin = origin + 1) begin
             if (p0_sop[origin])
                 next_index = 6'd8 - origin[5:0];
         end

@@ -82,12 +82,11 @@ module rltc_header_extract (
     // Find whether slot 1's packet ended first
     reg       order;
     reg       later_end;
-    integer   lane;
 
     always @(*) begin
         order = 1'b0;
         later_end = 1'b0;
-        for (lane = 7; lane >= 0; lane = lane - 1) begin
+        for (integer lane = 7; lane >= 0; lane = lane - 1) begin
             if ((d_kind[2 * lane +: 2] == 2'd1) & d_last[lane]) begin
                 order = order | (d_slot[lane] & later_end);
                 later_end = later_end | ~d_slot[lane];

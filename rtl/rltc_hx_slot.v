@@ -57,10 +57,9 @@ module rltc_hx_slot #(
     // Find this slot's lanes
     reg [7:0] member;
     reg [7:0] lrh_global;
-    integer   lane;
 
     always @(*) begin
-        for (lane = 0; lane < 8; lane = lane + 1) begin
+        for (integer lane = 0; lane < 8; lane = lane + 1) begin
             member[lane] = (d_kind[2 * lane +: 2] == 2'd1) & (d_slot[lane] == SLOT);
             lrh_global[lane] = (d_data[32 * lane + 16 +: 2] == 2'b11);
         end
@@ -106,7 +105,7 @@ module rltc_hx_slot #(
     reg [7:0] pick_dmalen;
 
     always @(*) begin
-        for (lane = 0; lane < 8; lane = lane + 1) begin
+        for (integer lane = 0; lane < 8; lane = lane + 1) begin
             pick_lrh0[lane] = member[lane] & (d_index[6 * lane +: 6] == 6'd0);
             pick_lrh1[lane] = member[lane] & (d_index[6 * lane +: 6] == 6'd1);
         end
@@ -124,7 +123,7 @@ module rltc_hx_slot #(
 
     always @(*) begin
         word_lanes = 4'd0;
-        for (lane = 0; lane < 8; lane = lane + 1)
+        for (integer lane = 0; lane < 8; lane = lane + 1)
             word_lanes = word_lanes + {3'd0, member[lane]};
     end
 
