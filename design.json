@@ -1,24 +1,35 @@
 {
   "top": "rltc_top",
   "files": [
-    "rtl/rltc_sync.v",
-    "rtl/rltc_reset_sync.v",
     "rtl/rltc_clock_gate.v",
-    "rtl/rltc_pcs_stage.v",
-    "rtl/rltc_delineator.v",
-    "rtl/rltc_header_extract.v",
+    "rtl/rltc_crc_icrc_matrix.v",
+    "rtl/rltc_crc_lane.v",
+    "rtl/rltc_crc_slot.v",
+    "rtl/rltc_crc_track.v",
     "rtl/rltc_crc_unit.v",
+    "rtl/rltc_crc_vcrc_matrix.v",
     "rtl/rltc_credit_ledger.v",
-    "rtl/rltc_filter.v",
-    "rtl/rltc_error_counters.v",
-    "rtl/rltc_summary_writer.v",
-    "rtl/rltc_regfile_64x64.v",
     "rtl/rltc_crossing_buffer.v",
+    "rtl/rltc_delineator.v",
+    "rtl/rltc_error_counters.v",
+    "rtl/rltc_fc_blocks.v",
+    "rtl/rltc_fc_credit.v",
+    "rtl/rltc_fc_export.v",
+    "rtl/rltc_fc_import.v",
+    "rtl/rltc_fc_parse.v",
+    "rtl/rltc_filter.v",
+    "rtl/rltc_header_extract.v",
+    "rtl/rltc_hx_slot.v",
+    "rtl/rltc_pcs_stage.v",
     "rtl/rltc_port_regs.v",
+    "rtl/rltc_regfile_64x64.v",
+    "rtl/rltc_reset_sync.v",
+    "rtl/rltc_summary_writer.v",
+    "rtl/rltc_sync.v",
     "rtl/rltc_port.v",
     "rtl/rltc_clock_mux.v",
     "rtl/rltc_bank.v",
-    "rtl/rltc_qp_checker.v",
+    "rtl/rltc_seq_match.v",
     "rtl/rltc_sequencer.v",
     "rtl/rltc_event_fifo.v",
     "rtl/rltc_top_regs.v",
@@ -102,7 +113,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=transport",
+      "+test=pipeline",
+      "+test=clear",
+      "+test=restart",
+      "+test=access",
+      "+test=port_resets",
+      "+test=register_reset",
+      "+test=sequencer"
     ]
   },
   "spec": "doc/spec.rst",
