@@ -33,7 +33,7 @@ module rltc_hx_slot #(
     output reg          hx_header_ok
 );
 
-    // Lane indices without a GRH; a GRH adds ten lanes after the LRH
+    // Lane indices without a GRH, which adds ten lanes after the LRH
     localparam [5:0] INDEX_BTH0 = 6'd2;
     localparam [5:0] INDEX_BTH1 = 6'd3;
     localparam [5:0] INDEX_BTH2 = 6'd4;
@@ -151,10 +151,22 @@ module rltc_hx_slot #(
             dmalen <= select(pick_dmalen);
     end
 
-    // Decode the opcode and the header length
+    // Decode the opcode
     wire [7:0]  opcode = bth0[31:24];
     wire        has_aeth = (opcode == 8'h0d) | (opcode == 8'h0f) | (opcode == 8'h10) | (opcode == 8'h11);
     wire        has_reth = (opcode == 8'h06) | (opcode == 8'h0a) | (opcode == 8'h0b) | (opcode == 8'h0c);
+
+    // Accumulate the lane count a stage late, saturating
+    reg [11:0] lanes_p3;
+    reg [12:0] lane_sum;
+
+    always @(*) begin
+        lane_sum = (first_p2 ? 13'd0 : {1'b0, lanes_p3}) + {9'd0, word_lanes_p2};
+    end
+
+    always @(posedge clk) begin
+        lanes_p3 <= lane_sum[12] ? 12'hfff : lane_sum[11:0];
+    end
 
     // Check and hold the finished header (P3)
     reg        done_p3;
@@ -175,13 +187,6 @@ module rltc_hx_slot #(
     reg        reth_valid_p3;
     reg [31:0] dmalen_p3;
     reg        header_ok_p3;
-    reg [11:0] lanes_p3;
-    reg [12:0] lane_sum;
-
-    // Accumulate the lane count a stage late, saturating
-    always @(*) begin
-        lane_sum = (first_p2 ? 13'd0 : {1'b0, lanes_p3}) + {9'd0, word_lanes_p2};
-    end
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -204,7 +209,6 @@ module rltc_hx_slot #(
         aeth_p3 <= has_aeth ? aeth : 32'd0;
         reth_valid_p3 <= has_reth;
         dmalen_p3 <= has_reth ? dmalen : 32'd0;
-        lanes_p3 <= lane_sum[12] ? 12'hfff : lane_sum[11:0];
         header_ok_p3 <= (lrh0[27:24] == 4'd0) & lrh0[17] & (bth0[19:16] == 4'd0);
     end
 

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Front-end unit vectors
-
-Writes the word stimulus and the expected P1 bus and header results for the
-delineator and header extractor testbenches into tests/cases/unit_frontend_*.hex.
-"""
+"""Front-end unit vectors"""
 
 import argparse
 import pathlib
@@ -241,7 +237,7 @@ def header_result(lanes):
     )
 
 
-# Record layouts, most significant field first: (name, hex digits)
+# Record layouts, most significant field first, as (name, hex digits)
 SLOT_LAYOUT = [("check", 1), ("vl", 1), ("sl", 1), ("lnh", 1), ("dlid", 4), ("slid", 4),
                ("pktlen", 3), ("opcode", 2), ("pkey", 4), ("destqp", 6), ("ackreq", 1),
                ("psn", 6), ("padcnt", 1), ("aeth_valid", 1), ("syndrome", 2), ("msn", 6),
@@ -362,7 +358,7 @@ def case_straddle(stream):
 def case_grh(stream):
     # Headers over three words, from lane 0
     stream.packet(data_packet(lnh=3, opcode=0x0C, dmalen=0x4000, payload=0))
-    # From lane 5: the RETH reaches a fourth word
+    # From lane 5, so that the RETH reaches a fourth word
     stream.at_lane(5)
     stream.packet(data_packet(lnh=3, opcode=0x06, dmalen=0x12345678, payload=4))
     stream.at_lane(6)
@@ -424,7 +420,7 @@ def case_header_checks(stream):
 
 
 def case_errors(stream):
-    # Start inside a data packet: the carried packet is aborted
+    # Start inside a data packet, which aborts the carried packet
     stream.packet(data_packet(payload=10)[:9], end=False)
     stream.packet(data_packet(payload=0, psn=0x10))
     # Start of a flow-control packet inside a data packet
@@ -474,7 +470,7 @@ def case_errors(stream):
     stream.lane(flow_packet()[0], sop=1, link=1)
     stream.lane(flow_packet()[1], link=1)
     stream.lane(0, eop=1, link=1)
-    # Three short data packets touch one word: a carried one and two new
+    # Three short data packets touch one word, a carried one and two new
     stream.align()
     stream.at_lane(6)
     stream.packet(data_packet(payload=0)[:3])
@@ -515,7 +511,7 @@ def case_errors(stream):
 
 
 def case_reset(stream):
-    # A data packet open across the reset: its end is then outside a packet
+    # A data packet open across the reset, whose end is then outside a packet
     stream.packet(data_packet(payload=20, psn=0x30)[:10], end=False)
     stream.align()
     stream.reset()
@@ -529,7 +525,7 @@ def case_reset(stream):
     stream.reset()
     stream.lane(flow_packet()[1], eop=1, link=1)
     stream.packet(flow_packet(vl=2), link=1)
-    # Slot 1 open at the reset: the next packet takes slot 0 again
+    # Slot 1 open at the reset, after which the next packet takes slot 0
     stream.align()
     stream.packet(data_packet(psn=0x32))
     stream.packet(data_packet(payload=30, psn=0x33)[:12], end=False)
