@@ -130,8 +130,8 @@ After a reset of the port domain every lane is idle until the next start. The
 end of a packet that was open at the reset is therefore an end outside a
 packet, and is counted once. The first data packet after the reset takes slot 0.
 A reset also loses every packet whose last lane reached the pins in the four
-cycles before the reset took effect, because its results were still in the pipeline,
-and the words that arrive while the reset is held are ignored.
+cycles before the reset took effect, because its results were still in the
+pipeline, and the words that arrive while the reset is held are ignored.
 
 Timing structure
 ~~~~~~~~~~~~~~~~
