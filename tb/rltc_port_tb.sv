@@ -9,7 +9,7 @@ module rltc_port_tb;
     localparam MAX_WRITES = 64;
     localparam MAX_CHECKS = 64;
     localparam MAX_EXPORTS = 1024;
-    localparam META_ENTRIES = 16;
+    localparam META_ENTRIES = 17;
 
     // Meta entries
     localparam META_WORDS = 0;
@@ -28,6 +28,7 @@ module rltc_port_tb;
     localparam META_STALL_LENGTH = 13;
     localparam META_SEED = 14;
     localparam META_QP_BASE = 15;
+    localparam META_FLOATS = 16;
 
     localparam FLAG_LOSSY = 1;
     localparam FLAG_FIGURE = 2;
@@ -39,10 +40,12 @@ module rltc_port_tb;
 
     localparam ENTRY_OPTIONAL = 1;
     localparam ENTRY_LOOSE = 2;
+    localparam ENTRY_FLOAT = 4;
 
     localparam CHECK_RANGE = 0;
     localparam CHECK_LOSS = 1;
     localparam CHECK_ANSWERS = 2;
+    localparam CHECK_LOSS_CORE = 3;
 
     localparam EVENT_IMPORT = 0;
     localparam EVENT_ALIVE_LOW = 1;
@@ -57,7 +60,7 @@ module rltc_port_tb;
     localparam [11:0] REG_ERRORS = 12'h050;
     localparam [11:0] REG_LOSS = 12'h060;
     localparam [31:0] DROPPED = 32'hDEAD_0000;
-    localparam ACK_BOUND = 33;
+    localparam ACK_BOUND = 28;
 
     // Handshakes of the bench partner fail beyond this many of its cycles
     localparam HANDSHAKE_LIMIT = 44;
@@ -154,6 +157,7 @@ module rltc_port_tb;
     reg bad_word [0:MAX_WORDS-1];
     integer word_count = 0;
     integer summary_count = 0;
+    integer normal_count = 0;
     integer event_count = 0;
     integer write_count = 0;
     integer check_count = 0;
@@ -179,6 +183,8 @@ module rltc_port_tb;
     integer pending_loss = 0;
     integer loss_total = 0;
     integer loss_since_counters = 0;
+    integer loss_since_core = 0;
+    integer longest_access = 0;
     reg resync_pending = 1'b0;
     reg resync_search = 1'b0;
 
@@ -238,8 +244,9 @@ module rltc_port_tb;
                 pending_loss = pending_loss + count;
                 loss_total = loss_total + count;
                 loss_since_counters = loss_since_counters + count;
+                loss_since_core = loss_since_core + count;
                 $display("  loss summary of %0d after a reset", count);
-            end else if (pointer < summary_count && is_loss(entry_value(pointer))) begin
+            end else if (pointer < normal_count && is_loss(entry_value(pointer))) begin
                 if (!entry_matches(pointer, value)) begin
                     fail($sformatf("summary %0d: got %s, expected %s", pointer, describe(value),
                                    describe(entry_value(pointer))));
@@ -253,17 +260,27 @@ module rltc_port_tb;
                 pending_loss = pending_loss + count;
                 loss_total = loss_total + count;
                 loss_since_counters = loss_since_counters + count;
+                loss_since_core = loss_since_core + count;
             end else begin
                 fail($sformatf("unexpected loss summary %s before entry %0d", describe(value), pointer));
             end
             return;
         end
 
+        // credit summaries, which may come anywhere in their own range
+        for (index = normal_count; index < summary_count; index = index + 1) begin
+            if (!matched[index] && entry_matches(index, value) && pointer >= expected[index][111:88]
+                    && pointer <= expected[index][87:64]) begin
+                matched[index] = 1'b1;
+                return;
+            end
+        end
+
         // first summary after a reset and its loss summary
         if (resync_search) begin
             index = pointer;
             found = 1'b0;
-            while (index < summary_count && !found) begin
+            while (index < normal_count && !found) begin
                 if (entry_matches(index, value)) begin
                     found = 1'b1;
                 end else if (entry_optional(index)) begin
@@ -299,7 +316,7 @@ module rltc_port_tb;
         end
 
         // in order, skipping optional entries
-        while (pointer < summary_count) begin
+        while (pointer < normal_count) begin
             if (entry_matches(pointer, value)) begin
                 matched[pointer] = 1'b1;
                 pointer = pointer + 1;
@@ -311,7 +328,7 @@ module rltc_port_tb;
             end
             break;
         end
-        if (pointer >= summary_count) begin
+        if (pointer >= normal_count) begin
             fail($sformatf("summary %s after the last expected one", describe(value)));
             return;
         end
@@ -319,7 +336,7 @@ module rltc_port_tb;
                        describe(entry_value(pointer))));
 
         // carry on from a nearby entry that matches, else keep this one
-        for (index = pointer + 1; index < summary_count && index <= pointer + 8; index = index + 1) begin
+        for (index = pointer + 1; index < normal_count && index <= pointer + 8; index = index + 1) begin
             if (entry_matches(index, value)) begin
                 $display("  entries %0d to %0d are missing", pointer, index - 1);
                 matched[index] = 1'b1;
@@ -347,6 +364,9 @@ module rltc_port_tb;
         result = reg_rdata;
         reg_req <= 1'b0;
         reg_write <= 1'b0;
+        if (cycles > longest_access) begin
+            longest_access = cycles;
+        end
         if (!reg_ack) begin
             fail($sformatf("register %03h: no acknowledge in 64 cycles", address));
         end else if (cycles > ACK_BOUND) begin
@@ -539,7 +559,7 @@ module rltc_port_tb;
         out_req_sync <= {out_req_sync[0], fc_out_req};
         out_alive_sync <= {out_alive_sync[0], fc_out_alive};
         in_ack_sync <= {in_ack_sync[0], fc_in_ack};
-        if (!out_alive_sync[1]) begin
+        if (!out_alive_sync[1] || !fc_in_alive) begin
             fc_out_ack <= 1'b0;
             for (int vl = 0; vl < 16; vl = vl + 1) begin
                 captured_valid[vl] <= 1'b0;
@@ -636,9 +656,10 @@ module rltc_port_tb;
         check_count = meta[META_CHECKS];
         export_count = meta[META_EXPORTS];
         flags = meta[META_FLAGS];
+        normal_count = summary_count - meta[META_FLOATS];
         if (word_count <= 0 || word_count > MAX_WORDS || summary_count <= 0 || summary_count > MAX_SUMMARIES
                 || event_count <= 0 || event_count > MAX_EVENTS || write_count > MAX_WRITES
-                || check_count > MAX_CHECKS || export_count > MAX_EXPORTS || meta[META_QP_BASE] === 32'hFFFF_FFFF) begin
+                || check_count > MAX_CHECKS || export_count > MAX_EXPORTS || meta[META_FLOATS] > summary_count) begin
             $display("ERROR: case %s is missing or out of range", test_name);
             return;
         end
@@ -710,6 +731,12 @@ module rltc_port_tb;
                                        address, result, loss_since_counters));
                     end
                 end
+                CHECK_LOSS_CORE: begin
+                    if (result != loss_since_core) begin
+                        fail($sformatf("register %03h reads %0d, but loss summaries since the core reset add up to %0d",
+                                       address, result, loss_since_core));
+                    end
+                end
                 default: begin
                     if (result == DROPPED) begin
                         fail($sformatf("register %03h did not answer", address));
@@ -717,7 +744,7 @@ module rltc_port_tb;
                 end
             endcase
         end
-        $display("  %0d register checks done", check_count);
+        $display("  %0d register checks done, longest access %0d cycles", check_count, longest_access);
     endtask
 
     // Exports at the end
@@ -754,9 +781,15 @@ module rltc_port_tb;
             fail("no loss summary after the reset");
         end
         missing = 0;
-        for (index = pointer; index < summary_count; index = index + 1) begin
+        for (index = pointer; index < normal_count; index = index + 1) begin
             if (!entry_optional(index)) begin
                 missing = missing + 1;
+            end
+        end
+        for (index = normal_count; index < summary_count; index = index + 1) begin
+            if (!matched[index]) begin
+                fail($sformatf("credit summary %s never arrived between entries %0d and %0d",
+                               describe(entry_value(index)), expected[index][111:88], expected[index][87:64]));
             end
         end
         if (missing != pending_loss) begin
@@ -772,7 +805,7 @@ module rltc_port_tb;
         integer index;
         integer word;
         integer good;
-        for (index = 0; index < summary_count; index = index + 1) begin
+        for (index = 0; index < normal_count; index = index + 1) begin
             if (!matched[index] && !is_loss(entry_value(index))) begin
                 for (word = expected[index][111:88]; word <= expected[index][87:64]; word = word + 1) begin
                     bad_word[word] = 1'b1;
@@ -794,7 +827,7 @@ module rltc_port_tb;
         quiet = 0;
         while (quiet < 1500) begin
             @(posedge core_clk);
-            if (core_cycle - last_summary_cycle > 8 && pointer >= summary_count) begin
+            if (core_cycle - last_summary_cycle > 8 && pointer >= normal_count) begin
                 quiet = quiet + 100;
             end else if (core_cycle - last_summary_cycle > 1500) begin
                 quiet = 1500;
@@ -827,6 +860,7 @@ module rltc_port_tb;
             $display("  core_rst_n asserted at word %0d", word_index);
             @(negedge core_clk);
             core_rst_n = 1'b0;
+            loss_since_core = 0;
             resync_pending = 1'b1;
             repeat (meta[META_RESET_LENGTH]) @(posedge core_clk);
             @(negedge reg_clk);
@@ -861,6 +895,7 @@ module rltc_port_tb;
                 prt_rst_n = 1'b0;
             end else begin
                 core_rst_n = 1'b0;
+                loss_since_core = 0;
             end
             reset_request = 0;
         end
@@ -897,6 +932,7 @@ module rltc_port_tb;
         reg [31:0] identity;
         reg [31:0] result;
         integer delay;
+        integer index;
         wait (traffic_hold);
         repeat (800) @(posedge core_clk);
         $display("  traffic paused at word %0d", word_index);
@@ -923,6 +959,9 @@ module rltc_port_tb;
         $display("  first access after prt_rst_n: %08h", result);
         repeat (12) @(posedge reg_clk);
         expect_bits(REG_STATUS, 32'h0000_0001, 32'h0, "status after the port reset");
+        for (index = 0; index < write_count; index = index + 1) begin
+            expect_read(writes[index][43:32], 32'd0, "reset value after the port reset");
+        end
 
         // port domain reset while an access waits
         for (delay = 0; delay <= 30000; delay = delay + 5000) begin
@@ -932,6 +971,7 @@ module rltc_port_tb;
         // core domain held in reset
         @(negedge core_clk);
         core_rst_n = 1'b0;
+        loss_since_core = 0;
         repeat (8) @(posedge reg_clk);
         expect_read(REG_LOSS, DROPPED, "core domain in reset");
         expect_bits(REG_STATUS, 32'h0000_0102, 32'h0000_0102, "status with the core domain in reset");
@@ -958,6 +998,33 @@ module rltc_port_tb;
         traffic_hold = 1'b0;
     endtask
 
+    // A snapshot must hold while the counts go on
+    task automatic snapshot_holds();
+        integer index;
+        reg [31:0] first [0:7];
+        reg [31:0] second;
+        reg [11:0] address;
+        wait (word_index >= word_count / 2);
+        reg_write_word(REG_CONTROL, 32'h1);
+        for (index = 0; index < 8; index = index + 1) begin
+            address = (index < 4) ? 12'h040 + index[11:0] : REG_ERRORS + index[11:0] - 12'd4;
+            reg_read(address, first[index]);
+        end
+        repeat (100) @(posedge reg_clk);
+        for (index = 0; index < 8; index = index + 1) begin
+            address = (index < 4) ? 12'h040 + index[11:0] : REG_ERRORS + index[11:0] - 12'd4;
+            reg_read(address, second);
+            if (second != first[index]) begin
+                fail($sformatf("register %03h read %0d and then %0d with no snapshot between", address,
+                               first[index], second));
+            end
+        end
+        if (first[4] == 0) begin
+            fail("no data packet counted by the snapshot in mid-traffic");
+        end
+        $display("  snapshot in mid-traffic held, %0d data packets", first[4]);
+    endtask
+
     // Run sequences beside the traffic
     reg reset_sequence_done = 1'b0;
     reg pause_sequence_done = 1'b0;
@@ -965,6 +1032,8 @@ module rltc_port_tb;
         wait (traffic_go);
         if (meta[META_RESET_KIND] != 0) begin
             reset_in_traffic();
+        end else if ((flags & FLAG_FIGURE) != 0) begin
+            snapshot_holds();
         end
         reset_sequence_done = 1'b1;
     end

@@ -25,6 +25,9 @@ REG_FILTER_CONTROL = 0x030
 REG_HITS = 0x040
 REG_ERRORS = 0x050
 REG_LOSS = 0x060
+REG_DATA_PACKETS = 0x050
+REG_FLOW_CONTROL_PACKETS = 0x05A
+REG_SUMMARIES_WRITTEN = 0x05B
 CONTROL_SNAPSHOT = 0x1
 CONTROL_CLEAR = 0x2
 
@@ -32,6 +35,7 @@ CONTROL_CLEAR = 0x2
 CHECK_RANGE = 0
 CHECK_LOSS = 1
 CHECK_ANSWERS = 2
+CHECK_LOSS_CORE = 3
 
 # Event kinds for the bench partner
 EVENT_IMPORT = 0
@@ -233,7 +237,7 @@ def filter_writes(filters):
         writes.append((base + 1, entry.value >> 32))
         writes.append((base + 2, entry.mask & 0xFFFFFFFF))
         writes.append((base + 3, entry.mask >> 32))
-        writes.append((REG_FILTER_CONTROL + index, 1))
+        writes.append((REG_FILTER_CONTROL + index, 1 if entry.enabled else 0))
     return writes
 
 
@@ -282,6 +286,15 @@ class Case:
         self.model = model
         loss = pm.Summary(pm.layout_g(0, 0, 0, 0, 0, pm.KIND_LOSS, 0, 0), 0, 0)
         self.summaries = [loss] + model.summaries
+        self.floats = []
+        for summary in model.floating:
+            if self.prt_reset and summary.first_word >= self.prt_reset[0] > summary.first_word - 400:
+                continue
+            low = sum(1 for entry in self.summaries
+                      if entry.last_word + SUMMARY_DELAY < summary.first_word - 4)
+            high = sum(1 for entry in self.summaries
+                       if entry.last_word + SUMMARY_DELAY <= summary.last_word + 4)
+            self.floats.append(pm.Summary(summary.value, low, high, pm.FLAG_FLOAT))
         self.add_counter_checks()
 
     def add_counter_checks(self):
@@ -289,8 +302,10 @@ class Case:
         high = [0] * pm.ERR_CLASSES
         hits_low = [0] * self.config.filter_count
         hits_high = [0] * self.config.filter_count
+        data_low = 0
+        data_high = 0
         start = self.counter_reset_cycle if self.counter_reset_cycle is not None else -1
-        for summary in self.model.offered:
+        for summary in self.model.offered + self.model.floating:
             if summary.last_word < start:
                 continue
             value = summary.value
@@ -303,6 +318,10 @@ class Case:
             high[error] += 1
             if not summary.flags & pm.FLAG_OPTIONAL:
                 low[error] += 1
+            if value >> 63 or ((value >> 12) & 3) == pm.KIND_DATA:
+                data_high += 1
+                if not summary.flags & pm.FLAG_OPTIONAL:
+                    data_low += 1
             for index in range(self.config.filter_count):
                 if hits >> index & 1:
                     hits_high[index] += 1
@@ -314,9 +333,19 @@ class Case:
         for error in range(1, pm.ERR_LOSS):
             self.checks.append((CHECK_RANGE, REG_ERRORS + error, low[error], high[error]))
         self.checks.append((CHECK_LOSS, REG_ERRORS + pm.ERR_LOSS, 0, 0))
+        self.checks.append((CHECK_LOSS_CORE, REG_LOSS, 0, 0))
+        self.checks.append((CHECK_RANGE, REG_DATA_PACKETS, data_low, data_high))
+        fc_packets = self.model.flow_control_packets
+        self.checks.append((CHECK_RANGE, REG_FLOW_CONTROL_PACKETS, fc_packets, fc_packets))
+        if not self.flags & FLAG_LOSSY and not self.prt_reset and not self.meta.get("reset_kind"):
+            written = len(self.summaries) + len(self.floats)
+            self.checks.append((CHECK_RANGE, REG_SUMMARIES_WRITTEN, written, written))
         for index in range(self.config.filter_count):
             self.checks.append((CHECK_RANGE, REG_HITS + index, hits_low[index], hits_high[index]))
-        self.checks.append((CHECK_RANGE, REG_QP_BASE, self.config.qp_base, self.config.qp_base))
+        final = {REG_QP_BASE: self.config.qp_base}
+        final.update(dict(filter_writes(self.config.filter_list())))
+        for address in sorted(final):
+            self.checks.append((CHECK_RANGE, address, final[address], final[address]))
         self.checks.append((CHECK_ANSWERS, REG_ID, 0, 0))
 
     def write(self, directory):
@@ -332,7 +361,7 @@ class Case:
 
         with open(prefix + "summaries.hex", "w") as out:
             out.write(header)
-            for summary in self.summaries:
+            for summary in self.summaries + self.floats:
                 value = (summary.flags << 112) | (summary.first_word << 88)
                 value |= (summary.last_word << 64) | summary.value
                 out.write("%032x\n" % value)
@@ -373,7 +402,7 @@ class Case:
 
         meta = [
             len(self.words),
-            len(self.summaries),
+            len(self.summaries) + len(self.floats),
             len(events) + 1,
             len(self.writes),
             len(self.checks),
@@ -388,6 +417,7 @@ class Case:
             self.meta.get("stall_length", 0),
             self.meta.get("seed", 1),
             self.config.qp_base,
+            len(self.floats),
         ]
         with open(prefix + "meta.hex", "w") as out:
             out.write(header)
@@ -398,8 +428,14 @@ class Case:
             self.name, len(self.words), len(self.summaries), len(events), exports))
 
 
+CREDIT_SUMMARIES = False
+
+# A summary leaves the writer this many port cycles after its packet's last word
+SUMMARY_DELAY = 6
+
+
 def config_with(qp_base, filters=None):
-    config = pm.Config(qp_base=qp_base)
+    config = pm.Config(qp_base=qp_base, credit_summaries=CREDIT_SUMMARIES)
     config.filters = filters if filters is not None else standard_filters()
     return config
 
@@ -408,16 +444,16 @@ def config_with(qp_base, filters=None):
 
 def case_workload():
     traffic = Traffic(101, qp_base=0x000400)
-    for vl in range(8):
+    for vl in range(15):
         traffic.grant(vl, 300)
     while traffic.cycle() < 10240:
-        for vl in range(8):
+        for vl in range(15):
             traffic.keep_credit(vl, margin=150, lead=500)
         if traffic.rng.random() < 0.06:
-            vl = traffic.rng.randrange(8)
+            vl = traffic.rng.randrange(15)
             traffic.flow_control(vl)
         else:
-            traffic.data(random_packet(traffic, small=True))
+            traffic.data(random_packet(traffic, vls=range(16), small=True))
     traffic.packer.align()
     while traffic.cycle() < 10240:
         traffic.packer.idle(8)
@@ -437,9 +473,11 @@ def case_r7():
     traffic = Traffic(107, qp_base=0, paced=False)
     rng = traffic.rng
 
-    # four flow-control packets in one word
+    # four flow-control packets in one word, each VL with its own block count
     for vl in range(4):
-        traffic.data(min_packet(traffic, 10 + vl, vl=vl))
+        for _ in range(vl + 1):
+            traffic.data(min_packet(traffic, 10 + vl, vl=vl))
+            traffic.packer.idle(2)
     traffic.packer.align()
     traffic.packer.idle(8)
     for vl in range(4):
@@ -515,17 +553,28 @@ def case_r7():
         traffic.packer.align(7)
         traffic.data(min_packet(traffic, 50 + shift, vl=shift % 4))
 
-    # random mixes of short packets
+    # random mixes of short packets on every flow-controlled VL
     for _ in range(300):
         if rng.random() < 0.4:
-            traffic.flow_control(rng.randrange(4))
+            traffic.flow_control(rng.randrange(15))
         else:
-            packet = min_packet(traffic, 60 + rng.randrange(8), vl=rng.randrange(4))
+            packet = min_packet(traffic, 60 + rng.randrange(8), vl=rng.randrange(15))
             packet.payload = bytes(rng.choice((0, 4, 8, 12, 36)))
             traffic.data(packet)
         if rng.random() < 0.2:
             traffic.packer.idle(rng.randrange(4))
-    for vl in range(4):
+
+    # FCTBS mismatches in every lane pair, each followed by a matching packet
+    for lane in range(0, 8, 2):
+        for vl in (lane + 1, 14 - lane):
+            traffic.packer.align()
+            traffic.packer.idle(8 + lane)
+            traffic.flow_control(vl, fctbs=(traffic.blocks[vl] + 0x5A5 + lane) % 4096)
+            traffic.packer.idle(8)
+            traffic.data(min_packet(traffic, 70, vl=vl))
+            traffic.packer.idle(8)
+            traffic.flow_control(vl)
+    for vl in range(15):
         traffic.flow_control(vl)
     traffic.packer.idle(16)
     return Case("r7", traffic, config_with(0))
@@ -635,7 +684,11 @@ def case_credit():
     send(1, 4, size=200)
     traffic.packer.idle(8 * 640)
 
-    # the partner resets, so limits are invalid until new ones arrive
+    # the partner resets, so limits are invalid until new ones arrive, and
+    # the port sends its own limits again when the partner returns
+    for vl in range(15):
+        traffic.flow_control(vl, fccl=0x300 + 0x11 * vl)
+    traffic.packer.idle(8 * 15 * 14)
     traffic.alive(0)
     traffic.packer.idle(8 * 64)
     send(0, 4)
@@ -647,6 +700,19 @@ def case_credit():
     traffic.grant(0, (traffic.blocks[0] + 10) % 4096)
     traffic.packer.idle(8 * 2 * HANDSHAKE_CYCLES)
     send(0, 6)
+    traffic.packer.idle(8 * 640)
+
+    # two over-limit packets of different VLs that end in one word
+    traffic.grant(5, (traffic.blocks[5] + 2) % 4096)
+    traffic.grant(6, (traffic.blocks[6] - 2) % 4096)
+    traffic.packer.idle(8 * 3 * HANDSHAKE_CYCLES)
+    traffic.paced = False
+    traffic.packer.align(0)
+    first = min_packet(traffic, 105, vl=5)
+    first.payload = bytes(200)
+    traffic.data(first)
+    traffic.data(min_packet(traffic, 106, vl=6))
+    traffic.paced = True
     traffic.packer.idle(8 * 640)
 
     # a limit that is numerically larger but behind in modulo 4096
@@ -755,10 +821,12 @@ def case_errors():
     again = ib.DataPacket(destqp=205, vl=15, psn=2)
     traffic.packer.put(again)
     fresh_word()
-    mixed = ib.DataPacket(destqp=205, vl=15, psn=3, payload=bytes(8))
-    lanes = mixed.lanes()
-    traffic.packer.put(mixed, link_flags=[1 if index == 3 else 0 for index in range(lanes)])
-    fresh_word()
+    for position in range(9):
+        traffic.packer.align(position % 8)
+        mixed = ib.DataPacket(destqp=205, vl=15, psn=3, payload=bytes(8))
+        lanes = mixed.lanes()
+        traffic.packer.put(mixed, link_flags=[1 if index == 8 - position else 0 for index in range(lanes)])
+        fresh_word()
     long_link = ib.FlowControlPacket(vl=1, fccl=5).wire() + bytes(4)
     traffic.packer.put(long_link, link=True)
     fresh_word()
@@ -809,11 +877,11 @@ def case_backpressure():
 
 def reset_traffic(traffic, words):
     while traffic.cycle() < words:
-        for vl in range(8):
+        for vl in range(15):
             traffic.keep_credit(vl)
-        traffic.data(random_packet(traffic, small=True))
+        traffic.data(random_packet(traffic, vls=range(15), small=True))
         if traffic.rng.random() < 0.05:
-            traffic.flow_control(traffic.rng.randrange(8))
+            traffic.flow_control(traffic.rng.randrange(15))
     traffic.packer.align()
 
 
@@ -892,8 +960,12 @@ BUILDERS = {
 def main():
     parser = argparse.ArgumentParser(description="Write the port partition test cases.")
     parser.add_argument("--out", default=CASES)
+    parser.add_argument("--credit-summaries", action="store_true",
+                        help="report credit errors in summaries of their own after the hold window")
     parser.add_argument("runs", nargs="*", default=sorted(BUILDERS))
     args = parser.parse_args()
+    global CREDIT_SUMMARIES
+    CREDIT_SUMMARIES = args.credit_summaries
     os.makedirs(args.out, exist_ok=True)
     for name in args.runs:
         print("building %s" % name)

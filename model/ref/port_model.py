@@ -27,6 +27,7 @@ KIND_LOSS = 2
 # Expected-summary flags: may be absent, or only its layout, kind and error class are defined
 FLAG_OPTIONAL = 0x1
 FLAG_LOOSE = 0x2
+FLAG_FLOAT = 0x4
 
 
 class AmbiguousCase(Exception):
@@ -55,6 +56,15 @@ class Config:
     credit_sure_lead: int = 0
     credit_window_max: int = 600
     alive_band: int = 24
+
+    # Credit errors as summaries of their own after a hold window, in port
+    # cycles from the packet's last word: the compare is made within
+    # check_delay, and the window ends between window_first and window_last.
+    credit_summaries: bool = False
+    check_delay: int = 16
+    window_first: int = 265
+    window_last: int = 350
+    import_transfer: int = 16
 
     # Choices that the contract leaves to the ledger
     init_sets_blocks: bool = True
@@ -154,11 +164,13 @@ class PortModel:
         self.flow_control_packets = 0
         self.hit_counts = [0] * config.filter_count
         self.credit_checks = []
+        self.floating = []
         self.reset_prt_state(0)
 
     # Prt-domain state
     def reset_prt_state(self, cycle):
         self.blocks_seen = [0] * 16
+        self.held = {}
         self.valid_from = cycle
         self.in_packet = False
         self.packet_lanes = []
@@ -321,11 +333,15 @@ class PortModel:
             good = False
         if good and vl != ib.VL_MANAGEMENT:
             after = (self.blocks_seen[vl] + ib.blocks(pktlen)) % MODULO
-            over = self.credit_over(vl, after, cycle)
-            if over and error == ERR_NONE:
-                error = ERR_CREDIT
-            if not over or config.credit_error_counts_blocks:
+            if config.credit_summaries:
+                self.held_check(vl, after, cycle)
                 self.blocks_seen[vl] = after
+            else:
+                over = self.credit_over(vl, after, cycle)
+                if over and error == ERR_NONE:
+                    error = ERR_CREDIT
+                if not over or config.credit_error_counts_blocks:
+                    self.blocks_seen[vl] = after
 
         # filters
         key = filter_key(dlid, slid, opcode, destqp)
@@ -349,46 +365,90 @@ class PortModel:
         flags = 0 if fits else FLAG_LOOSE
         self.offer(Summary(value, first_word, cycle, flags))
 
-    def limit_state(self, vl, cycle):
-        """Imported limit of a VL for a packet that ends in this cycle."""
-        config = self.config
-        start = self.valid_from
-        for event in self.alive_events:
-            if abs(event.cycle - cycle) <= config.alive_band:
-                raise AmbiguousCase("packet at cycle %d next to an alive edge" % cycle)
-            if event.cycle <= cycle and not event.alive:
-                start = max(start, event.cycle)
-        sure = None
-        possible = []
+    def limit_states(self, vl, sure_by, possible_by):
+        """Imported limits that a VL may hold at one time, the sure one first.
+
+        An import counts for sure when its handshake starts by sure_by, and
+        may count when it starts by possible_by. None stands for no valid limit.
+        """
+        timeline = []
         for event in self.imports:
-            if event.vl != vl or event.earliest < start:
-                continue
-            if event.latest <= cycle + config.credit_sure_lead:
-                sure = event.fccl
+            if event.vl == vl and event.earliest >= self.valid_from:
+                timeline.append((event.earliest, event.latest, event.fccl))
+        for event in self.alive_events:
+            if not event.alive and event.cycle >= self.valid_from:
+                timeline.append((event.cycle, event.cycle, None))
+        timeline.sort(key=lambda entry: entry[0])
+        state = None
+        possible = []
+        band = self.config.alive_band
+        for earliest, latest, value in timeline:
+            if value is None and abs(earliest - sure_by) <= band:
+                raise AmbiguousCase("credit check at %d next to an alive edge" % sure_by)
+            if latest <= sure_by and not possible:
+                state = value
+            elif value is None and earliest <= sure_by:
+                state = None
                 possible = []
-            elif event.earliest <= cycle + config.credit_window_max:
-                possible.append(event.fccl)
-        return sure, possible
+            elif earliest <= possible_by:
+                possible.append(value)
+        return [state] + possible
+
+    def over_limit(self, vl, after, limit):
+        if limit is None:
+            return None
+        distance = (after - limit) % MODULO
+        if distance in (0, 1, 2047, 2048, 2049, MODULO - 1):
+            raise AmbiguousCase("VL %d at %d against limit %d" % (vl, after, limit))
+        return 1 <= distance < 2048
 
     def credit_over(self, vl, after, cycle):
-        sure, possible = self.limit_state(vl, cycle)
-        for event in self.alive_events:
-            if not event.alive and cycle < event.cycle <= cycle + self.config.credit_window_max:
-                possible.append(None)
-        outcomes = set()
-        for limit in [sure] + possible:
-            if limit is None:
-                outcomes.add(False)
-                continue
-            distance = (after - limit) % MODULO
-            if distance in (0, 1, 2047, 2048, 2049, MODULO - 1):
-                raise AmbiguousCase("VL %d at %d against limit %d" % (vl, after, limit))
-            outcomes.add(1 <= distance < 2048)
+        """Credit check with the data packet's own summary carrying the error."""
+        config = self.config
+        states = self.limit_states(vl, cycle + config.credit_sure_lead,
+                                   cycle + config.credit_window_max)
+        outcomes = set(bool(self.over_limit(vl, after, limit)) for limit in states)
         if len(outcomes) > 1:
             raise AmbiguousCase("credit outcome at cycle %d depends on import timing" % cycle)
         over = outcomes.pop()
-        self.credit_checks.append((cycle, vl, after, sure, over))
+        self.credit_checks.append((cycle, vl, after, states[0], over))
         return over
+
+    def held_check(self, vl, after, cycle):
+        """Credit check reported by a summary of its own when the hold window ends."""
+        config = self.config
+        held = self.held.get(vl)
+        now = self.limit_states(vl, cycle + config.credit_sure_lead, cycle + config.check_delay)
+        over_now = set(bool(self.over_limit(vl, after, limit)) for limit in now)
+        if len(over_now) > 1:
+            raise AmbiguousCase("credit check at cycle %d depends on import timing" % cycle)
+        over_now = over_now.pop()
+        if held is not None:
+            if cycle <= held + config.window_first:
+                return
+            if cycle <= held + config.window_last:
+                if over_now:
+                    raise AmbiguousCase("over-limit packet at %d may fall in a window" % cycle)
+                return
+            self.held[vl] = None
+        if not over_now:
+            return
+        self.held[vl] = cycle
+        first = cycle + config.window_first
+        last = cycle + config.window_last
+        states = self.limit_states(vl, first - config.import_transfer, last)
+        ends = set()
+        for limit in states:
+            over = self.over_limit(vl, after, limit)
+            ends.add(limit if over else None)
+        if len(ends) > 1:
+            raise AmbiguousCase("credit window of cycle %d ends undecided" % cycle)
+        limit = ends.pop()
+        if limit is None:
+            return
+        self.errors[ERR_CREDIT] += 1
+        value = layout_g(0, 0, vl, (limit << 12) | after, 0, KIND_FLOW_CONTROL, ERR_CREDIT, 0)
+        self.floating.append(Summary(value, first, last, FLAG_FLOAT))
 
     # Flow-control packets
     def flow_control(self, data, first_word, cycle):
@@ -403,6 +463,8 @@ class PortModel:
         error = ERR_NONE
         if ib.crc16(data[0:4]) != lpcrc or op not in (ib.FC_OP_NORMAL, ib.FC_OP_INIT):
             error = ERR_LPCRC
+        elif vl == ib.VL_MANAGEMENT:
+            pass
         elif op == ib.FC_OP_INIT and config.init_sets_blocks:
             self.blocks_seen[vl] = fctbs
         elif fctbs != self.blocks_seen[vl]:
