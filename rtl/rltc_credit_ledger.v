@@ -44,9 +44,9 @@ module rltc_credit_ledger (
     output wire         fc_in_ack
 );
 
-    // P2: parse flow-control packets in every lane
+    // parse flow-control packets in every lane (P2)
     wire [3:0]   p2_fc_valid;
-    wire [3:0]   p2_fc_good;
+    wire [63:0]  p2_fc_crc_difference;
     wire [11:0]  p2_fc_position;
     wire [127:0] p2_fc_word;
     wire [5:0]   p2_data_position;
@@ -65,26 +65,12 @@ module rltc_credit_ledger (
         .d_abort           (d_abort),
         .d_err_delineation (d_err_delineation),
         .fc_valid          (p2_fc_valid),
-        .fc_good           (p2_fc_good),
+        .fc_crc_difference (p2_fc_crc_difference),
         .fc_position       (p2_fc_position),
         .fc_word           (p2_fc_word),
         .data_position     (p2_data_position),
         .data_abort        (p2_data_abort),
         .delineation_error (p2_delineation_error)
-    );
-
-    // export the FCCL of every good packet
-    rltc_fc_export u_export (
-        .clk                 (clk),
-        .rst_n               (rst_n),
-        .update_valid        (p2_fc_valid & p2_fc_good),
-        .update_word         (p2_fc_word),
-        .partner_alive_async (fc_in_alive),
-        .fc_out_ack          (fc_out_ack),
-        .fc_out_alive        (fc_out_alive),
-        .fc_out_req          (fc_out_req),
-        .fc_out_vl           (fc_out_vl),
-        .fc_out_fccl         (fc_out_fccl)
     );
 
     wire [179:0] limit;
@@ -102,7 +88,9 @@ module rltc_credit_ledger (
         .limit_valid (limit_valid)
     );
 
-    // P3 to P6: carry the word's flow-control packets and lane positions
+    // check the LPCRC and carry the word's packets and lane positions (P3 to P6)
+    integer slot;
+
     reg [3:0]   p3_fc_valid;
     reg [3:0]   p3_fc_good;
     reg [11:0]  p3_fc_position;
@@ -151,7 +139,10 @@ module rltc_credit_ledger (
     end
 
     always @(posedge clk) begin
-        p3_fc_good       <= p2_fc_good;
+        for (slot = 0; slot < 4; slot = slot + 1) begin
+            p3_fc_good[slot] <= (p2_fc_crc_difference[16 * slot +: 16] == 16'd0)
+                              & (p2_fc_word[32 * slot + 29 +: 3] == 3'd0);
+        end
         p3_fc_position   <= p2_fc_position;
         p3_fc_word       <= p2_fc_word;
         p3_data_position <= p2_data_position;
@@ -171,7 +162,22 @@ module rltc_credit_ledger (
 
     assign data_abort = p4_data_abort;
 
-    // P4 to P7: blocks seen, FCTBS and the credit compare
+    // export the FCCL of every good packet (P3)
+    rltc_fc_export u_export (
+        .clk                 (clk),
+        .rst_n               (rst_n),
+        .update_valid        (p3_fc_valid & p3_fc_good),
+        .update_word         (p3_fc_word),
+        .partner_alive_async (fc_in_alive),
+        .fc_out_ack          (fc_out_ack),
+        .fc_out_alive        (fc_out_alive),
+        .fc_out_req          (fc_out_req),
+        .fc_out_vl           (fc_out_vl),
+        .fc_out_fccl         (fc_out_fccl)
+    );
+
+
+    // count blocks, check FCTBS and credits (P4 to P7)
     wire [1:0]  over_limit;
     wire [7:0]  over_vl;
     wire [23:0] over_blocks;

@@ -209,17 +209,30 @@ module rltc_crossing_buffer (
         .read_data     (read_data)
     );
 
-    // summaries lost, as reported by the loss summaries that leave
+    // add up the loss summaries that leave, a cycle after they leave
+    reg         loss_left;
+    reg  [23:0] loss_left_count;
     reg  [31:0] loss_count;
     reg  [31:0] loss_snapshot_value;
-    wire        loss_leaves = consume & ~output_data[`SUM_LAYOUT_BIT] & (output_data[`SUMG_KIND] == `KIND_LOSS);
-    wire [32:0] loss_sum    = {1'b0, loss_count} + {9'd0, output_data[`SUMG_PSN]};
+    wire [32:0] loss_sum = {1'b0, loss_count} + {9'd0, loss_left_count};
     wire        snapshot_clock;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            loss_left <= 1'b0;
+        end else begin
+            loss_left <= consume & ~output_data[`SUM_LAYOUT_BIT] & (output_data[`SUMG_KIND] == `KIND_LOSS);
+        end
+    end
+
+    always @(posedge core_clk) begin
+        loss_left_count <= output_data[`SUMG_PSN];
+    end
 
     always @(posedge core_clk) begin
         if (!core_rst_n | loss_clear) begin
             loss_count <= 32'd0;
-        end else if (loss_leaves) begin
+        end else if (loss_left) begin
             loss_count <= loss_sum[32] ? 32'hFFFF_FFFF : loss_sum[31:0];
         end
     end

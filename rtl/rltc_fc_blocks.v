@@ -48,7 +48,7 @@ module rltc_fc_blocks (
         end
     endgenerate
 
-    // stage X: order the events of one word per VL
+    // order the word's events per VL (stage X)
     reg [3:0]  fc_sync;
     reg [1:0]  data_counted;
     reg [3:0]  x_fc_check;
@@ -198,7 +198,7 @@ module rltc_fc_blocks (
         end
     end
 
-    // stage Y: read and update blocks seen
+    // read and update blocks seen (stage Y)
     reg  [11:0] blocks_seen [0:14];
     reg  [11:0] seen_value;
     reg  [11:0] base_value;
@@ -278,7 +278,7 @@ module rltc_fc_blocks (
         z_data_position <= y_data_position;
     end
 
-    // stage Z: over the limit when (FCCL - blocks) mod 4096 exceeds 2048
+    // over the limit when (FCCL - blocks) mod 4096 exceeds 2048 (stage Z)
     reg [11:0] headroom;
     reg [1:0]  over;
 

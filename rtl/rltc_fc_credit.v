@@ -85,11 +85,28 @@ module rltc_fc_credit (
         end
     end
 
-    wire [11:0] service_limit    = limit[12 * service_vl +: 12];
-    wire        service_valid    = limit_valid[service_vl];
-    wire [11:0] service_required = required[12 * service_vl +: 12];
-    wire [11:0] required_room    = service_limit - service_required;
-    wire        required_over    = required_room[11] & (required_room[10:0] != 11'd0);
+    // take the expired result out, then compare it in the next cycle
+    reg        picked;
+    reg [3:0]  picked_vl;
+    reg [11:0] picked_required;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            picked <= 1'b0;
+        end else begin
+            picked <= service;
+        end
+    end
+
+    always @(posedge clk) begin
+        picked_vl       <= service_vl;
+        picked_required <= required[12 * service_vl +: 12];
+    end
+
+    wire [11:0] picked_limit  = limit[12 * picked_vl +: 12];
+    wire        picked_valid  = limit_valid[picked_vl];
+    wire [11:0] required_room = picked_limit - picked_required;
+    wire        required_over = required_room[11] & (required_room[10:0] != 11'd0);
 
     always @(posedge clk) begin
         for (vl = 0; vl < 15; vl = vl + 1) begin
@@ -115,14 +132,14 @@ module rltc_fc_credit (
         if (!rst_n) begin
             credit_error <= 1'b0;
         end else begin
-            credit_error <= service & service_valid & required_over;
+            credit_error <= picked & picked_valid & required_over;
         end
     end
 
     always @(posedge clk) begin
-        credit_vl     <= service_vl;
-        credit_limit  <= service_limit;
-        credit_blocks <= service_required;
+        credit_vl     <= picked_vl;
+        credit_limit  <= picked_limit;
+        credit_blocks <= picked_required;
     end
 
 endmodule

@@ -80,8 +80,7 @@ module rltc_fc_export (
         end
     end
 
-    // round-robin pick: the lowest dirty VL at or above the pointer, else
-    // the lowest dirty VL
+    // pick the lowest dirty VL at or above the pointer, else the lowest
     reg  [14:0] dirty;
     reg  [3:0]  pointer;
     reg  [3:0]  pick;

@@ -14,7 +14,7 @@ module rltc_fc_parse (
     input  wire         d_err_delineation,
 
     output reg  [3:0]   fc_valid,
-    output reg  [3:0]   fc_good,
+    output reg  [63:0]  fc_crc_difference,
     output reg  [11:0]  fc_position,
     output reg  [127:0] fc_word,
     output reg  [5:0]   data_position,
@@ -93,9 +93,10 @@ module rltc_fc_parse (
     end
 
     // Compact to four slots, slot j ending in lane 2j or 2j+1. Two packets
-    // cannot end in one slot, so each slot needs one LPCRC.
+    // cannot end in one slot, so each slot needs one LPCRC. The compare
+    // with the received LPCRC is finished in the next stage.
     reg [127:0] slot_word;
-    reg [3:0]   slot_crc_ok;
+    reg [63:0]  slot_crc_difference;
     reg [3:0]   slot_valid;
     reg [31:0]  slot_crc_lane;
     integer     slot;
@@ -110,7 +111,7 @@ module rltc_fc_parse (
                 slot_word[32 * slot +: 32] = end_word[64 * slot +: 32];
                 slot_crc_lane              = d_data[64 * slot +: 32];
             end
-            slot_crc_ok[slot] = (lane_crc(slot_word[32 * slot +: 32]) == {slot_crc_lane[23:16], slot_crc_lane[31:24]});
+            slot_crc_difference[16 * slot +: 16] = lane_crc(slot_word[32 * slot +: 32]) ^ {slot_crc_lane[23:16], slot_crc_lane[31:24]};
         end
     end
 
@@ -123,9 +124,9 @@ module rltc_fc_parse (
     end
 
     always @(posedge clk) begin
+        fc_crc_difference <= slot_crc_difference;
         for (slot = 0; slot < 4; slot = slot + 1) begin
             fc_word[32 * slot +: 32]   <= slot_word[32 * slot +: 32];
-            fc_good[slot]              <= slot_crc_ok[slot] & (slot_word[32 * slot + 29 +: 3] == 3'd0);
             fc_position[3 * slot +: 3] <= {slot[1:0], end_valid[2 * slot + 1]};
         end
     end

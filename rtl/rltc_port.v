@@ -45,7 +45,7 @@ module rltc_port #(
     // Chains are stitched by the flow.
     assign scan_out = 8'd0;
 
-    // resets
+    // synchronize the resets
     wire prt_reset_n;
     wire core_reset_n;
     wire reg_reset_n;
@@ -68,7 +68,7 @@ module rltc_port #(
         .rst_n_out (reg_reset_n)
     );
 
-    // P0 and P1: input stage and delineator
+    // input stage and delineator (P0, P1)
     wire [255:0] p0_data;
     wire         p0_valid;
     wire [7:0]   p0_sop;
@@ -119,7 +119,7 @@ module rltc_port #(
         .d_err_delineation (d_err_delineation)
     );
 
-    // P4: CRC results and headers
+    // CRC results and headers (P4)
     wire [1:0] crc_done;
     wire [1:0] crc_icrc_ok;
     wire [1:0] crc_vcrc_ok;

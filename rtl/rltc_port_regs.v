@@ -228,7 +228,7 @@ module rltc_port_regs #(
         end
     end
 
-    // prt side: take the access on the request's rise
+    // take the access on the request's rise (prt side)
     wire [3:0] prt_sync;
     reg        prt_request_previous;
     reg        prt_stage;
@@ -295,7 +295,7 @@ module rltc_port_regs #(
     assign prt_acknowledge_async = prt_acknowledge_reg;
     assign prt_rdata_async       = prt_rdata;
 
-    // core side: one read-only register
+    // answer the one core register
     wire [3:0] core_sync;
     reg        core_request_previous;
     reg        core_acknowledge_reg;

@@ -49,7 +49,7 @@ module rltc_summary_writer (
 
     localparam RDMA_READ_REQUEST = 8'h0C;
 
-    // W1: error class, connection index and read length
+    // pick error class, index and read length (W1)
     reg [1:0]  w1_valid;
     reg [7:0]  w1_class;
     reg [47:0] w1_index;
@@ -108,7 +108,7 @@ module rltc_summary_writer (
         end
     end
 
-    // W2: compose layout G or R
+    // compose layout G or R (W2)
     reg [1:0]   w2_valid;
     reg [7:0]   w2_class;
     reg [127:0] w2_summary;
@@ -220,13 +220,19 @@ module rltc_summary_writer (
     reg  [3:0]  dropped;
     integer     rank;
 
+    // The drops of a cycle are added to the lost count one cycle later, to
+    // keep the count's adder off the ranking logic.
+    reg  [3:0]  dropped_previous;
+    wire [24:0] lost_sum   = {1'b0, lost} + {21'd0, dropped_previous};
+    wire [23:0] lost_total = lost_sum[24] ? 24'hFF_FFFF : lost_sum[23:0];
+
     assign restart = loss_pending & ~write_held & (occupancy == 2'd0) & write_half_empty & (offered < 3'd2);
 
     always @(*) begin
         for (rank = 0; rank < 2; rank = rank + 1) begin
             item[rank] = 64'd0;
             if (restart & (rank == 0)) begin
-                item[rank] = {20'd0, lost, 6'd0, `KIND_LOSS, 12'd0};
+                item[rank] = {20'd0, lost_total, 6'd0, `KIND_LOSS, 12'd0};
             end
             for (slot = 0; slot < 2; slot = slot + 1) begin
                 if (w2_valid[slot] & (data_rank[slot] == rank[2:0])) begin
@@ -259,14 +265,15 @@ module rltc_summary_writer (
 
     // two-entry queue
     reg  [63:0] entry [0:1];
-    wire [24:0] lost_sum = {1'b0, restart ? 24'd0 : lost} + {21'd0, dropped};
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            occupancy    <= 2'd0;
-            lost         <= 24'd0;
-            loss_pending <= 1'b1;
+            occupancy        <= 2'd0;
+            lost             <= 24'd0;
+            loss_pending     <= 1'b1;
+            dropped_previous <= 4'd0;
         end else begin
+            dropped_previous <= dropped;
             if (write_held) begin
                 occupancy <= 2'd0;
             end else begin
@@ -277,7 +284,7 @@ module rltc_summary_writer (
             end else if (restart) begin
                 loss_pending <= 1'b0;
             end
-            lost <= lost_sum[24] ? 24'hFF_FFFF : lost_sum[23:0];
+            lost <= restart ? 24'd0 : lost_total;
         end
     end
 
@@ -298,7 +305,7 @@ module rltc_summary_writer (
     assign write_valid = occupancy != 2'd0;
     assign write_data  = entry[0];
 
-    // counter increments: data packets, classes 1 to 9, flow-control packets, summaries written
+    // count events for the counters
     reg [3:0]  class_count [0:15];
     reg [47:0] increment;
     integer    counter;

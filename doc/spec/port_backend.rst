@@ -17,8 +17,10 @@ The stages after P4 are numbered on.
    * - Stage
      - Registered at that edge
    * - P2
-     - the flow-control packets of the word, with their LPCRC result, and the last lane of each data packet
+     - the flow-control packets of the word with their computed LPCRC, and the last lane of each data packet
    * - P3
+     - the LPCRC compare
+   * - P4
      - the latest FCCL and the dirty bit of each VL
    * - P5
      - the filter hits; the error class, index *k* and read length of each data packet
@@ -27,7 +29,7 @@ The stages after P4 are numbered on.
    * - P7
      - the credit compare of each data packet; the summary queue; the counter increments
    * - P8
-     - the held over-limit results; the counters
+     - the held over-limit results; the counters; the lost count
 
 Flow-control packets
 --------------------
@@ -78,7 +80,7 @@ FCCL export and import
 
 Ports 0 and 1 are partners, and so are ports 2 and 3. Each good packet of VL 0 to
 VL 14 stores its FCCL as the latest FCCL of its VL and sets the VL's dirty bit
-(P3). The last packet of a VL in a word wins. A sender sends the dirty VLs to
+(P4). The last packet of a VL in a word wins. A sender sends the dirty VLs to
 the partner in round-robin order, starting from the VL after the one it sent
 last, over a four-phase handshake:
 
@@ -120,14 +122,14 @@ than one cycle.
 
    * - Step
      - Port cycles, at most
-   * - P0 to the latest FCCL and dirty bit (P1, P2, P3)
-     - 3
+   * - P0 to the latest FCCL and dirty bit (P1 to P4)
+     - 4
    * - a transfer of another VL that started in that cycle, and up to 13 more VLs ahead in round-robin order
      - 14 x 12 = 168
    * - this VL's request to its limit in the receiver
      - 3
    * - total
-     - 174
+     - 175
 
 The credit ledger's unit test sends 15 dirty VLs at once. The last limit reached
 the partner 147 port cycles after the first of the four words left P1 (run
@@ -150,16 +152,17 @@ credit error only if that limit is still exceeded.
 
 The compare is registered at P7 and the held result at P8. The window counts
 ticks of 64 port cycles and ends on the fifth tick, so it lasts 257 to 320
-cycles, and the ledger then takes up to 14 more cycles, one VL a cycle, to read
-the limits of VLs whose windows end together. The limit is thus read at least
+cycles. The ledger then takes the ended results out one VL a cycle, the lower VL
+first, and reads the limit one cycle after that, so VLs whose windows end
+together wait up to 14 more cycles. The limit is thus read at least
 8 + 257 = 265 cycles after the packet's last word reached P0.
 
 The held check raises no false credit error. The sender can use a limit only
 after the flow-control packet that carried it has passed the analyzer on its way
 to the sender, so that packet reaches the partner's P0 before the data packet
-reaches this port's P0. Its limit is in force here at most 174 cycles later,
-which is 91 cycles before the held check reads it. The 91 cycles also cover a
-difference in PCS latency between the two directions of up to about 85 ns.
+reaches this port's P0. Its limit is in force here at most 175 cycles later,
+which is 90 cycles before the held check reads it. The 90 cycles also cover a
+difference in PCS latency between the two directions of up to about 84 ns.
 
 Each VL holds one over-limit result at a time. Further over-limit packets of
 that VL are not checked until its window ends, and the next one after that

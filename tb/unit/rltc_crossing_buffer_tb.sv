@@ -263,6 +263,10 @@ module rltc_crossing_buffer_tb;
             $display("ERROR: a 1.0625 to 1.0 rate ratio lost nothing");
             errors = errors + 1;
         end
+        if (lost_total - start_count > 300) begin
+            $display("ERROR: more than a tenth of the summaries lost at a 1.0625 to 1.0 rate ratio");
+            errors = errors + 1;
+        end
 
         $display("phase: full, sum_ready low");
         @(negedge core_clk);
