@@ -170,7 +170,9 @@ access.
 ``reg_req`` high. An access to the prt or core domain completes with read data
 ``0xDEAD0000``, drops its write and sets the dropped-access bit when that domain
 is in reset at the start, when its reset asserts while the access waits, or when
-it does not answer within 24 cycles. A register in another domain answers in
+it does not answer within 24 cycles. If a domain's clock stops during an access,
+that access can still take effect when the clock returns. A register in another
+domain answers in
 about six cycles. A register in the reg domain and an unmapped register answer
 in two cycles, and an unmapped register reads 0 and ignores writes.
 

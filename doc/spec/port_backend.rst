@@ -131,9 +131,8 @@ than one cycle.
    * - total
      - 175
 
-The credit ledger's unit test sends 15 dirty VLs at once. The last limit reached
-the partner 147 port cycles after the first of the four words left P1 (run
-``rltc_credit_ledger_tb`` with its default seed).
+The credit ledger's unit test sends 15 dirty VLs at once, and the last limit
+reaches the partner well inside this bound (see `Unit tests`_).
 
 Credit check
 ------------
@@ -279,10 +278,13 @@ The core side adds up the counts of the loss summaries that leave on
 Unit tests
 ----------
 
-Three unit tests run under Verilator in the back end's own build folder and are
-not part of the sign-off bench. Each prints its phases and ends with UNIT PASS or
-UNIT FAIL, and each was seen to fail once with ``+break=1``, which offsets one
-expected value.
+Three unit tests cover the back end. They are not part of the sign-off bench.
+You run them from the project's root with ``tb/unit/run_backend.sh``, whose
+first argument is the build folder (default ``build/unit``). Further arguments
+go to every run, for example ``+verilator+seed+5``. Each test prints its phases
+and ends with UNIT PASS or UNIT FAIL, and the script fails when a test fails, does
+not build or prints no result. Each test was seen to fail with ``+break=1``,
+which changes the expected value of one check.
 
 .. list-table:: Unit tests
    :header-rows: 1
@@ -296,6 +298,8 @@ expected value.
    * - ``tb/unit/rltc_port_regs_tb.sv``
      - the register slice with the prt and core domains held in reset, a reset during an access, a stopped ``prt_clk``, a reset of the reg domain alone, accesses in the first cycle after each reset, and the order of a snapshot and a clear written together
 
-The tests were run with ``--x-assign unique --x-initial unique`` and seeds 1 to
-12, and all passed. The longest register access in that test took 26
-``reg_clk`` cycles, in the case of the stopped clock.
+The three tests passed with seeds 1 to 12. In that run the longest register
+access took 26 ``reg_clk`` cycles (the stopped clock), and the last limit of the
+15-VL burst arrived 147 port cycles after its first word left P1. The testbench
+model of the clock gate cell, ``tb/unit/ICGx1_ASAP7_75t_R.v``, serves only these
+tests.
