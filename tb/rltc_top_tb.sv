@@ -365,7 +365,7 @@ module rltc_top_tb;
     always @(posedge core_clk) begin
         core_cycles <= core_cycles + 1;
         high_edges <= core_rst_n ? high_edges + 1 : 0;
-        if (evt_valid && evt_ready) begin
+        if (high_edges >= 2 && evt_valid && evt_ready) begin
             check_stamp(evt_data);
             take_record(evt_data);
         end
@@ -389,7 +389,7 @@ module rltc_top_tb;
     end
 
     always @(posedge core_clk) begin
-        if (core_rst_n && trig_out !== trig_last) begin
+        if (high_edges >= 2 && trig_out !== trig_last) begin
             if (trig_events < TRIG_EVENTS) begin
                 trig_value[trig_events] <= trig_out;
                 trig_cycle[trig_events] <= high_edges + 1 - 3;

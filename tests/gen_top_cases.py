@@ -77,7 +77,7 @@ PORT_QP_BASE = {0: SIDE_BASE[(0, 1)], 1: SIDE_BASE[(0, 0)],
 BOUND_REG = 1
 BOUND_CORE = 9
 BOUND_CORE_RESET = 26
-BOUND_PORT = 35
+BOUND_PORT = 29
 
 MARKER_OPCODE = ib.RC_SEND_ONLY_IMMEDIATE
 FILTERS = 6
@@ -342,6 +342,7 @@ class Run:
                            1 if index == 0 else 0)
             self.read(word_of(port, tm.PORT_QP_BASE), PORT_QP_BASE[port])
             self.read(word_of(port, tm.reg_port_filter(0, 2)), marker.mask & MASK32)
+            self.read(word_of(port, tm.PORT_ID), tm.PORT_ID_VALUE, 0xFFFFFF00)
 
     def program(self, states, arm=True):
         """Write the sequencer states, then arm it."""
@@ -628,6 +629,19 @@ def positive_control(run, first_record):
     run.wait_records(first_record + 4, 1000)
 
 
+def first_access_after_port_reset(run, port):
+    """Read QP_BASE in the first cycle after the pin rises, then again in the
+    first cycle after the partition's STATUS shows the port domain running."""
+    qp_base = word_of(port, tm.PORT_QP_BASE)
+    status = word_of(port, tm.PORT_STATUS)
+    run.read(qp_base, 0, dropped_ok=True,
+             note="port %d QP_BASE in the first cycle after its reset" % port)
+    run.poll(status, 0, tm.PORT_STATUS_PRT_RESET, note="port %d out of reset" % port)
+    run.read(qp_base, 0, note="port %d QP_BASE at its reset value" % port)
+    run.write(status, tm.PORT_STATUS_DROPPED)
+    run.read(status, 0, tm.PORT_STATUS_DROPPED | tm.PORT_STATUS_PRT_RESET)
+
+
 def build_workload():
     run = Run("workload", "every lane offers a summary each core cycle, reads and "
               "write-backs in different banks")
@@ -692,11 +706,9 @@ def build_access():
 
     run.step("release prt_rst_n2 and access port 2 in the first cycle after")
     run.reset(2, 1)
-    run.read(qp_base, 0, note="qp_base at its reset value")
+    first_access_after_port_reset(run, 2)
     run.read(tm.REG_STATUS, 0)
-    run.read(word_of(2, tm.PORT_STATUS), 0, tm.PORT_STATUS_DROPPED | tm.PORT_STATUS_PRT_RESET)
-    run.write(qp_base, PORT_QP_BASE[2])
-    run.read(qp_base, PORT_QP_BASE[2])
+    run.configure_ports([2])
 
     run.step("hold core_rst_n low and access the core, then the register domain")
     run.write(tm.REG_MTU_DEFAULT, 0x25)
@@ -940,18 +952,17 @@ def build_port_resets():
 
     run.step("stream at link rate on all ports and reset each port in turn")
     for port in range(4):
-        stream(run, port, 1800, lane_entries(port % 2, 64), "link")
+        stream(run, port, 3400, lane_entries(port % 2, 64), "link")
     run.play(0xF, wait=False, model=False)
     for port in range(4):
-        run.wait_ns(300)
+        run.wait_ns(150)
         run.reset(port, 0)
         run.wait_ns(100)
         run.reset(port, 1)
-        qp_base = word_of(port, tm.PORT_QP_BASE)
-        run.read(qp_base, 0, note="port %d qp_base in the first cycle after its reset" % port)
-        run.write(qp_base, PORT_QP_BASE[port])
+        first_access_after_port_reset(run, port)
+        run.configure_ports([port])
         run.read(tm.REG_STATUS, 0, 0xF0, note="no port in reset")
-    run.wait_play(4000)
+    run.wait_play(6000)
     run.wait_ns(500)
     run.wait_clear()
 

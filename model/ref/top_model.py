@@ -256,6 +256,7 @@ COUNTER_INDEX = {"updates": 0, "discarded": 1, "untracked": 2,
 
 # Partition registers, seen at reg_addr[11:0] of block port + 1
 PORT_ID = 0x000
+PORT_ID_VALUE = 0x524C0100
 PORT_CONTROL = 0x001
 PORT_STATUS = 0x002
 PORT_QP_BASE = 0x003

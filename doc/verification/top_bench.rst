@@ -1,0 +1,214 @@
+Top testbench
+=============
+
+The top testbench checks ``rltc_top`` from its pins. It drives the four PCS
+ports, the register port and ``evt_ready``, and it checks every event record on
+``evt_data``, the changes of ``trig_out`` and the registers that it reads. It
+never looks inside the design, so the same bench runs on the RTL and on a
+netlist. The expected values come from the top's reference model, not from the
+RTL.
+
+The bench is ``tb/rltc_top_tb.sv`` (top module ``rltc_top_tb``). Each run is
+chosen with ``+test=NAME`` and reads its files from ``tests/cases``, all of which
+``tests/gen_top_cases.py`` writes. If you change the model or a run, you
+regenerate them all with::
+
+    python3 tests/gen_top_cases.py
+
+and commit the generator together with the files that it writes.
+
+Stimulus
+--------
+
+The bench drives the clocks below. ``+period_ns`` gives the port clock period,
+and the ports differ slightly in period and phase, so the four port domains
+drift against each other and against ``core_clk`` as they do on a board.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - First rising edge
+   * - ``prt_clk0``
+     - ``+period_ns`` (0.941176 ns)
+     - 0.58 ns
+   * - ``prt_clk1``
+     - ``+period_ns`` plus 1 ps
+     - 0.84 ns
+   * - ``prt_clk2``
+     - ``+period_ns``
+     - 0.70 ns
+   * - ``prt_clk3``
+     - ``+period_ns`` minus 1 ps
+     - 1.08 ns
+   * - ``core_clk``
+     - 1.0 ns
+     - 0.55 ns
+   * - ``reg_clk``
+     - 5.0 ns
+     - 3.8 ns
+
+``scan_mode``, ``scan_en`` and ``scan_in`` are held at 0. All resets are low at
+time 0 and are released by the run's command list.
+
+Each port plays its own stream of PCS words, one word per port clock. A stream
+is cut into segments, and a segment starts when the command list says so, so
+that you can place traffic before, during and after a reset or a register
+command. The packets are built with the packet library (``model/ref/ibpkt.py``)
+and placed on the lanes as a PCS would place them. Three pacings are used:
+
+- one packet to a word, which is faster than the 1.0 GHz core clock can drain
+  and builds a backlog in the crossing buffer,
+- sixteen packets in every seventeen words, which matches the core clock, and
+- packets back to back with two idle lanes between them, which stays just
+  under a 200 Gb/s link's rate of minimum packets.
+
+The command list runs on ``reg_clk``. It makes register accesses, sets resets,
+starts segments, changes the ``evt_ready`` pattern and waits for records or for
+a register value. A reset command takes effect at a ``reg_clk`` edge, and the
+next command starts at the following edge, so an access placed right after a
+reset release is made in the first ``reg_clk`` cycle after the reset ends.
+
+Checks
+------
+
+.. list-table:: What the bench checks
+   :header-rows: 1
+
+   * - Check
+     - How
+   * - Event records
+     - Every record must match, under a mask, the next expected record of one
+       record stream. A stream is the records of one source when a state
+       records every event of several ports, and the whole record sequence
+       otherwise. The mask leaves out only the timestamp, and in runs with
+       dropped records also the dropped mark of records that are not predicted.
+   * - Record timing
+     - Each record's timestamp is compared with the bench's own count of core
+       cycles, started as the timestamp's cycle 0 is defined. A record may
+       never appear earlier than five cycles after its event, and in runs with
+       sparse records it must appear exactly then.
+   * - Dropped records
+     - With ``evt_ready`` held low, the records that never arrive are counted
+       and compared with the records-dropped counter. The first record stored
+       after a drop must carry the dropped mark.
+   * - ``trig_out``
+     - Every change is logged with its cycle. A run checks the number of
+       changes, the value at a point, and that a change comes exactly three
+       cycles after the timestamp of the record written for the same state
+       change.
+   * - Registers
+     - Each read has an expected value under a mask, or a range where the
+       value depends on timing. Counters are compared as the advance between
+       two reads, so that a run does not depend on what came before.
+   * - Access time
+     - Every access must be acknowledged within its documented bound: 1 cycle
+       for a register in the register domain, 9 for the core domain, 26 for a
+       core access that meets a core reset, and 29 for a partition register.
+       An access that is never acknowledged fails the run after 64 cycles.
+   * - Completion
+     - Every expected record must have arrived by the end of the run. A
+       watchdog ends a run that has not finished after 400 us of simulated
+       time.
+
+A run prints its steps as it goes, each error with the simulated time, and
+ends with ``BENCH PASS`` or ``BENCH FAIL``. Add ``+verbose`` to print every
+register access with its data and latency.
+
+Reference model
+---------------
+
+``model/ref/top_model.py`` holds the queue-pair checker, the sequencer, the
+register map and the event record format. The generator feeds it the
+summaries that the partition model (``model/ref/port_model.py``) computes from
+the same PCS words that the bench plays.
+
+Summaries of different ports reach the checkers in an order that the bench
+cannot fix, because the clocks are asynchronous. The generator therefore gives
+each summary an estimated time at the checker's input stage, from its last word
+and a drain of one summary a cycle per lane, and it refuses a case whose result
+could change with that estimate:
+
+- two updates to one table entry from different lanes less than 40 ns apart,
+  unless the run marks the segment as order-free and the result is the same
+  with either lane 40 ns ahead,
+- two sources that could both complete a sequencer state less than 40 ns
+  apart, or less than 8 ns apart for a state that records every event of
+  several ports.
+
+A segment whose summaries a reset, a clear or a buffer overflow makes
+uncertain is played without the model. Its run then checks only what cannot
+depend on timing: that no checker flag is raised, that registers answer
+within their bounds, and a positive control afterwards.
+
+Runs
+----
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - What it does and checks
+     - Covers
+   * - ``workload``
+     - All four lanes offer a minimum request every core cycle. Lane 0 of
+       each link uses banks 0 to 3 and lane 1 banks 4 to 7, and the entries
+       rotate, so the two reads and two write-backs of a cycle always fall in
+       different banks. Marker packets at known positions are recorded by the
+       sequencer, and the update rate of each lane is the number of summaries
+       between two markers over the cycles between their timestamps. Prints
+       the throughput figure, and checks every counter's advance.
+     - throughput figure, power activity
+   * - ``transport``
+     - On each link, a NAK followed by the resend, duplicates, a gap, read
+       responses in order and out of order. On link 0, read requests to three
+       entries with MTU codes 0, 2 and 4 set one by one, each followed by its
+       responses and the next request. On link 1, a default MTU code written by
+       a clear.
+     - R1, second-review case 1
+   * - ``pipeline``
+     - One entry on lane 0 at one summary a cycle for 2,000 cycles, which must
+       measure exactly 1.0 a cycle with no loss and no flag. Updates to one
+       entry one, two, three and four cycles apart behind a backlog, with an
+       in-order, a duplicate and a gap update at each spacing. Requests on one
+       lane and ACKs on the other to one entry. Both lanes in bank 0, lane 0
+       on one entry so that it skips its reads.
+     - R2, R3, second-review cases 3 and 4
+   * - ``clear``
+     - All four lanes stream, a clear of both tables is written while they do,
+       and then every entry that the clear reached gets a PSN far from its
+       last one. No flag may follow.
+     - R9
+   * - ``restart``
+     - Minimum packets at link rate on all ports, a clear command, and then
+       ``core_rst_n`` alone in mid-traffic, with a core access in the first
+       cycle after. The flag counters must stay at 0 after the restart.
+     - R10, core reset alone
+   * - ``port_resets``
+     - Traffic at link rate on all ports while ``prt_rst_n0`` to ``prt_rst_n3``
+       are each pulsed alone, with an access to that port in the first cycle
+       after its reset and again in the first cycle after its STATUS shows it
+       running. Then both lanes of link 0 stream into one bank until their
+       crossing buffers overflow. No flag may follow either loss.
+     - each port reset alone, second-review case 6
+   * - ``register_reset``
+     - ``reg_rst_n`` pulsed alone while all ports stream and the sequencer
+       records markers, with an access in the first cycle after the register
+       domain leaves reset. Records and counters must be as if nothing
+       happened.
+     - register reset alone
+   * - ``access``
+     - ``prt_rst_n2`` held low while port 2, a top register and port 3 are
+       accessed, and likewise ``core_rst_n``. Port, core and register resets
+       asserted one to three cycles into a waiting access. Accesses in the
+       first cycle after each reset, and to unmapped blocks.
+     - R4
+   * - ``sequencer``
+     - Eight programmed states with several port masks, event masks (filter
+       hits, each error class, every summary) and counts, one state left
+       without a record, and an empty port mask that stops the sequence.
+       Configuration writes while armed, arming while armed, disarming. Then
+       records of every summary under a random ``evt_ready`` pattern, and with
+       ``evt_ready`` low until records are dropped.
+     - sequencer, record FIFO
