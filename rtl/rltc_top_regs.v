@@ -248,7 +248,6 @@ module rltc_top_regs (
     reg        configuration_ignored;
     reg        mtu_link;
     wire [1:0] mtu_link_select = core_wdata[20] ? 2'b10 : 2'b01;
-    wire       sequencer_busy = sequencer_arm || sequencer_armed;
 
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
@@ -276,7 +275,7 @@ module rltc_top_regs (
                 mtu_side <= core_wdata[16];
                 mtu_code <= core_wdata[2:0];
             end
-            if (core_store && (core_address[5:4] == 2'b01) && sequencer_busy) begin
+            if (core_store && (core_address[5:4] == 2'b01) && sequencer_arm) begin
                 configuration_ignored <= 1'b1;
             end else if (core_store && (core_address == SEQ_STATUS) && core_wdata[8]) begin
                 configuration_ignored <= 1'b0;
@@ -297,7 +296,7 @@ module rltc_top_regs (
 
             rltc_clock_gate u_gate (
                 .clk         (core_clk),
-                .enable      (!core_rst_n || (core_store && (core_address == 6'h10 + index) && !sequencer_busy)),
+                .enable      (!core_rst_n || (core_store && (core_address == 6'h10 + index) && !sequencer_arm)),
                 .test_enable (scan_en),
                 .gated_clk   (configuration_clk)
             );

@@ -119,7 +119,8 @@ The core reset is seen in the register domain through a two-flop synchronizer
 of the core domain's own synchronized reset. An access to a core register
 completes at once with ``0xDEAD0000`` when the core domain is in reset, and a
 waiting access completes in the same way when the core reset asserts or when
-24 cycles pass without an answer. In each case the write is dropped and the
+24 cycles pass without an answer, which happens only when the core clock
+stops. In each case the write is dropped and the
 dropped-access status bit is set. The next core access is started only after
 the acknowledge of the previous one has fallen.
 

@@ -173,8 +173,13 @@ module rltc_top_regs_tb;
     end
 
     // One register access
+    // The controller holds reg_req for up to three cycles after the
+    // acknowledge, and every acknowledge is counted against the accesses.
     reg [31:0] read_data;
     integer    latency;
+    integer    completed = 0;
+    integer    acknowledges = 0;
+    integer    hold_cycles = 0;
 
     task automatic access(input reg write, input [15:0] address, input [31:0] data);
         integer cycles;
@@ -198,6 +203,10 @@ module rltc_top_regs_tb;
         end
         latency = cycles;
         read_data = reg_rdata;
+        completed = completed + 1;
+        repeat (hold_cycles) begin
+            @(posedge reg_clk);
+        end
         @(negedge reg_clk);
         reg_req = 1'b0;
         @(posedge reg_clk);
@@ -205,7 +214,19 @@ module rltc_top_regs_tb;
         if (reg_ack) begin
             fail("acknowledge longer than one cycle");
         end
+        if (acknowledges != completed) begin
+            fail("acknowledge without a new access");
+            acknowledges = completed;
+        end
+        hold_cycles = $urandom_range(0, 3);
     endtask
+
+    always @(posedge reg_clk) begin
+        #0.1;
+        if (reg_ack) begin
+            acknowledges = acknowledges + 1;
+        end
+    end
 
     task automatic expect_read(input [15:0] address, input [31:0] expected, input integer bound);
         access(1'b0, address, 32'd0);
@@ -243,6 +264,8 @@ module rltc_top_regs_tb;
     reg [31:0] previous_value;
     reg [15:0] address;
     integer    summaries [0:3];
+    realtime   second_start;
+    realtime   restart_time;
 
     initial begin
         for (index = 0; index < 4; index = index + 1) begin
@@ -429,7 +452,7 @@ module rltc_top_regs_tb;
         expect_read(16'h0002, 32'h0001_0001, 1);
         write_register(16'h0003, 32'h0000_0077);
         expect_read(16'h0000, 32'h524C_5443, 1);
-        expect_read(16'h2123, partition_value(1, 12'h123), 10);
+        expect_read(16'h2123, partition_value(1, 12'h123), port_delay[1] + 3);
         write_register(16'h0002, 32'h0001_0000);
         expect_read(16'h0002, 32'h0000_0001, 1);
         write_register(16'h0001, 32'h0000_0001);
@@ -490,22 +513,128 @@ module rltc_top_regs_tb;
         if (latency != CORE_BOUND) fail("timeout bound");
         core_clock_run = 1'b1;
         expect_read(16'h0003, 32'h0000_0044, CORE_BOUND);
-        for (round = 0; round < 80; round = round + 1) begin
+        // Two registers with different values, so that a late answer to an
+        // abandoned read shows as the wrong value in the next one.
+        normal = 0;
+        dropped = 0;
+        for (round = 0; round < 400; round = round + 1) begin
             value = 32'($urandom) & 32'h0000_0077;
             write_register(16'h0003, value);
+            write_register(16'h0010, 32'h0003_0000 | value);
             fork
-                access(1'b0, 16'h0003, 32'd0);
                 begin
-                    #($urandom_range(0, 30));
+                    access(1'b0, 16'h0003, 32'd0);
+                    if (read_data !== DROPPED && read_data !== value) fail($sformatf("read around a clock stop returned %h, expected %h", read_data, value));
+                    second_start = $realtime;
+                    access(1'b0, 16'h0010, 32'd0);
+                    if (read_data === DROPPED) begin
+                        dropped = dropped + 1;
+                        if (restart_time < second_start) fail("read dropped with the core clock running");
+                    end else if (read_data === (32'h0003_0000 | value)) begin
+                        normal = normal + 1;
+                    end else begin
+                        fail($sformatf("read after a clock stop returned %h", read_data));
+                    end
+                end
+                begin
+                    #($urandom_range(50, 130) * 0.1);
                     core_clock_run = 1'b0;
-                    #($urandom_range(0, 200));
+                    #($urandom_range(1100, 1600) * 0.1);
                     core_clock_run = 1'b1;
+                    restart_time = $realtime;
                 end
             join
-            if (read_data !== DROPPED && read_data !== value) fail($sformatf("read around a clock stop returned %h, expected %h", read_data, value));
             repeat (3) @(negedge reg_clk);
             expect_read(16'h0003, value, CORE_BOUND);
         end
+        $display("regs: after a clock stop, %0d next reads answered and %0d dropped", normal, dropped);
+
+        // Freeze the core between the request's synchronizer and the access,
+        // let the first read time out, and restart the core clock just before
+        // the second read takes its address. The late answer to the first
+        // read then reaches the second read, which must not take it.
+        $display("regs: late answer to an abandoned read");
+        for (round = 0; round < 25; round = round + 1) begin
+            write_register(16'h0003, 32'h0000_0011);
+            write_register(16'h0010, 32'h0003_0022);
+            hold_cycles = 0;
+            fork
+                access(1'b0, 16'h0003, 32'd0);
+                begin
+                    @(posedge dut.core_request_sync);
+                    @(negedge core_clk);
+                    core_clock_run = 1'b0;
+                end
+            join
+            if (read_data !== DROPPED) fail("first read answered with the core clock stopped");
+            hold_cycles = 0;
+            fork
+                access(1'b0, 16'h0010, 32'd0);
+                begin
+                    @(posedge reg_req);
+                    #(5.0 + 0.1 * round);
+                    core_clock_run = 1'b1;
+                end
+            join
+            if (read_data !== 32'h0003_0022) fail($sformatf("second read returned %h with a restart %0d00 ps after its request", read_data, 50 + round));
+        end
+
+        // Do the same, but freeze the core again right after the late answer,
+        // so that it stays up while the second read waits.
+        $display("regs: late answer that stays up");
+        for (round = 0; round < 25; round = round + 1) begin
+            hold_cycles = 0;
+            fork
+                access(1'b0, 16'h0003, 32'd0);
+                begin
+                    @(posedge dut.core_request_sync);
+                    @(negedge core_clk);
+                    core_clock_run = 1'b0;
+                end
+            join
+            if (read_data !== DROPPED) fail("first read answered with the core clock stopped");
+            hold_cycles = 0;
+            fork
+                access(1'b0, 16'h0010, 32'd0);
+                begin
+                    @(posedge reg_req);
+                    #(5.0 + 0.1 * round);
+                    core_clock_run = 1'b1;
+                    @(posedge core_clk);
+                    @(negedge core_clk);
+                    core_clock_run = 1'b0;
+                end
+            join
+            if (read_data !== DROPPED && read_data !== 32'h0003_0022) fail($sformatf("second read returned %h with the late answer up", read_data));
+            core_clock_run = 1'b1;
+            repeat (4) @(negedge reg_clk);
+        end
+
+        // Freeze the core with its acknowledge high, so that the next read
+        // starts while the acknowledge of the last one is still up.
+        $display("regs: read while the last acknowledge is still high");
+        for (round = 0; round < 10; round = round + 1) begin
+            hold_cycles = 0;
+            fork
+                access(1'b0, 16'h0003, 32'd0);
+                begin
+                    @(posedge dut.core_acknowledge);
+                    @(negedge core_clk);
+                    core_clock_run = 1'b0;
+                end
+            join
+            if (read_data !== 32'h0000_0011) fail("read before the freeze");
+            fork
+                access(1'b0, 16'h0010, 32'd0);
+                begin
+                    @(posedge reg_req);
+                    repeat (3 + round) @(posedge reg_clk);
+                    core_clock_run = 1'b1;
+                end
+            join
+            if (read_data !== 32'h0003_0022) fail($sformatf("read after the freeze returned %h", read_data));
+        end
+        value = 32'h0000_0011;
 
         $display("regs: register reset in mid-access and the first cycle after it");
         fork
