@@ -199,7 +199,7 @@ module rltc_port_regs #(
     // Commands cross as toggles. The toggles reset one cycle after the
     // reg domain's active flag falls, and the other domains ignore the
     // toggles while that flag is low, so that a reset of the reg domain
-    // alone issues no snapshot or clear.
+    // alone sends no snapshot or clear.
     reg reg_active;
 
     always @(posedge reg_clk) begin

@@ -55,12 +55,12 @@ and asynchronous at the pin, and each is synchronized inside.
      - out
      - 1
      - ``core_clk``
-     - a summary is on ``sum_data``; registered (E0)
+     - a summary is on ``sum_data``, registered (E0)
    * - ``sum_data``
      - out
      - 64
      - ``core_clk``
-     - the summary; registered (E0), held while ``sum_ready`` is low
+     - the summary, registered (E0) and held while ``sum_ready`` is low
    * - ``sum_ready``
      - in
      - 1
@@ -95,12 +95,12 @@ and asynchronous at the pin, and each is synchronized inside.
      - out
      - 32
      - ``reg_clk``
-     - read data, valid with ``reg_ack``; registered
+     - read data, registered and valid with ``reg_ack``
    * - ``reg_ack``
      - out
      - 1
      - ``reg_clk``
-     - access complete, high for one cycle; registered
+     - access complete, registered and high for one cycle
    * - ``fc_out_alive``
      - out
      - 1
@@ -202,13 +202,13 @@ are unmapped.
      - reg
      - write, reads 0
      - 0
-     - bit 0: snapshot of all counters; bit 1: clear of all counters
+     - bit 0 takes a snapshot of all counters, bit 1 clears them
    * - 0x002
      - STATUS
      - reg
      - read, bit 8 write 1 to clear
      - 0
-     - bit 0: prt domain in reset; bit 1: core domain in reset; bit 8: an access was dropped
+     - bit 0 prt domain in reset, bit 1 core domain in reset, bit 8 an access was dropped
    * - 0x003
      - QP_BASE
      - prt
@@ -314,15 +314,15 @@ Requests that meet
    * - a snapshot and a clear in one CONTROL write
      - the snapshot takes the counts first, and the clear follows one ``reg_clk`` cycle later
    * - a snapshot or a clear while its domain is in reset
-     - it is lost in that domain; the reset has cleared the counters anyway
+     - it is lost in that domain, whose reset has cleared the counters anyway
    * - two filters that hit one packet
      - both hit bits are set in its summary, and both filters count it
    * - a filter register written while packets pass
-     - packets whose P4 record comes after the write use the new value; the low and high halves change in separate writes, so you must disable the filter while you change a value or a mask
+     - packets whose P4 record comes after the write use the new value. The low and high halves change in separate writes, so you must disable the filter while you change a value or a mask.
    * - QP_BASE written while packets pass
      - packets at P4 after the write use the new base
    * - an access and a reset of its target domain
-     - the access completes with ``0xDEAD0000`` and the dropped-access bit if the slice sees the reset before the domain's acknowledge; a write that the domain took before its reset is then cleared by that reset
+     - the access completes with ``0xDEAD0000`` and the dropped-access bit if the slice sees the reset before the domain's acknowledge. A write that the domain took before its reset is then cleared by that reset.
    * - an access and a reset of the reg domain
      - the access is abandoned without ``reg_ack``, and you must repeat it after the reset
    * - an access in the first cycle after a domain's reset ends

@@ -23,13 +23,13 @@ The stages after P4 are numbered on.
    * - P4
      - the latest FCCL and the dirty bit of each VL
    * - P5
-     - the filter hits; the error class, index *k* and read length of each data packet
+     - the filter hits, and the error class, index *k* and read length of each data packet
    * - P6
-     - the composed data summaries; the FCTBS result of each flow-control packet; blocks seen
+     - the composed data summaries, the FCTBS result of each flow-control packet, and blocks seen
    * - P7
-     - the credit compare of each data packet; the summary queue; the counter increments
+     - the credit compare of each data packet, the summary queue and the counter increments
    * - P8
-     - the held over-limit results; the counters; the lost count
+     - the held over-limit results, the counters and the lost count
 
 Flow-control packets
 --------------------
