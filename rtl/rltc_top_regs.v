@@ -41,6 +41,7 @@ module rltc_top_regs (
 
     localparam [31:0] ID_VALUE = 32'h524C_5443;
     localparam [4:0]  CORE_WAIT_LIMIT = 5'd24;
+    localparam [4:0]  CORE_RESET_GRACE = 5'd4;
 
     localparam [1:0] IDLE = 2'd0;
     localparam [1:0] WAIT_CORE = 2'd1;
@@ -128,7 +129,13 @@ module rltc_top_regs (
     reg  [31:0] core_rdata;
 
     wire        core_answered = core_request && core_ack_sync && (core_tag_sync == core_tag);
-    wire        core_lost = !core_out_of_reset || (wait_cycles == CORE_WAIT_LIMIT);
+    // An access that finds the core domain in reset waits a few cycles, so
+    // that one made just after the reset ends is not dropped while the
+    // synchronizer catches up. A reset seen after the core was seen running
+    // drops the access at once.
+    reg         core_seen;
+    wire        reset_persists = !core_out_of_reset && (core_seen || (wait_cycles == CORE_RESET_GRACE));
+    wire        core_lost = reset_persists || (wait_cycles == CORE_WAIT_LIMIT);
     wire        port_answered = port_ack[port_index];
     wire [31:0] port_value = port_rdata[32*port_index +: 32];
 
@@ -151,18 +158,14 @@ module rltc_top_regs (
                             port_addr <= offset;
                             port_wdata <= wdata_in;
                             access_state <= WAIT_PORT;
-                        end else if (at_core && core_out_of_reset) begin
+                        end else if (at_core) begin
                             core_write <= write_in;
                             core_address <= low;
                             core_wdata <= wdata_in;
                             core_tag <= !core_tag;
+                            core_seen <= core_out_of_reset;
                             wait_cycles <= 5'd0;
                             access_state <= WAIT_CORE;
-                        end else if (at_core) begin
-                            reg_rdata <= write_in ? 32'd0 : `REG_DROPPED_VALUE;
-                            reg_ack <= 1'b1;
-                            dropped_access <= 1'b1;
-                            access_state <= RELEASE;
                         end else begin
                             reg_rdata <= write_in ? 32'd0 : local_value;
                             reg_ack <= 1'b1;
@@ -186,8 +189,11 @@ module rltc_top_regs (
                         reg_ack <= 1'b1;
                         dropped_access <= 1'b1;
                         access_state <= RELEASE;
-                    end else if (!core_request && !core_ack_sync) begin
-                        core_request <= 1'b1;
+                    end else if (core_out_of_reset) begin
+                        core_seen <= 1'b1;
+                        if (!core_request && !core_ack_sync) begin
+                            core_request <= 1'b1;
+                        end
                     end
                 end
                 WAIT_PORT: begin

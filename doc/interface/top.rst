@@ -175,7 +175,7 @@ which ``reg_req`` is high to the rising edge after which ``reg_ack`` is high.
    * - core domain register, core domain running at 1 GHz
      - 5, or 6 when a synchronizer takes an extra cycle
    * - core domain register, core domain in reset
-     - 1
+     - 6
    * - core domain register, at most
      - 26
    * - partition register, at most
@@ -183,8 +183,9 @@ which ``reg_req`` is high to the rising edge after which ``reg_ack`` is high.
 
 An access to a core domain register completes with read data ``0xDEAD0000``,
 drops its write and sets the dropped-access bit of the status register when
-the core domain is in reset as it arrives, when the core reset asserts while
-the access waits, or when the core domain does not answer within the bound.
+the core domain is still in reset four cycles after the access arrives, when
+the core reset asserts while the access waits, or when the core domain does
+not answer within the bound.
 When the acknowledge of a core write rises, the write has taken effect in the
 core domain. Partition accesses follow the partition's own rules for its
 domains in reset.
@@ -463,8 +464,8 @@ Reset of one domain
        sequencer run on.
 
 A domain leaves reset two cycles of its own clock after its pin rises. An
-access in the first cycle after the register reset ends is served normally.
-The register block sees the core domain leave reset two to three ``reg_clk``
-cycles after the core domain does, and a core register access that arrives
-before then completes as dropped. After a core reset, you poll STATUS until
-bit 0 reads 0, and from then on core registers answer normally.
+access in the first cycle after the register reset or the core reset ends is
+served normally. The register block sees the core domain leave reset two to
+three ``reg_clk`` cycles after the core domain does, so a core register access
+that finds the core domain in reset waits four cycles for it before it is
+dropped.

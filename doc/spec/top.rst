@@ -116,11 +116,13 @@ snapshot, because it captures a counter in the core domain and holds it while
 the value crosses.
 
 The core reset is seen in the register domain through a two-flop synchronizer
-of the core domain's own synchronized reset. An access to a core register
-completes at once with ``0xDEAD0000`` when the core domain is in reset, and a
-waiting access completes in the same way when the core reset asserts or when
-24 cycles pass without an answer, which happens only when the core clock
-stops. In each case the write is dropped and the
+of the core domain's own synchronized reset, two to three cycles late. An
+access to a core register that finds the core domain in reset therefore waits
+four cycles for the reset to end before it completes with ``0xDEAD0000``, so
+that an access made just after the reset ends is served. An access completes
+in the same way at once when the core reset asserts after the core domain was
+seen running, and when 24 cycles pass without an answer, which happens only
+when the core clock stops. In each case the write is dropped and the
 dropped-access status bit is set. The next core access is started only after
 the acknowledge of the previous one has fallen.
 

@@ -266,6 +266,7 @@ module rltc_top_regs_tb;
     integer    summaries [0:3];
     realtime   second_start;
     realtime   restart_time;
+    realtime   reset_time;
 
     initial begin
         for (index = 0; index < 4; index = index + 1) begin
@@ -450,6 +451,10 @@ module rltc_top_regs_tb;
         expect_read(16'h0003, DROPPED, CORE_BOUND);
         $display("regs: dropped read completed after %0d cycles", latency);
         expect_read(16'h0002, 32'h0001_0001, 1);
+        write_register(16'h0000, 32'hFFFF_FFFF);
+        write_register(16'h0006, 32'hFFFF_FFFF);
+        write_register(16'h7002, 32'hFFFF_FFFF);
+        expect_read(16'h0002, 32'h0001_0001, 1);
         write_register(16'h0003, 32'h0000_0077);
         expect_read(16'h0000, 32'h524C_5443, 1);
         expect_read(16'h2123, partition_value(1, 12'h123), port_delay[1] + 3);
@@ -462,11 +467,48 @@ module rltc_top_regs_tb;
         @(negedge core_clk);
         core_rst_n = 1'b1;
         access(1'b0, 16'h0003, 32'd0);
-        if (read_data !== DROPPED && read_data !== 32'd0) fail($sformatf("first access after the core reset returned %h", read_data));
+        if (read_data !== 32'd0) fail($sformatf("first access after the core reset returned %h", read_data));
         $display("regs: first access after the core reset returned %h after %0d cycles", read_data, latency);
-        expect_read(16'h0002, (read_data == DROPPED) ? 32'h0001_0000 : 32'h0000_0000, 1);
+        expect_read(16'h0002, 32'h0001_0000, 1);
         write_register(16'h0002, 32'h0001_0000);
-        expect_read(16'h0003, 32'h0000_0000, CORE_BOUND);
+        expect_read(16'h0002, 32'h0000_0000, 1);
+        // Release the core reset while the access is being decoded
+        for (round = 0; round < 20; round = round + 1) begin
+            write_register(16'h0003, 32'h0000_0021);
+            @(negedge core_clk);
+            core_rst_n = 1'b0;
+            repeat (4) @(negedge reg_clk);
+            fork
+                access(1'b0, 16'h0003, 32'd0);
+                begin
+                    @(posedge reg_req);
+                    #(0.5 * round);
+                    core_rst_n = 1'b1;
+                end
+            join
+            if (read_data !== 32'h0000_0000) fail($sformatf("access as the core reset ends returned %h", read_data));
+        end
+
+        $display("regs: core reset while an access waits on a stopped core clock");
+        for (round = 0; round < 6; round = round + 1) begin
+            fork
+                access(1'b0, 16'h0003, 32'd0);
+                begin
+                    @(posedge reg_req);
+                    core_clock_run = 1'b0;
+                    repeat (4 + 3 * round) @(posedge reg_clk);
+                    core_rst_n = 1'b0;
+                    reset_time = $realtime;
+                end
+            join
+            if (read_data !== DROPPED) fail("read on a stopped core clock answered");
+            if ($realtime - reset_time > 35.0) fail($sformatf("dropped %0.1f ns after the core reset asserted", $realtime - reset_time));
+            core_clock_run = 1'b1;
+            repeat (4) @(negedge reg_clk);
+            core_rst_n = 1'b1;
+            repeat (4) @(negedge reg_clk);
+        end
+        write_register(16'h0002, 32'h0001_0000);
 
         $display("regs: core reset asserted while accesses wait");
         normal = 0;
