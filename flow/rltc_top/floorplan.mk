@@ -1,0 +1,11 @@
+# rltc_top floorplan settings
+
+# The outline follows from the partition's abstract, so outline.tcl sets the
+# die and core areas when the floorplan starts.
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/rltc_top/outline.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/rltc_top/floorplan.tcl
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/rltc_top/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/rltc_top/scan.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/rltc_top/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,59 @@
+# rltc_top power grid
+
+source $::env(PROJECT_ROOT)/flow/lib/top_floorplan.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+
+# Connect the supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the standard cell grid
+# Rails on M1 and M2 and straps on M5 and M6 follow the partition's grid.
+# The M5 and M6 straps also run over the banks, whose obstructions end on M4.
+# The supply pins are the M9 straps, where the chip's bumps land.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Add the M7 straps
+# They run over the whole core, the partitions included, where they cross
+# the partitions' M6 supply pins every 5.4 um.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.16 -pitch 10.8 -offset 1.0
+
+# Add the M8 and M9 mesh
+# Each bump column gets a VDD strap 3 um west of the bump centre and a VSS
+# strap 3 um east of it, so that every bump of a 16 um pad lands on a strap
+# of its own net whichever net it carries. M8 spreads the current every 10 um.
+set bump_columns [lsort -integer -unique [lmap bump [bump_grid] {lindex $bump 0}]]
+set strap_width 1.6
+set strap_offset [expr {([lindex $bump_columns 0] - [$core xMin]) / double($dbu) - 3 - $strap_width / 2}]
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing 3.4 -pitch 10 -offset 2
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {6 - $strap_width}] -pitch 40 -offset $strap_offset
+
+# Connect the layers
+# The cut pitches on V6 and V8 keep the via arrays inside the deck's spacing
+# rules, which pdngen's default arrays break.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Reach the banks
+# Their supply rails cross them on M4, under the core grid's M5 straps.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x64 -halo {2 2 2 2}
+add_pdn_connect -grid banks -layers {M4 M5}
+
+# Reach the partitions
+# Their supply pins are the M6 straps of their own grid, under the core
+# grid's M7 straps.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells rltc_port
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
