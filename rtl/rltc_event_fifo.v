@@ -29,7 +29,7 @@ module rltc_event_fifo (
     // Mark the first record stored after a drop
     wire [127:0] stored_record = record_data | ({127'd0, drop_pending} << DROP_MARK);
 
-    // Storage
+    // Store the records
     wire [127:0] entry_data [0:DEPTH-1];
 
     genvar entry;
@@ -53,7 +53,7 @@ module rltc_event_fifo (
         end
     endgenerate
 
-    // Pointers and counts
+    // Move the pointers and count
     // The counts carry between 16-bit halves through a registered all-ones
     // flag of the low half to keep the carry short.
     reg written_low_full;
@@ -95,7 +95,7 @@ module rltc_event_fifo (
         end
     end
 
-    // Output register
+    // Load the output register
     wire output_clk;
 
     rltc_clock_gate u_output_gate (

@@ -18,7 +18,7 @@ module rltc_seq_match (
     wire [7:0]   match;
     wire [511:0] candidate;
 
-    // Event vector and match of each port
+    // Match each port's events
     genvar port;
     generate
         for (port = 0; port < 4; port = port + 1) begin : g_port
@@ -54,7 +54,7 @@ module rltc_seq_match (
     assign match_count = {3'd0, match[0]} + {3'd0, match[1]} + {3'd0, match[2]} + {3'd0, match[3]}
                        + {3'd0, match[4]} + {3'd0, match[5]} + {3'd0, match[6]} + {3'd0, match[7]};
 
-    // Select lowest matching source
+    // Select the lowest matching source
     wire [7:0] first = match & (~match + 8'd1);
 
     assign match_source[0] = first[1] | first[3] | first[5] | first[7];

@@ -21,7 +21,7 @@ module rltc_sequencer (
     output reg  [3:0]   trig_out
 );
 
-    // Input registers
+    // Register the inputs
     reg [3:0]   summary_valid;
     reg [255:0] summary_data;
     reg [3:0]   event_flag_valid;
@@ -43,7 +43,7 @@ module rltc_sequencer (
 
     assign summary_seen = summary_valid;
 
-    // Configuration of the current and the next state
+    // Hold the current and the next state's configuration
     reg [23:0] current_match;
     reg [23:0] current_action;
     reg [23:0] upcoming_match;
@@ -118,7 +118,7 @@ module rltc_sequencer (
         upcoming_payload_q <= upcoming_payload_d;
     end
 
-    // Count stage
+    // Count and advance
     reg        entered;
     reg [15:0] remaining;
 
@@ -137,7 +137,7 @@ module rltc_sequencer (
     wire [4:0]  low_difference = {1'b0, remaining[3:0]} - {1'b0, counted};
     wire [11:0] remaining_upper = remaining[15:4] - {11'd0, low_difference[4]};
 
-    // State and trigger
+    // Step the state and trigger
     // The arm bit is registered once more so that an event counts exactly
     // when the arm bit is set in the cycle in which it leaves the checker.
     reg arm_delayed;
@@ -188,7 +188,7 @@ module rltc_sequencer (
         end
     end
 
-    // Timestamp
+    // Count the timestamp
     // The counter starts at -2 so that a record carries the core cycle in
     // which its event left the checker, two cycles before the count stage.
     // It counts in 16-bit pieces, and each piece's all-ones flag is kept in
@@ -215,7 +215,7 @@ module rltc_sequencer (
         end
     end
 
-    // Event record
+    // Build the event record
     always @(posedge clk) begin
         if (!rst_n) begin
             record_valid <= 1'b0;

@@ -49,7 +49,7 @@ module rltc_top (
     output wire [7:0]   scan_out
 );
 
-    // Clock muxes at the domain roots
+    // Select the clock at each domain root
     wire prt_root_clk0;
     wire prt_root_clk1;
     wire prt_root_clk2;
@@ -91,7 +91,7 @@ module rltc_top (
         .clk_out     (core_root_clk)
     );
 
-    // Top resets
+    // Synchronize the top's resets
     wire core_reset_n;
     wire reg_reset_n;
 

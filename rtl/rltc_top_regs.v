@@ -54,7 +54,7 @@ module rltc_top_regs (
     localparam [5:0] MTU_WRITE = 6'h04;
     localparam [5:0] SEQ_STATUS = 6'h05;
 
-    // Register port inputs
+    // Sample the register port
     reg        request_in;
     reg        write_in;
     reg [15:0] address_in;
@@ -94,7 +94,7 @@ module rltc_top_regs (
         .q   (clear_busy_sync)
     );
 
-    // Decode
+    // Decode the address
     wire [3:0]  block = address_in[15:12];
     wire [11:0] offset = address_in[11:0];
     wire [5:0]  low = offset[5:0];
@@ -115,7 +115,7 @@ module rltc_top_regs (
     wire [31:0] status_value = {15'd0, dropped_access, 6'd0, clear_busy_sync, ~prt_out_of_reset, 3'd0, ~core_out_of_reset};
     wire [31:0] local_value = read_id ? ID_VALUE : (at_status ? status_value : 32'd0);
 
-    // Access sequence
+    // Serve one access at a time
     reg  [1:0]  access_state;
     reg  [4:0]  wait_cycles;
     reg  [1:0]  port_index;
@@ -214,7 +214,7 @@ module rltc_top_regs (
         end
     end
 
-    // Core side of the handshake
+    // Answer on the core side
     // The address, data and tag are held from the request's rise until the
     // acknowledge is seen, so the core side reads them without synchronizers.
     wire core_request_sync;
@@ -250,7 +250,7 @@ module rltc_top_regs (
         end
     end
 
-    // Control, MTU and status registers
+    // Write the control, MTU and status registers
     reg        configuration_ignored;
     reg        mtu_link;
     wire [1:0] mtu_link_select = core_wdata[20] ? 2'b10 : 2'b01;
@@ -290,7 +290,7 @@ module rltc_top_regs (
     end
 
 
-    // Sequencer configuration
+    // Hold the sequencer configuration
     // Writes are taken only while the sequencer is disarmed, so the armed
     // sequencer never sees a half-written state.
     genvar index;
@@ -325,7 +325,7 @@ module rltc_top_regs (
         end
     endgenerate
 
-    // Summary counters
+    // Count summaries per port
     // Each carries between 16-bit halves through a registered all-ones flag
     // of the low half to keep the carry short.
     reg [127:0] summary_counts;
@@ -349,12 +349,12 @@ module rltc_top_regs (
         end
     endgenerate
 
-    // Counters
+    // Gather the counters
     // A read takes the counter's value in the core domain, and the read
     // data register holds it stable until the register side has taken it.
     wire [639:0] counter_values = {records_written, records_dropped, summary_counts, link_counts};
 
-    // Core read data
+    // Select the core read data
     wire [31:0] control_value = {23'd0, sequencer_arm, 8'd0};
     wire [31:0] mtu_default_value = {25'd0, mtu_default[5:3], 1'b0, mtu_default[2:0]};
     wire [31:0] mtu_write_value = {11'd0, mtu_link, 3'd0, mtu_side, 2'd0, mtu_k, 1'd0, mtu_code};
