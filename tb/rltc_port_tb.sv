@@ -1046,18 +1046,44 @@ module rltc_port_tb;
     end
 
     // Counter clear
+    // A snapshot and a clear written together take the counts first
     task automatic check_clear();
         integer index;
         reg [31:0] result;
-        reg_write_word(REG_CONTROL, 32'h2);
-        reg_write_word(REG_CONTROL, 32'h1);
-        for (index = 1; index < 10; index = index + 1) begin
-            reg_read(REG_ERRORS + index[11:0], result);
-            if (result != 0) begin
-                fail($sformatf("error counter %0d reads %0d after a clear", index, result));
+        reg [11:0] address;
+        reg_write_word(REG_CONTROL, 32'h3);
+        for (index = 0; index < check_count; index = index + 1) begin
+            address = checks[index][75:64];
+            if (checks[index][87:80] == CHECK_RANGE && address >= 12'h040 && address < 12'h060) begin
+                reg_read(address, result);
+                if (result < checks[index][63:32] || result > checks[index][31:0]) begin
+                    fail($sformatf("register %03h reads %0d from the snapshot taken with a clear", address, result));
+                end
             end
         end
-        $display("  counters clear");
+        reg_read(REG_LOSS, result);
+        if (result != loss_since_core) begin
+            fail($sformatf("loss count reads %0d from the snapshot taken with a clear, %0d expected", result,
+                           loss_since_core));
+        end
+        reg_write_word(REG_CONTROL, 32'h1);
+        for (index = 0; index < 12; index = index + 1) begin
+            reg_read(REG_ERRORS + index[11:0], result);
+            if (result != 0) begin
+                fail($sformatf("counter %03h reads %0d after a clear", REG_ERRORS + index[11:0], result));
+            end
+        end
+        for (index = 0; index < 4; index = index + 1) begin
+            reg_read(12'h040 + index[11:0], result);
+            if (result != 0) begin
+                fail($sformatf("hit count %0d reads %0d after a clear", index, result));
+            end
+        end
+        reg_read(REG_LOSS, result);
+        if (result != 0) begin
+            fail($sformatf("loss count reads %0d after a clear", result));
+        end
+        $display("  snapshot with a clear, then counters clear");
     endtask
 
     // Watchdog
@@ -1135,7 +1161,7 @@ module rltc_port_tb;
         check_tail();
         check_registers();
         check_exports();
-        if (test_name == "errors") begin
+        if (test_name == "errors" || test_name == "backpressure") begin
             check_clear();
         end
         if ((flags & FLAG_FIGURE) != 0) begin

@@ -574,9 +574,42 @@ def case_r7():
             traffic.data(min_packet(traffic, 70, vl=vl))
             traffic.packer.idle(8)
             traffic.flow_control(vl)
+    # block counts above 511, and data and flow-control packets of VLs that
+    # differ only in bit 3 in one word
+    traffic.packer.idle(8 * 640)
+    for vl in range(15):
+        traffic.packer.align()
+        traffic.flow_control(vl, op=ib.FC_OP_INIT, fctbs=0x600 + 0x35 * vl)
+    for vl in range(4):
+        traffic.grant(vl, (traffic.blocks[vl] + 1500) % 4096)
+    traffic.packer.idle(8 * 5 * HANDSHAKE_CYCLES)
+    for low in range(7):
+        for data_vl, fc_vl in ((low + 8, low), (low + 8, low + 8), (low, low + 8)):
+            traffic.packer.align(7)
+            traffic.data(min_packet(traffic, 80, vl=data_vl))
+            traffic.flow_control(fc_vl)
+            traffic.packer.idle(8)
+            traffic.packer.align(7)
+            traffic.packer.idle(1)
+            traffic.flow_control(fc_vl, op=ib.FC_OP_INIT, fctbs=(traffic.blocks[fc_vl] + 0x123) % 4096)
+            traffic.data(min_packet(traffic, 81, vl=data_vl))
+            traffic.packer.idle(8)
+            traffic.flow_control(fc_vl)
+            traffic.packer.idle(8)
+    for _ in range(4):
+        traffic.packer.align()
+        for slot in range(4):
+            traffic.flow_control(traffic.rng.randrange(15))
+        traffic.packer.idle(8)
+
+    # the partner goes down and returns, and the port sends its limits again
     for vl in range(15):
         traffic.flow_control(vl)
-    traffic.packer.idle(16)
+    traffic.packer.idle(8 * 15 * 14)
+    traffic.alive(0)
+    traffic.packer.idle(8 * 64)
+    traffic.alive(1)
+    traffic.packer.idle(8 * 15 * 14)
     return Case("r7", traffic, config_with(0))
 
 
@@ -652,6 +685,12 @@ def case_credit():
             packet = min_packet(traffic, 100 + vl, vl=vl)
             packet.payload = bytes(size)
             traffic.data(packet)
+
+    # VLs 7 to 14 hold a low limit and never send, so an over-limit result
+    # that reached one of them by mistake would show
+    for vl in range(7, 15):
+        traffic.grant(vl, 1)
+    traffic.packer.idle(8 * 9 * HANDSHAKE_CYCLES)
 
     # no limit yet, so no check
     send(0, 12)
@@ -821,11 +860,25 @@ def case_errors():
     again = ib.DataPacket(destqp=205, vl=15, psn=2)
     traffic.packer.put(again)
     fresh_word()
-    for position in range(9):
-        traffic.packer.align(position % 8)
-        mixed = ib.DataPacket(destqp=205, vl=15, psn=3, payload=bytes(8))
-        lanes = mixed.lanes()
-        traffic.packer.put(mixed, link_flags=[1 if index == 8 - position else 0 for index in range(lanes)])
+    for lane in range(8):
+        traffic.packer.align()
+        mixed = ib.DataPacket(destqp=205, vl=15, psn=3, payload=bytes(40))
+        link_index = lane if lane else 8
+        traffic.packer.put(mixed, link_flags=[1 if index == link_index else 0 for index in range(mixed.lanes())])
+        # a link lane and a flow-control start inside a data packet, with more
+    # packets after them in the same word
+    for lane in range(1, 6):
+        traffic.packer.align(4)
+        broken = ib.DataPacket(destqp=205, vl=15, psn=4).wire()
+        traffic.packer.put(broken[:4 * (4 + lane)], eop=False)
+        traffic.packer.raw_lane(0x0BADF00D, link=1)
+        traffic.packer.raw_lane(0x0BADF00D, eop=1)
+        traffic.packer.put(ib.FlowControlPacket(vl=3, fccl=0x40 + lane, fctbs=traffic.blocks[3]))
+        fresh_word()
+        traffic.packer.align(4)
+        traffic.packer.put(broken[:4 * (4 + lane)], eop=False)
+        traffic.packer.put(ib.FlowControlPacket(vl=3, fccl=0x50 + lane, fctbs=traffic.blocks[3]))
+        traffic.packer.idle(1)
         fresh_word()
     long_link = ib.FlowControlPacket(vl=1, fccl=5).wire() + bytes(4)
     traffic.packer.put(long_link, link=True)
@@ -934,7 +987,11 @@ def case_r4():
     for _ in range(60):
         traffic.data(random_packet(traffic, small=True))
     traffic.packer.idle(16)
-    case = Case("r4", traffic, config_with(0))
+    # every configuration word is non-zero, so that its reset shows
+    filters = [pm.Filter(((0x0010 + index) << 48) | (0x0020 << 32) | (0x04 << 24) | (index + 1),
+                         (0xFFFF << 48) | (0x00FF << 32) | (0xFF << 24) | 0x000010)
+               for index in range(4)]
+    case = Case("r4", traffic, config_with(0x000077, filters))
     case.meta.update(pause_word=pause)
     case.prt_reset = (pause, pause)
     case.reprogram_after_reset = True
