@@ -8,6 +8,7 @@ module rltc_seq_match (
     input  wire [3:0]   flag_valid,
     input  wire [39:0]  flag_k,
     input  wire [15:0]  flag_bits,
+    input  wire [31:0]  flag_retries,
     input  wire [19:0]  event_mask,
     input  wire [3:0]   port_mask,
     output wire [3:0]   match_count,
@@ -46,7 +47,7 @@ module rltc_seq_match (
             assign match[4+port] = flag_valid[port] && port_mask[port] && |(flags & event_mask[19:16]);
 
             assign candidate[64*port +: 64] = summary;
-            assign candidate[64*(4+port) +: 64] = {50'd0, flag_k[10*port +: 10], flags};
+            assign candidate[64*(4+port) +: 64] = {42'd0, flag_retries[8*port +: 8], flag_k[10*port +: 10], flags};
         end
     endgenerate
 

@@ -10,6 +10,7 @@ module rltc_sequencer (
     input  wire [3:0]   flag_valid,
     input  wire [39:0]  flag_k,
     input  wire [15:0]  flag_bits,
+    input  wire [31:0]  flag_retries,
     input  wire         arm,
     input  wire [191:0] match_config,
     input  wire [191:0] action_config,
@@ -27,6 +28,7 @@ module rltc_sequencer (
     reg [3:0]   event_flag_valid;
     reg [39:0]  event_flag_k;
     reg [15:0]  event_flag_bits;
+    reg [31:0]  event_flag_retries;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -39,6 +41,7 @@ module rltc_sequencer (
         summary_data <= acc_data;
         event_flag_k <= flag_k;
         event_flag_bits <= flag_bits;
+        event_flag_retries <= flag_retries;
     end
 
     assign summary_seen = summary_valid;
@@ -82,6 +85,7 @@ module rltc_sequencer (
         .flag_valid    (event_flag_valid),
         .flag_k        (event_flag_k),
         .flag_bits     (event_flag_bits),
+        .flag_retries  (event_flag_retries),
         .event_mask    (current_match[19:0]),
         .port_mask     (current_match[23:20]),
         .match_count   (current_count_d),
@@ -95,6 +99,7 @@ module rltc_sequencer (
         .flag_valid    (event_flag_valid),
         .flag_k        (event_flag_k),
         .flag_bits     (event_flag_bits),
+        .flag_retries  (event_flag_retries),
         .event_mask    (upcoming_match[19:0]),
         .port_mask     (upcoming_match[23:20]),
         .match_count   (upcoming_count_d),
@@ -139,7 +144,7 @@ module rltc_sequencer (
 
     // Step the state and trigger
     // The arm bit is registered once more so that an event counts exactly
-    // when the arm bit is set in the cycle in which it leaves the checker.
+    // when the arm bit is set in the cycle in which the checker passes it on.
     reg arm_delayed;
 
     always @(posedge clk) begin
@@ -190,7 +195,7 @@ module rltc_sequencer (
 
     // Count the timestamp
     // The counter starts at -2 so that a record carries the core cycle in
-    // which its event left the checker, two cycles before the count stage.
+    // which the checker passed its event on, two cycles before the count stage.
     // It counts in 16-bit pieces, and each piece's all-ones flag is kept in
     // a register to keep the carry short.
     reg [47:0] timestamp;

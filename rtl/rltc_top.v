@@ -293,6 +293,7 @@ module rltc_top (
     wire [3:0]   link_flag_gap;
     wire [3:0]   link_flag_nak_retry;
     wire [3:0]   link_flag_read_order;
+    wire [31:0]  link_flag_retries;
     wire [447:0] link_counts;
 
     rltc_qp_checker #(.LINK(0)) u_qp_checker0 (
@@ -310,6 +311,7 @@ module rltc_top (
         .flag_gap         (link_flag_gap[1:0]),
         .flag_nak_retry   (link_flag_nak_retry[1:0]),
         .flag_read_order  (link_flag_read_order[1:0]),
+        .flag_retries     (link_flag_retries[15:0]),
         .clear_request    (clear_request[0]),
         .mtu_default      (mtu_default[2:0]),
         .mtu_write        (mtu_write[0]),
@@ -341,6 +343,7 @@ module rltc_top (
         .flag_gap         (link_flag_gap[3:2]),
         .flag_nak_retry   (link_flag_nak_retry[3:2]),
         .flag_read_order  (link_flag_read_order[3:2]),
+        .flag_retries     (link_flag_retries[31:16]),
         .clear_request    (clear_request[1]),
         .mtu_default      (mtu_default[5:3]),
         .mtu_write        (mtu_write[1]),
@@ -362,6 +365,7 @@ module rltc_top (
     reg [3:0]  flag_valid;
     reg [39:0] flag_k;
     reg [15:0] flag_bits;
+    reg [31:0] flag_retries;
     integer    result;
     integer    port;
 
@@ -369,12 +373,14 @@ module rltc_top (
         flag_valid = 4'd0;
         flag_k = 40'd0;
         flag_bits = 16'd0;
+        flag_retries = 32'd0;
         for (result = 0; result < 4; result = result + 1) begin
             port = 2 * (result / 2) + link_flag_lane[result];
             if (link_flag_valid[result]) begin
                 flag_valid[port] = 1'b1;
                 flag_k[10*port +: 10] = link_flag_k[10*result +: 10];
                 flag_bits[4*port +: 4] = {link_flag_read_order[result], link_flag_nak_retry[result], link_flag_gap[result], link_flag_duplicate[result]};
+                flag_retries[8*port +: 8] = link_flag_retries[8*result +: 8];
             end
         end
     end
@@ -399,6 +405,7 @@ module rltc_top (
         .flag_valid    (flag_valid),
         .flag_k        (flag_k),
         .flag_bits     (flag_bits),
+        .flag_retries  (flag_retries),
         .arm           (sequencer_arm),
         .match_config  (match_config),
         .action_config (action_config),

@@ -23,10 +23,12 @@ result, so there are eight event sources, numbered as follows.
    * - Source
      - Event
    * - 0 to 3
-     - the summary of port 0 to 3 that left the checker's input stage in that
-       cycle (tracked, untracked or discarded during a clear)
+     - the summary of port 0 to 3 that the checker passes on in that cycle,
+       once it has left the input stage (tracked, untracked or discarded
+       during a clear)
    * - 4 to 7
-     - the check result of an update from port 0 to 3
+     - the check result of an update from port 0 to 3, passed on by the
+       checker's check stage in that cycle
 
 Each source carries a 20-bit event vector. Bits 15:0 come from a summary and
 bits 19:16 from a check result, so a summary source never sets bits 19:16 and
@@ -126,7 +128,7 @@ Arming
 You arm the sequencer by writing 1 to the arm bit of the top's control
 register, and disarm it by writing 0. Arming enters state 0 with its count and
 trigger value. An event is counted exactly when the arm bit is set, in the core
-domain, in the cycle in which the event leaves the checker. ``trig_out`` shows
+domain, in the cycle in which the checker passes the event on. ``trig_out`` shows
 state 0's trigger value from the second core cycle after the arm bit is set,
 and returns to 0 from the second cycle after it is cleared. While disarmed the
 sequencer is in state 0, ``trig_out`` is 0, and nothing is counted or recorded.
@@ -143,9 +145,8 @@ Timing
 ------
 
 Counting is cycle by cycle, so you can predict every state change. An event
-that leaves the checker in core cycle *t* (a summary leaving the input stage,
-or a check result at the check stage) changes the state and ``trig_out`` at
-the end of cycle *t* + 2, so the new value of ``trig_out`` is seen from cycle
+that the checker passes on in core cycle *t* changes the state and
+``trig_out`` at the end of cycle *t* + 2, so the new value of ``trig_out`` is seen from cycle
 *t* + 3. Its record is written into the FIFO at the end of cycle *t* + 3 and
 appears on ``evt_data`` from cycle *t* + 5 when the FIFO is empty and
 ``evt_valid`` is low.
@@ -163,7 +164,8 @@ recorded.
    * - Bits
      - Field
    * - 127:80
-     - timestamp, the core cycle *t* in which the recorded event left the checker
+     - timestamp, the core cycle *t* in which the checker passed the recorded
+       event on
    * - 79:77
      - the state that was left
    * - 76:74
@@ -186,8 +188,10 @@ recorded.
 
    * - Bits
      - Field
-   * - 63:14
+   * - 63:22
      - 0
+   * - 21:14
+     - the entry's retry count after the update, as the checker reports it
    * - 13:4
      - connection index *k*
    * - 3

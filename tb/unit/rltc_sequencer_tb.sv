@@ -11,6 +11,7 @@ module rltc_sequencer_tb;
     reg  [3:0]   flag_valid = 4'd0;
     reg  [39:0]  flag_k = 40'd0;
     reg  [15:0]  flag_bits = 16'd0;
+    reg  [31:0]  flag_retries = 32'd0;
     reg          arm = 1'b0;
     reg  [191:0] match_config = 192'd0;
     reg  [191:0] action_config = 192'd0;
@@ -29,6 +30,7 @@ module rltc_sequencer_tb;
         .flag_valid    (flag_valid),
         .flag_k        (flag_k),
         .flag_bits     (flag_bits),
+        .flag_retries  (flag_retries),
         .arm           (arm),
         .match_config  (match_config),
         .action_config (action_config),
@@ -102,7 +104,7 @@ module rltc_sequencer_tb;
         if (source < 4) begin
             return acc_data[64*source +: 64];
         end
-        return {50'd0, flag_k[10*(source-4) +: 10], flag_bits[4*(source-4) +: 4]};
+        return {42'd0, flag_retries[8*(source-4) +: 8], flag_k[10*(source-4) +: 10], flag_bits[4*(source-4) +: 4]};
     endfunction
 
     task automatic model_cycle;
@@ -230,6 +232,7 @@ module rltc_sequencer_tb;
             flag_valid[port] = ($urandom_range(99) < flag_percent);
             flag_k[10*port +: 10] = 10'($urandom);
             flag_bits[4*port +: 4] = 4'($urandom);
+            flag_retries[8*port +: 8] = 8'($urandom);
         end
     endtask
 
