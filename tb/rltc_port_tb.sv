@@ -530,7 +530,7 @@ module rltc_port_tb;
         previous_export <= {fc_out_vl, fc_out_fccl};
     end
 
-    // Bench partner: receives this port's exports
+    // Take this port's exports as its partner
     reg [1:0] out_req_sync = 2'd0;
     reg [1:0] out_alive_sync = 2'd0;
     reg [1:0] in_ack_sync = 2'd0;
@@ -578,7 +578,7 @@ module rltc_port_tb;
         end
     end
 
-    // Bench partner: sends credit limits to this port
+    // Send the partner's credit limits to this port
     integer event_index = 0;
     integer handshake_cycles = 0;
     integer import_state = 0;
@@ -1045,7 +1045,6 @@ module rltc_port_tb;
         pause_sequence_done = 1'b1;
     end
 
-    // Counter clear
     // A snapshot and a clear written together take the counts first
     task automatic check_clear();
         integer index;

@@ -57,8 +57,8 @@ class Config:
     credit_window_max: int = 600
     alive_band: int = 24
 
-    # Credit errors as summaries of their own after a hold window, in port
-    # cycles from the packet's last word: the compare is made within
+    # Credit errors as summaries of their own after a hold window. In port
+    # cycles from the packet's last word, the compare is made within
     # check_delay, and the window ends between window_first and window_last.
     credit_summaries: bool = False
     check_delay: int = 16
@@ -66,7 +66,7 @@ class Config:
     window_last: int = 350
     import_transfer: int = 16
 
-    # Choices that the contract leaves to the ledger
+    # Ledger rules of the back end section
     init_sets_blocks: bool = True
     fctbs_resync: bool = True
     header_error_counts_blocks: bool = True
