@@ -141,7 +141,8 @@ response count the checker needs. Layout G carries everything else.
    * - 19:14
      - filter hits, bit *i* for filter *i*, unused bits 0
    * - 13:12
-     - kind: 0 data packet, 1 flow-control packet with an error, 2 loss
+     - kind: 0 data packet, 1 flow-control packet or credit check with an error,
+       2 loss
    * - 11:8
      - error class
    * - 7:0
@@ -188,7 +189,11 @@ response count the checker needs. Layout G carries everything else.
      - summary loss (counted only)
 
 A data packet with several errors carries the first class in the order ICRC,
-VCRC, length, header, credit.
+VCRC, length, header. A credit error is not carried by the data packet's own
+summary, because the credit check holds an over-limit result for longer than the
+worst-case transfer of a new limit from the paired port (see the credit section).
+It leaves later in a summary of its own, kind 1 with class 5, which gives the VL,
+the limit read (in the FCCL field) and the blocks seen (in the FCTBS field).
 
 The partition computes *k* = DestQP - ``qp_base`` (24-bit, unsigned). A data
 packet is tracked when *k* is below 1,024, its opcode is a reliable-connection

@@ -1,7 +1,7 @@
 // Port partition
 
 module rltc_port #(
-    parameter FILTER_COUNT = 4
+    parameter FILTER_COUNT = 2
 ) (
     input  wire         prt_clk,
     input  wire         prt_rst_n,

@@ -428,7 +428,8 @@ class Case:
             self.name, len(self.words), len(self.summaries), len(events), exports))
 
 
-CREDIT_SUMMARIES = False
+# Credit errors leave in summaries of their own once the hold window ends
+CREDIT_SUMMARIES = True
 
 # A summary leaves the writer this many port cycles after its packet's last word
 SUMMARY_DELAY = 6
@@ -1017,12 +1018,8 @@ BUILDERS = {
 def main():
     parser = argparse.ArgumentParser(description="Write the port partition test cases.")
     parser.add_argument("--out", default=CASES)
-    parser.add_argument("--credit-summaries", action="store_true",
-                        help="report credit errors in summaries of their own after the hold window")
     parser.add_argument("runs", nargs="*", default=sorted(BUILDERS))
     args = parser.parse_args()
-    global CREDIT_SUMMARIES
-    CREDIT_SUMMARIES = args.credit_summaries
     os.makedirs(args.out, exist_ok=True)
     for name in args.runs:
         print("building %s" % name)

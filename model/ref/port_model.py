@@ -47,7 +47,7 @@ class Filter:
 @dataclass
 class Config:
     qp_base: int = 0
-    filter_count: int = 4
+    filter_count: int = 2
     filters: list = field(default_factory=list)
 
     # An import that the bench partner starts at or before the cycle of a
@@ -60,7 +60,7 @@ class Config:
     # Credit errors as summaries of their own after a hold window. In port
     # cycles from the packet's last word, the compare is made within
     # check_delay, and the window ends between window_first and window_last.
-    credit_summaries: bool = False
+    credit_summaries: bool = True
     check_delay: int = 16
     window_first: int = 265
     window_last: int = 350
