@@ -450,7 +450,7 @@ class Run:
             for flag in flags:
                 events.append((time + 3.0, 4 + 2 * link + flag.lane,
                                1 << tm.EVENT_FLAG[flag.name],
-                               tm.flag_result(flag.k, [flag.name])))
+                               tm.flag_result(flag.k, [flag.name], flag.retries)))
         events.sort(key=lambda item: (item[0], item[1]))
         self.run_sequencer(events)
 
@@ -519,6 +519,8 @@ class Run:
             self.read_save(addr, slot)
 
     def check_counters(self):
+        # Let the crossing buffers and the checker pipelines drain first
+        self.wait_ns(300)
         now = self.counters()
         for slot, addr in enumerate(sorted(self.saved_counts)):
             self.read_delta(addr, slot, (now[addr] - self.saved_counts[addr]) & MASK32)
@@ -707,7 +709,7 @@ def build_access():
     run.step("release prt_rst_n2 and access port 2 in the first cycle after")
     run.reset(2, 1)
     first_access_after_port_reset(run, 2)
-    run.read(tm.REG_STATUS, 0)
+    run.read(tm.REG_STATUS, 0, 0x100F1, note="nothing in reset or dropped")
     run.configure_ports([2])
 
     run.step("hold core_rst_n low and access the core, then the register domain")
@@ -1177,21 +1179,27 @@ def build_pipeline():
     run.play(0x1)
     run.wait_ns(100)
 
+    # Both lanes share one bank here, so each is paced to a third of a
+    # summary a cycle to keep the crossing buffers from overflowing.
     run.step("the same entry from both lanes, requests on one and ACKs on the other")
     k = 7
     run.psn[(0, k)] = 0x400000
-    stream(run, 0, 400, [k], "word")
-    for index in range(380):
+    stream(run, 0, 300, [k], "every3")
+    for index in range(290):
         run.send(1, acknowledge(1, k, 0x400000 + index))
+        run.idle_word(1, 2)
     run.play(0x3, order_free=True)
     run.wait_ns(100)
     stream(run, 0, 1, [k], "word")
     run.play(0x1)
 
+    # The arbiter gives each lane half of bank 0, so 80 words at one packet
+    # a word leave a backlog of about 45 summaries, under the 64 that a
+    # crossing buffer holds.
     run.step("both lanes in bank 0, lane 0 on one entry and skipping its reads")
     run.psn[(0, 800)] = 0x500000
-    stream(run, 0, 300, [800], "word")
-    stream(run, 1, 300, [8 * index for index in range(3, 100)], "word")
+    stream(run, 0, 80, [800], "word")
+    stream(run, 1, 80, [8 * index for index in range(3, 100)], "word")
     run.play(0x3)
     run.wait_ns(100)
     stream(run, 0, 1, [800], "word")

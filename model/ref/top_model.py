@@ -104,7 +104,7 @@ class Flag:
     lane: int
     k: int
     name: str
-    time: float = 0.0
+    retries: int = 0
 
 
 class Checker:
@@ -136,6 +136,11 @@ class Checker:
         self.counts[name] += 1
         flags.append(Flag(self.link, lane, k, name))
 
+    def finish(self, entry, flags):
+        """Report the entry's retry count after the update with its flags."""
+        for flag in flags:
+            flag.retries = entry.retries
+
     def request(self, lane, summary, flags):
         entry = self.table[(lane, summary.k)]
         count = self.response_count(entry, summary)
@@ -144,7 +149,6 @@ class Checker:
                 and psn == entry.unacknowledged):
             self.flag(lane, summary.k, FLAG_NAK_RETRY, flags)
             entry.nak_pending = False
-            entry.retries += 1
             entry.expected = psn_add(psn, count)
             entry.expected_known = True
         elif not entry.expected_known:
@@ -183,6 +187,7 @@ class Checker:
                     entry.unacknowledged_known = True
                     entry.in_response = False
                     entry.nak_pending = True
+                    entry.retries = min(entry.retries + 1, 255)
             elif is_ack(summary.syndrome):
                 if (not entry.unacknowledged_known or not entry.expected_known
                         or self.inside(psn, entry.unacknowledged, entry.expected)):
@@ -227,8 +232,10 @@ class Checker:
         self.counts["updates"] += 1
         if summary.opcode in RESPONSES:
             self.response(lane, summary, flags)
+            self.finish(self.table[(1 - lane, summary.k)], flags)
         else:
             self.request(lane, summary, flags)
+            self.finish(self.table[(lane, summary.k)], flags)
         return flags
 
 
@@ -327,8 +334,8 @@ def summary_events(value):
     return vector
 
 
-def flag_result(k, names):
-    value = (k & 0x3FF) << 4
+def flag_result(k, names, retries=0):
+    value = ((retries & 0xFF) << 14) | ((k & 0x3FF) << 4)
     for name in names:
         value |= 1 << FLAG_RESULT_BIT[name]
     return value
