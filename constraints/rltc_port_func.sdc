@@ -14,6 +14,10 @@ set_clock_uncertainty -hold 8 [get_clocks {prt_clk core_clk reg_clk}]
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# The crossing buffer's macro has a typical view only, so its own delays
+# take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

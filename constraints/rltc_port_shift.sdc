@@ -4,15 +4,10 @@
 
 # Clocks
 # In shift the top's muxes put reg_clk on all three clock pins, each through
-# its own branch. The source latencies are the top's arrivals at the pins,
-# as ranges over the four placements of the partition.
+# its own branch. The source latency is the top's mean arrival at the pins.
+# The differences between the branches are timed at the top.
 create_clock -name reg_clk -period 10000 [get_ports {prt_clk core_clk reg_clk}]
-set_clock_latency -source -min 100 [get_ports reg_clk]
-set_clock_latency -source -max 300 [get_ports reg_clk]
-set_clock_latency -source -min 150 [get_ports prt_clk]
-set_clock_latency -source -max 350 [get_ports prt_clk]
-set_clock_latency -source -min 300 [get_ports core_clk]
-set_clock_latency -source -max 550 [get_ports core_clk]
+set_clock_latency -source 300 [get_clocks reg_clk]
 
 set_clock_uncertainty -setup 150 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
@@ -20,6 +15,10 @@ set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# The crossing buffer's macro has a typical view only, so its own delays
+# take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # Mode
 # scan_en selects SI at every scan flop and opens every clock gate.
@@ -33,25 +32,12 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set reference [at_mean_arrival reg_clk]
 
-# Register and scan ports
-set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[*]}]
-set reg_outputs [get_ports {reg_rdata[*] reg_ack scan_out[*]}]
-set_input_delay {*}$reference -max 2000 $reg_inputs
-set_input_delay {*}$reference -min 0 $reg_inputs
-set_output_delay {*}$reference -max 2000 $reg_outputs
-set_output_delay {*}$reference -min 0 $reg_outputs
-
-# Summary and credit ports
-# The top's registers on these paths shift too, so the ports keep their
-# functional budgets, now counted on reg_clk.
-set_input_delay {*}$reference -max 500 [get_ports sum_ready]
-set_input_delay {*}$reference -min 0 [get_ports sum_ready]
-set summary_outputs [get_ports {sum_valid sum_data[*]}]
-set_output_delay {*}$reference -max 600 $summary_outputs
-set_output_delay {*}$reference -min 0 $summary_outputs
-set credit_outputs [get_ports {fc_out_alive fc_out_req fc_out_vl[*] fc_out_fccl[*] fc_in_ack}]
-set_output_delay {*}$reference -max 611 $credit_outputs
-set_output_delay {*}$reference -min 0 $credit_outputs
+# Scan ports
+# Each chain starts and ends on a reg_clk register of the slice.
+set_input_delay {*}$reference -max 2000 [get_ports {scan_in[*]}]
+set_input_delay {*}$reference -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$reference -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$reference -min 0 [get_ports {scan_out[*]}]
 
 # Static and asynchronous inputs
 # The PCS clock is stopped in shift, so the PCS inputs hold still. The
@@ -60,6 +46,19 @@ set quiet_inputs [get_ports {pcs_data[*] pcs_valid pcs_sop[*] pcs_eop[*] pcs_lin
 set_max_delay 10000 -ignore_clock_latency -from $quiet_inputs
 # Hold is meaningless on a static or asynchronous input.
 set_false_path -hold -from $quiet_inputs
+
+# Functional ports
+# The register, summary and credit ports reach only D pins, here and at the
+# top, and scan_en selects SI at every one of them. Their values are not
+# captured in shift, so they keep a bound of one shift period and no hold.
+set functional_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] sum_ready}]
+set_max_delay 10000 -ignore_clock_latency -from $functional_inputs
+# scan_en selects SI at every register these inputs reach.
+set_false_path -hold -from $functional_inputs
+set functional_outputs [get_ports {reg_rdata[*] reg_ack sum_valid sum_data[*] fc_out_alive fc_out_req fc_out_vl[*] fc_out_fccl[*] fc_in_ack}]
+set_max_delay 10000 -ignore_clock_latency -to $functional_outputs
+# scan_en selects SI at every register these outputs reach at the top.
+set_false_path -hold -to $functional_outputs
 
 # Cross-domain capture registers
 # Each register's domain is the clock pin that its clock network starts
@@ -122,6 +121,7 @@ foreach root [lsort -unique [dict values $domain_of]] {
     }
 }
 if {[llength $capture_pins]} {
-    # Review finding R12: scan_en selects SI, so these D pins capture nothing in shift.
+    # Review finding R12: scan_en selects SI, so these D pins capture nothing
+    # in shift. make scan-select-proof and the flow's scan enable check prove it.
     set_false_path -to $capture_pins
 }

@@ -18,6 +18,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# The memories have typical views only, so their own delays take 10% each
+# way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 
 # Mode
 # scan_mode selects the functional clock at every mux. scan_en stays free,

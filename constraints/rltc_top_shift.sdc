@@ -12,6 +12,10 @@ set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# The memories have typical views only, so their own delays take 10% each
+# way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 
 # Mode
 set_case_analysis 1 [get_ports scan_mode]
@@ -26,20 +30,11 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set reference [at_mean_arrival reg_clk]
 
-# Register and scan ports
-set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[*]}]
-set reg_outputs [get_ports {reg_rdata[*] reg_ack scan_out[*]}]
-set_input_delay {*}$reference -max 2500 $reg_inputs
-set_input_delay {*}$reference -min 0 $reg_inputs
-set_output_delay {*}$reference -max 2500 $reg_outputs
-set_output_delay {*}$reference -min 0 $reg_outputs
-
-# Event outputs
-# The record registers shift too, so the outputs keep their functional
-# budgets, now counted on reg_clk.
-set event_outputs [get_ports {evt_valid evt_data[*] trig_out[*]}]
-set_output_delay {*}$reference -max 400 $event_outputs
-set_output_delay {*}$reference -min -15 $event_outputs
+# Scan ports
+set_input_delay {*}$reference -max 2500 [get_ports {scan_in[*]}]
+set_input_delay {*}$reference -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$reference -max 2500 [get_ports {scan_out[*]}]
+set_output_delay {*}$reference -min 0 [get_ports {scan_out[*]}]
 
 # Static and asynchronous inputs
 # The PCS clocks and core_clk are stopped in shift, so the PCS inputs and
@@ -48,6 +43,20 @@ set quiet_inputs [get_ports {pcs*_data[*] pcs*_valid pcs*_sop[*] pcs*_eop[*] pcs
 set_max_delay 10000 -ignore_clock_latency -from $quiet_inputs
 # Hold is meaningless on a static or asynchronous input.
 set_false_path -hold -from $quiet_inputs
+
+# Functional ports
+# The register port reaches only D pins, and scan_en selects SI at every one
+# of them. The event and register outputs come from shifting registers, and
+# what they carry is not used outside in shift. All keep a bound of one
+# shift period and no hold.
+set functional_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_max_delay 10000 -ignore_clock_latency -from $functional_inputs
+# scan_en selects SI at every register these inputs reach.
+set_false_path -hold -from $functional_inputs
+set functional_outputs [get_ports {reg_rdata[*] reg_ack evt_valid evt_data[*] trig_out[*]}]
+set_max_delay 10000 -ignore_clock_latency -to $functional_outputs
+# Nothing outside captures these outputs in shift.
+set_false_path -hold -to $functional_outputs
 
 # The partitions' asynchronous pins keep their functional bounds.
 set partition_async_pins [get_pins {u_port*/prt_rst_n u_port*/core_rst_n u_port*/reg_rst_n u_port*/fc_in_alive u_port*/fc_in_req u_port*/fc_in_vl[*] u_port*/fc_in_fccl[*] u_port*/fc_out_ack}]
@@ -117,6 +126,7 @@ foreach root [lsort -unique [dict values $domain_of]] {
     }
 }
 if {[llength $capture_pins]} {
-    # Review finding R12: scan_en selects SI, so these D pins capture nothing in shift.
+    # Review finding R12: scan_en selects SI, so these D pins capture nothing
+    # in shift. make scan-select-proof and the flow's scan enable check prove it.
     set_false_path -to $capture_pins
 }

@@ -23,40 +23,46 @@ sdc = ["constraints/rltc_port_func.sdc"]
 name = "shift"
 sdc = ["constraints/rltc_port_shift.sdc"]
 
+# Drivers and loads of every port, in every mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 # Port budgets of the partition, derived from the top's floorplan
 [[timing.port]]
 name = ["pcs_*"]
 modes = ["func"]
 input_ns = [0.025, 0.460]
-driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["sum_*"]
 modes = ["func"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.600]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
 
 [[timing.port]]
 name = ["reg_*"]
-modes = ["func", "shift"]
+modes = ["func"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["fc_out_alive", "fc_out_req", "fc_out_vl*", "fc_out_fccl*", "fc_in_ack"]
 modes = ["func"]
 output_ns = [0.0, 0.611]
-load_ff = 4
 
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_crossing_buffer.write_pointer_gray*", "u_crossing_buffer.read_pointer_gray*"]
-reason = "Gray pointers of the crossing buffer, one bit changing per write or read"
+from = ["u_crossing_buffer.write_pointer*", "u_crossing_buffer.read_pointer*"]
+reason = "Gray pointers of the crossing buffer, one bit changing per write or read; synthesis merges each pointer's top Gray bit with its binary twin"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -100,6 +106,12 @@ scheme = "static"
 from = ["pcs_*"]
 modes = ["shift"]
 reason = "the PCS clock is stopped in shift mode, so the PCS inputs do not change"
+
+[[crossing]]
+scheme = "other"
+from = ["reg_req", "reg_write", "reg_addr", "reg_wdata", "sum_ready"]
+modes = ["shift"]
+reason = "in shift these inputs reach only D pins of scan flops, and scan_en selects SI at every one, so nothing captures them"
 
 [[crossing]]
 scheme = "static"

@@ -35,10 +35,12 @@ sdc = ["constraints/rltc_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/rltc_top_shift.sdc"]
 
+# Drivers and loads of every port, in every mode
 [[timing.port]]
-name = ["pcs*", "evt_*", "trig_*", "reg_*"]
+name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
 
 # Crossings
 [[crossing]]
@@ -68,6 +70,12 @@ scheme = "static"
 from = ["pcs*", "evt_ready"]
 modes = ["shift"]
 reason = "the PCS clocks and core_clk are stopped in shift mode, so these inputs do not change"
+
+[[crossing]]
+scheme = "other"
+from = ["reg_req", "reg_write", "reg_addr", "reg_wdata"]
+modes = ["shift"]
+reason = "in shift these inputs reach only D pins of scan flops, and scan_en selects SI at every one, so nothing captures them"
 
 [[crossing]]
 scheme = "static"

@@ -1,0 +1,157 @@
+# Physical flow
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 6
+BUILD ?= build
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+.PHONY: FORCE
+FORCE:
+
+# Record a stage's inputs by content
+# The stamp is rewritten only when the hashes change, so a stage reruns
+# when what it reads changes and never for a new date alone.
+# $(1) stamp, $(2) input files, $(3) settings text
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "flow: inputs of $(notdir $(1:.inputs=)) changed"; fi
+endef
+
+# The platform lists its own DONT_USE_CELLS, so the full list goes on the
+# command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Port partition
+PORT_WORK := $(BUILD)/rltc_port
+PORT_RESULTS := $(PORT_WORK)/results/asap7/rltc_port/base
+PORT_REPORTS := $(PORT_WORK)/reports/asap7/rltc_port/base
+PORT_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/rltc_port.json"))["files"]))')
+PORT_FLOORPLAN_INPUTS := flow/rltc_port/config.mk flow/rltc_port/floorplan.mk flow/rltc_port/floorplan.tcl \
+	flow/rltc_port/scan.tcl flow/rltc_port/macros.tcl flow/rltc_port/pdn.tcl flow/lib/scan.tcl flow/lib/stage_setup.tcl
+PORT_PLACE_INPUTS := flow/rltc_port/config.mk flow/rltc_port/place.mk flow/lib/supplies.tcl \
+	flow/lib/place_repair.tcl flow/lib/stage_setup.tcl
+
+PORT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/rltc_port/config.mk \
+	WORK_HOME=$(abspath $(PORT_WORK)) \
+	PROJECT_ROOT=$(CURDIR) \
+	PORT_RTL="$(PORT_RTL)" \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: port-synth port-floorplan port-global-place port-place port-checks port-early
+
+port-synth: $(PORT_RESULTS)/1_synth.odb
+port-floorplan: $(PORT_RESULTS)/2_floorplan.odb
+port-global-place: $(PORT_RESULTS)/3_3_place_gp.odb
+port-place: $(PORT_RESULTS)/3_place.odb
+
+$(PORT_WORK)/synth.inputs: FORCE
+	$(call content_stamp,$@,$(PORT_RTL) rtl/rltc_defs.vh constraints/rltc_port_func.sdc flow/rltc_port/config.mk,$(FLOW_DONT_USE))
+
+$(PORT_RESULTS)/1_synth.odb: $(PORT_WORK)/synth.inputs
+	$(PORT_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(PORT_WORK)/floorplan.inputs: $(PORT_RESULTS)/1_synth.odb FORCE
+	$(call content_stamp,$@,$(PORT_RESULTS)/1_2_yosys.v $(PORT_RESULTS)/1_synth.sdc $(PORT_FLOORPLAN_INPUTS),$(FLOW_DONT_USE))
+
+$(PORT_RESULTS)/2_floorplan.odb: $(PORT_WORK)/floorplan.inputs
+	$(PORT_ORFS) do-floorplan
+
+$(PORT_WORK)/global_place.inputs: $(PORT_RESULTS)/2_floorplan.odb FORCE
+	$(call content_stamp,$@,$(PORT_RESULTS)/2_floorplan.odb $(PORT_RESULTS)/2_floorplan.sdc $(PORT_PLACE_INPUTS),$(FLOW_DONT_USE))
+
+$(PORT_RESULTS)/3_3_place_gp.odb: $(PORT_WORK)/global_place.inputs
+	$(PORT_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(PORT_WORK)/place.inputs: $(PORT_RESULTS)/3_3_place_gp.odb FORCE
+	$(call content_stamp,$@,$(PORT_RESULTS)/3_3_place_gp.odb $(PORT_RESULTS)/2_floorplan.sdc $(PORT_PLACE_INPUTS),$(FLOW_DONT_USE))
+
+$(PORT_RESULTS)/3_place.odb: $(PORT_WORK)/place.inputs
+	$(PORT_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Hold the globally placed partition to the flow's own checks
+PORT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
+port-checks: $(PORT_RESULTS)/3_3_place_gp.odb
+	rm -f $(PORT_WORK)/checks.verdict $(PORT_WORK)/3_3_place_gp.def
+	$(PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/checks.tcl RUN_LOG_NAME_STEM=checks \
+		CHECK_ODB=$(abspath $(PORT_RESULTS)/3_3_place_gp.odb) \
+		CHECK_SDC=$(CURDIR)/constraints/rltc_port_func.sdc \
+		CHECK_DEF=$(abspath $(PORT_WORK)/3_3_place_gp.def) \
+		CHECK_VERDICT=$(abspath $(PORT_WORK)/checks.verdict)
+	$(PYTHON) scripts/check_floorplan.py --level port --def $(PORT_WORK)/3_3_place_gp.def \
+		--config flow/rltc_port/floorplan.mk --lef $(PORT_LEFS)
+	grep -qx PASS $(PORT_WORK)/checks.verdict
+
+# Show that the floorplan check fails on a bad partition
+.PHONY: floorplan-check-test
+floorplan-check-test:
+	@mkdir -p $(BUILD)/tests
+	@echo "floorplan-check-test: running the floorplan check on tests/cases/floorplan_bad.def, which must fail"
+	@if $(PYTHON) scripts/check_floorplan.py --level port --def tests/cases/floorplan_bad.def \
+		--config tests/cases/floorplan_bad.mk --lef $(PORT_LEFS) > $(BUILD)/tests/floorplan_bad.log; then \
+		echo "floorplan-check-test: FAIL, the bad floorplan passed"; exit 1; fi
+	@for name in "routing layers" "utilization" "pin sides" "lane order" "macro orientation" "macro at north edge" "macro pin edge" "supply pins"; do \
+		grep -q "FAIL $$name:" $(BUILD)/tests/floorplan_bad.log || { echo "floorplan-check-test: FAIL, $$name was not caught"; exit 1; }; \
+	done
+	@echo "floorplan-check-test: PASS, every planted fault was caught"
+
+# Prove the premise of the shift D-pin false paths
+# Every scan flop flavour in use must take SI whatever D is when SE is 1,
+# and the plain flop must fail the same proof.
+SCAN_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+.PHONY: scan-select-proof
+scan-select-proof:
+	@for lib in $(SCAN_LIBS); do \
+		flavour=$$(echo $$lib | sed -E 's/.*SEQ_(R|L|SL)VT.*/\1/'); \
+		tclsh flow/lib/scan_select.tcl $$lib SDFHx1_ASAP7_75t_$$flavour || exit 1; \
+	done
+	@if tclsh flow/lib/scan_select.tcl $(firstword $(SCAN_LIBS)) DFFHQNx1_ASAP7_75t_R; then \
+		echo "scan-select-proof: FAIL, the plain flop passed"; exit 1; fi
+	@echo "scan-select-proof: PASS, and the plain flop failed as it must"
+
+# Run the sign-off command's early checks on the placed partition
+port-early: $(PORT_RESULTS)/3_3_place_gp.odb
+	$(SIGNOFF) run signoff/rltc_port.toml --early $(PORT_RESULTS)/3_3_place_gp.odb -D build=$(BUILD) \
+		-j $(THREADS) --out $(BUILD)/signoff/rltc_port.early
+
+# Top
+# Only synthesis runs here. The top's floorplan and placement need the
+# partition's abstract and come later.
+TOP_WORK := $(BUILD)/rltc_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/rltc_top/base
+TOP_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/rltc_top/config.mk \
+	WORK_HOME=$(abspath $(TOP_WORK)) \
+	PROJECT_ROOT=$(CURDIR) \
+	TOP_RTL="$(TOP_RTL)" \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: top-synth top-early
+top-synth: $(TOP_RESULTS)/1_2_yosys.v
+
+$(TOP_WORK)/synth.inputs: FORCE
+	$(call content_stamp,$@,$(TOP_RTL) rtl/rltc_defs.vh constraints/rltc_top_func.sdc flow/rltc_top/config.mk,$(FLOW_DONT_USE))
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_WORK)/synth.inputs
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+
+# Run the sign-off command's early checks on the top's netlist
+top-early: $(TOP_RESULTS)/1_2_yosys.v
+	$(SIGNOFF) run signoff/rltc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D build=$(BUILD) \
+		-j $(THREADS) --out $(BUILD)/signoff/rltc_top.early
+
+.PHONY: check-flow check-early
+check-flow: scan-select-proof floorplan-check-test port-checks
+
+check-early: port-early top-early

@@ -1,0 +1,3 @@
+export DIE_AREA = 0 0 40 30
+export CORE_AREA = 1.08 1.08 38.92 28.92
+export MAX_ROUTING_LAYER = M7
