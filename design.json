@@ -29,6 +29,13 @@
     "rtl/rltc_port.v",
     "rtl/rltc_clock_mux.v",
     "rtl/rltc_bank.v",
+    "rtl/rltc_qp_lane.v",
+    "rtl/rltc_qp_arbiter.v",
+    "rtl/rltc_qp_check.v",
+    "rtl/rltc_qp_writeback.v",
+    "rtl/rltc_qp_clear.v",
+    "rtl/rltc_qp_counters.v",
+    "rtl/rltc_qp_checker.v",
     "rtl/rltc_seq_match.v",
     "rtl/rltc_sequencer.v",
     "rtl/rltc_event_fifo.v",
