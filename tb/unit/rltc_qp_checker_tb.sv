@@ -697,10 +697,11 @@ module rltc_qp_checker_tb;
     endtask
 
     task automatic test_clear_while_streaming();
-        integer flags_before;
+        integer discarded_before;
         $display("test clear_streaming: a clear while both lanes stream, then the first packet to each entry");
         clear_table();
         clear_seen = 1'b0;
+        discarded_before = discarded_seen;
         for (int i = 0; i < 600; i++) begin
             send(0, data_summary(10'(i % 8), SEND_ONLY, 24'd1000 + 24'(i / 8), 8'd0));
             send(1, data_summary(10'(i % 8), ACKNOWLEDGE, 24'd1000 + 24'(i / 8), SYNDROME_ACK));
@@ -710,8 +711,8 @@ module rltc_qp_checker_tb;
         @(negedge clk);
         clear_request = 1'b0;
         drain(1500);
-        flags_before = discarded_seen;
-        if (!clear_seen || discarded_seen == 0) begin
+        $display("clear_streaming: %0d summaries discarded", discarded_seen - discarded_before);
+        if (!clear_seen || discarded_seen == discarded_before) begin
             $error("the clear discarded nothing");
             errors++;
         end
