@@ -429,7 +429,7 @@ project's root:
        tb/models/fakeram_256x64.v
    build/C/unit/obj/Vrltc_qp_checker_tb +verilator+error+limit+20
 
-.. list-table:: Unit tests (last run passes, BENCH PASS, checkout 5106f0c)
+.. list-table:: Unit tests (last run BENCH PASS, checkout c911130)
    :header-rows: 1
 
    * - Test
@@ -466,7 +466,7 @@ project's root:
      - one gap, a clear, no flags after it
    * - ``clear_streaming``
      - a clear while both lanes stream, then the first packet to each entry
-     - discards counted, no flags
+     - 520 summaries discarded and counted, no flags
    * - ``nak_after_clear``
      - the message model's counterexample
      - two duplicates, as expected
