@@ -75,7 +75,7 @@ PORT_QP_BASE = {0: SIDE_BASE[(0, 1)], 1: SIDE_BASE[(0, 0)],
 
 # Latency bounds of register accesses, in reg_clk cycles
 BOUND_REG = 1
-BOUND_CORE = 9
+BOUND_CORE = 6
 BOUND_CORE_RESET = 26
 BOUND_PORT = 29
 
@@ -717,14 +717,12 @@ def build_access():
     run.read(tm.REG_MTU_DEFAULT, 0x25)
     run.reset(DOMAIN_CORE, 0)
     run.wait_ns(50)
-    run.read(tm.REG_MTU_DEFAULT, tm.DROPPED_VALUE, bound=BOUND_CORE_RESET,
-             note="core register in reset")
+    run.read(tm.REG_MTU_DEFAULT, tm.DROPPED_VALUE, note="core register in reset")
     run.read(tm.REG_STATUS, tm.STATUS_DROPPED | tm.STATUS_CORE_RESET, 0x100FF,
              note="dropped, core in reset")
     run.read(tm.REG_ID, tm.ID_VALUE)
     run.read(word_of(0, tm.PORT_QP_BASE), PORT_QP_BASE[0], note="port domain runs on")
-    run.write(tm.REG_CONTROL, tm.CONTROL_ARM, bound=BOUND_CORE_RESET,
-              note="write to the core in reset")
+    run.write(tm.REG_CONTROL, tm.CONTROL_ARM, note="write to the core in reset")
     run.write(tm.REG_STATUS, tm.STATUS_DROPPED)
 
     run.step("release core_rst_n and access the core in the first cycle after")

@@ -104,8 +104,9 @@ Checks
        two reads, so that a run does not depend on what came before.
    * - Access time
      - Every access must be acknowledged within its documented bound: 1 cycle
-       for a register in the register domain, 9 for the core domain, 26 for a
-       core access that meets a core reset, and 29 for a partition register.
+       for a register in the register domain, 6 for the core domain whether it
+       runs or is in reset, 26 for a core access whose reset asserts while it
+       waits, and 29 for a partition register.
        An access that is never acknowledged fails the run after 64 cycles.
    * - Completion
      - Every expected record must have arrived by the end of the run. A

@@ -22,13 +22,16 @@ FLAG_NAK_RETRY = "nak_retry"
 FLAG_READ_ORDER = "read_order"
 FLAGS = (FLAG_DUPLICATE, FLAG_GAP, FLAG_NAK_RETRY, FLAG_READ_ORDER)
 
+REQUESTS = frozenset(list(range(0x00, 0x0C)) + [0x0C, 0x13, 0x14, 0x16, 0x17])
+ACKNOWLEDGES = frozenset((ib.RC_ACKNOWLEDGE, 0x12))
 READ_RESPONSES = frozenset((
     ib.RC_READ_RESPONSE_FIRST,
     ib.RC_READ_RESPONSE_MIDDLE,
     ib.RC_READ_RESPONSE_LAST,
     ib.RC_READ_RESPONSE_ONLY,
 ))
-RESPONSES = READ_RESPONSES | {ib.RC_ACKNOWLEDGE, 0x12}
+RESPONSES = ACKNOWLEDGES | READ_RESPONSES
+RETRY_LIMIT = 255
 
 
 class AmbiguousCase(Exception):
@@ -41,6 +44,19 @@ def psn_distance(low, high):
 
 def psn_add(psn, count):
     return (psn + count) % PSN_MODULO
+
+
+def ahead(psn, reference):
+    return 1 <= psn_distance(reference, psn) < PSN_WINDOW
+
+
+def behind(psn, reference):
+    return psn_distance(reference, psn) >= PSN_WINDOW
+
+
+def inside(psn, low, high):
+    """psn in [low, high), taken circularly."""
+    return psn_distance(low, psn) < psn_distance(low, high)
 
 
 @dataclass
@@ -77,12 +93,13 @@ def decode(value):
                    syndrome=value & 0xFF)
 
 
-def is_nak_sequence(syndrome):
-    return (syndrome >> 5) == 0b011 and (syndrome & 0x1F) == 0
-
-
 def is_ack(syndrome):
     return (syndrome >> 5) == 0b000
+
+
+def is_retry_nak(syndrome):
+    """RNR NAK, or NAK for a PSN sequence error."""
+    return (syndrome >> 5) == 0b001 or syndrome == 0x60
 
 
 @dataclass
@@ -127,115 +144,112 @@ class Checker:
     def set_mtu(self, side, k, code):
         self.table[(side, k)].mtu = code
 
-    def response_count(self, entry, summary):
+    @staticmethod
+    def operation(summary):
+        """Request, response or None for a summary that leaves the table alone."""
         if summary.layout_r:
-            return (summary.length >> entry.mtu) + 1
-        return 1
+            return "request"
+        if not summary.tracked or summary.kind != KIND_DATA:
+            return None
+        if summary.opcode in REQUESTS:
+            return "request"
+        if summary.opcode in READ_RESPONSES:
+            return "response"
+        if summary.opcode in ACKNOWLEDGES:
+            if is_ack(summary.syndrome) or is_retry_nak(summary.syndrome):
+                return "response"
+        return None
 
     def flag(self, lane, k, name, flags):
         self.counts[name] += 1
         flags.append(Flag(self.link, lane, k, name))
 
-    def finish(self, entry, flags):
-        """Report the entry's retry count after the update with its flags."""
-        for flag in flags:
-            flag.retries = entry.retries
+    def retry(self, entry):
+        entry.retries = min(entry.retries + 1, RETRY_LIMIT)
 
     def request(self, lane, summary, flags):
         entry = self.table[(lane, summary.k)]
-        count = self.response_count(entry, summary)
+        count = 1
+        if summary.layout_r:
+            count = (summary.length >> min(entry.mtu, 4)) + 1
         psn = summary.psn
         if (entry.nak_pending and entry.unacknowledged_known
                 and psn == entry.unacknowledged):
             self.flag(lane, summary.k, FLAG_NAK_RETRY, flags)
-            entry.nak_pending = False
             entry.expected = psn_add(psn, count)
-            entry.expected_known = True
+            entry.nak_pending = False
+            self.retry(entry)
         elif not entry.expected_known:
             entry.expected = psn_add(psn, count)
             entry.expected_known = True
         elif psn == entry.expected:
             entry.expected = psn_add(psn, count)
-        elif psn_distance(entry.expected, psn) < PSN_WINDOW:
+        elif ahead(psn, entry.expected):
             self.flag(lane, summary.k, FLAG_GAP, flags)
             entry.expected = psn_add(psn, count)
         else:
             self.flag(lane, summary.k, FLAG_DUPLICATE, flags)
+            self.retry(entry)
+        return entry
 
-    def take_response(self, entry, psn, open_response):
-        entry.unacknowledged = psn_add(psn, 1)
+    @staticmethod
+    def take(entry, psn, open_response=False, nak=False):
+        entry.unacknowledged = psn if nak else psn_add(psn, 1)
         entry.unacknowledged_known = True
         entry.in_response = open_response
-        entry.nak_pending = False
-
-    def inside(self, psn, low, high):
-        return psn_distance(low, psn) < psn_distance(low, high)
+        entry.nak_pending = nak
 
     def response(self, lane, summary, flags):
-        side = 1 - lane
-        entry = self.table[(side, summary.k)]
+        entry = self.table[(1 - lane, summary.k)]
         psn = summary.psn
         opcode = summary.opcode
-        behind = (entry.unacknowledged_known
-                  and psn_distance(entry.unacknowledged, psn) >= PSN_WINDOW)
-        if opcode in (ib.RC_ACKNOWLEDGE, 0x12):
-            if is_nak_sequence(summary.syndrome):
-                if (not entry.unacknowledged_known or not entry.expected_known
-                        or psn_distance(entry.unacknowledged, psn)
-                        <= psn_distance(entry.unacknowledged, entry.expected)):
-                    entry.unacknowledged = psn
-                    entry.unacknowledged_known = True
-                    entry.in_response = False
-                    entry.nak_pending = True
-                    entry.retries = min(entry.retries + 1, 255)
-            elif is_ack(summary.syndrome):
-                if (not entry.unacknowledged_known or not entry.expected_known
-                        or self.inside(psn, entry.unacknowledged, entry.expected)):
-                    self.take_response(entry, psn, False)
-        elif opcode in (ib.RC_READ_RESPONSE_FIRST, ib.RC_READ_RESPONSE_ONLY):
-            opening = opcode == ib.RC_READ_RESPONSE_FIRST
-            if not entry.unacknowledged_known:
-                self.take_response(entry, psn, opening)
-            elif behind:
-                pass
-            elif entry.in_response:
-                self.flag(lane, summary.k, FLAG_READ_ORDER, flags)
-            elif entry.expected_known and not self.inside(
-                    psn, entry.unacknowledged, entry.expected):
-                self.flag(lane, summary.k, FLAG_READ_ORDER, flags)
+        u_known = entry.unacknowledged_known
+        e_known = entry.expected_known
+        u = entry.unacknowledged
+        e = entry.expected
+        if opcode in ACKNOWLEDGES:
+            nak = not is_ack(summary.syndrome)
+            if nak:
+                window = psn_distance(u, psn) <= psn_distance(u, e)
             else:
-                self.take_response(entry, psn, opening)
-        else:
-            continuing = opcode == ib.RC_READ_RESPONSE_MIDDLE
-            if not entry.unacknowledged_known:
-                self.take_response(entry, psn, continuing)
-            elif entry.in_response and psn == entry.unacknowledged:
-                self.take_response(entry, psn, continuing)
-            elif behind:
-                pass
+                window = inside(psn, u, e)
+            if (not u_known or (e_known and window)
+                    or (not e_known and not behind(psn, u))):
+                self.take(entry, psn, nak=nak)
+            return entry
+        if u_known and behind(psn, u):
+            return entry
+        opening = opcode in (ib.RC_READ_RESPONSE_FIRST, ib.RC_READ_RESPONSE_MIDDLE)
+        if u_known:
+            if opcode in (ib.RC_READ_RESPONSE_FIRST, ib.RC_READ_RESPONSE_ONLY):
+                wrong = entry.in_response or (e_known and not inside(psn, u, e))
             else:
+                wrong = not entry.in_response or psn != u
+            if wrong:
                 self.flag(lane, summary.k, FLAG_READ_ORDER, flags)
+        self.take(entry, psn, open_response=opening)
+        return entry
 
     def summary(self, lane, value, clearing=False):
         """Check one summary from lane 0 or 1; returns the flags it raises."""
         flags = []
         summary = decode(value)
-        if not summary.layout_r and summary.kind == KIND_LOSS:
-            self.clear()
+        operation = self.operation(summary)
+        if operation is None:
+            self.counts["untracked"] += 1
+            if not summary.layout_r and summary.kind == KIND_LOSS and not clearing:
+                self.clear()
             return flags
         if clearing:
             self.counts["discarded"] += 1
             return flags
-        if not summary.tracked:
-            self.counts["untracked"] += 1
-            return flags
         self.counts["updates"] += 1
-        if summary.opcode in RESPONSES:
-            self.response(lane, summary, flags)
-            self.finish(self.table[(1 - lane, summary.k)], flags)
+        if operation == "request":
+            entry = self.request(lane, summary, flags)
         else:
-            self.request(lane, summary, flags)
-            self.finish(self.table[(lane, summary.k)], flags)
+            entry = self.response(lane, summary, flags)
+        for flag in flags:
+            flag.retries = entry.retries
         return flags
 
 
