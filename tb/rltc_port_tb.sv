@@ -3,13 +3,13 @@
 module rltc_port_tb;
 
     // Case file sizes
-    localparam MAX_WORDS = 16384;
-    localparam MAX_SUMMARIES = 8192;
+    localparam MAX_WORDS = 196608;
+    localparam MAX_SUMMARIES = 139264;
     localparam MAX_EVENTS = 256;
     localparam MAX_WRITES = 64;
     localparam MAX_CHECKS = 64;
     localparam MAX_EXPORTS = 1024;
-    localparam META_ENTRIES = 17;
+    localparam META_ENTRIES = 20;
 
     // Meta entries
     localparam META_WORDS = 0;
@@ -29,6 +29,9 @@ module rltc_port_tb;
     localparam META_SEED = 14;
     localparam META_QP_BASE = 15;
     localparam META_FLOATS = 16;
+    localparam META_REPEAT_WORDS = 17;
+    localparam META_REPEAT_ENTRIES = 18;
+    localparam META_REPEAT_COUNT = 19;
 
     localparam FLAG_LOSSY = 1;
     localparam FLAG_FIGURE = 2;
@@ -346,10 +349,13 @@ module rltc_port_tb;
         end
     endtask
 
-    // Register access, with the acknowledge bound
+    // Register access, with the acknowledge bound. A slow controller keeps
+    // reg_req high for request_hold more cycles after the acknowledge.
+    integer request_hold = 0;
     task automatic reg_access(input bit write, input [11:0] address, input [31:0] data,
                               output [31:0] result);
         integer cycles;
+        reg acknowledged;
 
         @(posedge reg_clk);
         reg_req <= 1'b1;
@@ -362,12 +368,19 @@ module rltc_port_tb;
             cycles = cycles + 1;
         end while (!reg_ack && cycles < 64);
         result = reg_rdata;
+        acknowledged = reg_ack;
+        repeat (request_hold) begin
+            @(posedge reg_clk);
+            if (reg_ack) begin
+                fail($sformatf("register %03h: acknowledge longer than one cycle while reg_req is held", address));
+            end
+        end
         reg_req <= 1'b0;
         reg_write <= 1'b0;
         if (cycles > longest_access) begin
             longest_access = cycles;
         end
-        if (!reg_ack) begin
+        if (!acknowledged) begin
             fail($sformatf("register %03h: no acknowledge in 64 cycles", address));
         end else if (cycles > ACK_BOUND) begin
             fail($sformatf("register %03h: acknowledge after %0d cycles", address, cycles));
@@ -512,22 +525,26 @@ module rltc_port_tb;
         end
     end
 
-    // Export handshake rules, seen on the port clock
+    // Export handshake rules, seen on the port clock. The port may drop its
+    // request without an acknowledge once it has seen fc_in_alive fall, so
+    // that rule waits until fc_in_alive has been high for eight cycles.
     reg previous_req = 1'b0;
     reg previous_ack = 1'b0;
     reg [15:0] previous_export = 16'd0;
+    reg [7:0] partner_alive_history = 8'd0;
     always @(posedge prt_clk) begin
         if (monitors_on && prt_rst_n && prt_reset_cycles == 0 && fc_out_alive) begin
             if (previous_req && !previous_ack && fc_out_req && {fc_out_vl, fc_out_fccl} != previous_export) begin
                 fail("fc_out_vl or fc_out_fccl changed before the acknowledge");
             end
-            if (previous_req && !previous_ack && !fc_out_req) begin
+            if (previous_req && !previous_ack && !fc_out_req && partner_alive_history == 8'hFF) begin
                 fail("fc_out_req fell before the acknowledge");
             end
         end
         previous_req <= fc_out_req;
         previous_ack <= fc_out_ack;
         previous_export <= {fc_out_vl, fc_out_fccl};
+        partner_alive_history <= {partner_alive_history[6:0], fc_in_alive};
     end
 
     // Take this port's exports as its partner
@@ -640,6 +657,50 @@ module rltc_port_tb;
         end
     end
 
+    // Repeat the last words and their summaries as the case asks
+    function automatic bit repeat_tail();
+        integer period;
+        integer entries;
+        integer copies;
+        integer first_word;
+        integer first_entry;
+        integer copy;
+        integer index;
+        integer target;
+        reg [127:0] entry;
+        period = meta[META_REPEAT_WORDS];
+        entries = meta[META_REPEAT_ENTRIES];
+        copies = meta[META_REPEAT_COUNT];
+        if (copies == 1) begin
+            return 1'b1;
+        end
+        if (copies < 1 || period < 1 || period > word_count || entries > normal_count || meta[META_FLOATS] != 0
+                || word_count + period * (copies - 1) > MAX_WORDS
+                || summary_count + entries * (copies - 1) > MAX_SUMMARIES) begin
+            $display("ERROR: case %s repeats %0d words %0d times, out of range", test_name, period, copies);
+            return 1'b0;
+        end
+        first_word = word_count - period;
+        first_entry = normal_count - entries;
+        for (copy = 1; copy < copies; copy = copy + 1) begin
+            for (index = 0; index < period; index = index + 1) begin
+                words[first_word + copy * period + index] = words[first_word + index];
+            end
+            for (index = 0; index < entries; index = index + 1) begin
+                entry = expected[first_entry + index];
+                entry[111:88] = entry[111:88] + copy * period;
+                entry[87:64] = entry[87:64] + copy * period;
+                target = first_entry + copy * entries + index;
+                expected[target] = entry;
+            end
+        end
+        word_count = word_count + period * (copies - 1);
+        normal_count = normal_count + entries * (copies - 1);
+        summary_count = summary_count + entries * (copies - 1);
+        $display("case %s: last %0d words and %0d summaries repeated %0d times", test_name, period, entries, copies);
+        return 1'b1;
+    endfunction
+
     // Load the case
     reg case_ok = 1'b0;
     task automatic load_case();
@@ -695,6 +756,9 @@ module rltc_port_tb;
         if (expected[summary_count - 1] === {128{1'b1}} || events[event_count - 1][63:32] !== 32'hFFFF_FFFF
                 || (check_count > 0 && checks[check_count - 1] === {88{1'b1}})) begin
             $display("ERROR: case %s files are incomplete", test_name);
+            return;
+        end
+        if (!repeat_tail()) begin
             return;
         end
         case_ok = 1'b1;
@@ -901,13 +965,16 @@ module rltc_port_tb;
         end
     end
 
-    // An access whose domain goes into reset while it waits
+    // An access whose domain goes into reset while it waits. The delay
+    // counts from the edge that raises reg_req, and a reset that comes
+    // before it holds the domain for the whole access, which must drop.
     task automatic access_meets_reset(input bit port_domain, input [11:0] address, input integer delay_ps);
         reg [31:0] result;
         reg [31:0] status;
         reg_write_word(REG_STATUS, 32'h0000_0100);
-        reset_delay_ps = delay_ps;
+        reset_delay_ps = delay_ps + 5000;
         reset_request = port_domain ? RESET_PRT : RESET_CORE;
+        @(posedge reg_clk);
         reg_read(address, result);
         reg_read(REG_STATUS, status);
         if (result === DROPPED && !status[8]) begin
@@ -915,6 +982,9 @@ module rltc_port_tb;
         end
         if (result !== DROPPED && status[8]) begin
             fail($sformatf("register %03h answered %08h but the dropped bit is set", address, result));
+        end
+        if (delay_ps < 0 && result !== DROPPED) begin
+            fail($sformatf("register %03h answered %08h with its domain in reset from the start", address, result));
         end
         $display("  access to %03h with reset %0d ps after the request: %08h", address, delay_ps, result);
         repeat (4) @(posedge reg_clk);
@@ -925,6 +995,49 @@ module rltc_port_tb;
             core_rst_n <= 1'b1;
         end
         repeat (12) @(posedge reg_clk);
+    endtask
+
+    // Stop the port clock some time after the next register clock edge
+    integer clock_stop_request = 0;
+    integer clock_stop_delay_ps = 0;
+    initial begin
+        forever begin
+            wait (clock_stop_request != 0);
+            @(posedge reg_clk);
+            #(clock_stop_delay_ps * 1ps);
+            prt_clock_stop = 1'b1;
+            clock_stop_request = 0;
+        end
+    end
+
+    // An access whose port clock stops while it waits, one made while the
+    // clock stands, which cannot be answered in time, and one after the
+    // clock has returned
+    task automatic access_meets_clock_stop(input integer delay_ps);
+        reg [31:0] result;
+        reg [31:0] status;
+        reg_write_word(REG_STATUS, 32'h0000_0100);
+        clock_stop_delay_ps = delay_ps + 5000;
+        clock_stop_request = 1;
+        @(posedge reg_clk);
+        reg_read(REG_QP_BASE, result);
+        reg_read(REG_STATUS, status);
+        if (result !== DROPPED && result !== meta[META_QP_BASE]) begin
+            fail($sformatf("qp_base read %08h with the port clock stopping", result));
+        end
+        if ((result === DROPPED) !== (status[8] === 1'b1)) begin
+            fail($sformatf("qp_base read %08h but the dropped bit is %0d", result, status[8]));
+        end
+        $display("  access to %03h with the port clock stopping %0d ps after the request: %08h", REG_QP_BASE,
+                 delay_ps, result);
+        reg_write_word(REG_STATUS, 32'h0000_0100);
+        expect_read(REG_QP_BASE, DROPPED, "port clock stopped");
+        expect_bits(REG_STATUS, 32'h0000_0103, 32'h0000_0100, "status with the port clock stopped");
+        prt_clock_stop = 1'b0;
+        repeat (12) @(posedge reg_clk);
+        reg_write_word(REG_STATUS, 32'h0000_0100);
+        expect_read(REG_QP_BASE, meta[META_QP_BASE], "first access after the port clock returns");
+        expect_bits(REG_STATUS, 32'h0000_0103, 32'h0, "status after the port clock returns");
     endtask
 
     // Accesses to domains held in reset
@@ -938,7 +1051,9 @@ module rltc_port_tb;
         $display("  traffic paused at word %0d", word_index);
         reg_read(REG_ID, identity);
 
-        // port domain held in reset
+        // port domain held in reset, with a write as the last port access
+        // before it, so that nothing may repeat that write after the reset
+        reg_write_word(REG_QP_BASE, meta[META_QP_BASE]);
         @(negedge prt_clk);
         prt_rst_n = 1'b0;
         resync_pending = 1'b1;
@@ -964,7 +1079,7 @@ module rltc_port_tb;
         end
 
         // port domain reset while an access waits
-        for (delay = 0; delay <= 30000; delay = delay + 5000) begin
+        for (delay = -5000; delay <= 30000; delay = delay + 2500) begin
             access_meets_reset(1'b1, REG_FILTER, delay);
         end
 
@@ -984,7 +1099,7 @@ module rltc_port_tb;
         expect_bits(REG_STATUS, 32'h0000_0002, 32'h0, "status after the core reset");
 
         // core domain reset while an access waits
-        for (delay = 0; delay <= 30000; delay = delay + 5000) begin
+        for (delay = -5000; delay <= 30000; delay = delay + 2500) begin
             access_meets_reset(1'b0, REG_LOSS, delay);
         end
 
@@ -993,6 +1108,13 @@ module rltc_port_tb;
         program_config(1'b1);
         reg_write_word(REG_STATUS, 32'h0000_0100);
         loss_since_counters = 0;
+
+        // port clock stopped while an access waits, with a slow controller
+        request_hold = 2;
+        for (delay = 0; delay <= 30000; delay = delay + 2500) begin
+            access_meets_clock_stop(delay);
+        end
+        request_hold = 0;
         $display("  traffic resumes");
         pause_done = 1'b1;
         traffic_hold = 1'b0;
@@ -1093,10 +1215,16 @@ module rltc_port_tb;
         $finish;
     end
 
-    // Clock generators
+    // Clock generators, the port clock stopping low while prt_clock_stop is set
+    reg prt_clock_stop = 1'b0;
     initial begin
         wait (clocks_on);
-        forever #(prt_half * 1ns) prt_clk = ~prt_clk;
+        forever begin
+            #(prt_half * 1ns);
+            if (!prt_clock_stop || prt_clk) begin
+                prt_clk = ~prt_clk;
+            end
+        end
     end
     initial begin
         wait (clocks_on);

@@ -265,9 +265,12 @@ class Case:
         self.reprogram_after_reset = False
         self.counter_reset_cycle = None
         self.delineation_slack = 0
+        self.tail_words = []
+        self.tail_count = 1
 
     def build(self):
-        self.words = self.traffic.words()
+        base = self.traffic.words()
+        self.words = base + self.tail_words * self.tail_count
         imports, alive = import_events(self.traffic.events)
         model = pm.PortModel(self.config, imports, alive)
         model.model_queue = not self.flags & FLAG_LOSSY
@@ -296,6 +299,32 @@ class Case:
                        if entry.last_word + SUMMARY_DELAY <= summary.last_word + 4)
             self.floats.append(pm.Summary(summary.value, low, high, pm.FLAG_FLOAT))
         self.add_counter_checks()
+        if self.tail_count > 1:
+            self.fold_tail(len(base))
+
+    def fold_tail(self, base_count):
+        """Keep one period of a repeated tail, which the bench repeats again.
+
+        The model has run over every copy, so the counter checks hold the
+        whole run. The summaries of the copies must repeat exactly.
+        """
+        period = len(self.tail_words)
+        tail = [summary for summary in self.summaries if summary.last_word >= base_count]
+        head_count = len(self.summaries) - len(tail)
+        if self.floats or any(summary.last_word >= base_count for summary in self.summaries[:head_count]):
+            raise ValueError("tail summaries are not the last ones")
+        entries = len(tail) // self.tail_count
+        if entries * self.tail_count != len(tail):
+            raise ValueError("tail copies give different numbers of summaries")
+        for index, summary in enumerate(tail):
+            first = tail[index % entries]
+            offset = (index // entries) * period
+            if (summary.value, summary.flags) != (first.value, first.flags) or \
+                    summary.first_word != first.first_word + offset or summary.last_word != first.last_word + offset:
+                raise ValueError("tail copy %d differs at summary %d" % (index // entries, index % entries))
+        self.summaries = self.summaries[:head_count + entries]
+        self.words = self.words[:base_count + period]
+        self.meta.update(repeat_words=period, repeat_entries=entries, repeat_count=self.tail_count)
 
     def add_counter_checks(self):
         low = [0] * pm.ERR_CLASSES
@@ -418,6 +447,9 @@ class Case:
             self.meta.get("seed", 1),
             self.config.qp_base,
             len(self.floats),
+            self.meta.get("repeat_words", 0),
+            self.meta.get("repeat_entries", 0),
+            self.meta.get("repeat_count", 1),
         ]
         with open(prefix + "meta.hex", "w") as out:
             out.write(header)
@@ -426,6 +458,9 @@ class Case:
 
         print("%-12s %6d words %5d summaries %4d events %3d exports" % (
             self.name, len(self.words), len(self.summaries), len(events), exports))
+        if self.tail_count > 1:
+            print("%-12s last %d words and %d summaries repeated %d times" % (
+                "", len(self.tail_words), self.meta["repeat_entries"], self.tail_count))
 
 
 # Credit errors leave in summaries of their own once the hold window ends
@@ -603,6 +638,32 @@ def case_r7():
             traffic.flow_control(traffic.rng.randrange(15))
         traffic.packer.idle(8)
 
+    # A flow-control packet that straddles into lane 0 leaves lanes 1 to 7
+    # for a whole minimum data packet, the only way that a good data packet
+    # ends after a flow-control packet in one word. The initialization
+    # packet moves the VL's block count, so the next FCTBS shows whether it
+    # was taken, with the data on the same VL and on the VL eight above.
+    # The order of the two VLs alternates, so that both data slots meet it.
+    traffic.packer.idle(8 * 8)
+    for vl in range(7):
+        for data_vl in ((vl, vl + 8) if vl % 2 else (vl + 8, vl)):
+            traffic.packer.align(7)
+            traffic.flow_control(vl, op=ib.FC_OP_INIT, fctbs=(traffic.blocks[vl] + 0x2A + vl) % 4096)
+            traffic.data(min_packet(traffic, 90 + vl, vl=data_vl))
+            traffic.packer.idle(8)
+            traffic.flow_control(vl)
+            traffic.flow_control(data_vl)
+            traffic.packer.idle(8)
+
+    # the same with an FCTBS or LPCRC error, whose summary leaves first
+    for vl, faults in ((2, {"fctbs": 0x155}), (3, {"lpcrc_xor": 0x0200})):
+        traffic.packer.align(7)
+        traffic.flow_control(vl, **faults)
+        traffic.data(min_packet(traffic, 90 + vl, vl=vl))
+        traffic.packer.idle(8)
+        traffic.flow_control(vl)
+        traffic.packer.idle(8)
+
     # the partner goes down and returns, and the port sends its limits again
     for vl in range(15):
         traffic.flow_control(vl)
@@ -611,6 +672,16 @@ def case_r7():
     traffic.packer.idle(8 * 64)
     traffic.alive(1)
     traffic.packer.idle(8 * 15 * 14)
+
+    # the partner goes down while the port is still sending its limits
+    for lead in (14, 17, 20, 23):
+        for vl in range(15):
+            traffic.flow_control(vl)
+        traffic.packer.idle(8 * lead)
+        traffic.alive(0)
+        traffic.packer.idle(8 * 64)
+        traffic.alive(1)
+        traffic.packer.idle(8 * 15 * 14)
     return Case("r7", traffic, config_with(0))
 
 
@@ -674,7 +745,18 @@ def case_r8():
     for _ in range(200):
         traffic.data(random_packet(traffic, tracked_share=0.8))
     traffic.packer.idle(16)
-    return Case("r8", traffic, config_with(qp_base))
+    case = Case("r8", traffic, config_with(qp_base))
+
+    # Eight acknowledgements that hit both filters, one every eleven lanes as
+    # the link rate allows, repeated until both hit counts pass 2^17
+    tail = ib.Packer(traffic.rng, 0)
+    for index in range(8):
+        tail.put(ib.DataPacket(opcode=ib.RC_ACKNOWLEDGE, destqp=qp_base + 16 * index, psn=0x800 + index,
+                               dlid=0x0010, syndrome=ib.SYNDROME_ACK, msn=index))
+        tail.idle(3)
+    case.tail_words = tail.words()
+    case.tail_count = 16400
+    return case
 
 
 def case_credit():
@@ -755,6 +837,22 @@ def case_credit():
     traffic.paced = True
     traffic.packer.idle(8 * 640)
 
+    # two over-limit packets of one VL that end in one word, the older one
+    # in each slot in turn, and a limit inside the window that covers both
+    for _ in range(2):
+        traffic.grant(5, (traffic.blocks[5] - 3) % 4096)
+        traffic.packer.idle(8 * 2 * HANDSHAKE_CYCLES)
+        traffic.paced = False
+        traffic.packer.align(2)
+        traffic.data(min_packet(traffic, 105, vl=5))
+        traffic.data(min_packet(traffic, 105, vl=5))
+        traffic.paced = True
+        traffic.packer.idle(8 * 40)
+        traffic.grant(5, (traffic.blocks[5] + 20) % 4096)
+        traffic.packer.idle(8 * 640)
+        send(15, 1)
+        traffic.packer.idle(8 * 64)
+
     # a limit that is numerically larger but behind in modulo 4096
     traffic.packer.idle(8 * 32)
     traffic.grant(4, 4000)
@@ -797,6 +895,10 @@ def case_errors():
         bad(wire_lanes_delta=1)
         bad(opcode=ib.RC_READ_REQUEST, extension=bytes(8))
         good(payload=bytes(12))
+
+    # 4,117 lanes, whose PktLen field wraps to 20 and whose lane count would
+    # wrap to 21 without saturating
+    bad(payload=bytes(4 * 4110))
 
     # header errors
     traffic.data(ib.DataPacket(destqp=202, vl=15, psn=1, lver=1))
