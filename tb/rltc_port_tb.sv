@@ -725,8 +725,11 @@ module rltc_port_tb;
             return;
         end
         for (index = 0; index < MAX_WORDS; index = index + 1) begin
-            words[index] = 288'd0;
+            words[index] = {288{1'b1}};
             bad_word[index] = 1'b0;
+        end
+        for (index = 0; index < MAX_WRITES; index = index + 1) begin
+            writes[index] = {48{1'b1}};
         end
         for (index = 0; index < MAX_SUMMARIES; index = index + 1) begin
             expected[index] = {128{1'b1}};
@@ -753,8 +756,13 @@ module rltc_port_tb;
         if (export_count > 0) begin
             $readmemh({prefix, "exports.hex"}, exports, 0, export_count - 1);
         end
-        if (expected[summary_count - 1] === {128{1'b1}} || events[event_count - 1][63:32] !== 32'hFFFF_FFFF
-                || (check_count > 0 && checks[check_count - 1] === {88{1'b1}})) begin
+        // Unused high bits of a word, a register write or an export are 0
+        // in the files, so a file that was not read keeps its filler.
+        if (words[word_count - 1][287:281] !== 7'd0 || expected[summary_count - 1] === {128{1'b1}}
+                || events[event_count - 1][63:32] !== 32'hFFFF_FFFF
+                || (write_count > 0 && writes[write_count - 1][47:44] !== 4'd0)
+                || (check_count > 0 && checks[check_count - 1] === {88{1'b1}})
+                || (export_count > 0 && exports[export_count - 1] === {32{1'b1}})) begin
             $display("ERROR: case %s files are incomplete", test_name);
             return;
         end
