@@ -41,7 +41,7 @@ PORT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: port-synth port-floorplan port-global-place port-place port-checks port-early
+.PHONY: port-synth port-floorplan port-global-place port-place port-checks port-checks-test port-early
 
 port-synth: $(PORT_RESULTS)/1_synth.odb
 port-floorplan: $(PORT_RESULTS)/2_floorplan.odb
@@ -88,6 +88,21 @@ port-checks: $(PORT_RESULTS)/3_3_place_gp.odb
 	$(PYTHON) scripts/check_floorplan.py --level port --def $(PORT_WORK)/3_3_place_gp.def \
 		--config flow/rltc_port/floorplan.mk --lef $(PORT_LEFS)
 	grep -qx PASS $(PORT_WORK)/checks.verdict
+
+# Show that the checks fail on a partition with planted faults
+port-checks-test: $(PORT_RESULTS)/3_3_place_gp.odb
+	rm -f $(PORT_WORK)/checks_test.verdict
+	$(PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/checks.tcl RUN_LOG_NAME_STEM=checks_test \
+		CHECK_ODB=$(abspath $(PORT_RESULTS)/3_3_place_gp.odb) \
+		CHECK_SDC=$(CURDIR)/tests/cases/checks_bad.sdc \
+		CHECK_FAULTS=$(CURDIR)/tests/cases/checks_faults.tcl \
+		CHECK_DEF=$(abspath $(PORT_WORK)/checks_test.def) \
+		CHECK_VERDICT=$(abspath $(PORT_WORK)/checks_test.verdict) > $(PORT_WORK)/checks_test.log 2>&1
+	grep -qx FAIL $(PORT_WORK)/checks_test.verdict
+	@for fault in "matches nothing: get_ports pcs_spare" "unconstrained endpoint sum_valid" "is turned to R90" "/VDD is not on a POWER net" "not scan_en"; do \
+		grep -q "checks: FAIL.*$$fault" $(PORT_WORK)/checks_test.log || { echo "port-checks-test: FAIL, $$fault was not caught"; exit 1; }; \
+	done
+	@echo "port-checks-test: PASS, every planted fault was caught"
 
 # Show that the floorplan check fails on a bad partition
 .PHONY: floorplan-check-test
@@ -152,6 +167,6 @@ top-early: $(TOP_RESULTS)/1_2_yosys.v
 		-j $(THREADS) --out $(BUILD)/signoff/rltc_top.early
 
 .PHONY: check-flow check-early
-check-flow: scan-select-proof floorplan-check-test port-checks
+check-flow: scan-select-proof floorplan-check-test port-checks-test port-checks
 
 check-early: port-early top-early

@@ -27,6 +27,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 puts "checks: [$block getName] from $::env(CHECK_ODB)"
 
+# Plant the faults of the checks' own test
+if {[info exists ::env(CHECK_FAULTS)] && $::env(CHECK_FAULTS) ne ""} {
+    puts "checks: planting the faults in $::env(CHECK_FAULTS)"
+    source $::env(CHECK_FAULTS)
+}
+
 # Count the object queries that find nothing
 # Each query of the constraints is wrapped, so that a name which matches
 # nothing is caught even where the timer only warns.
@@ -59,50 +65,51 @@ foreach miss $::query_watch::misses {
 puts "checks: [llength $::query_watch::misses] queries matched nothing"
 
 # Find unconstrained endpoints
-# A pin that a tie cell drives carries a constant and has no path. Those
-# pins are counted apart, since the scan inputs stay tied until the chains
-# are stitched.
+# Every data pin of a register or macro and every output must end a timed
+# path. A
+# pin that a tie cell drives carries a constant and has none, which is
+# counted apart, since the scan inputs stay tied until the chains are
+# stitched. The timer's own check_setup is not used here, because it lists
+# endpoints that only a set_max_delay bounds and misses outputs whose paths
+# are all cut.
 estimate_parasitics -placement
-set report_file [file join $::env(REPORTS_DIR) checks_unconstrained.txt]
-check_setup -verbose -unconstrained_endpoints > $report_file
-set report [open $report_file]
+set timed {}
+foreach path_end [find_timing_paths -path_delay max -unconstrained -group_path_count 1000000 -endpoint_path_count 1] {
+    if {![$path_end is_unconstrained]} {
+        dict set timed [get_full_name [$path_end pin]] 1
+    }
+}
+set endpoints [concat [all_registers -data_pins] [all_outputs]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+            if {![llength [get_property $pin clocks]]} {
+                lappend endpoints $pin
+            }
+        }
+    }
+}
 set unconstrained 0
 set tied 0
-set bounded 0
-set in_list 0
-while {[gets $report line] >= 0} {
-    if {[regexp {unconstrained endpoints} $line]} {
-        set in_list 1
+foreach pin $endpoints {
+    set name [get_full_name $pin]
+    if {[dict exists $timed $name]} {
         continue
     }
-    if {!$in_list || [string trim $line] eq ""} {
-        continue
+    if {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet $name]
+    } else {
+        set net [get_nets -quiet -of_objects $pin]
     }
-    set name [string trim $line]
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-        set pin [get_ports -quiet $name]
-    }
-    if {![llength $pin]} {
-        fail "an unconstrained endpoint is not a pin or port: $name"
-        continue
-    }
-    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] == 1 && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
         incr tied
-        continue
-    }
-    # The timer also lists endpoints that only a set_max_delay from an
-    # unclocked input bounds. Those have a timed path and are counted apart.
-    if {[llength [find_timing_paths -to $pin -path_delay max]]} {
-        incr bounded
         continue
     }
     incr unconstrained
     fail "unconstrained endpoint $name"
 }
-close $report
-puts "checks: $unconstrained unconstrained endpoints, $bounded bounded by a maximum delay only, $tied tied"
+puts "checks: [llength $endpoints] endpoints, [dict size $timed] timed, $unconstrained unconstrained, $tied tied to a constant"
 
 # Check that scan_en reaches every scan enable
 # The shift constraints hold scan_en at 1 and rest on every SE pin
