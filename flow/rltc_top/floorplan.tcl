@@ -95,12 +95,42 @@ foreach inst [concat $partitions $banks] {
 set row_bottom [[[lindex $banks 0] getBBox] yMin]
 set row_top [[[lindex $banks 0] getBBox] yMax]
 
+# Block placement over an area
+# Tap and end cells go onto every row whatever the blockages say, and the
+# detailed placer then finds them off its rows. Each row that crosses the
+# area is therefore split around it.
+proc block_placement {left bottom right top} {
+    set block [ord::get_db_block]
+    odb::dbBlockage_create $block $left $bottom $right $top
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $left || [$box xMin] >= $right} {
+            continue
+        }
+        set name [$row getName]
+        set site [$row getSite]
+        set orient [$row getOrient]
+        set step [$row getSpacing]
+        set y [lindex [$row getOrigin] 1]
+        set west_sites [expr {($left - [$box xMin]) / $step}]
+        set east_start [expr {[$box xMin] + (($right - [$box xMin] + $step - 1) / $step) * $step}]
+        set east_sites [expr {([$box xMax] - $east_start) / $step}]
+        odb::dbRow_destroy $row
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site [$box xMin] $y $orient HORIZONTAL $west_sites $step
+        }
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $step
+        }
+    }
+}
+
 # Block the keep-out for the process monitor
 # It reaches 5 um down into the channel below the row, and it blocks
 # placement and M1 to M4.
 set keepout_y [expr {$row_bottom - $keepout_size / 4}]
 set keepout [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]]
-odb::dbBlockage_create $block {*}$keepout
+block_placement {*}$keepout
 foreach layer_name {M1 M2 M3 M4} {
     odb::dbObstruction_create $block [[$block getTech] findLayer $layer_name] {*}$keepout
 }
@@ -108,38 +138,12 @@ foreach layer_name {M1 M2 M3 M4} {
 # Fill the slot above the keep-out
 # Placement is blocked from the keep-out up to the top of the row, so that
 # the slot leaves no free notch between its two banks.
-odb::dbBlockage_create $block $keepout_x [lindex $keepout 3] [lindex $keepout 2] $row_top
-
-# Cut the rows under the keep-out column
-# Tap cells go onto every row whatever the placement blockages say, so each
-# row that crosses the column is split around it.
-set column_top $row_top
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $keepout_y || [$box yMin] >= $column_top || [$box xMax] <= $keepout_x || [$box xMin] >= $keepout_x + $keepout_size} {
-        continue
-    }
-    set name [$row getName]
-    set site [$row getSite]
-    set orient [$row getOrient]
-    set step [$row getSpacing]
-    set y [lindex [$row getOrigin] 1]
-    set west_sites [expr {($keepout_x - [$box xMin]) / $step}]
-    set east_start [expr {[$box xMin] + (($keepout_x + $keepout_size - [$box xMin] + $step - 1) / $step) * $step}]
-    set east_sites [expr {([$box xMax] - $east_start) / $step}]
-    odb::dbRow_destroy $row
-    if {$west_sites > 0} {
-        odb::dbRow_create $block ${name}_west $site [$box xMin] $y $orient HORIZONTAL $west_sites $step
-    }
-    if {$east_sites > 0} {
-        odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $step
-    }
-}
+block_placement $keepout_x [lindex $keepout 3] [lindex $keepout 2] $row_top
 
 # Block the ends of the row
 if {$end_pad > 0} {
-    odb::dbBlockage_create $block [$core xMin] $row_bottom [expr {round([$die xMin] + $end_pad)}] $row_top
-    odb::dbBlockage_create $block [expr {round([$die xMax] - $end_pad)}] $row_bottom [$core xMax] $row_top
+    block_placement [$core xMin] $row_bottom [expr {round([$die xMin] + $end_pad)}] $row_top
+    block_placement [expr {round([$die xMax] - $end_pad)}] $row_bottom [$core xMax] $row_top
 }
 
 # Report the gaps between hard objects

@@ -33,9 +33,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.16 -pitch 10.8 -offs
 # of its own net whichever net it carries. M8 spreads the current every 10 um.
 set bump_columns [lsort -integer -unique [lmap bump [bump_grid] {lindex $bump 0}]]
 set strap_width 1.6
-set strap_offset [expr {([lindex $bump_columns 0] - [$core xMin]) / double($dbu) - 3 - $strap_width / 2}]
+set strap_offset [expr {([lindex $bump_columns 0] - [$core xMin]) / double($dbu) - 3}]
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing 3.4 -pitch 10 -offset 2
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {6 - $strap_width}] -pitch 40 -offset $strap_offset
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {6 - $strap_width}] -pitch 40 -offset $strap_offset -starts_with POWER
 
 # Connect the layers
 # The cut pitches on V6 and V8 keep the via arrays inside the deck's spacing
