@@ -28,13 +28,14 @@ The generator stops with ``AmbiguousCase`` when a run contains a packet whose
 outcome depends on timing that the model cannot fix, for example a credit check
 that a limit arriving inside the hold window would change, or a summary queue
 overflow in a run that is not lossy. Change the stimulus in that case, not the
-model.
+model. ``--out DIR`` writes the files elsewhere, for example to compare a new
+generator with the committed cases without touching ``tests/cases``.
 
-``--credit-summaries`` makes the model report a credit error as a summary of
-its own after the hold window, as the back end section of the block
-specification describes, instead of in the data packet's summary (see `Model
-decisions`_). ``--out DIR`` writes the files elsewhere, for example to compare
-the two forms without touching ``tests/cases``.
+A run can end in a tail of words that repeats many times. The model runs over
+every copy, and the generator keeps one copy of the words and of their
+summaries only after checking that every copy gives the same summaries. The
+bench makes the copies again when it loads the case. The counter checks cover
+the whole run.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +57,8 @@ the two forms without touching ``tests/cases``.
    * - ``port_RUN_exports.hex``
      - every FCCL that the port may export on each VL, and the last one
    * - ``port_RUN_meta.hex``
-     - entry counts, flags and the run's reset and back-pressure settings
+     - entry counts, flags, the run's reset and back-pressure settings, and
+       the length and count of a repeated tail
 
 Running the bench
 -----------------
@@ -83,9 +85,10 @@ and reads back the configuration and then drives one word a port cycle from the
 stimulus file. When the words are done it waits until no summary has arrived for
 1,500 core cycles, takes a counter snapshot and reads the checks.
 
-Each summary accepted at ``sum_valid`` and ``sum_ready`` is compared with the
-next expected entry. The first summary after the power-on reset is a loss
-summary with a count of 0.
+A run whose case files are missing, short or out of range fails while it
+loads them. Each summary accepted at ``sum_valid`` and ``sum_ready`` is
+compared with the next expected entry. The first summary after the power-on
+reset is a loss summary with a count of 0.
 
 .. list-table:: Summary comparison
    :header-rows: 1
@@ -117,13 +120,16 @@ The bench also checks these rules in every cycle:
   the register domain is, and ``fc_out_alive``, ``fc_out_req`` and ``fc_in_ack``
   while the port domain is.
 - ``fc_out_vl`` and ``fc_out_fccl`` hold, and ``fc_out_req`` stays high, from
-  the request's rise to the acknowledge's rise.
+  the request's rise to the acknowledge's rise. The request may fall early
+  only when ``fc_in_alive`` was low in one of the last eight port cycles,
+  because the sender then abandons the transfer.
 - Every exported FCCL is one that the port received on that VL, and the last
   one of each VL is the model's.
 - ``reg_ack`` is seen at most 28 ``reg_clk`` edges after the edge that raises
   ``reg_req``. That is the 26 cycles of the interface description, counted from
   the first edge that samples the request, and one more edge at which the bench
-  samples ``reg_ack``. ``reg_ack`` must fall again within 8 cycles.
+  samples ``reg_ack``. ``reg_ack`` must fall again within 8 cycles, and it
+  is high for one cycle only when the controller holds ``reg_req`` longer.
 - An import handshake of the bench partner finishes within 44 of its cycles.
 
 At the end the bench takes a snapshot (CONTROL bit 0) and reads every counter of
@@ -178,15 +184,22 @@ Runs
        keeps its value and the dropped-access bit is clear.
      -
    * - ``r4``
-     - Traffic pauses while the port domain is held in reset. A read of
-       ``qp_base`` returns ``0xDEAD0000`` and sets the dropped-access bit, the
-       identity register still answers, a dropped write sets the bit again, and
-       the bit clears on a write of 1. After the reset every configuration
-       register reads 0. The port reset is then asserted 0 to 30 ns after each
-       of seven requests. Either outcome is accepted, but it must agree with the
-       dropped bit and come within the bound. The same follows for the core
-       domain with the loss count. Each reset ends with an access in its first
-       cycle. The configuration is written again and traffic resumes.
+     - Traffic pauses, and a write to ``qp_base`` is the last port access
+       before the port domain is held in reset. A read of ``qp_base`` returns
+       ``0xDEAD0000`` and sets the dropped-access bit, the identity register
+       still answers, a dropped write sets the bit again, and the bit clears
+       on a write of 1. After the reset every configuration register reads 0,
+       so no access may be repeated after it. The port reset is then asserted
+       from 5 ns before to 30 ns after the edge that raises each of 15
+       requests. A reset before the request must drop the access, and after
+       it either outcome is accepted as long as it agrees with the dropped bit
+       and comes within the bound. The same follows for the core domain with
+       the loss count. Each reset ends with an access in its first cycle. Once
+       the configuration is written again, the port clock stops 0 to 30 ns
+       after each of 13 reads of ``qp_base`` while the controller holds
+       ``reg_req`` two cycles past the acknowledge. That read returns the
+       value or drops, a second read while the clock stands must drop, and a
+       read after the clock returns must give the value. Traffic then resumes.
      - R4
    * - ``r7``
      - four flow-control packets in one word with different block counts on
@@ -196,34 +209,45 @@ Runs
        straddling two words, four credit limits sent back to back and then data
        that needs them, 300 random short packets on VL 0 to VL 14, FCTBS
        mismatches in every lane pair, initialization packets that move the block
-       counts above 511, data and flow-control packets of VLs that differ in bit
-       3 in one word, and the partner dropping ``fc_in_alive`` and returning, after
-       which the port must send all its limits again.
+       counts above 511, and data and flow-control packets of VLs that differ in
+       bit 3 in one word. A flow-control packet that straddles into lane 0 is
+       followed by a minimum data packet in lanes 1 to 7 of the same word, on
+       its own VL and on the VL eight above, in both data slots, with a good
+       packet, an FCTBS error and an LPCRC error. The partner drops
+       ``fc_in_alive`` and returns, once when the port is idle and four times
+       while it is still sending its limits, and the port must send all its
+       limits again each time.
      - R7
    * - ``r8``
      - an ACK, a NAK and an RNR NAK with the same QP and PSN, read requests in
        layout R with DMALength from 0 to 2\ :sup:`31`, read requests that stay
        in layout G (not tracked, ICRC error, length error), every read response
        and send or write opcode with each PadCnt, UD and UC packets, DestQP
-       below ``qp_base``, and filter matches on each key field.
+       below ``qp_base``, and filter matches on each key field. The run ends
+       with eight acknowledgements that hit both filters, one every eleven
+       lanes, repeated 16,400 times (180,400 words), so that both hit counts
+       and the data packet count pass 2\ :sup:`17`.
      - R8, second-review case 1
    * - ``credit``
      - VLs 7 to 14 holding a low limit that no data uses, data with no limit
        yet, under a limit and over it, a new limit 0 to 4 words before the data
        that needs it on three VLs, the same data with no new limit, two
-       over-limit packets of different VLs ending in one word, ``fc_in_alive``
-       low and high again (no check until a new limit arrives, and the port's
-       own limits sent again), VL 15 data, and a limit that is behind the block
+       over-limit packets of different VLs ending in one word, two over-limit
+       packets of one VL ending in one word (twice, so that the older one is
+       in each slot) whose window ends under a new limit, ``fc_in_alive`` low
+       and high again (no check until a new limit arrives, and the port's own
+       limits sent again), VL 15 data, and a limit that is behind the block
        count in modulo 4,096.
      - second-review case 5
    * - ``errors``
-     - ICRC, VCRC, length (PktLen too large and too small, a RETH cut short),
-       header (LVer, TVer), LPCRC, a malformed Op, FCTBS and an initialization
-       packet, every delineation error of the front end (a link lane at every
-       lane of a word among them), invalid words inside packets, random data in
-       idle lanes, random variant fields and pad bytes. Afterwards a snapshot
-       written together with a clear must hold the counts, and the next
-       snapshot must read 0.
+     - ICRC, VCRC, length (PktLen too large and too small, a RETH cut short,
+       and a packet of 4,117 lanes whose lane count must saturate rather than
+       wrap to its PktLen + 1), header (LVer, TVer), LPCRC, a malformed Op,
+       FCTBS and an initialization packet, every delineation error of the front
+       end (a link lane at every lane of a word among them), invalid words
+       inside packets, random data in idle lanes, random variant fields and pad
+       bytes. Afterwards a snapshot written together with a clear must hold the
+       counts, and the next snapshot must read 0.
      -
    * - ``backpressure``
      - ``sum_ready`` high in 70% of core cycles and low for 400 cycles in a row,
@@ -247,14 +271,17 @@ the summary format leaves open. A change in either needs the same change in
    * - Item
      - Model
    * - credit error
-     - By default the data packet's own summary carries class 5 and is not
-       tracked, as the summary format section states. With
-       ``--credit-summaries`` the data summary keeps its other classes, and the
-       error comes in a summary of its own (kind 1, class 5, Op 0, the VL, the
-       limit read at the end of the window as FCCL and the blocks seen after
-       the packet as FCTBS), which may arrive anywhere between the summaries of
-       packets that ended 265 and 350 cycles after it. A VL ignores further
-       over-limit packets until its window ends.
+     - a summary of its own (kind 1, class 5, Op 0, the VL, the limit read at
+       the end of the window as FCCL and the blocks seen after the packet as
+       FCTBS), which may arrive anywhere between the summaries of packets that
+       ended 265 and 350 cycles after the over-limit packet. The data packet's
+       own summary never carries class 5. A VL ignores further over-limit
+       packets until its window ends.
+   * - two over-limit packets of one VL in one word
+     - the older one, first in lane order, is held. The RTL holds the younger
+       one, and the specification does not say which. The ``credit`` run
+       therefore ends their window under a limit that covers both, so that no
+       credit summary shows the held count.
    * - over the limit
      - (FCCL - blocks seen after the packet) mod 4,096 is greater than 2,048.
        The generator keeps every packet at least 2 blocks away from both edges.
@@ -275,105 +302,222 @@ the summary format leaves open. A change in either needs the same change in
    * - AETH syndrome
      - given for the opcodes that carry an AETH (0x0D, 0x0F, 0x10, 0x11)
    * - filters
-     - a hit needs the filter's enable bit (FILTER_CONTROL), and a port reset
-       clears values, masks and enables
+     - ``FILTER_COUNT`` is 2. A hit needs the filter's enable bit
+       (FILTER_CONTROL), and a port reset clears values, masks and enables.
    * - summary queue
      - two entries, one write into the crossing buffer a cycle, the summaries of
        one word in lane order. The generator keeps the queue from overflowing
        except in the lossy runs.
 
+Summary width check
+-------------------
+
+The summary layouts must hold six filters' hits, the most that the
+specification allows. ``scripts/check_summary_width.sh`` shows that they do:
+
+.. code-block:: sh
+
+   scripts/check_summary_width.sh build/summary_width
+
+The script elaborates ``rltc_port`` with Verilator at ``FILTER_COUNT`` = 6 and
+at its default. Six filters must add no warning, and no width warning may come
+from the summary writer, the crossing buffer, the filters or the partition's
+top. It then builds ``tests/rltc_summary_width_tb.sv`` at six filters. Its
+elaboration stops unless both layouts of the shared definitions cover their 64
+bits exactly once and each has at least as many hit bits as there are filters.
+The testbench enables every filter with a mask of 0, drives the words of the
+``r8`` case and compares every summary with the model's, hit field aside,
+which must have all six bits set in a data summary. Each filter must count a
+hit for every data summary.
+
+The script then runs the same check on two bad inputs and fails unless both
+fail. One is seven filters. The other is a scratch copy of the RTL in which
+``tests/cases/summary_width_wide_psn.sed`` widens the PSN of layout G into the
+opcode field. The script also fails when that edit no longer applies. The
+script takes the build folder as its argument and runs Verilator with
+``THREADS`` threads (4 by default).
+
+.. list-table:: Summary width check at commit ``a2c50a8``, 28 s
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - six filters
+     - pass, 297 summaries compared, 296 with all six hits
+   * - seven filters
+     - fails in the elaboration: 7 filters do not fit 6 hit bits in layout G
+       and 6 in layout R
+   * - widened PSN
+     - fails twice: a width warning in the crossing buffer's loss count, and
+       layout G with 1 bit covered twice
+
+Four-state simulation
+---------------------
+
+``scripts/sim_four_state.sh`` simulates the partition in Icarus Verilog 13,
+with the register file model of ``tb/models`` and the clock gate model
+``tb/models/ICGx1_ASAP7_75t_R.v``, whose enable latch follows the cell's
+statetable. You run it from the repository root with a build folder and,
+optionally, a folder that stands in for ``rtl/``:
+
+.. code-block:: sh
+
+   scripts/sim_four_state.sh build/four_state
+   scripts/sim_four_state.sh build/four_state_bad build/scratch_rtl
+
+The testbench ``tests/rltc_port_four_state_tb.v`` holds all three resets for 12
+``reg_clk`` cycles. From the sixth cycle of the reset on, it samples
+``sum_valid``, ``reg_ack``, ``fc_out_alive``, ``fc_out_req``, ``fc_in_ack`` and
+``scan_out`` every 100 ps, and any unknown bit fails the run. ``pcs_data`` and
+the lane markers are unknown whenever ``pcs_valid`` is low. After the reset the
+testbench reads the identity, writes and reads ``qp_base``, drives the first
+3,000 words of the ``workload`` case with a partner that acknowledges every
+export, takes a snapshot, and resets the port and then the core domain alone.
+The run ends with ``FOUR-STATE PASS`` or ``FOUR-STATE FAIL``, and the script
+fails unless the pass line is there.
+
+At commit ``a2c50a8`` the run passed in 17 s with 39,700 samples, none
+unknown, and 1,102 summaries taken. On a scratch copy of the RTL without the reset of the
+crossing buffer's output valid flag, ``sum_valid`` was unknown in all 39,700
+samples and the script failed. The simulation uses the RTL, not a netlist.
+
 Results
 -------
 
-The results below come from the partition RTL at commit ``d35a56e`` with this
-testbench, run by ``signoff run signoff/rltc_port.toml --only design,bench``,
-which runs all eleven runs. The design check passed, and 10 of the 11 runs
-passed. The workload run printed ``FIGURE words_per_cycle 1.0000``
-(``bench_words_per_cycle=1``).
+The results below come from commit ``3efa995`` and this command, which runs
+the design check, all eleven runs, coverage and mutants with four jobs:
 
-.. list-table::
+.. code-block:: sh
+
+   signoff run signoff/rltc_port.toml --only design,bench,coverage,mutants -j 4
+
+Every check passed, and the verdict was ``SIGNOFF PARTIAL`` because the other
+groups were left out. The whole run took 3 min 21 s of wall time on a shared
+machine. The checks' own times below overlap, because some of them run side
+by side.
+
+.. list-table:: Checks
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time (s)
+   * - design
+     - pass, 14 of 14 items
+     - 8
+   * - bench
+     - pass, 11 of 11 runs, 3.9 s of RTL simulation in all
+     - 42
+   * - coverage
+     - 99.8% of lines (1,082 of 1,084), 98.8% of branches (396 of 401)
+     - 46
+   * - mutants
+     - 28 of 30 caught over all modules (one more proved equivalent, one set
+       aside), 19 of 20 in control logic (two more proved equivalent)
+     - 200
+
+.. list-table:: Runs
    :header-rows: 1
 
    * - Run
-     - Result
+     - Simulated
      - Notes
    * - ``workload``
-     - pass
-     - ``FIGURE words_per_cycle 1.0000``; 1,810 data packets in the mid-traffic
-       snapshot
+     - 12 us
+     - ``FIGURE words_per_cycle 1.0000``, 3,536 summaries
    * - ``minpkt``
-     - pass
-     - 148 of 3,000 summaries lost and reported
+     - 5 us
+     - 148 of 3,001 summaries lost and reported
    * - ``reset_prt``
-     - pass
+     - 6 us
      - loss summary of 0 after the reset
    * - ``reset_core``
-     - pass
-     - 36 entries skipped, 32 reported lost, 4 lost in the buffer
+     - 6 us
+     - 35 entries skipped, 31 reported lost, 4 lost in the buffer
    * - ``reset_reg``
-     - pass
+     - 6 us
      -
    * - ``r4``
-     - pass
-     - resets 0 to 15 ns after the request gave the dropped value, 20 to 30 ns
-       the register's value
+     - 18 us
+     - resets up to 15 ns after the request dropped the access, from 17.5 ns
+       on the register answered. A clock stop up to 12.5 ns after the request
+       dropped it, from 15 ns on it answered. Longest access 26 cycles.
    * - ``r7``
-     - pass
-     - 112 exports captured
+     - 6 us
+     - 316 summaries, 190 exports captured
    * - ``r8``
-     - pass
-     -
+     - 174 us
+     - 131,489 summaries, hit counts 131,255 and 131,254
    * - ``credit``
-     - fail
-     - listed miss, see below
+     - 10 us
+     - 7 credit summaries
    * - ``errors``
-     - pass
+     - 5 us
      -
    * - ``backpressure``
-     - pass
+     - 6 us
      - 73 summaries lost and reported
 
-The ``credit`` run fails at its first over-limit packet. The RTL writes that
-packet's summary as tracked with no error and reports the credit error in a
-summary of its own when the hold window ends, as the back end section states,
-while the summary format section lists credit among a data packet's classes.
-The committed cases follow the summary format, so the run stays in as a miss
-until the two sections agree. The same run generated with
-``--credit-summaries`` (into a separate folder, not committed) passed on the
-same RTL. It gives five credit summaries, no credit error for the data that
-arrives 0 to 4 words after a new limit, and the modulo case.
-
-With that form of the ``credit`` run in place of the committed one, a copy of
-the repository at commit ``639eaae`` passed ``signoff run`` with ``--only
-design,bench,coverage,mutants``. Coverage was 98.1% of lines and 96.0% of
-branches. The mutants check caught 27 of 30 mutants over all modules and 18 of
-20 in control logic. The survivors are listed below. The committed form could
-not be put through the mutants check, because that check needs every run to
-pass without a mutant.
+Compared with the same command on commit ``f30a254``, before the new tests,
+coverage rose from 98.4% of lines and 96.3% of branches, and the mutants
+check from 27 of 30 and 18 of 20. The mutants check then took 193 s. The
+``r8`` run's tail takes about 2.5 s of the 3.9 s of simulation.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
 
    * - Mutant
      - Reason
-   * - bit 17 of a filter's hit count stuck at 0
-     - needs 131,072 hits, far beyond a run of this length
    * - bit 3 of a data packet's VL stuck at 0 where the ledger looks for a
-       later packet of the flow-control packet's VL in the same word
-     - a data packet that ends after a flow-control packet in one word is at
-       most six lanes long, so it always has a length error and never counts
-       blocks
-   * - ``pcs_link`` of lane 3 stuck at 0 where the delineator starts an abort
-     - the error and the drop still happen, and no run showed a difference at
-       the pins
-   * - the register slice's request edge stuck in the port and core stages
-     - a request that is executed again while it is held gives the same result
-       in every case that the runs reach
+       counted data packet of the VL of flow-control slot 3 later in the same
+       word
+     - Not reachable. Slot 3 holds a packet that ends in lane 6 or 7, so a
+       data packet that ends after it in the same word is one lane long,
+       fails the length check and never counts blocks. The same compare for
+       slot 0 is reachable through a packet that straddles into lane 0, and
+       ``r7`` now has that case. The same fault made by hand in all slots of
+       a scratch copy of the RTL failed ``r7``.
+   * - ``pcs_link`` of lane 3 stuck at 0 where the delineator raises the
+       abort of an open data packet
+     - Not observable, by reasoning. A link lane inside a data packet already
+       sends the delineator into its discard state, so the packet never gets
+       its last lane and the CRC unit and header extractor give no result for
+       it. The abort only clears the CRC slot's live flag and masks a result
+       of that slot in the same word, and no other packet of that slot can
+       end in that word. ``errors`` puts a link lane at every lane of a word.
+   * - the core stage's previous request stuck at 0
+     - Allowed by the interface description, by reasoning and not simulated.
+       The only effect is that the core domain answers a request that is
+       still high when its reset ends. That needs a core reset too short for
+       the register slice to see, placed between the request and the answer.
+       The design then returns ``0xDEAD0000`` with the dropped bit after the
+       24-cycle limit, and the mutant returns the loss count without it. Both
+       outcomes are allowed, so the bench cannot fail either.
 
-The bench was seen to fail on bad input: with one bit of one expected summary
-flipped, with one credit summary of the ``--credit-summaries`` form changed, with
-the stimulus file of a run removed, and with an unknown run name, each run ended
-in ``BENCH FAIL``.
+.. list-table:: Lines and branches not reached
+   :header-rows: 1
+
+   * - Place
+     - Reason
+   * - ``rltc_crossing_buffer.v`` line 183, a pending read while the skid
+       register moves to the output
+     - Not reachable. The skid register fills only in a cycle in which the
+       output register is held or the skid register was already full, and no
+       read is issued in such a cycle, so a read is never pending while the
+       skid register is full.
+   * - saturation of the loss count (``rltc_crossing_buffer.v`` line 236), of
+       the error counters (``rltc_error_counters.v`` line 37), of the hit
+       counts (``rltc_filter.v`` line 110) and of the lost count
+       (``rltc_summary_writer.v`` line 227)
+     - 2\ :sup:`32` or 2\ :sup:`24` events, beyond a run of this length
+
+The bench was seen to fail on bad input at commit ``3efa995``, each time with
+``BENCH FAIL``: with one bit of one expected ``r8`` summary flipped, with the
+words file of ``errors`` removed (in the load), with an unknown run name, and
+with three faults made by hand in scratch copies of the RTL. These were bit 17
+of the hit count held at 0 (``r8``), the port stage of the register slice
+taking a request in every cycle (``r4``), and bit 3 of the data VL ignored in
+the ledger's straddle compare (``r7``).
 
 Limits of the bench
 -------------------
@@ -388,8 +532,12 @@ The following are not checked, or only in part:
 - Where a loss summary goes after the summary queue overflows. The lossy runs
   check that every loss is reported, but not when the writer restarts.
 - The credit check exactly at the limit and at a distance of 2,048, which the
-  generator avoids.
-- ``FILTER_COUNT`` other than 4. The cases program four filters, so a new value
-  needs new case files.
+  generator avoids, and which of two over-limit packets of one VL in one word
+  is held.
+- ``FILTER_COUNT`` other than 2 in the bench. The summary width check runs six
+  filters on the ``r8`` words only.
+- A core domain that takes a request still pending when its reset ends (see
+  the surviving mutants). The interface description allows either outcome.
 - Gate-level runs and scan. ``scan_en`` and ``scan_in`` are held at 0, and the
-  bench was not run on a netlist.
+  bench was not run on a netlist. The ``r8`` run's repeated tail makes it about
+  2 s of RTL simulation, so it is the longest run at gate level too.
