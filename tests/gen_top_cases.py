@@ -2,7 +2,6 @@
 # Top bench case generator
 
 import argparse
-import copy
 import os
 import sys
 
@@ -56,16 +55,6 @@ DOMAIN_CORE = 4
 DOMAIN_REG = 5
 MASK32 = 0xFFFFFFFF
 
-
-PORT_PERIOD_NS = 0.941176
-
-# The time from a packet's last word at the PCS pins to its summary at the
-# checker's input stage is only estimated here. It orders the events of one
-# phase, and a phase whose outcome would change with a few nanoseconds of
-# error is refused.
-SUMMARY_LATENCY_NS = 16.0
-ORDER_MARGIN_NS = 40.0
-LOOP_MARGIN_NS = 8.0
 
 # qp_base of each port: the base of the side that receives its packets
 SIDE_BASE = {(0, 0): 0x000100, (0, 1): 0x000800,
@@ -140,13 +129,6 @@ def read_response(port, k, psn, opcode, payload=8):
                          payload=bytes(payload))
 
 
-class Segment:
-    def __init__(self, port, first, words):
-        self.port = port
-        self.first = first
-        self.words = words
-
-
 class Run:
     """Commands, PCS streams and expected records of one bench run."""
 
@@ -157,24 +139,13 @@ class Run:
         self.streams = [[] for _ in range(4)]
         self.packers = [ib.Packer() for _ in range(4)]
         self.pending = [[] for _ in range(4)]
-        self.records = []
         self.step_count = 0
 
-        # model state
-        self.port_models = []
-        for port in range(4):
-            config = pm.Config(qp_base=PORT_QP_BASE[port], filter_count=FILTERS,
-                               filters=self.filter_setting())
-            self.port_models.append(pm.PortModel(config))
+        configs = [pm.Config(qp_base=PORT_QP_BASE[port], filter_count=FILTERS,
+                             filters=self.filter_setting()) for port in range(4)]
+        self.model = tm.TopModel(configs, name)
+        self.records = self.model.records
         self.port_words = [0] * 4
-        self.port_taken = [0] * 4
-        self.checkers = [tm.Checker(0), tm.Checker(1)]
-        self.sequencer = tm.Sequencer()
-        self.summaries = [0] * 4
-        self.records_written = 0
-        self.records_dropped = 0
-        self.record_streams = {}
-        self.events = []
         self.psn = {}
 
     # Partition filters: filter 0 hits markers, the others nothing
@@ -324,7 +295,7 @@ class Run:
         self.wait_ns(400)
         self.wait_clear()
         for port in range(4):
-            self.summaries[port] += 1
+            self.model.summaries[port] += 1
 
     def wait_clear(self):
         self.poll(tm.REG_STATUS, 0, 0x300, note="wait for both table clears")
@@ -349,22 +320,22 @@ class Run:
         for index, state in enumerate(states):
             self.write(tm.reg_seq_match(index), state.match_value())
             self.write(tm.reg_seq_action(index), state.action_value())
-            self.sequencer.configure(index, state)
+            self.model.sequencer.configure(index, state)
         for index in range(len(states), tm.STATES):
             self.write(tm.reg_seq_match(index), 0)
             self.write(tm.reg_seq_action(index), 0)
-            self.sequencer.configure(index, tm.State())
+            self.model.sequencer.configure(index, tm.State())
         if arm:
             self.arm()
 
     def arm(self):
         self.write(tm.REG_CONTROL, tm.CONTROL_ARM, note="arm the sequencer")
-        self.sequencer.arm()
+        self.model.sequencer.arm()
         self.record_streams = {}
 
     def disarm(self):
         self.write(tm.REG_CONTROL, 0, note="disarm the sequencer")
-        self.sequencer.disarm()
+        self.model.sequencer.disarm()
 
     # Model
     def play(self, ports, timeout_ns=None, wait=True, model=True, order_free=False):
@@ -379,7 +350,7 @@ class Run:
                 continue
             self.flush(port)
             words = self.pending[port]
-            segments.append(Segment(port, self.port_words[port], words))
+            segments.append(tm.Segment(port, self.port_words[port], words))
             self.streams[port].extend(compress(words))
             self.streams[port].append(WORD_PAUSE)
             self.port_words[port] += len(words)
@@ -387,141 +358,25 @@ class Run:
         self.command(CMD_PLAY, ports, note="play ports %x" % ports)
         longest = max([len(segment.words) for segment in segments] + [0])
         if model:
-            self.apply(segments, order_free)
+            self.model.phase(segments, order_free)
         else:
-            for segment in segments:
-                self.port_models[segment.port].run(segment.words, start_cycle=segment.first)
+            self.model.skip(segments)
         if wait:
             if timeout_ns is None:
                 timeout_ns = longest * 1.1 + 2000
             self.wait_play(timeout_ns)
         return segments
 
-    def segment_summaries(self, segment):
-        model = self.port_models[segment.port]
-        before = len(model.summaries)
-        model.run(segment.words, start_cycle=segment.first)
-        out = []
-        for summary in model.summaries[before:]:
-            offset = summary.last_word - segment.first
-            out.append((offset * PORT_PERIOD_NS + SUMMARY_LATENCY_NS, summary.value))
-        return out
-
-    def apply(self, segments, order_free=False):
-        """Step the checkers and the sequencer through one phase.
-
-        With order_free, lanes of one link may reach one entry close together,
-        and the phase is accepted only if its outcome is the same with either
-        lane ahead by the ordering margin.
-        """
-        timeline = []
-        for segment in segments:
-            port = segment.port
-            ready = 0.0
-            for arrival, value in self.segment_summaries(segment):
-                time = max(arrival, ready)
-                ready = time + 1.0
-                timeline.append((time, port, value))
-        if not order_free:
-            self.check_cross_lane(timeline)
-        else:
-            outcomes = []
-            for shift in (-ORDER_MARGIN_NS, ORDER_MARGIN_NS):
-                shifted = [(time + (shift if port % 2 else 0.0), port, value)
-                           for time, port, value in timeline]
-                trial = copy.deepcopy(self.checkers)
-                flags = []
-                for time, port, value in sorted(shifted, key=lambda item: (item[0], item[1])):
-                    flags.extend((port, flag.k, flag.name)
-                                 for flag in trial[port // 2].summary(port % 2, value))
-                outcomes.append((sorted(flags), [checker.counts for checker in trial]))
-            if outcomes[0] != outcomes[1]:
-                raise tm.AmbiguousCase("%s: outcome depends on the order of the lanes"
-                                       % self.name)
-        timeline.sort(key=lambda item: (item[0], item[1]))
-
-        events = []
-        for time, port, value in timeline:
-            link = port // 2
-            lane = port % 2
-            self.summaries[port] += 1
-            flags = self.checkers[link].summary(lane, value)
-            events.append((time, port, tm.summary_events(value), value))
-            for flag in flags:
-                events.append((time + 3.0, 4 + 2 * link + flag.lane,
-                               1 << tm.EVENT_FLAG[flag.name],
-                               tm.flag_result(flag.k, [flag.name], flag.retries)))
-        events.sort(key=lambda item: (item[0], item[1]))
-        self.run_sequencer(events)
-
-    def check_cross_lane(self, timeline):
-        """Refuse two updates to one entry from different lanes close together."""
-        last = {}
-        for time, port, value in timeline:
-            summary = tm.decode(value)
-            if not summary.tracked:
-                continue
-            lane = port % 2
-            side = lane if summary.opcode not in tm.RESPONSES else 1 - lane
-            key = (port // 2, side, summary.k)
-            if key in last:
-                other_time, other_lane = last[key]
-                if other_lane != lane and time - other_time < ORDER_MARGIN_NS:
-                    raise tm.AmbiguousCase(
-                        "%s: entry %s reached from both lanes %.1f ns apart"
-                        % (self.name, key, time - other_time))
-            last[key] = (time, lane)
-
-    def run_sequencer(self, events):
-        sequencer = self.sequencer
-        for index, (time, source, vector, payload) in enumerate(events):
-            before = sequencer.current
-            state = sequencer.states[before]
-            matched = sequencer.armed and sequencer.matches(source, vector)
-            record = sequencer.event(source, vector, payload)
-            if not matched or sequencer.counted != 0:
-                continue
-            loop = state.next_state == before and state.count <= 1
-            self.check_competition(events, index, state, loop)
-            if record is not None:
-                stream = source if loop else 0
-                self.records_written += 1
-                self.records.append((stream, tm.RECORD_COMPARE_MASK, record.value()))
-
-    def check_competition(self, events, index, state, loop):
-        """Refuse a state change that another source could have made first."""
-        time, source = events[index][0], events[index][1]
-        margin = LOOP_MARGIN_NS if loop else ORDER_MARGIN_NS
-        for other_time, other_source, vector, _ in events:
-            if other_source == source or abs(other_time - time) >= margin:
-                continue
-            if (state.port_mask >> (other_source & 3)) & 1 and vector & state.event_mask:
-                raise tm.AmbiguousCase("%s: sources %d and %d compete %.1f ns apart"
-                                       % (self.name, source, other_source,
-                                          abs(other_time - time)))
-
-    def counters(self):
-        """Model values of every counter that the bench reads, by address."""
-        out = {}
-        for link in range(2):
-            for name in tm.COUNTER_INDEX:
-                out[tm.reg_link_counter(link, name)] = self.checkers[link].counts[name]
-        for port in range(4):
-            out[tm.reg_port_summaries(port)] = self.summaries[port]
-        out[tm.REG_RECORDS_WRITTEN] = self.records_written
-        out[tm.REG_RECORDS_DROPPED] = self.records_dropped
-        return out
-
     def save_counters(self):
         """Read every counter now, so that later checks compare advances."""
-        self.saved_counts = self.counters()
+        self.saved_counts = self.model.counters()
         for slot, addr in enumerate(sorted(self.saved_counts)):
             self.read_save(addr, slot)
 
     def check_counters(self):
         # Let the crossing buffers and the checker pipelines drain first
         self.wait_ns(300)
-        now = self.counters()
+        now = self.model.counters()
         for slot, addr in enumerate(sorted(self.saved_counts)):
             self.read_delta(addr, slot, (now[addr] - self.saved_counts[addr]) & MASK32)
 
@@ -733,7 +588,7 @@ def build_access():
     run.wait_ns(400)
     run.wait_clear()
     for port in range(4):
-        run.summaries[port] += 1
+        run.model.summaries[port] += 1
 
     run.step("assert a port reset while an access to that port waits")
     qp_base3 = word_of(3, tm.PORT_QP_BASE)
@@ -899,8 +754,8 @@ def build_sequencer():
     run.wait_ns(200)
     kept = 17
     dropped = 40 - kept
-    run.records_written -= dropped
-    run.records_dropped += dropped
+    run.model.records_written -= dropped
+    run.model.records_dropped += dropped
     first_after = before + 40
     run.allow_drops(True)
     run.ready(0)
@@ -1109,7 +964,7 @@ def build_transport():
     run.step("link 0: reads at two MTUs, set entry by entry")
     for k, code in ((30, 0), (31, 2), (32, 4)):
         run.write(tm.REG_MTU_WRITE, tm.mtu_write_value(0, 0, k, code))
-        run.checkers[0].set_mtu(0, k, code)
+        run.model.checkers[0].set_mtu(0, k, code)
     run.read(tm.REG_MTU_WRITE, tm.mtu_write_value(0, 0, 32, 4))
     for k, psn, count in ((30, 700, 16), (31, 800, 4), (32, 900, 1)):
         send_alone(run, 0, [read_request(0, k, psn, 4096)])
@@ -1121,8 +976,8 @@ def build_transport():
     run.write(tm.REG_CONTROL, tm.CONTROL_ARM | tm.CONTROL_CLEAR_LINK1)
     run.wait_ns(100)
     run.wait_clear()
-    run.checkers[1].mtu_default = 1
-    run.checkers[1].clear()
+    run.model.checkers[1].mtu_default = 1
+    run.model.checkers[1].clear()
     send_alone(run, 3, [read_request(3, 40, 0x1000, 2048)])
     send_alone(run, 2, read_responses(2, 40, 0x1000, 4))
     send_alone(run, 3, [request(3, 40, 0x1004)])
@@ -1238,7 +1093,7 @@ def build_clear():
     run.wait_play(2000)
     run.wait_ns(100)
     run.wait_clear()
-    for checker in run.checkers:
+    for checker in run.model.checkers:
         checker.clear()
 
     run.step("send each entry a PSN far from its last one, then the next")

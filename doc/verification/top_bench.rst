@@ -213,3 +213,39 @@ Runs
        records of every summary under a random ``evt_ready`` pattern, and with
        ``evt_ready`` low until records are dropped.
      - sequencer, record FIFO
+
+Throughput figure
+-----------------
+
+The ``workload`` run prints ``FIGURE qp_updates_per_cycle``, the updates that
+one link completes per core cycle. Each lane's rate is measured between two
+marker packets 800 summaries apart. The markers are the only packets that
+filter 0 hits, and the sequencer records each of them, so the difference of
+two record timestamps is the number of core cycles between the markers at the
+checker. A lane's rate is 800 divided by that difference, and a link's rate is
+the sum over its two lanes. The figure is the lower of the two links.
+
+The markers are counted where the checker passes summaries to the
+sequencer, one cycle after they leave its input stage, and not where their
+table writes land. Nothing stalls after E2, so every update that enters the
+pipeline completes a fixed number of cycles later and the two rates are
+equal. The run also checks that the update counter of each link advances by
+exactly the number of tracked summaries, so no summary was discarded or left
+untracked.
+
+Running the bench
+-----------------
+
+The sign-off runs the bench with::
+
+    signoff run signoff/rltc_top.toml --only design,bench
+
+You can also build it with Verilator yourself, from the project's root, with
+every RTL file of ``design.json``, the SRAM and register file models in
+``tb/models`` and the ASAP7 sequential cell models for the clock gate cell,
+and run one test::
+
+    obj/rltc_top_tb +test=pipeline +period_ns=0.941176
+
+A run whose stimulus files are missing or were generated for another bench
+fails at once.

@@ -2,7 +2,10 @@
 
 from dataclasses import dataclass, field
 
+import copy
+
 import ibpkt as ib
+import port_model as pm
 
 PSN_MODULO = 1 << 24
 PSN_WINDOW = 1 << 23
@@ -448,3 +451,161 @@ class Sequencer:
         if not state.record:
             return None
         return Record(left, self.current, source >= 4, source & 3, payload)
+
+
+# Whole top
+PORT_PERIOD_NS = 0.941176
+
+# The time from a packet's last word at the PCS pins to its summary at the
+# checker's input stage is only estimated here. It orders the events of one
+# phase, and a phase whose outcome would change with a few nanoseconds of
+# error is refused.
+SUMMARY_LATENCY_NS = 16.0
+ORDER_MARGIN_NS = 40.0
+LOOP_MARGIN_NS = 8.0
+
+
+@dataclass
+class Segment:
+    """PCS words that one port plays from its cycle first on."""
+    port: int
+    first: int
+    words: list
+
+
+class TopModel:
+    """Expected summaries, flags, records and counters of rltc_top."""
+
+    def __init__(self, port_configs, name="top"):
+        self.name = name
+        self.ports = [pm.PortModel(config) for config in port_configs]
+        self.checkers = [Checker(0), Checker(1)]
+        self.sequencer = Sequencer()
+        self.summaries = [0] * 4
+        self.records = []
+        self.records_written = 0
+        self.records_dropped = 0
+
+    def skip(self, segments):
+        """Run the partitions over words whose outcome at the top is uncertain."""
+        for segment in segments:
+            self.ports[segment.port].run(segment.words, start_cycle=segment.first)
+
+    def segment_summaries(self, segment):
+        model = self.ports[segment.port]
+        before = len(model.summaries)
+        model.run(segment.words, start_cycle=segment.first)
+        out = []
+        for summary in model.summaries[before:]:
+            offset = summary.last_word - segment.first
+            out.append((offset * PORT_PERIOD_NS + SUMMARY_LATENCY_NS, summary.value))
+        return out
+
+    def phase(self, segments, order_free=False):
+        """Step the checkers and the sequencer through segments played together.
+
+        With order_free, the lanes of one link may reach one entry close
+        together, and the phase is accepted only if its outcome is the same
+        with either lane ahead by the ordering margin.
+        """
+        timeline = []
+        for segment in segments:
+            ready = 0.0
+            for arrival, value in self.segment_summaries(segment):
+                time = max(arrival, ready)
+                ready = time + 1.0
+                timeline.append((time, segment.port, value))
+        if order_free:
+            self.check_order_free(timeline)
+        else:
+            self.check_cross_lane(timeline)
+        timeline.sort(key=lambda item: (item[0], item[1]))
+
+        events = []
+        for time, port, value in timeline:
+            link = port // 2
+            self.summaries[port] += 1
+            flags = self.checkers[link].summary(port % 2, value)
+            events.append((time, port, summary_events(value), value))
+            for flag in flags:
+                events.append((time + 3.0, 4 + 2 * link + flag.lane,
+                               1 << EVENT_FLAG[flag.name],
+                               flag_result(flag.k, [flag.name], flag.retries)))
+        events.sort(key=lambda item: (item[0], item[1]))
+        self.run_sequencer(events)
+
+    def check_cross_lane(self, timeline):
+        """Refuse two updates to one entry from different lanes close together."""
+        last = {}
+        for time, port, value in timeline:
+            summary = decode(value)
+            operation = Checker.operation(summary)
+            if operation is None:
+                continue
+            lane = port % 2
+            side = lane if operation == "request" else 1 - lane
+            key = (port // 2, side, summary.k)
+            if key in last:
+                other_time, other_lane = last[key]
+                if other_lane != lane and time - other_time < ORDER_MARGIN_NS:
+                    raise AmbiguousCase("%s: entry %s reached from both lanes %.1f ns apart"
+                                        % (self.name, key, time - other_time))
+            last[key] = (time, lane)
+
+    def check_order_free(self, timeline):
+        outcomes = []
+        for shift in (-ORDER_MARGIN_NS, ORDER_MARGIN_NS):
+            shifted = sorted(((time + (shift if port % 2 else 0.0), port, value)
+                              for time, port, value in timeline),
+                             key=lambda item: (item[0], item[1]))
+            trial = copy.deepcopy(self.checkers)
+            flags = []
+            for _, port, value in shifted:
+                flags.extend((port, flag.k, flag.name, flag.retries)
+                             for flag in trial[port // 2].summary(port % 2, value))
+            outcomes.append((sorted(flags), [checker.counts for checker in trial]))
+        if outcomes[0] != outcomes[1]:
+            raise AmbiguousCase("%s: outcome depends on the order of the lanes" % self.name)
+
+    def run_sequencer(self, events):
+        sequencer = self.sequencer
+        for index, (_, source, vector, payload) in enumerate(events):
+            before = sequencer.current
+            state = sequencer.states[before]
+            matched = sequencer.armed and sequencer.matches(source, vector)
+            record = sequencer.event(source, vector, payload)
+            if not matched or sequencer.counted != 0:
+                continue
+
+            # Records of a state that records every event of several ports
+            # keep the order of their source only.
+            loop = state.next_state == before and state.count <= 1
+            self.check_competition(events, index, state, loop)
+            if record is not None:
+                self.records_written += 1
+                self.records.append((source if loop else 0, RECORD_COMPARE_MASK,
+                                     record.value()))
+
+    def check_competition(self, events, index, state, loop):
+        """Refuse a state change that another source could have made first."""
+        time, source = events[index][0], events[index][1]
+        margin = LOOP_MARGIN_NS if loop else ORDER_MARGIN_NS
+        for other_time, other_source, vector, _ in events:
+            if other_source == source or abs(other_time - time) >= margin:
+                continue
+            if (state.port_mask >> (other_source & 3)) & 1 and vector & state.event_mask:
+                raise AmbiguousCase("%s: sources %d and %d compete %.1f ns apart"
+                                    % (self.name, source, other_source,
+                                       abs(other_time - time)))
+
+    def counters(self):
+        """Every counter that the top's registers show, by address."""
+        out = {}
+        for link in range(2):
+            for name in COUNTER_INDEX:
+                out[reg_link_counter(link, name)] = self.checkers[link].counts[name]
+        for port in range(4):
+            out[reg_port_summaries(port)] = self.summaries[port]
+        out[REG_RECORDS_WRITTEN] = self.records_written
+        out[REG_RECORDS_DROPPED] = self.records_dropped
+        return out
