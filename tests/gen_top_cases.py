@@ -69,6 +69,9 @@ BOUND_CORE_RESET = 26
 BOUND_PORT = 29
 
 MARKER_OPCODE = ib.RC_SEND_ONLY_IMMEDIATE
+MARKER_DLID = 0x0001
+MARKER_SLID = 0x0002
+FILTER_DLID = 0x0100
 FILTERS = 6
 
 
@@ -148,13 +151,14 @@ class Run:
         self.port_words = [0] * 4
         self.psn = {}
 
-    # Partition filters: filter 0 hits markers, the others nothing
+    # Partition filters: filter 0 hits markers, filter 1 DLID 0x0100
     @staticmethod
     def filter_setting():
-        marker = pm.Filter(pm.filter_key(0, 0, MARKER_OPCODE, 0),
-                           pm.filter_key(0, 0, 0xFF, 0))
-        never = pm.Filter((1 << 64) - 1, (1 << 64) - 1)
-        return [marker] + [never] * (FILTERS - 1)
+        marker = pm.Filter(pm.filter_key(MARKER_DLID, MARKER_SLID, MARKER_OPCODE, 0),
+                           pm.filter_key(0xFFFF, 0xFFFF, 0xFF, 0))
+        dlid = pm.Filter(pm.filter_key(FILTER_DLID, 0, 0, 0), pm.filter_key(0xFFFF, 0, 0, 0))
+        never = pm.Filter((1 << 64) - 1, (1 << 64) - 1, False)
+        return [marker, dlid] + [never] * (FILTERS - 2)
 
     # PCS streams
     def send(self, port, packet, align=True):
@@ -296,6 +300,11 @@ class Run:
         self.wait_clear()
         for port in range(4):
             self.model.summaries[port] += 1
+            self.model.checkers[port // 2].counts["untracked"] += 1
+
+        # Check every counter from its reset value on
+        for addr, value in sorted(self.model.counters().items()):
+            self.read(addr, value, note="counter after reset")
 
     def wait_clear(self):
         self.poll(tm.REG_STATUS, 0, 0x300, note="wait for both table clears")
@@ -304,15 +313,17 @@ class Run:
         for port in ports:
             self.write(word_of(port, tm.PORT_QP_BASE), PORT_QP_BASE[port],
                        note="qp_base of port %d" % port)
-            marker = self.filter_setting()[0]
-            for word, value in enumerate((marker.value & MASK32, marker.value >> 32,
-                                          marker.mask & MASK32, marker.mask >> 32)):
-                self.write(word_of(port, tm.reg_port_filter(0, word)), value)
-            for index in range(FILTERS):
+            filters = self.filter_setting()
+            for index, entry in enumerate(filters[:2]):
+                for word, value in enumerate((entry.value & MASK32, entry.value >> 32,
+                                              entry.mask & MASK32, entry.mask >> 32)):
+                    self.write(word_of(port, tm.reg_port_filter(index, word)), value)
+            for index, entry in enumerate(filters):
                 self.write(word_of(port, tm.reg_port_filter_control(index)),
-                           1 if index == 0 else 0)
+                           1 if entry.enabled else 0)
             self.read(word_of(port, tm.PORT_QP_BASE), PORT_QP_BASE[port])
-            self.read(word_of(port, tm.reg_port_filter(0, 2)), marker.mask & MASK32)
+            self.read(word_of(port, tm.reg_port_filter(0, 3)), filters[0].mask >> 32)
+            self.read(word_of(port, tm.reg_port_filter(1, 1)), filters[1].value >> 32)
             self.read(word_of(port, tm.PORT_ID), tm.PORT_ID_VALUE, 0xFFFFFF00)
 
     def program(self, states, arm=True):
@@ -587,8 +598,12 @@ def build_access():
     run.read(tm.REG_STATUS, 0x300, 0x10301, note="both tables clearing, nothing dropped")
     run.wait_ns(400)
     run.wait_clear()
+    run.model.core_reset()
     for port in range(4):
         run.model.summaries[port] += 1
+        run.model.checkers[port // 2].counts["untracked"] += 1
+    for addr, value in sorted(run.model.counters().items()):
+        run.read(addr, value, note="counter after the core reset")
 
     run.step("assert a port reset while an access to that port waits")
     qp_base3 = word_of(3, tm.PORT_QP_BASE)
@@ -971,6 +986,22 @@ def build_transport():
         send_alone(run, 1, read_responses(1, k, psn, count))
         send_alone(run, 0, [request(0, k, psn + count)])
 
+    # An MTU command waits while its link's table clears, and a command to
+    # the other link meanwhile must not change it.
+    run.step("an MTU command held by a clear of its link")
+    run.write(tm.REG_CONTROL, tm.CONTROL_ARM | tm.CONTROL_CLEAR_LINK0)
+    run.write(tm.REG_MTU_WRITE, tm.mtu_write_value(0, 0, 33, 3))
+    run.write(tm.REG_MTU_WRITE, tm.mtu_write_value(1, 1, 34, 2))
+    run.wait_ns(100)
+    run.wait_clear()
+    run.model.checkers[0].clear()
+    run.model.checkers[0].set_mtu(0, 33, 3)
+    run.model.checkers[1].set_mtu(1, 34, 2)
+    send_alone(run, 0, [read_request(0, 33, 0x2000, 4096)])
+    send_alone(run, 0, [request(0, 33, 0x2002)])
+    send_alone(run, 3, [read_request(3, 34, 0x3000, 4096)])
+    send_alone(run, 3, [request(3, 34, 0x3004)])
+
     run.step("link 1: a default MTU written by a clear")
     run.write(tm.REG_MTU_DEFAULT, 1 << 4)
     run.write(tm.REG_CONTROL, tm.CONTROL_ARM | tm.CONTROL_CLEAR_LINK1)
@@ -1110,6 +1141,104 @@ def build_clear():
     return run
 
 
+def mixed_packets(port, k, psn):
+    """Every kind of packet that the partitions tell apart, for one port."""
+    grh = dict(lnh=ib.LNH_GLOBAL, tclass=0x5A, flow_label=0x12345, hoplmt=0x22,
+               sgid=0xFE80 << 112 | 0x11, dgid=0xFE80 << 112 | 0x22)
+    out = [
+        request(port, k, psn, **grh),
+        request(port, k, psn + 1, payload=bytes(range(256)) + bytes(44)),
+        request(port, k, psn + 2, vl=2, sl=5),
+        request(port, k, psn + 3, dlid=FILTER_DLID),
+        request(port, k, psn + 4, MARKER_OPCODE),
+        request(port, k, psn + 5, ib.RC_WRITE_ONLY, dmalen=64, payload=bytes(64), **grh),
+        request(port, k, psn + 6, ib.RC_SEND_FIRST, payload=bytes(200)),
+        request(port, k, psn + 7, ib.RC_SEND_LAST, payload=bytes(3)),
+        acknowledge(port, k + 1, 0x100, syndrome=0x63),
+        request(port, k + 1, 0x100, opcode=0x15),
+        request(port, k + 1, 0x100, opcode=ib.UD_SEND_ONLY),
+        ib.DataPacket(opcode=ib.RC_SEND_ONLY, destqp=0xFFFFF0, psn=7),
+        request(port, k + 2, 0x40, icrc_xor=0x80),
+        request(port, k + 2, 0x41, vcrc_xor=0x0100, **grh),
+        request(port, k + 2, 0x42, pktlen_delta=2),
+        request(port, k + 2, 0x43, lver=1),
+        request(port, k + 2, 0x44, lnh=ib.LNH_IP),
+        request(port, k + 2, 0x45, tver=1),
+        ib.FlowControlPacket(op=ib.FC_OP_NORMAL, vl=3, fctbs=0, fccl=100),
+        ib.FlowControlPacket(op=ib.FC_OP_INIT, vl=3, fctbs=4, fccl=100),
+        ib.FlowControlPacket(op=ib.FC_OP_NORMAL, vl=3, fctbs=4, fccl=100, lpcrc_xor=1),
+        ib.FlowControlPacket(op=5, vl=3, fctbs=4, fccl=100),
+        ib.FlowControlPacket(op=ib.FC_OP_NORMAL, vl=3, fctbs=9, fccl=100),
+        ib.FlowControlPacket(op=ib.FC_OP_NORMAL, vl=3, fctbs=9, fccl=120),
+        request(port, k, psn + 8, **grh),
+    ]
+    return out
+
+
+def build_ports():
+    run = Run("ports", "every kind of packet on every port, the credit exchange "
+              "between paired ports, and the partition counters read through the top")
+    run.release_resets()
+    run.configure_ports()
+    mask = 0
+    for bit in [tm.EVENT_HIT, tm.EVENT_HIT + 1] + list(range(6, 14)):
+        mask |= 1 << bit
+    run.program([tm.State(mask, 0xF, 1, 0, True, 0x9)])
+    run.save_counters()
+
+    # Packets back to back with two idle lanes start on every lane of a word
+    run.step("a mix of packets and errors on each port alone")
+    for port in range(4):
+        for packet in mixed_packets(port, 500 + 8 * port, 0x7000):
+            run.send(port, packet, align=False)
+            run.idle_lanes(port, 2)
+        run.play(1 << port)
+        run.wait_ns(100)
+
+    run.step("more than 256 untracked summaries on each link")
+    for port in range(4):
+        for index in range(300):
+            run.send(port, ib.DataPacket(opcode=ib.RC_SEND_ONLY, destqp=0x800000 + index,
+                                         psn=index))
+    run.play(0xF)
+    run.wait_ns(100)
+
+    # The paired port's flow-control packet sets the limit that this port's
+    # data is checked against. The second packet goes two blocks over it,
+    # which keeps clear of the compare's boundary cases.
+    run.step("credit limits exported by each port's partner")
+    for port in range(4):
+        partner = port ^ 1
+        seen = run.model.ports[port].blocks_seen[0]
+        first = request(port, 600 + port, 0x10, payload=bytes(256))
+        second = request(port, 600 + port, 0x11, payload=bytes(256))
+        step = ib.blocks(first.pktlen())
+        limit = (seen + step + 3) % 4096
+        fctbs = run.model.ports[partner].blocks_seen[0]
+        send_alone(run, partner, [ib.FlowControlPacket(op=ib.FC_OP_INIT, vl=0,
+                                                       fctbs=fctbs, fccl=limit)])
+        run.model.import_limit(port, run.port_words[port], 0, limit)
+        run.send(port, first)
+        run.send(port, second)
+        run.idle_word(port, 450)
+        run.play(1 << port)
+        run.wait_ns(100)
+        fctbs = run.model.ports[partner].blocks_seen[0]
+        send_alone(run, partner, [ib.FlowControlPacket(op=ib.FC_OP_INIT, vl=0, fctbs=fctbs,
+                                                       fccl=(limit + 2000) % 4096)])
+        run.model.import_limit(port, run.port_words[port], 0, (limit + 2000) % 4096)
+
+    run.wait_records(timeout_ns=1000)
+    run.check_counters()
+    run.step("read the partition counters")
+    for port in range(4):
+        run.write(word_of(port, tm.PORT_CONTROL), tm.PORT_CONTROL_SNAPSHOT)
+        for addr, value in sorted(run.model.port_counters(port).items()):
+            run.read(addr, value, note="port %d counter 0x%03x" % (port, addr & 0xFFF))
+    run.end()
+    return run
+
+
 BUILDERS = [
     build_workload,
     build_access,
@@ -1120,6 +1249,7 @@ BUILDERS = [
     build_transport,
     build_pipeline,
     build_clear,
+    build_ports,
 ]
 
 

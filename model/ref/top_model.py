@@ -290,6 +290,11 @@ PORT_STATUS_PRT_RESET = 1 << 0
 PORT_STATUS_CORE_RESET = 1 << 1
 PORT_STATUS_DROPPED = 1 << 8
 PORT_LOSS_COUNT = 0x060
+PORT_HITS = 0x040
+PORT_ERRORS = 0x050
+PORT_DATA_PACKETS = 0x050
+PORT_FLOW_CONTROL_PACKETS = 0x05A
+PORT_SUMMARIES_WRITTEN = 0x05B
 
 
 def reg_seq_match(state):
@@ -486,19 +491,51 @@ class TopModel:
         self.records_written = 0
         self.records_dropped = 0
 
+    def core_reset(self):
+        """The core domain's state and counters return to their reset values."""
+        self.checkers = [Checker(0), Checker(1)]
+        self.sequencer = Sequencer()
+        self.summaries = [0] * 4
+        self.records_written = 0
+        self.records_dropped = 0
+
+    def import_limit(self, port, cycle, vl, fccl):
+        """The partner's FCCL is in force from this port cycle on."""
+        model = self.ports[port]
+        model.imports.append(pm.ImportEvent(cycle, cycle, vl, fccl))
+        model.imports.sort(key=lambda event: event.earliest)
+
     def skip(self, segments):
         """Run the partitions over words whose outcome at the top is uncertain."""
         for segment in segments:
             self.ports[segment.port].run(segment.words, start_cycle=segment.first)
 
     def segment_summaries(self, segment):
+        """Summaries of one segment with their estimated arrival times.
+
+        A credit error summary leaves at an uncertain point of its window, so
+        no other summary of that port may arrive near the window.
+        """
         model = self.ports[segment.port]
         before = len(model.summaries)
+        floating_before = len(model.floating)
         model.run(segment.words, start_cycle=segment.first)
         out = []
         for summary in model.summaries[before:]:
             offset = summary.last_word - segment.first
             out.append((offset * PORT_PERIOD_NS + SUMMARY_LATENCY_NS, summary.value))
+        end = segment.first + len(segment.words)
+        for summary in model.floating[floating_before:]:
+            if summary.last_word >= end:
+                raise AmbiguousCase("%s: port %d credit window ends after its segment"
+                                    % (self.name, segment.port))
+            for other in model.summaries[before:]:
+                if summary.first_word - 40 <= other.last_word <= summary.last_word + 40:
+                    raise AmbiguousCase("%s: port %d summary inside a credit window"
+                                        % (self.name, segment.port))
+            offset = summary.first_word - segment.first
+            out.append((offset * PORT_PERIOD_NS + SUMMARY_LATENCY_NS, summary.value))
+        out.sort(key=lambda item: item[0])
         return out
 
     def phase(self, segments, order_free=False):
@@ -597,6 +634,22 @@ class TopModel:
                 raise AmbiguousCase("%s: sources %d and %d compete %.1f ns apart"
                                     % (self.name, source, other_source,
                                        abs(other_time - time)))
+
+    def port_counters(self, port):
+        """Partition counter snapshots by top address, for a run without a
+        port reset. The crossing buffer's first summary after reset is a loss
+        summary, which counts as written."""
+        model = self.ports[port]
+        out = {port_reg(port, PORT_DATA_PACKETS): model.data_packets,
+               port_reg(port, PORT_FLOW_CONTROL_PACKETS): model.flow_control_packets,
+               port_reg(port, PORT_SUMMARIES_WRITTEN):
+                   1 + len(model.summaries) + len(model.floating),
+               port_reg(port, PORT_LOSS_COUNT): 0}
+        for error in range(1, 9):
+            out[port_reg(port, PORT_ERRORS + error)] = model.errors[error]
+        for index in range(2):
+            out[port_reg(port, PORT_HITS + index)] = model.hit_counts[index]
+        return out
 
     def counters(self):
         """Every counter that the top's registers show, by address."""
