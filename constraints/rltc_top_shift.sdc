@@ -18,6 +18,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 
 # Mode
+# scan_mode puts reg_clk on every domain's clock mux.
 set_case_analysis 1 [get_ports scan_mode]
 # scan_en selects SI at every scan flop and opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]

@@ -49,7 +49,6 @@ output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 

@@ -42,6 +42,11 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -1,0 +1,255 @@
+Constraints
+===========
+
+Each level has one constraint file for each mode, in ``constraints/``. Times are
+in ps and loads in fF, as in the ASAP7 Liberty. The flow reads the functional
+file of its level. Sign-off reads both, one mode at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Functional mode
+     - Shift mode
+   * - Port partition
+     - ``rltc_port_func.sdc``
+     - ``rltc_port_shift.sdc``
+   * - Top
+     - ``rltc_top_func.sdc``
+     - ``rltc_top_shift.sdc``
+
+Clocks
+------
+
+In functional mode every clock is defined at its own pin. The partition defines
+``prt_clk``, ``core_clk`` and ``reg_clk`` at its clock pins. The top defines
+``prt_clk0`` to ``prt_clk3``, ``core_clk`` and ``reg_clk`` at the die pins, and
+holds ``scan_mode`` at 0, so that each clock mux passes its functional clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ps)
+     - Setup uncertainty (ps)
+     - Hold uncertainty (ps)
+   * - ``prt_clk``, ``prt_clk0`` to ``prt_clk3``
+     - 941.176
+     - 30
+     - 8
+   * - ``core_clk``
+     - 1000
+     - 30
+     - 8
+   * - ``reg_clk``
+     - 5000
+     - 150
+     - 8
+   * - ``reg_clk`` in shift
+     - 10000
+     - 150
+     - 8
+
+Every file derates cell and net delays by 5%, early and late. The register
+file and the banks have a typical view only, so their own delays are derated by
+10% each way. Note that
+``write_sdc`` drops ``set_timing_derate`` from the copies that the flow passes
+from stage to stage, so every stage applies the derate lines of the committed
+file again (``flow/lib/stage_setup.tcl``).
+
+In shift mode the top defines only ``reg_clk`` and holds ``scan_mode`` and
+``scan_en`` at 1, so that every mux passes ``reg_clk``. The partition defines
+``reg_clk`` on all three of its clock pins, with a source latency of 300 ps, an
+estimate of the top's mean arrival at those pins until the top's clock tree is
+built. The sign-off command takes a source latency only on a clock, not on a
+pin, so the differences between the top's branches to the three pins are left
+to the top's own timing.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the registers of the level.
+Each file sources the sign-off command's ``sdc.tcl`` and takes its reference
+from ``at_mean_arrival``. Every input has a driver (``BUFx4_ASAP7_75t_R``) and
+every output a load of 4 fF.
+
+The top's budgets are the specification's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ports
+     - Clock
+     - Input max / min (ps)
+     - Output max / min (ps)
+   * - ``pcsN_*``
+     - ``prt_clkN``
+     - 425 / 25
+     -
+   * - ``evt_valid``, ``evt_data``, ``trig_out``
+     - ``core_clk``
+     -
+     - 400 / -15
+   * - ``evt_ready``
+     - ``core_clk``
+     - 400 / 0
+     -
+   * - ``reg_*``, ``scan_in``, ``scan_out``
+     - ``reg_clk``
+     - 2500 / 0
+     - 2500 / 0
+
+The partition's budgets are derived from the top's floorplan. The partitions
+stand in a row on the south edge with their PCS pins directly over the die pins.
+The macro row stands 10 um above them, 42 um tall, and the checkers' lanes, the
+register block and the other partition of each pair lie north or beside it.
+
+- A PCS input crosses the top's port buffer and at most 12 um of wire before it
+  reaches the partition pin. The top's clock mux is on the clock path only, so it
+  moves the partition's registers and the reference together. The partition
+  therefore takes the top's 425 ps plus 35 ps for the buffer and the wire, and
+  keeps the top's 25 ps as its minimum without credit for that wire.
+- A summary leaves its E0 register, crosses 10 um of channel, the macro row and
+  up to 120 um of the north band to its lane register at E1, about 170 um on M5
+  to M7 with one or two buffers. Of the 970 ps left after uncertainty, the top
+  takes 600 ps and the partition 370 ps, which is a clock-to-output and a short
+  wire to the north edge. ``sum_ready`` comes from the lane's arbitration, so the
+  top takes 500 ps of that path and leaves 470 ps for the partition's read
+  enable into the crossing buffer.
+- The register slice sees the top's register block at the west end of the die,
+  up to about 570 um away for ``u_port3``. Each side gets 2000 ps of the 5000 ps
+  period, and the top's wire the rest.
+- The credit exchange must settle within one port period, so that the partner's
+  VL and FCCL are stable before its request passes the synchronizer. The sending
+  partition gets 300 ps, the top's wire between the partners (about 120 um) gets
+  341 ps, and the receiving partition 300 ps.
+- A minimum of 0 on the partition's internal ports assumes nothing of the top's
+  wire, and so keeps hold on the partition's side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Clock
+     - Input max / min (ps)
+     - Output max / min (ps)
+   * - ``pcs_*``
+     - ``prt_clk``
+     - 460 / 25
+     -
+   * - ``fc_out_*``, ``fc_in_ack``
+     - ``prt_clk``
+     -
+     - 611 / 0
+   * - ``sum_valid``, ``sum_data``
+     - ``core_clk``
+     -
+     - 600 / 0
+   * - ``sum_ready``
+     - ``core_clk``
+     - 500 / 0
+     -
+   * - ``reg_*``, ``scan_in``, ``scan_out``
+     - ``reg_clk``
+     - 2000 / 0
+     - 2000 / 0
+
+These budgets also stand in ``signoff/rltc_port.toml``, so that sign-off holds the
+partition's file to them.
+
+Crossings and asynchronous inputs
+---------------------------------
+
+Every crossing and every asynchronous input keeps a bound, a ``set_max_delay
+-ignore_clock_latency`` with a ``set_false_path -hold`` on the same paths. No file
+uses clock groups or a full false path between clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Bound (ps)
+     - Paths
+   * - ``prt_clk`` and ``core_clk``, both ways
+     - 941
+     - the crossing buffer's Gray pointers and reset handshake into two-flop
+       synchronizers
+   * - ``reg_clk`` to ``prt_clk`` and ``core_clk``
+     - 941
+     - the register slice's requests, and its address and write data, held from
+       request to acknowledge
+   * - ``prt_clk`` and ``core_clk`` to ``reg_clk``
+     - 941
+     - the acknowledges and the held read data
+   * - ``fc_in_*``, ``fc_out_ack``
+     - 300
+     - the partner partition's handshake into synchronizers, and its VL and FCCL,
+       which the synchronized request qualifies
+   * - ``prt_rst_n``, ``core_rst_n``, ``reg_rst_n``
+     - 300
+     - each reset pin into its reset synchronizer
+   * - ``scan_en`` (func)
+     - 2500
+     - every scan enable and clock gate test enable
+   * - top ``reg_clk`` and ``core_clk``, both ways
+     - 1000
+     - the register block's requests, tags, held data and acknowledges
+   * - top reset pins and the partitions' reset pins
+     - 941
+     - reset synchronizers at both levels
+   * - top ``u_port*/fc_in_*``, ``u_port*/fc_out_ack``
+     - 341
+     - the top's wire between paired partitions
+
+One port period (941 ps) bounds every internal crossing, which keeps the skew
+between the bits of a Gray pointer below one cycle of either clock. The crossing
+buffer's data passes through ``fakeregfile_64x64``, which is written on
+``prt_clk`` and read on ``core_clk``, so it forms no timing path. Its order is
+guaranteed by the pointers.
+
+``scan_en`` is free in functional mode, so that the flow times and repairs the
+scan paths, and it is held at 1 in shift mode. It is never held at one value in
+both modes.
+
+Shift mode
+----------
+
+In shift mode every domain runs on ``reg_clk`` through its own branch of the
+top's tree, so a path that crosses domains in functional mode becomes a
+same-clock path with the skew between branches. Its capture register is a scan
+flop, and ``scan_en`` selects SI, so the D pin captures nothing. Each shift file
+therefore makes these D pins false paths (review finding R12). It finds them by
+query: it walks each register's clock pin back through buffers, inverters and
+clock gates to its root (a clock pin at the partition, a clock mux or the
+``reg_clk`` pin at the top), and takes the D pins of scan flops that a register
+of another root reaches.
+
+This false path lies inside one clock, so it rests on a proof in two parts.
+``make scan-select-proof`` reads the ``next_state`` of ``SDFHx1`` in every
+flavour and corner in use and shows that with SE at 1 the next state follows SI
+for either value of D. It fails, as it must, on ``DFFHQNx1``. The flow's checks
+then show that every SE pin of the placed partition is driven from ``scan_en``
+through buffers only, so that the case analysis reaches all of them.
+
+The PCS inputs (and ``evt_ready`` at the top) are static in shift, because their
+clocks are stopped. The register ports and the partition's summary and credit
+ports reach only D pins, at this level and at the other end, and ``scan_en``
+selects SI at every one, so nothing captures them. All of these keep a bound of
+one shift period and no hold check. Only the scan ports keep a clocked budget
+in shift, 2000 ps at the partition and 2500 ps at the top, on ``reg_clk``.
+
+Checks
+------
+
+``make check-flow`` reads the committed functional file on the globally placed
+partition and fails on a query that matches nothing, an endpoint that no
+constraint reaches, an illegal macro or a supply pin off its net (see the
+floorplan section). ``make check-early`` runs the sign-off command's early checks
+on the same database and on the top's synthesized netlist. The early run of
+run P4 passed for the partition in both modes. Read on run P4's placement, the
+partition's shift file makes 139 D pins false paths, and its worst hold slack
+before any hold repair is -6.2 ps at the register file's write data, the same
+pin as in func. No full sign-off run has read
+either mode yet, so slack, the port budgets' reference pins and the crossings
+have not been judged, and the shift source latency is an estimate until the
+top's clock tree is built.

@@ -1,0 +1,175 @@
+Partition floorplan and clocking
+================================
+
+The port partition is hardened once and placed four times in a row along the
+top's south edge, each copy in R0 directly above its PCS pins. Data enters at
+the south edge, runs north through the input stage, the delineator, the CRC
+unit and the header extractor, and leaves at the north edge through the
+crossing buffer, the summary pins and the register slice. The floorplan follows
+that flow. The flow that builds it is driven by make and runs the ORFS scripts
+under the settings and scripts in ``flow/rltc_port/``.
+
+Outline
+-------
+
+The core is sized so that the routed cells, the taps and the macro fill 50% of
+it. The size comes from the first global placement of the partition (run P2 in
+the table of runs), in which the standard cells took the following area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Area (um\ :sup:`2`)
+     - Note
+   * - logic
+     - 3,287
+     -
+   * - scan flops (``SDFHx1``)
+     - 2,486
+     - 6,820 flops
+   * - buffers
+     - 190
+     - port and synthesis buffers
+   * - scan tie cells
+     - 302
+     - leave when the chains are stitched, not counted
+   * - taps
+     - 53
+     -
+   * - ``fakeregfile_64x64``
+     - 234
+     -
+
+The clock tree and timing repair add 8% to 24% to the area of a scan netlist
+on this kit, so 15% is taken: 5,963 um\ :sup:`2` of cells become about 6,860,
+and with the taps and the macro the routed partition needs about 7,140
+um\ :sup:`2`. At 50% that is a core of 14,290 um\ :sup:`2`.
+
+The partition's shape follows from the die's 2.5 to 1 outline. Four partitions
+of width *W* with three 10 um gaps and 5 um margins give a die width of 4\ *W*
+\+ 40 um. The die height is the partition height *H* plus 104 um: 5 um under the
+partitions, the 10 um channel, the 42 um macro row and the 47 um north band.
+With *W* *H* = 14,290 um\ :sup:`2` and 4\ *W* + 40 = 2.5 (*H* + 104), *H* is
+113.4 um and *W* 126.0 um, which puts the die at about 544 by 217 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 128.196 x 115.56 um
+   * - Core
+     - (1.08, 1.08) to (127.116, 114.48) um, 126.036 x 113.40 um, 420 rows
+   * - Routing
+     - M2 to M6 for signals, M1 inside the cells
+   * - Supply pins
+     - VDD and VSS straps on M6
+
+Note that this is larger than the first estimate of 110 x 89 um, because the
+synthesized partition holds about 38,000 cells against the 26,000 that were
+planned (run P4). A smaller partition needs less logic, not a denser core. Run
+P4, with two filters, reached 43.7% after placement, scan tie cells included.
+
+Pins
+----
+
+All 283 PCS pins lie on the south edge, spread evenly over the core's width on
+M5 tracks in lane order, lane 0 in the west. Lane *i* carries ``pcs_data[32i+31:32i]``
+followed by bit *i* of ``pcs_sop``, ``pcs_eop`` and ``pcs_link``. ``prt_clk``,
+``prt_rst_n`` and ``pcs_valid`` sit between lanes 3 and 4, so that every lane's
+input registers are equally far from the clock pin. The top's die pins stand
+directly under them.
+
+Every other pin is on the north edge, also on M5, in three groups from west to
+east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Span of the core width
+     - Reason
+   * - register and scan
+     - ``reg_clk``, ``reg_rst_n``, ``reg_*``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 0 to 40%
+     - the top's register block is at the die's west end
+   * - summary
+     - ``core_clk``, ``core_rst_n``, ``sum_ready``, ``sum_valid``, ``sum_data``
+     - 40% to 66%
+     - beside the crossing buffer and its core-side output register
+   * - credit exchange
+     - ``fc_out_*``, ``fc_in_*``
+     - 80% to 100%
+     - the partner partition is 136 um to the east or west, either way
+
+The floorplan script stops if a port has no place in these lists.
+
+Crossing buffer
+---------------
+
+``fakeregfile_64x64`` (8.36 x 28 um) has all its pins on one vertical edge on
+M4. It stands against the north edge of the core, in R0, 2 um east of the last
+summary pin, so that its pin edge faces west, toward the summary writer and the
+core-side output register under the summary pins. Rotating it by 90 degrees would
+put its M4 pins on a horizontal edge, so only R0 and MY are allowed.
+
+Power grid
+----------
+
+M1 and M2 rails follow the rows. M5 straps (0.12 um) and M6 straps (0.288 um) run
+at a 5.4 um pitch, and the M6 straps are the partition's supply pins, where the
+top's M7 straps land. The macro's M4 rails connect to the M5 straps above it.
+The grid's static drop has not been analyzed yet. The partition's share of the
+drop limit is 0.5%.
+
+Clocking
+--------
+
+``prt_clk`` enters at the middle of the south edge, beside the input registers,
+and ``core_clk`` and ``reg_clk`` enter on the north edge beside their logic. The
+clock trees are not built yet. Until then the flow times the clocks as ideal, and
+the port budgets count from the clock edge.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Does
+   * - ``make port-synth``
+     - synthesis at SS, flat, with both corners' views, no adder map, no
+       ``DFFHQx4``
+   * - ``make port-floorplan``
+     - outline, pins, macro, taps, grid, then scan flops (``SDFHx1``, SE on
+       ``scan_en``, SI tied low until the chains are stitched)
+   * - ``make port-global-place``
+     - global placement, timing driven at both corners
+   * - ``make port-place``
+     - repair of slew and load, detailed placement, setup repair at both
+       corners with the derates and uncertainties, legalization
+   * - ``make check-flow``
+     - the proof of the shift false paths, the floorplan check on a planted bad
+       partition, and the checks below on the globally placed partition
+   * - ``make check-early``
+     - the sign-off command's early checks on the placed partition and on the
+       top's synthesized netlist
+
+Each stage saves its database. A stage reruns when the content of what it reads
+changes (its netlist or database, its settings and its scripts), not when only
+their dates change. Runs use six threads (``THREADS=6``).
+
+The checks on the globally placed partition fail on a query in the constraints
+that matches nothing, an endpoint that no constraint reaches, a macro that is
+not fixed, not inside the core, turned or off the site grid, two macros that
+overlap, a supply pin off its net, a grid that does not hold together, or an
+SE pin that ``scan_en`` does not drive through buffers. ``scripts/check_floorplan.py``
+then holds the placed DEF and the floorplan settings to the utilization (40% to
+50% after placement), the pin sides and lane order, the macro's orientation,
+place and pin edge, the routing and supply layers, and the chains once they are
+stitched. It runs in CI on ``tests/cases/floorplan_bad.def`` first and must catch
+every fault planted there.

@@ -1,0 +1,99 @@
+Runs
+====
+
+Each run below was made with ``make`` on six threads (``THREADS=6``). Slack is
+from the flow's own timer at the slow (SS, 0.63 V, 100 C) and fast corners with
+the 5% derates, estimated placement parasitics and ideal clocks, so hold figures
+are before any hold repair. A run that decided something has a record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - P1
+     - ``rltc_port``, RTL before its first commit, ``FILTER_COUNT`` 4
+     - floorplan, stopped
+     - -12,158 (``scan_en`` to 6,742 SE pins)
+     - -81,837,288
+     - not run
+     - not routed
+     - not routed
+     - core 121.50 x 106.92 um
+     - `P1 <P1_scan_order.rst>`_
+   * - P2
+     - as P1
+     - global placement
+     - not reported
+     - not reported
+     - not run
+     - not routed
+     - not routed
+     - 6,551 um\ :sup:`2`, 50.4% of a 12,991 um\ :sup:`2` core
+     - `P2 <P2_partition_size.rst>`_
+   * - P3
+     - as P1, core 126.04 x 113.40 um
+     - placement with setup repair
+     - +49.9 prt, +76.6 core, +2,374.9 reg, +8.1 bounds
+     - 0
+     - -5.8 (fast)
+     - not routed
+     - not routed
+     - 45,466 instances, 45.9%
+     - `P3 <P3_first_placement.rst>`_
+   * - P4
+     - ``rltc_port`` at commit cfae2c8, ``FILTER_COUNT`` 2
+     - placement with setup repair
+     - +6.9 prt, +74.9 core, +2,412.6 reg, +2.1 bounds
+     - 0
+     - -6.2 (fast)
+     - not routed
+     - not routed
+     - 43,447 instances, 43.7%
+     - `P4 <P4_committed_placement.rst>`_
+   * - S1
+     - ``rltc_top`` with ``rltc_port`` as a black box
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not routed
+     - 37,857 cells, 16,100 um\ :sup:`2` with the banks
+     - `S1 <S1_top_early.rst>`_
+   * - T1
+     - ``rltc_top`` floorplan on stand-in views
+     - floorplan
+     - see the record
+     - see the record
+     - see the record
+     - see the record
+     - see the record
+     - see the record
+     - `T1 <top_T1_floorplan.rst>`_
+   * - T2
+     - ``rltc_top`` placement on stand-in views
+     - placement
+     - see the record
+     - see the record
+     - see the record
+     - see the record
+     - see the record
+     - see the record
+     - `T2 <top_T2_placement.rst>`_
+
+Runs T1 and T2 are the top's first floorplan and placement, on a stand-in
+partition view and checker, and their records give their figures.
+
+"bounds" is the path group of the ``set_max_delay`` bounds on crossings and
+asynchronous inputs. None of runs P1 to P4 and S1 has reached clock tree
+synthesis, routing or sign-off, so they have no overflow, DRC count or
+sign-off figure.
