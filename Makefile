@@ -5,22 +5,33 @@ THREADS ?= 6
 BUILD ?= build
 SIGNOFF ?= signoff
 
-.PHONY: all check check-function check-flow check-early model signoff clean
+.PHONY: all check check-function check-scripts model unit signoff clean
 
 all: check
 
 # Sign-off function checks on both levels
 check-function:
-	$(SIGNOFF) run signoff/rltc_port.toml --only lock,design,bench --out $(BUILD)/ci/port_function
-	$(SIGNOFF) run signoff/rltc_top.toml --only lock,design,bench --out $(BUILD)/ci/top_function
+	$(SIGNOFF) run signoff/rltc_port.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/port_function
+	$(SIGNOFF) run signoff/rltc_top.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/top_function
+
+# Own checks that need only the sources
+check-scripts:
+	bash scripts/check_summary_width.sh
+	bash scripts/sim_four_state.sh
 
 # Murphi models of the queue-pair checker (outside CI)
 model:
 	$(MAKE) -C model model
 
--include flow/flow.mk
+# Unit testbenches of the partition and top units (outside CI)
+unit:
+	bash tb/unit/run_backend.sh
+	bash tb/unit/run_top_units.sh $(BUILD)/unit/top
 
-check: check-function check-flow check-early
+include flow/flow.mk
+
+check: check-function check-scripts check-flow check-early
+	@echo "check: PASS"
 
 clean:
 	rm -rf $(BUILD)/ci
