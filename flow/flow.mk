@@ -33,7 +33,9 @@ PORT_FLOORPLAN_INPUTS := flow/rltc_port/config.mk flow/rltc_port/floorplan.mk fl
 PORT_PLACE_INPUTS := flow/rltc_port/config.mk flow/rltc_port/place.mk flow/lib/supplies.tcl \
 	flow/lib/place_repair.tcl flow/lib/stage_setup.tcl
 
-PORT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The stock flow's do- targets carry no prerequisites of their own, so they
+# must run one at a time even under make -j.
+PORT_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/rltc_port/config.mk \
 	WORK_HOME=$(abspath $(PORT_WORK)) \
 	PROJECT_ROOT=$(CURDIR) \
@@ -144,7 +146,7 @@ TOP_WORK := $(BUILD)/rltc_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/rltc_top/base
 TOP_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/rltc_top/config.mk \
 	WORK_HOME=$(abspath $(TOP_WORK)) \
 	PROJECT_ROOT=$(CURDIR) \
