@@ -10,7 +10,11 @@ set pad_half [expr {8 * $dbu}]
 # Collect the M9 straps of each supply net
 set straps [dict create VDD {} VSS {}]
 foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        utl::error FLW 992 "The database has no $net_name net, so its grid is not built yet."
+    }
+    foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
             if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
                 dict lappend straps $net_name [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]

@@ -10,6 +10,11 @@ export BANK_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(BANK_LEF)
 export ADDITIONAL_LIBS = $(BANK_LIB)
 
+# Let synthesis elaborate the partition without its views
+# Without a partition view, synthesis reads the partition's RTL before it
+# makes rltc_port a black box, and that RTL names the crossing buffer's macro.
+export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
 # Partition views
 # The partition comes as its abstract and one timing view per corner, each
 # written from its own placed or routed database into PORT_VIEWS. Without

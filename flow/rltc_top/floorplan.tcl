@@ -43,7 +43,6 @@ foreach checker $checkers {
 set banks [concat {*}[lmap checker $checkers {dict get $links $checker}]]
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [$bank_master getWidth]
-set bank_height [$bank_master getHeight]
 
 # Size the gaps of the macro row
 # The row holds eight facing pairs of banks and the keep-out, and leaves ten

@@ -1,7 +1,5 @@
 # rltc_top layout picture
 
-# Run as: klayout -zz -r picture.py -rd def_file=DEF -rd lef_files="LEF ..."
-#   -rd image=PNG
 import pya
 
 WIDTH_PIXELS = 1200
@@ -28,6 +26,7 @@ def kind_of(cell_name):
 
 
 # Read the macro sizes from the LEFs
+# def_file, lef_files and image come from klayout's -rd options.
 sizes = {}
 for lef in lef_files.split():
     macro = None

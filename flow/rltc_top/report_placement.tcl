@@ -66,10 +66,16 @@ while {[llength $queue]} {
 # scan inputs leave when the chains are stitched, and are shown apart.
 set counts [dict create]
 set total 0
+set area 0
+set slvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "BLOCK" || [$master isFiller] || [string match TAPCELL* [$master getName]]} {
         continue
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
     }
     set unit "(unattributed)"
     if {[dict exists $unit_of_cell [$inst getName]]} {
@@ -82,7 +88,8 @@ foreach inst [$block getInsts] {
     dict incr counts $unit
     incr total
 }
-puts $report "Own standard cells: $total (plan 17,000)"
+set dbu [$block getDefUnits]
+puts $report "Own standard cells: $total (plan 17,000), [format %.0f [expr {double($area) / $dbu / $dbu}]] um2, SLVT [format %.1f [expr {100.0 * $slvt / $total}]]%"
 foreach unit [lsort [dict keys $counts]] {
     puts $report [format "  %-20s %7d" $unit [dict get $counts $unit]]
 }
@@ -104,6 +111,17 @@ foreach clock [lsort [lmap clock_object [all_clocks] {get_name $clock_object}]] 
         set total_negative [expr {$total_negative + [get_property $path slack]}]
     }
     puts $report [format "  %-10s %10.1f %12.1f %10d" $clock $worst $total_negative [llength $violating]]
+}
+
+# Find the worst hold slack of each clock at the fast corner
+# The clocks are still ideal, so this is before any hold repair.
+puts $report "\nHold at the fast corner, ideal clocks, by capturing clock"
+foreach clock [lsort [lmap clock_object [all_clocks] {get_name $clock_object}]] {
+    set worst Inf
+    foreach path [find_timing_paths -path_delay min -corner fast -to [get_clocks $clock] -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    puts $report [format "  %-10s %10.1f" $clock $worst]
 }
 
 # List the worst path ending in each unit
