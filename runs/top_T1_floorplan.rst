@@ -1,11 +1,11 @@
 Run T1: first top floorplan
 ===========================
 
-The first floorplan of the top (``make top-floorplan``) was run on a stand-in:
-views written by ``write_partition_views.tcl`` from a globally placed partition
-of 123.66 x 109.08 um, and a throw-away queue-pair checker with the real
-checker's ports and its sixteen banks, kept outside the repository. Only the
-floorplan's geometry was judged.
+The first floorplan of the top ran the ORFS floorplan steps with the top's
+settings, on a stand-in: views written by ``write_partition_views.tcl`` from a
+globally placed partition of 123.66 x 109.08 um, and a throw-away queue-pair
+checker with the real checker's ports and its sixteen banks, kept outside the
+repository. Only the floorplan's geometry was judged.
 
 The outline, the rows and the grid came out as derived. The floorplan script
 reported a die of 526.770 x 210.600 um, gaps of 11.8 um in the macro row and

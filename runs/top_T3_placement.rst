@@ -3,9 +3,10 @@ Run T3: top placement on the placed partition's views
 
 Run T3 is the top's RTL at commit 640dbb7, placed on views that
 ``write_partition_views.tcl`` wrote from the placed partition of run P4. It
-ran ``top-place``, ``top-report``, ``top-bump-sources`` and ``top-picture`` on
-four threads from a clean build folder with the flow scripts committed with
-this record. Two of them changed during the run: the report gained its hold,
+ran the top's make targets ``top-place``, ``top-report``, ``top-bump-sources``
+and ``top-picture`` on four threads from a clean build folder, from a makefile
+that adds them to the flow's own, with the flow scripts committed with this
+record. Two of them changed during the run: the report gained its hold,
 area, SLVT and tie cell lines and was run again on the same database, and the
 bump script gained its missing-net guard, which does not touch a grid that has
 its nets. ``guard_test.sh`` and the sign-off command's early run followed on
