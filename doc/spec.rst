@@ -219,6 +219,7 @@ the design review table.
 .. include:: spec/sequencer.rst
 .. include:: spec/constraints.rst
 .. include:: spec/floorplan.rst
+.. include:: spec/top_floorplan.rst
 
 Sizes and margins
 =================

@@ -172,3 +172,83 @@ top-early: $(TOP_RESULTS)/1_2_yosys.v
 check-flow: scan-select-proof floorplan-check-test port-checks-test port-checks
 
 check-early: port-early top-early
+
+# Partition views for the top
+# Each corner is written in a session of its own from the placed
+# partition. The routed partition's database takes its place once it exists.
+PORT_VIEWS := $(PORT_WORK)/views
+PORT_VIEW_SOURCE ?= $(PORT_RESULTS)/3_place.odb
+PORT_VIEW_LIBS := $(PORT_VIEWS)/rltc_port_slow.lib $(PORT_VIEWS)/rltc_port_typical.lib $(PORT_VIEWS)/rltc_port_fast.lib
+
+.PHONY: port-views
+port-views: $(PORT_VIEWS)/rltc_port.lef $(PORT_VIEW_LIBS)
+
+$(PORT_VIEWS)/rltc_port_%.lib: $(PORT_VIEW_SOURCE) constraints/rltc_port_func.sdc flow/rltc_top/write_partition_views.tcl
+	rm -f $@
+	$(PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rltc_top/write_partition_views.tcl RUN_LOG_NAME_STEM=views_$* \
+		VIEW_ODB=$(abspath $(PORT_VIEW_SOURCE)) VIEW_SDC=$(CURDIR)/constraints/rltc_port_func.sdc \
+		VIEW_CORNER=$* VIEW_DIR=$(abspath $(PORT_VIEWS))
+	test -s $@
+
+$(PORT_VIEWS)/rltc_port.lef: $(PORT_VIEWS)/rltc_port_slow.lib
+	test -s $@
+
+# Top from the floorplan on
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/rltc_top/base
+TOP_VIEWS_ORFS = $(TOP_ORFS) PORT_VIEWS=$(abspath $(PORT_VIEWS))
+TOP_FLOORPLAN_INPUTS := flow/rltc_top/config.mk flow/rltc_top/floorplan.mk flow/rltc_top/outline.tcl \
+	flow/rltc_top/floorplan.tcl flow/rltc_top/pins.tcl flow/rltc_top/scan.tcl flow/rltc_top/pdn.tcl \
+	flow/lib/top_floorplan.tcl flow/lib/scan.tcl flow/lib/stage_setup.tcl
+TOP_PLACE_INPUTS := flow/rltc_top/config.mk flow/rltc_top/place.mk flow/lib/supplies.tcl \
+	flow/lib/place_repair.tcl flow/lib/stage_setup.tcl
+TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(PORT_VIEWS)/rltc_port.lef
+
+.PHONY: top-floorplan top-global-place top-place top-report top-picture top-bump-sources top-guard-test
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-global-place: $(TOP_RESULTS)/3_3_place_gp.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(PORT_VIEWS)/rltc_port.lef $(PORT_VIEW_LIBS)
+	$(TOP_VIEWS_ORFS) do-1_synth
+
+$(TOP_WORK)/floorplan.inputs: $(TOP_RESULTS)/1_synth.odb FORCE
+	$(call content_stamp,$@,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(PORT_VIEWS)/rltc_port.lef $(PORT_VIEW_LIBS) $(TOP_FLOORPLAN_INPUTS),$(FLOW_DONT_USE))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_WORK)/floorplan.inputs
+	$(TOP_VIEWS_ORFS) do-floorplan
+
+$(TOP_WORK)/global_place.inputs: $(TOP_RESULTS)/2_floorplan.odb FORCE
+	$(call content_stamp,$@,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_PLACE_INPUTS),$(FLOW_DONT_USE))
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_WORK)/global_place.inputs
+	$(TOP_VIEWS_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP_WORK)/place.inputs: $(TOP_RESULTS)/3_3_place_gp.odb FORCE
+	$(call content_stamp,$@,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_PLACE_INPUTS),$(FLOW_DONT_USE))
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_WORK)/place.inputs
+	$(TOP_VIEWS_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Report the placed top by unit and clock
+top-report: $(TOP_RESULTS)/3_place.odb
+	$(TOP_VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rltc_top/report_placement.tcl RUN_LOG_NAME_STEM=report_placement
+
+# Draw the placed top
+top-picture: $(TOP_RESULTS)/3_place.odb
+	IN_ODB=$(abspath $<) OUT_DEF=$(abspath $(TOP_RESULTS))/3_place.def \
+		openroad -threads 1 -no_splash -exit flow/rltc_top/write_def.tcl
+	klayout -zz -r flow/rltc_top/picture.py -rd def_file=$(TOP_RESULTS)/3_place.def \
+		-rd lef_files="$(TOP_LEFS)" -rd image=runs/rltc_top_placed.png
+
+# Write the sign-off power sources under the bumps
+top-bump-sources: $(TOP_RESULTS)/2_floorplan.odb
+	BUMP_DATABASE=$(abspath $<) BUMP_SOURCES=$(abspath $(TOP_WORK))/bump_sources.toml PROJECT_ROOT=$(CURDIR) \
+		openroad -threads 1 -no_splash -exit flow/rltc_top/bump_sources.tcl
+
+# Show that every guard of the floorplan scripts stops on a bad input
+top-guard-test: $(TOP_RESULTS)/2_floorplan.odb
+	flow/rltc_top/guard_test.sh $(TOP_RESULTS) $(PORT_VIEW_SOURCE) $(BUILD)/tests/top_guards

@@ -94,3 +94,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after synthesis; scan_in and scan_out are tied off in the RTL and joined to the chains in the layout"
+
+# Chip bumps as power sources, written by make top-bump-sources (flow/rltc_top/bump_sources.tcl)
+# VDD and VSS alternate on a 40 um grid on M9; each point lies on the strap beside its bump.
+[power]
+sources.VDD = [["M9", 29.457, 22.945], ["M9", 29.457, 28.945], ["M9", 29.457, 34.945], ["M9", 29.457, 102.945], ["M9", 29.457, 108.945], ["M9", 29.457, 114.945], ["M9", 29.457, 182.945], ["M9", 29.457, 188.945], ["M9", 29.457, 194.945], ["M9", 69.457, 62.945], ["M9", 69.457, 68.945], ["M9", 69.457, 74.945], ["M9", 69.457, 142.945], ["M9", 69.457, 148.945], ["M9", 69.457, 154.945], ["M9", 109.457, 22.945], ["M9", 109.457, 28.945], ["M9", 109.457, 34.945], ["M9", 109.457, 102.945], ["M9", 109.457, 108.945], ["M9", 109.457, 114.945], ["M9", 109.457, 182.945], ["M9", 109.457, 188.945], ["M9", 109.457, 194.945], ["M9", 149.457, 62.945], ["M9", 149.457, 68.945], ["M9", 149.457, 74.945], ["M9", 149.457, 142.945], ["M9", 149.457, 148.945], ["M9", 149.457, 154.945], ["M9", 189.457, 22.945], ["M9", 189.457, 28.945], ["M9", 189.457, 34.945], ["M9", 189.457, 102.945], ["M9", 189.457, 108.945], ["M9", 189.457, 114.945], ["M9", 189.457, 182.945], ["M9", 189.457, 188.945], ["M9", 189.457, 194.945], ["M9", 229.457, 62.945], ["M9", 229.457, 68.945], ["M9", 229.457, 74.945], ["M9", 229.457, 142.945], ["M9", 229.457, 148.945], ["M9", 229.457, 154.945], ["M9", 269.457, 22.945], ["M9", 269.457, 28.945], ["M9", 269.457, 34.945], ["M9", 269.457, 102.945], ["M9", 269.457, 108.945], ["M9", 269.457, 114.945], ["M9", 269.457, 182.945], ["M9", 269.457, 188.945], ["M9", 269.457, 194.945], ["M9", 309.457, 62.945], ["M9", 309.457, 68.945], ["M9", 309.457, 74.945], ["M9", 309.457, 142.945], ["M9", 309.457, 148.945], ["M9", 309.457, 154.945], ["M9", 349.457, 22.945], ["M9", 349.457, 28.945], ["M9", 349.457, 34.945], ["M9", 349.457, 102.945], ["M9", 349.457, 108.945], ["M9", 349.457, 114.945], ["M9", 349.457, 182.945], ["M9", 349.457, 188.945], ["M9", 349.457, 194.945], ["M9", 389.457, 62.945], ["M9", 389.457, 68.945], ["M9", 389.457, 74.945], ["M9", 389.457, 142.945], ["M9", 389.457, 148.945], ["M9", 389.457, 154.945], ["M9", 429.457, 22.945], ["M9", 429.457, 28.945], ["M9", 429.457, 34.945], ["M9", 429.457, 102.945], ["M9", 429.457, 108.945], ["M9", 429.457, 114.945], ["M9", 429.457, 182.945], ["M9", 429.457, 188.945], ["M9", 429.457, 194.945], ["M9", 469.457, 62.945], ["M9", 469.457, 68.945], ["M9", 469.457, 74.945], ["M9", 469.457, 142.945], ["M9", 469.457, 148.945], ["M9", 469.457, 154.945], ["M9", 509.457, 22.945], ["M9", 509.457, 28.945], ["M9", 509.457, 34.945], ["M9", 509.457, 102.945], ["M9", 509.457, 108.945], ["M9", 509.457, 114.945], ["M9", 509.457, 182.945], ["M9", 509.457, 188.945], ["M9", 509.457, 194.945]]
+sources.VSS = [["M9", 35.457, 62.945], ["M9", 35.457, 68.945], ["M9", 35.457, 74.945], ["M9", 35.457, 142.945], ["M9", 35.457, 148.945], ["M9", 35.457, 154.945], ["M9", 75.457, 22.945], ["M9", 75.457, 28.945], ["M9", 75.457, 34.945], ["M9", 75.457, 102.945], ["M9", 75.457, 108.945], ["M9", 75.457, 114.945], ["M9", 75.457, 182.945], ["M9", 75.457, 188.945], ["M9", 75.457, 194.945], ["M9", 115.457, 62.945], ["M9", 115.457, 68.945], ["M9", 115.457, 74.945], ["M9", 115.457, 142.945], ["M9", 115.457, 148.945], ["M9", 115.457, 154.945], ["M9", 155.457, 22.945], ["M9", 155.457, 28.945], ["M9", 155.457, 34.945], ["M9", 155.457, 102.945], ["M9", 155.457, 108.945], ["M9", 155.457, 114.945], ["M9", 155.457, 182.945], ["M9", 155.457, 188.945], ["M9", 155.457, 194.945], ["M9", 195.457, 62.945], ["M9", 195.457, 68.945], ["M9", 195.457, 74.945], ["M9", 195.457, 142.945], ["M9", 195.457, 148.945], ["M9", 195.457, 154.945], ["M9", 235.457, 22.945], ["M9", 235.457, 28.945], ["M9", 235.457, 34.945], ["M9", 235.457, 102.945], ["M9", 235.457, 108.945], ["M9", 235.457, 114.945], ["M9", 235.457, 182.945], ["M9", 235.457, 188.945], ["M9", 235.457, 194.945], ["M9", 275.457, 62.945], ["M9", 275.457, 68.945], ["M9", 275.457, 74.945], ["M9", 275.457, 142.945], ["M9", 275.457, 148.945], ["M9", 275.457, 154.945], ["M9", 315.457, 22.945], ["M9", 315.457, 28.945], ["M9", 315.457, 34.945], ["M9", 315.457, 102.945], ["M9", 315.457, 108.945], ["M9", 315.457, 114.945], ["M9", 315.457, 182.945], ["M9", 315.457, 188.945], ["M9", 315.457, 194.945], ["M9", 355.457, 62.945], ["M9", 355.457, 68.945], ["M9", 355.457, 74.945], ["M9", 355.457, 142.945], ["M9", 355.457, 148.945], ["M9", 355.457, 154.945], ["M9", 395.457, 22.945], ["M9", 395.457, 28.945], ["M9", 395.457, 34.945], ["M9", 395.457, 102.945], ["M9", 395.457, 108.945], ["M9", 395.457, 114.945], ["M9", 395.457, 182.945], ["M9", 395.457, 188.945], ["M9", 395.457, 194.945], ["M9", 435.457, 62.945], ["M9", 435.457, 68.945], ["M9", 435.457, 74.945], ["M9", 435.457, 142.945], ["M9", 435.457, 148.945], ["M9", 435.457, 154.945], ["M9", 475.457, 22.945], ["M9", 475.457, 28.945], ["M9", 475.457, 34.945], ["M9", 475.457, 102.945], ["M9", 475.457, 108.945], ["M9", 475.457, 114.945], ["M9", 475.457, 182.945], ["M9", 475.457, 188.945], ["M9", 475.457, 194.945], ["M9", 515.457, 62.945], ["M9", 515.457, 68.945], ["M9", 515.457, 74.945], ["M9", 515.457, 142.945], ["M9", 515.457, 148.945], ["M9", 515.457, 154.945]]
