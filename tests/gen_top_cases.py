@@ -1141,17 +1141,23 @@ def build_clear():
     return run
 
 
-def mixed_packets(port, k, psn):
+# Variant fields with zero bits, so that a variant field left unmasked in
+# the ICRC shows
+GRH = dict(lnh=ib.LNH_GLOBAL, tclass=0xA4, flow_label=0xABCDE, hoplmt=0x5A,
+           sgid=0xFE80 << 112 | 0x11, dgid=0xFE80 << 112 | 0x22)
+
+
+def mixed_packets(run, port, k, psn):
     """Every kind of packet that the partitions tell apart, for one port."""
-    grh = dict(lnh=ib.LNH_GLOBAL, tclass=0x5A, flow_label=0x12345, hoplmt=0x22,
-               sgid=0xFE80 << 112 | 0x11, dgid=0xFE80 << 112 | 0x22)
+    blocks = run.model.ports[port].blocks_seen
+    data_vl4 = request(port, k, psn + 9, vl=4, payload=bytes(100))
     out = [
-        request(port, k, psn, **grh),
+        request(port, k, psn, **GRH),
         request(port, k, psn + 1, payload=bytes(range(256)) + bytes(44)),
         request(port, k, psn + 2, vl=2, sl=5),
         request(port, k, psn + 3, dlid=FILTER_DLID),
         request(port, k, psn + 4, MARKER_OPCODE),
-        request(port, k, psn + 5, ib.RC_WRITE_ONLY, dmalen=64, payload=bytes(64), **grh),
+        request(port, k, psn + 5, ib.RC_WRITE_ONLY, dmalen=64, payload=bytes(64), **GRH),
         request(port, k, psn + 6, ib.RC_SEND_FIRST, payload=bytes(200)),
         request(port, k, psn + 7, ib.RC_SEND_LAST, payload=bytes(3)),
         acknowledge(port, k + 1, 0x100, syndrome=0x63),
@@ -1159,19 +1165,30 @@ def mixed_packets(port, k, psn):
         request(port, k + 1, 0x100, opcode=ib.UD_SEND_ONLY),
         ib.DataPacket(opcode=ib.RC_SEND_ONLY, destqp=0xFFFFF0, psn=7),
         request(port, k + 2, 0x40, icrc_xor=0x80),
-        request(port, k + 2, 0x41, vcrc_xor=0x0100, **grh),
+        request(port, k + 2, 0x41, vcrc_xor=0x0100, **GRH),
         request(port, k + 2, 0x42, pktlen_delta=2),
         request(port, k + 2, 0x43, lver=1),
         request(port, k + 2, 0x44, lnh=ib.LNH_IP),
         request(port, k + 2, 0x45, tver=1),
-        ib.FlowControlPacket(op=ib.FC_OP_NORMAL, vl=3, fctbs=0, fccl=100),
+        ib.FlowControlPacket(op=ib.FC_OP_NORMAL, vl=3, fctbs=blocks[3], fccl=100),
         ib.FlowControlPacket(op=ib.FC_OP_INIT, vl=3, fctbs=4, fccl=100),
         ib.FlowControlPacket(op=ib.FC_OP_NORMAL, vl=3, fctbs=4, fccl=100, lpcrc_xor=1),
         ib.FlowControlPacket(op=5, vl=3, fctbs=4, fccl=100),
         ib.FlowControlPacket(op=ib.FC_OP_NORMAL, vl=3, fctbs=9, fccl=100),
         ib.FlowControlPacket(op=ib.FC_OP_NORMAL, vl=3, fctbs=9, fccl=120),
-        request(port, k, psn + 8, **grh),
+        data_vl4,
+        ib.FlowControlPacket(op=ib.FC_OP_NORMAL, vl=4,
+                             fctbs=(blocks[4] + ib.blocks(data_vl4.pktlen())) % 4096,
+                             fccl=2000),
+        request(port, k, psn + 8, **GRH),
     ]
+
+    # Each of these starts on every lane of a word in turn, with two idle
+    # lanes after it
+    for index in range(8):
+        out.append(request(port, k, psn + 10 + index, resv8a=0, **GRH))
+    for index in range(8):
+        out.append(request(port, k, psn + 18 + index, vl=5))
     return out
 
 
@@ -1186,10 +1203,25 @@ def build_ports():
     run.program([tm.State(mask, 0xF, 1, 0, True, 0x9)])
     run.save_counters()
 
+    # No port holds an imported limit yet, so none of these is checked. VL v
+    # gets v + 1 packets of five blocks, so that every VL's later credit
+    # limit differs and a limit taken from the wrong VL shows.
+    run.step("packets on every VL of every port before any credit limit")
+    for port in range(4):
+        psn = 0
+        for vl in range(16):
+            for _ in range(vl + 1):
+                run.send(port, request(port, 700 + port, psn, vl=vl, payload=bytes(256)),
+                         align=False)
+                run.idle_lanes(port, 2)
+                psn += 1
+    run.play(0xF)
+    run.wait_ns(500)
+
     # Packets back to back with two idle lanes start on every lane of a word
     run.step("a mix of packets and errors on each port alone")
     for port in range(4):
-        for packet in mixed_packets(port, 500 + 8 * port, 0x7000):
+        for packet in mixed_packets(run, port, 500 + 8 * port, 0x7000):
             run.send(port, packet, align=False)
             run.idle_lanes(port, 2)
         run.play(1 << port)
@@ -1203,30 +1235,40 @@ def build_ports():
     run.play(0xF)
     run.wait_ns(100)
 
-    # The paired port's flow-control packet sets the limit that this port's
-    # data is checked against. The second packet goes two blocks over it,
+    # The partner's flow-control packets set a limit on every VL. The first
+    # packet on each VL stays under it and the second goes two blocks over,
     # which keeps clear of the compare's boundary cases.
-    run.step("credit limits exported by each port's partner")
+    run.step("credit limits on every VL, exported by each port's partner")
     for port in range(4):
         partner = port ^ 1
-        seen = run.model.ports[port].blocks_seen[0]
-        first = request(port, 600 + port, 0x10, payload=bytes(256))
-        second = request(port, 600 + port, 0x11, payload=bytes(256))
-        step = ib.blocks(first.pktlen())
-        limit = (seen + step + 3) % 4096
-        fctbs = run.model.ports[partner].blocks_seen[0]
-        send_alone(run, partner, [ib.FlowControlPacket(op=ib.FC_OP_INIT, vl=0,
-                                                       fctbs=fctbs, fccl=limit)])
-        run.model.import_limit(port, run.port_words[port], 0, limit)
-        run.send(port, first)
-        run.send(port, second)
+        seen = list(run.model.ports[port].blocks_seen)
+        fctbs = list(run.model.ports[partner].blocks_seen)
+        first = [request(port, 600 + port, 0x10 + 2 * vl, vl=vl, payload=bytes(256))
+                 for vl in range(15)]
+        second = [request(port, 600 + port, 0x11 + 2 * vl, vl=vl, payload=bytes(256))
+                  for vl in range(15)]
+        step = ib.blocks(first[0].pktlen())
+        limits = [(seen[vl] + step + 3) % 4096 for vl in range(15)]
+        if len(set(limits)) != len(limits):
+            raise ValueError("ports: two VLs of port %d get one credit limit" % port)
+        for vl in range(15):
+            run.send(partner, ib.FlowControlPacket(op=ib.FC_OP_INIT, vl=vl, fctbs=fctbs[vl],
+                                                   fccl=limits[vl]), align=False)
+            run.idle_lanes(partner, 2)
+        run.play(1 << partner)
+        run.wait_ns(300)
+        for packet in first + second:
+            run.send(port, packet)
         run.idle_word(port, 450)
         run.play(1 << port)
         run.wait_ns(100)
-        fctbs = run.model.ports[partner].blocks_seen[0]
-        send_alone(run, partner, [ib.FlowControlPacket(op=ib.FC_OP_INIT, vl=0, fctbs=fctbs,
-                                                       fccl=(limit + 2000) % 4096)])
-        run.model.import_limit(port, run.port_words[port], 0, (limit + 2000) % 4096)
+        for vl in range(15):
+            run.send(partner, ib.FlowControlPacket(op=ib.FC_OP_INIT, vl=vl, fctbs=fctbs[vl],
+                                                   fccl=(limits[vl] + 2000) % 4096),
+                     align=False)
+            run.idle_lanes(partner, 2)
+        run.play(1 << partner)
+        run.wait_ns(300)
 
     run.wait_records(timeout_ns=1000)
     run.check_counters()

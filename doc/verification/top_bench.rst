@@ -100,8 +100,9 @@ Checks
        change.
    * - Registers
      - Each read has an expected value under a mask, or a range where the
-       value depends on timing. Counters are compared as the advance between
-       two reads, so that a run does not depend on what came before.
+       value depends on timing. Every run reads all top counters once right
+       after its resets, and later compares them as the advance between two
+       reads.
    * - Access time
      - Every access must be acknowledged within its documented bound: 1 cycle
        for a register in the register domain, 6 for the core domain whether it
@@ -205,6 +206,17 @@ Runs
        asserted one to three cycles into a waiting access. Accesses in the
        first cycle after each reset, and to unmapped blocks.
      - R4
+   * - ``ports``
+     - Each port alone sends a mix of packets back to back, so that they start
+       on every lane of a word: GRH packets with nonzero variant fields, long
+       payloads, other VLs, a DLID that filter 1 hits, markers, a fatal NAK, a
+       reserved opcode, a UD packet, a foreign QP, each data error class, and
+       good and faulty flow-control packets. Then 300 untracked packets on
+       every port, and for each port a credit limit sent by its partner's
+       flow-control packet, with data that goes over it. Every error and
+       filter hit is recorded, and every partition counter is read through
+       the top.
+     - partition events at the top, paired credit wiring
    * - ``sequencer``
      - Eight programmed states with several port masks, event masks (filter
        hits, each error class, every summary) and counts, one state left

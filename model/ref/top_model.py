@@ -490,6 +490,8 @@ class TopModel:
         self.records = []
         self.records_written = 0
         self.records_dropped = 0
+        self.port_cycles = [0] * 4
+        self.exports_taken = [0] * 4
 
     def core_reset(self):
         """The core domain's state and counters return to their reset values."""
@@ -505,12 +507,32 @@ class TopModel:
         model.imports.append(pm.ImportEvent(cycle, cycle, vl, fccl))
         model.imports.sort(key=lambda event: event.earliest)
 
+    def run_port(self, segment, ports_playing):
+        """Run one partition and pass its new FCCL exports to its partner.
+
+        The partner imports them at the start of its next segment, so both
+        ports of a pair may not play in one phase while one of them exports.
+        """
+        port = segment.port
+        model = self.ports[port]
+        model.run(segment.words, start_cycle=segment.first)
+        self.port_cycles[port] = segment.first + len(segment.words)
+        exports = model.exports[self.exports_taken[port]:]
+        self.exports_taken[port] = len(model.exports)
+        partner = port ^ 1
+        if exports and partner in ports_playing:
+            raise AmbiguousCase("%s: port %d exports limits while port %d plays"
+                                % (self.name, port, partner))
+        for vl, fccl, _ in exports:
+            self.import_limit(partner, self.port_cycles[partner], vl, fccl)
+
     def skip(self, segments):
         """Run the partitions over words whose outcome at the top is uncertain."""
+        playing = [segment.port for segment in segments]
         for segment in segments:
-            self.ports[segment.port].run(segment.words, start_cycle=segment.first)
+            self.run_port(segment, playing)
 
-    def segment_summaries(self, segment):
+    def segment_summaries(self, segment, playing=()):
         """Summaries of one segment with their estimated arrival times.
 
         A credit error summary leaves at an uncertain point of its window, so
@@ -519,7 +541,7 @@ class TopModel:
         model = self.ports[segment.port]
         before = len(model.summaries)
         floating_before = len(model.floating)
-        model.run(segment.words, start_cycle=segment.first)
+        self.run_port(segment, playing)
         out = []
         for summary in model.summaries[before:]:
             offset = summary.last_word - segment.first
@@ -546,9 +568,10 @@ class TopModel:
         with either lane ahead by the ordering margin.
         """
         timeline = []
+        playing = [segment.port for segment in segments]
         for segment in segments:
             ready = 0.0
-            for arrival, value in self.segment_summaries(segment):
+            for arrival, value in self.segment_summaries(segment, playing):
                 time = max(arrival, ready)
                 ready = time + 1.0
                 timeline.append((time, segment.port, value))
