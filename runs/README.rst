@@ -89,6 +89,16 @@ are before any hold repair. A run that decided something has a record.
      - see the record
      - see the record
      - `T2 <top_T2_placement.rst>`_
+   * - T3
+     - ``rltc_top`` at commit 640dbb7 on the views of run P4
+     - placement with setup repair
+     - +18.5 core, +151.0 prt, +358.5 reg
+     - 0
+     - +9.9 core, +3.5 reg (fast, ideal clocks)
+     - not routed
+     - not routed
+     - 45,515 own cells, die 544.914 x 217.890 um
+     - `T3 <top_T3_placement.rst>`_
 
 Runs T1 and T2 are the top's first floorplan and placement, on a stand-in
 partition view and checker, and their records give their figures.
