@@ -29,6 +29,8 @@ unit:
 	bash tb/unit/run_top_units.sh $(BUILD)/unit/top
 
 include flow/flow.mk
+-include flow/backend.mk
+-include flow/top_backend.mk
 
 check: check-function check-scripts check-flow check-early
 	@echo "check: PASS"
