@@ -1179,16 +1179,33 @@ def mixed_packets(run, port, k, psn):
         data_vl4,
         ib.FlowControlPacket(op=ib.FC_OP_NORMAL, vl=4,
                              fctbs=(blocks[4] + ib.blocks(data_vl4.pktlen())) % 4096,
-                             fccl=2000),
+                             fccl=1000),
         request(port, k, psn + 8, **GRH),
     ]
+
+    # Data and flow-control packets of one VL back to back, so that a
+    # flow-control packet shares its word with data before it
+    vl6 = blocks[6]
+    for index in range(3):
+        data = request(port, k, psn + 26 + index, vl=6)
+        vl6 = (vl6 + ib.blocks(data.pktlen())) % 4096
+        out.append(("tight", data))
+        out.append(("tight", ib.FlowControlPacket(op=ib.FC_OP_NORMAL, vl=6, fctbs=vl6,
+                                                  fccl=1000)))
+
+    # Four flow-control packets of different VLs fill one word, so that the
+    # later ones have no earlier packet of their own VL in it
+    out.append(("align", None))
+    for vl in range(7, 11):
+        out.append(("tight", ib.FlowControlPacket(op=ib.FC_OP_NORMAL, vl=vl,
+                                                  fctbs=blocks[vl], fccl=1000)))
 
     # Each of these starts on every lane of a word in turn, with two idle
     # lanes after it
     for index in range(8):
         out.append(request(port, k, psn + 10 + index, resv8a=0, **GRH))
     for index in range(8):
-        out.append(request(port, k, psn + 18 + index, vl=5))
+        out.append(request(port, k, psn + 18 + index, vl=ib.VL_MANAGEMENT))
     return out
 
 
@@ -1222,6 +1239,12 @@ def build_ports():
     run.step("a mix of packets and errors on each port alone")
     for port in range(4):
         for packet in mixed_packets(run, port, 500 + 8 * port, 0x7000):
+            if isinstance(packet, tuple):
+                if packet[0] == "align":
+                    run.packers[port].align()
+                else:
+                    run.send(port, packet[1], align=False)
+                continue
             run.send(port, packet, align=False)
             run.idle_lanes(port, 2)
         run.play(1 << port)
@@ -1236,35 +1259,78 @@ def build_ports():
     run.wait_ns(100)
 
     # The partner's flow-control packets set a limit on every VL. The first
-    # packet on each VL stays under it and the second goes two blocks over,
-    # which keeps clear of the compare's boundary cases.
+    # packet on each VL stays under it, the second goes two blocks over, which
+    # keeps clear of the compare's boundary cases, and the third, inside the
+    # second's hold window, must not change the error that is reported. Data
+    # packets alternate between two slots, and a round holds an odd number
+    # of them, so each VL's packets take the other slot in the second round.
     run.step("credit limits on every VL, exported by each port's partner")
+    for port in range(4):
+        partner = port ^ 1
+        for round_number in range(2):
+            seen = list(run.model.ports[port].blocks_seen)
+            fctbs = list(run.model.ports[partner].blocks_seen)
+            packets = [[request(port, 600 + port, 0x100 * round_number + 3 * vl + index,
+                                vl=vl, payload=bytes(256)) for vl in range(15)]
+                       for index in range(3)]
+            step = ib.blocks(packets[0][0].pktlen())
+            limits = [(seen[vl] + step + 3) % 4096 for vl in range(15)]
+            if len(set(limits)) != len(limits):
+                raise ValueError("ports: two VLs of port %d get one credit limit" % port)
+            for vl in range(15):
+                run.send(partner, ib.FlowControlPacket(op=ib.FC_OP_INIT, vl=vl,
+                                                       fctbs=fctbs[vl], fccl=limits[vl]),
+                         align=False)
+                run.idle_lanes(partner, 2)
+            run.play(1 << partner)
+            run.wait_ns(300)
+            if (len(packets[0]) * 3) % 2 == 0:
+                raise ValueError("ports: a credit round must hold an odd number of packets")
+            for packet in packets[0] + packets[1] + packets[2]:
+                run.send(port, packet)
+            run.idle_word(port, 450)
+            run.play(1 << port)
+            run.wait_ns(100)
+        for vl in range(15):
+            run.send(partner, ib.FlowControlPacket(op=ib.FC_OP_INIT, vl=vl, fctbs=fctbs[vl],
+                                                   fccl=(limits[vl] + 2000) % 4096),
+                     align=False)
+            run.idle_lanes(partner, 2)
+        run.play(1 << partner)
+        run.wait_ns(300)
+
+    # The partner raises each limit shortly after a packet has gone over it,
+    # so the raise reaches the port inside the packet's hold window and no
+    # credit error may follow.
+    run.step("limits raised inside the hold window on every VL")
     for port in range(4):
         partner = port ^ 1
         seen = list(run.model.ports[port].blocks_seen)
         fctbs = list(run.model.ports[partner].blocks_seen)
-        first = [request(port, 600 + port, 0x10 + 2 * vl, vl=vl, payload=bytes(256))
-                 for vl in range(15)]
-        second = [request(port, 600 + port, 0x11 + 2 * vl, vl=vl, payload=bytes(256))
-                  for vl in range(15)]
-        step = ib.blocks(first[0].pktlen())
-        limits = [(seen[vl] + step + 3) % 4096 for vl in range(15)]
-        if len(set(limits)) != len(limits):
-            raise ValueError("ports: two VLs of port %d get one credit limit" % port)
+        packets = [request(port, 600 + port, 0x40 + vl, vl=vl, payload=bytes(256))
+                   for vl in range(15)]
+        step = ib.blocks(packets[0].pktlen())
         for vl in range(15):
             run.send(partner, ib.FlowControlPacket(op=ib.FC_OP_INIT, vl=vl, fctbs=fctbs[vl],
-                                                   fccl=limits[vl]), align=False)
+                                                   fccl=(seen[vl] + step - 2) % 4096),
+                     align=False)
             run.idle_lanes(partner, 2)
         run.play(1 << partner)
         run.wait_ns(300)
-        for packet in first + second:
-            run.send(port, packet)
+        run.idle_word(partner, 40)
+        for vl in range(15):
+            run.send(port, packets[vl])
+            run.idle_word(port, 20 - run.position(port) % 20)
+            run.send(partner, ib.FlowControlPacket(op=ib.FC_OP_INIT, vl=vl, fctbs=fctbs[vl],
+                                                   fccl=(seen[vl] + step + 60) % 4096))
+            run.idle_word(partner, 20 - (run.position(partner) - 40) % 20)
         run.idle_word(port, 450)
-        run.play(1 << port)
+        run.idle_word(partner, 450)
+        run.play((1 << port) | (1 << partner))
         run.wait_ns(100)
         for vl in range(15):
             run.send(partner, ib.FlowControlPacket(op=ib.FC_OP_INIT, vl=vl, fctbs=fctbs[vl],
-                                                   fccl=(limits[vl] + 2000) % 4096),
+                                                   fccl=(seen[vl] + 2000) % 4096),
                      align=False)
             run.idle_lanes(partner, 2)
         run.play(1 << partner)

@@ -207,13 +207,16 @@ Runs
        first cycle after each reset, and to unmapped blocks.
      - R4
    * - ``ports``
-     - Each port alone sends a mix of packets back to back, so that they start
-       on every lane of a word: GRH packets with nonzero variant fields, long
-       payloads, other VLs, a DLID that filter 1 hits, markers, a fatal NAK, a
-       reserved opcode, a UD packet, a foreign QP, each data error class, and
-       good and faulty flow-control packets. Then 300 untracked packets on
-       every port, and for each port a credit limit sent by its partner's
-       flow-control packet, with data that goes over it. Every error and
+     - Data on every VL of every port before any credit limit exists, with VL
+       *v* given *v* + 1 packets so that each VL's blocks seen differ. Then each
+       port alone sends a mix of packets back to back, so that they start on
+       every lane of a word: GRH packets whose variant fields hold zero bits,
+       long payloads, other VLs, a DLID that filter 1 hits, markers, a fatal
+       NAK, a reserved opcode, a UD packet, a foreign QP, each data error
+       class, good and faulty flow-control packets, and a flow-control packet
+       right behind data of its VL. Then 300 untracked packets on every port.
+       Last, for each port, the partner sends a distinct credit limit on every
+       VL, and the port's data goes over each of them once. Every error and
        filter hit is recorded, and every partition counter is read through
        the top.
      - partition events at the top, paired credit wiring

@@ -469,6 +469,12 @@ SUMMARY_LATENCY_NS = 16.0
 ORDER_MARGIN_NS = 40.0
 LOOP_MARGIN_NS = 8.0
 
+# Worst-case FCCL delay from a flow-control packet's last word to the
+# partner's limit, in port cycles, and the drift of two port clocks started
+# together, which differ by about a picosecond a cycle
+FCCL_DELAY = 175
+CYCLE_SLIP = 4
+
 
 @dataclass
 class Segment:
@@ -507,11 +513,13 @@ class TopModel:
         model.imports.append(pm.ImportEvent(cycle, cycle, vl, fccl))
         model.imports.sort(key=lambda event: event.earliest)
 
-    def run_port(self, segment, ports_playing):
+    def run_port(self, segment, playing):
         """Run one partition and pass its new FCCL exports to its partner.
 
-        The partner imports them at the start of its next segment, so both
-        ports of a pair may not play in one phase while one of them exports.
+        A partner that plays in the same phase imports a limit within the
+        worst-case FCCL delay after the export, counted in its own cycles from
+        the common start of both segments. A partner that does not play
+        imports it at the start of its next segment.
         """
         port = segment.port
         model = self.ports[port]
@@ -520,23 +528,46 @@ class TopModel:
         exports = model.exports[self.exports_taken[port]:]
         self.exports_taken[port] = len(model.exports)
         partner = port ^ 1
-        if exports and partner in ports_playing:
-            raise AmbiguousCase("%s: port %d exports limits while port %d plays"
-                                % (self.name, port, partner))
-        for vl, fccl, _ in exports:
-            self.import_limit(partner, self.port_cycles[partner], vl, fccl)
+        for vl, fccl, cycle in exports:
+            if partner in playing:
+                other = playing[partner]
+                if other.first < self.port_cycles[partner]:
+                    raise AmbiguousCase("%s: port %d exports after port %d has run"
+                                        % (self.name, port, partner))
+                earliest = other.first + cycle - segment.first - CYCLE_SLIP
+                latest = earliest + 2 * CYCLE_SLIP + FCCL_DELAY
+                model_partner = self.ports[partner]
+                model_partner.imports.append(pm.ImportEvent(earliest, latest, vl, fccl))
+                model_partner.imports.sort(key=lambda event: event.earliest)
+            else:
+                self.import_limit(partner, self.port_cycles[partner], vl, fccl)
+
+    @staticmethod
+    def exporters_first(segments):
+        """Order segments so that a port with link packets runs before its partner."""
+        def links(segment):
+            return any(word.link for word in segment.words)
+        ordered = sorted(segments, key=lambda segment: 0 if links(segment) else 1)
+        ports = {segment.port: segment for segment in segments}
+        for segment in segments:
+            partner = ports.get(segment.port ^ 1)
+            if partner is not None and links(segment) and links(partner):
+                raise AmbiguousCase("ports %d and %d both send link packets in one phase"
+                                    % (segment.port, partner.port))
+        return ordered
 
     def skip(self, segments):
         """Run the partitions over words whose outcome at the top is uncertain."""
-        playing = [segment.port for segment in segments]
-        for segment in segments:
+        playing = {segment.port: segment for segment in segments}
+        for segment in self.exporters_first(segments):
             self.run_port(segment, playing)
 
     def segment_summaries(self, segment, playing=()):
         """Summaries of one segment with their estimated arrival times.
 
         A credit error summary leaves at an uncertain point of its window, so
-        no other summary of that port may arrive near the window.
+        no other summary of that port that raises an event besides "every
+        summary" may arrive near the window.
         """
         model = self.ports[segment.port]
         before = len(model.summaries)
@@ -552,6 +583,8 @@ class TopModel:
                 raise AmbiguousCase("%s: port %d credit window ends after its segment"
                                     % (self.name, segment.port))
             for other in model.summaries[before:]:
+                if summary_events(other.value) == 1 << EVENT_SUMMARY:
+                    continue
                 if summary.first_word - 40 <= other.last_word <= summary.last_word + 40:
                     raise AmbiguousCase("%s: port %d summary inside a credit window"
                                         % (self.name, segment.port))
@@ -568,8 +601,8 @@ class TopModel:
         with either lane ahead by the ordering margin.
         """
         timeline = []
-        playing = [segment.port for segment in segments]
-        for segment in segments:
+        playing = {segment.port: segment for segment in segments}
+        for segment in self.exporters_first(segments):
             ready = 0.0
             for arrival, value in self.segment_summaries(segment, playing):
                 time = max(arrival, ready)
