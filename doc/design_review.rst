@@ -5,8 +5,9 @@ Design review
 The plan was reviewed against the requirements before design work, and again
 later by reading the plan and the requirements. Each finding below is a failing
 case that the reviewers worked through. The status column says whether the test
-or run that covers the finding has landed and passed. "Planned" means that it has
-not.
+or run that covers the finding has landed and passed, and where. "Planned" means
+that it has not. Bench runs are those of the continuous integration run of the
+commit named in the README.
 
 Findings of the first review
 ============================
@@ -31,7 +32,7 @@ Findings of the first review
        arbiter and bypass work across lanes.
      - Message model; top bench run for NAK then resend and read responses out of
        order
-     - planned
+     - passed: top bench run ``transport``; message model
    * - R2
      - An update three cycles behind another to the same QP read its bank before
        the older write and checked against a stale entry.
@@ -40,7 +41,7 @@ Findings of the first review
        read (E4 register and write shadow).
      - Pipeline model; top bench run with two updates to one QP at spacings of one
        to four cycles
-     - planned
+     - passed: top bench run ``pipeline``; pipeline model
    * - R3
      - A stream to one QP ran at half rate, because every update needed a read and a
        write of one single-port bank.
@@ -48,15 +49,16 @@ Findings of the first review
      - An update that matches an update in flight skips its bank read and takes the
        forwarded entry.
      - Top bench run of one QP on one lane at one summary a cycle for 2,000 cycles
-     - planned
+     - passed: top bench run ``pipeline``
    * - R4
      - A register access to a domain held in reset never completed, and the register
        port hung.
      - high
      - The register block and slices see each target domain's synchronized reset,
-       and every access completes within 32 ``reg_clk`` cycles.
+       and every access completes within 32 ``reg_clk`` cycles at the
+       partition and 36 at the top.
      - Top and partition bench runs with resets held and asserted during an access
-     - planned
+     - passed: partition bench run ``r4``, top bench run ``access``
    * - R5
      - With clock muxes inside the partition, one timing view could not serve both
        modes.
@@ -64,13 +66,13 @@ Findings of the first review
      - All clock muxes are at the top, and the partition's shift constraints define
        ``reg_clk`` on all three clock ports.
      - Early sign-off and the timing group at the top in shift mode
-     - planned
+     - early sign-off of the top passed in both modes; whole timing run planned
    * - R6
      - Partitions sized from synthesized area would route at 60 to 69% utilization.
      - high
      - The partition is sized for 50% of the routed area.
      - Floorplan check in CI; utilization script on the routed partition
-     - planned
+     - floorplan check passed on the placed partition (43.7%); routed figure planned
    * - R7
      - A word can hold several packet boundaries, and a design taking one start a
        word loses flow-control packets.
@@ -79,7 +81,7 @@ Findings of the first review
        flow-control packets a word.
      - Partition bench runs with four flow-control packets in one word and with two
        data packets in one word
-     - planned
+     - passed: partition bench run ``r7``
    * - R8
      - The summary could not tell an ACK from a NAK or follow read requests, and the
        fields did not fit 64 bits.
@@ -88,14 +90,14 @@ Findings of the first review
        summary has the two layouts of the specification.
      - Partition bench run with an ACK and a NAK at one QP and PSN; summary width
        check at six filters
-     - planned
+     - passed: partition bench run ``r8``; summary width script at six filters
    * - R9
      - A clear that started with updates past E2 met their write-backs.
      - medium
      - The clear starts only when E2 to E5 are empty.
      - Pipeline model with the clear; top bench run clearing while both lanes
        stream
-     - planned
+     - passed: top bench run ``clear``; pipeline model
    * - R10
      - During a clear or after a core reset, waiting summaries overflowed the
        crossing buffer and false gaps followed.
@@ -103,7 +105,7 @@ Findings of the first review
      - The lanes discard and count summaries during the clear, and the first
        summary to an empty entry starts it.
      - Top bench run with a clear command and a core reset at link rate
-     - planned
+     - passed: top bench run ``restart``
    * - R11
      - A 30 um band between the partitions and the banks was a channel wider than
        12 um.
@@ -111,7 +113,7 @@ Findings of the first review
      - The macro row stands 10 um above the partitions, with the keep-out in a slot
        of the row.
      - Floorplan check in CI
-     - planned
+     - measured on the placed top, run T3 (11.8 um widest); not in CI
    * - R12
      - In shift mode, paths that cross domains in functional mode become same-clock
        paths with branch skew and fail hold.
@@ -135,7 +137,7 @@ Findings of the first review
      - The throughput figure is measured on traffic within the link's packet rate,
        and a separate run counts the losses at one packet a word.
      - Partition bench workload run of at least 10,000 port cycles
-     - planned
+     - passed: partition bench runs ``workload`` and ``minpkt``
 
 Findings of the second review
 =============================
@@ -158,7 +160,7 @@ Findings of the second review
      - Layout R carries the DMA length in 256-byte units. Each table entry holds an
        MTU code, and the checker derives the count.
      - Partition bench run for layout R; top bench run with reads at two MTUs
-     - planned
+     - passed: partition bench run ``r8``, top bench run ``transport``
    * - S2
      - Two connections on one link whose QPs have different offsets from the bases
        reach different entries with requests and acknowledgements.
@@ -174,13 +176,13 @@ Findings of the second review
      - An update skips its read only when the match is at E2 or E3. A match at E4
        does not skip, and the update waits a cycle for the bank.
      - Pipeline model; top bench run with updates three cycles apart
-     - planned
+     - passed: top bench run ``pipeline``; pipeline model
    * - S4
      - A skipped read let two write-backs meet in one single-port bank.
      - high
      - At most one update per bank enters E2 in a cycle, whether or not it reads.
      - Pipeline model; top bench run with two lanes to one bank
-     - planned
+     - passed: top bench run ``pipeline``; pipeline model
    * - S5
      - Legal data can reach the check before its new credit limit has crossed from
        the paired port, and a false credit error follows.
@@ -188,7 +190,7 @@ Findings of the second review
      - An over-limit result is held for longer than the worst-case transfer time,
        and raised only if the limit that has arrived by then is still exceeded.
      - Partition bench run with data right after a new credit limit
-     - planned
+     - passed: partition bench run ``credit``
    * - S6
      - Summaries lost in a port reset or a buffer overflow were later flagged as
        PSN gaps.
@@ -196,4 +198,4 @@ Findings of the second review
      - The partition writes a loss summary after any loss and after a crossing
        buffer reset. The checker clears that link's table on a loss summary.
      - Partition and top bench runs with a port reset and with an overflow
-     - planned
+     - passed: partition bench runs ``reset_prt``, ``reset_core``, ``backpressure``; top bench run ``port_resets``
