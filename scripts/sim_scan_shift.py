@@ -49,6 +49,7 @@ def write_netlist(database, netlist, build):
     need_tool("openroad")
     script = build / f"{netlist.stem}_write.tcl"
     script.write_text(f"read_db {database}\nwrite_verilog {netlist}\n")
+    netlist.unlink(missing_ok=True)
     say(f"writing {netlist.name} from {database}")
     result = subprocess.run(["openroad", "-no_init", "-exit", str(script)],
                             capture_output=True, text=True, timeout=1800)

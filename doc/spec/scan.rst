@@ -184,14 +184,14 @@ Results
        after the tree and its setup and hold repair, in Icarus and in
        Verilator, and each partition fault ran in Icarus.
    * - SC2
-     - ``rltc_top`` on a trial top database after detailed placement, with
-       the partition as an abstract. That database was built outside the
-       committed flow, which does not yet place the top. The stitching ran in
+     - ``rltc_top`` on a top database after detailed placement, with the
+       placed partition's abstract, from a trial run made before the top's
+       placement targets were committed. The stitching ran in
        an OpenROAD session that sourced ``flow/rltc_top/scan_chains.tcl`` with
        the chain report of SC1, then ``detailed_placement`` and
        ``global_connect``, as the clock tree step does. The shift simulation
        ran on the netlist of that session with the SC1 partition netlist, in
-       Verilator, and the top fault ran the same way.
+       Verilator and in Icarus, and the top fault ran in Verilator.
 
 .. list-table:: Chains
    :header-rows: 1
@@ -261,6 +261,11 @@ latches, buffers and the hops to and from the pins.
      - 4,373
      - pass, every chain right
      - 567 s (build 565 s, shift under 1 s)
+   * - SC2, top
+     - Icarus 13
+     - 4,373
+     - pass, every chain right
+     - 1,457 s (compile 43 s, shift 1,411 s)
    * - SC2, ``rltc_top_open_chain.sed``
      - Verilator 5.046
      - 4,373
@@ -278,9 +283,10 @@ the ``shift`` mode at sign-off, which was not run here.
 
 No routed netlist has been simulated at either level. The partition's netlist
 was taken after the clock tree and its repair, and the top's after detailed
-placement on a database that the committed flow does not yet build. The top
-has been simulated only in Verilator, whose two-state values cannot show an
-unknown bit. The partition has been simulated in both simulators.
+placement on a trial database, since the top's flow has no clock tree step
+yet to source the stitching. The partition's planted faults ran only in
+Icarus, and the top's only in Verilator, whose two-state values cannot show an
+unknown bit.
 
 The sign-off command does not trace scan chains, so this simulation is the
 only check of them. CI does not run it.
