@@ -128,7 +128,8 @@
       "+test=access",
       "+test=port_resets",
       "+test=register_reset",
-      "+test=sequencer"
+      "+test=sequencer",
+      "+test=ports"
     ]
   },
   "spec": "doc/spec.rst",
