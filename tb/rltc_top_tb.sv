@@ -14,7 +14,6 @@ module rltc_top_tb;
     localparam logic [7:0] CMD_WAIT_PLAY = 8'h07;
     localparam logic [7:0] CMD_WAIT_RECORDS = 8'h08;
     localparam logic [7:0] CMD_READY = 8'h09;
-    localparam logic [7:0] CMD_WAIT_TRIG = 8'h0A;
     localparam logic [7:0] CMD_RATE = 8'h0B;
     localparam logic [7:0] CMD_FIGURE = 8'h0C;
     localparam logic [7:0] CMD_RESET_LATER = 8'h0D;
@@ -185,7 +184,6 @@ module rltc_top_tb;
         logic seen;
         int index;
         int idle_count;
-        int sent;
         string name;
 
         initial begin
@@ -204,7 +202,6 @@ module rltc_top_tb;
         initial begin
             index = 1;
             idle_count = 0;
-            sent = 0;
             busy = 1'b0;
             ended = 1'b0;
             seen = 1'b0;
@@ -242,7 +239,6 @@ module rltc_top_tb;
                     link <= words[index][263:256];
                     data <= words[index][255:0];
                     index <= index + 1;
-                    sent <= sent + 1;
                 end
             end else if (play_request[port] != seen) begin
                 seen <= play_request[port];
@@ -477,17 +473,6 @@ module rltc_top_tb;
         end
     endtask
 
-    task automatic wait_trig(input logic [3:0] value, input int timeout_ns);
-        longint limit;
-        limit = core_cycles + longint'(timeout_ns);
-        while (trig_out !== value && core_cycles < limit) begin
-            @(posedge core_clk);
-        end
-        if (trig_out !== value) begin
-            fail($sformatf("trig_out is %h after %0d ns, expected %h", trig_out, timeout_ns, value));
-        end
-    endtask
-
     // Poll a register until a masked value appears
     task automatic poll(input logic [15:0] addr, input logic [31:0] value,
                         input logic [31:0] mask, input int attempts, input int bound);
@@ -560,15 +545,14 @@ module rltc_top_tb;
         command = commands[0];
         if (command[119:112] !== CMD_HEADER || command[95:64] !== HEADER_MAGIC) begin
             fail("command file missing or not generated for this bench");
-            $display("BENCH FAIL");
-            $finish;
-        end
-        records_expected = int'(command[63:32]);
-        for (int stream = 0; stream < STREAMS; stream++) begin
-            stream_head[stream] = next_of_stream(stream, 0);
-        end
-        if (expected[records_expected][263:256] !== 8'hFF) begin
-            fail("expected-record file does not end where the command file says");
+        end else begin
+            records_expected = int'(command[63:32]);
+            for (int stream = 0; stream < STREAMS; stream++) begin
+                stream_head[stream] = next_of_stream(stream, 0);
+            end
+            if (expected[records_expected][263:256] !== 8'hFF) begin
+                fail("expected-record file does not end where the command file says");
+            end
         end
         for (int port = 0; port < 4; port++) begin
             if (!file_ok[port]) begin
@@ -676,10 +660,6 @@ module rltc_top_tb;
                         fail($sformatf("drop counter 0x%04h reads %0d, %0d records were not received",
                                        a, rdata, records_skipped));
                     end
-                end
-                CMD_WAIT_TRIG: begin
-                    wait_trig(b[3:0], int'(c));
-                    @(posedge reg_clk);
                 end
                 CMD_CHECK_TRIG: begin
                     if (trig_out !== b[3:0]) begin

@@ -27,7 +27,6 @@ CMD_PLAY = 0x06
 CMD_WAIT_PLAY = 0x07
 CMD_WAIT_RECORDS = 0x08
 CMD_READY = 0x09
-CMD_WAIT_TRIG = 0x0A
 CMD_RATE = 0x0B
 CMD_FIGURE = 0x0C
 CMD_RESET_LATER = 0x0D
@@ -261,9 +260,6 @@ class Run:
     def read_drops(self):
         self.command(CMD_READ_DROPS, tm.REG_RECORDS_DROPPED, 0, 0, BOUND_CORE << 8)
 
-    def wait_trig(self, value, timeout_ns):
-        self.command(CMD_WAIT_TRIG, b=value, c=int(timeout_ns))
-
     def check_trig(self, value):
         self.command(CMD_CHECK_TRIG, b=value)
 
@@ -342,7 +338,6 @@ class Run:
     def arm(self):
         self.write(tm.REG_CONTROL, tm.CONTROL_ARM, note="arm the sequencer")
         self.model.sequencer.arm()
-        self.record_streams = {}
 
     def disarm(self):
         self.write(tm.REG_CONTROL, 0, note="disarm the sequencer")

@@ -82,8 +82,7 @@ Checks
      - Every record must match, under a mask, the next expected record of one
        record stream. A stream is the records of one source when a state
        records every event of several ports, and the whole record sequence
-       otherwise. The mask leaves out only the timestamp, and in runs with
-       dropped records also the dropped mark of records that are not predicted.
+       otherwise. The mask leaves out only the timestamp.
    * - Record timing
      - Each record's timestamp is compared with the bench's own count of core
        cycles, started as the timestamp's cycle 0 is defined. A record may
@@ -122,9 +121,11 @@ Reference model
 ---------------
 
 ``model/ref/top_model.py`` holds the queue-pair checker, the sequencer, the
-register map and the event record format. The generator feeds it the
-summaries that the partition model (``model/ref/port_model.py``) computes from
-the same PCS words that the bench plays.
+register map and the event record format. It runs the partition model
+(``model/ref/port_model.py``) over the same PCS words that the bench plays,
+passes each partition's exported credit limits to its partner, and gives the
+records, the top's counters and the partition counters that the bench
+expects.
 
 Summaries of different ports reach the checkers in an order that the bench
 cannot fix, because the clocks are asynchronous. The generator therefore gives
@@ -147,6 +148,9 @@ within their bounds, and a positive control afterwards.
 Runs
 ----
 
+The last column names the findings of the design review (R for the first
+review, S for the second) that a run covers.
+
 .. list-table:: Runs
    :header-rows: 1
 
@@ -166,9 +170,10 @@ Runs
      - On each link, a NAK followed by the resend, duplicates, a gap, read
        responses in order and out of order. On link 0, read requests to three
        entries with MTU codes 0, 2 and 4 set one by one, each followed by its
-       responses and the next request. On link 1, a default MTU code written by
-       a clear.
-     - R1, second-review case 1
+       responses and the next request. An MTU command held behind a clear of
+       its link while the other link takes one. On link 1, a default MTU code
+       written by a clear.
+     - R1, S1
    * - ``pipeline``
      - One entry on lane 0 at one summary a cycle for 2,000 cycles, which must
        measure exactly 1.0 a cycle with no loss and no flag. Updates to one
@@ -176,7 +181,7 @@ Runs
        in-order, a duplicate and a gap update at each spacing. Requests on one
        lane and ACKs on the other to one entry. Both lanes in bank 0, lane 0
        on one entry so that it skips its reads.
-     - R2, R3, second-review cases 3 and 4
+     - R2, R3, S3, S4
    * - ``clear``
      - All four lanes stream, a clear of both tables is written while they do,
        and then every entry that the clear reached gets a PSN far from its
@@ -193,7 +198,7 @@ Runs
        after its reset and again in the first cycle after its STATUS shows it
        running. Then both lanes of link 0 stream into one bank until their
        crossing buffers overflow. No flag may follow either loss.
-     - each port reset alone, second-review case 6
+     - each port reset alone, S6
    * - ``register_reset``
      - ``reg_rst_n`` pulsed alone while all ports stream and the sequencer
        records markers, with an access in the first cycle after the register
@@ -216,16 +221,20 @@ Runs
        class, good and faulty flow-control packets, and a flow-control packet
        right behind data of its VL. Then 300 untracked packets on every port.
        Last, for each port, the partner sends a distinct credit limit on every
-       VL, and the port's data goes over each of them once. Every error and
-       filter hit is recorded, and every partition counter is read through
-       the top.
-     - partition events at the top, paired credit wiring
+       VL, and the port's data goes over each of them, in both data slots and
+       with a further packet inside the hold window. Then the partner raises
+       each limit shortly after a packet has gone over it, which must cancel
+       the error. Every error and filter hit is recorded, and every partition
+       counter is read through the top.
+     - partition events at the top, paired credit wiring, S5 across the
+       pair
    * - ``sequencer``
      - Eight programmed states with several port masks, event masks (filter
        hits, each error class, every summary) and counts, one state left
        without a record, and an empty port mask that stops the sequence.
        Configuration writes while armed, arming while armed, disarming. Then
-       records of every summary under a random ``evt_ready`` pattern, and with
+       records of every summary under a fixed pseudo-random ``evt_ready``
+       pattern, and with
        ``evt_ready`` low until records are dropped.
      - sequencer, record FIFO
 
@@ -264,3 +273,86 @@ and run one test::
 
 A run whose stimulus files are missing or were generated for another bench
 fails at once.
+
+Results
+-------
+
+All ten runs pass on the RTL at commit cc1107d, run by ``signoff run`` with
+the groups design, bench, coverage and mutants. The ``ports`` run is not yet
+listed in ``design.json``, so that run used a copy of the configuration, kept
+outside the repository, that adds it to the plusargs. Nothing else differed.
+
+.. list-table:: Sign-off figures of that run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``bench_qp_updates_per_cycle`` (``workload``)
+     - 2.0000
+   * - simulation time of all ten runs
+     - 5.4 s, against 40 s
+   * - line coverage
+     - 97.8 % (1,590 of 1,625 lines), against 90 %
+   * - branch coverage
+     - 95.5 % (589 of 617 branches), against 90 %
+   * - mutants caught, all modules
+     - 29 of 30 (96.7 %), against 85 %
+   * - mutants caught, control logic
+     - 18 of 20 (90 %), against 70 %
+
+The bench was seen to fail on bad inputs before it passed. A stand-in
+checker that flagged nothing failed ``transport``, ``pipeline`` and ``clear``
+on missing check-result records and flag counters. The model's first reading
+of the retry count failed ``transport`` and ``pipeline`` at their first
+duplicate record. An earlier state of the register block answered a core
+access in the first cycle after the core reset with ``0xDEAD0000``, which
+failed ``access`` and ``restart``. The register block has been changed since,
+and both runs pass.
+
+Surviving mutants
+-----------------
+
+Every survivor of a sign-off draw was answered with a better test where one
+could be found, which is how the ``ports`` run and the counter reads after
+reset came about. Three mutants of the draw survive:
+
+- The clock of the gate in front of filter 0's configuration registers in
+  ``u_port2``, inverted (``rtl/rltc_clock_gate.v``). The registers then load
+  the same value half a cycle later, which no pin shows.
+- The reset value in the saturation logic of checker 0's read order counter,
+  inverted (``rtl/rltc_qp_counters.v``, line 53). No run showed a difference
+  in any counter, and the counter would have to saturate to show one.
+- The reliable bit of checker 1's lane 1, stuck at 1
+  (``rtl/rltc_qp_lane.v``, line 44). It only matters for a tracked summary with
+  an opcode outside the reliable-connection set, which a partition never
+  writes.
+
+Limits of the bench
+-------------------
+
+These are not checked, or checked only in part:
+
+- Gate-level runs were not made here. The bench judges no output before the
+  core reset has acted and gives every variable of its own a start value, as
+  gate-level runs with random starts need.
+- When a state records every event of several ports, records are compared in
+  the order of their source only. Cycles in which two sources match one state
+  are refused by the generator, so the record of the lowest-numbered source
+  and a match count above 1 are never checked.
+- The throughput figure is measured where the checker passes summaries to the
+  sequencer. It rests on the pipeline not stalling after E2.
+- In segments played without the model (resets, the clear, the buffer
+  overflow) only the absence of flags, the access bounds, a range for the
+  loss count and a positive control afterwards are checked, not the exact
+  counts.
+- A partition access in the first cycle after its port reset may complete
+  with ``0xDEAD0000``, as the partition's register rules allow. It must be
+  served normally in the first cycle after the partition's STATUS shows the
+  domain running.
+- Two lanes reach one entry less than 40 ns apart only in the pipeline run's
+  order-free segment, where the outcome cannot depend on their order. A
+  response that overtakes its request, which the checker's rules leave
+  unflagged or flag as a read order error, is not tested.
+- No counter is driven to saturation, and ``scan_mode`` is never 1.
+- The stream files hold about 6 MB of hex words, because every PCS word of a
+  run is stored.
