@@ -559,12 +559,12 @@ module rltc_top_tb;
                 fail($sformatf("PCS stream file of port %0d missing", port));
             end
         end
+        $display("[%0t] %s: %0d commands, %0d expected records", $time, test_name,
+                 int'(command[111:96]), records_expected);
         if (errors != 0) begin
             $display("BENCH FAIL");
             $finish;
         end
-        $display("[%0t] %s: %0d commands, %0d expected records", $time, test_name,
-                 int'(command[111:96]), records_expected);
 
         index = 1;
         done = 1'b0;
