@@ -224,4 +224,41 @@ the design review table.
 Sizes and margins
 =================
 
-This section is completed from the first synthesis and placement runs.
+The sizes below were derived from the first synthesis and placement runs (runs
+P2, P4 and T3 of the table of runs). The derivations are in the partition and top
+floorplan sections.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Planned
+     - Derived
+   * - Partition cells
+     - 26,000
+     - 37,907 synthesized at two filters (run P4)
+   * - ``FILTER_COUNT``
+     - 4 (2 to 6)
+     - 2, about 770 cells for each filter
+   * - Partition core
+     - 110 x 89 um
+     - 126.04 x 113.40 um, for 50% routed utilization
+   * - Top's own cells
+     - 17,000
+     - 45,515 placed, 7,220 of them scan tie cells (run T3)
+   * - Die
+     - about 482 x 193 um
+     - 544.914 x 217.890 um (2.5 to 1)
+   * - Channel under the macro row
+     - 10 um
+     - 10.03 um
+   * - North band
+     - about 47 um
+     - 48.14 um
+   * - Widest free gap between hard objects
+     - at most 12 um
+     - 11.8 um
+
+Both levels are larger than planned. The partition's credit ledger (about 11,000
+cells) and header extractor (about 5,500) and the top's two queue-pair checkers
+(about 12,000 cells each) are the largest departures from the estimates.
