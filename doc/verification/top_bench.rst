@@ -278,9 +278,12 @@ Results
 -------
 
 All ten runs pass on the RTL at commit cc1107d, run by ``signoff run`` with
-the groups design, bench, coverage and mutants. The ``ports`` run is not yet
-listed in ``design.json``, so that run used a copy of the configuration, kept
-outside the repository, that adds it to the plusargs. Nothing else differed.
+the groups design, bench, coverage and mutants. The ``ports`` run was not yet
+listed in ``design.json`` then, so that run used a copy of the configuration,
+kept outside the repository, that added it to the plusargs. Nothing else
+differed. With ``ports`` listed, ``signoff run signoff/rltc_top.toml --only
+design,bench`` at commit 0c0e2cc passes all ten runs again, in 7.4 s of
+simulation, with the same figure.
 
 .. list-table:: Sign-off figures of that run
    :header-rows: 1
