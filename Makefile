@@ -5,14 +5,18 @@ THREADS ?= 6
 BUILD ?= build
 SIGNOFF ?= signoff
 
-.PHONY: all check check-function check-scripts model unit signoff clean
+.PHONY: all check check-function check-function-port check-function-top check-scripts model unit signoff clean
 
 all: check
 
 # Sign-off function checks on both levels
-check-function:
+check-function: check-function-port check-function-top
+
+check-function-port:
 	$(SIGNOFF) run signoff/rltc_port.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/port_function
-	$(SIGNOFF) run signoff/rltc_top.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/top_function
+
+check-function-top:
+	$(SIGNOFF) run signoff/rltc_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/top_function
 
 # Own checks that need only the sources
 check-scripts:

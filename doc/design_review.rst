@@ -55,8 +55,8 @@ Findings of the first review
        port hung.
      - high
      - The register block and slices see each target domain's synchronized reset,
-       and every access completes within 32 ``reg_clk`` cycles at the
-       partition and 36 at the top.
+       and every access completes within 26 ``reg_clk`` cycles at the
+       partition and 29 at the top.
      - Top and partition bench runs with resets held and asserted during an access
      - passed: partition bench run ``r4``, top bench run ``access``
    * - R5

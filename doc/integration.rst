@@ -35,7 +35,7 @@ Register port
 =============
 
 Hold ``reg_req`` high until ``reg_ack`` has been high for one ``reg_clk`` cycle.
-Every access completes within 36 ``reg_clk`` cycles at the top's port, even when
+Every access completes within 29 ``reg_clk`` cycles at the top's port, even when
 the domain that holds the register is in reset or its clock has stopped. In that
 case a read returns ``0xDEAD0000``, a write is dropped, and a status bit records
 it.

@@ -109,9 +109,10 @@ every level:
   not yet valid and does no credit check until new ones arrive.
 - The register block and each register slice see the synchronized reset of every
   domain that they reach. An access to a domain in reset, or whose reset asserts
-  while the access waits, completes within 32 ``reg_clk`` cycles at the
-  partition's register port and within 36 at the top's, where the register block
-  adds its decode and return stages. A read then returns ``0xDEAD0000``, a write is
+  while the access waits, completes within 26 ``reg_clk`` cycles at the
+  partition's register port and within 29 at the top's, where the register block
+  adds its decode and return stages. The interface description gives the bound of
+  each kind of access. A read then returns ``0xDEAD0000``, a write is
   dropped, and a status bit records it. The register
   port therefore never waits on another domain's reset.
 

@@ -75,7 +75,7 @@ Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command that CI runs: lock, design, bench, coverage and mutants of the partition, lock, design and bench of the top, the own scripts, the partition's flow through global placement with its checks, and early sign-off of both levels |
+| `make check` | the test command that CI runs: lock, design, bench, coverage and mutants of the partition, lock, design, bench, coverage and mutants of the top, the own scripts, the partition's flow through global placement with its checks, and early sign-off of both levels |
 | `make port-place` | the partition through placement |
 | `make port-views top-place` | the partition's views and the top through placement |
 | `make model` | the Murphi models (outside CI) |
