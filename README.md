@@ -17,7 +17,7 @@ and the top's own logic above.
 
 ## Status
 
-The figures below come from commit `COMMIT` and the runs named in each row. Both
+The figures below come from commit `ec44794` (CI: `make -j4 check THREADS=4` on a clean checkout, 12 minutes 52 seconds) and the runs named in each row. Both
 levels are placed. Neither level has a clock tree, routing or a whole sign-off run
 yet, so the design is **not signed off**.
 
@@ -38,6 +38,8 @@ yet, so the design is **not signed off**.
 | Static IR drop | 0.5% partition, 1.5% top | not run yet | none |
 | Partition coverage | 90% lines and branches | 99.8% lines, 98.8% branches | CI |
 | Partition mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | CI |
+| Top coverage | 90% lines and branches | 97.8% lines, 95.5% branches | CI |
+| Top mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | CI |
 
 Planned sizes against measured ones:
 
@@ -52,7 +54,7 @@ Planned sizes against measured ones:
 
 - RTL of every unit of both levels at full size.
 - The Murphi models of the queue-pair checker (`make model`).
-- Both benches pass every run on the RTL; partition coverage and mutants meet their bars.
+- Both benches pass every run on the RTL, and both meet the coverage and mutant bars.
 - Constraints for both levels and both modes; early sign-off of both levels.
 - Both levels placed on their designed floorplans, with setup met at SS after placement.
 
@@ -64,7 +66,6 @@ The open items are listed in `signoff/pending` and in the
 - Scan stitching, clock trees, hold repair, routing, GDS, hand-off views from the routed partition, and a whole sign-off run at both levels.
 - Both levels are well over their planned instance counts (see above).
 - Connections whose two QPs have different offsets from their bases are mis-paired (review case S2).
-- The top's mutants and coverage are not yet part of CI.
 
 ## Using the repository
 
