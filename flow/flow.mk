@@ -174,24 +174,11 @@ check-flow: scan-select-proof floorplan-check-test port-checks-test port-checks
 check-early: port-early top-early
 
 # Partition views for the top
-# Each corner is written in a session of its own from the placed
-# partition. The routed partition's database takes its place once it exists.
+# The views come from the routed partition (flow/backend.mk). The top's
+# guard test still reads the placed database.
 PORT_VIEWS := $(PORT_WORK)/views
 PORT_VIEW_SOURCE ?= $(PORT_RESULTS)/3_place.odb
 PORT_VIEW_LIBS := $(PORT_VIEWS)/rltc_port_slow.lib $(PORT_VIEWS)/rltc_port_typical.lib $(PORT_VIEWS)/rltc_port_fast.lib
-
-.PHONY: port-views
-port-views: $(PORT_VIEWS)/rltc_port.lef $(PORT_VIEW_LIBS)
-
-$(PORT_VIEWS)/rltc_port_%.lib: $(PORT_VIEW_SOURCE) constraints/rltc_port_func.sdc flow/rltc_top/write_partition_views.tcl
-	rm -f $@
-	$(PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rltc_top/write_partition_views.tcl RUN_LOG_NAME_STEM=views_$* \
-		VIEW_ODB=$(abspath $(PORT_VIEW_SOURCE)) VIEW_SDC=$(CURDIR)/constraints/rltc_port_func.sdc \
-		VIEW_CORNER=$* VIEW_DIR=$(abspath $(PORT_VIEWS))
-	test -s $@
-
-$(PORT_VIEWS)/rltc_port.lef: $(PORT_VIEWS)/rltc_port_slow.lib
-	test -s $@
 
 # Top from the floorplan on
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/rltc_top/base

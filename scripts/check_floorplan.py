@@ -199,7 +199,8 @@ def check_partition(design, settings, sizes):
         box = box_of(component, sizes)
         report("macro fixed", status in ("FIXED", "FIRM"), f"{name} is {status}")
         report("macro orientation", orient in ("N", "FN"), f"{name} is {orient}; its M4 pins stay on a vertical edge only in N or FN")
-        report("macro at north edge", abs(box[3] - core[3]) < 0.01, f"{name} top at {box[3]:.2f} um, core top at {core[3]:.2f} um")
+        # The macro may sit up to one M4 track pitch low, so that its pins are on the tracks.
+        report("macro at north edge", -0.001 < core[3] - box[3] < 0.048, f"{name} top at {box[3]:.3f} um, core top at {core[3]:.3f} um")
         pin_edge_x = box[0] if orient == "N" else box[2]
         summary = [design["pins"][pin][1] for pin in design["pins"] if pin.startswith("sum_")]
         faces = summary and (all(x < pin_edge_x for x in summary) if orient == "N" else all(x > pin_edge_x for x in summary))

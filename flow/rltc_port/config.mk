@@ -27,3 +27,6 @@ export SYNTH_HIERARCHICAL = 0
 
 include $(PROJECT_ROOT)/flow/rltc_port/floorplan.mk
 include $(PROJECT_ROOT)/flow/rltc_port/place.mk
+include $(PROJECT_ROOT)/flow/rltc_port/cts.mk
+include $(PROJECT_ROOT)/flow/rltc_port/route.mk
+include $(PROJECT_ROOT)/flow/rltc_port/finish.mk

@@ -1,0 +1,119 @@
+# Port partition from the clock tree to hand-off
+# Included by the top Makefile after flow/flow.mk, whose variables it uses.
+
+# Scan stitching script, sourced on the placed partition before the tree
+# is built. Empty leaves the chains unstitched.
+SCAN_STITCH_TCL ?=
+
+PORT_CTS_INPUTS := flow/rltc_port/config.mk flow/rltc_port/cts.mk flow/lib/cts_prepare.tcl \
+	flow/lib/cts_repair.tcl flow/lib/cts_report.tcl flow/lib/stage_setup.tcl constraints/rltc_port_func.sdc \
+	$(SCAN_STITCH_TCL) $(if $(SCAN_STITCH_TCL),$(wildcard flow/lib/scan_stitch.tcl))
+PORT_ROUTE_INPUTS := flow/rltc_port/config.mk flow/rltc_port/route.mk flow/lib/route_global_report.tcl \
+	flow/lib/stage_setup.tcl
+PORT_FINISH_INPUTS := flow/rltc_port/config.mk flow/rltc_port/finish.mk flow/lib/route_final_report.tcl \
+	flow/lib/cts_report.tcl flow/lib/stage_setup.tcl
+PORT_VIEW_CORNERS := slow typical fast
+PORT_VIEW_FILES := $(PORT_VIEWS)/rltc_port.lef $(PORT_VIEW_LIBS) \
+	$(PORT_VIEWS)/rltc_port.gds $(PORT_VIEWS)/rltc_port.v $(PORT_VIEWS)/rltc_port.spef
+
+.PHONY: port-cts port-global-route port-route port-finish port-views port-backend \
+	port-hold-buffers port-hold-buffers-test port-signoff
+
+port-cts: $(PORT_RESULTS)/4_cts.odb
+port-global-route: $(PORT_RESULTS)/5_1_grt.odb
+port-route: $(PORT_RESULTS)/5_route.odb
+port-finish: $(PORT_RESULTS)/6_final.gds
+port-views: $(PORT_VIEW_FILES)
+port-backend: port-views port-hold-buffers
+
+# Clock tree and repair on the built tree
+$(PORT_WORK)/cts.inputs: $(PORT_RESULTS)/3_place.odb FORCE
+	$(call content_stamp,$@,$(PORT_RESULTS)/3_place.odb $(PORT_RESULTS)/3_place.sdc $(PORT_CTS_INPUTS),$(FLOW_DONT_USE) $(SCAN_STITCH_TCL))
+
+$(PORT_RESULTS)/4_cts.odb: $(PORT_WORK)/cts.inputs
+	$(PORT_ORFS) SCAN_STITCH_TCL=$(if $(SCAN_STITCH_TCL),$(abspath $(SCAN_STITCH_TCL))) do-4_1_cts do-4_cts
+
+# Global routing with repair on its parasitics
+$(PORT_WORK)/global_route.inputs: $(PORT_RESULTS)/4_cts.odb FORCE
+	$(call content_stamp,$@,$(PORT_RESULTS)/4_cts.odb $(PORT_RESULTS)/4_cts.sdc $(PORT_ROUTE_INPUTS),$(FLOW_DONT_USE))
+
+$(PORT_RESULTS)/5_1_grt.odb: $(PORT_WORK)/global_route.inputs
+	$(PORT_ORFS) do-5_1_grt
+
+# Detailed routing and filler cells
+$(PORT_WORK)/route.inputs: $(PORT_RESULTS)/5_1_grt.odb FORCE
+	$(call content_stamp,$@,$(PORT_RESULTS)/5_1_grt.odb $(PORT_RESULTS)/5_1_grt.sdc $(PORT_ROUTE_INPUTS),$(FLOW_DONT_USE))
+
+$(PORT_RESULTS)/5_route.odb: $(PORT_WORK)/route.inputs
+	$(PORT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, extraction, reports and GDS
+$(PORT_WORK)/finish.inputs: $(PORT_RESULTS)/5_route.odb FORCE
+	$(call content_stamp,$@,$(PORT_RESULTS)/5_route.odb $(PORT_RESULTS)/5_route.sdc $(PORT_FINISH_INPUTS),$(FLOW_DONT_USE))
+
+$(PORT_RESULTS)/6_final.gds: $(PORT_WORK)/finish.inputs
+	$(PORT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Hand-off views
+# Each corner's Liberty is written in a session with only that corner
+# loaded, because a session with several gives every view the slow
+# clock-to-output.
+$(PORT_WORK)/views.inputs: $(PORT_RESULTS)/6_final.gds FORCE
+	$(call content_stamp,$@,$(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/6_final.spef constraints/rltc_port_func.sdc flow/lib/views_write.tcl,$(PORT_VIEW_CORNERS))
+
+$(PORT_VIEW_FILES) &: $(PORT_WORK)/views.inputs
+	rm -rf $(PORT_VIEWS)
+	mkdir -p $(PORT_VIEWS)
+	for corner in $(PORT_VIEW_CORNERS); do \
+		$(PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/views_write.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_CORNER=$$corner VIEW_ODB=$(abspath $(PORT_RESULTS)/6_final.odb) \
+			VIEW_SPEF=$(abspath $(PORT_RESULTS)/6_final.spef) VIEW_SDC=$(CURDIR)/constraints/rltc_port_func.sdc \
+			VIEW_DIR=$(abspath $(PORT_VIEWS)) || exit 1; \
+		test -s $(PORT_VIEWS)/rltc_port_$$corner.lib || { echo "port-views: rltc_port_$$corner.lib was not written"; exit 1; }; \
+	done
+	test -s $(PORT_VIEWS)/rltc_port.lef || { echo "port-views: rltc_port.lef was not written"; exit 1; }
+	cp $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS)/rltc_port.gds
+	cp $(PORT_RESULTS)/6_final.v $(PORT_VIEWS)/rltc_port.v
+	cp $(PORT_RESULTS)/6_final.spef $(PORT_VIEWS)/rltc_port.spef
+	@echo "port-views: views of the routed partition in $(PORT_VIEWS)"
+
+# Hold buffers of the routed partition, in both modes at every corner
+PORT_HOLD_LIMIT_PCT := 8
+PORT_HOLD_REPORT := $(PORT_WORK)/hold_buffers.tsv
+
+define port_hold_run
+	$(PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_hold_buffers.tcl RUN_LOG_NAME_STEM=$(1)_$(2) \
+		HOLD_ODB=$(abspath $(PORT_RESULTS)/6_final.odb) HOLD_SPEF=$(abspath $(PORT_RESULTS)/6_final.spef) \
+		HOLD_MODE=$(2) HOLD_SDC=$(CURDIR)/constraints/rltc_port_$(2).sdc HOLD_LIMIT_PCT=$(PORT_HOLD_LIMIT_PCT) \
+		HOLD_REPORT=$(abspath $(3)) HOLD_VERDICT=$(abspath $(PORT_WORK)/$(1)_$(2).verdict) HOLD_FAULTS=$(4) \
+		> $(PORT_WORK)/$(1)_$(2).log 2>&1; true
+endef
+
+port-hold-buffers: $(PORT_RESULTS)/6_final.gds
+	@echo "port-hold-buffers: counting hold buffers in both modes at every corner"
+	@printf 'mode\tcorner\thold_buffers\thold_area_um2\tcell_area_um2\tshare_pct\tworst_hold_ps\thold_violations\n' > $(PORT_HOLD_REPORT)
+	$(call port_hold_run,hold_buffers,func,$(PORT_HOLD_REPORT),)
+	$(call port_hold_run,hold_buffers,shift,$(PORT_HOLD_REPORT),)
+	@grep -h "^hold_buffers:" $(PORT_WORK)/hold_buffers_func.log $(PORT_WORK)/hold_buffers_shift.log
+	@test "$$(grep -c . $(PORT_HOLD_REPORT))" -eq 7 || { echo "port-hold-buffers: FAIL, the report has not one row for each mode and corner"; exit 1; }
+	@grep -qx PASS $(PORT_WORK)/hold_buffers_func.verdict && grep -qx PASS $(PORT_WORK)/hold_buffers_shift.verdict \
+		|| { echo "port-hold-buffers: FAIL, see $(PORT_WORK)/hold_buffers_*.log"; exit 1; }
+	@echo "port-hold-buffers: PASS, report in $(PORT_HOLD_REPORT)"
+
+# Show that the hold buffer report fails on a partition with too many
+port-hold-buffers-test: $(PORT_RESULTS)/6_final.gds
+	@echo "port-hold-buffers-test: planting hold buffers from tests/cases/hold_buffers_faults.tcl, which must fail"
+	@rm -f $(PORT_WORK)/hold_buffers_test.tsv
+	$(call port_hold_run,hold_buffers_test,func,$(PORT_WORK)/hold_buffers_test.tsv,$(CURDIR)/tests/cases/hold_buffers_faults.tcl)
+	@grep -h "^hold_buffers:" $(PORT_WORK)/hold_buffers_test_func.log
+	@grep -qx FAIL $(PORT_WORK)/hold_buffers_test_func.verdict \
+		|| { echo "port-hold-buffers-test: FAIL, the planted hold buffers passed"; exit 1; }
+	@for fault in "func slow: hold buffers take" "hold899999 is named as a hold buffer but is a AND2x2"; do \
+		grep -q "hold_buffers: FAIL $$fault" $(PORT_WORK)/hold_buffers_test_func.log \
+			|| { echo "port-hold-buffers-test: FAIL, $$fault was not caught"; exit 1; }; \
+	done
+	@echo "port-hold-buffers-test: PASS, the planted hold buffers failed the report"
+
+# Sign-off of the routed partition, every check in both modes at every corner
+port-signoff: $(PORT_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/rltc_port.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/rltc_port
