@@ -47,3 +47,6 @@ export SYNTH_HIERARCHICAL = 0
 
 include $(PROJECT_ROOT)/flow/rltc_top/floorplan.mk
 include $(PROJECT_ROOT)/flow/rltc_top/place.mk
+include $(PROJECT_ROOT)/flow/rltc_top/cts.mk
+include $(PROJECT_ROOT)/flow/rltc_top/route.mk
+include $(PROJECT_ROOT)/flow/rltc_top/finish.mk

@@ -1,0 +1,130 @@
+# Top from the clock tree to sign-off
+# Included by the top Makefile after flow/flow.mk and flow/backend.mk,
+# whose variables it uses.
+
+# The routed partition's GDS goes into the top's stream once it exists.
+# Until then the top runs on views of the placed partition, and the
+# partition stays an empty cell in the top's GDS.
+PORT_GDS ?= $(wildcard $(PORT_RESULTS)/6_final.gds)
+
+# Scan stitching script of the top, sourced on the placed top before the
+# tree is built. Empty leaves the top's chains unstitched.
+TOP_SCAN_STITCH_TCL ?=
+
+TOP_BACKEND_ORFS = $(TOP_VIEWS_ORFS) PORT_GDS=$(if $(PORT_GDS),$(abspath $(PORT_GDS)))
+TOP_VIEW_FILES := $(PORT_VIEWS)/rltc_port.lef $(PORT_VIEW_LIBS)
+TOP_CTS_INPUTS := flow/rltc_top/config.mk flow/rltc_top/cts.mk flow/rltc_top/prepare_cts.tcl \
+	flow/rltc_top/branches_cts.tcl flow/rltc_top/repair_cts.tcl flow/lib/cts_prepare.tcl flow/lib/cts_report.tcl \
+	flow/lib/stage_setup.tcl flow/lib/top_floorplan.tcl scripts/report_clock_tree.tcl \
+	constraints/rltc_top_func.sdc $(TOP_SCAN_STITCH_TCL) $(if $(TOP_SCAN_STITCH_TCL),$(wildcard flow/lib/scan_stitch.tcl))
+TOP_ROUTE_INPUTS := flow/rltc_top/config.mk flow/rltc_top/route.mk flow/lib/route_global_report.tcl \
+	flow/lib/stage_setup.tcl
+TOP_FINISH_INPUTS := flow/rltc_top/config.mk flow/rltc_top/finish.mk flow/rltc_top/finish_route.tcl \
+	flow/lib/route_final_report.tcl flow/lib/cts_report.tcl flow/lib/stage_setup.tcl
+
+.PHONY: top-cts top-global-route top-route top-finish top-backend top-clock-tree top-clock-tree-test \
+	top-hold-buffers top-signoff
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-global-route: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-finish: $(TOP_RESULTS)/6_final.gds
+top-backend: top-finish top-clock-tree top-hold-buffers
+
+# Clock tree, its branches and repair on the built tree
+# The views are hashed and not made here, so that the top never starts a
+# partition run of its own.
+$(TOP_WORK)/cts.inputs: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call content_stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_VIEW_FILES) $(TOP_CTS_INPUTS),$(FLOW_DONT_USE) $(TOP_SCAN_STITCH_TCL))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_WORK)/cts.inputs
+	@for view in $(TOP_VIEW_FILES); do test -s $$view || { echo "top-cts: $$view is missing"; exit 1; }; done
+	$(TOP_BACKEND_ORFS) SCAN_STITCH_TCL=$(if $(TOP_SCAN_STITCH_TCL),$(abspath $(TOP_SCAN_STITCH_TCL))) do-4_1_cts do-4_cts
+
+# Global routing with repair on its parasitics
+$(TOP_WORK)/global_route.inputs: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call content_stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_ROUTE_INPUTS),$(FLOW_DONT_USE))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_WORK)/global_route.inputs
+	$(TOP_BACKEND_ORFS) do-5_1_grt
+
+# Detailed routing and filler cells
+$(TOP_WORK)/route.inputs: $(TOP_RESULTS)/5_1_grt.odb FORCE
+	$(call content_stamp,$@,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ROUTE_INPUTS),$(FLOW_DONT_USE))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/route.inputs
+	$(TOP_BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, extraction, reports and GDS
+$(TOP_WORK)/finish.inputs: $(TOP_RESULTS)/5_route.odb FORCE
+	$(call content_stamp,$@,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(PORT_GDS) $(TOP_FINISH_INPUTS),$(FLOW_DONT_USE))
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_WORK)/finish.inputs
+	$(TOP_BACKEND_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Clock tree report of the routed top
+# Insertion, skew, bank lead and clock-pin slew of every domain against
+# the specification's targets on the extracted wires, one session for each
+# corner with only that corner's libraries loaded.
+TOP_CLOCK_REPORT := $(TOP_REPORTS)/clock_tree.txt
+TOP_CLOCK_CORNERS := slow typical fast
+
+define top_clock_run
+	rm -f $(2)
+	for corner in $(TOP_CLOCK_CORNERS); do \
+		$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_clock_tree.tcl RUN_LOG_NAME_STEM=$(1)_$$corner \
+			CLOCK_TREE_CORNER=$$corner CLOCK_TREE_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) \
+			CLOCK_TREE_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) CLOCK_TREE_SDC=$(CURDIR)/constraints/rltc_top_func.sdc \
+			CLOCK_TREE_VIEWS=$(abspath $(PORT_VIEWS)) CLOCK_TREE_REPORT=$(abspath $(2)) \
+			CLOCK_TREE_VERDICT=$(abspath $(TOP_WORK))/$(1)_$$corner.verdict CLOCK_TREE_FAULTS=$(3) \
+			> $(TOP_WORK)/$(1)_$$corner.log 2>&1; \
+	done
+endef
+
+top-clock-tree: $(TOP_RESULTS)/6_final.gds
+	@echo "top-clock-tree: measuring every clock domain of the routed top at each corner"
+	@$(call top_clock_run,clock_tree,$(TOP_CLOCK_REPORT),)
+	@grep -h "^clock_tree:" $(foreach corner,$(TOP_CLOCK_CORNERS),$(TOP_WORK)/clock_tree_$(corner).log)
+	@for corner in $(TOP_CLOCK_CORNERS); do \
+		grep -qx PASS $(TOP_WORK)/clock_tree_$$corner.verdict || { echo "top-clock-tree: FAIL at the $$corner corner, see $(TOP_CLOCK_REPORT)"; exit 1; }; \
+	done
+	@echo "top-clock-tree: PASS, report in $(TOP_CLOCK_REPORT)"
+
+# Show that the clock tree report fails on a tree with planted faults
+top-clock-tree-test: $(TOP_RESULTS)/6_final.gds
+	@echo "top-clock-tree-test: planting the faults of tests/cases/top_clock_tree_faults.tcl, which must fail"
+	@$(call top_clock_run,clock_tree_test,$(TOP_WORK)/clock_tree_test.txt,$(CURDIR)/tests/cases/top_clock_tree_faults.tcl)
+	@grep -h "^clock_tree:" $(TOP_WORK)/clock_tree_test_slow.log
+	@grep -qx FAIL $(TOP_WORK)/clock_tree_test_slow.verdict || { echo "top-clock-tree-test: FAIL, the planted faults passed"; exit 1; }
+	@for fault in "bank lead" "skew among the top's registers"; do \
+		grep -q "clock_tree: FAIL slow .*$$fault" $(TOP_WORK)/clock_tree_test_slow.log \
+			|| { echo "top-clock-tree-test: FAIL, the $$fault fault was not caught"; exit 1; }; \
+	done
+	@echo "top-clock-tree-test: PASS, every planted fault failed the report"
+
+# Hold buffers of the routed top, in both modes at every corner
+TOP_HOLD_LIMIT_PCT := 10
+TOP_HOLD_REPORT := $(TOP_WORK)/hold_buffers.tsv
+
+define top_hold_run
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers_$(1) \
+		HOLD_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) HOLD_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) \
+		HOLD_MODE=$(1) HOLD_SDC=$(CURDIR)/constraints/rltc_top_$(1).sdc HOLD_LIMIT_PCT=$(TOP_HOLD_LIMIT_PCT) \
+		HOLD_REPORT=$(abspath $(TOP_HOLD_REPORT)) HOLD_VERDICT=$(abspath $(TOP_WORK)/hold_buffers_$(1).verdict) \
+		> $(TOP_WORK)/hold_buffers_$(1).log 2>&1; true
+endef
+
+top-hold-buffers: $(TOP_RESULTS)/6_final.gds
+	@echo "top-hold-buffers: counting hold buffers in both modes at every corner"
+	@printf 'mode\tcorner\thold_buffers\thold_area_um2\tcell_area_um2\tshare_pct\tworst_hold_ps\thold_violations\n' > $(TOP_HOLD_REPORT)
+	$(call top_hold_run,func)
+	$(call top_hold_run,shift)
+	@grep -h "^hold_buffers:" $(TOP_WORK)/hold_buffers_func.log $(TOP_WORK)/hold_buffers_shift.log
+	@test "$$(grep -c . $(TOP_HOLD_REPORT))" -eq 7 || { echo "top-hold-buffers: FAIL, the report has not one row for each mode and corner"; exit 1; }
+	@grep -qx PASS $(TOP_WORK)/hold_buffers_func.verdict && grep -qx PASS $(TOP_WORK)/hold_buffers_shift.verdict \
+		|| { echo "top-hold-buffers: FAIL, see $(TOP_WORK)/hold_buffers_*.log"; exit 1; }
+	@echo "top-hold-buffers: PASS, report in $(TOP_HOLD_REPORT)"
+
+# Sign-off of the routed top, every check in both modes at every corner
+top-signoff: $(TOP_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/rltc_top.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/rltc_top

@@ -1,0 +1,38 @@
+# Clock tree report faults
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Find a bank and a register of link 0's checker
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![info exists bank] && $master_name eq "fakeram_256x64" && [string match u_qp_checker0.* [$inst getName]]} {
+        set bank $inst
+    }
+    if {![info exists register] && [string match SDFH* $master_name] && [string match u_qp_checker0.* [$inst getName]]} {
+        set register $inst
+    }
+}
+
+# Clock the bank from the register's own net
+# The bank then arrives with the registers that drive it, with no lead.
+set register_net [[$register findITerm CLK] getNet]
+[$bank findITerm clk] disconnect
+[$bank findITerm clk] connect $register_net
+puts "clock_tree: planted [$bank getName]/clk on [$register_net getName]"
+
+# Delay one register behind four buffers
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+lassign [$register getLocation] x y
+set input $register_net
+for {set index 0} {$index < 4} {incr index} {
+    set buffer [odb::dbInst_create $block $buffer_master clock_fault_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    set input [odb::dbNet_create $block clock_fault_net_$index]
+    [$buffer findITerm Y] connect $input
+}
+[$register findITerm CLK] disconnect
+[$register findITerm CLK] connect $input
+puts "clock_tree: planted four buffers ahead of [$register getName]/CLK"
