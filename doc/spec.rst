@@ -221,6 +221,7 @@ the design review table.
 .. include:: spec/constraints.rst
 .. include:: spec/floorplan.rst
 .. include:: spec/top_floorplan.rst
+.. include:: spec/clocking.rst
 
 Sizes and margins
 =================

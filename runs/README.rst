@@ -4,7 +4,10 @@ Runs
 Each run below was made with ``make`` on six threads (``THREADS=6``). Slack is
 from the flow's own timer at the slow (SS, 0.63 V, 100 C) and fast corners with
 the 5% derates, estimated placement parasitics and ideal clocks, so hold figures
-are before any hold repair. A run that decided something has a record.
+are before any hold repair. Runs B1 and later go on past placement, so their
+slack is on the built tree after hold repair, from the global routes in B1 and
+from sign-off's extracted parasitics from B2 on. A run that decided something
+has a record.
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +62,26 @@ are before any hold repair. A run that decided something has a record.
      - not routed
      - 43,447 instances, 43.7%
      - `P4 <P4_committed_placement.rst>`_
+   * - B1
+     - ``rltc_port`` as P4, from the placement of P4, five threads
+     - detailed routing, stopped (DRT-0255 at the crossing buffer's pins)
+     - +0.7 (global routes)
+     - 0
+     - +9.8 (global routes)
+     - 0
+     - not reached
+     - 6,403 um\ :sup:`2`, 45% after the tree
+     - `B1 <B1_first_route.rst>`_
+   * - B2
+     - as P4, crossing buffer on the M4 tracks
+     - GDS, views, sign-off (FAIL)
+     - +13.4 (SS)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 44,871 instances, 45.1%
+     - `B2 <B2_first_signoff.rst>`_
    * - S1
      - ``rltc_top`` with ``rltc_port`` as a black box
      - synthesis

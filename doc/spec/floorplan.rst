@@ -116,6 +116,12 @@ summary pin, so that its pin edge faces west, toward the summary writer and the
 core-side output register under the summary pins. Rotating it by 90 degrees would
 put its M4 pins on a horizontal edge, so only R0 and MY are allowed.
 
+The macro's pins are 24 nm squares at twice the M4 track pitch, and detailed
+routing finds no path into a pin whose centre lies between two tracks (run B1).
+The macro therefore stands at the highest place below the core's top edge at
+which every pin centre is on an M4 track, 32 nm below that edge in the present
+core. The floorplan check allows a gap of less than one track pitch (48 nm).
+
 Power grid
 ----------
 
@@ -129,9 +135,10 @@ Clocking
 --------
 
 ``prt_clk`` enters at the middle of the south edge, beside the input registers,
-and ``core_clk`` and ``reg_clk`` enter on the north edge beside their logic. The
-clock trees are not built yet. Until then the flow times the clocks as ideal, and
-the port budgets count from the clock edge.
+and ``core_clk`` and ``reg_clk`` enter on the north edge beside their logic. Up to
+placement the flow times the clocks as ideal, and the port budgets count from the
+clock edge. The trees, their insertion delay and skew, and the hold repair are
+described in the clocking section.
 
 Flow
 ----
@@ -152,6 +159,27 @@ Flow
    * - ``make port-place``
      - repair of slew and load, detailed placement, setup repair at both
        corners with the derates and uncertainties, legalization
+   * - ``make port-cts``
+     - clock trees, the constraints read again on the tree, repair of slew,
+       load and fanout (32 loads at most) with 10% margins, setup and hold
+       repair at both corners, legalization (see the clocking section)
+   * - ``make port-global-route``
+     - global routing on M2 to M6, stopped by any overflow, repair on its
+       parasitics
+   * - ``make port-route``
+     - detailed routing, antenna check, filler cells
+   * - ``make port-finish``
+     - final database, extraction, slack at both corners, clock tree and cell
+       reports, GDS
+   * - ``make port-views``
+     - LEF abstract and one Liberty view per corner, with the GDS, netlist and
+       SPEF, in ``build/rltc_port/views/``
+   * - ``make port-hold-buffers``
+     - the hold buffer count in both modes at every corner, held to 8% of the
+       standard-cell area
+   * - ``make port-signoff``
+     - the sign-off command on the routed partition, every check in both modes
+       at every corner
    * - ``make check-flow``
      - the proof of the shift false paths, the floorplan check on a planted bad
        partition, and the checks below on the globally placed partition
