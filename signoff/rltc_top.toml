@@ -3,6 +3,10 @@
 include = "signoff/rltc_top.limits.toml"
 design = "design.json"
 
+# The top runs its tools on about 45,000 cells, sixteen banks and four
+# partitions, so each time-out is tripled.
+patience = 3
+
 [vars]
 build = "build"
 

@@ -1,7 +1,7 @@
 # rltc_top clock branches
 
 source $::env(PROJECT_ROOT)/flow/lib/top_floorplan.tcl
-source $::env(PROJECT_ROOT)/scripts/report_clock_tree.tcl
+source $::env(PROJECT_ROOT)/flow/rltc_top/arrivals_cts.tcl
 
 # The flow sources this file inside a procedure, so the names that the
 # procedures below share are made global.

@@ -7,6 +7,45 @@ source $::env(PROJECT_ROOT)/flow/lib/top_floorplan.tcl
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
+# Take the PCS inputs straight to the partitions
+# The stock flow buffers every input port, and the placer can put the
+# buffers of the PCS inputs only in the gaps beside the partitions, since
+# no row lies between a partition and its pins. Each PCS input then runs
+# under its partition twice, through the 1 um margin, and global routing
+# overflows there. The buffers go, so that each die pin feeds the
+# partition's own input buffer 1 um above it.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^pcs[0-3]_} [$bterm getName]]} {
+        continue
+    }
+    set loads [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set buffer [lindex $loads 0]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+        lappend port_buffers [$buffer getName]
+    }
+}
+if {[llength $port_buffers]} {
+    remove_buffers {*}$port_buffers
+}
+utl::info FLW 1007 "Removed [llength $port_buffers] buffers between the PCS pins and the partitions."
+
+# Keep repair off the PCS wires
+# Hold at the PCS inputs is met inside the partitions against the PCS
+# budget, and a hold buffer here would stand in a gap beside the partition
+# and bring back the detour under it.
+set kept 0
+foreach bterm [$block getBTerms] {
+    if {[regexp {^pcs[0-3]_} [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 1
+        incr kept
+    }
+}
+utl::info FLW 1008 "Kept repair off $kept PCS nets."
+
 # Find the core clock mux
 # It is the cell that drives the partitions' core_clk pins, and the
 # core_clk pin must reach it directly.

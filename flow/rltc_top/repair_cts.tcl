@@ -16,7 +16,7 @@ set_wire_rc -clock -layer M5
 # partition's whole clock latency. The flow counts it from the partition's
 # prt_clk pin plus the partition's own latency instead, the earliest at
 # the fast corner for hold and the latest at the slow corner for setup.
-source $::env(PROJECT_ROOT)/scripts/report_clock_tree.tcl
+source $::env(PROJECT_ROOT)/flow/rltc_top/arrivals_cts.tcl
 set earliest [lindex [view_clock_latency [view_of_scene fast] prt_clk] 0]
 set latest [lindex [view_clock_latency [view_of_scene slow] prt_clk] 1]
 foreach port {0 1 2 3} {
