@@ -70,7 +70,7 @@ reason = "four-phase reset handshake between the two sides of the crossing buffe
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.prt_request*", "u_regs.core_request*", "u_regs.snapshot_toggle*", "u_regs.clear_toggle*", "u_regs.prt_acknowledge_reg*", "u_regs.core_acknowledge_reg*", "u_regs.prt_active*", "u_regs.core_active*"]
+from = ["u_regs.prt_request*", "u_regs.core_request*", "u_regs.snapshot_toggle*", "u_regs.clear_toggle*", "u_regs.prt_acknowledge_reg*", "u_regs.core_acknowledge_reg*", "u_regs.prt_active*", "u_regs.core_active*", "u_regs.reg_active*"]
 reason = "register slice requests, acknowledges, command toggles and domain states"
 
 [[crossing]]
@@ -93,24 +93,6 @@ scheme = "reset"
 from = ["prt_rst_n", "core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "each domain's reset pin, through its reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["prt_rst_n", "core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "each domain's reset pin, through its reset synchronizer; the synchronizers shift like every other register"
-
-[[crossing]]
-scheme = "static"
-from = ["pcs_*"]
-modes = ["shift"]
-reason = "the PCS clock is stopped in shift mode, so the PCS inputs do not change"
-
-[[crossing]]
-scheme = "other"
-from = ["reg_req", "reg_write", "reg_addr", "reg_wdata", "sum_ready"]
-modes = ["shift"]
-reason = "in shift these inputs reach only D pins of scan flops, and scan_en selects SI at every one, so nothing captures them"
 
 [[crossing]]
 scheme = "static"

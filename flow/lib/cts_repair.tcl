@@ -9,6 +9,14 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Repair slew, load and fanout
+# The placement estimate gave a reset net of 71 loads 228 ps of slew,
+# and its extracted wires 321 ps, over the 320 ps limit at SS (run B2).
+# Nets of more than 32 loads came out slowest, so the flow limits fanout
+# to 32 for its own repair. Sign-off sets no fanout limit.
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 10 -cap_margin 10
+
 # Report the tree before repair
 source $::env(PROJECT_ROOT)/flow/lib/cts_report.tcl
 report_clock_tree [file join $::env(REPORTS_DIR) 4_clock_tree_built.txt]

@@ -20,7 +20,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Reach the crossing buffer
-# Its supply rails run across it on M4, under the M5 straps.
+# Its supply rails run across it on M4. M5 straps at 1.08 um over the
+# macro take its current up to the M6 straps, because with the core's
+# straps alone the rails carried it up to 2.7 um and the drop at the
+# macro was 1.1% (run B2).
 define_pdn_grid -name crossing_buffer -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {2 2 2 2}
+add_pdn_stripe -grid crossing_buffer -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid crossing_buffer -layers {M4 M5}
+add_pdn_connect -grid crossing_buffer -layers {M5 M6}
 
