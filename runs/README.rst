@@ -82,6 +82,16 @@ has a record.
      - 0
      - 44,871 instances, 45.1%
      - `B2 <B2_first_signoff.rst>`_
+   * - B3
+     - as B2, M5 straps over the crossing buffer, fanout limit in the repair
+     - GDS, views, sign-off OPEN (unstitched scan ports)
+     - +9.1 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 45,177 instances, 45.3%
+     - `B3 <B3_grid_and_fanout.rst>`_
    * - S1
      - ``rltc_top`` with ``rltc_port`` as a black box
      - synthesis

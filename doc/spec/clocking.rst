@@ -6,15 +6,16 @@ Port partition
 
 The partition has one clock tree for each of its clock pins. ``prt_clk`` enters at
 the middle of the south edge and clocks the port logic and the write side of the
-crossing buffer. ``core_clk`` and ``reg_clk`` enter on the north edge and clock
-the crossing buffer's read side and the register slice. Several registers sit
-behind clock gates (``rltc_clock_gate``, an ``ICGx1``): the filters'
-configuration and snapshot registers, the error counters' snapshot, the register
-slice's ``qp_base`` and the crossing buffer's loss snapshot. Each gate drives a
-subtree of its own.
+crossing buffer. ``core_clk`` clocks the crossing buffer's read side and
+``reg_clk`` the register slice, and both enter on the north edge. Several
+registers sit behind clock gates (``rltc_clock_gate``, an ``ICGx1``): the
+filters' configuration and snapshot registers, the error counters' snapshot, the
+register slice's ``qp_base`` and the crossing buffer's loss snapshot. Each gate
+drives a subtree of its own.
 
 The trees are built after detailed placement by the flow's tree builder with
-these settings.
+the settings below. The scan stitching script, when ``SCAN_STITCH_TCL`` names
+one, runs on the placed partition just before.
 
 .. list-table::
    :header-rows: 1
@@ -27,9 +28,9 @@ these settings.
      - strong SLVT buffers keep the insertion delay low
    * - Clock wire estimate
      - M5 (about 19 ohm/um)
-     - the tree is routed on M4 to M6, and the platform's estimate (about
-       51 ohm/um) makes the builder add buffers that the routed tree does
-       not need
+     - the tree is routed on M4 to M6, and M5 is nearer those wires than the
+       platform's estimate (about 51 ohm/um). The two were not compared on a
+       routed tree
    * - Clustering
      - the builder's own, 20 sinks within 50 um for the ``prt_clk`` registers
      - larger clusters and ``-no_insertion_delay`` gave no better tree (run B1)
@@ -39,8 +40,11 @@ these settings.
 
 The builder balances the gated subtrees and the crossing buffer's ``wclk`` and
 ``rclk`` branches against the main tree with delay buffers and dummy loads, so
-that every register of a domain sees nearly the same arrival. The routed
-partition of run B2 holds 365 clock buffers, 25 delay buffers and 335 dummy
+that every register of a domain sees nearly the same arrival. Three of the
+delay buffers stand in front of the ``prt_clk`` register tree and add about
+55 ps at SS to every register, because the gated branches (a branch down to the
+clock gate, the gate and its own subtree) are the deeper ones. The routed
+partition of run B3 holds 365 clock buffers, 25 delay buffers and 335 dummy
 loads.
 
 Once the tree is built, the constraints are read again with
@@ -51,7 +55,7 @@ repaired on the tree, and the new cells are legalized.
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are from the routed partition of run B2, with extracted
+The figures below are from the routed partition of run B3, with extracted
 parasitics, the 5% derates and the sign-off port driver (``BUFx4_ASAP7_75t_R``)
 on each clock pin. The insertion delay is the latest late arrival of a rising
 edge at a register clock pin, counted from the partition's clock pin. The skew
@@ -72,40 +76,41 @@ registers. The crossing buffer's clock pins are not counted here.
      - Skew limit (ps)
    * - ``prt_clk``
      - 6,019
-     - 241.0
-     - 23.1
-     - 157.7
-     - 23.8
-     - 56.9
+     - 240.9
+     - 23.9
+     - 157.8
+     - 24.2
+     - 57.8
      - 80
    * - ``core_clk``
      - 302
-     - 138.0
-     - 11.8
+     - 137.6
+     - 11.2
      - 87.1
-     - 8.4
-     - 31.0
+     - 8.2
+     - 30.5
      - 30
    * - ``reg_clk``
      - 110
-     - 65.0
-     - 3.8
-     - 41.4
-     - 4.2
+     - 65.1
+     - 3.7
+     - 41.5
+     - 4.1
      - 14.0
      - 80
 
 The top's budget for ``prt_clkN`` is 350 ps from the die pin through its clock
 mux, and the partition aims at 250 ps of it. The timing views are written without
 the port driver and without the derates (see below), and there the latest
-``prt_clk`` arrival is 199.1 ps at SS, ``core_clk`` 112.9 ps and ``reg_clk``
-47.4 ps. The difference to the table is the port driver, which the top replaces
-by its own, and the 5% late derate. The top delivers each partition's
-``core_clk`` pin earlier by the view's own core latency.
+``prt_clk`` arrival is 199.2 ps at SS, ``core_clk`` 112.5 ps and ``reg_clk``
+47.5 ps. The difference to the table is the port driver (about 28 ps for
+``prt_clk`` at SS), which the top replaces by its own, and the 5% late derate.
+The top delivers each partition's ``core_clk`` pin earlier by the view's own core
+latency.
 
-Note that the core domain's spread from early to late (31.0 ps at SS) is just over
+Note that the core domain's spread from early to late (30.5 ps at SS) is just over
 the 30 ps that the hierarchy allots to it, while its skew at one corner is
-11.8 ps.
+11.2 ps.
 
 Hold repair
 ~~~~~~~~~~~
@@ -119,19 +124,23 @@ is judged by sign-off and by the hold buffer report.
 .. list-table::
    :header-rows: 1
 
-   * - Stage (run B2)
+   * - Stage (run B3)
      - Endpoints below the margin
      - Hold buffers added
    * - after the clock tree
      - 360
      - 521
    * - after global routing
-     - 61
-     - 61
+     - 58
+     - 58
 
-Most of the buffers sit on the crossing buffer's write inputs. The macro's
-Liberty asks for 50 ps of hold on every input, 55 ps with its 10% derate, and the
-registers that drive them are clocked at nearly the same time as ``wclk``.
+More than half of the buffers (314 in run B3) sit behind the PCS input pins.
+Their minimum input delay of 25 ps, counted from the mean arrival of
+``prt_clk``, is less than the 8 ps hold uncertainty, the 5% derate between the
+two clock paths and the input register's hold time take together at FF.
+Another 69 lead to the crossing buffer's inputs. The macro's Liberty asks for
+50 ps of hold on every input, 55 ps with its 10% derate, and the registers that
+drive them are clocked at nearly the same time as ``wclk``.
 
 Hold buffers must stay under 8% of the standard-cell area in every mode and at
 every corner. ``make port-hold-buffers`` loads the routed partition with its
@@ -141,7 +150,8 @@ corner to ``build/rltc_port/hold_buffers.tsv``. The standard-cell area leaves ou
 the macro, taps, fill and decap cells. The target fails when a share reaches the
 limit, when a cell with a hold buffer's name is not a buffer, or when a row is
 missing. ``make port-hold-buffers-test`` plants buffers worth 10% of the area and
-a logic gate with a hold buffer's name, and must see both caught.
+a logic gate with a hold buffer's name, and must see both caught. The report of
+run B3 is below.
 
 .. list-table::
    :header-rows: 1
@@ -154,45 +164,45 @@ a logic gate with a hold buffer's name, and must see both caught.
      - Worst hold slack (ps)
    * - func
      - SS
-     - 582
-     - 42.43
-     - 0.69%
-     - 46.0
+     - 579
+     - 42.21
+     - 0.68%
+     - 44.9
    * - func
      - TT
-     - 582
-     - 42.43
-     - 0.69%
-     - 28.8
+     - 579
+     - 42.21
+     - 0.68%
+     - 27.7
    * - func
      - FF
-     - 582
-     - 42.43
-     - 0.69%
-     - 12.5
+     - 579
+     - 42.21
+     - 0.68%
+     - 12.1
    * - shift
      - SS
-     - 582
-     - 42.43
-     - 0.69%
-     - 44.1
+     - 579
+     - 42.21
+     - 0.68%
+     - 43.6
    * - shift
      - TT
-     - 582
-     - 42.43
-     - 0.69%
-     - 22.9
+     - 579
+     - 42.21
+     - 0.68%
+     - 22.6
    * - shift
      - FF
-     - 582
-     - 42.43
-     - 0.69%
-     - 9.6
+     - 579
+     - 42.21
+     - 0.68%
+     - 8.3
 
 The count is the same in every row, because one database serves every mode and
 corner. The rows show that these buffers are enough in each of them. The
-standard-cell area is 6,156.5 um\ :sup:`2` (run B2). The scan chains were not
-stitched in run B2, so the shift paths from one scan flop to the next are not yet
+standard-cell area is 6,180.0 um\ :sup:`2`. The scan chains were not stitched
+in run B3, so the shift paths from one scan flop to the next are not yet
 in these figures.
 
 Partition views

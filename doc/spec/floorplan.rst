@@ -127,9 +127,10 @@ Power grid
 
 M1 and M2 rails follow the rows. M5 straps (0.12 um) and M6 straps (0.288 um) run
 at a 5.4 um pitch, and the M6 straps are the partition's supply pins, where the
-top's M7 straps land. The macro's M4 rails connect to the M5 straps above it.
-The grid's static drop has not been analyzed yet. The partition's share of the
-drop limit is 0.5%.
+top's M7 straps land. Over the crossing buffer, the macro's own grid adds M5
+straps at 1.08 um, which take its current from its M4 rails up to the M6 straps.
+The partition's share of the drop limit is 0.5%. Sign-off's static analysis gave
+0.37% (2.6 mV) at the macro in run B3, and 1.10% in run B2 without those straps.
 
 Clocking
 --------
