@@ -1,11 +1,5 @@
 # Hold buffer report
 
-# Runs in an OpenROAD session of the flow, once for each mode. The
-# environment names the database (HOLD_ODB), its parasitics (HOLD_SPEF,
-# or empty for a placement estimate), the mode and its constraints
-# (HOLD_MODE, HOLD_SDC), the limit in percent (HOLD_LIMIT_PCT), the
-# report (HOLD_REPORT) and the verdict file (HOLD_VERDICT).
-
 set failures 0
 proc fail {reason} {
     global failures
@@ -22,6 +16,9 @@ proc write_verdict {} {
     puts "hold_buffers: $::env(HOLD_MODE) [expr {$failures ? "FAIL" : "PASS"}], $failures failures"
 }
 
+# Check the settings
+# HOLD_SPEF may be empty, and the wires are then estimated from the
+# placement. HOLD_FAULTS names the planted faults of the report's test.
 file delete $::env(HOLD_VERDICT)
 foreach name {HOLD_ODB HOLD_MODE HOLD_SDC HOLD_LIMIT_PCT HOLD_REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
