@@ -2,8 +2,8 @@
 # Included by the top Makefile after flow/flow.mk, whose variables it uses.
 
 # Scan stitching script, sourced on the placed partition before the tree
-# is built. Empty leaves the chains unstitched.
-SCAN_STITCH_TCL ?=
+# is built
+SCAN_STITCH_TCL ?= flow/rltc_port/scan_chains.tcl
 
 PORT_CTS_INPUTS := flow/rltc_port/config.mk flow/rltc_port/cts.mk flow/lib/cts_prepare.tcl \
 	flow/lib/cts_repair.tcl flow/lib/cts_report.tcl flow/lib/stage_setup.tcl constraints/rltc_port_func.sdc \
@@ -17,14 +17,14 @@ PORT_VIEW_FILES := $(PORT_VIEWS)/rltc_port.lef $(PORT_VIEW_LIBS) \
 	$(PORT_VIEWS)/rltc_port.gds $(PORT_VIEWS)/rltc_port.v $(PORT_VIEWS)/rltc_port.spef
 
 .PHONY: port-cts port-global-route port-route port-finish port-views port-backend \
-	port-hold-buffers port-hold-buffers-test port-signoff
+	port-hold-buffers port-hold-buffers-test port-scan-shift port-scan-shift-test port-signoff
 
 port-cts: $(PORT_RESULTS)/4_cts.odb
 port-global-route: $(PORT_RESULTS)/5_1_grt.odb
 port-route: $(PORT_RESULTS)/5_route.odb
 port-finish: $(PORT_RESULTS)/6_final.gds
 port-views: $(PORT_VIEW_FILES)
-port-backend: port-views port-hold-buffers
+port-backend: port-views port-hold-buffers port-scan-shift
 
 # Clock tree and repair on the built tree
 $(PORT_WORK)/cts.inputs: $(PORT_RESULTS)/3_place.odb FORCE
@@ -113,6 +113,19 @@ port-hold-buffers-test: $(PORT_RESULTS)/6_final.gds
 			|| { echo "port-hold-buffers-test: FAIL, $$fault was not caught"; exit 1; }; \
 	done
 	@echo "port-hold-buffers-test: PASS, the planted hold buffers failed the report"
+
+# Scan shift through every chain of the routed partition's netlist
+PORT_SCAN_SHIFT = $(PYTHON) scripts/sim_scan_shift.py --level rltc_port --netlist $(PORT_VIEWS)/rltc_port.v \
+	--chains $(PORT_REPORTS)/scan_chains.rpt --simulator verilator
+
+port-scan-shift: $(PORT_VIEW_FILES)
+	$(PORT_SCAN_SHIFT) --build $(PORT_WORK)/scan_shift
+
+# Show that the shift simulation fails on a chain broken in a copy
+port-scan-shift-test: $(PORT_VIEW_FILES)
+	@if $(PORT_SCAN_SHIFT) --build $(PORT_WORK)/scan_shift_test --fault tests/scan/rltc_port_open_chain.sed; then \
+		echo "port-scan-shift-test: FAIL, the broken chain shifted right"; exit 1; fi
+	@echo "port-scan-shift-test: PASS, the broken chain failed the simulation"
 
 # Sign-off of the routed partition, every check in both modes at every corner
 port-signoff: $(PORT_RESULTS)/6_final.gds
