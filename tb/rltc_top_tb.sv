@@ -39,6 +39,7 @@ module rltc_top_tb;
     localparam int STREAMS = 32;
     localparam int TRIG_EVENTS = 256;
     localparam int ACCESS_LIMIT = 64;
+    localparam int RESET_CYCLES = 4;
     localparam longint RECORD_LATENCY = 5;
     localparam logic [31:0] DROPPED_VALUE = 32'hDEAD_0000;
     localparam real WATCHDOG_NS = 400000.0;
@@ -398,10 +399,10 @@ module rltc_top_tb;
     // Register port
     logic [31:0] saved [32];
 
-    // Latency counts the edges from the first one with reg_req high to the
-    // one after which reg_ack is high, both included. The acknowledge is
-    // seen here one edge later, so seeing it at the n-th edge is a latency
-    // of n - 1.
+    // Latency counts the rising edges from the first one that samples
+    // reg_req high to the one that raises reg_ack. The port is driven and
+    // sampled at falling edges, so seeing reg_ack at the n-th falling edge
+    // is a latency of n - 1.
     task automatic reg_access(input logic write, input logic [15:0] addr,
                               input logic [31:0] wdata, input int bound,
                               output logic [31:0] rdata);
@@ -412,7 +413,7 @@ module rltc_top_tb;
         reg_wdata <= wdata;
         cycles = 0;
         do begin
-            @(posedge reg_clk);
+            @(negedge reg_clk);
             cycles = cycles + 1;
         end while (reg_ack !== 1'b1 && cycles <= ACCESS_LIMIT + 2);
         rdata = reg_rdata;
@@ -429,7 +430,7 @@ module rltc_top_tb;
             fail($sformatf("%s of 0x%04h took %0d reg_clk cycles, bound %0d",
                            write ? "write" : "read", addr, cycles - 1, bound));
         end
-        @(posedge reg_clk);
+        @(negedge reg_clk);
     endtask
 
     task automatic set_reset(input int domain, input logic level);
@@ -443,7 +444,7 @@ module rltc_top_tb;
     task automatic reset_later(input int domain, input logic level, input int cycles);
         fork
             begin
-                repeat (cycles) @(posedge reg_clk);
+                repeat (cycles) @(negedge reg_clk);
                 set_reset(domain, level);
             end
         join_none
@@ -508,6 +509,10 @@ module rltc_top_tb;
     endtask
 
     // Command interpreter
+    // Commands act at falling edges of reg_clk, away from the rising edge
+    // that samples the register port and the reset pins. A drive at the
+    // rising edge is taken in that same cycle by RTL but in the next by a
+    // netlist with input buffers.
     real rate_sum [2];
     real rate;
     logic [1:0] rate_used;
@@ -566,9 +571,12 @@ module rltc_top_tb;
             $finish;
         end
 
+        // Hold the resets over several edges of every clock
+        // Each reset synchronizer must sample its pin low, or a run from a
+        // random start state never resets the register domain.
         index = 1;
         done = 1'b0;
-        @(posedge reg_clk);
+        repeat (RESET_CYCLES) @(negedge reg_clk);
         while (!done && index < COMMANDS) begin
             command = commands[index];
             op = command[119:112];
@@ -587,10 +595,10 @@ module rltc_top_tb;
                 end
                 CMD_WAIT_NS: begin
                     #(real'(b));
-                    @(posedge reg_clk);
+                    @(negedge reg_clk);
                 end
                 CMD_WAIT_REG: begin
-                    repeat (int'(b)) @(posedge reg_clk);
+                    repeat (int'(b)) @(negedge reg_clk);
                 end
                 CMD_WRITE: begin
                     reg_access(1'b1, a, b, int'(d[15:8]), rdata);
@@ -628,7 +636,7 @@ module rltc_top_tb;
                     $display("[%0t] %s: %s %s", $time, test_name, domain_name(int'(a)),
                              b[0] ? "released" : "asserted");
                     set_reset(int'(a), b[0]);
-                    @(posedge reg_clk);
+                    @(negedge reg_clk);
                 end
                 CMD_RESET_LATER: begin
                     reset_later(int'(a), b[0], int'(c));
@@ -638,11 +646,11 @@ module rltc_top_tb;
                 end
                 CMD_WAIT_PLAY: begin
                     wait_play(int'(c));
-                    @(posedge reg_clk);
+                    @(negedge reg_clk);
                 end
                 CMD_WAIT_RECORDS: begin
                     wait_records(int'(b), int'(c));
-                    @(posedge reg_clk);
+                    @(negedge reg_clk);
                 end
                 CMD_CHECK_RECORDS: begin
                     check_records(int'(b));
