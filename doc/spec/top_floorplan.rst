@@ -21,8 +21,8 @@ Outline
 -------
 
 The die is sized from the partition row, and its height from the 2.5 to 1
-outline. The sizes below are from run T3 (see the table of runs), which used the
-abstract of the placed partition.
+outline. The sizes below are from run T7 (see the table of runs), on the
+abstract of the routed partition of run B3.
 
 .. list-table::
    :header-rows: 1
@@ -48,18 +48,27 @@ abstract of the placed partition.
    * - Core
      - die less the margins
      - (1.080, 1.080) to (543.834, 216.810) um
+   * - PCS buffer band
+     - two rows, below the tap cells' 2 um halo around the partitions
+     - 2.700 um from the core's edge to the partitions
    * - Channel under the macro row
      - 10 um, rounded up to an M4 track of the banks' pins
-     - 10.032 um
+     - 10.020 um
    * - Macro row
      - bank height
-     - 126.672 to 168.672 um
+     - 129.360 to 171.360 um
    * - North band
      - what the outline leaves above the row
-     - 48.138 um
+     - 45.450 um
 
 The partitions are placed at equal pitch across the core, all in R0, so each
-keeps the lane order of its PCS pins.
+keeps the lane order of its PCS pins. They stand ten rows above the core's
+south edge. The lowest two rows hold the input buffers of the PCS pins, one
+straight above each pin, and the tap cells' halo keeps the next eight free. A
+PCS input then runs about 1 um from its pin to its buffer and 2.5 um on to the
+partition's pin. Without the band, the only rows for those 1,124 buffers lay in
+the gaps between the partitions, and the detours through them overflowed
+global routing (run T5).
 
 Macro row
 ---------
@@ -83,7 +92,7 @@ room for the snapping of the banks to their tracks, and the remaining
 row, under the register block in the west and under the band's east end. You
 can see these blockages in the picture of the placed top.
 
-.. list-table:: Gaps of the macro row, run T3
+.. list-table:: Gaps of the macro row, runs T3 and T7
    :header-rows: 1
 
    * - Gap
@@ -109,7 +118,7 @@ Keep-out
 The process monitor needs a 20 x 20 um area that is free of cells and of
 M1 to M4. It takes a slot of the macro row between link 0's third and fourth
 pairs, which is the slot nearest 40% of the die width (39.9%, over port 1). It
-reaches 5 um down into the channel, so it stands 5 um above ``u_port1``. The
+reaches 5 um down into the channel, so it stands 5.02 um above ``u_port1``. The
 keep-out is a hard placement blockage and a routing obstruction on each of M1
 to M4. The slot above it, up to the top of the row, is a hard placement
 blockage too, because otherwise it would leave a notch of about 44 um between

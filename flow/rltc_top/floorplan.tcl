@@ -16,10 +16,21 @@ if {[llength $partitions] != 4} {
 }
 set partition_master [[lindex $partitions 0] getMaster]
 set partition_pitch [expr {([$core dx] - [$partition_master getWidth]) / 3.0}]
+
+# Leave a band of rows under the partitions for the PCS input buffers
+# Every input port needs a buffer, and a PCS buffer placed anywhere but
+# between its pin and the partition detours through the gaps beside the
+# partitions. The band holds two rows below the tap cells' macro halo.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo_rows [expr {int(ceil($::env(MACRO_ROWS_HALO_Y) * $dbu / double($row_height)))}]
+set buffer_rows 2
+set partition_y [expr {[$core yMin] + ($buffer_rows + $halo_rows) * $row_height}]
+utl::info FLW 979 "Partitions lifted [microns [expr {$partition_y - [$core yMin]}]] um, leaving $buffer_rows rows for the PCS buffers."
+
 set index 0
 foreach partition $partitions {
     set x [expr {[$core xMin] + $index * $partition_pitch}]
-    place_macro -macro_name [$partition getName] -location [list [microns $x] [microns [$core yMin]]] -orientation R0
+    place_macro -macro_name [$partition getName] -location [list [microns $x] [microns $partition_y]] -orientation R0
     incr index
 }
 set partition_top [[[lindex $partitions 0] getBBox] yMax]
