@@ -14,6 +14,7 @@ scratch=$(realpath "$scratch")
 export PROJECT_ROOT=$project
 export PLATFORM_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 export PLACE_SITE=asap7sc7p5t
+export MACRO_ROWS_HALO_Y=2
 failures=0
 
 # Expect a guard's message in a log
@@ -29,7 +30,8 @@ expect() {
 
 # Run the floorplan cases
 for entry in outline_without_abstract:FLW-0961 floorplan_three_partitions:FLW-0971 \
-        floorplan_no_banks:FLW-0972 floorplan_bank_missing:FLW-0973 pins_port_without_place:FLW-0984; do
+        floorplan_no_banks:FLW-0972 floorplan_bank_missing:FLW-0973 pins_port_without_place:FLW-0984 \
+        prepare_pcs_without_buffer:FLW-1010; do
     name=${entry%%:*}
     echo "guard_test: running $name"
     GUARD_CASE=$name GUARD_TOP_RESULTS=$top_results GUARD_PORT_DATABASE=$port_database \

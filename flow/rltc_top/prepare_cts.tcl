@@ -7,44 +7,58 @@ source $::env(PROJECT_ROOT)/flow/lib/top_floorplan.tcl
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
-# Take the PCS inputs straight to the partitions
-# The stock flow buffers every input port, and the placer can put the
-# buffers of the PCS inputs only in the gaps beside the partitions, since
-# no row lies between a partition and its pins. Each PCS input then runs
-# under its partition twice, through the 1 um margin, and global routing
-# overflows there. The buffers go, so that each die pin feeds the
-# partition's own input buffer 1 um above it.
-set port_buffers {}
+# Put each PCS buffer between its pin and its partition
+# Every PCS input keeps the port buffer of the stock flow. It goes to the
+# band of rows under its partition, straight above its die pin, so that the
+# net neither detours through the gaps beside the partitions nor runs
+# under a partition through the 1 um margin, which overflowed global
+# routing when the buffers stood in the gaps.
+set band_top [[[lindex [instances_of rltc_port] 0] getBBox] yMin]
+set band_rows {}
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] <= $band_top} {
+        lappend band_rows $row
+    }
+}
+if {![llength $band_rows]} {
+    utl::error FLW 1009 "No row lies under the partitions for the PCS buffers."
+}
+set band_y [lindex [lsort -integer [lmap row $band_rows {[$row getBBox] yMin}]] 0]
+set pcs_buffers {}
 foreach bterm [$block getBTerms] {
     if {![regexp {^pcs[0-3]_} [$bterm getName]]} {
         continue
     }
     set loads [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
-    if {[llength $loads] != 1} {
-        continue
-    }
     set buffer [lindex $loads 0]
-    if {[string match BUF* [[$buffer getMaster] getName]]} {
-        lappend port_buffers [$buffer getName]
+    if {[llength $loads] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+        utl::error FLW 1010 "[$bterm getName] should drive one port buffer, it drives [join [lmap inst $loads {$inst getName}] {, }]."
     }
+    set pin_box [$bterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
+    $buffer setLocation $x $band_y
+    $buffer setPlacementStatus PLACED
+    lappend pcs_buffers $buffer
 }
-if {[llength $port_buffers]} {
-    remove_buffers {*}$port_buffers
-}
-utl::info FLW 1007 "Removed [llength $port_buffers] buffers between the PCS pins and the partitions."
+detailed_placement
+utl::info FLW 1007 "Placed [llength $pcs_buffers] PCS buffers in the band under the partitions, from y [microns $band_y] um."
 
 # Keep repair off the PCS wires
 # Hold at the PCS inputs is met inside the partitions against the PCS
-# budget, and a hold buffer here would stand in a gap beside the partition
-# and bring back the detour under it.
+# budget, and a hold buffer here could stand only in a gap beside the
+# partition and bring back the detour under it.
 set kept 0
-foreach bterm [$block getBTerms] {
-    if {[regexp {^pcs[0-3]_} [$bterm getName]]} {
-        [$bterm getNet] setDoNotTouch 1
-        incr kept
+foreach buffer $pcs_buffers {
+    $buffer setDoNotTouch 1
+    foreach iterm [$buffer getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            $net setDoNotTouch 1
+            incr kept
+        }
     }
 }
-utl::info FLW 1008 "Kept repair off $kept PCS nets."
+utl::info FLW 1008 "Kept repair off [llength $pcs_buffers] PCS buffers and their $kept nets."
 
 # Find the core clock mux
 # It is the cell that drives the partitions' core_clk pins, and the
