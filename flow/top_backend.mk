@@ -8,28 +8,31 @@
 PORT_GDS ?= $(wildcard $(PORT_RESULTS)/6_final.gds)
 
 # Scan stitching script of the top, sourced on the placed top before the
-# tree is built. Empty leaves the top's chains unstitched.
-TOP_SCAN_STITCH_TCL ?=
+# tree is built, and the partition's chain report, from which it balances
+# the chains. An empty script leaves the top's chains unstitched.
+TOP_SCAN_STITCH_TCL ?= flow/rltc_top/scan_chains.tcl
+TOP_SCAN_PORT_REPORT ?= $(PORT_REPORTS)/scan_chains.rpt
 
 TOP_BACKEND_ORFS = $(TOP_VIEWS_ORFS) PORT_GDS=$(if $(PORT_GDS),$(abspath $(PORT_GDS)))
 TOP_VIEW_FILES := $(PORT_VIEWS)/rltc_port.lef $(PORT_VIEW_LIBS)
-TOP_CTS_INPUTS := flow/rltc_top/config.mk flow/rltc_top/cts.mk flow/rltc_top/prepare_cts.tcl \
+TOP_CTS_INPUTS := flow/rltc_top/config.mk flow/rltc_top/place.mk flow/rltc_top/cts.mk flow/rltc_top/prepare_cts.tcl \
 	flow/rltc_top/branches_cts.tcl flow/rltc_top/repair_cts.tcl flow/lib/cts_prepare.tcl flow/lib/cts_report.tcl \
 	flow/lib/stage_setup.tcl flow/lib/top_floorplan.tcl flow/rltc_top/arrivals_cts.tcl \
-	constraints/rltc_top_func.sdc $(TOP_SCAN_STITCH_TCL) $(if $(TOP_SCAN_STITCH_TCL),$(wildcard flow/lib/scan_stitch.tcl))
-TOP_ROUTE_INPUTS := flow/rltc_top/config.mk flow/rltc_top/route.mk flow/lib/route_global_report.tcl \
+	flow/rltc_top/hold_shift.tcl constraints/rltc_top_func.sdc constraints/rltc_top_shift.sdc \
+	$(TOP_SCAN_STITCH_TCL) $(if $(TOP_SCAN_STITCH_TCL),flow/lib/scan_stitch.tcl $(TOP_SCAN_PORT_REPORT))
+TOP_ROUTE_INPUTS := flow/rltc_top/config.mk flow/rltc_top/place.mk flow/rltc_top/route.mk flow/lib/route_global_report.tcl \
 	flow/lib/stage_setup.tcl
 TOP_FINISH_INPUTS := flow/rltc_top/config.mk flow/rltc_top/finish.mk flow/rltc_top/finish_route.tcl \
 	flow/lib/route_final_report.tcl flow/lib/cts_report.tcl flow/lib/stage_setup.tcl
 
 .PHONY: top-cts top-global-route top-route top-finish top-backend top-clock-tree top-clock-tree-test \
-	top-hold-buffers top-signoff
+	top-hold-buffers top-scan-shift top-scan-shift-test top-signoff
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-global-route: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-finish: $(TOP_RESULTS)/6_final.gds
-top-backend: top-finish top-clock-tree top-hold-buffers
+top-backend: top-finish top-clock-tree top-hold-buffers top-scan-shift
 
 # Clock tree, its branches and repair on the built tree
 # The views are hashed and not made here, so that the top never starts a
@@ -39,7 +42,10 @@ $(TOP_WORK)/cts.inputs: $(TOP_RESULTS)/3_place.odb FORCE
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_WORK)/cts.inputs
 	@for view in $(TOP_VIEW_FILES); do test -s $$view || { echo "top-cts: $$view is missing"; exit 1; }; done
-	$(TOP_BACKEND_ORFS) SCAN_STITCH_TCL=$(if $(TOP_SCAN_STITCH_TCL),$(abspath $(TOP_SCAN_STITCH_TCL))) do-4_1_cts do-4_cts
+	$(TOP_BACKEND_ORFS) SCAN_STITCH_TCL=$(if $(TOP_SCAN_STITCH_TCL),$(abspath $(TOP_SCAN_STITCH_TCL))) \
+		SCAN_PORT_REPORT=$(abspath $(TOP_SCAN_PORT_REPORT)) do-4_1_cts do-4_cts
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rltc_top/hold_shift.tcl RUN_LOG_NAME_STEM=4_2_hold_shift \
+		HOLD_SHIFT_ODB=$(abspath $@) SHIFT_SDC=$(CURDIR)/constraints/rltc_top_shift.sdc || { rm -f $@; exit 1; }
 
 # Global routing with repair on its parasitics
 $(TOP_WORK)/global_route.inputs: $(TOP_RESULTS)/4_cts.odb FORCE
@@ -124,6 +130,23 @@ top-hold-buffers: $(TOP_RESULTS)/6_final.gds
 	@grep -qx PASS $(TOP_WORK)/hold_buffers_func.verdict && grep -qx PASS $(TOP_WORK)/hold_buffers_shift.verdict \
 		|| { echo "top-hold-buffers: FAIL, see $(TOP_WORK)/hold_buffers_*.log"; exit 1; }
 	@echo "top-hold-buffers: PASS, report in $(TOP_HOLD_REPORT)"
+
+# Scan shift through every chain of the routed top's netlist
+# The partition's netlist stands in each of its four places, and its chain
+# report gives the length of its part of each chain.
+TOP_SCAN_PORT_NETLIST ?= $(PORT_VIEWS)/rltc_port.v
+TOP_SCAN_SHIFT = $(PYTHON) scripts/sim_scan_shift.py --level rltc_top --netlist $(TOP_RESULTS)/6_final.v \
+	--chains $(TOP_REPORTS)/scan_chains.rpt --port-netlist $(TOP_SCAN_PORT_NETLIST) \
+	--port-chains $(TOP_SCAN_PORT_REPORT) --simulator verilator --threads $(THREADS)
+
+top-scan-shift: $(TOP_RESULTS)/6_final.gds
+	$(TOP_SCAN_SHIFT) --build $(TOP_WORK)/scan_shift
+
+# Show that the shift simulation catches a chain cut in a copy of the netlist
+# With a fault planted, the script passes only when the shift fails on the
+# cut chain, and fails when it cannot run.
+top-scan-shift-test: $(TOP_RESULTS)/6_final.gds
+	$(TOP_SCAN_SHIFT) --build $(TOP_WORK)/scan_shift_test --fault tests/scan/rltc_top_open_chain.sed
 
 # Sign-off of the routed top, every check in both modes at every corner
 top-signoff: $(TOP_RESULTS)/6_final.gds

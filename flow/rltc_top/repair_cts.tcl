@@ -1,5 +1,14 @@
 # rltc_top timing repair on the built tree
 
+# Buffer the clock mux selects
+# scan_mode is held by case analysis in both modes, so no repair sees the
+# slew of the net that carries its inverse from the west edge to the five
+# clock muxes, which spread over the whole die. The case analysis is lifted
+# for one pass of design repair, and the constraints are read again below.
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
 # Read the constraints on the built tree
 # The port budgets count from the mean clock arrival, which at_mean_arrival
 # finds only once the tree exists and clock_tree_built is set.
