@@ -35,6 +35,7 @@ unit:
 include flow/flow.mk
 -include flow/backend.mk
 -include flow/top_backend.mk
+-include flow/signoff.mk
 
 check: check-function check-scripts check-flow check-early
 	@echo "check: PASS"

@@ -1,0 +1,161 @@
+# Sign-off of both levels and the project's own sign-off scripts
+# Included by the top Makefile after the flow files, whose variables it uses.
+
+.PHONY: flat-timing flat-timing-test cell-report cell-report-test four-state four-state-test
+
+# Flat timing across the hierarchy
+# One sta session for each mode and corner, with the top's and the
+# partition's final netlists and parasitics. The inputs can be pointed at
+# another run's results.
+FLAT_PORT_RESULTS ?= $(PORT_RESULTS)
+FLAT_TOP_RESULTS ?= $(TOP_RESULTS)
+FLAT_WORK := $(BUILD)/flat_timing
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+FLAT_SUMMARY := $(FLAT_WORK)/flat_timing.tsv
+
+# Ask the stock flow for the kit's Liberty of one corner
+# $(1) WC or BC
+flat_libraries = $$($(TOP_ORFS) -s print-$(1)_NLDM_LIB_FILES | sed -n 's/^$(1)_NLDM_LIB_FILES: //p') $(FLAT_MACRO_LIBS)
+
+# $(1) run name, $(2) mode, $(3) corner, $(4) WC or BC, $(5) planted faults
+define flat_run
+	FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIBS="$(call flat_libraries,$(4))" \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP_RESULTS)/6_final.spef \
+	FLAT_PORT_NETLIST=$(FLAT_PORT_RESULTS)/6_final.v FLAT_PORT_SPEF=$(FLAT_PORT_RESULTS)/6_final.spef \
+	FLAT_SDC=constraints/rltc_top_$(2).sdc FLAT_REPORT=$(FLAT_WORK)/$(1).rpt FLAT_SUMMARY=$(FLAT_WORK)/$(1).tsv \
+	FLAT_VERDICT=$(FLAT_WORK)/$(1).verdict FLAT_FAULTS=$(5) \
+	timeout 1800 sta -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_WORK)/$(1).log 2>&1; true
+endef
+
+flat-timing:
+	@mkdir -p $(FLAT_WORK)
+	@rm -f $(FLAT_WORK)/*.verdict $(FLAT_WORK)/*.tsv
+	@echo "flat-timing: $(FLAT_TOP_RESULTS) with the partition of $(FLAT_PORT_RESULTS)"
+	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+		echo "flat-timing: $(mode) at the $(corner) corner"; \
+		$(call flat_run,$(mode)_$(corner),$(mode),$(corner),$(if $(filter slow,$(corner)),WC,BC),); \
+		grep -h "^flat_timing:" $(FLAT_WORK)/$(mode)_$(corner).log | grep -v "^flat_timing: $(mode) $(corner), top"; ))
+	@printf 'mode\tcorner\tsetup_worst_ps\tsetup_failing\thold_worst_ps\thold_failing\tpcs_hold_worst_ps\tpcs_failing\tcredit_worst_ps\tcredit_failing\n' > $(FLAT_SUMMARY)
+	@cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(wildcard $(FLAT_WORK)/$(mode)_$(corner).tsv))) /dev/null >> $(FLAT_SUMMARY)
+	@column -t -s "$$(printf '\t')" $(FLAT_SUMMARY)
+	@status=0; for run in $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner))); do \
+		grep -qx PASS $(FLAT_WORK)/$$run.verdict 2>/dev/null || { echo "flat-timing: $$run failed or did not finish, see $(FLAT_WORK)/$$run.log"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; exit 1; fi
+	@echo "flat-timing: PASS, table in $(FLAT_SUMMARY), paths in $(FLAT_WORK)/*.rpt"
+
+# Show that flat timing fails on planted delays
+flat-timing-test:
+	@mkdir -p $(FLAT_WORK)
+	@rm -f $(FLAT_WORK)/faults_func_fast.*
+	@echo "flat-timing-test: planting the delays of tests/cases/flat_timing_faults.tcl, which must fail"
+	@$(call flat_run,faults_func_fast,func,fast,BC,$(CURDIR)/tests/cases/flat_timing_faults.tcl)
+	@grep -h "^flat_timing:" $(FLAT_WORK)/faults_func_fast.log
+	@grep -qx FAIL $(FLAT_WORK)/faults_func_fast.verdict \
+		|| { echo "flat-timing-test: FAIL, the planted delays passed or the session did not finish"; exit 1; }
+	@for fault in "PCS inputs pcs0: hold" "credit paths u_port0 to u_port1"; do \
+		grep -q "flat_timing: FAIL func fast: $$fault" $(FLAT_WORK)/faults_func_fast.log \
+			|| { echo "flat-timing-test: FAIL, the $$fault fault was not caught"; exit 1; }; \
+	done
+	@echo "flat-timing-test: PASS, every planted delay failed flat timing"
+
+# Cell report of both routed levels
+CELL_PORT_ODB ?= $(PORT_RESULTS)/6_final.odb
+CELL_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+CELL_WORK := $(BUILD)/cell_report
+
+cell-report:
+	@mkdir -p $(CELL_WORK)
+	openroad -python -exit scripts/report_cells.py --port-odb $(CELL_PORT_ODB) --top-odb $(CELL_TOP_ODB) \
+		--report $(CELL_WORK)/cells.tsv 2>&1 | grep "^cell_report:"; exit $${PIPESTATUS[0]}
+
+# Show that the cell report fails on a top with a moved bank and more SLVT
+cell-report-test:
+	@mkdir -p $(CELL_WORK)
+	@rm -f $(CELL_WORK)/top_faults.odb
+	@echo "cell-report-test: planting the faults of tests/cases/cell_report_faults.tcl in a copy of $(CELL_TOP_ODB)"
+	@FAULT_IN=$(CELL_TOP_ODB) FAULT_OUT=$(CELL_WORK)/top_faults.odb \
+		openroad -no_splash -exit tests/cases/cell_report_faults.tcl > $(CELL_WORK)/faults.log 2>&1 \
+		|| { cat $(CELL_WORK)/faults.log; echo "cell-report-test: FAIL, the faults could not be planted"; exit 1; }
+	@grep "^cell_report_faults:" $(CELL_WORK)/faults.log
+	@if openroad -python -exit scripts/report_cells.py --port-odb $(CELL_PORT_ODB) --top-odb $(CELL_WORK)/top_faults.odb \
+			--report $(CELL_WORK)/cells_test.tsv > $(CELL_WORK)/test.log 2>&1; then \
+		echo "cell-report-test: FAIL, the planted faults passed"; exit 1; fi
+	@grep "^cell_report:" $(CELL_WORK)/test.log
+	@for fault in "top SLVT share" "top channels"; do \
+		grep -q "^cell_report: FAIL $$fault:" $(CELL_WORK)/test.log \
+			|| { echo "cell-report-test: FAIL, the $$fault fault was not caught"; exit 1; }; \
+	done
+	@rm -f $(CELL_WORK)/top_faults.odb
+	@echo "cell-report-test: PASS, every planted fault failed the report"
+
+# Four-state simulation of both levels
+four-state:
+	bash scripts/sim_four_state.sh $(BUILD)/four_state
+
+# Show that the four-state simulation fails on a reset left out
+# Each level runs on a scratch copy of the RTL with one planted fault.
+four-state-test:
+	@for level in port top; do \
+		rm -rf $(BUILD)/four_state_test/$$level; \
+		mkdir -p $(BUILD)/four_state_test/$$level; \
+		cp -r rtl $(BUILD)/four_state_test/$$level/rtl; \
+	done
+	sed -i -f tests/cases/four_state_port_fault.sed $(BUILD)/four_state_test/port/rtl/rltc_crossing_buffer.v
+	sed -i -f tests/cases/four_state_top_fault.sed $(BUILD)/four_state_test/top/rtl/rltc_sequencer.v
+	@for level in port top; do \
+		if diff -rq rtl $(BUILD)/four_state_test/$$level/rtl > /dev/null; then \
+			echo "four-state-test: FAIL, no fault was planted for the $$level level"; exit 1; fi; \
+		echo "four-state-test: $$level level with its planted fault, which must fail"; \
+		if bash scripts/sim_four_state.sh $(BUILD)/four_state_test/$$level/sim $(BUILD)/four_state_test/$$level/rtl $$level \
+				> $(BUILD)/four_state_test/$$level/run.log 2>&1; then \
+			echo "four-state-test: FAIL, the $$level level passed with its fault"; exit 1; fi; \
+		grep -q "control outputs unknown" $(BUILD)/four_state_test/$$level/run.log \
+			|| { echo "four-state-test: FAIL, the $$level level failed for another reason, see $(BUILD)/four_state_test/$$level/run.log"; exit 1; }; \
+		grep -m 1 "control outputs unknown" $(BUILD)/four_state_test/$$level/run.log; \
+	done
+	@echo "four-state-test: PASS, both planted faults left control outputs unknown"
+
+# Sign-off of everything from the sources
+# Each step runs in order, and a failing step stops none of the later ones.
+# A step is left out only when the files that it reads were never built.
+SIGNOFF_WORK := $(BUILD)/signoff_steps
+SIGNOFF_STEPS ?= port-backend port-signoff top-backend top-signoff flat-timing cell-report \
+	port-hold-buffers top-hold-buffers top-clock-tree port-scan-shift top-scan-shift four-state
+
+signoff_needs_port-signoff := $(PORT_RESULTS)/6_final.gds
+signoff_needs_top-backend := $(PORT_VIEW_FILES)
+signoff_needs_top-signoff := $(TOP_RESULTS)/6_final.gds
+signoff_needs_flat-timing := $(PORT_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.spef
+signoff_needs_cell-report := $(PORT_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+signoff_needs_port-hold-buffers := $(PORT_RESULTS)/6_final.gds
+signoff_needs_top-hold-buffers := $(TOP_RESULTS)/6_final.gds
+signoff_needs_top-clock-tree := $(TOP_RESULTS)/6_final.gds
+signoff_needs_port-scan-shift := $(PORT_VIEW_FILES)
+signoff_needs_top-scan-shift := $(TOP_RESULTS)/6_final.gds
+
+signoff:
+	@mkdir -p $(SIGNOFF_WORK)
+	@printf 'step\tresult\tminutes\tlog\n' > $(SIGNOFF_WORK)/summary.tsv
+	@$(foreach step,$(SIGNOFF_STEPS),\
+		started=$$(date +%s); \
+		missing=""; for file in $(signoff_needs_$(step)); do test -s $$file || missing="$$missing $$file"; done; \
+		if [ -n "$$missing" ]; then \
+			result="NOT RUN"; echo "signoff: $(step) not run, missing$$missing" > $(SIGNOFF_WORK)/$(step).log; \
+		else \
+			echo "signoff: $(step) started at $$(date -u +%H:%M)"; \
+			if $(MAKE) --no-print-directory THREADS=$(THREADS) BUILD=$(BUILD) $(step) > $(SIGNOFF_WORK)/$(step).log 2>&1; \
+				then result=PASS; else result=FAIL; fi; \
+		fi; \
+		echo "signoff: $(step) $$result"; \
+		printf '%s\t%s\t%d\t%s\n' $(step) "$$result" $$(( ($$(date +%s) - started + 59) / 60 )) $(SIGNOFF_WORK)/$(step).log \
+			>> $(SIGNOFF_WORK)/summary.tsv; )
+	@column -t -s "$$(printf '\t')" $(SIGNOFF_WORK)/summary.tsv
+	@test "$$(grep -c . $(SIGNOFF_WORK)/summary.tsv)" -eq $$(( $(words $(SIGNOFF_STEPS)) + 1 )) \
+		|| { echo "signoff: FAIL, the summary has not one row for each step"; exit 1; }
+	@if cut -f 2 $(SIGNOFF_WORK)/summary.tsv | tail -n +2 | grep -vqx PASS; then \
+		echo "signoff: FAIL, see $(SIGNOFF_WORK)/summary.tsv"; exit 1; fi
+	@echo "signoff: PASS, every step passed"
