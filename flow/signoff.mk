@@ -50,14 +50,16 @@ flat-timing:
 # Show that flat timing fails on planted delays
 flat-timing-test:
 	@mkdir -p $(FLAT_WORK)
-	@rm -f $(FLAT_WORK)/faults_func_fast.*
+	@rm -f $(FLAT_WORK)/faults_func_slow.*
 	@echo "flat-timing-test: planting the delays of tests/cases/flat_timing_faults.tcl, which must fail"
-	@$(call flat_run,faults_func_fast,func,fast,BC,$(CURDIR)/tests/cases/flat_timing_faults.tcl)
-	@grep -h "^flat_timing:" $(FLAT_WORK)/faults_func_fast.log
-	@grep -qx FAIL $(FLAT_WORK)/faults_func_fast.verdict \
+	@$(call flat_run,faults_func_slow,func,slow,WC,$(CURDIR)/tests/cases/flat_timing_faults.tcl)
+	@grep -h "^flat_timing" $(FLAT_WORK)/faults_func_slow.log
+	@test "$$(grep -c '^flat_timing_faults:' $(FLAT_WORK)/faults_func_slow.log)" -eq 2 \
+		|| { echo "flat-timing-test: FAIL, the delays were not planted"; exit 1; }
+	@grep -qx FAIL $(FLAT_WORK)/faults_func_slow.verdict \
 		|| { echo "flat-timing-test: FAIL, the planted delays passed or the session did not finish"; exit 1; }
 	@for fault in "PCS inputs pcs0: hold" "credit paths u_port0 to u_port1"; do \
-		grep -q "flat_timing: FAIL func fast: $$fault" $(FLAT_WORK)/faults_func_fast.log \
+		grep -q "flat_timing: FAIL func slow: $$fault" $(FLAT_WORK)/faults_func_slow.log \
 			|| { echo "flat-timing-test: FAIL, the $$fault fault was not caught"; exit 1; }; \
 	done
 	@echo "flat-timing-test: PASS, every planted delay failed flat timing"
