@@ -142,7 +142,16 @@ module rltc_qp_checker #(
         .clear_value    (clear_value)
     );
 
-    assign clear_busy = clearing;
+    // Register the clear status for the register block
+    // pending and clear_active hand over at one edge, so their OR can glitch
+    // into the register block's synchronizer. It takes this register instead.
+    reg clear_status;
+
+    always @(posedge clk) begin
+        clear_status <= clearing;
+    end
+
+    assign clear_busy = clear_status;
 
     // Arbitration between E1 and E2
     wire [7:0]  bank_written;
