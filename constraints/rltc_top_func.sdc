@@ -82,10 +82,14 @@ set_false_path -hold -from [get_ports scan_en]
 
 # Credit exchange between paired partitions
 # fc_out_* of one partition reaches fc_in_* of its partner, and fc_in_ack
-# returns to fc_out_ack. Each side holds 300 ps of a port period inside the
-# partition, and the top's wire gets the remaining 341 ps.
+# returns to fc_out_ack. VL and FCCL are launched with the request, and the
+# partner takes them two of its cycles after its first synchronizer stage has
+# caught the request, so a path within one port period leaves them stable for
+# a full period before use. The partition views count their own clock latency
+# and inner paths into the arcs at these pins, and both ends are the same
+# partition, so the bound covers the whole path from register to register.
 set credit_inputs [get_pins {u_port*/fc_in_alive u_port*/fc_in_req u_port*/fc_in_vl[*] u_port*/fc_in_fccl[*] u_port*/fc_out_ack}]
-set_max_delay 341 -ignore_clock_latency -to $credit_inputs
+set_max_delay 941 -ignore_clock_latency -to $credit_inputs
 # The partner's synchronizers take the place of a hold check.
 set_false_path -hold -to $credit_inputs
 

@@ -29,7 +29,10 @@ Each domain has its own active-low reset pin (``prt_rst_n0`` to ``prt_rst_n3``,
 ``core_rst_n``, ``reg_rst_n``). You can assert and release the pins asynchronously
 and in any order. A domain leaves reset two cycles of its own clock after its pin
 rises. The clock of a domain must run while its reset is asserted, because the
-flip-flops reset synchronously.
+flip-flops reset synchronously. Hold a reset pin low for at least four rising
+edges of its domain's clock. A shorter pulse can pass the reset synchronizer
+unseen, and the register slices need two cycles of synchronized reset to clear
+their command toggles.
 
 Register port
 =============

@@ -51,22 +51,64 @@ name = ["scan_in*", "scan_out*"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["evt_data[64]", "evt_data[65]"]
+reason = "bits 65:64 of an event record are 0 in the record format of the trigger sequencer"
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_top_regs.core_request*", "u_top_regs.core_acknowledge*", "u_top_regs.core_tag*", "u_top_regs.clear_busy*"]
-reason = "register block request and acknowledge towards the core domain, with their tags, and the checkers' clear status"
+from = ["u_top_regs.core_request", "u_top_regs.core_acknowledge", "u_top_regs.core_tag_return"]
+reason = "register block request towards the core domain, and the core side's acknowledge and returned tag"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_top_regs.core_write*", "u_top_regs.core_address*", "u_top_regs.core_wdata*", "u_top_regs.core_rdata*"]
-reason = "register block address, write data and read data, held from request to acknowledge"
+from = ["u_top_regs.core_write*", "u_top_regs.core_address*", "u_top_regs.core_wdata*", "u_top_regs.core_rdata*", "u_top_regs.core_tag"]
+reason = "register block address, write data, tag and read data, held from request to acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_qp_checker*.clear_status"]
+reason = "each checker's registered clear status, read on reg_clk as a status bit"
+
+# The credit handshake runs from partition pin to partition pin, and the
+# synchronizers and the registers that take VL and FCCL lie inside the
+# partner, where this level sees no flip-flop. The partition's own sign-off
+# checks them under its synchroniser and qualified entries.
+[[crossing]]
+scheme = "other"
+from = ["u_port*.fc_out_req", "u_port*.fc_out_alive", "u_port*.fc_in_ack"]
+to = ["u_port*.fc_in_req", "u_port*.fc_in_alive", "u_port*.fc_out_ack"]
+modes = ["func"]
+reason = "credit request, liveness and acknowledge between paired partitions, each into a two-flop synchronizer inside the receiving partition"
+
+[[crossing]]
+scheme = "other"
+from = ["u_port*.fc_out_vl", "u_port*.fc_out_fccl"]
+to = ["u_port*.fc_in_vl", "u_port*.fc_in_fccl"]
+modes = ["func"]
+reason = "VL and FCCL, held by the sender from the request's rise to the acknowledge's rise and taken by the partner on its synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2"]
+to = ["u_top_regs.u_core_reset_state.stage1*"]
+reason = "the synchronized core reset, sampled on reg_clk so that the register block can tell whether the core domain is in reset"
+
+[[crossing]]
+scheme = "other"
+from = ["prt_rst_n0", "prt_rst_n1", "prt_rst_n2", "prt_rst_n3", "core_rst_n", "reg_rst_n"]
+to = ["u_port*.prt_rst_n", "u_port*.core_rst_n", "u_port*.reg_rst_n"]
+modes = ["func"]
+reason = "reset pins wired straight to the partitions' reset pins. Each partition synchronizes them itself, and its own sign-off checks those synchronizers, which are not seen from this level"
 
 [[crossing]]
 scheme = "reset"
 from = ["prt_rst_n0", "prt_rst_n1", "prt_rst_n2", "prt_rst_n3", "core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each domain's reset pin, through its reset synchronizers here and in the partitions"
+reason = "each domain's reset pin, through the top's own reset synchronizers and the register block's synchronizers of the reset states"
 
 [[crossing]]
 scheme = "reset"
@@ -79,12 +121,6 @@ scheme = "static"
 from = ["pcs*", "evt_ready"]
 modes = ["shift"]
 reason = "the PCS clocks and core_clk are stopped in shift mode, so these inputs do not change"
-
-[[crossing]]
-scheme = "other"
-from = ["reg_req", "reg_write", "reg_addr", "reg_wdata"]
-modes = ["shift"]
-reason = "in shift these inputs reach only D pins of scan flops, and scan_en selects SI at every one, so nothing captures them"
 
 [[crossing]]
 scheme = "static"

@@ -119,10 +119,14 @@ register block and the other partition of each pair lie north or beside it.
 - The register slice sees the top's register block at the west end of the die,
   up to about 570 um away for ``u_port3``. Each side gets 2000 ps of the 5000 ps
   period, and the top's wire the rest.
-- The credit exchange must settle within one port period, so that the partner's
-  VL and FCCL are stable before its request passes the synchronizer. The sending
-  partition gets 300 ps, the top's wire between the partners (about 120 um) gets
-  341 ps, and the receiving partition 300 ps.
+- The credit exchange must settle within one port period. The sender launches
+  VL and FCCL with its request, and the partner takes them two of its cycles
+  after its first synchronizer stage has caught the request, so data that
+  settles within one period is stable for a full period before it is used. The
+  sending partition gets 300 ps, the top's wire between the partners (about
+  120 um) 341 ps, and the receiving partition 300 ps. The top checks the sum,
+  because the partition views put each partition's share and its clock latency
+  into the arcs at the credit pins (see the crossings below).
 - A minimum of 0 on the partition's internal ports assumes nothing of the top's
   wire, and so keeps hold on the partition's side.
 
@@ -156,6 +160,17 @@ register block and the other partition of each pair lie north or beside it.
 
 These budgets also stand in ``signoff/rltc_port.toml``, so that sign-off holds the
 partition's file to them.
+
+Note that the sign-off command reads the top's PCS budget from the ideal edge of
+``prt_clkN``. Its ``at_mean_arrival`` leaves hardened blocks out of the mean,
+and at the top ``prt_clkN`` reaches no register outside its partition, so the
+25 ps minimum counts from the clock pin. The partition's view adds its own clock
+latency to the hold arc at every ``pcs`` pin, and the top's mux and wire come on
+top, so every PCS input misses hold there (-280.6 ps at SS on run T6), and
+nothing else does. The specification counts the budget from the mean arrival at
+the port registers, which lie inside the partition. These misses stand in
+``signoff/pending`` as a fault of the command, and the flat timing check
+(``make flat-timing``) judges the PCS inputs in their place.
 
 Crossings and asynchronous inputs
 ---------------------------------
@@ -198,8 +213,9 @@ uses clock groups or a full false path between clocks.
      - 941
      - reset synchronizers at both levels
    * - top ``u_port*/fc_in_*``, ``u_port*/fc_out_ack``
-     - 341
-     - the top's wire between paired partitions
+     - 941
+     - the whole path between paired partitions, from the sender's register to
+       the partner's, as the partition views count it
 
 One port period (941 ps) bounds every internal crossing, which keeps the skew
 between the bits of a Gray pointer below one cycle of either clock. The crossing
@@ -207,9 +223,70 @@ buffer's data passes through ``fakeregfile_64x64``, which is written on
 ``prt_clk`` and read on ``core_clk``, so it forms no timing path. Its order is
 guaranteed by the pointers.
 
+At the top the credit bound starts at the sending partition's clock pin, because
+``-ignore_clock_latency`` drops only the top's tree. The partition view's arc to
+``fc_out_*`` holds the partition's clock latency, its clock-to-output and its
+300 ps share, and the setup arc at ``fc_in_*`` holds the partner's share less
+the same latency. Both ends are one hardened partition, so the latencies cancel
+and the bound sees the register-to-register path. On run T6 the worst such path
+took 555 ps at SS (``u_port2/fc_out_vl[0]`` to ``u_port3/fc_in_vl[0]``: 396 ps
+arc, 71 ps of buffer and wire, 88 ps setup arc). A bound of 341 ps on the same
+paths, the top's wire alone, failed 71 of them by up to 214 ps.
+
 ``scan_en`` is free in functional mode, so that the flow times and repairs the
 scan paths, and it is held at 1 in shift mode. It is never held at one value in
 both modes.
+
+Crossings at the top
+--------------------
+
+The top's sign-off configuration lists every crossing of the top's netlist. The
+sign-off command checks the structure of the top's own synchronizers and
+qualified data. It sees no flip-flop inside a partition, so a crossing that ends
+on a partition pin is taken on its written reason, and the partition's own
+configuration checks the synchronizers behind that pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - register block request (``core_request``)
+     - core domain
+     - synchronizer
+   * - core side acknowledge and returned tag
+     - register block
+     - synchronizer
+   * - register block address, write data and tag, core read data
+     - the other side of the register handshake
+     - qualified by the synchronized request or acknowledge
+   * - each checker's registered clear status (``clear_status``)
+     - STATUS bits 9:8
+     - synchronizer
+   * - synchronized core reset (``u_core_reset_sync``)
+     - the register block's view of the core reset
+     - reset
+   * - reset pins
+     - the top's reset synchronizers and the STATUS synchronizers
+     - reset
+   * - reset pins
+     - the partitions' reset pins
+     - other, synchronized inside the partition
+   * - ``fc_out_req``, ``fc_out_alive``, ``fc_in_ack``
+     - the partner's ``fc_in_req``, ``fc_in_alive``, ``fc_out_ack``
+     - other, synchronized inside the partner
+   * - ``fc_out_vl``, ``fc_out_fccl``
+     - the partner's ``fc_in_vl``, ``fc_in_fccl``
+     - other, qualified inside the partner
+   * - ``scan_en`` in functional mode, PCS inputs and ``evt_ready`` in shift
+     - every domain
+     - static
+
+Each checker registers its clear status before the register block synchronizes
+it. The status was the OR of two registers, ``pending`` and ``clear_active``,
+which hand over at one edge, and the crossings check of run T6 found that the
+OR can glitch into the synchronizer.
 
 Shift mode
 ----------
