@@ -326,7 +326,33 @@ on the same database and on the top's synthesized netlist. The early run of
 run P4 passed for the partition in both modes. Read on run P4's placement, the
 partition's shift file makes 139 D pins false paths, and its worst hold slack
 before any hold repair is -6.2 ps at the register file's write data, the same
-pin as in func. No full sign-off run has read
-either mode yet, so slack, the port budgets' reference pins and the crossings
-have not been judged, and the shift source latency is an estimate until the
-top's clock tree is built.
+pin as in func. The shift source latency is an estimate until the top's clock
+tree is built.
+
+The sign-off command's groups design, structure, crossings, equiv, sdc,
+constrained, exceptions and slack were run on the routed top of run T6 with the
+top's files as they stand here. The results that these files decide are below.
+The layout groups (drc, lvs, grid, ir and the rest) were not run with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on run T6
+   * - sdc, constrained, exceptions
+     - pass, both modes
+   * - setup, credit pins between paired partitions
+     - +386 ps at SS (-214 ps with the bound of 341 ps)
+   * - setup, other func paths at SS
+     - 19 misses inside ``u_qp_checker0``, worst -24.4 ps, a lane's E1 register
+       to the other lane's skid register (layout)
+   * - hold, func, PCS inputs
+     - -280.6 ps at SS, -214.0 ps at TT, -183.3 ps at FF, all 1,124 PCS inputs
+       and nothing else (the reading of the budget above)
+   * - hold, shift
+     - -355 ps at SS, 16 clock gate enables in ``u_top_regs`` (layout)
+   * - crossings
+     - every entry passes except the checkers' clear status, which the layout
+       of run T6 does not have yet
+   * - structure
+     - only ``scan_out``, which the top's chains will drive
