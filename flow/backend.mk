@@ -6,7 +6,8 @@
 SCAN_STITCH_TCL ?= flow/rltc_port/scan_chains.tcl
 
 PORT_CTS_INPUTS := flow/rltc_port/config.mk flow/rltc_port/cts.mk flow/lib/cts_prepare.tcl \
-	flow/lib/cts_repair.tcl flow/lib/cts_report.tcl flow/lib/stage_setup.tcl constraints/rltc_port_func.sdc \
+	flow/lib/cts_repair.tcl flow/lib/cts_report.tcl flow/lib/stage_setup.tcl flow/lib/hold_shift_repair.tcl \
+	constraints/rltc_port_func.sdc constraints/rltc_port_shift.sdc \
 	$(SCAN_STITCH_TCL) $(if $(SCAN_STITCH_TCL),$(wildcard flow/lib/scan_stitch.tcl))
 PORT_ROUTE_INPUTS := flow/rltc_port/config.mk flow/rltc_port/route.mk flow/lib/route_global_report.tcl \
 	flow/lib/stage_setup.tcl
@@ -32,6 +33,9 @@ $(PORT_WORK)/cts.inputs: $(PORT_RESULTS)/3_place.odb FORCE
 
 $(PORT_RESULTS)/4_cts.odb: $(PORT_WORK)/cts.inputs
 	$(PORT_ORFS) SCAN_STITCH_TCL=$(if $(SCAN_STITCH_TCL),$(abspath $(SCAN_STITCH_TCL))) do-4_1_cts do-4_cts
+	$(PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/hold_shift_repair.tcl RUN_LOG_NAME_STEM=4_2_hold_shift \
+		HOLD_SHIFT_ODB=$(abspath $@) SHIFT_SDC=$(CURDIR)/constraints/rltc_port_shift.sdc SHIFT_HOLD_MARGIN=15 \
+		|| { rm -f $@; exit 1; }
 
 # Global routing with repair on its parasitics
 $(PORT_WORK)/global_route.inputs: $(PORT_RESULTS)/4_cts.odb FORCE
