@@ -114,7 +114,7 @@ reason = "each domain's reset pin, through the top's own reset synchronizers and
 scheme = "reset"
 from = ["prt_rst_n0", "prt_rst_n1", "prt_rst_n2", "prt_rst_n3", "core_rst_n", "reg_rst_n"]
 modes = ["shift"]
-reason = "each domain's reset pin, through its reset synchronizers; the synchronizers shift like every other register"
+reason = "each domain's reset pin, through its reset synchronizers, which shift like every other register"
 
 [[crossing]]
 scheme = "static"
@@ -133,7 +133,7 @@ reason = "held at 0 in functional operation and changed only between shift and c
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the flops after synthesis; scan_in and scan_out are tied off in the RTL and joined to the chains in the layout"
+reason = "scan flops replace the flops after synthesis, and scan_in and scan_out, tied off in the RTL, are joined to the chains in the layout"
 
 # Chip bumps as power sources, written by make top-bump-sources (flow/rltc_top/bump_sources.tcl)
 # VDD and VSS alternate on a 40 um grid on M9; each point lies on the strap beside its bump.
