@@ -222,6 +222,7 @@ the design review table.
 .. include:: spec/floorplan.rst
 .. include:: spec/top_floorplan.rst
 .. include:: spec/clocking.rst
+.. include:: spec/signoff.rst
 
 Sizes and margins
 =================

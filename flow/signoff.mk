@@ -20,11 +20,12 @@ FLAT_SUMMARY := $(FLAT_WORK)/flat_timing.tsv
 # $(1) WC or BC
 flat_libraries = $$($(TOP_ORFS) -s print-$(1)_NLDM_LIB_FILES | sed -n 's/^$(1)_NLDM_LIB_FILES: //p') $(FLAT_MACRO_LIBS)
 
-# $(1) run name, $(2) mode, $(3) corner, $(4) WC or BC, $(5) planted faults
+# $(1) run name, $(2) mode, $(3) corner, $(4) WC or BC, $(5) planted faults,
+# $(6) the partition's parasitics when not the run's own
 define flat_run
 	FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIBS="$(call flat_libraries,$(4))" \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP_RESULTS)/6_final.spef \
-	FLAT_PORT_NETLIST=$(FLAT_PORT_RESULTS)/6_final.v FLAT_PORT_SPEF=$(FLAT_PORT_RESULTS)/6_final.spef \
+	FLAT_PORT_NETLIST=$(FLAT_PORT_RESULTS)/6_final.v FLAT_PORT_SPEF=$(if $(6),$(6),$(FLAT_PORT_RESULTS)/6_final.spef) \
 	FLAT_SDC=constraints/rltc_top_$(2).sdc FLAT_REPORT=$(FLAT_WORK)/$(1).rpt FLAT_SUMMARY=$(FLAT_WORK)/$(1).tsv \
 	FLAT_VERDICT=$(FLAT_WORK)/$(1).verdict FLAT_FAULTS=$(5) \
 	timeout 1800 sta -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_WORK)/$(1).log 2>&1; true
@@ -39,7 +40,9 @@ flat-timing:
 		$(call flat_run,$(mode)_$(corner),$(mode),$(corner),$(if $(filter slow,$(corner)),WC,BC),); \
 		grep -h "^flat_timing:" $(FLAT_WORK)/$(mode)_$(corner).log | grep -v "^flat_timing: $(mode) $(corner), top"; ))
 	@printf 'mode\tcorner\tsetup_worst_ps\tsetup_failing\thold_worst_ps\thold_failing\tpcs_hold_worst_ps\tpcs_failing\tcredit_worst_ps\tcredit_failing\n' > $(FLAT_SUMMARY)
-	@cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(wildcard $(FLAT_WORK)/$(mode)_$(corner).tsv))) /dev/null >> $(FLAT_SUMMARY)
+	@for run in $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner))); do \
+		cat $(FLAT_WORK)/$$run.tsv 2>/dev/null >> $(FLAT_SUMMARY) || true; \
+	done
 	@column -t -s "$$(printf '\t')" $(FLAT_SUMMARY)
 	@status=0; for run in $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner))); do \
 		grep -qx PASS $(FLAT_WORK)/$$run.verdict 2>/dev/null || { echo "flat-timing: $$run failed or did not finish, see $(FLAT_WORK)/$$run.log"; status=1; }; \
@@ -47,22 +50,27 @@ flat-timing:
 	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; exit 1; fi
 	@echo "flat-timing: PASS, table in $(FLAT_SUMMARY), paths in $(FLAT_WORK)/*.rpt"
 
-# Show that flat timing fails on planted delays
+# Show that flat timing fails on planted delays and on a net name that the
+# partition's parasitics and netlist spell differently
 flat-timing-test:
 	@mkdir -p $(FLAT_WORK)
 	@rm -f $(FLAT_WORK)/faults_func_slow.*
-	@echo "flat-timing-test: planting the delays of tests/cases/flat_timing_faults.tcl, which must fail"
-	@$(call flat_run,faults_func_slow,func,slow,WC,$(CURDIR)/tests/cases/flat_timing_faults.tcl)
+	@echo "flat-timing-test: planting the delays of tests/cases/flat_timing_faults.tcl and the name of tests/cases/flat_timing_spef.sed, which must fail"
+	sed -f tests/cases/flat_timing_spef.sed $(FLAT_PORT_RESULTS)/6_final.spef > $(FLAT_WORK)/faults_port.spef
+	@if cmp -s $(FLAT_PORT_RESULTS)/6_final.spef $(FLAT_WORK)/faults_port.spef; then \
+		echo "flat-timing-test: FAIL, no net was renamed in the copy of the parasitics"; exit 1; fi
+	@$(call flat_run,faults_func_slow,func,slow,WC,$(CURDIR)/tests/cases/flat_timing_faults.tcl,$(FLAT_WORK)/faults_port.spef)
+	@rm -f $(FLAT_WORK)/faults_port.spef
 	@grep -h "^flat_timing" $(FLAT_WORK)/faults_func_slow.log
 	@test "$$(grep -c '^flat_timing_faults:' $(FLAT_WORK)/faults_func_slow.log)" -eq 2 \
 		|| { echo "flat-timing-test: FAIL, the delays were not planted"; exit 1; }
 	@grep -qx FAIL $(FLAT_WORK)/faults_func_slow.verdict \
 		|| { echo "flat-timing-test: FAIL, the planted delays passed or the session did not finish"; exit 1; }
-	@for fault in "PCS inputs pcs0: hold" "credit paths u_port0 to u_port1"; do \
-		grep -q "flat_timing: FAIL func slow: $$fault" $(FLAT_WORK)/faults_func_slow.log \
+	@for fault in "drivers have no parasitics" "PCS inputs pcs0: hold" "credit paths u_port0 to u_port1"; do \
+		grep -q "flat_timing: FAIL func slow: .*$$fault" $(FLAT_WORK)/faults_func_slow.log \
 			|| { echo "flat-timing-test: FAIL, the $$fault fault was not caught"; exit 1; }; \
 	done
-	@echo "flat-timing-test: PASS, every planted delay failed flat timing"
+	@echo "flat-timing-test: PASS, every planted fault failed flat timing"
 
 # Cell report of both routed levels
 CELL_PORT_ODB ?= $(PORT_RESULTS)/6_final.odb
