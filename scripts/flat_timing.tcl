@@ -1,5 +1,6 @@
 # Flat timing across the hierarchy
 
+# Count and print each failure
 set failures 0
 proc fail {reason} {
     global failures
@@ -29,6 +30,8 @@ foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PORT_NETLIST FLAT_PORT_SPEF FL
 }
 puts "flat_timing: $flat_label, top [file normalize $::env(FLAT_TOP_NETLIST)], partition [file normalize $::env(FLAT_PORT_NETLIST)]"
 set partitions {u_port0 u_port1 u_port2 u_port3}
+
+# Time the session
 set started [clock seconds]
 proc elapsed {} {
     return "[expr {[clock seconds] - $::started}] s"
@@ -114,7 +117,7 @@ foreach line [split $annotation \n] {
         continue
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || $net eq "NULL" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    if {$net eq "" || $net eq "NULL" || ([llength [get_pins -quiet -of_objects $net]] < 2 && ![llength [get_ports -quiet -of_objects $net]])} {
         incr floating
     } else {
         lappend unannotated $name
@@ -372,8 +375,9 @@ foreach {sender receiver} {u_port0 u_port1 u_port1 u_port0 u_port2 u_port3 u_por
     set into [get_pins "$receiver/fc_in_alive $receiver/fc_in_req $receiver/fc_in_vl[*] $receiver/fc_in_fccl[*] $sender/fc_out_ack"]
     set setup [worst_slack_of max -through $into]
     if {$setup eq "" && $flat_mode eq "shift"} {
-        # With scan_en held at 1 a scan flop's D pin takes no check, so in
-        # shift these paths are timed only where they end elsewhere.
+        # The shift constraints make every cross-domain D pin of a scan flop
+        # a false path (review finding R12), and the synchronizers at the
+        # end of these paths are such flops.
         set other {}
         foreach endpoint [get_fanout -from $into -endpoints_only -flat] {
             set cell [get_cells -of_objects $endpoint]
@@ -382,9 +386,9 @@ foreach {sender receiver} {u_port0 u_port1 u_port1 u_port0 u_port2 u_port3 u_por
             }
         }
         if {[llength $other]} {
-            fail "$flat_label: no timed credit path from $sender to $receiver, though [llength $other] of its endpoints are no scan D pins, first [lindex $other 0]"
+            fail "$flat_label: no timed credit path from $sender to $receiver, though [llength $other] of its endpoints are no scan flop's D pin, first [lindex $other 0]"
         } else {
-            lappend credit_lines "$sender to $receiver: not timed, every endpoint is a scan flop's D pin"
+            lappend credit_lines "$sender to $receiver: not timed, every endpoint is a scan flop's D pin and a false path in shift"
             puts "flat_timing: $flat_label: [lindex $credit_lines end]"
         }
         continue

@@ -137,9 +137,10 @@ partition, and the credit paths between paired partitions. The table of all
 four sessions is ``$(BUILD)/flat_timing/flat_timing.tsv``. A session fails on
 any negative slack, on a PCS input whose worst path does not end in its own
 partition, on a credit pair with no timed path, and on anything that it cannot
-read. In shift mode the credit paths end only at scan flops' D pins, which take
-no check while ``scan_en`` is 1, and the script checks that and reports them as
-not timed.
+read. In shift mode the credit paths end only at the partner's synchronizers,
+whose D pins the shift constraints make false paths (review finding R12). The
+script checks that every endpoint is a scan flop's D pin and reports the paths
+as not timed.
 
 You can point the script at another run's results:
 
@@ -288,8 +289,9 @@ What is not checked
 * Flat timing reads SS and FF only, and judges slack alone. Slew,
   capacitance, fanout, clock skew and the partitions' port budgets are left to
   each level's own sign-off.
-* In shift mode a scan flop's D pin takes no check while ``scan_en`` is 1, so
-  the shift sessions judge the scan paths, the clock gate enables and the ports.
+* In shift mode the D pins of scan flops that capture from another functional
+  domain are false paths, as in each level's own shift constraints, so the
+  credit paths and the partitions' crossings are not timed there.
 * The four-state simulation runs on the RTL, not on a netlist. The testbench
   leaves the sequencer unprogrammed, so no event record is sent and
   ``evt_valid`` stays low after the reset. The scan inputs are held at 0.
