@@ -132,6 +132,50 @@ has a record.
      - not routed
      - 45,515 own cells, die 544.914 x 217.890 um
      - `T3 <top_T3_placement.rst>`_
+   * - T4
+     - ``rltc_top`` on the views of the routed partition of run B2
+     - clock tree with repair
+     - -212.6 (credit bounds), +29.5 core (SS)
+     - not recorded
+     - see the record
+     - not routed
+     - not routed
+     - 539 hold buffers added
+     - `T4 <top_T4_clock_tree.rst>`_
+   * - T5
+     - as T4, PCS buffers removed and PCS nets out of repair
+     - global routing
+     - -218.9 (credit bounds)
+     - -7,242.7
+     - -47.2 (PCS inputs)
+     - 0
+     - not routed
+     - 238 hold buffers added
+     - `T5 <top_T5_global_route.rst>`_
+   * - T6
+     - as T5, on the views of run B3
+     - GDS, sign-off FAIL
+     - -214.1 (credit bounds), -24.4 core (SS, extracted)
+     - -7,695.6
+     - -280.6 func (PCS inputs), -355.4 shift (SS)
+     - 0
+     - 0 (router)
+     - 46,020 own cells, 6,275.5 um\ :sup:`2`
+     - `T6 <top_T6_signoff.rst>`_
+   * - T7
+     - as T6, PCS buffer band, chains stitched, no delay buffers in the tree
+     - global routing (detailed routing running)
+     - +20.0 (SS, global routes)
+     - 0
+     - -12.3 (PCS inputs, flow's model)
+     - 0
+     - not reached
+     - 1,982 hold buffers added on the tree and at global routing
+     - `T7 <top_T7_port_buffers_and_shift.rst>`_
+
+Runs T4 and later used four threads. Their slack is from the flow's own timer
+on the built tree (T4, T5) or from the sign-off command on the extracted
+routed top (T6 and later).
 
 Runs T1 and T2 are the top's first floorplan and placement, on a stand-in
 partition view and checker, and their records give their figures.

@@ -384,13 +384,15 @@ Clock mux selects
 stand at the four partitions' clock pins and under ``core_clk``. Both modes hold
 ``scan_mode`` by case analysis, so no timed repair sees that net, and its slew
 reached 1.45 ns at SS in run T6. ``repair_cts.tcl`` lifts the case analysis for
-one pass of ``repair_design`` before it reads the constraints again.
+one pass of ``repair_design`` before it reads the constraints again, and
+``global_route_repair.tcl`` does the same on the global routes, after the timing
+repair there.
 
 Results
 ~~~~~~~
 
 The figures below are from run T6, the routed top on the views of the routed
-partition (run B2), with extracted parasitics, the 5% derates and one corner
+partition (run B3), with extracted parasitics, the 5% derates and one corner
 loaded at a time (``make top-clock-tree``). Each partition's registers are
 placed by its pin's arrival and the two latency arcs of its view.
 
