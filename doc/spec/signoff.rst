@@ -142,12 +142,14 @@ whose D pins the shift constraints make false paths (review finding R12). The
 script checks that every endpoint is a scan flop's D pin and reports the paths
 as not timed.
 
-You can point the script at another run's results:
+You can point the script at a copy of another run's results, each folder
+holding that level's ``6_final.v`` and ``6_final.spef``:
 
 .. code-block:: sh
 
-   make flat-timing FLAT_PORT_RESULTS=build/P/rltc_port/results/asap7/rltc_port/base \
-       FLAT_TOP_RESULTS=build/T/rltc_top/results/asap7/rltc_top/base
+   make flat-timing FLAT_PORT_RESULTS=runs_copy/port FLAT_TOP_RESULTS=runs_copy/top
+
+The cell report takes ``CELL_PORT_ODB`` and ``CELL_TOP_ODB`` the same way.
 
 Note that OpenSTA counts the banks' and the crossing buffers' clock pins into
 the mean clock arrival, which the sign-off command leaves out. Those are 20 pins
@@ -198,8 +200,9 @@ Results
 
 The figures below come from the routed partition of run B3 and the routed top
 of run T6, copied out of their build folders, and from the targets above at
-commit ``37f3bed``. A flat session took 3.5 minutes in func and 7 minutes in
-shift on two threads, most of it in reading the SPEF and the constraints.
+commit ``9e8525e``. A flat session took about 3.5 minutes in func and 7 to 8
+minutes in shift on two threads, most of it in reading the SPEF and the
+constraints.
 
 .. list-table:: Flat timing, B3 and T6 (``make flat-timing``)
    :header-rows: 1
@@ -237,9 +240,9 @@ shift on two threads, most of it in reading the SPEF and the constraints.
 
 Every session failed. The setup misses at SS are the top's own paths from a
 lane's E1 register to the other lane's skid register in ``u_qp_checker0``,
-which the top's own timing shows with the same slack. The 16 hold misses in
-shift are the enables of the register block's clock gates, also seen in the
-top's own timing. The hold misses at FF are all PCS inputs, which the top's own
+which the top's own sign-off of run T6 shows with the same slack. The 16 hold
+misses in shift are the enables of the register block's clock gates, which that
+sign-off shows as well. The hold misses at FF are all PCS inputs, which the top's own
 timing reads from the die pin and cannot judge. The worst is
 ``pcs2_data[135]``, whose register is clocked 38 ps after the mean arrival of
 ``prt_clk2`` at FF (230.0 against 192.1 ps). Its data arrives through a hold
@@ -276,16 +279,20 @@ budget asks for. The credit paths meet their bound of 941 ps with more than
 The two levels hold 226,728 instances in all. The cell report fails on the
 partition's utilization.
 
-The four-state simulation passed at the same commit: the partition in 9 s
-(39,700 samples, 1,102 summaries) and the top in 28 s (25,350 samples, 2,229
-summaries taken by the checkers), none unknown. Each test target failed its
-planted fault as it must.
+The four-state simulation passed at the same commit: the partition in 15 s
+(39,700 samples, 1,102 summaries) and the top in 44 s (25,350 samples, 2,229
+summaries taken by the checkers), none unknown, on a loaded machine. Each test
+target failed its planted faults as it must: ``flat-timing-test`` with the
+renamed net (4 drivers without parasitics), hold at ``pcs0`` (-266.0 ps) and
+the credit pair from ``u_port0`` to ``u_port1`` (-99.8 ps).
 
 What is not checked
 -------------------
 
-* ``make signoff`` has not been run from an empty build folder yet. Each step
-  was run on its own, the scripts on the copies of B3 and T6 above.
+* ``make signoff`` has not been run from an empty build folder yet. Only the
+  scripts of this chapter and their test targets were run, on the copies of B3
+  and T6 above, and the summary table was tried on steps that pass, fail and
+  cannot run.
 * Flat timing reads SS and FF only, and judges slack alone. Slew,
   capacitance, fanout, clock skew and the partitions' port budgets are left to
   each level's own sign-off.
