@@ -20,7 +20,8 @@ TOP_CTS_INPUTS := flow/rltc_top/config.mk flow/rltc_top/place.mk flow/rltc_top/c
 	flow/lib/stage_setup.tcl flow/lib/top_floorplan.tcl flow/rltc_top/arrivals_cts.tcl \
 	flow/rltc_top/hold_shift.tcl constraints/rltc_top_func.sdc constraints/rltc_top_shift.sdc \
 	$(TOP_SCAN_STITCH_TCL) $(if $(TOP_SCAN_STITCH_TCL),flow/lib/scan_stitch.tcl $(TOP_SCAN_PORT_REPORT))
-TOP_ROUTE_INPUTS := flow/rltc_top/config.mk flow/rltc_top/place.mk flow/rltc_top/route.mk flow/lib/route_global_report.tcl \
+TOP_ROUTE_INPUTS := flow/rltc_top/config.mk flow/rltc_top/place.mk flow/rltc_top/route.mk flow/rltc_top/global_route_repair.tcl \
+	flow/lib/route_global_report.tcl \
 	flow/lib/stage_setup.tcl
 TOP_FINISH_INPUTS := flow/rltc_top/config.mk flow/rltc_top/finish.mk flow/rltc_top/finish_route.tcl \
 	flow/lib/route_final_report.tcl flow/lib/cts_report.tcl flow/lib/stage_setup.tcl
