@@ -136,7 +136,7 @@ stage = "layout"
 reason = "scan flops replace the flops after synthesis, and scan_in and scan_out, tied off in the RTL, are joined to the chains in the layout"
 
 # Chip bumps as power sources, written by make top-bump-sources (flow/rltc_top/bump_sources.tcl)
-# VDD and VSS alternate on a 40 um grid on M9; each point lies on the strap beside its bump.
+# VDD and VSS alternate on a 40 um grid on M9; each point lies on one of the two straps of its net under its bump.
 [power]
-sources.VDD = [["M9", 29.457, 22.945], ["M9", 29.457, 28.945], ["M9", 29.457, 34.945], ["M9", 29.457, 102.945], ["M9", 29.457, 108.945], ["M9", 29.457, 114.945], ["M9", 29.457, 182.945], ["M9", 29.457, 188.945], ["M9", 29.457, 194.945], ["M9", 69.457, 62.945], ["M9", 69.457, 68.945], ["M9", 69.457, 74.945], ["M9", 69.457, 142.945], ["M9", 69.457, 148.945], ["M9", 69.457, 154.945], ["M9", 109.457, 22.945], ["M9", 109.457, 28.945], ["M9", 109.457, 34.945], ["M9", 109.457, 102.945], ["M9", 109.457, 108.945], ["M9", 109.457, 114.945], ["M9", 109.457, 182.945], ["M9", 109.457, 188.945], ["M9", 109.457, 194.945], ["M9", 149.457, 62.945], ["M9", 149.457, 68.945], ["M9", 149.457, 74.945], ["M9", 149.457, 142.945], ["M9", 149.457, 148.945], ["M9", 149.457, 154.945], ["M9", 189.457, 22.945], ["M9", 189.457, 28.945], ["M9", 189.457, 34.945], ["M9", 189.457, 102.945], ["M9", 189.457, 108.945], ["M9", 189.457, 114.945], ["M9", 189.457, 182.945], ["M9", 189.457, 188.945], ["M9", 189.457, 194.945], ["M9", 229.457, 62.945], ["M9", 229.457, 68.945], ["M9", 229.457, 74.945], ["M9", 229.457, 142.945], ["M9", 229.457, 148.945], ["M9", 229.457, 154.945], ["M9", 269.457, 22.945], ["M9", 269.457, 28.945], ["M9", 269.457, 34.945], ["M9", 269.457, 102.945], ["M9", 269.457, 108.945], ["M9", 269.457, 114.945], ["M9", 269.457, 182.945], ["M9", 269.457, 188.945], ["M9", 269.457, 194.945], ["M9", 309.457, 62.945], ["M9", 309.457, 68.945], ["M9", 309.457, 74.945], ["M9", 309.457, 142.945], ["M9", 309.457, 148.945], ["M9", 309.457, 154.945], ["M9", 349.457, 22.945], ["M9", 349.457, 28.945], ["M9", 349.457, 34.945], ["M9", 349.457, 102.945], ["M9", 349.457, 108.945], ["M9", 349.457, 114.945], ["M9", 349.457, 182.945], ["M9", 349.457, 188.945], ["M9", 349.457, 194.945], ["M9", 389.457, 62.945], ["M9", 389.457, 68.945], ["M9", 389.457, 74.945], ["M9", 389.457, 142.945], ["M9", 389.457, 148.945], ["M9", 389.457, 154.945], ["M9", 429.457, 22.945], ["M9", 429.457, 28.945], ["M9", 429.457, 34.945], ["M9", 429.457, 102.945], ["M9", 429.457, 108.945], ["M9", 429.457, 114.945], ["M9", 429.457, 182.945], ["M9", 429.457, 188.945], ["M9", 429.457, 194.945], ["M9", 469.457, 62.945], ["M9", 469.457, 68.945], ["M9", 469.457, 74.945], ["M9", 469.457, 142.945], ["M9", 469.457, 148.945], ["M9", 469.457, 154.945], ["M9", 509.457, 22.945], ["M9", 509.457, 28.945], ["M9", 509.457, 34.945], ["M9", 509.457, 102.945], ["M9", 509.457, 108.945], ["M9", 509.457, 114.945], ["M9", 509.457, 182.945], ["M9", 509.457, 188.945], ["M9", 509.457, 194.945]]
-sources.VSS = [["M9", 35.457, 62.945], ["M9", 35.457, 68.945], ["M9", 35.457, 74.945], ["M9", 35.457, 142.945], ["M9", 35.457, 148.945], ["M9", 35.457, 154.945], ["M9", 75.457, 22.945], ["M9", 75.457, 28.945], ["M9", 75.457, 34.945], ["M9", 75.457, 102.945], ["M9", 75.457, 108.945], ["M9", 75.457, 114.945], ["M9", 75.457, 182.945], ["M9", 75.457, 188.945], ["M9", 75.457, 194.945], ["M9", 115.457, 62.945], ["M9", 115.457, 68.945], ["M9", 115.457, 74.945], ["M9", 115.457, 142.945], ["M9", 115.457, 148.945], ["M9", 115.457, 154.945], ["M9", 155.457, 22.945], ["M9", 155.457, 28.945], ["M9", 155.457, 34.945], ["M9", 155.457, 102.945], ["M9", 155.457, 108.945], ["M9", 155.457, 114.945], ["M9", 155.457, 182.945], ["M9", 155.457, 188.945], ["M9", 155.457, 194.945], ["M9", 195.457, 62.945], ["M9", 195.457, 68.945], ["M9", 195.457, 74.945], ["M9", 195.457, 142.945], ["M9", 195.457, 148.945], ["M9", 195.457, 154.945], ["M9", 235.457, 22.945], ["M9", 235.457, 28.945], ["M9", 235.457, 34.945], ["M9", 235.457, 102.945], ["M9", 235.457, 108.945], ["M9", 235.457, 114.945], ["M9", 235.457, 182.945], ["M9", 235.457, 188.945], ["M9", 235.457, 194.945], ["M9", 275.457, 62.945], ["M9", 275.457, 68.945], ["M9", 275.457, 74.945], ["M9", 275.457, 142.945], ["M9", 275.457, 148.945], ["M9", 275.457, 154.945], ["M9", 315.457, 22.945], ["M9", 315.457, 28.945], ["M9", 315.457, 34.945], ["M9", 315.457, 102.945], ["M9", 315.457, 108.945], ["M9", 315.457, 114.945], ["M9", 315.457, 182.945], ["M9", 315.457, 188.945], ["M9", 315.457, 194.945], ["M9", 355.457, 62.945], ["M9", 355.457, 68.945], ["M9", 355.457, 74.945], ["M9", 355.457, 142.945], ["M9", 355.457, 148.945], ["M9", 355.457, 154.945], ["M9", 395.457, 22.945], ["M9", 395.457, 28.945], ["M9", 395.457, 34.945], ["M9", 395.457, 102.945], ["M9", 395.457, 108.945], ["M9", 395.457, 114.945], ["M9", 395.457, 182.945], ["M9", 395.457, 188.945], ["M9", 395.457, 194.945], ["M9", 435.457, 62.945], ["M9", 435.457, 68.945], ["M9", 435.457, 74.945], ["M9", 435.457, 142.945], ["M9", 435.457, 148.945], ["M9", 435.457, 154.945], ["M9", 475.457, 22.945], ["M9", 475.457, 28.945], ["M9", 475.457, 34.945], ["M9", 475.457, 102.945], ["M9", 475.457, 108.945], ["M9", 475.457, 114.945], ["M9", 475.457, 182.945], ["M9", 475.457, 188.945], ["M9", 475.457, 194.945], ["M9", 515.457, 62.945], ["M9", 515.457, 68.945], ["M9", 515.457, 74.945], ["M9", 515.457, 142.945], ["M9", 515.457, 148.945], ["M9", 515.457, 154.945]]
+sources.VDD = [["M9", 34.457, 22.945], ["M9", 34.457, 28.945], ["M9", 34.457, 34.945], ["M9", 25.457, 22.945], ["M9", 25.457, 28.945], ["M9", 25.457, 34.945], ["M9", 34.457, 102.945], ["M9", 34.457, 108.945], ["M9", 34.457, 114.945], ["M9", 25.457, 102.945], ["M9", 25.457, 108.945], ["M9", 25.457, 114.945], ["M9", 34.457, 182.945], ["M9", 34.457, 188.945], ["M9", 34.457, 194.945], ["M9", 25.457, 182.945], ["M9", 25.457, 188.945], ["M9", 25.457, 194.945], ["M9", 74.457, 62.945], ["M9", 74.457, 68.945], ["M9", 74.457, 74.945], ["M9", 65.457, 62.945], ["M9", 65.457, 68.945], ["M9", 65.457, 74.945], ["M9", 74.457, 142.945], ["M9", 74.457, 148.945], ["M9", 74.457, 154.945], ["M9", 65.457, 142.945], ["M9", 65.457, 148.945], ["M9", 65.457, 154.945], ["M9", 114.457, 22.945], ["M9", 114.457, 28.945], ["M9", 114.457, 34.945], ["M9", 105.457, 22.945], ["M9", 105.457, 28.945], ["M9", 105.457, 34.945], ["M9", 114.457, 102.945], ["M9", 114.457, 108.945], ["M9", 114.457, 114.945], ["M9", 105.457, 102.945], ["M9", 105.457, 108.945], ["M9", 105.457, 114.945], ["M9", 114.457, 182.945], ["M9", 114.457, 188.945], ["M9", 114.457, 194.945], ["M9", 105.457, 182.945], ["M9", 105.457, 188.945], ["M9", 105.457, 194.945], ["M9", 154.457, 62.945], ["M9", 154.457, 68.945], ["M9", 154.457, 74.945], ["M9", 145.457, 62.945], ["M9", 145.457, 68.945], ["M9", 145.457, 74.945], ["M9", 154.457, 142.945], ["M9", 154.457, 148.945], ["M9", 154.457, 154.945], ["M9", 145.457, 142.945], ["M9", 145.457, 148.945], ["M9", 145.457, 154.945], ["M9", 194.457, 22.945], ["M9", 194.457, 28.945], ["M9", 194.457, 34.945], ["M9", 185.457, 22.945], ["M9", 185.457, 28.945], ["M9", 185.457, 34.945], ["M9", 194.457, 102.945], ["M9", 194.457, 108.945], ["M9", 194.457, 114.945], ["M9", 185.457, 102.945], ["M9", 185.457, 108.945], ["M9", 185.457, 114.945], ["M9", 194.457, 182.945], ["M9", 194.457, 188.945], ["M9", 194.457, 194.945], ["M9", 185.457, 182.945], ["M9", 185.457, 188.945], ["M9", 185.457, 194.945], ["M9", 234.457, 62.945], ["M9", 234.457, 68.945], ["M9", 234.457, 74.945], ["M9", 225.457, 62.945], ["M9", 225.457, 68.945], ["M9", 225.457, 74.945], ["M9", 234.457, 142.945], ["M9", 234.457, 148.945], ["M9", 234.457, 154.945], ["M9", 225.457, 142.945], ["M9", 225.457, 148.945], ["M9", 225.457, 154.945], ["M9", 274.457, 22.945], ["M9", 274.457, 28.945], ["M9", 274.457, 34.945], ["M9", 265.457, 22.945], ["M9", 265.457, 28.945], ["M9", 265.457, 34.945], ["M9", 274.457, 102.945], ["M9", 274.457, 108.945], ["M9", 274.457, 114.945], ["M9", 265.457, 102.945], ["M9", 265.457, 108.945], ["M9", 265.457, 114.945], ["M9", 274.457, 182.945], ["M9", 274.457, 188.945], ["M9", 274.457, 194.945], ["M9", 265.457, 182.945], ["M9", 265.457, 188.945], ["M9", 265.457, 194.945], ["M9", 314.457, 62.945], ["M9", 314.457, 68.945], ["M9", 314.457, 74.945], ["M9", 305.457, 62.945], ["M9", 305.457, 68.945], ["M9", 305.457, 74.945], ["M9", 314.457, 142.945], ["M9", 314.457, 148.945], ["M9", 314.457, 154.945], ["M9", 305.457, 142.945], ["M9", 305.457, 148.945], ["M9", 305.457, 154.945], ["M9", 354.457, 22.945], ["M9", 354.457, 28.945], ["M9", 354.457, 34.945], ["M9", 345.457, 22.945], ["M9", 345.457, 28.945], ["M9", 345.457, 34.945], ["M9", 354.457, 102.945], ["M9", 354.457, 108.945], ["M9", 354.457, 114.945], ["M9", 345.457, 102.945], ["M9", 345.457, 108.945], ["M9", 345.457, 114.945], ["M9", 354.457, 182.945], ["M9", 354.457, 188.945], ["M9", 354.457, 194.945], ["M9", 345.457, 182.945], ["M9", 345.457, 188.945], ["M9", 345.457, 194.945], ["M9", 394.457, 62.945], ["M9", 394.457, 68.945], ["M9", 394.457, 74.945], ["M9", 385.457, 62.945], ["M9", 385.457, 68.945], ["M9", 385.457, 74.945], ["M9", 394.457, 142.945], ["M9", 394.457, 148.945], ["M9", 394.457, 154.945], ["M9", 385.457, 142.945], ["M9", 385.457, 148.945], ["M9", 385.457, 154.945], ["M9", 434.457, 22.945], ["M9", 434.457, 28.945], ["M9", 434.457, 34.945], ["M9", 425.457, 22.945], ["M9", 425.457, 28.945], ["M9", 425.457, 34.945], ["M9", 434.457, 102.945], ["M9", 434.457, 108.945], ["M9", 434.457, 114.945], ["M9", 425.457, 102.945], ["M9", 425.457, 108.945], ["M9", 425.457, 114.945], ["M9", 434.457, 182.945], ["M9", 434.457, 188.945], ["M9", 434.457, 194.945], ["M9", 425.457, 182.945], ["M9", 425.457, 188.945], ["M9", 425.457, 194.945], ["M9", 474.457, 62.945], ["M9", 474.457, 68.945], ["M9", 474.457, 74.945], ["M9", 465.457, 62.945], ["M9", 465.457, 68.945], ["M9", 465.457, 74.945], ["M9", 474.457, 142.945], ["M9", 474.457, 148.945], ["M9", 474.457, 154.945], ["M9", 465.457, 142.945], ["M9", 465.457, 148.945], ["M9", 465.457, 154.945], ["M9", 514.457, 22.945], ["M9", 514.457, 28.945], ["M9", 514.457, 34.945], ["M9", 505.457, 22.945], ["M9", 505.457, 28.945], ["M9", 505.457, 34.945], ["M9", 514.457, 102.945], ["M9", 514.457, 108.945], ["M9", 514.457, 114.945], ["M9", 505.457, 102.945], ["M9", 505.457, 108.945], ["M9", 505.457, 114.945], ["M9", 514.457, 182.945], ["M9", 514.457, 188.945], ["M9", 514.457, 194.945], ["M9", 505.457, 182.945], ["M9", 505.457, 188.945], ["M9", 505.457, 194.945]]
+sources.VSS = [["M9", 38.457, 62.945], ["M9", 38.457, 68.945], ["M9", 38.457, 74.945], ["M9", 29.457, 62.945], ["M9", 29.457, 68.945], ["M9", 29.457, 74.945], ["M9", 38.457, 142.945], ["M9", 38.457, 148.945], ["M9", 38.457, 154.945], ["M9", 29.457, 142.945], ["M9", 29.457, 148.945], ["M9", 29.457, 154.945], ["M9", 78.457, 22.945], ["M9", 78.457, 28.945], ["M9", 78.457, 34.945], ["M9", 69.457, 22.945], ["M9", 69.457, 28.945], ["M9", 69.457, 34.945], ["M9", 78.457, 102.945], ["M9", 78.457, 108.945], ["M9", 78.457, 114.945], ["M9", 69.457, 102.945], ["M9", 69.457, 108.945], ["M9", 69.457, 114.945], ["M9", 78.457, 182.945], ["M9", 78.457, 188.945], ["M9", 78.457, 194.945], ["M9", 69.457, 182.945], ["M9", 69.457, 188.945], ["M9", 69.457, 194.945], ["M9", 118.457, 62.945], ["M9", 118.457, 68.945], ["M9", 118.457, 74.945], ["M9", 109.457, 62.945], ["M9", 109.457, 68.945], ["M9", 109.457, 74.945], ["M9", 118.457, 142.945], ["M9", 118.457, 148.945], ["M9", 118.457, 154.945], ["M9", 109.457, 142.945], ["M9", 109.457, 148.945], ["M9", 109.457, 154.945], ["M9", 158.457, 22.945], ["M9", 158.457, 28.945], ["M9", 158.457, 34.945], ["M9", 149.457, 22.945], ["M9", 149.457, 28.945], ["M9", 149.457, 34.945], ["M9", 158.457, 102.945], ["M9", 158.457, 108.945], ["M9", 158.457, 114.945], ["M9", 149.457, 102.945], ["M9", 149.457, 108.945], ["M9", 149.457, 114.945], ["M9", 158.457, 182.945], ["M9", 158.457, 188.945], ["M9", 158.457, 194.945], ["M9", 149.457, 182.945], ["M9", 149.457, 188.945], ["M9", 149.457, 194.945], ["M9", 198.457, 62.945], ["M9", 198.457, 68.945], ["M9", 198.457, 74.945], ["M9", 189.457, 62.945], ["M9", 189.457, 68.945], ["M9", 189.457, 74.945], ["M9", 198.457, 142.945], ["M9", 198.457, 148.945], ["M9", 198.457, 154.945], ["M9", 189.457, 142.945], ["M9", 189.457, 148.945], ["M9", 189.457, 154.945], ["M9", 238.457, 22.945], ["M9", 238.457, 28.945], ["M9", 238.457, 34.945], ["M9", 229.457, 22.945], ["M9", 229.457, 28.945], ["M9", 229.457, 34.945], ["M9", 238.457, 102.945], ["M9", 238.457, 108.945], ["M9", 238.457, 114.945], ["M9", 229.457, 102.945], ["M9", 229.457, 108.945], ["M9", 229.457, 114.945], ["M9", 238.457, 182.945], ["M9", 238.457, 188.945], ["M9", 238.457, 194.945], ["M9", 229.457, 182.945], ["M9", 229.457, 188.945], ["M9", 229.457, 194.945], ["M9", 278.457, 62.945], ["M9", 278.457, 68.945], ["M9", 278.457, 74.945], ["M9", 269.457, 62.945], ["M9", 269.457, 68.945], ["M9", 269.457, 74.945], ["M9", 278.457, 142.945], ["M9", 278.457, 148.945], ["M9", 278.457, 154.945], ["M9", 269.457, 142.945], ["M9", 269.457, 148.945], ["M9", 269.457, 154.945], ["M9", 318.457, 22.945], ["M9", 318.457, 28.945], ["M9", 318.457, 34.945], ["M9", 309.457, 22.945], ["M9", 309.457, 28.945], ["M9", 309.457, 34.945], ["M9", 318.457, 102.945], ["M9", 318.457, 108.945], ["M9", 318.457, 114.945], ["M9", 309.457, 102.945], ["M9", 309.457, 108.945], ["M9", 309.457, 114.945], ["M9", 318.457, 182.945], ["M9", 318.457, 188.945], ["M9", 318.457, 194.945], ["M9", 309.457, 182.945], ["M9", 309.457, 188.945], ["M9", 309.457, 194.945], ["M9", 358.457, 62.945], ["M9", 358.457, 68.945], ["M9", 358.457, 74.945], ["M9", 349.457, 62.945], ["M9", 349.457, 68.945], ["M9", 349.457, 74.945], ["M9", 358.457, 142.945], ["M9", 358.457, 148.945], ["M9", 358.457, 154.945], ["M9", 349.457, 142.945], ["M9", 349.457, 148.945], ["M9", 349.457, 154.945], ["M9", 398.457, 22.945], ["M9", 398.457, 28.945], ["M9", 398.457, 34.945], ["M9", 389.457, 22.945], ["M9", 389.457, 28.945], ["M9", 389.457, 34.945], ["M9", 398.457, 102.945], ["M9", 398.457, 108.945], ["M9", 398.457, 114.945], ["M9", 389.457, 102.945], ["M9", 389.457, 108.945], ["M9", 389.457, 114.945], ["M9", 398.457, 182.945], ["M9", 398.457, 188.945], ["M9", 398.457, 194.945], ["M9", 389.457, 182.945], ["M9", 389.457, 188.945], ["M9", 389.457, 194.945], ["M9", 438.457, 62.945], ["M9", 438.457, 68.945], ["M9", 438.457, 74.945], ["M9", 429.457, 62.945], ["M9", 429.457, 68.945], ["M9", 429.457, 74.945], ["M9", 438.457, 142.945], ["M9", 438.457, 148.945], ["M9", 438.457, 154.945], ["M9", 429.457, 142.945], ["M9", 429.457, 148.945], ["M9", 429.457, 154.945], ["M9", 478.457, 22.945], ["M9", 478.457, 28.945], ["M9", 478.457, 34.945], ["M9", 469.457, 22.945], ["M9", 469.457, 28.945], ["M9", 469.457, 34.945], ["M9", 478.457, 102.945], ["M9", 478.457, 108.945], ["M9", 478.457, 114.945], ["M9", 469.457, 102.945], ["M9", 469.457, 108.945], ["M9", 469.457, 114.945], ["M9", 478.457, 182.945], ["M9", 478.457, 188.945], ["M9", 478.457, 194.945], ["M9", 469.457, 182.945], ["M9", 469.457, 188.945], ["M9", 469.457, 194.945], ["M9", 518.457, 62.945], ["M9", 518.457, 68.945], ["M9", 518.457, 74.945], ["M9", 509.457, 62.945], ["M9", 509.457, 68.945], ["M9", 509.457, 74.945], ["M9", 518.457, 142.945], ["M9", 518.457, 148.945], ["M9", 518.457, 154.945], ["M9", 509.457, 142.945], ["M9", 509.457, 148.945], ["M9", 509.457, 154.945]]

@@ -28,14 +28,19 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.16 -pitch 10.8 -offset 1.0
 
 # Add the M8 and M9 mesh
-# Each bump column gets a VDD strap 3 um west of the bump centre and a VSS
-# strap 3 um east of it, so that every bump of a 16 um pad lands on a strap
-# of its own net whichever net it carries. M8 spreads the current every 10 um.
+# Each bump column gets four M9 straps under its 16 um pad, VDD and VSS in
+# turn, so that every bump lands on two straps of its own net whichever net
+# it carries. The second pair stands 3 um from the first, because pdngen
+# drops its first strap at 2 um. M8 spreads the current every 10 um. Both layers
+# take the widest strap that the technology allows (2 um). With one pair of
+# 1.6 um straps per column, the top's drop reached 1.61% on VDD (run T6), and
+# most of it lay on M8, M9 and their vias.
 set bump_columns [lsort -integer -unique [lmap bump [bump_grid] {lindex $bump 0}]]
-set strap_width 1.6
-set strap_offset [expr {([lindex $bump_columns 0] - [$core xMin]) / double($dbu) - 3}]
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing 3.4 -pitch 10 -offset 2
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {6 - $strap_width}] -pitch 40 -offset $strap_offset -starts_with POWER
+set strap_width 2.0
+set strap_offset [expr {([lindex $bump_columns 0] - [$core xMin]) / double($dbu) - 7}]
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing 3.0 -pitch 10 -offset 2
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing 2.0 -pitch 40 -offset $strap_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing 2.0 -pitch 40 -offset [expr {$strap_offset + 9}] -starts_with POWER
 
 # Connect the layers
 # The cut pitches on V6 and V8 keep the via arrays inside the deck's spacing
