@@ -92,6 +92,26 @@ has a record.
      - 0
      - 45,177 instances, 45.3%
      - `B3 <B3_grid_and_fanout.rst>`_
+   * - B4
+     - as B3, scan chains stitched before the tree, eight threads
+     - GDS, views, sign-off FAIL (scan outputs' shift hold)
+     - +12.2 (SS)
+     - 0
+     - -18.6 (shift, FF)
+     - 0
+     - 0
+     - 39,079 instances, 43.5%
+     - `B4 and B5 <B4_B5_stitched_partition.rst>`_
+   * - B5
+     - as B4, hold repaired in shift mode on the built tree
+     - GDS, views, sign-off PASS
+     - +6.9 (SS)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 39,188 instances, 43.6%
+     - `B4 and B5 <B4_B5_stitched_partition.rst>`_
    * - S1
      - ``rltc_top`` with ``rltc_port`` as a black box
      - synthesis
