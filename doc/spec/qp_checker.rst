@@ -82,7 +82,9 @@ Ports
    * - ``clear_busy``
      - out
      - 1
-     - a clear is waiting for the pipeline to drain or is running
+     - a clear is waiting for the pipeline to drain or is running, from a
+       register one core cycle behind the clear, because the register block
+       synchronizes it into ``reg_clk``
    * - ``count_updates``, ``count_discarded``, ``count_untracked``,
        ``count_duplicate``, ``count_gap``, ``count_nak_retry``,
        ``count_read_order``

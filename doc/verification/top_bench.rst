@@ -66,9 +66,15 @@ and placed on the lanes as a PCS would place them. Three pacings are used:
 
 The command list runs on ``reg_clk``. It makes register accesses, sets resets,
 starts segments, changes the ``evt_ready`` pattern and waits for records or for
-a register value. A reset command takes effect at a ``reg_clk`` edge, and the
-next command starts at the following edge, so an access placed right after a
-reset release is made in the first ``reg_clk`` cycle after the reset ends.
+a register value. The register port and the resets are driven and sampled at
+falling edges of ``reg_clk``, half a cycle away from the edge at which the
+design samples them, so that the bench gives the same result on the RTL and on
+a netlist whose input buffers delay them. A reset command takes effect at the
+next rising edge, and the next command starts at the following one, so an
+access placed right after a reset release is made in the first ``reg_clk``
+cycle after the reset ends. Every reset is held low over four rising edges of
+its domain's clock before the first command, so that a run from random or
+all-ones register contents resets every domain.
 
 Checks
 ------
