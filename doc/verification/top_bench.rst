@@ -72,9 +72,10 @@ design samples them, so that the bench gives the same result on the RTL and on
 a netlist whose input buffers delay them. A reset command takes effect at the
 next rising edge, and the next command starts at the following one, so an
 access placed right after a reset release is made in the first ``reg_clk``
-cycle after the reset ends. Every reset is held low over four rising edges of
-its domain's clock before the first command, so that a run from random or
-all-ones register contents resets every domain.
+cycle after the reset ends. Every reset is held low over four ``reg_clk``
+cycles, and so over many edges of every faster clock, before the first
+command, so that a run from random or all-ones register contents resets every
+domain.
 
 Checks
 ------
