@@ -46,6 +46,21 @@ inserted 1,858 hold buffers at 2,257 endpoints. Most of those endpoints are the
 stitched chains' SI pins, since ``scan_en`` is free in the functional
 constraints.
 
+The shift simulation ran on the globally routed top's netlist with the stitched
+partition's netlist and chain report from the other build folder, on two
+threads, before the make targets existed on a routed top::
+
+    scan-shift: shifting with chain lengths 4117 4117 4116 4116 4116 4116 4116 4116
+    scan: chain 0, 4117 flops, 256 bits compared, right
+    SCAN SHIFT PASS
+
+With chain 5 cut between ``u_port1`` and ``u_port2`` in a copy of the netlist
+(``tests/scan/rltc_top_open_chain.sed``) it failed as it must::
+
+    scan: chain 5, 4116 flops, 257 bits compared, wrong
+    SCAN SHIFT FAIL
+    scan-shift: PASS, the fault of rltc_top_open_chain.sed was caught on 1 chain
+
 Shift hold
 ----------
 
@@ -123,8 +138,12 @@ Global routing
 
 The remaining slews are the clock mux selects on the global routes and data
 pins after the hold repair. The flow now repeats the design repair with the
-case analysis lifted after the timing repair at global routing
-(``global_route_repair.tcl``). Run T7 was routed without that pass.
+case analysis lifted after the timing repair at global routing, and then the
+timing repair once more (``global_route_repair.tcl``). A trial of that pass on
+run T7's globally routed database, routed again from scratch, found 112 pins
+over the limit and setup at -99.2 ps before it, and none and +20.5 ps after it,
+with 117 buffers for slew and 68 hold buffers. Run T7 was routed without that
+pass.
 
 Not judged in this run: the shift repair of the chain ends and the repair after
 global routing, which came after its global routing, and the whole sign-off
