@@ -131,3 +131,28 @@ if {[llength $capture_pins]} {
     # in shift. make scan-select-proof and the flow's scan enable check prove it.
     set_false_path -to $capture_pins
 }
+
+# Cross-domain clock gate enables
+# scan_en holds SE at 1 at every clock gate, and the gate then passes
+# reg_clk whatever ENA holds (make gate-enable-proof), so an enable that
+# another domain's branch drives captures nothing in shift either.
+set gate_enables {}
+foreach enable [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICGx*"] -filter "lib_pin_name == ENA"] {
+    set gate [get_cells -of_objects $enable]
+    set root [clock_root [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]]
+    foreach start [get_fanin -to $enable -startpoints_only -flat] {
+        set cell [get_cells -quiet -of_objects $start]
+        if {![llength $cell]} {
+            continue
+        }
+        set name [get_full_name $cell]
+        if {[dict exists $domain_of $name] && [dict get $domain_of $name] ne $root} {
+            lappend gate_enables $enable
+            break
+        }
+    }
+}
+if {[llength $gate_enables]} {
+    # SE at 1 opens the gate, so these enables time nothing in shift.
+    set_false_path -to $gate_enables
+}

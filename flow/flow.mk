@@ -134,6 +134,21 @@ scan-select-proof:
 		echo "scan-select-proof: FAIL, the plain flop passed"; exit 1; fi
 	@echo "scan-select-proof: PASS, and the plain flop failed as it must"
 
+# Every clock gate flavour must pass CLK whatever ENA is when SE is 1,
+# because the shift constraints drop the enables that other domains drive.
+# A copy whose statetable drops the test enable must fail.
+.PHONY: gate-enable-proof
+gate-enable-proof:
+	@for lib in $(SCAN_LIBS); do \
+		flavour=$$(echo $$lib | sed -E 's/.*SEQ_(R|L|SL)VT.*/\1/'); \
+		tclsh flow/lib/gate_enable.tcl $$lib ICGx1_ASAP7_75t_$$flavour || exit 1; \
+	done
+	@mkdir -p $(BUILD)/gate_enable
+	@sed 's/L L H : - : H ,/L L H : - : L ,/' $(firstword $(SCAN_LIBS)) > $(BUILD)/gate_enable/no_test_enable.lib
+	@if tclsh flow/lib/gate_enable.tcl $(BUILD)/gate_enable/no_test_enable.lib ICGx1_ASAP7_75t_R; then \
+		echo "gate-enable-proof: FAIL, the gate without its test enable passed"; exit 1; fi
+	@echo "gate-enable-proof: PASS, and the gate without its test enable failed as it must"
+
 # Run the sign-off command's early checks on the placed partition
 port-early: $(PORT_RESULTS)/3_3_place_gp.odb
 	$(SIGNOFF) run signoff/rltc_port.toml --early $(PORT_RESULTS)/3_3_place_gp.odb -D build=$(BUILD) \
@@ -169,7 +184,7 @@ top-early: $(TOP_RESULTS)/1_2_yosys.v
 		-j $(THREADS) --out $(BUILD)/signoff/rltc_top.early
 
 .PHONY: check-flow check-early
-check-flow: scan-select-proof floorplan-check-test port-checks-test port-checks
+check-flow: scan-select-proof gate-enable-proof floorplan-check-test port-checks-test port-checks
 
 check-early: port-early top-early
 
