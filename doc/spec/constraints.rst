@@ -308,6 +308,18 @@ for either value of D. It fails, as it must, on ``DFFHQNx1``. The flow's checks
 then show that every SE pin of the placed partition is driven from ``scan_en``
 through buffers only, so that the case analysis reaches all of them.
 
+The top's shift file also makes false paths of the clock gate enables that a
+register of another root reaches (16 in the register block, whose enables the
+reg domain decodes for core-domain gates). These enables missed hold by up to
+348 ps in shift, because ``reg_clk`` reaches the core domain through the core
+clock mux and the whole core tree. ``scan_en`` holds SE at 1 at every clock
+gate in shift, and ``make gate-enable-proof`` reads the statetable of
+``ICGx1`` in every flavour and corner in use and shows that with SE at 1 the
+gate's internal enable is set during every low phase of the clock for either
+value of ENA, and that the gated clock is the clock and that enable. The gate
+therefore passes ``reg_clk`` whatever ENA holds. The proof fails, as it must,
+on a copy of the Liberty whose statetable drops the test enable.
+
 The PCS inputs (and ``evt_ready`` at the top) are static in shift, because their
 clocks are stopped. The register ports and the partition's summary and credit
 ports reach only D pins, at this level and at the other end, and ``scan_en``
