@@ -3,6 +3,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 6
 BUILD ?= build
+
+# Thread count of each level's flow steps
+# A step repeats exactly only at the same count. Runs B5 (partition) and T8
+# (top) used eight and four threads.
+PORT_THREADS ?= $(THREADS)
+TOP_THREADS ?= $(THREADS)
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
@@ -40,7 +46,7 @@ PORT_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(abspath $(PORT_WORK)) \
 	PROJECT_ROOT=$(CURDIR) \
 	PORT_RTL="$(PORT_RTL)" \
-	NUM_CORES=$(THREADS) \
+	NUM_CORES=$(PORT_THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 .PHONY: port-synth port-floorplan port-global-place port-place port-checks port-checks-test port-early
@@ -166,7 +172,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(abspath $(TOP_WORK)) \
 	PROJECT_ROOT=$(CURDIR) \
 	TOP_RTL="$(TOP_RTL)" \
-	NUM_CORES=$(THREADS) \
+	NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 .PHONY: top-synth top-early
