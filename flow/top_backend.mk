@@ -59,8 +59,12 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_WORK)/global_route.inputs
 $(TOP_WORK)/route.inputs: $(TOP_RESULTS)/5_1_grt.odb FORCE
 	$(call content_stamp,$@,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ROUTE_INPUTS),$(FLOW_DONT_USE))
 
+# Detailed routing is most of the top's run time and scales with threads,
+# so it gets its own count. Run T8 routed on twelve.
+TOP_ROUTE_THREADS ?= 12
+
 $(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/route.inputs
-	$(TOP_BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, extraction, reports and GDS
 $(TOP_WORK)/finish.inputs: $(TOP_RESULTS)/5_route.odb FORCE
