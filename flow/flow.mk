@@ -6,7 +6,7 @@ BUILD ?= build
 
 # Thread count of each level's flow steps
 # A step repeats exactly only at the same count. Runs B5 (partition) and T8
-# (top) used eight and four threads.
+# (top) used eight and four threads, and T8 routed on TOP_ROUTE_THREADS.
 PORT_THREADS ?= $(THREADS)
 TOP_THREADS ?= $(THREADS)
 PYTHON ?= python3
