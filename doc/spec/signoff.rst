@@ -15,7 +15,7 @@ You start ``make signoff`` from a clean checkout, whose build folder is empty:
 
 .. code-block:: sh
 
-   make signoff PORT_THREADS=8 TOP_THREADS=4 THREADS=8
+   make signoff PORT_THREADS=8 TOP_THREADS=4 TOP_ROUTE_THREADS=12 THREADS=8
 
 It takes several hours, so run it outside CI and in the background. Every level
 is rebuilt from its RTL to GDS, and the steps run in this order:
@@ -61,7 +61,7 @@ both ``signoff`` runs end ``SIGNOFF PASS`` and every other step passes.
 ``THREADS`` is passed to every step. ``PORT_THREADS`` and ``TOP_THREADS`` pin
 the thread count of each level's flow steps, which repeat exactly only at the
 same count. The partition of run B5 was built on eight threads and the top of
-run T8 on four, as the command above gives. ``SIGNOFF_STEPS`` can name a subset of the
+run T8 on four, with detailed routing on twelve, as the command above gives. ``SIGNOFF_STEPS`` can name a subset of the
 steps while you work, but a sign-off run uses the whole list.
 
 Each script below also runs on its own, and each has a test target that plants
