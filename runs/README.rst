@@ -184,12 +184,12 @@ has a record.
      - `T6 <top_T6_signoff.rst>`_
    * - T7
      - as T6, PCS buffer band, chains stitched, no delay buffers in the tree
-     - global routing (detailed routing running)
+     - global routing, detailed routing stopped from outside in its fourth iteration
      - +20.0 (SS, global routes)
      - 0
      - -12.3 (PCS inputs, flow's model)
      - 0
-     - not reached
+     - 1,630 markers after the third iteration (not finished)
      - 1,982 hold buffers added on the tree and at global routing
      - `T7 <top_T7_port_buffers_and_shift.rst>`_
 

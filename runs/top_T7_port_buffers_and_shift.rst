@@ -152,6 +152,23 @@ over the limit and setup at -99.2 ps before it, and none and +20.5 ps after it,
 with 117 buffers for slew and 68 hold buffers. Run T7 was routed without that
 pass.
 
+Detailed routing
+----------------
+
+Detailed routing started from these global routes on four threads and was
+stopped from outside by a termination signal early in its fourth iteration,
+107 minutes in, at the moment another top run of the same flow started its own
+detailed routing on twelve threads::
+
+    [INFO DRT-0199]   Number of violations = 16731.
+    [INFO DRT-0199]   Number of violations = 2405.
+    [INFO DRT-0199]   Number of violations = 1630.
+    Terminated
+
+Run T6 had 2,104 and 1,358 markers after the same iterations and ended clean.
+Run T7 was not started again, so it has no GDS, no extracted figures and no
+sign-off run. Its last figures are those of global routing above.
+
 Not judged in this run: the shift repair of the chain ends and the repair after
-global routing, which came after its global routing, and the whole sign-off
-command's DRC group.
+global routing, which came after its global routing, the routed and extracted
+timing, the clock tree and hold buffer reports, and the whole sign-off command.

@@ -372,10 +372,10 @@ one core period, and the buffers that cover 390 ps at FF take about twice that
 at SS. On the tree of run T7 a stock hold repair of the enables left the
 functional setup at -282 ps at global routing, and delay placed on the
 reg-domain inputs of the enable gates alone gave -547 ps against that bound.
-The enables' shift hold therefore stays a listed miss. It needs either the
-shift constraints to treat clock gate enables as they treat D pins, since
-``scan_en`` holds every gate open through its SE pin, or a shift tree that
-brings the reg domain's registers as late as the core domain's.
+The shift constraints therefore treat the enables of clock gates that another
+domain drives as they treat D pins, since ``scan_en`` holds every gate open
+through its SE pin (see the constraints section), and ``hold_shift.tcl`` reports
+and leaves alone any miss that does not end at a port.
 
 Clock mux selects
 ~~~~~~~~~~~~~~~~~
