@@ -118,8 +118,10 @@ the functional mode with placement parasitics.
 Every place on the enable paths lies on a functional path, and the buffers
 that FF needs take about twice as long at SS. The flow now delays only the
 chain ends, and the enables' shift hold stays a miss. Run T7 itself went on
-from the tree without any shift repair, because the change came after its
-global routing had started, so its chain ends miss shift hold as well.
+to global routing from the tree stage's database as it stood before the shift
+step (``4_1_cts.odb`` copied over ``4_cts.odb``, with make told to take the tree
+stage as done) while the shift repair was reworked, so its chain ends miss
+shift hold as well.
 
 Global routing
 --------------
