@@ -126,10 +126,9 @@ port-scan-shift: $(PORT_VIEW_FILES)
 	$(PORT_SCAN_SHIFT) --build $(PORT_WORK)/scan_shift
 
 # Show that the shift simulation fails on a chain broken in a copy
+# With a fault the script passes only when the broken chain shifts wrong.
 port-scan-shift-test: $(PORT_VIEW_FILES)
-	@if $(PORT_SCAN_SHIFT) --build $(PORT_WORK)/scan_shift_test --fault tests/scan/rltc_port_open_chain.sed; then \
-		echo "port-scan-shift-test: FAIL, the broken chain shifted right"; exit 1; fi
-	@echo "port-scan-shift-test: PASS, the broken chain failed the simulation"
+	$(PORT_SCAN_SHIFT) --build $(PORT_WORK)/scan_shift_test --fault tests/scan/rltc_port_open_chain.sed
 
 # Sign-off of the routed partition, every check in both modes at every corner
 port-signoff: $(PORT_RESULTS)/6_final.gds
