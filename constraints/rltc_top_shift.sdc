@@ -137,12 +137,15 @@ if {[llength $capture_pins]} {
 # reg_clk whatever ENA holds (make gate-enable-proof), so an enable that
 # another domain's branch drives captures nothing in shift either.
 set gate_enables {}
-foreach enable [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICGx*"] -filter "lib_pin_name == ENA"] {
-    set gate [get_cells -of_objects $enable]
+foreach enable [get_pins -quiet */ENA] {
+    set gate [get_cells -quiet -of_objects $enable]
+    if {[llength $gate] != 1 || ![string match ICGx* [get_property $gate ref_name]]} {
+        continue
+    }
     set root [clock_root [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]]
     foreach start [get_fanin -to $enable -startpoints_only -flat] {
         set cell [get_cells -quiet -of_objects $start]
-        if {![llength $cell]} {
+        if {[llength $cell] != 1} {
             continue
         }
         set name [get_full_name $cell]

@@ -129,6 +129,11 @@ modes = ["func"]
 reason = "held at 0 in functional operation and changed only between shift and capture"
 
 # Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches between clock domains on the top's segments of the scan chains, transparent while the launching clock is low"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
