@@ -201,13 +201,11 @@ no summary. You can limit a run to one level:
 Results
 -------
 
-The figures below come from the routed partition of run B3 and the routed top
-of run T6, copied out of their build folders, and from the targets above at
-commit ``9e8525e``. A flat session took about 3.5 minutes in func and 7 to 8
-minutes in shift on two threads, most of it in reading the SPEF and the
-constraints.
+The figures below come from the partition of run B5 and the top of run T8 in
+``build/``. A flat session took about 4 minutes in func and 12 minutes in shift
+on two threads, most of it in reading the SPEF and the constraints.
 
-.. list-table:: Flat timing, B3 and T6 (``make flat-timing``)
+.. list-table:: Flat timing, B5 and T8 (``make flat-timing``)
    :header-rows: 1
 
    * - Mode
@@ -218,44 +216,38 @@ constraints.
      - Credit setup worst
    * - func
      - SS
-     - -24.4 ps, 19 endpoints
-     - +1.6 ps
-     - +1.6 ps (``pcs2``)
-     - +377.0 ps
+     - +2.4 ps
+     - +24.5 ps
+     - +24.5 ps
+     - +248.8 ps
    * - func
      - FF
-     - +341.3 ps
-     - -3.9 ps, 86 endpoints
-     - -3.9 ps (``pcs2``), 86 endpoints on all four ports
-     - +609.7 ps
+     - +319.3 ps
+     - +0.9 ps
+     - +16.4 ps
+     - +514.4 ps
    * - shift
      - SS
-     - +8,720.3 ps
-     - -355.4 ps, 16 endpoints
+     - +3,671.9 ps
+     - +46.1 ps
      - not timed
      - not timed
    * - shift
      - FF
-     - +9,197.8 ps
-     - -284.5 ps, 16 endpoints
+     - +4,088.7 ps
+     - +0.9 ps
      - not timed
      - not timed
 
-Every session failed. The setup misses at SS are the top's own paths from a
-lane's E1 register to the other lane's skid register in ``u_qp_checker0``,
-which the top's own sign-off of run T6 shows with the same slack. The 16 hold
-misses in shift are the enables of the register block's clock gates, which that
-sign-off shows as well. The hold misses at FF are all PCS inputs, which the top's own
-timing reads from the die pin and cannot judge. The worst is
-``pcs2_data[135]``, whose register is clocked 38 ps after the mean arrival of
-``prt_clk2`` at FF (230.0 against 192.1 ps). Its data arrives through a hold
-buffer and the partition's input buffer 22.6 ps after the 25 ps budget, 3.9 ps
-too early. The partition's own sign-off of run B3 passed hold at FF, so the
-partition needs a few picoseconds more hold margin on these inputs than its own
-budget asks for. The credit paths meet their bound of 941 ps with more than
-370 ps to spare.
+Every session passed. On the earlier pair of runs B3 and T6 every session had
+failed: setup at SS on the top's lanes (-24.4 ps), hold at FF on the PCS inputs
+(-3.9 ps), which had no buffer at the top then, and shift hold at the
+register block's clock gate enables (-355.4 ps), which run T8's shift
+constraints make false paths with a proof. The PCS inputs' hold is the figure
+that the top's own sign-off cannot judge (see the constraints section), and
+this check stands in for it.
 
-.. list-table:: Cell report, B3 and T6 (``make cell-report``)
+.. list-table:: Cell report, B5 and T8 (``make cell-report``)
    :header-rows: 1
 
    * - Figure
@@ -264,25 +256,25 @@ budget asks for. The credit paths meet their bound of 941 ps with more than
      - Top
    * - Instances without fill, tap and decap cells
      -
-     - 45,177, of which 6,502 tie cells
-     - 46,020, of which 7,236 tie cells
+     - 39,188, of which 64 tie cells
+     - 42,005, of which 18 tie cells
    * - SLVT share
      - at most 28%
-     - 7.24%
-     - 11.71%
+     - 8.09%
+     - 13.00%
    * - Utilization
      - 50%
-     - 45.3%, not met
+     - 43.6%, not met
      -
    * - Widest channel
      - at most 12 um
      -
      - 11.80 um
 
-The two levels hold 226,728 instances in all. The cell report fails on the
-partition's utilization.
+The two levels hold 198,757 instances in all. The cell report fails on the
+partition's utilization, which stands in the pending list.
 
-The four-state simulation passed at the same commit: the partition in 15 s
+The four-state simulation passed at commit ``9e8525e``: the partition in 15 s
 (39,700 samples, 1,102 summaries) and the top in 44 s (25,350 samples, 2,229
 summaries taken by the checkers), none unknown, on a loaded machine. Each test
 target failed its planted faults as it must: ``flat-timing-test`` with the
