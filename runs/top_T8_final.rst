@@ -1,0 +1,112 @@
+Run T8: the top on the stitched partition
+=========================================
+
+Run T8 took the top from synthesis to GDS in ``build/`` on the views of the
+partition of run B5, which passed its own sign-off. It ran ``make top-place``
+and ``make top-backend`` with ``TOP_THREADS=4``, detailed routing on twelve
+threads (``TOP_ROUTE_THREADS``), and then the whole sign-off run, ``make
+flat-timing`` and ``make cell-report``. Three changes came in before its tree
+step:
+
+- The top's M8 and M9 straps were widened to 2 um, and every bump column got
+  two straps of each net under its pad, after run T6's drop of 1.61% on VDD.
+- The shift constraints made false paths of the 16 clock gate enables in the
+  register block that the reg domain drives, with ``make gate-enable-proof``
+  behind them. They had missed shift hold by up to 355 ps in run T6.
+- The flow of run T7 (PCS port buffers, stitched chains, mux select repair, no
+  delay buffers in the register tree, shift hold at the chain ends).
+
+The tree step inserted 1,545 hold buffers in func and 259 in shift, at the
+chain ends only::
+
+    [INFO FLW-1034] Shift hold round 1: 8 chain ends, worst need 403.4 ps, 259 buffers in all.
+
+Global routing had no overflow, and detailed routing ended clean after seven
+iterations in 47 minutes on twelve threads::
+
+    [INFO DRT-0199]   Number of violations = 1356.
+    [INFO DRT-0199]   Number of violations = 23.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Sign-off
+--------
+
+The first whole run failed on entries of the configuration, which were then
+mended: the top's 16 lockup latches were not listed under ``[[allow]]``, and
+the two pending crossing rows of run T6 had nothing left under them, because
+the registered clear status of each checker closed them. It also gave::
+
+    fail drop/VDD: 1.704 % (at most 1.5), 11.9 mV at clkbuf_branch_u_qp_checker1_pair0_4 (318.168, 171.45)
+
+The drop rose against run T6 although M8 and M9 are stronger, because the
+worst point is local. It lies under the chain of core clock branch buffers at
+the north edge of the macro row, where the current of several ``BUFx12f``
+reaches the M1 rails through the M5 and M6 straps, 5.4 um apart. A probe on run
+T6's database, with each layer's resistance divided by 1,000 in turn, showed
+the same split: M8, M9 and their vias carry most of the average drop, and M5
+to M7 most of the worst. The VSS drop passed.
+
+The clock checks failed on eight ``reg_clk`` pins of the register block and on
+the scan port registers in shift::
+
+    fail slew/func/TT: 237.95 ps (at most 60), u_top_regs.u_prt_reset_state.stage2[2]$_DFF_P_/CLK; 8 of 7228 pins over
+    fail port_skew/shift/SS/reg_clk: 0.58847 ns (at most 0.5), u_top_regs.reg_rdata[19]$_DFFE_PP_/CLK at 0.3198, mean 0.9083; 8 of 8 port registers over
+
+The flow's repairs skip clock nets, and the branch to the register block's
+reset state registers was left long. In shift the chain ends are reg-domain
+registers, clocked 0.59 ns before the mean of all registers, most of which sit
+behind the core clock mux and the core tree.
+
+Setup met at every corner (+2.4 ps at SS in func, the same path as in flat
+timing), and hold met everywhere except at the PCS inputs (+0.9 ps at FF in
+func and in shift). The PCS inputs' hold misses stand in the pending list as a fault of the
+command's reading of the port budget (see the constraints section of the
+specification), and flat timing stands in for them.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result (run T8)
+   * - Flat timing, func SS
+     - setup +2.4 ps, hold +24.5 ps; PCS inputs' hold +24.5 ps at worst
+   * - Flat timing, func FF
+     - setup +319.3 ps, hold +0.9 ps; PCS inputs' hold +16.5 ps at worst
+   * - Flat timing, shift SS
+     - setup +3,671.9 ps, hold +46.1 ps
+   * - Hold buffers (``make top-hold-buffers``)
+     - 1,931, 2.27% of 6,212.7 um\ :sup:`2`, every mode and corner (limit 10%)
+   * - SLVT share (``make cell-report``)
+     - top 13.00%, partition 8.09% (limit 28%)
+   * - Top channels
+     - 11.80 um widest free gap (limit 12 um)
+   * - Instances
+     - top 42,005, partition 39,188, 198,757 in all
+   * - core_clk insertion, pin to deepest register (SS)
+     - 443.3 ps (limit 595 ps)
+   * - prt_clkN insertion from the die pin (SS)
+     - 252.0 to 253.2 ps (limit 350 ps)
+   * - core_clk skew through the hierarchy with the banks (SS)
+     - 168.2 ps, 275.1 to 443.3 ps (limit 100 ps), not met
+   * - Skew among the top's registers (SS)
+     - 147.2 ps (the plan's share 15 ps), not met
+   * - Bank lead (SS)
+     - 39.7 to 55.7 ps (link 0), 39.5 to 49.2 ps (link 1), against 30 to 50 ps
+   * - Clock-pin slew at TT
+     - 272.5 ps at ``u_port2/reg_clk`` (limit 60 ps), not met
+
+The top's core register tree spreads over 147 ps at SS, against 62 ps at the
+tree step of run T7 and 84.5 ps after routing in run T6. Its registers stand 12
+to 14 cells deep behind 33 clock gates, and the tree builder balances the gated
+branches against the free ones only coarsely. Setup and hold still close in
+both modes at every corner, because the repairs see the tree as built, but the
+specification's skew target is missed. A tree built as the plan describes,
+with own branches per gate group and per bank pair balanced to the partitions'
+pins, is the next attempt.
+
+Not run on this database: ``make top-clock-tree-test`` and ``make
+top-scan-shift-test`` (their faults were shown on run T6 and on run T7's global
+routes).
