@@ -192,8 +192,18 @@ has a record.
      - 1,630 markers after the third iteration (not finished)
      - 1,982 hold buffers added on the tree and at global routing
      - `T7 <top_T7_port_buffers_and_shift.rst>`_
+   * - T8
+     - as T7 with its later repairs, on the views of run B5, wider M8 and M9, shift false paths at cross-domain gate enables
+     - GDS, whole sign-off OPEN (ir, slack, clocks in the pending list)
+     - +2.4 (SS)
+     - 0
+     - -171.7 (PCS inputs only, a fault of the command; flat +24.5)
+     - 0
+     - 0 (DRC deck passed)
+     - 42,005 own instances, 2.27% hold buffers
+     - `T8 <top_T8_final.rst>`_
 
-Runs T4 and later used four threads. Their slack is from the flow's own timer
+Runs T4 and later used four threads, and run T8 routed on twelve. Their slack is from the flow's own timer
 on the built tree (T4, T5) or from the sign-off command on the extracted
 routed top (T6 and later).
 

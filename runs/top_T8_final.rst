@@ -63,6 +63,16 @@ func and in shift). The PCS inputs' hold misses stand in the pending list as a f
 command's reading of the port budget (see the constraints section of the
 specification), and flat timing stands in for them.
 
+After the configuration was mended and every miss listed, the whole run
+(``signoff run signoff/rltc_top.toml -D build=build -j 8 --record``) gave::
+
+    PASS  drc          3 of 3 items passed, 2663 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN rltc_top (not signed off): 26 passed; open: ir, slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures, power 186.8 mW for the whole block on the workload among them,
+are in ``runs/signoff.csv``.
+
 Own checks
 ----------
 
