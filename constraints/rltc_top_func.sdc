@@ -105,3 +105,30 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
+# Scan links into and out of the capture registers
+# The top's chain segments run through the capture registers on prt_clk0
+# to prt_clk3: a segment enters them from a core_clk or reg_clk register,
+# passes from one port's registers to the next, and leaves towards the
+# reg_clk registers at the chain's end, each link behind a lockup latch
+# on its launching clock. A link carries data only in shift, when every
+# register takes the shift clock. In functional operation the capture
+# register takes D, but the timer keeps the check at its SI pin, whose
+# default setup arc in the cell's Liberty has no condition on SE, so run
+# F1 timed the link from core_clk into prt_clk0 as a synchronous path and
+# missed by 591 ps at SS. The links are bounded like any other crossing
+# between these asynchronous clocks.
+set port_clocks [get_clocks {prt_clk0 prt_clk1 prt_clk2 prt_clk3}]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks {core_clk reg_clk}] -to $port_clocks
+# No hold relation exists between asynchronous clocks.
+set_false_path -hold -from [get_clocks {core_clk reg_clk}] -to $port_clocks
+# Links from the capture registers towards the chain's end.
+set_max_delay 941 -ignore_clock_latency -from $port_clocks -to [get_clocks reg_clk]
+# No hold relation exists between asynchronous clocks.
+set_false_path -hold -from $port_clocks -to [get_clocks reg_clk]
+# Links from one port's capture registers to the next port's.
+foreach {launch capture} {prt_clk0 prt_clk1 prt_clk1 prt_clk2 prt_clk2 prt_clk3} {
+    set_max_delay 941 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+    # No hold relation exists between asynchronous clocks.
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}

@@ -476,8 +476,10 @@ puts "flat_timing: constraints read from $::env(FLAT_SDC) ([elapsed])"
 
 # Hold scan_en at 0 in functional mode
 # The flow's constraints leave it free so that its repairs see the shift
-# paths, but the sign-off command times functional mode with scan_en at 0.
-# The chain links between domains at the top are then no path.
+# paths. With scan_en at 0 the timer still checks each scan flop's SI pin,
+# whose default setup arc has no condition on SE, so the chain links
+# between domains stay timed here as in the sign-off command's functional
+# mode, under the functional constraints' bounds on those crossings.
 if {$flat_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }

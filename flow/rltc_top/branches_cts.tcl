@@ -15,6 +15,10 @@ set pad_master [[ord::get_db] findMaster $::env(CLOCK_PAD_CELL)]
 set scenes {slow fast}
 set repeater_spacing [expr {$::env(CLOCK_REPEATER_SPACING) * $dbu}]
 
+# Bring the builder's leaf buffers to their registers, and legalize
+place_leaf_buffers $::env(CLOCK_LEAF_REACH)
+detailed_placement
+
 # Time the built subtrees
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

@@ -31,6 +31,12 @@ export SETUP_SLACK_MARGIN = 20
 export CLOCK_GROUP_SIZE = 400
 export CLOCK_GROUP_SPAN = 60
 
+# Leaf buffers
+# A leaf buffer of the built subtrees that stands farther than this (um)
+# from the centre of its registers moves to that centre before the upper
+# tree is built (groups_cts.tcl).
+export CLOCK_LEAF_REACH = 10
+
 # Upper trees
 # Long runs take a trunk buffer at least every CLOCK_REPEATER_SPACING um.
 # Pads, smaller buffers, set each branch's delay, and a head buffer drives

@@ -132,3 +132,64 @@ proc place_clock_gates {} {
     }
     return $gates
 }
+
+# Bring each leaf buffer to its registers
+# The builder can leave a leaf's buffer at its parent's place, away from
+# the registers that it drives. In run F1 two leaves of group core_3 were
+# driven from 31 and 37 um east of their registers, whose routed wires
+# then gave 27 clock pins up to 130 ps of slew at TT against the 60 ps
+# limit. A leaf buffer that stands farther than reach_um from the centre of
+# its registers moves to that centre, with the builder's dummy loads on its
+# net, and the caller legalizes. A leaf here is a clock net driven by a
+# tree buffer whose loads are registers and dummy loads alone.
+proc place_leaf_buffers {reach_um} {
+    set block [ord::get_db_block]
+    set reach [expr {$reach_um * [$block getDefUnits]}]
+    set moved 0
+    set worst 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set registers {}
+        set dummies {}
+        set other 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[string match clkload* [$inst getName]]} {
+                lappend dummies $inst
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+                lappend registers $iterm
+            } else {
+                incr other
+            }
+        }
+        if {$driver eq "" || $other || ![llength $registers] || [llength [$net getBTerms]]} {
+            continue
+        }
+        set buffer [$driver getInst]
+        if {![string match clkbuf_* [$buffer getName]] || [$buffer isFixed]} {
+            continue
+        }
+        lassign [pin_centre $registers] x y
+        lassign [pin_centre [list $driver]] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance <= $reach} {
+            continue
+        }
+        set worst [expr {max($worst, $distance)}]
+        set width [[$buffer getMaster] getWidth]
+        $buffer setLocation [expr {$x - $width / 2}] $y
+        $buffer setPlacementStatus PLACED
+        foreach dummy $dummies {
+            $dummy setLocation [expr {$x + $width}] $y
+            $dummy setPlacementStatus PLACED
+        }
+        incr moved
+    }
+    utl::info FLW 1044 "$moved leaf buffers moved to their registers' centre, the farthest from [format %.1f [expr {$worst / double([$block getDefUnits])}]] um (reach $reach_um um)."
+    return $moved
+}
