@@ -21,12 +21,12 @@ TOP_CTS_INPUTS := flow/rltc_top/config.mk flow/rltc_top/place.mk flow/rltc_top/c
 	flow/rltc_top/hold_shift.tcl constraints/rltc_top_func.sdc constraints/rltc_top_shift.sdc \
 	$(TOP_SCAN_STITCH_TCL) $(if $(TOP_SCAN_STITCH_TCL),flow/lib/scan_stitch.tcl $(TOP_SCAN_PORT_REPORT))
 TOP_ROUTE_INPUTS := flow/rltc_top/config.mk flow/rltc_top/place.mk flow/rltc_top/route.mk flow/rltc_top/global_route_repair.tcl \
-	flow/lib/route_global_report.tcl \
+	flow/lib/route_global_report.tcl flow/rltc_top/route_eco.tcl \
 	flow/lib/stage_setup.tcl
 TOP_FINISH_INPUTS := flow/rltc_top/config.mk flow/rltc_top/finish.mk flow/rltc_top/finish_route.tcl \
 	flow/lib/route_final_report.tcl flow/lib/cts_report.tcl flow/lib/stage_setup.tcl
 
-.PHONY: top-cts top-global-route top-route top-finish top-backend top-clock-tree top-clock-tree-test \
+.PHONY: top-cts top-global-route top-route top-route-eco top-finish top-backend top-clock-tree top-clock-tree-test \
 	top-hold-buffers top-scan-shift top-scan-shift-test top-signoff
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
@@ -63,8 +63,21 @@ $(TOP_WORK)/route.inputs: $(TOP_RESULTS)/5_1_grt.odb FORCE
 # so it gets its own count. Run T8 routed on twelve.
 TOP_ROUTE_THREADS ?= 12
 
+# The ECO stage repairs what the extracted routes still miss before the
+# filler cells go in (flow/rltc_top/route_eco.tcl), and its own report
+# says what it found and mended.
 $(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/route.inputs
-	$(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route
+	$(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/rltc_top/route_eco.tcl \
+		RUN_LOG_NAME_STEM=5_2_route_eco ROUTE_ECO_ODB=$(abspath $(TOP_RESULTS)/5_2_route.odb)
+	@cat $(TOP_REPORTS)/5_2_route_eco.rpt
+	$(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Run the ECO stage alone on a routed database before its filler cells
+top-route-eco:
+	$(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/rltc_top/route_eco.tcl \
+		RUN_LOG_NAME_STEM=5_2_route_eco ROUTE_ECO_ODB=$(abspath $(TOP_RESULTS)/5_2_route.odb)
+	@cat $(TOP_REPORTS)/5_2_route_eco.rpt
 
 # Final database, extraction, reports and GDS
 $(TOP_WORK)/finish.inputs: $(TOP_RESULTS)/5_route.odb FORCE

@@ -118,12 +118,6 @@ reason = "each domain's reset pin, through its reset synchronizers, which shift 
 
 [[crossing]]
 scheme = "static"
-from = ["pcs*", "evt_ready"]
-modes = ["shift"]
-reason = "the PCS clocks and core_clk are stopped in shift mode, so these inputs do not change"
-
-[[crossing]]
-scheme = "static"
 from = ["scan_en"]
 modes = ["func"]
 reason = "held at 0 in functional operation and changed only between shift and capture"

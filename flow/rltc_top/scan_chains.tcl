@@ -12,6 +12,34 @@ proc net_driver_of {net} {
     utl::error FLW 829 "[$net getName] has no driver."
 }
 
+# Tell whether a flop's D pin takes another flop's output
+# Directly, or through one inverter or buffer, as a synchronizer's second
+# stage takes its first stage's output.
+proc net_driver_inst {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+proc drives_data {from to} {
+    set driver [net_driver_inst [[$to findITerm D] getNet]]
+    if {$driver eq ""} {
+        return 0
+    }
+    if {$driver eq $from} {
+        return 1
+    }
+    if {[regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+        return [expr {[net_driver_inst [[$driver findITerm A] getNet]] eq $from}]
+    }
+    return 0
+}
+
 # Check the chains through the partitions
 set partitions {u_port0 u_port1 u_port2 u_port3}
 scan_check_block_chains 8 $partitions reg_clk
@@ -67,18 +95,33 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {![string match SDFH* [[$last getMaster] getName]]} {
         utl::error FLW 827 "Chain $chain does not end on a scan flop."
     }
-    set previous_iterm [net_driver_of [[$last findITerm SI] getNet]]
-    set previous [$previous_iterm getInst]
+    set end_flops [list $last]
+    set head $last
+    set previous [[net_driver_of [[$last findITerm SI] getNet]] getInst]
 
-    # Hold the last bit in a latch on the launching clock
+    # Keep a synchronizer's first stage whole
+    # A synchronizer's second stage takes its scan input from its first
+    # stage's output, which also reaches its D pin, so that the first stage
+    # drives nothing but the second. Where the chain ends on such a pair,
+    # as chain 7 did on the reg_clk synchronizer of a port's reset state in
+    # run F1, a lockup between the stages would load the first stage, which
+    # the sign-off command's crossing check refuses. The lockup then goes
+    # ahead of the pair, and both stages take the chain end's clock.
+    if {[drives_data $previous $last]} {
+        set head $previous
+        set end_flops [list $previous $last]
+        set previous [[net_driver_of [[$head findITerm SI] getNet]] getInst]
+    }
+
+    # Hold the bit ahead of the chain end in a latch on the launching clock
     set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_end]
-    scan_place $latch [scan_pin_point [$last findITerm SI]]
+    scan_place $latch [scan_pin_point [$head findITerm SI]]
     set latch_net [odb::dbNet_create $block scan_lockup_${chain}_end_out]
-    [$latch findITerm D] connect [[$last findITerm SI] getNet]
+    [$latch findITerm D] connect [[$head findITerm SI] getNet]
     [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
     [$latch findITerm Q] connect $latch_net
-    [$last findITerm SI] disconnect
-    [$last findITerm SI] connect $latch_net
+    [$head findITerm SI] disconnect
+    [$head findITerm SI] connect $latch_net
 
     # Select the flop's clock by scan_mode
     set clock_mux [odb::dbInst_create $block $mux_master scan_end_clock_$chain]
@@ -90,17 +133,21 @@ for {set chain 0} {$chain < 8} {incr chain} {
     [$clock_mux findITerm A2] connect $select_inverse
     [$clock_mux findITerm B2] connect $select_net
     [$clock_mux findITerm Y] connect $end_net
-    [$last findITerm CLK] disconnect
-    [$last findITerm CLK] connect $end_net
-    utl::info FLW 828 "Chain $chain ends on [$last getName], clocked through [$clock_mux getName] behind lockup [$latch getName]."
-    dict set ends $chain [list [$last getName] [$latch getName]]
+    foreach flop $end_flops {
+        [$flop findITerm CLK] disconnect
+        [$flop findITerm CLK] connect $end_net
+    }
+    utl::info FLW 828 "Chain $chain ends on [join [lmap flop $end_flops {$flop getName}] { and }], clocked through [$clock_mux getName] behind lockup [$latch getName]."
+    dict set ends $chain [list [lmap flop $end_flops {$flop getName}] [$latch getName]]
 }
 global_connect
 
 # Add the end lockups to the chain report
 foreach line $lines {
-    if {[regexp {^flop ([0-9]+) (\S+) } $line -> chain name] && [lindex [dict get $ends $chain] 0] eq $name} {
-        lappend rewritten "lockup $chain [lindex [dict get $ends $chain] 1] reg_clk"
+    if {[regexp {^flop ([0-9]+) (\S+) } $line -> chain name] && $name in [lindex [dict get $ends $chain] 0]} {
+        if {$name eq [lindex [dict get $ends $chain] 0 0]} {
+            lappend rewritten "lockup $chain [lindex [dict get $ends $chain] 1] reg_clk"
+        }
         set line "flop $chain $name scan_end_clock_${chain}_out"
     }
     if {[regexp {^chain ([0-9]+) flops ([0-9]+) lockups ([0-9]+) (.*)$} $line -> chain flops lockups rest]} {
