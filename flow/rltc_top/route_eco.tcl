@@ -5,10 +5,13 @@
 # reached 329.8 ps of slew at SS against the 320 ps limit, though global
 # routing had left it under the limit less its margin. This stage reads
 # the detailed routes of ROUTE_ECO_ODB before the filler cells go in,
-# extracts them, and repairs slew, capacitance, setup and hold on the
-# extracted wires at both corners. Only cells that the repair adds or
-# changes move, and only the nets on their pins are routed again. With
-# nothing to repair the database is left as it is.
+# extracts them, and mends slew, capacitance and setup misses on the
+# extracted wires at both corners by swapping cells to a faster flavor of
+# the same layout, which needs no new routing. A detailed route of the
+# whole top after an incremental global route, tried on F1's routed top
+# for one added buffer, started again from every net (482,831 violations
+# at a fifth of its first pass) and was stopped. With nothing to repair
+# the database is left as it is.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ROUTE_ECO_ODB)] 5_1_grt.sdc
@@ -60,86 +63,113 @@ if {[dict get $before slew] == 0 && [dict get $before capacitance] == 0
     exit
 }
 
-# Note every cell's master and place before the repair
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-global_route -start_incremental
-if {[dict get $before slew] || [dict get $before capacitance]} {
-    repair_design -slew_margin 0 -cap_margin 0 -verbose
-}
-if {[dict get $before setup] < 0} {
-    repair_timing -setup -setup_margin 0 -verbose
-}
-if {[dict get $before hold] < 0} {
-    repair_timing -hold -hold_margin 0 -verbose
-}
-
-# Legalize the new and resized cells around the others
-# Cells that kept their master and place are locked while the legalizer
-# runs, so that only the added and resized ones move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-            && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# Find the nets whose pins were added, resized or moved
-set touched [dict create]
-set added 0
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {![dict exists $cells_before $name]} {
-        incr added
-    } elseif {[dict get $cells_before $name] ne $now} {
-        incr changed
-    } else {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+# Swap a cell to a faster flavor of the same footprint
+# The kit's L, R and SL flavors of a cell share their layout, so a swap
+# needs no new routing. The result is the new master's name, or "" where
+# no faster flavor exists.
+proc faster_flavor {inst} {
+    set name [[$inst getMaster] getName]
+    foreach {from to} {_ASAP7_75t_L _ASAP7_75t_R _ASAP7_75t_R _ASAP7_75t_SL} {
+        if {[string match *$from $name]} {
+            set faster [string range $name 0 end-[string length $from]]$to
+            if {[[ord::get_db] findMaster $faster] ne "NULL"
+                    && [llength [get_lib_cells -quiet */$faster]]} {
+                return $faster
+            }
         }
     }
+    return ""
 }
-set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
-puts $report "cells added $added, changed or moved $changed, removed $removed, nets routed again [dict size $touched]"
-utl::info FLW 1052 "ECO: $added cells added, $changed changed or moved, $removed removed; [dict size $touched] nets routed again."
 
-# Route the touched nets again
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+# List the drivers of the nets with slew or capacitance violations
+# The violating pins are read from report_check_types, whose lines give
+# a pin's name first and end with (VIOLATED).
+proc violating_drivers {} {
+    set drivers [dict create]
+    with_output_to_variable listing {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    set pins {}
+    foreach line [split $listing "\n"] {
+        if {[string match "*(VIOLATED)*" $line]} {
+            lappend pins [lindex [split [string trim $line]] 0]
+        }
+    }
+    if {![llength $pins]} {
+        error "ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations counted, but none read from report_check_types."
+    }
+    foreach pin_name $pins {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $pin_name]
+        }
+        if {$pin eq ""} {
+            error "ECO: the violating pin $pin_name is not found."
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    return [dict keys $drivers]
+}
+
+# Repair without moving a cell
+# Each round swaps the drivers of the violating nets, then the cells on
+# the worst setup paths, to faster flavors, until nothing violates or no
+# faster flavor is left. Hold misses need delay, which a swap cannot give:
+# they are reported and left to the sign-off run.
+set swapped 0
+for {set round 1} {$round <= 3} {incr round} {
+    set state [eco_state]
+    set drivers [expr {[dict get $state slew] || [dict get $state capacitance] ? [violating_drivers] : {}}]
+    set swapped_now 0
+    foreach name $drivers {
+        set inst [$block findInst $name]
+        set faster [faster_flavor $inst]
+        if {$faster ne ""} {
+            puts $report "round $round: $name [[$inst getMaster] getName] -> $faster (slew or capacitance)"
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$faster] 0]
+            incr swapped_now
+        }
+    }
+    if {[dict get $state setup] < 0} {
+        set before_masters [dict create]
+        foreach inst [$block getInsts] {
+            dict set before_masters [$inst getName] [[$inst getMaster] getName]
+        }
+        repair_timing -setup -setup_margin 0 -sequence vt_swap -match_cell_footprint -verbose
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $before_masters $name]} {
+                error "ECO: the setup repair added $name, which would need new routing."
+            }
+            if {[dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+                puts $report "round $round: $name [dict get $before_masters $name] -> [[$inst getMaster] getName] (setup)"
+                incr swapped_now
+            }
+        }
+    }
+    incr swapped $swapped_now
+    if {!$swapped_now} {
+        break
     }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-if {![design_is_routed]} {
-    error "ECO: the design has unrouted nets after the ECO's routing."
-}
 
-# Measure again on the new routes
-extract_routed $spef
 set after [eco_state]
+puts $report "cells swapped to a faster flavor: $swapped"
 puts $report [eco_line after $after]
-utl::info FLW 1053 [eco_line "ECO after" $after]
+utl::info FLW 1053 [eco_line "ECO after $swapped swaps" $after]
 report_check_types -max_slew -max_capacitance -violators
+if {[dict get $after hold] < 0} {
+    puts $report "hold misses remain, which a swap cannot mend; the sign-off run judges them"
+}
 close $report
 file delete $spef
 
-orfs_write_db $::env(ROUTE_ECO_ODB)
+if {$swapped} {
+    orfs_write_db $::env(ROUTE_ECO_ODB)
+}
