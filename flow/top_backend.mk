@@ -20,9 +20,10 @@ TOP_CTS_INPUTS := flow/rltc_top/config.mk flow/rltc_top/place.mk flow/rltc_top/c
 	flow/lib/stage_setup.tcl flow/lib/top_floorplan.tcl flow/rltc_top/arrivals_cts.tcl flow/rltc_top/groups_cts.tcl flow/rltc_top/shift_clock_cts.tcl \
 	flow/rltc_top/hold_shift.tcl constraints/rltc_top_func.sdc constraints/rltc_top_shift.sdc \
 	$(TOP_SCAN_STITCH_TCL) $(if $(TOP_SCAN_STITCH_TCL),flow/lib/scan_stitch.tcl $(TOP_SCAN_PORT_REPORT))
-TOP_ROUTE_INPUTS := flow/rltc_top/config.mk flow/rltc_top/place.mk flow/rltc_top/route.mk flow/rltc_top/global_route_repair.tcl \
-	flow/lib/route_global_report.tcl flow/rltc_top/route_eco.tcl \
+TOP_GLOBAL_ROUTE_INPUTS := flow/rltc_top/config.mk flow/rltc_top/place.mk flow/rltc_top/route.mk flow/rltc_top/global_route_repair.tcl \
+	flow/lib/route_global_report.tcl \
 	flow/lib/stage_setup.tcl
+TOP_ROUTE_INPUTS := $(TOP_GLOBAL_ROUTE_INPUTS) flow/rltc_top/route_eco.tcl
 TOP_FINISH_INPUTS := flow/rltc_top/config.mk flow/rltc_top/finish.mk flow/rltc_top/finish_route.tcl \
 	flow/lib/route_final_report.tcl flow/lib/cts_report.tcl flow/lib/stage_setup.tcl
 
@@ -50,7 +51,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_WORK)/cts.inputs
 
 # Global routing with repair on its parasitics
 $(TOP_WORK)/global_route.inputs: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call content_stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_ROUTE_INPUTS),$(FLOW_DONT_USE))
+	$(call content_stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_GLOBAL_ROUTE_INPUTS),$(FLOW_DONT_USE))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_WORK)/global_route.inputs
 	$(TOP_BACKEND_ORFS) do-5_1_grt

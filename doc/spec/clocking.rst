@@ -310,6 +310,16 @@ output net is renamed ``clknet_gate_N`` first. Its other settings are those of
 the partition, except that it repairs no wires of its own
 (``-repair_clock_nets`` is left out), since the root nets are the flow's.
 
+The builder can leave a leaf buffer at its parent's place, away from the
+registers that it drives. In run F1 two leaves of group ``core_3`` were
+driven from 31 and 37 um east of their registers, and their routed wires
+gave 27 clock pins up to 130.0 ps of slew at TT against the 60 ps limit.
+Before the upper trees are built, every leaf buffer that stands farther than
+``CLOCK_LEAF_REACH`` (10 um) from the centre of its registers moves there,
+with the builder's dummy loads on its net, and the placement is legalized
+(``place_leaf_buffers`` in ``groups_cts.tcl``). Run F2 moved 19 leaf
+buffers, the farthest from 43.8 um away.
+
 Upper trees
 ~~~~~~~~~~~
 

@@ -278,6 +278,16 @@ uses clock groups or a full false path between clocks.
      - 941
      - the whole path between paired partitions, from the sender's register to
        the partner's, as the partition views count it
+   * - top ``core_clk`` and ``reg_clk`` to the port clocks, the port clocks
+       to ``reg_clk``, and ``prt_clk0`` to ``prt_clk1`` to ``prt_clk2`` to
+       ``prt_clk3`` (func)
+     - 941
+     - the scan chain links into, through and out of the capture registers,
+       each behind a lockup latch, which carry data only in shift. The timer
+       keeps the SI pin's setup check in functional mode, because the scan
+       flop's default SI arc has no condition on ``scan_en``; run F1, before
+       these bounds, timed the link from ``core_clk`` into ``prt_clk0`` as a
+       synchronous path and missed by 591.1 ps at SS
 
 One port period (941 ps) bounds every internal crossing, which keeps the skew
 between the bits of a Gray pointer below one cycle of either clock. The crossing
@@ -341,7 +351,7 @@ configuration checks the synchronizers behind that pin.
    * - ``fc_out_vl``, ``fc_out_fccl``
      - the partner's ``fc_in_vl``, ``fc_in_fccl``
      - other, qualified inside the partner
-   * - ``scan_en`` in functional mode, PCS inputs and ``evt_ready`` in shift
+   * - ``scan_en`` in functional mode
      - every domain
      - static
 

@@ -58,6 +58,22 @@ as the flops of every ``rltc_sync`` and ``rltc_reset_sync`` instance, which
 Yosys lists from the hierarchy that synthesis started from
 (``1_1_yosys_canonicalize.rtlil``).
 
+At the top, each chain's last flop takes its clock through a mux
+(``scan_end_clock_C``) and a lockup latch (``scan_lockup_C_end``) stands
+ahead of it. Where the chain ends on a synchronizer's pair, the latch goes
+ahead of the first stage and both stages take the mux's clock, so that the
+first stage still drives nothing but the second. In run F1 chain 7 ended on
+the second stage of the reset-state synchronizer of port 0, the latch stood
+between the stages, and the sign-off command's crossing check failed the
+first stage for its second load.
+
+The chain links between domains at the top carry data only in shift, but
+the timer keeps each scan flop's SI check in functional mode too, since the
+SI setup arc of ``SDFHx1`` without a condition holds whatever ``scan_en``
+is. The functional constraints therefore bound each link between
+``core_clk`` or ``reg_clk`` and the port clocks, and between the ports, like
+any crossing (see the constraints section).
+
 The flops are shared out so that whole chains differ by at most one flop. At
 the top, the balance counts the four partitions' flops ahead of the segment.
 
