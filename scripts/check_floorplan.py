@@ -337,25 +337,63 @@ def source_through_buffers(design, lef, net, pins_of_net, depth=100):
     return driver
 
 
+VIA_LAYERS = re.compile(r"(?i)^via(\d)_?(\d)")
+PATH_WORDS = {"+", "SHAPE", "STRIPE", "FOLLOWPIN", "RING", "BLOCKWIRE", "COREWIRE", "PADRING", "IOWIRE",
+              "FILLWIRE", "DRCFILL", "TAPER", "STYLE", "MASK", "VIRTUAL"}
+
+
 def wires_inside(design, box, layers):
-    """Count the wire segments and vias of every net on the given layers that enter a box."""
+    """Count the wire segments and vias on the given layers that enter a box.
+
+    A routed path changes layer at each via in it, so each segment counts on
+    the layer that the path has reached there.
+    """
     scale = design["scale"]
     count = 0
+
+    def enters(first, point):
+        return min(first[0], point[0]) < box[2] and max(first[0], point[0]) > box[0] \
+            and min(first[1], point[1]) < box[3] and max(first[1], point[1]) > box[1]
+
     for section in design["wiring"]:
         for part in re.split(r"\+ ROUTED|\+ FIXED|\+ COVER|\bNEW\b", section)[1:]:
-            words = part.split(None, 1)
-            if len(words) < 2 or words[0] not in layers:
+            tokens = re.findall(r"\([^)]*\)|[^\s()]+", part.split(";")[0])
+            if not tokens:
                 continue
+            layer = tokens[0]
             previous = None
-            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", words[1].split(";")[0]):
-                if x == "RECT" or not re.match(r"^(-?\d+|\*)$", x) or not re.match(r"^(-?\d+|\*)$", y):
+            skip_next = False
+            for token in tokens[1:]:
+                if skip_next:
+                    skip_next = False
+                    continue
+                if token.startswith("("):
+                    values = token[1:-1].split()
+                    if len(values) < 2 or not all(re.match(r"^(-?\d+|\*)$", value) for value in values[:2]):
+                        raise ValueError(f"unparsed point {token} in a routed path on {tokens[0]}")
+                    point = (previous[0] if values[0] == "*" else int(values[0]) / scale,
+                             previous[1] if values[1] == "*" else int(values[1]) / scale)
+                    if layer in layers and enters(previous or point, point):
+                        count += 1
+                    previous = point
+                    continue
+                if token == "RECT":
                     break
-                point = (previous[0] if x == "*" else int(x) / scale, previous[1] if y == "*" else int(y) / scale)
-                first = previous or point
-                if min(first[0], point[0]) < box[2] and max(first[0], point[0]) > box[0] \
-                        and min(first[1], point[1]) < box[3] and max(first[1], point[1]) > box[1]:
-                    count += 1
-                previous = point
+                if token == "TAPERRULE":
+                    skip_next = True
+                    continue
+                via = VIA_LAYERS.match(token)
+                if via:
+                    lower, upper = f"M{via.group(1)}", f"M{via.group(2)}"
+                    if layer not in (lower, upper):
+                        raise ValueError(f"via {token} does not touch {layer}, the layer its path has reached")
+                    if previous and (lower in layers or upper in layers) and enters(previous, previous):
+                        count += 1
+                    layer = upper if layer == lower else lower
+                    continue
+                if token in PATH_WORDS or re.match(r"^\d+$", token):
+                    continue
+                raise ValueError(f"unparsed word {token} in a routed path on {tokens[0]}")
     return count
 
 
