@@ -111,6 +111,16 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set head $previous
         set end_flops [list $previous $last]
         set previous [[net_driver_of [[$head findITerm SI] getNet]] getInst]
+
+        # Stand the first stage beside the second
+        # The end's clock mux drives both stages. In run F2 the first stage
+        # stood 39 um from the second and the mux, and its clock pin took
+        # 76.8 ps of slew at TT against the 60 ps limit. Beside the second
+        # stage, the first also drives only a short wire to it.
+        lassign [$last getLocation] last_x last_y
+        $head setLocation [expr {$last_x - [[$head getMaster] getWidth]}] $last_y
+        $head setOrient [$last getOrient]
+        $head setPlacementStatus PLACED
     }
 
     # Hold the bit ahead of the chain end in a latch on the launching clock
