@@ -23,7 +23,7 @@ TOP_CTS_INPUTS := flow/rltc_top/config.mk flow/rltc_top/place.mk flow/rltc_top/c
 TOP_GLOBAL_ROUTE_INPUTS := flow/rltc_top/config.mk flow/rltc_top/place.mk flow/rltc_top/route.mk flow/rltc_top/global_route_repair.tcl \
 	flow/lib/route_global_report.tcl \
 	flow/lib/stage_setup.tcl
-TOP_ROUTE_INPUTS := $(TOP_GLOBAL_ROUTE_INPUTS) flow/rltc_top/route_eco.tcl
+TOP_ROUTE_INPUTS := $(TOP_GLOBAL_ROUTE_INPUTS) flow/rltc_top/route_eco.tcl flow/rltc_top/route_eco_apply.tcl
 TOP_FINISH_INPUTS := flow/rltc_top/config.mk flow/rltc_top/finish.mk flow/rltc_top/finish_route.tcl \
 	flow/lib/route_final_report.tcl flow/lib/cts_report.tcl flow/lib/stage_setup.tcl
 
@@ -64,21 +64,30 @@ $(TOP_WORK)/route.inputs: $(TOP_RESULTS)/5_1_grt.odb FORCE
 # so it gets its own count. Run T8 routed on twelve.
 TOP_ROUTE_THREADS ?= 12
 
+# ECO on the routed database
+# One session extracts and lists the swaps, and another applies them, since
+# extraction drops the router's patches from the database in memory.
+define top_route_eco
+	$(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/rltc_top/route_eco.tcl \
+		RUN_LOG_NAME_STEM=5_2_route_eco ROUTE_ECO_ODB=$(abspath $(TOP_RESULTS)/5_2_route.odb) \
+		ROUTE_ECO_SWAPS=$(abspath $(TOP_RESULTS)/5_2_route_eco_swaps.txt)
+	$(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/rltc_top/route_eco_apply.tcl \
+		RUN_LOG_NAME_STEM=5_2_route_eco_apply ROUTE_ECO_ODB=$(abspath $(TOP_RESULTS)/5_2_route.odb) \
+		ROUTE_ECO_SWAPS=$(abspath $(TOP_RESULTS)/5_2_route_eco_swaps.txt)
+	@cat $(TOP_REPORTS)/5_2_route_eco.rpt
+endef
+
 # The ECO stage repairs what the extracted routes still miss before the
 # filler cells go in (flow/rltc_top/route_eco.tcl), and its own report
 # says what it found and mended.
 $(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/route.inputs
 	$(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route
-	$(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/rltc_top/route_eco.tcl \
-		RUN_LOG_NAME_STEM=5_2_route_eco ROUTE_ECO_ODB=$(abspath $(TOP_RESULTS)/5_2_route.odb)
-	@cat $(TOP_REPORTS)/5_2_route_eco.rpt
+	$(call top_route_eco)
 	$(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Run the ECO stage alone on a routed database before its filler cells
 top-route-eco:
-	$(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/rltc_top/route_eco.tcl \
-		RUN_LOG_NAME_STEM=5_2_route_eco ROUTE_ECO_ODB=$(abspath $(TOP_RESULTS)/5_2_route.odb)
-	@cat $(TOP_REPORTS)/5_2_route_eco.rpt
+	$(call top_route_eco)
 
 # Final database, extraction, reports and GDS
 $(TOP_WORK)/finish.inputs: $(TOP_RESULTS)/5_route.odb FORCE

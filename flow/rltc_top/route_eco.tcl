@@ -10,8 +10,12 @@
 # the same layout, which needs no new routing. A detailed route of the
 # whole top after an incremental global route, tried on F1's routed top
 # for one added buffer, started again from every net (482,831 violations
-# at a fifth of its first pass) and was stopped. With nothing to repair
-# the database is left as it is.
+# at a fifth of its first pass) and was stopped.
+#
+# Extraction drops the router's patches from the database in memory, so
+# this session writes no database. It lists its swaps in
+# ROUTE_ECO_SWAPS, and route_eco_apply.tcl applies them to the routed
+# database in a session of its own.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ROUTE_ECO_ODB)] 5_1_grt.sdc
@@ -59,6 +63,8 @@ if {[dict get $before slew] == 0 && [dict get $before capacitance] == 0
     puts $report "nothing to repair; the routed database is left as it is"
     close $report
     file delete $spef
+    set handle [open $::env(ROUTE_ECO_SWAPS) w]
+    close $handle
     utl::info FLW 1051 "ECO: nothing to repair."
     exit
 }
@@ -117,6 +123,12 @@ proc violating_drivers {} {
     return [dict keys $drivers]
 }
 
+# Note every cell's master before the repair
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
 # Repair without moving a cell
 # Each round swaps the drivers of the violating nets, then the cells on
 # the worst setup paths, to faster flavors, until nothing violates or no
@@ -170,6 +182,19 @@ if {[dict get $after hold] < 0} {
 close $report
 file delete $spef
 
-if {$swapped} {
-    orfs_write_db $::env(ROUTE_ECO_ODB)
+# List each swapped cell with its last master
+set handle [open $::env(ROUTE_ECO_SWAPS) w]
+set listed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+        error "ECO: $name was added, which would need new routing."
+    }
+    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        puts $handle [list $name [dict get $masters_before $name] [[$inst getMaster] getName]]
+        incr listed
+    }
 }
+close $handle
+utl::info FLW 1054 "ECO: $listed cells to swap, listed in $::env(ROUTE_ECO_SWAPS)."
+
