@@ -13,15 +13,22 @@ it. These notes tell you how to place, clock, constrain, power and test the
 block. Every port and register is described in the Rosendale-LTC interface
 description.
 
-Every figure in these notes comes from run F1, a ``make signoff`` from a clean
-checkout, unless its row names another run. Run F1 started at commit
-``dba1db0`` and was restarted at commit ``611c1a2``, which changed only make
-targets and documents, and the restart kept the synthesized netlists and the
-routed partition of the first start. The partition of run F1 was built
-from the same RTL with the same flow and thread count as run B6, and its layout
-gives the same figures (final report +17.5 ps setup at SS and +8.3 ps hold at
-FF, 38,957 placed instances, 728 hold buffers). A cell that reads *pending* has
-not yet been read from run F1, and its row names the report that will give it.
+The top's figures in these notes come from run F2, and the partition's from
+run F1, unless a row names another run. Run F1 was a ``make signoff`` from a
+clean checkout, started at commit ``dba1db0`` and restarted at commit
+``611c1a2``. Its partition was built from the same RTL with the same flow and
+thread count as run B6, and its layout gives the same figures (final report
++17.5 ps setup at SS and +8.3 ps hold at FF, 38,957 placed instances, 728 hold
+buffers). Run F2 rebuilt the top from synthesis to GDS in run F1's build
+folder on run F1's partition, whose layout stayed exactly as it was. The top
+was synthesized and placed at commit ``b51019b``, its tree and routing took
+the scripts of commits ``c869fb5`` and ``03e03c0``, and the project's own
+checks and the top's sign-off run were made at commit ``a1d1d61``. The
+floorplan check was made again, and the hand-off written, at commit
+``37ba320``. The
+partition's release run passed again on run F2's build folder (``SIGNOFF PASS
+rltc_port: 29 passed``). Where a figure of run F2 has not yet been read, the
+text says so and names the report that will give it.
 
 Hand-off views
 ==============
@@ -79,10 +86,10 @@ three parasitics files of a level hold the same parasitics.
 The commit in the manifest is the checkout that wrote the hand-off. The hand-off
 compares every source file that the flow recorded for a database's stages with
 that checkout, and the commit carries a note when any of them changed since the
-run. Run F1's hand-off was written by ``make handoff`` at commit ``2a5e4b6``
+run. Run F2's hand-off was written by ``make handoff`` at commit ``37ba320``
 with no such note, so no source file of either database's stages had changed
-since the run. Its manifest names the run ``unnamed``, because ``make
-signoff`` sets no ``HANDOFF_PORT_RUN`` or ``HANDOFF_TOP_RUN``.
+since its run. Its manifest names run F1 for the partition's files and run F2
+for the top's.
 
 ``make handoff-check`` loads every view in a fresh session, as you would:
 
@@ -115,39 +122,33 @@ Each netlist session also prints its worst setup and hold slack.
 .. list-table::
    :header-rows: 1
 
-   * - Session of ``make handoff-check`` (run F1)
+   * - Session of ``make handoff-check`` (run F2)
      - Result
    * - Partition, timing views with the abstract, three corners
      - pass
    * - Partition, netlist in both modes at three corners
-     - pass. Shift mode leaves 760 endpoints untimed behind open clock gates.
-       Functional mode at SS gives +5.0 ps setup and +10.6 ps hold.
+     - pass. In run F1 shift mode left 760 endpoints untimed behind open clock
+       gates, and functional mode at SS gave +5.0 ps setup and +10.6 ps hold.
    * - Partition, layout
      - pass
    * - Top, timing views with the abstract, three corners
      - pass
    * - Top, netlist in both modes at SS, TT and FF
-     - fail in all six sessions
+     - pass in all six sessions
    * - Top, layout
      - pass, with the four partitions and sixteen banks placed and the merged
        partition equal to its own layout
 
 Source: ``summary.tsv`` and the session logs of ``make handoff-check``.
 
-Every top netlist session fails because the parasitics do not match the
-netlist at the capture registers' delay buffers. The timer finds none of the
-SPEF's pins of ``pcsN_*_hold_a`` and ``pcsN_*_hold_b``::
-
-    handoff_check: FAIL rltc_top func slow netlist: 2674 drivers without parasitics and 1337 partly without: pcs0_data_0_hold_b/Y {u_pcs_capture0.data\[0\]$_DFF_P_/D} pcs0_data_100_hold_a/Y pcs0_data_100_hold_b/A pcs0_data_101_hold_b/Y
-
-With those nets unannotated, the functional sessions also report a worst
-setup slack of -591.1 ps at SS at ``u_pcs_capture0.link[7]$_DFF_P_/SI``, and
-6 inputs without an input delay, which sign-off must confirm or clear. Until
-this is mended, the top's parasitics in the hand-off are incomplete for the
-2,248 delay buffers of the capture band. These 2,248 instances share their
-names with nets, which the scan shift also reports, and that is the likely
-cause. In shift mode the top leaves 2,526 endpoints untimed behind open clock
-gates.
+The run ended with ``handoff-check: PASS, every view loaded without an error
+or warning``. In run F1 every top netlist session had failed on parasitics
+missing at the capture band's delay buffers, whose names clashed with their
+nets. The band now names its nets apart, and run F2's top parasitics annotate
+every driver. The top's netlist sessions give a worst functional setup
+slack of +32.9 ps at SS and a worst hold slack of +2.6 ps at FF in both
+modes, and shift mode leaves 2,526 endpoints untimed behind open clock
+gates, as in run F1.
 
 ``make handoff-check-test`` plants a renamed pin in the abstract, a wrong area
 in a timing view, a renamed net in the parasitics, a port that does not exist
@@ -168,29 +169,31 @@ carry the supply mesh.
 .. list-table::
    :header-rows: 1
 
-   * - Item (run F1)
+   * - Item (top: run F2)
      - Value
      - Source
    * - Block outline
      - 511.434 x 204.660 um, core (1.080, 1.080) to (510.354, 203.580) um
-     - ``FLW-0963`` in the top's floorplan log (``make top-backend``), and
-       ``SIZE`` in the hand-off's ``rltc_top.lef``
-   * - Partition outline
+     - ``outline`` line of ``make top-floorplan-check``, and ``SIZE`` in the
+       hand-off's ``rltc_top.lef``
+   * - Partition outline (run F1)
      - 119.826 x 108.270 um, 9.990 um apart
      - ``SIZE`` in ``rltc_port.lef`` (``make port-views``), ``FLW-0962``
    * - Capture band
-     - 10 rows from the core's south edge, partitions lifted 4.860 um
-     - ``FLW-0979``
+     - partitions from y = 5.940 um, 4.860 um above the core's south edge
+     - ``clock mux`` lines of ``make top-floorplan-check``
    * - Channel under the macro row, widest gap in the row
-     - 10.014 um, 11.800 um
-     - ``FLW-0976``
+     - 10.014 um (partitions up to 114.210 um, banks from 124.224 um),
+       11.800 um
+     - ``macro row`` and ``channels`` lines
    * - North band
-     - 166.224 to 203.580 um, 37.356 um high
-     - ``FLW-0978``
+     - 166.224 um to the die edge at 204.660 um, 38.436 um high
+     - ``north band`` note
    * - Process monitor keep-out, free of cells and of M1 to M4
      - 20 x 20 um from (190.477, 119.224) um, over ``u_port1``, centre at
-       39.2% of the die width, 5.014 um above the partitions
-     - ``FLW-0977`` and ``FLW-0976``
+       39.2% of the die width, 5.014 um above the partitions, with no
+       instance and no wire or via on M1 to M4 inside
+     - ``keep-out`` lines
 
 .. list-table::
    :header-rows: 1
@@ -225,12 +228,14 @@ carry the supply mesh.
      - M9
      - straps over the whole height (see `Power`_)
 
-In run F1 the floorplan placed 283 pins under each partition (``FLW-0981``),
-``core_clk`` at x = 255.708 um with the 135 event pins from 188.508 to
-318.108 um (``FLW-0982``), and the 103 register and scan pins from y = 166.224
-to 203.580 um (``FLW-0983``). It fixed the 4 port clock muxes and the 1,124
-capture registers with their delay buffers in the band, each register at most
-0.432 um beside its pin (``FLW-1105``). Each PCS pin thus stands straight under
+In run F2 the floorplan check found 1,132 pins on the south edge (283 under
+each partition), 136 on the north edge and 103 on the west edge, with
+``core_clk`` at x = 255.708 um, 0.009 um from the middle of the north edge.
+The 135 event pins run from 188.508 to 318.108 um (``FLW-0982``) and the
+register and scan pins from y = 166.224 to 203.580 um (``FLW-0983``). In
+each port's band the 281 capture registers are fed from their own pins, none
+offset from its pin, and the port clock mux stands at most 0.618 um beside its
+``prt_clk`` pin. Each PCS pin thus stands straight under
 its capture register, which stands straight under the partition pin that it
 feeds, so the PCS must bring its lanes to the south edge in the partition's pin
 order.
@@ -272,58 +277,58 @@ and the 281 capture registers of that port.
 
 The insertion delays and skews below are as built, from the die pin with the
 extracted parasitics and the 5% derates, one corner in each session. The top's
-figures come from ``make top-clock-tree`` (``clock_tree.txt`` in the top's
-report folder), and the last two rows from the partition's own clock tree
-report (``6_clock_tree.txt`` of ``make port-backend``), counted from the
-partition's pins. A range covers the four ports.
+figures come from ``make top-clock-tree`` on run F2 (``clock_tree.txt`` in the
+top's report folder), and the last two rows from the partition's own clock tree
+report of run F1 (``6_clock_tree.txt`` of ``make port-backend``), counted from
+the partition's pins. A range covers the four ports.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run F1)
+   * - Figure (top: run F2, last two rows: run F1)
      - SS
      - TT
      - FF
      - Limit
    * - ``prt_clkN`` insertion to the latest register (a capture register)
-     - 236.8 to 242.6 ps
-     - 181.4 to 185.2 ps
-     - 151.8 to 154.3 ps
+     - 236.6 to 241.4 ps
+     - 181.2 to 184.3 ps
+     - 151.6 to 153.6 ps
      - 350 ps
    * - ``prt_clkN`` to the partition's ``prt_clk`` pin
-     - 55.5 to 56.5 ps
+     - 55.4 to 56.5 ps
      - 41.3 to 41.9 ps
      - 33.3 to 33.9 ps
      -
    * - Capture registers after the partition's latest port register
-     - 9.5 to 15.1 ps
-     - 5.8 to 9.7 ps
-     - 1.2 to 4.0 ps
+     - 9.1 to 15.0 ps
+     - 5.6 to 9.6 ps
+     - 1.0 to 3.9 ps
      - 0 to 40 ps at FF
    * - ``core_clk`` insertion to the deepest register
-     - 418.8 ps
-     - 331.4 ps
-     - 285.5 ps
+     - 413.6 ps
+     - 322.0 ps
+     - 273.4 ps
      - 595 ps
    * - ``core_clk`` skew through the hierarchy, banks included
-     - 75.2 ps
-     - 63.1 ps
-     - 64.6 ps
+     - 69.3 ps
+     - 53.1 ps
+     - 50.4 ps
      - 100 ps at SS and FF
-   * - Spread of the top's 7,181 ``core_clk`` registers
-     - 54.8 ps
-     - 54.8 ps
-     - 58.0 ps
+   * - Spread of the top's 7,182 ``core_clk`` registers
+     - 52.0 ps
+     - 44.9 ps
+     - 45.5 ps
      -
    * - Bank clock lead ahead of the core registers, both links
-     - 12.6 to 36.0 ps
-     - 11.3 to 25.5 ps
-     - 11.3 to 23.9 ps
+     - 13.0 to 29.4 ps
+     - 11.1 to 25.2 ps
+     - 10.9 to 23.6 ps
      - every bank ahead
    * - Hold at the bank inputs, with no hold buffer
      -
      -
-     - +15.7 ps
+     - +17.4 ps
      - 0 ps
    * - ``core_clk`` skew inside a partition, from its view
      - 17.2 ps
@@ -331,13 +336,13 @@ partition's pins. A range covers the four ports.
      - 11.6 ps
      - 30 ps
    * - ``reg_clk`` arrival at the top's 199 registers
-     - 343.4 to 373.9 ps
-     - 267.9 to 291.6 ps
-     - 229.0 to 249.1 ps
+     - 340.6 to 413.4 ps
+     - 264.8 to 318.2 ps
+     - 225.7 to 268.3 ps
      -
    * - Clock-pin slew, worst
      -
-     - 130.0 ps, not met
+     - 76.8 ps, not met
      -
      - 60 ps
    * - Skew inside a partition, ``prt_clk``, ``core_clk``, ``reg_clk``
@@ -354,10 +359,15 @@ partition's pins. A range covers the four ports.
 ``make top-clock-tree`` failed at TT on the clock-pin slew, and passed every
 other check at every corner::
 
-    clock_tree: FAIL typical clock-pin slew: worst 130.0 ps at u_qp_checker0.stage3_psn[6]$_DFF_P_/CLK, 27 of 8585 pins over (limit 60 ps)
+    FAIL typical clock-pin slew: worst 76.8 ps at u_top_regs.u_prt_reset_state.stage1[0]$_DFF_P_/CLK, 2 of 8585 pins over (limit 60 ps)
 
-The 27 pins are registers of ``u_qp_checker0``'s stage 2 and stage 3, at 104.3
-to 130.0 ps.
+The two pins are the two stages of port 0's reset-state synchronizer at the
+end of chain 7 (76.8 and 73.8 ps). The chain end's clock mux stands beside the
+second stage and drives the first stage over 39 um of wire. The stitching
+script now places the first stage beside the second (commit ``3f5c3e5``), but
+the top has not been built again with it (see `Open items`_). Run F1's 27
+pins in ``u_qp_checker0`` are gone, because the tree builder now moves far
+leaf buffers to their registers.
 
 The top's timing views carry the clock latency that a chip-level tree must
 allow for, as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each
@@ -385,12 +395,13 @@ arc, rise or fall, over the four ports for ``prt_clkN``.
      - 28.2 to 148.6 ps
 
 These arcs are read from ``rltc_top_slow.lib``, ``rltc_top_typical.lib`` and
-``rltc_top_fast.lib`` of ``make handoff``. The maximum arcs of ``prt_clkN``
-(220.6 to 241.2 ps at SS) match the capture registers' latency, while the
-minimum arcs are far shorter. Note that at FF the maximum fall arcs of
-``prt_clk0`` to ``prt_clk2`` are 30.6 to 31.0 ps against rise arcs of 142.2
-to 143.6 ps, while ``prt_clk3`` has 148.6 ps for both edges. This has not been
-explained, so take the rise arcs at FF (see `Open items`_).
+``rltc_top_fast.lib`` of run F1's ``make handoff``. Run F2's views were not
+read again for this table. In run F1 the maximum arcs
+of ``prt_clkN`` (220.6 to 241.2 ps at SS) matched the capture registers'
+latency, while the minimum arcs were far shorter. Note that at FF the maximum
+fall arcs of ``prt_clk0`` to ``prt_clk2`` were 30.6 to 31.0 ps against rise
+arcs of 142.2 to 143.6 ps, while ``prt_clk3`` had 148.6 ps for both edges.
+This has not been explained, so take the rise arcs at FF (see `Open items`_).
 
 Port budgets
 ============
@@ -450,16 +461,16 @@ driver on every input and a load of 4 fF on every output.
    :header-rows: 1
 
    * - Clock
-     - Reference pin in the hand-off's ``rltc_top_func.sdc`` (run F1)
+     - Reference pin in the hand-off's ``rltc_top_func.sdc`` (run F2)
    * - ``prt_clk0`` to ``prt_clk3``
-     - ``u_pcs_capture0.data[197]$_DFF_P_``,
+     - ``u_pcs_capture0.data[155]$_DFF_P_``,
        ``u_pcs_capture1.data[8]$_DFF_P_``,
-       ``u_pcs_capture2.data[164]$_DFF_P_``,
-       ``u_pcs_capture3.data[101]$_DFF_P_``
+       ``u_pcs_capture2.data[99]$_DFF_P_``,
+       ``u_pcs_capture3.link[6]$_DFF_P_``
    * - ``core_clk``
-     - ``u_qp_checker0.g_lane[1].u_lane.acc_data[63]$_DFF_P_``
+     - ``u_qp_checker1.g_lane[0].u_lane.acc_data[37]$_DFF_P_``
    * - ``reg_clk``
-     - ``u_top_regs.u_acknowledge_sync.stage2[1]$_DFF_P_``
+     - ``u_top_regs.u_prt_reset_state.stage1[2]$_DFF_P_``
 
 Each budget names the ``CLK`` pin of its register.
 
@@ -472,30 +483,28 @@ partition" of the specification). A PCS word therefore reaches the partition
 one port cycle after it is at the die pins.
 
 ``make flat-timing`` times both levels flat with their own parasitics. In run
-F1 it failed in every mode and corner that it finished, because 1,337 nets at
-the capture registers' delay buffers have no parasitics in the top's SPEF, and
-in functional mode also on the setup miss at ``u_pcs_capture0.link[7]`` (see
-`Open items`_). The PCS paths themselves met timing in functional mode, with
-the delay buffers' nets unannotated:
+F2 it passed in both modes at SS and FF with no failing endpoint. In
+functional mode the worst setup slack is +5.0 ps at SS, inside a partition,
+and the worst hold slack +2.6 ps at FF. The PCS paths give:
 
 .. list-table::
    :header-rows: 1
 
-   * - Path, functional mode (run F1, ``make flat-timing`` logs)
+   * - Path, functional mode (run F2, ``flat_timing.tsv``)
      - SS
      - FF
    * - PCS pins to the capture registers, worst setup and hold
-     - +361.0 ps, +28.4 ps
-     - +420.1 ps, +15.1 ps
+     - +360.9 ps, +28.9 ps
+     - +420.2 ps, +16.3 ps
    * - Capture registers into the partitions, worst setup and hold
-     - +578.8 ps, +87.5 ps
-     - +757.9 ps, +29.4 ps
+     - +577.9 ps, +87.2 ps
+     - +757.6 ps, +29.3 ps
    * - Capture registers after the partition's port registers, per pair
-     - 13.3 to 28.5 ps
-     - 0.4 to 11.0 ps
+     - 13.0 to 27.9 ps
+     - 0.2 to 10.7 ps
 
-In shift mode no path failed (worst hold +42.3 ps at SS and +6.8 ps at FF in
-``flat_timing.tsv``), but both corners failed on the same missing parasitics.
+In shift mode no path failed either, with a worst hold slack of +41.5 ps at SS
+and +2.6 ps at FF.
 
 Resets
 ======
@@ -563,26 +572,26 @@ returns its input inverted.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run F1)
+   * - Figure (top: run F2)
      - Value
      - Source
    * - Whole chain
      - 4,277 flops, every chain
-     - ``total`` line of ``scan_chains.rpt`` in the top's report folder (tree
-       step of ``make top-backend``)
-   * - Part in each partition
+     - ``make top-scan-shift``, from ``scan_chains.rpt`` in the top's report
+       folder (tree step)
+   * - Part in each partition (run F1)
      - 803 to 804 flops (6,430 in all)
      - ``total`` line of the partition's ``scan_chains.rpt``
    * - Top segment
-     - 1,061 flops on chains 0 to 5, 1,065 on chains 6 and 7 (8,496 in all)
-     - ``chain`` lines of the top's ``scan_chains.rpt``
-   * - Lockup latches (``DLLx1_ASAP7_75t_R``) in each partition
+     - 1,061 to 1,065 flops (8,496 in all)
+     - ``make top-scan-shift`` and ``make top-floorplan-check``
+   * - Lockup latches (``DLLx1_ASAP7_75t_R``) in each partition (run F1)
      - 2 in each chain and 3 in chain 7, 17 in all
      - ``lockup`` lines of the partition's ``scan_chains.rpt``
    * - Lockup latches in the top's segments, and in the whole block
-     - 3 on chains 0 to 5, 4 on chain 6 and 6 on chain 7, 28 in all, and 96
-       in the whole block
-     - ``lockup`` lines of both reports
+     - 28, and 96 in the whole block. Run F1 had 3 on chains 0 to 5, 4 on
+       chain 6 and 6 on chain 7, and so has run F2.
+     - ``make top-scan-shift``, and ``lockup`` lines of both reports
 
 The top's segments of chains 0 to 5 cross the core domain, and those of
 chains 6 and 7 hold the 1,124 capture registers (chain 6 crosses the core
@@ -593,26 +602,30 @@ flip-flops, and ``scan_out[i]`` is driven through a buffer from the last flop
 of the top's segment. That flop is clocked through a mux of its own
 (``scan_end_clock_i``), which in shift mode takes ``reg_clk`` from a point of
 the tree near the mean arrival of all registers, behind one more lockup latch.
-No chain ends on the first stage of a synchronizer.
+No chain ends on the first stage of a synchronizer. Where a chain ends on a
+synchronizer's pair, the end lockup latch stands ahead of the first stage and
+both stages take the chain end's clock, so that the first stage still drives
+nothing but the second. In run F2 chain 7 ends this way on port 0's
+reset-state synchronizer (``u_top_regs.u_prt_reset_state.stage1[0]`` and
+``stage2[0]``, behind ``scan_lockup_7_end``).
 
-In run F1 the partition's shift step of ``make signoff`` (``make
-port-scan-shift``) failed before the simulation, because Verilator's build
-took the ``MAKE`` variable that ``make signoff`` passes to its steps, settings
-included, for a command name::
+The chain links between domains carry data only in shift, but the timer keeps
+each scan flop's SI setup check in functional mode too, because the SI arc of
+``SDFHx1`` has no condition on ``scan_en``. The functional constraints
+therefore bound every link between ``core_clk`` or ``reg_clk`` and the port
+clocks, and between the ports, by 941 ps like any other crossing, with no hold
+check (see the section "Crossings and asynchronous inputs" of the
+specification). Run F1, before these bounds, timed the link from ``core_clk``
+into ``prt_clk0`` as a synchronous path and missed setup by 591.1 ps at SS.
 
-    sh: 1: make THREADS=4 BUILD=build: not found
-    scan-shift: FAIL, the netlist did not compile, see compile.log
-
-The same command, run again by itself on run F1's partition netlist, passed.
+The partition's shift (``make port-scan-shift``) passed on run F1's netlist.
 It shifted 1,060 cycles through all eight chains of 803 and 804 flops in
 Verilator, and every chain returned its 256 or 257 compared bits right.
 
-The shift of the whole chains (``make top-scan-shift``) failed in the same
-way in ``make signoff``. Run again by hand at commit ``2a5e4b6``, whose shift
-renames in a scratch copy the 2,248 capture-band buffers that share their
-names with nets, it passed through the eight chains of 4,277 flops::
+The shift of the whole chains (``make top-scan-shift``) passed in run F2 on
+the routed top's netlist as written, with no instance renamed::
 
-    scan-shift: 2248 instances of 6_final.v share a name with a net, renamed in 6_final_renamed.v
+    scan-shift: rltc_top: chains of 1061 to 1065 flops, 28 lockup latches, from build/rltc_top/reports/asap7/rltc_top/base/scan_chains.rpt
     scan-shift: 34216 scan flops in the netlists, 34216 on the chains
     scan-shift: shifting with chain lengths 4277 4277 4277 4277 4277 4277 4277 4277
     SCAN SHIFT PASS
@@ -636,7 +649,7 @@ it within the ASIC's own budget at the bumps.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run F1)
+   * - Figure (partition: run F1, top: run F2)
      - Value
      - Limit
      - Source
@@ -645,13 +658,15 @@ it within the ASIC's own budget at the bumps.
      - 0.5%
      - ``ir_drop_pct`` and the drop items of the partition's release run
    * - Static drop at the top, worst rail
-     - *pending*
+     - 1.01% (7.07 mV)
      - 1.5%
-     - ``ir_drop_pct`` of the top's sign-off report
+     - ``ir_drop_pct`` in ``build/signoff/rltc_top/report.json``
    * - Power of one block on the top bench's workload, at TT
-     - *pending*
+     - 191.8 mW, of which 173.6 mW in the banks, counting each partition at
+       the 26.09 mW of its own run
      -
-     - ``power_mw`` and ``macro_power_mw`` of the top's sign-off report
+     - ``power_mw`` and ``macro_power_mw`` in
+       ``build/signoff/rltc_top/report.json``
    * - Power of one partition on its own bench's workload, at TT
      - 26.1 mW, of which 6.7 mW in its crossing buffer
      -
@@ -708,34 +723,34 @@ Sign-off
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run F1)
-     - Partition
-     - Top
+   * - Figure
+     - Partition (run F1)
+     - Top (run F2)
    * - Verdict
-     - ``SIGNOFF PASS rltc_port: 29 passed``
-     - *pending*, with parasitics, electrical and slack already failed
+     - ``SIGNOFF PASS rltc_port: 29 passed``, again on run F2's build folder
+     - ``SIGNOFF FAIL rltc_top (not signed off): 25 passed; failed:
+       routing, drc, lvs, clocks``
    * - Flow's final report, worst setup at SS and hold at FF
      - +17.5 ps, +8.3 ps
-     - +103.6 ps, +6.0 ps
+     - +103.9 ps, +2.6 ps
    * - Worst setup slack, functional mode at SS
      - +5.0 ps
-     - -591.1 ps, not met (4 endpoints)
+     - +32.9 ps
    * - Worst hold slack, functional mode at FF
      - +8.0 ps
-     - +6.0 ps
+     - +2.6 ps
    * - Worst hold slack, shift mode at FF
      - +8.6 ps
-     - +6.0 ps
+     - +2.6 ps
    * - Clock-pin slew at TT (60 ps)
      - 22.4 ps
-     - *pending*
+     - 76.8 ps, not met (2 of 8,524 pins)
    * - Source
      - ``6_final_slack.txt`` of ``make port-backend``, and ``report.json`` of
        the partition's release run, with the same figures in its run with
        ``--record``
-     - ``6_final_slack.txt`` of ``make top-backend``, and the log and the
-       ``hold.rpt`` timing reports of ``make top-signoff``, whose
-       ``report.json`` is *pending*
+     - the flow's final report (``6_report.log``), and ``report.json`` of
+       ``make top-signoff``
 
 The partition's release run compared its figures with those recorded from run
 B6 and found every one within its margin.
@@ -747,21 +762,21 @@ top-hold-buffers``):
 .. list-table::
    :header-rows: 1
 
-   * - Level (run F1)
+   * - Level
      - Hold buffers
      - Share of standard-cell area
      - Limit
      - Worst hold slack, functional mode at FF
-   * - Partition
+   * - Partition (run F1)
      - 728, 53.07 um\ :sup:`2`
      - 0.90% of 5,914.9 um\ :sup:`2`
      - 8%
      - +8.0 ps
-   * - Top
-     - 1,686, 122.91 um\ :sup:`2`
-     - 1.79% of 6,861.4 um\ :sup:`2`
+   * - Top (run F2)
+     - 1,661, 121.09 um\ :sup:`2`
+     - 1.77% of 6,856.2 um\ :sup:`2`
      - 10%
-     - +6.0 ps
+     - +2.6 ps
 
 Estimates
 =========
@@ -784,25 +799,37 @@ therefore an estimate:
 Open items
 ==========
 
-The block is not signed off. The partition passed its sign-off in run F1,
-and the top's sign-off has already failed three checks. These items stand
-open:
+The block is not signed off. The partition passed its sign-off in run F1, and
+again on run F2's build folder. The top's sign-off run of run F2 failed four
+checks, whose causes are mended in the scripts, but the top has not been
+routed again with the mends. These items stand open:
 
-* The top's sign-off run (``make top-signoff``) has not written its
-  ``report.json`` yet, and its log shows three failed checks::
+* ``routing`` passed 5 of 21 items. The detailed router's patches are missing
+  from the final database, so 23,412 ``Min_Area`` markers stand on M2, with
+  spacing and end-of-line markers on M2 to M7 besides::
 
-      FAIL  parasitics   0 of 3 items passed, 1410 s
-      FAIL  electrical   11 of 13 items passed, 1411 s
-      FAIL  slack        33 of 36 items passed, 1413 s
+      FAIL  routing      5 of 21 items passed, 1718 s
+              fail rules/Min_Area/M2: 23412 in build/signoff/rltc_top/routing/violations.txt: _00003_ at 135.189 178.353 um, _00004_ at 131.301 171.405 um, _00005_ at 130.329 170.829 um and 23409 more
 
-  At every corner 1,337 of 47,782 loaded nets have no or partial parasitics,
-  all at the capture registers' delay buffers (``pcs0_data_0_hold_b`` and
-  the like). One pin misses the slew limit (``place16552/A``, 329.8 ps at SS
-  against 320 ps). Four functional-mode endpoints miss setup, worst
-  -591.1 ps at SS from ``scan_lockup_6_1/Q`` to
-  ``u_pcs_capture0.link[7]$_DFF_P_/SI``, a scan path that the functional
-  constraints leave timed.
-* ``make signoff`` of run F1 stopped its own partition sign-off step before
+  The ECO stage wrote the routed database from the session in which it had
+  extracted the wires, and extraction drops the patches from the database in
+  memory. The stage now applies its swaps in a session that never extracts
+  (commit ``afb5b01``).
+* ``lvs`` passed 6 of 7 items. Its ``gds/wires`` item finds 13 wires, vias or
+  pins of the database missing from the GDS (the first five on M2), from the
+  same cause.
+* ``clocks`` passed 23 of 25 items. In both modes at TT, 2 of 8,524 clock
+  pins exceed the 60 ps slew limit, worst 76.8 ps at
+  ``u_top_regs.u_prt_reset_state.stage1[0]$_DFF_P_/CLK``, and ``make
+  top-clock-tree`` fails on the same two pins (see `Clocks`_). They are the
+  synchronizer pair at chain 7's end, which the end mux drives over 39 um of
+  wire. The stitching script now stands the first stage beside the second
+  (commit ``3f5c3e5``).
+* The kit's DRC deck finds 32,137 markers in six rules on run F2's top
+  (29,370 of them V1.M2.EN.2), all from the router's patches that the ECO
+  stage dropped, as in the routing item above. Run F1's top passed the
+  deck.
+* Run F1's ``make signoff`` stopped its own partition sign-off step before
   any check, because the command refused a run that both applies the release
   bars and records its figures::
 
@@ -811,35 +838,14 @@ open:
   The partition's sign-off was then run by itself on the same build, once
   with ``--record`` (``SIGNOFF PASS rltc_port: 28 passed``) and once as a
   release run with ``--release`` (``SIGNOFF PASS rltc_port: 29 passed``),
-  and both gave the figures under `Sign-off`_.
+  and both gave the figures under `Sign-off`_. ``make signoff`` now records
+  and ``make release`` applies the bars, and the step runner now passes its
+  command as ``STEP_MAKE``, since run F1's runner also stopped both scan
+  shift steps on Verilator's ``MAKE``. Run F2 made its steps one make target
+  at a time, and its ``make top-scan-shift`` passed, so no whole ``make
+  signoff`` has yet shown either mend.
 * A QP_BASE change or a port reset needs a clear of the link's table from you
   (case Q3, see `Queue-pair table`_).
-* ``make flat-timing`` failed on the same missing parasitics and setup miss
-  (see `Port budgets`_).
-* ``make top-clock-tree`` failed on the clock-pin slew of 27 registers in
-  ``u_qp_checker0``, up to 130.0 ps at TT against 60 ps (see `Clocks`_).
-* The top's netlist sessions of ``make handoff-check`` fail, because the
-  hand-off's parasitics miss the capture registers' delay buffers (see
-  `Hand-off views`_).
-* The four-state simulation of the top's netlist (``make top-four-state``)
-  failed before it ran. Icarus refused the netlist on the 2,248 capture-band
-  delay buffers that share their names with nets::
-
-      error: 'pcs0_data_0_hold_a' has already been declared in this scope.
-      four-state: FAIL, the netlist did not compile
-
-  The same name clash stops the sign-off command's netlist reader and leaves
-  those buffers without parasitics in flat timing and in the hand-off's load
-  test. The band script now names the nets apart; the top has not been
-  rebuilt with it. Icarus also prints ``sorry: ifnone with an edge-sensitive
-  path is not supported`` for the kit's sequential models, as it does in the
-  partition's run, which passes.
-
-* Both shift steps of ``make signoff`` failed before their simulation, on the
-  lane runner's ``MAKE``. Run again by hand, the partition's shift passed, and
-  so did the top's shift through the eight whole chains of 4,277 flops, on a
-  scratch copy of the netlist with the clashing instances renamed (see
-  `Scan`_).
 
 The hand-off views have weaknesses of their own:
 
@@ -850,12 +856,16 @@ The hand-off views have weaknesses of their own:
   to the outline's by the hand-off, because the writer gives the sum of the
   cells' areas.
 * In the top's layout, 174 of the 179 cells under ``rltc_port`` hold each
-  shape twice, because the merge met them in both layouts. The shapes are
-  equal, and the merged partition equals its own layout otherwise (layout
-  session of ``make handoff-check``).
+  shape twice, because the merge met them in both layouts (runs F1 and F2).
+  The shapes are equal, and the merged partition equals its own layout
+  otherwise (layout session of ``make handoff-check``).
 * The reference registers of the port budgets were chosen at SS.
-* At FF the maximum fall arcs of ``prt_clk0`` to ``prt_clk2`` in
+* Run F2's top layout and routed database lack the detailed router's patches,
+  so its GDS carries the routing and LVS faults under `Open items`_. Take the
+  top's layout from a run routed after commit ``afb5b01``.
+* At FF the maximum fall arcs of ``prt_clk0`` to ``prt_clk2`` in run F1's
   ``rltc_top_fast.lib`` are shorter than their rise arcs by about 112 ps,
-  unlike ``prt_clk3`` and every other corner. The cause is not known.
+  unlike ``prt_clk3`` and every other corner. The cause is not known, and run
+  F2's view was not read again for it.
 * ``make handoff-check`` shows that the views load, agree with each other and
   leave nothing unconstrained. It judges no timing, which is sign-off's.

@@ -22,33 +22,49 @@ north band.
 
 ## Status of release 1.0
 
-@@STATUS@@
+Release 1.0 is **not made**, and the design is **not signed off**. The
+partition's figures come from run F1, `make signoff` from a fresh clone with
+an empty build folder, which started on commit `dba1db0` (see its record).
+The top's figures come from run F2, which rebuilt the top from synthesis to
+GDS at commits `b51019b` to `03e03c0` in run F1's build folder, keeping run
+F1's partition, and ran each sign-off step of the top by itself at `a1d1d61`
+(see [run F2](runs/F2_top_rebuild.rst)). The partition passes the sign-off
+command's release run on that build folder, `SIGNOFF PASS` (29 passed). The
+top's whole sign-off run of run F2 passes slack in both modes at every
+corner, electrical, crossings, rtl, equiv, structure, parasitics, power, ir
+and the rest, but fails four checks: routing, drc and lvs, because the new ECO
+stage wrote the routed database after extracting it, which dropped the
+router's 78,254 patches, and clocks, on two clock pins at a chain's end
+(76.8 ps at TT against 60 ps). Both causes are mended in the scripts
+(`afb5b01`, `3f5c3e5`); the top has not been routed again with them. Rows
+that name the flow's final report give the flow's own figures, not the
+sign-off command's.
 
 | Target (specification) | Goal | Measured | Run |
 |---|---|---|---|
 | Partition throughput, `words_per_cycle` | at least 1.0 | 1.0 | F2 (partition release run, sign-off bench) |
-| Top throughput, `qp_updates_per_cycle` | at least 2.0 | @@QPU@@ | @@QPU_RUN@@ |
+| Top throughput, `qp_updates_per_cycle` | at least 2.0 | 2.0 | F2 (top sign-off run, sign-off bench) |
 | Setup at SS with 5% OCV, partition | no negative slack | +5.0 ps (func SS), +102.2 ps (TT), +146.6 ps (FF) | F1 (partition release run); the same in F2's |
 | Hold at SS, TT and FF, partition | no negative slack | +10.6 / +9.7 / +8.0 ps (func), +38.5 / +20.7 / +8.6 ps (shift) | F1 (partition release run) |
-| Setup at SS, TT and FF, top | no negative slack | @@TOP_SETUP@@ | F2 (top sign-off run) |
-| Hold at SS, TT and FF, top | no negative slack | @@TOP_HOLD@@ | F2 (top sign-off run) |
-| Flat timing across the hierarchy | no negative slack | @@FLAT@@ | F2 (`make flat-timing`) |
+| Setup at SS, TT and FF, top | no negative slack | +32.9 / +285.5 / +357.7 ps (func SS / TT / FF), +335.2 / +513.5 / +605.6 ps (shift) | F2 (top sign-off run) |
+| Hold at SS, TT and FF, top | no negative slack | +29.1 / +18.0 / +2.6 ps (func SS / TT / FF), +32.5 / +18.0 / +2.6 ps (shift) | F2 (top sign-off run) |
+| Flat timing across the hierarchy | no negative slack | met in both modes: functional setup +5.0 ps at SS (inside a partition), hold +2.6 ps at FF; capture-to-partition paths +577.9 ps setup at SS and +29.3 ps hold at FF | F2 (`make flat-timing`) |
 | Skew per partition domain | at most 80 ps | prt_clk 23.2 ps, core_clk 12.1 ps, reg_clk 8.2 ps (SS) | F1 (flow's clock tree report) |
-| core_clk skew through the hierarchy, with the banks | at most 100 ps at SS and FF | @@HSKEW@@ | F2 (`make top-clock-tree`) |
-| core_clk insertion, pin to deepest sink | at most 595 ps | @@INS@@ | F2 (`make top-clock-tree`) |
-| Port clock insertion from the die pin; capture lag at FF | at most 350 ps; 0 to 40 ps after the partition | @@PRTINS@@ | F2 (`make top-clock-tree`) |
-| Bank lead and bank hold at FF | every bank ahead, hold met without buffers | @@BANK@@ | F2 (`make top-clock-tree`) |
-| Clock-pin slew at TT | at most 60 ps | partition 22.4 ps; top @@TOPSLEW@@ | F1 (partition release run); F2 (top sign-off run, `make top-clock-tree`) |
-| Hold buffers | under 8% (partition), 10% (top), every mode and corner | partition 728, 0.90% in every mode and corner; top @@HOLDBUF@@ | F1 (`make port-hold-buffers`); F2 (`make top-hold-buffers`) |
-| SLVT share of instances | at most 28% | partition 7.9%; top @@SLVT@@ | F1, F2 (flow's final reports) |
+| core_clk skew through the hierarchy, with the banks | at most 100 ps at SS and FF | 69.3 ps (SS), 50.4 ps (FF) | F2 (`make top-clock-tree`) |
+| core_clk insertion, pin to deepest sink | at most 595 ps | 413.6 ps (SS) | F2 (`make top-clock-tree`) |
+| Port clock insertion from the die pin; capture lag at FF | at most 350 ps; 0 to 40 ps after the partition | 236.6 to 241.4 ps (SS); 1.0 to 3.9 ps | F2 (`make top-clock-tree`) |
+| Bank lead and bank hold at FF | every bank ahead, hold met without buffers | lead 10.9 to 23.6 ps at FF, hold +17.4 ps at FF with no buffer | F2 (`make top-clock-tree`) |
+| Clock-pin slew at TT | at most 60 ps | partition 22.4 ps; top **76.8 ps, 2 of 8,585 pins over, not met** (the two stages at chain 7's end; run F1: 27 pins, 130.0 ps) | F1 (partition release run); F2 (top sign-off run, `make top-clock-tree`) |
+| Hold buffers | under 8% (partition), 10% (top), every mode and corner | partition 728, 0.90% in every mode and corner; top 1,661, 1.77% (worst func hold +2.6 ps at FF) | F1 (`make port-hold-buffers`); F2 (`make top-hold-buffers`) |
+| SLVT share of instances | at most 28% | partition 7.9%; top 11.7% | F1, F2 (flow's final reports) |
 | Partition utilization | 50% routed | 49.7%, in the band of 49 to 55% that the cell report holds it to | B6; F1 is the same layout |
 | Die area goals | at most 13,050 um² (partition), 105,200 um² (top) | 12,974 um² (119.826 x 108.270 um); top 104,670 um² (511.434 x 204.660 um) | F2 (sign-off runs of both levels) |
 | Top channels | at most 12 um | 11.800 um widest gap in the macro row, 10.014 um below it | F2 (`make top-floorplan-check`) |
 | Routing layers | M1-M6 partition, M1-M7 top | partition and top as required (the sign-off command's routing checks) | F1, F2 |
-| Static IR drop | 2% per rail, shared as 0.5% partition and 1.5% top | partition 0.38% (VSS), 0.36% (VDD); top @@IR@@ | F1; F2 (top sign-off run) |
-| DRC and LVS | no marker | partition passed both; top @@DRC@@ | F1; F2 (top sign-off run) |
-| Scan shift through every chain | no wrong bit | 8 chains of 803 to 804 flops in the partition; @@SCAN@@ | F1 (`make port-scan-shift`); F2 (`make top-scan-shift`) |
-| Four-state simulation after reset | no unknown control output | RTL of both levels and the partition's routed netlist passed; top's routed netlist @@FOUR@@ | F1 (`make four-state`, `make port-four-state`); F2 (`make top-four-state`) |
+| Static IR drop | 2% per rail, shared as 0.5% partition and 1.5% top | partition 0.38% (VSS), 0.36% (VDD); top 1.01% (7.07 mV, worst rail), 191.8 mW with the banks' 173.6 mW | F1; F2 (top sign-off run) |
+| DRC and LVS | no marker | partition passed both; top **failed**: 32,137 deck markers in six rules and 13 wires missing from the GDS, all from the router's patches that the ECO stage dropped (run F1's top passed both) | F1; F2 (top sign-off run) |
+| Scan shift through every chain | no wrong bit | 8 chains of 803 to 804 flops in the partition; 8 chains of 4,277 flops through the whole top | F1 (`make port-scan-shift`); F2 (`make top-scan-shift`) |
+| Four-state simulation after reset | no unknown control output | RTL of both levels and the partition's routed netlist passed; top's routed netlist passed (35,800 samples, none unknown) | F1 (`make four-state`, `make port-four-state`); F2 (`make top-four-state`) |
 | Coverage | 90% lines and branches | partition 99.8% and 98.8%, top 98.0% and 95.6% | CI at `aef8512` |
 | Mutants | 85% of all, 70% of control | partition 28 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | CI at `aef8512` |
 
@@ -57,7 +73,7 @@ Planned sizes against measured ones:
 | Level | Planned instances | Measured | Run |
 |---|---|---|---|
 | `rltc_port` | 26,000 | 37,906 synthesized cells; 38,957 placed instances after scan stitching, the tree and repair | F1 |
-| `rltc_top` (own cells) | 17,000 | @@TOPCELLS@@ | F2 |
+| `rltc_top` (own cells) | 17,000 | 45,505 instances in the flow's final report, of them 1,661 hold buffers and 2,025 clock tree cells | F2 |
 
 `FILTER_COUNT` is 2, the value that comes nearest the planned partition size.
 The credit ledger (about 11,000 cells), the header extractor (about 5,500) and
@@ -66,17 +82,50 @@ the estimates of the specification's section "Sizes and margins".
 
 ### Closed
 
-@@CLOSED@@
+- RTL of every unit of both levels at full size, frozen again at `b402e42` with the PCS capture registers and the queue-pair table keyed by destination QP (see "RTL freeze" in the specification).
+- The Murphi models of the queue-pair checker (`make model`), with the table keyed by destination QP.
+- Both benches pass every run on the RTL and meet the coverage and mutant bars in CI.
+- Constraints for both levels and both modes, with a proof behind each false path inside one clock (`make scan-select-proof`, `make gate-enable-proof`), and bounds on the scan links between the top's clock domains in functional mode.
+- The partition at 50% routed utilization, from RTL to GDS and hand-off views: `SIGNOFF PASS` with the release bars (run F1, and again on run F2's build folder).
+- The top on its new die (511.434 x 204.660 um, 104,670 um²) with the capture band, the designed clock trees and the buffered shift clock, routed from RTL in run F2 with positive setup and hold in both modes at every corner in the sign-off command's timing, and with the netlist names, functional setup, slew and leaf-buffer misses of run F1 mended at their causes.
+- The project's own checks on run F2's top: flat timing, the hold-buffer report, the scan shift through the whole chains, the four-state run of the routed netlist, the cell report, the floorplan check, the hand-off views and their load test all pass.
+- The project's own checks in `make signoff`, each but the top's hold-buffer report with a test target that plants a fault (the top's report shares its script with the partition's, whose test plants one).
 
 ### Open
 
 Each item that the sign-off command judges stands in `signoff/pending` with its figure.
 
-@@OPEN@@
+- **The routed top of run F2 lacks the router's patches.** Its ECO stage swapped one cell for slew on the extracted routes and then wrote the database from the same session, and extraction drops the router's patches, so the layout breaks the routing rules (23,412 Min_Area markers on M2 and others) and 13 of its wires are missing from the GDS (`rltc_top:routing`, `rltc_top:lvs:gds/wires`), and the kit's DRC deck finds 32,137 markers (`rltc_top:drc`). The stage now applies its swaps in a session of its own (`afb5b01`), which kept every patch on run F1's routed top. The top must be routed again.
+- **Clock-pin slew at the top's TT corner**: 2 of 8,585 pins over 60 ps, worst 76.8 ps, the two stages of the reset-state synchronizer at chain 7's end, which the end's clock mux drives over 39 um of wire (`rltc_top:clocks:slew/*/TT`, `make top-clock-tree`). Run F1 had 27 pins over, on two leaf buffers far from their registers, which run F2 mended. The stitching script now stands the first stage beside the second (`3f5c3e5`); the top must be rebuilt from its tree step.
+- The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains. It stands as an early 'tool:' row in `signoff/pending`. In CI, where the views are not built, the early run passes with a note.
+- `make signoff` has not yet run end to end from a clean checkout without a fault. Run F1 did, with two steps made again by hand on faults of the lane runner; run F2 rebuilt the top in run F1's build folder and ran each of the top's steps by itself.
+- `make release` has not been run on the top, whose whole sign-off run fails.
+- Both levels are well over their planned instance counts. The locked `cells` figures (52,000 for the partition and 34,000 for the top) are twice the specification's planned sizes, so the size check passes; at the specification's sizes the top's synthesized netlist would fail it.
+- The queue-pair table, keyed by destination QP, keeps no read-response window, so a response to a later read that comes first is not flagged (review case Q2). After a change of a partition's QP_BASE, and after a port reset, the link's table must be cleared (review case Q3).
+- The partition's routed netlist gives 1,098 summaries in the four-state run where the RTL gives 1,102; the cause was not found.
+- Two mutants of the top's draw survive: the clock of one configuration gate in `u_port2` inverted, and the reset of the records-dropped counter's carry flag stuck at 0 (see the Top testbench).
 
 ## Release 1.0
 
-@@RELEASE@@
+Release 1.0 is not made yet. It is to be the design at the commit whose `make
+signoff`, from a fresh clone with an empty build folder, passes every step, and
+whose `make release` passes at both levels:
+
+```sh
+make signoff PORT_THREADS=8 TOP_THREADS=4 TOP_ROUTE_THREADS=12 THREADS=4
+make release
+```
+
+The partition is built on eight threads and the top on four, with detailed
+routing on twelve; a flow step repeats exactly only at the same count. `make
+signoff` records both levels' figures in `runs/signoff.csv`; commit that file,
+and `make release` then runs the sign-off command with its release bars on both
+levels, comparing each level's figures with the record. In run F1 the
+partition took 110 minutes from synthesis to its views; in run F2 the top
+took about 160 minutes from synthesis to GDS (placement 23, the tree step 16,
+global routing 40, detailed routing 87), and its whole sign-off run about
+71 minutes on six threads. The records are [run F1](runs/F1_release_run.rst)
+and [run F2](runs/F2_top_rebuild.rst).
 
 ## Using the repository
 
@@ -93,6 +142,7 @@ layout picture), Python 3 and Tcl. `make model` also needs Debian's `rumur`.
 | `make port-backend PORT_THREADS=8` | the partition from RTL to GDS and its hand-off views |
 | `make port-signoff`, `make top-signoff` | each level's whole sign-off run |
 | `make top-backend TOP_THREADS=4` | the top from RTL to GDS on the partition's views |
+| `make top-route-eco` | the ECO stage alone on the routed top before its filler cells: slew, capacitance and setup on the extracted routes, mended by swapping cells to a faster flavor of the same layout |
 | `make port-hold-buffers`, `make top-hold-buffers` | the hold-buffer report of each level, one mode and corner a session |
 | `make top-clock-tree` | the top's clock trees on the extracted wires: insertion, skew through the hierarchy, bank lead, capture lag and clock-pin slew |
 | `make port-scan-shift`, `make top-scan-shift` | a shift through every scan chain of each level's routed netlist |
@@ -108,7 +158,7 @@ and so on) that plants a fault in a copy of its input and passes only when the
 check fails on it. The
 top's floorplan check runs in `make signoff` on every top build and not in CI,
 because it needs the routed partition's abstract. CI runs `make -j4 check
-THREADS=4`, which took 22 minutes at `aef8512` on a loaded machine. Build
+THREADS=4`, which took 21 minutes at `998687d` from a fresh clone with an empty `HOME`, beside a detailed route. Build
 results go to `build/`.
 
 ## Documents
