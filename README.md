@@ -60,7 +60,7 @@ sign-off command's.
 | Partition utilization | 50% routed | 49.7%, in the band of 49 to 55% that the cell report holds it to | B6; F1 is the same layout |
 | Die area goals | at most 13,050 um² (partition), 105,200 um² (top) | 12,974 um² (119.826 x 108.270 um); top 104,670 um² (511.434 x 204.660 um) | F2 (sign-off runs of both levels) |
 | Top channels | at most 12 um | 11.800 um widest gap in the macro row, 10.014 um below it | F2 (`make top-floorplan-check`) |
-| Routing layers | M1-M6 partition, M1-M7 top | partition and top as required (the sign-off command's routing checks) | F1, F2 |
+| Routing layers | M1-M6 partition, M1-M7 top | partition as required (its routing check passed); the top's signal wires on M2 to M7 alone, though its routing check fails on the dropped patches | F1; F2 (top sign-off run, wire length by layer) |
 | Static IR drop | 2% per rail, shared as 0.5% partition and 1.5% top | partition 0.38% (VSS), 0.36% (VDD); top 1.01% (7.07 mV, worst rail), 191.8 mW with the banks' 173.6 mW | F1; F2 (top sign-off run) |
 | DRC and LVS | no marker | partition passed both; top **failed**: 32,137 deck markers in six rules and 13 wires missing from the GDS, all from the router's patches that the ECO stage dropped (run F1's top passed both) | F1; F2 (top sign-off run) |
 | Scan shift through every chain | no wrong bit | 8 chains of 803 to 804 flops in the partition; 8 chains of 4,277 flops through the whole top | F1 (`make port-scan-shift`); F2 (`make top-scan-shift`) |
