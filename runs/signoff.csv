@@ -14,16 +14,16 @@ rltc_port,synth_cells,37906
 rltc_port,timed_endpoints,32522
 rltc_port,wire_length_um,229000
 rltc_top,bench_qp_updates_per_cycle,2
-rltc_top,cell_area_um2,6856.2
+rltc_top,cell_area_um2,6856.96
 rltc_top,core_area_um2,103128
 rltc_top,die_area_um2,104670
 rltc_top,excepted_endpoints,22708
 rltc_top,exceptions,31
-rltc_top,hold_slack_ns,0.002603
+rltc_top,hold_slack_ns,0.001568
 rltc_top,max_delays_ns,16.941
 rltc_top,period_ns,0.941176
-rltc_top,power_mw,191.764
-rltc_top,setup_slack_ns,0.032879
+rltc_top,power_mw,191.762
+rltc_top,setup_slack_ns,0.014805
 rltc_top,synth_cells,39724
 rltc_top,timed_endpoints,46767
-rltc_top,wire_length_um,506177
+rltc_top,wire_length_um,505044
