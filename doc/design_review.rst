@@ -67,8 +67,8 @@ Findings of the first review
        ``reg_clk`` on all three clock ports.
      - Early sign-off and the timing group at the top in shift mode
      - passed at the partition in both modes (run F1's release run) and at
-       the top, whose whole sign-off run of run F2 met slack in both modes
-       at every corner
+       the top, whose whole sign-off run of run F3 met slack in both modes
+       at every corner and passed (``SIGNOFF PASS``, 29 passed)
    * - R6
      - Partitions sized from synthesized area would route at 60 to 69% utilization.
      - high
@@ -117,9 +117,9 @@ Findings of the first review
        of the row.
      - The top's floorplan check (``make top-floorplan-check``), in ``make
        signoff`` rather than CI, since it needs the partition's abstract
-     - passed on run F2 (``make top-floorplan-check``, floorplan and routed
-       databases, after its keep-out wire count was made to follow each via's
-       change of layer)
+     - passed on runs F2 and F3 (``make top-floorplan-check``, floorplan and
+       routed databases, after its keep-out wire count was made to follow each
+       via's change of layer)
    * - R12
      - In shift mode, paths that cross domains in functional mode become same-clock
        paths with branch skew and fail hold.
@@ -128,8 +128,8 @@ Findings of the first review
        (``scan_en`` selects SI), and hold is repaired in both modes.
      - Sign-off timing in shift mode at FF at both levels
      - partition passed, shift hold +8.6 ps at FF (run F1's release run);
-       top passed, shift hold met at every corner in run F2's whole sign-off
-       run, +2.6 ps at FF in flat timing
+       top passed, shift hold met at every corner in run F3's whole sign-off
+       run (+1.6 ps at FF), +7.1 ps at FF in flat timing
    * - R13
      - A 50 ps bank clock lead and an 80 ps partition skew left nothing of the
        100 ps hierarchy skew budget.
@@ -139,9 +139,10 @@ Findings of the first review
        set for each corner from the banks' hold (see L4).
      - Clock tree report of the routed top at SS and FF with the banks' and
        partitions' clock pins (``make top-clock-tree``)
-     - passed on run F2: 69.3 ps through the hierarchy at SS and 50.4 ps
+     - passed on run F3: 76.9 ps through the hierarchy at SS and 57.4 ps
        at FF with the banks' clock pins, 17.2 ps inside a partition
-       (``make top-clock-tree``; run F1: 75.2 and 64.6 ps)
+       (``make top-clock-tree``; run F2: 69.3 and 50.4 ps; run F1: 75.2 and
+       64.6 ps)
    * - R14
      - One minimum packet in every word fills the crossing buffer, so 1.0 word a
        cycle cannot be sustained on that traffic.
@@ -253,11 +254,10 @@ Findings of the review of the changes after the first full pass
        The partition's PCS budget is derived from them.
      - Flat timing of the capture-to-partition paths at SS and FF in both
        modes (``make flat-timing``); the top's whole sign-off run
-     - passed on run F2: flat timing meets setup by 577.9 ps at SS and
-       hold by 29.3 ps at FF on the capture-to-partition paths, with a
-       capture lag of 0.2 to 10.7 ps at FF, and the top's whole sign-off run
-       met slack in both modes at every corner; the same run fails on other
-       counts (see the README)
+     - passed on run F3: flat timing meets setup by 578.6 ps at SS and
+       hold by 29.5 ps at FF on the capture-to-partition paths, with a
+       capture lag of 0.4 to 10.7 ps at FF, and the top's whole sign-off run
+       passed (``SIGNOFF PASS``, 29 passed)
    * - L3
      - A loss cleared the whole table and loaded MTU_DEFAULT, so reads to a QP
        with another code were counted wrongly and the next request was
@@ -280,8 +280,8 @@ Findings of the review of the changes after the first full pass
        held within 100 ps. Each pair's branch is checked at each corner.
      - Clock tree report at SS and FF with the banks' clock pins (``make
        top-clock-tree``)
-     - passed on run F2: bank lead 13.0 to 29.4 ps at SS and 10.9 to 23.6
-       ps at FF, bank hold at FF +17.4 ps with no buffer (``make
+     - passed on run F3: bank lead 14.0 to 29.4 ps at SS and 12.8 to 23.2
+       ps at FF, bank hold at FF +17.0 ps with no buffer (``make
        top-clock-tree``)
    * - L5
      - At the exact 50% outline one more row of the partition or one more
@@ -293,8 +293,7 @@ Findings of the review of the changes after the first full pass
      - The die_area_um2 goals in sign-off; the cell report's utilization
        band (``make cell-report``)
      - passed at both levels: 12,974 um2 (run F1's release run) and
-       104,670 um2 (the goals check of run F2's whole sign-off run, which
-       fails on other counts)
+       104,670 um2 (the goals check of run F3's whole sign-off run)
 
 Findings of the review of the table keyed by destination QP
 ============================================================

@@ -13,22 +13,23 @@ it. These notes tell you how to place, clock, constrain, power and test the
 block. Every port and register is described in the Rosendale-LTC interface
 description.
 
-The top's figures in these notes come from run F2, and the partition's from
+The top's figures in these notes come from run F3, and the partition's from
 run F1, unless a row names another run. Run F1 was a ``make signoff`` from a
 clean checkout, started at commit ``dba1db0`` and restarted at commit
 ``611c1a2``. Its partition was built from the same RTL with the same flow and
 thread count as run B6, and its layout gives the same figures (final report
 +17.5 ps setup at SS and +8.3 ps hold at FF, 38,957 placed instances, 728 hold
-buffers). Run F2 rebuilt the top from synthesis to GDS in run F1's build
-folder on run F1's partition, whose layout stayed exactly as it was. The top
-was synthesized and placed at commit ``b51019b``, its tree and routing took
-the scripts of commits ``c869fb5`` and ``03e03c0``, and the project's own
-checks and the top's sign-off run were made at commit ``a1d1d61``. The
-floorplan check was made again, and the hand-off written, at commit
-``37ba320``. The
-partition's release run passed again on run F2's build folder (``SIGNOFF PASS
-rltc_port: 29 passed``). Where a figure of run F2 has not yet been read, the
-text says so and names the report that will give it.
+buffers). Run F2 rebuilt the top from synthesis in run F1's build folder on
+run F1's partition, whose layout stayed exactly as it was, and the top was
+synthesized and placed at commit ``b51019b``. Run F3 took run F2's top again
+from its tree step, in the same build folder and on the same partition. Its
+tree step and global routing ran with the scripts of commit ``3f5c3e5``, and
+its detailed routing, ECO stage and finishing steps at commit ``03c6add``.
+The project's own checks and the top's whole sign-off run were made at
+``03c6add`` with the pending rows of run F2's misses taken out, and that
+change was committed as ``3e350c7``. The partition's release run passed again
+on this build folder (``SIGNOFF PASS rltc_port: 29 passed``). Where run F3 did
+not measure a figure again, the row or the text names the run that did.
 
 Hand-off views
 ==============
@@ -86,10 +87,11 @@ three parasitics files of a level hold the same parasitics.
 The commit in the manifest is the checkout that wrote the hand-off. The hand-off
 compares every source file that the flow recorded for a database's stages with
 that checkout, and the commit carries a note when any of them changed since the
-run. Run F2's hand-off was written by ``make handoff`` at commit ``37ba320``
-with no such note, so no source file of either database's stages had changed
-since its run. Its manifest names run F1 for the partition's files and run F2
-for the top's.
+run. Run F3's hand-off was written by ``make handoff`` at commit ``03c6add``
+with no such note, because all 52 recorded sources of the partition's database
+and all 79 of the top's were as in that commit. Its manifest names run F1 for
+the partition's files and run F3 for the top's, with every file at commit
+``03c6add``.
 
 ``make handoff-check`` loads every view in a fresh session, as you would:
 
@@ -122,13 +124,14 @@ Each netlist session also prints its worst setup and hold slack.
 .. list-table::
    :header-rows: 1
 
-   * - Session of ``make handoff-check`` (run F2)
+   * - Session of ``make handoff-check`` (run F3)
      - Result
    * - Partition, timing views with the abstract, three corners
      - pass
    * - Partition, netlist in both modes at three corners
-     - pass. In run F1 shift mode left 760 endpoints untimed behind open clock
-       gates, and functional mode at SS gave +5.0 ps setup and +10.6 ps hold.
+     - pass. Shift mode leaves 760 endpoints untimed behind open clock gates,
+       and functional mode at SS gives +5.0 ps setup and +10.6 ps hold, as in
+       run F1.
    * - Partition, layout
      - pass
    * - Top, timing views with the abstract, three corners
@@ -144,11 +147,11 @@ Source: ``summary.tsv`` and the session logs of ``make handoff-check``.
 The run ended with ``handoff-check: PASS, every view loaded without an error
 or warning``. In run F1 every top netlist session had failed on parasitics
 missing at the capture band's delay buffers, whose names clashed with their
-nets. The band now names its nets apart, and run F2's top parasitics annotate
-every driver. The top's netlist sessions give a worst functional setup
-slack of +32.9 ps at SS and a worst hold slack of +2.6 ps at FF in both
-modes, and shift mode leaves 2,526 endpoints untimed behind open clock
-gates, as in run F1.
+nets. The band now names its nets apart, and run F3's top parasitics annotate
+every driver. The top's netlist sessions give a worst functional setup slack
+of +14.8 ps at SS and a worst hold slack at FF of +1.6 ps in functional mode
+and +7.1 ps in shift mode (run F2: +32.9 ps and +2.6 ps in both modes). Shift
+mode leaves 2,526 endpoints untimed behind open clock gates, as in run F1.
 
 ``make handoff-check-test`` plants a renamed pin in the abstract, a wrong area
 in a timing view, a renamed net in the parasitics, a port that does not exist
@@ -169,7 +172,7 @@ carry the supply mesh.
 .. list-table::
    :header-rows: 1
 
-   * - Item (top: run F2)
+   * - Item (top: run F3)
      - Value
      - Source
    * - Block outline
@@ -228,10 +231,11 @@ carry the supply mesh.
      - M9
      - straps over the whole height (see `Power`_)
 
-In run F2 the floorplan check found 1,132 pins on the south edge (283 under
-each partition), 136 on the north edge and 103 on the west edge, with
-``core_clk`` at x = 255.708 um, 0.009 um from the middle of the north edge.
-The 135 event pins run from 188.508 to 318.108 um (``FLW-0982``) and the
+Run F3 kept the floorplan and placement of run F2, and its floorplan check
+found 1,132 pins on the south edge (283 under each partition), 136 on the
+north edge and 103 on the west edge, with ``core_clk`` at x = 255.708 um,
+0.009 um from the middle of the north edge. In run F2's floorplan step the
+135 event pins were placed from 188.508 to 318.108 um (``FLW-0982``) and the
 register and scan pins from y = 166.224 to 203.580 um (``FLW-0983``). In
 each port's band the 281 capture registers are fed from their own pins, none
 offset from its pin, and the port clock mux stands at most 0.618 um beside its
@@ -277,7 +281,7 @@ and the 281 capture registers of that port.
 
 The insertion delays and skews below are as built, from the die pin with the
 extracted parasitics and the 5% derates, one corner in each session. The top's
-figures come from ``make top-clock-tree`` on run F2 (``clock_tree.txt`` in the
+figures come from ``make top-clock-tree`` on run F3 (``clock_tree.txt`` in the
 top's report folder), and the last two rows from the partition's own clock tree
 report of run F1 (``6_clock_tree.txt`` of ``make port-backend``), counted from
 the partition's pins. A range covers the four ports.
@@ -285,50 +289,50 @@ the partition's pins. A range covers the four ports.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (top: run F2, last two rows: run F1)
+   * - Figure (top: run F3, last two rows: run F1)
      - SS
      - TT
      - FF
      - Limit
    * - ``prt_clkN`` insertion to the latest register (a capture register)
-     - 236.6 to 241.4 ps
-     - 181.2 to 184.3 ps
-     - 151.6 to 153.6 ps
+     - 237.0 to 241.4 ps
+     - 181.5 to 184.3 ps
+     - 151.9 to 153.6 ps
      - 350 ps
    * - ``prt_clkN`` to the partition's ``prt_clk`` pin
-     - 55.4 to 56.5 ps
+     - 55.5 to 56.4 ps
      - 41.3 to 41.9 ps
      - 33.3 to 33.9 ps
      -
    * - Capture registers after the partition's latest port register
-     - 9.1 to 15.0 ps
-     - 5.6 to 9.6 ps
-     - 1.0 to 3.9 ps
+     - 9.5 to 15.0 ps
+     - 5.8 to 9.6 ps
+     - 1.2 to 3.9 ps
      - 0 to 40 ps at FF
    * - ``core_clk`` insertion to the deepest register
-     - 413.6 ps
-     - 322.0 ps
-     - 273.4 ps
+     - 419.8 ps
+     - 328.4 ps
+     - 280.2 ps
      - 595 ps
    * - ``core_clk`` skew through the hierarchy, banks included
-     - 69.3 ps
-     - 53.1 ps
-     - 50.4 ps
+     - 76.9 ps
+     - 60.6 ps
+     - 57.4 ps
      - 100 ps at SS and FF
    * - Spread of the top's 7,182 ``core_clk`` registers
-     - 52.0 ps
-     - 44.9 ps
-     - 45.5 ps
+     - 58.1 ps
+     - 51.4 ps
+     - 53.0 ps
      -
    * - Bank clock lead ahead of the core registers, both links
-     - 13.0 to 29.4 ps
-     - 11.1 to 25.2 ps
-     - 10.9 to 23.6 ps
+     - 14.0 to 29.4 ps
+     - 12.6 to 24.7 ps
+     - 12.8 to 23.2 ps
      - every bank ahead
    * - Hold at the bank inputs, with no hold buffer
      -
      -
-     - +17.4 ps
+     - +17.0 ps
      - 0 ps
    * - ``core_clk`` skew inside a partition, from its view
      - 17.2 ps
@@ -336,13 +340,13 @@ the partition's pins. A range covers the four ports.
      - 11.6 ps
      - 30 ps
    * - ``reg_clk`` arrival at the top's 199 registers
-     - 340.6 to 413.4 ps
-     - 264.8 to 318.2 ps
-     - 225.7 to 268.3 ps
+     - 340.8 to 382.9 ps
+     - 264.8 to 297.7 ps
+     - 225.7 to 253.4 ps
      -
    * - Clock-pin slew, worst
      -
-     - 76.8 ps, not met
+     - 37.9 ps
      -
      - 60 ps
    * - Skew inside a partition, ``prt_clk``, ``core_clk``, ``reg_clk``
@@ -356,18 +360,18 @@ the partition's pins. A range covers the four ports.
      - 114.3 to 128.2 ps
      -
 
-``make top-clock-tree`` failed at TT on the clock-pin slew, and passed every
-other check at every corner::
+``make top-clock-tree`` passed every check at every corner in run F3. Its
+clock-pin slew line reads::
 
-    FAIL typical clock-pin slew: worst 76.8 ps at u_top_regs.u_prt_reset_state.stage1[0]$_DFF_P_/CLK, 2 of 8585 pins over (limit 60 ps)
+    PASS typical clock-pin slew: worst 37.9 ps at u_qp_checker0.stage2_length[11]$_SDFF_PP0_/CLK, 0 of 8585 pins over (limit 60 ps)
 
-The two pins are the two stages of port 0's reset-state synchronizer at the
-end of chain 7 (76.8 and 73.8 ps). The chain end's clock mux stands beside the
-second stage and drives the first stage over 39 um of wire. The stitching
-script now places the first stage beside the second (commit ``3f5c3e5``), but
-the top has not been built again with it (see `Open items`_). Run F1's 27
-pins in ``u_qp_checker0`` are gone, because the tree builder now moves far
-leaf buffers to their registers.
+In run F2 two pins missed the slew limit at TT (worst 76.8 ps). They were the
+two stages of port 0's reset-state synchronizer at the end of chain 7, whose
+first stage the chain end's clock mux drove over 39 um of wire. The stitching
+script now places the first stage beside the second (commit ``3f5c3e5``), and
+run F3 was built with it. Run F1's 27 pins in ``u_qp_checker0`` stay mended,
+because the tree builder moves far leaf buffers to their registers (20 of
+them in run F3's tree step).
 
 The top's timing views carry the clock latency that a chip-level tree must
 allow for, as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each
@@ -395,8 +399,8 @@ arc, rise or fall, over the four ports for ``prt_clkN``.
      - 28.2 to 148.6 ps
 
 These arcs are read from ``rltc_top_slow.lib``, ``rltc_top_typical.lib`` and
-``rltc_top_fast.lib`` of run F1's ``make handoff``. Run F2's views were not
-read again for this table. In run F1 the maximum arcs
+``rltc_top_fast.lib`` of run F1's ``make handoff``. The views of runs F2 and
+F3 were not read again for this table. In run F1 the maximum arcs
 of ``prt_clkN`` (220.6 to 241.2 ps at SS) matched the capture registers'
 latency, while the minimum arcs were far shorter. Note that at FF the maximum
 fall arcs of ``prt_clk0`` to ``prt_clk2`` were 30.6 to 31.0 ps against rise
@@ -461,16 +465,16 @@ driver on every input and a load of 4 fF on every output.
    :header-rows: 1
 
    * - Clock
-     - Reference pin in the hand-off's ``rltc_top_func.sdc`` (run F2)
+     - Reference pin in the hand-off's ``rltc_top_func.sdc`` (run F3)
    * - ``prt_clk0`` to ``prt_clk3``
-     - ``u_pcs_capture0.data[155]$_DFF_P_``,
-       ``u_pcs_capture1.data[8]$_DFF_P_``,
-       ``u_pcs_capture2.data[99]$_DFF_P_``,
-       ``u_pcs_capture3.link[6]$_DFF_P_``
+     - ``u_pcs_capture0.data[197]$_DFF_P_``,
+       ``u_pcs_capture1.data[43]$_DFF_P_``,
+       ``u_pcs_capture2.data[163]$_DFF_P_``,
+       ``u_pcs_capture3.data[220]$_DFF_P_``
    * - ``core_clk``
-     - ``u_qp_checker1.g_lane[0].u_lane.acc_data[37]$_DFF_P_``
+     - ``u_sequencer.upcoming_payload_q[45]$_DFF_P_``
    * - ``reg_clk``
-     - ``u_top_regs.u_prt_reset_state.stage1[2]$_DFF_P_``
+     - ``u_top_regs.u_acknowledge_sync.stage2[1]$_DFF_P_``
 
 Each budget names the ``CLK`` pin of its register.
 
@@ -483,28 +487,39 @@ partition" of the specification). A PCS word therefore reaches the partition
 one port cycle after it is at the die pins.
 
 ``make flat-timing`` times both levels flat with their own parasitics. In run
-F2 it passed in both modes at SS and FF with no failing endpoint. In
+F3 it passed in both modes at SS and FF with no failing endpoint. In
 functional mode the worst setup slack is +5.0 ps at SS, inside a partition,
-and the worst hold slack +2.6 ps at FF. The PCS paths give:
+and the worst hold slack +1.6 ps at FF. The PCS paths give:
 
 .. list-table::
    :header-rows: 1
 
-   * - Path, functional mode (run F2, ``flat_timing.tsv``)
+   * - Path, functional mode (run F3, ``flat_timing.tsv``)
      - SS
      - FF
    * - PCS pins to the capture registers, worst setup and hold
-     - +360.9 ps, +28.9 ps
-     - +420.2 ps, +16.3 ps
+     - +360.9 ps, +28.5 ps
+     - +420.2 ps, +15.6 ps
    * - Capture registers into the partitions, worst setup and hold
-     - +577.9 ps, +87.2 ps
-     - +757.6 ps, +29.3 ps
+     - +578.6 ps, +87.6 ps
+     - +758.1 ps, +29.5 ps
    * - Capture registers after the partition's port registers, per pair
-     - 13.0 to 27.9 ps
-     - 0.2 to 10.7 ps
+     - 13.3 to 27.7 ps
+     - 0.4 to 10.7 ps
 
-In shift mode no path failed either, with a worst hold slack of +41.5 ps at SS
-and +2.6 ps at FF.
+In shift mode no path failed either, with a worst hold slack of +42.6 ps at SS
+and +7.1 ps at FF. The sign-off run gives +1.6 ps for shift mode at FF, on
+the path from ``u_event_fifo.g_entry[10].data[1]`` to the SI pin of
+``u_sequencer.record_data[74]``, which is also its worst functional hold path
+at FF. The difference has this cause: the launching register stands behind
+the clock gate ``u_event_fifo.g_entry[10].u_gate.u_icg``, and in shift mode
+``scan_en`` holds the gate's SE at 1, where OpenSTA passes no rising edge
+through the gate, so the project's own shift sessions find no path from that
+register at all (a probe session with the hold report's setup, ``No paths
+found`` even unconstrained); sign-off times those registers. The own shift
+figures (flat timing, the hold-buffer report, the netlist sessions of the
+load test) therefore leave every register behind a clock gate out, and the
+sign-off figure, +1.6 ps, is the one that counts (see `Hand-off views`_).
 
 Resets
 ======
@@ -572,7 +587,7 @@ returns its input inverted.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (top: run F2)
+   * - Figure (top: run F3)
      - Value
      - Source
    * - Whole chain
@@ -590,7 +605,7 @@ returns its input inverted.
      - ``lockup`` lines of the partition's ``scan_chains.rpt``
    * - Lockup latches in the top's segments, and in the whole block
      - 28, and 96 in the whole block. Run F1 had 3 on chains 0 to 5, 4 on
-       chain 6 and 6 on chain 7, and so has run F2.
+       chain 6 and 6 on chain 7, and so have runs F2 and F3.
      - ``make top-scan-shift``, and ``lockup`` lines of both reports
 
 The top's segments of chains 0 to 5 cross the core domain, and those of
@@ -605,9 +620,12 @@ the tree near the mean arrival of all registers, behind one more lockup latch.
 No chain ends on the first stage of a synchronizer. Where a chain ends on a
 synchronizer's pair, the end lockup latch stands ahead of the first stage and
 both stages take the chain end's clock, so that the first stage still drives
-nothing but the second. In run F2 chain 7 ends this way on port 0's
-reset-state synchronizer (``u_top_regs.u_prt_reset_state.stage1[0]`` and
-``stage2[0]``, behind ``scan_lockup_7_end``).
+nothing but the second. The stitching script places the first stage beside
+the second, because the chain end's clock mux stands beside the second stage
+and a long wire to the first stage breaks the clock-pin slew limit. In run F3
+chain 7 ends this way on port 0's reset-state synchronizer
+(``u_top_regs.u_prt_reset_state.stage1[0]`` and ``stage2[0]``, behind
+``scan_lockup_7_end``).
 
 The chain links between domains carry data only in shift, but the timer keeps
 each scan flop's SI setup check in functional mode too, because the SI arc of
@@ -622,8 +640,9 @@ The partition's shift (``make port-scan-shift``) passed on run F1's netlist.
 It shifted 1,060 cycles through all eight chains of 803 and 804 flops in
 Verilator, and every chain returned its 256 or 257 compared bits right.
 
-The shift of the whole chains (``make top-scan-shift``) passed in run F2 on
-the routed top's netlist as written, with no instance renamed::
+The shift of the whole chains (``make top-scan-shift``) passed in run F3 on
+the routed top's netlist as written, with no instance renamed. Every chain
+returned its 256 compared bits right::
 
     scan-shift: rltc_top: chains of 1061 to 1065 flops, 28 lockup latches, from build/rltc_top/reports/asap7/rltc_top/base/scan_chains.rpt
     scan-shift: 34216 scan flops in the netlists, 34216 on the chains
@@ -649,7 +668,7 @@ it within the ASIC's own budget at the bumps.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (partition: run F1, top: run F2)
+   * - Figure (partition: run F1, top: run F3)
      - Value
      - Limit
      - Source
@@ -725,26 +744,26 @@ Sign-off
 
    * - Figure
      - Partition (run F1)
-     - Top (run F2)
+     - Top (run F3)
    * - Verdict
-     - ``SIGNOFF PASS rltc_port: 29 passed``, again on run F2's build folder
-     - ``SIGNOFF FAIL rltc_top (not signed off): 25 passed; failed:
-       routing, drc, lvs, clocks``
+     - ``SIGNOFF PASS rltc_port: 29 passed``, again in the release runs on
+       the build folder of runs F2 and F3
+     - ``SIGNOFF PASS rltc_top: 29 passed``
    * - Flow's final report, worst setup at SS and hold at FF
      - +17.5 ps, +8.3 ps
-     - +103.9 ps, +2.6 ps
+     - +98.9 ps, +1.6 ps
    * - Worst setup slack, functional mode at SS
      - +5.0 ps
-     - +32.9 ps
+     - +14.8 ps
    * - Worst hold slack, functional mode at FF
      - +8.0 ps
-     - +2.6 ps
+     - +1.6 ps
    * - Worst hold slack, shift mode at FF
      - +8.6 ps
-     - +2.6 ps
+     - +1.6 ps
    * - Clock-pin slew at TT (60 ps)
      - 22.4 ps
-     - 76.8 ps, not met (2 of 8,524 pins)
+     - 37.9 ps (0 of 8,524 pins over)
    * - Source
      - ``6_final_slack.txt`` of ``make port-backend``, and ``report.json`` of
        the partition's release run, with the same figures in its run with
@@ -752,8 +771,27 @@ Sign-off
      - the flow's final report (``6_report.log``), and ``report.json`` of
        ``make top-signoff``
 
-The partition's release run compared its figures with those recorded from run
-B6 and found every one within its margin.
+Both levels pass the sign-off command's whole run. The top's run in run F3
+(``make top-signoff`` at commit ``03c6add``, with ``--record``) ended with::
+
+    SIGNOFF PASS rltc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The routing, drc, lvs and clocks checks, which failed in run F2, now pass
+with every other check. The routing check finds no violation, open or short,
+and the lvs check finds no wire of the database missing from the GDS. Note
+that the drc check does not run the kit's deck on the whole die. On run F3's
+top the deck ran on 219 of the die's 1,092 windows, as the command draws
+them, and the other windows were not checked. In those 219 windows the
+command notes 176,767 markers in 18 rules that stock blocks break too, and it
+does not judge them. The partition's release run drew 36 of its 132 windows
+and noted 12,415 such markers in 12 rules.
+
+The partition's release run (``--release``) on this build folder passed
+again with ``SIGNOFF PASS rltc_port: 29 passed``. It compared its figures
+with those recorded from run B6 and found every one within its margin. The
+release run of the top is not yet recorded.
+
+.. TOP_RELEASE
 
 Hold buffers stay well inside their budgets in both modes at every corner
 (``hold_buffers.tsv`` of ``make port-hold-buffers`` and ``make
@@ -772,11 +810,11 @@ top-hold-buffers``):
      - 0.90% of 5,914.9 um\ :sup:`2`
      - 8%
      - +8.0 ps
-   * - Top (run F2)
-     - 1,661, 121.09 um\ :sup:`2`
-     - 1.77% of 6,856.2 um\ :sup:`2`
+   * - Top (run F3)
+     - 1,681, 122.54 um\ :sup:`2`
+     - 1.79% of 6,857.0 um\ :sup:`2`
      - 10%
-     - +2.6 ps
+     - +1.6 ps
 
 Estimates
 =========
@@ -799,39 +837,15 @@ therefore an estimate:
 Open items
 ==========
 
-The block is not signed off. The partition passed its sign-off in run F1, and
-again on run F2's build folder. The top's sign-off run of run F2 failed four
-checks, whose causes are mended in the scripts, but the top has not been
-routed again with the mends. These items stand open:
+The block is not signed off. Both levels pass the sign-off command's whole
+run, the partition in run F1 and again in its release runs, and the top in run
+F3, but no single ``make signoff`` from a clean checkout has yet built both
+levels and passed every step. These items stand open:
 
-* ``routing`` passed 5 of 21 items. The detailed router's patches are missing
-  from the final database, so 23,412 ``Min_Area`` markers stand on M2, with
-  spacing and end-of-line markers on M2 to M7 besides::
-
-      FAIL  routing      5 of 21 items passed, 1718 s
-              fail rules/Min_Area/M2: 23412 in build/signoff/rltc_top/routing/violations.txt: _00003_ at 135.189 178.353 um, _00004_ at 131.301 171.405 um, _00005_ at 130.329 170.829 um and 23409 more
-
-  The ECO stage wrote the routed database from the session in which it had
-  extracted the wires, and extraction drops the patches from the database in
-  memory. The stage now applies its swaps in a session that never extracts
-  (commit ``afb5b01``).
-* ``lvs`` passed 6 of 7 items. Its ``gds/wires`` item finds 13 wires, vias or
-  pins of the database missing from the GDS (the first five on M2), from the
-  same cause.
-* ``clocks`` passed 23 of 25 items. In both modes at TT, 2 of 8,524 clock
-  pins exceed the 60 ps slew limit, worst 76.8 ps at
-  ``u_top_regs.u_prt_reset_state.stage1[0]$_DFF_P_/CLK``, and ``make
-  top-clock-tree`` fails on the same two pins (see `Clocks`_). They are the
-  synchronizer pair at chain 7's end, which the end mux drives over 39 um of
-  wire. The stitching script now stands the first stage beside the second
-  (commit ``3f5c3e5``).
-* The kit's DRC deck finds 32,137 markers in six rules on run F2's top
-  (29,370 of them V1.M2.EN.2), all from the router's patches that the ECO
-  stage dropped, as in the routing item above. Run F1's top passed the
-  deck.
-* Run F1's ``make signoff`` stopped its own partition sign-off step before
-  any check, because the command refused a run that both applies the release
-  bars and records its figures::
+* ``make signoff`` has not run end to end from a clean checkout without a
+  fault. Run F1's ``make signoff`` stopped its own partition sign-off step
+  before any check, because the command refused a run that both applies the
+  release bars and records its figures::
 
       SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
@@ -841,11 +855,52 @@ routed again with the mends. These items stand open:
   and both gave the figures under `Sign-off`_. ``make signoff`` now records
   and ``make release`` applies the bars, and the step runner now passes its
   command as ``STEP_MAKE``, since run F1's runner also stopped both scan
-  shift steps on Verilator's ``MAKE``. Run F2 made its steps one make target
-  at a time, and its ``make top-scan-shift`` passed, so no whole ``make
-  signoff`` has yet shown either mend.
-* A QP_BASE change or a port reset needs a clear of the link's table from you
+  shift steps on Verilator's ``MAKE``. Run F2 made the top's steps one make
+  target at a time, and run F3 routed the top again from its tree step in run
+  F1's build folder, so no whole ``make signoff`` has yet shown either mend.
+* The top's functional setup slack at SS is +14.8 ps in run F3's sign-off run
+  (run F2: +32.9 ps). The worst path runs on ``core_clk`` inside the
+  sequencer, from ``u_sequencer.upcoming_match[11]`` to
+  ``u_sequencer.upcoming_payload_q[34]``. Run F3's routing departs from run
+  F2's at global routing, which ended at +20.6 ps after its repair (run F2:
+  +30.4 ps) on the same tree, and the path was not analysed further.
+* The top's hold slack at FF is +1.6 ps in run F3's sign-off run in both modes
+  (run F2: +2.6 ps), on the scan input of ``u_sequencer.record_data[74]``
+  from ``u_event_fifo.g_entry[10].data[1]``.
+* Run F3's ECO stage found nothing to mend (no slew or capacitance violation),
+  so it made no swap, and its final DEF holds 80,055 patches of the router.
+  That the patches survive a swap rests on the probe on run F1's routed top,
+  where the stage kept all 78,254 of them.
+* The early run of the top's constraints on the synthesized netlist finds the
+  four bounds on the scan links into and out of the capture registers
+  (``rltc_top_func.sdc``, lines 122 to 128) matching no path, because that
+  netlist has no chain yet. The command's help on early runs says that it does
+  not judge this with unstitched chains, so the item stands in
+  ``signoff/pending`` as an early row with a 'tool:' reason. It was run again
+  under ``signoff`` 1.6d with the same result. The whole run judges the same
+  bounds on the routed top, and the ``exceptions`` check of run F3's whole
+  run passed.
+* Both levels are well over their planned instance counts (run F3: 45,517
+  top instances, and 38,957 in each partition from run F1). The locked
+  ``cells`` figures, 52,000 for the partition and 34,000 for the top, are
+  twice the specification's planned sizes, so the size check passes. At the
+  specification's sizes the top's synthesized netlist would fail it.
+* The banks and the crossing buffers have typical timing views only, so every
+  figure that they enter is an estimate (see `Estimates`_).
+* The queue-pair table keeps no read-response window, so a response to a
+  later read that comes first is not flagged (case Q2 of the design review).
+  A QP_BASE change or a port reset needs a clear of the link's table from you
   (case Q3, see `Queue-pair table`_).
+* The partition's routed netlist gives 1,098 summaries in the four-state run
+  where the RTL gives 1,102 (see the section "Four-state simulation" of the
+  specification). The cause was not found. The four-state runs do not judge
+  function, which the sign-off bench runs on the netlists do.
+* Two mutants of the top's draw survive, in run F3's sign-off run as before:
+  the clock of the gate in front of filter 0's configuration registers in
+  ``u_port2``, inverted, and the reset of the carry flag of the
+  records-dropped counter's low half, stuck at 0. The mutant check passes
+  with them. The section "Surviving mutants" of the Top testbench says why
+  the bench does not catch them.
 
 The hand-off views have weaknesses of their own:
 
@@ -856,16 +911,13 @@ The hand-off views have weaknesses of their own:
   to the outline's by the hand-off, because the writer gives the sum of the
   cells' areas.
 * In the top's layout, 174 of the 179 cells under ``rltc_port`` hold each
-  shape twice, because the merge met them in both layouts (runs F1 and F2).
+  shape twice, because the merge met them in both layouts (runs F1 to F3).
   The shapes are equal, and the merged partition equals its own layout
   otherwise (layout session of ``make handoff-check``).
 * The reference registers of the port budgets were chosen at SS.
-* Run F2's top layout and routed database lack the detailed router's patches,
-  so its GDS carries the routing and LVS faults under `Open items`_. Take the
-  top's layout from a run routed after commit ``afb5b01``.
 * At FF the maximum fall arcs of ``prt_clk0`` to ``prt_clk2`` in run F1's
   ``rltc_top_fast.lib`` are shorter than their rise arcs by about 112 ps,
-  unlike ``prt_clk3`` and every other corner. The cause is not known, and run
-  F2's view was not read again for it.
+  unlike ``prt_clk3`` and every other corner. The cause is not known, and the
+  views of runs F2 and F3 were not read again for it.
 * ``make handoff-check`` shows that the views load, agree with each other and
   leave nothing unconstrained. It judges no timing, which is sign-off's.

@@ -340,11 +340,11 @@ What remains
 * The top must be routed again, so that the ECO stage keeps the router's
   patches, and rebuilt from its tree step, so that the chain end's
   synchronizer stands together. A rebuild from the tree step with both fixes
-  was started at 22:43 in the same build folder: its tree step moved 20 leaf
+  was started at 22:31 (by its log) in the same build folder: its tree step moved 20 leaf
   buffers and ended chain 7 on both stages again (setup +47.8 ps and hold
   +7.8 ps on estimated wires, the latest ``reg_clk`` register at 395.6 ps at
   SS where run F2's came at 421.2 ps), and its global routing ended without
   overflow at +20.6 ps setup and +10.0 ps hold. It was not routed in detail
-  before this record was written.
+  before this record was written; run F3 routed it (see its record).
 * ``make signoff`` has not run end to end from a clean checkout without a
   fault, and ``make release`` has not run on the top.

@@ -4,7 +4,7 @@ Runs
 The runs used these thread counts, and a flow step repeats exactly only at the
 same count: P1 to P4, S1, B2 and B3 six (``THREADS=6``), B1 five, B4 and B5
 eight (``PORT_THREADS=8``), T3 to T7 four (``TOP_THREADS=4``), T8 four with
-detailed routing on twelve (``TOP_ROUTE_THREADS=12``), T9 and T10 four, T11 four with detailed routing on eight, C2 to C5 two, F1 eight for the partition and four for the top with detailed routing on twelve, and F2 four for the top with detailed routing on twelve, its whole sign-off run on six (``THREADS=6``) and its own checks on two. The records of T1 and T2
+detailed routing on twelve (``TOP_ROUTE_THREADS=12``), T9 and T10 four, T11 four with detailed routing on eight, C2 to C5 two, F1 eight for the partition and four for the top with detailed routing on twelve, F2 four for the top with detailed routing on twelve, its whole sign-off run on six (``THREADS=6``) and its own checks on two, and F3 the same as F2 for the top's steps, with its own checks on four, the partition's release run on four and the top's on twelve (``-j``). The records of T1 and T2
 give no count. Slack is
 from the flow's own timer at the slow (SS, 0.63 V, 100 C) and fast corners with
 the 5% derates, estimated placement parasitics and ideal clocks, so hold figures
@@ -306,6 +306,16 @@ has a record.
      - 0 (router before the ECO stage); 23,412 Min_Area markers on M2 and others in the sign-off routing check after it
      - top 104,670 um\ :sup:`2`, 45,505 top instances
      - `F2 <F2_top_rebuild.rst>`_
+   * - F3
+     - run F2's top routed again from its tree step, with the ECO stage that keeps the router's patches and the chain end's synchronizer stages together
+     - top signed off (``SIGNOFF PASS``, 29 passed); partition release run passed again
+     - top +14.8 (func SS, sign-off); +98.9 (SS, flow's final report)
+     - 0
+     - top +1.6 (FF)
+     - 0
+     - 0 (router); routing, drc and lvs checks passed
+     - top 104,670 um\ :sup:`2`, 45,517 top instances
+     - `F3 <F3_top_reroute.rst>`_
 
 The slack of runs T4 and later is from the flow's own timer
 on the built tree (T4, T5) or from the sign-off command on the extracted

@@ -318,7 +318,8 @@ Before the upper trees are built, every leaf buffer that stands farther than
 ``CLOCK_LEAF_REACH`` (10 um) from the centre of its registers moves there,
 with the builder's dummy loads on its net, and the placement is legalized
 (``place_leaf_buffers`` in ``groups_cts.tcl``). Run F2 moved 19 leaf
-buffers, the farthest from 43.8 um away.
+buffers, the farthest from 43.8 um away, and run F3 20; run F3's worst
+clock-pin slew at TT was 37.9 ps, with no pin over the limit.
 
 Upper trees
 ~~~~~~~~~~~

@@ -644,13 +644,20 @@ What is not checked
 * ``make signoff`` ran from an empty build folder once, in run F1. Two of its
   steps failed on faults of the lane runner and were run again by hand, and
   the run was started again once with the reports moved out of the layout
-  steps (see the record of run F1). Run F2 rebuilt the top in run F1's build
-  folder and made each of the top's steps by itself. ``make signoff`` has
-  not yet run end to end without a fault.
+  steps (see the record of run F1). Runs F2 and F3 rebuilt the top in run
+  F1's build folder and made each of the top's steps by itself. ``make
+  signoff`` has not yet run end to end without a fault.
 * The top's floorplan check counted every point of a routed path on the
   path's first layer until run F2, whose routed top it failed with 221
   segments on M5 and M6 over the keep-out. It now follows the layer at each
   via, and fails on any word of a path that it cannot read.
+* The project's own shift-mode sessions (flat timing, the hold-buffer
+  reports, the load test's netlist sessions and the flow's shift hold repair)
+  run in OpenSTA with ``scan_en`` held at 1, so every clock gate's SE is at
+  1 and OpenSTA passes no rising edge through it: the registers behind the
+  clock gates are untimed there. The sign-off command times them. On run F3
+  the own reports read shift hold +7.1 ps at FF where sign-off reads +1.6 ps,
+  on a chain link from a register behind ``u_event_fifo.g_entry[10]``'s gate.
 * Flat timing reads SS and FF only, and judges slack alone. Slew,
   capacitance, fanout, clock skew and the partitions' port budgets are left to
   each level's own sign-off.

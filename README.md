@@ -11,9 +11,9 @@ queue-pair table of sixteen `fakeram_256x64` banks keyed by destination QP, and
 runs an eight-state trigger sequencer whose 128-bit event records leave on the
 north edge.
 
-![Routed top, run F2](runs/rltc_top.png)
+![Routed top, run F3](runs/rltc_top.png)
 
-The picture is the routed top of run F2 (`make top-picture-routed`, without
+The picture is the routed top of run F3 (`make top-picture-routed`, without
 the supply mesh): the four partitions (blue) in a row above the capture band
 (purple) at the south edge, the macro row of sixteen banks (red) with the
 process-monitor keep-out (orange) and its end slots (grey), and the top's own
@@ -22,49 +22,47 @@ north band.
 
 ## Status of release 1.0
 
-Release 1.0 is **not made**, and the design is **not signed off**. The
-partition's figures come from run F1, `make signoff` from a fresh clone with
-an empty build folder, which started on commit `dba1db0` (see its record).
-The top's figures come from run F2, which rebuilt the top from synthesis to
-GDS at commits `b51019b` to `03e03c0` in run F1's build folder, keeping run
-F1's partition, and ran each sign-off step of the top by itself at `a1d1d61`
-(see [run F2](runs/F2_top_rebuild.rst)). The partition passes the sign-off
-command's release run on that build folder, `SIGNOFF PASS` (29 passed). The
-top's whole sign-off run of run F2 passes slack in both modes at every
-corner, electrical, crossings, rtl, equiv, structure, parasitics, power, ir
-and the rest, but fails four checks: routing, drc and lvs, because the new ECO
-stage wrote the routed database after extracting it, which dropped the
-router's 78,254 patches, and clocks, on two clock pins at a chain's end
-(76.8 ps at TT against 60 ps). Both causes are mended in the scripts
-(`afb5b01`, `3f5c3e5`); the top has not been routed again with them. Rows
-that name the flow's final report give the flow's own figures, not the
-sign-off command's.
+RELEASE_STATUS
+
+Both levels pass the sign-off command's whole run: `SIGNOFF PASS rltc_port:
+29 passed` and `SIGNOFF PASS rltc_top: 29 passed`. The partition's figures
+come from run F1, `make signoff` from a fresh clone with an empty build
+folder, which started on commit `dba1db0`; its release run passed again on
+the final build folder. The top's figures come from run F3, which routed run
+F2's top again from its tree step in run F1's build folder, on run F1's
+partition: the tree and global routing ran with the scripts of `3f5c3e5`,
+detailed routing, the ECO stage, the finishing steps, the own checks and the
+whole sign-off run at `03c6add`, with run F2's pending rows taken out in
+`3e350c7` (see [run F3](runs/F3_top_reroute.rst)). The design is not yet
+rebuilt end to end by one `make signoff` from a clean checkout at one
+commit (see Open). Rows that name the flow's final report give the flow's
+own figures, not the sign-off command's.
 
 | Target (specification) | Goal | Measured | Run |
 |---|---|---|---|
-| Partition throughput, `words_per_cycle` | at least 1.0 | 1.0 | F2 (partition release run, sign-off bench) |
-| Top throughput, `qp_updates_per_cycle` | at least 2.0 | 2.0 | F2 (top sign-off run, sign-off bench) |
-| Setup at SS with 5% OCV, partition | no negative slack | +5.0 ps (func SS), +102.2 ps (TT), +146.6 ps (FF) | F1 (partition release run); the same in F2's |
+| Partition throughput, `words_per_cycle` | at least 1.0 | 1.0 | F1; F3 (partition release run, sign-off bench) |
+| Top throughput, `qp_updates_per_cycle` | at least 2.0 | 2.0 | F3 (top sign-off run, sign-off bench) |
+| Setup at SS with 5% OCV, partition | no negative slack | +5.0 ps (func SS), +102.2 ps (TT), +146.6 ps (FF) | F1 (partition release run); the same in F3's |
 | Hold at SS, TT and FF, partition | no negative slack | +10.6 / +9.7 / +8.0 ps (func), +38.5 / +20.7 / +8.6 ps (shift) | F1 (partition release run) |
-| Setup at SS, TT and FF, top | no negative slack | +32.9 / +285.5 / +357.7 ps (func SS / TT / FF), +335.2 / +513.5 / +605.6 ps (shift) | F2 (top sign-off run) |
-| Hold at SS, TT and FF, top | no negative slack | +29.1 / +18.0 / +2.6 ps (func SS / TT / FF), +32.5 / +18.0 / +2.6 ps (shift) | F2 (top sign-off run) |
-| Flat timing across the hierarchy | no negative slack | met in both modes: functional setup +5.0 ps at SS (inside a partition), hold +2.6 ps at FF; capture-to-partition paths +577.9 ps setup at SS and +29.3 ps hold at FF | F2 (`make flat-timing`) |
+| Setup at SS, TT and FF, top | no negative slack | +14.8 / +287.7 / +360.1 ps (func SS / TT / FF), +330.4 / +499.3 / +589.6 ps (shift) | F3 (top sign-off run) |
+| Hold at SS, TT and FF, top | no negative slack | +28.5 / +18.2 / +1.6 ps (func SS / TT / FF), +33.1 / +18.2 / +1.6 ps (shift) | F3 (top sign-off run) |
+| Flat timing across the hierarchy | no negative slack | met in both modes: functional setup +5.0 ps at SS (inside a partition), hold +1.6 ps at FF; capture-to-partition paths +578.6 ps setup at SS and +29.5 ps hold at FF | F3 (`make flat-timing`) |
 | Skew per partition domain | at most 80 ps | prt_clk 23.2 ps, core_clk 12.1 ps, reg_clk 8.2 ps (SS) | F1 (flow's clock tree report) |
-| core_clk skew through the hierarchy, with the banks | at most 100 ps at SS and FF | 69.3 ps (SS), 50.4 ps (FF) | F2 (`make top-clock-tree`) |
-| core_clk insertion, pin to deepest sink | at most 595 ps | 413.6 ps (SS) | F2 (`make top-clock-tree`) |
-| Port clock insertion from the die pin; capture lag at FF | at most 350 ps; 0 to 40 ps after the partition | 236.6 to 241.4 ps (SS); 1.0 to 3.9 ps | F2 (`make top-clock-tree`) |
-| Bank lead and bank hold at FF | every bank ahead, hold met without buffers | lead 10.9 to 23.6 ps at FF, hold +17.4 ps at FF with no buffer | F2 (`make top-clock-tree`) |
-| Clock-pin slew at TT | at most 60 ps | partition 22.4 ps; top **76.8 ps, 2 of 8,585 pins over, not met** (the two stages at chain 7's end; run F1: 27 pins, 130.0 ps) | F1 (partition release run); F2 (top sign-off run, `make top-clock-tree`) |
-| Hold buffers | under 8% (partition), 10% (top), every mode and corner | partition 728, 0.90% in every mode and corner; top 1,661, 1.77% (worst func hold +2.6 ps at FF) | F1 (`make port-hold-buffers`); F2 (`make top-hold-buffers`) |
-| SLVT share of instances | at most 28% | partition 7.9%; top 11.7% | F1, F2 (flow's final reports) |
+| core_clk skew through the hierarchy, with the banks | at most 100 ps at SS and FF | 76.9 ps (SS), 57.4 ps (FF) | F3 (`make top-clock-tree`) |
+| core_clk insertion, pin to deepest sink | at most 595 ps | 419.8 ps (SS) | F3 (`make top-clock-tree`) |
+| Port clock insertion from the die pin; capture lag at FF | at most 350 ps; 0 to 40 ps after the partition | 237.0 to 241.4 ps (SS); 1.2 to 3.9 ps | F3 (`make top-clock-tree`) |
+| Bank lead and bank hold at FF | every bank ahead, hold met without buffers | lead 12.8 to 23.2 ps at FF, hold +17.0 ps at FF with no buffer | F3 (`make top-clock-tree`) |
+| Clock-pin slew at TT | at most 60 ps | partition 22.4 ps; top 37.9 ps, none of 8,585 pins over (run F2: 76.8 ps, 2 pins) | F1 (partition release run); F3 (`make top-clock-tree`; the top sign-off run's clocks check passed) |
+| Hold buffers | under 8% (partition), 10% (top), every mode and corner | partition 728, 0.90% in every mode and corner; top 1,681, 1.79% in every mode and corner (worst func hold +1.6 ps at FF) | F1 (`make port-hold-buffers`); F3 (`make top-hold-buffers`) |
+| SLVT share of instances | at most 28% | partition 7.9%; top 11.7% | F1, F3 (flow's final reports) |
 | Partition utilization | 50% routed | 49.7%, in the band of 49 to 55% that the cell report holds it to | B6; F1 is the same layout |
-| Die area goals | at most 13,050 um² (partition), 105,200 um² (top) | 12,974 um² (119.826 x 108.270 um); top 104,670 um² (511.434 x 204.660 um) | F2 (sign-off runs of both levels) |
-| Top channels | at most 12 um | 11.800 um widest gap in the macro row, 10.014 um below it | F2 (`make top-floorplan-check`) |
-| Routing layers | M1-M6 partition, M1-M7 top | partition as required (its routing check passed); the top's signal wires on M2 to M7 alone, though its routing check fails on the dropped patches | F1; F2 (top sign-off run, wire length by layer) |
-| Static IR drop | 2% per rail, shared as 0.5% partition and 1.5% top | partition 0.38% (VSS), 0.36% (VDD); top 1.01% (7.07 mV, worst rail), 191.8 mW with the banks' 173.6 mW | F1; F2 (top sign-off run) |
-| DRC and LVS | no marker | partition passed both; top **failed**: 32,137 deck markers in six rules and 13 wires missing from the GDS, all from the router's patches that the ECO stage dropped (run F1's top passed both) | F1; F2 (top sign-off run) |
-| Scan shift through every chain | no wrong bit | 8 chains of 803 to 804 flops in the partition; 8 chains of 4,277 flops through the whole top | F1 (`make port-scan-shift`); F2 (`make top-scan-shift`) |
-| Four-state simulation after reset | no unknown control output | RTL of both levels and the partition's routed netlist passed; top's routed netlist passed (35,800 samples, none unknown) | F1 (`make four-state`, `make port-four-state`); F2 (`make top-four-state`) |
+| Die area goals | at most 13,050 um² (partition), 105,200 um² (top) | 12,974 um² (119.826 x 108.270 um); top 104,670 um² (511.434 x 204.660 um) | F3 (sign-off runs of both levels) |
+| Top channels | at most 12 um | 11.80 um widest gap | F3 (`make cell-report`, `make top-floorplan-check`) |
+| Routing layers | M1-M6 partition, M1-M7 top | both as required: the routing checks of both levels passed | F1; F3 (top sign-off run) |
+| Static IR drop | 2% per rail, shared as 0.5% partition and 1.5% top | partition 0.38% (VSS), 0.36% (VDD); top 1.01% (7.07 mV, worst rail), 191.8 mW on the workload | F1; F3 (top sign-off run) |
+| DRC and LVS | no marker | both passed; the top's deck ran on the 219 of 1,092 windows that the command drew | F1; F3 (top sign-off run) |
+| Scan shift through every chain | no wrong bit | 8 chains of 803 to 804 flops in the partition; 8 chains of 4,277 flops through the whole top | F1 (`make port-scan-shift`); F3 (`make top-scan-shift`) |
+| Four-state simulation after reset | no unknown control output | RTL of both levels and the partition's routed netlist passed; top's routed netlist passed, the sequencer armed | F1 (`make four-state`, `make port-four-state`); F3 (`make top-four-state`) |
 | Coverage | 90% lines and branches | partition 99.8% and 98.8%, top 98.0% and 95.6% | CI at `aef8512` |
 | Mutants | 85% of all, 70% of control | partition 28 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | CI at `aef8512` |
 
@@ -73,7 +71,7 @@ Planned sizes against measured ones:
 | Level | Planned instances | Measured | Run |
 |---|---|---|---|
 | `rltc_port` | 26,000 | 37,906 synthesized cells; 38,957 placed instances after scan stitching, the tree and repair | F1 |
-| `rltc_top` (own cells) | 17,000 | 45,505 instances in the flow's final report, of them 1,661 hold buffers and 2,025 clock tree cells | F2 |
+| `rltc_top` (own cells) | 17,000 | 45,517 instances in the flow's final report, of them 1,681 hold buffers and 2,016 clock tree cells | F3 |
 
 `FILTER_COUNT` is 2, the value that comes nearest the planned partition size.
 The credit ledger (about 11,000 cells), the header extractor (about 5,500) and
@@ -86,23 +84,23 @@ the estimates of the specification's section "Sizes and margins".
 - The Murphi models of the queue-pair checker (`make model`), with the table keyed by destination QP.
 - Both benches pass every run on the RTL and meet the coverage and mutant bars in CI.
 - Constraints for both levels and both modes, with a proof behind each false path inside one clock (`make scan-select-proof`, `make gate-enable-proof`), and bounds on the scan links between the top's clock domains in functional mode.
-- The partition at 50% routed utilization, from RTL to GDS and hand-off views: `SIGNOFF PASS` with the release bars (run F1, and again on run F2's build folder).
-- The top on its new die (511.434 x 204.660 um, 104,670 um²) with the capture band, the designed clock trees and the buffered shift clock, routed from RTL in run F2 with positive setup and hold in both modes at every corner in the sign-off command's timing, and with the netlist names, functional setup, slew and leaf-buffer misses of run F1 mended at their causes.
-- The project's own checks on run F2's top: flat timing, the hold-buffer report, the scan shift through the whole chains, the four-state run of the routed netlist, the cell report, the floorplan check, the hand-off views and their load test all pass.
+- The partition at 50% routed utilization, from RTL to GDS and hand-off views: `SIGNOFF PASS` with the release bars (run F1, and again on run F3's build folder).
+- The top on its new die (511.434 x 204.660 um, 104,670 um²) with the capture band, the designed clock trees and the buffered shift clock: `SIGNOFF PASS rltc_top: 29 passed` on run F3, with every miss of runs F1 and F2 mended at its cause (the netlist names, the functional setup of the scan links, the far leaf buffers, the slew driver, the ECO stage's dropped patches and the chain end's synchronizer).
+- The project's own checks on run F3's top: the clock-tree report, flat timing, the hold-buffer report, the scan shift through the whole chains, the four-state run of the routed netlist, the cell report, the floorplan check, the hand-off views and their load test all pass.
 - The project's own checks in `make signoff`, each but the top's hold-buffer report with a test target that plants a fault (the top's report shares its script with the partition's, whose test plants one).
 
 ### Open
 
 Each item that the sign-off command judges stands in `signoff/pending` with its figure.
 
-- **The routed top of run F2 lacks the router's patches.** Its ECO stage swapped one cell for slew on the extracted routes and then wrote the database from the same session, and extraction drops the router's patches, so the layout breaks the routing rules (23,412 Min_Area markers on M2 and others) and 13 of its wires are missing from the GDS (`rltc_top:routing`, `rltc_top:lvs:gds/wires`), and the kit's DRC deck finds 32,137 markers (`rltc_top:drc`). The stage now applies its swaps in a session of its own (`afb5b01`), which kept every patch on run F1's routed top. The top must be routed again.
-- **Clock-pin slew at the top's TT corner**: 2 of 8,585 pins over 60 ps, worst 76.8 ps, the two stages of the reset-state synchronizer at chain 7's end, which the end's clock mux drives over 39 um of wire (`rltc_top:clocks:slew/*/TT`, `make top-clock-tree`). Run F1 had 27 pins over, on two leaf buffers far from their registers, which run F2 mended. The stitching script now stands the first stage beside the second (`3f5c3e5`); the top must be rebuilt from its tree step.
-- The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains. It stands as an early 'tool:' row in `signoff/pending`. In CI, where the views are not built, the early run passes with a note.
-- `make signoff` has not yet run end to end from a clean checkout without a fault. Run F1 did, with two steps made again by hand on faults of the lane runner; run F2 rebuilt the top in run F1's build folder and ran each of the top's steps by itself.
-- `make release` has not been run on the top, whose whole sign-off run fails.
+- The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains; signoff 1.6d gives the same. It stands as an early 'tool:' row in `signoff/pending`. In CI, where the views are not built, the early run passes with a note.
+- `make signoff` has not yet run end to end from a clean checkout without a fault, so the signed-off design was not built at one commit by one command. Run F1 did run it, with two steps made again by hand on faults of the lane runner; runs F2 and F3 rebuilt the top in run F1's build folder and ran each of the top's steps by itself. A full rebuild takes about six hours on this machine (run F1), more than was left beside the closure runs.
+RELEASE_OPEN
 - Both levels are well over their planned instance counts. The locked `cells` figures (52,000 for the partition and 34,000 for the top) are twice the specification's planned sizes, so the size check passes; at the specification's sizes the top's synthesized netlist would fail it.
 - The queue-pair table, keyed by destination QP, keeps no read-response window, so a response to a later read that comes first is not flagged (review case Q2). After a change of a partition's QP_BASE, and after a port reset, the link's table must be cleared (review case Q3).
 - The partition's routed netlist gives 1,098 summaries in the four-state run where the RTL gives 1,102; the cause was not found.
+- Thin margins on the top: setup +14.8 ps at SS in functional mode, on a path inside the sequencer that loses 49.4 ps of skew between two of the core clock's leaf groups, and hold +1.6 ps at FF (run F3's sign-off run).
+- The project's own shift-mode timing (flat timing, the hold-buffer reports, the flow's shift hold repair) leaves the registers behind clock gates untimed, since OpenSTA passes no edge through a gate whose SE is held at 1; only the sign-off command times them (run F3: own +7.1 ps, sign-off +1.6 ps at FF in shift).
 - Two mutants of the top's draw survive: the clock of one configuration gate in `u_port2` inverted, and the reset of the records-dropped counter's carry flag stuck at 0 (see the Top testbench).
 
 ## Release 1.0
