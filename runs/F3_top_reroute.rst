@@ -237,7 +237,23 @@ beside the top's run)::
     figures: bench_words_per_cycle=1 synth_cells=37906 die_area_um2=12974 core_area_um2=12486 cell_area_um2=5914.9 wire_length_um=2.29e+05 power_mw=26.088 period_ns=0.94118 setup_slack_ns=0.005016 hold_slack_ns=0.008028 timed_endpoints=32522 exceptions=24 excepted_endpoints=15301 max_delays_ns=13.741
     SIGNOFF PASS rltc_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-TOP_RELEASE_SECTION
+The top's release run at commit ``3e350c7``, with the figures of the whole
+run recorded in ``runs/signoff.csv`` (``signoff run signoff/rltc_top.toml -D
+build=build -j 12 --release``, 02:57 to 03:39 UTC)::
+
+    PASS  slack        36 of 36 items passed, 337 s
+    PASS  routing      6 of 6 items passed, 899 s
+    PASS  lvs          7 of 7 items passed, 1200 s
+    PASS  clocks       25 of 25 items passed, 2141 s
+    PASS  drc          3 of 3 items passed, 2575 s
+            note: the deck ran on 219 of the die's 1092 windows; --seed draws others
+            note: 176767 markers lie in 18 rules that stock blocks break too, and are not judged
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rltc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check passed as in the whole run. Both levels pass their release
+runs on this build folder, and this is release 1.0.
 
 What remains
 ------------

@@ -308,7 +308,7 @@ has a record.
      - `F2 <F2_top_rebuild.rst>`_
    * - F3
      - run F2's top routed again from its tree step, with the ECO stage that keeps the router's patches and the chain end's synchronizer stages together
-     - top signed off (``SIGNOFF PASS``, 29 passed); partition release run passed again
+     - top signed off (``SIGNOFF PASS``, 29 passed; its release run 30 passed); partition release run passed again: release 1.0
      - top +14.8 (func SS, sign-off); +98.9 (SS, flow's final report)
      - 0
      - top +1.6 (FF)

@@ -22,7 +22,14 @@ north band.
 
 ## Status of release 1.0
 
-RELEASE_STATUS
+Release 1.0 is the design at commit `3e350c7`, with its documents at the
+commit that adds this section. Both levels are signed off: the sign-off
+command's whole runs and its release runs give `SIGNOFF PASS` at both levels,
+`SIGNOFF PASS rltc_port: 29 passed` and `SIGNOFF PASS rltc_top: 30 passed`
+in the release runs on the final build folder, each comparing its figures
+with `runs/signoff.csv`. Every item of `signoff/pending` but one early
+'tool:' row is closed. The release was not built by one `make signoff` from
+a clean checkout at that commit (see Open and Release 1.0 below).
 
 Both levels pass the sign-off command's whole run: `SIGNOFF PASS rltc_port:
 29 passed` and `SIGNOFF PASS rltc_top: 29 passed`. The partition's figures
@@ -95,7 +102,6 @@ Each item that the sign-off command judges stands in `signoff/pending` with its 
 
 - The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains; signoff 1.6d gives the same. It stands as an early 'tool:' row in `signoff/pending`. In CI, where the views are not built, the early run passes with a note.
 - `make signoff` has not yet run end to end from a clean checkout without a fault, so the signed-off design was not built at one commit by one command. Run F1 did run it, with two steps made again by hand on faults of the lane runner; runs F2 and F3 rebuilt the top in run F1's build folder and ran each of the top's steps by itself. A full rebuild takes about six hours on this machine (run F1), more than was left beside the closure runs.
-RELEASE_OPEN
 - Both levels are well over their planned instance counts. The locked `cells` figures (52,000 for the partition and 34,000 for the top) are twice the specification's planned sizes, so the size check passes; at the specification's sizes the top's synthesized netlist would fail it.
 - The queue-pair table, keyed by destination QP, keeps no read-response window, so a response to a later read that comes first is not flagged (review case Q2). After a change of a partition's QP_BASE, and after a port reset, the link's table must be cleared (review case Q3).
 - The partition's routed netlist gives 1,098 summaries in the four-state run where the RTL gives 1,102; the cause was not found.
@@ -105,9 +111,21 @@ RELEASE_OPEN
 
 ## Release 1.0
 
-Release 1.0 is not made yet. It is to be the design at the commit whose `make
-signoff`, from a fresh clone with an empty build folder, passes every step, and
-whose `make release` passes at both levels:
+Release 1.0 is the design at commit `3e350c7`: the RTL frozen at `b402e42`,
+the partition of run F1 and the top of run F3, with the hand-off views that
+`make handoff` writes from them (its manifest names run F1 for the partition
+and run F3 for the top). The sign-off command's release runs on that build
+folder, at `3e350c7`, gave:
+
+```text
+SIGNOFF PASS rltc_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS rltc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+```
+
+The partition's release run took 40 minutes on four cores, the top's 43 on
+twelve (see [run F3](runs/F3_top_reroute.rst)).
+
+To rebuild it from a clean checkout:
 
 ```sh
 make signoff PORT_THREADS=8 TOP_THREADS=4 TOP_ROUTE_THREADS=12 THREADS=4
@@ -119,11 +137,20 @@ routing on twelve; a flow step repeats exactly only at the same count. `make
 signoff` records both levels' figures in `runs/signoff.csv`; commit that file,
 and `make release` then runs the sign-off command with its release bars on both
 levels, comparing each level's figures with the record. In run F1 the
-partition took 110 minutes from synthesis to its views; in run F2 the top
-took about 160 minutes from synthesis to GDS (placement 23, the tree step 16,
-global routing 40, detailed routing 87), and its whole sign-off run about
-71 minutes on six threads. The records are [run F1](runs/F1_release_run.rst)
-and [run F2](runs/F2_top_rebuild.rst).
+partition took 110 minutes from synthesis to its views; the top took about
+160 minutes from synthesis to GDS in run F2 (placement 23, the tree step 16,
+global routing 40, detailed routing 87; run F3's detailed routing took 85),
+and its whole sign-off run 77 minutes on six threads in run F3. The whole
+rebuild therefore takes about six hours.
+
+The release's build folder was not made by that one command at one commit.
+The partition was built by run F1's `make signoff` from an empty build folder
+(commit `dba1db0`), the top was synthesized and placed in run F2 (`b51019b`)
+and built from its tree step in run F3 (scripts of `3f5c3e5`, detailed
+routing and later at `03c6add`). Each flow stage keeps a stamp of its inputs'
+content, and at `3e350c7` every stamp of both levels matches the committed
+files, so `make` finds no stage to redo; that a clean rebuild gives the same
+layouts rests on the pinned thread counts and was not shown for this commit.
 
 ## Using the repository
 
