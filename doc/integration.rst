@@ -784,7 +784,9 @@ top the deck ran on 219 of the die's 1,092 windows, as the command draws
 them, and the other windows were not checked. In those 219 windows the
 command notes 176,767 markers in 18 rules that stock blocks break too, and it
 does not judge them. The partition's release run drew 36 of its 132 windows
-and noted 12,415 such markers in 12 rules.
+and noted 12,415 such markers in 12 rules. A second draw on the top (``--only drc --seed 2``, no sign-off run)
+passed on another 219 windows, with 173,428 unjudged markers; the windows
+that neither draw took have not been run through the deck.
 
 The partition's release run (``--release``) on this build folder passed
 again with ``SIGNOFF PASS rltc_port: 29 passed``. It compared its figures

@@ -255,6 +255,18 @@ build=build -j 12 --release``, 02:57 to 03:39 UTC)::
 Every other check passed as in the whole run. Both levels pass their release
 runs on this build folder, and this is release 1.0.
 
+Since the deck judges a sample of windows, it was run once more on another
+draw (``signoff run signoff/rltc_top.toml -D build=build -j 8 --only drc
+--seed 2``, 03:57 to 04:40 UTC), which is no sign-off run::
+
+    PASS  drc          3 of 3 items passed, 2635 s
+            note: the deck ran on 219 of the die's 1092 windows; --seed draws others
+            note: 173428 markers lie in 18 rules that stock blocks break too, and are not judged
+
+The two draws found different counts of unjudged markers, so they took
+different windows; how many windows they share was not read. The rest of the
+die's windows have not been run through the deck.
+
 What remains
 ------------
 

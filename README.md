@@ -67,7 +67,7 @@ own figures, not the sign-off command's.
 | Top channels | at most 12 um | 11.80 um widest gap | F3 (`make cell-report`, `make top-floorplan-check`) |
 | Routing layers | M1-M6 partition, M1-M7 top | both as required: the routing checks of both levels passed | F1; F3 (top sign-off run) |
 | Static IR drop | 2% per rail, shared as 0.5% partition and 1.5% top | partition 0.38% (VSS), 0.36% (VDD); top 1.01% (7.07 mV, worst rail), 191.8 mW on the workload | F1; F3 (top sign-off run) |
-| DRC and LVS | no marker | both passed; the top's deck ran on the 219 of 1,092 windows that the command drew | F1; F3 (top sign-off run) |
+| DRC and LVS | no marker | both passed; the top's deck ran on the 219 of 1,092 windows that the command drew, and passed again on a second draw (`--seed 2`) | F1; F3 (top sign-off run, release run, drc with `--seed 2`) |
 | Scan shift through every chain | no wrong bit | 8 chains of 803 to 804 flops in the partition; 8 chains of 4,277 flops through the whole top | F1 (`make port-scan-shift`); F3 (`make top-scan-shift`) |
 | Four-state simulation after reset | no unknown control output | RTL of both levels and the partition's routed netlist passed; top's routed netlist passed, the sequencer armed | F1 (`make four-state`, `make port-four-state`); F3 (`make top-four-state`) |
 | Coverage | 90% lines and branches | partition 99.8% and 98.8%, top 98.0% and 95.6% | CI at `aef8512` |
