@@ -22,8 +22,8 @@ north band.
 
 ## Status of release 1.0
 
-Release 1.0 is the design at commit `3e350c7`, with its documents at the
-commit that adds this section. Both levels are signed off: the sign-off
+Release 1.0 is the design at commit `3e350c7`; the commits after it change
+only the documents and run records. Both levels are signed off: the sign-off
 command's whole runs and its release runs give `SIGNOFF PASS` at both levels,
 `SIGNOFF PASS rltc_port: 29 passed` and `SIGNOFF PASS rltc_top: 30 passed`
 in the release runs on the final build folder, each comparing its figures
