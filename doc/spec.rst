@@ -269,7 +269,13 @@ The RTL is frozen again as of the merge ``b402e42``, where the two changes
 that followed the first full pass first met: the PCS capture registers at the
 top (``d840da0``, for the hold of the PCS inputs) and the queue-pair table
 keyed by destination QP (``ca4a678`` and ``8b07a5f``, for finding S2 of the
-design review). ``rtl/`` has not changed since that merge.
+design review). One change followed, in the header extractor's slot: the block
+that picks the header lanes lists its inputs, because Icarus left the route
+flags, read only inside a function, out of ``always @(*)`` (see the section
+"Header extraction" of the front end). The partition's synthesized netlist from it is the same
+as that from the merge, byte for byte once the clone's path is taken out of the
+source attributes, so the layouts built from the merged RTL stand. The RTL is
+frozen again with that change, at the commit that brought it in.
 
 The top bench passed all ten runs in the sign-off function run (bench,
 coverage and mutants) at commit ``1159e8d``, whose figures are in the Top

@@ -95,7 +95,7 @@ module rltc_hx_slot #(
         end
     endfunction
 
-    // Locate every header lane
+    // Locate every header lane. The list names the route flags, which @(*) misses inside locate.
     reg [7:0] pick_lrh0;
     reg [7:0] pick_lrh1;
     reg [7:0] pick_bth0;
@@ -104,7 +104,7 @@ module rltc_hx_slot #(
     reg [7:0] pick_aeth;
     reg [7:0] pick_dmalen;
 
-    always @(*) begin
+    always @(member or d_index or global_route or lrh_global) begin
         for (integer lane = 0; lane < 8; lane = lane + 1) begin
             pick_lrh0[lane] = member[lane] & (d_index[6 * lane +: 6] == 6'd0);
             pick_lrh1[lane] = member[lane] & (d_index[6 * lane +: 6] == 6'd1);
