@@ -131,6 +131,7 @@
       "+test=port_resets",
       "+test=register_reset",
       "+test=sequencer",
+      "+test=drop_counter",
       "+test=ports"
     ]
   },

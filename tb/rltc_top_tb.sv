@@ -30,6 +30,8 @@ module rltc_top_tb;
     localparam logic [7:0] CMD_LATENCY = 8'h19;
     localparam logic [7:0] CMD_TRIG_AT = 8'h1A;
     localparam logic [7:0] CMD_READ_RANGE = 8'h1B;
+    localparam logic [7:0] CMD_ALIGN = 8'h1C;
+    localparam logic [7:0] CMD_READ_SAME = 8'h1D;
     localparam logic [7:0] CMD_HEADER = 8'h7F;
 
     localparam logic [31:0] HEADER_MAGIC = 32'h524C_5443;
@@ -167,10 +169,13 @@ module rltc_top_tb;
     // Each port runs its own clock, out of phase with the others and with
     // core_clk. Bits 283:282 of a stream entry mark a PCS word (0), the end of
     // the stream (1), a pause until the next play command (2), or a run of
-    // invalid words whose length is in bits 31:0 (3).
+    // invalid words whose length is in bits 31:0 (3). With bit 281 set, a 3
+    // instead plays the bits 63:32 entries before it again until they have
+    // been played bits 31:0 times, and takes one invalid word on each pass.
     localparam real PORT_PHASE_NS [4] = '{0.11, 0.37, 0.23, 0.61};
     localparam real PORT_SKEW_NS [4] = '{0.0, 0.0005, 0.0, -0.0005};
     logic [3:0] play_request;
+    real port_rise_ns [4];
 
     for (genvar port = 0; port < 4; port++) begin : feeder
         logic clk;
@@ -185,6 +190,7 @@ module rltc_top_tb;
         logic seen;
         int index;
         int idle_count;
+        int pass_count;
         string name;
 
         initial begin
@@ -196,13 +202,19 @@ module rltc_top_tb;
 
         initial begin
             clk = 1'b0;
+            port_rise_ns[port] = 0.0;
             #(PORT_PHASE_NS[port]);
             forever #(port_period_ns / 2.0 + PORT_SKEW_NS[port]) clk = ~clk;
+        end
+
+        always @(posedge clk) begin
+            port_rise_ns[port] = $realtime;
         end
 
         initial begin
             index = 1;
             idle_count = 0;
+            pass_count = 0;
             busy = 1'b0;
             ended = 1'b0;
             seen = 1'b0;
@@ -226,6 +238,14 @@ module rltc_top_tb;
                 end else if (words[index][283:282] == 2'b10) begin
                     busy <= 1'b0;
                     index <= index + 1;
+                end else if (words[index][283:281] == 3'b111) begin
+                    if (pass_count + 1 >= int'(words[index][31:0])) begin
+                        pass_count <= 0;
+                        index <= index + 1;
+                    end else begin
+                        pass_count <= pass_count + 1;
+                        index <= index - int'(words[index][63:32]);
+                    end
                 end else if (words[index][283:282] == 2'b11) begin
                     if (idle_count + 1 >= int'(words[index][31:0])) begin
                         idle_count <= 0;
@@ -627,6 +647,19 @@ module rltc_top_tb;
                     if (rdata - saved[b[4:0]] !== c) begin
                         fail($sformatf("register 0x%04h advanced by %0d, expected %0d",
                                        a, rdata - saved[b[4:0]], c));
+                    end
+                end
+                CMD_READ_SAME: begin
+                    reg_access(1'b0, a, 32'd0, int'(d[15:8]), rdata);
+                    if (rdata !== saved[b[4:0]]) begin
+                        fail($sformatf("register 0x%04h reads %0d, %0d in the reference",
+                                       a, rdata, saved[b[4:0]]));
+                    end
+                end
+                CMD_ALIGN: begin
+                    while ($realtime - port_rise_ns[a[1:0]] < real'(b) / 1000.0
+                           || $realtime - port_rise_ns[a[1:0]] >= real'(c) / 1000.0) begin
+                        @(negedge reg_clk);
                     end
                 end
                 CMD_POLL: begin

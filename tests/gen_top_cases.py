@@ -43,11 +43,14 @@ CMD_TRIG_LOG = 0x18
 CMD_LATENCY = 0x19
 CMD_TRIG_AT = 0x1A
 CMD_READ_RANGE = 0x1B
+CMD_ALIGN = 0x1C
+CMD_READ_SAME = 0x1D
 CMD_HEADER = 0x7F
 
 WORD_PAUSE = 2 << 282
 WORD_END = 1 << 282
 WORD_IDLE_RUN = 3 << 282
+WORD_REPEAT = 7 << 281
 WORD_HEADER = 1 << 281
 
 DOMAIN_CORE = 4
@@ -249,6 +252,16 @@ class Run:
         bound = self.bound(addr) if bound is None else bound
         self.command(CMD_READ_DELTA, addr, slot, delta, bound << 8)
 
+    def read_same(self, addr, slot, bound=None, note=""):
+        """The register must read what slot holds."""
+        bound = self.bound(addr) if bound is None else bound
+        self.command(CMD_READ_SAME, addr, slot, 0, bound << 8, note=note)
+
+    def align(self, port, from_ps, to_ps):
+        """Wait for a falling edge of reg_clk that comes from_ps to to_ps
+        after a rising edge of the port's clock."""
+        self.command(CMD_ALIGN, port, from_ps, to_ps)
+
     def reset(self, domain, level):
         self.command(CMD_RESET, domain, level)
 
@@ -404,6 +417,26 @@ class Run:
                 timeout_ns = longest * 1.1 + 2000
             self.wait_play(timeout_ns)
         return segments
+
+    def play_repeated(self, port, passes, timeout_ns=None):
+        """Play the words queued on one port passes times, each pass followed
+        by one invalid word, and return the summaries that the partition model
+        gives for one pass. The top model is not stepped."""
+        self.flush(port)
+        words = self.pending[port]
+        entries = compress(words)
+        self.streams[port].extend(entries)
+        self.streams[port].append(WORD_REPEAT | len(entries) << 32 | passes)
+        self.streams[port].append(WORD_PAUSE)
+        self.port_words[port] += (len(words) + 1) * passes
+        self.pending[port] = []
+        self.command(CMD_PLAY, 1 << port, note="play port %d, %d passes" % (port, passes))
+        if timeout_ns is None:
+            timeout_ns = (len(words) + 1) * passes * 1.1 + 2000
+        self.wait_play(timeout_ns)
+        model = pm.PortModel(self.model.ports[port].config)
+        model.run(words + [ib.PcsWord()])
+        return [summary.value for summary in model.summaries]
 
     def save_counters(self):
         """Read every counter now, so that later checks compare advances."""
@@ -814,6 +847,82 @@ def build_sequencer():
     run.check_records()
     run.read_drops()
     run.check_counters()
+    run.end()
+    return run
+
+
+def build_drop_counter():
+    run = Run("drop_counter", "65,535 records dropped so that the drop counter's low half "
+              "is all ones, then core_rst_n alone and an exact count of later drops")
+    run.release_resets()
+    for port in range(4):
+        run.model.ports[port].reset_configuration()
+    run.ready(2)
+    loop = [tm.State(1 << tm.EVENT_SUMMARY, 0x1, 1, 0, True, 0x2)]
+    run.program(loop)
+    run.save_counters()
+
+    # The FIFO and the output register keep 17 records, and every later
+    # record is dropped. Port 0 alone writes one summary a core cycle at
+    # most, so every summary gives its own record.
+    run.step("drop 65,535 records with evt_ready low and one summary each core cycle")
+    kept = 17
+    passes = 4097
+    for index in range(16):
+        run.send(0, request(0, 1024, 0x100 + index))
+    summaries = run.play_repeated(0, passes)
+    count = len(summaries) * passes
+    if any(tm.decode(value).tracked for value in summaries):
+        raise ValueError("drop_counter: a tracked summary in the repeated block")
+    if count - kept != 0xFFFF:
+        raise ValueError("drop_counter: %d records do not leave the low half all ones" % count)
+    run.model.summaries[0] += count
+    run.model.checkers[0].counts["untracked"] += count
+    run.model.records_written += kept
+    run.model.records_dropped += count - kept
+    run.wait_ns(200)
+    run.read(tm.REG_RECORDS_DROPPED, 0xFFFF, note="low half all ones")
+    run.check_counters()
+
+    # A carry flag left set by the reset would also step the high half.
+    run.step("reset the core domain alone, then drop three records")
+    run.reset(DOMAIN_CORE, 0)
+    run.wait_ns(50)
+    run.reset(DOMAIN_CORE, 1)
+    run.model.core_reset()
+    run.wait_ns(400)
+    run.wait_clear()
+    for port in range(4):
+        run.model.summaries[port] += 1
+        run.model.checkers[port // 2].counts["untracked"] += 1
+    for addr, value in sorted(run.model.counters().items()):
+        run.read(addr, value, note="counter after the core reset")
+    run.program(loop)
+    before = len(run.records)
+    for index in range(kept + 3):
+        run.send(0, request(0, 1024, 0x200 + index))
+        run.idle_word(0, 1)
+    run.play(0x1)
+    run.wait_ns(200)
+    run.model.records_written -= 3
+    run.model.records_dropped += 3
+    run.read(tm.REG_RECORDS_DROPPED, 3, note="three records dropped since the core reset")
+    run.read(tm.REG_RECORDS_WRITTEN, kept)
+
+    run.step("records flow again, the first one after the drops marked")
+    run.allow_drops(True)
+    run.ready(0)
+    run.wait_records(before + kept, 1000)
+    first_after = len(run.records)
+    for index in range(2):
+        run.send(0, request(0, 1024, 0x300 + index))
+        run.idle_word(0, 3)
+    run.play(0x1)
+    stream, mask, value = run.records[first_after]
+    run.records[first_after] = (stream, mask, value | tm.RECORD_DROPPED_MASK)
+    run.wait_records(len(run.records), 1000)
+    run.check_records()
+    run.read_drops()
     run.end()
     return run
 
@@ -1665,14 +1774,65 @@ def build_ports():
         run.write(word_of(port, tm.PORT_CONTROL), tm.PORT_CONTROL_SNAPSHOT)
         for addr, value in sorted(run.model.port_counters(port).items()):
             run.read(addr, value, note="port %d counter 0x%03x" % (port, addr & 0xFFF))
+
+    filter_write_boundary(run, 2)
     run.end()
     return run
+
+
+def filter_write_trial(run, port, addr, data):
+    """Write one filter 0 register of a port while a packet passes in every
+    word, and snapshot the filter's hits.
+
+    Each trial starts at a falling edge of reg_clk 100 to 300 ps after a
+    rising edge of the port clock, so that the stream and the write meet the
+    port clock in the same phase in every trial, well away from its edges.
+    """
+    run.write(word_of(port, tm.PORT_CONTROL), tm.PORT_CONTROL_CLEAR)
+    run.wait_reg(4)
+    for index in range(160):
+        run.send(port, request(port, 1024, 0x400 + index))
+    run.align(port, 100, 300)
+    run.play(1 << port, wait=False, model=False)
+    run.wait_reg(2)
+    run.write(word_of(port, addr), data, note="filter write while packets pass")
+    run.wait_play(1000)
+    run.wait_ns(100)
+    run.write(word_of(port, tm.PORT_CONTROL), tm.PORT_CONTROL_SNAPSHOT)
+
+
+def filter_write_boundary(run, port):
+    """A new mask and a new enable, written at the same point of a packet
+    stream, must take effect at the same packet."""
+    run.step("a mask write and an enable write while packets pass take effect at one packet")
+    run.disarm()
+    hits = word_of(port, tm.PORT_HITS)
+    control = word_of(port, tm.reg_port_filter_control(0))
+    mask_high = word_of(port, tm.reg_port_filter(0, 3))
+    other_dlid = pm.filter_key(MARKER_DLID ^ 1, 0, 0, 0)
+    run.write(control, 0)
+    run.write(word_of(port, tm.reg_port_filter(0, 0)), 0)
+    run.write(word_of(port, tm.reg_port_filter(0, 1)), other_dlid >> 32)
+    run.write(word_of(port, tm.reg_port_filter(0, 2)), 0)
+    run.write(mask_high, 0xFFFF0000)
+    run.write(control, 1)
+
+    # The DLID mask goes away, and every packet from the write on hits.
+    filter_write_trial(run, port, tm.reg_port_filter(0, 3), 0)
+    run.read_range(hits, 20, 140, note="hits after the mask write")
+    run.read_save(hits, 0)
+
+    # The filter is switched on at the same point.
+    run.write(control, 0)
+    filter_write_trial(run, port, tm.reg_port_filter_control(0), 1)
+    run.read_same(hits, 0, note="hits after the enable write")
 
 
 BUILDERS = [
     build_workload,
     build_access,
     build_sequencer,
+    build_drop_counter,
     build_port_resets,
     build_register_reset,
     build_restart,
