@@ -852,8 +852,9 @@ def build_sequencer():
 
 
 def build_drop_counter():
-    run = Run("drop_counter", "65,535 records dropped so that the drop counter's low half "
-              "is all ones, then core_rst_n alone and an exact count of later drops")
+    run = Run("drop_counter", "65,536 records dropped so that the drop counter's low half "
+              "carries into its high half, then core_rst_n alone and an exact count of "
+              "later drops")
     run.release_resets()
     for port in range(4):
         run.model.ports[port].reset_configuration()
@@ -882,9 +883,17 @@ def build_drop_counter():
     run.model.records_dropped += count - kept
     run.wait_ns(200)
     run.read(tm.REG_RECORDS_DROPPED, 0xFFFF, note="low half all ones")
+
+    run.step("one more drop carries into the high half")
+    run.send(0, request(0, 1024, 0x1FF))
+    run.play(0x1, model=False)
+    run.model.summaries[0] += 1
+    run.model.checkers[0].counts["untracked"] += 1
+    run.model.records_dropped += 1
+    run.wait_ns(200)
+    run.read(tm.REG_RECORDS_DROPPED, 0x10000, note="carried into the high half")
     run.check_counters()
 
-    # A carry flag left set by the reset would also step the high half.
     run.step("reset the core domain alone, then drop three records")
     run.reset(DOMAIN_CORE, 0)
     run.wait_ns(50)
