@@ -64,9 +64,13 @@ and placed on the lanes as a PCS would place them. Three pacings are used:
 - packets back to back with two idle lanes between them, which stays just
   under a 200 Gb/s link's rate of minimum packets.
 
+A stream entry can also play the entries before it again a given number of
+times, with one invalid word after each pass. The ``drop_counter`` run uses
+it to play 65,552 packets from a file of 69 lines.
+
 The command list runs on ``reg_clk``. It makes register accesses, sets resets,
-starts segments, changes the ``evt_ready`` pattern and waits for records or for
-a register value. The register port and the resets are driven and sampled at
+starts segments, changes the ``evt_ready`` pattern and waits for records, for
+a register value or for a phase of one port clock against ``reg_clk``. The register port and the resets are driven and sampled at
 falling edges of ``reg_clk``, half a cycle away from the edge at which the
 design samples them, so that the bench gives the same result on the RTL and on
 a netlist whose input buffers delay them. A reset command takes effect at the
@@ -256,9 +260,16 @@ destination QP.
        with a further packet inside the hold window. Then the partner raises
        each limit shortly after a packet has gone over it, which must cancel
        the error. Every error and filter hit is recorded, and every partition
-       counter is read through the top.
+       counter is read through the top. Last, port 2 plays a packet in every
+       word twice. Filter 0 gets a new DLID mask during the first stream and
+       is switched on during the second, each write made at the same point of
+       its stream, and both streams start at a falling edge of ``reg_clk``
+       100 to 300 ps after a rising edge of ``prt_clk2``. "Partition ports
+       and registers" (section "Requests that meet") gives one rule for
+       every filter register, so both writes must take effect at the same
+       packet and the filter must count the same hits after each.
      - partition events at the top, paired credit wiring, S5 across the
-       pair
+       pair, filter writes while packets pass
    * - ``sequencer``
      - Eight programmed states with several port masks, event masks (filter
        hits, each error class, every summary) and counts, one state left
@@ -268,6 +279,18 @@ destination QP.
        pattern, and with
        ``evt_ready`` low until records are dropped.
      - sequencer, record FIFO
+   * - ``drop_counter``
+     - With ``evt_ready`` low, the sequencer records every summary of port 0,
+       which plays 65,552 untracked minimum packets, sixteen in every
+       seventeen words. One summary then reaches the checker in each core
+       cycle at most, so each one gives its own record. The FIFO keeps 17
+       records, and the records-dropped counter must read exactly 65,535,
+       its low half all ones. One more packet must carry the count into the
+       high half (0x00010000). Then ``core_rst_n`` is pulsed alone, every
+       top counter must read its reset value, and 20 more records must leave
+       exactly 3 dropped. Last, the records kept are received, and the first
+       one stored after the drops must carry the dropped mark.
+     - record FIFO, core reset alone
 
 Throughput figure
 -----------------
@@ -308,26 +331,53 @@ fails at once.
 Results
 -------
 
-All ten runs pass on the RTL at commit 1159e8d, run by ``signoff run
-signoff/rltc_top.toml --only lock,design,bench,coverage,mutants -j 3``.
+All eleven runs pass on the RTL at commit 4c6ddf2, run by ``signoff run
+signoff/rltc_top.toml --only lock,design,bench,coverage,mutants -j 3``, as
+``make check-function-top`` runs it. The table compares that run with the same
+command on the bench of commit 0aa5f70, before ``drop_counter`` and the
+filter writes at the end of ``ports``. The RTL is the same in both. Both ran
+beside another long job on the machine, so the wall times are a guide only.
 
-.. list-table:: Sign-off figures of that run
+.. list-table:: Sign-off figures of the function checks
    :header-rows: 1
 
    * - Figure
-     - Value
+     - 0aa5f70
+     - 4c6ddf2
+     - Bar
    * - ``bench_qp_updates_per_cycle`` (``workload``)
      - 2.0000
-   * - simulation time of all ten runs
-     - 9.3 s, against 40 s
+     - 2.0000
+     -
+   * - simulation time of all runs
+     - 12.0 s (ten runs)
+     - 16.9 s (eleven runs)
+     - 40 s
    * - line coverage
-     - 97.98 % (1,599 of 1,632 lines), against 90 %
+     - 97.99 % (1,605 of 1,638 lines)
+     - 98.35 % (1,611 of 1,638 lines)
+     - 90 %
    * - branch coverage
-     - 95.62 % (589 of 616 branches), against 90 %
+     - 95.62 % (589 of 616 branches)
+     - 96.10 % (592 of 616 branches)
+     - 90 %
    * - mutants caught, all modules
-     - 29 of 30 (96.7 %), against 85 %
+     - 29 of 30 (96.7 %)
+     - 30 of 30 (100 %)
+     - 85 %
    * - mutants caught, control logic
-     - 19 of 20 (95 %), against 70 %
+     - 19 of 20 (95 %)
+     - 20 of 20 (100 %)
+     - 70 %
+   * - wall time of the whole command
+     - 12 min 41 s
+     - 11 min 17 s
+     -
+
+``drop_counter`` takes 5.3 s of the 16.9 s. The whole command took 84 s less
+although the runs simulate 4.9 s more. A survivor costs the most, because all
+its runs pass and its proof is then tried for about a minute, and the load of
+the other job differed between the two runs as well.
 
 In the queue-pair checker only the saturation of its counters is not
 reached.
@@ -339,23 +389,45 @@ default written during it each failed on this RTL. The cases of the table
 keyed by destination QP failed ``transport``, ``pipeline`` and
 ``port_resets`` on the checker keyed by lane (checkout dfe27eb).
 
+The two checks added for survivors 21 and 109 were seen to fail on scratch
+copies of the RTL, each with its mutant made by hand, which are not
+committed. With the carry flag's next value tied to 0, ``drop_counter``
+read 0x00000000 where it expects 0x00010000. With the clock of the mask gate
+of filter 0 inverted in every partition, the last step of ``ports`` counted
+131 hits after the mask write against 130 after the enable write. The
+sign-off's own mutants 21 and 109 fail the same runs.
+
 Surviving mutants
 -----------------
 
-Every survivor of a sign-off draw was answered with a better test where one
-could be found. Three mutants of the checker's restart logic survived earlier
-draws: the end of a refresh pass stuck, one bank bit of slot 1's refresh
-read, and a pass that never ends, after which every later loss is owed. They
-are caught since ``port_resets`` takes two losses a refresh pass apart on
-every port and then a loss a pass after the last with a gap about 100 ns
-behind it. Two mutants survive:
+Every survivor of a sign-off draw is answered with a better test. Three
+mutants of the checker's restart logic survived earlier draws: the end of a
+refresh pass stuck, one bank bit of slot 1's refresh read, and a pass that
+never ends, after which every later loss is owed. They are caught since
+``port_resets`` takes two losses a refresh pass apart on every port and then
+a loss a pass after the last with a gap about 100 ns behind it.
 
-- The clock of the gate in front of filter 0's configuration registers in
-  ``u_port2``, inverted (``rtl/rltc_clock_gate.v``). The registers then load
-  the same value half a cycle later, which no pin shows.
-- The reset of the carry flag of the records-dropped counter's low half,
-  stuck at 0 (``rtl/rltc_event_fifo.v``, line 63). The flag acts only after
-  65,535 dropped records, and no run drops that many.
+Two more survived the draw on the bench of commit 0aa5f70 and are caught
+since commit 4c6ddf2:
+
+- Survivor 109, the next value of the carry flag of the records-dropped
+  counter's low half stuck at 0 (``rtl/rltc_event_fifo.v``, line 63, the
+  value after ``if (!rst_n) begin``). The flag is then never set, and the
+  high half never steps. Only the 65,536th drop shows it, so
+  ``drop_counter`` drops exactly that many records and expects 0x00010000
+  from the counter, where the mutant reads 0.
+- Survivor 21, the clock of the gate in front of filter 0's DLID and SLID
+  mask (``g_config_gate[3]``) in ``u_port2``, inverted
+  (``rtl/rltc_clock_gate.v``). The mask then loads at the falling edge in
+  the middle of the write cycle, half a cycle before the rising edge at which
+  the other filter registers load, and the packet matched in that cycle
+  already sees the new mask. The pins cannot tell in which port cycle a
+  write lands, because it crosses from ``reg_clk``, but they can compare two
+  writes that cross in the same phase. After the last step of ``ports`` the
+  mutant counts 131 hits after the mask write and 130 after the enable
+  write.
+
+No mutant of the present draw survives.
 
 Limits of the bench
 -------------------
@@ -385,6 +457,18 @@ These are not checked, or checked only in part:
 - A tracked read request in layout G cannot reach the top's pins, because the
   partition sends every tracked read request in layout R. The unit bench
   checks that the checker leaves one untracked.
-- No counter is driven to saturation, and ``scan_mode`` is never 1.
+- No counter is driven to saturation, and ``scan_mode`` is never 1. Only
+  the records-dropped counter is driven across its 16-bit carry.
+- A lost reset of the drop counter's carry flag is not caught. It shows only
+  when a core reset comes while the low half is all ones and a drop follows,
+  and a run that also checks the carry would need 65,535 more drops, about
+  65 us more of simulated time (a hand-made copy of that mutant passes
+  ``drop_counter``).
+- The port cycle in which a register write takes effect is not checked. The
+  filter writes at the end of ``ports`` only show that a mask write and an
+  enable write made in the same phase of ``prt_clk2`` take effect at the
+  same packet.
+- ``drop_counter`` is the longest run, at about 72 us of simulated time,
+  because each drop takes a core cycle.
 - The stream files hold about 6 MB of hex words, because every PCS word of a
   run is stored.
