@@ -4,8 +4,8 @@
 
 module rltc_port_four_state_tb;
 
-    localparam WORDS = 3000;
     localparam CAPACITY = 16384;
+    localparam EXPECTED_CAPACITY = 4096;
     localparam PARTNER_DELAY = 3;
 
     // Clocks
@@ -161,10 +161,10 @@ module rltc_port_four_state_tb;
         end
     end
     reg traffic_on = 1'b0;
-    integer summaries = 0;
+    integer words_played = 0;
 
     always @(posedge prt_clk) begin
-        if (traffic_on && word_index < WORDS) begin
+        if (traffic_on && word_index < words_played) begin
             pcs_data <= words[word_index][255:0];
             pcs_sop <= words[word_index][263:256];
             pcs_eop <= words[word_index][271:264];
@@ -186,8 +186,32 @@ module rltc_port_four_state_tb;
         end
     end
 
+    // Expected summaries
+    // The reference model ran on the same words with this bench's settings,
+    // no filter enabled and no partner limit, so every bit is compared and
+    // the filter hits must be zero.
+    reg [63:0] expected [0:EXPECTED_CAPACITY-1];
+    reg [31:0] expected_meta [0:2];
+    integer expected_count = 0;
+    integer summaries = 0;
+    integer mismatches = 0;
+
+    // compare each summary taken
     always @(posedge core_clk) begin
         if (sum_valid === 1'b1 && sum_ready) begin
+            if (summaries >= expected_count) begin
+                if (mismatches < 10) begin
+                    $display("ERROR at %0.1f ns: summary %0d is %h, beyond the %0d expected",
+                             $realtime, summaries + 1, sum_data, expected_count);
+                end
+                mismatches = mismatches + 1;
+            end else if (sum_data !== expected[summaries]) begin
+                if (mismatches < 10) begin
+                    $display("ERROR at %0.1f ns: summary %0d is %h, expected %h",
+                             $realtime, summaries + 1, sum_data, expected[summaries]);
+                end
+                mismatches = mismatches + 1;
+            end
             summaries = summaries + 1;
         end
     end
@@ -196,15 +220,31 @@ module rltc_port_four_state_tb;
     reg [31:0] result;
     reg [31:0] meta [0:19];
     string prefix;
+    string expected_prefix;
 
     initial begin
         if (!$value$plusargs("case=%s", prefix)) begin
             prefix = "tests/cases/port_workload_";
         end
+        if (!$value$plusargs("expected=%s", expected_prefix)) begin
+            expected_prefix = "tests/cases/four_state_port_";
+        end
+        expected_meta[0] = 32'd0;
+        $readmemh({expected_prefix, "meta.hex"}, expected_meta);
+        words_played = expected_meta[0];
+        expected_count = expected_meta[2];
+        if (expected_meta[1] != 1 || expected_count == 0 || expected_count > EXPECTED_CAPACITY) begin
+            $display("ERROR: %smeta.hex gives %0d streams and %0d summaries, one stream of 1 to %0d needed",
+                     expected_prefix, expected_meta[1], expected_count, EXPECTED_CAPACITY);
+            $display("FOUR-STATE FAIL");
+            $finish;
+        end
+        $readmemh({expected_prefix, "summaries.hex"}, expected, 0, expected_count - 1);
+        $display("%0d summaries expected from %ssummaries.hex", expected_count, expected_prefix);
         meta[0] = 32'd0;
         $readmemh({prefix, "meta.hex"}, meta);
-        if (meta[0] < WORDS || meta[0] > CAPACITY) begin
-            $display("ERROR: %smeta.hex gives %0d words, %0d to %0d needed", prefix, meta[0], WORDS, CAPACITY);
+        if (words_played == 0 || meta[0] < words_played || meta[0] > CAPACITY) begin
+            $display("ERROR: %smeta.hex gives %0d words, %0d to %0d needed", prefix, meta[0], words_played, CAPACITY);
             $display("FOUR-STATE FAIL");
             $finish;
         end
@@ -231,8 +271,8 @@ module rltc_port_four_state_tb;
 
         // traffic
         traffic_on = 1'b1;
-        $display("%0.1f ns: %0d words from %swords.hex", $realtime, WORDS, prefix);
-        wait (word_index == WORDS);
+        $display("%0.1f ns: %0d words from %swords.hex", $realtime, words_played, prefix);
+        wait (word_index == words_played);
         repeat (400) @(posedge core_clk);
         reg_access(1'b1, 12'h001, 32'h0000_0001, result);
         reg_access(1'b0, 12'h050, 32'd0, result);
@@ -251,7 +291,11 @@ module rltc_port_four_state_tb;
         $display("%0.1f ns: STATUS reads %08h after the port and core resets", $realtime, result);
 
         $display("%0d samples, %0d unknown", sample_count, unknown_count);
-        if (unknown_count == 0 && summaries > 0) begin
+        $display("%0d summaries taken, %0d expected, %0d differ", summaries, expected_count, mismatches);
+        if (summaries != expected_count) begin
+            $display("ERROR: %0d summaries taken, %0d expected", summaries, expected_count);
+        end
+        if (unknown_count == 0 && mismatches == 0 && summaries == expected_count) begin
             $display("FOUR-STATE PASS");
         end else begin
             $display("FOUR-STATE FAIL");

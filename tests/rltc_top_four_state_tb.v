@@ -4,8 +4,9 @@
 
 module rltc_top_four_state_tb;
 
-    localparam WORDS = 1500;
     localparam CAPACITY = 16384;
+    localparam EXPECTED_CAPACITY = 4096;
+    localparam META = 20;
 
     // Clocks
     reg [3:0] prt_clk = 4'b0000;
@@ -39,11 +40,6 @@ module rltc_top_four_state_tb;
     reg  [3:0]   prt_rst_n = 4'b0000;
     reg          core_rst_n = 1'b0;
     reg          reg_rst_n = 1'b0;
-    reg  [255:0] pcs_data = {256{1'bx}};
-    reg          pcs_valid = 1'b0;
-    reg  [7:0]   pcs_sop = 8'hxx;
-    reg  [7:0]   pcs_eop = 8'hxx;
-    reg  [7:0]   pcs_link = 8'hxx;
     wire         evt_valid;
     wire [127:0] evt_data;
     reg          evt_ready = 1'b1;
@@ -56,36 +52,35 @@ module rltc_top_four_state_tb;
     wire         reg_ack;
     wire [7:0]   scan_out;
 
-    // Every port gets the same words, each on its own clock.
     rltc_top dut (
         .prt_clk0   (prt_clk[0]),
         .prt_rst_n0 (prt_rst_n[0]),
-        .pcs0_data  (pcs_data),
-        .pcs0_valid (pcs_valid),
-        .pcs0_sop   (pcs_sop),
-        .pcs0_eop   (pcs_eop),
-        .pcs0_link  (pcs_link),
+        .pcs0_data  (lane[0].data),
+        .pcs0_valid (lane[0].valid),
+        .pcs0_sop   (lane[0].sop),
+        .pcs0_eop   (lane[0].eop),
+        .pcs0_link  (lane[0].link),
         .prt_clk1   (prt_clk[1]),
         .prt_rst_n1 (prt_rst_n[1]),
-        .pcs1_data  (pcs_data),
-        .pcs1_valid (pcs_valid),
-        .pcs1_sop   (pcs_sop),
-        .pcs1_eop   (pcs_eop),
-        .pcs1_link  (pcs_link),
+        .pcs1_data  (lane[1].data),
+        .pcs1_valid (lane[1].valid),
+        .pcs1_sop   (lane[1].sop),
+        .pcs1_eop   (lane[1].eop),
+        .pcs1_link  (lane[1].link),
         .prt_clk2   (prt_clk[2]),
         .prt_rst_n2 (prt_rst_n[2]),
-        .pcs2_data  (pcs_data),
-        .pcs2_valid (pcs_valid),
-        .pcs2_sop   (pcs_sop),
-        .pcs2_eop   (pcs_eop),
-        .pcs2_link  (pcs_link),
+        .pcs2_data  (lane[2].data),
+        .pcs2_valid (lane[2].valid),
+        .pcs2_sop   (lane[2].sop),
+        .pcs2_eop   (lane[2].eop),
+        .pcs2_link  (lane[2].link),
         .prt_clk3   (prt_clk[3]),
         .prt_rst_n3 (prt_rst_n[3]),
-        .pcs3_data  (pcs_data),
-        .pcs3_valid (pcs_valid),
-        .pcs3_sop   (pcs_sop),
-        .pcs3_eop   (pcs_eop),
-        .pcs3_link  (pcs_link),
+        .pcs3_data  (lane[3].data),
+        .pcs3_valid (lane[3].valid),
+        .pcs3_sop   (lane[3].sop),
+        .pcs3_eop   (lane[3].eop),
+        .pcs3_link  (lane[3].link),
         .core_clk   (core_clk),
         .core_rst_n (core_rst_n),
         .evt_valid  (evt_valid),
@@ -167,7 +162,6 @@ module rltc_top_four_state_tb;
 
     // PCS words of the partition's workload case
     reg [287:0] words [0:CAPACITY-1];
-    integer word_index = 0;
 
     // Idle words
     // The RTL runs drive unknown data while pcs_valid is low. The netlist
@@ -175,45 +169,88 @@ module rltc_top_four_state_tb;
     // the CRC start mask into XOR terms, where an unknown idle word stays
     // unknown although it cannot change the result.
     reg idle_random = 1'b0;
-
-    initial begin
-        idle_random = $test$plusargs("idle_random");
-        if (idle_random) begin
-            pcs_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-            pcs_sop = $urandom;
-            pcs_eop = $urandom;
-            pcs_link = $urandom;
-        end
-    end
     reg traffic_on = 1'b0;
+    integer words_played = 0;
     integer records = 0;
     integer port_index;
 
-    always @(posedge prt_clk[0]) begin
-        if (traffic_on && word_index < WORDS) begin
-            pcs_data <= words[word_index][255:0];
-            pcs_sop <= words[word_index][263:256];
-            pcs_eop <= words[word_index][271:264];
-            pcs_link <= words[word_index][279:272];
-            pcs_valid <= words[word_index][280];
-            word_index <= word_index + 1;
-        end else if (idle_random) begin
-            pcs_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-            pcs_sop <= $urandom;
-            pcs_eop <= $urandom;
-            pcs_link <= $urandom;
-            pcs_valid <= 1'b0;
-        end else begin
-            pcs_data <= {256{1'bx}};
-            pcs_sop <= 8'hxx;
-            pcs_eop <= 8'hxx;
-            pcs_link <= 8'hxx;
-            pcs_valid <= 1'b0;
-        end
+    initial begin
+        idle_random = $test$plusargs("idle_random");
     end
 
+    // Drive every port with the same words, each on its own clock
+    genvar port_lane;
+    generate
+        for (port_lane = 0; port_lane < 4; port_lane = port_lane + 1) begin : lane
+            reg [255:0] data = {256{1'bx}};
+            reg         valid = 1'b0;
+            reg [7:0]   sop = 8'hxx;
+            reg [7:0]   eop = 8'hxx;
+            reg [7:0]   link = 8'hxx;
+            integer     word_index = 0;
+
+            initial begin
+                if ($test$plusargs("idle_random")) begin
+                    data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+                    sop = $urandom;
+                    eop = $urandom;
+                    link = $urandom;
+                end
+            end
+
+            always @(posedge prt_clk[port_lane]) begin
+                if (traffic_on && word_index < words_played) begin
+                    data <= words[word_index][255:0];
+                    sop <= words[word_index][263:256];
+                    eop <= words[word_index][271:264];
+                    link <= words[word_index][279:272];
+                    valid <= words[word_index][280];
+                    word_index <= word_index + 1;
+                end else if (idle_random) begin
+                    data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+                    sop <= $urandom;
+                    eop <= $urandom;
+                    link <= $urandom;
+                    valid <= 1'b0;
+                end else begin
+                    data <= {256{1'bx}};
+                    sop <= 8'hxx;
+                    eop <= 8'hxx;
+                    link <= 8'hxx;
+                    valid <= 1'b0;
+                end
+            end
+        end
+    endgenerate
+
+    // Expected summaries of each partition
+    // The reference model ran on the same words with this bench's settings,
+    // QP_BASE 0x400, no filter enabled and no credit limit, so every bit of a
+    // summary is compared. The credit summaries are left out, because each
+    // partition takes its limits from its partner's flow-control packets at a
+    // time that the bench does not fix. They are counted apart and added to
+    // the expected untracked counts.
+    reg [63:0] expected [0:EXPECTED_CAPACITY-1];
+    reg [31:0] expected_meta [0:META-1];
+    integer expected_first [0:3];
+    integer expected_count [0:3];
+    integer taken [0:3];
+    integer credit [0:3];
+    integer mismatches = 0;
     integer summaries = 0;
     wire [3:0] summary_valid = {dut.u_port3.sum_valid, dut.u_port2.sum_valid, dut.u_port1.sum_valid, dut.u_port0.sum_valid};
+    wire [255:0] summary_data = {dut.u_port3.sum_data, dut.u_port2.sum_data, dut.u_port1.sum_data, dut.u_port0.sum_data};
+    reg [63:0] summary;
+    integer position;
+
+    initial begin
+        for (port_index = 0; port_index < 4; port_index = port_index + 1) begin
+            taken[port_index] = 0;
+            credit[port_index] = 0;
+            expected_first[port_index] = 0;
+            expected_count[port_index] = 0;
+        end
+    end
 
     reg [7:0] trigger_seen = 8'd0;
 
@@ -224,24 +261,76 @@ module rltc_top_four_state_tb;
         if (^trig_out !== 1'bx && trig_out != 4'd0 && trig_out <= 4'd8) begin
             trigger_seen[trig_out - 4'd1] = 1'b1;
         end
+
+        // compare each summary taken, in its partition's order
         for (port_index = 0; port_index < 4; port_index = port_index + 1) begin
             if (summary_valid[port_index] === 1'b1 && sum_ready[port_index] === 1'b1) begin
+                summary = summary_data[64 * port_index +: 64];
+                position = taken[port_index] - credit[port_index];
+                if (summary[63] === 1'b0 && summary[13:12] === 2'd1 && summary[11:8] === 4'd5) begin
+                    credit[port_index] = credit[port_index] + 1;
+                end else if (position >= expected_count[port_index]) begin
+                    if (mismatches < 10) begin
+                        $display("ERROR at %0.1f ns: port %0d summary %0d is %h, beyond the %0d expected",
+                                 $realtime, port_index, position + 1, summary, expected_count[port_index]);
+                    end
+                    mismatches = mismatches + 1;
+                end else if (summary !== expected[expected_first[port_index] + position]) begin
+                    if (mismatches < 10) begin
+                        $display("ERROR at %0.1f ns: port %0d summary %0d is %h, expected %h",
+                                 $realtime, port_index, position + 1, summary,
+                                 expected[expected_first[port_index] + position]);
+                    end
+                    mismatches = mismatches + 1;
+                end
+                taken[port_index] = taken[port_index] + 1;
                 summaries = summaries + 1;
             end
         end
     end
+
+    // Compare a register with its expected value
+    task check_register(input [15:0] address, input [31:0] value, input [31:0] result);
+        begin
+            if (result !== value) begin
+                $display("ERROR: register %04h reads %0d, expected %0d", address, result, value);
+                mismatches = mismatches + 1;
+            end
+        end
+    endtask
 
     // Run
     reg [31:0] result;
     reg [31:0] meta [0:19];
     integer port;
     integer state;
+    integer counter;
+    integer expected_total;
+    integer expected_value;
 
     initial begin
+        expected_meta[0] = 32'd0;
+        $readmemh("tests/cases/four_state_top_meta.hex", expected_meta);
+        words_played = expected_meta[0];
+        expected_total = 0;
+        for (port = 0; port < 4; port = port + 1) begin
+            expected_first[port] = expected_total;
+            expected_count[port] = expected_meta[2 + port];
+            expected_total = expected_total + expected_count[port];
+        end
+        if (expected_meta[1] != 4 || expected_total == 0 || expected_total > EXPECTED_CAPACITY) begin
+            $display("ERROR: four_state_top_meta.hex gives %0d streams and %0d summaries, four of at most %0d in all needed",
+                     expected_meta[1], expected_total, EXPECTED_CAPACITY);
+            $display("FOUR-STATE FAIL");
+            $finish;
+        end
+        $readmemh("tests/cases/four_state_top_summaries.hex", expected, 0, expected_total - 1);
+        $display("%0d, %0d, %0d and %0d summaries expected from four_state_top_summaries.hex",
+                 expected_count[0], expected_count[1], expected_count[2], expected_count[3]);
         meta[0] = 32'd0;
         $readmemh("tests/cases/port_workload_meta.hex", meta);
-        if (meta[0] < WORDS || meta[0] > CAPACITY) begin
-            $display("ERROR: port_workload_meta.hex gives %0d words, %0d to %0d needed", meta[0], WORDS, CAPACITY);
+        if (words_played == 0 || meta[0] < words_played || meta[0] > CAPACITY) begin
+            $display("ERROR: port_workload_meta.hex gives %0d words, %0d to %0d needed", meta[0], words_played, CAPACITY);
             $display("FOUR-STATE FAIL");
             $finish;
         end
@@ -264,6 +353,7 @@ module rltc_top_four_state_tb;
         for (port = 0; port < 4; port = port + 1) begin
             reg_access(1'b0, 16'h1000 * (port + 1), 32'd0, result);
             $display("%0.1f ns: port %0d ID reads %08h", $realtime, port, result);
+            reg_access(1'b1, 16'h1003 + 16'h1000 * port, 32'h0000_0400, result);
         end
 
         // program the sequencer
@@ -284,13 +374,33 @@ module rltc_top_four_state_tb;
         @(posedge core_clk);
         evt_ready <= 1'b0;
         traffic_on = 1'b1;
-        $display("%0.1f ns: %0d words on every port", $realtime, WORDS);
+        $display("%0.1f ns: %0d words on every port", $realtime, words_played);
         repeat (300) @(posedge core_clk);
         evt_ready <= 1'b1;
-        wait (word_index == WORDS);
-        repeat (400) @(posedge core_clk);
+        wait (lane[0].word_index == words_played && lane[1].word_index == words_played
+              && lane[2].word_index == words_played && lane[3].word_index == words_played);
+
+        // wait out the credit windows of the last packets
+        repeat (600) @(posedge core_clk);
         $display("%0.1f ns: %0d summaries taken by the checkers, %0d event records, trigger values seen %08b",
                  $realtime, summaries, records, trigger_seen);
+        $display("%0.1f ns: summaries by port %0d, %0d, %0d, %0d, of which credit summaries %0d, %0d, %0d, %0d",
+                 $realtime, taken[0], taken[1], taken[2], taken[3], credit[0], credit[1], credit[2], credit[3]);
+
+        // link counters and summaries of each port
+        for (counter = 0; counter < 14; counter = counter + 1) begin
+            expected_value = expected_meta[6 + counter];
+            if (counter % 7 == 2) begin
+                expected_value = expected_value + credit[2 * (counter / 7)] + credit[2 * (counter / 7) + 1];
+            end
+            reg_access(1'b0, 16'h0020 + 8 * (counter / 7) + counter % 7, 32'd0, result);
+            check_register(16'h0020 + 8 * (counter / 7) + counter % 7, expected_value, result);
+        end
+        for (port = 0; port < 4; port = port + 1) begin
+            reg_access(1'b0, 16'h0030 + port, 32'd0, result);
+            check_register(16'h0030 + port, taken[port], result);
+        end
+        $display("%0.1f ns: link counters and port summary counts read", $realtime);
         reg_access(1'b0, 16'h0035, 32'd0, result);
         $display("%0.1f ns: %0d records written", $realtime, result);
         reg_access(1'b0, 16'h0034, 32'd0, result);
@@ -319,7 +429,17 @@ module rltc_top_four_state_tb;
         $display("%0.1f ns: port 0 ID reads %08h after the register reset", $realtime, result);
 
         $display("%0d samples, %0d unknown", sample_count, unknown_count);
-        if (unknown_count == 0 && summaries > 0 && records > 0 && trigger_seen == 8'hff) begin
+        for (port = 0; port < 4; port = port + 1) begin
+            $display("port %0d: %0d summaries taken, %0d of them credit summaries, %0d expected besides",
+                     port, taken[port], credit[port], expected_count[port]);
+            if (taken[port] - credit[port] != expected_count[port]) begin
+                $display("ERROR: port %0d gave %0d summaries besides its credit summaries, %0d expected",
+                         port, taken[port] - credit[port], expected_count[port]);
+                mismatches = mismatches + 1;
+            end
+        end
+        $display("%0d differences from the expected summaries and counters", mismatches);
+        if (unknown_count == 0 && mismatches == 0 && records > 0 && trigger_seen == 8'hff) begin
             $display("FOUR-STATE PASS");
         end else begin
             $display("FOUR-STATE FAIL");

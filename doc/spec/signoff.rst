@@ -305,17 +305,50 @@ resets for 12 ``reg_clk`` cycles and from the sixth cycle on samples every
 checkers' ``sum_ready`` (at the partitions' pins), and each partition's
 ``sum_valid``, ``reg_ack``, ``fc_out_alive``, ``fc_out_req``, ``fc_in_ack`` and
 ``scan_out``. After the reset it reads the identity of the top and of each
-partition and programs the sequencer: every state counts 4 + *s* events of any
-kind from every port, writes a record when it is left, moves on to state
-*s* + 1 and shows *s* + 1 on ``trig_out``. It then arms the sequencer, drives
-the first 1,500 words of the partition's workload case into every port on its
-own clock (unknown data whenever ``pcs_valid`` is low) with ``evt_ready`` low
-for the first 300 core cycles, so that the record FIFO fills and drops records,
-and reads the records written and dropped. Last it resets ``prt_rst_n0``,
-``core_rst_n`` and ``reg_rst_n`` alone, each followed by a register access. An
-unknown control bit fails the run, and so does a run in which the checkers took
-no summary, no record left on ``evt_data`` or ``trig_out`` did not show all
-eight trigger values. You can limit a run to one level:
+partition, writes QP_BASE 0x400 into each partition and programs the
+sequencer: every state counts 4 + *s* events of any kind from every port,
+writes a record when it is left, moves on to state *s* + 1 and shows *s* + 1
+on ``trig_out``. It then arms the sequencer, drives the first 1,500 words of
+the partition's workload case into every port on its own clock (unknown data
+whenever ``pcs_valid`` is low) with ``evt_ready`` low for the first 300 core
+cycles, so that the record FIFO fills and drops records, and waits 600 core
+cycles for the last credit windows to close. It reads the link counters, the
+summary count of each port and the records written and dropped. Last it resets
+``prt_rst_n0``, ``core_rst_n`` and ``reg_rst_n`` alone, each followed by a
+register access.
+
+Both testbenches compare each summary that leaves a partition with the
+reference model's stream for their case, bit for bit and in order, and the
+number taken with the number expected. ``tests/gen_four_state_cases.py`` runs
+the partition's reference model on the words that each testbench plays, with
+the testbench's own settings (QP_BASE 0x400, no filter enabled, no limit from
+a partner), and writes the expected streams into
+``tests/cases/four_state_port_*.hex`` and ``tests/cases/four_state_top_*.hex``.
+No field is masked, so the filter hits must be zero. The generator stops
+unless the partition's stream equals the workload case's own summaries that
+end before word 3,000 with their filter hits cleared. Each stream starts with
+the loss summary that follows the reset and ends with one loss summary for
+each later reset of the port or core domain.
+
+At the top each partition takes its limits from its partner's flow-control
+packets, at a time that the testbench does not fix, so the model cannot say
+which data packets go over a limit. The top's testbench therefore leaves each
+credit summary (layout G, kind 1, error class 5) out of the comparison and
+counts it, and it compares the other summaries of each partition in order. The
+content of the credit summaries is not checked. The link counters 0x020 to
+0x02E must equal the counts of the checker model over the expected streams,
+with each port's credit summaries added to its link's untracked count, and the
+summary count of each port must equal the summaries that the testbench took
+from it. The event records are not compared with a model, because all four
+ports match each state and the order in which the sequencer takes their events
+is not fixed. The run only requires that records leave and that ``trig_out``
+shows all eight values.
+
+An unknown control bit fails a run, and so does a summary or counter that
+differs from the expected one, a count of summaries that differs, and at the
+top a run in which no record left on ``evt_data`` or ``trig_out`` did not
+show all eight trigger values. You regenerate the expected streams with
+``python3 tests/gen_four_state_cases.py`` and can limit a run to one level:
 
 .. code-block:: sh
 
@@ -555,11 +588,14 @@ the capture registers of ``pcs1`` (592.5 ps) with hold from its die pins
 (-441.2 ps), and the credit pair from ``u_port0`` to ``u_port1``
 (-206.9 ps).
 
-The four-state simulations below ran on a loaded machine, three at a time. The
-RTL runs are of this commit's RTL. The netlist runs read the final netlists of
-runs B5 and T8 (the top with B5's netlist in its four places), both built from
-the frozen RTL. The last row is run T9's placed netlist, whose top has the PCS
-capture registers, run against the RTL that added them.
+The four-state simulations below ran on a loaded machine, at most three at a
+time, with the testbenches and expected streams of this commit and the RTL of
+commit ``891ee70``. The netlist runs read the routed netlists of run F1's
+partition and run F3's top, whose four partitions are run F1's netlist. The
+scripts were called directly on the netlists that the targets read, with build
+folders outside the repository. The summaries taken include the loss summaries
+after the resets, and at the top the credit summaries are the ones left out of
+the comparison.
 
 .. list-table:: Four-state simulation (``make four-state``, ``make port-four-state``, ``make top-four-state``)
    :header-rows: 1
@@ -567,57 +603,92 @@ capture registers, run against the RTL that added them.
    * - Run
      - Samples
      - Unknown
-     - Summaries
+     - Summaries taken, expected
+     - Credit summaries
+     - Differences
      - Records written, dropped
      - Time
    * - partition RTL
      - 39,700
      - 0
-     - 1,102
+     - 1,100, 1,100
      -
-     - 17 s
-   * - top RTL
-     - 35,800
      - 0
-     - 2,228
-     - 217, 44
-     - 44 s
-   * - partition netlist, B5
+     -
+     - 26 s
+   * - top RTL
+     - 49,400
+     - 0
+     - 2,225, 2,189
+     - 36 (9 a port)
+     - 0
+     - 246, 51
+     - 65 s
+   * - partition netlist, F1
      - 39,700
      - 0
-     - 1,098
+     - 1,100, 1,100
      -
-     - 5.5 min
-   * - top netlist, T8 and B5
-     - 35,800
      - 0
-     - 2,215
-     - 217, 44
-     - 20.8 min
-   * - top placed netlist of run T9 and B5, with the capture registers
-     - 35,800
+     -
+     - 5.6 min
+   * - top netlist, F3 and F1
+     - 49,400
      - 0
-     - 2,216
-     - 216, 45
-     - 20.9 min
+     - 2,225, 2,189
+     - 36 (9 a port)
+     - 0
+     - 246, 51
+     - 35.5 min
+
+At the top, in the RTL and in the netlist, every partition gave the model's
+547 summaries and port 0 one more, the loss summary after its own reset. The
+link counters read 860 updates, 0 discarded, 250 untracked (232 and the 9
+credit summaries of each of its two ports), 4 duplicates, 6 gaps, 136 NAK
+retries and 8 out-of-order read responses on each link, as the model gives.
 
 In the partition's netlist 4,109 flops were seeded and 2,157 were left to
 their reset, with 164 flops that carry no RTL register name (register file
 entries and counters that synthesis mapped without one) left unknown. At the
-top the counts were 21,465, 10,811 and 656. The top's netlist run showed all
-eight trigger values, as the RTL run did. ``four-state-test``,
-``port-four-state-test`` (17 s) and ``top-four-state-test`` (68 s) each caught
-their planted fault, the netlist tests at the first sample after the seeding
-(27.6 ns).
+top the counts were 22,655, 10,905 and 656. ``four-state-test`` (118 s),
+``port-four-state-test`` (24 s) and ``top-four-state-test`` (138 s) each
+caught their planted fault, the netlist tests at the first sample after the
+seeding (27.6 ns).
 
-The netlists give a few summaries fewer than the RTL (1,098 against 1,102, and
-2,215 against 2,228). The partition gave 1,098 with seeds 1, 2 and 3 and with
-1 ps in place of 10 ps on the flop outputs, so neither explains it. The first
-difference is a summary that leaves the partition one core cycle later
-(703.5 ns against 702.5 ns), and the RTL's summaries carry unknown fields where
-the netlist's carry seeded values. The cause was not analysed further. The
-four-state runs do not judge function, which the sign-off command's bench runs
-on the netlists do.
+Before commit ``891ee70`` the partition's RTL gave 1,102 summaries where the
+reference model and the routed netlist gave 1,098. In ``rltc_hx_slot.v`` an
+``always @(*)`` block called the function ``locate``, which reads
+``global_route`` and ``lrh_global`` only inside the function. Icarus left both
+out of the block's sensitivity and kept stale lane picks, so wrong header
+lanes were captured. The block now lists its inputs. Each new check was seen
+to fail once on a bad input:
+
+.. list-table:: Bad inputs
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - partition RTL with ``rltc_hx_slot.v`` of commit ``0aa5f70``
+     - fails: 1,104 summaries taken against 1,100, 923 differ, the first at
+       summary 3 with unknown PSN bits (``58806xxxxxx00000`` against
+       ``588066c479100000``)
+   * - partition, bit 20 (PSN bit 0) of expected summary 501 flipped
+     - fails on summary 501 alone
+   * - top, bit 8 (read length bit 8) of expected summary 301 of port 2 flipped
+     - fails on that summary alone
+   * - top, expected gaps of link 1 raised to 7
+     - fails on register 0x02C, which reads 6
+
+The bad inputs ran on the RTL only, because the netlist runs use the same
+testbenches and expected streams.
+
+Until this commit the top's testbench drove all four ports on ``prt_clk0``.
+Icarus rounds the half periods to whole picoseconds, so ``prt_clk1`` and
+``prt_clk3`` ran at 940 ps against 942 ps, and by that arithmetic they took
+one word twice about every 470 cycles. The earlier top figures (2,216
+summaries from the RTL of commit ``891ee70`` with the earlier testbench)
+therefore cannot be compared with the ones above. That testbench also did not
+write QP_BASE, so no summary was tracked at the top.
 
 .. list-table:: Top floorplan check (``make top-floorplan-check``)
    :header-rows: 1

@@ -376,8 +376,12 @@ the lane markers are unknown whenever ``pcs_valid`` is low. After the reset the
 testbench reads the identity, writes and reads ``qp_base``, drives the first
 3,000 words of the ``workload`` case with a partner that acknowledges every
 export, takes a snapshot, and resets the port and then the core domain alone.
-The run ends with ``FOUR-STATE PASS`` or ``FOUR-STATE FAIL``, and the script
-fails unless the pass line is there.
+Each summary taken must equal, bit for bit and in order, the reference model's
+stream in ``tests/cases/four_state_port_summaries.hex``, and the number taken
+must equal the number expected. How that stream is made is described under
+"Four-state simulation" in the Sign-off document. The run ends with
+``FOUR-STATE PASS`` or ``FOUR-STATE FAIL``, and the script fails unless the
+pass line is there.
 
 At commit ``a2c50a8`` the run passed in 17 s with 39,700 samples, none
 unknown, and 1,102 summaries taken. On a scratch copy of the RTL without the reset of the
