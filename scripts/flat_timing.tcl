@@ -483,6 +483,19 @@ puts "flat_timing: constraints read from $::env(FLAT_SDC) ([elapsed])"
 if {$flat_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }
+
+# Free the clock gates in shift
+source [file join [file dirname [info script]] shift_clock_gates.tcl]
+if {$flat_mode eq "shift"} {
+    set gate_enables [free_clock_gate_enables]
+    puts "flat_timing: scan_en held at 1 on [llength [dict get $gate_enables held]] pins in its place, [llength [dict get $gate_enables freed]] clock gate SE pins left free"
+    if {![llength [dict get $gate_enables held]]} {
+        fail "$flat_label: scan_en reaches no scan flop's SE pin"
+    }
+    if {[llength [dict get $gate_enables other]]} {
+        fail "$flat_label: scan_en reaches [llength [dict get $gate_enables other]] pins of another kind, first [lindex [dict get $gate_enables other] 0]"
+    }
+}
 if {$flat_mode eq "func"} {
     foreach index {0 1 2 3} {
         if {[dict size [dict get $flat_capture $index]]
@@ -599,6 +612,15 @@ if {$setup_worst < 0 || $setup_failing} {
 if {$hold_worst < 0 || $hold_failing} {
     fail [format "%s: hold slack %.1f ps at %d endpoints" $flat_label $hold_worst $hold_failing]
 }
+
+# Check that a clock reaches every register
+lassign [unclocked_register_pins] clock_pins unclocked
+if {!$clock_pins} {
+    fail "$flat_label: no register clock pin found"
+} elseif {[llength $unclocked]} {
+    fail "$flat_label: [llength $unclocked] of $clock_pins register clock pins get no clock edge, first [lindex $unclocked 0]"
+}
+puts "flat_timing: $flat_label: [expr {$clock_pins - [llength $unclocked]}] of $clock_pins register clock pins clocked ([elapsed])"
 
 # List the endpoints that are no scan flop's D pin
 # The shift constraints make every cross-domain D pin of a scan flop a

@@ -77,6 +77,19 @@ set ::clock_tree_built 1
 read_sdc $::env(HOLD_SDC)
 set_propagated_clock [all_clocks]
 
+# Free the clock gates in shift
+source [file join [file dirname [info script]] shift_clock_gates.tcl]
+if {$mode eq "shift"} {
+    set gate_enables [free_clock_gate_enables]
+    puts "hold_buffers: scan_en held at 1 on [llength [dict get $gate_enables held]] pins in its place, [llength [dict get $gate_enables freed]] clock gate SE pins left free"
+    if {![llength [dict get $gate_enables held]]} {
+        fail "$mode $corner: scan_en reaches no scan flop's SE pin"
+    }
+    if {[llength [dict get $gate_enables other]]} {
+        fail "$mode $corner: scan_en reaches [llength [dict get $gate_enables other]] pins of another kind, first [lindex [dict get $gate_enables other] 0]"
+    }
+}
+
 # Sum the standard-cell area and the hold buffers
 # Hold repair names its buffers hold followed by a number, and the top's
 # shift hold repair shift_hold_ followed by a number. Macros, taps, fill
@@ -137,6 +150,15 @@ if {$worst eq ""} {
     }
     set worst [sta::time_sta_ui [$path_end slack]]
 }
+
+# Check that a clock reaches every register
+lassign [unclocked_register_pins] clock_pins unclocked
+if {!$clock_pins} {
+    fail "$mode $corner: no register clock pin found"
+} elseif {[llength $unclocked]} {
+    fail "$mode $corner: [llength $unclocked] of $clock_pins register clock pins get no clock edge, first [lindex $unclocked 0]"
+}
+puts "hold_buffers: $mode $corner: [expr {$clock_pins - [llength $unclocked]}] of $clock_pins register clock pins clocked"
 
 # Report the row of this mode and corner
 set line [format "%s\t%s\t%d\t%.2f\t%.1f\t%.2f\t%.1f\t%d" $mode $corner $hold_count $hold_area $cell_area $share $worst $violations]
