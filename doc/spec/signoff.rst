@@ -180,7 +180,7 @@ session, and so does a port whose inputs reach no capture register. The capture
 registers' other fanout is left alone, because the scan chain runs on from
 them. A top without capture registers, such as run T8, fails here.
 
-The session adjusts the constraints in four ways that the flat netlist needs.
+The session adjusts the constraints in five ways that the flat netlist needs.
 
 * The top's constraints name partition pins in ``-to`` lists (the partitions'
   resets and the credit pins). A partition pin is no endpoint in a flat
@@ -209,6 +209,29 @@ The session adjusts the constraints in four ways that the flat netlist needs.
   become false paths. The script keeps the capture paths' D pins out of that
   false path where every register that launches into them is on the same port
   clock, so that the capture paths are timed in shift as well.
+* In shift mode ``scan_en`` holds SE at 1 at every ``ICGx1``, and OpenSTA then
+  drops the gate's rising clock arc, which has no condition of its own, so the
+  registers behind each gate would go untimed. The script takes the case
+  analysis off ``scan_en`` and sets it on the pins that ``scan_en`` reaches
+  through its buffers instead (the scan flops' SE pins, and the partition
+  view's ``scan_en`` pin in a level's own session), which leaves the gates' SE
+  pins free while SE still selects SI. A load of ``scan_en`` of any other kind
+  fails the session, and so does a shift session in which ``scan_en`` reaches
+  no scan flop. The hold-buffer report does the same
+  (``scripts/shift_clock_gates.tcl``).
+
+Each session fails when any register clock pin gets no rising or no falling
+arrival, in both modes. On run F3's databases before this change, 762 of the
+partition's 6,448 register clock pins, 2,530 of the top's 8,552 and 5,578 of
+the flat 34,332 got none in shift, and none get none since. With it, the own
+reports give the sign-off command's shift figures on the same endpoints: hold
++1.6 ps at FF at the top (``u_event_fifo.g_entry[10].data[1]`` to
+``u_sequencer.record_data[74]/SI``, until then +7.1 ps) and +8.6 ps in the
+partition (``u_regs.qp_base[12]/SI``, until then +11.0 ps). A copy of the
+scripts with the case analysis left on ``scan_en`` failed the new check on
+both levels, for example::
+
+    FAIL shift fast: 762 of 6448 register clock pins get no clock edge, first scan_lockup_3_1/CLK
 
 Each session checks the following.
 
@@ -722,13 +745,17 @@ What is not checked
   path's first layer until run F2, whose routed top it failed with 221
   segments on M5 and M6 over the keep-out. It now follows the layer at each
   via, and fails on any word of a path that it cannot read.
-* The project's own shift-mode sessions (flat timing, the hold-buffer
-  reports, the load test's netlist sessions and the flow's shift hold repair)
-  run in OpenSTA with ``scan_en`` held at 1, so every clock gate's SE is at
-  1 and OpenSTA passes no rising edge through it: the registers behind the
-  clock gates are untimed there. The sign-off command times them. On run F3
-  the own reports read shift hold +7.1 ps at FF where sign-off reads +1.6 ps,
-  on a chain link from a register behind ``u_event_fifo.g_entry[10]``'s gate.
+* The flow's shift hold repair and the load test's netlist sessions still
+  read the shift constraints with ``scan_en`` held at 1, so the registers
+  behind the clock gates are untimed there (see the fifth adjustment of flat
+  timing). The sign-off command times them, and flat timing and the
+  hold-buffer reports do since the move of the case analysis. The load test
+  judges no slack. The repair is a flow stage, and changing it would change
+  the layout.
+* With the case analysis off the gates' SE pins, those pins become
+  unconstrained endpoints in shift (13 in each partition, 33 at the top, 85
+  flat), because the shift constraints give ``scan_en`` no input delay. The
+  own scripts do not report unconstrained endpoints.
 * Flat timing reads SS and FF only, and judges slack alone. Slew,
   capacitance, fanout, clock skew and the partitions' port budgets are left to
   each level's own sign-off.
