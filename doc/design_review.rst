@@ -129,7 +129,9 @@ Findings of the first review
      - Sign-off timing in shift mode at FF at both levels
      - partition passed, shift hold +8.6 ps at FF (run F1's release run);
        top passed, shift hold met at every corner in run F3's whole sign-off
-       run (+1.6 ps at FF), +7.1 ps at FF in flat timing
+       run (+1.6 ps at FF). On run F3's databases the hold-buffer reports
+       give the same +8.6 ps and +1.6 ps at FF, and flat timing +1.6 ps,
+       since they time the registers behind clock gates in shift
    * - R13
      - A 50 ps bank clock lead and an 80 ps partition skew left nothing of the
        100 ps hierarchy skew budget.
@@ -304,9 +306,10 @@ through the text alone. Keying, read counts, forwarding, arbitration,
 latency, the loss restart with its generations and refresh pass, MTU
 commands against a stream, and the clear were worked through without a
 fault. The findings below changed the specification as stated. The status
-column of this table and of rows L1 and L3 gives the unit bench, the models
-and the sign-off function run (bench, coverage and mutants) at commit
-1159e8d.
+column of this table and of rows L1 and L3 gives the unit bench and the
+models at commit 1159e8d, and the sign-off function run (bench, coverage and
+mutants) at commit 1159e8d and again at commit caf8c88, where all eleven
+runs of the top bench passed and every mutant of the top's draw was caught.
 
 .. list-table::
    :header-rows: 1

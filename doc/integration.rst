@@ -115,9 +115,12 @@ they come from the timer and not from the views:
 * register pins that ``check_setup`` lists with several clocks behind a clock
   mux whose select is held, when only one clock reaches them,
 * in shift mode, registers behind a clock gate whose test enable is held at 1,
-  and the scan inputs that they feed. OpenSTA passes no clock edge through
-  such a gate and leaves them untimed, while sign-off times them, so time
-  shift mode with a timer that passes the clock through the open gates.
+  and the scan inputs that they feed. OpenSTA drops the gate's rising clock
+  arc while its SE pin is held at 1 and leaves them untimed, while sign-off
+  times them. To time shift mode in OpenSTA, hold the scan flops' SE pins at
+  1 in place of ``scan_en`` and leave the gates' SE pins free, as the
+  project's flat timing and hold-buffer reports do (see the section "Flat
+  timing" of the specification).
 
 Each netlist session also prints its worst setup and hold slack.
 
@@ -152,6 +155,10 @@ every driver. The top's netlist sessions give a worst functional setup slack
 of +14.8 ps at SS and a worst hold slack at FF of +1.6 ps in functional mode
 and +7.1 ps in shift mode (run F2: +32.9 ps and +2.6 ps in both modes). Shift
 mode leaves 2,526 endpoints untimed behind open clock gates, as in run F1.
+The load test still holds ``scan_en`` at 1 in shift, so its shift figure
+leaves out the registers behind the clock gates. On the same endpoints as
+sign-off, flat timing and the hold-buffer report give +1.6 ps at FF in shift
+(see `Port budgets`_).
 
 ``make handoff-check-test`` plants a renamed pin in the abstract, a wrong area
 in a timing view, a renamed net in the parasitics, a port that does not exist
@@ -507,19 +514,22 @@ and the worst hold slack +1.6 ps at FF. The PCS paths give:
      - 13.3 to 27.7 ps
      - 0.4 to 10.7 ps
 
-In shift mode no path failed either, with a worst hold slack of +42.6 ps at SS
-and +7.1 ps at FF. The sign-off run gives +1.6 ps for shift mode at FF, on
-the path from ``u_event_fifo.g_entry[10].data[1]`` to the SI pin of
-``u_sequencer.record_data[74]``, which is also its worst functional hold path
-at FF. The difference has this cause: the launching register stands behind
-the clock gate ``u_event_fifo.g_entry[10].u_gate.u_icg``, and in shift mode
-``scan_en`` holds the gate's SE at 1, where OpenSTA passes no rising edge
-through the gate, so the project's own shift sessions find no path from that
-register at all (a probe session with the hold report's setup, ``No paths
-found`` even unconstrained); sign-off times those registers. The own shift
-figures (flat timing, the hold-buffer report, the netlist sessions of the
-load test) therefore leave every register behind a clock gate out, and the
-sign-off figure, +1.6 ps, is the one that counts (see `Hand-off views`_).
+In shift mode no path failed either. The worst hold slack at FF is +1.6 ps,
+as in the sign-off run and on the same path, from
+``u_event_fifo.g_entry[10].data[1]`` to the SI pin of
+``u_sequencer.record_data[74]``, which is also the worst functional hold path
+at FF. The launching register stands behind the clock gate
+``u_event_fifo.g_entry[10].u_gate.u_icg``. In shift mode ``scan_en`` holds
+the gate's SE at 1, and OpenSTA then drops the gate's rising clock arc, so
+the own shift sessions first left every register behind a clock gate
+untimed and read +42.6 ps at SS and +7.1 ps at FF. Flat timing and the
+hold-buffer report now hold the scan flops' SE pins at 1 in place of
+``scan_en`` and leave the gates' SE pins free, and they fail when a register
+clock pin gets no clock edge (see the section "Flat timing" of the
+specification). On run F3's databases they then give the sign-off command's
+shift hold at FF on the same endpoints: +1.6 ps at the top and +8.6 ps in
+the partition. The netlist sessions of the load test still hold ``scan_en``
+at 1 (see `Hand-off views`_).
 
 Resets
 ======
@@ -796,7 +806,22 @@ its figures with those that run F3's whole run recorded, and passed::
 
     SIGNOFF PASS rltc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-This is release 1.0.
+This is release 1.0. Its RTL is that of the merge ``b402e42``. The RTL was
+frozen again at commit ``891ee70`` after one change in the header
+extractor's slot, which lists the inputs of one block for Icarus. The
+partition's synthesized netlist from it is the same as before, byte for byte
+once the clone's path is taken out of the source attributes, so the layouts
+of runs F1 and F3 stand (see the section "RTL freeze" of the specification).
+
+Run F3's sign-off run passed its mutant check with two survivors of the
+top's draw (21 and 109, the notes of the ``mutants`` group). The top bench
+has had tests for both since (see the section "Surviving mutants" of the Top
+testbench). At commit ``caf8c88``, ``signoff run signoff/rltc_top.toml
+--only lock,design,bench,coverage,mutants -j 3`` caught 30 of 30 mutants,
+and 20 of 20 in control logic, with 98.35% of lines (1,611 of 1,638) and
+96.10% of branches (592 of 616). The partition's function check at the same
+commit caught 28 of 30 and 19 of 20, as before, and its three survivors are
+explained in the Port partition testbench.
 
 Hold buffers stay well inside their budgets in both modes at every corner
 (``hold_buffers.tsv`` of ``make port-hold-buffers`` and ``make
@@ -898,16 +923,6 @@ These items stand open:
   later read that comes first is not flagged (case Q2 of the design review).
   A QP_BASE change or a port reset needs a clear of the link's table from you
   (case Q3, see `Queue-pair table`_).
-* The partition's routed netlist gives 1,098 summaries in the four-state run
-  where the RTL gives 1,102 (see the section "Four-state simulation" of the
-  specification). The cause was not found. The four-state runs do not judge
-  function, which the sign-off bench runs on the netlists do.
-* Two mutants of the top's draw survive, in run F3's sign-off run as before:
-  the clock of the gate in front of filter 0's configuration registers in
-  ``u_port2``, inverted, and the reset of the carry flag of the
-  records-dropped counter's low half, stuck at 0. The mutant check passes
-  with them. The section "Surviving mutants" of the Top testbench says why
-  the bench does not catch them.
 
 The hand-off views have weaknesses of their own:
 

@@ -277,16 +277,19 @@ as that from the merge, byte for byte once the clone's path is taken out of the
 source attributes, so the layouts built from the merged RTL stand. The RTL is
 frozen again with that change, at the commit that brought it in.
 
-The top bench passed all ten runs in the sign-off function run (bench,
-coverage and mutants) at commit ``1159e8d``, whose figures are in the Top
-testbench under Results. That commit holds the table of ``8b07a5f`` but not
-the capture registers. The function runs of both levels on the merged RTL
-pass in continuous integration from commit ``524deb5`` on, and the README
-gives the figures of the run at the commit of its status. The partition's RTL
-has not changed since ``d0c66c9``, so the partition of run B6 was built from
-the same RTL as that of run B5, and the partition bench results in the Port
-partition testbench (commit ``3efa995``) were run on it. The tops of runs T11
-and F1 were built from the merged RTL.
+The sign-off function run (bench, coverage and mutants) at commit
+``caf8c88``, on the RTL as it is now frozen, passed all eleven runs of the
+top bench and caught every mutant of the top's draw (30 of 30, and 20 of 20
+in control logic). The partition's function run at the same commit caught 28
+of 30 and 19 of 20, as before the header slot's change. The figures are in
+the Top testbench and the Port partition testbench under Results. The
+function runs of both levels on the merged RTL pass in continuous
+integration from commit ``524deb5`` on, and the README gives the figures of
+the run at the commit of its status. The partition's RTL did not change from
+``d0c66c9`` until the header slot's change, so the partition of run B6 was
+built from the same RTL as that of run B5, and the partition bench results
+in the Port partition testbench (commit ``3efa995``) were run on it. The tops
+of runs T11, F1, F2 and F3 were built from the merged RTL.
 
 A later change to ``rtl/`` needs a reason from a report, a review finding or a
 failing test, and that reason goes into its commit message and into the

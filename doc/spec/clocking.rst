@@ -152,10 +152,13 @@ corner's libraries, counts the cells that hold repair added (named ``hold`` and
 a number, or ``shift_hold_`` and a number at the top), and writes one row for
 each mode and corner to ``build/rltc_port/hold_buffers.tsv``. Each row also
 gives the worst hold slack and the number of endpoints that miss hold. In shift
-mode these leave out the registers behind clock gates, which OpenSTA does not
-clock while their test enable is held at 1, and sign-off times them. The
+mode the report holds the scan flops' SE pins at 1 in place of ``scan_en`` and
+leaves the clock gates' SE pins free, because OpenSTA drops a gate's rising
+clock arc while its SE pin is held at 1 and the registers behind it would go
+untimed (see the section "Flat timing" of the Sign-off document). The
 standard-cell area leaves out the macro, taps, fill and decap cells. The target fails when a share reaches the
-limit, when a cell with a hold buffer's name is not a buffer, or when a row is
+limit, when a cell with a hold buffer's name is not a buffer, when a register
+clock pin gets no rising or no falling clock edge, or when a row is
 missing. ``make port-hold-buffers-test`` plants buffers worth 10% of the area and
 a logic gate with a hold buffer's name, and must see both caught. The report of
 run B3 is below.
@@ -210,7 +213,8 @@ The count is the same in every row, because one database serves every mode and
 corner. The rows show that these buffers are enough in each of them. The
 standard-cell area is 6,180.0 um\ :sup:`2`. The scan chains were not stitched
 in run B3, so the shift paths from one scan flop to the next are not yet
-in these figures.
+in these figures, and the report of that time left the registers behind the
+clock gates untimed in shift.
 
 Partition views
 ~~~~~~~~~~~~~~~

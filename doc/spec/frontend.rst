@@ -161,7 +161,7 @@ The block that picks the header lanes lists its inputs in place of
 LNH of the captured LRH and of each lane of the word), and ``@(*)`` leaves a
 signal read only inside a called function out of its sensitivity. Icarus then
 kept stale picks, so the partition's RTL gave 1,102 summaries in the
-four-state run where the reference model and the routed netlist give 1,098
+four-state run where the reference model and the routed netlist gave 1,098
 (four false FCTBS summaries after wrong header captures). Synthesis and
 Verilator, which the benches use, were not affected, and the synthesized
 netlist of the listed block is the same as before, line for line.

@@ -489,11 +489,11 @@ The figures below come from the partition of run B5 and the top of run T8 in
 ``build/``. A flat session took about 4 minutes in func and 7 to 12 minutes in
 shift on two threads, most of it in reading the SPEF and the constraints.
 
-Run T11, the only layout with the capture registers, was routed but has no
-final database, so flat timing has no result on the design as it now stands.
-Run T8 predates the capture registers, and the reworked check fails it in all
-four sessions on that alone. Each of
-the 281 PCS inputs of a port reaches its port register in the partition
+Run F3's figures, on the routed top with the capture registers, are in the
+Integration notes under "Port budgets", and its shift hold with the fifth
+adjustment is given above. Run T8 predates the capture registers, and the
+reworked check fails it in all four sessions on that alone. Each of the 281
+PCS inputs of a port reaches its port register in the partition
 directly, and each ``pcs`` pin is fed from its die pin, which gives 562
 connections a port outside the capture path. Its other figures are those of
 the table below, except setup at FF in func (+321.6 ps), where the register

@@ -383,10 +383,16 @@ must equal the number expected. How that stream is made is described under
 ``FOUR-STATE PASS`` or ``FOUR-STATE FAIL``, and the script fails unless the
 pass line is there.
 
-At commit ``a2c50a8`` the run passed in 17 s with 39,700 samples, none
-unknown, and 1,102 summaries taken. On a scratch copy of the RTL without the reset of the
-crossing buffer's output valid flag, ``sum_valid`` was unknown in all 39,700
-samples and the script failed. The simulation uses the RTL, not a netlist.
+At commit ``a2c50a8``, before the summaries were compared, the run passed in
+17 s with 39,700 samples, none unknown, and 1,102 summaries taken. Four of
+them were false, because Icarus kept stale header lane picks in the header
+extractor's slot until commit ``891ee70`` (see the section "Header
+extraction" of the front end). With the comparison and that change, the RTL
+gives 1,100 of the 1,100 expected summaries, and the figures are under
+"Four-state simulation" in the Sign-off document. On a scratch copy of the
+RTL without the reset of the crossing buffer's output valid flag,
+``sum_valid`` was unknown in all 39,700 samples and the script failed. The
+simulation uses the RTL, not a netlist.
 
 Results
 -------
@@ -464,6 +470,10 @@ by side.
    * - ``backpressure``
      - 6 us
      - 73 summaries lost and reported
+
+The partition's function check at commit ``caf8c88``, on the RTL with the
+header slot's change, caught the same 28 of 30 and 19 of 20 mutants, with
+the three survivors below.
 
 Compared with the same command on commit ``f30a254``, before the new tests,
 coverage rose from 98.4% of lines and 96.3% of branches, and the mutants

@@ -374,6 +374,10 @@ beside another long job on the machine, so the wall times are a guide only.
      - 11 min 17 s
      -
 
+The same command at commit ``caf8c88``, which merges this bench with the
+header slot's change in the partition, gave the same coverage and mutant
+figures.
+
 ``drop_counter`` takes 5.3 s of the 16.9 s. The whole command took 84 s less
 although the runs simulate 4.9 s more. A survivor costs the most, because all
 its runs pass and its proof is then tried for about a minute, and the load of
