@@ -288,3 +288,10 @@ What remains
   unconstrained: with ``scan_en`` at 1 the gate's SE is at 1, and OpenSTA
   passes no rising edge through it. So the own shift figures leave the
   registers behind clock gates out, and only the sign-off command times them.
+
+  Later, the own shift-mode reports were changed to set the constant on the
+  scan flops' SE pins and leave the gates' SE pins free (the specification's
+  section "Sign-off", fifth adjustment of flat timing). Run again on this
+  run's databases, they read the sign-off command's figure on the same
+  endpoint, +1.6 ps at FF, and every register clock pin gets a clock edge.
+  The flow's shift hold repair still reads the constraints as before.

@@ -22,8 +22,12 @@ north band.
 
 ## Status of release 1.0
 
-Release 1.0 is the design at commit `3e350c7`; the commits after it change
-only the documents and run records. Both levels are signed off: the sign-off
+Release 1.0 is the design at commit `3e350c7`. The later commits change no
+layout: one RTL change to the header slot's lane-pick block (its inputs
+listed for Icarus, commit `891ee70`), after which the synthesized partition
+netlist is byte for byte that of the frozen RTL once the clone's path is taken
+out of its source attributes; tests of the top bench and the four-state
+benches; the own shift-mode reports; and documents. Both levels are signed off: the sign-off
 command's whole runs and its release runs give `SIGNOFF PASS` at both levels,
 `SIGNOFF PASS rltc_port: 29 passed` and `SIGNOFF PASS rltc_top: 30 passed`
 in the release runs on the final build folder, each comparing its figures
@@ -69,9 +73,9 @@ own figures, not the sign-off command's.
 | Static IR drop | 2% per rail, shared as 0.5% partition and 1.5% top | partition 0.38% (VSS), 0.36% (VDD); top 1.01% (7.07 mV, worst rail), 191.8 mW on the workload | F1; F3 (top sign-off run) |
 | DRC and LVS | no marker | both passed; the top's deck ran on the 219 of 1,092 windows that the command drew, and passed again on a second draw (`--seed 2`) | F1; F3 (top sign-off run, release run, drc with `--seed 2`) |
 | Scan shift through every chain | no wrong bit | 8 chains of 803 to 804 flops in the partition; 8 chains of 4,277 flops through the whole top | F1 (`make port-scan-shift`); F3 (`make top-scan-shift`) |
-| Four-state simulation after reset | no unknown control output | RTL of both levels and the partition's routed netlist passed; top's routed netlist passed, the sequencer armed | F1 (`make four-state`, `make port-four-state`); F3 (`make top-four-state`) |
-| Coverage | 90% lines and branches | partition 99.8% and 98.8%, top 98.0% and 95.6% | CI at `aef8512` |
-| Mutants | 85% of all, 70% of control | partition 28 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | CI at `aef8512` |
+| Four-state simulation after reset | no unknown control output | no unknown control output, and every summary equal to the reference model's stream: partition 1,100 of 1,100 in the RTL and the routed netlist; top 2,189 of 2,189 besides 36 credit summaries in the RTL and the routed netlist, the sequencer armed | runs of `make four-state`, `make port-four-state` (F1's netlist) and `make top-four-state` (F3's netlist) at `c7e81a2` |
+| Coverage | 90% lines and branches | partition 99.8% and 98.8%, top 98.35% and 96.10% | function check at `caf8c88` (`make check-function THREADS=3`) |
+| Mutants | 85% of all, 70% of control | partition 28 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | function check at `caf8c88` |
 
 Planned sizes against measured ones:
 
@@ -87,7 +91,9 @@ the estimates of the specification's section "Sizes and margins".
 
 ### Closed
 
-- RTL of every unit of both levels at full size, frozen again at `b402e42` with the PCS capture registers and the queue-pair table keyed by destination QP (see "RTL freeze" in the specification).
+- RTL of every unit of both levels at full size, frozen at `b402e42` with the PCS capture registers and the queue-pair table keyed by destination QP, and frozen again at `891ee70` after the header slot's lane-pick block listed its inputs (see "RTL freeze" in the specification).
+- The four-state runs compare every summary with the reference model's stream; the partition's RTL run, which gave 1,102 summaries against 1,098, now agrees with the model and the routed netlist (Icarus had kept stale lane picks).
+- The own shift-mode reports (flat timing, hold-buffer reports) time the registers behind clock gates and fail when a register clock pin gets no clock edge: the top's shift hold reads +1.6 ps at FF, the sign-off figure, on run F3's databases.
 - The Murphi models of the queue-pair checker (`make model`), with the table keyed by destination QP.
 - Both benches pass every run on the RTL and meet the coverage and mutant bars in CI.
 - Constraints for both levels and both modes, with a proof behind each false path inside one clock (`make scan-select-proof`, `make gate-enable-proof`), and bounds on the scan links between the top's clock domains in functional mode.
@@ -101,13 +107,13 @@ the estimates of the specification's section "Sizes and margins".
 Each item that the sign-off command judges stands in `signoff/pending` with its figure.
 
 - The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains; signoff 1.6d gives the same. It stands as an early 'tool:' row in `signoff/pending`. In CI, where the views are not built, the early run passes with a note.
-- `make signoff` has not yet run end to end from a clean checkout without a fault, so the signed-off design was not built at one commit by one command. Run F1 did run it, with two steps made again by hand on faults of the lane runner; runs F2 and F3 rebuilt the top in run F1's build folder and ran each of the top's steps by itself. A full rebuild takes about six hours on this machine (run F1), more than was left beside the closure runs.
+- `make signoff` has not yet run end to end from a clean checkout without a fault, so the signed-off design was not built at one commit by one command. Run F1 did run it, with two steps made again by hand on faults of the lane runner; runs F2 and F3 rebuilt the top in run F1's build folder and ran each of the top's steps by itself. Run F4 (commit `0aa5f70`) rebuilt the partition byte for byte as run F1's and signed it off, and was stopped in the top's detailed routing by a restart of the machine (see [run F4](runs/F4_clean_rebuild_stopped.rst)). A full rebuild takes about six hours on this machine.
 - Both levels are well over their planned instance counts. The locked `cells` figures (52,000 for the partition and 34,000 for the top) are twice the specification's planned sizes, so the size check passes; at the specification's sizes the top's synthesized netlist would fail it.
 - The queue-pair table, keyed by destination QP, keeps no read-response window, so a response to a later read that comes first is not flagged (review case Q2). After a change of a partition's QP_BASE, and after a port reset, the link's table must be cleared (review case Q3).
-- The partition's routed netlist gives 1,098 summaries in the four-state run where the RTL gives 1,102; the cause was not found.
 - Thin margins on the top: setup +14.8 ps at SS in functional mode, on a path inside the sequencer that loses 49.4 ps of skew between two of the core clock's leaf groups, and hold +1.6 ps at FF (run F3's sign-off run).
-- The project's own shift-mode timing (flat timing, the hold-buffer reports, the flow's shift hold repair) leaves the registers behind clock gates untimed, since OpenSTA passes no edge through a gate whose SE is held at 1; only the sign-off command times them (run F3: own +7.1 ps, sign-off +1.6 ps at FF in shift).
-- Two mutants of the top's draw survive: the clock of one configuration gate in `u_port2` inverted, and the reset of the records-dropped counter's carry flag stuck at 0 (see the Top testbench).
+- The flow's shift hold repair and the hand-off load test still read the shift constraints with `scan_en` held at 1, so the registers behind clock gates are untimed there, since OpenSTA passes no edge through a gate whose SE is held at 1; the sign-off command and the own reports time them. In the own reports the gates' SE pins are unconstrained endpoints in shift (13 a partition, 33 at the top), which they do not report.
+- Three mutants of the partition's draw survive (8, 27 and 97): one unreachable, one not observable at the pins and one whose two outcomes the interface description both allows, each by reasoning given in the Port partition testbench. The top bench does not catch a lost reset of the records-dropped counter's carry flag, a fault outside the draw (see the Top testbench).
+- The top's four-state runs count the 36 credit summaries (9 a port) but do not compare their content.
 
 ## Release 1.0
 
