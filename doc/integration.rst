@@ -31,6 +31,17 @@ change was committed as ``3e350c7``. The partition's release run passed again
 on this build folder (``SIGNOFF PASS rltc_port: 29 passed``). Where run F3 did
 not measure a figure again, the row or the text names the run that did.
 
+Run F5 then built the whole block again by one ``make signoff`` from a clean
+checkout with an empty build folder, at commit ``0ed549d``, with no step made
+by hand, and passed every step in 2 hours 37 minutes. Its layouts are those of
+runs F1 and F3: the same final reports of the flow, the same router passes,
+the same sign-off figures (its whole runs recorded them again and left the
+record unchanged) and the same figures from every own check, hold-buffer
+report, clock-tree report, flat timing, scan shift, four-state runs and cell
+report, and the same picture of the routed top. Its build folder is release
+1.0's. Figures that none of run F5's steps reports, such as the timing views'
+arcs and the second draw of the top's DRC windows, were not measured again.
+
 Hand-off views
 ==============
 
@@ -91,7 +102,11 @@ run. Run F3's hand-off was written by ``make handoff`` at commit ``03c6add``
 with no such note, because all 52 recorded sources of the partition's database
 and all 79 of the top's were as in that commit. Its manifest names run F1 for
 the partition's files and run F3 for the top's, with every file at commit
-``03c6add``.
+``03c6add``. Run F5's ``make handoff`` wrote its manifest at commit
+``0ed549d`` with the run named ``unnamed``, because ``make signoff`` does not
+set ``HANDOFF_PORT_RUN`` and ``HANDOFF_TOP_RUN``; it was written again on the
+same build folder with both set to ``F5``, and ``make handoff-check`` passed
+again on it.
 
 ``make handoff-check`` loads every view in a fresh session, as you would:
 
@@ -806,12 +821,24 @@ its figures with those that run F3's whole run recorded, and passed::
 
     SIGNOFF PASS rltc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-This is release 1.0. Its RTL is that of the merge ``b402e42``. The RTL was
-frozen again at commit ``891ee70`` after one change in the header
-extractor's slot, which lists the inputs of one block for Icarus. The
-partition's synthesized netlist from it is the same as before, byte for byte
-once the clone's path is taken out of the source attributes, so the layouts
-of runs F1 and F3 stand (see the section "RTL freeze" of the specification).
+Release 1.0 was first named on that build folder. The RTL was frozen again
+at commit ``891ee70`` after one change in the header extractor's slot, which
+lists the inputs of one block for Icarus. The partition's synthesized netlist
+from it is the same as before, byte for byte once the clone's path is taken
+out of the source attributes (see the section "RTL freeze" of the
+specification). Run F5's ``make signoff`` at commit ``0ed549d``, with the
+RTL of ``891ee70``, gave the same layouts, and its sign-off runs gave::
+
+    SIGNOFF PASS rltc_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rltc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+and its release runs on the same build folder, each comparing its figures
+with the record::
+
+    SIGNOFF PASS rltc_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rltc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0 is the design at ``0ed549d`` as run F5 built it.
 
 Run F3's sign-off run passed its mutant check with two survivors of the
 top's draw (21 and 109, the notes of the ``mutants`` group). The top bench
@@ -868,39 +895,21 @@ Open items
 ==========
 
 Both levels are signed off: each passes the sign-off command's whole run and
-its release run (the partition in run F1 and again on run F3's build folder,
-the top in run F3), and this is release 1.0. No single ``make signoff`` from
-a clean checkout has yet built both levels and passed every step, though
-every stage stamp of the build folder matches the release commit's files.
-These items stand open:
+its release run, on the build folder of run F5's ``make signoff`` from a clean
+checkout at ``0ed549d``, and this is release 1.0. These items stand open:
 
-* ``make signoff`` has not run end to end from a clean checkout without a
-  fault. Run F1's ``make signoff`` stopped its own partition sign-off step
-  before any check, because the command refused a run that both applies the
-  release bars and records its figures::
-
-      SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
-
-  The partition's sign-off was then run by itself on the same build, once
-  with ``--record`` (``SIGNOFF PASS rltc_port: 28 passed``) and once as a
-  release run with ``--release`` (``SIGNOFF PASS rltc_port: 29 passed``),
-  and both gave the figures under `Sign-off`_. ``make signoff`` now records
-  and ``make release`` applies the bars, and the step runner now passes its
-  command as ``STEP_MAKE``, since run F1's runner also stopped both scan
-  shift steps on Verilator's ``MAKE``. Run F2 made the top's steps one make
-  target at a time, and run F3 routed the top again from its tree step in run
-  F1's build folder, so no whole ``make signoff`` has yet shown either mend.
-* The top's functional setup slack at SS is +14.8 ps in run F3's sign-off run
+* The top's functional setup slack at SS is +14.8 ps in the sign-off runs of F3 and F5
   (run F2: +32.9 ps). The worst path runs on ``core_clk`` inside the
   sequencer, from ``u_sequencer.upcoming_match[11]`` to
   ``u_sequencer.upcoming_payload_q[34]``. Run F3's routing departs from run
   F2's at global routing, which ended at +20.6 ps after its repair (run F2:
   +30.4 ps) on the same tree, and the path was not analysed further.
-* The top's hold slack at FF is +1.6 ps in run F3's sign-off run in both modes
+* The top's hold slack at FF is +1.6 ps in the sign-off runs of F3 and F5 in both modes
   (run F2: +2.6 ps), on the scan input of ``u_sequencer.record_data[74]``
   from ``u_event_fifo.g_entry[10].data[1]``.
-* Run F3's ECO stage found nothing to mend (no slew or capacitance violation),
-  so it made no swap, and its final DEF holds 80,055 patches of the router.
+* The ECO stage of runs F3 and F5 found nothing to mend (no slew or capacitance violation),
+  so it made no swap, and the final DEF of each holds 80,055 patches of the
+  router.
   That the patches survive a swap rests on the probe on run F1's routed top,
   where the stage kept all 78,254 of them.
 * The early run of the top's constraints on the synthesized netlist finds the

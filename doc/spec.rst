@@ -289,7 +289,10 @@ the run at the commit of its status. The partition's RTL did not change from
 ``d0c66c9`` until the header slot's change, so the partition of run B6 was
 built from the same RTL as that of run B5, and the partition bench results
 in the Port partition testbench (commit ``3efa995``) were run on it. The tops
-of runs T11, F1, F2 and F3 were built from the merged RTL.
+of runs T11, F1, F2 and F3 were built from the merged RTL. Run F5 built both
+levels from the RTL of ``891ee70`` at commit ``0ed549d`` and gave the layouts
+of runs F1 and F3, and its sign-off runs caught the same mutants (30 of 30
+and 20 of 20 at the top, 28 of 30 and 19 of 20 in the partition).
 
 A later change to ``rtl/`` needs a reason from a report, a review finding or a
 failing test, and that reason goes into its commit message and into the

@@ -735,12 +735,12 @@ the routed DEF, and ``top-floorplan-check-test`` caught every planted fault.
 What is not checked
 -------------------
 
-* ``make signoff`` ran from an empty build folder once, in run F1. Two of its
-  steps failed on faults of the lane runner and were run again by hand, and
-  the run was started again once with the reports moved out of the layout
-  steps (see the record of run F1). Runs F2 and F3 rebuilt the top in run
-  F1's build folder and made each of the top's steps by itself. ``make
-  signoff`` has not yet run end to end without a fault.
+* ``make signoff`` has run end to end from an empty build folder without a
+  fault once, in run F5 at commit ``0ed549d``, at the thread counts of the
+  README. Run F1 had two steps made again by hand, and run F4 was stopped by
+  a restart of the machine. That the layouts repeat rests on the pinned
+  thread counts: runs F4 and F5 gave run F1's partition, and run F5 run F3's
+  top, at those counts; other counts were not tried.
 * The top's floorplan check counted every point of a routed path on the
   path's first layer until run F2, whose routed top it failed with 221
   segments on M5 and M6 over the keep-out. It now follows the layer at each

@@ -11,10 +11,10 @@ queue-pair table of sixteen `fakeram_256x64` banks keyed by destination QP, and
 runs an eight-state trigger sequencer whose 128-bit event records leave on the
 north edge.
 
-![Routed top, run F3](runs/rltc_top.png)
+![Routed top, runs F3 and F5](runs/rltc_top.png)
 
 The picture is the routed top of run F3 (`make top-picture-routed`, without
-the supply mesh): the four partitions (blue) in a row above the capture band
+the supply mesh), which run F5's database draws again byte for byte: the four partitions (blue) in a row above the capture band
 (purple) at the south edge, the macro row of sixteen banks (red) with the
 process-monitor keep-out (orange) and its end slots (grey), and the top's own
 logic (grey-blue) with its clock buffers (green) around the banks and in the
@@ -22,67 +22,73 @@ north band.
 
 ## Status of release 1.0
 
-Release 1.0 is the design at commit `3e350c7`. The later commits change no
-layout: one RTL change to the header slot's lane-pick block (its inputs
-listed for Icarus, commit `891ee70`), after which the synthesized partition
-netlist is byte for byte that of the frozen RTL once the clone's path is taken
-out of its source attributes; tests of the top bench and the four-state
-benches; the own shift-mode reports; and documents. Both levels are signed off: the sign-off
-command's whole runs and its release runs give `SIGNOFF PASS` at both levels,
-`SIGNOFF PASS rltc_port: 29 passed` and `SIGNOFF PASS rltc_top: 30 passed`
-in the release runs on the final build folder, each comparing its figures
-with `runs/signoff.csv`. Every item of `signoff/pending` but one early
-'tool:' row is closed. The release was not built by one `make signoff` from
-a clean checkout at that commit (see Open and Release 1.0 below).
+Release 1.0 is the design at commit `0ed549d`, and both levels are signed
+off. Run F5 built it end to end by one `make signoff` from a fresh clone with
+an empty build folder at that commit, with no step made by hand, in 2 hours 37
+minutes (see [run F5](runs/F5_clean_rebuild.rst)). Every step passed: both
+layouts to GDS with the ECO stage, both whole sign-off runs, every own check
+and the hand-off views. The sign-off command gave:
 
-Both levels pass the sign-off command's whole run: `SIGNOFF PASS rltc_port:
-29 passed` and `SIGNOFF PASS rltc_top: 29 passed`. The partition's figures
-come from run F1, `make signoff` from a fresh clone with an empty build
-folder, which started on commit `dba1db0`; its release run passed again on
-the final build folder. The top's figures come from run F3, which routed run
-F2's top again from its tree step in run F1's build folder, on run F1's
-partition: the tree and global routing ran with the scripts of `3f5c3e5`,
-detailed routing, the ECO stage, the finishing steps, the own checks and the
-whole sign-off run at `03c6add`, with run F2's pending rows taken out in
-`3e350c7` (see [run F3](runs/F3_top_reroute.rst)). The design is not yet
-rebuilt end to end by one `make signoff` from a clean checkout at one
-commit (see Open). Rows that name the flow's final report give the flow's
-own figures, not the sign-off command's.
+```text
+SIGNOFF PASS rltc_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS rltc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+```
 
-| Target (specification) | Goal | Measured | Run |
+in the whole runs of `make signoff`, which recorded their figures in
+`runs/signoff.csv` and left it unchanged, and, in the release runs on the same
+build folder, which compared the figures with that record:
+
+```text
+SIGNOFF PASS rltc_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS rltc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+```
+
+Every item of `signoff/pending` but one early 'tool:' row is closed (see
+Open). Run F5's layouts are those of runs F1 (partition) and F3 (top), on
+which release 1.0 was first named at commit `3e350c7`: the same final
+reports, router passes, sign-off figures and routed picture. Between
+`3e350c7` and `0ed549d` one RTL change lists the inputs of the header slot's
+lane-pick block for Icarus (`891ee70`), which leaves the synthesized
+partition netlist as it was; the top bench, the four-state benches and the
+own shift-mode reports gained checks. The commits after `0ed549d` change
+only documents and run records. Every figure below is from run F5 at
+`0ed549d` unless the row says otherwise; rows that name the flow's final
+report give the flow's own figures, not the sign-off command's.
+
+| Target (specification) | Goal | Measured | Run F5 step |
 |---|---|---|---|
-| Partition throughput, `words_per_cycle` | at least 1.0 | 1.0 | F1; F3 (partition release run, sign-off bench) |
-| Top throughput, `qp_updates_per_cycle` | at least 2.0 | 2.0 | F3 (top sign-off run, sign-off bench) |
-| Setup at SS with 5% OCV, partition | no negative slack | +5.0 ps (func SS), +102.2 ps (TT), +146.6 ps (FF) | F1 (partition release run); the same in F3's |
-| Hold at SS, TT and FF, partition | no negative slack | +10.6 / +9.7 / +8.0 ps (func), +38.5 / +20.7 / +8.6 ps (shift) | F1 (partition release run) |
-| Setup at SS, TT and FF, top | no negative slack | +14.8 / +287.7 / +360.1 ps (func SS / TT / FF), +330.4 / +499.3 / +589.6 ps (shift) | F3 (top sign-off run) |
-| Hold at SS, TT and FF, top | no negative slack | +28.5 / +18.2 / +1.6 ps (func SS / TT / FF), +33.1 / +18.2 / +1.6 ps (shift) | F3 (top sign-off run) |
-| Flat timing across the hierarchy | no negative slack | met in both modes: functional setup +5.0 ps at SS (inside a partition), hold +1.6 ps at FF; capture-to-partition paths +578.6 ps setup at SS and +29.5 ps hold at FF | F3 (`make flat-timing`) |
-| Skew per partition domain | at most 80 ps | prt_clk 23.2 ps, core_clk 12.1 ps, reg_clk 8.2 ps (SS) | F1 (flow's clock tree report) |
-| core_clk skew through the hierarchy, with the banks | at most 100 ps at SS and FF | 76.9 ps (SS), 57.4 ps (FF) | F3 (`make top-clock-tree`) |
-| core_clk insertion, pin to deepest sink | at most 595 ps | 419.8 ps (SS) | F3 (`make top-clock-tree`) |
-| Port clock insertion from the die pin; capture lag at FF | at most 350 ps; 0 to 40 ps after the partition | 237.0 to 241.4 ps (SS); 1.2 to 3.9 ps | F3 (`make top-clock-tree`) |
-| Bank lead and bank hold at FF | every bank ahead, hold met without buffers | lead 12.8 to 23.2 ps at FF, hold +17.0 ps at FF with no buffer | F3 (`make top-clock-tree`) |
-| Clock-pin slew at TT | at most 60 ps | partition 22.4 ps; top 37.9 ps, none of 8,585 pins over (run F2: 76.8 ps, 2 pins) | F1 (partition release run); F3 (`make top-clock-tree`; the top sign-off run's clocks check passed) |
-| Hold buffers | under 8% (partition), 10% (top), every mode and corner | partition 728, 0.90% in every mode and corner; top 1,681, 1.79% in every mode and corner (worst func hold +1.6 ps at FF) | F1 (`make port-hold-buffers`); F3 (`make top-hold-buffers`) |
-| SLVT share of instances | at most 28% | partition 7.9%; top 11.7% | F1, F3 (flow's final reports) |
-| Partition utilization | 50% routed | 49.7%, in the band of 49 to 55% that the cell report holds it to | B6; F1 is the same layout |
-| Die area goals | at most 13,050 um² (partition), 105,200 um² (top) | 12,974 um² (119.826 x 108.270 um); top 104,670 um² (511.434 x 204.660 um) | F3 (sign-off runs of both levels) |
-| Top channels | at most 12 um | 11.80 um widest gap | F3 (`make cell-report`, `make top-floorplan-check`) |
-| Routing layers | M1-M6 partition, M1-M7 top | both as required: the routing checks of both levels passed | F1; F3 (top sign-off run) |
-| Static IR drop | 2% per rail, shared as 0.5% partition and 1.5% top | partition 0.38% (VSS), 0.36% (VDD); top 1.01% (7.07 mV, worst rail), 191.8 mW on the workload | F1; F3 (top sign-off run) |
-| DRC and LVS | no marker | both passed; the top's deck ran on the 219 of 1,092 windows that the command drew, and passed again on a second draw (`--seed 2`) | F1; F3 (top sign-off run, release run, drc with `--seed 2`) |
-| Scan shift through every chain | no wrong bit | 8 chains of 803 to 804 flops in the partition; 8 chains of 4,277 flops through the whole top | F1 (`make port-scan-shift`); F3 (`make top-scan-shift`) |
-| Four-state simulation after reset | no unknown control output | no unknown control output, and every summary equal to the reference model's stream: partition 1,100 of 1,100 in the RTL and the routed netlist; top 2,189 of 2,189 besides 36 credit summaries in the RTL and the routed netlist, the sequencer armed | runs of `make four-state`, `make port-four-state` (F1's netlist) and `make top-four-state` (F3's netlist) at `c7e81a2` |
-| Coverage | 90% lines and branches | partition 99.8% and 98.8%, top 98.35% and 96.10% | function check at `caf8c88` (`make check-function THREADS=3`) |
-| Mutants | 85% of all, 70% of control | partition 28 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | function check at `caf8c88` |
+| Partition throughput, `words_per_cycle` | at least 1.0 | 1.0 | partition sign-off runs (bench) |
+| Top throughput, `qp_updates_per_cycle` | at least 2.0 | 2.0 | top sign-off runs (bench) |
+| Setup at SS with 5% OCV, partition | no negative slack | +5.0 ps (func SS), +102.2 ps (TT), +146.6 ps (FF) | partition release run |
+| Hold at SS, TT and FF, partition | no negative slack | +10.6 / +9.7 / +8.0 ps (func), +38.5 / +20.7 / +8.6 ps (shift) | partition release run |
+| Setup at SS, TT and FF, top | no negative slack | +14.8 / +287.7 / +360.1 ps (func SS / TT / FF), +330.4 / +499.3 / +589.6 ps (shift) | top sign-off runs |
+| Hold at SS, TT and FF, top | no negative slack | +28.5 / +18.2 / +1.6 ps (func SS / TT / FF), +33.1 / +18.2 / +1.6 ps (shift) | top sign-off runs |
+| Flat timing across the hierarchy | no negative slack | met in both modes: functional setup +5.0 ps at SS (inside a partition), hold +1.6 ps at FF; capture-to-partition paths +578.6 ps setup at SS and +29.5 ps hold at FF | `flat-timing` |
+| Skew per partition domain | at most 80 ps | prt_clk 23.2 ps, core_clk 12.1 ps, reg_clk 8.2 ps (SS) | `port-backend` (flow's clock tree report) |
+| core_clk skew through the hierarchy, with the banks | at most 100 ps at SS and FF | 76.9 ps (SS), 57.4 ps (FF) | `top-clock-tree` |
+| core_clk insertion, pin to deepest sink | at most 595 ps | 419.8 ps (SS) | `top-clock-tree` |
+| Port clock insertion from the die pin; capture lag at FF | at most 350 ps; 0 to 40 ps after the partition | 237.0 to 241.4 ps (SS); 1.2 to 3.9 ps | `top-clock-tree` |
+| Bank lead and bank hold at FF | every bank ahead, hold met without buffers | lead 12.8 to 23.2 ps at FF, hold +17.0 ps at FF with no buffer | `top-clock-tree` |
+| Clock-pin slew at TT | at most 60 ps | partition 22.4 ps; top 37.9 ps, none of 8,585 pins over | partition release run; `top-clock-tree` and the top sign-off runs' clocks check |
+| Hold buffers | under 8% (partition), 10% (top), every mode and corner | partition 728, 0.90% in every mode and corner; top 1,681, 1.79% in every mode and corner (worst func hold +1.6 ps at FF) | `port-hold-buffers`, `top-hold-buffers` |
+| SLVT share of instances | at most 28% | partition 7.9%; top 11.7% | `port-backend`, `top-backend` (flow's final reports) |
+| Partition utilization | 50% routed | 49.7%, in the band of 49 to 55% that the cell report holds it to | `cell-report` |
+| Die area goals | at most 13,050 um² (partition), 105,200 um² (top) | 12,974 um² (119.826 x 108.270 um); top 104,670 um² (511.434 x 204.660 um) | sign-off runs of both levels |
+| Top channels | at most 12 um | 11.80 um widest gap | `cell-report`, `top-floorplan-check` |
+| Routing layers | M1-M6 partition, M1-M7 top | both as required: the routing checks of both levels passed | sign-off runs of both levels |
+| Static IR drop | 2% per rail, shared as 0.5% partition and 1.5% top | partition 0.38% (VSS), 0.36% (VDD); top 1.01% (7.07 mV, worst rail), 191.8 mW on the workload | sign-off runs of both levels |
+| DRC and LVS | no marker | both passed; the top's deck ran on the 219 of 1,092 windows that the command drew, and on run F3's build folder passed again on a second draw (`--seed 2`) | sign-off runs of both levels; the second draw on run F3 |
+| Scan shift through every chain | no wrong bit | 8 chains of 803 to 804 flops in the partition; 8 chains of 4,277 flops through the whole top | `port-scan-shift`, `top-scan-shift` |
+| Four-state simulation after reset | no unknown control output | no unknown control output, and every summary equal to the reference model's stream: partition 1,100 of 1,100 in the RTL and the routed netlist; top 2,189 of 2,189 besides 36 credit summaries in the RTL and the routed netlist, the sequencer armed | `four-state`, `port-four-state`, `top-four-state` |
+| Coverage | 90% lines and branches | partition 99.8% and 98.8%, top 98.35% and 96.10% | sign-off runs of both levels |
+| Mutants | 85% of all, 70% of control | partition 28 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | sign-off runs of both levels |
 
 Planned sizes against measured ones:
 
 | Level | Planned instances | Measured | Run |
 |---|---|---|---|
-| `rltc_port` | 26,000 | 37,906 synthesized cells; 38,957 placed instances after scan stitching, the tree and repair | F1 |
-| `rltc_top` (own cells) | 17,000 | 45,517 instances in the flow's final report, of them 1,681 hold buffers and 2,016 clock tree cells | F3 |
+| `rltc_port` | 26,000 | 37,906 synthesized cells; 38,957 placed instances after scan stitching, the tree and repair | F5 |
+| `rltc_top` (own cells) | 17,000 | 45,517 instances in the flow's final report, of them 1,681 hold buffers and 2,016 clock tree cells | F5 |
 
 `FILTER_COUNT` is 2, the value that comes nearest the planned partition size.
 The credit ledger (about 11,000 cells), the header extractor (about 5,500) and
@@ -91,15 +97,16 @@ the estimates of the specification's section "Sizes and margins".
 
 ### Closed
 
+- One `make signoff` from a clean checkout builds both levels to GDS, signs both off and passes every own check (run F5, commit `0ed549d`, 2 hours 37 minutes).
 - RTL of every unit of both levels at full size, frozen at `b402e42` with the PCS capture registers and the queue-pair table keyed by destination QP, and frozen again at `891ee70` after the header slot's lane-pick block listed its inputs (see "RTL freeze" in the specification).
 - The four-state runs compare every summary with the reference model's stream; the partition's RTL run, which gave 1,102 summaries against 1,098, now agrees with the model and the routed netlist (Icarus had kept stale lane picks).
-- The own shift-mode reports (flat timing, hold-buffer reports) time the registers behind clock gates and fail when a register clock pin gets no clock edge: the top's shift hold reads +1.6 ps at FF, the sign-off figure, on run F3's databases.
+- The own shift-mode reports (flat timing, hold-buffer reports) time the registers behind clock gates and fail when a register clock pin gets no clock edge: the top's shift hold reads +1.6 ps at FF, the sign-off figure (runs F3 and F5).
 - The Murphi models of the queue-pair checker (`make model`), with the table keyed by destination QP.
 - Both benches pass every run on the RTL and meet the coverage and mutant bars in CI.
 - Constraints for both levels and both modes, with a proof behind each false path inside one clock (`make scan-select-proof`, `make gate-enable-proof`), and bounds on the scan links between the top's clock domains in functional mode.
-- The partition at 50% routed utilization, from RTL to GDS and hand-off views: `SIGNOFF PASS` with the release bars (run F1, and again on run F3's build folder).
-- The top on its new die (511.434 x 204.660 um, 104,670 um²) with the capture band, the designed clock trees and the buffered shift clock: `SIGNOFF PASS rltc_top: 29 passed` on run F3, with every miss of runs F1 and F2 mended at its cause (the netlist names, the functional setup of the scan links, the far leaf buffers, the slew driver, the ECO stage's dropped patches and the chain end's synchronizer).
-- The project's own checks on run F3's top: the clock-tree report, flat timing, the hold-buffer report, the scan shift through the whole chains, the four-state run of the routed netlist, the cell report, the floorplan check, the hand-off views and their load test all pass.
+- The partition at 50% routed utilization, from RTL to GDS and hand-off views: `SIGNOFF PASS` with the release bars (runs F1 and F5).
+- The top on its new die (511.434 x 204.660 um, 104,670 um²) with the capture band, the designed clock trees and the buffered shift clock: `SIGNOFF PASS rltc_top: 29 passed` on runs F3 and F5, with every miss of runs F1 and F2 mended at its cause (the netlist names, the functional setup of the scan links, the far leaf buffers, the slew driver, the ECO stage's dropped patches and the chain end's synchronizer).
+- The project's own checks on the top of runs F3 and F5: the clock-tree report, flat timing, the hold-buffer report, the scan shift through the whole chains, the four-state run of the routed netlist, the cell report, the floorplan check, the hand-off views and their load test all pass.
 - The project's own checks in `make signoff`, each but the top's hold-buffer report with a test target that plants a fault (the top's report shares its script with the partition's, whose test plants one).
 
 ### Open
@@ -107,56 +114,48 @@ the estimates of the specification's section "Sizes and margins".
 Each item that the sign-off command judges stands in `signoff/pending` with its figure.
 
 - The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains; signoff 1.6d gives the same. It stands as an early 'tool:' row in `signoff/pending`. In CI, where the views are not built, the early run passes with a note.
-- `make signoff` has not yet run end to end from a clean checkout without a fault, so the signed-off design was not built at one commit by one command. Run F1 did run it, with two steps made again by hand on faults of the lane runner; runs F2 and F3 rebuilt the top in run F1's build folder and ran each of the top's steps by itself. Run F4 (commit `0aa5f70`) rebuilt the partition byte for byte as run F1's and signed it off, and was stopped in the top's detailed routing by a restart of the machine (see [run F4](runs/F4_clean_rebuild_stopped.rst)). A full rebuild takes about six hours on this machine.
 - Both levels are well over their planned instance counts. The locked `cells` figures (52,000 for the partition and 34,000 for the top) are twice the specification's planned sizes, so the size check passes; at the specification's sizes the top's synthesized netlist would fail it.
 - The queue-pair table, keyed by destination QP, keeps no read-response window, so a response to a later read that comes first is not flagged (review case Q2). After a change of a partition's QP_BASE, and after a port reset, the link's table must be cleared (review case Q3).
-- Thin margins on the top: setup +14.8 ps at SS in functional mode, on a path inside the sequencer that loses 49.4 ps of skew between two of the core clock's leaf groups, and hold +1.6 ps at FF (run F3's sign-off run).
+- Thin margins on the top: setup +14.8 ps at SS in functional mode, on a path inside the sequencer that loses 49.4 ps of skew between two of the core clock's leaf groups, and hold +1.6 ps at FF (the sign-off runs of F3 and F5).
 - The flow's shift hold repair and the hand-off load test still read the shift constraints with `scan_en` held at 1, so the registers behind clock gates are untimed there, since OpenSTA passes no edge through a gate whose SE is held at 1; the sign-off command and the own reports time them. In the own reports the gates' SE pins are unconstrained endpoints in shift (13 a partition, 33 at the top), which they do not report.
 - Three mutants of the partition's draw survive (8, 27 and 97): one unreachable, one not observable at the pins and one whose two outcomes the interface description both allows, each by reasoning given in the Port partition testbench. The top bench does not catch a lost reset of the records-dropped counter's carry flag, a fault outside the draw (see the Top testbench).
 - The top's four-state runs count the 36 credit summaries (9 a port) but do not compare their content.
 
 ## Release 1.0
 
-Release 1.0 is the design at commit `3e350c7`: the RTL frozen at `b402e42`,
-the partition of run F1 and the top of run F3, with the hand-off views that
-`make handoff` writes from them (its manifest names run F1 for the partition
-and run F3 for the top). The sign-off command's release runs on that build
-folder, at `3e350c7`, gave:
-
-```text
-SIGNOFF PASS rltc_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF PASS rltc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-```
-
-The partition's release run took 40 minutes on four cores, the top's 43 on
-twelve (see [run F3](runs/F3_top_reroute.rst)).
+Release 1.0 is the design at commit `0ed549d`: the RTL frozen at `891ee70`,
+built by run F5's `make signoff` from a clean checkout at that commit, with
+the hand-off views that `make handoff` writes from its final databases. Its
+sign-off and release verdicts are given under "Status of release 1.0" above.
+Release 1.0 was first named at commit `3e350c7`, on a build folder that runs
+F1 to F3 had made step by step. Run F5 gave the same layouts at
+`0ed549d`, which is now the release commit.
 
 To rebuild it from a clean checkout:
 
 ```sh
-make signoff PORT_THREADS=8 TOP_THREADS=4 TOP_ROUTE_THREADS=12 THREADS=4
-make release
+make signoff PORT_THREADS=8 TOP_THREADS=4 TOP_ROUTE_THREADS=12 THREADS=6
+make release THREADS=6
 ```
 
 The partition is built on eight threads and the top on four, with detailed
-routing on twelve; a flow step repeats exactly only at the same count. `make
-signoff` records both levels' figures in `runs/signoff.csv`; commit that file,
-and `make release` then runs the sign-off command with its release bars on both
-levels, comparing each level's figures with the record. In run F1 the
-partition took 110 minutes from synthesis to its views; the top took about
-160 minutes from synthesis to GDS in run F2 (placement 23, the tree step 16,
-global routing 40, detailed routing 87; run F3's detailed routing took 85),
-and its whole sign-off run 77 minutes on six threads in run F3. The whole
-rebuild therefore takes about six hours.
+routing on twelve; a flow step repeats exactly only at the same count.
+`THREADS` sets the sign-off runs' and own checks' count, which does not change
+a layout. `make signoff` records both levels' figures in `runs/signoff.csv`;
+if that file changes, commit it, and `make release` then runs the sign-off
+command with its release bars on both levels, comparing each level's figures
+with the record. In run F5, on an otherwise idle machine with 15 cores, the
+partition took 46 minutes from synthesis to its views and the top 74 minutes
+from its synthesized netlist to GDS (detailed routing 33 minutes), the top's whole
+sign-off run 37 minutes, and the whole `make signoff` 2 hours 37 minutes.
+Run F5's release runs were made by hand with the commands of `make release`,
+the partition's on four threads (15 minutes) and the top's on eight (28
+minutes). On a loaded machine the same steps took about twice as long (run
+F4).
 
-The release's build folder was not made by that one command at one commit.
-The partition was built by run F1's `make signoff` from an empty build folder
-(commit `dba1db0`), the top was synthesized and placed in run F2 (`b51019b`)
-and built from its tree step in run F3 (scripts of `3f5c3e5`, detailed
-routing and later at `03c6add`). Each flow stage keeps a stamp of its inputs'
-content, and at `3e350c7` every stamp of both levels matches the committed
-files, so `make` finds no stage to redo; that a clean rebuild gives the same
-layouts rests on the pinned thread counts and was not shown for this commit.
+`make handoff` names the run in its manifest from `HANDOFF_PORT_RUN` and
+`HANDOFF_TOP_RUN`, which `make signoff` leaves at `unnamed`; every row gives
+the commit. Run F5's manifest was written again with both set to `F5`.
 
 ## Using the repository
 
@@ -168,7 +167,7 @@ layout picture), Python 3 and Tcl. `make model` also needs Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make check` | the test command that CI runs: lock, design, bench, coverage and mutants of both levels, the own scripts that need only the sources, the proofs behind the shift false paths, the partition's flow through global placement with its checks, and early sign-off of both levels |
-| `make signoff PORT_THREADS=8 TOP_THREADS=4 TOP_ROUTE_THREADS=12 THREADS=4` | both levels from a clean checkout to GDS, both sign-off runs, which record their figures, and every own check, with a summary of every step in `build/signoff_steps/summary.tsv` |
+| `make signoff PORT_THREADS=8 TOP_THREADS=4 TOP_ROUTE_THREADS=12 THREADS=6` | both levels from a clean checkout to GDS, both sign-off runs, which record their figures, and every own check, with a summary of every step in `build/signoff_steps/summary.tsv` |
 | `make release` | the sign-off command's release runs of both levels against the committed figures |
 | `make port-backend PORT_THREADS=8` | the partition from RTL to GDS and its hand-off views |
 | `make port-signoff`, `make top-signoff` | each level's whole sign-off run |
@@ -189,7 +188,7 @@ and so on) that plants a fault in a copy of its input and passes only when the
 check fails on it. The
 top's floorplan check runs in `make signoff` on every top build and not in CI,
 because it needs the routed partition's abstract. CI runs `make -j4 check
-THREADS=4`, which took 21 minutes at `998687d` from a fresh clone with an empty `HOME`, beside a detailed route. Build
+THREADS=4`, which took 22 minutes at `ba33834` from a fresh clone with an empty `HOME` on a loaded machine. Build
 results go to `build/`.
 
 ## Documents
