@@ -42,6 +42,14 @@ report, and the same picture of the routed top. Its build folder is release
 1.0's. Figures that none of run F5's steps reports, such as the timing views'
 arcs and the second draw of the top's DRC windows, were not measured again.
 
+Run F6 built the block once more by the same ``make signoff`` on a new
+machine that held no earlier build folder, at commit ``8fbb79d``, whose
+design, flow and scripts are those of ``0ed549d``, in 2 hours 35 minutes. It
+passed every step and gave the same final reports, router passes, sign-off
+figures, own checks' figures and picture as run F5, and its release runs
+passed (see the run record "Run F6: make signoff from a clean checkout on a
+new machine").
+
 Hand-off views
 ==============
 
@@ -106,7 +114,9 @@ the partition's files and run F3 for the top's, with every file at commit
 ``0ed549d`` with the run named ``unnamed``, because ``make signoff`` does not
 set ``HANDOFF_PORT_RUN`` and ``HANDOFF_TOP_RUN``; it was written again on the
 same build folder with both set to ``F5``, and ``make handoff-check`` passed
-again on it.
+again on it. Both names can be given on the command line of ``make signoff``:
+run F6 gave ``HANDOFF_PORT_RUN=F6 HANDOFF_TOP_RUN=F6``, and its manifest names
+run F6 in every row, at commit ``8fbb79d``.
 
 ``make handoff-check`` loads every view in a fresh session, as you would:
 

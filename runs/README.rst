@@ -4,7 +4,7 @@ Runs
 The runs used these thread counts, and a flow step repeats exactly only at the
 same count: P1 to P4, S1, B2 and B3 six (``THREADS=6``), B1 five, B4 and B5
 eight (``PORT_THREADS=8``), T3 to T7 four (``TOP_THREADS=4``), T8 four with
-detailed routing on twelve (``TOP_ROUTE_THREADS=12``), T9 and T10 four, T11 four with detailed routing on eight, C2 to C5 two, F1 eight for the partition and four for the top with detailed routing on twelve, F2 four for the top with detailed routing on twelve, its whole sign-off run on six (``THREADS=6``) and its own checks on two, and F3 the same as F2 for the top's steps, with its own checks on four, the partition's release run on four and the top's on twelve (``-j``), F4 the same as F1 with its sign-off runs on six and the partition's release run on four, and F5 the same as F4 with the top's release run on eight. The records of T1 and T2
+detailed routing on twelve (``TOP_ROUTE_THREADS=12``), T9 and T10 four, T11 four with detailed routing on eight, C2 to C5 two, F1 eight for the partition and four for the top with detailed routing on twelve, F2 four for the top with detailed routing on twelve, its whole sign-off run on six (``THREADS=6``) and its own checks on two, and F3 the same as F2 for the top's steps, with its own checks on four, the partition's release run on four and the top's on twelve (``-j``), F4 the same as F1 with its sign-off runs on six and the partition's release run on four, F5 the same as F4 with the top's release run on eight, and F6 the same as F5. The records of T1 and T2
 give no count. Slack is
 from the flow's own timer at the slow (SS, 0.63 V, 100 C) and fast corners with
 the 5% derates, estimated placement parasitics and ideal clocks, so hold figures
@@ -336,6 +336,16 @@ has a record.
      - 0 (router); routing, drc and lvs checks passed at both levels
      - partition 12,974 um\ :sup:`2`, top 104,670 um\ :sup:`2`, 45,517 top instances
      - `F5 <F5_clean_rebuild.rst>`_
+   * - F6
+     - both levels from an empty build folder by ``make signoff`` at ``8fbb79d`` (release 1.0's design) on a new machine, no step by hand
+     - both levels signed off (``SIGNOFF PASS``: whole runs 28 and 29 passed, release runs 29 and 30 passed), every own check passed, 2 h 35 min, the layouts and figures of run F5
+     - partition +5.0, top +14.8 (func SS, sign-off)
+     - 0
+     - partition +8.0, top +1.6 (FF, sign-off)
+     - 0
+     - 0 (router); routing, drc and lvs checks passed at both levels
+     - partition 12,974 um\ :sup:`2`, top 104,670 um\ :sup:`2`, 45,517 top instances
+     - `F6 <F6_clean_rebuild.rst>`_
 
 The slack of runs T4 and later is from the flow's own timer
 on the built tree (T4, T5) or from the sign-off command on the extracted

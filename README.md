@@ -25,7 +25,11 @@ north band.
 Release 1.0 is the design at commit `0ed549d`, and both levels are signed
 off. Run F5 built it end to end by one `make signoff` from a fresh clone with
 an empty build folder at that commit, with no step made by hand, in 2 hours 37
-minutes (see [run F5](runs/F5_clean_rebuild.rst)). Every step passed: both
+minutes (see [run F5](runs/F5_clean_rebuild.rst)). Run F6 built it again the
+same way on a new machine that held no earlier build folder, at `8fbb79d`,
+whose design, flow and scripts are those of `0ed549d`, in 2 hours 35 minutes,
+with the same verdicts, layouts, figures and picture (see
+[run F6](runs/F6_clean_rebuild.rst)). Every step passed: both
 layouts to GDS with the ECO stage, both whole sign-off runs, every own check
 and the hand-off views. The sign-off command gave:
 
@@ -97,7 +101,7 @@ the estimates of the specification's section "Sizes and margins".
 
 ### Closed
 
-- One `make signoff` from a clean checkout builds both levels to GDS, signs both off and passes every own check (run F5, commit `0ed549d`, 2 hours 37 minutes).
+- One `make signoff` from a clean checkout builds both levels to GDS, signs both off and passes every own check (run F5, commit `0ed549d`, 2 hours 37 minutes; run F6 on a new machine, commit `8fbb79d`, 2 hours 35 minutes, the same layouts and figures).
 - RTL of every unit of both levels at full size, frozen at `b402e42` with the PCS capture registers and the queue-pair table keyed by destination QP, and frozen again at `891ee70` after the header slot's lane-pick block listed its inputs (see "RTL freeze" in the specification).
 - The four-state runs compare every summary with the reference model's stream; the partition's RTL run, which gave 1,102 summaries against 1,098, now agrees with the model and the routed netlist (Icarus had kept stale lane picks).
 - The own shift-mode reports (flat timing, hold-buffer reports) time the registers behind clock gates and fail when a register clock pin gets no clock edge: the top's shift hold reads +1.6 ps at FF, the sign-off figure (runs F3 and F5).
@@ -113,10 +117,10 @@ the estimates of the specification's section "Sizes and margins".
 
 Each item that the sign-off command judges stands in `signoff/pending` with its figure.
 
-- The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains; signoff 1.6d gives the same. It stands as an early 'tool:' row in `signoff/pending`. In CI, where the views are not built, the early run passes with a note.
+- The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains; signoff 1.6d gives the same, tried a third time on run F6's netlist. It stands as an early 'tool:' row in `signoff/pending`. In CI, where the views are not built, the early run passes with a note.
 - Both levels are well over their planned instance counts. The locked `cells` figures (52,000 for the partition and 34,000 for the top) are twice the specification's planned sizes, so the size check passes; at the specification's sizes the top's synthesized netlist would fail it.
 - The queue-pair table, keyed by destination QP, keeps no read-response window, so a response to a later read that comes first is not flagged (review case Q2). After a change of a partition's QP_BASE, and after a port reset, the link's table must be cleared (review case Q3).
-- Thin margins on the top: setup +14.8 ps at SS in functional mode, on a path inside the sequencer that loses 49.4 ps of skew between two of the core clock's leaf groups, and hold +1.6 ps at FF (the sign-off runs of F3 and F5).
+- Thin margins on the top: setup +14.8 ps at SS in functional mode, on a path inside the sequencer that loses 49.4 ps of skew between two of the core clock's leaf groups, and hold +1.6 ps at FF (the sign-off runs of F3, F5 and F6).
 - The flow's shift hold repair and the hand-off load test still read the shift constraints with `scan_en` held at 1, so the registers behind clock gates are untimed there, since OpenSTA passes no edge through a gate whose SE is held at 1; the sign-off command and the own reports time them. In the own reports the gates' SE pins are unconstrained endpoints in shift (13 a partition, 33 at the top), which they do not report.
 - Three mutants of the partition's draw survive (8, 27 and 97): one unreachable, one not observable at the pins and one whose two outcomes the interface description both allows, each by reasoning given in the Port partition testbench. The top bench does not catch a lost reset of the records-dropped counter's carry flag, a fault outside the draw (see the Top testbench).
 - The top's four-state runs count the 36 credit summaries (9 a port) but do not compare their content.
@@ -129,7 +133,8 @@ the hand-off views that `make handoff` writes from its final databases. Its
 sign-off and release verdicts are given under "Status of release 1.0" above.
 Release 1.0 was first named at commit `3e350c7`, on a build folder that runs
 F1 to F3 had made step by step. Run F5 gave the same layouts at
-`0ed549d`, which is now the release commit.
+`0ed549d`, which is now the release commit, and run F6 gave them again on a
+new machine.
 
 To rebuild it from a clean checkout:
 
@@ -150,12 +155,15 @@ from its synthesized netlist to GDS (detailed routing 33 minutes), the top's who
 sign-off run 37 minutes, and the whole `make signoff` 2 hours 37 minutes.
 Run F5's release runs were made by hand with the commands of `make release`,
 the partition's on four threads (15 minutes) and the top's on eight (28
-minutes). On a loaded machine the same steps took about twice as long (run
-F4).
+minutes). Run F6 took 44 minutes for the partition, 75 for the top and 2
+hours 35 minutes in all. On a loaded machine the same steps took about twice
+as long (run F4).
 
 `make handoff` names the run in its manifest from `HANDOFF_PORT_RUN` and
-`HANDOFF_TOP_RUN`, which `make signoff` leaves at `unnamed`; every row gives
-the commit. Run F5's manifest was written again with both set to `F5`.
+`HANDOFF_TOP_RUN`, which are `unnamed` unless given on the command line of
+`make signoff` or `make handoff`; every row gives the commit. Run F5's
+manifest was written again with both set to `F5`; run F6 gave
+`HANDOFF_PORT_RUN=F6 HANDOFF_TOP_RUN=F6` to `make signoff`.
 
 ## Using the repository
 
@@ -188,7 +196,7 @@ and so on) that plants a fault in a copy of its input and passes only when the
 check fails on it. The
 top's floorplan check runs in `make signoff` on every top build and not in CI,
 because it needs the routed partition's abstract. CI runs `make -j4 check
-THREADS=4`, which took 22 minutes at `ba33834` from a fresh clone with an empty `HOME` on a loaded machine. Build
+THREADS=4`, which took 8 minutes 40 seconds at `8fbb79d` from a fresh clone with an empty `HOME`, beside run F6 (22 minutes at `ba33834` on a loaded machine). Build
 results go to `build/`.
 
 ## Documents
