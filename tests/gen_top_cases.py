@@ -851,26 +851,13 @@ def build_sequencer():
     return run
 
 
-def build_drop_counter():
-    run = Run("drop_counter", "65,536 records dropped so that the drop counter's low half "
-              "carries into its high half, then core_rst_n alone and an exact count of "
-              "later drops")
-    run.release_resets()
-    for port in range(4):
-        run.model.ports[port].reset_configuration()
-    run.ready(2)
-    loop = [tm.State(1 << tm.EVENT_SUMMARY, 0x1, 1, 0, True, 0x2)]
-    run.program(loop)
-    run.save_counters()
-
-    # The FIFO and the output register keep 17 records, and every later
-    # record is dropped. Port 0 alone writes one summary a core cycle at
-    # most, so every summary gives its own record.
-    run.step("drop 65,535 records with evt_ready low and one summary each core cycle")
-    kept = 17
+def drop_low_half(run, kept, first_tag):
+    """Drop exactly 65,535 records after a drained FIFO, so that the drop
+    counter's low half reads all ones and its carry flag is set. The
+    sequencer is programmed and evt_ready held low before."""
     passes = 4097
     for index in range(16):
-        run.send(0, request(0, 1024, 0x100 + index))
+        run.send(0, request(0, 1024, first_tag + index))
     summaries = run.play_repeated(0, passes)
     count = len(summaries) * passes
     if any(tm.decode(value).tracked for value in summaries):
@@ -884,17 +871,9 @@ def build_drop_counter():
     run.wait_ns(200)
     run.read(tm.REG_RECORDS_DROPPED, 0xFFFF, note="low half all ones")
 
-    run.step("one more drop carries into the high half")
-    run.send(0, request(0, 1024, 0x1FF))
-    run.play(0x1, model=False)
-    run.model.summaries[0] += 1
-    run.model.checkers[0].counts["untracked"] += 1
-    run.model.records_dropped += 1
-    run.wait_ns(200)
-    run.read(tm.REG_RECORDS_DROPPED, 0x10000, note="carried into the high half")
-    run.check_counters()
 
-    run.step("reset the core domain alone, then drop three records")
+def reset_core_alone(run):
+    """Reset the core domain alone and read every counter back from the model."""
     run.reset(DOMAIN_CORE, 0)
     run.wait_ns(50)
     run.reset(DOMAIN_CORE, 1)
@@ -906,10 +885,15 @@ def build_drop_counter():
         run.model.checkers[port // 2].counts["untracked"] += 1
     for addr, value in sorted(run.model.counters().items()):
         run.read(addr, value, note="counter after the core reset")
+
+
+def drop_three_and_flow(run, loop, kept, first_tag):
+    """Drop three records after a reset and let records flow again, the first
+    one after the drops marked. evt_ready is held low before."""
     run.program(loop)
     before = len(run.records)
     for index in range(kept + 3):
-        run.send(0, request(0, 1024, 0x200 + index))
+        run.send(0, request(0, 1024, first_tag + index))
         run.idle_word(0, 1)
     run.play(0x1)
     run.wait_ns(200)
@@ -924,14 +908,66 @@ def build_drop_counter():
     run.wait_records(before + kept, 1000)
     first_after = len(run.records)
     for index in range(2):
-        run.send(0, request(0, 1024, 0x300 + index))
+        run.send(0, request(0, 1024, first_tag + 0x100 + index))
         run.idle_word(0, 3)
     run.play(0x1)
     stream, mask, value = run.records[first_after]
     run.records[first_after] = (stream, mask, value | tm.RECORD_DROPPED_MASK)
     run.wait_records(len(run.records), 1000)
     run.check_records()
+
+
+def build_drop_counter():
+    run = Run("drop_counter", "65,536 records dropped so that the drop counter's low half "
+              "carries into its high half, then core_rst_n alone and an exact count of "
+              "later drops; then 65,535 drops, which set the carry flag, core_rst_n "
+              "alone with the flag set, and an exact count of later drops")
+    run.release_resets()
+    for port in range(4):
+        run.model.ports[port].reset_configuration()
+    run.ready(2)
+    loop = [tm.State(1 << tm.EVENT_SUMMARY, 0x1, 1, 0, True, 0x2)]
+    run.program(loop)
+    run.save_counters()
+
+    # The FIFO and the output register keep 17 records, and every later
+    # record is dropped. Port 0 alone writes one summary a core cycle at
+    # most, so every summary gives its own record.
+    kept = 17
+    run.step("drop 65,535 records with evt_ready low and one summary each core cycle")
+    drop_low_half(run, kept, 0x100)
+
+    run.step("one more drop carries into the high half")
+    run.send(0, request(0, 1024, 0x1FF))
+    run.play(0x1, model=False)
+    run.model.summaries[0] += 1
+    run.model.checkers[0].counts["untracked"] += 1
+    run.model.records_dropped += 1
+    run.wait_ns(200)
+    run.read(tm.REG_RECORDS_DROPPED, 0x10000, note="carried into the high half")
+    run.check_counters()
+
+    run.step("reset the core domain alone, then drop three records")
+    reset_core_alone(run)
+    drop_three_and_flow(run, loop, kept, 0x200)
     run.read_drops()
+
+    # The carry flag is set only while the low half is all ones, so a core
+    # reset must come in that state to show that the reset clears it: the
+    # first drop after the reset would otherwise step the high half.
+    run.step("drop 65,535 more records after a core reset, so that the carry flag is set")
+    reset_core_alone(run)
+    run.allow_drops(False)
+    run.ready(2)
+    run.program(loop)
+    drop_low_half(run, kept, 0x400)
+
+    run.step("reset the core domain alone with the carry flag set, then drop three records")
+    reset_core_alone(run)
+    # The bench's count of records not received runs over the whole run and
+    # the counter restarts at each core reset, so the exact reads of the
+    # counter stand in for its comparison here.
+    drop_three_and_flow(run, loop, kept, 0x500)
     run.end()
     return run
 

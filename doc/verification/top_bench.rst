@@ -66,7 +66,7 @@ and placed on the lanes as a PCS would place them. Three pacings are used:
 
 A stream entry can also play the entries before it again a given number of
 times, with one invalid word after each pass. The ``drop_counter`` run uses
-it to play 65,552 packets from a file of 69 lines.
+it twice to play 65,552 packets each time, from a file of 133 lines.
 
 The command list runs on ``reg_clk``. It makes register accesses, sets resets,
 starts segments, changes the ``evt_ready`` pattern and waits for records, for
@@ -288,8 +288,14 @@ destination QP.
        its low half all ones. One more packet must carry the count into the
        high half (0x00010000). Then ``core_rst_n`` is pulsed alone, every
        top counter must read its reset value, and 20 more records must leave
-       exactly 3 dropped. Last, the records kept are received, and the first
-       one stored after the drops must carry the dropped mark.
+       exactly 3 dropped. The records kept are then received, and the first
+       one stored after the drops must carry the dropped mark. After a
+       second ``core_rst_n`` pulse, another 65,552 packets leave the low half
+       all ones again, which sets the carry flag, and ``core_rst_n`` is
+       pulsed alone in that state: every counter must read its reset value,
+       20 more records must leave exactly 3 dropped (a carry flag that kept
+       its value through the reset reads 0x00010003), and the first record
+       stored after those drops must carry the dropped mark.
      - record FIFO, core reset alone
 
 Throughput figure
@@ -378,6 +384,15 @@ The same command at commit ``caf8c88``, which merges this bench with the
 header slot's change in the partition, gave the same coverage and mutant
 figures.
 
+With the second part of ``drop_counter`` (a core reset while the carry flag
+is set), the same command with ``-j 4`` on an otherwise idle machine gave
+the same figures again: 98.35 % of lines, 96.10 % of branches, 30 of 30 and
+20 of 20 mutants, and 2.0 updates per cycle. All runs simulated in 12.0 s,
+of which ``drop_counter`` took 4.9 s for 141 us; the whole command took
+6 min 42 s. The sign-off command's gate-level check (``--only gatesim`` on
+run F6's synthesized and routed top) passed every run from each of its four
+starts, ``drop_counter`` included (25.7 s a start on the routed netlist).
+
 ``drop_counter`` takes 5.3 s of the 16.9 s. The whole command took 84 s less
 although the runs simulate 4.9 s more. A survivor costs the most, because all
 its runs pass and its proof is then tried for about a minute, and the load of
@@ -400,6 +415,15 @@ read 0x00000000 where it expects 0x00010000. With the clock of the mask gate
 of filter 0 inverted in every partition, the last step of ``ports`` counted
 131 hits after the mask write against 130 after the enable write. The
 sign-off's own mutants 21 and 109 fail the same runs.
+
+The last part of ``drop_counter``, a core reset while the carry flag of the
+records-dropped counter is set, is there for a fault outside the sign-off's
+draw: the carry flag left out of the core reset. On a scratch copy of the
+RTL with the flag's reset assignment removed (not committed), the run failed
+at the read after the second reset, ``register 0x0034 reads 00010003,
+expected 00000003``, and every other run passed; on the RTL as committed it
+passes. The first part of the run and its command list up to that point are
+unchanged, so the check for survivor 109 stands as before.
 
 Surviving mutants
 -----------------
@@ -463,16 +487,11 @@ These are not checked, or checked only in part:
   checks that the checker leaves one untracked.
 - No counter is driven to saturation, and ``scan_mode`` is never 1. Only
   the records-dropped counter is driven across its 16-bit carry.
-- A lost reset of the drop counter's carry flag is not caught. It shows only
-  when a core reset comes while the low half is all ones and a drop follows,
-  and a run that also checks the carry would need 65,535 more drops, about
-  65 us more of simulated time (a hand-made copy of that mutant passes
-  ``drop_counter``).
 - The port cycle in which a register write takes effect is not checked. The
   filter writes at the end of ``ports`` only show that a mask write and an
   enable write made in the same phase of ``prt_clk2`` take effect at the
   same packet.
-- ``drop_counter`` is the longest run, at about 72 us of simulated time,
-  because each drop takes a core cycle.
+- ``drop_counter`` is the longest run, at about 141 us of simulated time,
+  because each drop takes a core cycle and it drops 65,535 records twice.
 - The stream files hold about 6 MB of hex words, because every PCS word of a
   run is stored.
