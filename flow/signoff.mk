@@ -114,8 +114,9 @@ cell-report-test:
 four-state:
 	bash scripts/sim_four_state.sh $(BUILD)/four_state
 
-# Show that the four-state simulation fails on a reset left out
-# Each level runs on a scratch copy of the RTL with one planted fault.
+# Show that the four-state simulation fails on a reset left out, and on a
+# credit summary whose fields are swapped
+# Each run is on a scratch copy of the RTL with one planted fault.
 four-state-test:
 	@for level in port top; do \
 		rm -rf $(BUILD)/four_state_test/$$level; \
@@ -135,7 +136,20 @@ four-state-test:
 			|| { echo "four-state-test: FAIL, the $$level level failed for another reason, see $(BUILD)/four_state_test/$$level/run.log"; exit 1; }; \
 		grep -m 1 "control outputs unknown" $(BUILD)/four_state_test/$$level/run.log; \
 	done
-	@echo "four-state-test: PASS, both planted faults left control outputs unknown"
+	@rm -rf $(BUILD)/four_state_test/credit
+	@mkdir -p $(BUILD)/four_state_test/credit
+	@cp -r rtl $(BUILD)/four_state_test/credit/rtl
+	sed -i -f tests/cases/four_state_credit_fault.sed $(BUILD)/four_state_test/credit/rtl/rltc_summary_writer.v
+	@if diff -rq rtl $(BUILD)/four_state_test/credit/rtl > /dev/null; then \
+		echo "four-state-test: FAIL, no fault was planted in the credit summary"; exit 1; fi; \
+	echo "four-state-test: top level with a credit summary's fields swapped, which must fail"; \
+	if bash scripts/sim_four_state.sh $(BUILD)/four_state_test/credit/sim $(BUILD)/four_state_test/credit/rtl top \
+			> $(BUILD)/four_state_test/credit/run.log 2>&1; then \
+		echo "four-state-test: FAIL, the top level passed with its credit fault"; exit 1; fi; \
+	grep -q "credit summary .* not a credit error" $(BUILD)/four_state_test/credit/run.log \
+		|| { echo "four-state-test: FAIL, the credit fault failed for another reason, see $(BUILD)/four_state_test/credit/run.log"; exit 1; }; \
+	grep -m 1 "credit summary .* not a credit error" $(BUILD)/four_state_test/credit/run.log
+	@echo "four-state-test: PASS, both reset faults left control outputs unknown and the credit fault failed the credit summaries"
 
 # Four-state simulation of each level's routed netlist
 # The kit's cell models and the project's macro models stand in for the

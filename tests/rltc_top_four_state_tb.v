@@ -226,10 +226,12 @@ module rltc_top_four_state_tb;
     // Expected summaries of each partition
     // The reference model ran on the same words with this bench's settings,
     // QP_BASE 0x400, no filter enabled and no credit limit, so every bit of a
-    // summary is compared. The credit summaries are left out, because each
-    // partition takes its limits from its partner's flow-control packets at a
-    // time that the bench does not fix. They are counted apart and added to
-    // the expected untracked counts.
+    // summary is compared. The credit summaries are left out of the streams,
+    // because each partition takes its limits from its partner's flow-control
+    // packets at a time that the bench does not fix. They are counted apart
+    // and added to the expected untracked counts, and each one is checked for
+    // unknown bits, its fixed fields and an over-limit relation between its
+    // blocks and its limit, but not against a model.
     reg [63:0] expected [0:EXPECTED_CAPACITY-1];
     reg [31:0] expected_meta [0:META-1];
     integer expected_first [0:3];
@@ -241,6 +243,7 @@ module rltc_top_four_state_tb;
     wire [3:0] summary_valid = {dut.u_port3.sum_valid, dut.u_port2.sum_valid, dut.u_port1.sum_valid, dut.u_port0.sum_valid};
     wire [255:0] summary_data = {dut.u_port3.sum_data, dut.u_port2.sum_data, dut.u_port1.sum_data, dut.u_port0.sum_data};
     reg [63:0] summary;
+    reg [11:0] credit_room;
     integer position;
 
     initial begin
@@ -268,6 +271,20 @@ module rltc_top_four_state_tb;
                 summary = summary_data[64 * port_index +: 64];
                 position = taken[port_index] - credit[port_index];
                 if (summary[63] === 1'b0 && summary[13:12] === 2'd1 && summary[11:8] === 4'd5) begin
+                    // Which credit summaries come depends on the partner's
+                    // timing, but each one must be fully known, carry a
+                    // credit-checked VL and the fixed fields of its format,
+                    // and report blocks over its limit.
+                    credit_room = summary[31:20] - summary[43:32];
+                    if (^summary === 1'bx || summary[62:48] !== 15'd0 || summary[47:44] === 4'd15
+                            || summary[19:14] !== 6'd0 || summary[7:0] !== 8'd0
+                            || credit_room === 12'd0 || credit_room[11] !== 1'b0) begin
+                        if (mismatches < 10) begin
+                            $display("ERROR at %0.1f ns: port %0d credit summary %0d is %h, not a credit error of VL 0 to 14 with blocks 1 to 2047 over the limit",
+                                     $realtime, port_index, credit[port_index] + 1, summary);
+                        end
+                        mismatches = mismatches + 1;
+                    end
                     credit[port_index] = credit[port_index] + 1;
                 end else if (position >= expected_count[port_index]) begin
                     if (mismatches < 10) begin

@@ -357,8 +357,13 @@ At the top each partition takes its limits from its partner's flow-control
 packets, at a time that the testbench does not fix, so the model cannot say
 which data packets go over a limit. The top's testbench therefore leaves each
 credit summary (layout G, kind 1, error class 5) out of the comparison and
-counts it, and it compares the other summaries of each partition in order. The
-content of the credit summaries is not checked. The link counters 0x020 to
+counts it, and it compares the other summaries of each partition in order.
+Each credit summary is checked on its own, not against the model: no bit may
+be unknown, the bits of its format that are fixed (63 to 48, the hits and the
+syndrome) must be zero, its VL must be one that the credit check covers (0 to
+14), and its blocks must exceed its limit by 1 to 2,047 modulo 4,096, the
+over-limit relation of the credit check. Which credit summaries come, and the
+values of their limits, are not checked. The link counters 0x020 to
 0x02E must equal the counts of the checker model over the expected streams,
 with each port's credit summaries added to its link's untracked count, and the
 summary count of each port must equal the summaries that the testbench took

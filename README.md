@@ -55,7 +55,12 @@ reports, router passes, sign-off figures and routed picture. Between
 lane-pick block for Icarus (`891ee70`), which leaves the synthesized
 partition netlist as it was; the top bench, the four-state benches and the
 own shift-mode reports gained checks. The commits after `0ed549d` change
-only documents and run records. Every figure below is from run F5 at
+only documents, run records and tests: the top bench's `drop_counter` run
+gained a core reset taken while the records-dropped counter's carry flag is
+set, and the top's four-state bench checks the content of each credit
+summary. Neither touches the RTL, the flow or the layouts; the function
+check, the gate-level check and the four-state runs were made again with
+them (see the Top testbench and the sign-off specification). Every figure below is from run F5 at
 `0ed549d` unless the row says otherwise; rows that name the flow's final
 report give the flow's own figures, not the sign-off command's.
 
@@ -111,6 +116,7 @@ the estimates of the specification's section "Sizes and margins".
 - The partition at 50% routed utilization, from RTL to GDS and hand-off views: `SIGNOFF PASS` with the release bars (runs F1 and F5).
 - The top on its new die (511.434 x 204.660 um, 104,670 um²) with the capture band, the designed clock trees and the buffered shift clock: `SIGNOFF PASS rltc_top: 29 passed` on runs F3 and F5, with every miss of runs F1 and F2 mended at its cause (the netlist names, the functional setup of the scan links, the far leaf buffers, the slew driver, the ECO stage's dropped patches and the chain end's synchronizer).
 - The project's own checks on the top of runs F3 and F5: the clock-tree report, flat timing, the hold-buffer report, the scan shift through the whole chains, the four-state run of the routed netlist, the cell report, the floorplan check, the hand-off views and their load test all pass.
+- The top bench catches a carry flag of the records-dropped counter left out of the core reset (a fault outside the sign-off draw), and the top's four-state bench checks every credit summary's fields; both checks were seen to fail on a scratch copy of the RTL with the fault planted (`four-state-test` plants the credit summary's).
 - The project's own checks in `make signoff`, each but the top's hold-buffer report with a test target that plants a fault (the top's report shares its script with the partition's, whose test plants one).
 
 ### Open
@@ -122,8 +128,8 @@ Each item that the sign-off command judges stands in `signoff/pending` with its 
 - The queue-pair table, keyed by destination QP, keeps no read-response window, so a response to a later read that comes first is not flagged (review case Q2). After a change of a partition's QP_BASE, and after a port reset, the link's table must be cleared (review case Q3).
 - Thin margins on the top: setup +14.8 ps at SS in functional mode, on a path inside the sequencer that loses 49.4 ps of skew between two of the core clock's leaf groups, and hold +1.6 ps at FF (the sign-off runs of F3, F5 and F6).
 - The flow's shift hold repair and the hand-off load test still read the shift constraints with `scan_en` held at 1, so the registers behind clock gates are untimed there, since OpenSTA passes no edge through a gate whose SE is held at 1; the sign-off command and the own reports time them. In the own reports the gates' SE pins are unconstrained endpoints in shift (13 a partition, 33 at the top), which they do not report.
-- Three mutants of the partition's draw survive (8, 27 and 97): one unreachable, one not observable at the pins and one whose two outcomes the interface description both allows, each by reasoning given in the Port partition testbench. The top bench does not catch a lost reset of the records-dropped counter's carry flag, a fault outside the draw (see the Top testbench).
-- The top's four-state runs count the 36 credit summaries (9 a port) but do not compare their content.
+- Three mutants of the partition's draw survive (8, 27 and 97): one unreachable, one not observable at the pins and one whose two outcomes the interface description both allows, each by reasoning given in the Port partition testbench.
+- The top's four-state runs check each of the 36 credit summaries (9 a port) for unknown bits, its fixed fields and its over-limit relation, but not against a model: which data packets go over a limit, and the limit values, depend on when each partition takes its partner's flow-control packets, which the bench does not fix.
 
 ## Release 1.0
 
