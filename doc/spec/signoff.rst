@@ -683,6 +683,15 @@ top the counts were 22,655, 10,905 and 656. ``four-state-test`` (118 s),
 caught their planted fault, the netlist tests at the first sample after the
 seeding (27.6 ns).
 
+With the check of each credit summary's fields (run V1), the top's RTL run
+passed in 34 s and its netlist run on run F6's routed top, whose partitions
+are run F6's netlist, in 19.7 minutes (compile 23 s, simulation 1,149 s), on
+an otherwise idle machine: 49,400 samples, none unknown, the same summaries
+and counters as above, and each of the 36 credit summaries within its
+checks. ``four-state-test`` (86 s) caught its third planted fault, a credit
+summary with its limit and blocks swapped: port 1's first credit summary
+read ``0000c01801701500`` at 2,112.5 ns.
+
 Before commit ``891ee70`` the partition's RTL gave 1,102 summaries where the
 reference model and the routed netlist gave 1,098. In ``rltc_hx_slot.v`` an
 ``always @(*)`` block called the function ``locate``, which reads

@@ -58,9 +58,11 @@ own shift-mode reports gained checks. The commits after `0ed549d` change
 only documents, run records and tests: the top bench's `drop_counter` run
 gained a core reset taken while the records-dropped counter's carry flag is
 set, and the top's four-state bench checks the content of each credit
-summary. Neither touches the RTL, the flow or the layouts; the function
-check, the gate-level check and the four-state runs were made again with
-them (see the Top testbench and the sign-off specification). Every figure below is from run F5 at
+summary. Neither touches the RTL, the flow or the layouts. Run V1 made the
+function check, the gate-level check, the four-state runs and the release
+runs of both levels again with them at `18ec2be`, on run F6's build folder:
+every check passed, and the release runs gave the verdicts above (see
+[run V1](runs/V1_test_changes.rst)). Every figure below is from run F5 at
 `0ed549d` unless the row says otherwise; rows that name the flow's final
 report give the flow's own figures, not the sign-off command's.
 
@@ -88,7 +90,7 @@ report give the flow's own figures, not the sign-off command's.
 | Static IR drop | 2% per rail, shared as 0.5% partition and 1.5% top | partition 0.38% (VSS), 0.36% (VDD); top 1.01% (7.07 mV, worst rail), 191.8 mW on the workload | sign-off runs of both levels |
 | DRC and LVS | no marker | both passed; the top's deck ran on the 219 of 1,092 windows that the command drew, and on run F3's build folder passed again on a second draw (`--seed 2`) | sign-off runs of both levels; the second draw on run F3 |
 | Scan shift through every chain | no wrong bit | 8 chains of 803 to 804 flops in the partition; 8 chains of 4,277 flops through the whole top | `port-scan-shift`, `top-scan-shift` |
-| Four-state simulation after reset | no unknown control output | no unknown control output, and every summary equal to the reference model's stream: partition 1,100 of 1,100 in the RTL and the routed netlist; top 2,189 of 2,189 besides 36 credit summaries in the RTL and the routed netlist, the sequencer armed | `four-state`, `port-four-state`, `top-four-state` |
+| Four-state simulation after reset | no unknown control output | no unknown control output, and every summary equal to the reference model's stream: partition 1,100 of 1,100 in the RTL and the routed netlist; top 2,189 of 2,189 besides 36 credit summaries in the RTL and the routed netlist, the sequencer armed; each credit summary within its field checks (run V1) | `four-state`, `port-four-state`, `top-four-state` |
 | Coverage | 90% lines and branches | partition 99.8% and 98.8%, top 98.35% and 96.10% | sign-off runs of both levels |
 | Mutants | 85% of all, 70% of control | partition 28 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | sign-off runs of both levels |
 
@@ -202,7 +204,7 @@ and so on) that plants a fault in a copy of its input and passes only when the
 check fails on it. The
 top's floorplan check runs in `make signoff` on every top build and not in CI,
 because it needs the routed partition's abstract. CI runs `make -j4 check
-THREADS=4`, which took 8 minutes 40 seconds at `8fbb79d` from a fresh clone with an empty `HOME`, beside run F6 (22 minutes at `ba33834` on a loaded machine). Build
+THREADS=4`, which took 8 minutes 23 seconds at `18ec2be` from a fresh clone with an empty `HOME`, beside run V1 (8 minutes 40 seconds at `8fbb79d`, 22 minutes at `ba33834` on a loaded machine). Build
 results go to `build/`.
 
 ## Documents
