@@ -157,7 +157,10 @@ routing on twelve; a flow step repeats exactly only at the same count.
 a layout. `make signoff` records both levels' figures in `runs/signoff.csv`;
 if that file changes, commit it, and `make release` then runs the sign-off
 command with its release bars on both levels, comparing each level's figures
-with the record. In run F5, on an otherwise idle machine with 15 cores, the
+with the record. Run `make release` with the default `BUILD` folder: the
+sign-off command takes the partition's own run from `build/signoff` in the
+folder that it runs from, so a top release run pointed at another build
+folder fails its levels and record checks (run V1). In run F5, on an otherwise idle machine with 15 cores, the
 partition took 46 minutes from synthesis to its views and the top 74 minutes
 from its synthesized netlist to GDS (detailed routing 33 minutes), the top's whole
 sign-off run 37 minutes, and the whole `make signoff` 2 hours 37 minutes.
