@@ -37,6 +37,7 @@ include flow/flow.mk
 -include flow/top_backend.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
+-include flow/eco1.mk
 
 check: check-function check-scripts check-flow check-early
 	@echo "check: PASS"
