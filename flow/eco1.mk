@@ -5,7 +5,7 @@
 
 ECO1 := $(BUILD)/eco1
 ECO1_SRC := $(ECO1)/src
-ECO1_PATCHES := eco/rtl.patch eco/port_bench.patch eco/top_bench.patch
+ECO1_PATCHES := eco/rtl.patch eco/model.patch eco/port_bench.patch eco/top_bench.patch
 
 .PHONY: eco1-copy check-function-eco1 check-function-port-eco1 check-function-top-eco1
 
