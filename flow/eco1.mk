@@ -5,7 +5,7 @@
 
 ECO1 := $(BUILD)/eco1
 ECO1_SRC := $(ECO1)/src
-ECO1_PATCHES := eco/rtl.patch eco/model.patch eco/port_bench.patch eco/top_bench.patch
+ECO1_PATCHES := eco/rtl.patch eco/model.patch eco/port_bench.patch eco/top_bench.patch eco/four_state.patch
 
 .PHONY: eco1-copy check-function-eco1 check-function-port-eco1 check-function-top-eco1
 
@@ -20,3 +20,96 @@ check-function-port-eco1: eco1-copy
 
 check-function-top-eco1: eco1-copy
 	$(SIGNOFF) run signoff/rltc_top_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/top_eco1_function
+
+# Synthesis of the patched partition, with release 1.0's settings
+ECO1_PORT_WORK := $(ECO1)/rltc_port
+ECO1_PORT_RESULTS := $(ECO1_PORT_WORK)/results/asap7/rltc_port/base
+ECO1_PORT_REPORTS := $(ECO1_PORT_WORK)/reports/asap7/rltc_port/base
+ECO1_PORT_RTL = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(PORT_RTL))
+
+.PHONY: port-eco1-synth
+port-eco1-synth: $(ECO1_PORT_RESULTS)/1_2_yosys.v
+
+$(ECO1_PORT_WORK)/synth.inputs: FORCE
+	@test -s $(ECO1_SRC)/rtl/rltc_summary_writer.v || { echo "port-eco1-synth: run make eco1-copy first"; exit 1; }
+	$(call content_stamp,$@,$(ECO1_PORT_RTL) rtl/rltc_defs.vh constraints/rltc_port_func.sdc flow/rltc_port/config.mk,$(FLOW_DONT_USE))
+
+$(ECO1_PORT_RESULTS)/1_2_yosys.v: $(ECO1_PORT_WORK)/synth.inputs
+	$(PORT_ORFS) WORK_HOME=$(abspath $(ECO1_PORT_WORK)) PORT_RTL="$(ECO1_PORT_RTL)" do-yosys-canonicalize do-yosys
+
+# ECO on release 1.0's routed partition
+# The session adds the cells and routes the touched nets, and the flow's
+# finishing steps then extract, report and stream out as in release 1.0.
+ECO1_PORT_INPUTS := flow/rltc_port/eco1.tcl flow/rltc_port/config.mk flow/rltc_port/route.mk \
+	flow/rltc_port/finish.mk flow/lib/route_final_report.tcl flow/lib/stage_setup.tcl
+
+.PHONY: port-eco1 port-eco1-route port-eco1-finish
+
+port-eco1-route: $(ECO1_PORT_RESULTS)/5_route.odb
+port-eco1-finish: $(ECO1_PORT_RESULTS)/6_final.gds
+
+$(ECO1_PORT_WORK)/eco.inputs: $(PORT_RESULTS)/6_final.gds FORCE
+	$(call content_stamp,$@,$(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/6_final.sdc $(ECO1_PORT_INPUTS),$(FLOW_DONT_USE))
+
+$(ECO1_PORT_RESULTS)/5_route.odb: $(ECO1_PORT_WORK)/eco.inputs
+	mkdir -p $(ECO1_PORT_RESULTS) $(ECO1_PORT_REPORTS)
+	cp $(PORT_RESULTS)/6_final.odb $(ECO1_PORT_RESULTS)/5_4_release.odb
+	cp $(PORT_RESULTS)/6_final.sdc $(ECO1_PORT_RESULTS)/5_4_release.sdc
+	$(PORT_ORFS) WORK_HOME=$(abspath $(ECO1_PORT_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/rltc_port/eco1.tcl RUN_LOG_NAME_STEM=5_4_eco1 \
+		ECO_START_ODB=$(abspath $(ECO1_PORT_RESULTS)/5_4_release.odb) ECO_START_SDC=$(abspath $(ECO1_PORT_RESULTS)/5_4_release.sdc) \
+		ECO_REPORT=$(abspath $(ECO1_PORT_REPORTS)/eco1.rpt) || { rm -f $@; exit 1; }
+	cp $(ECO1_PORT_RESULTS)/5_4_release.sdc $(ECO1_PORT_RESULTS)/5_route.sdc
+	@cat $(ECO1_PORT_REPORTS)/eco1.rpt
+
+$(ECO1_PORT_RESULTS)/6_final.gds: $(ECO1_PORT_RESULTS)/5_route.odb
+	$(PORT_ORFS) WORK_HOME=$(abspath $(ECO1_PORT_WORK)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Hand-off views of the ECO partition
+# Each corner's Liberty is written in a session of its own, as in release
+# 1.0. The pins and the outline are frozen, so the LEF must equal
+# release 1.0's byte for byte.
+ECO1_PORT_VIEWS := $(ECO1_PORT_WORK)/views
+ECO1_PORT_VIEW_LIBS := $(ECO1_PORT_VIEWS)/rltc_port_slow.lib $(ECO1_PORT_VIEWS)/rltc_port_typical.lib \
+	$(ECO1_PORT_VIEWS)/rltc_port_fast.lib
+ECO1_PORT_VIEW_FILES := $(ECO1_PORT_VIEWS)/rltc_port.lef $(ECO1_PORT_VIEW_LIBS) $(ECO1_PORT_VIEWS)/rltc_port.gds \
+	$(ECO1_PORT_VIEWS)/rltc_port.v $(ECO1_PORT_VIEWS)/rltc_port.spef
+
+.PHONY: port-eco1-views
+port-eco1-views: $(ECO1_PORT_VIEW_FILES)
+port-eco1: port-eco1-views
+
+$(ECO1_PORT_WORK)/views.inputs: $(ECO1_PORT_RESULTS)/6_final.gds FORCE
+	$(call content_stamp,$@,$(ECO1_PORT_RESULTS)/6_final.odb $(ECO1_PORT_RESULTS)/6_final.spef constraints/rltc_port_func.sdc flow/lib/views_write.tcl,$(PORT_VIEW_CORNERS))
+
+$(ECO1_PORT_VIEW_FILES) &: $(ECO1_PORT_WORK)/views.inputs $(PORT_VIEWS)/rltc_port.lef
+	rm -rf $(ECO1_PORT_VIEWS)
+	mkdir -p $(ECO1_PORT_VIEWS)
+	for corner in $(PORT_VIEW_CORNERS); do \
+		$(PORT_ORFS) WORK_HOME=$(abspath $(ECO1_PORT_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/lib/views_write.tcl \
+			RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+			VIEW_ODB=$(abspath $(ECO1_PORT_RESULTS)/6_final.odb) VIEW_SPEF=$(abspath $(ECO1_PORT_RESULTS)/6_final.spef) \
+			VIEW_SDC=$(CURDIR)/constraints/rltc_port_func.sdc VIEW_DIR=$(abspath $(ECO1_PORT_VIEWS)) || exit 1; \
+		test -s $(ECO1_PORT_VIEWS)/rltc_port_$$corner.lib || { echo "port-eco1-views: rltc_port_$$corner.lib was not written"; exit 1; }; \
+	done
+	cmp $(PORT_VIEWS)/rltc_port.lef $(ECO1_PORT_VIEWS)/rltc_port.lef \
+		|| { echo "port-eco1-views: FAIL, the ECO partition's LEF differs from release 1.0's"; exit 1; }
+	cp $(ECO1_PORT_RESULTS)/6_final.gds $(ECO1_PORT_VIEWS)/rltc_port.gds
+	cp $(ECO1_PORT_RESULTS)/6_final.v $(ECO1_PORT_VIEWS)/rltc_port.v
+	cp $(ECO1_PORT_RESULTS)/6_final.spef $(ECO1_PORT_VIEWS)/rltc_port.spef
+	@echo "port-eco1-views: views of the ECO partition in $(ECO1_PORT_VIEWS), LEF equal to release 1.0's"
+
+# The top of release 1.1: release 1.0's top with the ECO partition
+# The top's own layout is not touched. Its GDS is release 1.0's, with the
+# partition's cell replaced by the ECO partition's GDS.
+ECO1_TOP_WORK := $(ECO1)/rltc_top
+
+.PHONY: top-eco1-gds
+top-eco1-gds: $(ECO1_TOP_WORK)/6_final.gds
+
+$(ECO1_TOP_WORK)/gds.inputs: $(TOP_RESULTS)/6_final.gds $(ECO1_PORT_RESULTS)/6_final.gds FORCE
+	$(call content_stamp,$@,$(TOP_RESULTS)/6_final.gds $(ECO1_PORT_RESULTS)/6_final.gds scripts/gds_replace_cell.py,)
+
+$(ECO1_TOP_WORK)/6_final.gds: $(ECO1_TOP_WORK)/gds.inputs
+	$(PYTHON_KLAYOUT) scripts/gds_replace_cell.py --gds $(TOP_RESULTS)/6_final.gds --cell rltc_port \
+		--with-gds $(ECO1_PORT_RESULTS)/6_final.gds --out $@.new
+	mv $@.new $@

@@ -1,6 +1,7 @@
 #!/bin/bash
 # ECO source copy
-# Copies rtl/, tb/, tests/ and model/ to DEST, applies the ECO's patches
+# Copies the RTL, benches, tests, models, scripts and design
+# descriptions to DEST, applies the ECO's patches
 # in the order given, and writes the test cases again with the patched
 # generators. Files whose content is unchanged keep their dates, so make
 # and sign-off see only real changes.
@@ -18,7 +19,7 @@ staging=$dest.staging.$$
 rm -rf "$staging"
 mkdir -p "$staging"
 trap 'rm -rf "$staging"' EXIT
-cp -r rtl tb tests model "$staging/"
+cp -r rtl tb tests model scripts designs design.json "$staging/"
 
 # Apply the patches
 for patch in "$@"; do
@@ -33,7 +34,8 @@ fi
 
 # Write the test cases with the patched generators
 echo "eco-copy: writing the test cases of the patched copy"
-(cd "$staging" && python3 tests/gen_port_cases.py > gen_port_cases.log 2>&1 && python3 tests/gen_top_cases.py > gen_top_cases.log 2>&1) \
+(cd "$staging" && python3 tests/gen_port_cases.py > gen_port_cases.log 2>&1 && python3 tests/gen_top_cases.py > gen_top_cases.log 2>&1 \
+        && python3 tests/gen_four_state_cases.py > gen_four_state_cases.log 2>&1) \
     || { echo "eco-copy: FAIL, a case generator failed, see its log in $staging"; trap - EXIT; exit 1; }
 rm -f "$staging"/gen_*_cases.log
 

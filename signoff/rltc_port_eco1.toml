@@ -13,6 +13,26 @@ synth = "$build/eco1/rltc_port/results/asap7/rltc_port/base/1_2_yosys.v"
 odb = "$build/eco1/rltc_port/results/asap7/rltc_port/base/6_final.odb"
 gds = "$build/eco1/rltc_port/results/asap7/rltc_port/base/6_final.gds"
 
+# ECO 1 against release 1.0's routed partition
+# The ECO adds the two registers of the QP_BASE restart and six gates
+# beside the summary writer, clocks the registers from the loss flag's
+# leaf of the prt_clk tree, and moves no placed cell.
+[frozen]
+start = "$build/rltc_port/results/asap7/rltc_port/base/6_final.odb"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["u_summary_writer.base_in_w1*", "u_summary_writer.base_in_w2*", "eco1_*"]
+reason = "ECO 1's new cells: the registers base_in_w1 and base_in_w2, which join the prt_clk tree as sinks, and the gates of the restart hold-off and the loss flag's set"
+
+# Goals of ECO 1, set from the patched RTL's synthesis before the layout
+# run: two registers and six gates, no placed cell moved
+[[goal]]
+figure = "cells_added"
+max = 8
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]

@@ -11,10 +11,20 @@ patience = 3
 [vars]
 build = "build"
 
+# Release 1.0's top, whose GDS is merged again with the ECO partition
 [files]
 synth = "$build/rltc_top/results/asap7/rltc_top/base/1_2_yosys.v"
 odb = "$build/rltc_top/results/asap7/rltc_top/base/6_final.odb"
-gds = "$build/rltc_top/results/asap7/rltc_top/base/6_final.gds"
+gds = "$build/eco1/rltc_top/6_final.gds"
+
+# ECO 1 leaves the top's own layout as release 1.0 has it
+[frozen]
+start = "$build/rltc_top/results/asap7/rltc_top/base/6_final.odb"
+keep = ["netlist", "placement", "base_layers", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
 
 [[macro]]
 name = "fakeram_256x64"
@@ -24,13 +34,15 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
-# The port partition, hardened once and placed four times. Each timing
-# view is written in a session with one corner.
+# The ECO partition, placed four times. Each timing view is written in a
+# session with one corner, and its sign-off run is the one that levels
+# reads.
 [[macro]]
 name = "rltc_port"
-lef = "$build/rltc_port/views/rltc_port.lef"
-gds = "$build/rltc_port/results/asap7/rltc_port/base/6_final.gds"
-lib = { slow = "$build/rltc_port/views/rltc_port_slow.lib", typical = "$build/rltc_port/views/rltc_port_typical.lib", fast = "$build/rltc_port/views/rltc_port_fast.lib" }
+lef = "$build/eco1/rltc_port/views/rltc_port.lef"
+gds = "$build/eco1/rltc_port/results/asap7/rltc_port/base/6_final.gds"
+lib = { slow = "$build/eco1/rltc_port/views/rltc_port_slow.lib", typical = "$build/eco1/rltc_port/views/rltc_port_typical.lib", fast = "$build/eco1/rltc_port/views/rltc_port_fast.lib" }
+report = "$build/signoff/rltc_port_eco1/report.json"
 
 [[mode]]
 name = "func"
