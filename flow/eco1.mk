@@ -100,16 +100,115 @@ $(ECO1_PORT_VIEW_FILES) &: $(ECO1_PORT_WORK)/views.inputs $(PORT_VIEWS)/rltc_por
 
 # The top of release 1.1: release 1.0's top with the ECO partition
 # The top's own layout is not touched. Its GDS is release 1.0's, with the
-# partition's cell replaced by the ECO partition's GDS.
+# partition's cell replaced by the ECO partition's GDS, and its database,
+# netlist, parasitics and constraints are copies of release 1.0's, so that
+# the hand-off and the own checks find a complete result folder.
 ECO1_TOP_WORK := $(ECO1)/rltc_top
+ECO1_TOP_RESULTS := $(ECO1_TOP_WORK)/results/asap7/rltc_top/base
+ECO1_TOP_COPIES := 6_final.odb 6_final.v 6_final.spef 6_final.sdc 6_final.def 2_floorplan.odb
 
-.PHONY: top-eco1-gds
-top-eco1-gds: $(ECO1_TOP_WORK)/6_final.gds
+.PHONY: top-eco1-gds top-eco1-gds-test
+top-eco1-gds: $(ECO1_TOP_RESULTS)/6_final.gds
 
 $(ECO1_TOP_WORK)/gds.inputs: $(TOP_RESULTS)/6_final.gds $(ECO1_PORT_RESULTS)/6_final.gds FORCE
-	$(call content_stamp,$@,$(TOP_RESULTS)/6_final.gds $(ECO1_PORT_RESULTS)/6_final.gds scripts/gds_replace_cell.py,)
+	$(call content_stamp,$@,$(TOP_RESULTS)/6_final.gds $(addprefix $(TOP_RESULTS)/,$(ECO1_TOP_COPIES)) $(ECO1_PORT_RESULTS)/6_final.gds scripts/gds_replace_cell.py,)
 
-$(ECO1_TOP_WORK)/6_final.gds: $(ECO1_TOP_WORK)/gds.inputs
+$(ECO1_TOP_RESULTS)/6_final.gds: $(ECO1_TOP_WORK)/gds.inputs
+	mkdir -p $(ECO1_TOP_RESULTS)
+	cp $(addprefix $(TOP_RESULTS)/,$(ECO1_TOP_COPIES)) $(ECO1_TOP_RESULTS)/
 	$(PYTHON_KLAYOUT) scripts/gds_replace_cell.py --gds $(TOP_RESULTS)/6_final.gds --cell rltc_port \
 		--with-gds $(ECO1_PORT_RESULTS)/6_final.gds --out $@.new
 	mv $@.new $@
+
+# Show that the replacement fails on a GDS whose top cell is not the partition
+top-eco1-gds-test: $(ECO1_TOP_RESULTS)/6_final.gds
+	@echo "top-eco1-gds-test: replacing rltc_port with the top's own GDS, which must fail"
+	@if $(PYTHON_KLAYOUT) scripts/gds_replace_cell.py --gds $(TOP_RESULTS)/6_final.gds --cell rltc_port \
+			--with-gds $(TOP_RESULTS)/6_final.gds --out $(ECO1_TOP_WORK)/gds_test.gds > $(ECO1_TOP_WORK)/gds_test.log 2>&1; then \
+		echo "top-eco1-gds-test: FAIL, the wrong GDS was taken"; exit 1; fi
+	@grep "gds-replace: FAIL" $(ECO1_TOP_WORK)/gds_test.log
+	@echo "top-eco1-gds-test: PASS"
+
+# Sign-off runs of release 1.1
+# As release 1.0's, with their figures recorded under the ECO's names.
+.PHONY: port-eco1-signoff top-eco1-signoff release-eco1
+
+port-eco1-signoff: $(ECO1_PORT_VIEW_FILES)
+	$(SIGNOFF) run signoff/rltc_port_eco1.toml -D build=$(BUILD) -j $(THREADS) --record --out $(BUILD)/signoff/rltc_port_eco1
+
+top-eco1-signoff: $(ECO1_TOP_RESULTS)/6_final.gds $(ECO1_PORT_VIEW_FILES)
+	$(SIGNOFF) run signoff/rltc_top_eco1.toml -D build=$(BUILD) -j $(THREADS) --record --out $(BUILD)/signoff/rltc_top_eco1
+
+release-eco1:
+	$(SIGNOFF) run signoff/rltc_port_eco1.toml -D build=$(BUILD) -j $(THREADS) --release --out $(BUILD)/signoff/rltc_port_eco1_release
+	$(SIGNOFF) run signoff/rltc_top_eco1.toml -D build=$(BUILD) -j $(THREADS) --release --out $(BUILD)/signoff/rltc_top_eco1_release
+
+# Own checks of release 1.1
+# Each runs release 1.0's script on the ECO partition, with release 1.0's
+# top, and writes under the ECO's folder.
+ECO1_CHECKS := $(ECO1)/checks
+
+.PHONY: port-eco1-hold-buffers top-eco1-hold-buffers port-eco1-scan-shift top-eco1-scan-shift \
+	eco1-flat-timing eco1-cell-report top-eco1-floorplan-check
+
+port-eco1-hold-buffers: $(ECO1_PORT_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory port-hold-buffers PORT_HOLD_RESULTS=$(ECO1_PORT_RESULTS) \
+		PORT_HOLD_WORK=$(ECO1_CHECKS)/port_hold_buffers
+
+top-eco1-hold-buffers: $(ECO1_PORT_VIEW_FILES)
+	$(MAKE) --no-print-directory top-hold-buffers TOP_HOLD_VIEWS=$(ECO1_PORT_VIEWS) \
+		TOP_HOLD_WORK=$(ECO1_CHECKS)/top_hold_buffers
+
+# The chains are release 1.0's, so its chain reports stand
+port-eco1-scan-shift: $(ECO1_PORT_VIEW_FILES)
+	$(PYTHON) scripts/sim_scan_shift.py --level rltc_port --netlist $(ECO1_PORT_VIEWS)/rltc_port.v \
+		--chains $(PORT_REPORTS)/scan_chains.rpt --simulator verilator --build $(ECO1_CHECKS)/port_scan_shift
+
+top-eco1-scan-shift: $(ECO1_PORT_VIEW_FILES)
+	$(PYTHON) scripts/sim_scan_shift.py --level rltc_top --netlist $(TOP_RESULTS)/6_final.v \
+		--chains $(TOP_REPORTS)/scan_chains.rpt --port-netlist $(ECO1_PORT_VIEWS)/rltc_port.v \
+		--port-chains $(PORT_REPORTS)/scan_chains.rpt --simulator verilator --threads $(THREADS) \
+		--build $(ECO1_CHECKS)/top_scan_shift
+
+eco1-flat-timing: $(ECO1_PORT_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory flat-timing FLAT_PORT_RESULTS=$(ECO1_PORT_RESULTS) FLAT_WORK=$(ECO1_CHECKS)/flat_timing
+
+eco1-cell-report: $(ECO1_PORT_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory cell-report CELL_PORT_ODB=$(ECO1_PORT_RESULTS)/6_final.odb CELL_WORK=$(ECO1_CHECKS)/cell_report
+
+top-eco1-floorplan-check: $(ECO1_PORT_VIEW_FILES)
+	$(MAKE) --no-print-directory top-floorplan-check FLOORPLAN_WORK=$(ECO1_CHECKS)/floorplan_check \
+		FLOORPLAN_TOP_LEFS="$(filter-out $(PORT_VIEWS)/rltc_port.lef,$(TOP_LEFS)) $(ECO1_PORT_VIEWS)/rltc_port.lef"
+
+# Hand-off views of release 1.1
+ECO1_RUN ?= unnamed
+
+.PHONY: handoff-eco1 handoff-check-eco1
+handoff-eco1: $(ECO1_PORT_VIEW_FILES) $(ECO1_TOP_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory handoff HANDOFF=$(BUILD)/handoff_eco1 HANDOFF_WORK=$(BUILD)/handoff_eco1_work \
+		HANDOFF_PORT_WORK=$(ECO1_PORT_WORK) HANDOFF_TOP_WORK=$(ECO1_TOP_WORK) \
+		HANDOFF_PORT_RUN="$(ECO1_RUN)" HANDOFF_TOP_RUN="$(ECO1_RUN)"
+
+handoff-check-eco1:
+	$(MAKE) --no-print-directory handoff-check HANDOFF=$(BUILD)/handoff_eco1 HANDOFF_WORK=$(BUILD)/handoff_eco1_work
+
+# Release 1.1 from the sources, on release 1.0's build
+# The steps run in lanes as in make signoff, with their own summary.
+ECO1_LANES ?= eco1-copy,port-eco1-synth,port-eco1+eco1-four-state \
+	port-eco1-signoff,port-eco1-hold-buffers,port-eco1-scan-shift,port-eco1-four-state|top-eco1-gds,top-eco1-gds-test,top-eco1-hold-buffers,top-eco1-scan-shift \
+	top-eco1-signoff|eco1-flat-timing,eco1-cell-report,top-eco1-floorplan-check,top-eco1-four-state|handoff-eco1,handoff-check-eco1
+
+.PHONY: signoff-eco1 signoff-releases
+signoff-eco1:
+	$(MAKE) --no-print-directory signoff SIGNOFF_LANES='$(ECO1_LANES)' SIGNOFF_WORK=$(BUILD)/signoff_steps_eco1
+
+# Releases 1.0 and 1.1 from a clean checkout
+# Release 1.0's make signoff runs first, unchanged, and release 1.1 is then
+# built on its results. Each keeps its own summary of steps.
+signoff-releases:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	echo "signoff-releases: release 1.0 steps in $(BUILD)/signoff_steps/summary.tsv, release 1.1 steps in $(BUILD)/signoff_steps_eco1/summary.tsv"; \
+	if [ $$status -ne 0 ]; then echo "signoff-releases: FAIL"; exit 1; fi; \
+	echo "signoff-releases: PASS, both releases"

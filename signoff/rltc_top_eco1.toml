@@ -15,7 +15,7 @@ build = "build"
 [files]
 synth = "$build/rltc_top/results/asap7/rltc_top/base/1_2_yosys.v"
 odb = "$build/rltc_top/results/asap7/rltc_top/base/6_final.odb"
-gds = "$build/eco1/rltc_top/6_final.gds"
+gds = "$build/eco1/rltc_top/results/asap7/rltc_top/base/6_final.gds"
 
 # ECO 1 leaves the top's own layout as release 1.0 has it
 [frozen]
