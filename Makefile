@@ -39,7 +39,7 @@ include flow/flow.mk
 -include flow/handoff.mk
 -include flow/eco1.mk
 
-check: check-function check-scripts check-flow check-early
+check: check-function check-function-eco1 check-scripts check-flow check-early
 	@echo "check: PASS"
 
 clean:
