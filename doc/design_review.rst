@@ -349,13 +349,16 @@ runs of the top bench passed and every mutant of the top's draw was caught.
        0, makes the same entries stand for other QPs without a restart, so
        false flags follow.
      - medium
-     - None in the RTL, because only the partition knows when the new base
-       applies and the partition is frozen. The interface states the outcome
-       and tells you to clear the link's table after a QP_BASE write and
-       after a port reset.
-     - Top bench run ``port_resets`` (a port reset, then QP_BASE written and
-       the table cleared); the limitation itself stays
-     - open
+     - ECO 1 (release 1.1): every QP_BASE write makes the partition send a
+       loss summary between the summaries of the old base and those of the
+       new one, which restarts the other side's entries with their path-MTU
+       codes kept (see `Findings of the review of ECO 1`_). Release 1.0 is
+       unchanged, and there you must clear the link's table after a
+       QP_BASE write and after a port reset, as the interface states.
+     - Release 1.0: top bench run ``port_resets`` (a port reset, then
+       QP_BASE written and the table cleared). Release 1.1: the port
+       bench's ``qp_base`` run and the top bench's ``qp_base`` run
+     - open in release 1.0, planned in release 1.1
    * - Q4
      - The tracked range was stated as every QP below the base plus 1,024,
        but a QP below the base is not tracked.
@@ -391,3 +394,99 @@ runs of the top bench passed and every mutant of the top's draw was caught.
        lanes idle and about 9,600 at the highest packet rate.
      - Pipeline model (restart run); unit tests ``owed`` and ``mtu_stream``
      - passed: pipeline model, unit bench
+
+Findings of the review of ECO 1
+===============================
+
+ECO 1 answers case Q3 in release 1.1. A QP_BASE write makes the summary
+writer restart as after a loss, and the top, which is unchanged, restarts the
+other side's entries on the loss summary. Because this changes the
+architecture, the description of the change was worked through case by case
+against release 1.0's summary writer and checker before its RTL was merged,
+and the findings below changed it. T is the ``prt_clk`` edge at which QP_BASE takes
+the new value, and each cycle is named by the edge that starts it. The
+benches' ``qp_base`` runs have not landed, so every row is planned.
+
+These cases gave no fault: a write during a core reset (the clear after it
+discards the loss summary and every old-base summary), a write during a port
+reset (refused, and the reset's own loss summary leaves first), a write
+during a clear, an MTU command before or after the loss summary, the other
+side's entries, the cell count (the enable of QP_BASE's clock gate already
+carries the write), the timing of the new path (one ``prt_clk`` domain and no
+new crossing), and the top's frozen netlist, placement and boundary arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 20 5
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - A loss is already pending at the write. A word with three bad
+       flow-control packets drops one summary at edge T - 1, the queue
+       drains by T + 1, and the writer restarts in cycle T + 1 with the
+       loss summary first and a summary of the old base behind it. At the
+       top that summary starts entry *k* with the PSN of QP old base +
+       *k*, and the next packet of QP new base + *k* is flagged as a gap or
+       a duplicate.
+     - medium-high
+     - No restart passes a loss summary into the queue while summaries of
+       the old base are at P5 or P6 (cycles T and T + 1), whether the loss
+       is new or already pending. The pending loss is reported by the
+       write's loss summary, and the old-base summaries of cycles T and
+       T + 1 are then dropped and counted in it.
+     - The port bench's ``qp_base`` run: the write at each offset from 0 to
+       4 around a summary at P5, with a loss already pending at each offset
+     - planned
+   * - E2
+     - The rule was one-sided. A writer that enters loss mode at T + 3, a
+       cycle late for margin, queues the first summary of the new base in
+       cycle T + 2, ahead of the loss summary, and the top checks it
+       against the entry of QP old base + *k*.
+     - medium
+     - The loss summary lies exactly between the last summary of the old
+       base and the first of the new base. The writer enters loss mode at
+       edge T + 2, when the first summary of the new base reaches P6, and
+       what cannot be placed in order is dropped and counted.
+     - The port bench's ``qp_base`` run checks both sides of the loss
+       summary at offsets 0 to 4; the top bench's ``qp_base`` run checks
+       that no flag is false on either side of it
+     - planned
+   * - E3
+     - The loss path as it stood dropped every summary offered until the
+       queue was empty, an estimated 1.7 summaries a write at link rate,
+       old-base ones included, among them a credit summary, the only report
+       of its error. Every write also sends a kind 2 summary, which is event bit 14
+       at the sequencer, so a state armed on port 0's loss event fires on a
+       QP_BASE write to an idle link.
+     - medium
+     - The write drops no summary of the old base unless a loss was already
+       pending. Summaries of the new base are dropped and counted only
+       until the restart condition holds, and the specification's section
+       on the summary writer derives how many that can be at link rate. The
+       interface states that a write is a loss event and adds its count to
+       the loss count.
+     - The port bench's ``qp_base`` run (the drops of each write at link
+       rate); the top bench's ``qp_base`` run (a sequencer state armed on
+       bit 14 of the port)
+     - planned
+   * - E4
+     - Port 0 is reset in traffic. Its loss summary inverts side B's
+       generation and starts a refresh pass. Software writes QP_BASE about
+       100 ns later, so the second loss summary arrives during the pass and
+       its restart is owed: side B raises no duplicate, gap or read order
+       flag until the pass ends, up to about 9,600 core cycles at link
+       rate.
+     - low
+     - None in the RTL, because the top is unchanged in ECO 1 and a pass
+       must end before the generation is inverted again (a result of the
+       pipeline model). The interface and the checker's open points state
+       the window, and a clear of the link's table resumes checking at
+       once.
+     - The top bench's ``qp_base`` run: a port reset followed by the write,
+       checking the end of the window
+     - planned

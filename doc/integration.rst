@@ -581,9 +581,10 @@ other PCS inputs may be unknown while ``pcsN_valid`` is low.
        partner stops checking credits until it has new limits. Its first
        summary afterwards is a loss summary, which restarts the table entries
        of the other side of its link with their path-MTU codes kept. The
-       partition's ``qp_base`` returns to 0, so write it again and then clear
-       the link's table (see `Queue-pair table`_). STATUS bit 4 + N is set
-       meanwhile. The other partitions, the checkers and the sequencer run on.
+       partition's ``qp_base`` returns to 0, so write it again, and in
+       release 1.0 clear the link's table after the write (see `Queue-pair
+       table`_). STATUS bit 4 + N is set meanwhile. The other partitions,
+       the checkers and the sequencer run on.
    * - ``core_rst_n``
      - The sequencer is disarmed and its configuration cleared, the record FIFO
        is emptied, and ``evt_valid`` and ``trig_out`` are 0. The checkers stop
@@ -748,12 +749,32 @@ within those ranges can then form a connection. Set the path-MTU code of each
 QP that serves RDMA reads with MTU_WRITE, reading STATUS until bit 8 + link is
 0 before each write, or set MTU_DEFAULT before a clear.
 
-Write ``qp_base`` before traffic starts. After a later change of ``qp_base``,
-and after a reset of a port's prt domain, which returns its ``qp_base`` to 0,
-write ``qp_base`` and then clear the link's table (CONTROL bit 0 or 1). The
-table's entries stand for the QPs of the old base, and the block does not
-restart them itself, so without the clear false flags follow (case Q3 of the
-design review, which stays open).
+Write ``qp_base`` before traffic starts, and before you arm the sequencer.
+What a later write needs from you depends on the release:
+
+* In release 1.1 (ECO 1) a QP_BASE write restarts the entries of the other
+  side of its link by itself, because the partition sends a loss summary
+  between the summaries of the old base and those of the new one. No clear
+  is needed. Each entry keeps its path-MTU code, so write the codes of the
+  new QPs with MTU_WRITE where they differ from those of the old QPs with the
+  same index. Expect one loss event (bit 14) of the port at the sequencer for
+  each write, and under traffic a few summaries of the new base dropped and
+  counted, as the interface description states.
+* After a reset of a port's prt domain, which returns its ``qp_base`` to 0,
+  write ``qp_base`` again as soon as STATUS shows the port out of reset. In
+  release 1.1 the write's restart can then be owed for up to one refresh
+  pass, whose length the interface description gives, and the other side
+  raises no duplicate, gap or read order flag meanwhile. Clear the link's
+  table (CONTROL bit 0 or 1) after the write if you want checking to resume
+  at once.
+* In release 1.0 the block does not restart the entries on a QP_BASE write.
+  They stand for the QPs of the old base, so after every later write of
+  ``qp_base``, and after every port reset, write ``qp_base`` and then clear
+  the link's table (case Q3 of the design review, which release 1.0 leaves
+  open).
+
+The ID registers read the same in both releases, so you cannot tell them
+apart from the register port.
 
 The keying leaves some things unchecked:
 
@@ -940,8 +961,9 @@ checkout at ``0ed549d``, and this is release 1.0. These items stand open:
   figure that they enter is an estimate (see `Estimates`_).
 * The queue-pair table keeps no read-response window, so a response to a
   later read that comes first is not flagged (case Q2 of the design review).
-  A QP_BASE change or a port reset needs a clear of the link's table from you
-  (case Q3, see `Queue-pair table`_).
+  In release 1.0 a QP_BASE change or a port reset needs a clear of the
+  link's table from you (case Q3, see `Queue-pair table`_). Release 1.1
+  answers it with ECO 1, whose sign-off has not been run.
 
 The hand-off views have weaknesses of their own:
 

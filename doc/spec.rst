@@ -123,9 +123,11 @@ Summary format
 ==============
 
 A summary is written for every data packet, for every flow-control packet with an
-error, and after summaries have been lost. It is 64 bits wide and has two layouts,
-selected by bit 63. Layout R carries a tracked, error-free RDMA READ request, whose
-response count the checker needs. Layout G carries everything else.
+error, and after summaries have been lost. In release 1.1 a loss summary also
+follows every QP_BASE write (see the summary writer in the back end). A
+summary is 64 bits wide and has two layouts, selected by bit 63. Layout R
+carries a tracked, error-free RDMA READ request, whose response count the
+checker needs. Layout G carries everything else.
 
 .. list-table:: Layout G (bit 63 = 0)
    :header-rows: 1

@@ -214,7 +214,7 @@ are unmapped.
      - prt
      - read and write
      - 0
-     - bits 23:0, subtracted from the DestQP of every data packet. Program the base of the QPs that the port's packets are addressed to, which belong to the other side of the link.
+     - bits 23:0, subtracted from the DestQP of every data packet. Program the base of the QPs that the port's packets are addressed to, which belong to the other side of the link. In release 1.1 every write also sends a loss summary (see `QP_BASE writes`_).
    * - 0x010 + 4 *f*
      - FILTER_VALUE_LOW
      - prt
@@ -262,7 +262,7 @@ are unmapped.
      - core
      - read
      - 0
-     - snapshot of the summaries lost, summed from the loss summaries that left on ``sum_data``
+     - snapshot of the summaries lost, summed from the counts of the loss summaries that left on ``sum_data``
 
 The filter key is {DLID[15:0], SLID[15:0], opcode[7:0], DestQP[23:0]}, DLID in
 bits 63:48.
@@ -299,6 +299,36 @@ Every counter is 32 bits wide and stops at 0xFFFFFFFF.
    * - 0x05B
      - summaries written into the crossing buffer
 
+LOSS_COUNT adds the count of each loss summary as it leaves on ``sum_data``,
+which is the number of summaries that the writer dropped since the previous
+loss summary. The summaries in the crossing buffer when a reset empties it are
+lost without a count. In release 1.1 the loss summary that follows each
+QP_BASE write adds its count in the same way, and that count can be 0.
+
+QP_BASE writes
+--------------
+
+In release 1.1 every write to QP_BASE that the prt domain takes sends one loss
+summary, whatever the value written, the same value included. The loss
+summary lies exactly between the summaries whose index was formed with the
+old base and those formed with the new one. Every summary of the old base
+leaves before it or is dropped and counted in it, and every summary after it
+was formed with the new base. Flow-control and credit summaries are placed in
+the same way, by the port cycle in which the writer takes them. At the top the
+loss summary restarts the entries of the other side of the link (see `Restart
+on a QP_BASE write`_).
+
+The write drops no summary of the old base unless a loss is already pending
+at the write, from a summary dropped earlier or from a crossing buffer that
+has not yet drained to half full. That loss is then reported by the same loss
+summary, and the old-base summaries that reach the queue in the two port
+cycles after QP_BASE changes are dropped and counted in it. Summaries of the
+new base can be dropped and counted until the writer restarts. The
+specification's section on the summary writer derives how many one write can
+drop at link rate.
+
+In release 1.0 a write changes the base and nothing else.
+
 Requests that meet
 ------------------
 
@@ -320,7 +350,11 @@ Requests that meet
    * - a filter register written while packets pass
      - packets whose P4 record comes after the write use the new value. The low and high halves change in separate writes, so you must disable the filter while you change a value or a mask.
    * - QP_BASE written while packets pass
-     - packets at P4 after the write use the new base
+     - packets at P4 after the write use the new base. In release 1.1 a loss summary lies between the summaries of the two bases.
+   * - a QP_BASE write while a loss is pending (release 1.1)
+     - one loss summary reports both, and the old-base summaries of the two port cycles after QP_BASE changes are dropped and counted in it
+   * - a second QP_BASE write before the first one's loss summary is written (release 1.1)
+     - one loss summary serves both writes, and every summary of the middle base is dropped and counted in it
    * - an access and a reset of its target domain
      - the access completes with ``0xDEAD0000`` and the dropped-access bit if the slice sees the reset before the domain's acknowledge. A write that the domain took before its reset is then cleared by that reset.
    * - an access and a reset of the reg domain

@@ -420,6 +420,42 @@ summary and record counters are 32 bits wide and wrap. A counter read returns
 the value that the counter holds in the core cycle in which the read reaches
 the core domain, and the register block holds that value until ``reg_ack``.
 
+Restart on a QP_BASE write
+--------------------------
+
+In release 1.1 a QP_BASE write in partition N restarts the table entries of
+the other side of its link, because the partition sends a loss summary for
+every write, between the summaries of the old base and those of the new one.
+You need no clear of the table for it. Port N is lane *d* = N mod 2 of its
+link, and its loss summary restarts side 1 - *d*'s entries as every loss
+does. Each entry keeps its path-MTU code, so entry *k* keeps the code that
+was written for QP old base + *k*. Write the codes of the new QPs with
+MTU_WRITE where they differ. A read request that reaches an entry before its
+new code counts its responses with the old one.
+
+The loss summary is an event of port N with bit 14 set at the trigger
+sequencer, on an idle link too, so a state that matches loss events of that
+port counts a QP_BASE write as one. Write QP_BASE before you arm the
+sequencer to avoid it. The loss summary is also counted as an untracked
+summary of the link (link counter 2) and as a summary of port N (0x030 + N),
+and its count adds to the partition's LOSS_COUNT.
+
+A loss summary on lane *d* that arrives while side 1 - *d*'s refresh pass
+runs is owed until the pass ends, and meanwhile side 1 - *d* raises no
+duplicate, gap or read order flag (NAK retries are still flagged). After a
+reset of port N's prt domain, the reset's own loss summary starts a pass, and
+the loss summary of the QP_BASE write that follows is owed when it arrives
+before that pass ends. The flags are then held back for up to one refresh
+pass, which takes about 9,600 core cycles with minimum packets at link rate
+on lane *d* and 1,024 on an idle link. Two QP_BASE writes to one port within
+one pass hold the flags back in the same way. A clear of the link's table
+(CONTROL) ends the owed restart and the pass, so checking resumes as soon as
+the clear has run.
+
+Release 1.0 sends no loss summary on a QP_BASE write. The entries then stand
+for the QPs of the new base without a restart, and you must clear the link's
+table after every QP_BASE write.
+
 Requests that meet
 ------------------
 
@@ -451,7 +487,8 @@ Requests that meet
        its path-MTU code kept. The other lane runs on, and no summary is
        discarded. A second loss on the same port within one refresh pass holds
        back that side's duplicate, gap and read order flags until the pass
-       ends, as the checker's section states.
+       ends, as the checker's section states. In release 1.1 a port reset
+       followed by a QP_BASE write is such a pair.
    * - a loss on one port and an MTU write to an entry that the loss restarts
      - the code is kept whichever comes first
    * - two MTU writes to one link while the first is held, for example
@@ -461,10 +498,13 @@ Requests that meet
      - the running clear writes the value that it started with, and the new
        value applies to the next clear
    * - a QP_BASE write in a partition while its link carries tracked traffic
-     - summaries after the write name different QPs with the same entries,
-       so the first summary to an entry in use can be flagged, and the entry
-       keeps the other QP's path-MTU code. Write QP_BASE before traffic
-       starts, or clear the link's table (CONTROL) after the write.
+     - in release 1.1 the other side's entries restart between the summaries
+       of the two bases, each keeping its path-MTU code (see `Restart on a
+       QP_BASE write`_). In release 1.0 the summaries after the write name
+       different QPs with the same entries, so the first summary to an entry
+       in use can be flagged, and the entry keeps the other QP's path-MTU
+       code. Write QP_BASE before traffic starts, or clear the link's table
+       (CONTROL) after the write.
    * - a clear command while that link's clear is in progress
      - as the checker's section states
    * - both clear bits in one write
@@ -513,8 +553,13 @@ Reset of one domain
        and is an event (bit 14) for the sequencer. The reset also returns the
        partition's QP_BASE to 0. Until you write it again, the port's
        summaries with a DestQP below 1,024 update entry (other side, DestQP)
-       and can raise flags there, and the others are untracked. Write
-       QP_BASE and then clear the link's table. STATUS bit 4 + N is
+       and can raise flags there, and the others are untracked. In release
+       1.1 the QP_BASE write restarts those entries again, but its restart
+       can be owed for up to one refresh pass, with their flags held back
+       (see `Restart on a QP_BASE write`_). A clear of the link's table
+       after the write resumes checking as soon as the clear has run. In
+       release 1.0 you must write QP_BASE and then clear the link's table.
+       STATUS bit 4 + N is
        set during the reset. The other partitions, the checkers and the
        sequencer run on.
 

@@ -244,6 +244,68 @@ counts every summary offered, and restarts with a loss summary when the buffer
 runs again. The first summary after a reset of the prt domain is also a loss
 summary, with a count of zero.
 
+In release 1.1 (ECO 1) a write to QP_BASE also restarts the writer, so that
+the top restarts the table entries that the old base named (case Q3 of the
+design review). Every write does so, whatever its value, the same value
+included. The register slice's write strobe to QP_BASE, which also enables
+the register's clock gate, goes to the writer as ``qp_base_write``, and two
+flops (``base_in_w1`` and ``base_in_w2``, reset with the prt domain) carry it
+along beside P5 and P6.
+
+Let T be the ``prt_clk`` edge at which QP_BASE takes the new value, and name
+each cycle by the edge that starts it. The index is registered at P5, so a
+data packet whose P5 edge is T or earlier carries the old base. Summaries of
+the old base are therefore still offered to the queue in cycles T and T + 1,
+and every data summary offered from cycle T + 2 on carries the new base.
+Flow-control and credit summaries carry no index. They are placed by the
+cycle in which they are offered, in the same way as data summaries.
+
+No restart may happen in cycles T and T + 1, and at edge T + 2 the writer
+enters loss mode, whatever else happens in that cycle. From cycle T + 2 on it
+drops and counts every summary offered until the restart condition holds: the
+queue is empty, the buffer is at most half full and not held, and fewer than
+two summaries are offered in that cycle. The restart queues the loss summary
+first, with the number dropped since the last loss summary (possibly 0), and
+that cycle's summaries behind it. Every write is thus followed by a loss
+summary that lies exactly between the last summary of the old base and the
+first of the new base. No summary of the old base comes after it, and none of
+the new base goes ahead of it. A loss that is already pending at the write,
+and a second write that comes before the restart, are reported by the same
+loss summary.
+
+Without a loss pending at the write, the summaries offered in cycles T and
+T + 1 are queued or dropped exactly as they would be without the write, so
+the write drops no summary of the old base. With a loss already pending, they
+are dropped and counted, as every summary is while a loss is pending, because
+the restart now waits until they have left P6. Without the write, a restart
+in cycle T or T + 1 would have queued them behind the loss summary. This is
+the one case in which the write changes what happens to a summary of the old
+base, and it arises only when a loss was pending before the write.
+
+Summaries of the new base are dropped only from cycle T + 2 until the
+restart. Take a write with no loss pending while the buffer drains normally,
+at most half full. The queue holds at most two summaries at edge T + 2 and
+passes one a cycle, so it is empty in cycle T + 4 at the latest. The write
+therefore drops at most the summaries offered in cycles T + 2 and T + 3, and
+those of each later cycle that offers two or more, because the loss summary
+leaves room for only one summary beside it. A well-formed data packet takes
+at least seven lanes (28 bytes), so a word ends two data packets only in
+lanes 0 and 7, and the six words after it end at most one each. With
+well-formed data packets alone at link rate, one write therefore drops at most
+four summaries of the new base: one, one and two in cycles T + 2 to T + 4,
+after which the restart comes in cycle T + 5. A flow-control or credit
+summary offered in these cycles is dropped and counted like a data summary
+and adds to that figure. While the buffer is more than half full, the drops
+go on until it has drained to half, as after any loss. The port bench's
+``qp_base`` run counts the summaries that each write drops at link rate
+(measured: see the Port partition testbench).
+
+A reset of the prt domain returns QP_BASE to 0 and leaves a loss pending, so
+the first summary after it is the reset's own loss summary. The register
+slice takes no write while the domain is in reset. Release 1.0 has none of
+this: a QP_BASE write changes the base for the packets whose P5 edge comes
+after it and sends no loss summary.
+
 Crossing buffer
 ---------------
 

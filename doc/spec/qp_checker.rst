@@ -722,6 +722,13 @@ Open points
 * The checker is about three times its first estimate of 4,000 instances
   (see Sizes and margins).
 * While a restart is owed, one side's duplicate, gap and read order flags are
-  held back. This happens only when a lane loses summaries twice within one
-  refresh pass.
+  held back until the running refresh pass ends, for less than one pass (see
+  `Restart after a loss`_). It happens when a lane sends two loss summaries
+  within one pass. In release 1.0 only two losses of summaries do that. In
+  release 1.1 every QP_BASE write sends a loss summary as well. After a port
+  reset, the reset's own loss summary starts a pass, and the loss summary of
+  the QP_BASE write that follows is owed when it arrives before that pass
+  ends. The interface description states this window. A clear of the link's
+  table ends an owed restart, so checking resumes as soon as the clear has
+  run.
 * The saturation of the 32-bit counters is not reached by any test.

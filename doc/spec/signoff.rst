@@ -145,6 +145,44 @@ a fault in a copy of its input and passes only when the script fails on it.
        functional constraints (``tests/cases/handoff_bad.sdc``) and one
        partition removed from the layout (``tests/cases/handoff_gds_fault.py``)
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, in which a QP_BASE write restarts the
+queue-pair table's entries of its side (see the summary writer in the back
+end). It is made as an ECO. Release 1.0's RTL, benches, tests, reference
+model and flow scripts stay as they are, so ``make signoff`` still rebuilds
+release 1.0's databases. The changes of ECO 1 to the RTL, the reference model
+and the two benches are patches in ``eco/``. ``make eco1-copy`` applies them
+to a copy of ``rtl/``, ``tb/``, ``tests/`` and ``model/`` in
+``$(BUILD)/eco1/src`` and writes the test cases there again with the patched
+generators, and ``make check-function-eco1`` runs the function checks of both
+levels on that copy.
+
+The partition's ECO is a script on release 1.0's routed partition database.
+It places the new cells in free sites beside their pins without moving any
+placed cell, routes only the nets that it touched again (incremental global
+routing, then detailed routing), redoes the fill, and writes the GDS and the
+timing views again. The abstract does not change. Release 1.0 has no spare
+cells, so the ECO may use every layer of the partition. The top's own layout
+is unchanged, and its GDS is merged again with the partition's new one.
+
+Each level has its own sign-off configuration, ``rltc_port_eco1`` and
+``rltc_top_eco1``, which includes the same limits as release 1.0's and adds a
+``[frozen]`` table against release 1.0's databases. In the partition the
+placement, clock tree, pins, pin order and outline are frozen, with the ECO's
+cells listed as exceptions with their reason. At the top the netlist,
+placement, base layers, pins, pin order and outline are frozen. Both judge
+the equivalence of the ECO netlist with the synthesis of the patched RTL, and
+the bench, coverage and mutants on the patched copy. Their own goals are a
+ceiling on the cells that the partition's ECO adds, set from the ECO netlist
+before the layout run, no cell moved, and no cell added at the top. The
+project's own scripts (flat timing with the ECO partition's netlist and
+parasitics, hold buffers, scan shift, the four-state simulations and the
+cell report) run on the ECO databases. Like release 1.0, release 1.1 must
+build by one make command from a clean checkout. Neither its layout nor its
+sign-off has been run yet.
+
 Flat timing
 -----------
 
