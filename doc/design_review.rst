@@ -454,7 +454,8 @@ new crossing), and the top's frozen netlist, placement and boundary arcs.
        what cannot be placed in order is dropped and counted.
      - The port bench's ``qp_base`` run checks both sides of the loss
        summary at offsets 0 to 4; the top bench's ``qp_base`` run checks
-       that no flag is false on either side of it
+       that no flag is false on either side of it when the old and the new QP
+       of each index have the same path-MTU code (see D4)
      - planned
    * - E3
      - The loss path as it stood dropped every summary offered until the
@@ -489,4 +490,133 @@ new crossing), and the top's frozen netlist, placement and boundary arcs.
        once.
      - The top bench's ``qp_base`` run: a port reset followed by the write,
        checking the end of the window
+     - planned
+
+Findings of the review of the ECO 1 sections
+============================================
+
+The ECO 1 sections of the specification, the interface description and the
+integration notes were reviewed once written, against the requirements only,
+with the specification's cycle convention. Findings D1 to D10 below are that
+review's R1 to R10 in order. T is the edge at which QP_BASE takes the new
+value, and X is the cycle in which the writer restarts. No ``qp_base`` run has
+landed, so no row has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 20 5
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - The restart in cycle X queues the loss summary and one summary, so two
+       summaries offered in cycle X + 1 drop one, and a second loss summary
+       follows within the refresh pass and is owed at the top.
+     - medium
+     - None in the RTL. Restarting only in a cycle without a summary would
+       change the restart of every loss, which is release 1.0's frozen
+       behaviour, and the frozen partition netlist has no net for "no summary
+       offered". The specification, the interface and the checker's open
+       points state the second loss and its owed window, and the drop bound
+       now counts only the drops from T + 2 to the restart.
+     - The port bench's ``qp_base`` run (how often a second loss follows a
+       write); the top bench's ``qp_base`` run (the owed window)
+     - accepted, runs planned
+   * - D2
+     - A buffer count of 32 at edge T + 2 gives 5 drops against the bound of
+       4, and one credit summary adds two drops, not one.
+     - low
+     - The bound is stated for a writer's count of at most 30 at edge T + 2,
+       which keeps ``write_half_empty`` high from T + 3, and each
+       flow-control or credit summary from T + 2 to the restart adds at most
+       two.
+     - The port bench's ``qp_base`` run (the drops of each write at link
+       rate)
+     - planned
+   * - D3
+     - The text promised one loss summary and one event for each write, while
+       two writes can share one, and a write soon after a port reset had an
+       undetermined outcome.
+     - medium
+     - The specification states the merge rule in cycles (a write shares a
+       loss pending in cycle T), the hold of the crossing buffer after a port
+       reset (``write_held`` falls at edge 5 to 7, restart from cycle 6 to 8)
+       and the earliest write after it (strobe in cycle 18), so that write
+       sends its own loss summary. The owed window and the sequencer count are
+       given per loss summary.
+     - The port bench's ``qp_base`` run (a write in the first access after a
+       port reset, two writes); the top bench's ``qp_base`` run (a port reset
+       followed by the write)
+     - planned
+   * - D4
+     - The old and the new QP of one index need different path-MTU codes, and
+       a read request counted with the other code gives a false gap or
+       duplicate flag, in whichever order MTU_WRITE and the loss summary come.
+     - medium
+     - None in the RTL, because the partition and the top are frozen. The top
+       interface states the hazard, and the integration notes give a
+       procedure: stop read requests to those QPs, write QP_BASE, wait until
+       its loss summary has passed, write the codes and resume. E2's
+       coverage is limited to equal codes.
+     - Procedure, not tested
+     - open in release 1.1
+   * - D5
+     - The port interface counted a buffer above half full as a pending loss,
+       which would drop an old-base summary that the specification queues.
+     - low
+     - The specification defines a pending loss once (from a drop, a held
+       buffer, a port reset or edge T + 2 until the restart), and the
+       interface refers to it.
+     - The port bench's ``qp_base`` run (a write with the buffer above half
+       full and no drop)
+     - planned
+   * - D6
+     - The restart condition was given twice, once without "not held" and
+       "fewer than two offered", and a word with three summaries was said to
+       need three bad flow-control packets.
+     - low
+     - One restart condition, release 1.0's, with ECO 1's hold-off in cycles
+       T and T + 1 and its pending loss from edge T + 2. The sentence now
+       gives a cycle with more than two summaries, with two examples.
+     - The port bench's ``qp_base`` run (two summaries offered in the cycle
+       in which the queue empties)
+     - planned
+   * - D7
+     - The advice to clear the table named "CONTROL bit 0 or 1", which in the
+       partition is snapshot and counter clear, and left out that the clear
+       loads MTU_DEFAULT into every entry.
+     - low
+     - The integration notes name bit N div 2 of the top's CONTROL, with bit 8
+       kept at the arm state, and state that codes set with MTU_WRITE must be
+       written again after the clear.
+     - Procedure, not tested
+     - documented
+   * - D8
+     - A QP_BASE write before the sequencer is armed can still be counted,
+       because its acknowledge comes before its loss summary exists.
+     - low
+     - On an idle port, read the top's summaries of port N (0x030 + N) until
+       the count has risen by one, and arm the sequencer only then.
+     - Procedure, not tested
+     - documented
+   * - D9
+     - Releases 1.0 and 1.1 read the same ID but need different procedures.
+     - low
+     - Declined for release 1.1. The ID's constant bits are folded into the
+       frozen partition's register read logic, so a revision change is not a
+       small ECO. Software tells the releases apart only by the release notes,
+       which the integration notes list as open.
+     - None
+     - declined
+   * - D10
+     - No command was named that builds release 1.1 from a clean checkout.
+     - low
+     - ``make signoff-releases`` runs release 1.0's ``make signoff``
+       unchanged and then ``make signoff-eco1`` on its results. The
+       specification's section on release 1.1 names it and the ECO's targets.
+     - ``make signoff-releases`` from a clean checkout
      - planned

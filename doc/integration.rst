@@ -749,32 +749,67 @@ within those ranges can then form a connection. Set the path-MTU code of each
 QP that serves RDMA reads with MTU_WRITE, reading STATUS until bit 8 + link is
 0 before each write, or set MTU_DEFAULT before a clear.
 
-Write ``qp_base`` before traffic starts, and before you arm the sequencer.
-What a later write needs from you depends on the release:
+Write ``qp_base`` before traffic starts. What a later write needs from you
+depends on the release:
 
 * In release 1.1 (ECO 1) a QP_BASE write restarts the entries of the other
-  side of its link by itself, because the partition sends a loss summary
-  between the summaries of the old base and those of the new one. No clear
-  is needed. Each entry keeps its path-MTU code, so write the codes of the
-  new QPs with MTU_WRITE where they differ from those of the old QPs with the
-  same index. Expect one loss event (bit 14) of the port at the sequencer for
-  each write, and under traffic a few summaries of the new base dropped and
-  counted, as the interface description states.
+  side of its link by itself, because the partition reports it with a loss
+  summary between the summaries of the old base and those of the new one. No
+  clear is needed. Expect one loss event (bit 14) of the port at the
+  sequencer for each loss summary, and under traffic some summaries of the
+  new base dropped and counted, which the specification's section on the
+  summary writer bounds. A second loss can follow the write's restart, and
+  its restart is then owed for up to one refresh pass, as the interface
+  description states.
 * After a reset of a port's prt domain, which returns its ``qp_base`` to 0,
   write ``qp_base`` again as soon as STATUS shows the port out of reset. In
-  release 1.1 the write's restart can then be owed for up to one refresh
-  pass, whose length the interface description gives, and the other side
-  raises no duplicate, gap or read order flag meanwhile. Clear the link's
-  table (CONTROL bit 0 or 1) after the write if you want checking to resume
-  at once.
+  release 1.1 the write's loss summary comes after the reset's, so its
+  restart can be owed for up to one refresh pass, and the other side raises
+  no duplicate, gap or read order flag meanwhile.
 * In release 1.0 the block does not restart the entries on a QP_BASE write.
   They stand for the QPs of the old base, so after every later write of
   ``qp_base``, and after every port reset, write ``qp_base`` and then clear
   the link's table (case Q3 of the design review, which release 1.0 leaves
   open).
 
-The ID registers read the same in both releases, so you cannot tell them
-apart from the register port.
+To clear the table of link N div 2 after a write to port N, write CONTROL
+(0x001 of the top) with bit N div 2 set and bit 8 at the sequencer's arm
+state, because the same write sets the arm bit. The clear restarts both sides
+of the link and loads MTU_DEFAULT into all 2,048 entries, so write again every
+code that you set with MTU_WRITE, reading STATUS until bit 8 + link is 0
+before each write. In release 1.1 the clear also ends an owed restart, so
+checking resumes as soon as it has run.
+
+In release 1.1 each entry keeps its path-MTU code across the restart. Where
+the QP of the new base with index *k* needs another code than the QP of the
+old base with the same index, change the base as follows, because a read
+request counted with the other code gives a false gap or duplicate flag:
+
+#. Stop RDMA READ requests to both QPs of every such index.
+#. Write ``qp_base``.
+#. Wait until the write's loss summary has passed the checker. On a port
+   without traffic, read the summaries of the port (0x030 + N) until the
+   count has risen by one. Under traffic, wait 1 us after the write's
+   acknowledge.
+#. Write the new codes with MTU_WRITE, reading STATUS until bit 8 + link is 0
+   before each write.
+#. Resume the read requests.
+
+The wait of 1 us is derived, not measured. The loss summary is written into
+the crossing buffer once the buffer has drained to half full, and at most 32
+summaries are then ahead of it. At about one summary a core cycle on a lane,
+it passes the checker within about 80 core cycles even when the buffer is
+full at the write.
+
+In release 1.1, arm the sequencer only after the loss summary of a QP_BASE
+write has passed, or a state that matches loss events of the port counts the
+write. Write ``qp_base`` while the port carries no traffic, and read the
+summaries of the port (0x030 + N) until the count has risen by one before you
+arm. The write's acknowledge alone does not show it, because it can come
+before the loss summary exists.
+
+Releases 1.0 and 1.1 read the same ID, so you can tell them apart only by
+their release notes.
 
 The keying leaves some things unchecked:
 
@@ -964,6 +999,12 @@ checkout at ``0ed549d``, and this is release 1.0. These items stand open:
   In release 1.0 a QP_BASE change or a port reset needs a clear of the
   link's table from you (case Q3, see `Queue-pair table`_). Release 1.1
   answers it with ECO 1, whose sign-off has not been run.
+* In release 1.1 a QP_BASE write can be followed by a second loss, whose
+  restart is owed for up to one refresh pass, and a path-MTU code that
+  differs between the old and the new QP of one index needs the procedure of
+  `Queue-pair table`_ (cases D1 and D4 of the design review).
+* Releases 1.0 and 1.1 read the same ID registers, so software can tell them
+  apart only by the release notes (case D9 of the design review).
 
 The hand-off views have weaknesses of their own:
 

@@ -124,7 +124,7 @@ Summary format
 
 A summary is written for every data packet, for every flow-control packet with an
 error, and after summaries have been lost. In release 1.1 a loss summary also
-follows every QP_BASE write (see the summary writer in the back end). A
+reports every QP_BASE write (see the summary writer in the back end). A
 summary is 64 bits wide and has two layouts, selected by bit 63. Layout R
 carries a tracked, error-free RDMA READ request, whose response count the
 checker needs. Layout G carries everything else.

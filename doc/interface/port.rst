@@ -214,7 +214,7 @@ are unmapped.
      - prt
      - read and write
      - 0
-     - bits 23:0, subtracted from the DestQP of every data packet. Program the base of the QPs that the port's packets are addressed to, which belong to the other side of the link. In release 1.1 every write also sends a loss summary (see `QP_BASE writes`_).
+     - bits 23:0, subtracted from the DestQP of every data packet. Program the base of the QPs that the port's packets are addressed to, which belong to the other side of the link. In release 1.1 every write is also reported by a loss summary (see `QP_BASE writes`_).
    * - 0x010 + 4 *f*
      - FILTER_VALUE_LOW
      - prt
@@ -308,8 +308,8 @@ QP_BASE write adds its count in the same way, and that count can be 0.
 QP_BASE writes
 --------------
 
-In release 1.1 every write to QP_BASE that the prt domain takes sends one loss
-summary, whatever the value written, the same value included. The loss
+In release 1.1 every write to QP_BASE that the prt domain takes is reported by
+a loss summary, whatever the value written, the same value included. The loss
 summary lies exactly between the summaries whose index was formed with the
 old base and those formed with the new one. Every summary of the old base
 leaves before it or is dropped and counted in it, and every summary after it
@@ -318,14 +318,23 @@ the same way, by the port cycle in which the writer takes them. At the top the
 loss summary restarts the entries of the other side of the link (see `Restart
 on a QP_BASE write`_).
 
-The write drops no summary of the old base unless a loss is already pending
-at the write, from a summary dropped earlier or from a crossing buffer that
-has not yet drained to half full. That loss is then reported by the same loss
-summary, and the old-base summaries that reach the queue in the two port
-cycles after QP_BASE changes are dropped and counted in it. Summaries of the
-new base can be dropped and counted until the writer restarts. The
-specification's section on the summary writer derives how many one write can
-drop at link rate.
+One loss summary reports every drop and every write since the previous one,
+so a write shares the loss summary of a loss that is still pending when
+QP_BASE changes, an earlier write's included. The specification's section on
+the summary writer defines a pending loss and gives this rule in port cycles.
+A second write that comes after the writer has restarted for the first sends
+a loss summary of its own. As the specification shows, so does the first
+write after a port reset, which the register slice can take only some ten
+port cycles after the writer has restarted for the reset.
+
+The write drops no summary of the old base unless a loss is pending when
+QP_BASE changes. That loss is then reported by the same loss summary, and the
+old-base summaries that reach the queue in the two port cycles after QP_BASE
+changes are dropped and counted in it. Summaries of the new base can be
+dropped and counted until the writer restarts, and the specification's
+section on the summary writer bounds their number. The loss summary takes a
+queue entry, so two summaries offered in the cycle after the restart can drop
+one, which is then reported by a second loss summary a few port cycles later.
 
 In release 1.0 a write changes the base and nothing else.
 
@@ -353,7 +362,7 @@ Requests that meet
      - packets at P4 after the write use the new base. In release 1.1 a loss summary lies between the summaries of the two bases.
    * - a QP_BASE write while a loss is pending (release 1.1)
      - one loss summary reports both, and the old-base summaries of the two port cycles after QP_BASE changes are dropped and counted in it
-   * - a second QP_BASE write before the first one's loss summary is written (release 1.1)
+   * - a second QP_BASE write before the writer restarts for the first (release 1.1)
      - one loss summary serves both writes, and every summary of the middle base is dropped and counted in it
    * - an access and a reset of its target domain
      - the access completes with ``0xDEAD0000`` and the dropped-access bit if the slice sees the reset before the domain's acknowledge. A write that the domain took before its reset is then cleared by that reset.
@@ -363,8 +372,8 @@ Requests that meet
      - served normally once STATUS shows the domain out of reset
    * - a reset of either side of the crossing buffer
      - both sides are emptied, the summaries inside are lost without a count, the summaries offered meanwhile are dropped and counted, and the first summary after it is a loss summary
-   * - more than two summaries in one word
-     - the first two in lane order are queued and the rest are dropped and counted
+   * - more than two summaries in one port cycle
+     - the first in lane order that fit in the queue are queued, none while a loss is pending, and the rest are dropped and counted
    * - two credit errors whose windows end together
      - they are reported one a cycle, the lower VL first
 

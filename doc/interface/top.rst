@@ -424,33 +424,49 @@ Restart on a QP_BASE write
 --------------------------
 
 In release 1.1 a QP_BASE write in partition N restarts the table entries of
-the other side of its link, because the partition sends a loss summary for
-every write, between the summaries of the old base and those of the new one.
+the other side of its link, because the partition reports every write with a
+loss summary between the summaries of the old base and those of the new one.
 You need no clear of the table for it. Port N is lane *d* = N mod 2 of its
 link, and its loss summary restarts side 1 - *d*'s entries as every loss
 does. Each entry keeps its path-MTU code, so entry *k* keeps the code that
-was written for QP old base + *k*. Write the codes of the new QPs with
-MTU_WRITE where they differ. A read request that reaches an entry before its
-new code counts its responses with the old one.
+was written for QP old base + *k*.
 
-The loss summary is an event of port N with bit 14 set at the trigger
+Where the new QP with index *k* needs another code than the old one, the
+entry holds a wrong code for a time. A read request of the new QP that
+reaches its entry before the new code counts its responses with the old code,
+and a read request of the old QP that reaches it after the new code counts
+them with the new one. Either way the responder's expected PSN moves by the
+wrong number of responses, and the next request of that QP is flagged as a
+gap or a duplicate. Change such codes by the procedure in the section
+Queue-pair table of the integration notes, which stops read requests to those
+QPs while the codes change.
+
+Each loss summary is an event of port N with bit 14 set at the trigger
 sequencer, on an idle link too, so a state that matches loss events of that
-port counts a QP_BASE write as one. Write QP_BASE before you arm the
-sequencer to avoid it. The loss summary is also counted as an untracked
-summary of the link (link counter 2) and as a summary of port N (0x030 + N),
-and its count adds to the partition's LOSS_COUNT.
+port counts one for each loss summary. A QP_BASE write gives one, unless it
+shares its loss summary with another loss, and the second loss that can
+follow the write's restart gives one more. To keep a write out of a
+sequencer run, write QP_BASE while port N carries no traffic, read the
+summaries of port N (0x030 + N) until the count has risen by one, and arm the
+sequencer only then. The count rises in the core cycle in which the
+sequencer counts the event, whereas the write's acknowledge can come before
+the loss summary exists. The loss summary is also counted as an untracked summary of the link (link
+counter 2), and its count adds to the partition's LOSS_COUNT.
 
-A loss summary on lane *d* that arrives while side 1 - *d*'s refresh pass
-runs is owed until the pass ends, and meanwhile side 1 - *d* raises no
-duplicate, gap or read order flag (NAK retries are still flagged). After a
-reset of port N's prt domain, the reset's own loss summary starts a pass, and
-the loss summary of the QP_BASE write that follows is owed when it arrives
-before that pass ends. The flags are then held back for up to one refresh
-pass, which takes about 9,600 core cycles with minimum packets at link rate
-on lane *d* and 1,024 on an idle link. Two QP_BASE writes to one port within
-one pass hold the flags back in the same way. A clear of the link's table
-(CONTROL) ends the owed restart and the pass, so checking resumes as soon as
-the clear has run.
+A restart is owed when lane *d* sends two loss summaries within one refresh
+pass of side 1 - *d*. The second one's restart then waits until the pass ends,
+and meanwhile side 1 - *d* raises no duplicate, gap or read order flag (NAK
+retries are still flagged). In release 1.1 the two loss summaries can be
+those of a reset of port N's prt domain and of the QP_BASE write after it,
+which sends its own (see the specification's section on the summary
+writer), those of two QP_BASE writes that do not share one, or those of a
+QP_BASE write and of a second loss right after its restart. The flags are
+then held back for up to one refresh pass, which takes about 9,600 core
+cycles with minimum packets at link rate on lane *d* and 1,024 on an idle
+link. A clear of the link's table (bit N div 2 of CONTROL) ends the owed
+restart and the pass, so checking resumes as soon as the clear has run. The
+clear also loads MTU_DEFAULT into every entry of both sides, so you must write
+again every code that you set with MTU_WRITE.
 
 Release 1.0 sends no loss summary on a QP_BASE write. The entries then stand
 for the QPs of the new base without a restart, and you must clear the link's
@@ -488,7 +504,9 @@ Requests that meet
        discarded. A second loss on the same port within one refresh pass holds
        back that side's duplicate, gap and read order flags until the pass
        ends, as the checker's section states. In release 1.1 a port reset
-       followed by a QP_BASE write is such a pair.
+       and the QP_BASE write after it send two loss summaries, and so can a
+       QP_BASE write followed by a second loss (see `Restart on a QP_BASE
+       write`_).
    * - a loss on one port and an MTU write to an entry that the loss restarts
      - the code is kept whichever comes first
    * - two MTU writes to one link while the first is held, for example
@@ -504,7 +522,7 @@ Requests that meet
        different QPs with the same entries, so the first summary to an entry
        in use can be flagged, and the entry keeps the other QP's path-MTU
        code. Write QP_BASE before traffic starts, or clear the link's table
-       (CONTROL) after the write.
+       (bit N div 2 of CONTROL) after the write.
    * - a clear command while that link's clear is in progress
      - as the checker's section states
    * - both clear bits in one write
@@ -557,8 +575,9 @@ Reset of one domain
        1.1 the QP_BASE write restarts those entries again, but its restart
        can be owed for up to one refresh pass, with their flags held back
        (see `Restart on a QP_BASE write`_). A clear of the link's table
-       after the write resumes checking as soon as the clear has run. In
-       release 1.0 you must write QP_BASE and then clear the link's table.
+       (bit N div 2 of CONTROL) after the write resumes checking as soon as
+       the clear has run. In release 1.0 you must write QP_BASE and then
+       clear the link's table.
        STATUS bit 4 + N is
        set during the reset. The other partitions, the checkers and the
        sequencer run on.

@@ -231,20 +231,35 @@ summaries. A credit summary from the ledger comes after them. The first two go
 into a two-entry queue, from which one summary a cycle is written into the
 crossing buffer.
 
-A summary that finds no room is dropped and counted. The writer then drops
-every summary until the queue is empty and the buffer is at most half full, and
-restarts with a loss summary that carries the number dropped. Restarting as
-soon as one entry is free would let each loss summary take the place of the
-next summary, so that a full buffer passed nothing but loss summaries. A word
-with more than two summaries, which takes three or more flow-control packets
-with errors, always drops one.
+A summary that finds no room in the queue is dropped and counted, and a loss
+is then pending. A loss is pending from the edge that ends a cycle in which
+the writer drops a summary or the crossing buffer is held in reset, and
+through a reset of the prt domain, until the writer restarts and queues its
+loss summary. While a loss is
+pending, the writer drops and counts every summary offered. It restarts in the
+first cycle in which all of these hold:
 
-While the buffer is held in reset, the writer empties its queue, drops and
-counts every summary offered, and restarts with a loss summary when the buffer
-runs again. The first summary after a reset of the prt domain is also a loss
-summary, with a count of zero.
+* the queue was empty at the start of the cycle,
+* the crossing buffer is not held,
+* the buffer held at most 32 summaries in the previous cycle by the writer's
+  count, which is its write pointer less the synchronized read pointer
+  (``write_half_empty``),
+* fewer than two summaries are offered in the cycle.
 
-In release 1.1 (ECO 1) a write to QP_BASE also restarts the writer, so that
+The restart queues the loss summary first, with the number dropped since the
+previous loss summary, and the cycle's one summary, if any, behind it. The
+loss summary takes a queue entry like any other summary. Restarting as soon
+as one entry is free would let each loss summary take the place of the next
+summary, so that a full buffer passed nothing but loss summaries. A cycle
+with more than two summaries always drops at least one. Two data summaries
+and a credit summary make three, and so do a data summary and two
+flow-control packets with errors.
+
+While the buffer is held in reset, the writer empties its queue and counts
+what it held as dropped. The first summary after a reset of the prt domain is
+also a loss summary, with a count of zero.
+
+In release 1.1 (ECO 1) a write to QP_BASE also makes a loss pending, so that
 the top restarts the table entries that the old base named (case Q3 of the
 design review). Every write does so, whatever its value, the same value
 included. The register slice's write strobe to QP_BASE, which also enables
@@ -260,20 +275,22 @@ and every data summary offered from cycle T + 2 on carries the new base.
 Flow-control and credit summaries carry no index. They are placed by the
 cycle in which they are offered, in the same way as data summaries.
 
-No restart may happen in cycles T and T + 1, and at edge T + 2 the writer
-enters loss mode, whatever else happens in that cycle. From cycle T + 2 on it
-drops and counts every summary offered until the restart condition holds: the
-queue is empty, the buffer is at most half full and not held, and fewer than
-two summaries are offered in that cycle. The restart queues the loss summary
-first, with the number dropped since the last loss summary (possibly 0), and
-that cycle's summaries behind it. Every write is thus followed by a loss
-summary that lies exactly between the last summary of the old base and the
-first of the new base. No summary of the old base comes after it, and none of
-the new base goes ahead of it. A loss that is already pending at the write,
-and a second write that comes before the restart, are reported by the same
-loss summary.
+The writer does not restart in cycles T and T + 1, and a loss is pending
+from edge T + 2, whatever else happens in those cycles. The restart condition
+is otherwise release 1.0's, so ECO 1 changes the restart of no other loss.
+The write's loss summary thus lies exactly between the last summary of the
+old base and the first of the new base. No summary of the old base comes
+after it, and none of the new base goes ahead of it.
 
-Without a loss pending at the write, the summaries offered in cycles T and
+One loss summary reports every drop and every QP_BASE write since the
+previous loss summary. A write therefore shares the loss summary of a loss
+that is still pending in cycle T, whether that loss comes from a drop, a held
+buffer, a port reset or an earlier write. It sends a loss summary of its own
+when the writer restarted in cycle T - 1 or earlier. Two writes thus send one
+loss summary when the second one's edge T comes before the writer restarts
+for the first, and two otherwise.
+
+Without a loss pending in cycle T, the summaries offered in cycles T and
 T + 1 are queued or dropped exactly as they would be without the write, so
 the write drops no summary of the old base. With a loss already pending, they
 are dropped and counted, as every summary is while a loss is pending, because
@@ -283,28 +300,48 @@ the one case in which the write changes what happens to a summary of the old
 base, and it arises only when a loss was pending before the write.
 
 Summaries of the new base are dropped only from cycle T + 2 until the
-restart. Take a write with no loss pending while the buffer drains normally,
-at most half full. The queue holds at most two summaries at edge T + 2 and
-passes one a cycle, so it is empty in cycle T + 4 at the latest. The write
-therefore drops at most the summaries offered in cycles T + 2 and T + 3, and
-those of each later cycle that offers two or more, because the loss summary
-leaves room for only one summary beside it. A well-formed data packet takes
-at least seven lanes (28 bytes), so a word ends two data packets only in
-lanes 0 and 7, and the six words after it end at most one each. With
-well-formed data packets alone at link rate, one write therefore drops at most
-four summaries of the new base: one, one and two in cycles T + 2 to T + 4,
-after which the restart comes in cycle T + 5. A flow-control or credit
-summary offered in these cycles is dropped and counted like a data summary
-and adds to that figure. While the buffer is more than half full, the drops
-go on until it has drained to half, as after any loss. The port bench's
-``qp_base`` run counts the summaries that each write drops at link rate
-(measured: see the Port partition testbench).
+write's restart. Take a write with no loss pending in cycle T and a buffer
+that holds at most 30 summaries at edge T + 2 by the writer's count. The
+queue then holds at most two summaries at edge T + 2 and passes one a cycle,
+so it is empty in cycle T + 4 at the latest, and the count stays at most 32,
+so ``write_half_empty`` stays high. The writer therefore restarts at the
+latest in the first cycle from T + 4 on that offers fewer than two summaries,
+and the write drops at most the summaries offered in cycles T + 2 and T + 3
+and those of each later cycle that offers two or more. A well-formed data packet takes at least seven lanes
+(28 bytes), so a word ends two data packets only in lanes 0 and 7, and the
+six words after it end at most one each. With well-formed data packets alone,
+one write drops at most four summaries: one, one and two in cycles T + 2 to
+T + 4, after which the restart comes in cycle T + 5. Each flow-control or
+credit summary offered from cycle T + 2 until the restart adds at most two,
+its own and one data summary of the cycle by which it can delay the
+restart. With a
+fuller buffer at edge T + 2 the drops go on until the buffer has drained to
+half full, as after any loss. From a full buffer that takes at least 32 core
+cycles, about 28 summaries with minimum packets at link rate.
+
+A second loss can follow the write's restart, and it is not part of that
+bound. When the restart cycle also queues a summary, the queue holds two
+summaries at the next edge, one more than it would hold without the loss
+summary. It stays one fuller until it starts a cycle with at most one
+summary, and a cycle in that time that offers two summaries drops one, for
+example two summaries offered in the cycle after the restart. The writer then
+restarts again a few cycles later with a loss summary of its own, which the
+top receives within the refresh pass that the first one started (see
+`Restart after a loss`_). The port bench's ``qp_base`` run counts the
+summaries that each write drops at link rate and how often a second loss
+follows a write (measured: see the Port partition testbench).
 
 A reset of the prt domain returns QP_BASE to 0 and leaves a loss pending, so
-the first summary after it is the reset's own loss summary. The register
-slice takes no write while the domain is in reset. Release 1.0 has none of
-this: a QP_BASE write changes the base for the packets whose P5 edge comes
-after it and sends no loss summary.
+the first summary after it is the reset's own loss summary. On an idle port
+the writer restarts for it in cycle 6, 7 or 8 after the domain leaves reset
+(see the crossing buffer below). The register slice takes no write while the
+domain is in reset, and the earliest write that it takes afterwards has its
+strobe in cycle 18, because the slice first sees the domain out of reset
+through its synchronizer and the access then crosses to ``prt_clk``. That
+write therefore sends a loss summary of its own, unless cycles that offer two
+or more summaries hold the reset's restart back for more than ten cycles.
+Release 1.0 has none of this ECO's behaviour: a QP_BASE write changes the
+base for the packets whose P5 edge comes after it and sends no loss summary.
 
 Crossing buffer
 ---------------
@@ -333,6 +370,17 @@ until both have been in it. The summaries in the buffer at that time are lost
 without a count, and the first summary after it is a loss summary. Each side
 stops in the cycle in which its own reset is seen, so ``sum_valid`` is low from
 the first cycle of a core reset.
+
+After a reset of the prt domain, count the port cycles from edge 0, the first
+``prt_clk`` edge at which the domain's registers leave reset. The prt side
+drops its request at edge 0. The core side sees that through its
+synchronizer and drops its acknowledge one core edge later, and the prt side
+sees the acknowledge fall through its own synchronizer and leaves its hold one
+edge after that. ``write_held`` therefore falls at edge 5, 6 or 7, depending
+on the phase of ``core_clk`` and on whether the core side had acknowledged
+before edge 0, which a reset of only four edges can miss.
+``write_half_empty`` rises one edge later, so the writer can restart from
+cycle 6, 7 or 8.
 
 The core side adds up the counts of the loss summaries that leave on
 ``sum_data``. The total is read as the loss count register.

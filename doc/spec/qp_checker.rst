@@ -725,10 +725,14 @@ Open points
   held back until the running refresh pass ends, for less than one pass (see
   `Restart after a loss`_). It happens when a lane sends two loss summaries
   within one pass. In release 1.0 only two losses of summaries do that. In
-  release 1.1 every QP_BASE write sends a loss summary as well. After a port
-  reset, the reset's own loss summary starts a pass, and the loss summary of
-  the QP_BASE write that follows is owed when it arrives before that pass
-  ends. The interface description states this window. A clear of the link's
-  table ends an owed restart, so checking resumes as soon as the clear has
-  run.
+  release 1.1 every QP_BASE write is reported by a loss summary as well, so it
+  also happens when a QP_BASE write follows a port reset within the pass that
+  the reset's loss summary started, because the write's loss summary comes
+  after the reset's, and when a QP_BASE write's restart is followed by a
+  second loss. The partition's loss summary takes a queue entry,
+  as every loss summary does in release 1.0, so two summaries offered in the
+  cycle after the write's restart can drop one and send a second loss summary
+  a few port cycles later. The interface description states this window. A
+  clear of the link's table ends an owed restart, so checking resumes as soon
+  as the clear has run.
 * The saturation of the 32-bit counters is not reached by any test.

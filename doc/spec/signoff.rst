@@ -151,13 +151,51 @@ Release 1.1
 Release 1.1 is release 1.0 with ECO 1, in which a QP_BASE write restarts the
 queue-pair table's entries of its side (see the summary writer in the back
 end). It is made as an ECO. Release 1.0's RTL, benches, tests, reference
-model and flow scripts stay as they are, so ``make signoff`` still rebuilds
-release 1.0's databases. The changes of ECO 1 to the RTL, the reference model
-and the two benches are patches in ``eco/``. ``make eco1-copy`` applies them
-to a copy of ``rtl/``, ``tb/``, ``tests/`` and ``model/`` in
-``$(BUILD)/eco1/src`` and writes the test cases there again with the patched
-generators, and ``make check-function-eco1`` runs the function checks of both
-levels on that copy.
+model and flow scripts stay as they are, and so does ``make signoff``, which
+rebuilds release 1.0's databases. The changes of ECO 1 to the RTL, the
+reference model and the two benches are patches in ``eco/``. ``make
+eco1-copy`` applies them to a copy of ``rtl/``, ``tb/``, ``tests/`` and
+``model/`` in ``$(BUILD)/eco1/src`` and writes the test cases there again
+with the patched generators, and ``make check-function-eco1`` runs the
+function checks of both levels on that copy.
+
+``make signoff-releases`` builds both releases from a clean checkout. It runs
+release 1.0's ``make signoff`` first, unchanged, and then ``make
+signoff-eco1``, which builds release 1.1 on release 1.0's results and writes
+its own summary of steps to ``$(BUILD)/signoff_steps_eco1/summary.tsv``. It
+runs release 1.1 even when release 1.0 fails, and it fails when either does.
+The targets of release 1.1 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it makes
+   * - ``eco1-copy``, ``check-function-eco1``
+     - the patched copy, and the function checks of both levels on it
+   * - ``port-eco1-synth``
+     - the synthesis of the patched partition with release 1.0's settings
+   * - ``port-eco1-route``, ``port-eco1-finish``, ``port-eco1``
+     - the ECO on release 1.0's routed partition, its fill, GDS and reports,
+       and its views, whose LEF must equal release 1.0's byte for byte
+   * - ``top-eco1-gds``, ``top-eco1-gds-test``
+     - release 1.0's top GDS with the partition's cell replaced, and the
+       check that the replacement fails on a wrong GDS
+   * - ``port-eco1-signoff``, ``top-eco1-signoff``, ``release-eco1``
+     - the sign-off runs of ``rltc_port_eco1`` and ``rltc_top_eco1``, and
+       their release runs
+   * - ``port-eco1-hold-buffers``, ``top-eco1-hold-buffers``,
+       ``port-eco1-scan-shift``, ``top-eco1-scan-shift``,
+       ``eco1-flat-timing``, ``eco1-cell-report``,
+       ``top-eco1-floorplan-check``
+     - the project's own checks on the ECO databases
+   * - ``handoff-eco1``, ``handoff-check-eco1``
+     - the hand-off views of release 1.1 and their check
+
+The steps of ``make signoff-eco1`` also name ``eco1-four-state``,
+``port-eco1-four-state`` and ``top-eco1-four-state``, but the flow has no
+targets for them yet, so these steps fail and the four-state simulations of
+the ECO databases are not run.
 
 The partition's ECO is a script on release 1.0's routed partition database.
 It places the new cells in free sites beside their pins without moving any
@@ -179,9 +217,9 @@ ceiling on the cells that the partition's ECO adds, set from the ECO netlist
 before the layout run, no cell moved, and no cell added at the top. The
 project's own scripts (flat timing with the ECO partition's netlist and
 parasitics, hold buffers, scan shift, the four-state simulations and the
-cell report) run on the ECO databases. Like release 1.0, release 1.1 must
-build by one make command from a clean checkout. Neither its layout nor its
-sign-off has been run yet.
+cell report) run on the ECO databases. Neither the layout nor the sign-off of
+release 1.1 has been run yet, and the ``qp_base`` runs of the two benches have
+not landed.
 
 Flat timing
 -----------
