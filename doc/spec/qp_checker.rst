@@ -722,6 +722,17 @@ Open points
 * The checker is about three times its first estimate of 4,000 instances
   (see Sizes and margins).
 * While a restart is owed, one side's duplicate, gap and read order flags are
-  held back. This happens only when a lane loses summaries twice within one
-  refresh pass.
+  held back until the running refresh pass ends, for less than one pass (see
+  `Restart after a loss`_). It happens when a lane sends two loss summaries
+  within one pass. In release 1.0 only two losses of summaries do that. In
+  release 1.1 every QP_BASE write is reported by a loss summary as well, so it
+  also happens when a QP_BASE write follows a port reset within the pass that
+  the reset's loss summary started, because the write's loss summary comes
+  after the reset's, and when a QP_BASE write's restart is followed by a
+  second loss. The partition's loss summary takes a queue entry,
+  as every loss summary does in release 1.0, so two summaries offered in the
+  cycle after the write's restart can drop one and send a second loss summary
+  a few port cycles later. The interface description states this window. A
+  clear of the link's table ends an owed restart, so checking resumes as soon
+  as the clear has run.
 * The saturation of the 32-bit counters is not reached by any test.
