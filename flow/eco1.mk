@@ -113,3 +113,67 @@ $(ECO1_TOP_WORK)/6_final.gds: $(ECO1_TOP_WORK)/gds.inputs
 	$(PYTHON_KLAYOUT) scripts/gds_replace_cell.py --gds $(TOP_RESULTS)/6_final.gds --cell rltc_port \
 		--with-gds $(ECO1_PORT_RESULTS)/6_final.gds --out $@.new
 	mv $@.new $@
+
+# Four-state simulation of the patched copy
+# The scripts run inside the copy, where they find its RTL, benches and
+# cases, and write under $(ECO1_CHECKS). The top's netlist run is release
+# 1.0's top with the ECO partition's netlist in its four places. Either
+# netlist can be pointed at another run's results.
+ECO1_CHECKS := $(ECO1)/checks
+ECO1_FOUR_STATE_PORT_NETLIST ?= $(ECO1_PORT_RESULTS)/6_final.v
+ECO1_FOUR_STATE_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+ECO1_FOUR_STATE_TOP_PORT_NETLIST ?= $(ECO1_PORT_VIEWS)/rltc_port.v
+ECO1_FOUR_STATE_TEST := $(ECO1_CHECKS)/four_state_test
+ECO1_PORT_FOUR_STATE = cd $(ECO1_SRC) && $(PYTHON) scripts/sim_four_state_netlist.py --level rltc_port \
+	--netlist $(abspath $(ECO1_FOUR_STATE_PORT_NETLIST))
+ECO1_TOP_FOUR_STATE = cd $(ECO1_SRC) && $(PYTHON) scripts/sim_four_state_netlist.py --level rltc_top \
+	--netlist $(abspath $(ECO1_FOUR_STATE_TOP_NETLIST)) --port-netlist $(abspath $(ECO1_FOUR_STATE_TOP_PORT_NETLIST))
+
+.PHONY: eco1-four-state eco1-four-state-test port-eco1-four-state port-eco1-four-state-test \
+	top-eco1-four-state top-eco1-four-state-test
+
+# The finish step writes the ECO partition's netlist together with its GDS.
+$(ECO1_PORT_RESULTS)/6_final.v: $(ECO1_PORT_RESULTS)/6_final.gds
+
+eco1-four-state: eco1-copy
+	cd $(ECO1_SRC) && bash scripts/sim_four_state.sh $(abspath $(ECO1_CHECKS))/four_state
+
+# Show that the copy's four-state simulation fails on release 1.0's planted
+# faults, each in a scratch copy of the patched RTL
+# $(1) fault, $(2) level, $(3) RTL file, $(4) sed script, $(5) line that shows the fault
+define eco1_four_state_fault
+	@rm -rf $(ECO1_FOUR_STATE_TEST)/$(1)
+	@mkdir -p $(ECO1_FOUR_STATE_TEST)/$(1)
+	@cp -r $(ECO1_SRC)/rtl $(ECO1_FOUR_STATE_TEST)/$(1)/rtl
+	sed -i -f $(ECO1_SRC)/tests/cases/$(4) $(ECO1_FOUR_STATE_TEST)/$(1)/rtl/$(3)
+	@if diff -rq $(ECO1_SRC)/rtl $(ECO1_FOUR_STATE_TEST)/$(1)/rtl > /dev/null; then \
+		echo "eco1-four-state-test: FAIL, the $(1) fault was not planted"; exit 1; fi
+	@echo "eco1-four-state-test: $(2) level with the $(1) fault, which must fail"
+	@if (cd $(ECO1_SRC) && bash scripts/sim_four_state.sh $(abspath $(ECO1_FOUR_STATE_TEST))/$(1)/sim \
+			$(abspath $(ECO1_FOUR_STATE_TEST))/$(1)/rtl $(2)) > $(ECO1_FOUR_STATE_TEST)/$(1)/run.log 2>&1; then \
+		echo "eco1-four-state-test: FAIL, the $(2) level passed with the $(1) fault"; exit 1; fi
+	@grep -m 1 "$(5)" $(ECO1_FOUR_STATE_TEST)/$(1)/run.log \
+		|| { echo "eco1-four-state-test: FAIL, the $(1) fault failed for another reason, see $(ECO1_FOUR_STATE_TEST)/$(1)/run.log"; exit 1; }
+endef
+
+eco1-four-state-test: eco1-copy
+	$(call eco1_four_state_fault,port_reset,port,rltc_crossing_buffer.v,four_state_port_fault.sed,control outputs unknown)
+	$(call eco1_four_state_fault,top_reset,top,rltc_sequencer.v,four_state_top_fault.sed,control outputs unknown)
+	$(call eco1_four_state_fault,credit,top,rltc_summary_writer.v,four_state_credit_fault.sed,credit summary .* not a credit error)
+	@echo "eco1-four-state-test: PASS, both reset faults left control outputs unknown and the credit fault failed the credit summaries"
+
+port-eco1-four-state: eco1-copy $(ECO1_FOUR_STATE_PORT_NETLIST)
+	$(ECO1_PORT_FOUR_STATE) --build $(abspath $(ECO1_CHECKS))/four_state_netlist/port
+
+top-eco1-four-state: eco1-copy $(ECO1_FOUR_STATE_TOP_NETLIST) $(ECO1_FOUR_STATE_TOP_PORT_NETLIST)
+	$(ECO1_TOP_FOUR_STATE) --build $(abspath $(ECO1_CHECKS))/four_state_netlist/top
+
+# Show that the netlist runs fail on a control flop cut off its reset
+# The partition is tried with release 1.0's flop and with the ECO's own
+# flop of the QP_BASE write.
+port-eco1-four-state-test: eco1-copy $(ECO1_FOUR_STATE_PORT_NETLIST)
+	$(ECO1_PORT_FOUR_STATE) --build $(abspath $(ECO1_CHECKS))/four_state_netlist/port_test --fault-flop 'u_crossing_buffer.output_valid$$'
+	$(ECO1_PORT_FOUR_STATE) --build $(abspath $(ECO1_CHECKS))/four_state_netlist/port_test_eco --fault-flop 'u_summary_writer.base_in_w2$$'
+
+top-eco1-four-state-test: eco1-copy $(ECO1_FOUR_STATE_TOP_NETLIST) $(ECO1_FOUR_STATE_TOP_PORT_NETLIST)
+	$(ECO1_TOP_FOUR_STATE) --build $(abspath $(ECO1_CHECKS))/four_state_netlist/top_test --fault-flop 'u_sequencer.trig_out[0]$$'
