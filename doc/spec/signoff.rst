@@ -421,6 +421,150 @@ You can point either target at another run's netlists:
    make top-four-state FOUR_STATE_TOP_NETLIST=runs_copy/top/6_final.v \
        FOUR_STATE_TOP_PORT_NETLIST=runs_copy/port/6_final.v
 
+Release 1.1
+~~~~~~~~~~~
+
+In release 1.1 a QP_BASE write makes the partition's summary writer send a
+loss summary. Both testbenches write QP_BASE 0x400 during the set-up, so each
+partition's stream now begins with two loss summaries, the reset's and the
+write's, ahead of the traffic. The testbenches themselves are unchanged. The
+ECO's patch ``eco/four_state.patch`` changes only
+``tests/gen_four_state_cases.py``: the reference model starts at QP_BASE 0 and
+is given the write of 0x400 16 port cycles ahead of the first word, so that it
+places the write's loss summary and its count (0) itself. The generator stops
+unless the stream begins with exactly these two loss summaries and its rest
+equals the workload case's summaries. The workload case begins with one loss
+summary, or with two where its own testbench writes QP_BASE before the
+traffic, and both forms are accepted.
+
+The runs of release 1.1 use the patched copy that ``make eco1-copy`` writes
+into ``$(BUILD)/eco1/src``. Each target below makes that copy first, runs
+release 1.0's scripts inside it, so that they read the copy's RTL, testbenches
+and cases, and writes under ``$(BUILD)/eco1/checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Test target
+     - What it simulates
+   * - ``eco1-four-state``
+     - ``eco1-four-state-test``
+     - the patched RTL of both levels; the test plants release 1.0's three
+       faults in scratch copies of the patched RTL
+   * - ``port-eco1-four-state``
+     - ``port-eco1-four-state-test``
+     - the ECO partition's routed netlist; the test cuts off its reset the
+       crossing buffer's output valid flag and then the ECO's own
+       ``u_summary_writer.base_in_w2``
+   * - ``top-eco1-four-state``
+     - ``top-eco1-four-state-test``
+     - release 1.0's routed top with the ECO partition's netlist in its four
+       places; the test cuts off ``trig_out[0]``
+
+The netlists can be pointed at other results with
+``ECO1_FOUR_STATE_PORT_NETLIST``, ``ECO1_FOUR_STATE_TOP_NETLIST`` and
+``ECO1_FOUR_STATE_TOP_PORT_NETLIST``.
+
+The figures below come from the targets and patch of commit ``b5dd641``,
+run with the patches ``eco/rtl.patch``, ``eco/model.patch`` and
+``eco/four_state.patch`` alone, because the testbench patches of both levels
+were still empty. They ran on a loaded machine, at most two runs at a time. The
+ECO partition's routed netlist did not exist yet, so the netlist runs and their
+tests took the synthesis netlist of the patched partition (``1_2_yosys.v`` of
+the ECO's synthesis, with release 1.0's settings) in its place, through the
+variables above. The top's netlist is release 1.0's. The routed ECO partition
+has not been simulated in four states. With the partition testbench's patch of
+the time added to the copy, the four-state cases came out byte for byte the
+same, and the runs were not repeated with it.
+
+.. list-table:: Four-state simulation of release 1.1 (``make eco1-four-state``, ``make port-eco1-four-state``, ``make top-eco1-four-state``)
+   :header-rows: 1
+
+   * - Run
+     - Samples
+     - Unknown
+     - Summaries taken, expected
+     - Credit summaries
+     - Differences
+     - Records written, dropped
+     - Time
+   * - partition RTL
+     - 39,700
+     - 0
+     - 1,101, 1,101
+     -
+     - 0
+     -
+     - 8 s
+   * - top RTL
+     - 49,400
+     - 0
+     - 2,229, 2,193
+     - 36 (9 a port)
+     - 0
+     - 245, 52
+     - 29 s
+   * - partition, synthesis netlist
+     - 39,700
+     - 0
+     - 1,101, 1,101
+     -
+     - 0
+     -
+     - 85 s
+   * - top netlist with the synthesis netlist of the partition
+     - 49,400
+     - 0
+     - 2,229, 2,193
+     - 36 (9 a port)
+     - 0
+     - 248, 52
+     - 11.5 min
+
+Every partition gave one summary more than in release 1.0, the write's loss
+summary, which is the second summary of each stream. The link counters read as
+in release 1.0 except the untracked count, which is 252 on each link (234 and
+the 9 credit summaries of each of its two ports), because the checker counts
+the two extra loss summaries of each link as untracked. The event records are
+not compared with a model, and the RTL and the netlist gave different counts.
+In the partition's netlist 4,109 flops were seeded and 2,156 left to their
+reset, with 167 that carry no RTL register name. At the top the counts were
+22,655, 10,901 and 668. The top's netlist run took 17 s to compile and 665 s
+to simulate.
+
+``eco1-four-state-test`` (106 s with the copy) caught all three faults on the
+patched RTL::
+
+   four-state: port: ERROR at 27.6 ns: control outputs unknown: sum_valid=x reg_ack=0 ...
+   four-state: top: ERROR at 27.6 ns: control outputs unknown: evt_valid=0 trig_out=xxxx ...
+   four-state: top: ERROR at 2112.5 ns: port 1 credit summary 1 is 0000c01801701500, not a credit error ...
+
+``port-eco1-four-state-test`` (32 s with the copy) stopped at 27.6 ns with
+``sum_valid`` unknown for the crossing buffer's flag, and at 74.6 ns, after
+the resets were released at 57.5 ns, for ``base_in_w2``.
+``top-eco1-four-state-test`` (56 s with the copy) stopped at 27.6 ns with
+``trig_out[0]`` unknown.
+
+Each expected stream was also seen to fail on the wrong design. Release 1.0's
+RTL against the streams of release 1.1 fails at the second summary of each
+partition, where the first summary of the traffic (``1b704317b3b00000``) comes
+in place of the write's loss summary, and each link's untracked count reads 250
+against 252. Release 1.0's routed partition netlist fails the partition's run
+in the same way (1,100 summaries taken against 1,101, in 180 s). Before the
+generator was patched, the patched RTL against release 1.0's streams failed the
+other way round: the partition took 1,101 summaries against 1,100, the first
+difference at summary 2 (``0000000000002000``, the write's loss summary), and
+at the top each link's untracked count read 252 against 250.
+
+The RTL run does not judge the reset of the ECO's two new flops. A scratch copy
+of the patched RTL in which ``base_in_w1`` and ``base_in_w2`` keep their value
+under reset passes both levels, with no unknown sample. Icarus takes an
+unknown condition of an ``if`` as false, and both flops load known values
+within two ``prt_clk`` cycles after the reset is released, while the reset's
+loss flag is still set. The netlist run does see the flop, as the test above
+shows, but only as a flop cut off its reset entirely.
+
 Top floorplan check
 -------------------
 
