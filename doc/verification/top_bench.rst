@@ -495,3 +495,173 @@ These are not checked, or checked only in part:
   because each drop takes a core cycle and it drops 65,535 records twice.
 - The stream files hold about 6 MB of hex words, because every PCS word of a
   run is stored.
+
+Release 1.1, ECO 1
+------------------
+
+In release 1.1 a write to a partition's QP_BASE makes its summary writer send
+a loss summary between the last summary of the old base and the first of the
+new one. At the top that loss summary restarts the side that the port's
+packets reach, exactly as any loss does, so a QP_BASE change no longer needs
+a clear. A write while that side's refresh pass runs is owed until the pass
+ends, and the side's duplicate, gap and read order flags are held back
+meanwhile.
+
+Release 1.0's bench, generator and model stay as they are. The ECO's bench
+is ``eco/top_bench.patch``, applied after the RTL patch and the partition
+model's patch (``eco/model.patch``) to a copy in ``build/eco1/src``, where
+the patched generators write the cases again. The patched bench reads its
+files from ``build/eco1/src/tests/cases``. You build the copy and run the
+function checks with::
+
+    make eco1-copy ECO1_PATCHES="eco/rtl.patch eco/model.patch eco/top_bench.patch"
+    signoff run signoff/rltc_top_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/top_eco1_function
+
+Model and generator
+~~~~~~~~~~~~~~~~~~~
+
+Every QP_BASE write of the generator goes through the partition model, which
+places the write's loss summary as the patched summary writer does. A write
+to a port that plays nothing reaches the checker at once and restarts the
+side. Every run writes QP_BASE of each port at set-up, so each partition's
+summaries-written counter reads one more than in release 1.0. That is the
+only expectation of the eleven release 1.0 runs that the patched RTL changes,
+and their stimulus is the same. On the patched RTL, release 1.0's cases fail
+only ``ports``, at ``register 0x105b reads 00000267, expected 00000266``.
+
+The checker model holds a side's refresh pass only where the generator marks
+its start and its end, because the length of a pass depends on the traffic.
+Elsewhere every loss restarts its side at once. In ``port_resets`` the
+QP_BASE write after each port reset is owed in the RTL, but no packet
+reaches that side before the pass ends, so the result is the same.
+
+A write made while its port streams lands in a port cycle that the bench
+cannot fix: after its command starts and before its acknowledge, up to 29
+``reg_clk`` cycles later, plus as much again for each write ahead of it. The
+generator tries the write at every cycle of that window, on copies of the
+partition model, the checker and the sequencer, and refuses the case unless
+every cycle gives the same flags, counters, table and records. With one
+retired QP left sending during the window (a scratch copy of the generator,
+not committed) it refused the case at cycle 133 of port 0's window.
+
+The four-state cases expect the write's loss summary in each partition's
+stream, and the top's untracked counts grow by one per write. Both four-state
+benches passed on the patched RTL with them, and the top's failed with
+release 1.0's cases (2,194 differences). They were run by hand, from a
+scratch copy that holds the patched copy's sources and cases, with the steps
+of ``scripts/sim_four_state.sh``, in 51 s for both. No make target runs the
+four-state check on the patched copy.
+
+Run
+~~~
+
+.. list-table:: Run added by ECO 1
+   :header-rows: 1
+
+   * - Run
+     - What it does and checks
+     - Covers
+   * - ``qp_base``
+     - Both ports of link 0 stream, port 0 requests to side B's QPs and port 1
+       read responses to side A's, each one packet in every two or three
+       words. QPs at the old base plus *j* send and then stop, while QPs at
+       the new base plus *j* send in order throughout, and QP_BASE of both
+       ports moves up by 0x40 in mid-traffic with no clear. No flag may come
+       on either side, besides a gap and a read response out of order placed
+       at the end, and every top and partition counter is read. Then QP_BASE
+       is written with its own value to idle port 1 and port 0, and a state
+       armed on port 0's loss event (bit 14) records port 0's loss summary,
+       with ``trig_out`` three cycles after its timestamp. Then ``prt_rst_n2``
+       is pulsed and QP_BASE written 100 ns later, and gaps probe side B of
+       link 1 at 400 ns, at 700 ns and 20 ns before the owed restart that
+       ends the reset's refresh pass (no flag), and 20 ns and 300 ns after it
+       (flagged), with an entry written before the reset taking a far PSN
+       unflagged. Last, ``prt_rst_n3`` is pulsed, QP_BASE written 100 ns
+       later and link 1 cleared, and a gap about 750 ns after the reset,
+       inside the window that side A would otherwise hold, is flagged.
+     - Q3, E3, E4
+
+The owed restart is placed 1,041 ns after the probes' segment starts, which
+is one ``reg_clk`` cycle after the reset pin rises: 11 ns for the reset's
+loss summary to reach the checker, measured on the RTL, and 1,024 cycles of
+the pass with one more for each of the six probe updates during it. With
+the last held probe moved 5 ns past that point the run failed on a false
+gap, and with the first flagged probe moved 5 ns ahead of it the run failed
+as well, so the window end was seen within about 5 ns of the estimate.
+
+On release 1.0's RTL
+~~~~~~~~~~~~~~~~~~~~
+
+``qp_base`` was run once on release 1.0's RTL, from a copy made by
+``scripts/eco_copy.sh`` with ``eco/model.patch`` and ``eco/top_bench.patch``
+alone, and failed with 77 errors (0.96 s of wall time). The first comes in
+the mid-traffic QP_BASE change::
+
+    [5545.000 ns] ERROR qp_base: unexpected record 000000001587020800000000000000f2 (record 1)
+
+It is a gap flag of lane 0 on entry (1, 15) of link 0: without a restart, the
+first request of QP 0x84F under the new base meets the expected PSN of
+retired QP 0x80F. Each of the 16 continuing QPs of side B gives a false gap
+and each of side A's a false read order flag. Two of them match the expected
+flags placed at the end of the step too early, so 30 are reported as
+unexpected. The later steps fail as well, on the missing loss record of the
+sequencer step and on the counters.
+
+Results
+~~~~~~~
+
+At commit ``1df3b99``, on an otherwise idle machine, ``signoff run
+signoff/rltc_top_eco1.toml --only lock,design,bench,coverage,mutants -j 4
+--out build/ci/top_eco1_function`` gave the figures below and took 6 min
+54 s. The lock check had nothing to compare in that working folder (N/A).
+
+.. list-table:: Sign-off figures of the function checks, release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - 1df3b99
+     - Bar
+   * - runs passed
+     - 12 of 12
+     - at most 12 runs
+   * - ``bench_qp_updates_per_cycle`` (``workload``)
+     - 2.0000
+     -
+   * - simulation time of all runs
+     - 12.07 s
+     - 40 s
+   * - line coverage
+     - 98.36 % (1,618 of 1,645 lines)
+     - 90 %
+   * - branch coverage
+     - 96.12 % (594 of 618 branches)
+     - 90 %
+   * - mutants caught, all modules
+     - 30 of 30 (one more proved equivalent)
+     - 26 of 30
+   * - mutants caught, control logic
+     - 20 of 20
+     - 14 of 20
+   * - wall time of the whole command
+     - 6 min 54 s
+     -
+
+In that run ``qp_base`` simulated 25 us in 1.10 s. The copy's generators take
+about 19 s in ``make eco1-copy``, against 12 s before, mostly for the trials
+of the write windows.
+
+Limits of the ECO's checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The mid-traffic writes come at one packet in every two or three words, so
+  no summary is dropped around them and the counts are exact. Drops at link
+  rate and a write while a loss is already pending are not made at the top.
+  On a scratch copy of the RTL with the restart no longer blocked while
+  old-base summaries are in W1 and W2 (not committed), every run passed,
+  ``qp_base`` included. That order is left to the partition's bench.
+- The sign-off draw has no mutant in the ECO's new logic.
+- The refresh pass and the owed restart are timed on an idle lane only, not
+  at link rate, where a pass can last about 9,600 cycles.
+- Every run's set-up writes start a refresh pass on each side. A loss within
+  about 1 us of them would be owed, which the model knows only in
+  ``qp_base``.
