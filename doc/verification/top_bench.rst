@@ -610,45 +610,56 @@ sequencer step and on the counters.
 Results
 ~~~~~~~
 
-At commit ``1df3b99``, on an otherwise idle machine, ``signoff run
-signoff/rltc_top_eco1.toml --only lock,design,bench,coverage,mutants -j 4
---out build/ci/top_eco1_function`` gave the figures below and took 6 min
-54 s. The lock check had nothing to compare in that working folder (N/A).
+``signoff run signoff/rltc_top_eco1.toml --only lock,design,bench,coverage,mutants
+-j 4 --out build/ci/top_eco1_function`` was run at commit ``1df3b99`` and again
+at ``cea7836``, which takes a later ``eco/model.patch`` (the write's loss
+summary marked as the boundary between the bases) and writes the same cases
+byte for byte. Both ran on an otherwise idle machine. The lock check had
+nothing to compare in that working folder (N/A).
 
 .. list-table:: Sign-off figures of the function checks, release 1.1
    :header-rows: 1
 
    * - Figure
      - 1df3b99
+     - cea7836
      - Bar
    * - runs passed
+     - 12 of 12
      - 12 of 12
      - at most 12 runs
    * - ``bench_qp_updates_per_cycle`` (``workload``)
      - 2.0000
+     - 2.0000
      -
    * - simulation time of all runs
      - 12.07 s
+     - 12.45 s
      - 40 s
    * - line coverage
+     - 98.36 % (1,618 of 1,645 lines)
      - 98.36 % (1,618 of 1,645 lines)
      - 90 %
    * - branch coverage
      - 96.12 % (594 of 618 branches)
+     - 96.12 % (594 of 618 branches)
      - 90 %
    * - mutants caught, all modules
+     - 30 of 30 (one more proved equivalent)
      - 30 of 30 (one more proved equivalent)
      - 26 of 30
    * - mutants caught, control logic
      - 20 of 20
+     - 20 of 20
      - 14 of 20
    * - wall time of the whole command
      - 6 min 54 s
+     - 6 min 35 s
      -
 
-In that run ``qp_base`` simulated 25 us in 1.10 s. The copy's generators take
-about 19 s in ``make eco1-copy``, against 12 s before, mostly for the trials
-of the write windows.
+In these runs ``qp_base`` simulated 25 us, in 1.10 s and 0.83 s. The copy's
+generators take about 19 s in ``make eco1-copy``, against 12 s before, mostly
+for the trials of the write windows.
 
 Limits of the ECO's checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
