@@ -616,185 +616,3 @@
          for error in range(1, 9):
              out[port_reg(port, PORT_ERRORS + error)] = model.errors[error]
          for index in range(2):
---- a/tests/gen_four_state_cases.py
-+++ b/tests/gen_four_state_cases.py
-@@ -20,8 +20,10 @@
- PORT_WORDS = 3000
- TOP_WORDS = 1500
- 
--# QP_BASE that both benches write, the workload case's own
-+# QP_BASE that both benches write, the workload case's own, and the model
-+# cycles between that write and the first word
- QP_BASE = 0x000400
-+CONFIG_LEAD = 16
- 
- LOSS = pm.layout_g(0, 0, 0, 0, 0, pm.KIND_LOSS, 0, 0)
- HIT_FIELD_G = 0x3F << 14
-@@ -63,19 +65,37 @@
- 
- 
- def run_port(words, qp_base):
--    """The partition with no filter enabled and no limit from its partner."""
-+    """The partition with no filter enabled and no limit from its partner.
-+
-+    The bench writes QP_BASE before the traffic, so the first summary is the
-+    write's loss summary, which the workload case does not hold."""
-     model = pm.PortModel(pm.Config(qp_base=qp_base, filters=[]))
-+    model.write_qp_base(qp_base, -CONFIG_LEAD)
-     model.run(words)
-     if model.floating:
-         raise SystemExit("gen_four_state_cases: credit summaries without a partner limit")
--    return model
-+    values = [summary.value for summary in model.summaries]
-+    if not values or values[0] != LOSS:
-+        raise SystemExit("gen_four_state_cases: no loss summary of the QP_BASE write ahead of the traffic")
-+    return values
-+
-+
-+def traffic_of(values):
-+    """A stream without the loss summaries ahead of its traffic."""
-+    values = list(values)
-+    while values and values[0] == LOSS:
-+        values.pop(0)
-+    return values
- 
- 
- def check_against_workload(values, reference, words):
--    """The stream must be the workload case's own, ended before the last word played, with the hits cleared."""
--    expected = [without_hits(value) for value, first, last, flags in reference
--                if last < words and not flags & pm.FLAG_FLOAT]
--    if [without_hits(value) for value in values] != expected:
-+    """The traffic must be the workload case's own, ended before the last word played, with the hits cleared.
-+
-+    The loss summaries ahead of it are left out, because the workload case
-+    has one for the port reset and may have one for its QP_BASE write."""
-+    expected = traffic_of(value for value, first, last, flags in reference
-+                          if last < words and not flags & pm.FLAG_FLOAT)
-+    if [without_hits(value) for value in traffic_of(values)] != [without_hits(value) for value in expected]:
-         raise SystemExit("gen_four_state_cases: the stream differs from the workload case's summaries")
- 
- 
-@@ -113,22 +133,21 @@
-     words = read_words(os.path.join(CASES, WORKLOAD + "words.hex"))
-     reference = read_reference(os.path.join(CASES, WORKLOAD + "summaries.hex"))
- 
--    # partition: loss after the reset, the traffic, a loss after each later reset
--    model = run_port(words[:PORT_WORDS], QP_BASE)
--    traffic = [LOSS] + [summary.value for summary in model.summaries]
--    check_against_workload(traffic, reference, PORT_WORDS)
--    stream = traffic + [LOSS, LOSS]
-+    # partition: loss after the reset, loss of the QP_BASE write, the
-+    # traffic, a loss after each later reset
-+    written = run_port(words[:PORT_WORDS], QP_BASE)
-+    check_against_workload(written, reference, PORT_WORDS)
-+    stream = [LOSS] + written + [LOSS, LOSS]
-     write_case(os.path.join(arguments.out, "four_state_port_"), PORT_WORDS, [stream], [],
-                "rltc_port_four_state_tb: words played, 1 stream and its length; "
--               "the port and core resets each end with a loss summary")
-+               "the port and core resets and the QP_BASE write each end with a loss summary")
-     print("four_state_port: %d words, %d summaries" % (PORT_WORDS, len(stream)))
- 
-     # top: the same words on every port, with no credit summaries
-     # Each partition takes limits from its partner's flow-control packets at
-     # a time that the bench does not fix, so its credit summaries are left to
-     # the bench, which counts them apart.
--    model = run_port(words[:TOP_WORDS], QP_BASE)
--    traffic = [LOSS] + [summary.value for summary in model.summaries]
-+    traffic = [LOSS] + run_port(words[:TOP_WORDS], QP_BASE)
-     streams = [list(traffic) for _ in range(4)]
-     counters = link_counters(streams)
-     streams[0].append(LOSS)
-@@ -137,7 +156,8 @@
-     write_case(os.path.join(arguments.out, "four_state_top_"), TOP_WORDS, streams, counters,
-                "rltc_top_four_state_tb: words played, 4 streams and their lengths, then link counters "
-                "0x020 to 0x02E after the traffic; credit summaries are left out of the streams and of "
--               "the untracked counts, and port 0's reset and the core reset each end with a loss summary")
-+               "the untracked counts, and port 0's reset, the core reset and each QP_BASE write "
-+               "end with a loss summary")
-     print("four_state_top: %d words, %d summaries on each port and %d more on port 0"
-           % (TOP_WORDS, len(streams[1]), len(streams[0]) - len(streams[1])))
-     print("four_state_top: link counters %s" % " ".join(str(value) for value in counters))
---- a/tests/cases/four_state_port_meta.hex
-+++ b/tests/cases/four_state_port_meta.hex
-@@ -1,5 +1,5 @@
- // generated by python3 tests/gen_four_state_cases.py, do not edit
--// rltc_port_four_state_tb: words played, 1 stream and its length; the port and core resets each end with a loss summary
-+// rltc_port_four_state_tb: words played, 1 stream and its length; the port and core resets and the QP_BASE write each end with a loss summary
- 00000bb8
- 00000001
--0000044c
-+0000044d
---- a/tests/cases/four_state_port_summaries.hex
-+++ b/tests/cases/four_state_port_summaries.hex
-@@ -1,5 +1,6 @@
- // generated by python3 tests/gen_four_state_cases.py, do not edit
--// rltc_port_four_state_tb: words played, 1 stream and its length; the port and core resets each end with a loss summary
-+// rltc_port_four_state_tb: words played, 1 stream and its length; the port and core resets and the QP_BASE write each end with a loss summary
-+0000000000002000
- 0000000000002000
- 1b704317b3b00000
- 588066c479100000
---- a/tests/cases/four_state_top_meta.hex
-+++ b/tests/cases/four_state_top_meta.hex
-@@ -1,21 +1,21 @@
- // generated by python3 tests/gen_four_state_cases.py, do not edit
--// rltc_top_four_state_tb: words played, 4 streams and their lengths, then link counters 0x020 to 0x02E after the traffic; credit summaries are left out of the streams and of the untracked counts, and port 0's reset and the core reset each end with a loss summary
-+// rltc_top_four_state_tb: words played, 4 streams and their lengths, then link counters 0x020 to 0x02E after the traffic; credit summaries are left out of the streams and of the untracked counts, and port 0's reset, the core reset and each QP_BASE write end with a loss summary
- 000005dc
- 00000004
-+00000225
-+00000224
-+00000224
- 00000224
--00000223
--00000223
--00000223
- 0000035c
- 00000000
--000000e8
-+000000ea
- 00000004
- 00000006
- 00000088
- 00000008
- 0000035c
- 00000000
--000000e8
-+000000ea
- 00000004
- 00000006
- 00000088
---- a/tests/cases/four_state_top_summaries.hex
-+++ b/tests/cases/four_state_top_summaries.hex
-@@ -1,5 +1,6 @@
- // generated by python3 tests/gen_four_state_cases.py, do not edit
--// rltc_top_four_state_tb: words played, 4 streams and their lengths, then link counters 0x020 to 0x02E after the traffic; credit summaries are left out of the streams and of the untracked counts, and port 0's reset and the core reset each end with a loss summary
-+// rltc_top_four_state_tb: words played, 4 streams and their lengths, then link counters 0x020 to 0x02E after the traffic; credit summaries are left out of the streams and of the untracked counts, and port 0's reset, the core reset and each QP_BASE write end with a loss summary
-+0000000000002000
- 0000000000002000
- 1b704317b3b00000
- 588066c479100000
-@@ -549,6 +550,7 @@
- 0000000000002000
- 0000000000002000
- 0000000000002000
-+0000000000002000
- 1b704317b3b00000
- 588066c479100000
- 7b611a702f200060
-@@ -1096,6 +1098,7 @@
- 66a11bb4be10002e
- 0000000000002000
- 0000000000002000
-+0000000000002000
- 1b704317b3b00000
- 588066c479100000
- 7b611a702f200060
-@@ -1643,6 +1646,7 @@
- 66a11bb4be10002e
- 0000000000002000
- 0000000000002000
-+0000000000002000
- 1b704317b3b00000
- 588066c479100000
- 7b611a702f200060
