@@ -4,22 +4,23 @@
  FLAG_LOOSE = 0x2
  FLAG_FLOAT = 0x4
  
-+# A QP_BASE write's loss summary in a run whose queue is not modelled: its
-+# count is the number of entries dropped around it, and only its place is fixed
++# A QP_BASE write's loss summary. In a run whose queue is not modelled only
++# its place is fixed, and its count is the number of entries dropped around it.
 +FLAG_BOUNDARY = 0x8
 +
  
  class AmbiguousCase(Exception):
      """Stimulus whose outcome depends on timing that the model cannot fix."""
-@@ -87,6 +91,7 @@
+@@ -87,6 +91,8 @@
      last_word: int
      flags: int = 0
      note: str = ""
 +    qp_base: int = None
++    base_epoch: int = 0
  
  
  @dataclass
-@@ -154,6 +159,7 @@
+@@ -154,6 +160,7 @@
          self.imports = sorted(imports, key=lambda event: event.earliest)
          self.alive_events = sorted(alive_events, key=lambda event: event.cycle)
          self.summaries = []
@@ -27,27 +28,29 @@
          self.offered = []
          self.offered_now = []
          self.model_queue = True
-@@ -165,6 +171,9 @@
+@@ -165,6 +172,10 @@
          self.hit_counts = [0] * config.filter_count
          self.credit_checks = []
          self.floating = []
 +        self.base_writes = []
++        self.base_epoch = 0
 +        self.above_half = []
 +        self.next_cycle = None
          self.reset_prt_state(0)
  
      # Prt-domain state
-@@ -178,6 +187,9 @@
+@@ -178,6 +189,10 @@
          self.packet_first_word = 0
          self.packet_broken = False
          self.occupancy = 0
 +        self.loss_pending = False
++        self.boundary_due = False
 +        self.lost = 0
 +        self.next_cycle = cycle
  
      def reset_configuration(self):
          """Port-domain registers return to their reset values."""
-@@ -196,34 +208,124 @@
+@@ -196,34 +211,132 @@
              if first_cycle <= summary.last_word <= last_cycle:
                  summary.flags |= flags
  
@@ -82,10 +85,12 @@
 +        for write_cycle, value in self.base_writes:
 +            if write_cycle + 2 == cycle:
 +                self.config.qp_base = value
++                self.base_epoch += 1
 +
      # Summary queue
      def offer(self, summary):
 +        summary.qp_base = self.config.qp_base
++        summary.base_epoch = self.base_epoch
          self.offered.append(summary)
          self.offered_now.append(summary)
  
@@ -106,7 +111,9 @@
          if not self.model_queue:
 +            if self.base_event(cycle, 2):
 +                value = layout_g(0, 0, 0, 0, 0, KIND_LOSS, 0, 0)
-+                self.summaries.append(Summary(value, word, word, FLAG_BOUNDARY, note="loss"))
++                loss = Summary(value, word, word, FLAG_BOUNDARY, note="loss")
++                loss.base_epoch = self.base_epoch
++                self.summaries.append(loss)
              self.summaries.extend(offered)
              return
 -        if self.occupancy > 0:
@@ -125,7 +132,9 @@
 +        dropped = 0
 +        if restart:
 +            value = layout_g(0, 0, 0, min(self.lost, 0xFFFFFF), 0, KIND_LOSS, 0, 0)
-+            loss = Summary(value, word, word, note="loss")
++            loss = Summary(value, word, word, FLAG_BOUNDARY if self.boundary_due else 0, note="loss")
++            loss.base_epoch = self.base_epoch
++            self.boundary_due = False
 +            self.summaries.append(loss)
 +            self.stream.append((loss, "loss"))
 +            self.summaries.extend(offered)
@@ -149,6 +158,8 @@
 +            self.stream.append((summary, fate))
 +        self.lost += dropped
 +        self.errors[ERR_LOSS] += dropped
++        if self.base_event(cycle, 1):
++            self.boundary_due = True
 +        if dropped or self.base_event(cycle, 1):
 +            self.loss_pending = True
 +        elif restart:
