@@ -117,8 +117,8 @@ $(ECO1_TOP_RESULTS)/6_final.gds: $(ECO1_TOP_WORK)/gds.inputs
 	mkdir -p $(ECO1_TOP_RESULTS)
 	cp $(addprefix $(TOP_RESULTS)/,$(ECO1_TOP_COPIES)) $(ECO1_TOP_RESULTS)/
 	$(PYTHON_KLAYOUT) scripts/gds_replace_cell.py --gds $(TOP_RESULTS)/6_final.gds --cell rltc_port \
-		--with-gds $(ECO1_PORT_RESULTS)/6_final.gds --out $@.new
-	mv $@.new $@
+		--with-gds $(ECO1_PORT_RESULTS)/6_final.gds --out $(ECO1_TOP_RESULTS)/6_final.new.gds
+	mv $(ECO1_TOP_RESULTS)/6_final.new.gds $@
 
 # Show that the replacement fails on a GDS whose top cell is not the partition
 top-eco1-gds-test: $(ECO1_TOP_RESULTS)/6_final.gds

@@ -20,8 +20,8 @@ gds = "$build/eco1/rltc_port/results/asap7/rltc_port/base/6_final.gds"
 [frozen]
 start = "$build/rltc_port/results/asap7/rltc_port/base/6_final.odb"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_summary_writer.base_in_w1*", "u_summary_writer.base_in_w2*", "eco1_*"]
-reason = "ECO 1's new cells: the registers base_in_w1 and base_in_w2, which join the prt_clk tree as sinks, and the gates of the restart hold-off and the loss flag's set"
+except = ["u_summary_writer.base_in_w1*", "u_summary_writer.base_in_w2*"]
+reason = "ECO 1's two new registers, base_in_w1 and base_in_w2, which join the prt_clk tree as sinks on the loss flag's leaf"
 
 # Goals of ECO 1, set from the patched RTL's synthesis before the layout
 # run: two registers and six gates, no placed cell moved
