@@ -360,7 +360,7 @@
          reg_write_word(REG_QP_BASE, meta[META_QP_BASE]);
          @(negedge prt_clk);
          prt_rst_n = 1'b0;
-@@ -1155,6 +1363,105 @@
+@@ -1155,6 +1363,109 @@
          $display("  snapshot in mid-traffic held, %0d data packets", first[4]);
      endtask
  
@@ -447,6 +447,10 @@
 +        if (boundaries_seen != timed_count + 1) begin
 +            fail($sformatf("%0d loss summaries of QP_BASE writes for %0d writes", boundaries_seen, timed_count + 1));
 +        end
++        $display("  %0d QP_BASE writes at a fixed cycle, each with its loss summary", timed_done);
++        if ((flags & FLAG_BASE_ORDER) == 0) begin
++            return;
++        end
 +        for (group = 0; group < 3; group = group + 1) begin
 +            for (offset = 0; offset < 5; offset = offset + 1) begin
 +                if (offsets_hit[group][offset] == 0) begin
@@ -466,7 +470,7 @@
      // Run sequences beside the traffic
      reg reset_sequence_done = 1'b0;
      reg pause_sequence_done = 1'b0;
-@@ -1174,6 +1481,15 @@
+@@ -1174,6 +1485,15 @@
          end
          pause_sequence_done = 1'b1;
      end
@@ -482,7 +486,7 @@
  
      // A snapshot and a clear written together take the counts first
      task automatic check_clear();
-@@ -1288,7 +1604,7 @@
+@@ -1288,7 +1608,7 @@
          @(posedge prt_clk);
          traffic_go <= 1'b1;
          $display("traffic starts");
@@ -491,7 +495,7 @@
          $display("traffic done at word %0d", word_index);
          drain();
  
-@@ -1302,6 +1618,9 @@
+@@ -1302,6 +1622,9 @@
          if ((flags & FLAG_FIGURE) != 0) begin
              report_figure();
          end
@@ -520,7 +524,15 @@
  
  # Bench reset kinds
  RESET_NONE = 0
-@@ -267,6 +277,8 @@
+@@ -258,6 +268,7 @@
+         self.config = config
+         self.flags = flags
+         self.writes = [(REG_QP_BASE, config.qp_base)] + filter_writes(config.filter_list())
++        self.configured_base = config.qp_base
+         self.checks = []
+         self.meta = {}
+         self.prt_reset = None
+@@ -267,6 +278,8 @@
          self.delineation_slack = 0
          self.tail_words = []
          self.tail_count = 1
@@ -529,7 +541,7 @@
  
      def build(self):
          base = self.traffic.words()
-@@ -274,7 +286,17 @@
+@@ -274,7 +287,17 @@
          imports, alive = import_events(self.traffic.events)
          model = pm.PortModel(self.config, imports, alive)
          model.model_queue = not self.flags & FLAG_LOSSY
@@ -547,7 +559,7 @@
              if self.prt_reset and index == self.prt_reset[0]:
                  model.reset_prt_state(self.prt_reset[1])
                  model.reset_counters()
-@@ -286,9 +308,18 @@
+@@ -286,9 +309,18 @@
              model.word(word, index)
          for first, last in self.optional:
              model.mark_optional(first, last)
@@ -567,7 +579,7 @@
          self.floats = []
          for summary in model.floating:
              if self.prt_reset and summary.first_word >= self.prt_reset[0] > summary.first_word - 400:
-@@ -302,6 +333,31 @@
+@@ -302,6 +334,31 @@
          if self.tail_count > 1:
              self.fold_tail(len(base))
  
@@ -599,7 +611,7 @@
      def fold_tail(self, base_count):
          """Keep one period of a repeated tail, which the bench repeats again.
  
-@@ -367,8 +423,11 @@
+@@ -367,8 +424,11 @@
          fc_packets = self.model.flow_control_packets
          self.checks.append((CHECK_RANGE, REG_FLOW_CONTROL_PACKETS, fc_packets, fc_packets))
          if not self.flags & FLAG_LOSSY and not self.prt_reset and not self.meta.get("reset_kind"):
@@ -612,7 +624,7 @@
          for index in range(self.config.filter_count):
              self.checks.append((CHECK_RANGE, REG_HITS + index, hits_low[index], hits_high[index]))
          final = {REG_QP_BASE: self.config.qp_base}
-@@ -391,7 +450,7 @@
+@@ -391,7 +451,7 @@
          with open(prefix + "summaries.hex", "w") as out:
              out.write(header)
              for summary in self.summaries + self.floats:
@@ -621,7 +633,7 @@
                  value |= (summary.last_word << 64) | summary.value
                  out.write("%032x\n" % value)
  
-@@ -413,6 +472,14 @@
+@@ -413,6 +473,14 @@
                  out.write("%02x%04x%08x%08x\n" % (kind, address, low & 0xFFFFFFFF,
                                                     high & 0xFFFFFFFF))
  
@@ -636,7 +648,13 @@
          possible = {}
          for vl, fccl, _ in self.model.exports:
              possible.setdefault(vl, []).append(fccl)
-@@ -450,6 +517,7 @@
+@@ -445,11 +513,12 @@
+             self.meta.get("stall_cycle", 0),
+             self.meta.get("stall_length", 0),
+             self.meta.get("seed", 1),
+-            self.config.qp_base,
++            self.configured_base,
+             len(self.floats),
              self.meta.get("repeat_words", 0),
              self.meta.get("repeat_entries", 0),
              self.meta.get("repeat_count", 1),
@@ -644,7 +662,7 @@
          ]
          with open(prefix + "meta.hex", "w") as out:
              out.write(header)
-@@ -469,6 +537,9 @@
+@@ -469,6 +538,9 @@
  # A summary leaves the writer this many port cycles after its packet's last word
  SUMMARY_DELAY = 6
  
@@ -654,7 +672,37 @@
  
  def config_with(qp_base, filters=None):
      config = pm.Config(qp_base=qp_base, credit_summaries=CREDIT_SUMMARIES)
-@@ -1102,6 +1173,157 @@
+@@ -1041,6 +1113,11 @@
+     traffic.packer.align()
+ 
+ 
++# QP_BASE write after the port reset of run reset_prt
++RESET_WRITE_WORD = 2600
++RESET_WRITE_BASE = 0x000200
++
++
+ def case_reset(kind, name, seed):
+     words = 4096
+     reset_cycle = 1800
+@@ -1069,7 +1146,17 @@
+     traffic.blocks = [0] * 16
+     traffic.partner_limit = [None] * 16
+     drop_events(traffic, start - 2 * HANDSHAKE_CYCLES, end)
++    reset_traffic(traffic, RESET_WRITE_WORD)
++
++    # a QP_BASE write in traffic after the reset, whose loss summary follows
++    # the reset's own
++    traffic.packer.idle(8 * 24)
++    hold = traffic.cycle()
++    reset_traffic(traffic, hold + 24)
++    cycle = traffic.cycle() + 3
++    traffic.qp_base = RESET_WRITE_BASE
+     reset_traffic(traffic, words)
++    case.timed.append(TimedWrite(RESET_WRITE_BASE, cycle, hold))
+     case.prt_reset = (reset_cycle, release)
+     case.optional = [(start - 60, start)]
+     case.counter_reset_cycle = reset_cycle
+@@ -1102,6 +1189,157 @@
      return case
  
  
@@ -812,7 +860,7 @@
  BUILDERS = {
      "workload": case_workload,
      "minpkt": case_minpkt,
-@@ -1114,6 +1336,7 @@
+@@ -1114,6 +1352,7 @@
      "credit": case_credit,
      "errors": case_errors,
      "backpressure": case_backpressure,
@@ -820,3 +868,43 @@
  }
  
  
+--- a/tests/gen_four_state_cases.py
++++ b/tests/gen_four_state_cases.py
+@@ -62,9 +62,15 @@
+     return value
+ 
+ 
+-def run_port(words, qp_base):
+-    """The partition with no filter enabled and no limit from its partner."""
++def run_port(words, qp_base, base_written=False):
++    """The partition with no filter enabled and no limit from its partner.
++
++    With base_written, the QP_BASE write before the traffic sends its loss
++    summary ahead of it.
++    """
+     model = pm.PortModel(pm.Config(qp_base=qp_base, filters=[]))
++    if base_written:
++        model.write_qp_base(qp_base, -16)
+     model.run(words)
+     if model.floating:
+         raise SystemExit("gen_four_state_cases: credit summaries without a partner limit")
+@@ -113,14 +119,15 @@
+     words = read_words(os.path.join(CASES, WORKLOAD + "words.hex"))
+     reference = read_reference(os.path.join(CASES, WORKLOAD + "summaries.hex"))
+ 
+-    # partition: loss after the reset, the traffic, a loss after each later reset
+-    model = run_port(words[:PORT_WORDS], QP_BASE)
++    # partition: loss after the reset, the QP_BASE write's loss, the traffic,
++    # a loss after each later reset
++    model = run_port(words[:PORT_WORDS], QP_BASE, base_written=True)
+     traffic = [LOSS] + [summary.value for summary in model.summaries]
+     check_against_workload(traffic, reference, PORT_WORDS)
+     stream = traffic + [LOSS, LOSS]
+     write_case(os.path.join(arguments.out, "four_state_port_"), PORT_WORDS, [stream], [],
+-               "rltc_port_four_state_tb: words played, 1 stream and its length; "
+-               "the port and core resets each end with a loss summary")
++               "rltc_port_four_state_tb: words played, 1 stream and its length; the QP_BASE write "
++               "and the port and core resets each end with a loss summary")
+     print("four_state_port: %d words, %d summaries" % (PORT_WORDS, len(stream)))
+ 
+     # top: the same words on every port, with no credit summaries
