@@ -558,3 +558,259 @@ The following are not checked, or only in part:
 - Gate-level runs and scan. ``scan_en`` and ``scan_in`` are held at 0, and the
   bench was not run on a netlist. The ``r8`` run's repeated tail makes it about
   2 s of RTL simulation, so it is the longest run at gate level too.
+
+Release 1.1 (ECO 1)
+-------------------
+
+In release 1.1 a QP_BASE write makes the summary writer restart as after a
+loss, with one loss summary between the last summary of the old base and the
+first of the new. The bench, the case generator and the model of release 1.0
+stay as they are. Their changes for the ECO are the patches
+``eco/port_bench.patch`` and ``eco/model.patch``, which ``make eco1-copy``
+applies after ``eco/rtl.patch`` to a copy in ``build/eco1/src``, where the
+patched generator writes the cases. The patched bench reads its cases from
+``build/eco1/src/tests/cases``. To build the copy and run the bench from the
+repository root, use:
+
+.. code-block:: sh
+
+   make eco1-copy
+   signoff run signoff/rltc_port_eco1.toml --only lock,design,bench -j 4 --out build/ci/port_eco1_bench
+
+Model and expected stream
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``PortModel.write_qp_base(value, cycle)`` takes a write whose new base is in
+``qp_base`` from the edge that starts the given model cycle, where a
+summary's model cycle is the word in which its packet ends. Summaries offered
+up to one cycle after it keep the old base, no restart happens in that cycle
+and the next, and the writer enters loss mode two cycles after it. The
+model's queue now follows the writer's loss mode: after a drop or a write it
+drops and counts every summary until the queue is empty, fewer than two
+summaries are offered and the buffer is at most half full, and then writes
+the loss summary ahead of that cycle's summaries. A loss already pending
+merges into the write's loss summary. The model takes the buffer as never
+full, and as at most half full outside the spans that a case gives it.
+
+Every run writes QP_BASE during its configuration, so the generator places
+that write 16 cycles before the first word and every expected stream gains a
+loss summary with a count of 0 after the reset's own. The bench adds the
+count of every expected loss summary to the dropped-summary and LOSS_COUNT
+totals that it compares with the registers.
+
+.. list-table:: Expected-summary flags added in release 1.1
+   :header-rows: 1
+
+   * - Flag
+     - Meaning
+   * - 0x8, write loss summary
+     - the loss summary of a QP_BASE write. In a lossy run only its place is
+       compared, and its count is handled as any lossy count.
+   * - 0x10, dropped
+     - a summary that the writer drops. It must not arrive, and the next
+       loss summary must report every dropped entry since the one before.
+
+Bits 127:120 of an expected entry hold its base epoch, the number of QP_BASE
+writes whose new base it carries. In ``qp_base`` every summary that arrives
+must carry the base that the last write's loss summary opened, so a summary
+of the old base after the loss summary, or one of the new base before it,
+fails the run. That run also checks the summaries-written counter and the
+dropped-summary counter exactly against the model.
+
+Placing a write at a cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench cannot see inside the partition, so it places each write from its
+own clocks and the register slice's fixed latency. The slice raises its port
+request two ``reg_clk`` edges after the edge that first samples ``reg_req``,
+the write reaches the port bus in the cycle that starts at the third
+``prt_clk`` edge after that, and the new base is in place from the fourth
+edge on. A summary leaves W2 seven port cycles after the word in which its
+packet ends was driven.
+
+An eighth case file, ``port_RUN_timed.hex``, gives each such write's hold
+word, model cycle and value, and it is empty in most runs. The bench stops
+the words at the hold word, picks the first sampling edge that leaves time,
+works out the ``prt_clk`` edge at which the new base
+takes effect by counting port edges from the last one and its measured
+period, and drives the hold word at the edge that makes the write's model
+cycle meet it. It raises ``reg_req`` on a falling ``reg_clk`` edge, because
+Verilator lets a request raised at a rising edge be seen at that same edge.
+The generator ends the traffic before each hold word with 24 idle words, so
+the hold changes nothing that the model follows. The bench fails a write
+whose request or hold word misses its planned edge.
+
+.. list-table:: Runs changed or added in release 1.1
+   :header-rows: 1
+   :widths: 12 50 20
+
+   * - Run
+     - Content and checks
+     - Covers
+   * - ``qp_base``
+     - 77 QP_BASE writes at a fixed cycle in 9,431 words, with bases that
+       change, repeat and wrap. 37 writes put a data summary at each offset 0
+       to 4 from the write's edge, with summaries in the cycles just before
+       and after the change of base: 5 with no loss pending, 5 with the
+       crossing buffer above half full (``sum_ready`` low from 38 summaries
+       before the write until after its traffic), 22 with a drop from a word
+       with three flow-control errors 3, 2 or 1 cycles before the write (a
+       loss pending at the write) or in the write's own two cycles, wherever
+       that word is free of the offset's summary, and 5 with the buffer above
+       half full and a loss pending. 40 more writes
+       fall at random cycles in link-rate traffic. Each loss summary must sit
+       at its planned entry, report exactly the summaries dropped before it,
+       and have the summary at the offset on its own side. Every offset must
+       be met in each of the three groups. The run prints ``FIGURE
+       qp_base_drops_max``, the most summaries of the new base that one write
+       in link-rate traffic drops.
+     - Q3, E1, E2, E3
+   * - ``reset_prt``
+     - as before, and in link-rate traffic after the port reset a QP_BASE
+       write whose loss summary follows the reset's own and is compared
+       exactly
+     - E4 in the partition
+   * - every run
+     - the configuration's QP_BASE write sends a loss summary with a count
+       of 0 after the reset's
+     -
+
+The offset is shown by the stream itself. The summaries in the cycle before
+and after the change of base carry different indexes under the two bases,
+so a write one cycle early or late changes the stream. With the bench's
+word-to-offer latency set to 6 or to 8 instead of 7 in a scratch copy,
+``qp_base`` failed at its first write with 20 errors shown.
+
+Results of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+These results come from the patched copy at commit ``3fe1387`` of the ECO
+branch, with this command:
+
+.. code-block:: sh
+
+   signoff run signoff/rltc_port_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/port_eco1_function
+
+Every check passed, and the verdict was ``SIGNOFF PARTIAL`` because the other
+groups were left out. The whole run took 2 min 27 s of wall time on a shared
+machine. The bench alone (``--only lock,design,bench``) took 15.7 s of wall
+time.
+
+.. list-table:: Checks of release 1.1
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time (s)
+   * - design
+     - pass, 14 of 14 items, 12 runs of at most 12
+     - 5
+   * - bench
+     - pass, 12 of 12 runs, 2.1 s of RTL simulation in all
+     - 25
+   * - coverage
+     - 99.8% of lines (1,089 of 1,091), 98.8% of branches (398 of 403)
+     - 27
+   * - mutants
+     - 28 of 30 caught over all modules (one more proved equivalent, one set
+       aside), 19 of 20 in control logic (two more proved equivalent)
+     - 145
+
+.. list-table:: Run ``qp_base``
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - simulated, wall time
+     - 12 us, 0.11 s
+   * - summaries
+     - 2,163 received, 210 of the 2,373 expected entries dropped by the model
+       and reported lost
+   * - offsets 0 to 4 met
+     - once each with no loss pending and with the buffer above half full,
+       6, 6, 5, 5 and 5 times with a loss pending
+   * - new-base summaries dropped by one write in link-rate traffic
+     - ``FIGURE qp_base_drops_max 1`` (0 in 39 of the 40 writes)
+   * - with the buffer above half full
+     - every summary of the new base until the buffer drains, 12 to 20 for
+       one write in this run
+   * - register checks
+     - 28, among them the summaries-written and dropped-summary counters
+       exact against the model and LOSS_COUNT against the loss summaries
+
+The mutant draw holds none of the ECO's new logic, and the three survivors
+are release 1.0's, with the reasons given above. The ECO's logic was
+therefore checked with faults made by hand in scratch copies of the patched
+RTL. Each one failed ``qp_base``:
+
+.. list-table:: Faults in the summary writer's ECO logic
+   :header-rows: 1
+
+   * - Fault
+     - Finding
+     - First failing line of ``qp_base``
+   * - restart allowed while ``base_in_w2`` is high
+     - E1
+     - ``summary 478: got 0000000000102000 (... kind=2 ...), expected
+       0000000000202000`` (54 errors)
+   * - restart allowed while ``base_in_w1`` is high
+     - E1
+     - the same line (29 errors)
+   * - loss mode set from ``base_in_w1``, one cycle early
+     - E3
+     - ``unexpected loss summary 0000000000102000 ... before entry 10``
+       (2,156 errors)
+   * - loss mode set one cycle late
+     - E2
+     - ``summary 12: got 660041525a100000 (G tracked=1 k=608 ...), expected
+       0000000000102000`` (375 errors). ``reset_prt`` failed too.
+
+Release 1.0's RTL
+~~~~~~~~~~~~~~~~~
+
+Release 1.0 sends no loss summary for a QP_BASE write, so the ``qp_base``
+case fails on it. This was run with the bench and model patches alone,
+applied by ``scripts/eco_copy.sh`` to ``build/eco1_rel10/src`` with release
+1.0's RTL, and built directly with Verilator. The run failed in 0.14 s of
+wall time with 1,467 errors. The first error is the configuration's write,
+and the first write at a fixed cycle (offset 0, no loss pending) then fails
+with this line:
+
+.. code-block:: text
+
+   ERROR at 1120000 ns: summary 12: got 660041525a100000 (G tracked=1 k=608 opcode=04 psn=1525a1 hits=00 kind=0 error=0 syndrome=00), expected 0000000000102000 (G tracked=0 k=0 opcode=00 psn=000001 hits=00 kind=2 error=0 syndrome=00)
+
+Four-state simulation in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four-state testbench writes QP_BASE before its traffic, so on the patched
+RTL its stream gains a loss summary. ``tests/gen_four_state_cases.py`` in the
+bench patch places that write in the partition's stream (1,101 summaries).
+With release 1.0's stream, ``scripts/sim_four_state.sh`` on the patched RTL
+failed at summary 2 in 9.3 s. With the patched generator's stream, given to
+the same build with ``+expected``, it passed with 39,700 samples, none
+unknown, and 1,101 of 1,101 summaries equal. ``make eco1-copy`` does not run
+that generator and the script reads release 1.0's cases, so this was run by
+hand. The top's four-state stream was not changed.
+
+Limits of the release 1.1 bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The model takes the crossing buffer as never full. ``qp_base`` keeps at
+  most 60 summaries written while ``sum_ready`` is low, and the generator
+  stops otherwise. A full buffer draining to half full exactly at the write,
+  which finding E1 also names, is not placed, because the core side's timing
+  is not fixed in port cycles. The buffer's spans above half full end in idle
+  words, so the loss summary's place and count do not depend on when the
+  buffer drains.
+- Writes are placed only where the traffic before the hold word has left the
+  writer idle, and none meets a credit summary or an import.
+- The link-rate writes use the workload's mix, with flow-control packets but
+  no flow-control errors. A word with three or more flow-control errors after
+  a write keeps the writer from restarting, so a burst of such words drops
+  more than the figure shows.
+- The bench's word-to-offer latency and the register slice's latency are
+  constants taken from the RTL. A change of pipeline depth makes ``qp_base``
+  fail until they are changed.
+- The refresh pass that a write's loss summary starts after a port reset is
+  the top's, and the partition bench does not see it.
