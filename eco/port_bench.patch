@@ -868,43 +868,3 @@
  }
  
  
---- a/tests/gen_four_state_cases.py
-+++ b/tests/gen_four_state_cases.py
-@@ -62,9 +62,15 @@
-     return value
- 
- 
--def run_port(words, qp_base):
--    """The partition with no filter enabled and no limit from its partner."""
-+def run_port(words, qp_base, base_written=False):
-+    """The partition with no filter enabled and no limit from its partner.
-+
-+    With base_written, the QP_BASE write before the traffic sends its loss
-+    summary ahead of it.
-+    """
-     model = pm.PortModel(pm.Config(qp_base=qp_base, filters=[]))
-+    if base_written:
-+        model.write_qp_base(qp_base, -16)
-     model.run(words)
-     if model.floating:
-         raise SystemExit("gen_four_state_cases: credit summaries without a partner limit")
-@@ -113,14 +119,15 @@
-     words = read_words(os.path.join(CASES, WORKLOAD + "words.hex"))
-     reference = read_reference(os.path.join(CASES, WORKLOAD + "summaries.hex"))
- 
--    # partition: loss after the reset, the traffic, a loss after each later reset
--    model = run_port(words[:PORT_WORDS], QP_BASE)
-+    # partition: loss after the reset, the QP_BASE write's loss, the traffic,
-+    # a loss after each later reset
-+    model = run_port(words[:PORT_WORDS], QP_BASE, base_written=True)
-     traffic = [LOSS] + [summary.value for summary in model.summaries]
-     check_against_workload(traffic, reference, PORT_WORDS)
-     stream = traffic + [LOSS, LOSS]
-     write_case(os.path.join(arguments.out, "four_state_port_"), PORT_WORDS, [stream], [],
--               "rltc_port_four_state_tb: words played, 1 stream and its length; "
--               "the port and core resets each end with a loss summary")
-+               "rltc_port_four_state_tb: words played, 1 stream and its length; the QP_BASE write "
-+               "and the port and core resets each end with a loss summary")
-     print("four_state_port: %d words, %d summaries" % (PORT_WORDS, len(stream)))
- 
-     # top: the same words on every port, with no credit summaries

@@ -13,6 +13,21 @@ rltc_port,setup_slack_ns,0.005016
 rltc_port,synth_cells,37906
 rltc_port,timed_endpoints,32522
 rltc_port,wire_length_um,229000
+rltc_port_eco1,bench_qp_base_drops_max,1
+rltc_port_eco1,bench_words_per_cycle,1
+rltc_port_eco1,cell_area_um2,5915.92
+rltc_port_eco1,core_area_um2,12485.5
+rltc_port_eco1,die_area_um2,12973.6
+rltc_port_eco1,excepted_endpoints,15301
+rltc_port_eco1,exceptions,24
+rltc_port_eco1,hold_slack_ns,0.008031
+rltc_port_eco1,max_delays_ns,13.741
+rltc_port_eco1,period_ns,0.941176
+rltc_port_eco1,power_mw,26.0689
+rltc_port_eco1,setup_slack_ns,0.004841
+rltc_port_eco1,synth_cells,38015
+rltc_port_eco1,timed_endpoints,32526
+rltc_port_eco1,wire_length_um,229058
 rltc_top,bench_qp_updates_per_cycle,2
 rltc_top,cell_area_um2,6856.96
 rltc_top,core_area_um2,103128
