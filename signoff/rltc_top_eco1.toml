@@ -11,10 +11,12 @@ patience = 3
 [vars]
 build = "build"
 
-# Release 1.0's top, whose GDS is merged again with the ECO partition
+# Release 1.0's top, whose GDS is merged again with the ECO partition.
+# The database is release 1.1's copy of release 1.0's, which the frozen
+# table compares with the original.
 [files]
 synth = "$build/rltc_top/results/asap7/rltc_top/base/1_2_yosys.v"
-odb = "$build/rltc_top/results/asap7/rltc_top/base/6_final.odb"
+odb = "$build/eco1/rltc_top/results/asap7/rltc_top/base/6_final.odb"
 gds = "$build/eco1/rltc_top/results/asap7/rltc_top/base/6_final.gds"
 
 # ECO 1 leaves the top's own layout as release 1.0 has it
