@@ -19,9 +19,11 @@ synth = "$build/rltc_top/results/asap7/rltc_top/base/1_2_yosys.v"
 odb = "$build/eco1/rltc_top/results/asap7/rltc_top/base/6_final.odb"
 gds = "$build/eco1/rltc_top/results/asap7/rltc_top/base/6_final.gds"
 
-# ECO 1 leaves the top's own layout as release 1.0 has it
+# ECO 1 leaves the top's own layout as release 1.0 has it. The start is
+# release 1.0's final DEF, written from the same database, because the
+# command refuses a start that is the final layout itself.
 [frozen]
-start = "$build/rltc_top/results/asap7/rltc_top/base/6_final.odb"
+start = "$build/rltc_top/results/asap7/rltc_top/base/6_final.def"
 keep = ["netlist", "placement", "base_layers", "pins", "pin_order", "outline"]
 
 [[goal]]
