@@ -358,7 +358,7 @@ runs of the top bench passed and every mutant of the top's draw was caught.
      - Release 1.0: top bench run ``port_resets`` (a port reset, then
        QP_BASE written and the table cleared). Release 1.1: the port
        bench's ``qp_base`` run and the top bench's ``qp_base`` run
-     - open in release 1.0, planned in release 1.1
+     - open in release 1.0; in release 1.1 the bench runs pass (run E1)
    * - Q4
      - The tracked range was stated as every QP below the base plus 1,024,
        but a QP below the base is not tracked.
@@ -405,7 +405,8 @@ architecture, the description of the change was worked through case by case
 against release 1.0's summary writer and checker before its RTL was merged,
 and the findings below changed it. T is the ``prt_clk`` edge at which QP_BASE takes
 the new value, and each cycle is named by the edge that starts it. The
-benches' ``qp_base`` runs have not landed, so every row is planned.
+benches' ``qp_base`` runs passed in run E1, on the patched copy that
+``make check-function-eco1`` also checks in CI.
 
 These cases gave no fault: a write during a core reset (the clear after it
 discards the loss summary and every old-base summary), a write during a port
@@ -441,7 +442,7 @@ new crossing), and the top's frozen netlist, placement and boundary arcs.
        T + 1 are then dropped and counted in it.
      - The port bench's ``qp_base`` run: the write at each offset from 0 to
        4 around a summary at P5, with a loss already pending at each offset
-     - planned
+     - passed (run E1)
    * - E2
      - The rule was one-sided. A writer that enters loss mode at T + 3, a
        cycle late for margin, queues the first summary of the new base in
@@ -456,7 +457,7 @@ new crossing), and the top's frozen netlist, placement and boundary arcs.
        summary at offsets 0 to 4; the top bench's ``qp_base`` run checks
        that no flag is false on either side of it when the old and the new QP
        of each index have the same path-MTU code (see D4)
-     - planned
+     - passed (run E1)
    * - E3
      - The loss path as it stood dropped every summary offered until the
        queue was empty, an estimated 1.7 summaries a write at link rate,
@@ -474,7 +475,7 @@ new crossing), and the top's frozen netlist, placement and boundary arcs.
      - The port bench's ``qp_base`` run (the drops of each write at link
        rate); the top bench's ``qp_base`` run (a sequencer state armed on
        bit 14 of the port)
-     - planned
+     - passed (run E1)
    * - E4
      - Port 0 is reset in traffic. Its loss summary inverts side B's
        generation and starts a refresh pass. Software writes QP_BASE about
@@ -490,7 +491,7 @@ new crossing), and the top's frozen netlist, placement and boundary arcs.
        once.
      - The top bench's ``qp_base`` run: a port reset followed by the write,
        checking the end of the window
-     - planned
+     - passed (run E1)
 
 Findings of the review of the ECO 1 sections
 ============================================
@@ -523,9 +524,9 @@ landed, so no row has passed.
        offered". The specification, the interface and the checker's open
        points state the second loss and its owed window, and the drop bound
        now counts only the drops from T + 2 to the restart.
-     - The port bench's ``qp_base`` run (how often a second loss follows a
-       write); the top bench's ``qp_base`` run (the owed window)
-     - accepted, runs planned
+     - The port bench's ``qp_base`` run (drops of each write at link
+       rate; it does not count second losses)
+     - accepted (run E1)
    * - D2
      - A buffer count of 32 at edge T + 2 gives 5 drops against the bound of
        4, and one credit summary adds two drops, not one.
@@ -536,7 +537,7 @@ landed, so no row has passed.
        two.
      - The port bench's ``qp_base`` run (the drops of each write at link
        rate)
-     - planned
+     - passed (run E1)
    * - D3
      - The text promised one loss summary and one event for each write, while
        two writes can share one, and a write soon after a port reset had an
@@ -548,10 +549,10 @@ landed, so no row has passed.
        and the earliest write after it (strobe in cycle 18), so that write
        sends its own loss summary. The owed window and the sequencer count are
        given per loss summary.
-     - The port bench's ``qp_base`` run (a write in the first access after a
-       port reset, two writes); the top bench's ``qp_base`` run (a port reset
-       followed by the write)
-     - planned
+     - The port bench's ``reset_prt`` run (a QP_BASE write after the port
+       reset, whose loss summary follows the reset's own); the top bench's
+       ``qp_base`` run (the held-back window after a port reset and a write)
+     - passed (run E1)
    * - D4
      - The old and the new QP of one index need different path-MTU codes, and
        a read request counted with the other code gives a false gap or
@@ -571,9 +572,9 @@ landed, so no row has passed.
      - The specification defines a pending loss once (from a drop, a held
        buffer, a port reset or edge T + 2 until the restart), and the
        interface refers to it.
-     - The port bench's ``qp_base`` run (a write with the buffer above half
-       full and no drop)
-     - planned
+     - The port bench's ``qp_base`` run (writes with the buffer above half
+       full, with and without a loss pending)
+     - passed (run E1)
    * - D6
      - The restart condition was given twice, once without "not held" and
        "fewer than two offered", and a word with three summaries was said to
@@ -582,9 +583,10 @@ landed, so no row has passed.
      - One restart condition, release 1.0's, with ECO 1's hold-off in cycles
        T and T + 1 and its pending loss from edge T + 2. The sentence now
        gives a cycle with more than two summaries, with two examples.
-     - The port bench's ``qp_base`` run (two summaries offered in the cycle
-       in which the queue empties)
-     - planned
+     - The port bench's ``qp_base`` run (each loss summary at its planned
+       entry with the model's single restart condition); no case places two
+       summaries in the cycle after a restart on purpose
+     - passed (run E1)
    * - D7
      - The advice to clear the table named "CONTROL bit 0 or 1", which in the
        partition is snapshot and counter clear, and left out that the clear
@@ -619,4 +621,4 @@ landed, so no row has passed.
        unchanged and then ``make signoff-eco1`` on its results. The
        specification's section on release 1.1 names it and the ECO's targets.
      - ``make signoff-releases`` from a clean checkout
-     - planned
+     - open: run E2 builds both releases this way

@@ -42,3 +42,17 @@ rltc_top,setup_slack_ns,0.014805
 rltc_top,synth_cells,39724
 rltc_top,timed_endpoints,46767
 rltc_top,wire_length_um,505044
+rltc_top_eco1,bench_qp_updates_per_cycle,2
+rltc_top_eco1,cell_area_um2,6856.96
+rltc_top_eco1,core_area_um2,103128
+rltc_top_eco1,die_area_um2,104670
+rltc_top_eco1,excepted_endpoints,22708
+rltc_top_eco1,exceptions,31
+rltc_top_eco1,hold_slack_ns,0.001568
+rltc_top_eco1,max_delays_ns,16.941
+rltc_top_eco1,period_ns,0.941176
+rltc_top_eco1,power_mw,192.262
+rltc_top_eco1,setup_slack_ns,0.014805
+rltc_top_eco1,synth_cells,39724
+rltc_top_eco1,timed_endpoints,46767
+rltc_top_eco1,wire_length_um,505044

@@ -328,8 +328,9 @@ example two summaries offered in the cycle after the restart. The writer then
 restarts again a few cycles later with a loss summary of its own, which the
 top receives within the refresh pass that the first one started (see
 `Restart after a loss`_). The port bench's ``qp_base`` run counts the
-summaries that each write drops at link rate and how often a second loss
-follows a write (measured: see the Port partition testbench).
+summaries that each write drops at link rate: at most one, and none in 39 of
+its 40 writes in link-rate traffic (run E1). It does not count how often a
+second loss follows a write.
 
 A reset of the prt domain returns QP_BASE to 0 and leaves a loss pending, so
 the first summary after it is the reset's own loss summary. On an idle port

@@ -192,10 +192,11 @@ The targets of release 1.1 are:
    * - ``handoff-eco1``, ``handoff-check-eco1``
      - the hand-off views of release 1.1 and their check
 
-The steps of ``make signoff-eco1`` also name ``eco1-four-state``,
-``port-eco1-four-state`` and ``top-eco1-four-state``, but the flow has no
-targets for them yet, so these steps fail and the four-state simulations of
-the ECO databases are not run.
+The four-state simulations of the patched RTL and of the ECO netlists
+(``eco1-four-state``, ``port-eco1-four-state``, ``top-eco1-four-state``) run
+release 1.0's scripts inside the copy, against the cases that its patched
+generator writes, and each has a test target that plants release 1.0's
+faults in a scratch copy.
 
 The partition's ECO is a script on release 1.0's routed partition database.
 It places the new cells in free sites beside their pins without moving any
@@ -209,17 +210,20 @@ Each level has its own sign-off configuration, ``rltc_port_eco1`` and
 ``rltc_top_eco1``, which includes the same limits as release 1.0's and adds a
 ``[frozen]`` table against release 1.0's databases. In the partition the
 placement, clock tree, pins, pin order and outline are frozen, with the ECO's
-cells listed as exceptions with their reason. At the top the netlist,
-placement, base layers, pins, pin order and outline are frozen. Both judge
+two registers listed as exceptions, since they join the clock tree as sinks. At the top the netlist,
+placement, base layers, pins, pin order and outline are frozen, against
+release 1.0's final DEF of the top, because the sign-off command refuses a
+start that is the final layout itself. Both judge
 the equivalence of the ECO netlist with the synthesis of the patched RTL, and
 the bench, coverage and mutants on the patched copy. Their own goals are a
 ceiling on the cells that the partition's ECO adds, set from the ECO netlist
 before the layout run, no cell moved, and no cell added at the top. The
 project's own scripts (flat timing with the ECO partition's netlist and
 parasitics, hold buffers, scan shift, the four-state simulations and the
-cell report) run on the ECO databases. Neither the layout nor the sign-off of
-release 1.1 has been run yet, and the ``qp_base`` runs of the two benches have
-not landed.
+cell report) run on the ECO databases. Run E1 made the ECO step by step on
+release 1.0's build and passed both whole sign-off runs and every own check
+(see the runs table); run E2 builds both releases by ``make
+signoff-releases`` from a clean checkout.
 
 Flat timing
 -----------
@@ -545,14 +549,15 @@ The netlists can be pointed at other results with
 The figures below come from the targets and patch of commit ``b5dd641``,
 run with the patches ``eco/rtl.patch``, ``eco/model.patch`` and
 ``eco/four_state.patch`` alone, because the testbench patches of both levels
-were still empty. They ran on a loaded machine, at most two runs at a time. The
-ECO partition's routed netlist did not exist yet, so the netlist runs and their
-tests took the synthesis netlist of the patched partition (``1_2_yosys.v`` of
-the ECO's synthesis, with release 1.0's settings) in its place, through the
-variables above. The top's netlist is release 1.0's. The routed ECO partition
-has not been simulated in four states. With the partition testbench's patch of
-the time added to the copy, the four-state cases came out byte for byte the
-same, and the runs were not repeated with it.
+were still empty. They ran on a loaded machine, at most two runs at a time,
+and the netlist runs and their tests took the synthesis netlist of the
+patched partition in place of the routed one, which did not exist yet. Run
+E1 then ran the three targets with every patch, on the ECO partition's
+routed netlist: the RTL of both levels passed (partition 1,101 summaries of
+1,101, top 2,229 taken besides 36 credit summaries, 0 differences), the
+routed partition passed in 173 s (39,700 samples, 0 unknown, 1,101 of 1,101
+summaries equal), and release 1.0's top with the ECO partition passed in
+1,295 s (49,400 samples, 0 unknown, 0 differences).
 
 .. list-table:: Four-state simulation of release 1.1 (``make eco1-four-state``, ``make port-eco1-four-state``, ``make top-eco1-four-state``)
    :header-rows: 1

@@ -405,7 +405,9 @@ the design check, all eleven runs, coverage and mutants with four jobs:
    signoff run signoff/rltc_port.toml --only design,bench,coverage,mutants -j 4
 
 Every check passed, and the verdict was ``SIGNOFF PARTIAL`` because the other
-groups were left out. The whole run took 3 min 21 s of wall time on a shared
+groups were left out. Run E1's whole sign-off run of ``rltc_port_eco1``, with
+the patches of commit ``cbf5edd``, gave the same bench, coverage and mutant
+figures and ``FIGURE qp_base_drops_max 1``. The whole run took 3 min 21 s of wall time on a shared
 machine. The checks' own times below overlap, because some of them run side
 by side.
 
@@ -692,7 +694,9 @@ branch, with this command:
    signoff run signoff/rltc_port_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/port_eco1_function
 
 Every check passed, and the verdict was ``SIGNOFF PARTIAL`` because the other
-groups were left out. The whole run took 2 min 27 s of wall time on a shared
+groups were left out. Run E1's whole sign-off run of ``rltc_port_eco1``, with
+the patches of commit ``cbf5edd``, gave the same bench, coverage and mutant
+figures and ``FIGURE qp_base_drops_max 1``. The whole run took 2 min 27 s of wall time on a shared
 machine. The bench alone (``--only lock,design,bench``) took 15.7 s of wall
 time.
 

@@ -127,7 +127,9 @@ Each item that the sign-off command judges stands in `signoff/pending` with its 
 
 - The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains; signoff 1.6d gives the same, tried a third time on run F6's netlist. It stands as an early 'tool:' row in `signoff/pending`. In CI, where the views are not built, the early run passes with a note.
 - Both levels are well over their planned instance counts. The locked `cells` figures (52,000 for the partition and 34,000 for the top) are twice the specification's planned sizes, so the size check passes; at the specification's sizes the top's synthesized netlist would fail it.
-- The queue-pair table, keyed by destination QP, keeps no read-response window, so a response to a later read that comes first is not flagged (review case Q2). After a change of a partition's QP_BASE, and after a port reset, the link's table must be cleared (review case Q3).
+- The queue-pair table, keyed by destination QP, keeps no read-response window, so a response to a later read that comes first is not flagged (review case Q2). In release 1.0, after a change of a partition's QP_BASE and after a port reset, the link's table must be cleared (review case Q3); release 1.1 answers Q3 with ECO 1, whose bench runs pass (runs E1 and E2), but is not yet signed off from a clean checkout (see Release 1.1).
+- Release 1.1: after a port reset the QP_BASE write's restart is owed until the other side's refresh pass ends, so that side raises no duplicate, gap or read order flag for up to one pass (about 9,600 core cycles at link rate, 1,024 idle; the top bench's `qp_base` run checks the window's end on an idle lane only), and the clear command resumes checking at once (finding E4). A write's loss summary takes a queue entry like every restart's, so two summaries offered in the next cycle can start a second loss, whose restart is owed in the same way (finding D1, kept because changing it would change every loss's restart). Path-MTU codes of the new QPs can give false flags in either order of the MTU writes, which the integration notes' procedure avoids and no bench tests (D4). Software cannot tell release 1.1 from 1.0 by a register (D9).
+- Release 1.1: the ECO's two registers are plain flops on no scan chain, and no mutant of the sign-off draw lands in the ECO's logic (the port bench's `qp_base` run fails on four faults planted there by hand). The router on the ECO database kept 89 spacing markers of its own between clock nets and the supply rails on M1 and M2 across the die, none at the new cells, which the sign-off command's routing and DRC checks do not find (run E1).
 - Thin margins on the top: setup +14.8 ps at SS in functional mode, on a path inside the sequencer that loses 49.4 ps of skew between two of the core clock's leaf groups, and hold +1.6 ps at FF (the sign-off runs of F3, F5 and F6).
 - The flow's shift hold repair and the hand-off load test still read the shift constraints with `scan_en` held at 1, so the registers behind clock gates are untimed there, since OpenSTA passes no edge through a gate whose SE is held at 1; the sign-off command and the own reports time them. In the own reports the gates' SE pins are unconstrained endpoints in shift (13 a partition, 33 at the top), which they do not report.
 - Three mutants of the partition's draw survive (8, 27 and 97): one unreachable, one not observable at the pins and one whose two outcomes the interface description both allows, each by reasoning given in the Port partition testbench.
@@ -176,6 +178,60 @@ as long (run F4).
 manifest was written again with both set to `F5`; run F6 gave
 `HANDOFF_PORT_RUN=F6 HANDOFF_TOP_RUN=F6` to `make signoff`.
 
+## Release 1.1 (ECO 1)
+
+Release 1.1 is release 1.0 with ECO 1, which makes a QP_BASE write restart
+the partition's summary writer, so that the top's table needs no clear after
+a QP_BASE write or a port reset (review case Q3). Each write sends a loss
+summary placed exactly between the summaries of the old base and those of
+the new one; see the summary writer in the
+[specification](doc/spec/port_backend.rst) and the QP_BASE procedure in the
+[integration notes](doc/integration.rst). Release 1.0's RTL, benches and
+scripts are unchanged, and `make signoff` still builds release 1.0. The ECO
+is made as the specification asks for a change after a release:
+
+- the RTL and bench changes are patches in `eco/`, which `make eco1-copy`
+  applies to a copy of the sources in `build/eco1/src`;
+- `flow/rltc_port/eco1.tcl` adds the change to release 1.0's routed
+  partition: two registers and six gates next to their loads, no placed cell
+  moved, only the touched nets routed again, the filler cells put back, and
+  the views written again with the LEF equal to release 1.0's;
+- the top's own layout is release 1.0's, and its GDS is merged again with
+  the ECO partition's GDS;
+- `signoff/rltc_port_eco1.toml` and `signoff/rltc_top_eco1.toml` include the
+  same locked limits, with a frozen table against release 1.0's databases
+  and the goals of the ECO (at most 8 cells added and none moved in the
+  partition, none added at the top).
+
+Run E1 made the ECO step by step on release 1.0's build of run F6 (see
+[run E1](runs/E1_eco1_on_f6.rst)):
+
+```text
+SIGNOFF PASS rltc_port_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+TOP_VERDICT_E1
+```
+
+with `cells_added` 8, `cells_moved` 0, `cells_resized` 0 and
+`nets_rerouted` 93 in the partition, setup +4.8 ps (func SS) and hold
++8.0 ps (FF) in the partition, +14.8 ps and +1.6 ps at the top, and every
+own check passing on the ECO databases. Release 1.1 is not yet signed off
+from a clean checkout: run E2, one `make signoff-releases` from a fresh
+clone, was started at `14f57f4` and had not ended when this was written.
+
+To build both releases from a clean checkout:
+
+```sh
+make signoff-releases PORT_THREADS=8 TOP_THREADS=4 TOP_ROUTE_THREADS=12 THREADS=6
+make release release-eco1 THREADS=6
+```
+
+`make signoff-releases` runs release 1.0's `make signoff` unchanged and then
+`make signoff-eco1`, which builds release 1.1 on its results, with a summary
+of each in `build/signoff_steps/summary.tsv` and
+`build/signoff_steps_eco1/summary.tsv`. `make handoff-eco1` writes release
+1.1's views with their manifest in `build/handoff_eco1`, named by
+`ECO1_RUN`.
+
 ## Using the repository
 
 Tools needed: `signoff` (the sign-off command, the only judge of sign-off), the
@@ -188,6 +244,11 @@ layout picture), Python 3 and Tcl. `make model` also needs Debian's `rumur`.
 | `make check` | the test command that CI runs: lock, design, bench, coverage and mutants of both levels, the own scripts that need only the sources, the proofs behind the shift false paths, the partition's flow through global placement with its checks, and early sign-off of both levels |
 | `make signoff PORT_THREADS=8 TOP_THREADS=4 TOP_ROUTE_THREADS=12 THREADS=6` | both levels from a clean checkout to GDS, both sign-off runs, which record their figures, and every own check, with a summary of every step in `build/signoff_steps/summary.tsv` |
 | `make release` | the sign-off command's release runs of both levels against the committed figures |
+| `make signoff-releases PORT_THREADS=8 TOP_THREADS=4 TOP_ROUTE_THREADS=12 THREADS=6` | release 1.0's `make signoff`, then release 1.1 (`make signoff-eco1`): the ECO, both ECO sign-off runs and every own check on the ECO databases |
+| `make eco1-copy` | the sources with ECO 1's patches in `build/eco1/src`, with the test cases written by the patched generators |
+| `make port-eco1`, `make top-eco1-gds` | the ECO on release 1.0's routed partition with its views, and the top's GDS merged again with it |
+| `make port-eco1-signoff`, `make top-eco1-signoff`, `make release-eco1` | the whole and release sign-off runs of release 1.1 |
+| `make check-function-eco1` | lock, design, bench, coverage and mutants of both levels on the patched copy, in CI |
 | `make port-backend PORT_THREADS=8` | the partition from RTL to GDS and its hand-off views |
 | `make port-signoff`, `make top-signoff` | each level's whole sign-off run |
 | `make top-backend TOP_THREADS=4` | the top from RTL to GDS on the partition's views |
