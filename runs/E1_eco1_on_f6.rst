@@ -111,6 +111,16 @@ clock tree. The function check of the patched copy alone (``--only
 lock,design,bench,coverage,mutants -j 4``) passed before it, with 12 of 12
 runs, 99.8% of lines, 98.8% of branches and 28 of 30 and 19 of 20 mutants.
 
+``make top-eco1-signoff THREADS=8`` (36 minutes 25 seconds)::
+
+    SIGNOFF PASS rltc_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with ``cells_added`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 0 against
+release 1.0's top, ``levels`` passed on run E1's partition run, and DRC and
+LVS passed on the merged GDS. The workload's power rose from 191.76 to
+192.26 mW and the top's coverage read 98.36% of lines and 96.12% of
+branches, with 30 of 30 and 20 of 20 mutants caught.
+
 The top's whole run failed twice on its frozen table before it passed:
 first with release 1.0's database as both start and final layout
 (``error run: frozen.start is the final layout itself``), then with a byte

@@ -4,7 +4,7 @@ Runs
 The runs used these thread counts, and a flow step repeats exactly only at the
 same count: P1 to P4, S1, B2 and B3 six (``THREADS=6``), B1 five, B4 and B5
 eight (``PORT_THREADS=8``), T3 to T7 four (``TOP_THREADS=4``), T8 four with
-detailed routing on twelve (``TOP_ROUTE_THREADS=12``), T9 and T10 four, T11 four with detailed routing on eight, C2 to C5 two, F1 eight for the partition and four for the top with detailed routing on twelve, F2 four for the top with detailed routing on twelve, its whole sign-off run on six (``THREADS=6``) and its own checks on two, and F3 the same as F2 for the top's steps, with its own checks on four, the partition's release run on four and the top's on twelve (``-j``), F4 the same as F1 with its sign-off runs on six and the partition's release run on four, F5 the same as F4 with the top's release run on eight, F6 the same as F5, and V1, which rebuilt nothing, four for the top's function check, eight for its gate-level check and its release run and four for the partition's release run. The records of T1 and T2
+detailed routing on twelve (``TOP_ROUTE_THREADS=12``), T9 and T10 four, T11 four with detailed routing on eight, C2 to C5 two, F1 eight for the partition and four for the top with detailed routing on twelve, F2 four for the top with detailed routing on twelve, its whole sign-off run on six (``THREADS=6``) and its own checks on two, and F3 the same as F2 for the top's steps, with its own checks on four, the partition's release run on four and the top's on twelve (``-j``), F4 the same as F1 with its sign-off runs on six and the partition's release run on four, F5 the same as F4 with the top's release run on eight, F6 the same as F5, V1, which rebuilt nothing, four for the top's function check, eight for its gate-level check and its release run and four for the partition's release run, and E1 six for the partition's ECO session and its finishing steps, eight for the ECO sign-off runs and two to four for the own checks. The records of T1 and T2
 give no count. Slack is
 from the flow's own timer at the slow (SS, 0.63 V, 100 C) and fast corners with
 the 5% derates, estimated placement parasitics and ideal clocks, so hold figures
@@ -356,6 +356,16 @@ has a record.
      - as F6
      - as F6
      - `V1 <V1_test_changes.rst>`_
+   * - E1
+     - ECO 1 (release 1.1) step by step on run F6's build of release 1.0, commits ``74c9d6e`` to ``14f57f4``
+     - partition ECO routed, both ECO sign-off runs (``SIGNOFF PASS``), own checks and hand-off passed
+     - partition +4.8, top +14.8 (func SS)
+     - 0
+     - partition +8.0, top +1.6 (FF)
+     - no overflow
+     - 0 (sign-off); 89 spacing markers of the router's own
+     - 8 cells added, 0 moved, 93 nets rerouted
+     - `E1 <E1_eco1_on_f6.rst>`_
 
 The slack of runs T4 and later is from the flow's own timer
 on the built tree (T4, T5) or from the sign-off command on the extracted

@@ -208,7 +208,7 @@ Run E1 made the ECO step by step on release 1.0's build of run F6 (see
 
 ```text
 SIGNOFF PASS rltc_port_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-TOP_VERDICT_E1
+SIGNOFF PASS rltc_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
 ```
 
 with `cells_added` 8, `cells_moved` 0, `cells_resized` 0 and
