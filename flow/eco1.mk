@@ -275,3 +275,10 @@ port-eco1-four-state-test: eco1-copy $(ECO1_FOUR_STATE_PORT_NETLIST)
 
 top-eco1-four-state-test: eco1-copy $(ECO1_FOUR_STATE_TOP_NETLIST) $(ECO1_FOUR_STATE_TOP_PORT_NETLIST)
 	$(ECO1_TOP_FOUR_STATE) --build $(abspath $(ECO1_CHECKS))/four_state_netlist/top_test --fault-flop 'u_sequencer.trig_out[0]$$'
+
+# Picture of the ECO's cells in the routed partition (runs/rltc_port_eco1.png)
+.PHONY: port-eco1-picture
+port-eco1-picture: $(ECO1_PORT_RESULTS)/6_final.gds
+	$(PYTHON_KLAYOUT) scripts/eco_picture.py --gds $(ECO1_PORT_RESULTS)/6_final.gds \
+		--report $(ECO1_PORT_REPORTS)/eco1.rpt --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		--layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --image runs/rltc_port_eco1.png

@@ -59,7 +59,13 @@ legalizes them beside their loads with every placed cell locked::
     added: eco1_half_empty_gate                     OR3x1_ASAP7_75t_R      at (62.694, 84.780) um
     added: eco1_loss_pending_set                    OR2x2_ASAP7_75t_R      at (63.018, 84.780) um
 
-The legalizer moved the eight cells by 3.2 um in all. Every new path met
+The legalizer moved the eight cells by 3.2 um in all. The picture
+(``make port-eco1-picture``) shows them outlined in red on M1 to M3 of the
+routed partition, in a window of 12.6 x 9.1 um:
+
+.. image:: rltc_port_eco1.png
+
+ Every new path met
 timing on placement estimates, with the least margin at the fast corner's
 hold (``base_in_w2`` +35.4 ps, the loss flag +45.9 ps) and the slow corner's
 setup through the gated flag (``_52803_/D`` +109.8 ps), so no repair was

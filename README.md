@@ -204,7 +204,8 @@ is made as the specification asks for a change after a release:
   partition, none added at the top).
 
 Run E1 made the ECO step by step on release 1.0's build of run F6 (see
-[run E1](runs/E1_eco1_on_f6.rst)):
+[run E1](runs/E1_eco1_on_f6.rst), whose picture shows the eight new cells in
+the routed partition):
 
 ```text
 SIGNOFF PASS rltc_port_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
