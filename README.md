@@ -129,6 +129,7 @@ Each item that the sign-off command judges stands in `signoff/pending` with its 
 - Both levels are well over their planned instance counts. The locked `cells` figures (52,000 for the partition and 34,000 for the top) are twice the specification's planned sizes, so the size check passes; at the specification's sizes the top's synthesized netlist would fail it.
 - The queue-pair table, keyed by destination QP, keeps no read-response window, so a response to a later read that comes first is not flagged (review case Q2). In release 1.0, after a change of a partition's QP_BASE and after a port reset, the link's table must be cleared (review case Q3); release 1.1 answers Q3 with ECO 1, whose bench runs pass (runs E1 and E2), but is not yet signed off from a clean checkout (see Release 1.1).
 - Release 1.1: after a port reset the QP_BASE write's restart is owed until the other side's refresh pass ends, so that side raises no duplicate, gap or read order flag for up to one pass (about 9,600 core cycles at link rate, 1,024 idle; the top bench's `qp_base` run checks the window's end on an idle lane only), and the clear command resumes checking at once (finding E4). A write's loss summary takes a queue entry like every restart's, so two summaries offered in the next cycle can start a second loss, whose restart is owed in the same way (finding D1, kept because changing it would change every loss's restart). Path-MTU codes of the new QPs can give false flags in either order of the MTU writes, which the integration notes' procedure avoids and no bench tests (D4). Software cannot tell release 1.1 from 1.0 by a register (D9).
+- Release 1.1's benches leave some cases untested: at the top no write comes with a loss already pending and no summary is dropped (the partition's `qp_base` run covers both), a full crossing buffer that drains to half full exactly at the write is not placed, the partition's timed writes follow 24 idle words, and the RTL four-state run does not judge the reset of the ECO's two registers (the routed netlist's run does).
 - Release 1.1: the ECO's two registers are plain flops on no scan chain, and no mutant of the sign-off draw lands in the ECO's logic (the port bench's `qp_base` run fails on four faults planted there by hand). The router on the ECO database kept 89 spacing markers of its own between clock nets and the supply rails on M1 and M2 across the die, none at the new cells, which the sign-off command's routing and DRC checks do not find (run E1).
 - Thin margins on the top: setup +14.8 ps at SS in functional mode, on a path inside the sequencer that loses 49.4 ps of skew between two of the core clock's leaf groups, and hold +1.6 ps at FF (the sign-off runs of F3, F5 and F6).
 - The flow's shift hold repair and the hand-off load test still read the shift constraints with `scan_en` held at 1, so the registers behind clock gates are untimed there, since OpenSTA passes no edge through a gate whose SE is held at 1; the sign-off command and the own reports time them. In the own reports the gates' SE pins are unconstrained endpoints in shift (13 a partition, 33 at the top), which they do not report.
