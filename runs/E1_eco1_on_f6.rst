@@ -127,6 +127,12 @@ LVS passed on the merged GDS. The workload's power rose from 191.76 to
 192.26 mW and the top's coverage read 98.36% of lines and 96.12% of
 branches, with 30 of 30 and 20 of 20 mutants caught.
 
+The release runs (``make release-eco1 THREADS=8``, 38 minutes for both)
+compared the figures with the record that the whole runs wrote::
+
+    SIGNOFF PASS rltc_port_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rltc_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
 The top's whole run failed twice on its frozen table before it passed:
 first with release 1.0's database as both start and final layout
 (``error run: frozen.start is the final layout itself``), then with a byte

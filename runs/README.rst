@@ -358,7 +358,7 @@ has a record.
      - `V1 <V1_test_changes.rst>`_
    * - E1
      - ECO 1 (release 1.1) step by step on run F6's build of release 1.0, commits ``74c9d6e`` to ``14f57f4``
-     - partition ECO routed, both ECO sign-off runs (``SIGNOFF PASS``), own checks and hand-off passed
+     - partition ECO routed, both ECO sign-off runs and release runs (``SIGNOFF PASS``, 29 and 30, 30 and 31 passed), own checks and hand-off passed
      - partition +4.8, top +14.8 (func SS)
      - 0
      - partition +8.0, top +1.6 (FF)

@@ -213,6 +213,14 @@ SIGNOFF PASS rltc_port_eco1: 29 passed; not applicable: antenna, rebuilt, levels
 SIGNOFF PASS rltc_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
 ```
 
+in the whole runs, which recorded their figures in `runs/signoff.csv`, and in
+the release runs (`make release-eco1`), which compared them with that record:
+
+```text
+SIGNOFF PASS rltc_port_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS rltc_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+```
+
 with `cells_added` 8, `cells_moved` 0, `cells_resized` 0 and
 `nets_rerouted` 93 in the partition, setup +4.8 ps (func SS) and hold
 +8.0 ps (FF) in the partition, +14.8 ps and +1.6 ps at the top, and every
