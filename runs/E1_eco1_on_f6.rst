@@ -65,7 +65,7 @@ routed partition, in a window of 12.6 x 9.1 um:
 
 .. image:: rltc_port_eco1.png
 
- Every new path met
+Every new path met
 timing on placement estimates, with the least margin at the fast corner's
 hold (``base_in_w2`` +35.4 ps, the loss flag +45.9 ps) and the slow corner's
 setup through the gated flag (``_52803_/D`` +109.8 ps), so no repair was

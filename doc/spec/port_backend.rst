@@ -326,8 +326,8 @@ summary. It stays one fuller until it starts a cycle with at most one
 summary, and a cycle in that time that offers two summaries drops one, for
 example two summaries offered in the cycle after the restart. The writer then
 restarts again a few cycles later with a loss summary of its own, which the
-top receives within the refresh pass that the first one started (see
-`Restart after a loss`_). The port bench's ``qp_base`` run counts the
+top receives within the refresh pass that the first one started (see "Restart after a loss" in the
+queue-pair checker's section). The port bench's ``qp_base`` run counts the
 summaries that each write drops at link rate: at most one, and none in 39 of
 its 40 writes in link-rate traffic (run E1). It does not count how often a
 second loss follows a write.
