@@ -9,9 +9,10 @@ writer (review case Q3). The RTL and bench changes are the patches in
 The steps were run with ``make`` targets of ``flow/eco1.mk`` as they were
 written, between 01:05 and 04:30 UTC, on commits ``74c9d6e`` to ``14f57f4``
 of the ECO's work, beside the benches' own work on the same machine. Run E1
-decided the ECO script, the frozen tables and the top's GDS merge. Run E2,
-one ``make signoff-releases`` from a clean checkout, builds both releases
-again (see the runs table).
+decided the ECO script, the frozen tables and the top's GDS merge. Run E3,
+one ``make signoff-releases`` from a clean checkout, built both releases
+again with the same figures; run E2, the same command before it, ended with
+its machine and gave no verdict (see the runs table).
 
 ECO netlist change
 ------------------
