@@ -358,7 +358,8 @@ runs of the top bench passed and every mutant of the top's draw was caught.
      - Release 1.0: top bench run ``port_resets`` (a port reset, then
        QP_BASE written and the table cleared). Release 1.1: the port
        bench's ``qp_base`` run and the top bench's ``qp_base`` run
-     - open in release 1.0; in release 1.1 the bench runs pass (run E1)
+     - open in release 1.0; closed in release 1.1, whose bench runs pass
+       and which is signed off (runs E1 and E3)
    * - Q4
      - The tracked range was stated as every QP below the base plus 1,024,
        but a QP below the base is not tracked.
@@ -405,7 +406,7 @@ architecture, the description of the change was worked through case by case
 against release 1.0's summary writer and checker before its RTL was merged,
 and the findings below changed it. T is the ``prt_clk`` edge at which QP_BASE takes
 the new value, and each cycle is named by the edge that starts it. The
-benches' ``qp_base`` runs passed in run E1, on the patched copy that
+benches' ``qp_base`` runs passed in runs E1 and E3, on the patched copy that
 ``make check-function-eco1`` also checks in CI.
 
 These cases gave no fault: a write during a core reset (the clear after it
@@ -442,7 +443,7 @@ new crossing), and the top's frozen netlist, placement and boundary arcs.
        T + 1 are then dropped and counted in it.
      - The port bench's ``qp_base`` run: the write at each offset from 0 to
        4 around a summary at P5, with a loss already pending at each offset
-     - passed (run E1)
+     - passed (runs E1 and E3)
    * - E2
      - The rule was one-sided. A writer that enters loss mode at T + 3, a
        cycle late for margin, queues the first summary of the new base in
@@ -457,7 +458,7 @@ new crossing), and the top's frozen netlist, placement and boundary arcs.
        summary at offsets 0 to 4; the top bench's ``qp_base`` run checks
        that no flag is false on either side of it when the old and the new QP
        of each index have the same path-MTU code (see D4)
-     - passed (run E1)
+     - passed (runs E1 and E3)
    * - E3
      - The loss path as it stood dropped every summary offered until the
        queue was empty, an estimated 1.7 summaries a write at link rate,
@@ -475,7 +476,7 @@ new crossing), and the top's frozen netlist, placement and boundary arcs.
      - The port bench's ``qp_base`` run (the drops of each write at link
        rate); the top bench's ``qp_base`` run (a sequencer state armed on
        bit 14 of the port)
-     - passed (run E1)
+     - passed (runs E1 and E3)
    * - E4
      - Port 0 is reset in traffic. Its loss summary inverts side B's
        generation and starts a refresh pass. Software writes QP_BASE about
@@ -491,7 +492,7 @@ new crossing), and the top's frozen netlist, placement and boundary arcs.
        once.
      - The top bench's ``qp_base`` run: a port reset followed by the write,
        checking the end of the window
-     - passed (run E1)
+     - passed (runs E1 and E3)
 
 Findings of the review of the ECO 1 sections
 ============================================
@@ -500,8 +501,10 @@ The ECO 1 sections of the specification, the interface description and the
 integration notes were reviewed once written, against the requirements only,
 with the specification's cycle convention. Findings D1 to D10 below are that
 review's R1 to R10 in order. T is the edge at which QP_BASE takes the new
-value, and X is the cycle in which the writer restarts. No ``qp_base`` run has
-landed, so no row has passed.
+value, and X is the cycle in which the writer restarts. A row's status names
+the runs in which the tests that cover it passed: the benches' ``qp_base`` and
+``reset_prt`` runs on the patched copy ran in the sign-off runs of release
+1.1 in runs E1 and E3.
 
 .. list-table::
    :header-rows: 1
@@ -526,7 +529,7 @@ landed, so no row has passed.
        now counts only the drops from T + 2 to the restart.
      - The port bench's ``qp_base`` run (drops of each write at link
        rate; it does not count second losses)
-     - accepted (run E1)
+     - accepted (runs E1 and E3)
    * - D2
      - A buffer count of 32 at edge T + 2 gives 5 drops against the bound of
        4, and one credit summary adds two drops, not one.
@@ -537,7 +540,7 @@ landed, so no row has passed.
        two.
      - The port bench's ``qp_base`` run (the drops of each write at link
        rate)
-     - passed (run E1)
+     - passed (runs E1 and E3)
    * - D3
      - The text promised one loss summary and one event for each write, while
        two writes can share one, and a write soon after a port reset had an
@@ -552,7 +555,7 @@ landed, so no row has passed.
      - The port bench's ``reset_prt`` run (a QP_BASE write after the port
        reset, whose loss summary follows the reset's own); the top bench's
        ``qp_base`` run (the held-back window after a port reset and a write)
-     - passed (run E1)
+     - passed (runs E1 and E3)
    * - D4
      - The old and the new QP of one index need different path-MTU codes, and
        a read request counted with the other code gives a false gap or
@@ -574,7 +577,7 @@ landed, so no row has passed.
        interface refers to it.
      - The port bench's ``qp_base`` run (writes with the buffer above half
        full, with and without a loss pending)
-     - passed (run E1)
+     - passed (runs E1 and E3)
    * - D6
      - The restart condition was given twice, once without "not held" and
        "fewer than two offered", and a word with three summaries was said to
@@ -586,7 +589,7 @@ landed, so no row has passed.
      - The port bench's ``qp_base`` run (each loss summary at its planned
        entry with the model's single restart condition); no case places two
        summaries in the cycle after a restart on purpose
-     - passed (run E1)
+     - passed (runs E1 and E3)
    * - D7
      - The advice to clear the table named "CONTROL bit 0 or 1", which in the
        partition is snapshot and counter clear, and left out that the clear
@@ -621,4 +624,5 @@ landed, so no row has passed.
        unchanged and then ``make signoff-eco1`` on its results. The
        specification's section on release 1.1 names it and the ECO's targets.
      - ``make signoff-releases`` from a clean checkout
-     - open: run E2 builds both releases this way
+     - closed: run E3 built and signed off both releases this way from a
+       clean checkout
