@@ -20,6 +20,18 @@ process-monitor keep-out (orange) and its end slots (grey), and the top's own
 logic (grey-blue) with its clock buffers (green) around the banks and in the
 north band.
 
+## Status
+
+Both releases are signed off. Release 1.0 is the design at commit `0ed549d`
+and release 1.1, which adds ECO 1 (review case Q3), the design at commit
+`3021cd9`. Run E3 built both from a clean checkout at `3021cd9` by one
+`make signoff-releases`, with every step passing and `SIGNOFF PASS` in all four
+whole runs and in three of the four release runs; the fourth, release 1.1's
+top, ended with the machine before its verdict, and passed in run E1 (see "Release 1.1" below and
+[run E3](runs/E3_clean_releases.rst)). The figures of release 1.0 below are
+from run F5 at `0ed549d`, which runs F6 and E3 gave again; those of release
+1.1 are from run E3 at `3021cd9`. What stays open is listed under "Open".
+
 ## Status of release 1.0
 
 Release 1.0 is the design at commit `0ed549d`, and both levels are signed
@@ -29,7 +41,12 @@ minutes (see [run F5](runs/F5_clean_rebuild.rst)). Run F6 built it again the
 same way on a new machine that held no earlier build folder, at `8fbb79d`,
 whose design, flow and scripts are those of `0ed549d`, in 2 hours 35 minutes,
 with the same verdicts, layouts, figures and picture (see
-[run F6](runs/F6_clean_rebuild.rst)). Every step passed: both
+[run F6](runs/F6_clean_rebuild.rst)). Run E3 built it a third time, on
+another new machine at `3021cd9`, as the first half of `make
+signoff-releases`, in 2 hours 39 minutes, with the same layouts, figures
+and release verdicts; its partition whole run gave the lock check as not
+applicable, because at first no locked limits stood beside the clone (see
+[run E3](runs/E3_clean_releases.rst)). Every step passed: both
 layouts to GDS with the ECO stage, both whole sign-off runs, every own check
 and the hand-off views. The sign-off command gave:
 
@@ -109,6 +126,8 @@ the estimates of the specification's section "Sizes and margins".
 ### Closed
 
 - One `make signoff` from a clean checkout builds both levels to GDS, signs both off and passes every own check (run F5, commit `0ed549d`, 2 hours 37 minutes; run F6 on a new machine, commit `8fbb79d`, 2 hours 35 minutes, the same layouts and figures).
+- Release 1.1 (ECO 1): one `make signoff-releases` from a clean checkout builds release 1.0 and then ECO 1 on it and signs off both, with every own check on the ECO databases passing: `SIGNOFF PASS` for `rltc_port_eco1` and `rltc_top_eco1` in the whole runs, with 8 cells added and none moved in the partition and none added at the top (run E3, commit `3021cd9`, 3 hours 58 minutes), and in the release runs (`rltc_port_eco1` in run E3; `rltc_top_eco1` in run E1, since run E3's ended with its machine).
+- Review case Q3 is closed in release 1.1: a QP_BASE write restarts the partition's summary writer, and the benches' `qp_base` runs of the partition and the top pass on the patched copy (findings E1 to E3 of the review of ECO 1; E4's window is stated under Open).
 - RTL of every unit of both levels at full size, frozen at `b402e42` with the PCS capture registers and the queue-pair table keyed by destination QP, and frozen again at `891ee70` after the header slot's lane-pick block listed its inputs (see "RTL freeze" in the specification).
 - The four-state runs compare every summary with the reference model's stream; the partition's RTL run, which gave 1,102 summaries against 1,098, now agrees with the model and the routed netlist (Icarus had kept stale lane picks).
 - The own shift-mode reports (flat timing, hold-buffer reports) time the registers behind clock gates and fail when a register clock pin gets no clock edge: the top's shift hold reads +1.6 ps at FF, the sign-off figure (runs F3 and F5).
@@ -125,9 +144,9 @@ the estimates of the specification's section "Sizes and margins".
 
 Each item that the sign-off command judges stands in `signoff/pending` with its figure.
 
-- The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains; signoff 1.6d gives the same, tried a third time on run F6's netlist. It stands as an early 'tool:' row in `signoff/pending`. In CI, where the views are not built, the early run passes with a note.
+- The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains; signoff 1.6d gives the same, tried a third time on run F6's netlist and a fourth on run E3's. It stands as an early 'tool:' row in `signoff/pending`. In CI, where the views are not built, the early run passes with a note.
 - Both levels are well over their planned instance counts. The locked `cells` figures (52,000 for the partition and 34,000 for the top) are twice the specification's planned sizes, so the size check passes; at the specification's sizes the top's synthesized netlist would fail it.
-- The queue-pair table, keyed by destination QP, keeps no read-response window, so a response to a later read that comes first is not flagged (review case Q2). In release 1.0, after a change of a partition's QP_BASE and after a port reset, the link's table must be cleared (review case Q3); release 1.1 answers Q3 with ECO 1, whose bench runs pass (runs E1 and E2), but is not yet signed off from a clean checkout (see Release 1.1).
+- The queue-pair table, keyed by destination QP, keeps no read-response window, so a response to a later read that comes first is not flagged (review case Q2). In release 1.0, after a change of a partition's QP_BASE and after a port reset, the link's table must be cleared (review case Q3); release 1.1 answers Q3 with ECO 1 and needs no clear after a QP_BASE write, the window of finding E4 after a port reset aside (see Release 1.1 and the integration notes' QP_BASE procedure).
 - Release 1.1: after a port reset the QP_BASE write's restart is owed until the other side's refresh pass ends, so that side raises no duplicate, gap or read order flag for up to one pass (about 9,600 core cycles at link rate, 1,024 idle; the top bench's `qp_base` run checks the window's end on an idle lane only), and the clear command resumes checking at once (finding E4). A write's loss summary takes a queue entry like every restart's, so two summaries offered in the next cycle can start a second loss, whose restart is owed in the same way (finding D1, kept because changing it would change every loss's restart). Path-MTU codes of the new QPs can give false flags in either order of the MTU writes, which the integration notes' procedure avoids and no bench tests (D4). Software cannot tell release 1.1 from 1.0 by a register (D9).
 - Release 1.1's benches leave some cases untested: at the top no write comes with a loss already pending and no summary is dropped (the partition's `qp_base` run covers both), a full crossing buffer that drains to half full exactly at the write is not placed, the partition's timed writes follow 24 idle words, and the RTL four-state run does not judge the reset of the ECO's two registers (the routed netlist's run does).
 - Release 1.1: the ECO's two registers are plain flops on no scan chain, and no mutant of the sign-off draw lands in the ECO's logic (the port bench's `qp_base` run fails on four faults planted there by hand). The router on the ECO database kept 89 spacing markers of its own between clock nets and the supply rails on M1 and M2 across the die, none at the new cells, which the sign-off command's routing and DRC checks do not find (run E1).
@@ -204,29 +223,65 @@ is made as the specification asks for a change after a release:
   and the goals of the ECO (at most 8 cells added and none moved in the
   partition, none added at the top).
 
-Run E1 made the ECO step by step on release 1.0's build of run F6 (see
-[run E1](runs/E1_eco1_on_f6.rst), whose picture shows the eight new cells in
-the routed partition):
+Release 1.1 is the design at commit `3021cd9`, and both of its levels are
+signed off. Run E3 built both releases by one `make signoff-releases` from a
+fresh clone with an empty build folder at that commit, on a machine that held
+no earlier build folder, with no step made by hand, in 3 hours 58 minutes:
+release 1.0's `make signoff` in 2 hours 39 minutes, then `make signoff-eco1`
+in 1 hour 19 minutes, every step passing (see
+[run E3](runs/E3_clean_releases.rst)). The sign-off command gave:
 
 ```text
 SIGNOFF PASS rltc_port_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 SIGNOFF PASS rltc_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
 ```
 
-in the whole runs, which recorded their figures in `runs/signoff.csv`, and in
-the release runs (`make release-eco1`), which compared them with that record:
+in the whole runs, which recorded their figures in `runs/signoff.csv` and
+left it unchanged, and, in the release runs on the same build folder
+(`make release-eco1`'s commands), which compared them with that record:
 
 ```text
 SIGNOFF PASS rltc_port_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-SIGNOFF PASS rltc_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
 ```
 
-with `cells_added` 8, `cells_moved` 0, `cells_resized` 0 and
-`nets_rerouted` 93 in the partition, setup +4.8 ps (func SS) and hold
-+8.0 ps (FF) in the partition, +14.8 ps and +1.6 ps at the top, and every
-own check passing on the ECO databases. Release 1.1 is not yet signed off
-from a clean checkout: run E2, one `make signoff-releases` from a fresh
-clone, was started at `14f57f4` and had not ended when this was written.
+The release run of `rltc_top_eco1` in run E3 ended with its machine before
+it gave a verdict; run E1's release run of that level, on the same recorded
+figures, gave `SIGNOFF PASS rltc_top_eco1: 31 passed; not applicable:
+antenna, rebuilt, faults`.
+
+Run E1 had made the ECO step by step on release 1.0's build of run F6 with
+the same verdicts and figures (see [run E1](runs/E1_eco1_on_f6.rst), whose
+picture shows the eight new cells in the routed partition). Run E2, the same
+command as run E3 at `14f57f4`, ended with its machine before release 1.0's
+sign-off runs had ended and gave no verdict.
+
+Release 1.1's figures, from run E3 at `3021cd9` (release 1.0's figure in
+brackets where the ECO changed it):
+
+| Target (specification) | Goal | Measured | Run E3 step |
+|---|---|---|---|
+| Frozen layout, partition | ECO 1's goals: at most 8 cells added, none moved | 8 added, 0 removed, 0 resized, 0 moved, 93 nets rerouted; LEF equal to release 1.0's byte for byte | `port-eco1`, `port-eco1-signoff` |
+| Frozen layout, top | no cell added | 0 added, removed, resized or moved, 0 nets rerouted | `top-eco1-signoff` |
+| Partition throughput; drops of one QP_BASE write at link rate | at least 1.0 word a cycle; the bound that the summary writer section states | 1.0; at most 1 summary of the new base in the bench's writes (the section bounds it at 4 with data packets alone) | `port-eco1-signoff` (bench) |
+| Top throughput | at least 2.0 | 2.0 | `top-eco1-signoff` (bench) |
+| Setup, partition, func SS / TT / FF | no negative slack | +4.8 (+5.0) / +102.2 / +146.6 ps | `port-eco1-signoff` |
+| Hold, partition, func and shift SS / TT / FF | no negative slack | +10.2 (+10.6) / +9.9 (+9.7) / +8.0 ps (func), +38.4 (+38.5) / +20.7 / +8.7 (+8.6) ps (shift) | `port-eco1-signoff` |
+| Setup and hold, top | no negative slack | unchanged: setup +14.8 / +287.7 / +360.1 ps (func), hold +28.5 / +18.2 / +1.6 ps (func), +33.1 / +18.2 / +1.6 ps (shift) | `top-eco1-signoff` |
+| Flat timing across the hierarchy | no negative slack | functional setup +4.8 ps at SS (+5.0, inside a partition), hold +1.6 ps at FF; capture-to-partition +578.8 ps setup at SS and +28.9 ps (+29.5) hold at FF | `eco1-flat-timing` |
+| Hold buffers | under 8% (partition), 10% (top) | 728, 0.90%; 1,681, 1.79% (unchanged) | `port-eco1-hold-buffers`, `top-eco1-hold-buffers` |
+| SLVT share, utilization | at most 28%; 50% routed | partition 7.86% (7.9%), 49.7%; top 11.70% | `eco1-cell-report` |
+| Static IR drop, power | 0.5% partition, 1.5% top | 0.38%, 26.07 mW (26.09); top 1.01%, 192.26 mW on the workload (191.76) | both ECO sign-off runs |
+| DRC, LVS, routing | no marker | passed at both levels, on the ECO partition's GDS and the top's GDS merged again with it | both ECO sign-off runs |
+| Scan shift through every chain | no wrong bit | every chain of both levels; the ECO's two registers are on no chain | `port-eco1-scan-shift`, `top-eco1-scan-shift` |
+| Four-state simulation after reset | no unknown control output | patched RTL and routed netlists: partition 1,101 of 1,101 summaries; top 49,400 samples, 0 unknown, 0 differences | `eco1-four-state`, `port-eco1-four-state`, `top-eco1-four-state` |
+| Coverage and mutants, patched copy | 90% lines and branches; 85% of all, 70% of control | partition 99.8% / 98.8%, 28 of 30 and 19 of 20; top 98.36% / 96.12%, 30 of 30 and 20 of 20 | both ECO sign-off runs |
+| Hand-off views of release 1.1 | every view loads | 20 of 20 sessions, manifest naming run E3 | `handoff-eco1`, `handoff-check-eco1` |
+
+The clock trees are release 1.0's, with the two new registers as sinks on
+the loss flag's leaf of the partition's prt_clk tree; `top-clock-tree` was
+not run on release 1.1. The sign-off command's clock check passed at both
+levels (partition skew 127.1 ps against release 1.0's 126.7, clock-pin slew
+22.3 ps).
 
 To build both releases from a clean checkout:
 
