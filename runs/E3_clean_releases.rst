@@ -241,5 +241,6 @@ What it showed
 * One ``make signoff-releases`` from a clean checkout builds and signs off
   release 1.0 with its ``make signoff`` unchanged, and then release 1.1 on
   its results, with every step passing and no step by hand.
-* Release 1.0's layouts and figures came out equal to runs F5 and F6, and
-  release 1.1's to run E1.
+* Release 1.0's figures read above came out equal to runs F5 and F6, and
+  release 1.1's to run E1; the earlier build folders were gone with their
+  machines, so the layouts were not compared file for file.
