@@ -625,4 +625,4 @@ the runs in which the tests that cover it passed: the benches' ``qp_base`` and
        specification's section on release 1.1 names it and the ECO's targets.
      - ``make signoff-releases`` from a clean checkout
      - closed: run E3 built and signed off both releases this way from a
-       clean checkout
+       clean checkout, and run E4 again, with all four release runs

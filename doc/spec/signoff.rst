@@ -222,7 +222,7 @@ project's own scripts (flat timing with the ECO partition's netlist and
 parasitics, hold buffers, scan shift, the four-state simulations and the
 cell report) run on the ECO databases. Run E1 made the ECO step by step on
 release 1.0's build and passed both whole sign-off runs and every own check
-(see the runs table); run E3 built and signed off both releases by ``make
+(see the runs table); runs E3 and E4 built and signed off both releases by ``make
 signoff-releases`` from a clean checkout.
 
 Flat timing

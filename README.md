@@ -26,11 +26,14 @@ Both releases are signed off. Release 1.0 is the design at commit `0ed549d`
 and release 1.1, which adds ECO 1 (review case Q3), the design at commit
 `3021cd9`. Run E3 built both from a clean checkout at `3021cd9` by one
 `make signoff-releases`, with every step passing and `SIGNOFF PASS` in all four
-whole runs and in three of the four release runs; the fourth, release 1.1's
-top, ended with the machine before its verdict, and passed in run E1 (see "Release 1.1" below and
-[run E3](runs/E3_clean_releases.rst)). The figures of release 1.0 below are
-from run F5 at `0ed549d`, which runs F6 and E3 gave again; those of release
-1.1 are from run E3 at `3021cd9`. What stays open is listed under "Open".
+whole runs and in three of the four release runs, whose fourth ended with
+its machine. Run E4 built both again the same way at `3021cd9` on another new
+machine, in 3 hours 42 minutes, with the same figures and `SIGNOFF PASS` in
+all four whole runs and all four release runs (see "Release 1.1" below,
+[run E3](runs/E3_clean_releases.rst) and [run E4](runs/E4_clean_releases.rst)).
+The figures of release 1.0 below are from run F5 at `0ed549d`, which runs F6,
+E3 and E4 gave again; those of release 1.1 are from run E3 at `3021cd9`,
+which run E4 gave again. What stays open is listed under "Open".
 
 ## Status of release 1.0
 
@@ -43,10 +46,13 @@ whose design, flow and scripts are those of `0ed549d`, in 2 hours 35 minutes,
 with the same verdicts, layouts, figures and picture (see
 [run F6](runs/F6_clean_rebuild.rst)). Run E3 built it a third time, on
 another new machine at `3021cd9`, as the first half of `make
-signoff-releases`, in 2 hours 39 minutes, with the same layouts, figures
-and release verdicts; its partition whole run gave the lock check as not
+signoff-releases`, in 2 hours 39 minutes, with the same figures and
+release verdicts; its partition whole run gave the lock check as not
 applicable, because at first no locked limits stood beside the clone (see
-[run E3](runs/E3_clean_releases.rst)). Every step passed: both
+[run E3](runs/E3_clean_releases.rst)). Run E4 built it a fourth time, on
+another new machine at `3021cd9`, in 2 hours 20 minutes, with the same
+figures and release verdicts and the lock compared in every run
+(see [run E4](runs/E4_clean_releases.rst)). Every step passed: both
 layouts to GDS with the ECO stage, both whole sign-off runs, every own check
 and the hand-off views. The sign-off command gave:
 
@@ -126,7 +132,7 @@ the estimates of the specification's section "Sizes and margins".
 ### Closed
 
 - One `make signoff` from a clean checkout builds both levels to GDS, signs both off and passes every own check (run F5, commit `0ed549d`, 2 hours 37 minutes; run F6 on a new machine, commit `8fbb79d`, 2 hours 35 minutes, the same layouts and figures).
-- Release 1.1 (ECO 1): one `make signoff-releases` from a clean checkout builds release 1.0 and then ECO 1 on it and signs off both, with every own check on the ECO databases passing: `SIGNOFF PASS` for `rltc_port_eco1` and `rltc_top_eco1` in the whole runs, with 8 cells added and none moved in the partition and none added at the top (run E3, commit `3021cd9`, 3 hours 58 minutes), and in the release runs (`rltc_port_eco1` in run E3; `rltc_top_eco1` in run E1, since run E3's ended with its machine).
+- Release 1.1 (ECO 1): one `make signoff-releases` from a clean checkout builds release 1.0 and then ECO 1 on it and signs off both, with every own check on the ECO databases passing: `SIGNOFF PASS` for `rltc_port_eco1` and `rltc_top_eco1` in the whole runs, with 8 cells added and none moved in the partition and none added at the top (run E3, commit `3021cd9`, 3 hours 58 minutes), and in the release runs; run E4 at the same commit gave the same on another new machine, with all four release runs (3 hours 42 minutes), since run E3's last release run ended with its machine.
 - Review case Q3 is closed in release 1.1: a QP_BASE write restarts the partition's summary writer, and the benches' `qp_base` runs of the partition and the top pass on the patched copy (findings E1 to E3 of the review of ECO 1; E4's window is stated under Open).
 - RTL of every unit of both levels at full size, frozen at `b402e42` with the PCS capture registers and the queue-pair table keyed by destination QP, and frozen again at `891ee70` after the header slot's lane-pick block listed its inputs (see "RTL freeze" in the specification).
 - The four-state runs compare every summary with the reference model's stream; the partition's RTL run, which gave 1,102 summaries against 1,098, now agrees with the model and the routed netlist (Icarus had kept stale lane picks).
@@ -144,7 +150,7 @@ the estimates of the specification's section "Sizes and margins".
 
 Each item that the sign-off command judges stands in `signoff/pending` with its figure.
 
-- The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains; signoff 1.6d gives the same, tried a third time on run F6's netlist and a fourth on run E3's. It stands as an early 'tool:' row in `signoff/pending`. In CI, where the views are not built, the early run passes with a note.
+- The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains; signoff 1.6d gives the same, tried a third time on run F6's netlist, a fourth on run E3's and a fifth on run E4's. It stands as an early 'tool:' row in `signoff/pending`. In CI, where the views are not built, the early run passes with a note.
 - Both levels are well over their planned instance counts. The locked `cells` figures (52,000 for the partition and 34,000 for the top) are twice the specification's planned sizes, so the size check passes; at the specification's sizes the top's synthesized netlist would fail it.
 - The queue-pair table, keyed by destination QP, keeps no read-response window, so a response to a later read that comes first is not flagged (review case Q2). In release 1.0, after a change of a partition's QP_BASE and after a port reset, the link's table must be cleared (review case Q3); release 1.1 answers Q3 with ECO 1 and needs no clear after a QP_BASE write, the window of finding E4 after a port reset aside (see Release 1.1 and the integration notes' QP_BASE procedure).
 - Release 1.1: after a port reset the QP_BASE write's restart is owed until the other side's refresh pass ends, so that side raises no duplicate, gap or read order flag for up to one pass (about 9,600 core cycles at link rate, 1,024 idle; the top bench's `qp_base` run checks the window's end on an idle lane only), and the clear command resumes checking at once (finding E4). A write's loss summary takes a queue entry like every restart's, so two summaries offered in the next cycle can start a second loss, whose restart is owed in the same way (finding D1, kept because changing it would change every loss's restart). Path-MTU codes of the new QPs can give false flags in either order of the MTU writes, which the integration notes' procedure avoids and no bench tests (D4). Software cannot tell release 1.1 from 1.0 by a register (D9).
@@ -245,9 +251,16 @@ SIGNOFF PASS rltc_port_eco1: 30 passed; not applicable: antenna, rebuilt, levels
 ```
 
 The release run of `rltc_top_eco1` in run E3 ended with its machine before
-it gave a verdict; run E1's release run of that level, on the same recorded
-figures, gave `SIGNOFF PASS rltc_top_eco1: 31 passed; not applicable:
-antenna, rebuilt, faults`.
+it gave a verdict. Run E4, the same command at the same commit on another
+new machine (3 hours 42 minutes, every step passing, the same whole-run
+verdicts, `runs/signoff.csv` unchanged and the same figures), made all four
+release runs, and that of release 1.1's top gave:
+
+```text
+SIGNOFF PASS rltc_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+```
+
+(see [run E4](runs/E4_clean_releases.rst)).
 
 Run E1 had made the ECO step by step on release 1.0's build of run F6 with
 the same verdicts and figures (see [run E1](runs/E1_eco1_on_f6.rst), whose
