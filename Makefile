@@ -37,9 +37,9 @@ include flow/flow.mk
 -include flow/top_backend.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
--include flow/eco1.mk
+-include flow/releases.mk
 
-check: check-function check-function-eco1 check-scripts check-flow check-early
+check: check-function check-scripts check-flow check-early
 	@echo "check: PASS"
 
 clean:

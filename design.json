@@ -132,7 +132,8 @@
       "+test=register_reset",
       "+test=sequencer",
       "+test=drop_counter",
-      "+test=ports"
+      "+test=ports",
+      "+test=qp_base"
     ]
   },
   "spec": "doc/spec.rst",

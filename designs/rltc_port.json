@@ -86,7 +86,8 @@
       "+test=r8",
       "+test=reset_prt",
       "+test=reset_core",
-      "+test=reset_reg"
+      "+test=reset_reg",
+      "+test=qp_base"
     ]
   },
   "spec": "doc/spec.rst",

@@ -983,7 +983,7 @@ checkout at ``0ed549d``, and this is release 1.0. These items stand open:
   (``rltc_top_func.sdc``, lines 122 to 128) matching no path, because that
   netlist has no chain yet. The command's help on early runs says that it does
   not judge this with unstitched chains, so the item stands in
-  ``signoff/pending`` as an early row with a 'tool:' reason. It was run again
+  ``tb/pending`` (``signoff/pending`` until release 2.0) as an early row with a 'tool:' reason. It was run again
   under ``signoff`` 1.6d with the same result. The whole run judges the same
   bounds on the routed top, and the ``exceptions`` check of run F3's whole
   run passed.

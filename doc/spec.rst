@@ -300,6 +300,16 @@ A later change to ``rtl/`` needs a reason from a report, a review finding or a
 failing test, and that reason goes into its commit message and into the
 section of this specification that the change touches.
 
+Release 1.1 added ECO 1 as a patch on a copy of the sources, so ``rtl/``
+stayed as frozen. For release 2.0, ECO 1 is folded into ``rtl/``, ``model/``,
+``tb/`` and ``tests/``, and the freeze is lifted for the power changes only:
+clock gates and enables for the memories, the crossing buffer and registers
+that are clocked while they hold. The reason is the power that release 1.1
+spends on clock pins that do no work (192.26 mW at the top and 26.07 mW a
+partition in run E3). Nothing seen at the ports and registers changes, so
+the sign-off benches of release 1.1 stay as they are. The RTL is frozen
+again at the end of release 2.0, at the commit that the README names.
+
 The partition is laid out at 50% routed utilization: a core of 117.666 x
 106.110 um and a partition of 119.826 x 108.270 um (run B6, 49.7% routed).
 Four such partitions 9.99 um apart, with a margin of four rows, give a die of

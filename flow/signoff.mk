@@ -178,6 +178,7 @@ top-four-state: $(FOUR_STATE_TOP_NETLIST) $(FOUR_STATE_TOP_PORT_NETLIST)
 # leaves its unknown start. The script passes only when that is caught.
 port-four-state-test: $(FOUR_STATE_PORT_NETLIST)
 	$(PORT_FOUR_STATE) --build $(FOUR_STATE_WORK)/port_test --fault-flop 'u_crossing_buffer.output_valid$$'
+	$(PORT_FOUR_STATE) --build $(FOUR_STATE_WORK)/port_test_base --fault-flop 'u_summary_writer.base_in_w2$$'
 
 top-four-state-test: $(FOUR_STATE_TOP_NETLIST) $(FOUR_STATE_TOP_PORT_NETLIST)
 	$(TOP_FOUR_STATE) --build $(FOUR_STATE_WORK)/top_test --fault-flop 'u_sequencer.trig_out[0]$$'

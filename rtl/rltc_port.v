@@ -355,6 +355,7 @@ module rltc_port #(
         .clk               (prt_clk),
         .rst_n             (prt_reset_n),
         .qp_base           (qp_base),
+        .qp_base_write     (bus_write & (bus_address == 12'h003)),
         .hx_done           (hx_done),
         .crc_done          (crc_done),
         .crc_icrc_ok       (crc_icrc_ok),

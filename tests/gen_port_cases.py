@@ -46,6 +46,16 @@ EVENT_ALIVE_HIGH = 2
 FLAG_LOSSY = 0x1
 FLAG_FIGURE = 0x2
 FLAG_BACKPRESSURE = 0x4
+FLAG_BASE_ORDER = 0x8
+
+# Expected-summary flag of a summary that the writer drops
+ENTRY_DROPPED = 0x10
+
+# QP_BASE writes at a fixed cycle: flags
+TIMED_FIGURE = 0x1
+TIMED_HELD = 0x2
+TIMED_PENDING = 0x4
+NO_OFFSET = 0xFF
 
 # Bench reset kinds
 RESET_NONE = 0
@@ -258,6 +268,7 @@ class Case:
         self.config = config
         self.flags = flags
         self.writes = [(REG_QP_BASE, config.qp_base)] + filter_writes(config.filter_list())
+        self.configured_base = config.qp_base
         self.checks = []
         self.meta = {}
         self.prt_reset = None
@@ -267,6 +278,8 @@ class Case:
         self.delineation_slack = 0
         self.tail_words = []
         self.tail_count = 1
+        self.timed = []
+        self.above_half = []
 
     def build(self):
         base = self.traffic.words()
@@ -274,7 +287,17 @@ class Case:
         imports, alive = import_events(self.traffic.events)
         model = pm.PortModel(self.config, imports, alive)
         model.model_queue = not self.flags & FLAG_LOSSY
+
+        # The configuration's QP_BASE write sends a loss summary ahead of the traffic
+        model.write_qp_base(self.config.qp_base, -CONFIG_LEAD)
+        for write in self.timed:
+            model.write_qp_base(write.value, write.cycle)
+        for first, last in self.above_half:
+            model.buffer_above_half(first, last)
+        holds = set(write.hold_word for write in self.timed)
         for index, word in enumerate(self.words):
+            if index in holds and (model.occupancy or model.loss_pending or model.offered_now):
+                raise ValueError("the writer is busy at hold word %d" % index)
             if self.prt_reset and index == self.prt_reset[0]:
                 model.reset_prt_state(self.prt_reset[1])
                 model.reset_counters()
@@ -286,9 +309,18 @@ class Case:
             model.word(word, index)
         for first, last in self.optional:
             model.mark_optional(first, last)
+        model.finish(len(self.words) + 64)
         self.model = model
         loss = pm.Summary(pm.layout_g(0, 0, 0, 0, 0, pm.KIND_LOSS, 0, 0), 0, 0)
-        self.summaries = [loss] + model.summaries
+        if model.model_queue and self.flags & FLAG_BASE_ORDER:
+            # Dropped summaries stay in the stream, so that the bench can count them
+            for summary, fate in model.stream:
+                if fate == "dropped":
+                    summary.flags |= ENTRY_DROPPED
+            self.summaries = [loss] + [summary for summary, _ in model.stream]
+        else:
+            self.summaries = [loss] + model.summaries
+        self.place_timed()
         self.floats = []
         for summary in model.floating:
             if self.prt_reset and summary.first_word >= self.prt_reset[0] > summary.first_word - 400:
@@ -301,6 +333,31 @@ class Case:
         self.add_counter_checks()
         if self.tail_count > 1:
             self.fold_tail(len(base))
+
+    def place_timed(self):
+        """Entry of each timed write's loss summary and of the summary it is placed around."""
+        boundaries = [index for index, summary in enumerate(self.summaries)
+                      if summary.flags & pm.FLAG_BOUNDARY]
+        if self.timed and len(boundaries) != len(self.timed) + 1:
+            raise ValueError("%d write loss summaries for %d writes" % (len(boundaries), len(self.timed) + 1))
+        for write, boundary in zip(self.timed, boundaries[1:]):
+            write.boundary = boundary
+            write.target_entry = 0xFFFFFFFF
+            if write.target_word is not None:
+                write.target = next(summary for summary in self.model.offered
+                                    if summary.last_word == write.target_word
+                                    and (summary.value >> 63 or (summary.value >> 12) & 3 == pm.KIND_DATA))
+                write.target_entry = next(index for index, summary in enumerate(self.summaries)
+                                          if summary is write.target)
+                old = write.target.base_epoch < self.summaries[boundary].base_epoch
+                if old != (write.offset >= 2):
+                    raise ValueError("summary at offset %d has the wrong base" % write.offset)
+            if write.ready_low:
+                held = [summary for summary in self.summaries
+                        if write.ready_low <= summary.last_word <= write.ready_high
+                        and not summary.flags & ENTRY_DROPPED]
+                if len(held) > HELD_MOST:
+                    raise ValueError("%d summaries written while sum_ready is low" % len(held))
 
     def fold_tail(self, base_count):
         """Keep one period of a repeated tail, which the bench repeats again.
@@ -367,8 +424,11 @@ class Case:
         fc_packets = self.model.flow_control_packets
         self.checks.append((CHECK_RANGE, REG_FLOW_CONTROL_PACKETS, fc_packets, fc_packets))
         if not self.flags & FLAG_LOSSY and not self.prt_reset and not self.meta.get("reset_kind"):
-            written = len(self.summaries) + len(self.floats)
+            written = len([summary for summary in self.summaries if not summary.flags & ENTRY_DROPPED])
+            written += len(self.floats)
             self.checks.append((CHECK_RANGE, REG_SUMMARIES_WRITTEN, written, written))
+            dropped = self.model.errors[pm.ERR_LOSS]
+            self.checks.append((CHECK_RANGE, REG_ERRORS + pm.ERR_LOSS, dropped, dropped))
         for index in range(self.config.filter_count):
             self.checks.append((CHECK_RANGE, REG_HITS + index, hits_low[index], hits_high[index]))
         final = {REG_QP_BASE: self.config.qp_base}
@@ -391,7 +451,7 @@ class Case:
         with open(prefix + "summaries.hex", "w") as out:
             out.write(header)
             for summary in self.summaries + self.floats:
-                value = (summary.flags << 112) | (summary.first_word << 88)
+                value = ((summary.base_epoch & 0xFF) << 120) | (summary.flags << 112) | (summary.first_word << 88)
                 value |= (summary.last_word << 64) | summary.value
                 out.write("%032x\n" % value)
 
@@ -412,6 +472,14 @@ class Case:
             for kind, address, low, high in self.checks:
                 out.write("%02x%04x%08x%08x\n" % (kind, address, low & 0xFFFFFFFF,
                                                    high & 0xFFFFFFFF))
+
+        with open(prefix + "timed.hex", "w") as out:
+            out.write(header)
+            for write in self.timed:
+                out.write("%02x%02x%08x%08x%08x%08x%08x%08x%08x\n" % (
+                    write.flags, write.offset, write.hold_word, write.cycle, write.value,
+                    write.ready_low, write.ready_high, write.boundary, write.target_entry))
+            out.write("%02x%02x%08x%08x%08x%08x%08x%08x%08x\n" % ((0xFF, 0xFF) + (0xFFFFFFFF,) * 7))
 
         possible = {}
         for vl, fccl, _ in self.model.exports:
@@ -445,11 +513,12 @@ class Case:
             self.meta.get("stall_cycle", 0),
             self.meta.get("stall_length", 0),
             self.meta.get("seed", 1),
-            self.config.qp_base,
+            self.configured_base,
             len(self.floats),
             self.meta.get("repeat_words", 0),
             self.meta.get("repeat_entries", 0),
             self.meta.get("repeat_count", 1),
+            len(self.timed),
         ]
         with open(prefix + "meta.hex", "w") as out:
             out.write(header)
@@ -468,6 +537,9 @@ CREDIT_SUMMARIES = True
 
 # A summary leaves the writer this many port cycles after its packet's last word
 SUMMARY_DELAY = 6
+
+# Model cycles between the configuration's QP_BASE write and the first word
+CONFIG_LEAD = 16
 
 
 def config_with(qp_base, filters=None):
@@ -1041,6 +1113,11 @@ def reset_traffic(traffic, words):
     traffic.packer.align()
 
 
+# QP_BASE write after the port reset of run reset_prt
+RESET_WRITE_WORD = 2600
+RESET_WRITE_BASE = 0x000200
+
+
 def case_reset(kind, name, seed):
     words = 4096
     reset_cycle = 1800
@@ -1069,7 +1146,17 @@ def case_reset(kind, name, seed):
     traffic.blocks = [0] * 16
     traffic.partner_limit = [None] * 16
     drop_events(traffic, start - 2 * HANDSHAKE_CYCLES, end)
+    reset_traffic(traffic, RESET_WRITE_WORD)
+
+    # a QP_BASE write in traffic after the reset, whose loss summary follows
+    # the reset's own
+    traffic.packer.idle(8 * 24)
+    hold = traffic.cycle()
+    reset_traffic(traffic, hold + 24)
+    cycle = traffic.cycle() + 3
+    traffic.qp_base = RESET_WRITE_BASE
     reset_traffic(traffic, words)
+    case.timed.append(TimedWrite(RESET_WRITE_BASE, cycle, hold))
     case.prt_reset = (reset_cycle, release)
     case.optional = [(start - 60, start)]
     case.counter_reset_cycle = reset_cycle
@@ -1102,6 +1189,157 @@ def case_r4():
     return case
 
 
+class TimedWrite:
+    """A QP_BASE write whose new base the bench places at a given model cycle."""
+
+    def __init__(self, value, cycle, hold_word, offset=NO_OFFSET, flags=0):
+        self.value = value
+        self.cycle = cycle
+        self.hold_word = hold_word
+        self.offset = offset
+        self.flags = flags
+        self.target = None
+        self.ready_low = 0
+        self.ready_high = 0
+        self.target_word = None
+        self.boundary = 0
+        self.target_entry = 0xFFFFFFFF
+
+
+# Summaries written while sum_ready is low: enough to pass half of the
+# crossing buffer with two entries in its read side, and never enough to
+# fill it, which the model does not follow
+HELD_FILL = 38
+HELD_MOST = 60
+
+# Bases that the qp_base run writes in turn, the same value twice among them
+QP_BASES = (0x000400, 0x000C00, 0x000C00, 0x7FFE00, 0x000000, 0xFFFF80, 0x012345)
+
+
+def case_qp_base():
+    config = config_with(QP_BASES[0])
+    traffic = Traffic(112, qp_base=QP_BASES[0], paced=False)
+    case = Case("qp_base", traffic, config, FLAG_BASE_ORDER)
+    rng = traffic.rng
+    packer = traffic.packer
+    state = {"index": 0}
+
+    def next_base():
+        state["index"] += 1
+        return QP_BASES[state["index"] % len(QP_BASES)]
+
+    def idle_words(count):
+        packer.align()
+        packer.idle(8 * count)
+
+    def data_at(word, base):
+        """A minimum packet in lanes 0 to 6 of a word, tracked under base."""
+        idle_words(0)
+        while traffic.cycle() < word:
+            packer.idle(8)
+        if traffic.cycle() != word:
+            raise ValueError("word %d is taken" % word)
+        destqp = (base + rng.randrange(1024)) % (1 << 24)
+        before = len(case.traffic.packer.starts)
+        traffic.data(min_packet(traffic, destqp, vl=rng.randrange(8)))
+        return before
+
+    def overflow_at(word):
+        """Three flow-control packets with LPCRC errors end in one word, so one summary drops."""
+        idle_words(0)
+        while traffic.cycle() < word:
+            packer.idle(8)
+        for vl in range(3):
+            traffic.flow_control(vl, lpcrc_xor=0x0100 << vl)
+
+    def link_rate(words, vls=range(8)):
+        traffic.paced = True
+        end = traffic.cycle() + words
+        while traffic.cycle() < end:
+            if rng.random() < 0.06:
+                traffic.flow_control(rng.randrange(8))
+            else:
+                traffic.data(random_packet(traffic, vls=vls, small=True))
+        traffic.paced = False
+
+    def timed(value, cycle, hold, **fields):
+        write = TimedWrite(value, cycle, hold, **fields)
+        case.timed.append(write)
+        return write
+
+    def scenario(offset, held=False, overflow=None):
+        idle_words(24)
+        fill_end = None
+        ready_low = 0
+        if held:
+            ready_low = traffic.cycle()
+            for _ in range(HELD_FILL):
+                data_at(traffic.cycle(), traffic.qp_base)
+                idle_words(1)
+            fill_end = traffic.cycle()
+            idle_words(16)
+        hold = traffic.cycle()
+        link_rate(24)
+        idle_words(2)
+        old = traffic.qp_base
+        new = next_base()
+        cycle = traffic.cycle() + 4
+        # pins at cycle + 1 (last of the old base) and cycle + 2 (first of
+        # the new), and the target at cycle + 3 - offset
+        target_word = cycle + 3 - offset
+        slots = {cycle + 1: old, cycle + 2: new, target_word: old if offset >= 2 else new}
+        if overflow is not None:
+            slots.pop(cycle + overflow, None)
+        plan = sorted(set(slots) | ({cycle + overflow} if overflow is not None else set()))
+        for word in plan:
+            if overflow is not None and word == cycle + overflow:
+                overflow_at(word)
+            else:
+                data_at(word, slots[word])
+        traffic.qp_base = new
+        for _ in range(6):
+            data_at(traffic.cycle() + rng.randrange(1, 3), new)
+        link_rate(16)
+        flags = (TIMED_HELD if held else 0) | (TIMED_PENDING if overflow is not None else 0)
+        write = timed(new, cycle, hold, offset=offset, flags=flags)
+        write.target_word = target_word
+        idle_words(24)
+        if held:
+            write.ready_low = ready_low
+            write.ready_high = traffic.cycle()
+            case.above_half.append((fill_end, write.ready_high + 40))
+            idle_words(64)
+
+    # every offset with no loss pending, with the buffer above half full,
+    # and with a loss pending from an overflow 3 or 2 cycles before the
+    # write, and 1 before to 1 after where that word is free
+    for offset in range(5):
+        scenario(offset)
+    for offset in range(5):
+        scenario(offset, held=True)
+    for overflow in (-3, -2, -1, 0, 1):
+        for offset in range(5):
+            if 3 - offset != overflow:
+                scenario(offset, overflow=overflow)
+    for offset in range(5):
+        scenario(offset, held=True, overflow=-2)
+
+    # writes at random cycles in link-rate traffic, for the drops per write
+    for _ in range(40):
+        idle_words(24)
+        hold = traffic.cycle()
+        link_rate(24 + rng.randrange(8))
+        cycle = traffic.cycle() + rng.randrange(8)
+        new = next_base()
+        link_rate(cycle - traffic.cycle() + 2)
+        traffic.qp_base = new
+        link_rate(30)
+        timed(new, cycle, hold, flags=TIMED_FIGURE)
+    idle_words(24)
+
+    return case
+
+
 BUILDERS = {
     "workload": case_workload,
     "minpkt": case_minpkt,
@@ -1114,6 +1352,7 @@ BUILDERS = {
     "credit": case_credit,
     "errors": case_errors,
     "backpressure": case_backpressure,
+    "qp_base": case_qp_base,
 }
 
 

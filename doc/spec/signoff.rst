@@ -80,7 +80,7 @@ step, its result and its time in ``$(BUILD)/signoff_steps/summary.tsv``.
 Both sign-off runs write their figures to ``runs/signoff.csv``. Commit that
 file with the figures of the run that the README cites, and then run ``make
 release``: it runs ``signoff run --release`` on both levels, which fails any
-item of ``signoff/pending`` and compares each level's figures with the
+item of ``tb/pending`` and compares each level's figures with the
 committed record. The command refuses to record and apply the release bars in
 one run.
 ``make signoff`` fails unless every step passed. The design is signed off when
@@ -147,6 +147,13 @@ a fault in a copy of its input and passes only when the script fails on it.
 
 Release 1.1
 -----------
+
+This section describes the make targets and files of release 1.1 as they
+stand at its commit ``3021cd9``. For release 2.0, ECO 1's changes were folded
+into ``rtl/``, ``model/``, ``tb/`` and ``tests/``, and ``eco/``,
+``flow/eco1.mk``, the ECO's script and its two sign-off configurations left
+the tree. Both earlier releases are rebuilt from their own commits in
+worktrees under the build folder (see Earlier releases below).
 
 Release 1.1 is release 1.0 with ECO 1, in which a QP_BASE write restarts the
 queue-pair table's entries of its side (see the summary writer in the back
@@ -224,6 +231,25 @@ cell report) run on the ECO databases. Run E1 made the ECO step by step on
 release 1.0's build and passed both whole sign-off runs and every own check
 (see the runs table); runs E3 and E4 built and signed off both releases by ``make
 signoff-releases`` from a clean checkout.
+
+Earlier releases
+----------------
+
+``make release-1.0`` and ``make release-1.1`` rebuild an earlier release from
+its own commit (``0ed549d`` and ``3021cd9``). Each target checks the commit
+out as a detached worktree in ``$(BUILD)/releases/1.0`` or
+``$(BUILD)/releases/1.1``, runs that commit's own ``make signoff`` (release
+1.0) or ``make signoff-releases`` (release 1.1, which builds release 1.0
+first) inside it with its own build folder, and then its release runs. The
+thread counts are passed on (``PORT_THREADS``, ``TOP_THREADS``,
+``TOP_ROUTE_THREADS`` and ``THREADS``). A worktree that is already there is
+used again only when it holds that commit with no change to a tracked file;
+``make release-worktrees-test`` shows that one of another commit is refused.
+The clone must hold both commits, so a shallow clone cannot run these targets.
+
+No locked files stand beside a worktree, so the sign-off runs there report
+the lock check as not applicable. The locked benches are those of the
+current tree, which an earlier release does not have.
 
 Flat timing
 -----------

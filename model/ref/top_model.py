@@ -155,11 +155,46 @@ class Checker:
         for side in range(2):
             for k in range(CONNECTIONS):
                 self.table[(side, k)] = Entry(mtu=self.mtu_default)
+        self.refreshing = [False, False]
+        self.owed = [False, False]
 
     def restart(self, side):
         """Empty one side's entries and keep their path-MTU codes."""
         for k in range(CONNECTIONS):
             self.table[(side, k)] = Entry(mtu=self.table[(side, k)].mtu)
+
+    # The length of a refresh pass depends on the traffic, so the model
+    # knows that one runs only where the bench marks its start and end.
+    # Elsewhere every loss restarts its side at once.
+    def loss(self, lane):
+        """A loss on lane restarts side 1 - lane, or is owed while that side's
+        refresh pass runs, with the lane's flags held back until it ends."""
+        if self.refreshing[lane]:
+            self.owed[lane] = True
+        else:
+            self.restart(1 - lane)
+
+    def refresh_started(self, lane):
+        self.refreshing[lane] = True
+
+    def refresh_ended(self, lane):
+        """The pass ends. An owed restart then starts the next pass at once."""
+        if self.owed[lane]:
+            self.owed[lane] = False
+            self.restart(1 - lane)
+        else:
+            self.refreshing[lane] = False
+
+    def fork(self, lane):
+        """A copy for trials of one lane's summaries, which reach only side 1 - lane."""
+        twin = copy.copy(self)
+        twin.counts = dict(self.counts)
+        twin.refreshing = list(self.refreshing)
+        twin.owed = list(self.owed)
+        twin.table = dict(self.table)
+        for k in range(CONNECTIONS):
+            twin.table[(1 - lane, k)] = copy.copy(self.table[(1 - lane, k)])
+        return twin
 
     def set_mtu(self, side, k, code):
         self.table[(side, k)].mtu = code & 7
@@ -183,6 +218,8 @@ class Checker:
         return None
 
     def flag(self, lane, k, name, flags):
+        if self.owed[lane] and name != FLAG_NAK_RETRY:
+            return
         self.counts[name] += 1
         flags.append(Flag(self.link, lane, k, name))
 
@@ -231,7 +268,7 @@ class Checker:
         if operation is None:
             self.counts["untracked"] += 1
             if not summary.layout_r and summary.kind == KIND_LOSS and not clearing:
-                self.restart(1 - lane)
+                self.loss(lane)
             return flags
         if clearing:
             self.counts["discarded"] += 1
@@ -460,6 +497,9 @@ SUMMARY_LATENCY_NS = 16.0
 ORDER_MARGIN_NS = 40.0
 LOOP_MARGIN_NS = 8.0
 
+# State of a partition model that a copy for a trial does not need
+PORT_HISTORY = ("summaries", "stream", "offered", "credit_checks", "floating", "exports")
+
 # Worst-case FCCL delay from a flow-control packet's last word to the
 # partner's limit, in port cycles, and the drift of two port clocks started
 # together, which differ by about a picosecond a cycle
@@ -584,10 +624,20 @@ class TopModel:
         out.sort(key=lambda item: item[0])
         return out
 
-    def phase(self, segments):
-        """Step the checkers and the sequencer through segments played together."""
-        timeline = []
+    def phase(self, segments, writes=()):
+        """Step the checkers and the sequencer through segments played together.
+
+        writes holds QP_BASE writes made while the segments play, each as
+        (port, value, first, last): the write lands in one of the cycles
+        first to last of its port's segment, and the outcome must not depend
+        on which.
+        """
         playing = {segment.port: segment for segment in segments}
+        for port, value, first, last in writes:
+            segment = playing[port]
+            self.check_write_window(segment, value, first, last)
+            self.ports[port].write_qp_base(value, segment.first + (first + last) // 2)
+        timeline = []
         for segment in self.exporters_first(segments):
             ready = 0.0
             for arrival, value in self.segment_summaries(segment, playing):
@@ -596,8 +646,104 @@ class TopModel:
                 timeline.append((time, segment.port, value))
         self.check_losses(timeline)
         self.check_lane_order(timeline)
-        timeline.sort(key=lambda item: (item[0], item[1]))
+        self.step(timeline)
 
+    def write_qp_base(self, port, value, cycle):
+        """A QP_BASE write while the port plays nothing, at a cycle of its
+        model after its last word. The loss summary reaches the checker at
+        once, and the port's next segment may start at cycle + 3."""
+        model = self.ports[port]
+        before = len(model.summaries)
+        model.write_qp_base(value, cycle)
+        model.finish(cycle + 3)
+        self.port_cycles[port] = cycle + 3
+        self.step([(0.0, port, summary.value) for summary in model.summaries[before:]])
+
+    def fork_port(self, port):
+        """A copy of a partition model without the summaries that it has written."""
+        model = self.ports[port]
+        history = {name: getattr(model, name) for name in PORT_HISTORY}
+        for name in history:
+            setattr(model, name, [])
+        try:
+            twin = copy.deepcopy(model)
+        finally:
+            for name, value in history.items():
+                setattr(model, name, value)
+        return twin
+
+    def check_write_window(self, segment, value, first, last):
+        """Refuse a QP_BASE write whose checker flags, counts, table or
+        records change with the cycle in which it lands.
+
+        Each lane owns the side that its summaries reach, so the written
+        port's summaries alone decide it. Every cycle of the window is tried
+        on copies of the partition, the checker and the sequencer. Each
+        trial runs the partition model from the window's start to a few
+        cycles past its end, where every trial must have left loss mode with
+        the same queue, and all trials share the summaries after that.
+        Trials that give the checker the same summaries are checked once.
+        """
+        port = segment.port
+        lane = port % 2
+        join = last + 8
+        if first < 0 or join > len(segment.words):
+            raise ValueError("%s: port %d QP_BASE write outside its segment" % (self.name, port))
+        prefix = self.fork_port(port)
+        prefix.run(segment.words[:first], start_cycle=segment.first)
+        outcome = None
+        shared = None
+        tried = set()
+        for cycle in range(first, last + 1):
+            twin = copy.deepcopy(prefix)
+            twin.write_qp_base(value, segment.first + cycle)
+            twin.run(segment.words[first:join], start_cycle=segment.first + first)
+            state = (twin.occupancy, twin.loss_pending, twin.lost, twin.config.qp_base)
+            if shared is None:
+                shared = (state, self.tail(twin, segment, join))
+            elif state != shared[0]:
+                raise AmbiguousCase("%s: port %d is still in loss mode after its QP_BASE write"
+                                    % (self.name, port))
+            values = [summary.value for summary in twin.summaries] + shared[1]
+            key = (tuple(values), twin.errors[pm.ERR_LOSS])
+            if key in tried:
+                continue
+            tried.add(key)
+            checker = self.checkers[port // 2].fork(lane)
+            flags = []
+            events = []
+            for value_in in values:
+                events.append((port, summary_events(value_in), value_in))
+                for flag in checker.summary(lane, value_in):
+                    flags.append((flag.k, flag.name, flag.retries))
+                    events.append((4 + port, 1 << EVENT_FLAG[flag.name],
+                                   flag_result(flag.k, [flag.name], flag.retries)))
+            sequencer = copy.deepcopy(self.sequencer)
+            records = []
+            for source, vector, payload in events:
+                record = sequencer.event(source, vector, payload)
+                if record is not None:
+                    records.append(record.value())
+            table = [checker.table[(1 - lane, k)] for k in range(CONNECTIONS)]
+            result = (flags, checker.counts, table, records, sequencer.current,
+                      len(values), twin.errors[pm.ERR_LOSS])
+            if outcome is None:
+                outcome = result
+            elif result != outcome:
+                raise AmbiguousCase("%s: port %d QP_BASE write changes the outcome at cycle %d"
+                                    % (self.name, port, cycle))
+
+    @staticmethod
+    def tail(model, segment, join):
+        """Summary values of the segment's words from join on."""
+        twin = copy.deepcopy(model)
+        before = len(twin.summaries)
+        twin.run(segment.words[join:], start_cycle=segment.first + join)
+        return [summary.value for summary in twin.summaries[before:]]
+
+    def step(self, timeline):
+        """Take summaries at their estimated times into the checkers and the sequencer."""
+        timeline.sort(key=lambda item: (item[0], item[1]))
         events = []
         for time, port, value in timeline:
             link = port // 2
@@ -681,13 +827,14 @@ class TopModel:
     def port_counters(self, port):
         """Partition counter snapshots by top address, for a run without a
         port reset. The crossing buffer's first summary after reset is a loss
-        summary, which counts as written."""
+        summary, which counts as written, and so is the loss summary of each
+        QP_BASE write."""
         model = self.ports[port]
         out = {port_reg(port, PORT_DATA_PACKETS): model.data_packets,
                port_reg(port, PORT_FLOW_CONTROL_PACKETS): model.flow_control_packets,
                port_reg(port, PORT_SUMMARIES_WRITTEN):
                    1 + len(model.summaries) + len(model.floating),
-               port_reg(port, PORT_LOSS_COUNT): 0}
+               port_reg(port, PORT_LOSS_COUNT): model.errors[pm.ERR_LOSS]}
         for error in range(1, 9):
             out[port_reg(port, PORT_ERRORS + error)] = model.errors[error]
         for index in range(2):

@@ -22,7 +22,14 @@ north band.
 
 ## Status
 
-Both releases are signed off. Release 1.0 is the design at commit `0ed549d`
+The tree now holds the start of release 2.0 (power recovery): ECO 1 is folded
+into `rtl/`, `model/`, `tb/` and `tests/`, and the sign-off benches are
+release 1.1's. Release 2.0 is not yet built or signed off, and `make signoff`
+at this commit builds release 1.1's function with release 1.0's flow, which
+has not been run. Releases 1.0 and 1.1 are rebuilt from their own commits by
+`make release-1.0` and `make release-1.1` (see "Earlier releases" below).
+
+Both earlier releases are signed off. Release 1.0 is the design at commit `0ed549d`
 and release 1.1, which adds ECO 1 (review case Q3), the design at commit
 `3021cd9`. Run E3 built both from a clean checkout at `3021cd9` by one
 `make signoff-releases`, with every step passing and `SIGNOFF PASS` in all four
@@ -148,14 +155,14 @@ the estimates of the specification's section "Sizes and margins".
 
 ### Open
 
-Each item that the sign-off command judges stands in `signoff/pending` with its figure.
+Each item that the sign-off command judges stands in `tb/pending` with its figure. That list also holds the row `*`, under which any item may stand while release 2.0 is open.
 
-- The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains; signoff 1.6d gives the same, tried a third time on run F6's netlist, a fourth on run E3's and a fifth on run E4's. It stands as an early 'tool:' row in `signoff/pending`. In CI, where the views are not built, the early run passes with a note.
+- The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains; signoff 1.6d gives the same, tried a third time on run F6's netlist, a fourth on run E3's and a fifth on run E4's. It stands as an early 'tool:' row in `tb/pending`. In CI, where the views are not built, the early run passes with a note.
 - Both levels are well over their planned instance counts. The locked `cells` figures (52,000 for the partition and 34,000 for the top) are twice the specification's planned sizes, so the size check passes; at the specification's sizes the top's synthesized netlist would fail it.
 - The queue-pair table, keyed by destination QP, keeps no read-response window, so a response to a later read that comes first is not flagged (review case Q2). In release 1.0, after a change of a partition's QP_BASE and after a port reset, the link's table must be cleared (review case Q3); release 1.1 answers Q3 with ECO 1 and needs no clear after a QP_BASE write, the window of finding E4 after a port reset aside (see Release 1.1 and the integration notes' QP_BASE procedure).
 - Release 1.1: after a port reset the QP_BASE write's restart is owed until the other side's refresh pass ends, so that side raises no duplicate, gap or read order flag for up to one pass (about 9,600 core cycles at link rate, 1,024 idle; the top bench's `qp_base` run checks the window's end on an idle lane only), and the clear command resumes checking at once (finding E4). A write's loss summary takes a queue entry like every restart's, so two summaries offered in the next cycle can start a second loss, whose restart is owed in the same way (finding D1, kept because changing it would change every loss's restart). Path-MTU codes of the new QPs can give false flags in either order of the MTU writes, which the integration notes' procedure avoids and no bench tests (D4). Software cannot tell release 1.1 from 1.0 by a register (D9).
 - Release 1.1's benches leave some cases untested: at the top no write comes with a loss already pending and no summary is dropped (the partition's `qp_base` run covers both), a full crossing buffer that drains to half full exactly at the write is not placed, the partition's timed writes follow 24 idle words, and the RTL four-state run does not judge the reset of the ECO's two registers (the routed netlist's run does).
-- Release 1.1: the ECO's two registers are plain flops on no scan chain, and no mutant of the sign-off draw lands in the ECO's logic (the port bench's `qp_base` run fails on four faults planted there by hand). The router on the ECO database kept 89 spacing markers of its own between clock nets and the supply rails on M1 and M2 across the die, none at the new cells, which the sign-off command's routing and DRC checks do not find (run E1).
+- Release 1.1 (and the folded tree): the ECO's two registers are plain flops on no scan chain, and no mutant of the sign-off draw lands in the ECO's logic (the port bench's `qp_base` run fails on four faults planted there by hand). The router on the ECO database kept 89 spacing markers of its own between clock nets and the supply rails on M1 and M2 across the die, none at the new cells, which the sign-off command's routing and DRC checks do not find (run E1).
 - Thin margins on the top: setup +14.8 ps at SS in functional mode, on a path inside the sequencer that loses 49.4 ps of skew between two of the core clock's leaf groups, and hold +1.6 ps at FF (the sign-off runs of F3, F5 and F6).
 - The flow's shift hold repair and the hand-off load test still read the shift constraints with `scan_en` held at 1, so the registers behind clock gates are untimed there, since OpenSTA passes no edge through a gate whose SE is held at 1; the sign-off command and the own reports time them. In the own reports the gates' SE pins are unconstrained endpoints in shift (13 a partition, 33 at the top), which they do not report.
 - Three mutants of the partition's draw survive (8, 27 and 97): one unreachable, one not observable at the pins and one whose two outcomes the interface description both allows, each by reasoning given in the Port partition testbench.
@@ -172,7 +179,9 @@ F1 to F3 had made step by step. Run F5 gave the same layouts at
 `0ed549d`, which is now the release commit, and run F6 gave them again on a
 new machine.
 
-To rebuild it from a clean checkout:
+To rebuild it from a clean checkout, run `make release-1.0
+PORT_THREADS=8 TOP_THREADS=4 TOP_ROUTE_THREADS=12 THREADS=6`, which checks out
+`0ed549d` in `build/releases/1.0` and runs these there:
 
 ```sh
 make signoff PORT_THREADS=8 TOP_THREADS=4 TOP_ROUTE_THREADS=12 THREADS=6
@@ -214,7 +223,8 @@ the new one; see the summary writer in the
 [specification](doc/spec/port_backend.rst) and the QP_BASE procedure in the
 [integration notes](doc/integration.rst). Release 1.0's RTL, benches and
 scripts are unchanged, and `make signoff` still builds release 1.0. The ECO
-is made as the specification asks for a change after a release:
+was made as the specification asks for a change after a release, and at
+commit `3021cd9`:
 
 - the RTL and bench changes are patches in `eco/`, which `make eco1-copy`
   applies to a copy of the sources in `build/eco1/src`;
@@ -296,7 +306,11 @@ not run on release 1.1. The sign-off command's clock check passed at both
 levels (partition skew 127.1 ps against release 1.0's 126.7, clock-pin slew
 22.3 ps).
 
-To build both releases from a clean checkout:
+For release 2.0 these changes were folded into the sources, and `eco/`,
+`flow/eco1.mk`, the ECO script and the ECO configurations left the tree. To
+build both releases from a clean checkout, run `make release-1.1
+PORT_THREADS=8 TOP_THREADS=4 TOP_ROUTE_THREADS=12 THREADS=6`, which checks
+out `3021cd9` in `build/releases/1.1` and runs these there:
 
 ```sh
 make signoff-releases PORT_THREADS=8 TOP_THREADS=4 TOP_ROUTE_THREADS=12 THREADS=6
@@ -310,6 +324,15 @@ of each in `build/signoff_steps/summary.tsv` and
 1.1's views with their manifest in `build/handoff_eco1`, named by
 `ECO1_RUN`.
 
+## Earlier releases
+
+`make release-1.0` and `make release-1.1` rebuild a release from its own
+commit, checked out as a detached worktree under `build/releases/`, with that
+commit's own make and build folder, and then run its release runs. The clone
+must hold the full history. No locked files stand beside a worktree, so the
+lock check there is not applicable; the locked benches are those of this
+tree. Neither target has been run since the fold.
+
 ## Using the repository
 
 Tools needed: `signoff` (the sign-off command, the only judge of sign-off), the
@@ -322,11 +345,7 @@ layout picture), Python 3 and Tcl. `make model` also needs Debian's `rumur`.
 | `make check` | the test command that CI runs: lock, design, bench, coverage and mutants of both levels, the own scripts that need only the sources, the proofs behind the shift false paths, the partition's flow through global placement with its checks, and early sign-off of both levels |
 | `make signoff PORT_THREADS=8 TOP_THREADS=4 TOP_ROUTE_THREADS=12 THREADS=6` | both levels from a clean checkout to GDS, both sign-off runs, which record their figures, and every own check, with a summary of every step in `build/signoff_steps/summary.tsv` |
 | `make release` | the sign-off command's release runs of both levels against the committed figures |
-| `make signoff-releases PORT_THREADS=8 TOP_THREADS=4 TOP_ROUTE_THREADS=12 THREADS=6` | release 1.0's `make signoff`, then release 1.1 (`make signoff-eco1`): the ECO, both ECO sign-off runs and every own check on the ECO databases |
-| `make eco1-copy` | the sources with ECO 1's patches in `build/eco1/src`, with the test cases written by the patched generators |
-| `make port-eco1`, `make top-eco1-gds` | the ECO on release 1.0's routed partition with its views, and the top's GDS merged again with it |
-| `make port-eco1-signoff`, `make top-eco1-signoff`, `make release-eco1` | the whole and release sign-off runs of release 1.1 |
-| `make check-function-eco1` | lock, design, bench, coverage and mutants of both levels on the patched copy, in CI |
+| `make release-1.0`, `make release-1.1` (with the thread counts above) | an earlier release rebuilt from its own commit in a worktree under `build/releases/`, with its release runs |
 | `make port-backend PORT_THREADS=8` | the partition from RTL to GDS and its hand-off views |
 | `make port-signoff`, `make top-signoff` | each level's whole sign-off run |
 | `make top-backend TOP_THREADS=4` | the top from RTL to GDS on the partition's views |
@@ -346,7 +365,7 @@ and so on) that plants a fault in a copy of its input and passes only when the
 check fails on it. The
 top's floorplan check runs in `make signoff` on every top build and not in CI,
 because it needs the routed partition's abstract. CI runs `make -j4 check
-THREADS=4`, which took 8 minutes 57 seconds at `17163fd`, with the function checks of release 1.1's patched copy, from a fresh clone with an empty `HOME` beside run E2 (8 minutes 23 seconds at `18ec2be` beside run V1, 8 minutes 40 seconds at `8fbb79d`, 22 minutes at `ba33834` on a loaded machine). Build
+THREADS=4`, which took 8 minutes 57 seconds at `17163fd` (before the fold, with the function checks of release 1.1's patched copy), from a fresh clone with an empty `HOME` beside run E2 (8 minutes 23 seconds at `18ec2be` beside run V1, 8 minutes 40 seconds at `8fbb79d`, 22 minutes at `ba33834` on a loaded machine). Build
 results go to `build/`.
 
 ## Documents
