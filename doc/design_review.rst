@@ -407,7 +407,8 @@ against release 1.0's summary writer and checker before its RTL was merged,
 and the findings below changed it. T is the ``prt_clk`` edge at which QP_BASE takes
 the new value, and each cycle is named by the edge that starts it. The
 benches' ``qp_base`` runs passed in runs E1 and E3, on the patched copy that
-``make check-function-eco1`` also checks in CI.
+``make check-function-eco1`` also checked in CI until release 2.0 folded the
+ECO into the sources, where ``make check-function`` runs them.
 
 These cases gave no fault: a write during a core reset (the clear after it
 discards the loss summary and every old-base summary), a write during a port
@@ -493,6 +494,100 @@ new crossing), and the top's frozen netlist, placement and boundary arcs.
      - The top bench's ``qp_base`` run: a port reset followed by the write,
        checking the end of the window
      - passed (runs E1 and E3)
+
+Findings of the review of release 2.0
+=====================================
+
+Release 2.0 recovers power with clock gates and enables only, on release
+1.1's function and with its benches locked. The plan of the change was
+worked through case by case against release 1.1's RTL, flow, workloads,
+memory Liberty and benches before any RTL changed, and the findings below
+changed it. The locked benches were run on a copy of the tree with ECO 1
+folded in, and passed every run.
+
+These cases gave no fault: a bank gated by its exact enable (the read data
+is used only after a real read), the read skip and the write-back drop, the
+crossing buffer's write gate (its enable comes from registers), its
+read-ahead and skid, reset entry with an unknown enable and gate-level
+starts from all ones, a port or core reset in traffic, the bank gates with
+the test enable at 0 in shift (random bank writes in shift, as in release
+1.1), the crossing buffer's gates with the test enable on ``scan_en``, no
+new crossing, and the clock-gating hold at FF on the bank gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 20 5
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - Release 1.1's benches, as ECO 1 patched them, read their cases from
+       the ECO's copy of the sources in the build folder, which only the
+       ECO's copy step made. Locked as they were, every bench run on the
+       folded tree finds no case file.
+     - high
+     - The locked benches read ``tests/cases/`` as release 1.0's did, and
+       are otherwise release 1.1's benches byte for byte.
+     - ``signoff run --only lock,design,bench`` at both levels on the
+       folded tree
+     - passed (commit ``e2bb806``: 17 of 17 partition runs, 20 of 20 top
+       runs)
+   * - P2
+     - The crossing buffer's read enable is ``~empty & room & ~core_stop``,
+       and ``room`` depends on the partition's ``sum_ready`` input, which
+       arrives 470 ps into the cycle. The path had 75 ps of slack at
+       placement (runs P3 and P4). A gate ahead of the read clock loses its
+       insertion (about 73 ps with a buffer) and about 21 ps more setup
+       than the register file's own, about -18 ps in all.
+     - medium
+     - The read clock's gate takes the registered superset
+       ``~empty & ~core_stop``, which equals the read enable whenever
+       ``sum_ready`` is high.
+     - The clock-gating checks at SS in the partition's sign-off run, and
+       the partition's workload power
+     - planned
+   * - P3
+     - A bank branch ends in a head buffer. An ICGx1 in its place drives
+       about 27 fF with about 237 ps rise slew at TT (limit 60 ps) and
+       385 ps at SS, and its delay spreads about 113 ps from FF to SS, so
+       no lead fits the 15 to 40 ps window at both corners.
+     - medium
+     - Each gate drives its bank through a buffer sized for the pin, or is
+       a gate cell strong enough, and the flow aims the gate's output as it
+       aims a bank pair's head. The one-sink gated nets of the partition
+       get the same.
+     - ``make top-clock-tree`` (bank lead at every corner, slew at TT) and
+       the partition's clock-pin slew in its sign-off run
+     - planned
+   * - P4
+     - On the workload lane 0 cycles through banks 0 to 3. Update *n*
+       writes back to bank *n* mod 4 at the edge at which update *n* + 3
+       reads bank (*n* + 3) mod 4, so no slot picks the written bank, and
+       an enable made of the picks alone loses every write-back. The clear
+       after reset (256 rows in each bank) is lost too.
+     - medium
+     - The gate enable is the OR of the registered write-back bank, the
+       clear and refresh accesses, and the reads or their superset.
+     - The locked top bench (``transport``, ``pipeline``, ``clear``,
+       ``restart``), the gate-level runs and equivalence
+     - planned
+   * - P5
+     - The power check averages over the whole workload run. Over the
+       top's run the banks are enabled in about 11% to 20% of cycles, so
+       their gates save about 34 to 38 mW, not 21 mW as first estimated
+       from the stream's duty, and a top goal of 163 mW would constrain
+       nothing.
+     - low
+     - The goals are 21.0 mW for the partition (about 1 mW from register
+       gates) and 145 mW for the top, and the breakdown script counts duty
+       over the whole power window.
+     - The power goals of both sign-off runs, and the breakdown in the run
+       record
+     - planned
 
 Findings of the review of the ECO 1 sections
 ============================================
