@@ -38,8 +38,9 @@ include flow/flow.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
 -include flow/releases.mk
+-include flow/power.mk
 
-check: check-function check-scripts check-flow check-early
+check: check-function check-scripts check-flow check-early power-breakdown-test
 	@echo "check: PASS"
 
 clean:

@@ -738,6 +738,107 @@ run's results:
 
    make top-floorplan-check FLOORPLAN_TOP_RESULTS=runs_copy/top PORT_VIEWS=runs_copy/port_views
 
+Power breakdown
+---------------
+
+``make power-breakdown`` sums the power check of each level's sign-off run by
+unit and class, gives each memory's enable duty and clock pin power, and ranks
+the register groups by the power that a clock gate could save. It runs
+``scripts/power_breakdown.py`` on the partition's run first and then on the
+top's, because the sign-off command counts each partition instance at the top
+with the ``power_mw`` of the partition's own run. It is no sign-off check and
+changes no figure of the command.
+
+The script reads the run folder of ``signoff run ... --out``: the rows of
+``power/instances.tsv``, the figures of ``report.json``, the activity in
+``activity/activity.tcl``, the registers and clock cells that the clock session
+lists in ``power/clocks.log``, and the Liberty files that ``power/power.tcl``
+loads. The fixed power of each macro comes from ``power.macro_mw`` in the
+level's configuration. The command splits the power into these classes, and
+the script reproduces them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+   * - Clock network
+     - every cell with an output on a clock network: clock buffers and
+       inverters, their dummy loads, the clock gates and the top's clock muxes
+   * - Sequential
+     - every other register that the timer finds (flops, scan lockup latches)
+   * - Macro
+     - the memories with their fixed power, and each partition with its own
+       run's power
+   * - Pad
+     - pad cells, of which neither level has any
+   * - Combinational
+     - every other cell
+
+The command's classes include leakage. In the unit table leakage is a class of
+its own, so the other classes hold internal and switching power only.
+
+A unit is a hierarchy level below the level's top (``u_credit_ledger``,
+``u_qp_checker0``, ``u_port0`` and so on). A cell whose name begins with a unit
+belongs to that unit. The flow's cells (``_12345_``, hold buffers, port
+buffers, ``wire123``) are placed through the routed netlist: a cell takes the
+unit of all of its loads, or else of all of its drivers, until nothing changes.
+A clock cell takes the unit of every register and macro that it clocks. What
+is left is ``glue``, or ``(shared clock tree)`` for clock cells that clock more
+than one unit, and the shared tree is also split by its sinks for reference.
+Each partition instance at the top is expanded into the partition's own units.
+
+A register group holds the flops of one name in one unit, without the bit
+indices and the suffix that synthesis adds (``$_DFF_P_`` and so on). Each
+flop's change rate is its output's toggle rate over its clock's rising edges.
+The share of cycles in which any flop of a group changes lies between the
+largest change rate and the sum of the change rates, and the two savings
+(high and low) follow from these bounds. A saving counts the flops' clock pin
+power, estimated from the flops of the same cell whose output never toggles,
+and the clock buffers that clock that group alone, less one clock gate.
+
+The script fails, with a line ``power-breakdown: FAIL, ...``, on a missing
+file, figure or pin activity, on a line that it cannot parse, on a row whose
+total is not its internal, switching and leakage power within one part in a
+million (the timer writes single precision), and when the rows do not give the
+report's total, its three kinds of power and its five classes within
+0.001 mW. The outputs in ``$(BUILD)/power_breakdown/rltc_port`` and
+``rltc_top`` are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``report.txt``
+     - the tables below in readable form, with the rules
+   * - ``classes.tsv``
+     - each figure of the report beside the sum of the rows
+   * - ``units.tsv``
+     - each unit's cells and power by class, with the rules that placed them
+   * - ``shared_clock.tsv``
+     - the shared clock tree split by the units that it clocks
+   * - ``memories.tsv``, ``memory_pins.tsv``
+     - each memory's power, fixed power and clock pin power, and each input's
+       toggle rate and duty over the whole workload
+   * - ``registers.tsv``, ``register_entries.tsv``
+     - the register groups, and the same with each entry of an array as a
+       group of its own
+
+You can point the target at other runs and netlists:
+
+.. code-block:: sh
+
+   make power-breakdown POWER_PORT_RUN=runs_copy/rltc_port POWER_PORT_NETLIST=runs_copy/port.v \
+       POWER_TOP_RUN=runs_copy/rltc_top POWER_TOP_NETLIST=runs_copy/top.v
+
+``make power-breakdown-test`` runs the script on the small case in
+``tests/cases/power_breakdown``, made by hand, and then on copies of it with
+each fault of its ``faults.txt`` planted (a corrupted row, a missing figure, a
+total and a class that no longer match, unparsed lines, a missing file). It
+passes only when the case passes as committed and each fault fails with its
+message. It needs no build folder, and ``make check`` runs it.
+
 Results
 -------
 

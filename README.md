@@ -355,6 +355,7 @@ layout picture), Python 3 and Tcl. `make model` also needs Debian's `rumur`.
 | `make port-scan-shift`, `make top-scan-shift` | a shift through every scan chain of each level's routed netlist |
 | `make flat-timing`, `make cell-report` | flat timing across the hierarchy; instances, SLVT share, utilization and channels |
 | `make four-state`, `make port-four-state`, `make top-four-state` | the four-state simulation of the RTL and of each level's routed netlist |
+| `make power-breakdown`, `make power-breakdown-test` | each level's sign-off power by unit, class, memory duty and register group in `build/power_breakdown/`, and the test of the script on a planted case |
 | `make top-floorplan-check` | the top's floorplan and routed databases against the floorplan rules |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels with their manifest in `build/handoff`, and every view loaded in a fresh session as the chip team loads it |
 | `make top-picture-routed` | the picture above, from the routed top |
