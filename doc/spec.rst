@@ -219,6 +219,7 @@ tracked, whatever QP it is connected to.
 .. include:: spec/floorplan.rst
 .. include:: spec/top_floorplan.rst
 .. include:: spec/clocking.rst
+.. include:: spec/power.rst
 .. include:: spec/signoff.rst
 
 Sizes and margins

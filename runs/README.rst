@@ -396,6 +396,16 @@ has a record.
      - 0 (sign-off); 89 spacing markers of the router's own in the ECO partition
      - as E3: 8 cells added, 0 moved, 93 nets rerouted
      - `E4 <E4_clean_releases.rst>`_
+   * - W1
+     - power breakdown of release 1.1 (run E4's sign-off runs), script at commit ``94ae98c``
+     - ``make power-breakdown`` passed at both levels: partition 26.07 mW, top 192.26 mW, every class matched
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - `W1 <W1_power_breakdown.rst>`_
 
 The slack of runs T4 and later is from the flow's own timer
 on the built tree (T4, T5) or from the sign-off command on the extracted
