@@ -111,3 +111,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after synthesis; scan_in and scan_out are tied off in the RTL and joined to the chains in the layout"
+
+# Power on the workload, release 2.0
+[[goal]]
+figure = "power_mw"
+max = 21.0

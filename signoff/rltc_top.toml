@@ -139,3 +139,8 @@ reason = "scan flops replace the flops after synthesis, and scan_in and scan_out
 [power]
 sources.VDD = [["M9", 37.717, 16.330], ["M9", 37.717, 22.330], ["M9", 37.717, 28.330], ["M9", 28.717, 16.330], ["M9", 28.717, 22.330], ["M9", 28.717, 28.330], ["M9", 37.717, 96.330], ["M9", 37.717, 102.330], ["M9", 37.717, 108.330], ["M9", 28.717, 96.330], ["M9", 28.717, 102.330], ["M9", 28.717, 108.330], ["M9", 37.717, 176.330], ["M9", 37.717, 182.330], ["M9", 37.717, 188.330], ["M9", 28.717, 176.330], ["M9", 28.717, 182.330], ["M9", 28.717, 188.330], ["M9", 77.717, 56.330], ["M9", 77.717, 62.330], ["M9", 77.717, 68.330], ["M9", 68.717, 56.330], ["M9", 68.717, 62.330], ["M9", 68.717, 68.330], ["M9", 77.717, 136.330], ["M9", 77.717, 142.330], ["M9", 77.717, 148.330], ["M9", 68.717, 136.330], ["M9", 68.717, 142.330], ["M9", 68.717, 148.330], ["M9", 117.717, 16.330], ["M9", 117.717, 22.330], ["M9", 117.717, 28.330], ["M9", 108.717, 16.330], ["M9", 108.717, 22.330], ["M9", 108.717, 28.330], ["M9", 117.717, 96.330], ["M9", 117.717, 102.330], ["M9", 117.717, 108.330], ["M9", 108.717, 96.330], ["M9", 108.717, 102.330], ["M9", 108.717, 108.330], ["M9", 117.717, 176.330], ["M9", 117.717, 182.330], ["M9", 117.717, 188.330], ["M9", 108.717, 176.330], ["M9", 108.717, 182.330], ["M9", 108.717, 188.330], ["M9", 157.717, 56.330], ["M9", 157.717, 62.330], ["M9", 157.717, 68.330], ["M9", 148.717, 56.330], ["M9", 148.717, 62.330], ["M9", 148.717, 68.330], ["M9", 157.717, 136.330], ["M9", 157.717, 142.330], ["M9", 157.717, 148.330], ["M9", 148.717, 136.330], ["M9", 148.717, 142.330], ["M9", 148.717, 148.330], ["M9", 197.717, 16.330], ["M9", 197.717, 22.330], ["M9", 197.717, 28.330], ["M9", 188.717, 16.330], ["M9", 188.717, 22.330], ["M9", 188.717, 28.330], ["M9", 197.717, 96.330], ["M9", 197.717, 102.330], ["M9", 197.717, 108.330], ["M9", 188.717, 96.330], ["M9", 188.717, 102.330], ["M9", 188.717, 108.330], ["M9", 197.717, 176.330], ["M9", 197.717, 182.330], ["M9", 197.717, 188.330], ["M9", 188.717, 176.330], ["M9", 188.717, 182.330], ["M9", 188.717, 188.330], ["M9", 237.717, 56.330], ["M9", 237.717, 62.330], ["M9", 237.717, 68.330], ["M9", 228.717, 56.330], ["M9", 228.717, 62.330], ["M9", 228.717, 68.330], ["M9", 237.717, 136.330], ["M9", 237.717, 142.330], ["M9", 237.717, 148.330], ["M9", 228.717, 136.330], ["M9", 228.717, 142.330], ["M9", 228.717, 148.330], ["M9", 277.717, 16.330], ["M9", 277.717, 22.330], ["M9", 277.717, 28.330], ["M9", 268.717, 16.330], ["M9", 268.717, 22.330], ["M9", 268.717, 28.330], ["M9", 277.717, 96.330], ["M9", 277.717, 102.330], ["M9", 277.717, 108.330], ["M9", 268.717, 96.330], ["M9", 268.717, 102.330], ["M9", 268.717, 108.330], ["M9", 277.717, 176.330], ["M9", 277.717, 182.330], ["M9", 277.717, 188.330], ["M9", 268.717, 176.330], ["M9", 268.717, 182.330], ["M9", 268.717, 188.330], ["M9", 317.717, 56.330], ["M9", 317.717, 62.330], ["M9", 317.717, 68.330], ["M9", 308.717, 56.330], ["M9", 308.717, 62.330], ["M9", 308.717, 68.330], ["M9", 317.717, 136.330], ["M9", 317.717, 142.330], ["M9", 317.717, 148.330], ["M9", 308.717, 136.330], ["M9", 308.717, 142.330], ["M9", 308.717, 148.330], ["M9", 357.717, 16.330], ["M9", 357.717, 22.330], ["M9", 357.717, 28.330], ["M9", 348.717, 16.330], ["M9", 348.717, 22.330], ["M9", 348.717, 28.330], ["M9", 357.717, 96.330], ["M9", 357.717, 102.330], ["M9", 357.717, 108.330], ["M9", 348.717, 96.330], ["M9", 348.717, 102.330], ["M9", 348.717, 108.330], ["M9", 357.717, 176.330], ["M9", 357.717, 182.330], ["M9", 357.717, 188.330], ["M9", 348.717, 176.330], ["M9", 348.717, 182.330], ["M9", 348.717, 188.330], ["M9", 397.717, 56.330], ["M9", 397.717, 62.330], ["M9", 397.717, 68.330], ["M9", 388.717, 56.330], ["M9", 388.717, 62.330], ["M9", 388.717, 68.330], ["M9", 397.717, 136.330], ["M9", 397.717, 142.330], ["M9", 397.717, 148.330], ["M9", 388.717, 136.330], ["M9", 388.717, 142.330], ["M9", 388.717, 148.330], ["M9", 437.717, 16.330], ["M9", 437.717, 22.330], ["M9", 437.717, 28.330], ["M9", 428.717, 16.330], ["M9", 428.717, 22.330], ["M9", 428.717, 28.330], ["M9", 437.717, 96.330], ["M9", 437.717, 102.330], ["M9", 437.717, 108.330], ["M9", 428.717, 96.330], ["M9", 428.717, 102.330], ["M9", 428.717, 108.330], ["M9", 437.717, 176.330], ["M9", 437.717, 182.330], ["M9", 437.717, 188.330], ["M9", 428.717, 176.330], ["M9", 428.717, 182.330], ["M9", 428.717, 188.330], ["M9", 477.717, 56.330], ["M9", 477.717, 62.330], ["M9", 477.717, 68.330], ["M9", 468.717, 56.330], ["M9", 468.717, 62.330], ["M9", 468.717, 68.330], ["M9", 477.717, 136.330], ["M9", 477.717, 142.330], ["M9", 477.717, 148.330], ["M9", 468.717, 136.330], ["M9", 468.717, 142.330], ["M9", 468.717, 148.330]]
 sources.VSS = [["M9", 41.717, 56.330], ["M9", 41.717, 62.330], ["M9", 41.717, 68.330], ["M9", 32.717, 56.330], ["M9", 32.717, 62.330], ["M9", 32.717, 68.330], ["M9", 41.717, 136.330], ["M9", 41.717, 142.330], ["M9", 41.717, 148.330], ["M9", 32.717, 136.330], ["M9", 32.717, 142.330], ["M9", 32.717, 148.330], ["M9", 81.717, 16.330], ["M9", 81.717, 22.330], ["M9", 81.717, 28.330], ["M9", 72.717, 16.330], ["M9", 72.717, 22.330], ["M9", 72.717, 28.330], ["M9", 81.717, 96.330], ["M9", 81.717, 102.330], ["M9", 81.717, 108.330], ["M9", 72.717, 96.330], ["M9", 72.717, 102.330], ["M9", 72.717, 108.330], ["M9", 81.717, 176.330], ["M9", 81.717, 182.330], ["M9", 81.717, 188.330], ["M9", 72.717, 176.330], ["M9", 72.717, 182.330], ["M9", 72.717, 188.330], ["M9", 121.717, 56.330], ["M9", 121.717, 62.330], ["M9", 121.717, 68.330], ["M9", 112.717, 56.330], ["M9", 112.717, 62.330], ["M9", 112.717, 68.330], ["M9", 121.717, 136.330], ["M9", 121.717, 142.330], ["M9", 121.717, 148.330], ["M9", 112.717, 136.330], ["M9", 112.717, 142.330], ["M9", 112.717, 148.330], ["M9", 161.717, 16.330], ["M9", 161.717, 22.330], ["M9", 161.717, 28.330], ["M9", 152.717, 16.330], ["M9", 152.717, 22.330], ["M9", 152.717, 28.330], ["M9", 161.717, 96.330], ["M9", 161.717, 102.330], ["M9", 161.717, 108.330], ["M9", 152.717, 96.330], ["M9", 152.717, 102.330], ["M9", 152.717, 108.330], ["M9", 161.717, 176.330], ["M9", 161.717, 182.330], ["M9", 161.717, 188.330], ["M9", 152.717, 176.330], ["M9", 152.717, 182.330], ["M9", 152.717, 188.330], ["M9", 201.717, 56.330], ["M9", 201.717, 62.330], ["M9", 201.717, 68.330], ["M9", 192.717, 56.330], ["M9", 192.717, 62.330], ["M9", 192.717, 68.330], ["M9", 201.717, 136.330], ["M9", 201.717, 142.330], ["M9", 201.717, 148.330], ["M9", 192.717, 136.330], ["M9", 192.717, 142.330], ["M9", 192.717, 148.330], ["M9", 241.717, 16.330], ["M9", 241.717, 22.330], ["M9", 241.717, 28.330], ["M9", 232.717, 16.330], ["M9", 232.717, 22.330], ["M9", 232.717, 28.330], ["M9", 241.717, 96.330], ["M9", 241.717, 102.330], ["M9", 241.717, 108.330], ["M9", 232.717, 96.330], ["M9", 232.717, 102.330], ["M9", 232.717, 108.330], ["M9", 241.717, 176.330], ["M9", 241.717, 182.330], ["M9", 241.717, 188.330], ["M9", 232.717, 176.330], ["M9", 232.717, 182.330], ["M9", 232.717, 188.330], ["M9", 281.717, 56.330], ["M9", 281.717, 62.330], ["M9", 281.717, 68.330], ["M9", 272.717, 56.330], ["M9", 272.717, 62.330], ["M9", 272.717, 68.330], ["M9", 281.717, 136.330], ["M9", 281.717, 142.330], ["M9", 281.717, 148.330], ["M9", 272.717, 136.330], ["M9", 272.717, 142.330], ["M9", 272.717, 148.330], ["M9", 321.717, 16.330], ["M9", 321.717, 22.330], ["M9", 321.717, 28.330], ["M9", 312.717, 16.330], ["M9", 312.717, 22.330], ["M9", 312.717, 28.330], ["M9", 321.717, 96.330], ["M9", 321.717, 102.330], ["M9", 321.717, 108.330], ["M9", 312.717, 96.330], ["M9", 312.717, 102.330], ["M9", 312.717, 108.330], ["M9", 321.717, 176.330], ["M9", 321.717, 182.330], ["M9", 321.717, 188.330], ["M9", 312.717, 176.330], ["M9", 312.717, 182.330], ["M9", 312.717, 188.330], ["M9", 361.717, 56.330], ["M9", 361.717, 62.330], ["M9", 361.717, 68.330], ["M9", 352.717, 56.330], ["M9", 352.717, 62.330], ["M9", 352.717, 68.330], ["M9", 361.717, 136.330], ["M9", 361.717, 142.330], ["M9", 361.717, 148.330], ["M9", 352.717, 136.330], ["M9", 352.717, 142.330], ["M9", 352.717, 148.330], ["M9", 401.717, 16.330], ["M9", 401.717, 22.330], ["M9", 401.717, 28.330], ["M9", 392.717, 16.330], ["M9", 392.717, 22.330], ["M9", 392.717, 28.330], ["M9", 401.717, 96.330], ["M9", 401.717, 102.330], ["M9", 401.717, 108.330], ["M9", 392.717, 96.330], ["M9", 392.717, 102.330], ["M9", 392.717, 108.330], ["M9", 401.717, 176.330], ["M9", 401.717, 182.330], ["M9", 401.717, 188.330], ["M9", 392.717, 176.330], ["M9", 392.717, 182.330], ["M9", 392.717, 188.330], ["M9", 441.717, 56.330], ["M9", 441.717, 62.330], ["M9", 441.717, 68.330], ["M9", 432.717, 56.330], ["M9", 432.717, 62.330], ["M9", 432.717, 68.330], ["M9", 441.717, 136.330], ["M9", 441.717, 142.330], ["M9", 441.717, 148.330], ["M9", 432.717, 136.330], ["M9", 432.717, 142.330], ["M9", 432.717, 148.330], ["M9", 481.717, 16.330], ["M9", 481.717, 22.330], ["M9", 481.717, 28.330], ["M9", 472.717, 16.330], ["M9", 472.717, 22.330], ["M9", 472.717, 28.330], ["M9", 481.717, 96.330], ["M9", 481.717, 102.330], ["M9", 481.717, 108.330], ["M9", 472.717, 96.330], ["M9", 472.717, 102.330], ["M9", 472.717, 108.330], ["M9", 481.717, 176.330], ["M9", 481.717, 182.330], ["M9", 481.717, 188.330], ["M9", 472.717, 176.330], ["M9", 472.717, 182.330], ["M9", 472.717, 188.330]]
+
+# Power on the workload, release 2.0
+[[goal]]
+figure = "power_mw"
+max = 145.0
