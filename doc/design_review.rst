@@ -589,6 +589,140 @@ new crossing, and the clock-gating hold at FF on the bank gates.
        record
      - planned
 
+Findings of the review of the section on power
+==============================================
+
+The specification's section on power, with its breakdown of release 1.1
+(run W1) and the goals' arithmetic, was reviewed against the requirements
+alone, with the release's RTL, the kit's Liberty and the breakdown's outputs
+for facts, by working cases through it before the RTL of release 2.0 was
+merged. The section was then corrected. Its figures were checked against the
+breakdown and found right; the faults were in the savings, the enables and
+the verification list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 20 5
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P6
+     - The register gates' rule named only the load condition. A group
+       whose flops also load under a synchronous reset or a clear command
+       (the credit ledger's blocks seen, the error counters) keeps stale
+       values after a port reset in traffic, and never leaves its unknown
+       start at gate level.
+     - high
+     - The enable is the OR of every condition under which a flop of the
+       group can change, reset and clear and snapshot commands included.
+     - Directed unit-bench cases: a port reset in traffic with counts held,
+       then a flow-control packet in the first cycle; a clear under
+       traffic; the four-state runs
+     - section fixed; tests planned
+   * - P7
+     - The partition's arithmetic did not close: 26.07 - 3.8 leaves 1.27 mW
+       for the register gates, not 1.1, and the named groups give 0.74 to
+       1.31 mW with their clock pins alone, so the partition would land
+       near 21.2 mW.
+     - high
+     - The crossing buffer saving is 4.0 mW at the measured duty; the
+       register gates must give at least 1.4 mW net, for a 0.3 mW margin;
+       the candidates are listed with run W1's bounds.
+     - The partition's ``power_mw`` goal, the breakdown on every run
+     - section fixed; tests planned
+   * - P8
+     - The top had no margin. A read term made of every bank that a slot
+       can pick opens one bank of each slot in nearly every cycle on the
+       workload, since most picks skip their read, which puts the gate duty
+       near 30 to 40% and the top at 142 to 146 mW.
+     - high
+     - Picks whose index equals the slot's operation in flight are left out
+       (certain to skip, registers only); the section gives the break-even
+       duty, 37%.
+     - The enable duty of each bank counted in simulation of the top's
+       workload; the top's ``power_mw`` goal
+     - section fixed; tests planned
+   * - P9
+     - The read superset was not listed term by term. A term built from the
+       current refresh row misses the next row of the pass, and the lane
+       skid and MTU write terms are never used by the locked workloads, so
+       a missing term would pass the benches.
+     - medium-high
+     - The section lists every read term: held entry, skid entry, incoming
+       summary, MTU write, next refresh row, restart at row 0.
+     - An assertion that ``ce_in`` implies the gate enable, with directed
+       cases for an MTU write under traffic, a lane skid and a refresh pass
+     - section fixed; tests planned
+   * - P10
+     - The crossing buffer's read term could be read as a flop, which comes
+       a cycle late and loses the read after every idle gap.
+     - medium
+     - The term is computed in the same cycle from registers only, and must
+       not be registered itself.
+     - An assertion that the register file's read enable implies the gate
+       enable, with isolated summaries
+     - section fixed; tests planned
+   * - P11
+     - A superset enable is safe only when each flop keeps its own load
+       condition. A gate enable that replaces the load condition lets a
+       second over-limit packet overwrite a held required-credit result.
+     - medium
+     - Each flop keeps its load condition in the RTL under the gate.
+     - Two over-limit packets on one virtual lane within the window;
+       mutants on every enable
+     - section fixed; tests planned
+   * - P12
+     - A gate for each virtual lane on the limits would put the partner
+       partition's unsynchronized virtual lane number into a gate's enable,
+       a new crossing endpoint.
+     - low
+     - Gate enables use only signals of the gate's own domain after their
+       synchronizers.
+     - The sign-off crossing check
+     - section fixed; tests planned
+   * - P13
+     - The verification list did not show that release 2.0 behaves as
+       release 1.1 on cases the benches never reach. Equivalence compares
+       each netlist with its own RTL only.
+     - medium
+     - Per-gate assertions (access or load implies enable) with directed
+       cases for every term the workloads leave out, each seen to fail on a
+       dropped term.
+     - The unit-bench assertions and their planted faults
+     - section fixed; tests planned
+   * - P14
+     - The clock-tree targets were not named in the verification list,
+       though the new gates stand in front of the banks, both register file
+       pins and several hundred flops.
+     - medium
+     - The list names insertion, skew, the bank lead window at every
+       corner, clock-pin slew and the hold-buffer shares.
+     - ``make top-clock-tree``, the hold-buffer reports, the sign-off clock
+       check
+     - section fixed; tests planned
+   * - P15
+     - The section did not say which build carries the goals, while its
+       baseline comes from release 1.1's ECO runs.
+     - medium
+     - Release 2.0 is a new build from the RTL with ECO 1 folded in, and
+       the goals stand in ``rltc_port`` and ``rltc_top``.
+     - ``make signoff`` from a clean checkout
+     - section fixed; tests planned
+   * - P16
+     - Several figures were loose: the ``sum_ready`` budget is 500 ps, the
+       register file's fixed power is inside the macro column, 7.84 mW is
+       the flops' whole internal power, an open ICGx1 draws about 1.2 fJ a
+       cycle, and the read gate's duty on the workload equals the read
+       enable's.
+     - low
+     - Corrected in the section.
+     - none needed
+     - fixed
+
 Findings of the review of the ECO 1 sections
 ============================================
 

@@ -110,13 +110,14 @@ The macro column includes the register file's fixed 1.0 mW.
 
 Two things dominate. First, the memories' clock pins are charged at every edge
 whether or not the memory is enabled: 1.345 pJ an edge in the kit's Liberty
-for both macros. The register file's two clock pins draw 5.55 mW (write clock
-2.86 mW, read clock 2.69 mW) of its 6.70 mW, while its write enable is high in
-26.7% of the run and its read enable in 28.3%. Each bank's clock pin draws
-2.69 mW of its 4.33 mW, 43.0 mW for the sixteen, while the banks are enabled
-in 17.3% of the run and written in 10.2%. Second, about 7.8 mW of the
-partition's 8.51 mW of sequential power is the internal power of flip-flop
-clock pins, most of it in flops that hold their value.
+for both macros, with no enable condition. The register file's two clock
+pins draw 5.55 mW (write clock 2.86 mW, read clock 2.69 mW) of its 6.70 mW,
+while its write enable is high in 26.7% of the run and its read enable in
+28.3%. Each bank's clock pin draws 2.69 mW of its 4.33 mW, 43.0 mW for the
+sixteen, while each bank is enabled in 17.3% of the run and written in
+10.2%. Second, 7.84 mW of the partition's 8.51 mW of sequential power is the
+flops' internal power, most of it drawn at their clock pins in flops that
+hold their value.
 
 At the top, the two queue-pair checkers draw 39.2 and 39.1 mW, of which
 33.6 mW each is the eight banks with their fixed power. The four partitions
@@ -127,9 +128,13 @@ clock tree) 9.3 mW.
 Changes and their savings
 -------------------------
 
-Savings are estimated from run W1's breakdown: a gated clock pin draws its
-power in proportion to the duty of its gate's enable, and the gates' own
-power is small (an ICGx1 takes about 0.17 fJ an edge).
+Release 2.0 is a new build of every level from the RTL, with ECO 1 folded
+into the sources, so the goals stand in the configurations that ``make
+signoff`` runs (``rltc_port`` and ``rltc_top``). A gated clock pin draws its
+power in proportion to the duty of its gate's enable. An open ICGx1 draws
+about 1.2 fJ a cycle in the kit's Liberty and a closed one about 0.2 fJ, and
+each gate adds the clock buffers behind it, so every saving below is counted
+net of its gates only once the layout's own figure is in.
 
 .. list-table::
    :header-rows: 1
@@ -138,23 +143,67 @@ power is small (an ICGx1 takes about 0.17 fJ an edge).
      - Reason
      - Estimated saving
    * - Bank clock gates, one for each bank
-     - 43.0 mW of clock-pin power, with the banks enabled in 17.3% of the run
-     - about 34 mW at the top, with gate enables high in about 20% of the run
-   * - Crossing buffer clock gates, one for each of the register file's clocks
-     - 5.55 mW of clock-pin power, with the enables high in 27% to 28% of the
-       run
-     - about 3.8 mW a partition, with the read gate's enable high in up to
-       35% of the run
+     - 43.0 mW of clock-pin power, each bank enabled in 17.3% of the run
+     - 43.0 x (1 - d) mW at the top for a gate enable duty d: 34 mW at
+       20%, 30 mW at 30%
+   * - Crossing buffer clock gates, one for each of the register file's
+       clocks
+     - 5.55 mW of clock-pin power, with the enables high in 26.7% and 28.3%
+       of the run
+     - 4.0 mW a partition, since the read gate's enable equals the read
+       enable on the workload, whose ``sum_ready`` stays high
    * - Register clock gates in the partition
-     - flops that hold for most cycles, chiefly the credit ledger's state for
-       each virtual lane (required credits, limits, latest counts, blocks seen
-       and ages, about 765 flops)
-     - about 1.1 to 1.5 mW a partition, with their share of the clock tree
+     - flops that hold for most cycles, listed below with their share
+     - at least 1.4 mW a partition, net of the gates
 
-The partition then comes to 26.07 - 3.8 - 1.3, about 21.0 mW, so the
-register gates must give at least 1.1 mW, and more where the clock tree's
-buffers for the gates cost power. The top comes to 192.26 - 34 - 4 x (26.07
-- 21.0), about 138 mW at a partition of 21.0 mW, and about 134 mW at 20 mW.
+The partition comes to 26.07 - 4.0 - 1.4, about 20.7 mW, which leaves 0.3 mW
+of margin under its goal for the clock buffers that the gates bring. The
+register gates must give at least 1.1 mW for the goal alone. The top comes to
+192.26 - 43.0 x (1 - d) - 4 x (26.07 - P) for a partition at P mW: 136 mW at
+d = 20% and P = 20.7, and the goal of 145 mW at d = 37% with each partition
+at its own goal of 21.0 mW. The bank gate enables must therefore stay well
+under 37%, which rules out an enable that opens a bank for every pick that
+then skips its read (see below).
+
+The register groups are chosen from run W1's table of groups, by the saving
+of their clock pins with the enable duty bounded from the activity of their
+outputs. These are the candidates, in flops and the saving that run W1
+bounds for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Saving bounds (mW)
+   * - Error counters
+     - 380 (12 counters)
+     - 0 to 0.52
+   * - Credit ledger, blocks seen for each virtual lane
+     - 180
+     - 0.16 to 0.34
+   * - Credit ledger, required credits for each virtual lane
+     - 180
+     - 0.33
+   * - Credit ledger, limits for each virtual lane
+     - 180
+     - 0.29
+   * - Credit ledger, latest counts for each virtual lane
+     - 180
+     - 0.27 to 0.29
+   * - Crossing buffer, skid data
+     - 64
+     - 0.09
+   * - Summary writer, entry
+     - 64
+     - 0.08
+
+The lower bound of a group assumes that its flops change in different
+cycles, the upper that they change together. A gate saves its flops' clock
+pins and any clock buffer that ends up behind it, so a gate for each virtual
+lane (twelve flops) saves the pins only, and one gate for a whole group of
+180 flops lets the tree put its leaf buffers behind the gate. The layout's
+breakdown gives the real figure on every run.
 
 Bank clock gates
 ~~~~~~~~~~~~~~~~
@@ -165,17 +214,26 @@ as the functional enables decide, as in release 1.1. The gate's enable is
 the OR of every access that the bank can take at the next edge:
 
 - the registered write-back bank, whose drop is decided a cycle ahead;
-- the clear and every refresh access;
-- the reads of both slots, or a superset of them where the exact term has no
-  slack.
+- the clear and every refresh access, including the next row of a refresh
+  pass and the restart of a pass at row 0;
+- the reads of both slots: the held entry, the skid entry and the incoming
+  summary of each lane, and the MTU write whose command takes the next
+  cycle.
 
-A superset costs power only, but a term left out loses an access. An enable
-made of the read picks alone loses every write-back of the workload's
-stream, whose bank no slot picks at that edge, and the clear after reset.
-The gate's enable is due at the gate's clock pin, ahead of the bank's own
-pin by the gate and its buffer and by the bank lead, so a read term without
-the slack is taken a stage earlier, as every bank that a slot can pick in
-the next cycle.
+A term left out loses an access, and the locked benches do not reach every
+one of them: their workloads never use a lane's skid or an MTU command. A
+term that opens a bank that then takes no access costs power only, but on
+the workload each slot picks a new operation almost every cycle while most
+of those picks skip their read (the result is forwarded), so a term made of
+the picks alone keeps one bank of each slot open in every cycle and its
+duty near 40%, past the top's break-even. A pick whose index equals its
+slot's operation in flight is certain to skip, and that compare uses
+registers only, so it is left out of the term. Where the exact read term has
+no slack at the gate's clock pin (ahead of the bank's own pin by the gate,
+its buffer and the bank lead), it is taken a stage earlier. The RTL keeps
+every bank's own ``ce_in`` and ``we_in`` exactly as before, so the gate
+never decides an access, and an assertion in the unit benches checks that
+every cycle with ``ce_in`` high has its gate's enable high.
 
 An ICGx1 cannot drive a bank's clock pin (25 fF) alone: its slew would be
 about 237 ps at TT, and its delay spreads by about 113 ps from FF to SS, so no
@@ -189,33 +247,53 @@ Crossing buffer clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The register file's write clock is gated by the write enable, which comes
-from registers in the ``prt_clk`` domain. Its read clock is gated by the
-registered term ``~empty & ~core_stop``. The read enable itself,
-``~empty & room & ~core_stop``, cannot serve, because ``room`` follows the
-partition's ``sum_ready`` input, which arrives 470 ps into the cycle: the path
-had 75 ps of slack at placement, and a gate ahead of the read clock would
-lose its insertion and its own setup, about -18 ps in all. The registered
-term equals the read enable whenever ``sum_ready`` is high, so it is a
-superset. Both gates take the crossing buffer's own test enable. Each gated
-clock has a single sink, which the clock tree tool leaves alone, so the flow
-buffers it and balances it with the rest of the tree.
+from registers in the ``prt_clk`` domain. Its read clock is gated by
+``~empty & ~core_stop``, computed in the same cycle from registers only
+(the read pointer, the write pointer as synchronized into the core domain,
+the held flag and the core reset). It must not be registered itself, or
+it would come a cycle late and lose the read after every idle gap. The read
+enable, ``~empty & room & ~core_stop``, cannot serve, because ``room``
+follows the partition's ``sum_ready`` input, which has a budget of 500 ps
+into the cycle: the path had 75 ps of slack at placement, and a gate ahead
+of the read clock would lose its insertion and its own setup, about -18 ps
+in all. The term equals the read enable whenever ``sum_ready`` is high, so
+it is a superset. Both gates take the crossing buffer's own test enable.
+Each gated clock has a single sink, which the clock tree tool leaves alone,
+so the flow buffers it and balances it with the rest of the tree.
 
 Register clock gates
 ~~~~~~~~~~~~~~~~~~~~
 
 A group of at least eight flops that load under one condition gets one clock
-gate, whose enable is that condition and whose test enable is ``scan_en``,
-so every gated flop shifts in shift mode. The flops keep what they hold
-between loads, so the registers' contents and everything seen at the ports
-do not change. The snapshot registers were already gated in release 1.0.
+gate, whose test enable is ``scan_en``, so every gated flop shifts in shift
+mode. The gate's enable is the OR of every condition under which any flop
+of the group can change: its loads, its reset where the reset is
+synchronous, and every clear or snapshot command. Each flop keeps its own
+load condition in the RTL, under the gate, so an enable wider than the load
+condition costs power only and never changes what the flops hold. An enable
+is made only of signals of the gate's own clock domain, after their
+synchronizers, so no new crossing reaches a gate. The snapshot registers
+were already gated in release 1.0.
 
 Verification
 ------------
 
 The locked sign-off benches pass unchanged on the RTL and on the routed
 netlists, equivalence holds between the RTL and each netlist, and the
-four-state runs equal the reference model's streams. Every gate's enable is
-checked against the accesses that it must cover by an assertion in the unit
-benches. The clock-gating checks of every new gate are timed at SS and FF in
-both modes, and no new clock, crossing, false path or multicycle path is
-added. ``make power-breakdown`` runs on every sign-off run of release 2.0.
+four-state runs equal the reference model's streams. These show that each
+netlist is its RTL and that the RTL behaves as release 1.1's on the benches'
+cases, but not on cases that the benches do not reach. For those, every
+gate's enable is checked against the accesses and loads that it must cover
+by an assertion (access or load implies enable) in the unit benches, with
+directed cases for the terms that the sign-off workloads never use: an MTU
+write under traffic, a lane's skid under back-pressure, a refresh pass, a
+port or core reset in traffic with counts held, a clear under traffic, and
+two over-limit packets on one virtual lane. Each assertion is seen to fail on
+an enable with a term left out.
+
+The clock-gating checks of every new gate are timed at SS and FF in both
+modes, and no new clock, crossing, false path or multicycle path is added.
+The clock trees are judged by the same targets as release 1.1's: insertion,
+skew within each level and through the hierarchy, the bank lead window at
+every corner, clock-pin slew, and the hold-buffer shares of both levels.
+``make power-breakdown`` runs on every sign-off run of release 2.0.
