@@ -671,7 +671,7 @@ the verification list.
        condition. A gate enable that replaces the load condition lets a
        second over-limit packet overwrite a held required-credit result.
      - medium
-     - Each flop keeps its load condition in the RTL under the gate.
+     - Each flop keeps its load condition in the RTL under a wider gate enable; only where the enable equals the load condition exactly may the hold multiplexer go.
      - Two over-limit packets on one virtual lane within the window;
        mutants on every enable
      - section fixed; tests planned

@@ -268,9 +268,11 @@ A group of at least eight flops that load under one condition gets one clock
 gate, whose test enable is ``scan_en``, so every gated flop shifts in shift
 mode. The gate's enable is the OR of every condition under which any flop
 of the group can change: its loads, its reset where the reset is
-synchronous, and every clear or snapshot command. Each flop keeps its own
-load condition in the RTL, under the gate, so an enable wider than the load
-condition costs power only and never changes what the flops hold. An enable
+synchronous, and every clear or snapshot command. Where the enable equals
+that condition exactly, the flops lose their hold multiplexers and the gate
+alone holds them. Where the enable is wider, each flop keeps its own load
+condition in the RTL under the gate, so the wider enable costs power only and
+never changes what the flops hold. An enable
 is made only of signals of the gate's own clock domain, after their
 synchronizers, so no new crossing reaches a gate. The snapshot registers
 were already gated in release 1.0.
