@@ -1,7 +1,7 @@
 # Sign-off of both levels and the project's own sign-off scripts
 # Included by the top Makefile after the flow files, whose variables it uses.
 
-.PHONY: flat-timing flat-timing-test cell-report cell-report-test four-state four-state-test \
+.PHONY: flat-timing flat-timing-test cell-report cell-report-test four-state four-state-test bank-gate-test \
 	port-four-state port-four-state-test top-four-state top-four-state-test top-floorplan-check top-floorplan-check-test
 
 # Flat timing across the hierarchy
@@ -150,6 +150,42 @@ four-state-test:
 		|| { echo "four-state-test: FAIL, the credit fault failed for another reason, see $(BUILD)/four_state_test/credit/run.log"; exit 1; }; \
 	grep -m 1 "credit summary .* not a credit error" $(BUILD)/four_state_test/credit/run.log
 	@echo "four-state-test: PASS, both reset faults left control outputs unknown and the credit fault failed the credit summaries"
+
+# Show that the bank clock gate checks fail when every gate enable loses
+# its write-back term
+# The four-state run of the top and the queue-pair checker's unit bench run
+# on a scratch copy of the RTL with that fault planted, and each must report
+# an access with its clock gate closed.
+BANK_GATE_TEST := $(BUILD)/bank_gate_test
+BANK_GATE_CHECKER_RTL := rltc_qp_lane.v rltc_qp_arbiter.v rltc_qp_check.v rltc_qp_writeback.v rltc_qp_clear.v \
+	rltc_qp_restart.v rltc_qp_counters.v rltc_qp_checker.v rltc_bank.v rltc_clock_gate.v
+
+bank-gate-test:
+	@rm -rf $(BANK_GATE_TEST)
+	@mkdir -p $(BANK_GATE_TEST)
+	@cp -r rtl $(BANK_GATE_TEST)/rtl
+	sed -i -f tests/cases/bank_gate_fault.sed $(BANK_GATE_TEST)/rtl/rltc_qp_writeback.v
+	@if diff -rq rtl $(BANK_GATE_TEST)/rtl > /dev/null; then \
+		echo "bank-gate-test: FAIL, no fault was planted"; exit 1; fi
+	@echo "bank-gate-test: four-state run of the top with the fault, which must fail"
+	@if bash scripts/sim_four_state.sh $(BANK_GATE_TEST)/four_state $(BANK_GATE_TEST)/rtl top \
+			> $(BANK_GATE_TEST)/four_state.log 2>&1; then \
+		echo "bank-gate-test: FAIL, the four-state run passed with the fault"; exit 1; fi
+	@grep -m 1 "an access with its clock gate closed" $(BANK_GATE_TEST)/four_state.log \
+		|| { echo "bank-gate-test: FAIL, the four-state run failed for another reason, see $(BANK_GATE_TEST)/four_state.log"; exit 1; }
+	@echo "bank-gate-test: checker unit bench with the fault, which must fail"
+	@timeout 900 verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+		-I$(BANK_GATE_TEST)/rtl --top-module rltc_qp_checker_tb tb/unit/rltc_qp_checker_tb.sv \
+		$(addprefix $(BANK_GATE_TEST)/rtl/,$(BANK_GATE_CHECKER_RTL)) tb/models/fakeram_256x64.v \
+		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		-Mdir $(BANK_GATE_TEST)/unit > $(BANK_GATE_TEST)/unit_build.log 2>&1 \
+		|| { echo "bank-gate-test: FAIL, the unit bench did not build, see $(BANK_GATE_TEST)/unit_build.log"; exit 1; }
+	@if timeout 300 $(BANK_GATE_TEST)/unit/Vrltc_qp_checker_tb > $(BANK_GATE_TEST)/unit.log 2>&1 \
+			&& grep -q "^TEST PASS" $(BANK_GATE_TEST)/unit.log; then \
+		echo "bank-gate-test: FAIL, the unit bench passed with the fault"; exit 1; fi
+	@grep -m 1 "with its clock gate closed" $(BANK_GATE_TEST)/unit.log \
+		|| { echo "bank-gate-test: FAIL, the unit bench failed for another reason, see $(BANK_GATE_TEST)/unit.log"; exit 1; }
+	@echo "bank-gate-test: PASS, both checks caught the access with its clock gate closed"
 
 # Four-state simulation of each level's routed netlist
 # The kit's cell models and the project's macro models stand in for the

@@ -23,7 +23,8 @@ module rltc_qp_arbiter (
     input  wire [7:0]  bank_written,
 
     output reg  [7:0]  read_enable,
-    output reg  [63:0] read_row
+    output reg  [63:0] read_row,
+    output reg  [7:0]  read_candidate
 );
 
     reg         priority_slot;
@@ -99,6 +100,14 @@ module rltc_qp_arbiter (
     wire [1:0] lane_read = lane_grant & ~lane_skip;
     wire [1:0] extra_read = extra_grant;
 
+    // Candidate reads for the bank clock gates
+    // They leave out the grant and the eligibility against write-backs,
+    // whose path is too long for a gate's enable. A read that those stop
+    // was aimed at a bank that a write-back or the other slot takes anyway,
+    // so the candidates cover every read and rarely open a gate more.
+    wire [1:0] lane_candidate = lane_valid & lane_update & ~extra_command & ~lane_skip & {2{~clearing}};
+    wire [1:0] extra_candidate = extra_valid & (extra_command | ~(lane_valid & lane_update)) & {2{~clearing}};
+
     integer bank;
 
     always @(*) begin
@@ -111,6 +120,10 @@ module rltc_qp_arbiter (
                                   | ({8{extra_read[0] && extra_bank0 == bank[2:0]}} & {1'b1, extra_k[9:3]})
                                   | ({8{lane_read[1] && lane_bank1 == bank[2:0]}} & {1'b0, lane_k[19:13]})
                                   | ({8{extra_read[1] && extra_bank1 == bank[2:0]}} & {1'b0, extra_k[19:13]});
+            read_candidate[bank] = (lane_candidate[0] && lane_bank0 == bank[2:0])
+                                || (extra_candidate[0] && extra_bank0 == bank[2:0])
+                                || (lane_candidate[1] && lane_bank1 == bank[2:0])
+                                || (extra_candidate[1] && extra_bank1 == bank[2:0]);
         end
     end
 

@@ -196,27 +196,29 @@ module rltc_qp_checker #(
     wire [7:0]  bank_written;
     wire [7:0]  read_enable;
     wire [63:0] read_row;
+    wire [7:0]  read_candidate;
 
     rltc_qp_arbiter u_arbiter (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .clearing      (clearing),
-        .lane_valid    (e1_valid),
-        .lane_update   (e1_update),
-        .lane_k        (e1_k),
-        .lane_leave    (e1_leave),
-        .lane_grant    (e1_grant),
-        .extra_valid   (extra_valid),
-        .extra_command (extra_command),
-        .extra_k       (extra_k),
-        .extra_grant   (extra_grant),
-        .stage2_valid  (stage2_valid),
-        .stage2_k      (stage2_k),
-        .stage3_valid  (stage3_valid),
-        .stage3_k      (stage3_k),
-        .bank_written  (bank_written),
-        .read_enable   (read_enable),
-        .read_row      (read_row)
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .clearing       (clearing),
+        .lane_valid     (e1_valid),
+        .lane_update    (e1_update),
+        .lane_k         (e1_k),
+        .lane_leave     (e1_leave),
+        .lane_grant     (e1_grant),
+        .extra_valid    (extra_valid),
+        .extra_command  (extra_command),
+        .extra_k        (extra_k),
+        .extra_grant    (extra_grant),
+        .stage2_valid   (stage2_valid),
+        .stage2_k       (stage2_k),
+        .stage3_valid   (stage3_valid),
+        .stage3_k       (stage3_k),
+        .bank_written   (bank_written),
+        .read_enable    (read_enable),
+        .read_row       (read_row),
+        .read_candidate (read_candidate)
     );
 
     // E2, the bank read
@@ -249,7 +251,8 @@ module rltc_qp_checker #(
         stage2_psn <= e1_psn;
     end
 
-    // Banks
+    // Banks, each behind its own clock gate
+    wire [7:0]   bank_clock_enable;
     wire [7:0]   bank_enable;
     wire [7:0]   bank_write;
     wire [63:0]  bank_address;
@@ -260,12 +263,13 @@ module rltc_qp_checker #(
     generate
         for (bank = 0; bank < 8; bank = bank + 1) begin : g_bank
             rltc_bank u_bank (
-                .clk        (clk),
-                .enable     (bank_enable[bank]),
-                .write      (bank_write[bank]),
-                .address    (bank_address[8*bank +: 8]),
-                .write_data (bank_write_data[64*bank +: 64]),
-                .read_data  (bank_read_data[64*bank +: 64])
+                .clk          (clk),
+                .clock_enable (bank_clock_enable[bank]),
+                .enable       (bank_enable[bank]),
+                .write        (bank_write[bank]),
+                .address      (bank_address[8*bank +: 8]),
+                .write_data   (bank_write_data[64*bank +: 64]),
+                .read_data    (bank_read_data[64*bank +: 64])
             );
         end
     endgenerate
@@ -353,27 +357,29 @@ module rltc_qp_checker #(
 
     // E5, write-back and the write shadow
     rltc_qp_writeback u_writeback (
-        .clk             (clk),
-        .rst_n           (rst_n),
-        .stage2_valid    (stage2_valid),
-        .stage2_k        (stage2_k),
-        .stage3_valid    (stage3_valid),
-        .stage3_k        (stage3_k),
-        .admit_valid     (admit_valid),
-        .admit_k         (admit_k),
-        .result_k        (result_k),
-        .result_value    (result_value),
-        .read_enable     (read_enable),
-        .read_row        (read_row),
-        .clear_active    (clear_active),
-        .clear_row       (clear_row),
-        .clear_value     (clear_value),
-        .bank_written    (bank_written),
-        .bank_enable     (bank_enable),
-        .bank_write      (bank_write),
-        .bank_address    (bank_address),
-        .bank_write_data (bank_write_data),
-        .shadow_value    (shadow_value)
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .stage2_valid      (stage2_valid),
+        .stage2_k          (stage2_k),
+        .stage3_valid      (stage3_valid),
+        .stage3_k          (stage3_k),
+        .admit_valid       (admit_valid),
+        .admit_k           (admit_k),
+        .result_k          (result_k),
+        .result_value      (result_value),
+        .read_enable       (read_enable),
+        .read_row          (read_row),
+        .read_candidate    (read_candidate),
+        .clear_active      (clear_active),
+        .clear_row         (clear_row),
+        .clear_value       (clear_value),
+        .bank_written      (bank_written),
+        .bank_enable       (bank_enable),
+        .bank_write        (bank_write),
+        .bank_address      (bank_address),
+        .bank_write_data   (bank_write_data),
+        .bank_clock_enable (bank_clock_enable),
+        .shadow_value      (shadow_value)
     );
 
     // Check results, slot d for lane d, about entry (1 - d, k)

@@ -16,6 +16,7 @@ module rltc_qp_writeback (
 
     input  wire [7:0]   read_enable,
     input  wire [63:0]  read_row,
+    input  wire [7:0]   read_candidate,
     input  wire         clear_active,
     input  wire [7:0]   clear_row,
     input  wire [63:0]  clear_value,
@@ -25,6 +26,7 @@ module rltc_qp_writeback (
     output reg  [7:0]   bank_write,
     output reg  [63:0]  bank_address,
     output reg  [511:0] bank_write_data,
+    output reg  [7:0]   bank_clock_enable,
 
     output reg  [127:0] shadow_value
 );
@@ -59,9 +61,12 @@ module rltc_qp_writeback (
     assign bank_written = select0 | select1;
 
     // Bank ports, where the clear and then a write-back win over a read.
-    // Slot 0 writes side 1's rows and slot 1 side 0's.
+    // Slot 0 writes side 1's rows and slot 1 side 0's. The clock gate's
+    // enable takes the arbiter's read candidates in place of its reads,
+    // whose path is too long for the gate.
     always @(*) begin
         for (bank = 0; bank < 8; bank = bank + 1) begin
+            bank_clock_enable[bank] = clear_active | select0[bank] | select1[bank] | read_candidate[bank];
             bank_enable[bank] = clear_active | select0[bank] | select1[bank] | read_enable[bank];
             bank_write[bank] = clear_active | select0[bank] | select1[bank];
             bank_address[8*bank +: 8] = ({8{clear_active}} & clear_row)

@@ -36,15 +36,23 @@ EOF
 }
 
 # compile and run one level, with a time limit
+# A level may name a check module, which runs as a second root beside the
+# bench and reaches into the RTL by hierarchical names.
 run_level() {
-    local level=$1 design=$2 bench=$3 models=$4
+    local level=$1 design=$2 bench=$3 models=$4 check=${5:-}
     local folder="$build_dir/$level"
     local sources
+    local roots="-s $bench"
+    local checks=""
     mkdir -p "$folder"
     sources=$(list_sources "$design")
+    if [ -n "$check" ]; then
+        roots="$roots -s $check"
+        checks="tests/$check.v"
+    fi
     echo "four-state: $level, $(echo "$sources" | wc -l) sources from $rtl_dir"
-    if ! iverilog -g2012 -I "$rtl_dir" -s "$bench" -o "$folder/four_state.vvp" \
-            "tests/$bench.v" $sources $models > "$folder/compile.log" 2>&1; then
+    if ! iverilog -g2012 -I "$rtl_dir" $roots -o "$folder/four_state.vvp" \
+            "tests/$bench.v" $checks $sources $models > "$folder/compile.log" 2>&1; then
         cat "$folder/compile.log"
         echo "four-state: $level: compile failed"
         return 1
@@ -76,7 +84,8 @@ for level in $levels; do
             ;;
         top)
             run_level top design.json rltc_top_four_state_tb \
-                "tb/models/fakeram_256x64.v tb/models/fakeregfile_64x64.v tb/models/ICGx1_ASAP7_75t_R.v" || failed="$failed top"
+                "tb/models/fakeram_256x64.v tb/models/fakeregfile_64x64.v tb/models/ICGx1_ASAP7_75t_R.v" \
+                rltc_bank_gate_check || failed="$failed top"
             ;;
         *)
             echo "four-state: no level $level"

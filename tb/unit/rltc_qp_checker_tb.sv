@@ -442,6 +442,37 @@ module rltc_qp_checker_tb;
         end
     end
 
+    // Bank clock gates
+    // A bank whose ce_in is high at an edge must see that edge on its own
+    // clock pin, so its gate must be open. The gated clock is looked at
+    // 100 ps after the edge, when it has risen or stayed low.
+    integer gate_accesses = 0;
+    integer gate_misses = 0;
+    integer gate_open_edges = 0;
+    integer bank_edges = 0;
+
+    for (genvar bank = 0; bank < 8; bank++) begin : g_gate_check
+        always @(posedge clk) begin
+            bit access;
+            access = dut.g_bank[bank].u_bank.u_ram.ce_in === 1'b1;
+            #0.1;
+            if (cycle > 0) begin
+                bank_edges++;
+                if (dut.g_bank[bank].u_bank.u_ram.clk === 1'b1) begin
+                    gate_open_edges++;
+                end
+                if (access) begin
+                    gate_accesses++;
+                    if (dut.g_bank[bank].u_bank.u_ram.clk !== 1'b1) begin
+                        $error("bank %0d took an access at cycle %0d with its clock gate closed", bank, cycle);
+                        gate_misses++;
+                        errors++;
+                    end
+                end
+            end
+        end
+    end
+
     // Test helpers
     task automatic wait_cycles(input integer cycles);
         repeat (cycles) @(negedge clk);
@@ -1079,6 +1110,12 @@ module rltc_qp_checker_tb;
         test_random(40000);
         wait_cycles(10);
         check_counters();
+        $display("gates: %0d bank accesses, %0d with the gate closed, gates open at %0d of %0d bank edges",
+                 gate_accesses, gate_misses, gate_open_edges, bank_edges);
+        if (gate_accesses == 0) begin
+            $error("no bank access was seen by the clock gate check");
+            errors++;
+        end
 
         if (errors == 0) begin
             $display("TEST PASS");

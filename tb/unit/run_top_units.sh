@@ -46,7 +46,7 @@ run_bench rltc_event_fifo_tb rtl/rltc_event_fifo.v rtl/rltc_clock_gate.v "$CELL_
 run_bench rltc_top_regs_tb rtl/rltc_top_regs.v rtl/rltc_sync.v rtl/rltc_clock_gate.v "$CELL_MODELS"
 run_bench rltc_qp_checker_tb rtl/rltc_qp_lane.v rtl/rltc_qp_arbiter.v rtl/rltc_qp_check.v rtl/rltc_qp_writeback.v \
     rtl/rltc_qp_clear.v rtl/rltc_qp_restart.v rtl/rltc_qp_counters.v rtl/rltc_qp_checker.v rtl/rltc_bank.v \
-    tb/models/fakeram_256x64.v
+    rtl/rltc_clock_gate.v tb/models/fakeram_256x64.v "$CELL_MODELS"
 
 if [ $failed -ne 0 ]; then
     echo "run_top_units: FAIL"
