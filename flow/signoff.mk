@@ -2,7 +2,7 @@
 # Included by the top Makefile after the flow files, whose variables it uses.
 
 .PHONY: flat-timing flat-timing-test cell-report cell-report-test four-state four-state-test bank-gate-test \
-	port-four-state port-four-state-test top-four-state top-four-state-test top-floorplan-check top-floorplan-check-test
+	bank-duty bank-enable-timing port-four-state port-four-state-test top-four-state top-four-state-test top-floorplan-check top-floorplan-check-test
 
 # Flat timing across the hierarchy
 # One sta session for each mode and corner, with the top's and the
@@ -186,6 +186,37 @@ bank-gate-test:
 	@grep -m 1 "with its clock gate closed" $(BANK_GATE_TEST)/unit.log \
 		|| { echo "bank-gate-test: FAIL, the unit bench failed for another reason, see $(BANK_GATE_TEST)/unit.log"; exit 1; }
 	@echo "bank-gate-test: PASS, both checks caught the access with its clock gate closed"
+
+# Clock duty of each table bank over the top bench's workload run
+bank-duty:
+	bash scripts/report_bank_duty.sh $(BUILD)/bank_duty +test=workload $(THREADS)
+
+# Setup slack of the bank enables by source, at SS in functional mode
+# One openroad session on the top's routed database reports each source
+# group's worst slack to every bank's ce_in, we_in and addr_in, and to its
+# clock gate's enable where the layout has gates. One sta session reports
+# the insertion and enable setup of the gate choices in
+# tests/cases/bank_gate_deck.v. The database, its parasitics and the
+# partition's view can be pointed at another run's results.
+BANK_TIMING_RESULTS ?= $(TOP_RESULTS)
+BANK_TIMING_SPEF ?= $(BANK_TIMING_RESULTS)/6_final.spef
+BANK_TIMING_PORT_LIB ?= $(PORT_VIEWS)/rltc_port_slow.lib
+BANK_TIMING_WORK := $(BUILD)/bank_timing
+
+bank-enable-timing:
+	@mkdir -p $(BANK_TIMING_WORK)
+	BANK_TIMING_ODB=$(BANK_TIMING_RESULTS)/6_final.odb BANK_TIMING_SPEF=$(BANK_TIMING_SPEF) \
+	BANK_TIMING_LIBS="$(call flat_libraries,WC) $(BANK_TIMING_PORT_LIB)" \
+	BANK_TIMING_SDC=constraints/rltc_top_func.sdc BANK_TIMING_REPORT=$(BANK_TIMING_WORK)/bank_enable_slow.tsv \
+		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/report_bank_enable_timing.tcl \
+		> $(BANK_TIMING_WORK)/bank_enable_slow.log 2>&1 \
+		|| { tail -n 20 $(BANK_TIMING_WORK)/bank_enable_slow.log; exit 1; }
+	@grep "^bank_timing:" $(BANK_TIMING_WORK)/bank_enable_slow.log
+	BANK_GATE_LIBS="$(call flat_libraries,WC)" BANK_GATE_DECK=tests/cases/bank_gate_deck.v \
+		sta -no_init -exit scripts/report_bank_gate_overhead.tcl > $(BANK_TIMING_WORK)/bank_gate_slow.log 2>&1 \
+		|| { tail -n 20 $(BANK_TIMING_WORK)/bank_gate_slow.log; exit 1; }
+	@grep "^bank_gate:" $(BANK_TIMING_WORK)/bank_gate_slow.log
+	@grep -q "^bank_gate: done" $(BANK_TIMING_WORK)/bank_gate_slow.log
 
 # Four-state simulation of each level's routed netlist
 # The kit's cell models and the project's macro models stand in for the

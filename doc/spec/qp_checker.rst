@@ -469,6 +469,121 @@ core cycles, far less than one register access.
    * - an MTU_DEFAULT change during a clear
      - the running clear keeps the code that it started with
 
+Bank clock gates
+----------------
+
+A bank's clock pin takes 1.345 pJ at every edge, whether or not ``ce_in`` is
+high, so each ``rltc_bank`` wrapper clocks its bank through a clock gate of
+its own (``rltc_clock_gate``, instance ``u_clock_gate``). The gate's output
+net ``bank_clk`` reaches the bank's clock pin and nothing else. No bank is on
+a scan chain, so the gate's test enable is tied to 0. An ``ICGx1`` is too weak
+for the bank's 25 fF clock pin (design review P3), so the flow sizes the gate
+or puts a buffer after it, and it finds the sixteen gates by the name
+``*u_clock_gate*`` under each bank.
+
+.. list-table:: Bank clock gates
+   :header-rows: 1
+
+   * - Instance in the RTL
+     - Cell after synthesis
+   * - ``u_qp_checker0.g_bank[0].u_bank.u_clock_gate`` to
+       ``u_qp_checker0.g_bank[7].u_bank.u_clock_gate``
+     - ``u_qp_checker0.g_bank[0].u_bank.u_clock_gate.u_icg`` to
+       ``u_qp_checker0.g_bank[7].u_bank.u_clock_gate.u_icg``
+   * - ``u_qp_checker1.g_bank[0].u_bank.u_clock_gate`` to
+       ``u_qp_checker1.g_bank[7].u_bank.u_clock_gate``
+     - ``u_qp_checker1.g_bank[0].u_bank.u_clock_gate.u_icg`` to
+       ``u_qp_checker1.g_bank[7].u_bank.u_clock_gate.u_icg``
+
+The gate's enable must be high for every edge at which the bank takes an
+access, and it is due at the gate's clock pin, which runs ahead of the bank's
+by the gate and its buffer. Against ``ce_in`` the enable is due 86 to 117 ps
+earlier at SS, depending on the gate and buffer that the flow picks (run G1).
+The enable is therefore the OR of the terms below, and only the read term is
+a superset. ``ce_in`` itself is unchanged.
+
+.. list-table:: Gate enable of bank *b*
+   :header-rows: 1
+
+   * - Term
+     - Signal
+     - Reason
+   * - clear
+     - ``clear_active``
+     - a register, high exactly while the clear writes every bank
+   * - write-back
+     - ``select0[b]`` or ``select1[b]``
+     - registers at E4, with the drop of an overwritten write-back already
+       decided. Write-backs of updates, refreshes and MTU commands all pass
+       here. A stream's write-back often goes to a bank that no slot reads at
+       that edge (design review P4).
+   * - read
+     - the arbiter's read candidates for bank *b*
+     - each slot's waiting MTU command, else its lane's update unless it skips
+       its read, else its refresh when the lane offers no update, and none
+       while a clear waits or runs. This is the slot's choice without the
+       grant between the slots and without the eligibility against a
+       write-back at this edge.
+
+A candidate that the grant or the eligibility stops was aimed at a bank that
+the other slot or a write-back takes at the same edge. The read term
+therefore opens a gate without an access only when the slot that wins a
+shared bank skips its read. The exact read enable was not taken, because its
+path to ``ce_in`` had 71.5 ps at SS on link 0 bank 6 in release 1.1's routed
+top, which is short of the 86 to 117 ps that the gate needs. The candidates
+leave out the last part of that path.
+
+.. list-table:: Enable timing at SS (run G1, release 1.1's routed top and the synthesized release 2.0 RTL)
+   :header-rows: 1
+
+   * - Item
+     - Worst bank
+     - All 16 banks
+   * - ``ce_in`` slack from the read sources (release 1.1)
+     - 71.5 ps (link 0 bank 6, from ``command_valid``)
+     - 71.5 to 165.0 ps
+   * - ``we_in`` slack, the clear and write-back terms (release 1.1)
+     - 410.7 ps (link 0 bank 7, from ``clear_active``)
+     - 410.7 to 595.7 ps
+   * - the gate enable ahead of ``ce_in`` in the synthesized netlist
+     - 123.1 ps (link 1 bank 4)
+     - 123.1 to 229.9 ps
+   * - estimated gate enable slack, exact read enable
+     - -45.6 to -14.9 ps (link 0 bank 6)
+     - 9 banks negative with the weakest gate choice, 1 with the strongest
+   * - estimated gate enable slack, read candidates
+     - +106.7 to +137.4 ps (link 1 bank 4)
+     - all positive
+
+The estimates take release 1.1's ``ce_in`` slack, add the lead of the gate
+enable over ``ce_in`` in the synthesized netlist, and take off the 86 to
+117 ps that the gate needs. They hold until the gated top is placed and
+routed, and its sign-off run times the gates' clock-gating checks in place
+of these estimates. ``make bank-enable-timing`` reports the slack of every
+source group to every bank's ``ce_in``, ``we_in`` and ``addr_in``, and to its
+gate's enable where the layout has gates, together with the needs of each
+gate choice. You can point it at any routed top with
+``BANK_TIMING_RESULTS``.
+
+Over the top bench's ``workload`` run, which the sign-off power check
+averages, every bank's gate is open at 1,418 of 8,206 edges (17.3%), and the
+bank takes an access at each of them (run G1). Per bank that is 256 clear
+writes, 512 refresh reads and write-backs of the two passes that the run's
+QP_BASE writes start, and 650 reads and write-backs of traffic. You can
+repeat the count with ``make bank-duty``.
+
+The gates are checked in two places. The checker's unit bench looks at every
+bank's clock pin 100 ps after each edge and raises an error when ``ce_in``
+was high at that edge and the pin did not rise. The top's four-state run
+adds the same check on all sixteen banks (``tests/rltc_bank_gate_check.v``),
+whose misses count against its verdict, and it also fails on an unknown
+``ce_in`` after reset. ``make bank-gate-test`` drops the write-back term
+from every gate enable in a scratch copy of the RTL and passes only when
+both checks report an access with its clock gate closed. At commit
+``d7797c7`` the unit bench saw 113,484 accesses, all with the gate open, and
+1,226 more open edges without an access (1.1%). The four-state run saw
+18,011 accesses and no open edge without one.
+
 Models
 ------
 
@@ -719,6 +834,10 @@ Open points
   (run T8). The trial synthesis above gives it more margin than before, and
   it is still among the worst paths of run T11's placement, but no sign-off
   run has timed this checker.
+* The bank gates' timing rests on estimates (see `Bank clock gates`_) until
+  the gated top is laid out. The flow has yet to size each gate or give it a
+  buffer for the bank's clock pin, aim its output like a bank pair's head,
+  and time the gates' clock-gating checks at SS and FF.
 * The checker is about three times its first estimate of 4,000 instances
   (see Sizes and margins).
 * While a restart is owed, one side's duplicate, gap and read order flags are

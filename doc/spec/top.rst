@@ -233,7 +233,8 @@ core domain, both checkers with their banks, and the ``core_clk`` pins of all
 four partitions. ``reg_clk`` needs no mux. ``scan_mode`` is static in each
 mode, so the muxes need no glitch-free switching. Every clock gate at the top
 takes ``scan_en`` on its test enable, so the gated registers shift in shift
-mode.
+mode. The banks' clock gates are the exception. No bank is on a chain, so
+their test enable is 0 (see the queue-pair checker's bank clock gates).
 
 Resets
 ------

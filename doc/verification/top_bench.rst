@@ -676,3 +676,67 @@ Limits of the ECO's checks
 - Every run's set-up writes start a refresh pass on each side. A loss within
   about 1 us of them would be owed, which the model knows only in
   ``qp_base``.
+
+Release 2.0, bank clock gates
+-----------------------------
+
+Release 2.0 puts a clock gate in front of every table bank (see the
+queue-pair checker's bank clock gates). The sign-off bench stays as release
+1.1 has it, and it sees a gate only through the table's contents. A gate
+enable that misses a write loses that write, and ``transport``,
+``pipeline``, ``clear`` and ``restart`` then flag or count wrongly. A gate
+enable that opens more often than needed changes nothing at the pins, so
+the bench cannot see it, and the sign-off draw proves such a mutant
+equivalent or counts it as a survivor.
+
+Two checks look at the gates themselves, because a missed access may
+leave no trace at the pins when the entry is written again before it is
+read:
+
+- The top's four-state run adds the check module
+  ``tests/rltc_bank_gate_check.v`` as a second root beside its bench. At
+  every edge of each of the sixteen banks' free clock, after the core reset
+  has ended, a bank whose ``ce_in`` was high must have its own clock pin
+  high 100 ps later, and an unknown ``ce_in`` fails. Each miss counts as a
+  difference in the bench's verdict.
+- The checker's unit bench makes the same check on its eight banks in every
+  test.
+
+``make bank-gate-test`` drops the write-back term from every gate enable in
+a scratch copy of the RTL and passes only when both checks report an access
+with its clock gate closed. ``make bank-duty`` builds this bench with a
+counter bound into every bank wrapper and reports each bank's duty over
+``workload``, the run that the sign-off power check averages.
+
+.. list-table:: Results at commit d7797c7 (run G1)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/rltc_top.toml --only lock,design,bench,coverage,mutants -j 4``
+     - 12 of 12 runs passed, ``bench_qp_updates_per_cycle`` 2.0000, 11.33 s
+       of simulation, 6 min 33 s in all
+   * - line and branch coverage
+     - 98.36 % (1,621 of 1,648) and 96.12 % (594 of 618)
+   * - mutants caught
+     - 30 of 30 (one more proved equivalent) and 20 of 20 in control logic,
+       one of them in the gate enable (``select1[7]``, caught by
+       ``port_resets``)
+   * - ``make four-state``
+     - both levels passed, 18,011 bank accesses at the top with no miss
+   * - checker unit bench
+     - ``TEST PASS``, 113,484 bank accesses with no miss
+   * - ``make bank-gate-test``
+     - passed, the four-state run with 4,482 misses and the unit bench at its
+       first
+   * - ``make bank-duty``
+     - every bank open at 1,418 of 8,206 edges (17.3%), all of them accesses
+
+Limits:
+
+- Neither check runs on a netlist. The gate-level runs of the sign-off
+  command cover the gated netlist once the top is synthesized with the
+  partition's views.
+- No check bounds how often a gate opens without an access. The duty run
+  reports it, and it was 0 on ``workload`` and 1.1% of the open edges in the
+  unit bench.
