@@ -1,8 +1,8 @@
 # Sign-off of both levels and the project's own sign-off scripts
 # Included by the top Makefile after the flow files, whose variables it uses.
 
-.PHONY: flat-timing flat-timing-test cell-report cell-report-test four-state four-state-test \
-	port-four-state port-four-state-test top-four-state top-four-state-test top-floorplan-check top-floorplan-check-test
+.PHONY: flat-timing flat-timing-test cell-report cell-report-test four-state four-state-test bank-gate-test \
+	bank-duty bank-enable-timing port-four-state port-four-state-test top-four-state top-four-state-test top-floorplan-check top-floorplan-check-test
 
 # Flat timing across the hierarchy
 # One sta session for each mode and corner, with the top's and the
@@ -150,6 +150,73 @@ four-state-test:
 		|| { echo "four-state-test: FAIL, the credit fault failed for another reason, see $(BUILD)/four_state_test/credit/run.log"; exit 1; }; \
 	grep -m 1 "credit summary .* not a credit error" $(BUILD)/four_state_test/credit/run.log
 	@echo "four-state-test: PASS, both reset faults left control outputs unknown and the credit fault failed the credit summaries"
+
+# Show that the bank clock gate checks fail when every gate enable loses
+# its write-back term
+# The four-state run of the top and the queue-pair checker's unit bench run
+# on a scratch copy of the RTL with that fault planted, and each must report
+# an access with its clock gate closed.
+BANK_GATE_TEST := $(BUILD)/bank_gate_test
+BANK_GATE_CHECKER_RTL := rltc_qp_lane.v rltc_qp_arbiter.v rltc_qp_check.v rltc_qp_writeback.v rltc_qp_clear.v \
+	rltc_qp_restart.v rltc_qp_counters.v rltc_qp_checker.v rltc_bank.v rltc_clock_gate.v
+
+bank-gate-test:
+	@rm -rf $(BANK_GATE_TEST)
+	@mkdir -p $(BANK_GATE_TEST)
+	@cp -r rtl $(BANK_GATE_TEST)/rtl
+	sed -i -f tests/cases/bank_gate_fault.sed $(BANK_GATE_TEST)/rtl/rltc_qp_writeback.v
+	@if diff -rq rtl $(BANK_GATE_TEST)/rtl > /dev/null; then \
+		echo "bank-gate-test: FAIL, no fault was planted"; exit 1; fi
+	@echo "bank-gate-test: four-state run of the top with the fault, which must fail"
+	@if bash scripts/sim_four_state.sh $(BANK_GATE_TEST)/four_state $(BANK_GATE_TEST)/rtl top \
+			> $(BANK_GATE_TEST)/four_state.log 2>&1; then \
+		echo "bank-gate-test: FAIL, the four-state run passed with the fault"; exit 1; fi
+	@grep -m 1 "an access with its clock gate closed" $(BANK_GATE_TEST)/four_state.log \
+		|| { echo "bank-gate-test: FAIL, the four-state run failed for another reason, see $(BANK_GATE_TEST)/four_state.log"; exit 1; }
+	@echo "bank-gate-test: checker unit bench with the fault, which must fail"
+	@timeout 900 verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+		-I$(BANK_GATE_TEST)/rtl --top-module rltc_qp_checker_tb tb/unit/rltc_qp_checker_tb.sv \
+		$(addprefix $(BANK_GATE_TEST)/rtl/,$(BANK_GATE_CHECKER_RTL)) tb/models/fakeram_256x64.v \
+		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		-Mdir $(BANK_GATE_TEST)/unit > $(BANK_GATE_TEST)/unit_build.log 2>&1 \
+		|| { echo "bank-gate-test: FAIL, the unit bench did not build, see $(BANK_GATE_TEST)/unit_build.log"; exit 1; }
+	@if timeout 300 $(BANK_GATE_TEST)/unit/Vrltc_qp_checker_tb > $(BANK_GATE_TEST)/unit.log 2>&1 \
+			&& grep -q "^TEST PASS" $(BANK_GATE_TEST)/unit.log; then \
+		echo "bank-gate-test: FAIL, the unit bench passed with the fault"; exit 1; fi
+	@grep -m 1 "with its clock gate closed" $(BANK_GATE_TEST)/unit.log \
+		|| { echo "bank-gate-test: FAIL, the unit bench failed for another reason, see $(BANK_GATE_TEST)/unit.log"; exit 1; }
+	@echo "bank-gate-test: PASS, both checks caught the access with its clock gate closed"
+
+# Clock duty of each table bank over the top bench's workload run
+bank-duty:
+	bash scripts/report_bank_duty.sh $(BUILD)/bank_duty +test=workload $(THREADS)
+
+# Setup slack of the bank enables by source, at SS in functional mode
+# One openroad session on the top's routed database reports each source
+# group's worst slack to every bank's ce_in, we_in and addr_in, and to its
+# clock gate's enable where the layout has gates. One sta session reports
+# the insertion and enable setup of the gate choices in
+# tests/cases/bank_gate_deck.v. The database, its parasitics and the
+# partition's view can be pointed at another run's results.
+BANK_TIMING_RESULTS ?= $(TOP_RESULTS)
+BANK_TIMING_SPEF ?= $(BANK_TIMING_RESULTS)/6_final.spef
+BANK_TIMING_PORT_LIB ?= $(PORT_VIEWS)/rltc_port_slow.lib
+BANK_TIMING_WORK := $(BUILD)/bank_timing
+
+bank-enable-timing:
+	@mkdir -p $(BANK_TIMING_WORK)
+	BANK_TIMING_ODB=$(BANK_TIMING_RESULTS)/6_final.odb BANK_TIMING_SPEF=$(BANK_TIMING_SPEF) \
+	BANK_TIMING_LIBS="$(call flat_libraries,WC) $(BANK_TIMING_PORT_LIB)" \
+	BANK_TIMING_SDC=constraints/rltc_top_func.sdc BANK_TIMING_REPORT=$(BANK_TIMING_WORK)/bank_enable_slow.tsv \
+		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/report_bank_enable_timing.tcl \
+		> $(BANK_TIMING_WORK)/bank_enable_slow.log 2>&1 \
+		|| { tail -n 20 $(BANK_TIMING_WORK)/bank_enable_slow.log; exit 1; }
+	@grep "^bank_timing:" $(BANK_TIMING_WORK)/bank_enable_slow.log
+	BANK_GATE_LIBS="$(call flat_libraries,WC)" BANK_GATE_DECK=tests/cases/bank_gate_deck.v \
+		sta -no_init -exit scripts/report_bank_gate_overhead.tcl > $(BANK_TIMING_WORK)/bank_gate_slow.log 2>&1 \
+		|| { tail -n 20 $(BANK_TIMING_WORK)/bank_gate_slow.log; exit 1; }
+	@grep "^bank_gate:" $(BANK_TIMING_WORK)/bank_gate_slow.log
+	@grep -q "^bank_gate: done" $(BANK_TIMING_WORK)/bank_gate_slow.log
 
 # Four-state simulation of each level's routed netlist
 # The kit's cell models and the project's macro models stand in for the
