@@ -8,7 +8,7 @@ module rltc_summary_width_tb #(
 
     localparam MAX_WORDS = 4096;
     localparam MAX_SUMMARIES = 1024;
-    localparam META_ENTRIES = 20;
+    localparam META_ENTRIES = 21;
     localparam META_WORDS = 0;
     localparam META_SUMMARIES = 1;
     localparam META_FLOATS = 16;
