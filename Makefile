@@ -32,6 +32,31 @@ unit:
 	bash tb/unit/run_backend.sh
 	bash tb/unit/run_top_units.sh $(BUILD)/unit/top
 
+# Show that the crossing buffer's unit test fails on a clock gate that
+# closes at a read or a write
+# Each run is on a scratch copy of the RTL with one planted fault.
+.PHONY: unit-gate-test
+unit-gate-test:
+	@for fault in read write; do \
+		rm -rf $(BUILD)/unit_gate_test/$$fault; \
+		mkdir -p $(BUILD)/unit_gate_test/$$fault; \
+		cp -r rtl $(BUILD)/unit_gate_test/$$fault/rtl; \
+	done
+	sed -i -f tests/cases/gate_read_fault.sed $(BUILD)/unit_gate_test/read/rtl/rltc_crossing_buffer.v
+	sed -i -f tests/cases/gate_write_fault.sed $(BUILD)/unit_gate_test/write/rtl/rltc_regfile_64x64.v
+	@for fault in read write; do \
+		if diff -rq rtl $(BUILD)/unit_gate_test/$$fault/rtl > /dev/null; then \
+			echo "unit-gate-test: FAIL, no $$fault fault was planted"; exit 1; fi; \
+		echo "unit-gate-test: crossing buffer with a $$fault gate fault, which must fail"; \
+		if RTL_DIR=$(BUILD)/unit_gate_test/$$fault/rtl bash tb/unit/run_backend.sh $(BUILD)/unit_gate_test/$$fault/unit \
+				> $(BUILD)/unit_gate_test/$$fault/run.log 2>&1; then \
+			echo "unit-gate-test: FAIL, the $$fault fault passed"; exit 1; fi; \
+		grep -q "ERROR: $$fault clock gate closed" $(BUILD)/unit_gate_test/$$fault/unit/rltc_crossing_buffer_tb.log \
+			|| { echo "unit-gate-test: FAIL, the $$fault fault failed for another reason, see $(BUILD)/unit_gate_test/$$fault"; exit 1; }; \
+		grep -m 1 "ERROR: $$fault clock gate closed" $(BUILD)/unit_gate_test/$$fault/unit/rltc_crossing_buffer_tb.log; \
+	done
+	@echo "unit-gate-test: PASS, both gate faults failed the crossing buffer's gate check"
+
 include flow/flow.mk
 -include flow/backend.mk
 -include flow/top_backend.mk

@@ -3,6 +3,7 @@
 module rltc_credit_ledger (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
 
     input  wire         d_valid,
     input  wire [255:0] d_data,
@@ -56,6 +57,7 @@ module rltc_credit_ledger (
     rltc_fc_parse u_parse (
         .clk               (clk),
         .rst_n             (rst_n),
+        .test_enable       (test_enable),
         .d_valid           (d_valid),
         .d_data            (d_data),
         .d_kind            (d_kind),
@@ -79,6 +81,7 @@ module rltc_credit_ledger (
     rltc_fc_import u_import (
         .clk         (clk),
         .rst_n       (rst_n),
+        .test_enable (test_enable),
         .fc_in_alive (fc_in_alive),
         .fc_in_req   (fc_in_req),
         .fc_in_vl    (fc_in_vl),
@@ -166,6 +169,7 @@ module rltc_credit_ledger (
     rltc_fc_export u_export (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .test_enable         (test_enable),
         .update_valid        (p3_fc_valid & p3_fc_good),
         .update_word         (p3_fc_word),
         .partner_alive_async (fc_in_alive),
@@ -186,6 +190,7 @@ module rltc_credit_ledger (
     rltc_fc_blocks u_blocks (
         .clk           (clk),
         .rst_n         (rst_n),
+        .test_enable   (test_enable),
         .data_done     (data_done & ~p4_data_abort),
         .data_good     (data_good),
         .data_vl       (data_vl),
@@ -206,6 +211,7 @@ module rltc_credit_ledger (
     rltc_fc_credit u_credit (
         .clk           (clk),
         .rst_n         (rst_n),
+        .test_enable   (test_enable),
         .over_limit    (over_limit),
         .over_vl       (over_vl),
         .over_blocks   (over_blocks),

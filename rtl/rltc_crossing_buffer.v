@@ -154,8 +154,13 @@ module rltc_crossing_buffer (
     wire       consume   = output_valid & sum_ready;
     wire [1:0] occupancy = {1'b0, output_valid} + {1'b0, skid_valid} + {1'b0, read_pending};
     wire       room      = (occupancy < 2'd2) | ((occupancy == 2'd2) & consume);
-    wire       read_enable = ~empty & room & ~core_stop;
     wire [6:0] read_next = read_pointer + 7'd1;
+
+    // The read clock gate leaves out room, which depends on sum_ready and
+    // comes too late for the gate. Its enable is therefore a superset of
+    // the read enable, equal to it while sum_ready is high.
+    wire       read_gate_enable = ~empty & ~core_stop;
+    wire       read_enable      = read_gate_enable & room;
 
     always @(posedge core_clk) begin
         if (core_stop) begin
@@ -199,14 +204,16 @@ module rltc_crossing_buffer (
     assign sum_data  = output_data;
 
     rltc_regfile_64x64 u_regfile (
-        .write_clk     (prt_clk),
-        .write_enable  (write_enable),
-        .write_address (write_pointer[5:0]),
-        .write_data    (write_data),
-        .read_clk      (core_clk),
-        .read_enable   (read_enable),
-        .read_address  (read_pointer[5:0]),
-        .read_data     (read_data)
+        .write_clk        (prt_clk),
+        .write_enable     (write_enable),
+        .write_address    (write_pointer[5:0]),
+        .write_data       (write_data),
+        .read_clk         (core_clk),
+        .read_gate_enable (read_gate_enable),
+        .read_enable      (read_enable),
+        .read_address     (read_pointer[5:0]),
+        .read_data        (read_data),
+        .test_enable      (test_enable)
     );
 
     // add up the loss summaries that leave, a cycle after they leave
@@ -229,7 +236,16 @@ module rltc_crossing_buffer (
         loss_left_count <= output_data[`SUMG_PSN];
     end
 
-    always @(posedge core_clk) begin
+    wire loss_count_clock;
+
+    rltc_clock_gate u_gate_loss_count (
+        .clk         (core_clk),
+        .enable      (~core_rst_n | loss_clear | loss_left),
+        .test_enable (test_enable),
+        .gated_clk   (loss_count_clock)
+    );
+
+    always @(posedge loss_count_clock) begin
         if (!core_rst_n | loss_clear) begin
             loss_count <= 32'd0;
         end else if (loss_left) begin

@@ -16,28 +16,40 @@ module rltc_error_counters (
     localparam COUNTERS = 12;
     localparam [11:0] BASE = 12'h050;
 
-    reg  [31:0] count          [0:COUNTERS-1];
+    wire [32*COUNTERS-1:0] count;
     reg  [31:0] count_snapshot [0:COUNTERS-1];
-    reg  [32:0] sum [0:COUNTERS-1];
     wire        snapshot_clock;
     integer     counter;
 
-    // saturating counts, a clear wins over an event in the same cycle
-    always @(*) begin
-        for (counter = 0; counter < COUNTERS; counter = counter + 1) begin
-            sum[counter] = {1'b0, count[counter]} + {29'd0, increment[4 * counter +: 4]};
-        end
-    end
+    // Saturating counts, a clear wins over an event in the same cycle.
+    // Each counter changes only on an increment, a clear or a reset, and
+    // its clock is gated with exactly that.
+    genvar index;
+    generate
+        for (index = 0; index < COUNTERS; index = index + 1) begin : g_counter
+            reg  [31:0] value;
+            wire [32:0] sum  = {1'b0, value} + {29'd0, increment[4 * index +: 4]};
+            wire        load = ~rst_n | clear | (increment[4 * index +: 4] != 4'd0);
+            wire        count_clock;
 
-    always @(posedge clk) begin
-        for (counter = 0; counter < COUNTERS; counter = counter + 1) begin
-            if (!rst_n | clear) begin
-                count[counter] <= 32'd0;
-            end else begin
-                count[counter] <= sum[counter][32] ? 32'hFFFF_FFFF : sum[counter][31:0];
+            rltc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (load),
+                .test_enable (test_enable),
+                .gated_clk   (count_clock)
+            );
+
+            always @(posedge count_clock) begin
+                if (!rst_n | clear) begin
+                    value <= 32'd0;
+                end else if (increment[4 * index +: 4] != 4'd0) begin
+                    value <= sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+                end
             end
+
+            assign count[32 * index +: 32] = value;
         end
-    end
+    endgenerate
 
     rltc_clock_gate u_gate_snapshot (
         .clk         (clk),
@@ -48,7 +60,7 @@ module rltc_error_counters (
 
     always @(posedge snapshot_clock) begin
         for (counter = 0; counter < COUNTERS; counter = counter + 1) begin
-            count_snapshot[counter] <= rst_n ? count[counter] : 32'd0;
+            count_snapshot[counter] <= rst_n ? count[32 * counter +: 32] : 32'd0;
         end
     end
 

@@ -3,6 +3,7 @@
 module rltc_fc_blocks (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
 
     input  wire [1:0]   data_done,
     input  wire [1:0]   data_good,
@@ -199,14 +200,22 @@ module rltc_fc_blocks (
     end
 
     // read and update blocks seen (stage Y)
-    reg  [11:0] blocks_seen [0:14];
-    reg  [11:0] seen_value;
-    reg  [11:0] base_value;
-    reg  [11:0] expected;
-    reg  [11:0] carries;
-    reg  [23:0] data_value;
-    reg  [3:0]  fctbs_mismatch;
-    integer     vl;
+    wire [179:0] seen_counts;
+    reg  [11:0]  blocks_seen [0:14];
+    reg  [11:0]  seen_value;
+    reg  [11:0]  base_value;
+    reg  [11:0]  expected;
+    reg  [11:0]  carries;
+    reg  [23:0]  data_value;
+    reg  [3:0]   fctbs_mismatch;
+    reg  [14:0]  seen_load;
+    integer      vl;
+
+    always @(*) begin
+        for (vl = 0; vl < 15; vl = vl + 1) begin
+            blocks_seen[vl] = seen_counts[12 * vl +: 12];
+        end
+    end
 
     always @(*) begin
         for (event_index = 0; event_index < 2; event_index = event_index + 1) begin
@@ -227,24 +236,54 @@ module rltc_fc_blocks (
         end
     end
 
-    always @(posedge clk) begin
+    // Gate each VL's count with its own load enable, since most VLs hold
+    // their count for many cycles.
+    always @(*) begin
         for (vl = 0; vl < 15; vl = vl + 1) begin
-            if (!rst_n) begin
-                blocks_seen[vl] <= 12'd0;
-            end else begin
-                for (event_index = 0; event_index < 4; event_index = event_index + 1) begin
-                    if (y_fc_last[event_index] & (y_fc_vl[4 * event_index +: 4] == vl[3:0])) begin
-                        blocks_seen[vl] <= y_fc_fctbs[12 * event_index +: 12];
-                    end
-                end
-                for (event_index = 0; event_index < 2; event_index = event_index + 1) begin
-                    if (y_data_last[event_index] & (y_data_vl[4 * event_index +: 4] == vl[3:0])) begin
-                        blocks_seen[vl] <= data_value[12 * event_index +: 12];
-                    end
-                end
+            seen_load[vl] = ~rst_n;
+            for (event_index = 0; event_index < 4; event_index = event_index + 1) begin
+                seen_load[vl] = seen_load[vl] | (y_fc_last[event_index] & (y_fc_vl[4 * event_index +: 4] == vl[3:0]));
+            end
+            for (event_index = 0; event_index < 2; event_index = event_index + 1) begin
+                seen_load[vl] = seen_load[vl] | (y_data_last[event_index] & (y_data_vl[4 * event_index +: 4] == vl[3:0]));
             end
         end
     end
+
+    genvar seen_vl;
+    generate
+        for (seen_vl = 0; seen_vl < 15; seen_vl = seen_vl + 1) begin : g_seen
+            wire       seen_clock;
+            reg [11:0] count;
+            integer    seen_event;
+
+            rltc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (seen_load[seen_vl]),
+                .test_enable (test_enable),
+                .gated_clk   (seen_clock)
+            );
+
+            always @(posedge seen_clock) begin
+                if (!rst_n) begin
+                    count <= 12'd0;
+                end else begin
+                    for (seen_event = 0; seen_event < 4; seen_event = seen_event + 1) begin
+                        if (y_fc_last[seen_event] & (y_fc_vl[4 * seen_event +: 4] == seen_vl)) begin
+                            count <= y_fc_fctbs[12 * seen_event +: 12];
+                        end
+                    end
+                    for (seen_event = 0; seen_event < 2; seen_event = seen_event + 1) begin
+                        if (y_data_last[seen_event] & (y_data_vl[4 * seen_event +: 4] == seen_vl)) begin
+                            count <= data_value[12 * seen_event +: 12];
+                        end
+                    end
+                end
+            end
+
+            assign seen_counts[12 * seen_vl +: 12] = count;
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -3,6 +3,7 @@
 module rltc_fc_credit (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
 
     input  wire [1:0]   over_limit,
     input  wire [7:0]   over_vl,
@@ -108,7 +109,20 @@ module rltc_fc_credit (
     wire [11:0] required_room = picked_limit - picked_required;
     wire        required_over = required_room[11] & (required_room[10:0] != 11'd0);
 
-    always @(posedge clk) begin
+    // The held results load in reset, when a result is taken out or
+    // arrives, and when a tick ages a window that has not ended. A result
+    // only leaves a VL whose window has ended, so that term needs no VL.
+    wire held_load = ~rst_n | service | (|(~pending & arriving)) | (tick & (|(pending & ~expired)));
+    wire held_clock;
+
+    rltc_clock_gate u_gate_held (
+        .clk         (clk),
+        .enable      (held_load),
+        .test_enable (test_enable),
+        .gated_clk   (held_clock)
+    );
+
+    always @(posedge held_clock) begin
         for (vl = 0; vl < 15; vl = vl + 1) begin
             if (!rst_n) begin
                 pending[vl]      <= 1'b0;

@@ -3,6 +3,7 @@
 module rltc_fc_export (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
 
     input  wire [3:0]   update_valid,
     input  wire [127:0] update_word,
@@ -62,7 +63,26 @@ module rltc_fc_export (
         end
     end
 
-    always @(posedge clk) begin
+    // Gate the latest FCCLs with the update of any VL but 15, which is
+    // exactly when one of them loads.
+    reg  [3:0] update_flow_controlled;
+    wire       latest_load = |update_flow_controlled;
+    wire       latest_clock;
+
+    always @(*) begin
+        for (slot = 0; slot < 4; slot = slot + 1) begin
+            update_flow_controlled[slot] = update_valid[slot] & (update_word[32 * slot + 12 +: 4] != 4'd15);
+        end
+    end
+
+    rltc_clock_gate u_gate_latest (
+        .clk         (clk),
+        .enable      (latest_load),
+        .test_enable (test_enable),
+        .gated_clk   (latest_clock)
+    );
+
+    always @(posedge latest_clock) begin
         for (vl = 0; vl < 15; vl = vl + 1) begin
             for (slot = 0; slot < 4; slot = slot + 1) begin
                 if (update_valid[slot] & (update_word[32 * slot + 12 +: 4] == vl[3:0])) begin

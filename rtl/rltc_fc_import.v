@@ -3,6 +3,7 @@
 module rltc_fc_import (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
 
     input  wire         fc_in_alive,
     input  wire         fc_in_req,
@@ -49,7 +50,19 @@ module rltc_fc_import (
         end
     end
 
-    always @(posedge clk) begin
+    // Gate the limits with accept alone, to keep the asynchronous VL pins
+    // off the clock path. The gate opens for VL 15 too, which no partner
+    // sends and which loads no limit.
+    wire limit_clock;
+
+    rltc_clock_gate u_gate_limit (
+        .clk         (clk),
+        .enable      (accept),
+        .test_enable (test_enable),
+        .gated_clk   (limit_clock)
+    );
+
+    always @(posedge limit_clock) begin
         for (vl = 0; vl < 15; vl = vl + 1) begin
             if (accept & (fc_in_vl == vl[3:0])) begin
                 limit[12 * vl +: 12] <= fc_in_fccl;

@@ -3,6 +3,7 @@
 module rltc_fc_parse (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
 
     input  wire         d_valid,
     input  wire [255:0] d_data,
@@ -71,7 +72,16 @@ module rltc_fc_parse (
         end
     end
 
-    always @(posedge clk) begin
+    wire straddle_clock;
+
+    rltc_clock_gate u_gate_straddle (
+        .clk         (clk),
+        .enable      (straddle_start),
+        .test_enable (test_enable),
+        .gated_clk   (straddle_clock)
+    );
+
+    always @(posedge straddle_clock) begin
         if (straddle_start) begin
             straddle_word <= d_data[255:224];
         end

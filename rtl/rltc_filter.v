@@ -103,10 +103,22 @@ module rltc_filter #(
     wire [32:0] count_sum = {1'b0, count} + {31'd0, hit[0]} + {31'd0, hit[1]};
     wire        snapshot_clock;
 
-    always @(posedge clk) begin
+    // The count changes only on a hit, a clear or a reset, and its clock
+    // is gated with exactly that.
+    wire count_load = ~rst_n | clear | (|hit);
+    wire count_clock;
+
+    rltc_clock_gate u_gate_count (
+        .clk         (clk),
+        .enable      (count_load),
+        .test_enable (test_enable),
+        .gated_clk   (count_clock)
+    );
+
+    always @(posedge count_clock) begin
         if (!rst_n | clear) begin
             count <= 32'd0;
-        end else begin
+        end else if (|hit) begin
             count <= count_sum[32] ? 32'hFFFF_FFFF : count_sum[31:0];
         end
     end

@@ -3,6 +3,7 @@
 module rltc_header_extract (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
     input  wire         d_valid,
     input  wire [255:0] d_data,
     input  wire [15:0]  d_kind,
@@ -49,6 +50,7 @@ module rltc_header_extract (
             ) u_slot (
                 .clk(clk),
                 .rst_n(rst_n),
+                .test_enable(test_enable),
                 .d_data(d_data),
                 .d_kind(d_kind),
                 .d_slot(d_slot),

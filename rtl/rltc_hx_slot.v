@@ -5,6 +5,7 @@ module rltc_hx_slot #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
     input  wire [255:0] d_data,
     input  wire [15:0]  d_kind,
     input  wire [7:0]   d_slot,
@@ -128,6 +129,12 @@ module rltc_hx_slot #(
     end
 
     // Capture header lanes
+    wire load_lrh1 = |pick_lrh1;
+    wire load_bth0 = |pick_bth0;
+    wire load_bth1 = |pick_bth1;
+    wire load_bth2 = |pick_bth2;
+    wire load_aeth = |pick_aeth;
+
     always @(posedge clk) begin
         if (!rst_n)
             done_p2 <= 1'b0;
@@ -137,18 +144,73 @@ module rltc_hx_slot #(
         first_p2 <= first_here;
         if (|pick_lrh0)
             lrh0 <= select(pick_lrh0);
-        if (|pick_lrh1)
-            lrh1 <= select(pick_lrh1);
-        if (|pick_bth0)
-            bth0 <= select(pick_bth0);
-        if (|pick_bth1)
-            bth1 <= select(pick_bth1);
-        if (|pick_bth2)
-            bth2 <= select(pick_bth2);
-        if (|pick_aeth)
-            aeth <= select(pick_aeth);
         if (|pick_dmalen)
             dmalen <= select(pick_dmalen);
+    end
+
+    // Gate the lanes held across a packet. LRH0 and the DMA length keep
+    // the port clock, because their picks leave too little setup at SS
+    // for a gate.
+    wire [4:0] lane_clock;
+
+    rltc_clock_gate u_gate_lrh1 (
+        .clk(clk),
+        .enable(load_lrh1),
+        .test_enable(test_enable),
+        .gated_clk(lane_clock[0])
+    );
+
+    rltc_clock_gate u_gate_bth0 (
+        .clk(clk),
+        .enable(load_bth0),
+        .test_enable(test_enable),
+        .gated_clk(lane_clock[1])
+    );
+
+    rltc_clock_gate u_gate_bth1 (
+        .clk(clk),
+        .enable(load_bth1),
+        .test_enable(test_enable),
+        .gated_clk(lane_clock[2])
+    );
+
+    rltc_clock_gate u_gate_bth2 (
+        .clk(clk),
+        .enable(load_bth2),
+        .test_enable(test_enable),
+        .gated_clk(lane_clock[3])
+    );
+
+    rltc_clock_gate u_gate_aeth (
+        .clk(clk),
+        .enable(load_aeth),
+        .test_enable(test_enable),
+        .gated_clk(lane_clock[4])
+    );
+
+    always @(posedge lane_clock[0]) begin
+        if (load_lrh1)
+            lrh1 <= select(pick_lrh1);
+    end
+
+    always @(posedge lane_clock[1]) begin
+        if (load_bth0)
+            bth0 <= select(pick_bth0);
+    end
+
+    always @(posedge lane_clock[2]) begin
+        if (load_bth1)
+            bth1 <= select(pick_bth1);
+    end
+
+    always @(posedge lane_clock[3]) begin
+        if (load_bth2)
+            bth2 <= select(pick_bth2);
+    end
+
+    always @(posedge lane_clock[4]) begin
+        if (load_aeth)
+            aeth <= select(pick_aeth);
     end
 
     // Decode the opcode

@@ -165,6 +165,7 @@ module rltc_port #(
     rltc_header_extract u_header_extract (
         .clk           (prt_clk),
         .rst_n         (prt_reset_n),
+        .test_enable   (scan_en),
         .d_valid       (d_valid),
         .d_data        (d_data),
         .d_kind        (d_kind),
@@ -214,6 +215,7 @@ module rltc_port #(
     rltc_credit_ledger u_credit_ledger (
         .clk               (prt_clk),
         .rst_n             (prt_reset_n),
+        .test_enable       (scan_en),
         .d_valid           (d_valid),
         .d_data            (d_data),
         .d_kind            (d_kind),

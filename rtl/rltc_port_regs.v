@@ -265,11 +265,37 @@ module rltc_port_regs #(
     always @(posedge prt_clk) begin
         prt_snapshot_previous <= prt_sync[1];
         prt_clear_previous    <= prt_sync[0];
-        if (prt_sync[2] & ~prt_request_previous) begin
+    end
+
+    // The bus registers and the read data load once an access, so each
+    // group has its own clock gate.
+    wire prt_take = prt_sync[2] & ~prt_request_previous;
+    wire bus_clock;
+    wire prt_rdata_clock;
+
+    rltc_clock_gate u_gate_bus (
+        .clk         (prt_clk),
+        .enable      (prt_take),
+        .test_enable (test_enable),
+        .gated_clk   (bus_clock)
+    );
+
+    rltc_clock_gate u_gate_prt_rdata (
+        .clk         (prt_clk),
+        .enable      (prt_stage),
+        .test_enable (test_enable),
+        .gated_clk   (prt_rdata_clock)
+    );
+
+    always @(posedge bus_clock) begin
+        if (prt_take) begin
             bus_address <= address;
             bus_wdata   <= wdata;
             prt_write   <= write;
         end
+    end
+
+    always @(posedge prt_rdata_clock) begin
         if (prt_stage) begin
             prt_rdata <= (bus_address == 12'h003) ? {8'd0, qp_base} : bus_rdata;
         end
@@ -326,7 +352,21 @@ module rltc_port_regs #(
     always @(posedge core_clk) begin
         core_snapshot_previous <= core_sync[1];
         core_clear_previous    <= core_sync[0];
-        if (core_sync[2] & ~core_request_previous) begin
+    end
+
+    // gate the core read data
+    wire core_take = core_sync[2] & ~core_request_previous;
+    wire core_rdata_clock;
+
+    rltc_clock_gate u_gate_core_rdata (
+        .clk         (core_clk),
+        .enable      (core_take),
+        .test_enable (test_enable),
+        .gated_clk   (core_rdata_clock)
+    );
+
+    always @(posedge core_rdata_clock) begin
+        if (core_take) begin
             core_rdata <= core_loss_count;
         end
     end

@@ -58,6 +58,7 @@ module rltc_credit_ledger_tb;
             rltc_credit_ledger u_ledger (
                 .clk               (clk[side]),
                 .rst_n             (rst_n[side]),
+                .test_enable       (1'b0),
                 .d_valid           (d_valid[side]),
                 .d_data            (d_data[side]),
                 .d_kind            (d_kind[side]),

@@ -181,6 +181,44 @@ module rltc_crossing_buffer_tb;
         end
     end
 
+    // Every read and write must find its clock gate open. Sample each
+    // enable at the clock edge and check the gated clock 1 ps later, when
+    // the gate has passed the edge. The enables come from registers, so
+    // they still hold their values from before the edge.
+    reg     read_at_edge;
+    reg     write_at_edge;
+    integer gate_errors = 0;
+    integer read_edges = 0;
+    integer gated_read_edges = 0;
+
+    always @(posedge core_clk) begin
+        read_at_edge = u_buffer.u_regfile.read_enable;
+        #1;
+        read_edges = read_edges + 1;
+        if (u_buffer.u_regfile.read_gated_clock === 1'b1) begin
+            gated_read_edges = gated_read_edges + 1;
+        end
+        if (read_at_edge & (u_buffer.u_regfile.read_gated_clock !== 1'b1)) begin
+            if (gate_errors < 10) begin
+                $display("ERROR: read clock gate closed at a read, %0t", $time);
+            end
+            gate_errors = gate_errors + 1;
+            errors = errors + 1;
+        end
+    end
+
+    always @(posedge prt_clk) begin
+        write_at_edge = u_buffer.u_regfile.write_enable;
+        #1;
+        if (write_at_edge & (u_buffer.u_regfile.write_gated_clock !== 1'b1)) begin
+            if (gate_errors < 10) begin
+                $display("ERROR: write clock gate closed at a write, %0t", $time);
+            end
+            gate_errors = gate_errors + 1;
+            errors = errors + 1;
+        end
+    end
+
     // optional trace
     reg trace = 1'b0;
 
@@ -354,6 +392,7 @@ module rltc_crossing_buffer_tb;
         drain();
 
         $display("received %0d data summaries, %0d loss summaries, %0d lost", received, losses, lost_total);
+        $display("read clock passed %0d of %0d core edges, %0d gate errors", gated_read_edges, read_edges, gate_errors);
         if (errors == 0) begin
             $display("UNIT PASS");
         end else begin

@@ -48,6 +48,7 @@ module rltc_header_extract_tb;
     rltc_header_extract u_dut (
         .clk(clk),
         .rst_n(rst_n),
+        .test_enable(1'b0),
         .d_valid(d_valid),
         .d_data(d_data),
         .d_kind(d_kind),

@@ -2,7 +2,9 @@
 # Back-end unit tests
 
 set -u
+# build folder, and an RTL folder that can stand in for rtl/
 build=${1:-build/unit}
+rtl=${RTL_DIR:-rtl}
 [ $# -gt 0 ] && shift
 threads=${THREADS:-2}
 status=0
@@ -11,7 +13,7 @@ run_test() {
     name=$1
     shift
     echo "building $name"
-    if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-WIDTH -Irtl \
+    if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-WIDTH -I"$rtl" \
             --x-assign unique --x-initial unique --top-module "$name" \
             -Mdir "$build/$name" "tb/unit/$name.sv" "$@" > "$build/$name.build.log" 2>&1; then
         echo "$name: build failed, see $build/$name.build.log"
@@ -32,11 +34,12 @@ run_test() {
 extra="$*"
 mkdir -p "$build"
 
-run_test rltc_credit_ledger_tb rtl/rltc_credit_ledger.v rtl/rltc_fc_parse.v rtl/rltc_fc_blocks.v \
-    rtl/rltc_fc_credit.v rtl/rltc_fc_export.v rtl/rltc_fc_import.v rtl/rltc_sync.v
-run_test rltc_crossing_buffer_tb rtl/rltc_summary_writer.v rtl/rltc_crossing_buffer.v rtl/rltc_regfile_64x64.v \
-    rtl/rltc_sync.v rtl/rltc_clock_gate.v tb/models/fakeregfile_64x64.v tb/unit/ICGx1_ASAP7_75t_R.v
-run_test rltc_port_regs_tb rtl/rltc_port_regs.v rtl/rltc_reset_sync.v rtl/rltc_sync.v rtl/rltc_clock_gate.v \
+run_test rltc_credit_ledger_tb "$rtl"/rltc_credit_ledger.v "$rtl"/rltc_fc_parse.v "$rtl"/rltc_fc_blocks.v \
+    "$rtl"/rltc_fc_credit.v "$rtl"/rltc_fc_export.v "$rtl"/rltc_fc_import.v "$rtl"/rltc_sync.v "$rtl"/rltc_clock_gate.v \
+    tb/unit/ICGx1_ASAP7_75t_R.v
+run_test rltc_crossing_buffer_tb "$rtl"/rltc_summary_writer.v "$rtl"/rltc_crossing_buffer.v "$rtl"/rltc_regfile_64x64.v \
+    "$rtl"/rltc_sync.v "$rtl"/rltc_clock_gate.v tb/models/fakeregfile_64x64.v tb/unit/ICGx1_ASAP7_75t_R.v
+run_test rltc_port_regs_tb "$rtl"/rltc_port_regs.v "$rtl"/rltc_reset_sync.v "$rtl"/rltc_sync.v "$rtl"/rltc_clock_gate.v \
     tb/unit/ICGx1_ASAP7_75t_R.v
 
 exit $status
