@@ -248,7 +248,7 @@ module rltc_crossing_buffer (
     always @(posedge loss_count_clock) begin
         if (!core_rst_n | loss_clear) begin
             loss_count <= 32'd0;
-        end else if (loss_left) begin
+        end else begin
             loss_count <= loss_sum[32] ? 32'hFFFF_FFFF : loss_sum[31:0];
         end
     end

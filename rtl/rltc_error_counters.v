@@ -42,7 +42,7 @@ module rltc_error_counters (
             always @(posedge count_clock) begin
                 if (!rst_n | clear) begin
                     value <= 32'd0;
-                end else if (increment[4 * index +: 4] != 4'd0) begin
+                end else begin
                     value <= sum[32] ? 32'hFFFF_FFFF : sum[31:0];
                 end
             end

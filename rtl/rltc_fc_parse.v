@@ -82,9 +82,7 @@ module rltc_fc_parse (
     );
 
     always @(posedge straddle_clock) begin
-        if (straddle_start) begin
-            straddle_word <= d_data[255:224];
-        end
+        straddle_word <= d_data[255:224];
     end
 
     // packet ends: end lane 0 closes a straddling packet

@@ -118,7 +118,7 @@ module rltc_filter #(
     always @(posedge count_clock) begin
         if (!rst_n | clear) begin
             count <= 32'd0;
-        end else if (|hit) begin
+        end else begin
             count <= count_sum[32] ? 32'hFFFF_FFFF : count_sum[31:0];
         end
     end

@@ -189,28 +189,23 @@ module rltc_hx_slot #(
     );
 
     always @(posedge lane_clock[0]) begin
-        if (load_lrh1)
-            lrh1 <= select(pick_lrh1);
+        lrh1 <= select(pick_lrh1);
     end
 
     always @(posedge lane_clock[1]) begin
-        if (load_bth0)
-            bth0 <= select(pick_bth0);
+        bth0 <= select(pick_bth0);
     end
 
     always @(posedge lane_clock[2]) begin
-        if (load_bth1)
-            bth1 <= select(pick_bth1);
+        bth1 <= select(pick_bth1);
     end
 
     always @(posedge lane_clock[3]) begin
-        if (load_bth2)
-            bth2 <= select(pick_bth2);
+        bth2 <= select(pick_bth2);
     end
 
     always @(posedge lane_clock[4]) begin
-        if (load_aeth)
-            aeth <= select(pick_aeth);
+        aeth <= select(pick_aeth);
     end
 
     // Decode the opcode

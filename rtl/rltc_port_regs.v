@@ -288,17 +288,13 @@ module rltc_port_regs #(
     );
 
     always @(posedge bus_clock) begin
-        if (prt_take) begin
-            bus_address <= address;
-            bus_wdata   <= wdata;
-            prt_write   <= write;
-        end
+        bus_address <= address;
+        bus_wdata   <= wdata;
+        prt_write   <= write;
     end
 
     always @(posedge prt_rdata_clock) begin
-        if (prt_stage) begin
-            prt_rdata <= (bus_address == 12'h003) ? {8'd0, qp_base} : bus_rdata;
-        end
+        prt_rdata <= (bus_address == 12'h003) ? {8'd0, qp_base} : bus_rdata;
     end
 
     // qp_base, the one configuration register of the slice
@@ -366,9 +362,7 @@ module rltc_port_regs #(
     );
 
     always @(posedge core_rdata_clock) begin
-        if (core_take) begin
-            core_rdata <= core_loss_count;
-        end
+        core_rdata <= core_loss_count;
     end
 
     assign core_snapshot          = core_rst_n & core_sync[3] & (core_sync[1] != core_snapshot_previous);

@@ -25,6 +25,7 @@ module rltc_crossing_buffer_tb;
     reg  [47:0] psn_pair;
     reg  [23:0] next_psn = 24'd0;
     reg         sum_ready = 1'b1;
+    reg         test_enable = 1'b0;
     reg         traffic = 1'b0;
     reg         two_a_word = 1'b0;
     integer     break_check = 0;
@@ -93,7 +94,7 @@ module rltc_crossing_buffer_tb;
         .loss_snapshot       (1'b0),
         .loss_clear          (1'b0),
         .loss_count_snapshot (loss_count_snapshot),
-        .test_enable         (1'b0)
+        .test_enable         (test_enable)
     );
 
     // offer one or two packets a word while traffic runs
@@ -320,6 +321,27 @@ module rltc_crossing_buffer_tb;
         $display("  %0d summaries passed a stalled buffer", received - start_count);
         if ((received - start_count) != 68) begin
             $display("ERROR: expected 68, the 64 entries, two in the queue, the output and the skid register");
+            errors = errors + 1;
+        end
+
+        // With the test enable high the gates pass every edge, and only the
+        // macro's own enables keep the entries of a full buffer.
+        $display("phase: full, sum_ready low, clock gates held open by the test enable");
+        test_enable = 1'b1;
+        @(negedge core_clk);
+        sum_ready = 1'b0;
+        start_count = received;
+        traffic = 1'b1;
+        wait_prt(150);
+        traffic = 1'b0;
+        wait_prt(20);
+        @(negedge core_clk);
+        sum_ready = 1'b1;
+        wait_core(150);
+        test_enable = 1'b0;
+        $display("  %0d summaries passed a stalled buffer", received - start_count);
+        if ((received - start_count) != 68) begin
+            $display("ERROR: expected 68 with the clock gates held open");
             errors = errors + 1;
         end
 
