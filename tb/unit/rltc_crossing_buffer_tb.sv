@@ -44,6 +44,7 @@ module rltc_crossing_buffer_tb;
         .clk               (prt_clk),
         .rst_n             (prt_rst_n),
         .qp_base           (24'd0),
+        .qp_base_write     (1'b0),
         .hx_done           (offer),
         .crc_done          (offer),
         .crc_icrc_ok       (2'b11),
