@@ -11,7 +11,11 @@ crossing buffer. ``core_clk`` clocks the crossing buffer's read side and
 registers sit behind clock gates (``rltc_clock_gate``, an ``ICGx1``): the
 filters' configuration and snapshot registers, the error counters' snapshot, the
 register slice's ``qp_base`` and the crossing buffer's loss snapshot. Each gate
-drives a subtree of its own.
+drives a subtree of its own. Release 2.0 adds 49 gates. Two of them gate the
+crossing buffer's ``wclk`` and ``rclk``, each a net with the macro pin as its
+one sink, and 47 gate register groups of 8 to 240 flops in the credit
+ledger, the header extractor, the counters and the register slice (see
+"Clock gates" in the back end's section).
 
 The trees are built after detailed placement by the flow's tree builder with
 the settings below. The scan stitching script, when ``SCAN_STITCH_TCL`` names

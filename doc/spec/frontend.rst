@@ -261,6 +261,34 @@ the opcode and the header versions, and compares the lane count at P4. The lane
 count is added up one stage after the capture, so that the count of the last
 word and the 12-bit sum fall into different stages.
 
+Each captured lane is held from the word that carries it to the end of the
+packet, so five of them sit behind clock gates (``rltc_clock_gate``). A gate
+passes ``prt_clk`` only in a cycle in which its lane is picked, which is
+exactly when the lane loads, and takes ``scan_en`` as its test enable. The
+gated registers have no hold mux.
+
+.. list-table:: Clock gates of each slot (``u_header_extract.gen_slot[s].u_slot``)
+   :header-rows: 1
+
+   * - Gate
+     - Lane
+     - Levels
+   * - ``u_gate_lrh1``
+     - LRH lane 1
+     - 8
+   * - ``u_gate_bth0``, ``u_gate_bth1``, ``u_gate_bth2``
+     - BTH lanes 0 to 2
+     - 10
+   * - ``u_gate_aeth``
+     - AETH lane
+     - 10
+
+The levels are counted as for the back end's gates (see "Clock gates" in the
+back end's section). LRH lane 0 and the DMALength lane keep the free clock.
+Their picks arrive late in the cycle, with 65 and 40 ps of setup slack at
+their registers at SS in run E4's routed partition of release 1.1, and a
+gate's enable is due about 60 to 70 ps earlier than a register's data.
+
 Verification
 ------------
 

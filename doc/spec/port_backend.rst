@@ -212,9 +212,9 @@ registered at P7 and added at P8.
 
 A snapshot command copies every counter and every filter's hit counter into its
 snapshot register at the same edge, and a clear command sets them to zero. The
-registers read the snapshots only. The snapshot registers, the filter values and
-masks, and ``qp_base`` sit behind ``rltc_clock_gate`` cells, whose test enable
-is ``scan_en``.
+registers read the snapshots only. The counters, the hit counters, the
+snapshot registers, the filter values and masks, and ``qp_base`` sit behind
+``rltc_clock_gate`` cells (see `Clock gates`_).
 
 Summary writer
 --------------
@@ -386,6 +386,131 @@ cycle 6, 7 or 8.
 The core side adds up the counts of the loss summaries that leave on
 ``sum_data``. The total is read as the loss count register.
 
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each clock pin of ``fakeregfile_64x64`` draws 1.345 pJ at every edge in the
+kit's Liberty, whether or not the macro is enabled, so the register file
+wrapper gates both clocks. ``u_write_gate`` passes the ``prt_clk`` edges with
+a write (``write_enable``). ``u_read_gate`` passes the ``core_clk`` edges
+while the buffer is not empty and the core side is not stopped
+(``~empty & ~core_stop``). Both take the crossing buffer's test enable, which
+is ``scan_en``. Each gated clock is a net of its own, and the flow adds the
+buffer that drives the macro pin.
+
+The read gate's enable is a superset of the read enable, which also needs
+room in the output and skid registers. Room depends on ``sum_ready``, a
+partition input that leaves no time for the gate's setup at SS, so the gate
+leaves it out. The two are equal while ``sum_ready`` is high, and a gated
+edge without a read costs only its energy. The read enable is the gate's
+enable ANDed with room, and the write gate's enable is the write enable
+itself, so every read and every write finds its gate open.
+
+A read clock edge without a read changes nothing that the read side uses.
+The Liberty times ``rdata_out`` from the rising edge of ``rclk`` only and
+gives no function for an edge with ``ren_in`` low, and the read side takes
+the read data only in the cycle after a read (``read_pending``). The
+read-ahead and the skid register therefore work as before, whether a
+cycle without a read has a gated edge or none. While the test enable is
+high, both gates pass every edge and the macro's own ``wen_in`` and
+``ren_in`` decide what it writes and reads.
+
+Clock gates
+-----------
+
+Most registers of the back end hold their value for many cycles, and their
+clock pins draw energy at every edge all the same. The groups below
+therefore sit behind ``rltc_clock_gate`` cells, one gate for each group. A
+gate's enable is the condition under which its group loads, so that a gated
+register holds exactly what it held on the free clock. Every enable comes
+from registers of the gate's own clock domain, and every gate takes
+``scan_en`` as its test enable, so that the gated registers shift in shift
+mode. A group with a synchronous reset has the reset in its enable.
+
+.. list-table:: Clock gates of the back end
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+     - Levels
+   * - ``u_crossing_buffer.u_regfile.u_write_gate``
+     - the macro's ``wclk``
+     - a write into the buffer
+     - 9
+   * - ``u_crossing_buffer.u_regfile.u_read_gate``
+     - the macro's ``rclk``
+     - buffer not empty and core side not stopped
+     - 5
+   * - ``u_credit_ledger.u_blocks.g_seen[v].u_gate``
+     - blocks seen of VL *v* (12 flops, 15 gates)
+     - reset, or the last flow-control or counted data packet of VL *v* in the word at stage Y
+     - 10 to 12
+   * - ``u_credit_ledger.u_export.u_gate_latest``
+     - latest FCCL of every VL (180)
+     - a good flow-control packet of VL 0 to 14 at P3
+     - 4
+   * - ``u_credit_ledger.u_import.u_gate_limit``
+     - imported limit of every VL (180)
+     - ``accept``, the partner's request taken
+     - 3
+   * - ``u_credit_ledger.u_credit.u_gate_held``
+     - held results (pending flag, window age and blocks of every VL, 240)
+     - reset, a result taken out, a result arriving at a VL that holds none,
+       or a tick while a window runs
+     - 10
+   * - ``u_credit_ledger.u_parse.u_gate_straddle``
+     - straddling flow-control lane (32)
+     - a flow-control packet starts in lane 7
+     - 4
+   * - ``u_error_counters.g_counter[c].u_gate``
+     - counter *c* (32, 12 gates)
+     - reset, clear, or an increment of counter *c*
+     - 6
+   * - ``g_filter[f].g_present.u_filter.u_gate_count``
+     - hit count of filter *f* (32)
+     - reset, clear or a hit
+     - 6
+   * - ``u_crossing_buffer.u_gate_loss_count``
+     - loss count (32, ``core_clk``)
+     - reset, clear or a loss summary that left
+     - 5
+   * - ``u_regs.u_gate_bus``
+     - ``bus_address``, ``bus_wdata``, ``prt_write`` (45)
+     - the port stage takes an access
+     - 2
+   * - ``u_regs.u_gate_prt_rdata``
+     - ``prt_rdata`` (32)
+     - ``prt_stage``
+     - 1
+   * - ``u_regs.u_gate_core_rdata``
+     - ``core_rdata`` (32, ``core_clk``)
+     - the core stage takes an access
+     - 2
+
+The snapshot registers, the filter values and masks, ``qp_base`` and the
+loss snapshot were gated in release 1.0 and are left as they are. The
+header extractor gates five of its captured lanes (see "Header extraction"
+in the front end's section). The levels are the cells from the launching
+register to the gate's enable pin in the netlist of ``make port-synth`` at
+commit ``6645148``, before placement buffers them. Every gate's enable is
+due at the gate's clock pin, which is earlier than the registers' by the
+gate and its subtree, about 60 to 70 ps at SS.
+
+Two enables are not exact. The read gate's is a superset, as described
+under `Macro clock gates`_. The limits' gate opens on ``accept`` for any VL,
+VL 15 included, although no limit of VL 15 exists. This keeps the
+asynchronous ``fc_in_vl`` pins off the clock path, so that the partner's VL
+still reaches only the VL selects of the limit registers, as the qualified
+crossing assumes. A partner never sends VL 15, and the selects keep every
+limit when it does.
+
+Where the enable is exact, the gated registers load at every edge that
+their gate passes and have no hold mux. The per-VL groups keep their VL
+selects, which pick the new value. A register without a hold mux loads at
+every edge while the test enable is high. That happens only in shift mode,
+where every scan flop takes its scan input, so it changes nothing.
+
 Unit tests
 ----------
 
@@ -405,9 +530,19 @@ which changes the expected value of one check.
    * - ``tb/unit/rltc_credit_ledger_tb.sv``
      - two ledgers wired as partners on unrelated clocks: four packets in a word and one straddling, round robin over 15 VLs, the burst time, an over-limit packet whose limit comes within the window, one whose limit never comes, FCTBS and LPCRC errors, a reset of one side in a burst, and a packet in the first cycle after it
    * - ``tb/unit/rltc_crossing_buffer_tb.sv``
-     - the summary writer and the crossing buffer on unrelated clocks: both resets alone and overlapping in traffic, a long core reset, a full buffer with ``sum_ready`` low, a slower core clock, random ``sum_ready``, and a gap check in which every missing summary must be announced by a loss summary
+     - the summary writer and the crossing buffer on unrelated clocks: both resets alone and overlapping in traffic, a long core reset, a full buffer with ``sum_ready`` low, the same with the clock gates held open by the test enable, a slower core clock, random ``sum_ready``, a gap check in which every missing summary must be announced by a loss summary, and a check at every edge that a read or a write finds its macro clock gate open
    * - ``tb/unit/rltc_port_regs_tb.sv``
      - the register slice with the prt and core domains held in reset, a reset during an access, a stopped ``prt_clk``, a reset of the reg domain alone, accesses in the first cycle after each reset, and the order of a snapshot and a clear written together
+
+The crossing buffer's gate check samples the read and write enables at each
+clock edge and requires the gated clock to be high 1 ps later. ``make
+unit-gate-test`` plants three faults in scratch copies of the RTL and passes
+only when the crossing buffer's test fails on each: a read gate that also
+needs ``sum_ready``, a write gate that closes for odd write addresses, and
+the macro's write enable held high. The first two fail the gate check. The
+third changes nothing while the gates work, and fails the gap check in the
+phase with the gates held open, where it overwrites the oldest entry of the
+full buffer. ``RTL_DIR`` points ``tb/unit/run_backend.sh`` at such a copy.
 
 The three tests passed with seeds 1 to 12. In that run the longest register
 access took 26 ``reg_clk`` cycles (the stopped clock), and the last limit of the

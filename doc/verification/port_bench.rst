@@ -818,3 +818,90 @@ Limits of the release 1.1 bench
   fail until they are changed.
 - The refresh pass that a write's loss summary starts after a port reset is
   the top's, and the partition bench does not see it.
+
+Release 2.0 (clock gates)
+-------------------------
+
+Release 2.0 adds clock gates to the partition (see "Clock gates" in the
+back end's section and "Header extraction" in the front end's). The bench,
+its cases and its model are release 1.1's and are locked. A gate changes
+only when a register is clocked, so every run must pass unchanged, and
+``make four-state`` must give the model's streams exactly.
+
+Results of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+These results come from commit ``6645148`` with this command:
+
+.. code-block:: sh
+
+   signoff run signoff/rltc_port.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/port_function
+
+Every check passed, and the verdict was ``SIGNOFF PARTIAL`` because the other
+groups were left out. The run took 2 min 51 s of wall time on a shared
+machine.
+
+.. list-table:: Checks of release 2.0
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time (s)
+   * - lock
+     - pass, 3 of 3 items
+     - 0
+   * - design
+     - pass, 14 of 14 items
+     - 5
+   * - bench
+     - pass, 12 of 12 runs, 3.5 s of RTL simulation in all
+     - 28
+   * - coverage
+     - 99.8% of lines (1,096 of 1,098), 98.7% of branches (379 of 384)
+     - 29
+   * - mutants
+     - 27 of 30 caught over all modules (one more proved equivalent, one set
+       aside), 19 of 20 in control logic (three more proved equivalent)
+     - 170
+
+The RTL simulation takes 3.5 s against release 1.1's 2.1 s, because the
+simulator evaluates each gated clock as a clock of its own. The lines and
+branches not reached are release 1.1's five, listed above with new line
+numbers. The first run of the same command, on commit ``9bbb083``, reached
+only 95.8% of the branches, because every gated register kept its hold mux
+and the hold was then never taken. Commit ``6645148`` removed the hold muxes
+where the gate's enable is exactly the load condition.
+
+Three survivors are release 1.0's, with the reasons given above. The fourth
+is new:
+
+.. list-table:: New surviving mutant
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - the register file's ``wen_in`` stuck at 1
+     - Not observable while ``scan_en`` is low, because the write gate passes
+       ``wclk`` only with a write. The crossing buffer's unit test fills the
+       buffer with the test enable high, where the mutant overwrites the
+       oldest entry, and ``make unit-gate-test`` shows that fault failing the
+       unit test's gap check.
+
+The four-state simulation (``make four-state``) passed on commit ``6645148``
+with the same counts as release 1.1: 39,700 samples in the partition, none
+unknown, and 1,101 of 1,101 summaries equal. The summary width check passed
+on the same commit with 298 summaries compared, 296 of them with all six
+hits, once its testbench read the 21-word case metadata that the fold of
+ECO 1 writes (commit ``4b44c16``).
+
+Limits of the release 2.0 bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``scan_en`` stays at 0 in every run, so no run opens a gate with its test
+  enable. Only the crossing buffer's unit test does, for the macro gates.
+- The bench sees a gate only through the registers behind it. An enable
+  that is a superset of the load condition costs power but fails no run,
+  and the bench measures no power.
+- The read gate's superset differs from the read enable only while
+  ``sum_ready`` is low, which the ``backpressure`` run and the crossing
+  buffer's unit test drive.
