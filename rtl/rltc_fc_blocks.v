@@ -236,8 +236,7 @@ module rltc_fc_blocks (
         end
     end
 
-    // Gate each VL's count with its own load enable, since most VLs hold
-    // their count for many cycles.
+    // load enable of each VL's count
     always @(*) begin
         for (vl = 0; vl < 15; vl = vl + 1) begin
             seen_load[vl] = ~rst_n;
@@ -250,6 +249,7 @@ module rltc_fc_blocks (
         end
     end
 
+    // gate each VL's count
     genvar seen_vl;
     generate
         for (seen_vl = 0; seen_vl < 15; seen_vl = seen_vl + 1) begin : g_seen

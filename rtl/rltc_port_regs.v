@@ -267,8 +267,7 @@ module rltc_port_regs #(
         prt_clear_previous    <= prt_sync[0];
     end
 
-    // The bus registers and the read data load once an access, so each
-    // group has its own clock gate.
+    // gate the bus and read data registers
     wire prt_take = prt_sync[2] & ~prt_request_previous;
     wire bus_clock;
     wire prt_rdata_clock;
