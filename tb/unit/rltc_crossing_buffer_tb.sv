@@ -25,6 +25,7 @@ module rltc_crossing_buffer_tb;
     reg  [47:0] psn_pair;
     reg  [23:0] next_psn = 24'd0;
     reg         sum_ready = 1'b1;
+    reg         test_enable = 1'b0;
     reg         traffic = 1'b0;
     reg         two_a_word = 1'b0;
     integer     break_check = 0;
@@ -43,6 +44,7 @@ module rltc_crossing_buffer_tb;
         .clk               (prt_clk),
         .rst_n             (prt_rst_n),
         .qp_base           (24'd0),
+        .qp_base_write     (1'b0),
         .hx_done           (offer),
         .crc_done          (offer),
         .crc_icrc_ok       (2'b11),
@@ -93,7 +95,7 @@ module rltc_crossing_buffer_tb;
         .loss_snapshot       (1'b0),
         .loss_clear          (1'b0),
         .loss_count_snapshot (loss_count_snapshot),
-        .test_enable         (1'b0)
+        .test_enable         (test_enable)
     );
 
     // offer one or two packets a word while traffic runs
@@ -178,6 +180,44 @@ module rltc_crossing_buffer_tb;
         if (!core_rst_n) begin
             reset_edges = reset_edges + 1;
             judge <= (reset_edges > 2);
+        end
+    end
+
+    // Every read and write must find its clock gate open. Sample each
+    // enable at the clock edge and check the gated clock 1 ps later, when
+    // the gate has passed the edge. The enables come from registers, so
+    // they still hold their values from before the edge.
+    reg     read_at_edge;
+    reg     write_at_edge;
+    integer gate_errors = 0;
+    integer read_edges = 0;
+    integer gated_read_edges = 0;
+
+    always @(posedge core_clk) begin
+        read_at_edge = u_buffer.u_regfile.read_enable;
+        #1;
+        read_edges = read_edges + 1;
+        if (u_buffer.u_regfile.read_gated_clock === 1'b1) begin
+            gated_read_edges = gated_read_edges + 1;
+        end
+        if (read_at_edge & (u_buffer.u_regfile.read_gated_clock !== 1'b1)) begin
+            if (gate_errors < 10) begin
+                $display("ERROR: read clock gate closed at a read, %0t", $time);
+            end
+            gate_errors = gate_errors + 1;
+            errors = errors + 1;
+        end
+    end
+
+    always @(posedge prt_clk) begin
+        write_at_edge = u_buffer.u_regfile.write_enable;
+        #1;
+        if (write_at_edge & (u_buffer.u_regfile.write_gated_clock !== 1'b1)) begin
+            if (gate_errors < 10) begin
+                $display("ERROR: write clock gate closed at a write, %0t", $time);
+            end
+            gate_errors = gate_errors + 1;
+            errors = errors + 1;
         end
     end
 
@@ -285,6 +325,27 @@ module rltc_crossing_buffer_tb;
             errors = errors + 1;
         end
 
+        // With the test enable high the gates pass every edge, and only the
+        // macro's own enables keep the entries of a full buffer.
+        $display("phase: full, sum_ready low, clock gates held open by the test enable");
+        test_enable = 1'b1;
+        @(negedge core_clk);
+        sum_ready = 1'b0;
+        start_count = received;
+        traffic = 1'b1;
+        wait_prt(150);
+        traffic = 1'b0;
+        wait_prt(20);
+        @(negedge core_clk);
+        sum_ready = 1'b1;
+        wait_core(150);
+        test_enable = 1'b0;
+        $display("  %0d summaries passed a stalled buffer", received - start_count);
+        if ((received - start_count) != 68) begin
+            $display("ERROR: expected 68 with the clock gates held open");
+            errors = errors + 1;
+        end
+
         $display("phase: two packets in some words, random sum_ready");
         two_a_word = 1'b1;
         traffic = 1'b1;
@@ -354,6 +415,7 @@ module rltc_crossing_buffer_tb;
         drain();
 
         $display("received %0d data summaries, %0d loss summaries, %0d lost", received, losses, lost_total);
+        $display("read clock passed %0d of %0d core edges, %0d gate errors", gated_read_edges, read_edges, gate_errors);
         if (errors == 0) begin
             $display("UNIT PASS");
         end else begin
