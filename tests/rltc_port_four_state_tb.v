@@ -218,7 +218,7 @@ module rltc_port_four_state_tb;
 
     // Run
     reg [31:0] result;
-    reg [31:0] meta [0:19];
+    reg [31:0] meta [0:20];
     string prefix;
     string expected_prefix;
 

@@ -318,7 +318,7 @@ module rltc_top_four_state_tb;
 
     // Run
     reg [31:0] result;
-    reg [31:0] meta [0:19];
+    reg [31:0] meta [0:20];
     integer port;
     integer state;
     integer counter;
