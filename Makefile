@@ -27,7 +27,7 @@ check-scripts:
 model:
 	$(MAKE) -C model model
 
-# Unit testbenches of the partition and top units (outside CI)
+# Unit testbenches of the partition and top units
 unit:
 	bash tb/unit/run_backend.sh
 	bash tb/unit/run_top_units.sh $(BUILD)/unit/top
@@ -68,7 +68,7 @@ include flow/flow.mk
 -include flow/releases.mk
 -include flow/power.mk
 
-check: check-function check-scripts check-flow check-early power-breakdown-test
+check: check-function check-scripts unit bank-gate-test unit-gate-test check-flow check-early power-breakdown-test
 	@echo "check: PASS"
 
 clean:

@@ -22,12 +22,11 @@ north band.
 
 ## Status
 
-The tree now holds the start of release 2.0 (power recovery): ECO 1 is folded
-into `rtl/`, `model/`, `tb/` and `tests/`, and the sign-off benches are
-release 1.1's. Release 2.0 is not yet built or signed off, and `make signoff`
-at this commit builds release 1.1's function with release 1.0's flow, which
-has not been run. Releases 1.0 and 1.1 are rebuilt from their own commits by
-`make release-1.0` and `make release-1.1` (see "Earlier releases" below).
+The tree holds release 2.0 (power recovery) in progress: ECO 1 is folded into
+the sources and the RTL has its clock gates, but no layout of release 2.0
+has been signed off (see "Release 2.0" below). Releases 1.0 and 1.1 are
+rebuilt from their own commits by `make release-1.0` and `make release-1.1`
+(see "Earlier releases").
 
 Both earlier releases are signed off. Release 1.0 is the design at commit `0ed549d`
 and release 1.1, which adds ECO 1 (review case Q3), the design at commit
@@ -41,6 +40,48 @@ all four whole runs and all four release runs (see "Release 1.1" below,
 The figures of release 1.0 below are from run F5 at `0ed549d`, which runs F6,
 E3 and E4 gave again; those of release 1.1 are from run E3 at `3021cd9`,
 which run E4 gave again. What stays open is listed under "Open".
+
+## Release 2.0 (power recovery)
+
+Release 2.0 lowers the power of both levels with clock gates and enables
+alone, with release 1.1's function, die, outlines and limits, and with the
+sign-off benches of release 1.1 locked. Its goals are at most 21.0 mW for a
+partition and 145 mW for the top on the sign-off workloads (release 1.1:
+26.07 and 192.26 mW), and they stand as `power_mw` goals in
+`signoff/rltc_port.toml` and `signoff/rltc_top.toml`. The specification's
+section on power derives them from the breakdown of release 1.1 (run W1) and
+gives each change with its reason and saving; the design review's findings
+P1 to P16 cover the plan and that section.
+
+What is in the tree:
+
+- ECO 1 folded into `rtl/`, `model/`, `tb/` and `tests/`; the benches equal
+  the locked copies and read `tests/cases/` (finding P1).
+- `make power-breakdown`, which sums a sign-off run's power by unit and
+  class and gives each memory's enable duty (run W1).
+- A clock gate in each of the sixteen bank wrappers, with an enable made of
+  the clear, the registered write-back and the arbiter's read candidates
+  (findings P4, P8, P9). On the top's workload every gate is open at 17.3%
+  of the edges, with no edge open without an access (run G1).
+- The crossing buffer's write and read clock gates (finding P2) and 47
+  register-group gates in the partition, with test enable `scan_en`.
+- Assertions that every access or load has its gate open, in the unit
+  testbenches and the top's four-state run, each seen to fail on an enable
+  with a term left out (`make bank-gate-test`, `make unit-gate-test`).
+
+| Target | Goal | Release 2.0 so far | Run or check |
+|---|---|---|---|
+| Sign-off function checks on the RTL | every bench run passes; 90% lines and branches; 85% of mutants, 70% in control | partition 12 of 12 runs, 99.82% / 98.70%, 27 of 30 and 19 of 20 mutants; top 12 of 12, 98.36% / 96.12%, 30 of 30 and 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the gated RTL of each branch before the merge, and CI |
+| Four-state runs of the RTL | equal to the model's streams, no unknown control output | both levels passed, 0 differences | `make four-state` |
+| Bank gate duty | well under the top's break-even of 37% | 17.3% on every bank | `make bank-duty` (run G1) |
+| Partition power | at most 21.0 mW | not yet measured on a layout; a model from run W1's per-instance power gives 19.0 to 19.7 mW | none yet |
+| Top power | at most 145 mW | not yet measured | none yet |
+
+Nothing of release 2.0 has been laid out and signed off yet. The flow does
+not yet size or buffer the gates that drive the memories' clock pins
+(finding P3), the top's clock tree scripts do not yet take the bank gates as
+branch heads, and equivalence, the gate-level runs, the clock-gating checks
+and every layout target remain to be run.
 
 ## Status of release 1.0
 
@@ -342,7 +383,7 @@ layout picture), Python 3 and Tcl. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command that CI runs: lock, design, bench, coverage and mutants of both levels, the own scripts that need only the sources, the proofs behind the shift false paths, the partition's flow through global placement with its checks, and early sign-off of both levels |
+| `make check` | the test command that CI runs: lock, design, bench, coverage and mutants of both levels, the own scripts that need only the sources, the unit testbenches and the clock gates' fault tests, the power breakdown's test, the proofs behind the shift false paths, the partition's flow through global placement with its checks, and early sign-off of both levels |
 | `make signoff PORT_THREADS=8 TOP_THREADS=4 TOP_ROUTE_THREADS=12 THREADS=6` | both levels from a clean checkout to GDS, both sign-off runs, which record their figures, and every own check, with a summary of every step in `build/signoff_steps/summary.tsv` |
 | `make release` | the sign-off command's release runs of both levels against the committed figures |
 | `make release-1.0`, `make release-1.1` (with the thread counts above) | an earlier release rebuilt from its own commit in a worktree under `build/releases/`, with its release runs |
@@ -359,7 +400,10 @@ layout picture), Python 3 and Tcl. `make model` also needs Debian's `rumur`.
 | `make top-floorplan-check` | the top's floorplan and routed databases against the floorplan rules |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels with their manifest in `build/handoff`, and every view loaded in a fresh session as the chip team loads it |
 | `make top-picture-routed` | the picture above, from the routed top |
-| `make model`, `make unit` | the Murphi models and the unit testbenches (outside CI) |
+| `make model` | the Murphi models (outside CI) |
+| `make unit` | the unit testbenches of both levels, with the clock gates' assertions, in CI |
+| `make bank-gate-test`, `make unit-gate-test` | the bank gate check (four-state run and checker unit bench) and the crossing buffer's gate checks, each on a scratch copy of the RTL with a term left out of a gate enable, which must fail; in CI |
+| `make bank-duty`, `make bank-enable-timing` | each bank's gate duty over the top's workload run, and the slack of the bank gate enables' sources on a routed top |
 
 Each own check but `top-hold-buffers` has a test target (`make flat-timing-test`
 and so on) that plants a fault in a copy of its input and passes only when the
