@@ -574,7 +574,7 @@ new crossing, and the clock-gating hold at FF on the bank gates.
        clear and refresh accesses, and the reads or their superset.
      - The locked top bench (``transport``, ``pipeline``, ``clear``,
        ``restart``), the gate-level runs and equivalence
-     - planned
+     - passed on the RTL (the locked top bench and the four-state run, run G1); equivalence and gate-level runs planned
    * - P5
      - The power check averages over the whole workload run. Over the
        top's run the banks are enabled in about 11% to 20% of cycles, so
@@ -645,7 +645,7 @@ the verification list.
        duty, 37%.
      - The enable duty of each bank counted in simulation of the top's
        workload; the top's ``power_mw`` goal
-     - section fixed; tests planned
+     - duty passed (17.3%, run G1); the top's power goal planned
    * - P9
      - The read superset was not listed term by term. A term built from the
        current refresh row misses the next row of the pass, and the lane
@@ -656,7 +656,7 @@ the verification list.
        summary, MTU write, next refresh row, restart at row 0.
      - An assertion that ``ce_in`` implies the gate enable, with directed
        cases for an MTU write under traffic, a lane skid and a refresh pass
-     - section fixed; tests planned
+     - the assertion passed and failed on a dropped term (run G1, ``make bank-gate-test``); directed MTU and skid cases planned
    * - P10
      - The crossing buffer's read term could be read as a flop, which comes
        a cycle late and loses the read after every idle gap.
@@ -665,7 +665,7 @@ the verification list.
        not be registered itself.
      - An assertion that the register file's read enable implies the gate
        enable, with isolated summaries
-     - section fixed; tests planned
+     - passed (the crossing buffer's unit bench and ``make unit-gate-test``)
    * - P11
      - A superset enable is safe only when each flop keeps its own load
        condition. A gate enable that replaces the load condition lets a
@@ -683,7 +683,7 @@ the verification list.
      - Gate enables use only signals of the gate's own domain after their
        synchronizers.
      - The sign-off crossing check
-     - section fixed; tests planned
+     - section fixed; the enables use synchronized signals only (``accept`` for the limits); the crossing check on a layout planned
    * - P13
      - The verification list did not show that release 2.0 behaves as
        release 1.1 on cases the benches never reach. Equivalence compares
