@@ -133,13 +133,36 @@ if {[llength $capture_pins]} {
 }
 
 # Cross-domain clock gate enables
-# scan_en holds SE at 1 at every clock gate, and the gate then passes
+# scan_en holds SE at 1 at every clock gate on it, and the gate then passes
 # reg_clk whatever ENA holds (make gate-enable-proof), so an enable that
-# another domain's branch drives captures nothing in shift either.
+# another domain's branch drives captures nothing in shift either. The
+# banks' gates have SE tied to 0 and keep their enables timed.
+proc test_enable_source {pin} {
+    set net [get_nets -of_objects $pin]
+    while {1} {
+        set port [get_ports -quiet -of_objects $net]
+        if {[llength $port]} {
+            return [get_name $port]
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        if {![regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+            return [get_full_name $cell]
+        }
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+}
+
 set gate_enables {}
 foreach enable [get_pins -quiet */ENA] {
     set gate [get_cells -quiet -of_objects $enable]
     if {[llength $gate] != 1 || ![string match ICGx* [get_property $gate ref_name]]} {
+        continue
+    }
+    if {[test_enable_source [get_pins -of_objects $gate -filter "lib_pin_name == SE"]] ne "scan_en"} {
         continue
     }
     set root [clock_root [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]]

@@ -6,7 +6,7 @@ source $::env(PROJECT_ROOT)/flow/rltc_top/groups_cts.tcl
 
 # The flow sources this file inside a procedure, so the names that the
 # procedures below share are made global.
-global block dbu trunk_master pad_master scenes repeater_spacing zero
+global block dbu trunk_master pad_master scenes repeater_spacing zero tolerance
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -225,7 +225,7 @@ foreach pin_name {core_clk reg_clk prt_clk} {
 proc describe_load {name kind inputs sinks x y head_master inside offset judged} {
     return [dict create name $name kind $kind inputs $inputs sinks $sinks x $x y $y \
         head_master $head_master inside $inside offset $offset judged $judged \
-        correction 0.0 done 0]
+        own $::zero correction 0.0 done 0]
 }
 
 set zero [dict create slow 0.0 fast 0.0]
@@ -285,11 +285,14 @@ foreach partition $partitions {
 
 # Describe the bank branches
 # Each facing pair of banks gets a branch whose head stands at the top of
-# the pair's channel, next to both clock pins. Its aim is a lead on the
-# registers of the core root. At the fast corner, where the banks' hold
-# binds, the lead starts from the smallest that the banks take and is then
-# set from the pair's own hold slack in each round. At the slow corner it
-# is the smallest lead, and the branch is judged by the later corner.
+# the pair's channel, next to both banks' clock gates, which stand beside
+# the clock pins. The branch drives the gates, and its arrival is read at
+# the banks' clock pins, so the gates count inside the pair's own delay.
+# Its aim is a lead on the registers that drive the pair. At the fast
+# corner, where the banks' hold binds, the lead starts from the smallest
+# that the banks take and is then set from the pair's own hold slack in
+# each round. At the slow corner it is the smallest lead, and the branch
+# is judged by the later corner.
 proc west_first {first second} {
     return [expr {[[$first getBBox] xMin] - [[$second getBBox] xMin]}]
 }
@@ -308,16 +311,20 @@ foreach checker {u_qp_checker0 u_qp_checker1} {
     }
     for {set pair 0} {$pair < 4} {incr pair} {
         set inputs {}
+        set sinks {}
         foreach bank [lrange $banks [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-            set iterm [$bank findITerm clk]
+            set gate [[net_driver [[$bank findITerm clk] getNet]] getInst]
+            set iterm [$gate findITerm CLK]
             if {[$iterm getNet] ne "NULL"} {
-                utl::error FLW 1013 "[$bank getName]/clk is still connected, so the tree was built with the banks on it."
+                utl::error FLW 1013 "[$gate getName]/CLK is still connected, so the tree was built with the bank gates on it."
             }
             lappend inputs $iterm
+            lappend sinks [timing_pin [$bank findITerm clk]]
         }
         lassign [pin_centre $inputs] x y
-        set load [describe_load ${checker}_pair$pair bank $inputs [lmap iterm $inputs {timing_pin $iterm}] \
+        set load [describe_load ${checker}_pair$pair bank $inputs $sinks \
             $x [expr {$y - 2 * $dbu}] $head_master $zero $bank_offset $scenes]
+        dict set load drivers [bank_drivers [lmap bank [lrange $banks [expr {2 * $pair}] [expr {2 * $pair + 1}]] {$bank getName}]]
         set data_pins {}
         foreach bank [lrange $banks [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
             foreach pin_name {ce_in we_in addr_in* wd_in*} {
@@ -402,10 +409,13 @@ proc load_error {load common} {
 }
 
 # Set a bank pair's lead from its hold at the fast corner
-# The lead grows by what the worst hold slack at the pair's inputs lacks
-# of the hold margin plus a reserve, and shrinks by what it has to spare,
-# within the lead's bounds.
+# The lead counts from the mean arrival of the registers that drive the
+# pair. It grows by what the worst hold slack at the pair's inputs lacks
+# of the hold margin plus a reserve, and shrinks by what it has to spare.
+# The balance tolerance is kept inside the lead's bounds at both corners,
+# so that a branch within its tolerance still leads inside the window.
 proc aim_bank {load common} {
+    global tolerance
     set worst Inf
     set pins [dict get $load data_pins]
     foreach path_end [find_timing_paths -path_delay min -scenes fast -to $pins -group_path_count [llength $pins] -endpoint_path_count 1] {
@@ -414,10 +424,16 @@ proc aim_bank {load common} {
     if {$worst == Inf} {
         utl::error FLW 1027 "No hold check reaches the banks of [dict get $load name]."
     }
-    set lead [expr {[dict get $common fast] - [load_arrival $load fast]}]
+    set lowest [expr {$::env(BANK_LEAD_MIN_PS) + $tolerance}]
+    set highest [expr {$::env(BANK_LEAD_MAX_PS) - $tolerance}]
+    foreach scene {slow fast} {
+        dict set drivers $scene [average [late_arrivals [dict get $load drivers] $scene]]
+    }
+    set lead [expr {[dict get $drivers fast] - [load_arrival $load fast]}]
     set wanted [expr {$lead + $::env(HOLD_SLACK_MARGIN) + $::env(BANK_HOLD_RESERVE_PS) - $worst}]
-    set wanted [expr {min($::env(BANK_LEAD_MAX_PS), max($::env(BANK_LEAD_MIN_PS), $wanted))}]
-    dict set load offset fast [expr {-$wanted}]
+    set wanted [expr {min($highest, max($lowest, $wanted))}]
+    dict set load offset fast [expr {[dict get $drivers fast] - $wanted - [dict get $common fast]}]
+    dict set load offset slow [expr {[dict get $drivers slow] - $lowest - [dict get $common slow]}]
     dict set load hold $worst
     return $load
 }
@@ -628,6 +644,27 @@ dict for {key common} $commons {
         $key [dict get $trunk_pads $key] [dict get $common slow] [dict get $common fast]]
 }
 
+# Measure each bank pair's own delay behind its head
+# The clock gates lie between the head and the clock pins, so their delay
+# enters the first guess of each pair's tap and pads, as a partition's
+# latency inside its view does.
+dict for {key root_loads} $loads {
+    set measured {}
+    foreach load $root_loads {
+        if {[dict get $load kind] eq "bank"} {
+            set gate_pins [lmap iterm [dict get $load inputs] {timing_pin $iterm}]
+            foreach scene $scenes {
+                set gate_arrival [average [lmap pin $gate_pins {clock_arrival $pin $scene max}]]
+                dict set load own $scene [expr {[load_arrival $load $scene] - $gate_arrival}]
+            }
+            utl::info FLW 1065 [format "Bank pair %s: clock gates take %.1f ps at SS and %.1f ps at FF." \
+                [dict get $load name] [dict get $load own slow] [dict get $load own fast]]
+        }
+        lappend measured $load
+    }
+    dict set loads $key $measured
+}
+
 # Pad every load to its aim
 # In the first round a bank or partition chooses its tap and pads
 # together from a guess: the tap's arrival, 12 ps for each buffer of the
@@ -705,7 +742,7 @@ for {set round 1} {$round <= 8} {incr round} {
                     set shortfall 0.0
                     foreach scene [dict get $load judged] {
                         set guess [expr {[dict get $tap_arrivals [$net getName] $scene] + $pad_delay * $buffers + 0.06 * $distance \
-                            + [dict get $load inside $scene] + [dict get $load correction]}]
+                            + [dict get $load inside $scene] + [dict get $load own $scene] + [dict get $load correction]}]
                         set aim [expr {[dict get $common $scene] + [dict get $load offset $scene]}]
                         set shortfall [expr {$shortfall + ($aim - $guess) / [llength [dict get $load judged]]}]
                     }

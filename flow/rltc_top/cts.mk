@@ -40,19 +40,29 @@ export CLOCK_LEAF_REACH = 10
 # Upper trees
 # Long runs take a trunk buffer at least every CLOCK_REPEATER_SPACING um.
 # Pads, smaller buffers, set each branch's delay, and a head buffer drives
-# a bank pair or a partition pin. A bank's clock pin takes 25 fF, and a
-# BUFx6f head left 54.9 ps of slew at TT there in run C2, too close to the
-# 60 ps limit before routing. Each load is balanced to within
-# CLOCK_BALANCE_TOLERANCE_PS of its aim.
+# a bank pair's two clock gates or a partition pin. Each load is balanced
+# to within CLOCK_BALANCE_TOLERANCE_PS of its aim.
 export CLOCK_REPEATER_SPACING = 60
 export CLOCK_PAD_CELL = BUFx4f_ASAP7_75t_SL
 export CLOCK_HEAD_CELL = BUFx12f_ASAP7_75t_SL
 export CLOCK_BALANCE_TOLERANCE_PS = 6
 
+# Bank clock gates
+# Each bank's gate drives its 25 fF clock pin alone, as the strong cell
+# below. Timed from the kit's Liberty with 25 ps of slew at CLK and 27 fF
+# of load, an ICGx1 gave 237 ps of slew at TT and a delay of
+# 82 to 193 ps from FF to SS, an ICGx1 with a BUFx6f (both SLVT) 34 ps and
+# 29 to 51 ps, and ICGx8DC 26 ps and 16 to 29 ps. The spread of 13 ps is
+# close to that of the BUFx12f head that drove the pair before (15 ps),
+# so the lead moves least between the corners, and the gate's enable is
+# due only its own delay ahead of the bank's pin.
+export BANK_GATE_CELL = ICGx8DC_ASAP7_75t_SL
+
 # Bank lead
-# Each bank pair leads the core registers at FF by what its inputs' hold
-# needs, the hold margin and a reserve for the setup repair, within these
-# bounds, and at SS by the smallest lead.
+# Each bank pair leads the registers that drive it at FF by what its
+# inputs' hold needs, the hold margin and a reserve for the setup repair,
+# within these bounds less the balance tolerance, and at SS by the
+# smallest lead and the tolerance.
 export BANK_LEAD_MIN_PS = 15
 export BANK_LEAD_MAX_PS = 40
 export BANK_HOLD_RESERVE_PS = 5

@@ -113,12 +113,13 @@ proc make_groups {root_net prefix max_count max_span} {
 # Place each clock gate at the centre of its registers
 # The placer leaves a gate near the logic of its enable. At the middle of
 # its own registers its subtree is short and even, and the upper tree
-# reaches the gate like any other group.
-proc place_clock_gates {} {
+# reaches the gate like any other group. The gates in skip stay where
+# they are.
+proc place_clock_gates {skip} {
     set block [ord::get_db_block]
     set gates {}
     foreach inst [$block getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]]} {
+        if {![string match ICG* [[$inst getMaster] getName]] || $inst in $skip} {
             continue
         }
         set loads [register_loads [[$inst findITerm GCLK] getNet]]

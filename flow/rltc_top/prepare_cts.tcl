@@ -3,6 +3,7 @@
 # Stitch the chains and estimate the clock wires as M5
 source $::env(PROJECT_ROOT)/flow/lib/cts_prepare.tcl
 source $::env(PROJECT_ROOT)/flow/lib/top_floorplan.tcl
+source $::env(PROJECT_ROOT)/flow/rltc_top/groups_cts.tcl
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -50,18 +51,68 @@ $core_mux setLocation $mux_x $mux_y
 $core_mux setPlacementStatus FIRM
 utl::info FLW 1003 "Core clock mux [$core_mux getName] moved to ([microns $mux_x], [microns $mux_y]) um under core_clk."
 
-# Take the banks and the partitions off the core tree
-# The tree builder would hang the banks and the partitions on a macro tree
-# of their own, with arrivals that follow neither the bank lead nor the
+# Find each bank's clock gate
+# A gate of its own takes core_clk and drives the bank's clock pin alone.
+set bank_gates {}
+foreach bank [instances_of fakeram_256x64] {
+    set bank_net [[$bank findITerm clk] getNet]
+    if {$bank_net eq "NULL"} {
+        utl::error FLW 1004 "[$bank getName]/clk is not connected."
+    }
+    set gate [[net_driver $bank_net] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        utl::error FLW 1060 "[$bank getName]/clk is driven by [$gate getName], which is no clock gate."
+    }
+    if {[llength [$bank_net getITerms]] != 2 || [llength [$bank_net getBTerms]]} {
+        utl::error FLW 1061 "The clock gate [$gate getName] drives more than [$bank getName]/clk."
+    }
+    if {[[$gate findITerm CLK] getNet] ne $root_net} {
+        utl::error FLW 1062 "The clock gate [$gate getName] of [$bank getName] is not on [$root_net getName]."
+    }
+    lappend bank_gates $gate
+}
+
+# Give each bank gate the strong cell
+# An ICGx1 drives the bank's 25 fF clock pin with about 237 ps of slew at
+# TT, and its delay spreads 111 ps from FF to SS. The gate cell set in the
+# flow settings has the same function and drives the pin alone. Synthesis
+# may not use any gate cell, so the swap is made here.
+set gate_master [[ord::get_db] findMaster $::env(BANK_GATE_CELL)]
+if {$gate_master eq "NULL"} {
+    utl::error FLW 1063 "No cell $::env(BANK_GATE_CELL) in the kit."
+}
+foreach gate $bank_gates {
+    if {[$gate getMaster] ne $gate_master} {
+        $gate swapMaster $gate_master
+    }
+}
+utl::info FLW 1064 "[llength $bank_gates] bank clock gates take $::env(BANK_GATE_CELL)."
+
+# Place each bank gate beside its bank's clock pin
+# The gate stands in the pair's channel at the height of the pin, so that
+# its output wire is a few um long.
+foreach gate $bank_gates {
+    set bank_pin [lindex [lsearch -all -inline -exact -not [[[$gate findITerm GCLK] getNet] getITerms] [$gate findITerm GCLK]] 0]
+    set bank_box [[$bank_pin getInst] getBBox]
+    lassign [pin_centre [list $bank_pin]] pin_x pin_y
+    set width [$gate_master getWidth]
+    if {abs($pin_x - [$bank_box xMax]) < abs($pin_x - [$bank_box xMin])} {
+        set gate_x [expr {[$bank_box xMax] + [$site getWidth]}]
+    } else {
+        set gate_x [expr {[$bank_box xMin] - $width - [$site getWidth]}]
+    }
+    $gate setLocation $gate_x [expr {$pin_y - [$site getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+}
+
+# Take the bank gates and the partitions off the core tree
+# The tree builder would hang the gates and the partitions on a tree of
+# their own, with arrivals that follow neither the bank lead nor the
 # partitions' own latency. Their clock pins leave the root net here and
 # get branches of their own once the register tree is built.
 set taken 0
-foreach bank [instances_of fakeram_256x64] {
-    set iterm [$bank findITerm clk]
-    if {[$iterm getNet] ne $root_net} {
-        utl::error FLW 1004 "[$bank getName]/clk is not on [$root_net getName]."
-    }
-    $iterm disconnect
+foreach gate $bank_gates {
+    [$gate findITerm CLK] disconnect
     incr taken
 }
 foreach partition $partitions {
@@ -69,9 +120,9 @@ foreach partition $partitions {
     incr taken
 }
 if {$taken != 20} {
-    utl::error FLW 1005 "Expected 16 banks and 4 partitions on the core tree, found $taken clock pins."
+    utl::error FLW 1005 "Expected 16 bank gates and 4 partitions on the core tree, found $taken clock pins."
 }
-utl::info FLW 1006 "Took 16 bank and 4 partition clock pins off [$root_net getName] before the tree."
+utl::info FLW 1006 "Took 16 bank gate and 4 partition clock pins off [$root_net getName] before the tree."
 
 # Take the partitions off the register clock
 # Their reg_clk pins get branches of their own after the tree, like the
@@ -103,8 +154,7 @@ foreach partition $partitions {
 # behind a buffer of its own. The tree builder then builds only the
 # subtrees below the gates and the group buffers, and the upper tree is
 # built from the roots to them after it (branches_cts.tcl).
-source $::env(PROJECT_ROOT)/flow/rltc_top/groups_cts.tcl
-set gates [place_clock_gates]
+set gates [place_clock_gates $bank_gates]
 detailed_placement
 utl::info FLW 1045 "Placed [llength $gates] clock gates at the centres of their registers."
 
