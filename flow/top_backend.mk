@@ -97,18 +97,21 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_WORK)/finish.inputs
 	$(TOP_BACKEND_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Clock tree report of the routed top
-# Insertion, skew, bank lead and clock-pin slew of every domain against
-# the specification's targets on the extracted wires, one session for each
-# corner with only that corner's libraries loaded.
+# Insertion, skew, bank lead, the banks' clock gates and clock-pin slew of
+# every domain against the specification's targets on the extracted wires,
+# one session for each corner with only that corner's libraries loaded.
+# top-clock-tree-cts reports the built tree on wires estimated from the
+# placement.
 TOP_CLOCK_REPORT := $(TOP_REPORTS)/clock_tree.txt
 TOP_CLOCK_CORNERS := slow typical fast
 
+# $(1) run name, $(2) report, $(3) planted faults, $(4) database, $(5) parasitics
 define top_clock_run
 	rm -f $(2)
 	for corner in $(TOP_CLOCK_CORNERS); do \
 		$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_clock_tree.tcl RUN_LOG_NAME_STEM=$(1)_$$corner \
-			CLOCK_TREE_CORNER=$$corner CLOCK_TREE_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) \
-			CLOCK_TREE_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) CLOCK_TREE_SDC=$(CURDIR)/constraints/rltc_top_func.sdc \
+			CLOCK_TREE_CORNER=$$corner CLOCK_TREE_ODB=$(abspath $(or $(4),$(TOP_RESULTS)/6_final.odb)) \
+			CLOCK_TREE_SPEF=$(if $(4),$(5),$(abspath $(TOP_RESULTS)/6_final.spef)) CLOCK_TREE_SDC=$(CURDIR)/constraints/rltc_top_func.sdc \
 			CLOCK_TREE_VIEWS=$(abspath $(PORT_VIEWS)) CLOCK_TREE_REPORT=$(abspath $(2)) \
 			CLOCK_TREE_VERDICT=$(abspath $(TOP_WORK))/$(1)_$$corner.verdict CLOCK_TREE_FAULTS=$(3) \
 			> $(TOP_WORK)/$(1)_$$corner.log 2>&1; \
@@ -124,17 +127,40 @@ top-clock-tree: $(TOP_RESULTS)/6_final.gds
 	done
 	@echo "top-clock-tree: PASS, report in $(TOP_CLOCK_REPORT)"
 
+.PHONY: top-clock-tree-cts
+top-clock-tree-cts: $(TOP_RESULTS)/4_cts.odb
+	@echo "top-clock-tree-cts: measuring every clock domain of the top after the tree at each corner"
+	@$(call top_clock_run,clock_tree_cts,$(TOP_REPORTS)/clock_tree_cts.txt,,$(TOP_RESULTS)/4_cts.odb,)
+	@grep -h "^clock_tree:" $(foreach corner,$(TOP_CLOCK_CORNERS),$(TOP_WORK)/clock_tree_cts_$(corner).log)
+	@for corner in $(TOP_CLOCK_CORNERS); do \
+		grep -qx PASS $(TOP_WORK)/clock_tree_cts_$$corner.verdict || { echo "top-clock-tree-cts: FAIL at the $$corner corner, see $(TOP_REPORTS)/clock_tree_cts.txt"; exit 1; }; \
+	done
+	@echo "top-clock-tree-cts: PASS, report in $(TOP_REPORTS)/clock_tree_cts.txt"
+
 # Show that the clock tree report fails on a tree with planted faults
+# top-clock-tree-cts-test plants them in the top after the tree.
+# $(1) run name
+define top_clock_test_verdict
+	@grep -h "^clock_tree:" $(foreach corner,$(TOP_CLOCK_CORNERS),$(TOP_WORK)/$(1)_$(corner).log)
+	@grep -qx FAIL $(TOP_WORK)/$(1)_slow.verdict || { echo "$(1): FAIL, the planted faults passed"; exit 1; }
+	@for fault in "slow .*skew through the hierarchy" "slow .*bank lead" "slow .*bank gates" "fast .*bank hold" \
+		"typical bank clock-pin slew"; do \
+		grep -q "clock_tree: FAIL $$fault" $(foreach corner,$(TOP_CLOCK_CORNERS),$(TOP_WORK)/$(1)_$(corner).log) \
+			|| { echo "$(1): FAIL, the fault '$$fault' was not caught"; exit 1; }; \
+	done
+	@echo "$(1): PASS, every planted fault failed the report"
+endef
+
 top-clock-tree-test: $(TOP_RESULTS)/6_final.gds
 	@echo "top-clock-tree-test: planting the faults of tests/cases/top_clock_tree_faults.tcl, which must fail"
 	@$(call top_clock_run,clock_tree_test,$(TOP_WORK)/clock_tree_test.txt,$(CURDIR)/tests/cases/top_clock_tree_faults.tcl)
-	@grep -h "^clock_tree:" $(TOP_WORK)/clock_tree_test_slow.log $(TOP_WORK)/clock_tree_test_fast.log
-	@grep -qx FAIL $(TOP_WORK)/clock_tree_test_slow.verdict || { echo "top-clock-tree-test: FAIL, the planted faults passed"; exit 1; }
-	@for fault in "slow .*skew through the hierarchy" "slow .*bank lead" "fast .*bank hold"; do \
-		grep -q "clock_tree: FAIL $$fault" $(TOP_WORK)/clock_tree_test_slow.log $(TOP_WORK)/clock_tree_test_fast.log \
-			|| { echo "top-clock-tree-test: FAIL, the fault '$$fault' was not caught"; exit 1; }; \
-	done
-	@echo "top-clock-tree-test: PASS, every planted fault failed the report"
+	$(call top_clock_test_verdict,clock_tree_test)
+
+.PHONY: top-clock-tree-cts-test
+top-clock-tree-cts-test: $(TOP_RESULTS)/4_cts.odb
+	@echo "top-clock-tree-cts-test: planting the faults of tests/cases/top_clock_tree_faults.tcl, which must fail"
+	@$(call top_clock_run,clock_tree_cts_test,$(TOP_WORK)/clock_tree_cts_test.txt,$(CURDIR)/tests/cases/top_clock_tree_faults.tcl,$(TOP_RESULTS)/4_cts.odb,)
+	$(call top_clock_test_verdict,clock_tree_cts_test)
 
 # Hold buffers of the routed top, in both modes at every corner
 # Each mode and corner is read in a session of its own, with the

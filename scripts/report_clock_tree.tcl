@@ -29,7 +29,7 @@ if {![dict exists $corner_libraries $corner]} {
     error "clock_tree: unknown corner $corner"
 }
 set view [file join $::env(CLOCK_TREE_VIEWS) rltc_port_$corner.lib]
-foreach name {CLOCK_TREE_ODB CLOCK_TREE_SPEF CLOCK_TREE_SDC} {
+foreach name {CLOCK_TREE_ODB CLOCK_TREE_SDC} {
     if {![file exists $::env($name)]} {
         error "clock_tree: $::env($name) is missing"
     }
@@ -47,6 +47,7 @@ foreach library [concat [dict get $corner_libraries $corner] $::env(BANK_LIB) $v
     read_liberty $library
 }
 read_db $::env(CLOCK_TREE_ODB)
+set block [ord::get_db_block]
 if {[info exists ::env(CLOCK_TREE_FAULTS)] && $::env(CLOCK_TREE_FAULTS) ne ""} {
     puts "clock_tree: planting the faults in $::env(CLOCK_TREE_FAULTS)"
     source $::env(CLOCK_TREE_FAULTS)
@@ -54,7 +55,18 @@ if {[info exists ::env(CLOCK_TREE_FAULTS)] && $::env(CLOCK_TREE_FAULTS) ne ""} {
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(CLOCK_TREE_SPEF)
+# Read the extracted wires, or estimate them on a database before routing
+if {[info exists ::env(CLOCK_TREE_SPEF)] && $::env(CLOCK_TREE_SPEF) ne ""} {
+    if {![file exists $::env(CLOCK_TREE_SPEF)]} {
+        error "clock_tree: $::env(CLOCK_TREE_SPEF) is missing"
+    }
+    read_spef $::env(CLOCK_TREE_SPEF)
+} else {
+    puts "clock_tree: no parasitics given, the wires are estimated from the placement"
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 set scene [lindex [sta::scenes] 0]
 update_arrivals
 
@@ -64,6 +76,7 @@ set port_insertion_limit 350.0
 set hierarchy_skew_limit 100.0
 set partition_skew_limit 30.0
 set capture_lag_range {0.0 40.0}
+set bank_lead_range {15.0 40.0}
 set slew_limit 60.0
 
 set report_handle [open $::env(CLOCK_TREE_REPORT) a]
@@ -78,11 +91,34 @@ set top_mean [average $late]
 puts $report_handle [format "  core_clk at the top's registers: %.1f ps, %d registers from %.1f to %.1f ps, mean %.1f ps" \
     [expr {$top_last - $top_first}] [llength $late] $top_first $top_last $top_mean]
 
+# Find each bank's clock gate
+# The bank's clock pin must hang on a clock gate of its own, through
+# buffers at most, and the gate's delay to the pin is reported.
+proc bank_gate {bank} {
+    set pin [get_pins $bank/clk]
+    while {1} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        set cell_type [get_property $cell ref_name]
+        if {[string match ICG* $cell_type]} {
+            set loads [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+            return [expr {[llength $loads] == 1 ? $cell : ""}]
+        }
+        if {![string match BUF* $cell_type]} {
+            return ""
+        }
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+}
+
 # Judge the bank lead of each link
 # The lead is the mean arrival of the registers that drive a link's banks
-# less each bank's own arrival. Every bank must lead at every corner, and
-# at the fast corner the lead must cover the banks' hold without any hold
-# buffer ahead of a bank input.
+# less each bank's own arrival, behind its clock gate. Every bank must
+# lead within the window at every corner, and at the fast corner the lead
+# must cover the banks' hold without any hold buffer ahead of a bank input.
 set sinks_first $top_first
 set sinks_last $top_last
 source $::env(PROJECT_ROOT)/flow/lib/top_floorplan.tcl
@@ -98,19 +134,35 @@ foreach checker {u_qp_checker0 u_qp_checker1} {
     }
     set driver_mean [average [late_arrivals [bank_drivers $banks] $scene]]
     set leads {}
+    set ungated {}
     foreach bank $banks {
         set arrival [clock_arrival [get_pins $bank/clk] $scene max]
         if {$arrival eq ""} {
             error "clock_tree: no clock reaches $bank/clk"
         }
+        set gate [bank_gate $bank]
+        if {$gate eq ""} {
+            lappend ungated $bank
+            puts $report_handle [format "  %s: clock pin %.1f ps, lead %.1f ps, no clock gate of its own" $bank $arrival [expr {$driver_mean - $arrival}]]
+        } else {
+            set gate_arrival [clock_arrival [get_pins [get_name $gate]/CLK] $scene max]
+            puts $report_handle [format "  %s: gate %s (%s) at %.1f ps, clock pin %.1f ps, gate to pin %.1f ps, lead %.1f ps" \
+                $bank [get_name $gate] [get_property $gate ref_name] $gate_arrival $arrival [expr {$arrival - $gate_arrival}] \
+                [expr {$driver_mean - $arrival}]]
+        }
         lappend leads [expr {$driver_mean - $arrival}]
         set sinks_first [expr {min($sinks_first, $arrival)}]
         set sinks_last [expr {max($sinks_last, $arrival)}]
     }
+    judge [expr {![llength $ungated]}] \
+        [format "%s %s bank gates: %d of %d banks behind a clock gate of their own%s" \
+            $corner $checker [expr {[llength $banks] - [llength $ungated]}] [llength $banks] \
+            [expr {[llength $ungated] ? ", not [join $ungated {, }]" : ""}]]
     set leads [lsort -real $leads]
-    judge [expr {[lindex $leads 0] > 0}] \
-        [format "%s %s bank lead: %.1f to %.1f ps over %d banks, drivers at %.1f ps (every bank ahead)" \
-            $corner $checker [lindex $leads 0] [lindex $leads end] [llength $leads] $driver_mean]
+    lassign $bank_lead_range lead_low lead_high
+    judge [expr {[lindex $leads 0] >= $lead_low && [lindex $leads end] <= $lead_high}] \
+        [format "%s %s bank lead: %.1f to %.1f ps over %d banks, drivers at %.1f ps (window %.0f to %.0f ps)" \
+            $corner $checker [lindex $leads 0] [lindex $leads end] [llength $leads] $driver_mean $lead_low $lead_high]
     if {$corner eq "fast"} {
         set inputs {}
         foreach bank $banks {
@@ -211,7 +263,8 @@ puts $report_handle [format "  reg_clk: %d top registers from %.1f to %.1f ps, p
 
 # Judge the clock-pin slew at the typical corner
 # Every clock pin counts: registers and latches, clock gates, banks and
-# the partitions' clock pins.
+# the partitions' clock pins. The banks' pins behind their gates are
+# judged on their own as well.
 if {$corner eq "typical"} {
     set clock_pins [all_registers -clock_pins]
     foreach gate_pin [get_pins -quiet */CLK] {
@@ -219,7 +272,20 @@ if {$corner eq "typical"} {
             lappend clock_pins $gate_pin
         }
     }
-    lappend clock_pins {*}[get_pins u_port*/core_clk] {*}[get_pins u_port*/reg_clk] {*}[get_pins u_port*/prt_clk]
+    set bank_pins [lmap bank [instances_of fakeram_256x64] {get_pins [$bank getName]/clk}]
+    lappend clock_pins {*}$bank_pins {*}[get_pins u_port*/core_clk] {*}[get_pins u_port*/reg_clk] {*}[get_pins u_port*/prt_clk]
+    set bank_worst 0.0
+    set bank_worst_pin ""
+    foreach pin $bank_pins {
+        set slew [sta::time_sta_ui [[lindex [$pin vertices] 0] slew rise max]]
+        if {$slew > $bank_worst} {
+            set bank_worst $slew
+            set bank_worst_pin [get_full_name $pin]
+        }
+    }
+    judge [expr {[llength $bank_pins] == 16 && $bank_worst <= $slew_limit}] \
+        [format "%s bank clock-pin slew behind the gates: worst %.1f ps at %s over %d banks (limit %.0f ps)" \
+            $corner $bank_worst $bank_worst_pin [llength $bank_pins] $slew_limit]
     set unique [dict create]
     foreach pin $clock_pins {
         dict set unique [get_full_name $pin] $pin

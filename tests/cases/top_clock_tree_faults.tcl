@@ -35,3 +35,18 @@ puts "clock_tree: planted four buffers ahead of [$register getName]/CLK"
 [$bank findITerm clk] disconnect
 [$bank findITerm clk] connect $input
 puts "clock_tree: planted [$bank getName]/clk behind the same buffers"
+
+# Give another bank's clock gate the weakest cell
+# An ICGx1 alone on the bank's 25 fF pin is far over the slew limit at TT.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64" && $inst ne $bank} {
+        set weak_net [[$inst findITerm clk] getNet]
+        break
+    }
+}
+foreach iterm [$weak_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        [$iterm getInst] swapMaster [$db findMaster ICGx1_ASAP7_75t_R]
+        puts "clock_tree: planted ICGx1 as the clock gate [[$iterm getInst] getName]"
+    }
+}
