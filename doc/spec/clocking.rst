@@ -51,6 +51,16 @@ clock gate, the gate and its own subtree) are the deeper ones. The routed
 partition of run B3 holds 365 clock buffers, 25 delay buffers and 335 dummy
 loads.
 
+In release 2.0 the crossing buffer's two gated clocks are taken off the
+tree before it is built, because the builder counted each gate's unbuffered
+25 fF macro load as latency and put about 100 ps of delay buffers in front
+of the whole register tree. After the build each gate gets a
+``BUFx6f_ASAP7_75t_SL`` beside its macro pin and is tapped from the clock net
+that brings the pin nearest the mean arrival of its domain's registers
+(``flow/rltc_port/prepare_cts.tcl``, ``repair_cts.tcl`` and
+``crossing_clocks.tcl``). At the clock tree stage both pins land within 7 ps
+of their register means, and the worst clock-pin slew at TT is 26.9 ps.
+
 Once the tree is built, the constraints are read again with
 ``clock_tree_built`` set, so that ``at_mean_arrival`` picks the register nearest
 the mean arrival as each port budget's reference pin. Setup and hold are then
@@ -395,6 +405,19 @@ final arrival and aim of each load (``FLW-1017``).
 
 Bank lead
 ~~~~~~~~~
+
+In release 2.0 each bank sits behind a clock gate of its own. The flow finds
+the gate in each bank wrapper (and stops if a bank has none), swaps it for
+``ICGx8DC_ASAP7_75t_SL`` by script, places it beside the bank's clock pin and
+takes its clock input off the core root. The pair's branch head then drives
+the pair's two gates, and the pair's arrival is read at the bank pins, so the
+gate counts in the branch's delay. The swap was chosen from the kit's
+Liberty at 27 fF: an ``ICGx1`` alone gives 237 ps of slew at TT and spreads by
+111 ps from FF to SS, an ``ICGx1`` with a ``BUFx6f`` 34 ps and 30 ps, and the
+``ICGx8DC`` 26 ps and 12.5 ps, about the spread of the head buffer that it
+follows. Its small delay also makes its enable due least early. The swap
+keeps the function (the two cells share one state table), and equivalence
+judges it on the netlist.
 
 A bank pair's branch is aimed ahead of the core registers by as much as the
 banks' hold needs at FF, so that no hold buffer is needed at a bank input. In
