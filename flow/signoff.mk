@@ -152,10 +152,14 @@ four-state-test:
 	@echo "four-state-test: PASS, both reset faults left control outputs unknown and the credit fault failed the credit summaries"
 
 # Show that the bank clock gate checks fail when every gate enable loses
-# its write-back term
+# its write-back term, and when the read candidates lose the MTU command
+# term
 # The four-state run of the top and the queue-pair checker's unit bench run
-# on a scratch copy of the RTL with that fault planted, and each must report
-# an access with its clock gate closed.
+# on a scratch copy of the RTL with the first fault planted, and each must
+# report an access with its clock gate closed. The unit bench then runs on
+# a second copy with the second fault, which only its MTU commands under
+# traffic reach: it must report the miss in one of those tests, and pass
+# the gate check but fail its case count without them (+no_mtu_traffic).
 BANK_GATE_TEST := $(BUILD)/bank_gate_test
 BANK_GATE_CHECKER_RTL := rltc_qp_lane.v rltc_qp_arbiter.v rltc_qp_check.v rltc_qp_writeback.v rltc_qp_clear.v \
 	rltc_qp_restart.v rltc_qp_counters.v rltc_qp_checker.v rltc_bank.v rltc_clock_gate.v
@@ -185,7 +189,34 @@ bank-gate-test:
 		echo "bank-gate-test: FAIL, the unit bench passed with the fault"; exit 1; fi
 	@grep -m 1 "with its clock gate closed" $(BANK_GATE_TEST)/unit.log \
 		|| { echo "bank-gate-test: FAIL, the unit bench failed for another reason, see $(BANK_GATE_TEST)/unit.log"; exit 1; }
-	@echo "bank-gate-test: PASS, both checks caught the access with its clock gate closed"
+	@mkdir -p $(BANK_GATE_TEST)/command
+	@cp -r rtl $(BANK_GATE_TEST)/command/rtl
+	sed -i -f tests/cases/bank_gate_command_fault.sed $(BANK_GATE_TEST)/command/rtl/rltc_qp_arbiter.v
+	@if diff -rq rtl $(BANK_GATE_TEST)/command/rtl > /dev/null; then \
+		echo "bank-gate-test: FAIL, no command fault was planted"; exit 1; fi
+	@echo "bank-gate-test: checker unit bench with the command fault, which must fail in an MTU test under traffic"
+	@timeout 900 verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+		-I$(BANK_GATE_TEST)/command/rtl --top-module rltc_qp_checker_tb tb/unit/rltc_qp_checker_tb.sv \
+		$(addprefix $(BANK_GATE_TEST)/command/rtl/,$(BANK_GATE_CHECKER_RTL)) tb/models/fakeram_256x64.v \
+		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		-Mdir $(BANK_GATE_TEST)/command/unit > $(BANK_GATE_TEST)/command/unit_build.log 2>&1 \
+		|| { echo "bank-gate-test: FAIL, the unit bench did not build, see $(BANK_GATE_TEST)/command/unit_build.log"; exit 1; }
+	@if timeout 300 $(BANK_GATE_TEST)/command/unit/Vrltc_qp_checker_tb > $(BANK_GATE_TEST)/command/unit.log 2>&1 \
+			&& grep -q "^TEST PASS" $(BANK_GATE_TEST)/command/unit.log; then \
+		echo "bank-gate-test: FAIL, the unit bench passed with the command fault"; exit 1; fi
+	@grep -B 1000 -m 1 "with its clock gate closed" $(BANK_GATE_TEST)/command/unit.log | grep "^test " | tail -1 \
+		| grep -E "^test (mtu_stream|two_streams):" \
+		|| { echo "bank-gate-test: FAIL, the command fault failed outside the MTU tests under traffic, see $(BANK_GATE_TEST)/command/unit.log"; exit 1; }
+	@grep -m 1 "with its clock gate closed" $(BANK_GATE_TEST)/command/unit.log
+	@echo "bank-gate-test: checker unit bench with the command fault and no MTU commands under traffic, which must fail its case count"
+	@if timeout 300 $(BANK_GATE_TEST)/command/unit/Vrltc_qp_checker_tb +no_mtu_traffic > $(BANK_GATE_TEST)/command/unit_no_mtu.log 2>&1 \
+			&& grep -q "^TEST PASS" $(BANK_GATE_TEST)/command/unit_no_mtu.log; then \
+		echo "bank-gate-test: FAIL, the unit bench passed without MTU commands under traffic"; exit 1; fi
+	@if grep -q "with its clock gate closed" $(BANK_GATE_TEST)/command/unit_no_mtu.log; then \
+		echo "bank-gate-test: FAIL, the command fault was caught without MTU commands under traffic"; exit 1; fi
+	@grep -m 1 "a gate enable case never occurred" $(BANK_GATE_TEST)/command/unit_no_mtu.log \
+		|| { echo "bank-gate-test: FAIL, the run without MTU commands failed for another reason, see $(BANK_GATE_TEST)/command/unit_no_mtu.log"; exit 1; }
+	@echo "bank-gate-test: PASS, every check caught its fault"
 
 # Clock duty of each table bank over the top bench's workload run
 bank-duty:

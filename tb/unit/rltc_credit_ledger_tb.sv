@@ -318,6 +318,158 @@ module rltc_credit_ledger_tb;
         else        limit_known = g_side[1].u_ledger.u_import.limit_valid[lane_vl];
     endfunction
 
+    // export requests of each side
+    integer requests [0:1];
+
+    generate
+        for (side = 0; side < 2; side = side + 1) begin : g_requests
+            reg req_before = 1'b0;
+
+            always @(posedge clk[side]) begin
+                if (req[side] & ~req_before) begin
+                    requests[side] = requests[side] + 1;
+                end
+                req_before <= req[side];
+            end
+        end
+    endgenerate
+
+    // Register gate checks
+    // Each group's next value is worked out from its flops' own load
+    // conditions, and every edge at which it differs from the present value
+    // must find the group's clock gate open.
+    generate
+        for (side = 0; side < 2; side = side + 1) begin : g_gates
+            // straddle lane
+            wire straddle_start = d_valid[side] & (d_kind[side][15:14] == 2'd2) & d_first[side][7] & ~d_last[side][7];
+
+            rltc_gate_check #(.GROUP(side ? "side 1 straddle lane" : "side 0 straddle lane")) u_straddle (
+                .clk       (clk[side]),
+                .change    (straddle_start && (d_data[side][255:224] !== g_side[side].u_ledger.u_parse.straddle_word)),
+                .gated_clk (g_side[side].u_ledger.u_parse.straddle_clock)
+            );
+
+            // blocks seen of each VL
+            for (genvar seen_vl = 0; seen_vl < 15; seen_vl = seen_vl + 1) begin : g_seen
+                reg [11:0] next;
+
+                always @(*) begin
+                    next = g_side[side].u_ledger.u_blocks.g_seen[seen_vl].count;
+                    if (!rst_n[side]) begin
+                        next = 12'd0;
+                    end else begin
+                        for (int event_index = 0; event_index < 4; event_index++) begin
+                            if (g_side[side].u_ledger.u_blocks.y_fc_last[event_index]
+                                && g_side[side].u_ledger.u_blocks.y_fc_vl[4 * event_index +: 4] == seen_vl) begin
+                                next = g_side[side].u_ledger.u_blocks.y_fc_fctbs[12 * event_index +: 12];
+                            end
+                        end
+                        for (int event_index = 0; event_index < 2; event_index++) begin
+                            if (g_side[side].u_ledger.u_blocks.y_data_last[event_index]
+                                && g_side[side].u_ledger.u_blocks.y_data_vl[4 * event_index +: 4] == seen_vl) begin
+                                next = g_side[side].u_ledger.u_blocks.data_value[12 * event_index +: 12];
+                            end
+                        end
+                    end
+                end
+
+                rltc_gate_check #(.GROUP(side ? $sformatf("side 1 blocks seen VL %0d", seen_vl)
+                                              : $sformatf("side 0 blocks seen VL %0d", seen_vl))) u_check (
+                    .clk       (clk[side]),
+                    .change    (next !== g_side[side].u_ledger.u_blocks.g_seen[seen_vl].count),
+                    .gated_clk (g_side[side].u_ledger.u_blocks.g_seen[seen_vl].seen_clock)
+                );
+            end
+
+            // held over-limit results, with the window's tick and service
+            // worked out here from the held ages
+            reg [14:0]  pending_next;
+            reg [44:0]  age_next;
+            reg [179:0] required_next;
+            reg [14:0]  expired;
+            reg         service;
+            reg [3:0]   service_vl;
+            wire        tick = &g_side[side].u_ledger.u_credit.tick_count;
+
+            always @(*) begin
+                service = 1'b0;
+                service_vl = 4'd0;
+                for (int vl_index = 14; vl_index >= 0; vl_index--) begin
+                    expired[vl_index] = g_side[side].u_ledger.u_credit.pending[vl_index]
+                                      && g_side[side].u_ledger.u_credit.age[3 * vl_index +: 3] == 3'd5;
+                    if (expired[vl_index]) begin
+                        service = 1'b1;
+                        service_vl = vl_index[3:0];
+                    end
+                end
+                pending_next = g_side[side].u_ledger.u_credit.pending;
+                age_next = g_side[side].u_ledger.u_credit.age;
+                required_next = g_side[side].u_ledger.u_credit.required;
+                for (int vl_index = 0; vl_index < 15; vl_index++) begin
+                    if (!rst_n[side]) begin
+                        pending_next[vl_index] = 1'b0;
+                        age_next[3 * vl_index +: 3] = 3'd0;
+                    end else if (service && service_vl == vl_index) begin
+                        pending_next[vl_index] = 1'b0;
+                    end else if (!g_side[side].u_ledger.u_credit.pending[vl_index]) begin
+                        if (g_side[side].u_ledger.u_credit.arriving[vl_index]) begin
+                            pending_next[vl_index] = 1'b1;
+                            required_next[12 * vl_index +: 12] = g_side[side].u_ledger.u_credit.arriving_blocks[12 * vl_index +: 12];
+                            age_next[3 * vl_index +: 3] = 3'd0;
+                        end
+                    end else if (tick && age_next[3 * vl_index +: 3] != 3'd5) begin
+                        age_next[3 * vl_index +: 3] = age_next[3 * vl_index +: 3] + 3'd1;
+                    end
+                end
+            end
+
+            rltc_gate_check #(.GROUP(side ? "side 1 held results" : "side 0 held results")) u_held (
+                .clk       (clk[side]),
+                .change    ({pending_next, age_next, required_next} !== {g_side[side].u_ledger.u_credit.pending,
+                               g_side[side].u_ledger.u_credit.age, g_side[side].u_ledger.u_credit.required}),
+                .gated_clk (g_side[side].u_ledger.u_credit.held_clock)
+            );
+
+            // latest FCCL of each VL
+            reg [179:0] latest_next;
+
+            always @(*) begin
+                latest_next = g_side[side].u_ledger.u_export.latest;
+                for (int slot = 0; slot < 4; slot++) begin
+                    if (g_side[side].u_ledger.u_export.update_valid[slot]
+                        && g_side[side].u_ledger.u_export.update_word[32 * slot + 12 +: 4] != 4'd15) begin
+                        latest_next[12 * g_side[side].u_ledger.u_export.update_word[32 * slot + 12 +: 4] +: 12]
+                            = g_side[side].u_ledger.u_export.update_word[32 * slot +: 12];
+                    end
+                end
+            end
+
+            rltc_gate_check #(.GROUP(side ? "side 1 latest FCCLs" : "side 0 latest FCCLs")) u_latest (
+                .clk       (clk[side]),
+                .change    (latest_next !== g_side[side].u_ledger.u_export.latest),
+                .gated_clk (g_side[side].u_ledger.u_export.latest_clock)
+            );
+
+            // imported limits, taken at the request's rise
+            reg [179:0] limit_next;
+            wire        accept = g_side[side].u_ledger.u_import.partner_sync[0] & g_side[side].u_ledger.u_import.partner_sync[1]
+                               & ~ack[side];
+
+            always @(*) begin
+                limit_next = g_side[side].u_ledger.u_import.limit;
+                if (accept && vl[1 - side] != 4'd15) begin
+                    limit_next[12 * vl[1 - side] +: 12] = fccl[1 - side];
+                end
+            end
+
+            rltc_gate_check #(.GROUP(side ? "side 1 imported limits" : "side 0 imported limits")) u_limit (
+                .clk       (clk[side]),
+                .change    (limit_next !== g_side[side].u_ledger.u_import.limit),
+                .gated_clk (g_side[side].u_ledger.u_import.limit_clock)
+            );
+        end
+    endgenerate
+
     task automatic expect_true(input condition, input [8*80-1:0] text);
         if (!condition) begin
             $display("ERROR: %0s", text);
@@ -361,6 +513,7 @@ module rltc_credit_ledger_tb;
             fctbs_errors[index]  = 0;
             lpcrc_errors[index]  = 0;
             fc_packets[index]    = 0;
+            requests[index]      = 0;
             clear_word(index);
         end
         void'($value$plusargs("break=%d", break_check));
@@ -552,6 +705,188 @@ module rltc_credit_ledger_tb;
         send_word(0);
         idle(0, 100);
         expect_true(limit_known(1, 9) && (limit_of(1, 9) == 12'd777), "first packet after reset exported");
+
+        $display("phase: FCTBS loads and limits on every VL of both sides");
+        // Op 1 packets load blocks seen without a check, so every VL's
+        // count and limit becomes nonzero on both sides.
+        start_count = fctbs_errors[0] + fctbs_errors[1] + lpcrc_errors[0] + lpcrc_errors[1];
+        for (index = 0; index < 15; index = index + 1) begin
+            fc_packet(0, 2 * (index % 4), 4'd1, 12'd100 + index[11:0], index[3:0], 12'd500 + index[11:0]);
+            fc_packet(1, 2 * (index % 4), 4'd1, 12'd200 + index[11:0], index[3:0], 12'd600 + index[11:0]);
+            if ((index % 4) == 3 || index == 14) begin
+                fork
+                    send_word(0);
+                    send_word(1);
+                join
+            end
+        end
+        fc_packet(1, 7, 4'd1, 12'd300, 4'd7, 12'd607);
+        send_word(1);
+        fc_straddle_end(1);
+        send_word(1);
+        fork
+            idle(0, 300);
+            idle(1, 300);
+        join
+        for (index = 0; index < 15; index = index + 1) begin
+            expect_true(limit_known(1, index) && (limit_of(1, index) == 500 + index), "side 1 took every limit of side 0");
+            expect_true(limit_known(0, index) && (limit_of(0, index) == 600 + index), "side 0 took every limit of side 1");
+            expect_true(g_side[0].u_ledger.u_blocks.blocks_seen[index] == 100 + index, "side 0 blocks seen loaded");
+            expect_true(g_side[1].u_ledger.u_blocks.blocks_seen[index] == ((index == 7) ? 300 : 200 + index),
+                        "side 1 blocks seen loaded");
+        end
+        expect_true(fctbs_errors[0] + fctbs_errors[1] + lpcrc_errors[0] + lpcrc_errors[1] == start_count,
+                    "no FCTBS or LPCRC error from op 1 packets");
+
+        $display("phase: VL 15 traffic on side 1");
+        // VL 15 is not flow controlled, so nothing may count, check, hold or
+        // export it
+        begin
+            reg [179:0] seen_before;
+            reg [179:0] latest_before;
+            reg [179:0] limits_before;
+            integer     requests_before;
+            integer     credit_before;
+            integer     fctbs_before;
+            integer     packets_before;
+            seen_before     = g_side[1].u_ledger.u_blocks.seen_counts;
+            latest_before   = g_side[1].u_ledger.u_export.latest;
+            limits_before   = g_side[0].u_ledger.u_import.limit;
+            requests_before = requests[1];
+            credit_before   = credit_errors[1];
+            fctbs_before    = fctbs_errors[1];
+            packets_before  = fc_packets[1];
+            fc_packet(1, 0, 4'd0, 12'd5, 4'd15, 12'd999);
+            data_end(1, 3, 0, 4'd15, 11'd2047, 1'b1);
+            fc_packet(1, 4, 4'd0, 12'd77, 4'd15, 12'd1);
+            data_end(1, 6, 1, 4'd15, 11'd2047, 1'b1);
+            send_word(1);
+            fc_packet(1, 7, 4'd1, 12'd3, 4'd15, 12'd2);
+            send_word(1);
+            fc_straddle_end(1);
+            data_end(1, 5, 0, 4'd15, 11'd100, 1'b1);
+            send_word(1);
+            fork
+                idle(0, 400);
+                idle(1, 400);
+            join
+            expect_true(fc_packets[1] == packets_before + 3, "three VL 15 packets parsed");
+            expect_true(fctbs_errors[1] == fctbs_before, "no FCTBS check on VL 15");
+            expect_true(credit_errors[1] == credit_before, "no credit check on VL 15");
+            expect_true(g_side[1].u_ledger.u_credit.pending == 15'd0, "no VL 15 result held");
+            expect_true(g_side[1].u_ledger.u_blocks.seen_counts == seen_before, "VL 15 changed no blocks seen");
+            expect_true(g_side[1].u_ledger.u_export.latest == latest_before, "VL 15 changed no latest FCCL");
+            expect_true(requests[1] == requests_before, "VL 15 exported nothing");
+            expect_true(g_side[0].u_ledger.u_import.limit == limits_before, "VL 15 changed no limit of the partner");
+        end
+
+        $display("phase: two over-limit packets and more on one VL within the window");
+        // Side 1 VL 5 has seen 205 blocks. With a limit of 255 the first
+        // packet of 128 blocks is over and holds 333, and the later ones
+        // (461, then 589 and 717 in one word, then 845) must leave it held.
+        // Side 0 VL 6 holds its own result at the same time.
+        fc_packet(0, 0, 4'd1, 12'd105, 4'd5, 12'd255);
+        send_word(0);
+        fc_packet(1, 0, 4'd1, 12'd206, 4'd6, 12'd50);
+        send_word(1);
+        fork
+            idle(0, 200);
+            idle(1, 200);
+        join
+        expect_true(limit_of(1, 5) == 12'd255, "side 1 VL 5 limit 255");
+        expect_true(limit_of(0, 6) == 12'd50, "side 0 VL 6 limit 50");
+        begin
+            integer held_before;
+            integer side_0_before;
+            held_before = held_results;
+            start_count = credit_errors[1];
+            side_0_before = credit_errors[0];
+            fork
+                begin
+                    data_end(1, 2, 0, 4'd5, 11'd2047, 1'b1);
+                    send_word(1);
+                    idle(1, 30);
+                    data_end(1, 4, 1, 4'd5, 11'd2047, 1'b1);
+                    send_word(1);
+                    idle(1, 30);
+                    data_end(1, 1, 0, 4'd5, 11'd2047, 1'b1);
+                    data_end(1, 6, 1, 4'd5, 11'd2047, 1'b1);
+                    send_word(1);
+                    idle(1, 30);
+                    data_end(1, 7, 0, 4'd5, 11'd2047, 1'b1);
+                    send_word(1);
+                    idle(1, 100);
+                end
+                begin
+                    data_end(0, 3, 0, 4'd6, 11'd2047, 1'b1);
+                    send_word(0);
+                    idle(0, 200);
+                end
+            join
+            expect_true(held_results == held_before + 4, "over-limit packets in four cycles on side 1");
+            expect_true(g_side[1].u_ledger.u_credit.pending[5] && (g_side[1].u_ledger.u_credit.required[12 * 5 +: 12] == 12'd333),
+                        "the first over-limit result of VL 5 stays held");
+            expect_true(g_side[0].u_ledger.u_credit.pending[6] && (g_side[0].u_ledger.u_credit.required[12 * 6 +: 12] == 12'd234),
+                        "side 0 holds VL 6");
+            expect_true(credit_errors[1] == start_count, "no credit error inside the window");
+            fork
+                idle(0, 300);
+                idle(1, 300);
+            join
+            expect_true(credit_errors[1] == start_count + 1, "one credit error for the held VL 5 result");
+            expect_true((last_credit_vl[1] == 4'd5) && (last_credit_limit[1] == 12'd255)
+                        && (last_credit_blocks[1] == 12'd333), "the credit error reports the first held result");
+            expect_true(credit_errors[0] == side_0_before + 1, "one credit error on side 0");
+            expect_true((last_credit_vl[0] == 4'd6) && (last_credit_limit[0] == 12'd50)
+                        && (last_credit_blocks[0] == 12'd234), "side 0 credit error fields");
+        end
+
+        $display("phase: reset of side 1 in traffic with counts held, a flow-control packet in its first cycle");
+        // A result is held for VL 5 and every VL has seen blocks when the
+        // reset comes. The packet in the first cycle after it carries
+        // FCTBS 0, which only matches counts that the reset cleared.
+        data_end(1, 2, 0, 4'd5, 11'd2047, 1'b1);
+        send_word(1);
+        idle(1, 10);
+        expect_true(g_side[1].u_ledger.u_credit.pending[5], "a result held before the reset");
+        start_count = credit_errors[1];
+        begin
+            integer fctbs_before;
+            integer nonzero;
+            nonzero = 0;
+            for (index = 0; index < 20; index = index + 1) begin
+                fc_packet(1, 0, 4'd1, 12'd220 + index[11:0], 4'd3, 12'd630);
+                if (index < 16) begin
+                    data_end(1, 4, 0, 4'd2, 11'd511, 1'b1);
+                    data_end(1, 7, 1, 4'd4, 11'd255, 1'b1);
+                end
+                send_word(1);
+                if (index == 15) begin
+                    for (int vl_index = 0; vl_index < 15; vl_index++) begin
+                        nonzero += (g_side[1].u_ledger.u_blocks.blocks_seen[vl_index] != 12'd0);
+                    end
+                    rst_n[1] = 1'b0;
+                end
+            end
+            expect_true(nonzero == 15, "every VL had seen blocks at the reset");
+            fctbs_before = fctbs_errors[1];
+            fc_packet(1, 0, 4'd0, 12'd0, 4'd5, 12'd333);
+            fc_packet(1, 2, 4'd0, 12'd0, 4'd2, 12'd334);
+            send_word(1);
+            rst_n[1] = 1'b1;
+            fork
+                idle(0, 400);
+                idle(1, 400);
+            join
+            expect_true(fctbs_errors[1] == fctbs_before, "the first packet after the reset found its counts cleared");
+            expect_true(credit_errors[1] == start_count, "the reset dropped the held result");
+            expect_true(g_side[1].u_ledger.u_credit.pending == 15'd0, "no result held after the reset");
+            expect_true(g_side[1].u_ledger.u_blocks.seen_counts == 180'd0, "every count zero after the reset");
+            expect_true(limit_known(0, 5) && (limit_of(0, 5) == 12'd333), "the first packet after the reset exported");
+            expect_true(limit_known(1, 5) && (limit_of(1, 5) == 12'd255), "side 0 resent its limits after the reset");
+        end
+
+        errors = errors + rltc_gate_check_pkg::report("credit ledger");
 
         $display("credit errors %0d %0d, FCTBS errors %0d %0d, LPCRC errors %0d %0d",
                  credit_errors[0], credit_errors[1], fctbs_errors[0], fctbs_errors[1], lpcrc_errors[0], lpcrc_errors[1]);

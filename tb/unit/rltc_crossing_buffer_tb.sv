@@ -26,6 +26,9 @@ module rltc_crossing_buffer_tb;
     reg  [23:0] next_psn = 24'd0;
     reg         sum_ready = 1'b1;
     reg         test_enable = 1'b0;
+    reg         loss_snapshot = 1'b0;
+    reg         loss_clear = 1'b0;
+    reg         loss_commands = 1'b0;
     reg         traffic = 1'b0;
     reg         two_a_word = 1'b0;
     integer     break_check = 0;
@@ -92,8 +95,8 @@ module rltc_crossing_buffer_tb;
         .sum_valid           (sum_valid),
         .sum_data            (sum_data),
         .sum_ready           (sum_ready),
-        .loss_snapshot       (1'b0),
-        .loss_clear          (1'b0),
+        .loss_snapshot       (loss_snapshot),
+        .loss_clear          (loss_clear),
         .loss_count_snapshot (loss_count_snapshot),
         .test_enable         (test_enable)
     );
@@ -221,6 +224,91 @@ module rltc_crossing_buffer_tb;
         end
     end
 
+    // Loss count snapshots and clears at random core cycles, traffic or not
+    integer snapshots = 0;
+    integer clears = 0;
+    integer clears_in_traffic = 0;
+    integer nonzero_snapshots = 0;
+
+    always @(negedge core_clk) begin
+        loss_snapshot = loss_commands && ($urandom % 16 == 0);
+        loss_clear    = loss_commands && ($urandom % 64 == 0);
+    end
+
+    // Reference loss count from the summaries taken at the pins
+    // A loss summary taken at one edge adds its count at the next, where a
+    // clear or a core reset wins over it.
+    reg [31:0] loss_reference = 32'd0;
+    reg        test_enable_seen = 1'b0;
+    reg [31:0] snapshot_reference = 32'd0;
+    reg        loss_waiting = 1'b0;
+    reg [23:0] loss_waiting_count;
+    reg [32:0] loss_reference_sum;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            snapshot_reference = 32'd0;
+        end else if (loss_snapshot) begin
+            snapshot_reference = loss_reference;
+            snapshots = snapshots + !test_enable_seen;
+            nonzero_snapshots = nonzero_snapshots + (!test_enable_seen && loss_reference != 32'd0);
+        end
+        if (!core_rst_n || loss_clear) begin
+            loss_reference = 32'd0;
+        end else if (loss_waiting) begin
+            loss_reference_sum = {1'b0, loss_reference} + {9'd0, loss_waiting_count};
+            loss_reference = loss_reference_sum[32] ? 32'hFFFF_FFFF : loss_reference_sum[31:0];
+        end
+        if (core_rst_n && loss_clear) begin
+            clears = clears + 1;
+            clears_in_traffic = clears_in_traffic + traffic;
+        end
+        loss_waiting = core_rst_n && sum_valid && sum_ready && !sum_data[`SUM_LAYOUT_BIT]
+                     && (sum_data[`SUMG_KIND] == `KIND_LOSS);
+        loss_waiting_count = sum_data[`SUMG_PSN];
+    end
+
+    // Follow the design while the test enable holds the gates open.
+    // The loss count and its snapshot have no hold of their own, because
+    // their gates alone hold them, so they then load at every edge.
+    integer snapshot_errors = 0;
+
+    always @(posedge core_clk) begin
+        test_enable_seen <= test_enable;
+    end
+
+    always @(negedge core_clk) begin
+        if (test_enable_seen) begin
+            loss_reference = u_buffer.loss_count;
+            snapshot_reference = u_buffer.loss_snapshot_value;
+        end else if (loss_count_snapshot !== snapshot_reference) begin
+            if (snapshot_errors < 10) begin
+                $display("ERROR: loss count snapshot %0d, expected %0d, %0t", loss_count_snapshot, snapshot_reference, $time);
+            end
+            snapshot_errors = snapshot_errors + 1;
+            errors = errors + 1;
+        end
+    end
+
+    // Register gate checks of the loss count and its snapshot
+    wire [32:0] loss_sum = {1'b0, u_buffer.loss_count} + {9'd0, u_buffer.loss_left_count};
+    wire [31:0] loss_count_next = (!core_rst_n || loss_clear) ? 32'd0
+                                : !u_buffer.loss_left ? u_buffer.loss_count
+                                : loss_sum[32] ? 32'hFFFF_FFFF : loss_sum[31:0];
+    wire [31:0] loss_snapshot_next = !core_rst_n ? 32'd0 : loss_snapshot ? u_buffer.loss_count : u_buffer.loss_snapshot_value;
+
+    rltc_gate_check #(.GROUP("loss count")) u_loss_count_check (
+        .clk       (core_clk),
+        .change    (loss_count_next !== u_buffer.loss_count),
+        .gated_clk (u_buffer.loss_count_clock)
+    );
+
+    rltc_gate_check #(.GROUP("loss count snapshot")) u_loss_snapshot_check (
+        .clk       (core_clk),
+        .change    (loss_snapshot_next !== u_buffer.loss_snapshot_value),
+        .gated_clk (u_buffer.snapshot_clock)
+    );
+
     // optional trace
     reg trace = 1'b0;
 
@@ -273,6 +361,7 @@ module rltc_crossing_buffer_tb;
         wait_prt(10);
         prt_rst_n  = 1'b1;
         core_rst_n = 1'b1;
+        loss_commands = 1'b1;
         wait_prt(20);
         traffic = 1'b1;
         wait_prt(300);
@@ -414,6 +503,13 @@ module rltc_crossing_buffer_tb;
         wait_prt(300);
         drain();
 
+        $display("loss count: %0d snapshots compared, %0d of them nonzero, %0d clears, %0d of them in traffic",
+                 snapshots, nonzero_snapshots, clears, clears_in_traffic);
+        if (nonzero_snapshots == 0 || clears_in_traffic == 0) begin
+            $display("ERROR: no nonzero loss count snapshot or no clear in traffic");
+            errors = errors + 1;
+        end
+        errors = errors + rltc_gate_check_pkg::report("crossing buffer");
         $display("received %0d data summaries, %0d loss summaries, %0d lost", received, losses, lost_total);
         $display("read clock passed %0d of %0d core edges, %0d gate errors", gated_read_edges, read_edges, gate_errors);
         if (errors == 0) begin

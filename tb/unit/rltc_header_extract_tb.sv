@@ -80,6 +80,39 @@ module rltc_header_extract_tb;
         .hx_header_ok(hx_header_ok)
     );
 
+    // Header lane gate checks
+    // A lane loads whenever its index is picked, and a load that changes it
+    // must find the lane's clock gate open.
+    for (genvar slot = 0; slot < 2; slot++) begin : g_gates
+        for (genvar lane_group = 0; lane_group < 5; lane_group++) begin : g_lane
+            localparam string NAME = (lane_group == 0) ? "LRH1" : (lane_group == 1) ? "BTH0"
+                                   : (lane_group == 2) ? "BTH1" : (lane_group == 3) ? "BTH2" : "AETH";
+            reg [7:0]  pick;
+            reg [31:0] held;
+            reg [31:0] next;
+
+            always @(*) begin
+                case (lane_group)
+                    0: begin pick = u_dut.gen_slot[slot].u_slot.pick_lrh1; held = u_dut.gen_slot[slot].u_slot.lrh1; end
+                    1: begin pick = u_dut.gen_slot[slot].u_slot.pick_bth0; held = u_dut.gen_slot[slot].u_slot.bth0; end
+                    2: begin pick = u_dut.gen_slot[slot].u_slot.pick_bth1; held = u_dut.gen_slot[slot].u_slot.bth1; end
+                    3: begin pick = u_dut.gen_slot[slot].u_slot.pick_bth2; held = u_dut.gen_slot[slot].u_slot.bth2; end
+                    default: begin pick = u_dut.gen_slot[slot].u_slot.pick_aeth; held = u_dut.gen_slot[slot].u_slot.aeth; end
+                endcase
+                next = 32'd0;
+                for (int lane = 0; lane < 8; lane++) begin
+                    next = next | ({32{pick[lane]}} & d_data[32 * lane +: 32]);
+                end
+            end
+
+            rltc_gate_check #(.GROUP($sformatf("slot %0d %0s lane", slot, NAME))) u_check (
+                .clk       (clk),
+                .change    ((pick != 8'd0) && (next !== held)),
+                .gated_clk (u_dut.gen_slot[slot].u_slot.lane_clock[lane_group])
+            );
+        end
+    end
+
     // Pack one slot's results as the vectors do
     function automatic [SLOT_BITS-1:0] slot_record(input integer slot, input [3:0] check);
         slot_record = {check, hx_vl[4 * slot +: 4], hx_sl[4 * slot +: 4], 2'b00, hx_lnh[2 * slot +: 2],
@@ -98,6 +131,7 @@ module rltc_header_extract_tb;
     string      vectors;
     integer     failures = 0;
     integer     total_packets = 0;
+    integer     gate_failures = 0;
 
     string cases [0:9] = '{"back_to_back", "two_data", "four_fc", "straddle", "grh", "invalid",
                            "header_checks", "errors", "random", "reset"};
@@ -217,11 +251,14 @@ module rltc_header_extract_tb;
             vectors = "tests/cases";
         foreach (cases[number])
             run_case(cases[number]);
-        if (failures != 0) begin
-            $display("header extract: FAIL, %0d mismatching words", failures);
+        gate_failures = rltc_gate_check_pkg::report("header extract");
+        if (failures != 0 || gate_failures != 0) begin
+            $display("header extract: FAIL, %0d mismatching words, %0d gate check failures", failures, gate_failures);
+            $display("UNIT FAIL");
             $fatal(1);
         end
         $display("header extract: PASS, %0d packets", total_packets);
+        $display("UNIT PASS");
         $finish;
     end
 
@@ -229,6 +266,7 @@ module rltc_header_extract_tb;
     initial begin
         #1000000;
         $display("header extract: FAIL, watchdog");
+        $display("UNIT FAIL");
         $fatal(1);
     end
 

@@ -114,6 +114,42 @@ module rltc_port_regs_tb;
         if (core_clear) core_clears = core_clears + 1;
     end
 
+    // Register gate checks
+    // The bus registers load at the request's rise in the prt domain, the
+    // read data a cycle later, the core read data at the request's rise in
+    // the core domain, and qp_base on its write and in reset.
+    wire prt_take  = u_regs.prt_sync[2] & ~u_regs.prt_request_previous;
+    wire core_take = u_regs.core_sync[2] & ~u_regs.core_request_previous;
+    wire [31:0] prt_rdata_next = (u_regs.bus_address == 12'h003) ? {8'd0, u_regs.qp_base} : bus_rdata;
+    wire [23:0] qp_base_next = !prt_reset_n ? 24'd0
+                             : (u_regs.prt_stage & u_regs.prt_write & (u_regs.bus_address == 12'h003)) ? u_regs.bus_wdata[23:0]
+                             : u_regs.qp_base;
+
+    rltc_gate_check #(.GROUP("bus registers")) u_bus_check (
+        .clk       (prt_clk),
+        .change    (prt_take && ({u_regs.address, u_regs.wdata, u_regs.write}
+                                 !== {u_regs.bus_address, u_regs.bus_wdata, u_regs.prt_write})),
+        .gated_clk (u_regs.bus_clock)
+    );
+
+    rltc_gate_check #(.GROUP("prt read data")) u_prt_rdata_check (
+        .clk       (prt_clk),
+        .change    (u_regs.prt_stage && (prt_rdata_next !== u_regs.prt_rdata)),
+        .gated_clk (u_regs.prt_rdata_clock)
+    );
+
+    rltc_gate_check #(.GROUP("core read data")) u_core_rdata_check (
+        .clk       (core_clk),
+        .change    (core_take && (core_loss_count !== u_regs.core_rdata)),
+        .gated_clk (u_regs.core_rdata_clock)
+    );
+
+    rltc_gate_check #(.GROUP("qp_base")) u_qp_base_check (
+        .clk       (prt_clk),
+        .change    (qp_base_next !== u_regs.qp_base),
+        .gated_clk (u_regs.qp_base_clock)
+    );
+
     // the acknowledge is a single cycle
     integer errors = 0;
     reg     ack_previous = 1'b0;
@@ -307,6 +343,13 @@ module rltc_port_regs_tb;
         repeat (10) @(posedge reg_clk);
         expect_true((prt_clears == 1) && (core_clears == 1) && (prt_snapshots == 0), "clear after the reg reset");
 
+        $display("phase: loss count changed between reads");
+        for (int read_index = 0; read_index < 4; read_index++) begin
+            core_loss_count = 32'h0001_0000 + read_index;
+            expect_read(12'h060, 32'h0001_0000 + read_index, "changed loss count");
+        end
+
+        errors = errors + rltc_gate_check_pkg::report("register slice");
         $display("longest access %0d reg_clk cycles", worst_cycles);
         $display("FIGURE reg_access_cycles %0d", worst_cycles);
         if (errors == 0) begin

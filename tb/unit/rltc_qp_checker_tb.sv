@@ -473,6 +473,114 @@ module rltc_qp_checker_tb;
         end
     end
 
+    // Count the enable cases that the sign-off workloads never reach
+    // Each case counts at a bank access that finds its gate open. A refresh
+    // pass counts when it reads all 1,024 entries of its side, and a
+    // restart when row 0 follows the last entry of a pass at once.
+    wire [7:0] bank_ce;
+    wire [7:0] bank_clock;
+
+    for (genvar bank = 0; bank < 8; bank++) begin : g_bank_view
+        assign bank_ce[bank] = dut.g_bank[bank].u_bank.u_ram.ce_in;
+        assign bank_clock[bank] = dut.g_bank[bank].u_bank.u_ram.clk;
+    end
+
+    integer      mtu_reads = 0;
+    integer      skid_reads = 0;
+    integer      refresh_reads = 0;
+    integer      next_row_reads = 0;
+    integer      restart_reads = 0;
+    integer      full_passes = 0;
+    integer      clear_writes = 0;
+    integer      case_misses = 0;
+    bit [1023:0] rows_read [2];
+    bit [1:0]    from_skid = 2'b00;
+    bit [1:0]    refresh_before = 2'b00;
+    bit [9:0]    row_before [2];
+    bit [1:0]    restart_armed = 2'b00;
+
+    // Take ce_in as sampled at the edge, because a call to a task that
+    // waits may start after the edge's updates.
+    task automatic count_access(input bit ce_at_edge, input [2:0] bank, input string name, inout integer count);
+        if (ce_at_edge !== 1'b1) begin
+            $error("%s at cycle %0d found bank %0d without ce_in", name, cycle, bank);
+            case_misses++;
+            errors++;
+        end
+        #0.1;
+        if (bank_clock[bank] === 1'b1) begin
+            count++;
+        end
+    endtask
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_case_count
+        always @(posedge clk) begin
+            bit        traffic;
+            bit        lane_read;
+            bit        extra_read;
+            bit        command;
+            bit        skid_entry;
+            bit        armed;
+            bit [9:0]  lane_k;
+            bit [9:0]  extra_k;
+            bit        lane_ce;
+            bit        extra_ce;
+            traffic    = (dut.e1_valid != 2'b00) || (lane_valid != 2'b00);
+            lane_read  = dut.u_arbiter.lane_read[slot];
+            extra_read = dut.extra_grant[slot];
+            command    = dut.extra_command[slot];
+            lane_k     = dut.e1_k[10 * slot +: 10];
+            extra_k    = dut.extra_k[10 * slot +: 10];
+            skid_entry = from_skid[slot];
+            armed      = dut.g_restart[slot].u_restart.start;
+            lane_ce    = bank_ce[lane_k[2:0]];
+            extra_ce   = bank_ce[extra_k[2:0]];
+            if (dut.g_lane[slot].u_lane.e1_free) begin
+                from_skid[slot] = dut.g_lane[slot].u_lane.skid_valid;
+            end
+            if (!rst_n || cycle == 0) begin
+                refresh_before[slot] = 1'b0;
+            end else if (extra_read && !command) begin
+                if (extra_k == 10'd0) begin
+                    rows_read[slot] = '0;
+                end
+                rows_read[slot][extra_k] = 1'b1;
+                if (extra_k == 10'd0 && restart_armed[slot]) begin
+                    count_access(extra_ce, extra_k[2:0], "refresh restart", restart_reads);
+                end
+                if (refresh_before[slot] && extra_k == row_before[slot] + 10'd1) begin
+                    count_access(extra_ce, extra_k[2:0], "refresh next row", next_row_reads);
+                end else begin
+                    count_access(extra_ce, extra_k[2:0], "refresh", refresh_reads);
+                end
+                if (extra_k == 10'd1023 && &rows_read[slot]) begin
+                    full_passes++;
+                end
+                restart_armed[slot] = (extra_k == 10'd1023) && armed;
+                refresh_before[slot] = 1'b1;
+                row_before[slot] = extra_k;
+            end else begin
+                refresh_before[slot] = 1'b0;
+                if (extra_read && command && traffic) begin
+                    count_access(extra_ce, extra_k[2:0], "MTU command", mtu_reads);
+                end
+                if (lane_read && skid_entry) begin
+                    count_access(lane_ce, lane_k[2:0], "skid entry", skid_reads);
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        bit       clear_ce;
+        bit [2:0] clear_bank;
+        clear_bank = dut.clear_row[2:0];
+        clear_ce = bank_ce[clear_bank];
+        if (rst_n && dut.clear_active && ((dut.e1_valid != 2'b00) || (lane_valid != 2'b00))) begin
+            count_access(clear_ce, clear_bank, "clear", clear_writes);
+        end
+    end
+
     // Test helpers
     task automatic wait_cycles(input integer cycles);
         repeat (cycles) @(negedge clk);
@@ -1102,8 +1210,12 @@ module rltc_qp_checker_tb;
         test_nak_after_clear();
         test_stream_against_reads();
         test_alternate();
-        test_mtu_during_stream();
-        test_two_streams();
+        // Leave out the MTU commands under traffic with +no_mtu_traffic,
+        // which must fail the case count
+        if (!$test$plusargs("no_mtu_traffic")) begin
+            test_mtu_during_stream();
+            test_two_streams();
+        end
         test_mtu_clear();
         test_layout_g_read();
         test_read_miss();
@@ -1114,6 +1226,13 @@ module rltc_qp_checker_tb;
                  gate_accesses, gate_misses, gate_open_edges, bank_edges);
         if (gate_accesses == 0) begin
             $error("no bank access was seen by the clock gate check");
+            errors++;
+        end
+        $display("cases: %0d MTU command reads under traffic, %0d skid entry reads, %0d refresh reads at the next row and %0d others, %0d restarts at row 0, %0d full passes, %0d clear writes under traffic",
+                 mtu_reads, skid_reads, next_row_reads, refresh_reads, restart_reads, full_passes, clear_writes);
+        if (mtu_reads == 0 || skid_reads == 0 || next_row_reads == 0 || refresh_reads == 0 || restart_reads == 0
+            || full_passes == 0 || clear_writes == 0) begin
+            $error("a gate enable case never occurred with its gate open");
             errors++;
         end
 
