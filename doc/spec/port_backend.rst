@@ -533,6 +533,10 @@ which changes the expected value of one check.
      - the summary writer and the crossing buffer on unrelated clocks: both resets alone and overlapping in traffic, a long core reset, a full buffer with ``sum_ready`` low, the same with the clock gates held open by the test enable, a slower core clock, random ``sum_ready``, a gap check in which every missing summary must be announced by a loss summary, and a check at every edge that a read or a write finds its macro clock gate open
    * - ``tb/unit/rltc_port_regs_tb.sv``
      - the register slice with the prt and core domains held in reset, a reset during an access, a stopped ``prt_clk``, a reset of the reg domain alone, accesses in the first cycle after each reset, and the order of a snapshot and a clear written together
+   * - ``tb/unit/rltc_header_extract_tb.sv``
+     - the header extractor on the front end's vector cases, with a gate check on each header lane held across a packet
+   * - ``tb/unit/rltc_port_counters_tb.sv``
+     - the error counters and two filters against a model: traffic with snapshots read back, clears under traffic, a snapshot and a clear together, a reset in traffic, and setting changes
 
 The crossing buffer's gate check samples the read and write enables at each
 clock edge and requires the gated clock to be high 1 ps later. ``make
@@ -542,7 +546,18 @@ needs ``sum_ready``, a write gate that closes for odd write addresses, and
 the macro's write enable held high. The first two fail the gate check. The
 third changes nothing while the gates work, and fails the gap check in the
 phase with the gates held open, where it overwrites the oldest entry of the
-full buffer. ``RTL_DIR`` points ``tb/unit/run_backend.sh`` at such a copy.
+full buffer. ``RTL_DIR`` points ``tb/unit/run_backend.sh`` at such a copy,
+and ``UNITS`` limits it to the tests that it names.
+
+The register-group gates are checked in the same tests, in the header
+extractor's test and in ``tb/unit/rltc_port_counters_tb.sv`` (error counters
+and filters), and ``make unit-gate-test`` plants a term left out of each
+family of them as well. These faults also fail the two added tests' own
+checks (the header extractor's vector compare and the counters' snapshot
+compare), which stand in for ``+break=1`` there. The section "Gate checks in
+the unit tests" of the
+partition testbench's description gives these checks, their directed cases
+and their results.
 
 The three tests passed with seeds 1 to 12. In that run the longest register
 access took 26 ``reg_clk`` cycles (the stopped clock), and the last limit of the

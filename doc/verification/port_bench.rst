@@ -894,6 +894,131 @@ on the same commit with 298 summaries compared, 296 of them with all six
 hits, once its testbench read the 21-word case metadata that the fold of
 ECO 1 writes (commit ``4b44c16``).
 
+Gate checks in the unit tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked bench sees a register gate only when a missed load changes a
+summary or a counter. The unit tests under ``tb/unit`` therefore check all
+60 register-group gates of the partition at every clock edge: the 47 of
+release 2.0 and the 13 older gates of the snapshots, the filter settings and
+``qp_base``. The check module
+``tb/unit/rltc_gate_check.sv`` takes the group's next value, worked out in the
+test from the flops' own load conditions as release 1.1 clocked them, and
+fails an edge at which that value differs from the present one while the
+gated clock stays low 1 ps after the edge. It prints each group with the
+number of edges at which the group changed, and a group that never changed
+fails the test, because its check was then never tried. ``make unit`` runs
+these tests:
+
+.. list-table:: Register gates checked in the unit tests
+   :header-rows: 1
+
+   * - Test
+     - Gated groups
+     - Directed cases for the gates
+   * - ``rltc_credit_ledger_tb``
+     - blocks seen of each VL (15), held over-limit results, latest FCCLs,
+       imported limits and the straddle lane, on both ledgers
+     - a reset of one ledger in traffic with every VL's count and a held
+       result set, then a flow-control packet with FCTBS 0 in the first
+       cycle after it; five over-limit packets on one VL within the credit
+       window, two of them in one word, after which the first result must
+       still be held and reported; flow-control and data packets on VL 15,
+       which must change no count, limit, held result or export
+   * - ``rltc_crossing_buffer_tb``
+     - loss count and its snapshot
+     - snapshots and clears at random core cycles through every phase, each
+       snapshot compared with a count kept from the summaries taken at the
+       pins
+   * - ``rltc_port_regs_tb``
+     - bus registers, both read data registers and ``qp_base``
+     - the existing resets and accesses, and reads of a changing loss count
+   * - ``rltc_header_extract_tb``
+     - the LRH1, BTH0, BTH1, BTH2 and AETH lanes of both slots
+     - the front end's vector cases, GRH and reset included
+   * - ``rltc_port_counters_tb``
+     - the 12 error counters and their snapshots, each filter's hit count,
+       its snapshot and its four settings
+     - clears under traffic, a snapshot and a clear in the same cycle, a
+       reset in traffic with the counts set and traffic in the first cycle
+       after it, and setting changes in traffic, with every snapshot read
+       back and compared with a model
+
+The header extractor's test and the error counter and filter test joined
+``make unit`` with these checks. With the test enable high every gate passes
+every edge, and the groups whose gate alone holds them (the loss count, the
+counters, the header lanes, the straddle lane and the register slice's
+registers) then load at every edge. The crossing buffer's test follows the
+design's loss count in its phase with the gates held open for that reason,
+and judges it again from the next clear or reset.
+
+``make unit-gate-test`` runs ``scripts/unit_gate_test.sh``, which plants
+each fault set below in its own scratch copy of the RTL and passes only when
+the named tests fail with the expected messages:
+
+.. list-table:: Planted faults of the register gates
+   :header-rows: 1
+
+   * - Fault (file in ``tests/cases``)
+     - Expected failure
+   * - blocks seen without the reset term, held results without the tick
+       term, the BTH2 lanes without the pick of lane 7, the loss count
+       without the clear, the bus registers opened a cycle late,
+       ``qp_base`` without the reset term, the error counters and the hit
+       counts without the clear (``register_gate_fault.sed``)
+     - a gate check message for each of these groups, and the FCTBS error
+       of the flow-control packet in the first cycle after the ledger's
+       reset
+   * - held results that load at every over-limit arrival without their
+       hold (``held_overwrite_fault.sed``)
+     - the held result of the first over-limit packet is replaced, and the
+       credit error reports a later packet's blocks
+   * - the read gate that also needs ``sum_ready``, the write gate closed
+       for odd addresses, the macro's write enable held high
+       (``gate_read_fault.sed``, ``gate_write_fault.sed``,
+       ``gate_macro_enable_fault.sed``)
+     - the crossing buffer's read or write gate check, and its gap check
+       for the held write enable
+
+.. list-table:: Results at commit ``fb84bf7`` (``make -j4 unit bank-gate-test unit-gate-test THREADS=4``)
+   :header-rows: 1
+
+   * - Test
+     - Groups
+     - Edges with a change
+     - Edges missed
+   * - ``rltc_credit_ledger_tb``
+     - 38 (19 on each ledger)
+     - 276
+     - 0
+   * - ``rltc_crossing_buffer_tb``
+     - 2
+     - 97
+     - 0
+   * - ``rltc_port_regs_tb``
+     - 4
+     - 25
+     - 0
+   * - ``rltc_header_extract_tb``
+     - 10
+     - 2,211
+     - 0
+   * - ``rltc_port_counters_tb``
+     - 25
+     - 13,032
+     - 0
+
+In the same run the crossing buffer's test compared 678 snapshots of the loss
+count, 81 of them nonzero, across 176 clears, 151 of them in traffic. The
+error counter and filter test read back 294 snapshots, 276 of them nonzero,
+with 6 clears in traffic and one reset in traffic. ``make unit-gate-test``
+passed with every expected message. Its faults also failed the tests' own
+checks: the counters' snapshot compare, the crossing buffer's loss count
+compare, the register slice's ``qp_base`` read-back and the header
+extractor's vector compare. The five tests passed with seeds 1 to 8
+(``+verilator+seed+N``). The three targets took 2 min 5 s of wall time
+together on a shared machine, against 1 min 38 s at commit ``d41d28a``.
+
 Limits of the release 2.0 bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -905,3 +1030,15 @@ Limits of the release 2.0 bench
 - The read gate's superset differs from the read enable only while
   ``sum_ready`` is low, which the ``backpressure`` run and the crossing
   buffer's unit test drive.
+- The unit tests' gate checks work out each next value from signals inside
+  the unit (the picks, the arriving results, the data values), so they judge
+  each gate against its group's load condition and not that condition
+  against the specification. That is left to the unit tests' own checks and
+  to this bench.
+- No check bounds how often a register gate opens without a change, and no
+  unit test reaches a saturated count.
+- Several planted enable faults are first caught in the reset out of random
+  contents at the start of a test. Of these faults only the ledger's reset
+  fault is also shown to fail a directed case's own check (the FCTBS error).
+- The gate checks run on the RTL with the unit tests' model of the gate cell,
+  not on a netlist.

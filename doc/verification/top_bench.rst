@@ -732,6 +732,65 @@ counter bound into every bank wrapper and reports each bank's duty over
    * - ``make bank-duty``
      - every bank open at 1,418 of 8,206 edges (17.3%), all of them accesses
 
+The checker's unit bench also counts the gate enable's cases that the
+sign-off workloads never reach, each at a bank access that finds its gate
+open, and fails when one of them never occurs:
+
+.. list-table:: Cases counted by the checker's unit bench
+   :header-rows: 1
+
+   * - Case
+     - Counted when
+     - Tests that make it
+   * - MTU command under traffic
+     - a command's bank read at an edge with a lane summary at E1 or offered
+     - ``mtu_stream``, ``two_streams``
+   * - skid entry under back-pressure
+     - a bank read of an E1 entry that was loaded from the lane's skid
+       register
+     - ``one_bank``, ``clear_streaming``, ``alternate``, ``random``
+   * - refresh pass
+     - every refresh read, a read of the next row in the cycle after the
+       pass's previous read, and a pass that reads all 1,024 entries of its
+       side
+     - ``loss`` (cut short by the next test's clear), ``owed``, ``random``
+   * - restart at row 0
+     - the read of row 0 by a pass that started at the end of the previous
+       pass (an owed loss)
+     - ``owed``, ``random``
+   * - clear under traffic
+     - a clear write at an edge with a lane summary at E1 or offered
+     - ``clear_streaming``, ``reset``
+
+``make bank-gate-test`` also drops the MTU command term from the read
+candidates in a second scratch copy (``tests/cases/bank_gate_command_fault.sed``).
+A command then opens its bank only when its lane offers no update. The unit
+bench must report an access with its gate closed in ``mtu_stream`` or
+``two_streams``. With ``+no_mtu_traffic``, which leaves those two tests out,
+the same build must pass the gate check and fail the case count, which
+shows that only the directed case finds that fault.
+
+.. list-table:: Results at commit ``fb84bf7``
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - checker unit bench (``make -j4 unit bank-gate-test unit-gate-test THREADS=4``)
+     - ``TEST PASS``, 113,484 bank accesses with no miss; 5 MTU command
+       reads under traffic, 11,048 skid entry reads, 3,390 refresh reads at
+       the next row and 1,543 other refresh reads, 4 full passes, 3
+       restarts at row 0, 258 clear writes under traffic
+   * - ``make bank-gate-test`` (the same command)
+     - passed: the write-back fault as before; the command fault first
+       missed in ``mtu_stream`` at cycle 10,620; without the MTU tests the
+       gate check passed and the case count failed
+   * - ``bash scripts/sim_four_state.sh build/four_state``
+     - both levels passed, 18,011 bank accesses at the top with no miss
+
+With seeds 1 to 4 (``+verilator+seed+N``) the MTU and clear counts stayed
+the same, and the refresh counts stayed within 3,033 to 3,671 next-row
+reads, 2 to 3 restarts and 3 to 4 full passes.
+
 Limits:
 
 - Neither check runs on a netlist. The gate-level runs of the sign-off
@@ -740,3 +799,8 @@ Limits:
 - No check bounds how often a gate opens without an access. The duty run
   reports it, and it was 0 on ``workload`` and 1.1% of the open edges in the
   unit bench.
+- The skid register does not feed the gate enable itself. The read of a
+  skid entry is made from E1, whose candidate term the skid case exercises
+  under back-pressure.
+- The MTU command case runs in two tests of five commands in all, and the
+  restart at row 0 in about three passes.

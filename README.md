@@ -402,7 +402,7 @@ layout picture), Python 3 and Tcl. `make model` also needs Debian's `rumur`.
 | `make top-picture-routed` | the picture above, from the routed top |
 | `make model` | the Murphi models (outside CI) |
 | `make unit` | the unit testbenches of both levels, with the clock gates' assertions, in CI |
-| `make bank-gate-test`, `make unit-gate-test` | the bank gate check (four-state run and checker unit bench) and the crossing buffer's gate checks, each on a scratch copy of the RTL with a term left out of a gate enable, which must fail; in CI |
+| `make bank-gate-test`, `make unit-gate-test` | the bank gate checks (four-state run and checker unit bench, the MTU command term caught only by the MTU commands under traffic) and the unit tests' macro and register gate checks, each on a scratch copy of the RTL with a term left out of a gate enable, which must fail; in CI |
 | `make bank-duty`, `make bank-enable-timing` | each bank's gate duty over the top's workload run, and the slack of the bank gate enables' sources on a routed top |
 
 Each own check but `top-hold-buffers` has a test target (`make flat-timing-test`
