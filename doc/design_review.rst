@@ -622,7 +622,7 @@ the verification list.
      - Directed unit-bench cases: a port reset in traffic with counts held,
        then a flow-control packet in the first cycle; a clear under
        traffic; the four-state runs
-     - section fixed; tests planned
+     - passed on the RTL (credit ledger and counter unit benches: reset in traffic, clears in traffic; ``make unit-gate-test``)
    * - P7
      - The partition's arithmetic did not close: 26.07 - 3.8 leaves 1.27 mW
        for the register gates, not 1.1, and the named groups give 0.74 to
@@ -656,7 +656,7 @@ the verification list.
        summary, MTU write, next refresh row, restart at row 0.
      - An assertion that ``ce_in`` implies the gate enable, with directed
        cases for an MTU write under traffic, a lane skid and a refresh pass
-     - the assertion passed and failed on a dropped term (run G1, ``make bank-gate-test``); directed MTU and skid cases planned
+     - passed on the RTL (checker unit bench: MTU reads under traffic, skid reads, refresh passes, clear writes; ``make bank-gate-test`` with the MTU term dropped)
    * - P10
      - The crossing buffer's read term could be read as a flop, which comes
        a cycle late and loses the read after every idle gap.
@@ -674,7 +674,7 @@ the verification list.
      - Each flop keeps its load condition in the RTL under a wider gate enable; only where the enable equals the load condition exactly may the hold multiplexer go.
      - Two over-limit packets on one virtual lane within the window;
        mutants on every enable
-     - section fixed; tests planned
+     - passed on the RTL (five over-limit packets on one virtual lane; ``make unit-gate-test`` with the held result overwritten)
    * - P12
      - A gate for each virtual lane on the limits would put the partner
        partition's unsynchronized virtual lane number into a gate's enable,
@@ -693,7 +693,7 @@ the verification list.
        cases for every term the workloads leave out, each seen to fail on a
        dropped term.
      - The unit-bench assertions and their planted faults
-     - section fixed; tests planned
+     - passed on the RTL (every register-group gate checked against its load in the unit benches; each family failed on a dropped term); netlist runs planned
    * - P14
      - The clock-tree targets were not named in the verification list,
        though the new gates stand in front of the banks, both register file
