@@ -66,8 +66,16 @@ What is in the tree:
 - The crossing buffer's write and read clock gates (finding P2) and 47
   register-group gates in the partition, with test enable `scan_en`.
 - Assertions that every access or load has its gate open, in the unit
-  testbenches and the top's four-state run, each seen to fail on an enable
-  with a term left out (`make bank-gate-test`, `make unit-gate-test`).
+  testbenches and the top's four-state run, with directed cases for the
+  terms that the sign-off workloads never use (MTU reads under traffic, lane
+  skid reads, refresh passes, resets and clears in traffic, over-limit
+  packets on one virtual lane), each family seen to fail on an enable with a
+  term left out (`make bank-gate-test`, `make unit-gate-test`).
+- The flow for the gates: each bank gate is swapped for an `ICGx8DC` beside
+  its bank and driven as the bank pair's branch load, with the bank lead
+  aimed as before; the crossing buffer's two gated clocks are buffered and
+  tapped after the partition's tree is built; `make top-clock-tree` judges
+  the banks behind their gates.
 
 | Target | Goal | Release 2.0 so far | Run or check |
 |---|---|---|---|
@@ -77,11 +85,9 @@ What is in the tree:
 | Partition power | at most 21.0 mW | not yet measured on a layout; a model from run W1's per-instance power gives 19.0 to 19.7 mW | none yet |
 | Top power | at most 145 mW | not yet measured | none yet |
 
-Nothing of release 2.0 has been laid out and signed off yet. The flow does
-not yet size or buffer the gates that drive the memories' clock pins
-(finding P3), the top's clock tree scripts do not yet take the bank gates as
-branch heads, and equivalence, the gate-level runs, the clock-gating checks
-and every layout target remain to be run.
+Nothing of release 2.0 has been signed off yet, and `make signoff` has not
+been run on it. Equivalence, the gate-level runs, the sign-off clock-gating
+checks and every layout target remain to be run on a release 2.0 layout.
 
 ## Status of release 1.0
 
