@@ -416,6 +416,16 @@ has a record.
      - not built
      - not built
      - `G1 <G1_bank_gates.rst>`_
+   * - W2
+     - ``rltc_port`` of release 2.0 from its RTL, commit ``7b20e1d``; a trial top on release 1.1's partition views
+     - partition ``SIGNOFF PASS`` (28 passed), 19.00 mW, figures recorded; trial top not signed off
+     - +4.0 (SS)
+     - 0
+     - +6.8 (FF)
+     - no overflow
+     - 0
+     - 49.9% routed
+     - `W2 <W2_partition_gates.rst>`_
 
 The slack of runs T4 and later is from the flow's own timer
 on the built tree (T4, T5) or from the sign-off command on the extracted
