@@ -45,11 +45,11 @@ under its goal of 21.0 mW. ``make power-breakdown`` on the run:
    leakage                        0.188        0.205
 
 The register file's clock pins draw 1.52 mW (5.55 mW in release 1.1) at
-enables of 26.7% and 28.3%, as the specification's section on power
-expected (4.0 mW saved). The register gates saved 2.47 mW at the credit
-ledger, the error counters, the header extractor, the filters and the
-register slice together with their share of the clock tree, above the
-model's 1.4 mW, because most gated groups load in few cycles.
+enables of 26.7% and 28.3%, and the macro class fell by 4.03 mW, as the
+specification's section on power expected (4.0 mW). The units with register
+gates (credit ledger, error counters, header extractor, register slice and
+filters) draw 2.63 mW less, and the shared clock tree 0.15 mW less, above the
+section's 1.4 mW, because most gated groups load in few cycles.
 
 The other figures against release 1.1 (run E4's sign-off run of
 ``rltc_port_eco1``):
