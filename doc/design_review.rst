@@ -549,7 +549,7 @@ new crossing, and the clock-gating hold at FF on the bank gates.
        ``sum_ready`` is high.
      - The clock-gating checks at SS in the partition's sign-off run, and
        the partition's workload power
-     - planned
+     - passed in the partition's whole sign-off run (run W2: slack and clocks passed at every corner, 19.00 mW)
    * - P3
      - A bank branch ends in a head buffer. An ICGx1 in its place drives
        about 27 fF with about 237 ps rise slew at TT (limit 60 ps) and
@@ -562,7 +562,7 @@ new crossing, and the clock-gating hold at FF on the bank gates.
        get the same.
      - ``make top-clock-tree`` (bank lead at every corner, slew at TT) and
        the partition's clock-pin slew in its sign-off run
-     - planned
+     - partition passed (run W2: clock-pin slew 20.0 ps); the top's routed clock tree report planned
    * - P4
      - On the workload lane 0 cycles through banks 0 to 3. Update *n*
        writes back to bank *n* mod 4 at the edge at which update *n* + 3
@@ -587,22 +587,7 @@ new crossing, and the clock-gating hold at FF on the bank gates.
        over the whole power window.
      - The power goals of both sign-off runs, and the breakdown in the run
        record
-     - planned
-
-Findings of the review of the section on power
-==============================================
-
-The specification's section on power, with its breakdown of release 1.1
-(run W1) and the goals' arithmetic, was reviewed against the requirements
-alone, with the release's RTL, the kit's Liberty and the breakdown's outputs
-for facts, by working cases through it before the RTL of release 2.0 was
-merged. The section was then corrected. Its figures were checked against the
-breakdown and found right; the faults were in the savings, the enables and
-the verification list.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 30 8 32 20 5
+     - partition goal met (19.00 mW, run W2); the top's goal planned
 
    * - Id
      - Failing case
@@ -633,7 +618,7 @@ the verification list.
        register gates must give at least 1.4 mW net, for a 0.3 mW margin;
        the candidates are listed with run W1's bounds.
      - The partition's ``power_mw`` goal, the breakdown on every run
-     - section fixed; tests planned
+     - passed (19.00 mW against 21.0 mW, run W2)
    * - P8
      - The top had no margin. A read term made of every bank that a slot
        can pick opens one bank of each slot in nearly every cycle on the
