@@ -23,8 +23,10 @@ north band.
 ## Status
 
 The tree holds release 2.0 (power recovery) in progress: ECO 1 is folded into
-the sources and the RTL has its clock gates, but no layout of release 2.0
-has been signed off (see "Release 2.0" below). Releases 1.0 and 1.1 are
+the sources and the RTL has its clock gates. The partition of release 2.0 is
+signed off at 19.00 mW (run W2 at `7b20e1d`, whose figures `runs/signoff.csv`
+now holds); the top of release 2.0 is not yet built (see "Release 2.0"
+below). Releases 1.0 and 1.1 are
 rebuilt from their own commits by `make release-1.0` and `make release-1.1`
 (see "Earlier releases").
 
@@ -79,15 +81,24 @@ What is in the tree:
 
 | Target | Goal | Release 2.0 so far | Run or check |
 |---|---|---|---|
-| Sign-off function checks on the RTL | every bench run passes; 90% lines and branches; 85% of mutants, 70% in control | partition 12 of 12 runs, 99.82% / 98.70%, 27 of 30 and 19 of 20 mutants; top 12 of 12, 98.36% / 96.12%, 30 of 30 and 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the gated RTL of each branch before the merge, and CI |
-| Four-state runs of the RTL | equal to the model's streams, no unknown control output | both levels passed, 0 differences | `make four-state` |
+| Partition sign-off | `SIGNOFF PASS rltc_port` | `SIGNOFF PASS rltc_port: 28 passed`, figures recorded | run W2 at `7b20e1d` (`make port-backend PORT_THREADS=8`, `make port-signoff`) |
+| Partition power | at most 21.0 mW | 19.00 mW (26.07 in release 1.1) | run W2, `make power-breakdown` |
+| Partition setup, hold | no negative slack, and no margin given away against release 1.1 | +4.0 ps func SS, +6.8 ps func and shift FF: met, but below release 1.1's +4.8 and +8.0 ps | run W2 |
+| Partition clocks | the locked clock limits; clock-pin slew under 60 ps | clock check passed; skew 168.9 ps (127.1 in release 1.1), clock-pin slew 20.0 ps | run W2 |
+| Partition IR drop, utilization | 0.5%; 50% routed | 0.45%; 49.9% | run W2 |
+| Partition function, coverage, mutants | every bench run; 90% lines and branches; 85% and 70% of mutants | 17 of 17; 99.82% / 98.70%; 27 of 30, 19 of 20 | run W2 and CI |
+| Top function, coverage, mutants | as above | 20 of 20 bench items; 98.36% / 96.12%; 30 of 30, 20 of 20 | CI at `0a4f6db` |
+| Four-state runs of the RTL | equal to the model's streams | both levels passed, 0 differences | `make four-state` |
 | Bank gate duty | well under the top's break-even of 37% | 17.3% on every bank | `make bank-duty` (run G1) |
-| Partition power | at most 21.0 mW | not yet measured on a layout; a model from run W1's per-instance power gives 19.0 to 19.7 mW | none yet |
-| Top power | at most 145 mW | not yet measured | none yet |
+| Top sign-off and power | `SIGNOFF PASS rltc_top`, at most 145 mW | not yet built on this partition's views | none yet |
 
-Nothing of release 2.0 has been signed off yet, and `make signoff` has not
-been run on it. Equivalence, the gate-level runs, the sign-off clock-gating
-checks and every layout target remain to be run on a release 2.0 layout.
+The partition of release 2.0 is signed off in its whole run (run W2), with
+its power goal met. Release 2.0 as a whole is not: the top has not been built
+on the new partition's views, `make signoff` has not been run from a clean
+checkout, and the partition's own checks (hold buffers, scan shift, four-state
+netlist run, cell report) were not run on run W2's layout. The partition's
+setup and hold margins are below release 1.1's, which the plan does not
+allow, and stand open.
 
 ## Status of release 1.0
 
@@ -203,6 +214,12 @@ the estimates of the specification's section "Sizes and margins".
 ### Open
 
 Each item that the sign-off command judges stands in `tb/pending` with its figure. That list also holds the row `*`, under which any item may stand while release 2.0 is open.
+
+- Release 2.0 is not signed off: the top has not been built on the new partition's views and has no power figure, `make signoff` has not been run from a clean checkout, and release 2.0's hand-off views, integration notes and power record (with the top's picture) are not written.
+- Release 2.0's partition (run W2) meets setup and hold, but with less margin than release 1.1 (+4.0 against +4.8 ps setup at SS, +6.8 against +8.0 ps hold at FF), and its `prt_clk` skew rose from 23.2 to 48.3 ps at SS in the flow's report, because the gated subtrees are deeper. The plan gives away no margin, so this stands open for an ECO on the routed partition or a better-balanced tree.
+- Release 2.0's new mutant survivor in the partition (the register file's write enable stuck at 1, hidden by its gate while `scan_en` is low) is caught only by the crossing buffer's unit bench with the gates held open (27 of 30 mutants of the sign-off draw caught, 28 in release 1.1).
+- Release 2.0's gate checks run on the RTL only; equivalence of the top with the swapped bank gates, the gate-level runs and the scan shift simulation with the new gates are not yet run on a top. The bank gates' test enable is 0, so in shift the banks take random clocks from the scan flops, as in release 1.1.
+- The unit benches' gate checks derive each group's next value from the same signals as the RTL, so a fault common to both would not be caught; no check bounds how often a gate opens without need.
 
 - The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains; signoff 1.6d gives the same, tried a third time on run F6's netlist, a fourth on run E3's and a fifth on run E4's. It stands as an early 'tool:' row in `tb/pending`. In CI, where the views are not built, the early run passes with a note.
 - Both levels are well over their planned instance counts. The locked `cells` figures (52,000 for the partition and 34,000 for the top) are twice the specification's planned sizes, so the size check passes; at the specification's sizes the top's synthesized netlist would fail it.
