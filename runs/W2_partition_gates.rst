@@ -104,8 +104,33 @@ A trial top was built on release 2.0's RTL with release 1.1's partition views
 its own, with the views of run E4 kept by ``make -o``), to judge the bank
 gates in a layout before the partition's views existed. Its first attempt
 stopped at the clock tree stage because the partition's chain report was not
-in that folder; it was copied from run E4 and the run went on. Its results
-are not a release: the top must be built again on this partition's views.
+in that folder; it was copied from run E4 and the run went on. It routed with
+no violation, and the flow's own report after the finish gave:
+
+.. code-block:: text
+
+   slow max: worst slack 110.8 ps, total negative slack 0.0 ps, 0 failing endpoints
+   slow min: worst slack 33.8 ps, total negative slack 0.0 ps, 0 failing endpoints
+   fast max: worst slack 481.6 ps, total negative slack 0.0 ps, 0 failing endpoints
+   fast min: worst slack 5.1 ps, total negative slack 0.0 ps, 0 failing endpoints
+
+Its power alone was judged, by ``signoff run signoff/rltc_top.toml --only
+power`` on that build folder with run W2's partition run beside it:
+
+.. code-block:: text
+
+   PASS  power        8 of 8 items passed, 157 s
+   figures: power_mw=52.436
+
+With ``--only power`` the partitions count only what their Liberty views
+state, which is nothing, so 52.44 mW is the top's own power (87.98 mW in
+release 1.1). Its macro class fell from 67.23 to 33.72 mW, the banks' clock
+pins gated at 17.3%. Adding four partitions at run W2's 19.00 mW gives
+about 128.4 mW against the goal of 145 mW. That sum is the project's
+arithmetic, not the command's figure, which only a whole run of the top on
+this partition's views gives. The trial top is not a release: the top must
+be built again on this partition's views, and its clock tree report was not
+run on it.
 
 What was not run
 ----------------

@@ -90,7 +90,8 @@ What is in the tree:
 | Top function, coverage, mutants | as above | 20 of 20 bench items; 98.36% / 96.12%; 30 of 30, 20 of 20 | CI at `0a4f6db` |
 | Four-state runs of the RTL | equal to the model's streams | both levels passed, 0 differences | `make four-state` |
 | Bank gate duty | well under the top's break-even of 37% | 17.3% on every bank | `make bank-duty` (run G1) |
-| Top sign-off and power | `SIGNOFF PASS rltc_top`, at most 145 mW | not yet built on this partition's views | none yet |
+| Top power | at most 145 mW | not yet judged by a whole run; a trial top on release 1.1's partition views draws 52.44 mW of its own (87.98 in release 1.1), so with four partitions at 19.00 mW about 128.4 mW | run W2's trial top, `--only power` |
+| Top sign-off | `SIGNOFF PASS rltc_top` | not yet built on this partition's views; the trial top routed with no violation, flow's own report +110.8 ps setup at SS and +5.1 ps hold at FF | run W2's trial top |
 
 The partition of release 2.0 is signed off in its whole run (run W2), with
 its power goal met. Release 2.0 as a whole is not: the top has not been built
