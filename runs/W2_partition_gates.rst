@@ -132,9 +132,26 @@ this partition's views gives. The trial top is not a release: the top must
 be built again on this partition's views, and its clock tree report was not
 run on it.
 
+Own checks of the partition
+---------------------------
+
+``make port-four-state``, ``make port-scan-shift`` and ``make
+port-hold-buffers`` ran on the routed partition of run W2 (three threads):
+
+.. code-block:: text
+
+   four-state: rltc_port: 39700 samples, 0 unknown
+   four-state: rltc_port: 1101 summaries taken, 1101 expected, 0 differ
+   FOUR-STATE PASS
+   SCAN SHIFT PASS
+   func   fast     911           66.41          5942.9         1.12       12.0           0
+   port-hold-buffers: PASS, report in build/rltc_port/hold_buffers.tsv
+
+The partition holds 911 hold buffers, 1.12% of its cell area (728 and 0.90%
+in release 1.1), under its 8%.
+
 What was not run
 ----------------
 
-The partition's own checks (hold buffers, scan shift, four-state on the
-netlist, cell report) were not run on this layout, and nothing of the top of
-release 2.0 was signed off.
+The cell report and flat timing need a top built on this partition and were
+not run, and nothing of the top of release 2.0 was signed off.

@@ -86,6 +86,7 @@ What is in the tree:
 | Partition setup, hold | no negative slack, and no margin given away against release 1.1 | +4.0 ps func SS, +6.8 ps func and shift FF: met, but below release 1.1's +4.8 and +8.0 ps | run W2 |
 | Partition clocks | the locked clock limits; clock-pin slew under 60 ps | clock check passed; skew 168.9 ps (127.1 in release 1.1), clock-pin slew 20.0 ps | run W2 |
 | Partition IR drop, utilization | 0.5%; 50% routed | 0.45%; 49.9% | run W2 |
+| Partition hold buffers, scan shift, four-state netlist | under 8%; every chain; no unknown, equal to the model | 911, 1.12%; passed; 39,700 samples, 0 unknown, 1,101 of 1,101 summaries | run W2, `make port-hold-buffers`, `port-scan-shift`, `port-four-state` |
 | Partition function, coverage, mutants | every bench run; 90% lines and branches; 85% and 70% of mutants | 17 of 17; 99.82% / 98.70%; 27 of 30, 19 of 20 | run W2 and CI |
 | Top function, coverage, mutants | as above | 20 of 20 bench items; 98.36% / 96.12%; 30 of 30, 20 of 20 | CI at `0a4f6db` |
 | Four-state runs of the RTL | equal to the model's streams | both levels passed, 0 differences | `make four-state` |
@@ -96,8 +97,9 @@ What is in the tree:
 The partition of release 2.0 is signed off in its whole run (run W2), with
 its power goal met. Release 2.0 as a whole is not: the top has not been built
 on the new partition's views, `make signoff` has not been run from a clean
-checkout, and the partition's own checks (hold buffers, scan shift, four-state
-netlist run, cell report) were not run on run W2's layout. The partition's
+checkout, and the cell report and flat timing, which need the top, were not run on
+run W2's layout (its hold-buffer report, scan shift and four-state netlist
+run passed). The partition's
 setup and hold margins are below release 1.1's, which the plan does not
 allow, and stand open.
 
