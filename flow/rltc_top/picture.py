@@ -13,7 +13,11 @@ KINDS = [
     ("partitions", 3, "#3c6e9f"),
     ("banks", 4, "#c0504d"),
     ("keep-out", 5, "#f2a900"),
+    ("bank clock gates", 9, "#000000"),
 ]
+
+# Bank clock gates are about 2 um wide, so each is drawn as a marker
+GATE_MARKER_UM = 8.0
 
 
 def kind_of(cell_name, instance_name):
@@ -21,6 +25,8 @@ def kind_of(cell_name, instance_name):
         return "partitions"
     if cell_name.startswith("fakeram"):
         return "banks"
+    if cell_name.startswith("ICG") and ".u_bank.u_clock_gate" in instance_name:
+        return "bank clock gates"
     if cell_name.startswith(("TAPCELL", "FILLER", "DECAP", "VIA", "via")):
         return None
     if "u_pcs_capture" in instance_name:
@@ -73,7 +79,10 @@ for instance in top.each_inst():
     if kind and instance.cell.name in sizes:
         width, height = sizes[instance.cell.name]
         outline = pya.Box(0, 0, int(round(width / source.dbu)), int(round(height / source.dbu)))
-        canvas.shapes(layers[kind]).insert(outline.transformed(instance.trans))
+        outline = outline.transformed(instance.trans)
+        if kind == "bank clock gates":
+            outline = pya.Box(outline.center(), outline.center()).enlarged(int(GATE_MARKER_UM / 2 / source.dbu))
+        canvas.shapes(layers[kind]).insert(outline)
         counts[kind] += 1
 
 # Copy the blockages
