@@ -50,6 +50,86 @@ figures, own checks' figures and picture as run F5, and its release runs
 passed (see the run record "Run F6: make signoff from a clean checkout on a
 new machine").
 
+Release 2.0
+===========
+
+Release 2.0 is release 1.1 with its memory and register clocks gated, to
+lower the power of both levels. The function, the ports and their positions,
+the outlines, the modes, the constraints and the supply grid are those of
+release 1.1, and the partition's LEF is equal to release 1.1's byte for byte.
+The top's LEF and every timing view are written again from the new layouts
+(see `Hand-off views`_). What changes for you is listed below, and the other
+sections of these notes give release 1.0's figures unless a row names a run
+of release 2.0. Release 2.0's partition is signed off (runs W2 and W3), but
+its top is not yet, because run W3 stopped at the top's ECO stage, so the
+top's rows below are not yet measured.
+
+* The clock of each of the sixteen ``fakeram_256x64`` banks comes from a
+  clock gate (``ICGx8DC_ASAP7_75t_SL``) beside the bank, opened only in
+  cycles in which the bank is read, written, cleared or refreshed. On the
+  top's workload each bank's clock pin now sees 17.3% of the ``core_clk``
+  edges (run G1). The gate's test enable is tied low, so in shift mode the
+  banks are clocked only when the functional enables, which come from
+  scanned registers, happen to open them, as their accesses did in release
+  1.1. Your own memories, put in place of the stand-ins, must therefore take
+  a gated clock, whose pulses are whole pulses of ``core_clk`` because the
+  gate holds its enable in a latch.
+* The crossing buffer's register file in each partition has its write clock
+  gated by its write enable and its read clock gated whenever the buffer is
+  empty or the core side is stopped. Its test enable is the crossing
+  buffer's own, so both clocks run in shift mode.
+* Each partition has 47 register-group clock gates (``ICGx1``) with
+  ``scan_en`` as their test enable. In shift mode every flop shifts as in
+  release 1.1, so the chains, their lengths and the shift timing do not
+  change. In the capture cycle the gated flops load only when their enables
+  are high, which an ATPG tool reads from the netlist's gate cells.
+* Each partition's ``prt_clk`` tree is deeper than release 1.1's, so its
+  timing view's clock arcs and the partition's skew figures change (see the
+  table below). The top's tree is built on those views, with the capture
+  registers aimed after the partition's latest register as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release 2.0: run W3, whose top is not finished)
+     - Release 1.1
+     - Release 2.0
+   * - Power of one block on the top bench's workload, at TT
+     - 192.26 mW
+     - not yet measured (about 128.4 mW by the project's sum from run W2's trial top)
+   * - Power of one partition on its own bench's workload, at TT
+     - 26.07 mW
+     - 19.00 mW
+   * - Clock-pin power of the sixteen banks
+     - 43.0 mW
+     - not yet measured
+   * - Clock-pin power of a partition's register file
+     - 5.55 mW
+     - 1.52 mW
+   * - Static drop inside the partition, worst rail
+     - 0.38%
+     - 0.45%
+   * - Static drop at the top, worst rail
+     - 1.01% (release 1.0, run F3)
+     - not yet measured
+   * - Partition sign-off clock skew
+     - 127.1 ps
+     - 168.9 ps
+   * - Partition setup slack at SS, hold slack at FF
+     - +4.8 ps, +8.0 ps
+     - +4.0 ps, +6.8 ps
+   * - Top setup slack at SS, hold slack at FF
+     - +14.8 ps, +1.6 ps
+     - not yet measured
+
+The release 1.1 figures are those of runs E4 and W1, except the top's drop,
+which run F3 gave for release 1.0 and no run of release 1.1 reported. The banks' and the
+register file's figures are estimates, because their views are typical
+timing and internal power only (see `Estimates`_): the kit's views charge
+each clock edge the same energy whether or not the memory is enabled, which
+is the power that the gates recover. A real memory whose own clock power
+follows its enable saves less from its gate.
+
 Hand-off views
 ==============
 

@@ -261,11 +261,14 @@ top-picture: $(TOP_RESULTS)/3_place.odb
 		-rd lef_files="$(TOP_LEFS)" -rd image=runs/rltc_top_placed.png
 
 # Draw the routed top for the README
-top-picture-routed: $(TOP_RESULTS)/6_final.odb
-	IN_ODB=$(abspath $<) OUT_DEF=$(abspath $(TOP_RESULTS))/6_final_picture.def \
+# TOP_PICTURE_ODB can name another routed database, such as 5_2_route.odb.
+TOP_PICTURE_ODB ?= $(TOP_RESULTS)/6_final.odb
+TOP_PICTURE ?= runs/rltc_top.png
+top-picture-routed: $(TOP_PICTURE_ODB)
+	IN_ODB=$(abspath $<) OUT_DEF=$(abspath $(TOP_RESULTS))/routed_picture.def \
 		openroad -threads 1 -no_splash -exit flow/rltc_top/write_def.tcl
-	klayout -zz -r flow/rltc_top/picture.py -rd def_file=$(TOP_RESULTS)/6_final_picture.def \
-		-rd lef_files="$(TOP_LEFS)" -rd image=runs/rltc_top.png
+	klayout -zz -r flow/rltc_top/picture.py -rd def_file=$(TOP_RESULTS)/routed_picture.def \
+		-rd lef_files="$(TOP_LEFS)" -rd image=$(TOP_PICTURE)
 
 # Write the sign-off power sources under the bumps
 top-bump-sources: $(TOP_WORK)/bump_sources.toml

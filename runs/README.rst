@@ -4,7 +4,7 @@ Runs
 The runs used these thread counts, and a flow step repeats exactly only at the
 same count: P1 to P4, S1, B2 and B3 six (``THREADS=6``), B1 five, B4 and B5
 eight (``PORT_THREADS=8``), T3 to T7 four (``TOP_THREADS=4``), T8 four with
-detailed routing on twelve (``TOP_ROUTE_THREADS=12``), T9 and T10 four, T11 four with detailed routing on eight, C2 to C5 two, F1 eight for the partition and four for the top with detailed routing on twelve, F2 four for the top with detailed routing on twelve, its whole sign-off run on six (``THREADS=6``) and its own checks on two, and F3 the same as F2 for the top's steps, with its own checks on four, the partition's release run on four and the top's on twelve (``-j``), F4 the same as F1 with its sign-off runs on six and the partition's release run on four, F5 the same as F4 with the top's release run on eight, F6 the same as F5, V1, which rebuilt nothing, four for the top's function check, eight for its gate-level check and its release run and four for the partition's release run, E1 six for the partition's ECO session and its finishing steps, eight for the ECO sign-off runs and two to four for the own checks, E2, E3 and E4 the same as F6 for release 1.0 and the counts of ``make signoff-eco1`` with ``THREADS=6`` for release 1.1, and the release runs of E3 and E4 on four (partitions), eight (release 1.0's top) and twelve (release 1.1's top, cut off in E3), and G1 four. The records of T1 and T2
+detailed routing on twelve (``TOP_ROUTE_THREADS=12``), T9 and T10 four, T11 four with detailed routing on eight, C2 to C5 two, F1 eight for the partition and four for the top with detailed routing on twelve, F2 four for the top with detailed routing on twelve, its whole sign-off run on six (``THREADS=6``) and its own checks on two, and F3 the same as F2 for the top's steps, with its own checks on four, the partition's release run on four and the top's on twelve (``-j``), F4 the same as F1 with its sign-off runs on six and the partition's release run on four, F5 the same as F4 with the top's release run on eight, F6 the same as F5, V1, which rebuilt nothing, four for the top's function check, eight for its gate-level check and its release run and four for the partition's release run, E1 six for the partition's ECO session and its finishing steps, eight for the ECO sign-off runs and two to four for the own checks, E2, E3 and E4 the same as F6 for release 1.0 and the counts of ``make signoff-eco1`` with ``THREADS=6`` for release 1.1, and the release runs of E3 and E4 on four (partitions), eight (release 1.0's top) and twelve (release 1.1's top, cut off in E3), G1 four, W3 the same as F6 with the partition's release run on four and its diagnosis sessions on two. The records of T1 and T2
 give no count. Slack is
 from the flow's own timer at the slow (SS, 0.63 V, 100 C) and fast corners with
 the 5% derates, estimated placement parasitics and ideal clocks, so hold figures
@@ -426,6 +426,16 @@ has a record.
      - 0
      - 49.9% routed
      - `W2 <W2_partition_gates.rst>`_
+   * - W3
+     - release 2.0 by ``make signoff`` from a clean checkout at ``e253903``
+     - partition as W2 with its release run (``SIGNOFF PASS``, 29 passed); top routed with no violation, its ECO stage crashed (``top-backend`` failed), no top sign-off
+     - partition +4.0 (SS); top -15.9 on the extracted routes (ECO stage's timer)
+     - top -131.6
+     - partition +6.8 (FF); top +3.6 (ECO stage's timer)
+     - no overflow
+     - 0 (router, both levels)
+     - partition 49.9% routed
+     - `W3 <W3_release_2_0.rst>`_
 
 The slack of runs T4 and later is from the flow's own timer
 on the built tree (T4, T5) or from the sign-off command on the extracted

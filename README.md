@@ -22,11 +22,17 @@ north band.
 
 ## Status
 
-The tree holds release 2.0 (power recovery) in progress: ECO 1 is folded into
-the sources and the RTL has its clock gates. The partition of release 2.0 is
-signed off at 19.00 mW (run W2 at `7b20e1d`, whose figures `runs/signoff.csv`
-now holds); the top of release 2.0 is not yet built (see "Release 2.0"
-below). Releases 1.0 and 1.1 are
+The tree holds release 2.0 (power recovery), which is not yet signed off.
+ECO 1 is folded into the sources and the RTL has its clock gates. Run W3
+built release 2.0 by one `make signoff` from a clean checkout at `e253903`:
+the partition passed its whole run and its release run at 19.00 mW, with
+every own check, and the top routed with no violation, but the top's ECO
+stage crashed inside OpenROAD on the top's first setup misses after
+routing (-15.9 ps at SS, 37 slew violations on one net), so the top has no
+sign-off run yet (see "Release 2.0" below and
+[run W3](runs/W3_release_2_0.rst)). The figures of release 2.0 below are
+from run W3, at `e253903` for the layouts and `9549053` for the partition's
+release run. Releases 1.0 and 1.1 are
 rebuilt from their own commits by `make release-1.0` and `make release-1.1`
 (see "Earlier releases").
 
@@ -79,29 +85,31 @@ What is in the tree:
   tapped after the partition's tree is built; `make top-clock-tree` judges
   the banks behind their gates.
 
-| Target | Goal | Release 2.0 so far | Run or check |
+| Target | Goal | Release 2.0 | Run or check |
 |---|---|---|---|
-| Partition sign-off | `SIGNOFF PASS rltc_port` | `SIGNOFF PASS rltc_port: 28 passed`, figures recorded | run W2 at `7b20e1d` (`make port-backend PORT_THREADS=8`, `make port-signoff`) |
-| Partition power | at most 21.0 mW | 19.00 mW (26.07 in release 1.1) | run W2, `make power-breakdown` |
-| Partition setup, hold | no negative slack, and no margin given away against release 1.1 | +4.0 ps func SS, +6.8 ps func and shift FF: met, but below release 1.1's +4.8 and +8.0 ps | run W2 |
-| Partition clocks | the locked clock limits; clock-pin slew under 60 ps | clock check passed; skew 168.9 ps (127.1 in release 1.1), clock-pin slew 20.0 ps | run W2 |
-| Partition IR drop, utilization | 0.5%; 50% routed | 0.45%; 49.9% | run W2 |
-| Partition hold buffers, scan shift, four-state netlist | under 8%; every chain; no unknown, equal to the model | 911, 1.12%; passed; 39,700 samples, 0 unknown, 1,101 of 1,101 summaries | run W2, `make port-hold-buffers`, `port-scan-shift`, `port-four-state` |
-| Partition function, coverage, mutants | every bench run; 90% lines and branches; 85% and 70% of mutants | 17 of 17; 99.82% / 98.70%; 27 of 30, 19 of 20 | run W2 and CI |
+| One `make signoff` from a clean checkout | every step passes | partition steps passed; `top-backend` failed at its ECO stage (OpenROAD crash in `repair_timing`), later steps not run | run W3 at `e253903` |
+| Partition sign-off | `SIGNOFF PASS rltc_port` | whole run `SIGNOFF PASS rltc_port: 28 passed`, figures recorded and equal to run W2's; release run `SIGNOFF PASS rltc_port: 29 passed` | run W3 (`port-signoff`; release run by hand at `9549053`) |
+| Partition power | at most 21.0 mW | 19.00 mW (26.07 in release 1.1) | run W3, `make power-breakdown` |
+| Partition setup, hold | no negative slack, and no margin given away against release 1.1 | +4.0 ps func SS, +6.8 ps func and shift FF: met, but below release 1.1's +4.8 and +8.0 ps | run W3 |
+| Partition clocks | the locked clock limits; clock-pin slew under 60 ps | clock check passed; skew 168.9 ps (127.1 in release 1.1), clock-pin slew 20.0 ps | run W3 |
+| Partition IR drop, utilization | 0.5%; 50% routed | 0.45%; 49.9% | run W3 |
+| Partition hold buffers, scan shift, four-state netlist | under 8%; every chain; no unknown, equal to the model | 911, 1.12%; passed; 39,700 samples, 0 unknown, 1,101 of 1,101 summaries | run W3 (W2 gave the same) |
+| Partition function, coverage, mutants | every bench run; 90% lines and branches; 85% and 70% of mutants | 17 of 17; 99.82% / 98.70%; 27 of 30, 19 of 20 | run W3 and CI |
 | Top function, coverage, mutants | as above | 20 of 20 bench items; 98.36% / 96.12%; 30 of 30, 20 of 20 | CI at `0a4f6db` |
-| Four-state runs of the RTL | equal to the model's streams | both levels passed, 0 differences | `make four-state` |
+| Four-state runs of the RTL | equal to the model's streams | both levels passed, 0 differences | run W3 (`four-state`) |
 | Bank gate duty | well under the top's break-even of 37% | 17.3% on every bank | `make bank-duty` (run G1) |
-| Top power | at most 145 mW | not yet judged by a whole run; a trial top on release 1.1's partition views draws 52.44 mW of its own (87.98 in release 1.1), so with four partitions at 19.00 mW about 128.4 mW | run W2's trial top, `--only power` |
-| Top sign-off | `SIGNOFF PASS rltc_top` | not yet built on this partition's views; the trial top routed with no violation, flow's own report +110.8 ps setup at SS and +5.1 ps hold at FF | run W2's trial top |
+| Top layout | routed with no violation, then the ECO stage and the finish | routed with 0 violations (78 minutes on twelve threads); on the extracted routes 37 slew violations on one net (364.6 ps against 320 ps) and -15.9 ps setup at SS; the ECO stage crashed | run W3 |
+| Top power | at most 145 mW | not measured by a whole run; run W2's trial top on release 1.1's partition views draws 52.44 mW of its own (87.98 in release 1.1), so with four partitions at 19.00 mW about 128.4 mW | run W2's trial top, `--only power` |
+| Top sign-off | `SIGNOFF PASS rltc_top` | not run | run W3 stopped before it |
 
-The partition of release 2.0 is signed off in its whole run (run W2), with
-its power goal met. Release 2.0 as a whole is not: the top has not been built
-on the new partition's views, `make signoff` has not been run from a clean
-checkout, and the cell report and flat timing, which need the top, were not run on
-run W2's layout (its hold-buffer report, scan shift and four-state netlist
-run passed). The partition's
-setup and hold margins are below release 1.1's, which the plan does not
-allow, and stand open.
+The partition of release 2.0 is signed off in its whole run and its release
+run, with its power goal met. Release 2.0 as a whole is not: the top has no
+finished layout and no sign-off run, and the cell report, flat timing, the
+top's own checks, the hand-off and the top's release run were not run. The
+partition's setup and hold margins are below release 1.1's, which the plan
+does not allow, and stand open. The power record of the work so far, with a
+picture of run W3's routed top and its bank gates, is
+[Power recovery of release 2.0](runs/power_recovery.rst).
 
 ## Status of release 1.0
 
@@ -216,15 +224,16 @@ the estimates of the specification's section "Sizes and margins".
 
 ### Open
 
-Each item that the sign-off command judges stands in `tb/pending` with its figure. That list also holds the row `*`, under which any item may stand while release 2.0 is open.
+Each item that the sign-off command judges stands in `tb/pending` with its figure. The row `*` of release 2.0 was taken out of that list at `9549053`, because nothing failed under it in run W3's partition runs and the function checks in CI; the top's whole run has not been made with the list as it is.
 
-- Release 2.0 is not signed off: the top has not been built on the new partition's views and has no power figure, `make signoff` has not been run from a clean checkout, and release 2.0's hand-off views, integration notes and power record (with the top's picture) are not written.
-- Release 2.0's partition (run W2) meets setup and hold, but with less margin than release 1.1 (+4.0 against +4.8 ps setup at SS, +6.8 against +8.0 ps hold at FF), and its `prt_clk` skew rose from 23.2 to 48.3 ps at SS in the flow's report, because the gated subtrees are deeper. The plan gives away no margin, so this stands open for an ECO on the routed partition or a better-balanced tree.
+- Release 2.0 is not signed off. Run W3's top routed with no violation, but on its extracted routes two placement buffers with 73 and 103 loads along the macro row give 37 slew violations (up to 364.6 ps at SS against 320 ps) and -15.9 ps of setup at SS (total -131.6 ps) on the queue-pair checkers' lane load paths, whose launch clock also comes 51.9 ps after the capture clock. The ECO stage, which only swaps cells to faster flavors, then crashed in OpenROAD's `repair_timing` (a segmentation fault in the global router's database callback on a cell swap), and no later step ran. The cure belongs before routing (fanout or slew margin on these nets), and the ECO stage's crash needs a way round; neither is done. The top's power, sign-off run, own checks, hand-off and release runs are not done, and the integration notes give its rows as not yet measured.
+- A first try of a scripted timing ECO on run W3's routed partition, to win back release 1.1's margins, rerouted the whole partition instead of the touched nets and was stopped after its router's first pass; its script is not in the tree.
+- Release 2.0's partition (runs W2 and W3) meets setup and hold, but with less margin than release 1.1 (+4.0 against +4.8 ps setup at SS, +6.8 against +8.0 ps hold at FF), and its `prt_clk` skew rose from 23.2 to 48.3 ps at SS in the flow's report, because the gated subtrees are deeper. The plan gives away no margin, so this stands open for an ECO on the routed partition or a better-balanced tree.
 - Release 2.0's new mutant survivor in the partition (the register file's write enable stuck at 1, hidden by its gate while `scan_en` is low) is caught only by the crossing buffer's unit bench with the gates held open (27 of 30 mutants of the sign-off draw caught, 28 in release 1.1).
 - Release 2.0's gate checks run on the RTL only; equivalence of the top with the swapped bank gates, the gate-level runs and the scan shift simulation with the new gates are not yet run on a top. The bank gates' test enable is 0, so in shift the banks take random clocks from the scan flops, as in release 1.1.
 - The unit benches' gate checks derive each group's next value from the same signals as the RTL, so a fault common to both would not be caught; no check bounds how often a gate opens without need.
 
-- The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains; signoff 1.6d gives the same, tried a third time on run F6's netlist, a fourth on run E3's and a fifth on run E4's. It stands as an early 'tool:' row in `tb/pending`. In CI, where the views are not built, the early run passes with a note.
+- The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains; signoff 1.6d gives the same, tried a third time on run F6's netlist, a fourth on run E3's, a fifth on run E4's and a sixth on run W3's. It stands as an early 'tool:' row in `tb/pending`. In CI, where the views are not built, the early run passes with a note.
 - Both levels are well over their planned instance counts. The locked `cells` figures (52,000 for the partition and 34,000 for the top) are twice the specification's planned sizes, so the size check passes; at the specification's sizes the top's synthesized netlist would fail it.
 - The queue-pair table, keyed by destination QP, keeps no read-response window, so a response to a later read that comes first is not flagged (review case Q2). In release 1.0, after a change of a partition's QP_BASE and after a port reset, the link's table must be cleared (review case Q3); release 1.1 answers Q3 with ECO 1 and needs no clear after a QP_BASE write, the window of finding E4 after a port reset aside (see Release 1.1 and the integration notes' QP_BASE procedure).
 - Release 1.1: after a port reset the QP_BASE write's restart is owed until the other side's refresh pass ends, so that side raises no duplicate, gap or read order flag for up to one pass (about 9,600 core cycles at link rate, 1,024 idle; the top bench's `qp_base` run checks the window's end on an idle lane only), and the clear command resumes checking at once (finding E4). A write's loss summary takes a queue entry like every restart's, so two summaries offered in the next cycle can start a second loss, whose restart is owed in the same way (finding D1, kept because changing it would change every loss's restart). Path-MTU codes of the new QPs can give false flags in either order of the MTU writes, which the integration notes' procedure avoids and no bench tests (D4). Software cannot tell release 1.1 from 1.0 by a register (D9).
@@ -425,7 +434,7 @@ layout picture), Python 3 and Tcl. `make model` also needs Debian's `rumur`.
 | `make power-breakdown`, `make power-breakdown-test` | each level's sign-off power by unit, class, memory duty and register group in `build/power_breakdown/`, and the test of the script on a planted case |
 | `make top-floorplan-check` | the top's floorplan and routed databases against the floorplan rules |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels with their manifest in `build/handoff`, and every view loaded in a fresh session as the chip team loads it |
-| `make top-picture-routed` | the picture above, from the routed top |
+| `make top-picture-routed` | the picture above, from the routed top, with the bank clock gates marked; `TOP_PICTURE_ODB` and `TOP_PICTURE` draw another routed database into another file |
 | `make model` | the Murphi models (outside CI) |
 | `make unit` | the unit testbenches of both levels, with the clock gates' assertions, in CI |
 | `make bank-gate-test`, `make unit-gate-test` | the bank gate checks (four-state run and checker unit bench, the MTU command term caught only by the MTU commands under traffic) and the unit tests' macro and register gate checks, each on a scratch copy of the RTL with a term left out of a gate enable, which must fail; in CI |
@@ -436,7 +445,7 @@ and so on) that plants a fault in a copy of its input and passes only when the
 check fails on it. The
 top's floorplan check runs in `make signoff` on every top build and not in CI,
 because it needs the routed partition's abstract. CI runs `make -j4 check
-THREADS=4`, which took 12 minutes 27 seconds at `0a4f6db` on a fresh clone with an empty `HOME`, beside two layout runs on the same machine, and 8 minutes 57 seconds at `17163fd` (before the fold, with the function checks of release 1.1's patched copy), from a fresh clone with an empty `HOME` beside run E2 (8 minutes 23 seconds at `18ec2be` beside run V1, 8 minutes 40 seconds at `8fbb79d`, 22 minutes at `ba33834` on a loaded machine). Build
+THREADS=4`, which took 26 minutes 36 seconds at `9549053` on a fresh clone with an empty `HOME` beside run W3's layout steps and the partition's release run, 12 minutes 27 seconds at `0a4f6db` beside two layout runs, and 8 minutes 57 seconds at `17163fd` (before the fold, with the function checks of release 1.1's patched copy), from a fresh clone with an empty `HOME` beside run E2 (8 minutes 23 seconds at `18ec2be` beside run V1, 8 minutes 40 seconds at `8fbb79d`, 22 minutes at `ba33834` on a loaded machine). Build
 results go to `build/`.
 
 ## Documents
