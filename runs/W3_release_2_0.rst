@@ -135,6 +135,28 @@ a faster flavor cannot give back 45 ps of slew, so the cure is before
 routing (smaller fanout or a larger slew margin on these nets in the
 repairs at placement and global routing) and not in the ECO stage.
 
+A session of its own on the routed database and the stage's SPEF, on four
+threads, then showed two faults of the stage itself:
+
+* ``replace_cell`` goes through, but ``repair_timing -sequence vt_swap``
+  crashes again in the same place, so the crash does not depend on the
+  stage's earlier steps.
+* The stage took the kit's flavors as L, R, SL from slow to fast. They run
+  R, L, SL: swapping ``place15313`` from ``BUFx10_ASAP7_75t_L`` to ``_R``
+  raised the worst slew from 364.6 to 368.4 ps, and ``place15240`` from
+  ``BUFx24_ASAP7_75t_L`` to ``_R`` took the worst setup from -15.9 to
+  -35.3 ps. The stage now swaps R to L and L to SL. Its setup repair still
+  calls ``repair_timing`` and still crashes, so the fixed order was not run
+  through the stage.
+
+::
+
+    crash-test: worst -15.942136563504107
+    crash-test: replace_cell done, worst -15.942136563504107
+    crash-test: second replace_cell done, worst -35.266900651952454
+    [INFO RSZ-0099] Repairing 27 out of 27 (100.00%) violating endpoints...
+    Signal 11 received
+
 The picture is the routed top of this run before its ECO stage
 (``make top-picture-routed TOP_PICTURE_ODB=.../5_2_route.odb``), with the
 sixteen bank clock gates drawn as 8 um black squares. The two gates of a bank
