@@ -145,9 +145,21 @@ threads, then showed two faults of the stage itself:
   R, L, SL: swapping ``place15313`` from ``BUFx10_ASAP7_75t_L`` to ``_R``
   raised the worst slew from 364.6 to 368.4 ps, and ``place15240`` from
   ``BUFx24_ASAP7_75t_L`` to ``_R`` took the worst setup from -15.9 to
-  -35.3 ps. The stage now swaps R to L and L to SL. Its setup repair still
-  calls ``repair_timing`` and still crashes, so the fixed order was not run
-  through the stage.
+  -35.3 ps. The stage now swaps R to L and L to SL.
+
+The stage's setup repair now names the logic cells on every failing path and
+swaps each with ``replace_cell`` in place of ``repair_timing``. Its first
+session (``route_eco.tcl``, four threads) on run W3's routed top, with the
+swap list written outside the build folder and not applied, gave::
+
+    [INFO FLW-1050] ECO before: slew violations 37, capacitance violations 0, worst setup -15.9 ps, worst hold 3.6 ps
+    [INFO FLW-1053] ECO after 17 swaps: slew violations 36, capacitance violations 0, worst setup 15.5 ps, worst hold 3.6 ps
+    [INFO FLW-1054] ECO: 17 cells to swap, listed in /var/cache/diag/eco_swaps.txt.
+
+The 17 swaps (among them ``place15240`` and ``place15313`` to ``SL``) mend
+setup, but 36 slew violations stay on the net of ``place15313``. The session
+rewrote the build folder's stage report and removed the stage's SPEF, as the
+stage does.
 
 ::
 

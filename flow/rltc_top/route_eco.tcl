@@ -149,19 +149,34 @@ for {set round 1} {$round <= 3} {incr round} {
             incr swapped_now
         }
     }
+    # Swap the logic cells on every failing setup path
+    # repair_timing -sequence vt_swap crashes on a routed top in the global
+    # router's callback (run W3), while replace_cell does not. The cells are
+    # named before any swap, because a swap frees the paths found.
     if {[dict get $state setup] < 0} {
-        set before_masters [dict create]
-        foreach inst [$block getInsts] {
-            dict set before_masters [$inst getName] [[$inst getMaster] getName]
-        }
-        repair_timing -setup -setup_margin 0 -sequence vt_swap -match_cell_footprint -verbose
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {![dict exists $before_masters $name]} {
-                error "ECO: the setup repair added $name, which would need new routing."
+        set path_cells {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_clock]} {
+                    continue
+                }
+                set cell [get_cells -quiet -of_objects $pin]
+                if {$cell ne ""} {
+                    lappend path_cells [get_full_name $cell]
+                }
             }
-            if {[dict get $before_masters $name] ne [[$inst getMaster] getName]} {
-                puts $report "round $round: $name [dict get $before_masters $name] -> [[$inst getMaster] getName] (setup)"
+        }
+        foreach name [lsort -unique $path_cells] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [[$inst getMaster] isSequential]
+                    || [string match ICG* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set faster [faster_flavor $inst]
+            if {$faster ne ""} {
+                puts $report "round $round: $name [[$inst getMaster] getName] -> $faster (setup)"
+                replace_cell [get_cells $name] [lindex [get_lib_cells */$faster] 0]
                 incr swapped_now
             }
         }
