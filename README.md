@@ -226,7 +226,7 @@ the estimates of the specification's section "Sizes and margins".
 
 Each item that the sign-off command judges stands in `tb/pending` with its figure. The row `*` of release 2.0 was taken out of that list at `9549053`, because nothing failed under it in run W3's partition runs and the function checks in CI; the top's whole run has not been made with the list as it is.
 
-- Release 2.0 is not signed off. Run W3's top routed with no violation, but on its extracted routes two placement buffers with 73 and 103 loads along the macro row give 37 slew violations (up to 364.6 ps at SS against 320 ps) and -15.9 ps of setup at SS (total -131.6 ps) on the queue-pair checkers' lane load paths, whose launch clock also comes 51.9 ps after the capture clock. The ECO stage, which only swaps cells to faster flavors, then crashed in OpenROAD's `repair_timing` (a segmentation fault in the global router's database callback on a cell swap), and no later step ran. The cure belongs before routing (fanout or slew margin on these nets), and the ECO stage crashed where `repair_timing` does on this database in a session of its own, while `replace_cell` goes through. The stage took the kit's flavors in the wrong order (L before R, whereas R is the slowest), which a swap on run W3's top showed (-15.9 to -35.3 ps); it now swaps R to L and L to SL, and swaps the cells of failing paths with `replace_cell` in place of `repair_timing`. Its first session on run W3's routed top then mended setup with 17 swaps (-15.9 to +15.5 ps at SS) but left 36 slew violations on the one net, so the net still needs its cure before routing, and no full run has used the new stage. The top's power, sign-off run, own checks, hand-off and release runs are not done, and the integration notes give its rows as not yet measured.
+- Release 2.0 is not signed off. Run W3's top routed with no violation, but on its extracted routes two placement buffers with 73 and 103 loads along the macro row give 37 slew violations (up to 364.6 ps at SS against 320 ps) and -15.9 ps of setup at SS (total -131.6 ps) on the queue-pair checkers' lane load paths, whose launch clock also comes 51.9 ps after the capture clock. The ECO stage, which only swaps cells to faster flavors, then crashed in OpenROAD's `repair_timing` (a segmentation fault in the global router's database callback on a cell swap), and no later step ran. The slew belongs to a cure before routing (fanout or slew margin on these nets). In a session of its own on this database `repair_timing` crashes the same way while `replace_cell` goes through. The stage took the kit's flavors in the wrong order (L before R, whereas R is the slowest), which a swap on run W3's top showed (-15.9 to -35.3 ps); it now swaps R to L and L to SL, and swaps the cells of failing paths with `replace_cell` in place of `repair_timing`. Its first session on run W3's routed top then mended setup with 17 swaps (-15.9 to +15.5 ps at SS) but left 36 slew violations on the one net, so the net still needs its cure before routing, and no full run has used the new stage. The top's power, sign-off run, own checks, hand-off and release runs are not done, and the integration notes give its rows as not yet measured.
 - A first try of a scripted timing ECO on run W3's routed partition, to win back release 1.1's margins, rerouted the whole partition instead of the touched nets and was stopped after its router's first pass; its script is not in the tree.
 - Release 2.0's partition (runs W2 and W3) meets setup and hold, but with less margin than release 1.1 (+4.0 against +4.8 ps setup at SS, +6.8 against +8.0 ps hold at FF), and its `prt_clk` skew rose from 23.2 to 48.3 ps at SS in the flow's report, because the gated subtrees are deeper. The plan gives away no margin, so this stands open for an ECO on the routed partition or a better-balanced tree.
 - Release 2.0's new mutant survivor in the partition (the register file's write enable stuck at 1, hidden by its gate while `scan_en` is low) is caught only by the crossing buffer's unit bench with the gates held open (27 of 30 mutants of the sign-off draw caught, 28 in release 1.1).
