@@ -445,7 +445,7 @@ and so on) that plants a fault in a copy of its input and passes only when the
 check fails on it. The
 top's floorplan check runs in `make signoff` on every top build and not in CI,
 because it needs the routed partition's abstract. CI runs `make -j4 check
-THREADS=4`, which took 26 minutes 36 seconds at `9549053` on a fresh clone with an empty `HOME` beside run W3's layout steps and the partition's release run, 12 minutes 27 seconds at `0a4f6db` beside two layout runs, and 8 minutes 57 seconds at `17163fd` (before the fold, with the function checks of release 1.1's patched copy), from a fresh clone with an empty `HOME` beside run E2 (8 minutes 23 seconds at `18ec2be` beside run V1, 8 minutes 40 seconds at `8fbb79d`, 22 minutes at `ba33834` on a loaded machine). Build
+THREADS=4`, which took 24 minutes 36 seconds at `70291d4` and 26 minutes 36 seconds at `9549053` on a fresh clone with an empty `HOME`, beside run W3 and its diagnosis sessions, 12 minutes 27 seconds at `0a4f6db` beside two layout runs, and 8 minutes 57 seconds at `17163fd` (before the fold, with the function checks of release 1.1's patched copy), from a fresh clone with an empty `HOME` beside run E2 (8 minutes 23 seconds at `18ec2be` beside run V1, 8 minutes 40 seconds at `8fbb79d`, 22 minutes at `ba33834` on a loaded machine). Build
 results go to `build/`.
 
 ## Documents
