@@ -211,7 +211,7 @@ TOP_VIEWS_ORFS = $(TOP_ORFS) PORT_VIEWS=$(abspath $(PORT_VIEWS))
 TOP_FLOORPLAN_INPUTS := flow/rltc_top/config.mk flow/rltc_top/floorplan.mk flow/rltc_top/outline.tcl \
 	flow/rltc_top/floorplan.tcl flow/rltc_top/pins.tcl flow/rltc_top/scan.tcl flow/rltc_top/capture.tcl flow/rltc_top/pdn.tcl \
 	flow/lib/top_floorplan.tcl flow/lib/scan.tcl flow/lib/stage_setup.tcl
-TOP_PLACE_INPUTS := flow/rltc_top/config.mk flow/rltc_top/place.mk flow/lib/supplies.tcl \
+TOP_PLACE_INPUTS := flow/rltc_top/config.mk flow/rltc_top/place.mk flow/rltc_top/resize_fanout.tcl flow/lib/supplies.tcl \
 	flow/lib/place_repair.tcl flow/lib/stage_setup.tcl
 TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \

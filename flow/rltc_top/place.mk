@@ -11,3 +11,10 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/place_repair.tcl
 # which took about 50 pins past the 320 ps limit at sign-off.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+
+# Fanout bound of the design repair after global placement
+# High-fanout nets read far slower once routed than estimated before
+# (resize_fanout.tcl gives run W3's figures), so the placement's repair
+# splits every signal net of more than this many loads.
+export TOP_MAX_FANOUT = 32
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/rltc_top/resize_fanout.tcl
