@@ -23,7 +23,8 @@ TOP_CTS_INPUTS := flow/rltc_top/config.mk flow/rltc_top/place.mk flow/rltc_top/c
 TOP_GLOBAL_ROUTE_INPUTS := flow/rltc_top/config.mk flow/rltc_top/place.mk flow/rltc_top/route.mk flow/rltc_top/global_route_repair.tcl \
 	flow/lib/route_global_report.tcl \
 	flow/lib/stage_setup.tcl
-TOP_ROUTE_INPUTS := $(TOP_GLOBAL_ROUTE_INPUTS) flow/rltc_top/route_eco.tcl flow/rltc_top/route_eco_apply.tcl
+TOP_ROUTE_INPUTS := $(TOP_GLOBAL_ROUTE_INPUTS)
+TOP_ROUTE_ECO_INPUTS := flow/rltc_top/route_eco.tcl flow/rltc_top/route_eco_apply.tcl
 TOP_FINISH_INPUTS := flow/rltc_top/config.mk flow/rltc_top/finish.mk flow/rltc_top/finish_route.tcl \
 	flow/lib/route_final_report.tcl flow/lib/cts_report.tcl flow/lib/stage_setup.tcl
 
@@ -77,11 +78,21 @@ define top_route_eco
 	@cat $(TOP_REPORTS)/5_2_route_eco.rpt
 endef
 
+# Detailed routing keeps its own copy of the routed database, so that a
+# change of the ECO stage starts again from the routes and not from
+# global routing.
+$(TOP_RESULTS)/5_2_route_drt.odb: $(TOP_WORK)/route.inputs
+	$(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route
+	cp $(TOP_RESULTS)/5_2_route.odb $@
+
 # The ECO stage repairs what the extracted routes still miss before the
 # filler cells go in (flow/rltc_top/route_eco.tcl), and its own report
-# says what it found and mended.
-$(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/route.inputs
-	$(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route
+# says what it found and mended. It works on a fresh copy of the routes.
+$(TOP_WORK)/route_eco.inputs: $(TOP_RESULTS)/5_2_route_drt.odb FORCE
+	$(call content_stamp,$@,$(TOP_RESULTS)/5_2_route_drt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ROUTE_ECO_INPUTS),$(FLOW_DONT_USE))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/route_eco.inputs
+	cp $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_RESULTS)/5_2_route.odb
 	$(call top_route_eco)
 	$(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_3_fillcell do-5_route do-5_route.sdc
 

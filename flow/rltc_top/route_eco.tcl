@@ -17,6 +17,17 @@
 # ROUTE_ECO_SWAPS, and route_eco_apply.tcl applies them to the routed
 # database in a session of its own.
 
+# Setup target and hold guard (ps)
+# Every path below the setup target has its cells swapped, so that the top
+# keeps release 1.1's setup margin at SS (+14.8 ps in its sign-off runs)
+# and not only a positive slack: run T12's routed top came out at +1.8 ps
+# on a queue-pair checker's lane load path, whose launch clock arrives
+# 53.7 ps after its capture clock. A cell with an output of less hold
+# slack than the guard is not swapped, since a faster cell takes hold
+# slack away.
+set setup_target 15.0
+set hold_guard 8.0
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ROUTE_ECO_ODB)] 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -26,6 +37,7 @@ set block [ord::get_db_block]
 set report_file $::env(REPORTS_DIR)/5_2_route_eco.rpt
 set report [open $report_file w]
 puts $report "# rltc_top ECO on the routed database (flow/rltc_top/route_eco.tcl)"
+puts $report "setup target $setup_target ps, hold guard $hold_guard ps"
 
 # Extract the routed wires and read them at both corners
 proc extract_routed {spef} {
@@ -59,7 +71,7 @@ utl::info FLW 1050 [eco_line "ECO before" $before]
 report_check_types -max_slew -max_capacitance -violators
 
 if {[dict get $before slew] == 0 && [dict get $before capacitance] == 0
-        && [dict get $before setup] >= 0 && [dict get $before hold] >= 0} {
+        && [dict get $before setup] >= $setup_target && [dict get $before hold] >= 0} {
     puts $report "nothing to repair; the routed database is left as it is"
     close $report
     file delete $spef
@@ -86,6 +98,18 @@ proc faster_flavor {inst} {
         }
     }
     return ""
+}
+
+# The least hold slack at a cell's outputs, at either corner
+proc hold_slack_of {name} {
+    set least 1e30
+    foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $least} {
+            set least $slack
+        }
+    }
+    return $least
 }
 
 # List the drivers of the nets with slew or capacitance violations
@@ -132,7 +156,7 @@ foreach inst [$block getInsts] {
 
 # Repair without moving a cell
 # Each round swaps the drivers of the violating nets, then the cells on
-# the worst setup paths, to faster flavors, until nothing violates or no
+# the setup paths below the target, to faster flavors, until nothing is left or no
 # faster flavor is left. Hold misses need delay, which a swap cannot give:
 # they are reported and left to the sign-off run.
 set swapped 0
@@ -153,9 +177,9 @@ for {set round 1} {$round <= 3} {incr round} {
     # repair_timing -sequence vt_swap crashes on a routed top in the global
     # router's callback (run W3), while replace_cell does not. The cells are
     # named before any swap, because a swap frees the paths found.
-    if {[dict get $state setup] < 0} {
+    if {[dict get $state setup] < $setup_target} {
         set path_cells {}
-        foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+        foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_target] {
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
                 if {[get_property $pin is_clock]} {
@@ -171,6 +195,11 @@ for {set round 1} {$round <= 3} {incr round} {
             set inst [$block findInst $name]
             if {$inst eq "NULL" || [[$inst getMaster] isSequential]
                     || [string match ICG* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set hold_slack [hold_slack_of $name]
+            if {$hold_slack < $hold_guard} {
+                puts $report [format "round %d: %s kept, its output has %.1f ps of hold slack" $round $name $hold_slack]
                 continue
             }
             set faster [faster_flavor $inst]
