@@ -144,7 +144,8 @@ dict for {name slack} $endpoints {
     }
 }
 if {$worst eq ""} {
-    set path_end [lindex [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
+    # Sorted by slack across the path groups, not the first group's path
+    set path_end [lindex [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
     if {$path_end eq ""} {
         error "hold_buffers: no hold path in $mode at the $corner corner"
     }

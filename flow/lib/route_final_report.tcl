@@ -23,8 +23,12 @@ proc slack_summary {corner delay} {
             set worst $slack
         }
     }
+    # With no failing endpoint the worst path of every group is read and
+    # sorted by slack; without -sort_by_slack the first path is that of the
+    # first group, which gave run T12's top as +37.5 ps at SS while a
+    # core_clk path stood at +1.8 ps.
     if {$worst eq ""} {
-        set path_end [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1] 0]
+        set path_end [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
         set worst [sta::time_sta_ui [$path_end slack]]
     }
     return [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps, %d failing endpoints" $corner $delay $worst $total $count]

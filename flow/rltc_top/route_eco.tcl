@@ -100,6 +100,16 @@ proc faster_flavor {inst} {
     return ""
 }
 
+# Swap one cell and time the design again at once
+# With many swaps made before the timer ran again, the timer of this build
+# read run T12's routed top at -497.6 ps after 28 swaps, while the same
+# swaps timed one by one, and a session of its own on the swapped
+# database, read +23.7 ps.
+proc swap_cell {name master} {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    worst_slack -max
+}
+
 # The least hold slack at a cell's outputs, at either corner
 proc hold_slack_of {name} {
     set least 1e30
@@ -169,7 +179,7 @@ for {set round 1} {$round <= 3} {incr round} {
         set faster [faster_flavor $inst]
         if {$faster ne ""} {
             puts $report "round $round: $name [[$inst getMaster] getName] -> $faster (slew or capacitance)"
-            replace_cell [get_cells $name] [lindex [get_lib_cells */$faster] 0]
+            swap_cell $name $faster
             incr swapped_now
         }
     }
@@ -205,7 +215,7 @@ for {set round 1} {$round <= 3} {incr round} {
             set faster [faster_flavor $inst]
             if {$faster ne ""} {
                 puts $report "round $round: $name [[$inst getMaster] getName] -> $faster (setup)"
-                replace_cell [get_cells $name] [lindex [get_lib_cells */$faster] 0]
+                swap_cell $name $faster
                 incr swapped_now
             }
         }
