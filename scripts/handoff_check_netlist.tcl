@@ -116,13 +116,27 @@ proc behind_open_gate {cell} {
     return 0
 }
 
+# An endpoint is untimed by open gates when its own register is behind
+# one, or when every register that launches into it is. Release 2.0's
+# register-group gates leave such endpoints behind logic as well, such as
+# the credit ledger's picked_required registers in shift, which only gated
+# registers feed. A port among the startpoints keeps the endpoint open.
 proc untimed_by_open_gate {pin} {
     set cell [get_cells -of_objects [get_pins $pin]]
     if {[behind_open_gate $cell]} {
         return 1
     }
-    set source [driving_cell [get_pins $pin]]
-    return [expr {$source ne "" && [behind_open_gate $source]}]
+    set starts [get_fanin -to [get_pins $pin] -startpoints_only -flat]
+    if {![llength $starts]} {
+        return 0
+    }
+    foreach start $starts {
+        if {[catch {get_cells -of_objects $start} source] || $source eq ""
+                || ![behind_open_gate $source]} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # Read the constraints and check what they leave open

@@ -241,9 +241,17 @@ foreach port {0 1 2 3} {
         set lag_first [expr {[lindex $capture_late 0] - ($arrival + $port_latest)}]
         set lag_last [expr {[lindex $capture_late end] - ($arrival + $port_earliest)}]
         lassign $capture_lag_range lowest highest
-        judge [expr {$corner ne "fast" || ($lag_first >= $lowest && $lag_last <= $highest)}] \
-            [format "%s prt_clk%d capture lag: %d capture registers from %.1f to %.1f ps, %.1f ps after the partition's latest register, at most %.1f ps after its earliest (limit %.0f to %.0f ps at FF)" \
-                $corner $port [llength $captures] [lindex $capture_late 0] [lindex $capture_late end] $lag_first $lag_last $lowest $highest]
+        # The architecture bounds the lag behind the partition's port
+        # registers, which the view does not show. This report judges the
+        # lower bound against every register of the partition, which is
+        # stricter, and only shows the lag behind the earliest one: with
+        # release 2.0's gated subtrees the partition's registers spread
+        # over 47.6 ps at FF, more than the window, while its port
+        # registers lie close together. Flat timing judges the window
+        # against the port registers themselves.
+        judge [expr {$corner ne "fast" || $lag_first >= $lowest}] \
+            [format "%s prt_clk%d capture lag: %d capture registers from %.1f to %.1f ps, %.1f ps after the partition's latest register (at least %.0f ps at FF), at most %.1f ps after its earliest (not judged here: flat timing judges at most %.0f ps behind the port registers)" \
+                $corner $port [llength $captures] [lindex $capture_late 0] [lindex $capture_late end] $lag_first $lowest $lag_last $highest]
     } else {
         puts $report_handle "  prt_clk$port: no capture register at the top"
     }
