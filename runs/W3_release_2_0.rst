@@ -65,6 +65,11 @@ The flow's own final report::
     fast max: worst slack 144.3 ps, total negative slack 0.0 ps, 0 failing endpoints
     fast min: worst slack 12.2 ps, total negative slack 0.0 ps, 0 failing endpoints
 
+That report took the worst path of the first path group for each line, not
+the worst of all groups; sorted by slack (``83c0ef5``), the same database
+gives +4.0 ps setup at SS and +6.8 ps hold at FF, as the sign-off run does
+(see `Runs W4, T12 and T13 <T12_T13_top_release_2_0.rst>`_).
+
 Its release run, made by hand with the command of ``make release`` on four
 threads from 00:10 to 00:45 UTC, at commit ``9549053`` (the pending list
 without its row ``*``) on the same build folder, compared the figures with

@@ -26,13 +26,19 @@ The tree holds release 2.0 (power recovery), which is not yet signed off.
 ECO 1 is folded into the sources and the RTL has its clock gates. Run W3
 built release 2.0 by one `make signoff` from a clean checkout at `e253903`:
 the partition passed its whole run and its release run at 19.00 mW, with
-every own check, and the top routed with no violation, but the top's ECO
-stage crashed inside OpenROAD on the top's first setup misses after
-routing (-15.9 ps at SS, 37 slew violations on one net), so the top has no
-sign-off run yet (see "Release 2.0" below and
-[run W3](runs/W3_release_2_0.rst)). The figures of release 2.0 below are
-from run W3, at `e253903` for the layouts and `9549053` for the partition's
-release run. Releases 1.0 and 1.1 are
+every own check, but the top's ECO stage crashed on 37 slew violations and
+-15.9 ps of setup after routing. The top's placement now bounds the fanout
+of signal nets at 32, and its ECO stage swaps cells by `replace_cell` up to
+a setup target of 15 ps. Run T12 laid the top again at `b6137b8` on run W3's
+partition: no slew violation and +1.8 ps setup at SS after routing, and
+its whole sign-off run gave `SIGNOFF PASS rltc_top: 29 passed` at 127.86 mW (setup +1.8 ps, hold +1.7 ps). Run T13 took run T12's routes through the ECO stage of
+`3063cde` (28 swaps, +23.7 ps setup at SS on the flow's timer); its whole
+sign-off run had not finished when this session's runs were stopped, after every own check of its lane but the four-state netlist run had passed. Run W4, a clean checkout at `b6137b8`, passed every
+partition step and was stopped by hand in the top's detailed routing (see
+"Release 2.0" below and [runs W4, T12 and T13](runs/T12_T13_top_release_2_0.rst)).
+The partition's figures below are from run W3 (`e253903`, with its
+release run at `9549053`), which run W4 gave again; the top's are from
+runs T12 and T13. Releases 1.0 and 1.1 are
 rebuilt from their own commits by `make release-1.0` and `make release-1.1`
 (see "Earlier releases").
 
@@ -87,7 +93,7 @@ What is in the tree:
 
 | Target | Goal | Release 2.0 | Run or check |
 |---|---|---|---|
-| One `make signoff` from a clean checkout | every step passes | partition steps passed; `top-backend` failed at its ECO stage (OpenROAD crash in `repair_timing`), later steps not run | run W3 at `e253903` |
+| One `make signoff` from a clean checkout | every step passes | not yet made at the tree's commit; run W4 at `b6137b8` passed every partition step and was stopped by hand in the top's detailed routing; run W3 at `e253903` failed at the top's ECO stage | runs W3, W4 |
 | Partition sign-off | `SIGNOFF PASS rltc_port` | whole run `SIGNOFF PASS rltc_port: 28 passed`, figures recorded and equal to run W2's; release run `SIGNOFF PASS rltc_port: 29 passed` | run W3 (`port-signoff`; release run by hand at `9549053`) |
 | Partition power | at most 21.0 mW | 19.00 mW (26.07 in release 1.1) | run W3, `make power-breakdown` |
 | Partition setup, hold | no negative slack, and no margin given away against release 1.1 | +4.0 ps func SS, +6.8 ps func and shift FF: met, but below release 1.1's +4.8 and +8.0 ps | run W3 |
@@ -98,16 +104,18 @@ What is in the tree:
 | Top function, coverage, mutants | as above | 20 of 20 bench items; 98.36% / 96.12%; 30 of 30, 20 of 20 | CI at `0a4f6db` |
 | Four-state runs of the RTL | equal to the model's streams | both levels passed, 0 differences | run W3 (`four-state`) |
 | Bank gate duty | well under the top's break-even of 37% | 17.3% on every bank | `make bank-duty` (run G1) |
-| Top layout | routed with no violation, then the ECO stage and the finish | routed with 0 violations (78 minutes on twelve threads); on the extracted routes 37 slew violations on one net (364.6 ps against 320 ps) and -15.9 ps setup at SS; the ECO stage crashed | run W3 |
-| Top power | at most 145 mW | not measured by a whole run; run W2's trial top on release 1.1's partition views draws 52.44 mW of its own (87.98 in release 1.1), so with four partitions at 19.00 mW about 128.4 mW | run W2's trial top, `--only power` |
-| Top sign-off | `SIGNOFF PASS rltc_top` | not run | run W3 stopped before it |
+| Top layout | routed with no violation, then the ECO stage and the finish | fanout bound of 32 at placement (744 buffers); routed with 0 violations (86 minutes on twelve threads); on the extracted routes no slew violation, +1.8 ps setup at SS, +1.7 ps hold at FF (run T12); ECO stage at `3063cde`: 28 swaps, +23.7 ps setup at SS (run T13) | runs T12, T13 |
+| Top power | at most 145 mW | 127.86 mW with four partitions at 19.00 mW (192.26 in release 1.1) | run T12's whole sign-off run |
+| Top sign-off | `SIGNOFF PASS rltc_top` | run T12 at `b6137b8`: `SIGNOFF PASS rltc_top: 29 passed`, setup +1.8 ps at SS, hold +1.7 ps at FF, power 127.86 mW; run T13's whole run had not finished when this session's runs were stopped, after every own check of its lane but the four-state netlist run had passed | runs T12, T13 |
+| Top own checks | every own script passes | run T12: hold buffers, scan shift, hand-off, cell report, floorplan check and flat timing passed, and its four-state netlist run did not run (see its record); clock tree report and hand-off load test failed on release 2.0's gated trees and passed at `3063cde` after the changes in its record; run T13: hold buffers, clock tree, scan shift, hand-off and its load test, flat timing, cell report and floorplan check passed; its four-state netlist run was cut off | runs T12, T13 |
 
 The partition of release 2.0 is signed off in its whole run and its release
-run, with its power goal met. Release 2.0 as a whole is not: the top has no
-finished layout and no sign-off run, and the cell report, flat timing, the
-top's own checks, the hand-off and the top's release run were not run. The
-partition's setup and hold margins are below release 1.1's, which the plan
-does not allow, and stand open. The power record of the work so far, with a
+run, with its power goal met. Release 2.0 as a whole is not: the top's
+figures come from runs T12 and T13 on run W3's partition, not from one
+`make signoff` from a clean checkout at the tree's commit, and the top's
+release run, its power breakdown and the hand-off of a clean run are not
+done. The partition's setup and hold margins are below release 1.1's,
+which the plan does not allow, and stand open. The power record of the work so far, with a
 picture of run W3's routed top and its bank gates, is
 [Power recovery of release 2.0](runs/power_recovery.rst).
 
@@ -226,14 +234,16 @@ the estimates of the specification's section "Sizes and margins".
 
 Each item that the sign-off command judges stands in `tb/pending` with its figure. The row `*` of release 2.0 was taken out of that list at `9549053`, because nothing failed under it in run W3's partition runs and the function checks in CI; the top's whole run has not been made with the list as it is.
 
-- Release 2.0 is not signed off. Run W3's top routed with no violation, but on its extracted routes two placement buffers with 73 and 103 loads along the macro row give 37 slew violations (up to 364.6 ps at SS against 320 ps) and -15.9 ps of setup at SS (total -131.6 ps) on the queue-pair checkers' lane load paths, whose launch clock also comes 51.9 ps after the capture clock. The ECO stage, which only swaps cells to faster flavors, then crashed in OpenROAD's `repair_timing` (a segmentation fault in the global router's database callback on a cell swap), and no later step ran. The slew belongs to a cure before routing (fanout or slew margin on these nets). In a session of its own on this database `repair_timing` crashes the same way while `replace_cell` goes through. The stage took the kit's flavors in the wrong order (L before R, whereas R is the slowest), which a swap on run W3's top showed (-15.9 to -35.3 ps); it now swaps R to L and L to SL, and swaps the cells of failing paths with `replace_cell` in place of `repair_timing`. Its first session on run W3's routed top then mended setup with 17 swaps (-15.9 to +15.5 ps at SS) but left 36 slew violations on the one net, so the net still needs its cure before routing, and no full run has used the new stage. The top's power, sign-off run, own checks, hand-off and release runs are not done, and the integration notes give its rows as not yet measured.
+- Release 2.0 is not signed off. The top's cure (fanout bound at placement) and its ECO stage's setup target were made and judged on runs T12 and T13, on run W3's partition; no `make signoff` from a clean checkout has yet been made at the tree's commit (run W4 was stopped in the top's detailed routing to leave the machine to them), and the top's release run, `make power-breakdown` of the top, the integration notes' top rows and the power record's top figures wait for that run. The top's hold at FF is +1.7 ps, as thin as release 1.1's +1.6 ps. `repair_timing` crashes on the routed top (run W3), so the ECO stage swaps by `replace_cell`, and its timer must run after each swap: with 28 swaps before one update it read -497.6 ps where a session of its own read +23.7 ps (run T13).
+- The top's clock tree report no longer judges the capture registers' upper lag against the partition's earliest register, a stand-in that release 2.0's gated subtrees (47.6 ps of spread at FF) make unreachable; flat timing judges the architecture's window against the port registers themselves (1.0 to 19.3 ps at FF on run T12). The hand-off load test now counts as untimed by open gates an endpoint whose launching registers all sit behind a gate held open; its planted faults were not run again after that change, and none reaches that branch.
+- The flow's final slack report took the first path group's worst path until `83c0ef5`, so the partition's final reports of runs W2 and W3 read +17.7 and +12.2 ps where the database has +4.0 and +6.8 ps; the flow figures quoted in earlier records were not read again for the same fault.
 - A first try of a scripted timing ECO on run W3's routed partition, to win back release 1.1's margins, rerouted the whole partition instead of the touched nets and was stopped after its router's first pass; its script is not in the tree.
 - Release 2.0's partition (runs W2 and W3) meets setup and hold, but with less margin than release 1.1 (+4.0 against +4.8 ps setup at SS, +6.8 against +8.0 ps hold at FF), and its `prt_clk` skew rose from 23.2 to 48.3 ps at SS in the flow's report, because the gated subtrees are deeper. The plan gives away no margin, so this stands open for an ECO on the routed partition or a better-balanced tree.
 - Release 2.0's new mutant survivor in the partition (the register file's write enable stuck at 1, hidden by its gate while `scan_en` is low) is caught only by the crossing buffer's unit bench with the gates held open (27 of 30 mutants of the sign-off draw caught, 28 in release 1.1).
 - Release 2.0's gate checks run on the RTL only; equivalence of the top with the swapped bank gates, the gate-level runs and the scan shift simulation with the new gates are not yet run on a top. The bank gates' test enable is 0, so in shift the banks take random clocks from the scan flops, as in release 1.1.
 - The unit benches' gate checks derive each group's next value from the same signals as the RTL, so a fault common to both would not be caught; no check bounds how often a gate opens without need.
 
-- The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains; signoff 1.6d gives the same, tried a third time on run F6's netlist, a fourth on run E3's, a fifth on run E4's and a sixth on run W3's. It stands as an early 'tool:' row in `tb/pending`. In CI, where the views are not built, the early run passes with a note.
+- The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains; signoff 1.6d gives the same, tried a third time on run F6's netlist, a fourth on run E3's, a fifth on run E4's, a sixth on run W3's and a seventh on the same netlist in run T12's build folder. It stands as an early 'tool:' row in `tb/pending`. In CI, where the views are not built, the early run passes with a note.
 - Both levels are well over their planned instance counts. The locked `cells` figures (52,000 for the partition and 34,000 for the top) are twice the specification's planned sizes, so the size check passes; at the specification's sizes the top's synthesized netlist would fail it.
 - The queue-pair table, keyed by destination QP, keeps no read-response window, so a response to a later read that comes first is not flagged (review case Q2). In release 1.0, after a change of a partition's QP_BASE and after a port reset, the link's table must be cleared (review case Q3); release 1.1 answers Q3 with ECO 1 and needs no clear after a QP_BASE write, the window of finding E4 after a port reset aside (see Release 1.1 and the integration notes' QP_BASE procedure).
 - Release 1.1: after a port reset the QP_BASE write's restart is owed until the other side's refresh pass ends, so that side raises no duplicate, gap or read order flag for up to one pass (about 9,600 core cycles at link rate, 1,024 idle; the top bench's `qp_base` run checks the window's end on an idle lane only), and the clear command resumes checking at once (finding E4). A write's loss summary takes a queue entry like every restart's, so two summaries offered in the next cycle can start a second loss, whose restart is owed in the same way (finding D1, kept because changing it would change every loss's restart). Path-MTU codes of the new QPs can give false flags in either order of the MTU writes, which the integration notes' procedure avoids and no bench tests (D4). Software cannot tell release 1.1 from 1.0 by a register (D9).
