@@ -81,7 +81,11 @@ set_false_path -hold -from [get_ports scan_en]
 # Crossings between prt_clk and core_clk
 # The crossing buffer's Gray pointers and its reset handshakes, each into a
 # two-flop synchronizer. One port period bounds the skew between pointer
-# bits to less than a cycle of either clock.
+# bits to less than a cycle of either clock. A side clears its pointer in
+# a reset only while the other side's handshake shows that side held, and
+# the other side is released no sooner than two of its own edges after
+# the clear leaves, so the same bound lets the cleared pointer arrive
+# first even when a synchronizer resolves a cycle apart.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks prt_clk] -to [get_clocks core_clk]
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks prt_clk] -to [get_clocks core_clk]

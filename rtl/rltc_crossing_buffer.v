@@ -87,6 +87,16 @@ module rltc_crossing_buffer (
     wire prt_stop  = prt_held | ~prt_rst_n;
     wire core_stop = core_held | ~core_rst_n;
 
+    // A stopped side clears its pointer only once the other side's
+    // handshake shows that side held. The clear is a jump of several bits,
+    // and the other side must not read it while it still runs: the pointer
+    // and the handshake cross in synchronizers of their own, and nothing
+    // orders their arrival. The other side is then released no sooner than
+    // two of its own edges after the jump leaves, as its handshake bit falls
+    // through its synchronizer and its held flag a cycle behind.
+    wire prt_clear  = prt_stop & (core_request_at_prt | core_acknowledge_at_prt);
+    wire core_clear = core_stop & (prt_request_at_core | prt_acknowledge_at_core);
+
     // Gray pointers
     reg  [6:0] write_pointer;
     reg  [6:0] write_pointer_gray;
@@ -133,7 +143,7 @@ module rltc_crossing_buffer (
     end
 
     always @(posedge prt_clk) begin
-        if (prt_stop) begin
+        if (prt_clear) begin
             write_pointer      <= 7'd0;
             write_pointer_gray <= 7'd0;
         end else if (write_enable) begin
@@ -163,16 +173,13 @@ module rltc_crossing_buffer (
     wire       read_enable      = read_gate_enable & room;
 
     always @(posedge core_clk) begin
-        if (core_stop) begin
+        read_pending <= read_enable;
+        if (core_clear) begin
             read_pointer      <= 7'd0;
             read_pointer_gray <= 7'd0;
-            read_pending      <= 1'b0;
-        end else begin
-            read_pending <= read_enable;
-            if (read_enable) begin
-                read_pointer      <= read_next;
-                read_pointer_gray <= read_next ^ (read_next >> 1);
-            end
+        end else if (read_enable) begin
+            read_pointer      <= read_next;
+            read_pointer_gray <= read_next ^ (read_next >> 1);
         end
     end
 

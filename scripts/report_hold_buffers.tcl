@@ -92,12 +92,15 @@ if {$mode eq "shift"} {
 
 # Sum the standard-cell area and the hold buffers
 # Hold repair names its buffers hold followed by a number, and the top's
-# shift hold repair shift_hold_ followed by a number. Macros, taps, fill
-# and decap cells are no standard-cell area here.
+# shift hold repair shift_hold_ followed by a number. The top's capture
+# stage puts two delay buffers in front of each capture flop for hold,
+# named after the die pin with _hold_a and _hold_b. Macros, taps, fill and
+# decap cells are no standard-cell area here.
 set cell_area 0.0
 set cells 0
 set hold_area 0.0
 set hold_count 0
+set capture_count 0
 set dbu [$block getDefUnits]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -108,13 +111,16 @@ foreach inst [$block getInsts] {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
     incr cells
-    if {[regexp {^(shift_)?hold_?[0-9]+$} [$inst getName]]} {
+    if {[regexp {^(shift_)?hold_?[0-9]+$} [$inst getName]] || [regexp {_hold_[ab]$} [$inst getName]]} {
         if {![regexp {^(BUF|HB)} $master_name]} {
             fail "[$inst getName] is named as a hold buffer but is a $master_name"
             continue
         }
         set hold_area [expr {$hold_area + $area}]
         incr hold_count
+        if {[regexp {_hold_[ab]$} [$inst getName]]} {
+            incr capture_count
+        }
     }
 }
 if {!$cells || $cell_area <= 0} {
@@ -122,6 +128,7 @@ if {!$cells || $cell_area <= 0} {
 }
 set share [expr {100.0 * $hold_area / $cell_area}]
 puts [format "hold_buffers: %d standard cells, %.1f um2, parasitics %s" $cells $cell_area $parasitics]
+puts "hold_buffers: $hold_count hold buffers, of them $capture_count capture delay buffers"
 
 # Count the hold misses by endpoint
 # An endpoint reached in several path groups is counted once, at its worst.
