@@ -290,7 +290,12 @@ uses clock groups or a full false path between clocks.
        synchronous path and missed by 591.1 ps at SS
 
 One port period (941 ps) bounds every internal crossing, which keeps the skew
-between the bits of a Gray pointer below one cycle of either clock. The crossing
+between the bits of a Gray pointer below one cycle of either clock. In a reset
+a side clears its pointer only while the other side's handshake shows that
+side held, and the other side leaves its hold no sooner than two of its own
+edges after the clear and the fall of the handshake leave together, so the
+same bound lets the cleared pointer arrive first even when the two
+synchronizers resolve a cycle apart. The crossing
 buffer's data passes through ``fakeregfile_64x64``, which is written on
 ``prt_clk`` and read on ``core_clk``, so it forms no timing path. Its order is
 guaranteed by the pointers.

@@ -370,7 +370,10 @@ has acknowledged and dropped its acknowledge again, so neither side leaves reset
 until both have been in it. The summaries in the buffer at that time are lost
 without a count, and the first summary after it is a loss summary. Each side
 stops in the cycle in which its own reset is seen, so ``sum_valid`` is low from
-the first cycle of a core reset.
+the first cycle of a core reset. A stopped side clears its pointer to 0 only
+while the other side's request or acknowledge is high at its synchronizer,
+that is once the other side holds, so the other side never uses the clear,
+a jump of several bits, while it still runs.
 
 After a reset of the prt domain, count the port cycles from edge 0, the first
 ``prt_clk`` edge at which the domain's registers leave reset. The prt side

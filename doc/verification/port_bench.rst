@@ -1019,6 +1019,35 @@ extractor's vector compare. The five tests passed with seeds 1 to 8
 (``+verilator+seed+N``). The three targets took 2 min 5 s of wall time
 together on a shared machine, against 1 min 38 s at commit ``d41d28a``.
 
+Crossing buffer resets with late handshakes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossing buffer's pointers and its reset handshakes cross in
+synchronizers of their own, so a routed design can deliver a handshake
+later than a pointer. The last phases of ``rltc_crossing_buffer_tb`` give
+both handshakes a transport delay of 0, 50, 150, 400 and 800 ps against the
+pointers: 1 ps after each edge the bench writes into the first flop of each
+handshake synchronizer what the delayed copy held at that edge. At each delay
+it makes twelve rounds of three to six summaries, a drain and a six-cycle
+reset of the port side, then twelve with a reset of the core side. Two
+checks run through the whole test:
+
+- a running side (not held and not in reset) may see the other side's
+  pointer hold or move forward by up to three entries between two of its
+  edges, never back or further;
+- no data summary may leave while no traffic runs in a reset round; only the
+  reset's loss summary may.
+
+At commit ``e6c3fb1`` with this bench (``make unit``) the test passed: no
+data summary left in a reset round, no pointer step out of order, and 65 to
+71 data summaries taken at each delay and side. The same bench on the
+crossing buffer of the commit before, where a side cleared its pointer in the
+first cycle of its own reset, failed: 17 data summaries, each an entry
+written earlier, left in reset rounds (16 in port rounds with the handshakes
+50 to 800 ps late, none at 0 ps, and one in a core round at 800 ps), and the
+pointer check counted 124 steps out of order, on both sides and already in
+the earlier reset phases without a delay.
+
 Limits of the release 2.0 bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

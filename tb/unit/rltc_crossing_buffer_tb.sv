@@ -309,6 +309,104 @@ module rltc_crossing_buffer_tb;
         .gated_clk (u_buffer.snapshot_clock)
     );
 
+    // Handshake paths late against the pointer paths
+    // In the reset rounds below each handshake reaches its synchronizer a
+    // transport delay after it leaves, while the pointers cross at once.
+    // No side may then see the other side's pointer step back or jump while
+    // it still runs, and no data summary may leave while no traffic runs:
+    // only the reset's loss summary may.
+    integer    handshake_delay = 0;
+    reg [1:0]  prt_handshake_late = 2'b00;
+    reg [1:0]  core_handshake_late = 2'b00;
+    reg        quiet = 1'b0;
+    integer    quiet_taken = 0;
+    integer    pointer_errors = 0;
+    reg [6:0]  write_pointer_seen = 7'd0;
+    reg [6:0]  read_pointer_seen = 7'd0;
+
+    always @(u_buffer.prt_request, u_buffer.prt_acknowledge) begin
+        prt_handshake_late <= #(handshake_delay) {u_buffer.prt_request, u_buffer.prt_acknowledge};
+    end
+
+    always @(u_buffer.core_request, u_buffer.core_acknowledge) begin
+        core_handshake_late <= #(handshake_delay) {u_buffer.core_request, u_buffer.core_acknowledge};
+    end
+
+    // While the rounds run, the first flop of each handshake synchronizer
+    // takes the late copy: 1 ps after each edge the bench writes into it
+    // what the late copy held at that edge.
+    reg       late_handshakes = 1'b0;
+    reg [1:0] prt_handshake_sampled;
+    reg [1:0] core_handshake_sampled;
+
+    always @(posedge core_clk) begin
+        prt_handshake_sampled = prt_handshake_late;
+        #1;
+        if (late_handshakes) begin
+            u_buffer.u_sync_prt_handshake.stage1 = prt_handshake_sampled;
+        end
+    end
+
+    always @(posedge prt_clk) begin
+        core_handshake_sampled = core_handshake_late;
+        #1;
+        if (late_handshakes) begin
+            u_buffer.u_sync_core_handshake.stage1 = core_handshake_sampled;
+        end
+    end
+
+    function automatic [6:0] gray_to_binary(input [6:0] gray);
+        integer index;
+        begin
+            gray_to_binary[6] = gray[6];
+            for (index = 5; index >= 0; index = index - 1) begin
+                gray_to_binary[index] = gray_to_binary[index + 1] ^ gray[index];
+            end
+        end
+    endfunction
+
+    // A running side may see the other pointer hold or move forward by up
+    // to three entries between two of its edges, never back or further.
+    function automatic pointer_step_ok(input [6:0] previous, input [6:0] seen);
+        reg [6:0] step;
+        begin
+            step = gray_to_binary(seen) - gray_to_binary(previous);
+            pointer_step_ok = (step <= 7'd3);
+        end
+    endfunction
+
+    always @(posedge core_clk) begin
+        if (judge & ~(u_buffer.core_held | ~core_rst_n)
+                & !pointer_step_ok(write_pointer_seen, u_buffer.write_pointer_at_core)) begin
+            if (pointer_errors < 10) begin
+                $display("ERROR: core side running sees the write pointer go from %0d to %0d, %0t",
+                         gray_to_binary(write_pointer_seen), gray_to_binary(u_buffer.write_pointer_at_core), $time);
+            end
+            pointer_errors = pointer_errors + 1;
+            errors = errors + 1;
+        end
+        write_pointer_seen <= u_buffer.write_pointer_at_core;
+        if (quiet & sum_valid & sum_ready & (sum_data[`SUMG_KIND] != `KIND_LOSS)) begin
+            $display("ERROR: data summary PSN %0d left with no traffic in a reset round, %0t",
+                     sum_data[`SUMG_PSN], $time);
+            quiet_taken = quiet_taken + 1;
+            errors = errors + 1;
+        end
+    end
+
+    always @(posedge prt_clk) begin
+        if (judge & ~(u_buffer.prt_held | ~prt_rst_n)
+                & !pointer_step_ok(read_pointer_seen, u_buffer.read_pointer_at_prt)) begin
+            if (pointer_errors < 10) begin
+                $display("ERROR: port side running sees the read pointer go from %0d to %0d, %0t",
+                         gray_to_binary(read_pointer_seen), gray_to_binary(u_buffer.read_pointer_at_prt), $time);
+            end
+            pointer_errors = pointer_errors + 1;
+            errors = errors + 1;
+        end
+        read_pointer_seen <= u_buffer.read_pointer_at_prt;
+    end
+
     // optional trace
     reg trace = 1'b0;
 
@@ -348,6 +446,9 @@ module rltc_crossing_buffer_tb;
     end
 
     integer start_count;
+    integer round;
+    integer reset_side;
+    integer reset_delays [5] = '{0, 50, 150, 400, 800};
     integer idle_valid;
     integer phase_errors;
 
@@ -502,6 +603,42 @@ module rltc_crossing_buffer_tb;
         core_rst_n = 1'b1;
         wait_prt(300);
         drain();
+
+        // Rounds of a few summaries, a drain and a six-cycle reset of one
+        // side, with both handshakes late against the pointers
+        late_handshakes = 1'b1;
+        foreach (reset_delays[delay_index]) begin
+            handshake_delay = reset_delays[delay_index];
+            for (reset_side = 0; reset_side < 2; reset_side = reset_side + 1) begin
+                $display("phase: %s resets with the handshakes %0d ps late against the pointers",
+                         reset_side ? "core" : "port", handshake_delay);
+                start_count = received;
+                for (round = 0; round < 12; round = round + 1) begin
+                    traffic = 1'b1;
+                    wait_prt(3 + round % 4);
+                    drain();
+                    quiet = 1'b1;
+                    if (reset_side) begin
+                        core_rst_n = 1'b0;
+                        wait_core(6);
+                        core_rst_n = 1'b1;
+                    end else begin
+                        prt_rst_n = 1'b0;
+                        wait_prt(6);
+                        prt_rst_n = 1'b1;
+                    end
+                    wait_core(60);
+                    quiet = 1'b0;
+                end
+                traffic = 1'b1;
+                wait_prt(20);
+                drain();
+                $display("  %0d data summaries taken", received - start_count);
+            end
+        end
+        late_handshakes = 1'b0;
+        $display("reset rounds: %0d data summaries left with no traffic, %0d pointer steps seen out of order",
+                 quiet_taken, pointer_errors);
 
         $display("loss count: %0d snapshots compared, %0d of them nonzero, %0d clears, %0d of them in traffic",
                  snapshots, nonzero_snapshots, clears, clears_in_traffic);
