@@ -644,7 +644,11 @@ pins asynchronously and in any order. Each pin passes a two-flop synchronizer,
 and the flip-flops then reset synchronously, so a domain's clock must run while
 its reset is low. Hold a reset low for at least four rising edges of its
 domain's clock. A domain leaves reset two cycles of its own clock after its pin
-rises, and an access in the first cycle after that is served.
+rises. An access to a top register or a register domain in the first cycle
+after that is served. An access to a partition's port or core registers
+completes with ``0xDEAD0000`` and sets the dropped-access bit until that
+partition's STATUS (bit 0 or 1) shows the domain out of reset, up to three
+``reg_clk`` cycles later.
 
 The capture registers have no reset. Drive ``pcsN_valid`` to a defined level
 from the first edge of ``prt_clkN`` on, also while ``prt_rst_nN`` is low. The

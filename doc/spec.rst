@@ -137,7 +137,7 @@ checker needs. Layout G carries everything else.
    * - 62
      - tracked
    * - 61:52
-     - QP index *k* (DestQP - ``qp_base``)
+     - QP index *k* (DestQP - ``qp_base``), its low ten bits
    * - 51:44
      - BTH opcode; for a flow-control packet {Op, VL}
    * - 43:20
@@ -152,6 +152,9 @@ checker needs. Layout G carries everything else.
      - error class
    * - 7:0
      - AETH syndrome for an acknowledge or read response, else 0
+
+Flow-control, credit and loss summaries have bits 62:52, 19:14 and 7:0 at 0,
+and a loss summary also has bits 51:44 and 11:8 at 0.
 
 .. list-table:: Layout R (bit 63 = 1)
    :header-rows: 1
@@ -191,7 +194,7 @@ checker needs. Layout G carries everything else.
    * - 8
      - delineation
    * - 9
-     - summary loss (counted only)
+     - summary loss, counted only and carried by no summary
 
 A data packet with several errors carries the first class in the order ICRC,
 VCRC, length, header. A credit error is not carried by the data packet's own

@@ -5,7 +5,7 @@ Ports
 -----
 
 ``rltc_port`` has the ports below. Its one parameter, ``FILTER_COUNT`` (default
-4), is never overridden where the partition is placed. The resets are active low
+2), is never overridden where the partition is placed. The resets are active low
 and asynchronous at the pin, and each is synchronized inside.
 
 .. list-table:: Partition ports
@@ -174,7 +174,7 @@ it does not answer within 24 cycles. If a domain's clock stops during an access,
 that access can still take effect when the clock returns. A register in another
 domain answers in
 about six cycles. A register in the reg domain and an unmapped register answer
-in two cycles, and an unmapped register reads 0 and ignores writes.
+in one cycle, counted as the top's latency table counts, and an unmapped register reads 0 and ignores writes.
 
 Register map
 ------------
@@ -262,7 +262,7 @@ are unmapped.
      - core
      - read
      - 0
-     - snapshot of the summaries lost, summed from the counts of the loss summaries that left on ``sum_data``
+     - the loss count at the last snapshot
 
 The filter key is {DLID[15:0], SLID[15:0], opcode[7:0], DestQP[23:0]}, DLID in
 bits 63:48.
@@ -299,9 +299,10 @@ Every counter is 32 bits wide and stops at 0xFFFFFFFF.
    * - 0x05B
      - summaries written into the crossing buffer
 
-LOSS_COUNT adds the count of each loss summary as it leaves on ``sum_data``,
-which is the number of summaries that the writer dropped since the previous
-loss summary. The summaries in the crossing buffer when a reset empties it are
+The loss count adds the count of each loss summary as it leaves on
+``sum_data``, which is the number of summaries that the writer dropped since
+the previous loss summary. LOSS_COUNT reads its value at the last snapshot,
+and a clear sets the count, not the snapshot, to 0. The summaries in the crossing buffer when a reset empties it are
 lost without a count. In release 1.1 the loss summary that follows each
 QP_BASE write adds its count in the same way, and that count can be 0.
 
@@ -352,6 +353,8 @@ Requests that meet
      - the snapshot holds the count before that event
    * - a snapshot and a clear in one CONTROL write
      - the snapshot takes the counts first, and the clear follows one ``reg_clk`` cycle later
+   * - a counter read after the acknowledge of a CONTROL snapshot write
+     - returns the counts of that snapshot
    * - a snapshot or a clear while its domain is in reset
      - it is lost in that domain, whose reset has cleared the counters anyway
    * - two filters that hit one packet
@@ -367,9 +370,9 @@ Requests that meet
    * - an access and a reset of its target domain
      - the access completes with ``0xDEAD0000`` and the dropped-access bit if the slice sees the reset before the domain's acknowledge. A write that the domain took before its reset is then cleared by that reset.
    * - an access and a reset of the reg domain
-     - the access is abandoned without ``reg_ack``, and you must repeat it after the reset
+     - the access is abandoned without ``reg_ack``, and you must repeat it after the reset. A write may have taken effect.
    * - an access in the first cycle after a domain's reset ends
-     - served normally once STATUS shows the domain out of reset
+     - completes with ``0xDEAD0000`` and the dropped-access bit until STATUS bit 0 (prt) or 1 (core) shows the domain out of reset, up to three ``reg_clk`` cycles after it leaves reset, and is served from then on
    * - a reset of either side of the crossing buffer
      - both sides are emptied, the summaries inside are lost without a count, the summaries offered meanwhile are dropped and counted, and the first summary after it is a loss summary
    * - more than two summaries in one port cycle

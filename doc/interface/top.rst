@@ -197,8 +197,8 @@ which ``reg_req`` is high to the rising edge after which ``reg_ack`` is high.
    * - partition register, at most
      - the partition's own bound plus 3
 
-An access to a core domain register completes with read data ``0xDEAD0000``,
-drops its write and sets the dropped-access bit of the status register when
+An access to a core domain register completes with read data ``0xDEAD0000``
+(0 for a write), drops its write and sets the dropped-access bit of the status register when
 the core domain is still in reset four cycles after the access arrives, when
 the core reset asserts while the access waits, or when the core domain does
 not answer within the bound.
@@ -315,7 +315,7 @@ not listed reads 0 and ignores writes.
        link has not yet been applied. The bit rises within three ``reg_clk``
        cycles of the acknowledge of the write that causes it.
    * - 16
-     - dropped access, sticky, write 1 to clear
+     - a top core register access was dropped, sticky, write 1 to clear. A dropped partition access sets only that partition's STATUS bit 8.
    * - others
      - 0
 
@@ -583,8 +583,9 @@ Reset of one domain
        sequencer run on.
 
 A domain leaves reset two cycles of its own clock after its pin rises. An
-access in the first cycle after the register reset or the core reset ends is
-served normally. The register block sees the core domain leave reset two to
+access to a top register in the first cycle after the register reset or the
+core reset ends is served normally. Partition registers follow the
+partition's rule. The register block sees the core domain leave reset two to
 three ``reg_clk`` cycles after the core domain does, so a core register access
 that finds the core domain in reset waits four cycles for it before it is
 dropped.

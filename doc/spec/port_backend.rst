@@ -36,7 +36,8 @@ Flow-control packets
 
 A flow-control packet is two lanes marked by ``pcs_link``. The first lane holds
 Op (bits 31:28), FCTBS (27:16), VL (15:12) and FCCL (11:0). The second lane holds
-the LPCRC, least significant byte first, in bits 31:16. The LPCRC is the VCRC's
+the LPCRC, least significant byte first, in bits 31:16. Bits 15:0 of that lane
+are ignored. The LPCRC is the VCRC's
 CRC-16 (reflected polynomial 0x100B, initial value and final XOR 0xFFFF) over the
 four bytes of the first lane.
 
@@ -163,7 +164,8 @@ reaches this port's P0. Its limit is in force here at most 175 cycles later,
 which is 90 cycles before the held check reads it. The 90 cycles also cover a
 difference in PCS latency between the two directions of up to about 84 ns.
 
-Each VL holds one over-limit result at a time. Further over-limit packets of
+Each VL holds one over-limit result at a time. Of two over-limit packets of
+one VL that end in one word, the later one is held. Further over-limit packets of
 that VL are not checked until its window ends, and the next one after that
 starts a new window. A sender that keeps breaking its limit is therefore
 reported once a window. Two effects can hide a violation, and both are accepted.

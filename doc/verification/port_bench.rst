@@ -281,8 +281,8 @@ the summary format leaves open. A change in either needs the same change in
        own summary never carries class 5. A VL ignores further over-limit
        packets until its window ends.
    * - two over-limit packets of one VL in one word
-     - the older one, first in lane order, is held. The RTL holds the younger
-       one, and the specification does not say which. The ``credit`` run
+     - the older one, first in lane order, is held. The specification and
+       the RTL hold the later one, so the model differs here. The ``credit`` run
        therefore ends their window under a limit that covers both, so that no
        credit summary shows the held count.
    * - over the limit
