@@ -100,3 +100,39 @@ proc crossing_driver {net} {
     }
     return ""
 }
+
+# Tell whether buffers alone lead from a clock net back to a clock pin
+# The subtrees behind the register-group gates carry the same clock in the
+# timer, but a gate that takes its clock there sees an edge only while that
+# group's gate is open.
+proc crossing_ungated {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver [crossing_driver $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+# Check that each register file gate takes its clock from the ungated tree
+# The gates are given as crossing_gates found them before their buffers
+# went in. The result lists the gates that do not.
+proc crossing_gated_taps {gates} {
+    set wrong {}
+    foreach gate $gates {
+        set net [[$gate findITerm CLK] getNet]
+        if {$net eq "NULL" || ![crossing_ungated $net]} {
+            lappend wrong "[$gate getName] on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+        }
+    }
+    return $wrong
+}

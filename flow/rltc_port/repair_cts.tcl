@@ -39,7 +39,8 @@ estimate_parasitics -placement
 
 # Give each gate the clock of its nearest leaf
 # A clock net counts when the tree builder's buffer drives it with the
-# clock that the gate took before the tree.
+# clock that the gate took before the tree, and buffers alone lead back
+# from it to the clock pin, not through a register-group gate.
 proc clock_nets_of {clock} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
@@ -48,6 +49,9 @@ proc clock_nets_of {clock} {
         }
         set driver [crossing_driver $net]
         if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} {
+            continue
+        }
+        if {![crossing_ungated $net]} {
             continue
         }
         if {$clock in [lmap found [get_property [crossing_pin $driver] clocks] {get_name $found}]} {
@@ -195,6 +199,12 @@ foreach entry $crossing {
     }
     utl::info FLW 1080 [format "%s: worst slew at the %s pin %.1f ps." [$gate getName] [[$pin getMTerm] getName] \
         [sta::time_sta_ui [[lindex [[crossing_pin $pin] vertices] 0] slew rise max]]]
+}
+
+# Stop where a gate takes its clock behind another gate
+set gated_taps [crossing_gated_taps [lmap entry $crossing {lindex $entry 0}]]
+if {[llength $gated_taps]} {
+    utl::error FLW 1083 "Register file clock gates clocked behind another gate: [join $gated_taps {, }]."
 }
 
 # Repair on the built tree
