@@ -58,7 +58,9 @@ of the whole register tree. After the build each gate gets a
 ``BUFx6f_ASAP7_75t_SL`` beside its macro pin and is tapped from the clock net
 that brings the pin nearest the mean arrival of its domain's registers
 (``flow/rltc_port/prepare_cts.tcl``, ``repair_cts.tcl`` and
-``crossing_clocks.tcl``). At the clock tree stage both pins land within 7 ps
+``crossing_clocks.tcl``). Only nets that buffers alone lead back to the clock
+pin can be taps, never a subtree behind a register-group gate, and the stage
+stops if a gate ends up clocked behind another gate. At the clock tree stage both pins land within 7 ps
 of their register means, and the worst clock-pin slew at TT is 26.9 ps.
 
 Once the tree is built, the constraints are read again with
