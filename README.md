@@ -23,24 +23,27 @@ north band.
 ## Status
 
 The tree holds release 2.0 (power recovery), which is not yet signed off.
-ECO 1 is folded into the sources and the RTL has its clock gates. Run W3
-built release 2.0 by one `make signoff` from a clean checkout at `e253903`:
-the partition passed its whole run and its release run at 19.00 mW, with
-every own check, but the top's ECO stage crashed on 37 slew violations and
--15.9 ps of setup after routing. The top's placement now bounds the fanout
-of signal nets at 32, and its ECO stage swaps cells by `replace_cell` up to
-a setup target of 15 ps. Run T12 laid the top again at `b6137b8` on run W3's
-partition: no slew violation and +1.8 ps setup at SS after routing, and
-its whole sign-off run gave `SIGNOFF PASS rltc_top: 29 passed` at 127.86 mW (setup +1.8 ps, hold +1.7 ps). Run T13 took run T12's routes through the ECO stage of
-`3063cde` (28 swaps, +23.7 ps setup at SS on the flow's timer); its whole
-sign-off run had not finished when this session's runs were stopped, after every own check of its lane but the four-state netlist run had passed. Run W4, a clean checkout at `b6137b8`, passed every
-partition step and was stopped by hand in the top's detailed routing (see
-"Release 2.0" below and [runs W4, T12 and T13](runs/T12_T13_top_release_2_0.rst)).
-The partition's figures below are from run W3 (`e253903`, with its
-release run at `9549053`), which run W4 gave again; the top's are from
-runs T12 and T13. Releases 1.0 and 1.1 are
-rebuilt from their own commits by `make release-1.0` and `make release-1.1`
-(see "Earlier releases").
+Two faults found after run T13 are mended in the tree. A reset of one side
+of the crossing buffer cleared that side's pointer before the other side was
+held, so the core side could hand the top an old summary during a port
+reset; a side now clears its pointer only while the other side's handshake
+shows that side held (`e6c3fb1`, with reset rounds in the crossing buffer's
+unit test that fail on the buffer before). The hold-buffer report now counts
+the top's capture delay buffers, which it had left out (`e6c3fb1`). Run W5,
+a clean checkout at `e6c3fb1`, failed the partition's sign-off because the
+clock tree repair had clocked the register file's write gate from another
+gate's subtree; the repair now takes its taps from the ungated tree only and
+stops otherwise (`bc67970`). Run W6 laid the partition again from its clock
+tree stage at `bc67970` (see [runs W5 and W6](runs/W5_W6_crossing_reset.rst)):
+its whole run passed 27 checks, with power 19.11 mW, setup +6.1 ps at SS
+and hold +4.7 ps at FF, and failed the static IR drop (0.571% against
+0.5%, 4 mV at a `prt_clk` tree buffer), which is not mended. The top has not been laid out on the
+mended partition. Runs T12 and T13 below laid the top of the design before
+the crossing buffer's mend, on run W3's partition, and their figures stand
+for that design only (see "Release 2.0" below and
+[runs W4, T12 and T13](runs/T12_T13_top_release_2_0.rst)). Releases 1.0 and
+1.1 are rebuilt from their own commits by `make release-1.0` and
+`make release-1.1` (see "Earlier releases").
 
 Both earlier releases are signed off. Release 1.0 is the design at commit `0ed549d`
 and release 1.1, which adds ECO 1 (review case Q3), the design at commit
@@ -93,29 +96,31 @@ What is in the tree:
 
 | Target | Goal | Release 2.0 | Run or check |
 |---|---|---|---|
-| One `make signoff` from a clean checkout | every step passes | not yet made at the tree's commit; run W4 at `b6137b8` passed every partition step and was stopped by hand in the top's detailed routing; run W3 at `e253903` failed at the top's ECO stage | runs W3, W4 |
-| Partition sign-off | `SIGNOFF PASS rltc_port` | whole run `SIGNOFF PASS rltc_port: 28 passed`, figures recorded and equal to run W2's; release run `SIGNOFF PASS rltc_port: 29 passed` | run W3 (`port-signoff`; release run by hand at `9549053`) |
-| Partition power | at most 21.0 mW | 19.00 mW (26.07 in release 1.1) | run W3, `make power-breakdown` |
-| Partition setup, hold | no negative slack, and no margin given away against release 1.1 | +4.0 ps func SS, +6.8 ps func and shift FF: met, but below release 1.1's +4.8 and +8.0 ps | run W3 |
+| One `make signoff` from a clean checkout | every step passes | not yet made at the tree's commit; run W5 at `e6c3fb1` failed at the partition's sign-off (the write gate's clock tap), and run W6 (run W5's build folder at `bc67970`) at its IR drop; run W4 at `b6137b8` passed every partition step and was stopped by hand in the top's detailed routing; run W3 at `e253903` failed at the top's ECO stage | runs W3 to W6 |
+| Partition sign-off | `SIGNOFF PASS rltc_port` | run W6 at `bc67970`: `SIGNOFF FAIL rltc_port`, 27 passed, IR drop failed; before the crossing buffer's mend, run W3's whole run `SIGNOFF PASS rltc_port: 28 passed`, figures recorded and equal to run W2's; release run `SIGNOFF PASS rltc_port: 29 passed` | runs W6, W3 (`port-signoff`; W3's release run by hand at `9549053`) |
+| Partition power | at most 21.0 mW | 19.11 mW (run W6); 19.00 mW before the mend (run W3); 26.07 in release 1.1 | runs W6, W3 (`make power-breakdown` on W3) |
+| Partition setup, hold | no negative slack, and no margin given away against release 1.1 | run W6: +6.1 ps SS, +4.7 ps FF: met, hold below release 1.1's +8.0 ps; run W3 (before the mend): +4.0 and +6.8 ps | runs W6, W3 |
 | Partition clocks | the locked clock limits; clock-pin slew under 60 ps | clock check passed; skew 168.9 ps (127.1 in release 1.1), clock-pin slew 20.0 ps | run W3 |
-| Partition IR drop, utilization | 0.5%; 50% routed | 0.45%; 49.9% | run W3 |
-| Partition hold buffers, scan shift, four-state netlist | under 8%; every chain; no unknown, equal to the model | 911, 1.12%; passed; 39,700 samples, 0 unknown, 1,101 of 1,101 summaries | run W3 (W2 gave the same) |
+| Partition IR drop, utilization | 0.5%; 50% routed | run W6: 0.571%, failed (4 mV at `clkbuf_4_4__f_prt_clk_regs`); run W3: 0.45%; 49.9% | runs W6, W3 |
+| Partition hold buffers, scan shift, four-state netlist | under 8%; every chain; no unknown, equal to the model | run W6: 1,234, 1.51%; passed (6,432 scan flops on 8 chains); 39,700 samples, 0 unknown, 1,101 of 1,101 summaries, none differing; run W3 before the mend: 911, 1.12%; passed; 39,700 samples, 0 unknown, 1,101 of 1,101 | runs W6, W3 |
 | Partition function, coverage, mutants | every bench run; 90% lines and branches; 85% and 70% of mutants | 17 of 17; 99.82% / 98.70%; 27 of 30, 19 of 20 | run W3 and CI |
 | Top function, coverage, mutants | as above | 20 of 20 bench items; 98.36% / 96.12%; 30 of 30, 20 of 20 | CI at `0a4f6db` |
 | Four-state runs of the RTL | equal to the model's streams | both levels passed, 0 differences | run W3 (`four-state`) |
 | Bank gate duty | well under the top's break-even of 37% | 17.3% on every bank | `make bank-duty` (run G1) |
-| Top layout | routed with no violation, then the ECO stage and the finish | fanout bound of 32 at placement (744 buffers); routed with 0 violations (86 minutes on twelve threads); on the extracted routes no slew violation, +1.8 ps setup at SS, +1.7 ps hold at FF (run T12); ECO stage at `3063cde`: 28 swaps, +23.7 ps setup at SS (run T13) | runs T12, T13 |
-| Top power | at most 145 mW | 127.86 mW with four partitions at 19.00 mW (192.26 in release 1.1) | run T12's whole sign-off run |
-| Top sign-off | `SIGNOFF PASS rltc_top` | run T12 at `b6137b8`: `SIGNOFF PASS rltc_top: 29 passed`, setup +1.8 ps at SS, hold +1.7 ps at FF, power 127.86 mW; run T13's whole run had not finished when this session's runs were stopped, after every own check of its lane but the four-state netlist run had passed | runs T12, T13 |
-| Top own checks | every own script passes | run T12: hold buffers, scan shift, hand-off, cell report, floorplan check and flat timing passed, and its four-state netlist run did not run (see its record); clock tree report and hand-off load test failed on release 2.0's gated trees and passed at `3063cde` after the changes in its record; run T13: hold buffers, clock tree, scan shift, hand-off and its load test, flat timing, cell report and floorplan check passed; its four-state netlist run was cut off | runs T12, T13 |
+| Top layout | routed with no violation, then the ECO stage and the finish | not laid out on the mended partition; before the mend: fanout bound of 32 at placement (744 buffers); routed with 0 violations (86 minutes on twelve threads); on the extracted routes no slew violation, +1.8 ps setup at SS, +1.7 ps hold at FF (run T12); ECO stage at `3063cde`: 28 swaps, +23.7 ps setup at SS (run T13) | runs T12, T13 |
+| Top power | at most 145 mW | not measured on the mended design; before the mend: 127.86 mW with four partitions at 19.00 mW (192.26 in release 1.1) | run T12's whole sign-off run |
+| Top sign-off | `SIGNOFF PASS rltc_top` | not made on the mended design; before the mend, run T12 at `b6137b8`: `SIGNOFF PASS rltc_top: 29 passed`, setup +1.8 ps at SS, hold +1.7 ps at FF, power 127.86 mW; run T13's whole run had not finished when this session's runs were stopped, after every own check of its lane but the four-state netlist run had passed | runs T12, T13 |
+| Top own checks | every own script passes | not run on the mended design, the hold-buffer report's count of the capture delay buffers included; before the mend, run T12: hold buffers, scan shift, hand-off, cell report, floorplan check and flat timing passed, and its four-state netlist run did not run (see its record); clock tree report and hand-off load test failed on release 2.0's gated trees and passed at `3063cde` after the changes in its record; run T13: hold buffers, clock tree, scan shift, hand-off and its load test, flat timing, cell report and floorplan check passed; its four-state netlist run was cut off | runs T12, T13 |
 
-The partition of release 2.0 is signed off in its whole run and its release
-run, with its power goal met. Release 2.0 as a whole is not: the top's
-figures come from runs T12 and T13 on run W3's partition, not from one
-`make signoff` from a clean checkout at the tree's commit, and the top's
-release run, its power breakdown and the hand-off of a clean run are not
-done. The partition's setup and hold margins are below release 1.1's,
-which the plan does not allow, and stand open. The power record of the work so far, with a
+Before the crossing buffer's mend, the partition of release 2.0 was signed
+off in its whole run and its release run with its power goal met (run W3).
+With the mend it is not: run W6's whole run fails the static IR drop. The
+top has figures only for the design before the mend (runs T12 and T13, on
+run W3's partition), not from one `make signoff` from a clean checkout at the
+tree's commit, and the top's release run, its power breakdown and the
+hand-off of a clean run are not done. The partition's hold margin (+4.7 ps
+at FF in run W6) is below release 1.1's +8.0 ps,
+which the plan does not allow, and stands open. The power record of the work so far, with a
 picture of run W3's routed top and its bank gates, is
 [Power recovery of release 2.0](runs/power_recovery.rst).
 
@@ -188,7 +193,7 @@ report give the flow's own figures, not the sign-off command's.
 | Port clock insertion from the die pin; capture lag at FF | at most 350 ps; 0 to 40 ps after the partition | 237.0 to 241.4 ps (SS); 1.2 to 3.9 ps | `top-clock-tree` |
 | Bank lead and bank hold at FF | every bank ahead, hold met without buffers | lead 12.8 to 23.2 ps at FF, hold +17.0 ps at FF with no buffer | `top-clock-tree` |
 | Clock-pin slew at TT | at most 60 ps | partition 22.4 ps; top 37.9 ps, none of 8,585 pins over | partition release run; `top-clock-tree` and the top sign-off runs' clocks check |
-| Hold buffers | under 8% (partition), 10% (top), every mode and corner | partition 728, 0.90% in every mode and corner; top 1,681, 1.79% in every mode and corner (worst func hold +1.6 ps at FF) | `port-hold-buffers`, `top-hold-buffers` |
+| Hold buffers | under 8% (partition), 10% (top), every mode and corner | partition 728, 0.90% in every mode and corner; top 1,681, 1.79% in every mode and corner (worst func hold +1.6 ps at FF), counted without the capture delay buffers (2,248 `BUFx2_ASAP7_75t_R`, 163.9 um², counted on run W6's placed top), with which the share is about 4.2% by arithmetic on these figures, not by a run of the report | `port-hold-buffers`, `top-hold-buffers` |
 | SLVT share of instances | at most 28% | partition 7.9%; top 11.7% | `port-backend`, `top-backend` (flow's final reports) |
 | Partition utilization | 50% routed | 49.7%, in the band of 49 to 55% that the cell report holds it to | `cell-report` |
 | Die area goals | at most 13,050 um² (partition), 105,200 um² (top) | 12,974 um² (119.826 x 108.270 um); top 104,670 um² (511.434 x 204.660 um) | sign-off runs of both levels |
@@ -234,6 +239,8 @@ the estimates of the specification's section "Sizes and margins".
 
 Each item that the sign-off command judges stands in `tb/pending` with its figure. The row `*` of release 2.0 was taken out of that list at `9549053`, because nothing failed under it in run W3's partition runs and the function checks in CI; the top's whole run has not been made with the list as it is.
 
+- Release 2.0 with the crossing buffer's mend (`e6c3fb1`) and the clock tap check (`bc67970`) is not signed off. Its partition (run W6) fails the static IR drop, 0.571% against 0.5% (4 mV at `clkbuf_4_4__f_prt_clk_regs`, where run W3 before the mend had 0.45%); the cause is not analysed yet. Its top has not been laid out, so the hold-buffer report's new count of the capture delay buffers has not been run on a top; release 1.1's and run F3's top figures (1,681 buffers, 1.79%) leave those 2,248 cells out. Run W6's partition hold at FF is +4.7 ps, further below release 1.1's +8.0 ps than run W3's.
+- The partition's own checks did not catch run W5's write gate clocked behind another gate (the sign-off run's equivalence, rtl, gate-level and power checks did); the clock tree stage now stops on it, and its check was seen to report run W5's database.
 - Release 2.0 is not signed off. The top's cure (fanout bound at placement) and its ECO stage's setup target were made and judged on runs T12 and T13, on run W3's partition; no `make signoff` from a clean checkout has yet been made at the tree's commit (run W4 was stopped in the top's detailed routing to leave the machine to them), and the top's release run, `make power-breakdown` of the top, the integration notes' top rows and the power record's top figures wait for that run. The top's hold at FF is +1.7 ps, as thin as release 1.1's +1.6 ps. `repair_timing` crashes on the routed top (run W3), so the ECO stage swaps by `replace_cell`, and its timer must run after each swap: with 28 swaps before one update it read -497.6 ps where a session of its own read +23.7 ps (run T13).
 - The top's clock tree report no longer judges the capture registers' upper lag against the partition's earliest register, a stand-in that release 2.0's gated subtrees (47.6 ps of spread at FF) make unreachable; flat timing judges the architecture's window against the port registers themselves (1.0 to 19.3 ps at FF on run T12). The hand-off load test now counts as untimed by open gates an endpoint whose launching registers all sit behind a gate held open; its planted faults were not run again after that change, and none reaches that branch.
 - The flow's final slack report took the first path group's worst path until `83c0ef5`, so the partition's final reports of runs W2 and W3 read +17.7 and +12.2 ps where the database has +4.0 and +6.8 ps; the flow figures quoted in earlier records were not read again for the same fault.
@@ -243,7 +250,7 @@ Each item that the sign-off command judges stands in `tb/pending` with its figur
 - Release 2.0's gate checks run on the RTL only; equivalence of the top with the swapped bank gates, the gate-level runs and the scan shift simulation with the new gates are not yet run on a top. The bank gates' test enable is 0, so in shift the banks take random clocks from the scan flops, as in release 1.1.
 - The unit benches' gate checks derive each group's next value from the same signals as the RTL, so a fault common to both would not be caught; no check bounds how often a gate opens without need.
 
-- The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains; signoff 1.6d gives the same, tried a third time on run F6's netlist, a fourth on run E3's, a fifth on run E4's, a sixth on run W3's and a seventh on the same netlist in run T12's build folder. It stands as an early 'tool:' row in `tb/pending`. In CI, where the views are not built, the early run passes with a note.
+- The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains; signoff 1.6d gives the same, tried a third time on run F6's netlist, a fourth on run E3's, a fifth on run E4's, a sixth on run W3's, a seventh on the same netlist in run T12's build folder and an eighth on run W5's netlist with its partition views. It stands as an early 'tool:' row in `tb/pending`. In CI, where the views are not built, the early run passes with a note.
 - Both levels are well over their planned instance counts. The locked `cells` figures (52,000 for the partition and 34,000 for the top) are twice the specification's planned sizes, so the size check passes; at the specification's sizes the top's synthesized netlist would fail it.
 - The queue-pair table, keyed by destination QP, keeps no read-response window, so a response to a later read that comes first is not flagged (review case Q2). In release 1.0, after a change of a partition's QP_BASE and after a port reset, the link's table must be cleared (review case Q3); release 1.1 answers Q3 with ECO 1 and needs no clear after a QP_BASE write, the window of finding E4 after a port reset aside (see Release 1.1 and the integration notes' QP_BASE procedure).
 - Release 1.1: after a port reset the QP_BASE write's restart is owed until the other side's refresh pass ends, so that side raises no duplicate, gap or read order flag for up to one pass (about 9,600 core cycles at link rate, 1,024 idle; the top bench's `qp_base` run checks the window's end on an idle lane only), and the clear command resumes checking at once (finding E4). A write's loss summary takes a queue entry like every restart's, so two summaries offered in the next cycle can start a second loss, whose restart is owed in the same way (finding D1, kept because changing it would change every loss's restart). Path-MTU codes of the new QPs can give false flags in either order of the MTU writes, which the integration notes' procedure avoids and no bench tests (D4). Software cannot tell release 1.1 from 1.0 by a register (D9).
