@@ -129,7 +129,10 @@ views. The partition's own checks passed: hold buffers 1,234, 1.51% of
 +4.7 ps at FF; the scan shift through 8 chains with 6,432 of 6,432 scan
 flops; the four-state run of the routed netlist with 39,700 samples, none
 unknown, and 1,101 of 1,101 summaries, none differing. The top's layout was cut off by the
-session's stop.
+session's stop. ``make port-hold-buffers-test`` on run W6's partition
+(23:19 UTC) passed: the report failed on the planted buffers (10.46%) and
+named both planted logic gates, ``hold899999`` and the new
+``planted_pin_hold_a``, as not being buffers.
 
 Not done in these runs
 ----------------------
