@@ -6,7 +6,7 @@
 SCAN_STITCH_TCL ?= flow/rltc_port/scan_chains.tcl
 
 PORT_CTS_INPUTS := flow/rltc_port/config.mk flow/rltc_port/cts.mk flow/rltc_port/prepare_cts.tcl \
-	flow/rltc_port/repair_cts.tcl flow/rltc_port/crossing_clocks.tcl flow/rltc_top/arrivals_cts.tcl flow/lib/cts_prepare.tcl \
+	flow/rltc_port/repair_cts.tcl flow/rltc_port/crossing_clocks.tcl flow/rltc_port/trunk_buffers.tcl flow/rltc_top/arrivals_cts.tcl flow/lib/cts_prepare.tcl \
 	flow/lib/cts_repair.tcl flow/lib/cts_report.tcl flow/lib/stage_setup.tcl flow/lib/hold_shift_repair.tcl \
 	constraints/rltc_port_func.sdc constraints/rltc_port_shift.sdc \
 	$(SCAN_STITCH_TCL) $(if $(SCAN_STITCH_TCL),$(wildcard flow/lib/scan_stitch.tcl))

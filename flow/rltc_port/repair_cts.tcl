@@ -1,6 +1,7 @@
 # rltc_port clock tree repair
 
 source $::env(PROJECT_ROOT)/flow/rltc_port/crossing_clocks.tcl
+source $::env(PROJECT_ROOT)/flow/rltc_port/trunk_buffers.tcl
 
 # Time the built tree
 set ::clock_tree_built 1
@@ -8,6 +9,10 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# Centre the tree's trunk buffers on the power straps
+# They stay FIRM, and the legalisation below moves their neighbours.
+place_trunk_buffers
 
 # Buffer each gated clock pin of the register file
 # The builder skips a net with one sink, so each gate would drive its
