@@ -63,6 +63,11 @@ pin can be taps, never a subtree behind a register-group gate, and the stage
 stops if a gate ends up clocked behind another gate. At the clock tree stage both pins land within 7 ps
 of their register means, and the worst clock-pin slew at TT is 26.9 ps.
 
+Before the gates are tapped, each trunk buffer of the built tree (one that
+drives other tree buffers) is centred on its nearest M5 strap pair and held
+FIRM, and legalization moves its neighbours, to keep the trunk buffers'
+rail drop low (see the floorplan section's "Power grid").
+
 Once the tree is built, the constraints are read again with
 ``clock_tree_built`` set, so that ``at_mean_arrival`` picks the register nearest
 the mean arrival as each port budget's reference pin. Setup and hold are then

@@ -108,6 +108,18 @@ The partition's share of the drop limit is 0.5%. Sign-off's static analysis gave
 the same power on a core 13% smaller raised the drop by a hundredth of a point
 only.
 
+A cell draws its current along the M1 and M2 rails from the nearest M2-to-M5
+via stack, and the two rails together carry about 28 ohm/um, so the drop at a
+cell grows with its current and its distance from the nearest M5 strap pair
+(up to 2.7 um). The trunk buffers of the clock trees (those that drive other
+tree buffers) switch the largest loads every cycle: in run W6 the level-4
+buffer ``clkbuf_4_4__f_prt_clk_regs`` drew 41 uW, stood 2.5 um from its strap
+pair and dropped 4.0 mV (0.571%). The clock tree stage therefore centres each
+trunk buffer on its nearest M5 strap pair, in its own row, and holds it there
+(FIRM) while the legaliser moves its neighbours (``flow/rltc_port/trunk_buffers.tcl``).
+On run W6's database the drop solver with the 103 trunk buffers so moved
+read 0.36% (placement alone, not a layout).
+
 Clocking
 --------
 
@@ -137,7 +149,8 @@ Flow
      - repair of slew and load, detailed placement, setup repair at both
        corners with the derates and uncertainties, legalization
    * - ``make port-cts``
-     - clock trees, the constraints read again on the tree, repair of slew,
+     - clock trees, the trunk buffers centred on their M5 strap pairs (see
+       "Power grid"), the constraints read again on the tree, repair of slew,
        load and fanout (32 loads at most) with 10% margins, setup and hold
        repair at both corners, legalization (see the clocking section)
    * - ``make port-global-route``
