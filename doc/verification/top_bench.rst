@@ -455,7 +455,33 @@ since commit 4c6ddf2:
   mutant counts 131 hits after the mask write and 130 after the enable
   write.
 
-No mutant of the present draw survives.
+The crossing buffer's reset mend (release 2.0) changed the RTL and with it
+the draw. On the present RTL, ``signoff run signoff/rltc_top.toml --only
+lock,design,bench,coverage,mutants -j 3`` caught 28 of 30 mutants and 19 of
+20 in control logic, with 98.37% of lines and 96.15% of branches covered.
+Three survive:
+
+- Survivor 6, ``~rst_n`` stuck at 1 in the count gate's enable of filter 0
+  in ``u_port0`` (``rtl/rltc_filter.v``, line 108). The gate then never
+  closes, and the count register, which takes its own value again when no
+  hit comes, holds the same values: the mutant costs power only, and no
+  function test can see it. The partition's sign-off bench on a scratch copy
+  of the RTL with the mutant in filter 0 (not committed) passed all 17 runs.
+- Survivor 20, ``!rst_n | clear`` inverted in counter 9 of ``u_port3``'s
+  error counters (``rtl/rltc_error_counters.v``, line 43), so that the
+  counter holds 0 while running. The top's runs do not show it. The
+  partition's sign-off bench on a scratch copy with the mutant in counter 9
+  (not committed) failed 5 of 17 runs (``minpkt``, ``backpressure``,
+  ``reset_prt``, ``reset_core`` and ``qp_base``). The top's bench is locked,
+  so no top run was added for it; it stays open.
+- Survivor 98 (control), the hold condition of VL 13 in ``u_port1``'s credit
+  check stuck at 0 (``rtl/rltc_fc_credit.v``, line 133), so that an
+  over-limit packet on VL 13 is never held or reported. Neither sign-off
+  bench sends one: the partition's bench passed all 17 runs on a scratch copy
+  with the mutant. The credit ledger's unit test now sends one over-limit
+  packet on every VL from 0 to 14 and expects each held and reported with
+  its VL; it passes on the RTL and fails on that scratch copy at VL 13
+  (3 errors).
 
 Limits of the bench
 -------------------

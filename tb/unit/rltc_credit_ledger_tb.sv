@@ -886,6 +886,43 @@ module rltc_credit_ledger_tb;
             expect_true(limit_known(1, 5) && (limit_of(1, 5) == 12'd255), "side 0 resent its limits after the reset");
         end
 
+        $display("phase: an over-limit packet held and reported on every VL");
+        // Side 0 gives each VL of side 1 a limit 64 blocks above what side 1
+        // has seen on it, and side 1 then sends one packet of 128 blocks on
+        // that VL alone, which must be held and reported with its VL once
+        // the window ends.
+        begin : every_vl
+            reg [11:0] seen;
+            integer    errors_before;
+            for (int sweep_vl = 0; sweep_vl < 15; sweep_vl++) begin
+                seen = g_side[1].u_ledger.u_blocks.blocks_seen[sweep_vl];
+                fc_packet(0, 0, 4'd0, 12'd0, sweep_vl[3:0], seen + 12'd64);
+                send_word(0);
+                fork
+                    idle(0, 100);
+                    idle(1, 100);
+                join
+                expect_true(limit_known(1, sweep_vl) && (limit_of(1, sweep_vl) == seen + 12'd64),
+                            "the sweep's limit arrived");
+                errors_before = credit_errors[1];
+                data_end(1, 3, 0, sweep_vl[3:0], 11'd2047, 1'b1);
+                send_word(1);
+                idle(1, 10);
+                if (!g_side[1].u_ledger.u_credit.pending[sweep_vl]) begin
+                    $display("  VL %0d: the over-limit packet was not held", sweep_vl);
+                end
+                expect_true(g_side[1].u_ledger.u_credit.pending[sweep_vl], "the sweep's packet held on its VL");
+                idle(1, 400);
+                if ((credit_errors[1] != errors_before + 1) || (last_credit_vl[1] != sweep_vl[3:0])) begin
+                    $display("  VL %0d: %0d credit errors, last on VL %0d", sweep_vl, credit_errors[1] - errors_before,
+                             last_credit_vl[1]);
+                end
+                expect_true(credit_errors[1] == errors_before + 1, "one credit error for the sweep's VL");
+                expect_true((last_credit_vl[1] == sweep_vl[3:0]) && (last_credit_blocks[1] == seen + 12'd128),
+                            "the sweep's credit error fields");
+            end
+        end
+
         errors = errors + rltc_gate_check_pkg::report("credit ledger");
 
         $display("credit errors %0d %0d, FCTBS errors %0d %0d, LPCRC errors %0d %0d",
