@@ -18,7 +18,7 @@ PORT_VIEW_CORNERS := slow typical fast
 PORT_VIEW_FILES := $(PORT_VIEWS)/rltc_port.lef $(PORT_VIEW_LIBS) \
 	$(PORT_VIEWS)/rltc_port.gds $(PORT_VIEWS)/rltc_port.v $(PORT_VIEWS)/rltc_port.spef
 
-.PHONY: port-cts port-global-route port-route port-finish port-views port-backend \
+.PHONY: port-picture port-cts port-global-route port-route port-finish port-views port-backend \
 	port-hold-buffers port-hold-buffers-test port-scan-shift port-scan-shift-test port-signoff
 
 port-cts: $(PORT_RESULTS)/4_cts.odb
@@ -162,3 +162,11 @@ port-scan-shift-test: $(PORT_VIEW_FILES)
 # CI compare with their own.
 port-signoff: $(PORT_RESULTS)/6_final.gds
 	$(SIGNOFF) run signoff/rltc_port.toml -D build=$(BUILD) -j $(THREADS) --record --out $(BUILD)/signoff/rltc_port
+
+# Draw the routed partition with its clock tree buffers and M5 straps
+PORT_PICTURE ?= runs/rltc_port.png
+PORT_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+port-picture: $(PORT_RESULTS)/6_final.gds
+	klayout -zz -r flow/rltc_port/picture.py -rd def_file=$(PORT_RESULTS)/6_final.def \
+		-rd lef_files="$(PORT_PICTURE_LEFS)" -rd image=$(PORT_PICTURE)

@@ -1,0 +1,116 @@
+Run W7: the partition's trunk buffers on the power straps
+==========================================================
+
+Why
+---
+
+Run W6's partition (the crossing buffer's reset mend, at ``bc67970``) failed
+one sign-off check, the static drop on VDD: 0.571% against 0.5%, 4 mV at
+``clkbuf_4_4__f_prt_clk_regs`` (31.428, 53.19). Its voltage file and the
+drop solver's own script (``build/signoff/rltc_port/ir``) show the worst
+cells all at trunk buffers of the ``prt_clk`` tree, the buffers that drive
+other tree buffers: ``clkbuf_4_4__f`` (41 uW, 4.0 mV), ``clkbuf_4_2__f``
+(2.8 mV) and ``clkbuf_4_10__f`` (2.5 mV), each a ``BUFx12f_ASAP7_75t_SL``
+that switches a large load every cycle. Read with OpenROAD on run W6's
+``6_final.odb``, these three stood 2.5, 2.4 and 2.0 um from the nearest M5
+strap pair, where the half pitch is 2.7 um. A cell draws its current along
+the M1 and M2 rails from the nearest M2-to-M5 via stack, and the rails
+together carry about 28 ohm/um (M1 1.268 and M2 0.832 ohm a square at
+0.018 um, sign-off's values), so the drop at a trunk buffer follows its
+distance from its straps. The grid itself is release 2.0's; run W3 had
+0.45% on its own placement of the tree.
+
+The mend
+--------
+
+``flow/rltc_port/trunk_buffers.tcl``, sourced by the clock tree repair
+(``repair_cts.tcl``) once the tree is built, centres each trunk buffer on
+its nearest M5 VDD and VSS strap pair, in its own row, beside any other
+trunk buffer there and clear of the row-end taps, and holds it FIRM, so that
+legalization moves its neighbours (commit ``f01d861``). On run W6's
+``4_cts.odb`` it moved 103 trunk buffers, the farthest 0.954 um from its
+pair, and legalization then moved 411 cells by 1.5 um at most. The drop
+solver's script from run W6's sign-off run, run again on run W6's final
+database with only the trunk buffers so moved (placement alone, no new
+wires), read 0.36% on VDD.
+
+A first try moved the trunk buffers on the routed database (an ECO in the
+fill-cell step, routing again only the nets whose pins moved). Its detailed
+routing stopped twice with ``DRT-1231`` on
+``u_error_counters.count_snapshot[1][15]`` (pin ``D``), a flop that had not
+moved, the second time after the wires over every moved cell had been
+removed too. That try was dropped and is not in the tree; the clock tree
+stage places the buffers instead, and the partition is laid again from
+there.
+
+Run W7
+------
+
+Run W6's clone was pulled to ``f01d861`` and the partition laid again with
+``make port-backend PORT_THREADS=12``: by the content stamps the clock tree
+stage and every later one ran again (01:05 to 02:27 UTC, beside CI from
+01:18 to 01:50). Then in the same folder::
+
+    make signoff PORT_THREADS=12 TOP_THREADS=8 TOP_ROUTE_THREADS=12 THREADS=6 HANDOFF_PORT_RUN=W7 HANDOFF_TOP_RUN=W7
+
+started at 02:27; its first lane found the partition, the top's synthesis
+and the RTL four-state run up to date.
+
+The clock tree stage moved the 103 trunk buffers (``FLW-1093``, farthest
+0.954 um). The write gate again takes ``clknet_4_13__leaf_prt_clk_regs``,
++38.0 ps from the ``prt_clk`` registers' mean (``FLW-1077``), the read
+gate +1.4 ps. The flow's final report reads::
+
+    slow max: worst slack 13.1 ps, total negative slack 0.0 ps, 0 failing endpoints
+    slow min: worst slack 9.2 ps, total negative slack 0.0 ps, 0 failing endpoints
+    fast max: worst slack 141.6 ps, total negative slack 0.0 ps, 0 failing endpoints
+    fast min: worst slack 8.5 ps, total negative slack 0.0 ps, 0 failing endpoints
+
+The partition's whole run (02:28 to 02:55)::
+
+    SIGNOFF PASS rltc_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Partition figures of the whole run
+   :header-rows: 1
+
+   * - Figure
+     - Run W7
+     - Run W6
+     - Run W3 (before the mend)
+   * - static drop VDD / VSS
+     - 0.359% (2.51 mV, at ``clkbuf_leaf_52_prt_clk_regs``) / 0.27%
+     - 0.571% / 0.42%
+     - 0.45%
+   * - power
+     - 19.091 mW
+     - 19.106 mW
+     - 19.004 mW
+   * - setup at SS / hold at FF
+     - +13.1 / +7.7 ps
+     - +6.1 / +4.7 ps
+     - +4.0 / +6.8 ps
+   * - clock skew, clock-pin slew
+     - 171.7 ps, 24.6 ps
+     - not read
+     - 168.9 ps, 20.0 ps
+   * - cell area, utilization
+     - 5,971.6 um2, 50.1%
+     - 5,972.1 um2
+     - 49.9%
+   * - wire, vias
+     - 229,403 um, 437,897
+     - 229,140 um
+     - 228,754 um
+   * - coverage, mutants
+     - 99.82% / 98.69%; 27 of 30, 19 of 20
+     - as W7
+     - 99.82% / 98.70%; 27 of 30, 19 of 20
+
+The figures were written to ``runs/signoff.csv`` by the run's ``--record``.
+
+The partition's own checks passed: hold buffers 1,235, 1.51% of 5,971.6 um2
+in both modes at every corner, worst hold +7.7 ps at FF in the functional
+mode; the scan shift through 8 chains of 803 to 805 flops with 6,432 of
+6,432 scan flops and 17 lockup latches; the four-state run of the routed
+netlist with 39,700 samples, none unknown, and 1,101 of 1,101 summaries,
+none differing (03:05 to 03:16).

@@ -22,28 +22,30 @@ north band.
 
 ## Status
 
-The tree holds release 2.0 (power recovery), which is not yet signed off.
-Two faults found after run T13 are mended in the tree. A reset of one side
-of the crossing buffer cleared that side's pointer before the other side was
-held, so the core side could hand the top an old summary during a port
-reset; a side now clears its pointer only while the other side's handshake
-shows that side held (`e6c3fb1`, with reset rounds in the crossing buffer's
-unit test that fail on the buffer before). The hold-buffer report now counts
-the top's capture delay buffers, which it had left out (`e6c3fb1`). Run W5,
-a clean checkout at `e6c3fb1`, failed the partition's sign-off because the
-clock tree repair had clocked the register file's write gate from another
-gate's subtree; the repair now takes its taps from the ungated tree only and
-stops otherwise (`bc67970`). Run W6 laid the partition again from its clock
-tree stage at `bc67970` (see [runs W5 and W6](runs/W5_W6_crossing_reset.rst)):
-its whole run passed 27 checks, with power 19.11 mW, setup +6.1 ps at SS
-and hold +4.7 ps at FF, and failed the static IR drop (0.571% against
-0.5%, 4 mV at a `prt_clk` tree buffer), which is not mended. The top has not been laid out on the
-mended partition. Runs T12 and T13 below laid the top of the design before
-the crossing buffer's mend, on run W3's partition, and their figures stand
-for that design only (see "Release 2.0" below and
-[runs W4, T12 and T13](runs/T12_T13_top_release_2_0.rst)). Releases 1.0 and
-1.1 are rebuilt from their own commits by `make release-1.0` and
-`make release-1.1` (see "Earlier releases").
+The tree holds release 2.0 (power recovery), which is signed off at the
+partition level and not yet at the top. Two faults found after run T13 are
+mended in the tree. A reset of one side of the crossing buffer cleared that
+side's pointer before the other side was held, so the core side could hand
+the top an old summary during a port reset; a side now clears its pointer
+only while the other side's handshake shows that side held (`e6c3fb1`, with
+reset rounds in the crossing buffer's unit test that fail on the buffer
+before). The hold-buffer report now counts the top's capture delay buffers,
+which it had left out (`e6c3fb1`). On the mended RTL, run W5 (a clean
+checkout at `e6c3fb1`) found the clock tree repair clocking the register
+file's write gate from another gate's subtree, mended in `bc67970`, and run
+W6 found the static drop at a trunk buffer of the `prt_clk` tree at 0.571%,
+over the 0.5% limit; the clock tree stage now centres the trunk buffers on
+the power straps (`f01d861`). Run W7, run W6's build folder at `f01d861`
+with the partition laid again from its clock tree stage, gave
+`SIGNOFF PASS rltc_port: 28 passed` with a drop of 0.359%, power 19.09 mW,
+setup +13.1 ps at SS and hold +7.7 ps at FF, and every own check of the
+partition passed (see [run W7](runs/W7_trunk_buffers.rst) and
+[runs W5 and W6](runs/W5_W6_crossing_reset.rst)). TOP_STATUS Runs T12 and T13
+below laid the top of the design before the crossing buffer's mend, on run
+W3's partition, and their figures stand for that design only (see "Release
+2.0" below and [runs W4, T12 and T13](runs/T12_T13_top_release_2_0.rst)).
+Releases 1.0 and 1.1 are rebuilt from their own commits by
+`make release-1.0` and `make release-1.1` (see "Earlier releases").
 
 Both earlier releases are signed off. Release 1.0 is the design at commit `0ed549d`
 and release 1.1, which adds ECO 1 (review case Q3), the design at commit
@@ -97,14 +99,14 @@ What is in the tree:
 | Target | Goal | Release 2.0 | Run or check |
 |---|---|---|---|
 | One `make signoff` from a clean checkout | every step passes | not yet made at the tree's commit; run W5 at `e6c3fb1` failed at the partition's sign-off (the write gate's clock tap), and run W6 (run W5's build folder at `bc67970`) at its IR drop; run W4 at `b6137b8` passed every partition step and was stopped by hand in the top's detailed routing; run W3 at `e253903` failed at the top's ECO stage | runs W3 to W6 |
-| Partition sign-off | `SIGNOFF PASS rltc_port` | run W6 at `bc67970`: `SIGNOFF FAIL rltc_port`, 27 passed, IR drop failed; before the crossing buffer's mend, run W3's whole run `SIGNOFF PASS rltc_port: 28 passed`, figures recorded and equal to run W2's; release run `SIGNOFF PASS rltc_port: 29 passed` | runs W6, W3 (`port-signoff`; W3's release run by hand at `9549053`) |
-| Partition power | at most 21.0 mW | 19.11 mW (run W6); 19.00 mW before the mend (run W3); 26.07 in release 1.1 | runs W6, W3 (`make power-breakdown` on W3) |
-| Partition setup, hold | no negative slack, and no margin given away against release 1.1 | run W6: +6.1 ps SS, +4.7 ps FF: met, hold below release 1.1's +8.0 ps; run W3 (before the mend): +4.0 and +6.8 ps | runs W6, W3 |
-| Partition clocks | the locked clock limits; clock-pin slew under 60 ps | clock check passed; skew 168.9 ps (127.1 in release 1.1), clock-pin slew 20.0 ps | run W3 |
-| Partition IR drop, utilization | 0.5%; 50% routed | run W6: 0.571%, failed (4 mV at `clkbuf_4_4__f_prt_clk_regs`); run W3: 0.45%; 49.9% | runs W6, W3 |
-| Partition hold buffers, scan shift, four-state netlist | under 8%; every chain; no unknown, equal to the model | run W6: 1,234, 1.51%; passed (6,432 scan flops on 8 chains); 39,700 samples, 0 unknown, 1,101 of 1,101 summaries, none differing; run W3 before the mend: 911, 1.12%; passed; 39,700 samples, 0 unknown, 1,101 of 1,101 | runs W6, W3 |
-| Partition function, coverage, mutants | every bench run; 90% lines and branches; 85% and 70% of mutants | 17 of 17; 99.82% / 98.70%; 27 of 30, 19 of 20 | run W3 and CI |
-| Top function, coverage, mutants | as above | 20 of 20 bench items; 98.36% / 96.12%; 30 of 30, 20 of 20 | CI at `0a4f6db` |
+| Partition sign-off | `SIGNOFF PASS rltc_port` | run W7 at `f01d861`: `SIGNOFF PASS rltc_port: 28 passed`, figures recorded; run W6 at `bc67970` failed the IR drop; before the crossing buffer's mend, run W3 passed its whole run and its release run (`SIGNOFF PASS rltc_port: 29 passed`) | runs W7, W6, W3 (`port-signoff`) |
+| Partition power | at most 21.0 mW | 19.09 mW (run W7); 19.00 mW before the mend (run W3); 26.07 in release 1.1 | runs W7, W3 (`make power-breakdown` on W3) |
+| Partition setup, hold | no negative slack, and no margin given away against release 1.1 | run W7: +13.1 ps SS, +7.7 ps FF: met, hold 0.3 ps below release 1.1's +8.0 ps; run W6: +6.1 and +4.7 ps; run W3 (before the mend): +4.0 and +6.8 ps | runs W7, W6, W3 |
+| Partition clocks | the locked clock limits; clock-pin slew under 60 ps | clock check passed; skew 171.7 ps (127.1 in release 1.1), clock-pin slew 24.6 ps | run W7 |
+| Partition IR drop, utilization | 0.5%; 50% routed | run W7: 0.359% on VDD (2.51 mV), 0.27% on VSS; 50.1%; run W6: 0.571%, failed | runs W7, W6 |
+| Partition hold buffers, scan shift, four-state netlist | under 8%; every chain; no unknown, equal to the model | run W7: 1,235, 1.51%; passed (6,432 scan flops on 8 chains); 39,700 samples, 0 unknown, 1,101 of 1,101 summaries, none differing | run W7 |
+| Partition function, coverage, mutants | every bench run; 90% lines and branches; 85% and 70% of mutants | 17 of 17; 99.82% / 98.69%; 27 of 30, 19 of 20 | run W7 and CI |
+| Top function, coverage, mutants | as above | 20 of 20 bench items; 98.37% / 96.15%; 28 of 30, 19 of 20 (survivors 6, 20 and 98; see the top bench's notes) | function checks at `3b7e00f` (RTL of `f01d861`) and CI |
 | Four-state runs of the RTL | equal to the model's streams | both levels passed, 0 differences | run W3 (`four-state`) |
 | Bank gate duty | well under the top's break-even of 37% | 17.3% on every bank | `make bank-duty` (run G1) |
 | Top layout | routed with no violation, then the ECO stage and the finish | not laid out on the mended partition; before the mend: fanout bound of 32 at placement (744 buffers); routed with 0 violations (86 minutes on twelve threads); on the extracted routes no slew violation, +1.8 ps setup at SS, +1.7 ps hold at FF (run T12); ECO stage at `3063cde`: 28 swaps, +23.7 ps setup at SS (run T13) | runs T12, T13 |
@@ -112,15 +114,11 @@ What is in the tree:
 | Top sign-off | `SIGNOFF PASS rltc_top` | not made on the mended design; before the mend, run T12 at `b6137b8`: `SIGNOFF PASS rltc_top: 29 passed`, setup +1.8 ps at SS, hold +1.7 ps at FF, power 127.86 mW; run T13's whole run had not finished when this session's runs were stopped, after every own check of its lane but the four-state netlist run had passed | runs T12, T13 |
 | Top own checks | every own script passes | not run on the mended design, the hold-buffer report's count of the capture delay buffers included; before the mend, run T12: hold buffers, scan shift, hand-off, cell report, floorplan check and flat timing passed, and its four-state netlist run did not run (see its record); clock tree report and hand-off load test failed on release 2.0's gated trees and passed at `3063cde` after the changes in its record; run T13: hold buffers, clock tree, scan shift, hand-off and its load test, flat timing, cell report and floorplan check passed; its four-state netlist run was cut off | runs T12, T13 |
 
-Before the crossing buffer's mend, the partition of release 2.0 was signed
-off in its whole run and its release run with its power goal met (run W3).
-With the mend it is not: run W6's whole run fails the static IR drop. The
-top has figures only for the design before the mend (runs T12 and T13, on
-run W3's partition), not from one `make signoff` from a clean checkout at the
-tree's commit, and the top's release run, its power breakdown and the
-hand-off of a clean run are not done. The partition's hold margin (+4.7 ps
-at FF in run W6) is below release 1.1's +8.0 ps,
-which the plan does not allow, and stands open. The power record of the work so far, with a
+The partition of release 2.0 with the crossing buffer's mend is signed off
+in its whole run with its power goal met (run W7); its release run was not
+made. TOP_PARAGRAPH The partition's hold margin (+7.7 ps at FF in run W7) is
+0.3 ps below release 1.1's +8.0 ps, which the plan does not allow, and
+stands open. The power record of the work so far, with a
 picture of run W3's routed top and its bank gates, is
 [Power recovery of release 2.0](runs/power_recovery.rst).
 
@@ -239,13 +237,15 @@ the estimates of the specification's section "Sizes and margins".
 
 Each item that the sign-off command judges stands in `tb/pending` with its figure. The row `*` of release 2.0 was taken out of that list at `9549053`, because nothing failed under it in run W3's partition runs and the function checks in CI; the top's whole run has not been made with the list as it is.
 
-- Release 2.0 with the crossing buffer's mend (`e6c3fb1`) and the clock tap check (`bc67970`) is not signed off. Its partition (run W6) fails the static IR drop, 0.571% against 0.5% (4 mV at `clkbuf_4_4__f_prt_clk_regs`, where run W3 before the mend had 0.45%); the cause is not analysed yet. Its top has not been laid out, so the hold-buffer report's new count of the capture delay buffers has not been run on a top; release 1.1's and run F3's top figures (1,681 buffers, 1.79%) leave those 2,248 cells out. Run W6's partition hold at FF is +4.7 ps, further below release 1.1's +8.0 ps than run W3's.
+- Release 2.0 with the crossing buffer's mend (`e6c3fb1`), the clock tap check (`bc67970`) and the trunk buffers on the straps (`f01d861`) is signed off at the partition level only (run W7). TOP_OPEN Release 1.1's and run F3's top hold-buffer figures (1,681 buffers, 1.79%) leave the 2,248 capture delay cells out. The partition's hold at FF is +7.7 ps in run W7, 0.3 ps below release 1.1's +8.0 ps. The partition's release run was not made on run W7.
+- The trunk buffers are placed on the straps by the clock tree stage from run W7 on; a first try that moved them on the routed database (an ECO in the fill-cell step) stopped twice in detailed routing with `DRT-1231` on a flop that had not moved, and is not in the tree. The partition's grid itself (M5 and M6 straps at 5.4 um) is unchanged, so any other strong cell placed half-way between straps can still approach the limit; the worst cell of run W7 is a leaf buffer at 2.51 mV (0.359%).
+- Three mutants of the top's present draw survive (6, 20 and 98, see the top bench's notes): 6 costs power only and no function test can see it; 20 fails 5 of the partition bench's 17 runs on a scratch copy but not the top's locked bench; 98 is caught by the credit ledger's unit test since `76c21bd` but not by either sign-off bench, so the sign-off draw still counts it.
 - The partition's own checks did not catch run W5's write gate clocked behind another gate (the sign-off run's equivalence, rtl, gate-level and power checks did); the clock tree stage now stops on it, and its check was seen to report run W5's database.
 - Release 2.0 is not signed off. The top's cure (fanout bound at placement) and its ECO stage's setup target were made and judged on runs T12 and T13, on run W3's partition; no `make signoff` from a clean checkout has yet been made at the tree's commit (run W4 was stopped in the top's detailed routing to leave the machine to them), and the top's release run, `make power-breakdown` of the top, the integration notes' top rows and the power record's top figures wait for that run. The top's hold at FF is +1.7 ps, as thin as release 1.1's +1.6 ps. `repair_timing` crashes on the routed top (run W3), so the ECO stage swaps by `replace_cell`, and its timer must run after each swap: with 28 swaps before one update it read -497.6 ps where a session of its own read +23.7 ps (run T13).
 - The top's clock tree report no longer judges the capture registers' upper lag against the partition's earliest register, a stand-in that release 2.0's gated subtrees (47.6 ps of spread at FF) make unreachable; flat timing judges the architecture's window against the port registers themselves (1.0 to 19.3 ps at FF on run T12). The hand-off load test now counts as untimed by open gates an endpoint whose launching registers all sit behind a gate held open; its planted faults were not run again after that change, and none reaches that branch.
 - The flow's final slack report took the first path group's worst path until `83c0ef5`, so the partition's final reports of runs W2 and W3 read +17.7 and +12.2 ps where the database has +4.0 and +6.8 ps; the flow figures quoted in earlier records were not read again for the same fault.
 - A first try of a scripted timing ECO on run W3's routed partition, to win back release 1.1's margins, rerouted the whole partition instead of the touched nets and was stopped after its router's first pass; its script is not in the tree.
-- Release 2.0's partition (runs W2 and W3) meets setup and hold, but with less margin than release 1.1 (+4.0 against +4.8 ps setup at SS, +6.8 against +8.0 ps hold at FF), and its `prt_clk` skew rose from 23.2 to 48.3 ps at SS in the flow's report, because the gated subtrees are deeper. The plan gives away no margin, so this stands open for an ECO on the routed partition or a better-balanced tree.
+- Release 2.0's partition meets setup and hold, but runs W2 and W3 had less margin than release 1.1 (+4.0 against +4.8 ps setup at SS, +6.8 against +8.0 ps hold at FF), and its `prt_clk` skew rose from 23.2 to 48.3 ps at SS in the flow's report, because the gated subtrees are deeper. Run W7 has +13.1 ps setup and +7.7 ps hold; the hold margin stands open for an ECO on the routed partition or a better-balanced tree.
 - Release 2.0's new mutant survivor in the partition (the register file's write enable stuck at 1, hidden by its gate while `scan_en` is low) is caught only by the crossing buffer's unit bench with the gates held open (27 of 30 mutants of the sign-off draw caught, 28 in release 1.1).
 - Release 2.0's gate checks run on the RTL only; equivalence of the top with the swapped bank gates, the gate-level runs and the scan shift simulation with the new gates are not yet run on a top. The bank gates' test enable is 0, so in shift the banks take random clocks from the scan flops, as in release 1.1.
 - The unit benches' gate checks derive each group's next value from the same signals as the RTL, so a fault common to both would not be caught; no check bounds how often a gate opens without need.
