@@ -114,3 +114,50 @@ mode; the scan shift through 8 chains of 803 to 805 flops with 6,432 of
 6,432 scan flops and 17 lockup latches; the four-state run of the routed
 netlist with 39,700 samples, none unknown, and 1,101 of 1,101 summaries,
 none differing (03:05 to 03:16).
+
+.. image:: rltc_port.png
+   :alt: Routed partition of run W7 with its trunk clock buffers on the M5 straps
+
+The picture (``make port-picture`` on run W7's ``6_final.def``) draws the
+standard cells (light blue), the register file (red) with its own M5
+straps, each M5 VDD and VSS strap pair of the core as one orange line, the
+103 trunk buffers of the clock trees (black, each on a strap pair) and the
+other 488 clock tree buffers (green).
+
+The partition's release run (``signoff run signoff/rltc_port.toml -D
+build=build -j 4 --release``, 03:19 to 03:49) gave::
+
+    SIGNOFF PASS rltc_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top on run W7's partition
+-----------------------------
+
+``top-backend`` started at 02:28 on run W7's partition views and ran from
+the top's floorplan, since the floorplan's stamp holds the views: global
+placement 8 minutes, the tree 16 (with the shift hold step to 03:07),
+global routing 39 (03:07 to 03:46), all on eight threads, then detailed
+routing on twelve from 03:46. The flow's timer read after the tree +20.15
+ps setup and +5.27 ps hold, and on the global routes, after their repair,
++20.17 ps setup and +10.00 ps hold with no overflow (run T12 before the
+mend: +22.65 and +8.50 after the tree). ``make top-clock-tree-cts`` on the
+top's ``4_cts.odb`` (estimated wires) passed at all three corners: the
+bank leads 21.5 to 33.1 ps at SS within the 15 to 40 ps window, ``core_clk``
+skew through the hierarchy 63.8 ps at SS (limit 100), each ``prt_clk``
+insertion about 298 ps at SS (limit 350), and the 281 capture registers of
+each port 24 to 26 ps after the partition's latest register.
+
+TOP_ROUTE
+
+Not done in this run
+--------------------
+
+- The top's detailed routing, ECO stage and finish, its whole sign-off run
+  and release run, its own checks (hold buffers with the capture delay
+  buffers counted, flat timing, scan shift, four-state netlist, cell report,
+  floorplan check, clock tree on the extracted wires) and the hand-off were
+  not reached before this session's runs were stopped.
+- The partition was laid again from its clock tree stage in run W6's build
+  folder, not from a clean checkout; ``make signoff`` from a clean checkout
+  at the tree's commit is not made.
+- The partition's hold margin, +7.7 ps at FF, is 0.3 ps short of release
+  1.1's +8.0 ps.
