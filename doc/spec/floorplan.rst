@@ -118,7 +118,9 @@ pair and dropped 4.0 mV (0.571%). The clock tree stage therefore centres each
 trunk buffer on its nearest M5 strap pair, in its own row, and holds it there
 (FIRM) while the legaliser moves its neighbours (``flow/rltc_port/trunk_buffers.tcl``).
 On run W6's database the drop solver with the 103 trunk buffers so moved
-read 0.36% (placement alone, not a layout).
+read 0.36% (placement alone, not a layout). Run W7, laid out with the trunk
+buffers so placed, read 0.359% on VDD (2.51 mV, at a leaf buffer of the
+``prt_clk`` tree) and 0.27% on VSS in its sign-off run.
 
 Clocking
 --------
