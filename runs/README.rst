@@ -468,7 +468,7 @@ has a record.
      - `W5, W6 <W5_W6_crossing_reset.rst>`_
    * - W7
      - run W6's build folder at ``f01d861`` (trunk buffers on the straps), partition laid again from the clock tree stage, then ``make signoff``
-     - partition whole run and release run passed (28 and 29 passed), own checks passed; top to detailed routing, cut off by the session's stop
+     - partition whole run and release run passed (28 and 29 passed), own checks passed; top routed with 0 violations, ECO stage 12 swaps; stopped before the top's sign-off run
      - partition +13.1 (SS, sign-off); top +20.2 on the global routes (flow's timer)
      - 0
      - partition +7.7 (FF, sign-off); top +10.0 on the global routes

@@ -40,7 +40,7 @@ with the partition laid again from its clock tree stage, gave
 `SIGNOFF PASS rltc_port: 28 passed` with a drop of 0.359%, power 19.09 mW,
 setup +13.1 ps at SS and hold +7.7 ps at FF, and every own check of the
 partition passed (see [run W7](runs/W7_trunk_buffers.rst) and
-[runs W5 and W6](runs/W5_W6_crossing_reset.rst)). The top was laid out again in run W7 on that partition's views: its global routes have no overflow, +20.2 ps setup at SS and +10.0 ps hold at FF in the flow's timer, and its tree passed the top's clock tree report at every corner; its detailed routing had not ended when this session's runs were stopped, so the top of the mended design has no sign-off run, own checks or hold-buffer report yet. Runs T12 and T13
+[runs W5 and W6](runs/W5_W6_crossing_reset.rst)). The top was laid out again in run W7 on that partition's views: its global routes have no overflow, +20.2 ps setup at SS and +10.0 ps hold at FF in the flow's timer, and its tree passed the top's clock tree report at every corner; it routed with no violation (72 minutes on twelve threads) and its ECO stage left +19.7 ps setup and +0.3 ps hold in its own timer, but this session's runs were stopped before the top's sign-off run, so the top of the mended design has no sign-off run, own checks or hold-buffer report yet. Runs T12 and T13
 below laid the top of the design before the crossing buffer's mend, on run
 W3's partition, and their figures stand for that design only (see "Release
 2.0" below and [runs W4, T12 and T13](runs/T12_T13_top_release_2_0.rst)).
@@ -98,7 +98,7 @@ What is in the tree:
 
 | Target | Goal | Release 2.0 | Run or check |
 |---|---|---|---|
-| One `make signoff` from a clean checkout | every step passes | not yet made at the tree's commit; run W7 (run W6's build folder at `f01d861`) passed every partition step and was stopped in the top's detailed routing; run W5 at `e6c3fb1` failed at the partition's sign-off (the write gate's clock tap), and run W6 (run W5's build folder at `bc67970`) at its IR drop; run W4 at `b6137b8` passed every partition step and was stopped by hand in the top's detailed routing; run W3 at `e253903` failed at the top's ECO stage | runs W3 to W7 |
+| One `make signoff` from a clean checkout | every step passes | not yet made at the tree's commit; run W7 (run W6's build folder at `f01d861`) passed every partition step and routed the top, and was stopped before the top's sign-off run; run W5 at `e6c3fb1` failed at the partition's sign-off (the write gate's clock tap), and run W6 (run W5's build folder at `bc67970`) at its IR drop; run W4 at `b6137b8` passed every partition step and was stopped by hand in the top's detailed routing; run W3 at `e253903` failed at the top's ECO stage | runs W3 to W7 |
 | Partition sign-off | `SIGNOFF PASS rltc_port` | run W7 at `f01d861`: `SIGNOFF PASS rltc_port: 28 passed`, figures recorded, and its release run `SIGNOFF PASS rltc_port: 29 passed`; run W6 at `bc67970` failed the IR drop; before the crossing buffer's mend, run W3 passed its whole run and its release run (`SIGNOFF PASS rltc_port: 29 passed`) | runs W7, W6, W3 (`port-signoff`) |
 | Partition power | at most 21.0 mW | 19.09 mW (run W7); 19.00 mW before the mend (run W3); 26.07 in release 1.1 | runs W7, W3 (`make power-breakdown` on W3) |
 | Partition setup, hold | no negative slack, and no margin given away against release 1.1 | run W7: +13.1 ps SS, +7.7 ps FF: met, hold 0.3 ps below release 1.1's +8.0 ps; run W6: +6.1 and +4.7 ps; run W3 (before the mend): +4.0 and +6.8 ps | runs W7, W6, W3 |
@@ -109,13 +109,13 @@ What is in the tree:
 | Top function, coverage, mutants | as above | 20 of 20 bench items; 98.37% / 96.15%; 28 of 30, 19 of 20 (survivors 6, 20 and 98; see the top bench's notes) | function checks at `3b7e00f` (RTL of `f01d861`) and CI |
 | Four-state runs of the RTL | equal to the model's streams | both levels passed, 0 differences | run W3 (`four-state`) |
 | Bank gate duty | well under the top's break-even of 37% | 17.3% on every bank | `make bank-duty` (run G1) |
-| Top layout | routed with no violation, then the ECO stage and the finish | run W7 on the mended partition: no overflow at global routing, +20.2 ps setup at SS and +10.0 ps hold at FF on the global routes (flow's timer), detailed routing cut off; before the mend: fanout bound of 32 at placement (744 buffers); routed with 0 violations (86 minutes on twelve threads); on the extracted routes no slew violation, +1.8 ps setup at SS, +1.7 ps hold at FF (run T12); ECO stage at `3063cde`: 28 swaps, +23.7 ps setup at SS (run T13) | runs W7, T12, T13 |
+| Top layout | routed with no violation, then the ECO stage and the finish | run W7 on the mended partition: no overflow at global routing, +20.2 ps setup at SS and +10.0 ps hold at FF on the global routes (flow's timer), routed with 0 violations (72 minutes on twelve threads), ECO stage: 12 swaps, +19.7 ps setup and +0.3 ps hold in its timer, no sign-off run; before the mend: fanout bound of 32 at placement (744 buffers); routed with 0 violations (86 minutes on twelve threads); on the extracted routes no slew violation, +1.8 ps setup at SS, +1.7 ps hold at FF (run T12); ECO stage at `3063cde`: 28 swaps, +23.7 ps setup at SS (run T13) | runs W7, T12, T13 |
 | Top power | at most 145 mW | not measured on the mended design; before the mend: 127.86 mW with four partitions at 19.00 mW (192.26 in release 1.1) | run T12's whole sign-off run |
 | Top sign-off | `SIGNOFF PASS rltc_top` | not made on the mended design; before the mend, run T12 at `b6137b8`: `SIGNOFF PASS rltc_top: 29 passed`, setup +1.8 ps at SS, hold +1.7 ps at FF, power 127.86 mW; run T13's whole run had not finished when this session's runs were stopped, after every own check of its lane but the four-state netlist run had passed | runs T12, T13 |
 | Top own checks | every own script passes | run W7: clock tree report after the tree (`top-clock-tree-cts`) passed at every corner; the others not run on the mended design, the hold-buffer report's count of the capture delay buffers included; before the mend, run T12: hold buffers, scan shift, hand-off, cell report, floorplan check and flat timing passed, and its four-state netlist run did not run (see its record); clock tree report and hand-off load test failed on release 2.0's gated trees and passed at `3063cde` after the changes in its record; run T13: hold buffers, clock tree, scan shift, hand-off and its load test, flat timing, cell report and floorplan check passed; its four-state netlist run was cut off | runs W7, T12, T13 |
 
 The partition of release 2.0 with the crossing buffer's mend is signed off
-in its whole run with its power goal met, and its release run passed as well (`SIGNOFF PASS rltc_port: 29 passed`, run W7). The top has figures only for the design before the mend (runs T12 and T13, on run W3's partition); run W7 took the mended top to detailed routing. No `make signoff` from a clean checkout has been made at the tree's commit, and the top's release run, its power breakdown and the hand-off of a clean run are not done. The partition's hold margin (+7.7 ps at FF in run W7) is
+in its whole run with its power goal met, and its release run passed as well (`SIGNOFF PASS rltc_port: 29 passed`, run W7). The top has figures only for the design before the mend (runs T12 and T13, on run W3's partition); run W7 routed the mended top, with no sign-off run before the session's stop. No `make signoff` from a clean checkout has been made at the tree's commit, and the top's release run, its power breakdown and the hand-off of a clean run are not done. The partition's hold margin (+7.7 ps at FF in run W7) is
 0.3 ps below release 1.1's +8.0 ps, which the plan does not allow, and
 stands open. The power record of the work so far, with a
 picture of run W3's routed top and its bank gates, is
@@ -236,7 +236,7 @@ the estimates of the specification's section "Sizes and margins".
 
 Each item that the sign-off command judges stands in `tb/pending` with its figure. The row `*` of release 2.0 was taken out of that list at `9549053`, because nothing failed under it in run W3's partition runs and the function checks in CI; the top's whole run has not been made with the list as it is.
 
-- Release 2.0 with the crossing buffer's mend (`e6c3fb1`), the clock tap check (`bc67970`) and the trunk buffers on the straps (`f01d861`) is signed off at the partition level only (run W7). Its top was laid out in run W7 to global routing (no overflow, +20.2 ps setup and +10.0 ps hold on the global routes) and its detailed routing was cut off, so the top has no sign-off run, own checks, power or hold-buffer report on the mended design; the hold-buffer report's count of the capture delay buffers has not yet been run on a top. Release 1.1's and run F3's top hold-buffer figures (1,681 buffers, 1.79%) leave the 2,248 capture delay cells out. The partition's hold at FF is +7.7 ps in run W7, 0.3 ps below release 1.1's +8.0 ps.
+- Release 2.0 with the crossing buffer's mend (`e6c3fb1`), the clock tap check (`bc67970`) and the trunk buffers on the straps (`f01d861`) is signed off at the partition level only (run W7). Its top was routed in run W7 (no overflow, 0 routing violations, +0.3 ps hold in the ECO stage's timer, thinner than run T12's +1.7 ps), but its sign-off run was not reached, so the top has no sign-off run, own checks, power or hold-buffer report on the mended design; the hold-buffer report's count of the capture delay buffers has not yet been run on a top. Release 1.1's and run F3's top hold-buffer figures (1,681 buffers, 1.79%) leave the 2,248 capture delay cells out. The partition's hold at FF is +7.7 ps in run W7, 0.3 ps below release 1.1's +8.0 ps.
 - The trunk buffers are placed on the straps by the clock tree stage from run W7 on; a first try that moved them on the routed database (an ECO in the fill-cell step) stopped twice in detailed routing with `DRT-1231` on a flop that had not moved, and is not in the tree. The partition's grid itself (M5 and M6 straps at 5.4 um) is unchanged, so any other strong cell placed half-way between straps can still approach the limit; the worst cell of run W7 is a leaf buffer at 2.51 mV (0.359%).
 - Three mutants of the top's present draw survive (6, 20 and 98, see the top bench's notes): 6 costs power only and no function test can see it; 20 fails 5 of the partition bench's 17 runs on a scratch copy but not the top's locked bench; 98 is caught by the credit ledger's unit test since `76c21bd` but not by either sign-off bench, so the sign-off draw still counts it.
 - The partition's own checks did not catch run W5's write gate clocked behind another gate (the sign-off run's equivalence, rtl, gate-level and power checks did); the clock tree stage now stops on it, and its check was seen to report run W5's database.
