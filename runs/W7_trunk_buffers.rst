@@ -57,7 +57,15 @@ ECO stage on the extracted routes (``flow/rltc_top/route_eco.tcl``, setup
 target 15.0 ps, hold guard 8.0 ps) found 3 slew violations and -3.6 ps of
 setup, swapped 12 cells to a faster flavour and left 0 slew violations,
 +19.7 ps setup and +0.3 ps hold in its own timer (05:00 to 05:01). The
-filler cells, the final report and the GDS followed; the session's landing
+filler cells and the final report followed (05:01 to 05:18), whose timer
+reads::
+
+    slow max: worst slack 19.7 ps, total negative slack 0.0 ps, 0 failing endpoints
+    slow min: worst slack 11.0 ps, total negative slack 0.0 ps, 0 failing endpoints
+    fast max: worst slack 340.2 ps, total negative slack 0.0 ps, 0 failing endpoints
+    fast min: worst slack 0.3 ps, total negative slack 0.0 ps, 0 failing endpoints
+
+then the GDS; the session's landing
 came before the top's whole sign-off run, which ``make signoff`` starts
 next, so the top has no sign-off figure. Its hold of +0.3 ps in the ECO
 stage's timer is thinner than run T12's +1.7 ps at FF._THREADS=12 THREADS=6 HANDOFF_PORT_RUN=W7 HANDOFF_TOP_RUN=W7
@@ -161,7 +169,15 @@ ECO stage on the extracted routes (``flow/rltc_top/route_eco.tcl``, setup
 target 15.0 ps, hold guard 8.0 ps) found 3 slew violations and -3.6 ps of
 setup, swapped 12 cells to a faster flavour and left 0 slew violations,
 +19.7 ps setup and +0.3 ps hold in its own timer (05:00 to 05:01). The
-filler cells, the final report and the GDS followed; the session's landing
+filler cells and the final report followed (05:01 to 05:18), whose timer
+reads::
+
+    slow max: worst slack 19.7 ps, total negative slack 0.0 ps, 0 failing endpoints
+    slow min: worst slack 11.0 ps, total negative slack 0.0 ps, 0 failing endpoints
+    fast max: worst slack 340.2 ps, total negative slack 0.0 ps, 0 failing endpoints
+    fast min: worst slack 0.3 ps, total negative slack 0.0 ps, 0 failing endpoints
+
+then the GDS; the session's landing
 came before the top's whole sign-off run, which ``make signoff`` starts
 next, so the top has no sign-off figure. Its hold of +0.3 ps in the ECO
 stage's timer is thinner than run T12's +1.7 ps at FF.
