@@ -51,24 +51,7 @@ Run W6's clone was pulled to ``f01d861`` and the partition laid again with
 stage and every later one ran again (01:05 to 02:27 UTC, beside CI from
 01:18 to 01:50). Then in the same folder::
 
-    make signoff PORT_THREADS=12 TOP_THREADS=8 Detailed routing (twelve threads, 03:46 to 04:58, 72 minutes) ended with
-0 violations after its passes (17,596, 2,546, 1,830, 73, 8, 8 and 0). The
-ECO stage on the extracted routes (``flow/rltc_top/route_eco.tcl``, setup
-target 15.0 ps, hold guard 8.0 ps) found 3 slew violations and -3.6 ps of
-setup, swapped 12 cells to a faster flavour and left 0 slew violations,
-+19.7 ps setup and +0.3 ps hold in its own timer (05:00 to 05:01). The
-filler cells and the final report followed (05:01 to 05:18), whose timer
-reads::
-
-    slow max: worst slack 19.7 ps, total negative slack 0.0 ps, 0 failing endpoints
-    slow min: worst slack 11.0 ps, total negative slack 0.0 ps, 0 failing endpoints
-    fast max: worst slack 340.2 ps, total negative slack 0.0 ps, 0 failing endpoints
-    fast min: worst slack 0.3 ps, total negative slack 0.0 ps, 0 failing endpoints
-
-then the GDS; the session's landing
-came before the top's whole sign-off run, which ``make signoff`` starts
-next, so the top has no sign-off figure. Its hold of +0.3 ps in the ECO
-stage's timer is thinner than run T12's +1.7 ps at FF._THREADS=12 THREADS=6 HANDOFF_PORT_RUN=W7 HANDOFF_TOP_RUN=W7
+    make signoff PORT_THREADS=12 TOP_THREADS=8 TOP_ROUTE_THREADS=12 THREADS=6 HANDOFF_PORT_RUN=W7 HANDOFF_TOP_RUN=W7
 
 started at 02:27; its first lane found the partition, the top's synthesis
 and the RTL four-state run up to date.
