@@ -160,9 +160,9 @@ reads::
     fast max: worst slack 340.2 ps, total negative slack 0.0 ps, 0 failing endpoints
     fast min: worst slack 0.3 ps, total negative slack 0.0 ps, 0 failing endpoints
 
-then the GDS; the session's landing
-came before the top's whole sign-off run, which ``make signoff`` starts
-next, so the top has no sign-off figure. Its hold of +0.3 ps in the ECO
+then the GDS; this session's runs were stopped
+before the top's whole sign-off run, which ``make signoff`` starts next,
+so the top has no sign-off figure. Its hold of +0.3 ps in the ECO
 stage's timer is thinner than run T12's +1.7 ps at FF.
 
 Not done in this run
