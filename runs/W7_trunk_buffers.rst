@@ -165,6 +165,8 @@ before the top's whole sign-off run, which ``make signoff`` starts next,
 so the top has no sign-off figure. Its hold of +0.3 ps in the ECO
 stage's timer is thinner than run T12's +1.7 ps at FF.
 
+The hold-buffer report on the routed top (``top-hold-buffers``, five of its six sessions finished when the runs were stopped, shift at FF still running) counted 3,453 hold buffers, 2,248 of them capture delay buffers, 251.72 um2 or 3.62% of 6,961.7 um2 (limit 10%), in every finished session, worst hold +0.3 ps at FF in the functional mode.
+
 Not done in this run
 --------------------
 

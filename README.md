@@ -40,7 +40,7 @@ with the partition laid again from its clock tree stage, gave
 `SIGNOFF PASS rltc_port: 28 passed` with a drop of 0.359%, power 19.09 mW,
 setup +13.1 ps at SS and hold +7.7 ps at FF, and every own check of the
 partition passed (see [run W7](runs/W7_trunk_buffers.rst) and
-[runs W5 and W6](runs/W5_W6_crossing_reset.rst)). The top was laid out again in run W7 on that partition's views: its global routes have no overflow, +20.2 ps setup at SS and +10.0 ps hold at FF in the flow's timer, and its tree passed the top's clock tree report at every corner; it routed with no violation (72 minutes on twelve threads) and its ECO stage left +19.7 ps setup and +0.3 ps hold in its own timer, but this session's runs were stopped before the top's sign-off run, so the top of the mended design has no sign-off run, own checks or hold-buffer report yet. Runs T12 and T13
+[runs W5 and W6](runs/W5_W6_crossing_reset.rst)). The top was laid out again in run W7 on that partition's views: its global routes have no overflow, +20.2 ps setup at SS and +10.0 ps hold at FF in the flow's timer, and its tree passed the top's clock tree report at every corner; it routed with no violation (72 minutes on twelve threads) and its ECO stage left +19.7 ps setup and +0.3 ps hold in its own timer, but this session's runs were stopped before the top's sign-off run, so the top of the mended design has no sign-off run. The hold-buffer report on the routed top (`top-hold-buffers`, five of its six sessions finished when the runs were stopped, shift at FF still running) counted 3,453 hold buffers, 2,248 of them capture delay buffers, 251.72 um2 or 3.62% of 6,961.7 um2 (limit 10%), in every finished session, worst hold +0.3 ps at FF in the functional mode. Runs T12 and T13
 below laid the top of the design before the crossing buffer's mend, on run
 W3's partition, and their figures stand for that design only (see "Release
 2.0" below and [runs W4, T12 and T13](runs/T12_T13_top_release_2_0.rst)).
@@ -236,7 +236,7 @@ the estimates of the specification's section "Sizes and margins".
 
 Each item that the sign-off command judges stands in `tb/pending` with its figure. The row `*` of release 2.0 was taken out of that list at `9549053`, because nothing failed under it in run W3's partition runs and the function checks in CI; the top's whole run has not been made with the list as it is.
 
-- Release 2.0 with the crossing buffer's mend (`e6c3fb1`), the clock tap check (`bc67970`) and the trunk buffers on the straps (`f01d861`) is signed off at the partition level only (run W7). Its top was routed in run W7 (no overflow, 0 routing violations, +0.3 ps hold in the ECO stage's timer, thinner than run T12's +1.7 ps), but its sign-off run was not reached, so the top has no sign-off run, own checks, power or hold-buffer report on the mended design; the hold-buffer report's count of the capture delay buffers has not yet been run on a top. Release 1.1's and run F3's top hold-buffer figures (1,681 buffers, 1.79%) leave the 2,248 capture delay cells out. The partition's hold at FF is +7.7 ps in run W7, 0.3 ps below release 1.1's +8.0 ps.
+- Release 2.0 with the crossing buffer's mend (`e6c3fb1`), the clock tap check (`bc67970`) and the trunk buffers on the straps (`f01d861`) is signed off at the partition level only (run W7). Its top was routed in run W7 (no overflow, 0 routing violations, +0.3 ps hold in the ECO stage's timer, thinner than run T12's +1.7 ps), but its sign-off run was not reached, so the top has no sign-off run, own checks, power or hold-buffer report on the mended design; the hold-buffer report with the capture delay buffers counted ran on run W7's routed top in five of its six sessions (3,453 buffers, 2,248 of them capture delay buffers, 3.62%). Release 1.1's and run F3's top hold-buffer figures (1,681 buffers, 1.79%) leave the 2,248 capture delay cells out. The partition's hold at FF is +7.7 ps in run W7, 0.3 ps below release 1.1's +8.0 ps.
 - The trunk buffers are placed on the straps by the clock tree stage from run W7 on; a first try that moved them on the routed database (an ECO in the fill-cell step) stopped twice in detailed routing with `DRT-1231` on a flop that had not moved, and is not in the tree. The partition's grid itself (M5 and M6 straps at 5.4 um) is unchanged, so any other strong cell placed half-way between straps can still approach the limit; the worst cell of run W7 is a leaf buffer at 2.51 mV (0.359%).
 - Three mutants of the top's present draw survive (6, 20 and 98, see the top bench's notes): 6 costs power only and no function test can see it; 20 fails 5 of the partition bench's 17 runs on a scratch copy but not the top's locked bench; 98 is caught by the credit ledger's unit test since `76c21bd` but not by either sign-off bench, so the sign-off draw still counts it.
 - The partition's own checks did not catch run W5's write gate clocked behind another gate (the sign-off run's equivalence, rtl, gate-level and power checks did); the clock tree stage now stops on it, and its check was seen to report run W5's database.
