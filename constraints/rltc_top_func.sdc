@@ -87,7 +87,9 @@ set_false_path -hold -from [get_ports scan_en]
 # returns to fc_out_ack. VL and FCCL are launched with the request, and the
 # partner takes them two of its cycles after its first synchronizer stage has
 # caught the request, so a path within one port period leaves them stable for
-# a full period before use. The partition views count their own clock latency
+# a full period before use. A reset drops the request and leaves VL and FCCL
+# as they are for five cycles, longer than this bound and the partner's three
+# cycles to see the request low. The partition views count their own clock latency
 # and inner paths into the arcs at these pins, and both ends are the same
 # partition, so the bound covers the whole path from register to register.
 set credit_inputs [get_pins {u_port*/fc_in_alive u_port*/fc_in_req u_port*/fc_in_vl[*] u_port*/fc_in_fccl[*] u_port*/fc_out_ack}]

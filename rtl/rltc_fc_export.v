@@ -151,10 +151,29 @@ module rltc_fc_export (
         end
     end
 
+    // A reset drops the request at its first edge, but the partner can still
+    // take VL and FCCL from its pins until it sees the request low: up to the
+    // credit bound (941 ps) plus three of its cycles later, a first
+    // synchronizer stage that resolves to the old value and two more edges.
+    // They therefore stay as they are through a reset and clear only at its
+    // sixth edge, five cycles after the request fell, so that a long reset
+    // still leaves them defined.
+    reg [4:0] reset_age;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            fc_out_vl   <= 4'd0;
-            fc_out_fccl <= 12'd0;
+            reset_age <= {reset_age[3:0], 1'b1};
+        end else begin
+            reset_age <= 5'd0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            if (reset_age[4]) begin
+                fc_out_vl   <= 4'd0;
+                fc_out_fccl <= 12'd0;
+            end
         end else if (start) begin
             fc_out_vl   <= pick;
             fc_out_fccl <= latest[12 * pick +: 12];

@@ -115,7 +115,7 @@ and asynchronous at the pin, and each is synchronized inside.
      - out
      - 4, 12
      - ``prt_clk``
-     - VL and FCCL, stable from the request's rise until the acknowledge is seen
+     - VL and FCCL, stable from the request's rise until the acknowledge is seen, and through a reset until its sixth edge
    * - ``fc_out_ack``
      - in
      - 1
@@ -389,7 +389,7 @@ Reset of one domain
    * - Domain
      - What you see
    * - prt
-     - The PCS words are ignored. ``fc_out_alive``, ``fc_out_req`` and ``fc_in_ack`` are low, so the partner drops its imported limits and its request returns to idle. QP_BASE, the filters, the counters and their snapshots are cleared, and so are the blocks seen, the FCCLs and the held credit results. The crossing buffer is emptied on both sides, and ``sum_valid`` stays low from the cycle in which the core side sees the reset request until the buffer runs again. The first summary after it is a loss summary. Accesses to prt registers return ``0xDEAD0000`` and STATUS bit 0 is set. After the reset, the partner sends all its limits again.
+     - The PCS words are ignored. ``fc_out_alive``, ``fc_out_req`` and ``fc_in_ack`` are low, so the partner drops its imported limits and its request returns to idle. ``fc_out_vl`` and ``fc_out_fccl`` keep their values up to the reset's sixth edge, so that a partner that still sees the request takes the values that it was raised with. QP_BASE, the filters, the counters and their snapshots are cleared, and so are the blocks seen, the FCCLs and the held credit results. The crossing buffer is emptied on both sides, and ``sum_valid`` stays low from the cycle in which the core side sees the reset request until the buffer runs again. The first summary after it is a loss summary. Accesses to prt registers return ``0xDEAD0000`` and STATUS bit 0 is set. After the reset, the partner sends all its limits again.
    * - core
      - ``sum_valid`` is low from the first cycle of the reset. The crossing buffer is emptied on both sides, the writer drops and counts every summary offered while the buffer is held, and the first summary after it is a loss summary. LOSS_COUNT is cleared, and accesses to it return ``0xDEAD0000`` with STATUS bit 1 set. The port logic, the ledgers and the counters run on.
    * - reg

@@ -97,6 +97,13 @@ last, over a four-phase handshake:
 ``fc_out_vl`` and ``fc_out_fccl`` do not change from the request's rise until
 the sender has seen the acknowledge, which makes them a qualified crossing. A VL
 updated during a transfer becomes dirty again and is sent on its next turn.
+A reset of the prt domain drops the request at its first edge, but the partner
+can still take the pins until it sees the request low: up to the credit bound
+of 941 ps and three of its own cycles later (a first synchronizer stage that
+resolves to the old value, and two more edges). ``fc_out_vl`` and
+``fc_out_fccl`` therefore keep their values through a reset and clear only at
+its sixth edge, five cycles after the request fell, so that a long reset still
+leaves them defined.
 
 ``fc_out_alive`` rises four cycles after the prt domain leaves reset and falls
 with the reset. The delay makes even a reset of one cycle visible to the

@@ -238,7 +238,7 @@ module rltc_credit_ledger_tb;
                         end
                     end
                     if (req[side] & ~ack_seen & ({vl[side], fccl[side]} != held[side])) begin
-                        $display("ERROR: side %0d changed VL or FCCL start_count the acknowledge", side);
+                        $display("ERROR: side %0d changed VL or FCCL before the acknowledge", side);
                         errors = errors + 1;
                     end
                     if (ack[1 - side]) begin
@@ -476,6 +476,34 @@ module rltc_credit_ledger_tb;
             errors = errors + 1;
         end
     endtask
+
+    // Limits that side 1 takes while side 0 resets in a transfer. With the
+    // check on, every limit that side 1 loads must be one that side 0 raised
+    // its request with: VL 5 and FCCL 0x123.
+    reg        reset_import_check = 1'b0;
+    integer    foreign_imports = 0;
+    integer    reset_imports = 0;
+    reg [14:0] valid_before = 15'd0;
+    reg [179:0] limits_before = 180'd0;
+
+    always @(negedge clk[1]) begin : import_monitor
+        integer lane_vl;
+        for (lane_vl = 0; lane_vl < 15; lane_vl = lane_vl + 1) begin
+            if (reset_import_check && limit_known(1, lane_vl)
+                    && (!valid_before[lane_vl] || (limit_of(1, lane_vl) != limits_before[12 * lane_vl +: 12]))) begin
+                if ((lane_vl != 5) || (limit_of(1, lane_vl) != 12'h123)) begin
+                    $display("ERROR: side 1 took VL %0d limit %03h, which side 0 never sent, at %0t",
+                             lane_vl, limit_of(1, lane_vl), $time);
+                    errors = errors + 1;
+                    foreign_imports = foreign_imports + 1;
+                end else if (!rst_n[0]) begin
+                    reset_imports = reset_imports + 1;
+                end
+            end
+            valid_before[lane_vl] = limit_known(1, lane_vl);
+            limits_before[12 * lane_vl +: 12] = limit_of(1, lane_vl);
+        end
+    end
 
     // watchdog
     initial begin
@@ -922,6 +950,46 @@ module rltc_credit_ledger_tb;
                             "the sweep's credit error fields");
             end
         end
+
+        $display("phase: the sender's reset acts zero to two cycles after its request rose");
+        // Side 0 sends VL 5 with FCCL 0x123, and its reset acts at the first,
+        // second or third edge after its request rose, 20 times each with the
+        // reset's length and so the two clocks' phase moved on. Side 1 may take
+        // the transfer or miss it, but the monitor above fails any limit that
+        // is not VL 5 and 0x123.
+        reset_import_check = 1'b1;
+        for (int late = 0; late < 3; late++) begin
+            for (int round = 0; round < 20; round++) begin
+                fc_packet(0, 0, 4'd0, 12'd0, 4'd5, 12'h123);
+                send_word(0);
+                cycles = 0;
+                while (!req[0] && (cycles < 100)) begin
+                    send_word(0);
+                    cycles = cycles + 1;
+                end
+                expect_true(req[0], "side 0 raised its request");
+                repeat (late) begin
+                    send_word(0);
+                end
+                rst_n[0] = 1'b0;
+                fork
+                    idle(0, 6 + round % 7);
+                    idle(1, 6 + round % 7);
+                join
+                expect_true(!req[0] & !alive[0], "side 0 request and alive low in reset");
+                rst_n[0] = 1'b1;
+                fork
+                    idle(0, 60);
+                    idle(1, 60);
+                join
+                expect_true(alive[0] & !req[0], "side 0 alive and idle again");
+            end
+        end
+        reset_import_check = 1'b0;
+        $display("  side 1 took the transfer while side 0 was in reset in %0d of 60 rounds, %0d foreign limits",
+                 reset_imports, foreign_imports);
+        expect_true(foreign_imports == 0, "no limit that side 0 never sent");
+        expect_true(reset_imports > 0, "the reset met a transfer that side 1 still took");
 
         errors = errors + rltc_gate_check_pkg::report("credit ledger");
 
