@@ -894,6 +894,36 @@ on the same commit with 298 summaries compared, 296 of them with all six
 hits, once its testbench read the 21-word case metadata that the fold of
 ECO 1 writes (commit ``4b44c16``).
 
+The FCCL sender's reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of the prt domain keeps ``fc_out_vl`` and ``fc_out_fccl`` through
+its first five edges and clears them at its sixth (see "FCCL export and
+import" in the back end's section). The same command as above, run on the
+RTL of commit ``747d188`` (``--out`` in a scratch folder), passed every
+check: bench 17 of 17 items, 99.82% of lines and 98.71% of branches, 26 of
+30 mutants over all modules (86.7%) and 19 of 20 in control logic (95.0%).
+The survivors are release 2.0's four above and one new one:
+
+.. list-table:: Surviving mutant of the FCCL sender's reset
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - the prt reset stuck at 1 as the condition of the clear of
+       ``fc_out_vl`` and ``fc_out_fccl`` (they are then never cleared)
+     - Not observable by the locked bench, which reads the two outputs
+       only while ``fc_out_req`` is high, and each transfer loads them at its
+       start. The credit ledger's unit test resets side 0 at the first,
+       second or third edge after its request rose, 20 times each, and
+       checks that the two outputs keep the transfer's VL and FCCL for five
+       reset edges and are 0 after the sixth, and that side 1 never takes a
+       limit that side 0 did not raise its request with. A scratch copy of
+       the RTL with this fault fails the unit test (60 errors, one a round);
+       a copy with the earlier sender, which cleared them at the first reset
+       edge, fails it with 101 errors (side 1 took VL 0 with limit 0 in the
+       40 rounds that reset at the first or second edge).
+
 Gate checks in the unit tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

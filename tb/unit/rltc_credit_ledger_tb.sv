@@ -956,7 +956,8 @@ module rltc_credit_ledger_tb;
         // second or third edge after its request rose, 20 times each with the
         // reset's length and so the two clocks' phase moved on. Side 1 may take
         // the transfer or miss it, but the monitor above fails any limit that
-        // is not VL 5 and 0x123.
+        // is not VL 5 and 0x123. Side 0 keeps VL and FCCL through the reset's
+        // first five edges and clears them at its sixth.
         reset_import_check = 1'b1;
         for (int late = 0; late < 3; late++) begin
             for (int round = 0; round < 20; round++) begin
@@ -973,9 +974,15 @@ module rltc_credit_ledger_tb;
                 end
                 rst_n[0] = 1'b0;
                 fork
-                    idle(0, 6 + round % 7);
-                    idle(1, 6 + round % 7);
+                    idle(0, 5);
+                    idle(1, 5);
                 join
+                expect_true({vl[0], fccl[0]} == {4'd5, 12'h123}, "side 0 kept VL and FCCL for five reset edges");
+                fork
+                    idle(0, 1 + round % 7);
+                    idle(1, 1 + round % 7);
+                join
+                expect_true({vl[0], fccl[0]} == 16'd0, "side 0 cleared VL and FCCL at the sixth reset edge");
                 expect_true(!req[0] & !alive[0], "side 0 request and alive low in reset");
                 rst_n[0] = 1'b1;
                 fork
