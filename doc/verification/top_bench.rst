@@ -455,11 +455,13 @@ since commit 4c6ddf2:
   mutant counts 131 hits after the mask write and 130 after the enable
   write.
 
-The crossing buffer's reset mend (release 2.0) changed the RTL and with it
-the draw. On the present RTL, ``signoff run signoff/rltc_top.toml --only
-lock,design,bench,coverage,mutants -j 3`` caught 28 of 30 mutants and 19 of
-20 in control logic, with 98.37% of lines and 96.15% of branches covered.
-Three survive:
+The crossing buffer's reset mend and the FCCL sender's reset change
+(release 2.0) changed the RTL and with it the draw. On the RTL of commit
+``747d188``, ``signoff run signoff/rltc_top.toml --only
+lock,design,bench,coverage,mutants -j 4`` (``--out`` in a scratch folder)
+passed 20 of 20 bench items and caught 28 of 30 mutants and 19 of 20 in
+control logic, with 98.37% of lines and 96.18% of branches covered. Three
+survive, the same three as on the crossing buffer's mend alone:
 
 - Survivor 6, ``~rst_n`` stuck at 1 in the count gate's enable of filter 0
   in ``u_port0`` (``rtl/rltc_filter.v``, line 108). The gate then never
