@@ -12,6 +12,7 @@ PORT_CTS_INPUTS := flow/rltc_port/config.mk flow/rltc_port/cts.mk flow/rltc_port
 	$(SCAN_STITCH_TCL) $(if $(SCAN_STITCH_TCL),$(wildcard flow/lib/scan_stitch.tcl))
 PORT_ROUTE_INPUTS := flow/rltc_port/config.mk flow/rltc_port/route.mk flow/lib/route_global_report.tcl \
 	flow/lib/stage_setup.tcl
+PORT_ROUTE_ECO_INPUTS := flow/lib/route_eco.tcl flow/lib/route_eco_apply.tcl
 PORT_FINISH_INPUTS := flow/rltc_port/config.mk flow/rltc_port/finish.mk flow/lib/route_final_report.tcl \
 	flow/lib/cts_report.tcl flow/lib/stage_setup.tcl
 PORT_VIEW_CORNERS := slow typical fast
@@ -49,8 +50,32 @@ $(PORT_RESULTS)/5_1_grt.odb: $(PORT_WORK)/global_route.inputs
 $(PORT_WORK)/route.inputs: $(PORT_RESULTS)/5_1_grt.odb FORCE
 	$(call content_stamp,$@,$(PORT_RESULTS)/5_1_grt.odb $(PORT_RESULTS)/5_1_grt.sdc $(PORT_ROUTE_INPUTS),$(FLOW_DONT_USE))
 
-$(PORT_RESULTS)/5_route.odb: $(PORT_WORK)/route.inputs
-	$(PORT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed routing keeps its own copy of the routed database, so that a
+# change of the ECO stage starts again from the routes.
+$(PORT_RESULTS)/5_2_route_drt.odb: $(PORT_WORK)/route.inputs
+	$(PORT_ORFS) do-5_2_route
+	cp $(PORT_RESULTS)/5_2_route.odb $@
+
+# ECO on the routed database before the filler cells go in: faster flavors
+# of the same layout for slew, capacitance and setup misses on the
+# extracted wires, with a setup target of 10 ps and a hold guard of 14 ps
+# (flow/lib/route_eco.tcl). One session lists the swaps and another applies
+# them, since extraction drops the router's patches from the database in
+# memory. It works on a fresh copy of the routes.
+$(PORT_WORK)/route_eco.inputs: $(PORT_RESULTS)/5_2_route_drt.odb FORCE
+	$(call content_stamp,$@,$(PORT_RESULTS)/5_2_route_drt.odb $(PORT_RESULTS)/5_1_grt.sdc $(PORT_ROUTE_ECO_INPUTS),$(FLOW_DONT_USE))
+
+$(PORT_RESULTS)/5_route.odb: $(PORT_WORK)/route_eco.inputs
+	cp $(PORT_RESULTS)/5_2_route_drt.odb $(PORT_RESULTS)/5_2_route.odb
+	$(PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl \
+		RUN_LOG_NAME_STEM=5_2_route_eco ROUTE_ECO_ODB=$(abspath $(PORT_RESULTS)/5_2_route.odb) \
+		ROUTE_ECO_SWAPS=$(abspath $(PORT_RESULTS)/5_2_route_eco_swaps.txt) \
+		ROUTE_ECO_SETUP_TARGET=10.0 ROUTE_ECO_HOLD_GUARD=14.0
+	$(PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco_apply.tcl \
+		RUN_LOG_NAME_STEM=5_2_route_eco_apply ROUTE_ECO_ODB=$(abspath $(PORT_RESULTS)/5_2_route.odb) \
+		ROUTE_ECO_SWAPS=$(abspath $(PORT_RESULTS)/5_2_route_eco_swaps.txt)
+	@cat $(PORT_REPORTS)/5_2_route_eco.rpt
+	$(PORT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, extraction, reports and GDS
 $(PORT_WORK)/finish.inputs: $(PORT_RESULTS)/5_route.odb FORCE

@@ -24,7 +24,7 @@ TOP_GLOBAL_ROUTE_INPUTS := flow/rltc_top/config.mk flow/rltc_top/place.mk flow/r
 	flow/lib/route_global_report.tcl \
 	flow/lib/stage_setup.tcl
 TOP_ROUTE_INPUTS := $(TOP_GLOBAL_ROUTE_INPUTS)
-TOP_ROUTE_ECO_INPUTS := flow/rltc_top/route_eco.tcl flow/rltc_top/route_eco_apply.tcl
+TOP_ROUTE_ECO_INPUTS := flow/lib/route_eco.tcl flow/lib/route_eco_apply.tcl
 TOP_FINISH_INPUTS := flow/rltc_top/config.mk flow/rltc_top/finish.mk flow/rltc_top/finish_route.tcl \
 	flow/lib/route_final_report.tcl flow/lib/cts_report.tcl flow/lib/stage_setup.tcl
 
@@ -69,10 +69,11 @@ TOP_ROUTE_THREADS ?= 12
 # One session extracts and lists the swaps, and another applies them, since
 # extraction drops the router's patches from the database in memory.
 define top_route_eco
-	$(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/rltc_top/route_eco.tcl \
+	$(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl \
 		RUN_LOG_NAME_STEM=5_2_route_eco ROUTE_ECO_ODB=$(abspath $(TOP_RESULTS)/5_2_route.odb) \
-		ROUTE_ECO_SWAPS=$(abspath $(TOP_RESULTS)/5_2_route_eco_swaps.txt)
-	$(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/rltc_top/route_eco_apply.tcl \
+		ROUTE_ECO_SWAPS=$(abspath $(TOP_RESULTS)/5_2_route_eco_swaps.txt) \
+		ROUTE_ECO_SETUP_TARGET=15.0 ROUTE_ECO_HOLD_GUARD=8.0
+	$(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco_apply.tcl \
 		RUN_LOG_NAME_STEM=5_2_route_eco_apply ROUTE_ECO_ODB=$(abspath $(TOP_RESULTS)/5_2_route.odb) \
 		ROUTE_ECO_SWAPS=$(abspath $(TOP_RESULTS)/5_2_route_eco_swaps.txt)
 	@cat $(TOP_REPORTS)/5_2_route_eco.rpt
@@ -86,7 +87,7 @@ $(TOP_RESULTS)/5_2_route_drt.odb: $(TOP_WORK)/route.inputs
 	cp $(TOP_RESULTS)/5_2_route.odb $@
 
 # The ECO stage repairs what the extracted routes still miss before the
-# filler cells go in (flow/rltc_top/route_eco.tcl), and its own report
+# filler cells go in (flow/lib/route_eco.tcl), and its own report
 # says what it found and mended. It works on a fresh copy of the routes.
 $(TOP_WORK)/route_eco.inputs: $(TOP_RESULTS)/5_2_route_drt.odb FORCE
 	$(call content_stamp,$@,$(TOP_RESULTS)/5_2_route_drt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ROUTE_ECO_INPUTS),$(FLOW_DONT_USE))

@@ -1,32 +1,39 @@
-# rltc_top ECO on the routed database
+# ECO on the routed database, for the partition and the top
 
 # The repairs before routing see estimated wires. The routed wires of a
-# few long nets come out slower: in run F1 one buffer input, place16552/A,
-# reached 329.8 ps of slew at SS against the 320 ps limit, though global
-# routing had left it under the limit less its margin. This stage reads
-# the detailed routes of ROUTE_ECO_ODB before the filler cells go in,
-# extracts them, and mends slew, capacitance and setup misses on the
-# extracted wires at both corners by swapping cells to a faster flavor of
-# the same layout, which needs no new routing. A detailed route of the
-# whole top after an incremental global route, tried on F1's routed top
-# for one added buffer, started again from every net (482,831 violations
-# at a fifth of its first pass) and was stopped.
+# few long nets come out slower: in run F1 one buffer input of the top,
+# place16552/A, reached 329.8 ps of slew at SS against the 320 ps limit,
+# though global routing had left it under the limit less its margin, and
+# run W8's partition came out of detailed routing 1.1 ps short of setup at
+# SS on an FCCL CRC path (u_delineator.d_first[2] to
+# u_credit_ledger.u_parse.fc_crc_difference[27]) that global routing had
+# left at +0.2 ps. This stage reads the detailed routes of ROUTE_ECO_ODB
+# before the filler cells go in, extracts them, and mends slew,
+# capacitance and setup misses on the extracted wires at both corners by
+# swapping cells to a faster flavor of the same layout, which needs no new
+# routing. A detailed route of the whole top after an incremental global
+# route, tried on F1's routed top for one added buffer, started again from
+# every net (482,831 violations at a fifth of its first pass) and was
+# stopped.
 #
 # Extraction drops the router's patches from the database in memory, so
 # this session writes no database. It lists its swaps in
 # ROUTE_ECO_SWAPS, and route_eco_apply.tcl applies them to the routed
 # database in a session of its own.
 
-# Setup target and hold guard (ps)
-# Every path below the setup target has its cells swapped, so that the top
-# keeps release 1.1's setup margin at SS (+14.8 ps in its sign-off runs)
-# and not only a positive slack: run T12's routed top came out at +1.8 ps
-# on a queue-pair checker's lane load path, whose launch clock arrives
-# 53.7 ps after its capture clock. A cell with an output of less hold
-# slack than the guard is not swapped, since a faster cell takes hold
-# slack away.
-set setup_target 15.0
-set hold_guard 8.0
+# Setup target and hold guard (ps), given by the level's make rule
+# Every path below the setup target has its cells swapped, so that a level
+# keeps its setup margin and not only a positive slack. The top's target,
+# 15 ps, is release 1.1's setup margin at SS (+14.8 ps in its sign-off
+# runs): run T12's routed top came out at +1.8 ps on a queue-pair checker's
+# lane load path, whose launch clock arrives 53.7 ps after its capture
+# clock. The partition's, 10 ps, lies above release 1.1's +4.8 ps. A cell
+# with an output of less hold slack than the guard is not swapped, since a
+# faster cell takes hold slack away: 8 ps at the top, and at the partition
+# its hold repair margin of 14 ps, which keeps its hold at FF above
+# release 1.1's +8.0 ps.
+set setup_target $::env(ROUTE_ECO_SETUP_TARGET)
+set hold_guard $::env(ROUTE_ECO_HOLD_GUARD)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ROUTE_ECO_ODB)] 5_1_grt.sdc
@@ -36,7 +43,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set report_file $::env(REPORTS_DIR)/5_2_route_eco.rpt
 set report [open $report_file w]
-puts $report "# rltc_top ECO on the routed database (flow/rltc_top/route_eco.tcl)"
+puts $report "# $::env(DESIGN_NAME) ECO on the routed database (flow/lib/route_eco.tcl)"
 puts $report "setup target $setup_target ps, hold guard $hold_guard ps"
 
 # Extract the routed wires and read them at both corners

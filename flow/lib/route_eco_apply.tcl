@@ -1,4 +1,4 @@
-# rltc_top ECO swaps on the routed database
+# ECO swaps on the routed database, for the partition and the top
 
 # Apply the swaps that route_eco.tcl listed, in a session that never
 # extracts, so that the router's patches stay in the database. Each new
