@@ -199,6 +199,12 @@ for {set round 1} {$round <= 3} {incr round} {
         foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_target] {
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
+                # A port has no cell to swap, and reading a property of a
+                # port's pin stopped OpenROAD with signal 11 on run W8's
+                # partition (fc_in_vl[3], an input path below the target).
+                if {[string first / [get_full_name $pin]] < 0} {
+                    continue
+                }
                 if {[get_property $pin is_clock]} {
                     continue
                 }
