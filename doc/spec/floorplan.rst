@@ -159,7 +159,11 @@ Flow
      - global routing on M2 to M6, stopped by any overflow, repair on its
        parasitics
    * - ``make port-route``
-     - detailed routing, antenna check, filler cells
+     - detailed routing, antenna check; the ECO stage on the extracted routes
+       at both corners (``flow/lib/route_eco.tcl``), which swaps the cells of
+       every path below 10 ps of setup, and the drivers of any slew or load
+       miss, to a faster flavor of the same layout, except a cell whose
+       output has less than 14 ps of hold slack; filler cells
    * - ``make port-finish``
      - final database, extraction, slack at both corners, clock tree and cell
        reports, GDS
