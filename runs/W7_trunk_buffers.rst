@@ -165,16 +165,42 @@ before the top's whole sign-off run, which ``make signoff`` starts next,
 so the top has no sign-off figure. Its hold of +0.3 ps in the ECO
 stage's timer is thinner than run T12's +1.7 ps at FF.
 
-The hold-buffer report on the routed top (``top-hold-buffers``, five of its six sessions finished when the runs were stopped, shift at FF still running) counted 3,453 hold buffers, 2,248 of them capture delay buffers, 251.72 um2 or 3.62% of 6,961.7 um2 (limit 10%), in every finished session, worst hold +0.3 ps at FF in the functional mode.
+The hold-buffer report on the routed top (``top-hold-buffers``) finished
+all six of its sessions and passed before the runs were stopped (its step
+log reads ``top-hold-buffers: PASS``; an earlier reading of the log, taken
+while the shift session at FF still ran, gave five): 3,453 hold buffers,
+2,248 of them capture delay buffers, 251.72 um2 or 3.62% of 6,961.7 um2
+(limit 10%) in both modes at every corner, worst hold +5.7, +5.2 and
++0.3 ps in the functional mode at SS, TT and FF and +30.0, +12.6 and
++0.3 ps in shift, no violation. The hand-off step (``handoff``) passed as
+well; its check (``handoff-check``) and the top's clock tree report on
+the extracted wires were cut off.
+
+The top's whole run, in the next session
+----------------------------------------
+
+The next session found run W7's build folder in place and ran the top's
+whole run on it by hand (``signoff run signoff/rltc_top.toml -D build=build
+-j 4 --record --out build/signoff/rltc_top``, 06:24 to 08:14 UTC, beside
+other runs)::
+
+    SIGNOFF PASS rltc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +19.7 ps at SS and hold +0.3 ps at FF (both modes), power
+128.80 mW, static drop 0.94% (6.58 mV), 0 DRC violations, cell area
+6,961.7 um2, wire 515,238 um, clock skew 342.5 ps and port skew 87.6 ps.
+Its longest checks were DRC (110 minutes from the run's start) and
+mutants (109). By then the design had changed again (the FCCL sender's
+reset, run W8), so these figures stand for run W7's design only and were
+not written to ``runs/signoff.csv`` in the tree.
 
 Not done in this run
 --------------------
 
-- The top's whole sign-off run
-  and release run, its own checks (hold buffers with the capture delay
-  buffers counted, flat timing, scan shift, four-state netlist, cell report,
-  floorplan check, clock tree on the extracted wires) and the hand-off were
-  not reached before this session's runs were stopped.
+- The top's release run and its other own checks (flat timing, scan shift,
+  four-state netlist, cell report, floorplan check, clock tree on the
+  extracted wires, hand-off check) were not finished before this session's
+  runs were stopped.
 - The partition was laid again from its clock tree stage in run W6's build
   folder, not from a clean checkout; ``make signoff`` from a clean checkout
   at the tree's commit is not made.
