@@ -1,19 +1,19 @@
 name,figure,value
 rltc_port,bench_qp_base_drops_max,1
 rltc_port,bench_words_per_cycle,1
-rltc_port,cell_area_um2,5971.59
+rltc_port,cell_area_um2,5964.72
 rltc_port,core_area_um2,12485.5
 rltc_port,die_area_um2,12973.6
-rltc_port,excepted_endpoints,15403
+rltc_port,excepted_endpoints,15413
 rltc_port,exceptions,24
-rltc_port,hold_slack_ns,0.007696
+rltc_port,hold_slack_ns,0.011288
 rltc_port,max_delays_ns,13.741
 rltc_port,period_ns,0.941176
-rltc_port,power_mw,19.0907
-rltc_port,setup_slack_ns,0.01309
-rltc_port,synth_cells,37945
-rltc_port,timed_endpoints,32679
-rltc_port,wire_length_um,229403
+rltc_port,power_mw,19.0565
+rltc_port,setup_slack_ns,0.01584
+rltc_port,synth_cells,37782
+rltc_port,timed_endpoints,32704
+rltc_port,wire_length_um,225348
 rltc_port_eco1,bench_qp_base_drops_max,1
 rltc_port_eco1,bench_words_per_cycle,1
 rltc_port_eco1,cell_area_um2,5915.92
