@@ -141,7 +141,7 @@ session that holds the slow and the fast corner at once, with the 5% derates and
 a margin of 14 ps. Sign-off's hold at FF, on the extracted wires with one corner
 loaded, has read 2.3 to 5.4 ps below the flow's own final figure (runs W3 and
 W7, worst at the PCS input registers), and a margin of 10 ps left 7.7 ps in
-run W7. The flow reads the functional constraints only. ``scan_en``
+run W7; with 14 ps, run W8 read +11.3 ps at FF in sign-off. The flow reads the functional constraints only. ``scan_en``
 is free there, so the scan paths are timed and repaired as well. The shift mode
 is judged by sign-off and by the hold buffer report.
 

@@ -120,7 +120,9 @@ trunk buffer on its nearest M5 strap pair, in its own row, and holds it there
 On run W6's database the drop solver with the 103 trunk buffers so moved
 read 0.36% (placement alone, not a layout). Run W7, laid out with the trunk
 buffers so placed, read 0.359% on VDD (2.51 mV, at a leaf buffer of the
-``prt_clk`` tree) and 0.27% on VSS in its sign-off run.
+``prt_clk`` tree) and 0.27% on VSS in its sign-off run, and run W8 on the
+present RTL 0.285% on VDD and 0.287% on VSS (2.01 mV, at a leaf buffer of
+the ``prt_clk`` tree).
 
 Clocking
 --------
