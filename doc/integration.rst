@@ -60,9 +60,11 @@ release 1.1, and the partition's LEF is equal to release 1.1's byte for byte.
 The top's LEF and every timing view are written again from the new layouts
 (see `Hand-off views`_). What changes for you is listed below, and the other
 sections of these notes give release 1.0's figures unless a row names a run
-of release 2.0. Release 2.0's partition is signed off (runs W2 and W3), but
-its top is not yet, because run W3 stopped at the top's ECO stage, so the
-top's rows below are not yet measured.
+of release 2.0. Release 2.0's partition is signed off on the present RTL
+(run W8), but its top is not yet signed off on that partition, so the top's
+rows below give run W7's top, laid out and signed off on the partition of
+the design before the FCCL sender's reset change, which does not touch the
+top's own logic or any port of the block.
 
 * The clock of each of the sixteen ``fakeram_256x64`` banks comes from a
   clock gate (``ICGx8DC_ASAP7_75t_SL``) beside the bank, opened only in
@@ -91,36 +93,36 @@ top's rows below are not yet measured.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (release 2.0: run W3, whose top is not finished)
+   * - Figure (release 2.0: partition of run W8, top of run W7)
      - Release 1.1
      - Release 2.0
    * - Power of one block on the top bench's workload, at TT
      - 192.26 mW
-     - not yet measured (about 128.4 mW by the project's sum from run W2's trial top)
+     - 128.80 mW (run W7)
    * - Power of one partition on its own bench's workload, at TT
      - 26.07 mW
-     - 19.00 mW
+     - 19.06 mW
    * - Clock-pin power of the sixteen banks
      - 43.0 mW
      - not yet measured
    * - Clock-pin power of a partition's register file
      - 5.55 mW
-     - 1.52 mW
+     - 1.52 mW (run W3's breakdown)
    * - Static drop inside the partition, worst rail
      - 0.38%
-     - 0.45%
+     - 0.29%
    * - Static drop at the top, worst rail
      - 1.01% (release 1.0, run F3)
-     - not yet measured
+     - 0.94% (run W7)
    * - Partition sign-off clock skew
      - 127.1 ps
-     - 168.9 ps
+     - 179.5 ps
    * - Partition setup slack at SS, hold slack at FF
      - +4.8 ps, +8.0 ps
-     - +4.0 ps, +6.8 ps
+     - +15.8 ps, +11.3 ps
    * - Top setup slack at SS, hold slack at FF
      - +14.8 ps, +1.6 ps
-     - not yet measured
+     - +19.7 ps, +0.3 ps (run W7)
 
 The release 1.1 figures are those of runs E4 and W1, except the top's drop,
 which run F3 gave for release 1.0 and no run of release 1.1 reported. The banks' and the
