@@ -4,7 +4,7 @@ Runs
 The runs used these thread counts, and a flow step repeats exactly only at the
 same count: P1 to P4, S1, B2 and B3 six (``THREADS=6``), B1 five, B4 and B5
 eight (``PORT_THREADS=8``), T3 to T7 four (``TOP_THREADS=4``), T8 four with
-detailed routing on twelve (``TOP_ROUTE_THREADS=12``), T9 and T10 four, T11 four with detailed routing on eight, C2 to C5 two, F1 eight for the partition and four for the top with detailed routing on twelve, F2 four for the top with detailed routing on twelve, its whole sign-off run on six (``THREADS=6``) and its own checks on two, and F3 the same as F2 for the top's steps, with its own checks on four, the partition's release run on four and the top's on twelve (``-j``), F4 the same as F1 with its sign-off runs on six and the partition's release run on four, F5 the same as F4 with the top's release run on eight, F6 the same as F5, V1, which rebuilt nothing, four for the top's function check, eight for its gate-level check and its release run and four for the partition's release run, E1 six for the partition's ECO session and its finishing steps, eight for the ECO sign-off runs and two to four for the own checks, E2, E3 and E4 the same as F6 for release 1.0 and the counts of ``make signoff-eco1`` with ``THREADS=6`` for release 1.1, and the release runs of E3 and E4 on four (partitions), eight (release 1.0's top) and twelve (release 1.1's top, cut off in E3), G1 four, W3 the same as F6 with the partition's release run on four and its diagnosis sessions on two, W4 the same as F6, T12 the same as F6 for the top's layout with its own checks on four, T13 the same as T12 with its own checks on six, and W5 and W6 the same as F6, with the partition's function checks beside them on four and the rtl check on run W5's placed database on four, and W7 twelve for the partition's layout (``PORT_THREADS=12``), eight for the top's stages (``TOP_THREADS=8``) with detailed routing on twelve, six for the sign-off runs, four for the partition's release run, three for the top's function checks and two for the top's clock tree report. The records of T1 and T2
+detailed routing on twelve (``TOP_ROUTE_THREADS=12``), T9 and T10 four, T11 four with detailed routing on eight, C2 to C5 two, F1 eight for the partition and four for the top with detailed routing on twelve, F2 four for the top with detailed routing on twelve, its whole sign-off run on six (``THREADS=6``) and its own checks on two, and F3 the same as F2 for the top's steps, with its own checks on four, the partition's release run on four and the top's on twelve (``-j``), F4 the same as F1 with its sign-off runs on six and the partition's release run on four, F5 the same as F4 with the top's release run on eight, F6 the same as F5, V1, which rebuilt nothing, four for the top's function check, eight for its gate-level check and its release run and four for the partition's release run, E1 six for the partition's ECO session and its finishing steps, eight for the ECO sign-off runs and two to four for the own checks, E2, E3 and E4 the same as F6 for release 1.0 and the counts of ``make signoff-eco1`` with ``THREADS=6`` for release 1.1, and the release runs of E3 and E4 on four (partitions), eight (release 1.0's top) and twelve (release 1.1's top, cut off in E3), G1 four, W3 the same as F6 with the partition's release run on four and its diagnosis sessions on two, W4 the same as F6, T12 the same as F6 for the top's layout with its own checks on four, T13 the same as T12 with its own checks on six, and W5 and W6 the same as F6, with the partition's function checks beside them on four and the rtl check on run W5's placed database on four, and W7 twelve for the partition's layout (``PORT_THREADS=12``), eight for the top's stages (``TOP_THREADS=8``) with detailed routing on twelve, six for the sign-off runs, four for the partition's release run and the top's whole run, three for the top's function checks and two for the top's clock tree report, and W8 eight for the partition's layout, twelve for the top's stages with detailed routing on fourteen, six for the sign-off runs and four for the release run and the function checks. The records of T1 and T2
 give no count. Slack is
 from the flow's own timer at the slow (SS, 0.63 V, 100 C) and fast corners with
 the 5% derates, estimated placement parasitics and ideal clocks, so hold figures
@@ -468,14 +468,24 @@ has a record.
      - `W5, W6 <W5_W6_crossing_reset.rst>`_
    * - W7
      - run W6's build folder at ``f01d861`` (trunk buffers on the straps), partition laid again from the clock tree stage, then ``make signoff``
-     - partition whole run and release run passed (28 and 29 passed), own checks passed; top routed with 0 violations, ECO stage 12 swaps; stopped before the top's sign-off run
-     - partition +13.1 (SS, sign-off); top +20.2 on the global routes (flow's timer)
+     - partition whole run and release run passed (28 and 29 passed), own checks passed; top routed with 0 violations, ECO stage 12 swaps; top's whole run made by hand in the next session: 29 passed
+     - partition +13.1 (SS, sign-off); top +19.7 (SS, sign-off)
      - 0
-     - partition +7.7 (FF, sign-off); top +10.0 on the global routes
+     - partition +7.7 (FF, sign-off); top +0.3 (FF, sign-off)
      - no overflow (both)
-     - partition 0
-     - partition 5,971.6 um\ :sup:`2` cell area, drop 0.359%
+     - 0 (both)
+     - partition 5,971.6 um\ :sup:`2` cell area, drop 0.359%; top 128.80 mW
      - `W7 <W7_trunk_buffers.rst>`_
+   * - W8
+     - clean checkout at ``747d188`` (FCCL sender's reset), taken to ``b72afcb`` while it ran (hold margin 14 ps, partition ECO stage), ``make signoff`` stopped and started again three times
+     - partition whole run and release run passed, own checks passed; top laid out on its views as far as detailed routing (no overflow at global routing) when the tree's last commit was made; no top sign-off run
+     - partition +15.8 (SS, sign-off; -1.1 before the ECO stage's 23 swaps)
+     - 0
+     - partition +11.3 (FF, sign-off)
+     - no overflow
+     - partition 0
+     - partition 5,964.7 um\ :sup:`2` cell area, drop 0.287%, 19.06 mW
+     - `W8 <W8_fccl_sender_reset.rst>`_
    * - T12
      - release 2.0's top at ``b6137b8`` (fanout bound 32) on run W3's partition
      - top routed, ECO stage found nothing below 0, own checks and whole sign-off run (see record)

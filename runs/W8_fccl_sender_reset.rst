@@ -176,3 +176,34 @@ The picture (``make port-picture PORT_PICTURE=...`` on run W8's
 (red) with its own M5 straps, each M5 VDD and VSS strap pair of the core as
 one orange line, the 103 trunk buffers of the clock trees (black, each on a
 strap pair) and the other 489 clock tree buffers (green).
+
+The partition's release run (``signoff run signoff/rltc_port.toml -D
+build=build -j 4 --release``, scratch ``--out``, 09:14 to 09:50, beside the
+top's layout)::
+
+    SIGNOFF PASS rltc_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top on run W8's partition
+-----------------------------
+
+``top-backend`` started at 08:40 on run W8's partition views (the LEF equal
+to run W7's byte for byte) with twelve threads: floorplan and global
+placement to 09:13, the tree to 09:29 (the flow's timer +21.73 ps setup and
++7.44 ps hold; run W7 +20.15 and +5.27), the shift hold step to 09:33,
+global routing with its repair to 10:12: no overflow, +20.18 ps setup and
++10.00 ps hold on its parasitics (run W7 +20.17 and +10.00). Detailed
+routing on fourteen threads started at 10:12; its first pass took 24
+minutes (17,989 violations, then 2,539), and it was still running when
+this record was written.
+
+Not done in this run
+--------------------
+
+- The top's detailed routing, ECO stage and finish, its whole sign-off run
+  and release run, its own checks (hold buffers with the capture delay
+  buffers counted, flat timing, scan shift, four-state netlist, cell
+  report, floorplan check, clock tree, hand-off and its check) and its
+  power breakdown were not reached before this session's runs ended.
+- The run was stopped and started again three times, and one file
+  (``5_2_route_drt.odb``) was made by hand, as told above, so it is not one
+  unbroken ``make signoff`` from a clean checkout at one commit.

@@ -22,28 +22,40 @@ north band.
 
 ## Status
 
-The tree holds release 2.0 (power recovery), which is signed off at the
-partition level and not yet at the top. Two faults found after run T13 are
-mended in the tree. A reset of one side of the crossing buffer cleared that
-side's pointer before the other side was held, so the core side could hand
-the top an old summary during a port reset; a side now clears its pointer
-only while the other side's handshake shows that side held (`e6c3fb1`, with
-reset rounds in the crossing buffer's unit test that fail on the buffer
-before). The hold-buffer report now counts the top's capture delay buffers,
-which it had left out (`e6c3fb1`). On the mended RTL, run W5 (a clean
-checkout at `e6c3fb1`) found the clock tree repair clocking the register
-file's write gate from another gate's subtree, mended in `bc67970`, and run
-W6 found the static drop at a trunk buffer of the `prt_clk` tree at 0.571%,
-over the 0.5% limit; the clock tree stage now centres the trunk buffers on
-the power straps (`f01d861`). Run W7, run W6's build folder at `f01d861`
-with the partition laid again from its clock tree stage, gave
-`SIGNOFF PASS rltc_port: 28 passed` with a drop of 0.359%, power 19.09 mW,
-setup +13.1 ps at SS and hold +7.7 ps at FF, and every own check of the
-partition passed (see [run W7](runs/W7_trunk_buffers.rst) and
-[runs W5 and W6](runs/W5_W6_crossing_reset.rst)). The top was laid out again in run W7 on that partition's views: its global routes have no overflow, +20.2 ps setup at SS and +10.0 ps hold at FF in the flow's timer, and its tree passed the top's clock tree report at every corner; it routed with no violation (72 minutes on twelve threads) and its ECO stage left +19.7 ps setup and +0.3 ps hold in its own timer, but this session's runs were stopped before the top's sign-off run, so the top of the mended design has no sign-off run. The hold-buffer report on the routed top (`top-hold-buffers`, five of its six sessions finished when the runs were stopped, shift at FF still running) counted 3,453 hold buffers, 2,248 of them capture delay buffers, 251.72 um2 or 3.62% of 6,961.7 um2 (limit 10%), in every finished session, worst hold +0.3 ps at FF in the functional mode. Runs T12 and T13
-below laid the top of the design before the crossing buffer's mend, on run
-W3's partition, and their figures stand for that design only (see "Release
-2.0" below and [runs W4, T12 and T13](runs/T12_T13_top_release_2_0.rst)).
+The tree holds release 2.0 (power recovery). Its partition is signed off on
+the present RTL (run W8); its top is not yet signed off on that partition.
+
+Three faults found after run T13 are mended in the tree, each with a case in
+a unit test that fails on the RTL before the mend:
+
+- A reset of one side of the crossing buffer cleared that side's pointer
+  before the other side was held, so the core side could hand the top an
+  old summary during a port reset. A side now clears its pointer only while
+  the other side's handshake shows that side held (`e6c3fb1`).
+- A prt reset cleared `fc_out_vl` and `fc_out_fccl` at the edge at which
+  the request fell, so the partner could take VL 0 with limit 0, a limit
+  that was never sent. The two now keep their values up to the reset's
+  sixth edge (`747d188`).
+- The top's hold-buffer report left out the capture delay buffers; it now
+  counts them (`e6c3fb1`).
+
+Run W8, a clean checkout at `747d188` taken to `b72afcb` while it ran (see
+[run W8](runs/W8_fccl_sender_reset.rst)), laid the partition out with a hold
+repair margin of 14 ps and, new in the partition's flow, the ECO stage on the
+routed database, which swapped 23 cells to a faster flavor after detailed
+routing had left -1.1 ps of setup. Its whole run gave
+`SIGNOFF PASS rltc_port: 28 passed` with setup +15.8 ps at SS, hold +11.3 ps
+at FF (release 1.1: +4.8 and +8.0 ps), a static drop of 0.287%, power
+19.06 mW and 1,380 hold buffers (1.69%); its release run and every own check
+of the partition passed. The top was laid out again on run W8's partition views: after its tree the flow's timer read +21.7 ps setup and +7.4 ps hold, and its global routes have no overflow, +20.2 ps setup at SS and +10.0 ps hold at FF in the flow's timer; its detailed routing was still running when this tree's last commit was made, so the top has no sign-off run, own checks or power figure on the present design.
+
+Run W7's top, laid out on run W7's partition (the design before the FCCL
+sender's change), gave `SIGNOFF PASS rltc_top: 29 passed` in a whole run made
+by hand on its build folder: hold +0.3 ps at FF, setup +19.7 ps at SS,
+128.80 mW (see [run W7](runs/W7_trunk_buffers.rst)). Those figures stand for
+that design only. Runs T12 and T13 laid the top of the design before the
+crossing buffer's mend, on run W3's partition (see "Release 2.0" below and
+[runs W4, T12 and T13](runs/T12_T13_top_release_2_0.rst)).
 Releases 1.0 and 1.1 are rebuilt from their own commits by
 `make release-1.0` and `make release-1.1` (see "Earlier releases").
 
@@ -98,28 +110,27 @@ What is in the tree:
 
 | Target | Goal | Release 2.0 | Run or check |
 |---|---|---|---|
-| One `make signoff` from a clean checkout | every step passes | not yet made at the tree's commit; run W7 (run W6's build folder at `f01d861`) passed every partition step and routed the top, and was stopped before the top's sign-off run; run W5 at `e6c3fb1` failed at the partition's sign-off (the write gate's clock tap), and run W6 (run W5's build folder at `bc67970`) at its IR drop; run W4 at `b6137b8` passed every partition step and was stopped by hand in the top's detailed routing; run W3 at `e253903` failed at the top's ECO stage | runs W3 to W7 |
-| Partition sign-off | `SIGNOFF PASS rltc_port` | run W7 at `f01d861`: `SIGNOFF PASS rltc_port: 28 passed`, figures recorded, and its release run `SIGNOFF PASS rltc_port: 29 passed`; run W6 at `bc67970` failed the IR drop; before the crossing buffer's mend, run W3 passed its whole run and its release run (`SIGNOFF PASS rltc_port: 29 passed`) | runs W7, W6, W3 (`port-signoff`) |
-| Partition power | at most 21.0 mW | 19.09 mW (run W7); 19.00 mW before the mend (run W3); 26.07 in release 1.1 | runs W7, W3 (`make power-breakdown` on W3) |
-| Partition setup, hold | no negative slack, and no margin given away against release 1.1 | run W7: +13.1 ps SS, +7.7 ps FF: met, hold 0.3 ps below release 1.1's +8.0 ps; run W6: +6.1 and +4.7 ps; run W3 (before the mend): +4.0 and +6.8 ps | runs W7, W6, W3 |
-| Partition clocks | the locked clock limits; clock-pin slew under 60 ps | clock check passed; skew 171.7 ps (127.1 in release 1.1), clock-pin slew 24.6 ps | run W7 |
-| Partition IR drop, utilization | 0.5%; 50% routed | run W7: 0.359% on VDD (2.51 mV), 0.27% on VSS; 50.1%; run W6: 0.571%, failed | runs W7, W6 |
-| Partition hold buffers, scan shift, four-state netlist | under 8%; every chain; no unknown, equal to the model | run W7: 1,235, 1.51%; passed (6,432 scan flops on 8 chains); 39,700 samples, 0 unknown, 1,101 of 1,101 summaries, none differing | run W7 |
-| Partition function, coverage, mutants | every bench run; 90% lines and branches; 85% and 70% of mutants | 17 of 17; 99.82% / 98.69%; 27 of 30, 19 of 20 | run W7 and CI |
-| Top function, coverage, mutants | as above | 20 of 20 bench items; 98.37% / 96.15%; 28 of 30, 19 of 20 (survivors 6, 20 and 98; see the top bench's notes) | function checks at `3b7e00f` (RTL of `f01d861`) and CI |
-| Four-state runs of the RTL | equal to the model's streams | both levels passed, 0 differences | run W3 (`four-state`) |
+| One `make signoff` from a clean checkout | every step passes | not yet made through at the tree's commit; run W8 (clean checkout at `747d188`, stopped and started again three times while the partition's ECO stage went in, at `b72afcb` from 08:30) passed every partition step; the top's layout on its views reached detailed routing with no overflow at global routing, and the top's whole run, own checks and hand-off were not reached | run W8 |
+| Partition sign-off | `SIGNOFF PASS rltc_port` | run W8 at `b72afcb`: `SIGNOFF PASS rltc_port: 28 passed`, figures recorded; release run `SIGNOFF PASS rltc_port: 29 passed` | run W8 (`port-signoff`) |
+| Partition power | at most 21.0 mW | 19.06 mW (run W8); 26.07 in release 1.1 | run W8 |
+| Partition setup, hold | no negative slack, and no margin given away against release 1.1 | +15.8 ps at SS, +11.3 ps at FF (release 1.1: +4.8, +8.0 ps): met | run W8 |
+| Partition clocks | the locked clock limits; clock-pin slew under 60 ps | clock check passed; skew 179.5 ps (127.1 in release 1.1), clock-pin slew 21.6 ps | run W8 |
+| Partition IR drop, utilization | 0.5%; 50% routed | 0.285% on VDD, 0.287% on VSS (2.01 mV at a `prt_clk` leaf buffer); 50.1% | run W8 |
+| Partition hold buffers, scan shift, four-state netlist | under 8%; every chain; no unknown, equal to the model | 1,380, 1.69% in both modes at every corner; passed (6,437 scan flops on 8 chains); 39,700 samples, 0 unknown, 1,101 of 1,101 summaries, none differing | run W8 |
+| Partition function, coverage, mutants | every bench run; 90% lines and branches; 85% and 70% of mutants | 17 of 17; 99.82% / 98.71%; 26 of 30, 19 of 20 (new survivor 7, caught by the credit ledger's unit test; see the partition bench's notes) | run W8 and CI |
+| Top function, coverage, mutants | as above | 20 of 20 bench items; 98.37% / 96.18%; 28 of 30, 19 of 20 (survivors 6, 20 and 98; see the top bench's notes) | function checks on the RTL of `747d188` and CI |
+| Four-state runs of the RTL | equal to the model's streams | both levels passed | run W8 (`four-state`) |
 | Bank gate duty | well under the top's break-even of 37% | 17.3% on every bank | `make bank-duty` (run G1) |
-| Top layout | routed with no violation, then the ECO stage and the finish | run W7 on the mended partition: no overflow at global routing, +20.2 ps setup at SS and +10.0 ps hold at FF on the global routes (flow's timer), routed with 0 violations (72 minutes on twelve threads), ECO stage: 12 swaps, +19.7 ps setup and +0.3 ps hold in its timer, no sign-off run; before the mend: fanout bound of 32 at placement (744 buffers); routed with 0 violations (86 minutes on twelve threads); on the extracted routes no slew violation, +1.8 ps setup at SS, +1.7 ps hold at FF (run T12); ECO stage at `3063cde`: 28 swaps, +23.7 ps setup at SS (run T13) | runs W7, T12, T13 |
-| Top power | at most 145 mW | not measured on the mended design; before the mend: 127.86 mW with four partitions at 19.00 mW (192.26 in release 1.1) | run T12's whole sign-off run |
-| Top sign-off | `SIGNOFF PASS rltc_top` | not made on the mended design; before the mend, run T12 at `b6137b8`: `SIGNOFF PASS rltc_top: 29 passed`, setup +1.8 ps at SS, hold +1.7 ps at FF, power 127.86 mW; run T13's whole run had not finished when this session's runs were stopped, after every own check of its lane but the four-state netlist run had passed | runs T12, T13 |
-| Top own checks | every own script passes | run W7: clock tree report after the tree (`top-clock-tree-cts`) passed at every corner; the others not run on the mended design, the hold-buffer report's count of the capture delay buffers included; before the mend, run T12: hold buffers, scan shift, hand-off, cell report, floorplan check and flat timing passed, and its four-state netlist run did not run (see its record); clock tree report and hand-off load test failed on release 2.0's gated trees and passed at `3063cde` after the changes in its record; run T13: hold buffers, clock tree, scan shift, hand-off and its load test, flat timing, cell report and floorplan check passed; its four-state netlist run was cut off | runs W7, T12, T13 |
+| Top layout | routed with no violation, then the ECO stage and the finish | run W8 on the present partition: no overflow at global routing, +20.2 ps setup at SS and +10.0 ps hold at FF on the global routes (flow's timer); detailed routing not finished when the tree's last commit was made; run W7 (the design before the FCCL sender's change): routed with 0 violations, ECO stage 12 swaps, +19.7 ps setup and +0.3 ps hold | run W8 |
+| Top power | at most 145 mW | not measured on the present design; run W7's top (on run W7's partition, 19.09 mW) 128.80 mW; 192.26 mW in release 1.1 | run W7's whole run |
+| Top sign-off | `SIGNOFF PASS rltc_top` | not made on the present design; run W7's top: `SIGNOFF PASS rltc_top: 29 passed`, setup +19.7 ps at SS, hold +0.3 ps at FF | run W7 |
+| Top own checks | every own script passes | not run on the present design; run W7's top: hold-buffer report with the capture delay buffers counted, 3,453 buffers (2,248 of them capture delay buffers), 251.72 um² or 3.62% in both modes at every corner, worst hold +0.3 ps at FF; hand-off passed; the clock tree report after the tree passed at every corner; the others were cut off | run W8 |
 
-The partition of release 2.0 with the crossing buffer's mend is signed off
-in its whole run with its power goal met, and its release run passed as well (`SIGNOFF PASS rltc_port: 29 passed`, run W7). The top has figures only for the design before the mend (runs T12 and T13, on run W3's partition); run W7 routed the mended top, with no sign-off run before the session's stop. No `make signoff` from a clean checkout has been made at the tree's commit, and the top's release run, its power breakdown and the hand-off of a clean run are not done. The partition's hold margin (+7.7 ps at FF in run W7) is
-0.3 ps below release 1.1's +8.0 ps, which the plan does not allow, and
-stands open. The power record of the work so far, with a
-picture of run W3's routed top and its bank gates, is
-[Power recovery of release 2.0](runs/power_recovery.rst).
+The partition of release 2.0, with the crossing buffer's mend and the FCCL
+sender's change, is signed off in its whole run and its release run with its
+power goal met and its margins above release 1.1's (run W8). The top of the present design is routed only as far as this tree's last commit says, and has no sign-off run; run W7's top, on the partition before the FCCL sender's change, passed its whole run. No `make signoff` has run through from a clean checkout at the tree's commit, and the top's release run, its power breakdown and the hand-off of such a run are not done. The
+power record of the work so far, with a picture of run W3's routed top and
+its bank gates, is [Power recovery of release 2.0](runs/power_recovery.rst).
 
 ## Status of release 1.0
 
@@ -217,6 +228,7 @@ the estimates of the specification's section "Sizes and margins".
 
 ### Closed
 
+- Release 2.0's partition gives away no margin against release 1.1: setup +15.8 ps at SS and hold +11.3 ps at FF (release 1.1: +4.8 and +8.0 ps), with the hold repair margin at 14 ps and the ECO stage on the routed partition (run W8).
 - One `make signoff` from a clean checkout builds both levels to GDS, signs both off and passes every own check (run F5, commit `0ed549d`, 2 hours 37 minutes; run F6 on a new machine, commit `8fbb79d`, 2 hours 35 minutes, the same layouts and figures).
 - Release 1.1 (ECO 1): one `make signoff-releases` from a clean checkout builds release 1.0 and then ECO 1 on it and signs off both, with every own check on the ECO databases passing: `SIGNOFF PASS` for `rltc_port_eco1` and `rltc_top_eco1` in the whole runs, with 8 cells added and none moved in the partition and none added at the top (run E3, commit `3021cd9`, 3 hours 58 minutes), and in the release runs; run E4 at the same commit gave the same on another new machine, with all four release runs (3 hours 42 minutes), since run E3's last release run ended with its machine.
 - Review case Q3 is closed in release 1.1: a QP_BASE write restarts the partition's summary writer, and the benches' `qp_base` runs of the partition and the top pass on the patched copy (findings E1 to E3 of the review of ECO 1; E4's window is stated under Open).
@@ -236,16 +248,16 @@ the estimates of the specification's section "Sizes and margins".
 
 Each item that the sign-off command judges stands in `tb/pending` with its figure. The row `*` of release 2.0 was taken out of that list at `9549053`, because nothing failed under it in run W3's partition runs and the function checks in CI; the top's whole run has not been made with the list as it is.
 
-- Release 2.0 with the crossing buffer's mend (`e6c3fb1`), the clock tap check (`bc67970`) and the trunk buffers on the straps (`f01d861`) is signed off at the partition level only (run W7). Its top was routed in run W7 (no overflow, 0 routing violations, +0.3 ps hold in the ECO stage's timer, thinner than run T12's +1.7 ps), but its sign-off run was not reached, so the top has no sign-off run, own checks, power or hold-buffer report on the mended design; the hold-buffer report with the capture delay buffers counted ran on run W7's routed top in five of its six sessions (3,453 buffers, 2,248 of them capture delay buffers, 3.62%). Release 1.1's and run F3's top hold-buffer figures (1,681 buffers, 1.79%) leave the 2,248 capture delay cells out. The partition's hold at FF is +7.7 ps in run W7, 0.3 ps below release 1.1's +8.0 ps.
-- The trunk buffers are placed on the straps by the clock tree stage from run W7 on; a first try that moved them on the routed database (an ECO in the fill-cell step) stopped twice in detailed routing with `DRT-1231` on a flop that had not moved, and is not in the tree. The partition's grid itself (M5 and M6 straps at 5.4 um) is unchanged, so any other strong cell placed half-way between straps can still approach the limit; the worst cell of run W7 is a leaf buffer at 2.51 mV (0.359%).
+- Release 2.0 on the present RTL (the crossing buffer's mend `e6c3fb1`, the FCCL sender's change `747d188`) is signed off at the partition level only (run W8). Its top was laid out again on run W8's partition views as far as detailed routing (no overflow at global routing) and has no sign-off run, own checks, power or hold-buffer report on the present design; run W7's top, on the partition before the FCCL sender's change, passed its whole run (`SIGNOFF PASS rltc_top: 29 passed`, hold +0.3 ps at FF). Release 1.1's and run F3's top hold-buffer figures (1,681 buffers, 1.79%) leave the 2,248 capture delay cells out; run W7's report with them counted gave 3,453 buffers, 3.62%.
+- The trunk buffers are placed on the straps by the clock tree stage from run W7 on; a first try that moved them on the routed database (an ECO in the fill-cell step) stopped twice in detailed routing with `DRT-1231` on a flop that had not moved, and is not in the tree. The partition's grid itself (M5 and M6 straps at 5.4 um) is unchanged, so any other strong cell placed half-way between straps can still approach the limit; the worst cell of run W8 is a leaf buffer at 2.01 mV (0.287%).
 - Three mutants of the top's present draw survive (6, 20 and 98, see the top bench's notes): 6 costs power only and no function test can see it; 20 fails 5 of the partition bench's 17 runs on a scratch copy but not the top's locked bench; 98 is caught by the credit ledger's unit test since `76c21bd` but not by either sign-off bench, so the sign-off draw still counts it.
 - The partition's own checks did not catch run W5's write gate clocked behind another gate (the sign-off run's equivalence, rtl, gate-level and power checks did); the clock tree stage now stops on it, and its check was seen to report run W5's database.
-- Release 2.0 is not signed off. The top's cure (fanout bound at placement) and its ECO stage's setup target were made and judged on runs T12 and T13, on run W3's partition; no `make signoff` from a clean checkout has yet been made at the tree's commit (run W4 was stopped in the top's detailed routing to leave the machine to them), and the top's release run, `make power-breakdown` of the top, the integration notes' top rows and the power record's top figures wait for that run. The top's hold at FF is +1.7 ps, as thin as release 1.1's +1.6 ps. `repair_timing` crashes on the routed top (run W3), so the ECO stage swaps by `replace_cell`, and its timer must run after each swap: with 28 swaps before one update it read -497.6 ps where a session of its own read +23.7 ps (run T13).
+- Release 2.0 is not signed off. The top's cure (fanout bound at placement) and its ECO stage's setup target were made and judged on runs T12 and T13, on run W3's partition, and its flow closed on run W7's partition (`SIGNOFF PASS rltc_top: 29 passed`); no `make signoff` from a clean checkout has yet run through at the tree's commit, and the top's release run, `make power-breakdown` of the top, the integration notes' top rows and the power record's top figures wait for that run. The top's hold at FF is +0.3 ps in run W7, thinner than release 1.1's +1.6 ps. `repair_timing` crashes on the routed top (run W3), so the ECO stage swaps by `replace_cell`, and its timer must run after each swap: with 28 swaps before one update it read -497.6 ps where a session of its own read +23.7 ps (run T13).
 - The top's clock tree report no longer judges the capture registers' upper lag against the partition's earliest register, a stand-in that release 2.0's gated subtrees (47.6 ps of spread at FF) make unreachable; flat timing judges the architecture's window against the port registers themselves (1.0 to 19.3 ps at FF on run T12). The hand-off load test now counts as untimed by open gates an endpoint whose launching registers all sit behind a gate held open; its planted faults were not run again after that change, and none reaches that branch.
 - The flow's final slack report took the first path group's worst path until `83c0ef5`, so the partition's final reports of runs W2 and W3 read +17.7 and +12.2 ps where the database has +4.0 and +6.8 ps; the flow figures quoted in earlier records were not read again for the same fault.
 - A first try of a scripted timing ECO on run W3's routed partition, to win back release 1.1's margins, rerouted the whole partition instead of the touched nets and was stopped after its router's first pass; its script is not in the tree.
-- Release 2.0's partition meets setup and hold, but runs W2 and W3 had less margin than release 1.1 (+4.0 against +4.8 ps setup at SS, +6.8 against +8.0 ps hold at FF), and its `prt_clk` skew rose from 23.2 to 48.3 ps at SS in the flow's report, because the gated subtrees are deeper. Run W7 has +13.1 ps setup and +7.7 ps hold; the hold margin stands open for an ECO on the routed partition or a better-balanced tree.
-- Release 2.0's new mutant survivor in the partition (the register file's write enable stuck at 1, hidden by its gate while `scan_en` is low) is caught only by the crossing buffer's unit bench with the gates held open (27 of 30 mutants of the sign-off draw caught, 28 in release 1.1).
+- The step scheduler of `make signoff` starts the next lane after a failed step too, so in run W8 the top's layout started on the views of a partition whose ECO stage had just failed, and was stopped by hand; the summary fails such a run, but the top's run is wasted.
+- Two mutants of the partition's draw that release 2.0 brought survive the locked bench: the register file's write enable stuck at 1 (hidden by its gate while `scan_en` is low), caught only by the crossing buffer's unit test with the gates held open, and the prt reset stuck at 1 in the clear of `fc_out_vl` and `fc_out_fccl` (they then never clear), caught only by the credit ledger's unit test (26 of 30 mutants of the present draw caught, 28 in release 1.1).
 - Release 2.0's gate checks run on the RTL only; equivalence of the top with the swapped bank gates, the gate-level runs and the scan shift simulation with the new gates are not yet run on a top. The bank gates' test enable is 0, so in shift the banks take random clocks from the scan flops, as in release 1.1.
 - The unit benches' gate checks derive each group's next value from the same signals as the RTL, so a fault common to both would not be caught; no check bounds how often a gate opens without need.
 
