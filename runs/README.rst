@@ -478,7 +478,7 @@ has a record.
      - `W7 <W7_trunk_buffers.rst>`_
    * - W8
      - clean checkout at ``747d188`` (FCCL sender's reset), taken to ``b72afcb`` while it ran (hold margin 14 ps, partition ECO stage), ``make signoff`` stopped and started again three times
-     - partition whole run and release run passed, own checks passed; top laid out on its views as far as detailed routing (no overflow at global routing) when the tree's last commit was made; no top sign-off run
+     - partition whole run and release run passed, own checks passed; top on its views routed with 0 violations, ECO stage 1 swap, hold -1.3 ps at FF in its timer (not met); no top sign-off run
      - partition +15.8 (SS, sign-off; -1.1 before the ECO stage's 23 swaps)
      - 0
      - partition +11.3 (FF, sign-off)

@@ -192,14 +192,29 @@ placement to 09:13, the tree to 09:29 (the flow's timer +21.73 ps setup and
 +7.44 ps hold; run W7 +20.15 and +5.27), the shift hold step to 09:33,
 global routing with its repair to 10:12: no overflow, +20.18 ps setup and
 +10.00 ps hold on its parasitics (run W7 +20.17 and +10.00). Detailed
-routing on fourteen threads started at 10:12; its first pass took 24
-minutes (17,989 violations, then 2,539), and it was still running when
-this record was written.
+routing on fourteen threads (10:12 to 11:32, 76 minutes) ended with 0
+violations after its passes (17,989, 2,539, 1,827, 64, 7, 2, 2 and 0).
+The ECO stage on the extracted routes found one slew violation, swapped
+``place16862`` from ``BUFx5_ASAP7_75t_L`` to ``_SL``, and left::
+
+    before: slew violations 1, capacitance violations 0, worst setup 16.3 ps, worst hold -1.3 ps
+    after: slew violations 0, capacitance violations 0, worst setup 16.3 ps, worst hold -1.3 ps
+
+The hold miss of 1.3 ps at FF is one that a swap to a faster flavor
+cannot mend, and the top's sign-off run would fail on it: run W7's ECO
+stage read +0.3 ps, which its sign-off run gave exactly. Global routing
+had left +10.0 ps in both runs, so the detailed routes took 11.3 ps of
+hold (9.7 ps in run W7) at the worst endpoint. The top's hold repair
+margin is 10 ps, and the bank pairs' lead aims at that margin plus a
+reserve of 5 ps (``branches_cts.tcl``), so a larger margin moves the bank
+leads too; the mend was not made in this session.
 
 Not done in this run
 --------------------
 
-- The top's detailed routing, ECO stage and finish, its whole sign-off run
+- The top's hold at FF after routing (-1.3 ps in the ECO stage's timer) is
+  not mended, and its finish was still running when this record was
+  written. Its whole sign-off run
   and release run, its own checks (hold buffers with the capture delay
   buffers counted, flat timing, scan shift, four-state netlist, cell
   report, floorplan check, clock tree, hand-off and its check) and its

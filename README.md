@@ -47,7 +47,7 @@ routing had left -1.1 ps of setup. Its whole run gave
 `SIGNOFF PASS rltc_port: 28 passed` with setup +15.8 ps at SS, hold +11.3 ps
 at FF (release 1.1: +4.8 and +8.0 ps), a static drop of 0.287%, power
 19.06 mW and 1,380 hold buffers (1.69%); its release run and every own check
-of the partition passed. The top was laid out again on run W8's partition views: after its tree the flow's timer read +21.7 ps setup and +7.4 ps hold, and its global routes have no overflow, +20.2 ps setup at SS and +10.0 ps hold at FF in the flow's timer; its detailed routing was still running when this tree's last commit was made, so the top has no sign-off run, own checks or power figure on the present design.
+of the partition passed. The top was laid out again on run W8's partition views: after its tree the flow's timer read +21.7 ps setup and +7.4 ps hold, and its global routes have no overflow, +20.2 ps setup at SS and +10.0 ps hold at FF in the flow's timer; it routed with 0 violations (76 minutes on fourteen threads), and its ECO stage on the extracted routes swapped one cell for slew and read +16.3 ps setup at SS but -1.3 ps hold at FF, a miss that a flavor swap cannot mend and that the top's sign-off would fail (run W7's stage read +0.3 ps, which sign-off gave exactly). The top has no sign-off run, own checks or power figure on the present design.
 
 Run W7's top, laid out on run W7's partition (the design before the FCCL
 sender's change), gave `SIGNOFF PASS rltc_top: 29 passed` in a whole run made
@@ -110,7 +110,7 @@ What is in the tree:
 
 | Target | Goal | Release 2.0 | Run or check |
 |---|---|---|---|
-| One `make signoff` from a clean checkout | every step passes | not yet made through at the tree's commit; run W8 (clean checkout at `747d188`, stopped and started again three times while the partition's ECO stage went in, at `b72afcb` from 08:30) passed every partition step; the top's layout on its views reached detailed routing with no overflow at global routing, and the top's whole run, own checks and hand-off were not reached | run W8 |
+| One `make signoff` from a clean checkout | every step passes | not yet made through at the tree's commit; run W8 (clean checkout at `747d188`, stopped and started again three times while the partition's ECO stage went in, at `b72afcb` from 08:30) passed every partition step; the top's layout on its views routed with 0 violations and left -1.3 ps of hold at FF after its ECO stage; the top's whole run, own checks and hand-off were not reached | run W8 |
 | Partition sign-off | `SIGNOFF PASS rltc_port` | run W8 at `b72afcb`: `SIGNOFF PASS rltc_port: 28 passed`, figures recorded; release run `SIGNOFF PASS rltc_port: 29 passed` | run W8 (`port-signoff`) |
 | Partition power | at most 21.0 mW | 19.06 mW (run W8); 26.07 in release 1.1 | run W8 |
 | Partition setup, hold | no negative slack, and no margin given away against release 1.1 | +15.8 ps at SS, +11.3 ps at FF (release 1.1: +4.8, +8.0 ps): met | run W8 |
@@ -121,14 +121,14 @@ What is in the tree:
 | Top function, coverage, mutants | as above | 20 of 20 bench items; 98.37% / 96.18%; 28 of 30, 19 of 20 (survivors 6, 20 and 98; see the top bench's notes) | function checks on the RTL of `747d188` and CI |
 | Four-state runs of the RTL | equal to the model's streams | both levels passed | run W8 (`four-state`) |
 | Bank gate duty | well under the top's break-even of 37% | 17.3% on every bank | `make bank-duty` (run G1) |
-| Top layout | routed with no violation, then the ECO stage and the finish | run W8 on the present partition: no overflow at global routing, +20.2 ps setup at SS and +10.0 ps hold at FF on the global routes (flow's timer); detailed routing not finished when the tree's last commit was made; run W7 (the design before the FCCL sender's change): routed with 0 violations, ECO stage 12 swaps, +19.7 ps setup and +0.3 ps hold | run W8 |
+| Top layout | routed with no violation, then the ECO stage and the finish | run W8 on the present partition: no overflow at global routing, +20.2 ps setup at SS and +10.0 ps hold at FF on the global routes (flow's timer); routed with 0 violations (76 minutes on fourteen threads), ECO stage 1 swap for slew, +16.3 ps setup and -1.3 ps hold at FF in its timer: hold not met; run W7 (the design before the FCCL sender's change): routed with 0 violations, ECO stage 12 swaps, +19.7 ps setup and +0.3 ps hold | run W8 |
 | Top power | at most 145 mW | not measured on the present design; run W7's top (on run W7's partition, 19.09 mW) 128.80 mW; 192.26 mW in release 1.1 | run W7's whole run |
 | Top sign-off | `SIGNOFF PASS rltc_top` | not made on the present design; run W7's top: `SIGNOFF PASS rltc_top: 29 passed`, setup +19.7 ps at SS, hold +0.3 ps at FF | run W7 |
 | Top own checks | every own script passes | not run on the present design; run W7's top: hold-buffer report with the capture delay buffers counted, 3,453 buffers (2,248 of them capture delay buffers), 251.72 um² or 3.62% in both modes at every corner, worst hold +0.3 ps at FF; hand-off passed; the clock tree report after the tree passed at every corner; the others were cut off | run W8 |
 
 The partition of release 2.0, with the crossing buffer's mend and the FCCL
 sender's change, is signed off in its whole run and its release run with its
-power goal met and its margins above release 1.1's (run W8). The top of the present design is routed only as far as this tree's last commit says, and has no sign-off run; run W7's top, on the partition before the FCCL sender's change, passed its whole run. No `make signoff` has run through from a clean checkout at the tree's commit, and the top's release run, its power breakdown and the hand-off of such a run are not done. The
+power goal met and its margins above release 1.1's (run W8). The top of the present design is routed but misses hold by 1.3 ps at FF in the flow's timer after its ECO stage, and has no sign-off run; run W7's top, on the partition before the FCCL sender's change, passed its whole run. No `make signoff` has run through from a clean checkout at the tree's commit, and the top's release run, its power breakdown and the hand-off of such a run are not done. The
 power record of the work so far, with a picture of run W3's routed top and
 its bank gates, is [Power recovery of release 2.0](runs/power_recovery.rst).
 
@@ -248,7 +248,7 @@ the estimates of the specification's section "Sizes and margins".
 
 Each item that the sign-off command judges stands in `tb/pending` with its figure. The row `*` of release 2.0 was taken out of that list at `9549053`, because nothing failed under it in run W3's partition runs and the function checks in CI; the top's whole run has not been made with the list as it is.
 
-- Release 2.0 on the present RTL (the crossing buffer's mend `e6c3fb1`, the FCCL sender's change `747d188`) is signed off at the partition level only (run W8). Its top was laid out again on run W8's partition views as far as detailed routing (no overflow at global routing) and has no sign-off run, own checks, power or hold-buffer report on the present design; run W7's top, on the partition before the FCCL sender's change, passed its whole run (`SIGNOFF PASS rltc_top: 29 passed`, hold +0.3 ps at FF). Release 1.1's and run F3's top hold-buffer figures (1,681 buffers, 1.79%) leave the 2,248 capture delay cells out; run W7's report with them counted gave 3,453 buffers, 3.62%.
+- Release 2.0 on the present RTL (the crossing buffer's mend `e6c3fb1`, the FCCL sender's change `747d188`) is signed off at the partition level only (run W8). Its top was laid out again on run W8's partition views and routed with 0 violations, but its ECO stage's timer reads -1.3 ps of hold at FF (global routing had left +10.0 ps, and run W7 lost 9.7 ps the same way, to +0.3 ps); the mend (a hold margin at the top's repairs that covers the loss from global to detailed routes, whose bank lead aim uses the same margin, or delay cells put in by an ECO on the routed top) is not made, and the top has no sign-off run, own checks, power or hold-buffer report on the present design; run W7's top, on the partition before the FCCL sender's change, passed its whole run (`SIGNOFF PASS rltc_top: 29 passed`, hold +0.3 ps at FF). Release 1.1's and run F3's top hold-buffer figures (1,681 buffers, 1.79%) leave the 2,248 capture delay cells out; run W7's report with them counted gave 3,453 buffers, 3.62%.
 - The trunk buffers are placed on the straps by the clock tree stage from run W7 on; a first try that moved them on the routed database (an ECO in the fill-cell step) stopped twice in detailed routing with `DRT-1231` on a flop that had not moved, and is not in the tree. The partition's grid itself (M5 and M6 straps at 5.4 um) is unchanged, so any other strong cell placed half-way between straps can still approach the limit; the worst cell of run W8 is a leaf buffer at 2.01 mV (0.287%).
 - Three mutants of the top's present draw survive (6, 20 and 98, see the top bench's notes): 6 costs power only and no function test can see it; 20 fails 5 of the partition bench's 17 runs on a scratch copy but not the top's locked bench; 98 is caught by the credit ledger's unit test since `76c21bd` but not by either sign-off bench, so the sign-off draw still counts it.
 - The partition's own checks did not catch run W5's write gate clocked behind another gate (the sign-off run's equivalence, rtl, gate-level and power checks did); the clock tree stage now stops on it, and its check was seen to report run W5's database.
