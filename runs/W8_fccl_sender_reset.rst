@@ -200,8 +200,19 @@ The ECO stage on the extracted routes found one slew violation, swapped
     before: slew violations 1, capacitance violations 0, worst setup 16.3 ps, worst hold -1.3 ps
     after: slew violations 0, capacitance violations 0, worst setup 16.3 ps, worst hold -1.3 ps
 
-The hold miss of 1.3 ps at FF is one that a swap to a faster flavor
-cannot mend, and the top's sign-off run would fail on it: run W7's ECO
+The final report (11:55) reads the same::
+
+    slow max: worst slack 16.3 ps, total negative slack 0.0 ps, 0 failing endpoints
+    slow min: worst slack 21.8 ps, total negative slack 0.0 ps, 0 failing endpoints
+    fast max: worst slack 342.7 ps, total negative slack 0.0 ps, 0 failing endpoints
+    fast min: worst slack -1.3 ps, total negative slack -1.9 ps, 2 failing endpoints
+
+Its worst hold path is a scan link inside the queue-pair checker, from
+``u_qp_checker1.g_lane[1].u_lane.acc_data[49]`` (QN) through one hold
+buffer (``hold18729``, ``BUFx2_ASAP7_75t_R``) to the SI pin of
+``acc_data[43]``, whose clock arrives 49 ps after the launching flop's on
+another leaf group of ``core_clk``. The hold miss of 1.3 ps at FF is one
+that a swap to a faster flavor cannot mend, and the top's sign-off run would fail on it: run W7's ECO
 stage read +0.3 ps, which its sign-off run gave exactly. Global routing
 had left +10.0 ps in both runs, so the detailed routes took 11.3 ps of
 hold (9.7 ps in run W7) at the worst endpoint. The top's hold repair
@@ -213,8 +224,7 @@ Not done in this run
 --------------------
 
 - The top's hold at FF after routing (-1.3 ps in the ECO stage's timer) is
-  not mended, and its finish was still running when this record was
-  written. Its whole sign-off run
+  not mended. Its whole sign-off run
   and release run, its own checks (hold buffers with the capture delay
   buffers counted, flat timing, scan shift, four-state netlist, cell
   report, floorplan check, clock tree, hand-off and its check) and its
