@@ -164,7 +164,7 @@ port-hold-buffers-test: $(PORT_HOLD_RESULTS)/6_final.gds
 	@grep -h "^hold_buffers:" $(PORT_HOLD_WORK)/hold_buffers_test_func_slow.log
 	@grep -qx FAIL $(PORT_HOLD_WORK)/hold_buffers_test_func_slow.verdict \
 		|| { echo "port-hold-buffers-test: FAIL, the planted hold buffers passed"; exit 1; }
-	@for fault in "func slow: hold buffers take" "hold899999 is named as a hold buffer but is a AND2x2" "planted_pin_hold_a is named as a hold buffer but is a AND2x2"; do \
+	@for fault in "func slow: hold buffers take" "hold899999 is named as a hold buffer but is a AND2x2" "route_hold_999999 is named as a hold buffer but is a AND2x2" "planted_pin_hold_a is named as a hold buffer but is a AND2x2"; do \
 		grep -q "hold_buffers: FAIL $$fault" $(PORT_HOLD_WORK)/hold_buffers_test_func_slow.log \
 			|| { echo "port-hold-buffers-test: FAIL, $$fault was not caught"; exit 1; }; \
 	done

@@ -24,7 +24,8 @@ TOP_GLOBAL_ROUTE_INPUTS := flow/rltc_top/config.mk flow/rltc_top/place.mk flow/r
 	flow/lib/route_global_report.tcl \
 	flow/lib/stage_setup.tcl
 TOP_ROUTE_INPUTS := $(TOP_GLOBAL_ROUTE_INPUTS)
-TOP_ROUTE_ECO_INPUTS := flow/lib/route_eco.tcl flow/lib/route_eco_apply.tcl
+TOP_ROUTE_ECO_INPUTS := flow/lib/route_eco.tcl flow/lib/route_eco_apply.tcl flow/lib/route_hold_eco.tcl \
+	flow/lib/route_hold_eco_apply.tcl
 TOP_FINISH_INPUTS := flow/rltc_top/config.mk flow/rltc_top/finish.mk flow/rltc_top/finish_route.tcl \
 	flow/lib/route_final_report.tcl flow/lib/cts_report.tcl flow/lib/stage_setup.tcl
 
@@ -67,7 +68,14 @@ TOP_ROUTE_THREADS ?= 12
 
 # ECO on the routed database
 # One session extracts and lists the swaps, and another applies them, since
-# extraction drops the router's patches from the database in memory.
+# extraction drops the router's patches from the database in memory. Then
+# one session extracts the swapped routes and lists the endpoints under
+# 5 ps of hold, and another puts delay buffers in front of them and routes
+# the changed nets again (flow/lib/route_hold_eco.tcl).
+TOP_ROUTE_HOLD_ECO = ROUTE_ECO_ODB=$(abspath $(TOP_RESULTS)/5_2_route.odb) \
+	ROUTE_ECO_HOLD=$(abspath $(TOP_RESULTS)/5_2_route_hold_eco.txt) \
+	ROUTE_ECO_SETUP_TARGET=15.0 ROUTE_ECO_HOLD_TARGET=5.0 ROUTE_ECO_HOLD_STEP=5.0 \
+	ROUTE_ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
 define top_route_eco
 	$(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl \
 		RUN_LOG_NAME_STEM=5_2_route_eco ROUTE_ECO_ODB=$(abspath $(TOP_RESULTS)/5_2_route.odb) \
@@ -77,6 +85,11 @@ define top_route_eco
 		RUN_LOG_NAME_STEM=5_2_route_eco_apply ROUTE_ECO_ODB=$(abspath $(TOP_RESULTS)/5_2_route.odb) \
 		ROUTE_ECO_SWAPS=$(abspath $(TOP_RESULTS)/5_2_route_eco_swaps.txt)
 	@cat $(TOP_REPORTS)/5_2_route_eco.rpt
+	$(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_hold_eco.tcl \
+		RUN_LOG_NAME_STEM=5_2_route_hold_eco $(TOP_ROUTE_HOLD_ECO)
+	$(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_hold_eco_apply.tcl \
+		RUN_LOG_NAME_STEM=5_2_route_hold_eco_apply $(TOP_ROUTE_HOLD_ECO)
+	@cat $(TOP_REPORTS)/5_2_route_hold_eco.rpt
 endef
 
 # Detailed routing keeps its own copy of the routed database, so that a

@@ -91,8 +91,9 @@ if {$mode eq "shift"} {
 }
 
 # Sum the standard-cell area and the hold buffers
-# Hold repair names its buffers hold followed by a number, and the top's
-# shift hold repair shift_hold_ followed by a number. The top's capture
+# Hold repair names its buffers hold followed by a number, the top's
+# shift hold repair shift_hold_ followed by a number, and the hold ECO on
+# the routed database route_hold_ followed by a number. The top's capture
 # stage puts two delay buffers in front of each capture flop for hold,
 # named after the die pin with _hold_a and _hold_b. Macros, taps, fill and
 # decap cells are no standard-cell area here.
@@ -111,7 +112,7 @@ foreach inst [$block getInsts] {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
     incr cells
-    if {[regexp {^(shift_)?hold_?[0-9]+$} [$inst getName]] || [regexp {_hold_[ab]$} [$inst getName]]} {
+    if {[regexp {^((shift|route)_)?hold_?[0-9]+$} [$inst getName]] || [regexp {_hold_[ab]$} [$inst getName]]} {
         if {![regexp {^(BUF|HB)} $master_name]} {
             fail "[$inst getName] is named as a hold buffer but is a $master_name"
             continue

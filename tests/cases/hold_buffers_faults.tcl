@@ -24,5 +24,8 @@ puts "hold_buffers: planted $planted BUFx2 cells named as hold buffers"
 # Give a logic gate a hold buffer's name
 odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] hold899999
 
+# Give a logic gate the name of a hold ECO's delay buffer
+odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] route_hold_999999
+
 # Give a logic gate a capture delay buffer's name
 odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] planted_pin_hold_a
