@@ -261,7 +261,7 @@ Each item that the sign-off command judges stands in `tb/pending` with its figur
 - Release 2.0's gate checks run on the RTL only; equivalence of the top with the swapped bank gates, the gate-level runs and the scan shift simulation with the new gates are not yet run on a top. The bank gates' test enable is 0, so in shift the banks take random clocks from the scan flops, as in release 1.1.
 - The unit benches' gate checks derive each group's next value from the same signals as the RTL, so a fault common to both would not be caught; no check bounds how often a gate opens without need.
 
-- The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains; signoff 1.6d gives the same, tried a third time on run F6's netlist, a fourth on run E3's, a fifth on run E4's, a sixth on run W3's, a seventh on the same netlist in run T12's build folder, an eighth on run W5's netlist with its partition views, a ninth on run W6's and a tenth on run W7's. It stands as an early 'tool:' row in `tb/pending`. In CI, where the views are not built, the early run passes with a note.
+- The early run of the top's constraints, with the partition's timing views in the build folder, finds the four bounds on the scan links matching no path on the synthesized netlist, which has no chain yet, though the command's help on early runs says it does not judge that with unstitched chains; signoff 1.6d gives the same, tried a third time on run F6's netlist, a fourth on run E3's, a fifth on run E4's, a sixth on run W3's, a seventh on the same netlist in run T12's build folder, an eighth on run W5's netlist with its partition views, a ninth on run W6's, a tenth on run W7's and an eleventh on run W8's. It stands as an early 'tool:' row in `tb/pending`. In CI, where the views are not built, the early run passes with a note.
 - Both levels are well over their planned instance counts. The locked `cells` figures (52,000 for the partition and 34,000 for the top) are twice the specification's planned sizes, so the size check passes; at the specification's sizes the top's synthesized netlist would fail it.
 - The queue-pair table, keyed by destination QP, keeps no read-response window, so a response to a later read that comes first is not flagged (review case Q2). In release 1.0, after a change of a partition's QP_BASE and after a port reset, the link's table must be cleared (review case Q3); release 1.1 answers Q3 with ECO 1 and needs no clear after a QP_BASE write, the window of finding E4 after a port reset aside (see Release 1.1 and the integration notes' QP_BASE procedure).
 - Release 1.1: after a port reset the QP_BASE write's restart is owed until the other side's refresh pass ends, so that side raises no duplicate, gap or read order flag for up to one pass (about 9,600 core cycles at link rate, 1,024 idle; the top bench's `qp_base` run checks the window's end on an idle lane only), and the clear command resumes checking at once (finding E4). A write's loss summary takes a queue entry like every restart's, so two summaries offered in the next cycle can start a second loss, whose restart is owed in the same way (finding D1, kept because changing it would change every loss's restart). Path-MTU codes of the new QPs can give false flags in either order of the MTU writes, which the integration notes' procedure avoids and no bench tests (D4). Software cannot tell release 1.1 from 1.0 by a register (D9).
