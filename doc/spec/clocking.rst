@@ -169,11 +169,28 @@ Another 69 lead to the crossing buffer's inputs. The macro's Liberty asks for
 50 ps of hold on every input, 55 ps with its 10% derate, and the registers that
 drive them are clocked at nearly the same time as ``wclk``.
 
+The top repairs hold with a margin of 10 ps on the tree and on the global
+routes, the margin that its bank leads aim at (see "Bank lead" below). Its
+detailed routes took 9.7 ps of hold at the worst FF endpoint in run W7 and
+11.3 ps in run W8, from +10.0 ps on the global routes to +0.3 and -1.3 ps. The
+top's ECO stage on the routed database therefore mends hold as well: after
+its flavor swaps, one session extracts the routes and lists every endpoint
+under 5 ps of hold at either corner (``flow/lib/route_hold_eco.tcl``), with one
+``BUFx2_ASAP7_75t_R`` for each 5 ps short of that, at most three, and none
+where the endpoint's setup slack would fall under the setup target plus 25 ps
+a buffer. Another session puts the buffers in front of those endpoints, named
+``route_hold_`` and a number, places them with every other cell held where it
+is, destroys the wires of the changed nets and routes them again after an
+incremental global route (``flow/lib/route_hold_eco_apply.tcl``). The hold
+buffers and flops are already of the slowest flavor, so no swap can add that
+delay.
+
 Hold buffers must stay under 8% of the standard-cell area in every mode and at
 every corner. ``make port-hold-buffers`` loads the routed partition with its
 extracted parasitics in one session for each mode and corner, with only that
 corner's libraries, counts the cells that hold repair added (named ``hold`` and
-a number, or ``shift_hold_`` and a number at the top), and writes one row for
+a number, or at the top ``shift_hold_`` or ``route_hold_`` and a number, and
+the capture band's ``_hold_a`` and ``_hold_b`` cells), and writes one row for
 each mode and corner to ``build/rltc_port/hold_buffers.tsv``. Each row also
 gives the worst hold slack and the number of endpoints that miss hold. In shift
 mode the report holds the scan flops' SE pins at 1 in place of ``scan_en`` and
@@ -184,7 +201,8 @@ standard-cell area leaves out the macro, taps, fill and decap cells. The target 
 limit, when a cell with a hold buffer's name is not a buffer, when a register
 clock pin gets no rising or no falling clock edge, or when a row is
 missing. ``make port-hold-buffers-test`` plants buffers worth 10% of the area and
-a logic gate with a hold buffer's name, and must see both caught. The report of
+three logic gates named as a repair's, a hold ECO's and a capture band's
+hold buffer, and must see each caught. The report of
 run B3 is below.
 
 .. list-table::
