@@ -44,7 +44,7 @@ foreach corner {slow fast} {
 set worst_hold [worst_slack -min]
 set worst_setup [worst_slack -max]
 puts $report [format "before: worst setup %.1f ps, worst hold %.1f ps" $worst_setup $worst_hold]
-utl::info FLW 1080 [format "Hold ECO before: worst setup %.1f ps, worst hold %.1f ps" $worst_setup $worst_hold]
+utl::info FLW 1110 [format "Hold ECO before: worst setup %.1f ps, worst hold %.1f ps" $worst_setup $worst_hold]
 
 # Read the endpoints first
 # The path ends are freed once a pin's setup slack is read, and reading
@@ -96,4 +96,4 @@ close $handle
 puts $report "endpoints listed: [llength $lines], delay buffers: $buffers, left out: $left"
 close $report
 file delete $spef
-utl::info FLW 1081 "Hold ECO: [llength $lines] endpoints, $buffers delay buffers, $left left out, listed in $::env(ROUTE_ECO_HOLD)."
+utl::info FLW 1111 "Hold ECO: [llength $lines] endpoints, $buffers delay buffers, $left left out, listed in $::env(ROUTE_ECO_HOLD)."

@@ -14,14 +14,14 @@ set handle [open $::env(ROUTE_ECO_HOLD)]
 set lines [split [string trim [read $handle]] "\n"]
 close $handle
 if {![llength $lines]} {
-    utl::info FLW 1082 "Hold ECO: no endpoint listed, the routed database is left as it is."
+    utl::info FLW 1112 "Hold ECO: no endpoint listed, the routed database is left as it is."
     exit
 }
 
 set block [ord::get_db_block]
 set buffer_cell [lindex [get_lib_cells */$::env(ROUTE_ECO_HOLD_CELL)] 0]
 if {$buffer_cell eq ""} {
-    utl::error FLW 1083 "Hold ECO: no cell $::env(ROUTE_ECO_HOLD_CELL) in the libraries."
+    utl::error FLW 1113 "Hold ECO: no cell $::env(ROUTE_ECO_HOLD_CELL) in the libraries."
 }
 
 # Hold every placed cell where it is
@@ -44,11 +44,11 @@ foreach line $lines {
     lassign $line pin_name count hold setup
     set pin [get_pins -quiet $pin_name]
     if {$pin eq ""} {
-        utl::error FLW 1084 "Hold ECO: $pin_name is not in the routed database."
+        utl::error FLW 1114 "Hold ECO: $pin_name is not in the routed database."
     }
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq ""} {
-        utl::error FLW 1085 "Hold ECO: $pin_name is no instance pin."
+        utl::error FLW 1115 "Hold ECO: $pin_name is no instance pin."
     }
     lassign [[$iterm getInst] getLocation] x y
     set dbu [$block getDefUnits]
@@ -63,7 +63,7 @@ foreach line $lines {
         dict set touched [$new_net getName] 1
         dict set touched [$old_net getName] 1
     }
-    utl::info FLW 1086 "Hold ECO: $count buffers in front of $pin_name (hold $hold ps)."
+    utl::info FLW 1116 "Hold ECO: $count buffers in front of $pin_name (hold $hold ps)."
 }
 
 # Place the new buffers on legal sites near their endpoints
@@ -78,7 +78,7 @@ global_connect
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-        utl::error FLW 1087 "Hold ECO: net $name is gone."
+        utl::error FLW 1117 "Hold ECO: net $name is gone."
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -86,20 +86,20 @@ foreach name [dict keys $touched] {
     }
 }
 global_route -end_incremental
-utl::info FLW 1088 "Hold ECO: $number buffers in, [dict size $touched] nets to route again."
+utl::info FLW 1118 "Hold ECO: $number buffers in, [dict size $touched] nets to route again."
 
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_hold_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 set violations [drt::detailed_route_num_drvs]
 if {$violations != 0} {
-    utl::error FLW 1089 "Hold ECO: detailed routing left $violations violations."
+    utl::error FLW 1119 "Hold ECO: detailed routing left $violations violations."
 }
 foreach name [dict keys $touched] {
     if {[[$block findNet $name] getWire] eq "NULL"} {
-        utl::error FLW 1090 "Hold ECO: net $name has no wire after detailed routing."
+        utl::error FLW 1120 "Hold ECO: net $name has no wire after detailed routing."
     }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_route_hold_eco_antennas.log
-utl::info FLW 1091 "Hold ECO: $number buffers routed with 0 violations."
+utl::info FLW 1121 "Hold ECO: $number buffers routed with 0 violations."
 write_db $::env(ROUTE_ECO_ODB)

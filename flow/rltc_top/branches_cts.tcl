@@ -796,6 +796,36 @@ dict for {key root_loads} $loads {
 # Input A1 takes the reg_clk leaf and input B1 the core_clk leaf of the
 # nearest register of each root, so that the chain's last flop is clocked
 # with the reg registers in func and with the core registers in shift.
+# A leaf behind a register-group clock gate does not serve: its clock runs
+# only while the gate's enable is high, so the flop would not take every
+# edge of its root. In run W9, chain 5's mux took a leaf behind
+# clock gate 31, and the sign-off command's equivalence check found the
+# chain end's clock changed (u_top_regs.core_wdata[24]), while the
+# hand-off load test found scan_out[5] untimed in shift.
+proc behind_clock_gate {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getInst] getMaster]
+        if {[string match ICG* [$master getName]]} {
+            return 1
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    utl::error FLW 1031 "The clock net above [$net getName] is deeper than 64 cells."
+}
 proc nearest_leaf {point root_loads} {
     lassign $point x y
     set nearest Inf
@@ -806,6 +836,9 @@ proc nearest_leaf {point root_loads} {
         }
         foreach pin [dict get $load sinks] {
             set iterm [sta::sta_to_db_pin $pin]
+            if {[behind_clock_gate [$iterm getNet]]} {
+                continue
+            }
             lassign [pin_centre [list $iterm]] pin_x pin_y
             set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
             if {$distance < $nearest} {
