@@ -69,5 +69,11 @@ export BANK_HOLD_RESERVE_PS = 5
 
 # Capture lag
 # The capture registers follow the partition's latest register by this
-# much at FF, within the 0 to 40 ps after its port registers.
-export CAPTURE_LAG_PS = 8
+# much at FF, within the 0 to 40 ps after its port registers. The latest
+# register of the view is not the latest port register on the routed top:
+# in run W9, with an aim of 8 ps, the capture groups came 1.0 to 6.3 ps
+# after the view's latest register (within the balance tolerance), and
+# flat timing read the lag behind the port registers of ports 2 and 3 at
+# -1.5 to 14.3 and -4.1 to 12.0 ps at FF. An aim of 20 ps centres that
+# spread of about 16 ps in the window.
+export CAPTURE_LAG_PS = 20
