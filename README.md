@@ -47,7 +47,31 @@ routing had left -1.1 ps of setup. Its whole run gave
 `SIGNOFF PASS rltc_port: 28 passed` with setup +15.8 ps at SS, hold +11.3 ps
 at FF (release 1.1: +4.8 and +8.0 ps), a static drop of 0.287%, power
 19.06 mW and 1,380 hold buffers (1.69%); its release run and every own check
-of the partition passed. The top was laid out again on run W8's partition views: after its tree the flow's timer read +21.7 ps setup and +7.4 ps hold, and its global routes have no overflow, +20.2 ps setup at SS and +10.0 ps hold at FF in the flow's timer; it routed with 0 violations (76 minutes on fourteen threads), and its ECO stage on the extracted routes swapped one cell for slew and read +16.3 ps setup at SS but -1.3 ps hold at FF, a miss that a flavor swap cannot mend and that the top's sign-off would fail (run W7's stage read +0.3 ps, which sign-off gave exactly). The top has no sign-off run, own checks or power figure on the present design.
+of the partition passed, and run W9 gave the same whole run again at `5a7cb5d`.
+
+Run W8 routed the top on those views with 0 violations, but with -1.3 ps of
+hold at FF after its ECO stage. Run W9 (run W8's build folder at `5a7cb5d`,
+see [run W9](runs/W9_top_hold_eco.rst)) gave the top's ECO stage a hold ECO:
+17 delay buffers in front of the 15 endpoints under 5 ps, placed and routed
+on the routed top with 0 violations, after which the flow's final report
+reads +15.8 ps setup at SS and +4.7 ps hold at FF. Its whole run gave
+`SIGNOFF FAIL rltc_top (not signed off): 27 passed; failed: equiv, rtl`:
+the clock mux of scan chain 5's last flop had been joined by the tree step to
+a core leaf behind a register-group clock gate, so that flop's clocks differ
+from the netlist's and the RTL's. Every timing, power (128.23 mW), drop
+(0.92%), routing, DRC and LVS item passed. Of the top's own checks the
+hold-buffer report (3,744 buffers, 3.92%, in both modes at every corner), the
+scan shift, the cell report and the floorplan check passed; flat timing (the
+capture registers of ports 2 and 3 up to 4.1 ps ahead of their port registers
+at FF), the clock tree report (the bank pairs of `u_qp_checker1` leading by up
+to 47.9 ps at SS, over the 40 ps of its window) and the hand-off load test
+(`scan_out[5]` unconstrained in shift, from the same clock mux) failed. The
+tree step now skips gated leaves (`e7ceb20`) and aims the capture registers
+20 ps after the partition's latest register (`ba2d4ca`); a trial of the tree
+at `ba2d4ca` on run W8's placement (run W10) joined chain 5's mux to an
+ungated leaf and put the capture registers 19.0 to 19.9 ps after the
+partition's latest register at FF. The top has not been laid out again with
+them, so it has no passing sign-off run on the present design.
 
 Run W7's top, laid out on run W7's partition (the design before the FCCL
 sender's change), gave `SIGNOFF PASS rltc_top: 29 passed` in a whole run made
@@ -110,7 +134,7 @@ What is in the tree:
 
 | Target | Goal | Release 2.0 | Run or check |
 |---|---|---|---|
-| One `make signoff` from a clean checkout | every step passes | not yet made through at the tree's commit; run W8 (clean checkout at `747d188`, stopped and started again three times while the partition's ECO stage went in, at `b72afcb` from 08:30) passed every partition step; the top's layout on its views routed with 0 violations and left -1.3 ps of hold at FF after its ECO stage; the top's whole run, own checks and hand-off were not reached | run W8 |
+| One `make signoff` from a clean checkout | every step passes | not yet made through at the tree's commit; run W8 (clean checkout at `747d188`, stopped and started again three times) passed every partition step; run W9 (run W8's build folder at `5a7cb5d`) ran every step: 14 passed, and the top's whole run, flat timing, clock tree report and hand-off load test failed | runs W8 and W9 |
 | Partition sign-off | `SIGNOFF PASS rltc_port` | run W8 at `b72afcb`: `SIGNOFF PASS rltc_port: 28 passed`, figures recorded; release run `SIGNOFF PASS rltc_port: 29 passed` | run W8 (`port-signoff`) |
 | Partition power | at most 21.0 mW | 19.06 mW (run W8); 26.07 in release 1.1 | run W8 |
 | Partition setup, hold | no negative slack, and no margin given away against release 1.1 | +15.8 ps at SS, +11.3 ps at FF (release 1.1: +4.8, +8.0 ps): met | run W8 |
@@ -119,16 +143,16 @@ What is in the tree:
 | Partition hold buffers, scan shift, four-state netlist | under 8%; every chain; no unknown, equal to the model | 1,380, 1.69% in both modes at every corner; passed (6,437 scan flops on 8 chains); 39,700 samples, 0 unknown, 1,101 of 1,101 summaries, none differing | run W8 |
 | Partition function, coverage, mutants | every bench run; 90% lines and branches; 85% and 70% of mutants | 17 of 17; 99.82% / 98.71%; 26 of 30, 19 of 20 (new survivor 7, caught by the credit ledger's unit test; see the partition bench's notes) | run W8 and CI |
 | Top function, coverage, mutants | as above | 20 of 20 bench items; 98.37% / 96.18%; 28 of 30, 19 of 20 (survivors 6, 20 and 98; see the top bench's notes) | function checks on the RTL of `747d188` and CI |
-| Four-state runs of the RTL | equal to the model's streams | both levels passed | run W8 (`four-state`) |
+| Four-state runs of the RTL | equal to the model's streams | both levels passed | runs W8 and W9 (`four-state`) |
 | Bank gate duty | well under the top's break-even of 37% | 17.3% on every bank | `make bank-duty` (run G1) |
-| Top layout | routed with no violation, then the ECO stage and the finish | run W8 on the present partition: no overflow at global routing, +20.2 ps setup at SS and +10.0 ps hold at FF on the global routes (flow's timer); routed with 0 violations (76 minutes on fourteen threads), ECO stage 1 swap for slew, +16.3 ps setup and -1.3 ps hold at FF in its timer: hold not met; run W7 (the design before the FCCL sender's change): routed with 0 violations, ECO stage 12 swaps, +19.7 ps setup and +0.3 ps hold | run W8 |
-| Top power | at most 145 mW | not measured on the present design; run W7's top (on run W7's partition, 19.09 mW) 128.80 mW; 192.26 mW in release 1.1 | run W7's whole run |
-| Top sign-off | `SIGNOFF PASS rltc_top` | not made on the present design; run W7's top: `SIGNOFF PASS rltc_top: 29 passed`, setup +19.7 ps at SS, hold +0.3 ps at FF | run W7 |
-| Top own checks | every own script passes | not run on the present design; run W7's top: hold-buffer report with the capture delay buffers counted, 3,453 buffers (2,248 of them capture delay buffers), 251.72 um² or 3.62% in both modes at every corner, worst hold +0.3 ps at FF; hand-off passed; the clock tree report after the tree passed at every corner; the others were cut off | run W8 |
+| Top layout | routed with no violation, then the ECO stage and the finish | run W9 on the present partition (run W8's routes): ECO stage 1 swap for slew, then 17 hold buffers in front of 15 endpoints routed with 0 violations; flow's final report +15.8 ps setup at SS, +4.7 ps hold at FF; but its tree joined chain 5's clock mux to a gated leaf and left the capture registers of ports 2 and 3 up to 4.1 ps ahead of their port registers at FF (mended in the tree step at `e7ceb20` and `ba2d4ca`, not yet laid out) | runs W8 and W9 |
+| Top power | at most 145 mW | 128.23 mW in run W9's whole run (which failed on other items); run W7's top 128.80 mW; 192.26 mW in release 1.1 | run W9 |
+| Top sign-off | `SIGNOFF PASS rltc_top` | not met on the present design: run W9 `SIGNOFF FAIL rltc_top (not signed off): 27 passed; failed: equiv, rtl` (chain 5's end flop clocked through a gated leaf), with setup +15.8 ps at SS, hold +4.7 ps at FF, drop 0.92%; run W7's top (the design before the FCCL sender's change): `SIGNOFF PASS rltc_top: 29 passed` | runs W9 and W7 |
+| Top own checks | every own script passes | run W9: hold-buffer report 3,744 buffers (2,248 capture delay buffers, 17 of the hold ECO), 272.94 um² or 3.92% in both modes at every corner, worst hold +4.7 ps at FF; scan shift, cell report, floorplan check, four-state netlist run and hand-off views passed; flat timing failed (capture lag of ports 2 and 3 at FF, -1.5 and -4.1 ps at the earliest), the clock tree report failed (bank lead of `u_qp_checker1` up to 47.9 ps at SS, window 15 to 40 ps) and the hand-off load test failed (`scan_out[5]` unconstrained in shift) | run W9 |
 
 The partition of release 2.0, with the crossing buffer's mend and the FCCL
 sender's change, is signed off in its whole run and its release run with its
-power goal met and its margins above release 1.1's (run W8). The top of the present design is routed but misses hold by 1.3 ps at FF in the flow's timer after its ECO stage, and has no sign-off run; run W7's top, on the partition before the FCCL sender's change, passed its whole run. No `make signoff` has run through from a clean checkout at the tree's commit, and the top's release run, its power breakdown and the hand-off of such a run are not done. The
+power goal met and its margins above release 1.1's (run W8). The top of the present design is routed with hold met after the new hold ECO (run W9), but its whole run failed on the clock of one chain end, and flat timing, the clock tree report and the hand-off load test failed on its tree; the tree step is mended for two of those causes and the top must be laid out again from its tree; run W7's top, on the partition before the FCCL sender's change, passed its whole run. No `make signoff` has run through from a clean checkout at the tree's commit, and the top's release run, its power breakdown and the hand-off of such a run are not done. The
 power record of the work so far, with a picture of run W3's routed top and
 its bank gates, is [Power recovery of release 2.0](runs/power_recovery.rst).
 
@@ -248,7 +272,9 @@ the estimates of the specification's section "Sizes and margins".
 
 Each item that the sign-off command judges stands in `tb/pending` with its figure. The row `*` of release 2.0 was taken out of that list at `9549053`, because nothing failed under it in run W3's partition runs and the function checks in CI; the top's whole run has not been made with the list as it is.
 
-- Release 2.0 on the present RTL (the crossing buffer's mend `e6c3fb1`, the FCCL sender's change `747d188`) is signed off at the partition level only (run W8). Its top was laid out again on run W8's partition views and routed with 0 violations, but its ECO stage's timer reads -1.3 ps of hold at FF (global routing had left +10.0 ps, and run W7 lost 9.7 ps the same way, to +0.3 ps); the mend (a hold margin at the top's repairs that covers the loss from global to detailed routes, whose bank lead aim uses the same margin, or delay cells put in by an ECO on the routed top) is not made, and the top has no sign-off run, own checks, power or hold-buffer report on the present design; run W7's top, on the partition before the FCCL sender's change, passed its whole run (`SIGNOFF PASS rltc_top: 29 passed`, hold +0.3 ps at FF). Release 1.1's and run F3's top hold-buffer figures (1,681 buffers, 1.79%) leave the 2,248 capture delay cells out; run W7's report with them counted gave 3,453 buffers, 3.62%.
+- Release 2.0 on the present RTL (the crossing buffer's mend `e6c3fb1`, the FCCL sender's change `747d188`) is signed off at the partition level only (runs W8 and W9). Its top, routed on run W8's partition views, meets hold after the hold ECO of `5a7cb5d` (+4.7 ps at FF), but run W9's whole run failed on equivalence and the rtl check: the tree step had joined the clock mux of scan chain 5's last flop (`u_top_regs.core_wdata[24]`) to a core leaf behind register-group clock gate 31. The same mux left `scan_out[5]` unconstrained in shift in the hand-off load test. `e7ceb20` makes the tree step skip gated leaves (run W10, a trial of the tree on run W8's placement: chain 5's mux on an ungated leaf). Flat timing failed on the capture registers of ports 2 and 3, up to 4.1 ps ahead of their port registers at FF; `ba2d4ca` aims them 20 ps after the partition's latest register instead of 8 (run W10: 19.0 to 19.9 ps at FF after the tree, against 1.0 to 6.3 ps in run W9's routed top). The top must be laid out again from its tree with both, then signed off with its own checks and hand-off; the hold ECO of `5a7cb5d` stays in the top's ECO stage.
+- The clock tree report's bank lead window (15 to 40 ps at every corner) is missed at SS by the bank pairs of `u_qp_checker1` in run W9 (34.3 to 47.9 ps; 25.0 to 31.5 ps at FF). A pair's branch is balanced at FF by its banks' hold, its lead grows from FF to SS, and the routed wires made the banks about 10 ps earlier at SS than the tree step's estimate (run W10's tree: up to 37.3 ps at SS). The architecture's own rule (hold at FF without buffers, the whole spread at SS with the banks within 100 ps: 76.5 ps) is met. Not mended; the next layout will show whether it stands.
+- Release 1.1's and run F3's top hold-buffer figures (1,681 buffers, 1.79%) leave the 2,248 capture delay cells out; run W7's report with them counted gave 3,453 buffers, 3.62%, and run W9's 3,744, 3.92%.
 - The trunk buffers are placed on the straps by the clock tree stage from run W7 on; a first try that moved them on the routed database (an ECO in the fill-cell step) stopped twice in detailed routing with `DRT-1231` on a flop that had not moved, and is not in the tree. The partition's grid itself (M5 and M6 straps at 5.4 um) is unchanged, so any other strong cell placed half-way between straps can still approach the limit; the worst cell of run W8 is a leaf buffer at 2.01 mV (0.287%).
 - Three mutants of the top's present draw survive (6, 20 and 98, see the top bench's notes): 6 costs power only and no function test can see it; 20 fails 5 of the partition bench's 17 runs on a scratch copy but not the top's locked bench; 98 is caught by the credit ledger's unit test since `76c21bd` but not by either sign-off bench, so the sign-off draw still counts it.
 - The partition's own checks did not catch run W5's write gate clocked behind another gate (the sign-off run's equivalence, rtl, gate-level and power checks did); the clock tree stage now stops on it, and its check was seen to report run W5's database.
