@@ -182,3 +182,51 @@ What this run found, and what was changed after it
   (worst +15.8 ps). At the tree step the same pairs' SS arrivals were 10 to
   18 ps earlier than their SS aim, because a pair's branch is balanced at
   FF, and the routed wires added about 10 ps more. Not mended.
+
+Run W10: a trial of the mended tree step
+----------------------------------------
+
+A fresh clone at ``ba2d4ca`` in ``/var/cache/w10`` with a copy of run W8's
+build folder (partition and top up to placement unchanged), then from 15:08::
+
+    make top-global-route PORT_THREADS=8 TOP_THREADS=8 TOP_ROUTE_THREADS=8 THREADS=4
+
+The tree step ran again on run W8's placement. Chain 5's mux now takes
+``clknet_leaf_12_clknet_group_core_3``, a leaf outside the clock gates (the
+other seven muxes took the same leaves as in run W8). The capture branches
+came 2.0 to 2.7 ps later than their new aim at FF (run W8: 2.3 to 2.6 ps
+later than its aim of 8 ps). The bank branches are those of run W8. The
+clock tree report on the built tree (``make top-clock-tree-cts``, estimated
+wires) passed at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (run W10's tree)
+     - SS
+     - TT
+     - FF
+   * - capture registers after the partition's latest register
+     - 35.2 to 36.6 ps
+     - 25.3 to 26.3 ps
+     - 19.0 to 19.9 ps
+   * - bank lead, ``u_qp_checker0``
+     - 25.9 to 30.8 ps
+     - 21.9 to 26.1 ps
+     - 18.4 to 24.3 ps
+   * - bank lead, ``u_qp_checker1``
+     - 29.9 to 37.3 ps
+     - 24.5 to 28.6 ps
+     - 21.9 to 24.6 ps
+   * - ``core_clk`` through the hierarchy with the banks
+     - 59.4 ps
+     - 49.1 ps
+     - 45.4 ps
+
+The flow's timer after the tree read +21.73 ps setup and +7.44 ps hold, and
+on the global routes, with no overflow, +20.39 ps setup at SS and +9.46 ps
+hold at FF (run W8: +20.18 and +10.00). The bank lead of ``u_qp_checker1``
+at SS, 37.3 ps on the tree's estimate, came out 10.6 ps larger on run W9's
+routes, so the same miss is likely after routing. Detailed routing (``make
+top-route``, ten threads) started at 16:06 and ended with the session, before
+any result.

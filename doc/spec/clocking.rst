@@ -468,10 +468,14 @@ mux drives the partition's pin, which sets the port root's common arrival: the
 pin's arrival plus the partition's latest register from its view. The capture
 registers of the port form two groups along the band, and their subtrees hang
 on a one-level H-tree behind the trunk pads. They are aimed ``CAPTURE_LAG_PS``
-(8 ps) after the partition's latest register at FF, never ahead of any
+(20 ps) after the partition's latest register at FF, never ahead of any
 register of the partition, so that the capture flop's clock to output and its
 short wire keep the partition's hold at its ``pcs`` pins, and both stay well
-within the 350 ps from the die pin.
+within the 350 ps from the die pin. The view's latest register is not the
+latest port register on the routed top: with an aim of 8 ps, run W9's capture
+registers came 1.0 to 6.3 ps after the view's latest register at FF, and flat
+timing read them up to 4.1 ps ahead of the port registers of port 3. With
+20 ps, run W10's tree put them 19.0 to 19.9 ps after it.
 
 The capture registers' latency, about 245 ps at SS, costs the PCS inputs
 their hold. The PCS budget counts from the capture registers' mean arrival
@@ -547,7 +551,10 @@ arrives with the core registers. ``scan_chains.tcl`` puts an
 ``AO22x1_ASAP7_75t_SL`` in front of each chain's last flop, which passes the
 flop's own ``reg_clk`` leaf while ``scan_mode`` is 0 and a leaf of the core tree,
 which carries ``reg_clk`` in shift, while ``scan_mode`` is 1. The tree step
-joins both inputs to the leaves of the nearest reg and core registers, and a
+joins both inputs to the leaves of the nearest reg and core registers whose
+leaves lie outside the register-group clock gates (a gated leaf passes only
+the edges that its gate's enable allows, and a gate's SE held at 1 in shift
+leaves the flop untimed), and a
 lockup latch on the launching clock separates the flop from the reg register
 before it. In func the flop stays a reg register, about one cell later than the
 others, and the chain report counts the extra latch of each chain.
