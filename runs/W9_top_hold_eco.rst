@@ -194,7 +194,7 @@ build folder (partition and top up to placement unchanged), then from 15:08::
 The tree step ran again on run W8's placement. Chain 5's mux now takes
 ``clknet_leaf_12_clknet_group_core_3``, a leaf outside the clock gates (the
 other seven muxes took the same leaves as in run W8). The capture branches
-came 2.0 to 2.7 ps later than their new aim at FF (run W8: 2.3 to 2.6 ps
+came 2.0 to 2.7 ps later than their new aim at FF (run W8: 1.7 to 2.9 ps
 later than its aim of 8 ps). The bank branches are those of run W8. The
 clock tree report on the built tree (``make top-clock-tree-cts``, estimated
 wires) passed at every corner:
