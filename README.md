@@ -252,6 +252,7 @@ the estimates of the specification's section "Sizes and margins".
 
 ### Closed
 
+- The top's hold lost between its global and its detailed routes (9.7 ps in run W7, 11.3 ps in run W8) is mended by the hold ECO in the top's ECO stage (`5a7cb5d`): in run W9, 17 delay buffers in front of the 15 endpoints under 5 ps, routed on the routed top with 0 violations, took hold at FF from -1.3 to +4.7 ps in the flow's timer and in the whole run's slack check, and the hold-buffer report counts them (3,744 buffers, 3.92%, in both modes at every corner).
 - Release 2.0's partition gives away no margin against release 1.1: setup +15.8 ps at SS and hold +11.3 ps at FF (release 1.1: +4.8 and +8.0 ps), with the hold repair margin at 14 ps and the ECO stage on the routed partition (run W8).
 - One `make signoff` from a clean checkout builds both levels to GDS, signs both off and passes every own check (run F5, commit `0ed549d`, 2 hours 37 minutes; run F6 on a new machine, commit `8fbb79d`, 2 hours 35 minutes, the same layouts and figures).
 - Release 1.1 (ECO 1): one `make signoff-releases` from a clean checkout builds release 1.0 and then ECO 1 on it and signs off both, with every own check on the ECO databases passing: `SIGNOFF PASS` for `rltc_port_eco1` and `rltc_top_eco1` in the whole runs, with 8 cells added and none moved in the partition and none added at the top (run E3, commit `3021cd9`, 3 hours 58 minutes), and in the release runs; run E4 at the same commit gave the same on another new machine, with all four release runs (3 hours 42 minutes), since run E3's last release run ended with its machine.
