@@ -498,12 +498,12 @@ has a record.
      - `W9 <W9_top_hold_eco.rst>`_
    * - W10
      - copy of run W8's build folder at ``ba2d4ca`` (tree step: ungated leaves for the chain-end muxes, capture lag 20 ps), top from its tree
-     - tree and global routing; detailed routing started beside the session's last commits and ended with it (a trial)
-     - +20.4 (SS, flow's timer on the global routes)
+     - tree, global and detailed routing (0 violations), the ECO stage's swaps and hold listing; its hold ECO's routing was cut off (a trial)
+     - +20.4 (SS, flow's timer on the global routes); +12.7 on the extracted routes, +22.7 after 15 swaps
      - 0
-     - +9.5 (FF, flow's timer on the global routes)
+     - +9.5 (FF, flow's timer on the global routes); +2.3 on the extracted routes
      - no overflow
-     - not routed
+     - 0
      - capture registers 19.0 to 19.9 ps after the partition's latest register at FF; chain 5's mux on an ungated leaf
      - `W9 <W9_top_hold_eco.rst>`_
    * - T12

@@ -227,6 +227,52 @@ The flow's timer after the tree read +21.73 ps setup and +7.44 ps hold, and
 on the global routes, with no overflow, +20.39 ps setup at SS and +9.46 ps
 hold at FF (run W8: +20.18 and +10.00). The bank lead of ``u_qp_checker1``
 at SS, 37.3 ps on the tree's estimate, came out 10.6 ps larger on run W9's
-routes, so the same miss is likely after routing. Detailed routing (``make
-top-route``, ten threads) started at 16:06 and ended with the session, before
-any result.
+routes.
+
+Detailed routing (``make top-route``, ten threads, beside the local CI run
+for part of the time) took 73 minutes and ended with 0 violations after its
+passes (17,772, 2,747, 1,937, 39, 8, 8 and 0). The ECO stage's first session
+read +12.7 ps setup at SS and +2.3 ps hold at FF on the extracted routes and
+swapped 15 cells to a faster flavor (+22.7 ps setup after); the hold listing
+found 3 endpoints under 5 ps (worst ``u_top_regs.address_in[1]`` D, +2.3 ps),
+each for one buffer. Its apply session was still routing when the session's
+runs ended, so run W10 has no final database, whole run or own checks.
+
+The clock tree report on the routes before the hold ECO
+(``scripts/report_clock_tree.tcl`` by hand, one session a corner, on
+``5_2_route_drt.odb`` with a SPEF extracted from it in a session of its
+own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (run W10's routes)
+     - SS
+     - TT
+     - FF
+   * - capture registers after the partition's latest register
+     - 22.5 to 30.6 ps
+     - 16.4 to 22.1 ps
+     - 12.0 to 16.8 ps
+   * - bank lead, ``u_qp_checker0``
+     - 21.7 to 32.7 ps
+     - 19.2 to 28.8 ps
+     - 17.3 to 27.6 ps
+   * - bank lead, ``u_qp_checker1``
+     - 35.1 to 41.1 ps (over the window of 15 to 40 ps: FAIL)
+     - 28.5 to 31.8 ps
+     - 25.5 to 28.7 ps
+   * - ``core_clk`` through the hierarchy with the banks
+     - 82.2 ps
+     - 68.1 ps
+     - 61.8 ps
+   * - banks' hold at FF, ``u_qp_checker0`` / ``u_qp_checker1``
+     -
+     -
+     - +22.0 / +19.3 ps, no buffer
+
+The capture registers follow the view's latest register by 12.0 to 16.8 ps
+at FF on the routes (run W9: 1.0 to 6.3 ps), about 11 ps more than run W9's,
+whose flat timing read them at least 4.1 ps ahead of a port register. The
+bank pairs of ``u_qp_checker1`` still lead by up to 41.1 ps at SS, 1.1 ps over
+the window. Flat timing needs the final database and was not run.

@@ -273,8 +273,8 @@ the estimates of the specification's section "Sizes and margins".
 
 Each item that the sign-off command judges stands in `tb/pending` with its figure. The row `*` of release 2.0 was taken out of that list at `9549053`, because nothing failed under it in run W3's partition runs and the function checks in CI; the top's whole run has not been made with the list as it is.
 
-- Release 2.0 on the present RTL (the crossing buffer's mend `e6c3fb1`, the FCCL sender's change `747d188`) is signed off at the partition level only (runs W8 and W9). Its top, routed on run W8's partition views, meets hold after the hold ECO of `5a7cb5d` (+4.7 ps at FF), but run W9's whole run failed on equivalence and the rtl check: the tree step had joined the clock mux of scan chain 5's last flop (`u_top_regs.core_wdata[24]`) to a core leaf behind register-group clock gate 31. The same mux left `scan_out[5]` unconstrained in shift in the hand-off load test. `e7ceb20` makes the tree step skip gated leaves (run W10, a trial of the tree on run W8's placement: chain 5's mux on an ungated leaf). Flat timing failed on the capture registers of ports 2 and 3, up to 4.1 ps ahead of their port registers at FF; `ba2d4ca` aims them 20 ps after the partition's latest register instead of 8 (run W10: 19.0 to 19.9 ps at FF after the tree, against 1.0 to 6.3 ps in run W9's routed top). The top must be laid out again from its tree with both, then signed off with its own checks and hand-off; the hold ECO of `5a7cb5d` stays in the top's ECO stage.
-- The clock tree report's bank lead window (15 to 40 ps at every corner) is missed at SS by the bank pairs of `u_qp_checker1` in run W9 (34.3 to 47.9 ps; 25.0 to 31.5 ps at FF). A pair's branch is balanced at FF by its banks' hold, its lead grows from FF to SS, and the routed wires made the banks about 10 ps earlier at SS than the tree step's estimate (run W10's tree: up to 37.3 ps at SS). The architecture's own rule (hold at FF without buffers, the whole spread at SS with the banks within 100 ps: 76.5 ps) is met. Not mended; the next layout will show whether it stands.
+- Release 2.0 on the present RTL (the crossing buffer's mend `e6c3fb1`, the FCCL sender's change `747d188`) is signed off at the partition level only (runs W8 and W9). Its top, routed on run W8's partition views, meets hold after the hold ECO of `5a7cb5d` (+4.7 ps at FF), but run W9's whole run failed on equivalence and the rtl check: the tree step had joined the clock mux of scan chain 5's last flop (`u_top_regs.core_wdata[24]`) to a core leaf behind register-group clock gate 31. The same mux left `scan_out[5]` unconstrained in shift in the hand-off load test. `e7ceb20` makes the tree step skip gated leaves (run W10, a trial of the tree on run W8's placement: chain 5's mux on an ungated leaf). Flat timing failed on the capture registers of ports 2 and 3, up to 4.1 ps ahead of their port registers at FF; `ba2d4ca` aims them 20 ps after the partition's latest register instead of 8 (run W10: 19.0 to 19.9 ps at FF after the tree and 12.0 to 16.8 ps on its detailed routes, against 1.0 to 6.3 ps on run W9's routes; run W10 routed with 0 violations and +2.3 ps hold at FF before its hold ECO, which its session's end cut off). The top must be laid out again from its tree with both, then signed off with its own checks and hand-off; the hold ECO of `5a7cb5d` stays in the top's ECO stage.
+- The clock tree report's bank lead window (15 to 40 ps at every corner) is missed at SS by the bank pairs of `u_qp_checker1` in run W9 (34.3 to 47.9 ps; 25.0 to 31.5 ps at FF). A pair's branch is balanced at FF by its banks' hold, its lead grows from FF to SS, and the routed wires made the banks about 10 ps earlier at SS than the tree step's estimate (run W10's tree: up to 37.3 ps at SS on the tree's estimate, up to 41.1 ps on its detailed routes). The architecture's own rule (hold at FF without buffers, the whole spread at SS with the banks within 100 ps: 76.5 ps in run W9, 82.2 ps on run W10's routes) is met. Not mended.
 - Release 1.1's and run F3's top hold-buffer figures (1,681 buffers, 1.79%) leave the 2,248 capture delay cells out; run W7's report with them counted gave 3,453 buffers, 3.62%, and run W9's 3,744, 3.92%.
 - The trunk buffers are placed on the straps by the clock tree stage from run W7 on; a first try that moved them on the routed database (an ECO in the fill-cell step) stopped twice in detailed routing with `DRT-1231` on a flop that had not moved, and is not in the tree. The partition's grid itself (M5 and M6 straps at 5.4 um) is unchanged, so any other strong cell placed half-way between straps can still approach the limit; the worst cell of run W8 is a leaf buffer at 2.01 mV (0.287%).
 - Three mutants of the top's present draw survive (6, 20 and 98, see the top bench's notes): 6 costs power only and no function test can see it; 20 fails 5 of the partition bench's 17 runs on a scratch copy but not the top's locked bench; 98 is caught by the credit ledger's unit test since `76c21bd` but not by either sign-off bench, so the sign-off draw still counts it.
