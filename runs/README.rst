@@ -4,7 +4,7 @@ Runs
 The runs used these thread counts, and a flow step repeats exactly only at the
 same count: P1 to P4, S1, B2 and B3 six (``THREADS=6``), B1 five, B4 and B5
 eight (``PORT_THREADS=8``), T3 to T7 four (``TOP_THREADS=4``), T8 four with
-detailed routing on twelve (``TOP_ROUTE_THREADS=12``), T9 and T10 four, T11 four with detailed routing on eight, C2 to C5 two, F1 eight for the partition and four for the top with detailed routing on twelve, F2 four for the top with detailed routing on twelve, its whole sign-off run on six (``THREADS=6``) and its own checks on two, and F3 the same as F2 for the top's steps, with its own checks on four, the partition's release run on four and the top's on twelve (``-j``), F4 the same as F1 with its sign-off runs on six and the partition's release run on four, F5 the same as F4 with the top's release run on eight, F6 the same as F5, V1, which rebuilt nothing, four for the top's function check, eight for its gate-level check and its release run and four for the partition's release run, E1 six for the partition's ECO session and its finishing steps, eight for the ECO sign-off runs and two to four for the own checks, E2, E3 and E4 the same as F6 for release 1.0 and the counts of ``make signoff-eco1`` with ``THREADS=6`` for release 1.1, and the release runs of E3 and E4 on four (partitions), eight (release 1.0's top) and twelve (release 1.1's top, cut off in E3), G1 four, W3 the same as F6 with the partition's release run on four and its diagnosis sessions on two, W4 the same as F6, T12 the same as F6 for the top's layout with its own checks on four, T13 the same as T12 with its own checks on six, and W5 and W6 the same as F6, with the partition's function checks beside them on four and the rtl check on run W5's placed database on four, and W7 twelve for the partition's layout (``PORT_THREADS=12``), eight for the top's stages (``TOP_THREADS=8``) with detailed routing on twelve, six for the sign-off runs, four for the partition's release run and the top's whole run, three for the top's function checks and two for the top's clock tree report, W8 eight for the partition's layout, twelve for the top's stages with detailed routing on fourteen, six for the sign-off runs and four for the release run and the function checks, W9 the same as W8, with the top's hold ECO routed on fourteen and its trial sessions on four and twelve, and W10 eight for the top's tree and global routing, ten for its detailed routing and two for its clock tree report. The records of T1 and T2
+detailed routing on twelve (``TOP_ROUTE_THREADS=12``), T9 and T10 four, T11 four with detailed routing on eight, C2 to C5 two, F1 eight for the partition and four for the top with detailed routing on twelve, F2 four for the top with detailed routing on twelve, its whole sign-off run on six (``THREADS=6``) and its own checks on two, and F3 the same as F2 for the top's steps, with its own checks on four, the partition's release run on four and the top's on twelve (``-j``), F4 the same as F1 with its sign-off runs on six and the partition's release run on four, F5 the same as F4 with the top's release run on eight, F6 the same as F5, V1, which rebuilt nothing, four for the top's function check, eight for its gate-level check and its release run and four for the partition's release run, E1 six for the partition's ECO session and its finishing steps, eight for the ECO sign-off runs and two to four for the own checks, E2, E3 and E4 the same as F6 for release 1.0 and the counts of ``make signoff-eco1`` with ``THREADS=6`` for release 1.1, and the release runs of E3 and E4 on four (partitions), eight (release 1.0's top) and twelve (release 1.1's top, cut off in E3), G1 four, W3 the same as F6 with the partition's release run on four and its diagnosis sessions on two, W4 the same as F6, T12 the same as F6 for the top's layout with its own checks on four, T13 the same as T12 with its own checks on six, and W5 and W6 the same as F6, with the partition's function checks beside them on four and the rtl check on run W5's placed database on four, and W7 twelve for the partition's layout (``PORT_THREADS=12``), eight for the top's stages (``TOP_THREADS=8``) with detailed routing on twelve, six for the sign-off runs, four for the partition's release run and the top's whole run, three for the top's function checks and two for the top's clock tree report, W8 eight for the partition's layout, twelve for the top's stages with detailed routing on fourteen, six for the sign-off runs and four for the release run and the function checks, W9 the same as W8, with the top's hold ECO routed on fourteen and its trial sessions on four and twelve, and W10 eight for the top's tree and global routing, ten for its detailed routing, four for its extraction and two for its clock tree report. The records of T1 and T2
 give no count. Slack is
 from the flow's own timer at the slow (SS, 0.63 V, 100 C) and fast corners with
 the 5% derates, estimated placement parasitics and ideal clocks, so hold figures
