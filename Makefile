@@ -34,8 +34,8 @@ unit:
 
 # Show that the unit tests' gate checks fail on planted faults: the
 # crossing buffer's macro gates, a term left out of a gate enable in every
-# family of register groups, and a held over-limit result that a later
-# packet replaces
+# family of register groups, a held over-limit result that a later packet
+# replaces, and an expected lane count that loses its twelfth bit
 # Each fault set runs on its own scratch copy of the RTL.
 .PHONY: unit-gate-test
 unit-gate-test:

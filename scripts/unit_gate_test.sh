@@ -75,6 +75,12 @@ expect_failure held_overwrite rltc_credit_ledger_tb \
     rltc_credit_ledger_tb "the first over-limit result of VL 5 stays held" \
     rltc_credit_ledger_tb "the credit error reports the first held result"
 
+# The expected lane count held in eleven bits, which only a packet with
+# PktLen 2,047 shows
+plant expected_lanes tests/cases/expected_lanes_fault.sed rltc_hx_slot.v
+expect_failure expected_lanes rltc_header_extract_tb \
+    rltc_header_extract_tb "header_checks word [0-9]+ slot [01]: length check 0, want 1, PktLen 2047"
+
 if [ $status -ne 0 ]; then
     echo "unit-gate-test: FAIL"
     exit 1

@@ -413,6 +413,9 @@ def case_header_checks(stream):
     stream.packet([0x00020000, 0x00010000])
     stream.align()
     stream.packet(data_packet(payload=1000))
+    # The largest PktLen, 2,047: its 2,048 lanes need the twelfth bit of the
+    # expected lane count
+    stream.packet(data_packet(payload=2041))
     # Longer than the lane counter, so a wrapping count would match PktLen
     long = data_packet(payload=4109)
     long[1] = (19 << 16) | (long[1] & 0xFFFF)

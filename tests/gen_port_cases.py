@@ -972,6 +972,10 @@ def case_errors():
     # wrap to 21 without saturating
     bad(payload=bytes(4 * 4110))
 
+    # The largest PktLen, 2,047: a correct packet of 2,048 lanes, whose lane
+    # count needs the twelfth bit of the expected count
+    good(payload=bytes(4 * 2041))
+
     # header errors
     traffic.data(ib.DataPacket(destqp=202, vl=15, psn=1, lver=1))
     traffic.data(ib.DataPacket(destqp=202, vl=15, psn=2, tver=1))

@@ -157,8 +157,13 @@ module rltc_header_extract_tb;
                     packets = packets + 1;
                     if (want_slot[SLOT_BITS-1 -: 4] == 4'd1 && got_slot !== want_slot)
                         slot_mismatch = 1'b1;
-                    if (hx_len_ok[slot] !== want_slot[4])
+                    if (hx_len_ok[slot] !== want_slot[4]) begin
                         slot_mismatch = 1'b1;
+                        if (failures < MAX_REPORTS)
+                            $display("ERROR: %s word %0d slot %0d: length check %b, want %b, PktLen %0d",
+                                     name, number, slot, hx_len_ok[slot], want_slot[4],
+                                     hx_pktlen[11 * slot +: 11]);
+                    end
                 end
                 mismatch = mismatch | slot_mismatch;
                 if (slot_mismatch && failures < MAX_REPORTS) begin
