@@ -307,8 +307,9 @@ edited by hand. To build and run both testbenches from the repository root, use:
    verilator --binary --timing -Wno-fatal -Wno-WIDTH -Irtl --top-module rltc_delineator_tb \
        -Mdir build/frontend/dl tb/unit/rltc_delineator_tb.sv rtl/rltc_pcs_stage.v rtl/rltc_delineator.v
    build/frontend/dl/Vrltc_delineator_tb
-   verilator --binary --timing -Wno-fatal -Wno-WIDTH -Irtl --top-module rltc_header_extract_tb \
-       -Mdir build/frontend/hx tb/unit/rltc_header_extract_tb.sv rtl/rltc_header_extract.v rtl/rltc_hx_slot.v
+   verilator --binary --timing -Wno-fatal -Wno-WIDTH -Wno-LATCH -Irtl --top-module rltc_header_extract_tb \
+       -Mdir build/frontend/hx tb/unit/rltc_gate_check.sv tb/unit/rltc_header_extract_tb.sv \
+       rtl/rltc_header_extract.v rtl/rltc_hx_slot.v rtl/rltc_clock_gate.v tb/unit/ICGx1_ASAP7_75t_R.v
    build/frontend/hx/Vrltc_header_extract_tb
 
 The delineator testbench drives the PCS pins through the input stage. The header
@@ -343,7 +344,9 @@ exit. ``+vectors=DIR`` reads the vectors from another folder.
    * - ``header_checks``
      - wrong LVer, TVer and LNH, PktLen too large and too small, every header
        set at its minimum length and one lane shorter, packets of one and two
-       lanes, a packet of 4,116 lanes whose count would wrap to its PktLen
+       lanes, a packet of 2,048 lanes with the largest PktLen (2,047), whose
+       expected lane count needs its twelfth bit, a packet of 4,116 lanes whose
+       count would wrap to its PktLen
    * - ``errors``
      - every delineation error in the table above, most of them alone in their
        word, a turned-away packet that runs into the next word, a stray end in
@@ -357,10 +360,16 @@ exit. ``+vectors=DIR`` reads the vectors from another folder.
        open and with slot 1 open, and resets one to four words after packets
        ended, two of them in one word with slot 1 first
 
-All ten cases pass in both testbenches (2,412 words and 506 finished data
-packets, Verilator 5.046, with the commands above on the committed vectors).
+All ten cases pass in both testbenches (2,668 words and 507 finished data
+packets, Verilator 5.046, with the commands above on the vectors of commit
+``46e12c3``).
 Each testbench was also run on a copy of the vectors with one P1 kind and one
-header field changed, and each reported FAIL there.
+header field changed, and each reported FAIL there. ``make unit-gate-test``
+runs the header extractor's testbench on a copy of the RTL whose expected lane
+count is declared eleven bits wide (``wire [11:1]``), so that PktLen + 1 of
+2,048 wraps to 0; it must fail, and does, at the ``header_checks`` packet with
+PktLen 2,047 and at no other packet. The partition's bench ``errors`` run
+carries the same packet size through the whole partition.
 
 A stimulus word marked 2 holds the reset for one cycle while the PCS sends a
 valid word of junk. The header extractor testbench applies it two cycles early,

@@ -244,8 +244,10 @@ R for the first review and S for the second.
      - S5
    * - ``errors``
      - ICRC, VCRC, length (PktLen too large and too small, a RETH cut short,
-       and a packet of 4,117 lanes whose lane count must saturate rather than
-       wrap to its PktLen + 1), header (LVer, TVer), LPCRC, a malformed Op,
+       a packet of 4,117 lanes whose lane count must saturate rather than
+       wrap to its PktLen + 1, and a correct packet of 2,048 lanes with the
+       largest PktLen, 2,047, whose expected lane count needs its twelfth
+       bit), header (LVer, TVer), LPCRC, a malformed Op,
        FCTBS and an initialization packet, every delineation error of the front
        end (a link lane at every lane of a word among them), invalid words
        inside packets, random data in idle lanes, random variant fields and pad
@@ -924,6 +926,48 @@ The survivors are release 2.0's four above and one new one:
        edge, fails it with 101 errors (side 1 took VL 0 with limit 0 in the
        40 rounds that reset at the first or second edge).
 
+The largest PktLen
+~~~~~~~~~~~~~~~~~~
+
+The header extractor compares the lanes seen with PktLen + 1 in twelve
+bits (see "Header extraction" in the front end's section). Only a packet with
+PktLen 2,047, of 2,048 lanes, needs the twelfth bit, and before this case no
+run sent a correct one: a copy of the RTL whose ``expected_lanes`` is declared
+``[11:1]`` (eleven bits, so that 2,048 wraps to 0) passed all 17 items of
+the bench. The ``errors`` run now sends a correct packet of 2,048 lanes on
+VL 5, and the front end's ``header_checks`` vectors hold one as well.
+
+.. list-table:: The eleven-bit expected lane count
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/rltc_port.toml --only bench -j 4`` on the RTL,
+       ``FILTER_COUNT`` 2
+     - pass, 17 of 17 items
+   * - the same on a copy with ``FILTER_COUNT`` 6 as the default
+     - pass, 17 of 17 items
+   * - the same on a copy with the eleven-bit count, ``FILTER_COUNT`` 2 and 6
+     - fail, run ``errors`` (9 errors): the 2,048-lane packet's summary
+       carries error class 3 (length) and is not tracked, two later
+       summaries differ from the model's, and three counter registers
+       (0x053, 0x057, 0x05B) read one more than the model's, live and in
+       the snapshot taken with a clear
+   * - the same with the case files of the commit before this case
+     - pass, 17 of 17 items
+   * - ``make unit-gate-test`` (``expected_lanes_fault.sed``)
+     - the header extractor's test fails at the ``header_checks`` packet with
+       PktLen 2,047 (length check 0, want 1) and at no other packet
+   * - ``--only lock,design,bench,coverage,mutants -j 8`` on the RTL
+     - every check passed: 17 of 17 items, 99.82% of lines, 98.71% of
+       branches, 26 of 30 mutants over all modules and 19 of 20 in control
+       logic, the survivors those of "The FCCL sender's reset" above
+
+The runs were made on the tree of commit ``46e12c3``. The filter count does
+not enter the header extractor, and the bench's FILTER_COUNT 6 copy was run
+only for this fault. The copies were made in a scratch folder and are not
+kept.
+
 Gate checks in the unit tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1009,6 +1053,11 @@ the named tests fail with the expected messages:
        ``gate_macro_enable_fault.sed``)
      - the crossing buffer's read or write gate check, and its gap check
        for the held write enable
+   * - the header extractor's expected lane count declared ``[11:1]``,
+       eleven bits, so that PktLen + 1 of 2,048 wraps to 0
+       (``expected_lanes_fault.sed``)
+     - the header extractor's length check of the ``header_checks`` packet
+       with PktLen 2,047 is 0 where the vectors expect 1
 
 .. list-table:: Results at commit ``fb84bf7`` (``make -j4 unit bank-gate-test unit-gate-test THREADS=4``)
    :header-rows: 1

@@ -39,6 +39,17 @@ a unit test that fails on the RTL before the mend:
 - The top's hold-buffer report left out the capture delay buffers; it now
   counts them (`e6c3fb1`).
 
+The partition's bench `errors` run and the front end's `header_checks`
+vectors gained a correct packet with the largest PktLen, 2,047 (2,048
+lanes), the only length that needs the twelfth bit of the header
+extractor's expected lane count; the RTL is unchanged. On the new cases the
+partition's function checks passed again at `46e12c3` (bench 17 of 17 items, 99.82% of
+lines, 98.71% of branches, mutants 26 of 30 and 19 of 20), and a copy of the
+RTL with that count eleven bits wide fails the `errors` run and the header
+extractor's unit test ("The largest PktLen" in the partition bench's
+description). Run W8's whole run, which signed the partition off, ran the
+bench on the cases before this packet.
+
 Run W8, a clean checkout at `747d188` taken to `b72afcb` while it ran (see
 [run W8](runs/W8_fccl_sender_reset.rst)), laid the partition out with a hold
 repair margin of 14 ps and, new in the partition's flow, the ECO stage on the
@@ -493,7 +504,7 @@ layout picture), Python 3 and Tcl. `make model` also needs Debian's `rumur`.
 | `make port-picture` | the routed partition with its trunk clock buffers and M5 straps ([runs/rltc_port.png](runs/rltc_port.png), run W7) |
 | `make model` | the Murphi models (outside CI) |
 | `make unit` | the unit testbenches of both levels, with the clock gates' assertions, in CI |
-| `make bank-gate-test`, `make unit-gate-test` | the bank gate checks (four-state run and checker unit bench, the MTU command term caught only by the MTU commands under traffic) and the unit tests' macro and register gate checks, each on a scratch copy of the RTL with a term left out of a gate enable, which must fail; in CI |
+| `make bank-gate-test`, `make unit-gate-test` | the bank gate checks (four-state run and checker unit bench, the MTU command term caught only by the MTU commands under traffic) and the unit tests' macro and register gate checks, each on a scratch copy of the RTL with a term left out of a gate enable, which must fail; the credit ledger's test on a copy whose held over-limit result a later packet replaces, and the header extractor's test on a copy whose expected lane count (PktLen + 1) is eleven bits wide, which only a packet with PktLen 2,047 shows; in CI |
 | `make bank-duty`, `make bank-enable-timing` | each bank's gate duty over the top's workload run, and the slack of the bank gate enables' sources on a routed top |
 
 Each own check but `top-hold-buffers` has a test target (`make flat-timing-test`
