@@ -950,9 +950,10 @@ VL 5, and the front end's ``header_checks`` vectors hold one as well.
    * - the same on a copy with the eleven-bit count, ``FILTER_COUNT`` 2 and 6
      - fail, run ``errors`` (9 errors): the 2,048-lane packet's summary
        carries error class 3 (length) and is not tracked, two later
-       summaries differ from the model's, and three counter registers
-       (0x053, 0x057, 0x05B) read one more than the model's, live and in
-       the snapshot taken with a clear
+       summaries differ from the model's, and three counters read one more
+       than the model's, live and in the snapshot taken with a clear: the
+       length class (0x053), FCTBS mismatches (0x057, since the packet's
+       blocks were not counted) and summaries written (0x05B)
    * - the same with the case files of the commit before this case
      - pass, 17 of 17 items
    * - ``make unit-gate-test`` (``expected_lanes_fault.sed``)
